@@ -1,0 +1,126 @@
+DESIGN ?= sdi_channel
+PLATFORM := ihp-sg13g2
+
+BUILD := build/$(DESIGN)
+STAMPS := $(BUILD)/stamps
+RESULTS := $(BUILD)/results/$(PLATFORM)/$(DESIGN)/base
+CONFIG := flow/$(DESIGN)/config.mk
+
+# RTL
+sdi_channel_RTL ?= $(sort $(wildcard rtl/channel/*.v)) $(sort $(wildcard rtl/common/*.v))
+RTL = $($(DESIGN)_RTL)
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/$(CONFIG) \
+	WORK_HOME=$(CURDIR)/$(BUILD) \
+	VERILOG_FILES="$(abspath $(RTL))"
+
+OPENROAD = openroad -no_splash -no_init -threads 8 -exit
+
+.PHONY: all synth floorplan gplace place cts route final ci-place clean FORCE
+all: place
+
+# SRAM VIEWS
+# The SRAM's Liberty gives A_DOUT a maximum load of 6.4e-14 pF, a figure in
+# farads, which stops the resizer. The flow reads copies that give 0.064 pF,
+# the end of the pin's own delay tables.
+SRAM := RM_IHPSG13_1P_512x64_c2_bm_bist
+SRAM_LIBS := $(addprefix $(BUILD)/lib/$(SRAM)_,slow_1p08V_125C.lib fast_1p32V_m55C.lib typ_1p20V_25C.lib)
+
+$(BUILD)/lib/%.lib: $(FLOW_HOME)/platforms/$(PLATFORM)/lib/%.lib
+	@mkdir -p $(dir $@)
+	sed 's/max_capacitance  : "6.4e-14"/max_capacitance  : 0.064/' $< > $@
+	grep -q 'max_capacitance  : 0.064' $@
+
+# STAGE STAMPS
+# A stage runs again only when the hash of its inputs changes. The hash covers
+# the stage before it, the tool versions, its own scripts and the part of the
+# configuration up to the section of the next stage. Each stamp is rewritten
+# only when its content changes, so file dates in a fresh checkout do not
+# matter.
+TOOLS := $(shell openroad -version 2>&1 | head -1; yosys -V 2>&1)
+
+define stage_hash
+	@mkdir -p $(STAMPS)
+	@{ echo '$(TOOLS)'; cat $(1) /dev/null; sha256sum $(2) /dev/null; \
+	  awk -v stop='$(3)' '$$0 == sprintf("%c %s", 35, stop) {exit} {print}' $(CONFIG); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "$(notdir $@): inputs changed"; fi
+endef
+
+$(STAMPS)/synth.hash: $(SRAM_LIBS) FORCE
+	$(call stage_hash,,$(RTL) $(SRAM_LIBS) $(wildcard constraints/$(DESIGN).*.sdc) flow/lib/count_cells.tcl,FLOORPLAN)
+
+$(STAMPS)/floorplan.hash: $(STAMPS)/synth.hash FORCE
+	$(call stage_hash,$<,flow/lib/tracks.tcl flow/lib/fastroute.tcl flow/lib/scan.tcl \
+	  flow/$(DESIGN)/floorplan.tcl flow/$(DESIGN)/pdn.tcl,PLACEMENT)
+
+$(STAMPS)/gplace.hash: $(STAMPS)/floorplan.hash FORCE
+	$(call stage_hash,$<,flow/lib/scan.tcl flow/$(DESIGN)/pins.tcl flow/$(DESIGN)/scan.tcl,CLOCK TREE)
+
+$(STAMPS)/place.hash: $(STAMPS)/gplace.hash FORCE
+	$(call stage_hash,$<,,CLOCK TREE)
+
+$(STAMPS)/cts.hash: $(STAMPS)/place.hash FORCE
+	$(call stage_hash,$<,flow/$(DESIGN)/clock.tcl,ROUTING)
+
+$(STAMPS)/route.hash: $(STAMPS)/cts.hash FORCE
+	$(call stage_hash,$<,,FINISHING)
+
+$(STAMPS)/final.hash: $(STAMPS)/route.hash FORCE
+	$(call stage_hash,$<,,END)
+
+# STAGES
+# Each stage saves its own databases under $(RESULTS).
+$(STAMPS)/synth.done: $(STAMPS)/synth.hash
+	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	DB=$(RESULTS)/1_synth.odb OUT=$(BUILD)/synth_cells.txt $(OPENROAD) flow/lib/count_cells.tcl
+	touch $@
+
+$(STAMPS)/floorplan.done: $(STAMPS)/floorplan.hash | $(STAMPS)/synth.done
+	$(ORFS) do-floorplan
+	touch $@
+
+$(STAMPS)/gplace.done: $(STAMPS)/gplace.hash | $(STAMPS)/floorplan.done
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	touch $@
+
+$(STAMPS)/place.done: $(STAMPS)/place.hash | $(STAMPS)/gplace.done
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	touch $@
+
+$(STAMPS)/cts.done: $(STAMPS)/cts.hash | $(STAMPS)/place.done
+	$(ORFS) do-cts
+	touch $@
+
+$(STAMPS)/route.done: $(STAMPS)/route.hash | $(STAMPS)/cts.done
+	$(ORFS) do-route
+	touch $@
+
+$(STAMPS)/final.done: $(STAMPS)/final.hash | $(STAMPS)/route.done
+	$(ORFS) do-finish
+	touch $@
+
+synth floorplan gplace place cts route final: %: $(STAMPS)/%.done
+
+# CI
+# Global placement of the partition, then its constraints, legality and grid,
+# and the floorplan and scan targets.
+PLATFORM_LIB := $(FLOW_HOME)/platforms/$(PLATFORM)/lib
+SLOW_LIBS = $(PLATFORM_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib $(filter %slow_1p08V_125C.lib,$(SRAM_LIBS))
+FAST_LIBS = $(PLATFORM_LIB)/sg13g2_stdcell_fast_1p32V_m40C.lib $(filter %fast_1p32V_m55C.lib,$(SRAM_LIBS))
+MODES = func shift flow
+
+ci-place: $(STAMPS)/gplace.done
+	for mode in $(MODES); do \
+	  DB=$(RESULTS)/3_3_place_gp.odb SDC=constraints/$(DESIGN).$$mode.sdc \
+	  SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" $(OPENROAD) flow/lib/check_sdc.tcl || exit 1; \
+	done
+	DB=$(RESULTS)/3_3_place_gp.odb $(OPENROAD) flow/lib/check_place.tcl
+	DB=$(RESULTS)/3_3_place_gp.odb CONFIG=$(CONFIG) $(OPENROAD) flow/check_floorplan.tcl
+
+clean:
+	rm -rf $(BUILD)
+
+FORCE:
+
+-include mk/*.mk

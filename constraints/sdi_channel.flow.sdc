@@ -1,0 +1,11 @@
+# The flow times the functional constraints with scan_en and test_mode free.
+# core_clk then also reaches the word clock trees through their root muxes and
+# the scan inputs of every register, so one run repairs the shift paths too.
+source constraints/sdi_channel.func.sdc
+
+unset_case_analysis [get_ports test_mode]
+unset_case_analysis [get_ports scan_en]
+
+# TEST CONTROLS
+set_input_delay {*}$core_outside -max 4.35 [get_ports {scan_en test_mode}]
+set_input_delay {*}$core_outside -min 0.0 [get_ports {scan_en test_mode}]

@@ -1,0 +1,192 @@
+Integration
+===========
+
+The gateway core is delivered as one hardened top level (``sdi_gateway``) that places four copies of one
+hardened channel partition (``sdi_channel``). The chip sees only the top level's pins. The partition views are
+delivered as well, because the top's GDS and netlist refer to the partition as a macro.
+
+Hand-off views
+--------------
+
+The Makefile builds every view from a clean checkout with the installed tools.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - view
+     - use
+   * - ``sdi_channel``
+     - GDS
+     - merged into the chip layout under each ``u_channel`` instance
+   * - ``sdi_channel``
+     - LEF abstract
+     - pins, obstructions and supply pins on TopMetal1 and Metal5 for placement and routing above it
+   * - ``sdi_channel``
+     - Liberty at the slow (1.08 V, 125 °C), typical and fast (1.32 V, -55 °C) corners
+     - timing model of the partition at its pins
+   * - ``sdi_channel``
+     - netlist
+     - equivalence and gate-level simulation
+   * - ``sdi_channel``
+     - SPEF
+     - parasitics for flat timing across both levels
+   * - ``sdi_gateway``
+     - GDS
+     - the block, with the partitions placed
+   * - ``sdi_gateway``
+     - netlist
+     - equivalence, gate-level simulation and chip timing
+   * - ``sdi_gateway``
+     - SDC for ``func`` and for ``shift``
+     - the block's clocks, port budgets and exceptions in each mode
+
+Figures that rest on an abstract or on a typical-only SRAM model are marked as estimates in the run records.
+
+Clocks
+------
+
+The chip must provide the clocks below at the block's pins. The block builds its own trees from those pins,
+and every clock is asynchronous to the others.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - frequency
+     - pin edge
+     - source
+   * - ``core_clk``
+     - 115 MHz
+     - north, mid-block
+     - chip PLL
+   * - ``rx_wclk0`` to ``rx_wclk3``
+     - 74.25 or 74.176 MHz
+     - south, at each channel
+     - recovered by each deserializer
+   * - ``tx_wclk0`` to ``tx_wclk3``
+     - 74.25 or 74.176 MHz
+     - south, at each channel
+     - the chip's synthesizer, steered by ``freq{N}_word`` by up to 100 ppm
+   * - ``fs_clk``
+     - 133 MHz
+     - north, mid-block
+     - frame-store fabric
+   * - ``ring_clk``
+     - 25 MHz
+     - north
+     - register ring
+   * - ``scan_clk``
+     - 25 MHz
+     - north
+     - tester, ``shift`` only
+
+* The constraints take 3% of each period as setup uncertainty and 50 ps as hold uncertainty.
+* ``core_clk`` insertion inside the block is at most 5.1 ns from the pin, with at most 0.6 ns of skew over both
+  levels. Other clocks have at most 2.7 ns insertion and 0.5 ns skew.
+* The synthesizer takes ``freq{N}_word`` (signed, units of 2^-32, clamped to ±429,497) when ``freq{N}_valid``
+  is high, and keeps it until the next one.
+
+Resets and test
+---------------
+
+Every reset is active low and asynchronous. The block synchronizes each release inside, so the chip needs no
+reset synchronizer of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - domain
+     - minimum length
+   * - ``rst_core_n``
+     - ``core_clk``, both levels
+     - 120 ns
+   * - ``rst_rx0_n`` to ``rst_rx3_n``
+     - ``rx_wclk`` of channel N
+     - 41 ns
+   * - ``rst_tx0_n`` to ``rst_tx3_n``
+     - ``tx_wclk`` of channel N
+     - 41 ns
+   * - ``rst_fs_n``
+     - ``fs_clk``
+     - 23 ns
+   * - ``rst_ring_n``
+     - ``ring_clk``
+     - 120 ns
+
+* The lengths hold while the clocks run. A reset may be asserted with its clock stopped, and it must then be
+  held for its length after the clock starts.
+* Each reset can be used alone. A deserializer that loses lock should hold its ``rst_rx{N}_n``, and a
+  synthesizer that is being retuned its ``rst_tx{N}_n``.
+* In ``func``, ``test_mode`` and ``scan_en`` are held low. In ``shift`` both are high, ``scan_clk`` runs, and
+  the reset pins drive the flops directly.
+* ``scan_in[37:0]`` and ``scan_out[37:0]`` carry 38 chains. Bits 0 to 5 are the top's, and bits 6 + 8N to
+  13 + 8N are channel N's.
+
+Port budgets
+------------
+
+Every minimum delay is 0 ns, since the neighbours give no hold figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - clock
+     - budget (max)
+     - reference
+   * - south
+     - ``sdi_rx{N}_data``, ``sdi_rx{N}_valid``
+     - ``rx_wclk{N}``
+     - 5.4 ns input delay
+     - clock pin
+   * - south
+     - ``sdi_tx{N}_data``
+     - ``tx_wclk{N}``
+     - 5.4 ns output delay
+     - clock pin
+   * - north
+     - ``pkt_tx_*`` out, ``pkt_tx_ready`` in
+     - ``core_clk``
+     - 3.8 ns
+     - mean arrival
+   * - north
+     - ``pkt_rxa_*``, ``pkt_rxb_*`` in, their ``ready`` out
+     - ``core_clk``
+     - 3.8 ns
+     - mean arrival
+   * - north
+     - ``freq{N}_word``, ``freq{N}_valid``
+     - ``core_clk``
+     - 4.2 ns output delay
+     - mean arrival
+   * - west
+     - ``fs_in``
+     - ``fs_clk``
+     - 3.4 ns
+     - mean arrival
+   * - east
+     - ``fs_out``
+     - ``fs_clk``
+     - 3.4 ns
+     - mean arrival
+   * - west, east
+     - ``ring_in_*``, ``ring_out_*``
+     - ``ring_clk``
+     - 16 ns
+     - mean arrival
+
+The south ports are timed against the clock as it arrives at our pin, because the SerDes launches and captures
+with that clock, so the block's own tree insertion counts against it. The frame-store bus has exactly two
+``fs_clk`` register stages between ``fs_in`` and ``fs_out`` and no logic, so the fabric sees a fixed latency
+of two cycles. The register ring forwards other nodes' frames with a fixed latency of four ``ring_clk``
+cycles.
+
+Power
+-----
+
+The top's grid is on TopMetal2 and joins each partition's TopMetal1 supply pins. The static IR drop limit of
+3% per rail is shared as 1.5% inside a partition and 1.5% in the top, both measured from the block's supply
+pins.

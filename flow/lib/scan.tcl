@@ -1,0 +1,197 @@
+# SCAN REPLACEMENT AND STITCHING
+# OpenROAD's own stitcher adds no lockup latch where a chain changes clock
+# tree, so chains are built here from the placed registers.
+
+set ::scan_flop sg13g2_sdfrbpq_1
+set ::scan_lockup sg13g2_dllrq_1
+set ::scan_tie sg13g2_tiehi
+set ::scan_unloaded 0
+
+proc scan_replace_registers {} {
+  set_dont_use $::env(DONT_USE_CELLS)
+  scan_replace
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_*df* $master] && $master ne $::scan_flop} {
+      error "register [$inst getName] is $master after scan replacement"
+    }
+  }
+}
+
+# The port or the cell (a clock mux) at the root of the tree that clocks an
+# instance pin. Buffers, inverters and clock gates belong to the tree.
+proc scan_clock_root {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} { set driver $candidate; break }
+    }
+    if {$driver eq ""} { return [$net getName] }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^sg13g2_(buf|inv|slgcp|lgcp)_} $master -> kind]} {
+      set pin [expr {$kind in {slgcp lgcp} ? "CLK" : "A"}]
+      set net [[$inst findITerm $pin] getNet]
+    } else {
+      return [$inst getName]
+    }
+  }
+  return ""
+}
+
+proc scan_location {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Registers of one tree in a serpentine through horizontal stripes, starting
+# at the south edge.
+proc scan_serpentine {insts stripe} {
+  set keyed {}
+  foreach inst $insts {
+    lassign [scan_location $inst] x y
+    set row [expr {$y / $stripe}]
+    set key [expr {$row % 2 ? -$x : $x}]
+    lappend keyed [list $row $key $inst]
+  }
+  set order {}
+  foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+    lappend order [lindex $item 2]
+  }
+  return $order
+}
+
+proc scan_is_first_stage {inst} {
+  return [regexp {(sync|reset)_stage1} [$inst getName]]
+}
+
+proc scan_connect {inst pin net} {
+  set iterm [$inst findITerm $pin]
+  if {[$iterm getNet] ne "NULL"} { $iterm disconnect }
+  $iterm connect $net
+}
+
+proc scan_output_net {block inst} {
+  set iterm [$inst findITerm Q]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "scan_q_[incr ::scan_unloaded]"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# Stitch every scan register into count chains between scan_in[i] and
+# scan_out[i]. Chains are cut from one order (tree by tree, each tree in a
+# serpentine) so that each covers a compact area and changes tree rarely. A
+# lockup latch on the clock of the register before each change of tree holds
+# the data for half a cycle. The chain order is written to report.
+proc scan_stitch {count report} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set lockup_master [$db findMaster $::scan_lockup]
+  set tie_master [$db findMaster $::scan_tie]
+
+  set trees [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $::scan_flop} continue
+    dict lappend trees [scan_clock_root [$inst findITerm CLK]] $inst
+  }
+
+  # Small trees first, so the word clock registers share the south chains.
+  set die [$block getDieArea]
+  set stripe [expr {([$die yMax] - [$die yMin]) / (2 * $count)}]
+  set order {}
+  set tree_of [dict create]
+  set sizes {}
+  dict for {root insts} $trees { lappend sizes [list [llength $insts] $root] }
+  foreach item [lsort -integer -index 0 $sizes] {
+    set root [lindex $item 1]
+    foreach inst [scan_serpentine [dict get $trees $root] $stripe] {
+      lappend order $inst
+      dict set tree_of $inst $root
+    }
+  }
+
+  set total [llength $order]
+  set chains {}
+  for {set i 0} {$i < $count} {incr i} {
+    set first [expr {$i * $total / $count}]
+    set last [expr {($i + 1) * $total / $count - 1}]
+    set chain [lrange $order $first $last]
+
+    # A chain never ends on the first stage of a synchronizer.
+    set end [expr {[llength $chain] - 1}]
+    set swap $end
+    while {$swap > 0 && [scan_is_first_stage [lindex $chain $swap]]} { incr swap -1 }
+    if {$swap != $end} {
+      set moved [lindex $chain $swap]
+      set chain [lreplace $chain $swap $swap]
+      lappend chain $moved
+    }
+    lappend chains $chain
+  }
+
+  set scan_en [[$block findBTerm scan_en] getNet]
+  set out [open $report w]
+  set lockups 0
+  for {set i 0} {$i < $count} {incr i} {
+    set chain [lindex $chains $i]
+    set previous ""
+    set net [[$block findBTerm "scan_in\[$i\]"] getNet]
+    puts -nonewline $out "chain $i scan_in\[$i\]"
+    foreach inst $chain {
+      if {$previous ne "" && [dict get $tree_of $previous] ne [dict get $tree_of $inst]} {
+        set name "scan_lockup_${i}_$lockups"
+        set latch [odb::dbInst_create $block $lockup_master $name]
+        set tie [odb::dbInst_create $block $tie_master "${name}_tie"]
+        set high [odb::dbNet_create $block "${name}_high"]
+        [$tie findITerm L_HI] connect $high
+        [$latch findITerm RESET_B] connect $high
+        [$latch findITerm GATE_N] connect [[$previous findITerm CLK] getNet]
+        [$latch findITerm D] connect $net
+        set net [odb::dbNet_create $block "${name}_q"]
+        [$latch findITerm Q] connect $net
+        lassign [scan_location $previous] x y
+        foreach placed [list $latch $tie] {
+          $placed setLocation $x $y
+          $placed setPlacementStatus PLACED
+        }
+        puts -nonewline $out " $name"
+        incr lockups
+      }
+      scan_connect $inst SCD $net
+      scan_connect $inst SCE $scan_en
+      set net [scan_output_net $block $inst]
+      puts -nonewline $out " [$inst getName]"
+      set previous $inst
+    }
+
+    # The RTL ties scan_out low until this point.
+    set port [$block findBTerm "scan_out\[$i\]"]
+    set old [$port getNet]
+    $port connect $net
+    if {$old ne "NULL" && [llength [$old getBTerms]] == 0} {
+      set loads 0
+      set ties {}
+      foreach iterm [$old getITerms] {
+        if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+          lappend ties [$iterm getInst]
+        } else {
+          incr loads
+        }
+      }
+      if {$loads == 0} {
+        foreach tie $ties { odb::dbInst_destroy $tie }
+        odb::dbNet_destroy $old
+      }
+    }
+    puts $out " scan_out\[$i\]"
+  }
+  close $out
+  puts [format "scan: %d registers in %d chains, %d lockup latches" $total $count $lockups]
+}

@@ -1,0 +1,75 @@
+export DESIGN_NAME = sdi_channel
+export PLATFORM = ihp-sg13g2
+export NUM_CORES = 8
+
+PROJECT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+export PROJECT_DIR = $(PROJECT)
+SRAM := RM_IHPSG13_1P_512x64_c2_bm_bist
+
+# SYNTHESIS
+export SDC_FILE = $(PROJECT)/constraints/sdi_channel.flow.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 8695
+
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(SRAM).lef
+export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/$(SRAM).gds
+# The SRAM's Liberty comes from the build folder, with its output load limit
+# given in pF (see the Makefile).
+export ADDITIONAL_SLOW_LIBS = $(WORK_HOME)/lib/$(SRAM)_slow_1p08V_125C.lib
+export ADDITIONAL_FAST_LIBS = $(WORK_HOME)/lib/$(SRAM)_fast_1p32V_m55C.lib
+export ADDITIONAL_TYP_LIBS = $(WORK_HOME)/lib/$(SRAM)_typ_1p20V_25C.lib
+export CORNERS = slow fast
+
+# Map against the slow corner, where the period has to be met.
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# Keep the units as modules so that their cells carry the unit's name.
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 400
+
+# The area script maps for delay and gives faster logic on this kit.
+export ABC_AREA = 1
+
+# Every register maps to sg13g2_dfrbpq_1, which scan replaces one for one with
+# sg13g2_sdfrbpq_1. The platform adds its own list to this one.
+export DONT_USE_CELLS = sg13g2_dfrbp_1 sg13g2_dfrbpq_2 \
+	sg13g2_sdfrbp_1 sg13g2_sdfrbp_2 sg13g2_sdfrbpq_2 sg13g2_sdfbbp_1
+
+# FLOORPLAN
+# The die height is set from the netlist's area in floorplan.tcl. These are
+# the plan's figures, which the floorplan replaces.
+export DIE_AREA = 0 0 1030 1950
+export CORE_AREA = 4.8 3.78 1025.28 1946.7
+
+export REMOVE_ABC_BUFFERS = 1
+export POST_FLOORPLAN_TCL = $(PROJECT)/flow/sdi_channel/floorplan.tcl
+export MAKE_TRACKS = $(PROJECT)/flow/lib/tracks.tcl
+export FASTROUTE_TCL = $(PROJECT)/flow/lib/fastroute.tcl
+export PDN_TCL = $(PROJECT)/flow/sdi_channel/pdn.tcl
+
+# Standard-cell area at the routed stage over the core less macros and halos.
+# The tree, repair and hold padding add about 15% to the placed area, so the
+# floorplan sizes the die for the placed area at 53 / 1.15 = 46%.
+export UTILIZATION_TARGET = 53
+export UTILIZATION_GROWTH = 1.15
+
+export SCAN_CHAINS = 8
+
+# PLACEMENT
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT)/flow/sdi_channel/scan.tcl
+export PRE_IO_PLACEMENT_TCL = $(PROJECT)/flow/sdi_channel/pins.tcl
+export IO_PLACER_H = Metal3
+export IO_PLACER_V = Metal4
+
+# CLOCK TREE
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT)/flow/sdi_channel/clock.tcl
+export HOLD_SLACK_MARGIN = 0.05
+
+# ROUTING
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# FINISHING

@@ -1,0 +1,124 @@
+source $::env(PROJECT_DIR)/flow/lib/scan.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set sram_master RM_IHPSG13_1P_512x64_c2_bm_bist
+
+# SCAN FLOPS
+# Swapped before the power grid exists, since scan_replace crashes on this kit
+# once the grid is built.
+scan_replace_registers
+
+# SRAM ROLES
+# The bank and staging wrappers are named in the RTL. Each holds one macro.
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $sram_master} continue
+  set name [$inst getName]
+  if {[regexp {(?:^|/)u_bank([0-3])/} $name -> bank]} {
+    dict set srams bank$bank $inst
+  } elseif {[regexp {(?:^|/)u_staging/} $name]} {
+    dict set srams staging $inst
+  } else {
+    error "SRAM $name is neither a bank nor the staging memory"
+  }
+}
+foreach role {bank0 bank1 bank2 bank3 staging} {
+  if {![dict exists $srams $role]} { error "no SRAM instance for $role" }
+}
+if {[dict size $srams] != 5} { error "expected five SRAMs, found [dict size $srams]" }
+
+set master [[dict get $srams staging] getMaster]
+set sram_width [expr {double([$master getWidth]) / $dbu}]
+set sram_height [expr {double([$master getHeight]) / $dbu}]
+
+# DIE SIZE
+# The width is the plan's 1030 um, four partitions and three 40 um channels
+# across the die. The height brings the placed cells to the utilization the
+# flow settings ask for, over the core less the macros and their halos.
+set halo 10.0
+set channel 110.0
+set die_width 1030.0
+set margin_x 4.8
+set margin_y 3.78
+set row_height 3.78
+
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set m [$inst getMaster]
+  if {[$m isBlock]} continue
+  set cell_area [expr {$cell_area + double([$m getWidth]) * [$m getHeight] / $dbu / $dbu}]
+}
+set placed_utilization [expr {$::env(UTILIZATION_TARGET) / 100.0 / $::env(UTILIZATION_GROWTH)}]
+set sram_area [expr {5 * $sram_width * $sram_height}]
+set halo_area [expr {5 * $sram_width * $halo}]
+set core_width [expr {$die_width - 2 * $margin_x}]
+set core_needed [expr {$cell_area / $placed_utilization + $sram_area + $halo_area}]
+set core_rows [expr {int(ceil($core_needed / $core_width / $row_height))}]
+set core_height [expr {$core_rows * $row_height}]
+set die_height [expr {$core_height + 2 * $margin_y}]
+
+set column_height [expr {5 * $sram_height + 2 * $channel + $halo}]
+if {$core_height < $column_height + 100} {
+  error "core height $core_height um leaves under 100 um beside the SRAM column"
+}
+puts [format "floorplan: %.0f um2 of cells, die %.2f x %.2f um" $cell_area $die_width $die_height]
+
+initialize_floorplan \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin_x $margin_y [expr {$die_width - $margin_x}] [expr {$die_height - $margin_y}]] \
+  -site $::env(PLACE_SITE)
+source $::env(MAKE_TRACKS)
+
+# SRAM COLUMN
+# One column against the west edge, pin edges facing logic. From south to
+# north: the south band, bank 3 (MX) and bank 2 (R0) across the first
+# channel, bank 1 (MX) and bank 0 (R0) across the second, the staging SRAM
+# (MX) facing the north band. The south band holds the SDI front and back
+# end, playout and the DPLL, and gets the height their cells need.
+set south_units {u_sdi_rx_front u_sdi_tx_back u_playout* u_played_counter u_dpll}
+set south_area 0.0
+foreach inst [$block getInsts] {
+  set unit [lindex [split [$inst getName] /] 0]
+  foreach pattern $south_units {
+    if {[string match $pattern $unit]} {
+      set m [$inst getMaster]
+      set south_area [expr {$south_area + double([$m getWidth]) * [$m getHeight] / $dbu / $dbu}]
+      break
+    }
+  }
+}
+set south_band [expr {max(100.0, $south_area / $placed_utilization / $core_width)}]
+set south_band [expr {ceil($south_band / $row_height) * $row_height}]
+
+set x $margin_x
+set y [expr {$margin_y + $south_band}]
+set layout [list \
+  bank3 MX 0.0 \
+  bank2 R0 $channel \
+  bank1 MX 0.0 \
+  bank0 R0 $channel \
+  staging MX 0.0]
+set keepouts {}
+set previous_top $y
+foreach {role orient gap} $layout {
+  set inst [dict get $srams $role]
+  set y [expr {$previous_top + $gap}]
+  $inst setOrient $orient
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus FIRM
+  set top [expr {$y + $sram_height}]
+
+  # Halo on the pin edge only: the bottom edge at R0, the top edge at MX.
+  if {$orient eq "R0"} {
+    lappend keepouts [list $x [expr {$y - $halo}] [expr {$x + $sram_width}] $y]
+  } else {
+    lappend keepouts [list $x $top [expr {$x + $sram_width}] [expr {$top + $halo}]]
+  }
+  puts [format "floorplan: %-7s %s at (%.2f, %.2f)" $role $orient $x $y]
+  set previous_top $top
+}
+
+foreach box $keepouts {
+  create_blockage -region $box
+}

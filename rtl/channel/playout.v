@@ -1,0 +1,321 @@
+// Playout control: slot release on time or by FIFO space, jitter buffer reads, word queue.
+module playout (
+  input  wire         clk,
+  input  wire         rst_n,
+  input  wire         scan_en,
+
+  input  wire [31:0]  media_time,
+  input  wire [31:0]  playout_delay,
+  input  wire [21:0]  frame_words,
+
+  input  wire         acquired,
+  input  wire         acquire,
+  input  wire [2:0]   head_slot,         // next playout sequence number mod 8
+  input  wire [7:0]   slot_full,
+  input  wire [7:0]   slot_marker,
+  input  wire [255:0] slot_timestamp,
+  output reg          slot_release,
+
+  output reg          read,
+  output reg  [2:0]   read_slot,
+  output reg  [7:0]   read_index,
+  input  wire [1:0]   read_bank,         // bank the reader owns in the next cycle
+  input  wire         read_valid,
+  input  wire [63:0]  read_data,
+
+  output wire         fifo_write,
+  output wire [19:0]  fifo_data,
+  input  wire         fifo_full,
+  input  wire         tx_running,
+
+  output wire         sample_valid,
+  output wire [31:0]  sample_target,
+  output reg          fill_event
+);
+
+  localparam [7:0] LAST_INDEX = 8'd171;
+
+  // RESTART
+  reg acquired_delayed;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      acquired_delayed <= 1'b0;
+    else
+      acquired_delayed <= acquired;
+  end
+
+  wire restart = acquire | (acquired_delayed & ~acquired);
+
+  // DUE CHECK
+  // Finds the first full slot from the head on and asks whether media_time
+  // has reached its timestamp plus the playout delay. A missing head is due
+  // when a later slot is, since timestamps rise with the sequence number.
+  wire [15:0] full_twice   = {slot_full, slot_full};
+  wire [7:0]  rotated_full = full_twice[{1'b0, head_slot} +: 8];
+  reg  [2:0]  first_offset;
+
+  always @(*) begin
+    casez (rotated_full)
+      8'b???????1: first_offset = 3'd0;
+      8'b??????10: first_offset = 3'd1;
+      8'b?????100: first_offset = 3'd2;
+      8'b????1000: first_offset = 3'd3;
+      8'b???10000: first_offset = 3'd4;
+      8'b??100000: first_offset = 3'd5;
+      8'b?1000000: first_offset = 3'd6;
+      default:     first_offset = 3'd7;
+    endcase
+  end
+
+  reg [2:0]  candidate_slot;
+  reg        candidate_found;
+  reg [31:0] candidate_time;
+  reg        candidate_time_found;
+  reg [31:0] due_time;
+  reg        due_time_found;
+  reg        early;                    // media_time is still before due_time
+  reg        due_found;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      candidate_found      <= 1'b0;
+      candidate_time_found <= 1'b0;
+      due_time_found       <= 1'b0;
+      due_found            <= 1'b0;
+    end else begin
+      candidate_found      <= (slot_full != 8'd0);
+      candidate_time_found <= candidate_found;
+      due_time_found       <= candidate_time_found;
+      due_found            <= due_time_found;
+    end
+  end
+
+  always @(posedge clk) begin
+    candidate_slot <= head_slot + first_offset;
+    candidate_time <= slot_timestamp[{candidate_slot, 5'd0} +: 32];
+    due_time       <= candidate_time + playout_delay;
+    early          <= ($signed(media_time - due_time) < 32'sd0);
+  end
+
+  wire head_due = due_found & ~early;
+
+  // SETTLE
+  // After a release or restart the slot table shows the new head within
+  // three cycles, and the due check within six.
+  reg [2:0] settle;
+
+  wire settled      = (settle == 3'd0);
+  wire head_settled = (settle <= 3'd4);
+
+  // HEAD SLOT
+  wire head_full   = slot_full[head_slot];
+  wire head_marker = slot_marker[head_slot];
+
+  // MODE
+  // A slot counts as lost only once the unpacker has taken everything before
+  // it, so a late datagram still has until then to complete.
+  // Without paced, slots are released when due and their words counted
+  // silently: during the blanking that follows acquisition, and while the tx
+  // side is in reset. Paced playout starts at the first due slot once a
+  // marker datagram has passed and the tx side is up.
+  reg  paced;
+  reg  aligned;
+  reg  silent;
+  reg  reading;
+  reg  [7:0] read_next_index;
+  reg  [2:0] outstanding;                // queued entries and reads in flight
+  wire       cut_request;
+  wire       fill_busy;
+  wire [2:0] cut_slot;
+  reg  [3:0] read_tags_valid;
+
+  wire reads_in_flight = read | (read_tags_valid != 4'd0);
+  wire room            = (outstanding != 3'd4);
+  wire in_phase        = (read_next_index[1:0] == read_bank);
+
+  wire timed_release   = acquired & ~restart & ~paced & settled & head_due & room &
+                         ~reads_in_flight & ~(aligned & tx_running);
+  wire go_paced        = acquired & ~restart & ~paced & settled & head_due &
+                         aligned & tx_running;
+  wire paced_decide    = acquired & ~restart & paced & ~reading & head_settled & ~silent;
+  wire start_read      = paced_decide & head_full;
+  wire paced_fill      = paced_decide & ~head_full & (outstanding == 3'd0) & ~fill_busy;
+  wire leave_paced     = paced & ~reading & silent;
+  wire cut_read        = reading & cut_request & (cut_slot == read_slot) & ~restart;
+  wire issue           = reading & room & in_phase & ~restart & ~cut_read;
+  wire last_issue      = issue & (read_next_index == LAST_INDEX);
+  wire end_read        = last_issue | cut_read;
+  wire token_push      = timed_release | paced_fill;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      paced      <= 1'b0;
+      aligned    <= 1'b0;
+      silent     <= 1'b0;
+      reading    <= 1'b0;
+      slot_release <= 1'b0;
+      fill_event <= 1'b0;
+      settle     <= 3'd6;
+    end else begin
+      slot_release <= timed_release | paced_fill | end_read;
+      fill_event <= (timed_release & ~head_full) | paced_fill;
+
+      if (restart | timed_release | paced_fill | end_read)
+        settle <= 3'd6;
+      else if (!settled)
+        settle <= settle - 3'd1;
+
+      if (restart) begin
+        paced   <= 1'b0;
+        aligned <= 1'b0;
+        reading <= 1'b0;
+      end else begin
+        if (go_paced)
+          paced <= 1'b1;
+        else if (leave_paced)
+          paced <= 1'b0;
+        if (timed_release & head_full & head_marker)
+          aligned <= 1'b1;
+        if (start_read)
+          reading <= 1'b1;
+        else if (end_read)
+          reading <= 1'b0;
+      end
+
+      if (!tx_running)
+        silent <= 1'b1;
+      else if (go_paced)
+        silent <= 1'b0;
+    end
+  end
+
+  // READ REQUESTS
+  reg [3:0] tag_first;
+  reg [3:0] tag_last;
+  reg [3:0] tag_marker;
+  reg [3:0] tag_audible;
+  reg [11:0] tag_slots;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read            <= 1'b0;
+      read_next_index <= 8'd0;
+      read_tags_valid <= 4'd0;
+    end else begin
+      read <= issue;
+      if (start_read)
+        read_next_index <= 8'd0;
+      else if (issue)
+        read_next_index <= read_next_index + 8'd1;
+      if (restart)
+        read_tags_valid <= 4'd0;
+      else
+        read_tags_valid <= {read_tags_valid[2:0], read};
+    end
+  end
+
+  always @(posedge clk) begin
+    if (start_read)
+      read_slot <= head_slot;
+    read_index  <= read_next_index;
+    tag_first   <= {tag_first[2:0], read_index == 8'd0};
+    tag_last    <= {tag_last[2:0], read_index == LAST_INDEX};
+    tag_marker  <= {tag_marker[2:0], slot_marker[read_slot]};
+    tag_audible <= {tag_audible[2:0], ~silent & tx_running};
+    tag_slots   <= {tag_slots[8:0], read_slot};
+  end
+
+  // WORD QUEUE
+  // Four entries: read words in order, and fill marks for lost or silently
+  // released slots. Tokens wait for reads in flight, which keeps the order.
+  reg [63:0] queue_data [0:3];
+  reg [3:0]  queue_fill;
+  reg [3:0]  queue_first;
+  reg [3:0]  queue_last;
+  reg [3:0]  queue_marker;
+  reg [3:0]  queue_audible;
+  reg [2:0]  queue_slot [0:3];
+  reg [1:0]  queue_read_pointer;
+  reg [1:0]  queue_write_pointer;
+  reg [2:0]  queue_count;
+
+  wire data_push = read_tags_valid[3] & read_valid;
+  wire push      = data_push | token_push;
+  wire pop;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_read_pointer  <= 2'd0;
+      queue_write_pointer <= 2'd0;
+      queue_count         <= 3'd0;
+      outstanding         <= 3'd0;
+      queue_fill          <= 4'd0;
+      queue_first         <= 4'd0;
+      queue_last          <= 4'd0;
+      queue_marker        <= 4'd0;
+      queue_audible       <= 4'd0;
+    end else if (restart) begin
+      queue_read_pointer  <= 2'd0;
+      queue_write_pointer <= 2'd0;
+      queue_count         <= 3'd0;
+      outstanding         <= 3'd0;
+    end else begin
+      if (push) begin
+        queue_write_pointer                <= queue_write_pointer + 2'd1;
+        queue_fill[queue_write_pointer]    <= token_push;
+        queue_first[queue_write_pointer]   <= data_push & tag_first[3];
+        queue_last[queue_write_pointer]    <= data_push & tag_last[3];
+        queue_marker[queue_write_pointer]  <= token_push ? (timed_release & head_full & head_marker) : tag_marker[3];
+        queue_audible[queue_write_pointer] <= token_push ? paced_fill : tag_audible[3];
+      end
+      if (pop)
+        queue_read_pointer <= queue_read_pointer + 2'd1;
+      if (push & ~pop)
+        queue_count <= queue_count + 3'd1;
+      else if (~push & pop)
+        queue_count <= queue_count - 3'd1;
+      if ((issue | token_push) & ~pop)
+        outstanding <= outstanding + 3'd1;
+      else if (~(issue | token_push) & pop)
+        outstanding <= outstanding - 3'd1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (push) begin
+      queue_data[queue_write_pointer] <= token_push ? 64'd0 : read_data;
+      queue_slot[queue_write_pointer] <= token_push ? head_slot : tag_slots[11:9];
+    end
+  end
+
+  // UNPACKER
+  playout_unpacker u_unpacker (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .scan_en       (scan_en),
+    .restart       (restart),
+    .frame_words   (frame_words),
+    .tx_running    (tx_running),
+    .blank_enable  (~paced | silent),
+    .head_target   (due_time),
+    .entry_valid   (queue_count != 3'd0),
+    .entry_data    (queue_data[queue_read_pointer]),
+    .entry_is_fill (queue_fill[queue_read_pointer]),
+    .entry_first   (queue_first[queue_read_pointer]),
+    .entry_last    (queue_last[queue_read_pointer]),
+    .entry_marker  (queue_marker[queue_read_pointer]),
+    .entry_audible (queue_audible[queue_read_pointer]),
+    .entry_slot    (queue_slot[queue_read_pointer]),
+    .entry_pop     (pop),
+    .cut_request   (cut_request),
+    .cut_slot      (cut_slot),
+    .fill_busy     (fill_busy),
+    .fifo_full     (fifo_full),
+    .fifo_write    (fifo_write),
+    .fifo_data     (fifo_data),
+    .sample_valid  (sample_valid),
+    .sample_target (sample_target)
+  );
+
+endmodule

@@ -1,0 +1,296 @@
+  // PLAYOUT MONITOR
+  localparam int MON_OFF = 0;
+  localparam int MON_BLANK = 1;       // blanking until a frame start
+  localparam int MON_START = 2;       // collecting a frame start to find its frame
+  localparam int MON_LOCKED = 3;      // every word against the model
+  localparam int MON_SEARCH = 4;      // finding the position after words were discarded
+
+  int          mon_state [4] = '{default: 0};
+  int          mon_frame [4] = '{default: 0};
+  int          mon_index [4] = '{default: 0};
+  int          mon_expect_frame [4] = '{default: 0};  // -1 when any whole frame may come first
+  realtime     mon_deadline [4] = '{default: 0.0};      // the frame start must come by then, 0 for none
+  int          mon_resync_frame [4] = '{default: 0};  // when the pointer reaches this datagram, blanking follows
+  int          mon_resync_dgram [4] = '{default: 0};
+  int          mon_resync_expect [4] = '{default: 0};
+  logic [19:0] mon_buffer [4][$];
+  longint      mon_checked [4] = '{default: 0};
+  int          mon_frames [4] = '{default: 0};
+  int          mon_errors [4] = '{default: 0};
+  bit          mon_latency_on [4] = '{default: 0};
+  real         mon_latency_tolerance = 0.0;
+  real         mon_latency_min [4] = '{default: 0.0};
+  real         mon_latency_max [4] = '{default: 0.0};
+  real         mon_latency_last [4] = '{default: 0.0};
+  int          mon_latency_count [4] = '{default: 0};
+  logic [31:0] playout_delay [4] = '{default: 0};
+  realtime     mon_start_time [4] = '{default: 0.0};
+  int          mon_reset_edges [4] = '{default: 0};
+  int          mon_after_reset [4] = '{default: 0};   // MON_SEARCH after a tx reset, MON_BLANK after a core reset
+  bit          mon_truncate_ok [4] = '{default: 0};   // playout may stop at any word and blank until the next frame
+  int          mon_truncate_expect [4] = '{default: 0};
+  realtime     mon_truncated_at [4] = '{default: 0.0};
+
+  // DPLL filter with equal shifts: out - acc is twice (e >>> shift)
+  bit          dpll_check [4] = '{default: 0};
+  int          dpll_shift [4] = '{default: 0};
+  longint      dpll_acc [4] = '{default: 0};
+  int          dpll_half [4][$];
+  realtime     dpll_time [4][$];
+  int          dpll_paired [4] = '{default: 0};
+
+  initial mon_latency_tolerance = 210.0;
+
+  function automatic void mon_restart(int n, int state, int expect_frame, realtime deadline);
+    mon_state[n] = state;
+    mon_expect_frame[n] = expect_frame;
+    mon_deadline[n] = deadline;
+    mon_buffer[n].delete();
+    mon_resync_frame[n] = -1;
+  endfunction
+
+  function automatic bit mon_matches(int n, int frame, int index, logic [19:0] value);
+    expected_word_t e;
+    e = rx_model[n].expected(frame, index);
+    return ((value ^ e.value) & e.mask) == 20'h0;
+  endfunction
+
+  function automatic void mon_next(int n);
+    mon_index[n]++;
+    if (mon_index[n] == rx_format[n].frame_words()) begin
+      mon_index[n] = 0;
+      mon_frame[n]++;
+      mon_frames[n]++;
+    end
+  endfunction
+
+  function automatic void mon_latency(int n);
+    int dgram;
+    int key;
+    real latency;
+    if (!mon_latency_on[n])
+      return;
+    for (dgram = 0; dgram < rx_format[n].datagrams_per_frame(); dgram++)
+      if (rx_first_word(dgram) == mon_index[n])
+        break;
+    if (dgram == rx_format[n].datagrams_per_frame())
+      return;
+    key = mon_frame[n] * 256 + dgram;
+    if (!rx_ts_of[n].exists(key) || rx_model[n].is_lost(mon_frame[n], dgram))
+      return;
+    latency = media_now() - real'(rx_ts_of[n][key]) - real'(playout_delay[n]);
+    mon_latency_last[n] = latency;
+    if (mon_latency_count[n] == 0 || latency < mon_latency_min[n])
+      mon_latency_min[n] = latency;
+    if (mon_latency_count[n] == 0 || latency > mon_latency_max[n])
+      mon_latency_max[n] = latency;
+    mon_latency_count[n]++;
+    check(magnitude(latency) <= mon_latency_tolerance,
+          $sformatf("sdi_tx%0d frame %0d datagram %0d played %0.1f ticks off the playout delay",
+                    n, mon_frame[n], dgram, latency));
+    if (dpll_check[n])
+      dpll_pair(n, latency);
+  endfunction
+
+  // the update for this datagram came as its first word entered the playout FIFO
+  function automatic void dpll_pair(int n, real latency);
+    int half;
+    int low;
+    int high;
+    while (dpll_time[n].size() > 0 && $realtime - dpll_time[n][0] > 500.0) begin
+      void'(dpll_time[n].pop_front());
+      void'(dpll_half[n].pop_front());
+      check(dpll_paired[n] == 0, $sformatf("freq%0d: update with no played datagram", n));
+    end
+    if (dpll_time[n].size() == 0) begin
+      check(dpll_paired[n] == 0, $sformatf("freq%0d: no update for a played datagram", n));
+      return;
+    end
+    void'(dpll_time[n].pop_front());
+    half = dpll_half[n].pop_front();
+    low = int'(latency - 9.0) >>> dpll_shift[n];
+    high = int'(latency + 2.0) >>> dpll_shift[n];
+    check(half >= low && half <= high,
+          $sformatf("freq%0d: update took e >>> %0d = %0d, playout was %0.1f ticks late", n, dpll_shift[n], half, latency));
+    dpll_paired[n]++;
+  endfunction
+
+  // position of a run of received words among the source's frames
+  function automatic bit mon_find(int n, output int frame, output int index);
+    int length;
+    length = mon_buffer[n].size();
+    for (int f = rx_frame0[n]; f <= rx_frame[n]; f++)
+      for (int j = 0; j + length <= rx_format[n].frame_words(); j++) begin
+        bit hit;
+        hit = 1'b1;
+        for (int k = 0; k < length && hit; k++)
+          if (!mon_matches(n, f, j + k, mon_buffer[n][k]))
+            hit = 1'b0;
+        if (hit) begin
+          frame = f;
+          index = j + length;
+          return 1'b1;
+        end
+      end
+    return 1'b0;
+  endfunction
+
+  function automatic bit mon_informative(logic [19:0] value);
+    return value != BLANK_WORD && value[19:10] != 10'h3FF && value[19:10] != 10'h000;
+  endfunction
+
+  for (genvar n = 0; n < 4; n++) begin : g_playout_monitor
+    always @(posedge tx_wclk[n]) begin
+      logic [19:0] value;
+      value = sdi_tx_data[n];
+      if (!rst_tx_n[n] || !rst_core_n) begin
+        mon_reset_edges[n]++;
+        if (rst_core_n || mon_reset_edges[n] > 3)
+          check(value == BLANK_WORD, $sformatf("sdi_tx%0d: word %h in reset", n, value));
+        if (mon_state[n] != MON_OFF) begin
+          mon_state[n] = mon_after_reset[n];
+          mon_buffer[n].delete();
+        end
+      end else begin
+        mon_reset_edges[n] = 0;
+        case (mon_state[n])
+          MON_BLANK: begin
+            if (value == 20'hFFFFF) begin
+              mon_state[n] = MON_START;
+              mon_buffer[n].delete();
+              mon_buffer[n].push_back(value);
+              if (mon_deadline[n] > 0)
+                check($realtime <= mon_deadline[n],
+                      $sformatf("sdi_tx%0d: first frame starts %0.0f ns after its deadline", n,
+                                $realtime - mon_deadline[n]));
+            end else begin
+              check(value == BLANK_WORD, $sformatf("sdi_tx%0d: word %h while blanking was expected", n, value));
+            end
+          end
+          MON_START: begin
+            mon_buffer[n].push_back(value);
+            if (mon_buffer[n].size() == 8) begin
+              int frame;
+              int index;
+              if (mon_find(n, frame, index) && index == 8) begin
+                check(mon_expect_frame[n] < 0 || frame == mon_expect_frame[n],
+                      $sformatf("sdi_tx%0d: first frame played is %0d, expected %0d", n, frame, mon_expect_frame[n]));
+                mon_frame[n] = frame;
+                mon_index[n] = 8;
+                mon_state[n] = MON_LOCKED;
+                mon_start_time[n] = $realtime;
+              end else begin
+                fail($sformatf("sdi_tx%0d: frame start followed by words of no whole frame", n));
+                mon_state[n] = MON_SEARCH;
+              end
+              mon_buffer[n].delete();
+            end
+          end
+          MON_LOCKED: begin
+            expected_word_t e;
+            e = rx_model[n].expected(mon_frame[n], mon_index[n]);
+            if (((value ^ e.value) & e.mask) != 20'h0 && mon_truncate_ok[n] && value == BLANK_WORD) begin
+              mon_state[n] = MON_BLANK;
+              mon_expect_frame[n] = mon_truncate_expect[n];
+              mon_truncate_ok[n] = 1'b0;
+              mon_truncated_at[n] = $realtime;
+            end else if (((value ^ e.value) & e.mask) != 20'h0) begin
+              mon_errors[n]++;
+              fail($sformatf("sdi_tx%0d frame %0d word %0d: %h, expected %h (mask %h)",
+                             n, mon_frame[n], mon_index[n], value, e.value, e.mask));
+              mon_state[n] = MON_SEARCH;
+              mon_buffer[n].delete();
+            end else begin
+              mon_checked[n]++;
+              mon_latency(n);
+              mon_next(n);
+              if (mon_resync_frame[n] >= 0 && mon_frame[n] == mon_resync_frame[n] &&
+                  mon_index[n] == rx_first_word(mon_resync_dgram[n])) begin
+                mon_state[n] = MON_BLANK;
+                mon_expect_frame[n] = mon_resync_expect[n];
+                mon_resync_frame[n] = -1;
+              end
+            end
+          end
+          MON_SEARCH: begin
+            if (mon_informative(value))
+              mon_buffer[n].push_back(value);
+            else
+              mon_buffer[n].delete();
+            if (mon_buffer[n].size() == 4) begin
+              int frame;
+              int index;
+              if (mon_find(n, frame, index)) begin
+                mon_frame[n] = frame;
+                mon_index[n] = index;
+                if (mon_index[n] == rx_format[n].frame_words()) begin
+                  mon_index[n] = 0;
+                  mon_frame[n]++;
+                end
+                mon_state[n] = MON_LOCKED;
+              end
+              mon_buffer[n].delete();
+            end
+          end
+          default: ;
+        endcase
+      end
+    end
+  end
+
+  // FREQUENCY WORDS
+  bit      freq_loop [4] = '{default: 0};          // tx_wclk follows the frequency word
+  real     freq_gain [4] = '{default: 0.0};          // scale of the loop for the scaled-offset runs
+  int      freq_count [4] = '{default: 0};
+  int      freq_last [4] = '{default: 0};
+  int      freq_min [4] = '{default: 0};
+  int      freq_max [4] = '{default: 0};
+  longint  freq_last_cycle [4] = '{default: 0};
+  longint  freq_min_spacing [4] = '{default: 0};
+  logic [23:0] freq_held [4] = '{default: 0};
+
+  for (genvar n = 0; n < 4; n++) begin : g_freq_monitor
+    always @(posedge core_clk) begin
+      if (!rst_core_n) begin
+        check(!freq_valid[n] && freq_word[n] == 24'h0, $sformatf("freq%0d active in core reset", n));
+        freq_held[n] = 24'h0;
+      end else begin
+        if (freq_valid[n]) begin
+          int value;
+          value = int'(signed'(freq_word[n]));
+          check(value >= -FREQ_LIMIT && value <= FREQ_LIMIT,
+                $sformatf("freq%0d_word %0d beyond 100 ppm", n, value));
+          if (freq_count[n] > 0 && cycle - freq_last_cycle[n] < freq_min_spacing[n])
+            freq_min_spacing[n] = cycle - freq_last_cycle[n];
+          if (freq_count[n] == 0) begin
+            freq_min[n] = value;
+            freq_max[n] = value;
+            freq_min_spacing[n] = 64'd1 << 40;
+          end
+          if (value < freq_min[n])
+            freq_min[n] = value;
+          if (value > freq_max[n])
+            freq_max[n] = value;
+          freq_count[n]++;
+          freq_last[n] = value;
+          freq_last_cycle[n] = cycle;
+          if (freq_loop[n])
+            tx_period[n] = tx_nominal[n] / (1.0 + freq_gain[n] * real'(value) / 4294967296.0);
+          if ((chan_ctrl[n] & CTRL_DPLL) == 0)
+            check(value == 0, $sformatf("freq%0d_word %0d with the DPLL disabled", n, value));
+          if (dpll_check[n]) begin
+            longint difference;
+            difference = longint'(value) - dpll_acc[n];
+            check(difference % 2 == 0 && value > -FREQ_LIMIT && value < FREQ_LIMIT,
+                  $sformatf("freq%0d_word %0d after integrator %0d breaks the filter", n, value, dpll_acc[n]));
+            dpll_acc[n] = dpll_acc[n] + difference / 2;
+            dpll_half[n].push_back(int'(difference / 2));
+            dpll_time[n].push_back($realtime);
+          end
+        end else begin
+          check(freq_word[n] == freq_held[n], $sformatf("freq%0d_word changed without freq%0d_valid", n, n));
+        end
+        freq_held[n] = freq_word[n];
+      end
+    end
+  end

@@ -1,0 +1,34 @@
+  // REPORTING
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 30)
+      $display("%0.1f ns BENCH FAIL: %s", $realtime, message);
+  endfunction
+
+  function automatic void check(bit condition, string message);
+    checks++;
+    if (!condition)
+      fail(message);
+  endfunction
+
+  function automatic void note(string message);
+    $display("%0.1f ns %s", $realtime, message);
+  endfunction
+
+  task automatic finish_run();
+    $display("checks %0d, errors %0d", checks, errors);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors", errors);
+    $finish;
+  endtask
+
+  real watchdog_ns = 3.0e6;
+
+  initial begin
+    wait (clocks_ready);
+    #(watchdog_ns);
+    fail($sformatf("watchdog after %0.0f ns", watchdog_ns));
+    finish_run();
+  end

@@ -1,0 +1,1132 @@
+  // RUNS
+  initial begin
+    bench_init();
+    case (test_name)
+      "workload": run_workload();
+      "framing": run_framing();
+      "tx_stall": run_tx_stall();
+      "rx_copies": run_rx_copies();
+      "rx_loss": run_rx_loss();
+      "dpll": run_dpll();
+      "deskew": run_deskew();
+      "registers": run_registers();
+      "resets": run_resets();
+      "reset_sweep": run_reset_sweep();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+  // COMMON STEPS
+  function automatic real ticks_to_ns(real ticks);
+    return ticks * core_period / media_ticks_per_cycle;
+  endfunction
+
+  function automatic real datagram_ns(int n);
+    return real'(PAYLOAD_BITS) / 20.0 * rx_word_period[n];
+  endfunction
+
+  task automatic bring_up(bit [3:0] tx_mask, bit [3:0] rx_mask, int extra_ctrl);
+    power_on();
+    for (int n = 0; n < 4; n++)
+      tx_fresh[n] = 1'b1;
+    for (int n = 0; n < 4; n++)
+      if (rx_mask[n])
+        configure_match(n);
+    for (int n = 0; n < 4; n++)
+      if (tx_mask[n] || rx_mask[n])
+        configure_channel(n, (tx_mask[n] ? CTRL_TX : 0) | (rx_mask[n] ? CTRL_RX : 0) | extra_ctrl);
+    check_media_time();
+  endtask
+
+  task automatic start_link(int n, int frame);
+    link_begin(n, frame, $realtime + real'(random.range(0, 400)));
+    tx_watch(n);
+  endtask
+
+  // the first frame played is the one after the first marker datagram played
+  task automatic start_source(int n, int frame, logic [15:0] seq);
+    rx_begin(n, frame, seq, 0.0);
+    expect_acquisitions[n]++;
+    mon_latency_on[n] = 1'b1;
+    mon_restart(n, MON_BLANK, frame + 1,
+                rx_time_of(n, frame + 1, 0) + ticks_to_ns(real'(playout_delay[n])) + datagram_ns(n) + 3000.0);
+  endtask
+
+  task automatic start_source_at(int n, int frame, int dgram, logic [15:0] seq);
+    rx_begin_at(n, frame, dgram, seq, 0.0);
+    expect_acquisitions[n]++;
+    mon_latency_on[n] = 1'b1;
+    mon_restart(n, MON_BLANK, frame + 1,
+                rx_time_of(n, frame + 1, 0) + ticks_to_ns(real'(playout_delay[n])) + datagram_ns(n) + 3000.0);
+  endtask
+
+  task automatic start_streams(bit [3:0] tx_mask, bit [3:0] rx_mask, int first_frame);
+    for (int n = 0; n < 4; n++) begin
+      if (tx_mask[n])
+        start_link(n, first_frame);
+      if (rx_mask[n])
+        start_source(n, first_frame, 16'(random.next()));
+    end
+  endtask
+
+  task automatic stop_streams(bit [3:0] tx_mask, bit [3:0] rx_mask);
+    for (int n = 0; n < 4; n++)
+      if (rx_mask[n])
+        rx_on[n] = 1'b0;
+    links_stop_at_frame_end(tx_mask);
+    wait (rx_queue_a.size() == 0 && rx_queue_b.size() == 0 && !rx_active[0] && !rx_active[1]);
+    wait_ns(ticks_to_ns(1400.0));
+  endtask
+
+  task automatic wait_played_frames(int n, int frames);
+    int target;
+    target = mon_frames[n] + frames;
+    while (mon_frames[n] < target)
+      @(posedge tx_wclk[n]);
+  endtask
+
+  task automatic wait_tx_datagrams(int n, int count);
+    int target;
+    target = tx_seen[n] + count;
+    while (tx_seen[n] < target)
+      @(posedge core_clk);
+  endtask
+
+  task automatic wait_rx_position(int n, int frame, int dgram);
+    while (!(rx_frame[n] > frame || (rx_frame[n] == frame && rx_dgram[n] >= dgram)))
+      @(posedge core_clk);
+  endtask
+
+  // both copies' headers reached the slot table
+  function automatic int both_headers(int n, logic [15:0] first, logic [15:0] last);
+    int count;
+    rx_plan_t plan;
+    count = 0;
+    for (logic [16:0] seq = {1'b0, first}; seq != {1'b0, last} + 17'd1; seq++) begin
+      plan = rx_plan[n].exists(int'(seq[15:0])) ? rx_plan[n][int'(seq[15:0])] : '0;
+      if (!plan.lose_a && !plan.lose_b && rx_delay_a[n] >= 0 && rx_delay_b[n] >= 0)
+        count++;
+      if (seq[15:0] == last)
+        break;
+    end
+    return count;
+  endfunction
+
+  // WORKLOAD
+  // Four links at 74.25 MHz, every channel packing and playing, both RX paths
+  // carrying a copy of every datagram, pkt_tx_ready high. The load is taken
+  // over whole frames of link 0, so every channel sends the same number of
+  // datagrams inside the window.
+  task automatic run_workload();
+    logic [31:0] value;
+    int frame;
+    watchdog_ns = 1.2e6;
+    bring_up(4'hF, 4'hF, CTRL_DPLL);
+    start_streams(4'hF, 4'hF, 0);
+    for (int n = 0; n < 4; n++) begin
+      freq_loop[n] = 1'b1;
+      tx_nominal[n] = 13.468;
+    end
+
+    wait (tx_locked[0] && tx_locked[1] && tx_locked[2] && tx_locked[3]);
+    frame = link_frame[0] + 1;
+    wait (link_frame[0] == frame);
+    tx_window_words = 0;
+    tx_window_cycles = 0;
+    tx_window_on = 1'b1;
+    wait (link_frame[0] == frame + 4);
+    tx_window_on = 1'b0;
+    $display("FIGURE tx_load_pct %0.2f", 100.0 * real'(tx_window_words) / real'(tx_window_cycles));
+    check(100.0 * real'(tx_window_words) / real'(tx_window_cycles) >= 83.0, "TX load below 83 percent");
+
+    for (int n = 0; n < 4; n++)
+      check(mon_state[n] == MON_LOCKED && mon_frames[n] >= 2,
+            $sformatf("sdi_tx%0d has played %0d whole frames", n, mon_frames[n]));
+    stop_streams(4'hF, 4'hF);
+    for (int n = 0; n < 4; n++) begin
+      report_high_water(n, value);
+      expect_duplicates[n] = rx_generated[n];
+      check_channel_counters(n, 1'b1, 1'b1);
+      $display("channel %0d: %0d datagrams sent, %0d words played, latency %0.1f to %0.1f ticks",
+               n, tx_seen[n], mon_checked[n], mon_latency_min[n], mon_latency_max[n]);
+    end
+    reg_expect(0, TOP_TX_GRANTS, tx_seen[0] + tx_seen[1] + tx_seen[2] + tx_seen[3], '1, "TX_GRANTS");
+    reg_expect(0, TOP_DESKEW_STATUS, 32'hF, '1, "DESKEW_STATUS");
+  endtask
+
+  // FRAMING
+  // The real format's layout in the model, then a small format with a long
+  // zero tail through both directions of channel 0 at 74.176 MHz, and a
+  // FRAME_WORDS longer than the frame on channel 1.
+  task automatic run_framing();
+    sdi_format real_format;
+    logic [31:0] value;
+    int datagrams;
+    int tail;
+    watchdog_ns = 1.0e6;
+
+    real_format = new(2200, 1125, 276);
+    frame_layout(real_format, datagrams, tail);
+    $display("FIGURE frame_datagrams_1080i %0d", datagrams);
+    check(datagrams == 4497 && tail == 2976,
+          $sformatf("1080i59.94 frame packs into %0d datagrams with %0d zero bits", datagrams, tail));
+    check(real_format.frame_words() == 2475000, "1080i59.94 frame length");
+    check(payload_word(real_format, 5, 0, 0, 0) == 64'hFFFFF_00000_00000_B,
+          $sformatf("1080i59.94 frame starts with %h", payload_word(real_format, 5, 0, 0, 0)));
+    check(payload_word(real_format, 5, 0, 4496, 171) == 64'h0 && payload_word(real_format, 5, 0, 4496, 126) == 64'h0 &&
+          (payload_word(real_format, 5, 0, 4496, 125) & 64'hFFFF_FFFF) == 64'h0 &&
+          payload_word(real_format, 5, 0, 4496, 125) != 64'h0,
+          "1080i59.94 marker datagram does not end in 2,976 zero bits");
+    for (int i = 1; i < 6; i++) begin
+      logic [63:0] head;
+      logic [63:0] tail_bits;
+      head = payload_word(real_format, 5, 0, i, 0) >> (44 + (8 * i) % 20);
+      tail_bits = 64'(real_format.word(5, 0, (PAYLOAD_BITS * i) / 20)) & ((64'd1 << (20 - (8 * i) % 20)) - 1);
+      check(head == tail_bits, $sformatf("datagram %0d does not start at bit offset %0d", i, (8 * i) % 20));
+    end
+
+    link_format[0] = new(220, 16, 40);
+    rx_format[0] = link_format[0];
+    rx_model[0] = new(rx_format[0], rx_seed[0]);
+    link_format[1] = link_format[0];
+    rx_period[0] = 13.4815;
+    rx_source_period[0] = 13.4815;
+    tx_period[0] = 13.4815;
+    bring_up(4'b0011, 4'b0001, 0);
+    reg_write(2, CH_FRAME_WORDS, link_format[1].frame_words() + 7);
+    start_streams(4'b0011, 4'b0001, 0);
+    wait_played_frames(0, 4);
+    wait_tx_datagrams(0, 7);
+    stop_streams(4'b0011, 4'b0001);
+    expect_duplicates[0] = rx_generated[0];
+    check_channel_counters(0, 1'b1, 1'b1);
+    report_high_water(0, value);
+    expect_format_errors[1] = tx_frame[1] - tx_first_frame[1];
+    check_channel_counters(1, 1'b1, 1'b0);
+    $display("framing: %0d frames played, %0d datagrams packed", mon_frames[0], tx_seen[0]);
+  endtask
+
+  // TX STALLS
+  // One live link with pkt_tx_ready low for 10 us and toggling, then a long
+  // stall with all four links live, which loses whole datagrams.
+  task automatic run_tx_stall();
+    logic [31:0] value;
+    watchdog_ns = 1.5e6;
+    bring_up(4'hF, 4'h0, 0);
+    start_link(0, 0);
+    wait_tx_datagrams(0, 12);
+    wait_ns(real'(random.range(0, 7000)));
+    pkt_tx_ready = 1'b0;
+    wait_ns(10000.0);
+    pkt_tx_ready = 1'b1;
+    wait_tx_datagrams(0, 4);
+    for (int k = 0; k < 6000; k++) begin
+      @(posedge core_clk);
+      pkt_tx_ready <= random.range(0, 9) < 7;
+    end
+    pkt_tx_ready = 1'b1;
+    wait_tx_datagrams(0, 3);
+    report_high_water(0, value);
+    check(tx_skipped[0] == 0, "a datagram was dropped with one live link");
+    reg_expect(1, CH_TX_DROPPED, 0, '1, "TX_DROPPED 0");
+
+    for (int n = 1; n < 4; n++)
+      start_link(n, 0);
+    wait (tx_locked[1] && tx_locked[2] && tx_locked[3]);
+    for (int n = 0; n < 4; n++)
+      tx_allow_skip[n] = 1'b1;
+    wait_ns(real'(random.range(0, 7000)));
+    pkt_tx_ready = 1'b0;
+    wait_ns(45000.0);
+    pkt_tx_ready = 1'b1;
+    for (int n = 0; n < 4; n++)
+      wait_tx_datagrams(n, 12);
+    stop_streams(4'hF, 4'h0);
+    for (int n = 0; n < 4; n++) begin
+      check(tx_skipped[n] > 0, $sformatf("channel %0d lost nothing in a 45 us stall", n));
+      check_channel_counters(n, 1'b1, 1'b0);
+      $display("channel %0d: %0d datagrams sent, %0d dropped", n, tx_seen[n], tx_skipped[n]);
+    end
+  endtask
+
+  // A AND B COPIES
+  task automatic plan_offset(int n, logic [15:0] seq, int b_after_a);
+    rx_plan_t plan;
+    plan = rx_plan[n].exists(int'(seq)) ? rx_plan[n][int'(seq)] : '0;
+    plan.extra_a = b_after_a < 0 ? -b_after_a : 0;
+    plan.extra_b = b_after_a > 0 ? b_after_a : 0;
+    rx_plan[n][int'(seq)] = plan;
+  endtask
+
+  task automatic run_rx_copies();
+    logic [15:0] first;
+    rx_plan_t plan;
+    int offsets [12] = '{0, 1, 2, 4, -1, -2, -4, 177, 178, 179, 3, -3};
+    int lost;
+    watchdog_ns = 1.5e6;
+    rx_delay_a[0] = 60;
+    rx_delay_b[0] = 60;
+    rx_random_b[0] = 300;
+    first = 16'hFFF0;
+
+    // copies 0 to 179 cycles apart, in both orders, and across the sequence wrap
+    plan_offset(0, first, 0);
+    for (int k = 0; k < 12; k++)
+      plan_offset(0, first + 16'(2 + k), offsets[k]);
+    plan_offset(0, 16'hFFFF, 0);
+    plan_offset(0, 16'h0000, 1);
+    plan_offset(0, 16'h0001, -1);
+
+    // a copy that ends short at word 120, with the other 0, 1 and 3 cycles behind
+    for (int k = 0; k < 3; k++) begin
+      plan = '0;
+      plan.cut_a = 120;
+      plan.extra_b = (k == 2) ? 3 : k;
+      rx_plan[0][int'(first + 16'(20 + k))] = plan;
+    end
+    plan = '0;
+    plan.cut_b = 120;
+    plan.extra_a = 1;
+    rx_plan[0][int'(first + 16'd23)] = plan;
+    plan = '0;
+    plan.cut_a = 120;
+    plan.cut_b = 100;
+    rx_plan[0][int'(first + 16'd24)] = plan;
+    plan = '0;
+    plan.cut_a = 120;
+    plan.extra_b = 300;
+    rx_plan[0][int'(first + 16'd25)] = plan;
+
+    // A stalled for ten datagrams while B carries the stream
+    plan = '0;
+    plan.stall_a = 10 * 852;
+    rx_plan[0][int'(first + 16'd30)] = plan;
+
+    // a burst of late B copies while A loses one datagram
+    plan = '0;
+    plan.stall_b = 10 * 852;
+    rx_plan[0][int'(first + 16'd50)] = plan;
+    plan = '0;
+    plan.lose_a = 1'b1;
+    plan.late_b = 1'b1;
+    rx_plan[0][int'(first + 16'd53)] = plan;
+
+    bring_up(4'h0, 4'h1, 0);
+    start_source(0, 0, first);
+    wait (rx_seq[0] == first + 16'd66);
+    stop_streams(4'h0, 4'h1);
+    lost = 0;
+    for (int f = 0; f < rx_frame[0] + 1; f++)
+      for (int d = 0; d < rx_format[0].datagrams_per_frame(); d++)
+        if (rx_model[0].is_lost(f, d))
+          lost++;
+    check(lost == 2, $sformatf("the bench lost %0d datagrams, planned 2", lost));
+    expect_fill[0] = 2;
+    expect_short[0] = 7;
+    reg_expect(1, CH_RX_DATAGRAMS_A, rx_sent_a[0], '1, "RX_DATAGRAMS_A");
+    reg_expect(1, CH_RX_DATAGRAMS_B, rx_sent_b[0], '1, "RX_DATAGRAMS_B");
+    reg_expect(1, CH_RX_SHORT, expect_short[0], '1, "RX_SHORT");
+    reg_expect(1, CH_PLAYOUT_FILL, expect_fill[0], '1, "PLAYOUT_FILL");
+    reg_expect(1, CH_ACQUISITIONS, 1, '1, "ACQUISITIONS");
+    begin
+      logic [31:0] duplicates;
+      logic [31:0] outside;
+      reg_read(1, CH_RX_DUPLICATES, duplicates);
+      reg_read(1, CH_RX_OUT_OF_WINDOW, outside);
+      // the B copy 300 cycles after a short A claims the freed slot, and the
+      // late B copy of the datagram that A lost falls outside the window
+      check(duplicates + outside == both_headers(0, first, rx_seq[0] - 16'd1) - 1 + 1,
+            $sformatf("RX_DUPLICATES %0d and RX_OUT_OF_WINDOW %0d for %0d second copies",
+                      duplicates, outside, both_headers(0, first, rx_seq[0] - 16'd1)));
+      check(outside > 0, "no late copy fell outside the window");
+    end
+    $display("rx_copies: %0d words played, %0d frames", mon_checked[0], mon_frames[0]);
+  endtask
+
+  // LOSSES AND ACQUISITION
+  task automatic run_rx_loss();
+    logic [15:0] first;
+    rx_plan_t plan;
+    int lose_frame [7] = '{2, 3, 4, 5, 6, 7, 8};
+    int lose_dgram [7] = '{1, 2, 3, 4, 5, 0, 6};
+    logic [31:0] value;
+    realtime deadline;
+    watchdog_ns = 1.8e6;
+    rx_format[0] = new(220, 16, 40);
+    rx_model[0] = new(rx_format[0], rx_seed[0]);
+    playout_delay[0] = 1100;
+    first = 16'h8000;
+
+    // one datagram lost on both paths at every bit phase, at a frame start and a marker
+    for (int k = 0; k < 7; k++) begin
+      plan = '0;
+      plan.lose_a = 1'b1;
+      plan.lose_b = 1'b1;
+      rx_plan[0][int'(first + 16'(lose_frame[k] * 7 + lose_dgram[k] - 3))] = plan;
+    end
+
+    // acquisition in mid-frame
+    bring_up(4'h0, 4'h1, 0);
+    start_source_at(0, 0, 3, first);
+
+    // ten datagrams lost on both paths, then the sequence jumps by 1,000
+    wait_rx_position(0, 10, 3);
+    rx_skip(0, 10);
+    rx_seq[0] = rx_seq[0] + 16'd1000;
+    mon_resync_frame[0] = 10;
+    mon_resync_dgram[0] = 3;
+    mon_resync_expect[0] = 12;
+    deadline = rx_time_of(0, 11, 6) + ticks_to_ns(real'(playout_delay[0])) + 2.0 * datagram_ns(0) + 2000.0;
+    wait (mon_state[0] == MON_BLANK);
+    mon_deadline[0] = deadline;
+    wait (mon_state[0] == MON_LOCKED);
+    reg_expect(1, CH_ACQUISITIONS, 2, '1, "ACQUISITIONS after the jump");
+    reg_expect(1, CH_RX_OUT_OF_WINDOW, 0, '1, "RX_OUT_OF_WINDOW after the jump");
+    reg_read(1, CH_PLAYOUT_FILL, value);
+    check(value >= 7 + 5 && value <= 7 + 11, $sformatf("PLAYOUT_FILL %0d after seven losses and an outage", value));
+
+    // a jump with slots still full: eight headers outside the window and a quiet
+    // time flush the table, and the eighth header acquires
+    reg_write(1, CH_FLUSH_QUIET, 1500);
+    wait_rx_position(0, 15, 2);
+    rx_seq[0] = rx_seq[0] + 16'd3000;
+    mon_truncate_ok[0] = 1'b1;
+    mon_truncate_expect[0] = 16;
+    wait (mon_state[0] == MON_BLANK);
+    wait (mon_state[0] == MON_LOCKED);
+    check(!mon_truncate_ok[0], "playout was never cut by the flush");
+    wait_played_frames(0, 1);
+    stop_streams(4'h0, 4'h1);
+    reg_expect(1, CH_ACQUISITIONS, 3, '1, "ACQUISITIONS after the flush");
+    reg_read(1, CH_RX_OUT_OF_WINDOW, value);
+    check(value == 7 || value == 8, $sformatf("RX_OUT_OF_WINDOW %0d before the flush", value));
+    $display("rx_loss: %0d words played, %0d frames", mon_checked[0], mon_frames[0]);
+  endtask
+
+  // DPLL
+  // Channels 0 and 1 see a source 1% fast and 1% slow with the synthesizer's
+  // gain scaled by 300,000 so that the loop closes within the run. Channel 2
+  // has the same fast source and no DPLL. Channel 3 has a 50 ppm source and
+  // packet delay variation on both paths, at the real scale.
+  task automatic run_dpll();
+    real drift;
+    watchdog_ns = 1.5e6;
+    for (int n = 0; n < 4; n++) begin
+      dpll_gain[n] = (n == 3) ? 32'h0000_0404 : 32'h0;
+      dpll_check[n] = (n != 2);
+      dpll_shift[n] = (n == 3) ? 4 : 0;
+      tx_nominal[n] = 13.468;
+      tx_period[n] = 13.468;
+      freq_loop[n] = (n != 2);
+      freq_gain[n] = (n == 3) ? 1.0 : 3.0e5;
+    end
+    rx_jitter[3] = 400;
+    rx_delay_b[3] = 40;
+    bring_up(4'h0, 4'hB, CTRL_DPLL);
+    configure_match(2);
+    configure_channel(2, CTRL_RX);
+    rx_begin(0, 0, 16'(random.next()), 10000.0);
+    rx_begin(1, 0, 16'(random.next()), -10000.0);
+    rx_begin(2, 0, 16'(random.next()), 10000.0);
+    rx_begin(3, 0, 16'(random.next()), 50.0);
+    for (int n = 0; n < 4; n++) begin
+      expect_acquisitions[n] = 1;
+      mon_latency_on[n] = 1'b1;
+      mon_restart(n, MON_BLANK, 1, 0);
+    end
+    mon_latency_tolerance = 210.0;
+    wait (mon_state[0] == MON_LOCKED && mon_state[1] == MON_LOCKED && mon_state[2] == MON_LOCKED &&
+          mon_state[3] == MON_LOCKED);
+    for (int n = 0; n < 4; n++)
+      clear_counter(n + 1, CH_PLAYOUT_UNDERFLOW);
+    mon_latency_on[2] = 1'b0;
+    wait_played_frames(2, 1);
+    mon_latency_on[2] = 1'b1;
+    mon_latency_count[2] = 0;
+    wait_played_frames(2, 8);
+    drift = mon_latency_last[2] - mon_latency_min[2];
+    $display("FIGURE dpll_off_drift_ticks %0.1f", drift);
+    $display("FIGURE dpll_latency_span_ticks %0.1f", mon_latency_max[0] - mon_latency_min[0]);
+    check(mon_latency_last[2] - mon_latency_max[0] > 40.0,
+          $sformatf("a 1%% fast source without the DPLL drifted only to %0.1f ticks", mon_latency_last[2]));
+    check(freq_last[0] > 50 && freq_last[1] < -50,
+          $sformatf("frequency words %0d and %0d for sources 1%% fast and slow", freq_last[0], freq_last[1]));
+    check(freq_count[2] > 0 && freq_max[2] == 0 && freq_min[2] == 0, "the disabled DPLL sent words other than 0");
+    for (int n = 0; n < 4; n++) begin
+      reg_expect(n + 1, CH_PLAYOUT_UNDERFLOW, 0, '1, $sformatf("PLAYOUT_UNDERFLOW %0d", n));
+      reg_expect(n + 1, CH_PLAYOUT_FILL, 0, '1, $sformatf("PLAYOUT_FILL %0d", n));
+      reg_expect(n + 1, CH_RX_OUT_OF_WINDOW, 0, '1, $sformatf("RX_OUT_OF_WINDOW %0d", n));
+      $display("channel %0d: freq %0d to %0d, last %0d, latency %0.1f to %0.1f, %0d updates paired",
+               n, freq_min[n], freq_max[n], freq_last[n], mon_latency_min[n], mon_latency_max[n], dpll_paired[n]);
+    end
+
+    // a delay step of two million ticks clamps the integrator and the output
+    freq_loop[1] = 1'b0;
+    dpll_check[1] = 1'b0;
+    tx_period[1] = 13.468 / 0.99;
+    mon_latency_on[1] = 1'b0;
+    reg_write(2, CH_PLAYOUT_DELAY, playout_delay[1] + 2000000);
+    wait_played_frames(1, 1);
+    check(freq_last[1] == -FREQ_LIMIT, $sformatf("freq1_word %0d after a delay step of 2,000,000 ticks", freq_last[1]));
+    reg_expect(2, CH_FREQ_WORD, 32'(24'(-FREQ_LIMIT)), '1, "FREQ_WORD 1 at the clamp");
+  endtask
+
+  // DESKEW
+  // Link 3 lags link 0 by exactly DESKEW_DEPTH x 13.5 ns, link 1 by up to that
+  // and link 2 by a random amount, with random clock phases. Quad mode at
+  // 74.176 MHz, then dual mode at 74.25 MHz, each with a link stopped for
+  // 2 us mid-line.
+  task automatic run_deskew();
+    real lag [4];
+    real limit;
+    logic [31:0] value;
+    watchdog_ns = 1.6e6;
+    limit = real'(DESKEW_DEPTH) * 13.5;
+    lag[0] = 0.0;
+    lag[1] = limit - real'(random.range(0, 100));
+    lag[2] = real'(random.range(0, int'(limit)));
+    lag[3] = limit;
+    begin
+      real phase;
+      phase = real'(random.range(0, 13481)) / 1000.0;
+      for (int n = 0; n < 4; n++) begin
+        link_format[n] = new(250, 6, 40);
+        rx_period[n] = 13.4815;
+        rx_phase[n] = phase + lag[n];
+      end
+    end
+    bring_up(4'hF, 4'h0, 0);
+    reg_write(0, TOP_LINK_MODE, 2);
+    link_mode = 2;
+    clear_counter(0, TOP_DESKEW_FLUSHES);
+
+    // every link's words arrive its lag later than link 0's
+    begin
+      real base;
+      base = $realtime + 300.0;
+      for (int n = 0; n < 4; n++) begin
+        link_begin(n, 0, base + lag[n]);
+        tx_watch(n);
+        tx_group[n] = 0;
+      end
+    end
+    for (int n = 0; n < 4; n++)
+      wait_tx_datagrams(n, 9);
+    reg_expect(0, TOP_DESKEW_STATUS, 32'hF, '1, "DESKEW_STATUS in quad mode");
+    reg_expect(0, TOP_DESKEW_FLUSHES, 0, '1, "DESKEW_FLUSHES at the tolerated skew");
+    check(tx_group_checked >= 24, $sformatf("only %0d timestamps compared across the group", tx_group_checked));
+
+    // quad: link 2 stops for 2 us mid-line and resumes at the word the source has reached
+    wait (link_index[2] % 250 == 120);
+    for (int n = 0; n < 4; n++)
+      tx_restart(n, 1, link_frame[n] + 3);
+    link_mute[2] = 1'b1;
+    link_disturbed(2);
+    wait_ns(2000.0);
+    link_mute[2] = 1'b0;
+    for (int n = 0; n < 4; n++)
+      wait_tx_datagrams(n, 7);
+    for (int n = 0; n < 4; n++)
+      check(tx_locked[n], $sformatf("channel %0d has not found a whole frame after the quad flush", n));
+    reg_read(0, TOP_DESKEW_FLUSHES, value);
+    check(value >= 1 && value <= 6, $sformatf("DESKEW_FLUSHES %0d after a stopped link", value));
+    reg_expect(0, TOP_DESKEW_STATUS, 32'hF, '1, "DESKEW_STATUS after the quad flush");
+    for (int n = 0; n < 4; n++)
+      expect_format_errors[n] = 1;
+
+    // dual mode at 74.25 MHz: the mode write flushes every group
+    for (int n = 0; n < 4; n++) begin
+      tx_restart(n, 1, link_frame[n] + 3);
+      tx_ts_chain[n] = 1'b0;
+      tx_group[n] = 1 + n / 2;
+      rx_period[n] = 13.468;
+    end
+    reg_write(0, TOP_LINK_MODE, 1);
+    link_mode = 1;
+    for (int n = 0; n < 4; n++)
+      wait_tx_datagrams(n, 7);
+    clear_counter(0, TOP_DESKEW_FLUSHES);
+    for (int n = 0; n < 4; n++)
+      expect_format_errors[n]++;
+
+    // dual: link 1 stops for 2 us; the 2+3 group keeps running
+    wait (link_index[1] % 250 == 60);
+    for (int n = 0; n < 2; n++)
+      tx_restart(n, 1, link_frame[n] + 3);
+    link_mute[1] = 1'b1;
+    link_disturbed(1);
+    wait_ns(2000.0);
+    link_mute[1] = 1'b0;
+    for (int n = 0; n < 4; n++)
+      wait_tx_datagrams(n, 7);
+    reg_read(0, TOP_DESKEW_FLUSHES, value);
+    check(value >= 1 && value <= 6, $sformatf("DESKEW_FLUSHES %0d after a stopped link in dual mode", value));
+    reg_expect(0, TOP_DESKEW_STATUS, 32'hF, '1, "DESKEW_STATUS in dual mode");
+    expect_format_errors[0]++;
+    expect_format_errors[1]++;
+    stop_streams(4'hF, 4'h0);
+    for (int n = 0; n < 4; n++) begin
+      reg_read(n + 1, CH_TX_FORMAT_ERRORS, value);
+      check(value >= expect_format_errors[n] - 1 && value <= expect_format_errors[n],
+            $sformatf("TX_FORMAT_ERRORS %0d reads %0d, expected %0d", n, value, expect_format_errors[n]));
+      reg_expect(n + 1, CH_TX_DATAGRAMS, tx_seen[n], '1, $sformatf("TX_DATAGRAMS %0d", n));
+    end
+    $display("deskew: %0d timestamps compared across groups", tx_group_checked);
+  endtask
+
+  // REGISTERS
+  typedef struct {
+    int index;
+    logic [31:0] reset_value;
+    logic [31:0] mask;      // writable bits, 0 for read-only
+    bit counter;
+  } register_t;
+
+  task automatic check_register_file(int target, register_t registers [$]);
+    logic [31:0] value;
+    logic [31:0] pattern;
+    foreach (registers[k]) begin
+      reg_expect(target, registers[k].index, registers[k].reset_value, '1,
+                 $sformatf("reset value of %0d:%h", target, registers[k].index));
+    end
+    foreach (registers[k]) begin
+      if (registers[k].mask != 0) begin
+        pattern = random.next();
+        reg_write(target, registers[k].index, pattern);
+        reg_expect(target, registers[k].index, pattern & registers[k].mask, '1,
+                   $sformatf("%0d:%h after writing %h", target, registers[k].index, pattern));
+        reg_write(target, registers[k].index, ~pattern);
+        reg_expect(target, registers[k].index, ~pattern & registers[k].mask, '1,
+                   $sformatf("%0d:%h after writing %h", target, registers[k].index, ~pattern));
+        reg_write(target, registers[k].index, registers[k].reset_value);
+      end else if (!registers[k].counter) begin
+        reg_read(target, registers[k].index, value);
+        reg_write(target, registers[k].index, ~value);
+        reg_expect(target, registers[k].index, value, '1,
+                   $sformatf("read-only %0d:%h after a write", target, registers[k].index));
+      end
+    end
+  endtask
+
+  function automatic register_t register(int index, logic [31:0] reset_value, logic [31:0] mask, bit counter);
+    register_t r;
+    r.index = index;
+    r.reset_value = reset_value;
+    r.mask = mask;
+    r.counter = counter;
+    return r;
+  endfunction
+
+  task automatic run_registers();
+    register_t top [$];
+    register_t channel [$];
+    logic [31:0] value;
+    logic [31:0] second;
+    logic [7:0] status;
+    ring_response_t response;
+    watchdog_ns = 1.5e6;
+    ring_period = 5.0 * core_period;
+    power_on();
+
+    // reset values, read and write of every register
+    top.push_back(register(TOP_ID, TOP_ID_VALUE, 0, 0));
+    top.push_back(register(TOP_LINK_MODE, 0, 32'h3, 0));
+    top.push_back(register(TOP_DESKEW_STATUS, 0, 0, 0));
+    top.push_back(register(TOP_DESKEW_FLUSHES, 0, 0, 1));
+    for (int n = 0; n < 4; n++) begin
+      top.push_back(register(TOP_MATCH_A_IP + 2 * n, 0, '1, 0));
+      top.push_back(register(TOP_MATCH_A_PORT + 2 * n, 0, 32'h1FFFF, 0));
+      top.push_back(register(TOP_MATCH_B_IP + 2 * n, 0, '1, 0));
+      top.push_back(register(TOP_MATCH_B_PORT + 2 * n, 0, 32'h1FFFF, 0));
+    end
+    for (int k = TOP_RX_UNMATCHED_A; k <= TOP_TX_GRANTS; k++)
+      top.push_back(register(k, 0, 0, 1));
+    for (int k = 6; k < 8; k++)
+      top.push_back(register(k, 0, 0, 0));
+    for (int k = 'h1D; k < 'h24; k++)
+      top.push_back(register(k, 0, 0, 0));
+    check_register_file(0, top);
+    reg_expect(0, TOP_MEDIA_RATE, MEDIA_RATE_RESET, '1, "MEDIA_RATE reset value");
+
+    channel.push_back(register(CH_ID, CH_ID_VALUE, 0, 0));
+    channel.push_back(register(CH_CTRL, 0, 32'h7, 0));
+    channel.push_back(register(CH_FRAME_WORDS, 2475000, 32'h3FFFFF, 0));
+    channel.push_back(register(CH_SRC_IP, 0, '1, 0));
+    channel.push_back(register(CH_DST_IP, 0, '1, 0));
+    channel.push_back(register(CH_UDP_PORTS, 0, '1, 0));
+    channel.push_back(register(CH_IP_CTL, 32'h40, 32'hFFFF, 0));
+    channel.push_back(register(CH_RTP_SSRC, 0, '1, 0));
+    channel.push_back(register(CH_RTP_CTL, 32'h62, 32'h7F, 0));
+    channel.push_back(register(CH_HBRMT_CTL, 0, 32'hFFFFFF, 0));
+    channel.push_back(register(CH_HBRMT_FMT, 0, '1, 0));
+    channel.push_back(register(CH_PLAYOUT_DELAY, 0, '1, 0));
+    channel.push_back(register(CH_DPLL_GAIN, 0, 32'h1F1F, 0));
+    channel.push_back(register(CH_FLUSH_QUIET, 6820, 32'hFFFF, 0));
+    for (int k = CH_TX_DATAGRAMS; k <= CH_ACQUISITIONS; k++)
+      channel.push_back(register(k, 0, 0, 1));
+    channel.push_back(register(CH_FREQ_WORD, 0, 0, 0));
+    channel.push_back(register(CH_PLAYED_WORDS, 0, 0, 0));
+    channel.push_back(register('h0E, 0, 0, 0));
+    channel.push_back(register('h0F, 0, 0, 0));
+    channel.push_back(register('h1F, 0, 0, 0));
+    channel.push_back(register('h80, 0, 0, 0));
+    channel.push_back(register('hFF, 0, 0, 0));
+    channel.push_back(register('h100, 0, 0, 0));
+    channel.push_back(register('h3FF, 0, 0, 0));
+    check_register_file(3, channel);
+    reg_expect(3, CH_STATUS, 0, 32'h7, "STATUS out of reset");
+    for (int target = 5; target < 16; target += 5) begin
+      reg_write(target, 1, 32'hFFFFFFFF);
+      reg_expect(target, 1, 0, '1, $sformatf("target %0d", target));
+    end
+
+    // MEDIA_TIME load and MEDIA_RATE
+    begin
+      longint request_cycle [2];
+      longint answer_cycle [2];
+      logic [31:0] read_value [2];
+      request_cycle[0] = cycle;
+      reg_write(0, TOP_MEDIA_TIME, 32'hFFFF_F000);
+      answer_cycle[0] = cycle;
+      media_base_cycle = (request_cycle[0] + answer_cycle[0]) / 2;
+      media_base_value = real'(32'hFFFF_F000);
+      reg_read(0, TOP_MEDIA_TIME, value);
+      check(value >= 32'hFFFF_F000 && real'(value - 32'hFFFF_F000) <= real'(cycle - request_cycle[0]) * media_ticks_per_cycle + 1.0,
+            $sformatf("MEDIA_TIME reads %h after a load of FFFFF000", value));
+      wait_core(20000);
+      reg_read(0, TOP_MEDIA_TIME, value);
+      check(value < 32'h0000_1400, $sformatf("MEDIA_TIME reads %h after it wrapped", value));
+      reg_write(0, TOP_MEDIA_RATE, 32'h8000_0000);
+      for (int k = 0; k < 2; k++) begin
+        request_cycle[k] = cycle;
+        reg_read(0, TOP_MEDIA_TIME, read_value[k]);
+        answer_cycle[k] = cycle;
+        if (k == 0)
+          wait_core(1000);
+      end
+      check(real'(32'(read_value[1] - read_value[0])) >= 0.5 * real'(request_cycle[1] - answer_cycle[0]) - 1.0 &&
+            real'(32'(read_value[1] - read_value[0])) <= 0.5 * real'(answer_cycle[1] - request_cycle[0]) + 1.0,
+            $sformatf("MEDIA_TIME advanced %0d at half a tick per cycle", 32'(read_value[1] - read_value[0])));
+      reg_write(0, TOP_MEDIA_RATE, MEDIA_RATE_RESET);
+    end
+
+    // ring: foreign frames, gaps inside frames, a request replaced, BUSY
+    ring_traffic = 1'b1;
+    ring_gaps = 1'b1;
+    for (int k = 0; k < 20; k++) begin
+      reg_write(0, TOP_MATCH_A_IP, 32'(k * 7919));
+      reg_expect(0, TOP_MATCH_A_IP, 32'(k * 7919), '1, "MATCH_A_IP with ring traffic");
+    end
+    ring_traffic = 1'b0;
+    ring_gaps = 1'b0;
+    check(ring_foreign_sent > 10, "few foreign frames on the ring");
+    wait_ns(2000.0);
+    ring_push_frame({NODE_ADDRESS, 1'b1, 1'b0, 8'h0}, ring_address(0, TOP_MATCH_B_IP), 16'hDEAD, 16'hBEEF, 0);
+    ring_push_frame({NODE_ADDRESS, 1'b1, 1'b0, 8'h0}, ring_address(0, TOP_MATCH_B_IP), 16'h1234, 16'h5678, 0);
+    ring_wait_response(response, 200);
+    check(response.in_place && response.word0[7:0] == STATUS_BUSY && response.data == 32'h12345678,
+          $sformatf("second request while one is in progress answered %h (in place %b)", response.word0, response.in_place));
+    ring_wait_response(response, 200);
+    check(!response.in_place && response.word0[7:0] == STATUS_OK && response.data == 32'hDEADBEEF,
+          $sformatf("first request answered %h %h", response.word0, response.data));
+    wait_ns(2000.0);
+    reg_expect(0, TOP_MATCH_B_IP, 32'hDEADBEEF, '1, "MATCH_B_IP after a BUSY request");
+    ring_queue.push_back('{valid: 1'b1, first: 1'b1, data: {NODE_ADDRESS, 1'b1, 1'b0, 8'h0}});
+    ring_queue.push_back('{valid: 1'b1, first: 1'b0, data: ring_address(0, TOP_MATCH_B_IP)});
+    ring_queue.push_back('{valid: 1'b1, first: 1'b0, data: 16'h5555});
+    ring_request(1'b1, 0, TOP_MATCH_B_IP, 32'h0BAD_F00D);
+    ring_wait_response(response, 200);
+    check(!response.in_place && response.data == 32'h0BAD_F00D, "a request that replaced a cut one");
+    wait_ns(1000.0);
+    check(ring_responses.size() == 0, "a cut request was answered");
+    reg_expect(0, TOP_MATCH_B_IP, 32'h0BAD_F00D, '1, "MATCH_B_IP after a cut request");
+
+    // a counter cleared or read in the cycle of its own event
+    counter_same_cycle();
+
+    // RESET answer while the core side is in reset
+    rst_core_n = 1'b0;
+    media_valid = 1'b0;
+    wait_ns(300.0);
+    ring_request(1'b0, 0, TOP_ID, 32'h0);
+    ring_wait_response(response, 200);
+    check(response.in_place && response.word0[7:0] == STATUS_RESET, "request during core reset not answered RESET in place");
+    wait_ns(200.0);
+    core_released();
+    wait_core(10);
+    reg_expect(0, TOP_LINK_MODE, 0, '1, "LINK_MODE after core reset");
+    $display("ring: %0d foreign frames passed, longest wait for a response %0d cycles",
+             ring_foreign_sent, ring_response_wait_max);
+  endtask
+
+  // A read returns the value before an event of its decode cycle, and a clear
+  // keeps an event of its decode cycle. With the ring clock at five core cycles
+  // the decode cycle is fixed relative to the request, so at every offset
+  // exactly one of the two sees the event.
+  task automatic counter_same_cycle();
+    logic [31:0] value;
+    rx_desc_t d;
+    int seen_by_read [24];
+    int kept_by_clear [24];
+    int read_hits;
+    int clear_hits;
+    longint request_cycle;
+    reg_write(0, TOP_MATCH_A_PORT, 32'h0);
+    for (int mode = 0; mode < 2; mode++)
+      for (int offset = 0; offset < 24; offset++) begin
+        clear_counter(0, TOP_RX_UNMATCHED_A);
+        wait_ns(1000.0);
+        while (ring_since_reset < ring_response_end + 9)
+          @(posedge ring_clk);
+        ring_request_seen = 1'b0;
+        if (mode == 0)
+          ring_request(1'b0, 0, TOP_RX_UNMATCHED_A, 32'h0);
+        else
+          ring_request(1'b1, 0, TOP_RX_UNMATCHED_A, 32'h0);
+        wait (ring_request_seen);
+        request_cycle = ring_request_cycle;
+        d = '0;
+        d.channel = -1;
+        d.last_word = DATAGRAM_WORDS - 1;
+        d.start_cycle = request_cycle + 16 + offset;
+        rx_queue_insert(0, d);
+        rx_unmatched_sent[0]++;
+        begin
+          ring_response_t response;
+          ring_wait_response(response, 200);
+          value = response.data;
+        end
+        wait_ns(3000.0);
+        if (mode == 0) begin
+          seen_by_read[offset] = value;
+        end else begin
+          reg_read(0, TOP_RX_UNMATCHED_A, value);
+          kept_by_clear[offset] = value;
+        end
+      end
+    read_hits = 0;
+    clear_hits = 0;
+    for (int offset = 0; offset < 24; offset++) begin
+      check(seen_by_read[offset] <= 1 && kept_by_clear[offset] <= 1 &&
+            seen_by_read[offset] + kept_by_clear[offset] == 1,
+            $sformatf("counter event at offset %0d: read saw %0d, count after clear %0d",
+                      offset, seen_by_read[offset], kept_by_clear[offset]));
+      read_hits += seen_by_read[offset];
+      clear_hits += kept_by_clear[offset];
+    end
+    check(read_hits > 0 && clear_hits > 0, "the offsets did not cross the decode cycle");
+  endtask
+
+  // RESETS IN TRAFFIC
+  int rx_ready_edges [2] = '{default: 0};
+  int freq_in_tx_reset [4] = '{default: 0};
+  int tx_reset_cycles [4] = '{default: 0};
+
+  // pkt_rx ready is low in core reset and high from one cycle after the logic leaves it
+  for (genvar p = 0; p < 2; p++) begin : g_ready_check
+    always @(posedge core_clk) begin
+      if (!rst_core_n) begin
+        check(!rx_ready[p], $sformatf("pkt_rx%s_ready high in core reset", p == 0 ? "a" : "b"));
+        rx_ready_edges[p] = 0;
+      end else begin
+        rx_ready_edges[p]++;
+        if (rx_ready_edges[p] > 4)
+          check(rx_ready[p], $sformatf("pkt_rx%s_ready low out of reset", p == 0 ? "a" : "b"));
+      end
+    end
+  end
+
+  always @(posedge core_clk)
+    if (!rst_core_n)
+      check(!pkt_tx_valid, "pkt_tx_valid high in core reset");
+
+  // freq_valid stays low while the tx side is in reset, once the core side has seen it
+  for (genvar n = 0; n < 4; n++) begin : g_tx_reset_freq
+    always @(posedge core_clk) begin
+      tx_reset_cycles[n] = rst_tx_n[n] ? 0 : tx_reset_cycles[n] + 1;
+      if (tx_reset_cycles[n] > 4 && freq_valid[n])
+        freq_in_tx_reset[n]++;
+    end
+  end
+
+  task automatic pulse_reset(string which, int index, real length);
+    case (which)
+      "core": rst_core_n = 1'b0;
+      "rx": rst_rx_n[index] = 1'b0;
+      "tx": rst_tx_n[index] = 1'b0;
+      "fs": rst_fs_n = 1'b0;
+      "ring": rst_ring_n = 1'b0;
+      default: fail("no such reset");
+    endcase
+    if (which == "core")
+      media_valid = 1'b0;
+    wait_ns(length);
+    case (which)
+      "core": core_released();
+      "rx": rst_rx_n[index] = 1'b1;
+      "tx": rst_tx_n[index] = 1'b1;
+      "fs": rst_fs_n = 1'b1;
+      "ring": rst_ring_n = 1'b1;
+      default: ;
+    endcase
+  endtask
+
+  // a request whose first word is taken in the first ring cycle after the reset
+  task automatic ring_reset_then_request();
+    ring_response_t response;
+    ring_request(1'b0, 0, 2, 32'h0);
+    wait (ring_queue.size() == 2);
+    rst_ring_n = 1'b0;
+    ring_queue.delete();
+    ring_responses.delete();
+    wait_ns(120.0);
+    @(negedge ring_clk);
+    ring_request(1'b0, 0, TOP_ID, 32'h0);
+    @(posedge ring_clk);
+    #1.0;
+    rst_ring_n = 1'b1;
+    ring_unknown_until = 5;
+    ring_maybe_pending = 1'b1;
+    repeat (60) @(posedge ring_clk);
+    if (ring_responses.size() > 0) begin
+      response = ring_responses.pop_front();
+      check(response.word0[7:0] == STATUS_OK && response.data == TOP_ID_VALUE,
+            $sformatf("request in the first cycle after ring reset answered %h %h", response.word0, response.data));
+    end
+    ring_maybe_pending = 1'b0;
+    reg_expect(0, TOP_ID, TOP_ID_VALUE, '1, "ID after ring reset");
+  endtask
+
+  // everything the core side held is gone: configure again and restart the checks
+  task automatic restart_after_core_reset(bit [3:0] tx_mask, bit [3:0] rx_mask);
+    reg_expect(0, TOP_TX_GRANTS, 0, '1, "TX_GRANTS after core reset");
+    reg_expect(1, CH_FRAME_WORDS, 2475000, '1, "FRAME_WORDS after core reset");
+    for (int n = 0; n < 4; n++) begin
+      tx_seen[n] = 0;
+      tx_skipped[n] = 0;
+      rx_sent_a[n] = 0;
+      rx_sent_b[n] = 0;
+      rx_generated[n] = 0;
+      expect_acquisitions[n] = 0;
+      expect_format_errors[n] = 0;
+      if (rx_mask[n])
+        configure_match(n);
+    end
+    for (int n = 0; n < 4; n++)
+      if (tx_mask[n] || rx_mask[n])
+        configure_channel(n, (tx_mask[n] ? CTRL_TX : 0) | (rx_mask[n] ? CTRL_RX : 0) | CTRL_DPLL);
+    for (int n = 0; n < 4; n++) begin
+      if (tx_mask[n]) begin
+        tx_fresh[n] = 1'b1;
+        tx_restart(n, 0, link_frame[n] + 2);
+        tx_dirty_closing[n] = 1'b0;
+        tx_ts_chain[n] = 1'b0;
+        link_disturbed(n);
+      end
+      if (rx_mask[n])
+        start_source(n, rx_frame[n] + 2, 16'(random.next()));
+    end
+  endtask
+
+  task automatic run_resets();
+    logic [31:0] value;
+    int count;
+    longint played_before;
+    watchdog_ns = 2.0e6;
+    ring_period = 12.5;
+    for (int n = 0; n < 4; n++) begin
+      link_format[n] = new(250, 6, 40);
+      rx_format[n] = new(250, 6, 40);
+      rx_model[n] = new(rx_format[n], rx_seed[n]);
+    end
+    bring_up(4'hF, 4'hC, CTRL_DPLL);
+    start_streams(4'hF, 4'hC, 0);
+    wait (tx_locked[0] && tx_locked[1] && tx_locked[2] && tx_locked[3] &&
+          mon_state[2] == MON_LOCKED && mon_state[3] == MON_LOCKED);
+
+    // frame-store reset at its minimum length
+    wait_ns(real'(random.range(0, 1000)));
+    pulse_reset("fs", 0, 23.0);
+    wait_ns(200.0);
+    check(fs_following, "fs_out did not follow fs_in after its reset");
+
+    // ring reset during a request, and a request in the first cycle after it
+    ring_reset_then_request();
+    reg_expect(0, TOP_MATCH_A_IP + 4, rx_match_ip[0][2], '1, "MATCH_A_IP 2 kept through ring reset");
+
+    // rx reset at its minimum length in the middle of a frame on link 1
+    wait (link_index[1] == 700);
+    wait_ns(real'(random.range(0, 13)));
+    clear_counter(0, TOP_DESKEW_FLUSHES);
+    tx_restart(1, 1, link_frame[1] + 2);
+    pulse_reset("rx", 1, 41.0);
+    link_disturbed(1);
+    wait_tx_datagrams(1, 5);
+    check(tx_locked[1], "channel 1 has not found a whole frame after its rx reset");
+    reg_expect(0, TOP_DESKEW_FLUSHES, 1, '1, "DESKEW_FLUSHES after an rx reset");
+    expect_format_errors[1]++;
+
+    // rx reset of 5 us, with the status read while it lasts
+    wait (link_index[1] == 300);
+    tx_restart(1, 1, link_frame[1] + 2);
+    rst_rx_n[1] = 1'b0;
+    reg_expect(2, CH_STATUS, 32'h4, 32'h4, "STATUS rx reset bit");
+    reg_expect(0, TOP_DESKEW_STATUS, 32'h0, 32'h2, "DESKEW_STATUS of link 1 in rx reset");
+    wait_ns(5000.0 - 2000.0);
+    rst_rx_n[1] = 1'b1;
+    link_disturbed(1);
+    wait_tx_datagrams(1, 5);
+    check(tx_locked[1], "channel 1 has not found a whole frame after a 5 us rx reset");
+    expect_format_errors[1]++;
+    reg_expect(2, CH_TX_FORMAT_ERRORS, expect_format_errors[1], '1, "TX_FORMAT_ERRORS 1 after rx resets");
+
+    // tx reset at its minimum length, then 5 us and 60 us
+    for (int k = 0; k < 3; k++) begin
+      real length;
+      length = (k == 0) ? 41.0 : (k == 1) ? 5000.0 : 60000.0;
+      wait_ns(real'(random.range(0, 3000)));
+      count = freq_count[2];
+      rst_tx_n[2] = 1'b0;
+      if (k == 2) begin
+        reg_expect(3, CH_STATUS, 32'h2, 32'h2, "STATUS tx reset bit");
+        wait_ns(length - 3000.0);
+      end else begin
+        wait_ns(length);
+      end
+      rst_tx_n[2] = 1'b1;
+      played_before = mon_checked[2];
+      if (k == 2) begin
+        reg_read(3, CH_PLAYED_WORDS, value);
+        check(value <= 400, $sformatf("PLAYED_WORDS %0d soon after a tx reset", value));
+      end
+      wait_played_frames(2, 2);
+      check(freq_count[2] > count, "no frequency word after a tx reset");
+    end
+    check(freq_in_tx_reset[2] == 0, $sformatf("%0d frequency words during tx reset", freq_in_tx_reset[2]));
+    reg_expect(3, CH_PLAYOUT_FILL, 0, '1, "PLAYOUT_FILL 2 after tx resets");
+    reg_expect(3, CH_RX_OUT_OF_WINDOW, 0, '1, "RX_OUT_OF_WINDOW 2 after tx resets");
+
+    // core reset at its minimum length with a datagram in flight on A, a ring
+    // request answered RESET, and datagrams offered in the first cycle after
+    rx_on[2] = 1'b0;
+    rx_on[3] = 1'b0;
+    wait (rx_active[0] && rx_word_index[0] > 60 && rx_queue_a.size() == 0 && rx_queue_b.size() == 0);
+    while (rx_active[1])
+      @(posedge core_clk);
+    for (int n = 0; n < 4; n++)
+      mon_state[n] = MON_OFF;
+    rst_core_n = 1'b0;
+    media_valid = 1'b0;
+    ring_request(1'b0, 3, CH_ID, 32'h0);
+    wait_ns(120.0);
+    begin
+      ring_response_t response;
+      ring_wait_response(response, 50);
+      check(response.in_place && response.word0[7:0] == STATUS_RESET, "request in core reset not answered RESET in place");
+    end
+    @(negedge core_clk);
+    core_released();
+    begin
+      rx_desc_t d;
+      d = '0;
+      d.channel = -1;
+      d.last_word = DATAGRAM_WORDS - 1;
+      d.start_cycle = cycle + 1;
+      rx_queue_insert(1, d);
+      d.start_cycle = cycle + 200;
+      rx_queue_insert(0, d);
+    end
+    wait_ns(4000.0);
+    reg_expect(0, TOP_RX_UNMATCHED_A, 1, '1, "RX_UNMATCHED_A after core reset");
+    reg_expect(0, TOP_RX_UNMATCHED_B, 1, '1, "RX_UNMATCHED_B after core reset");
+    restart_after_core_reset(4'hF, 4'hC);
+    for (int n = 0; n < 4; n++)
+      wait_tx_datagrams(n, 4);
+    wait_played_frames(2, 1);
+    wait_played_frames(3, 1);
+    stop_streams(4'hF, 4'hC);
+    for (int n = 0; n < 4; n++)
+      check_channel_counters(n, 1'b1, n >= 2);
+  endtask
+
+  // RESET SWEEP
+  // Each reset alone at its minimum length, and all together, asserted at a
+  // sweep of instants across the crossings of a word, from a start set by the seed.
+  task automatic run_reset_sweep();
+    real offset;
+    watchdog_ns = 2.0e6;
+    ring_period = 12.5;
+    for (int n = 0; n < 4; n++) begin
+      link_format[n] = new(250, 6, 40);
+      rx_format[n] = new(250, 6, 40);
+      rx_model[n] = new(rx_format[n], rx_seed[n]);
+    end
+    bring_up(4'hF, 4'hC, CTRL_DPLL);
+    start_streams(4'hF, 4'hC, 0);
+    wait (tx_locked[0] && tx_locked[1] && tx_locked[2] && tx_locked[3] &&
+          mon_state[2] == MON_LOCKED && mon_state[3] == MON_LOCKED);
+
+    // rx resets across the ingest crossing of a word: rx_wclk edge, Gray
+    // pointer through two core flops, read
+    offset = real'(random.range(0, 3000)) / 1000.0;
+    for (int k = 0; k < 8; k++) begin
+      int n;
+      n = k % 4;
+      wait (link_index[n] % 250 == 100 + 13 * k);
+      @(posedge rx_wclk[n]);
+      wait_ns(offset + 4.1 * real'(k));
+      tx_restart(n, 1, link_frame[n] + 2);
+      pulse_reset("rx", n, 41.0);
+      link_disturbed(n);
+      expect_format_errors[n]++;
+    end
+    for (int n = 0; n < 4; n++)
+      wait_tx_datagrams(n, 5);
+
+    // tx resets across the playout crossing: core write, Gray pointer through two tx flops
+    for (int k = 0; k < 8; k++) begin
+      int n;
+      n = 2 + k % 2;
+      wait_ns(real'(random.range(2000, 4000)));
+      @(posedge core_clk);
+      wait_ns(offset + 4.4 * real'(k));
+      pulse_reset("tx", n, 41.0);
+    end
+    wait_played_frames(2, 2);
+    wait_played_frames(3, 2);
+    reg_expect(3, CH_PLAYOUT_FILL, 0, '1, "PLAYOUT_FILL 2 after tx resets");
+    reg_expect(4, CH_PLAYOUT_FILL, 0, '1, "PLAYOUT_FILL 3 after tx resets");
+
+    // every reset together at the longest minimum length, from the running state
+    rx_on[2] = 1'b0;
+    rx_on[3] = 1'b0;
+    for (int n = 0; n < 4; n++)
+      mon_state[n] = MON_OFF;
+    @(posedge core_clk);
+    wait_ns(offset);
+    rst_rx_n = 4'h0;
+    rst_tx_n = 4'h0;
+    rst_fs_n = 1'b0;
+    rst_ring_n = 1'b0;
+    rst_core_n = 1'b0;
+    media_valid = 1'b0;
+    ring_queue.delete();
+    wait_ns(120.0);
+    rst_rx_n = 4'hF;
+    rst_tx_n = 4'hF;
+    rst_fs_n = 1'b1;
+    rst_ring_n = 1'b1;
+    core_released();
+    rx_queue_a.delete();
+    rx_queue_b.delete();
+    wait_ns(2000.0);
+    restart_after_core_reset(4'hF, 4'hC);
+    for (int n = 0; n < 4; n++)
+      wait_tx_datagrams(n, 4);
+    wait_played_frames(2, 1);
+    wait_played_frames(3, 1);
+    stop_streams(4'hF, 4'hC);
+    for (int n = 0; n < 4; n++)
+      check_channel_counters(n, 1'b1, n >= 2);
+  endtask
