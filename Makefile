@@ -52,7 +52,7 @@ $(STAMPS)/synth.hash: $(SRAM_LIBS) FORCE
 
 $(STAMPS)/floorplan.hash: $(STAMPS)/synth.hash FORCE
 	$(call stage_hash,$<,flow/lib/tracks.tcl flow/lib/fastroute.tcl flow/lib/scan.tcl \
-	  flow/$(DESIGN)/floorplan.tcl flow/$(DESIGN)/pdn.tcl,PLACEMENT)
+	  flow/$(DESIGN)/floorplan.tcl flow/$(DESIGN)/pdn.tcl $(FLOORPLAN_INPUTS),PLACEMENT)
 
 $(STAMPS)/gplace.hash: $(STAMPS)/floorplan.hash FORCE
 	$(call stage_hash,$<,flow/lib/scan.tcl flow/$(DESIGN)/pins.tcl flow/$(DESIGN)/scan.tcl,CLOCK TREE)

@@ -5,6 +5,7 @@ source constraints/sdi_channel.func.sdc
 
 unset_case_analysis [get_ports test_mode]
 unset_case_analysis [get_ports scan_en]
+unset_disable_timing -from A1 -to X $word_clock_roots
 
 # TEST CONTROLS
 set_input_delay {*}$core_outside -max 4.35 [get_ports {scan_en test_mode}]

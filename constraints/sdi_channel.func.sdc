@@ -12,6 +12,13 @@ set_clock_uncertainty -hold 0.050 [get_clocks {core_clk rx_wclk tx_wclk}]
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
+# The root muxes of the word clock trees select their own pin here, but the
+# timer's clock network ignores case analysis and still counts core_clk on
+# every word clock register. Disable the test clock arc of each mux, found as
+# the mux that the word clock pin drives.
+set word_clock_roots [get_cells -of_objects [get_pins -of_objects [get_nets {rx_wclk tx_wclk}] -filter "direction == input"] -filter "ref_name =~ sg13g2_mux2*"]
+set_disable_timing -from A1 -to X $word_clock_roots
+
 # DERATES
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

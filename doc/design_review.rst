@@ -25,8 +25,8 @@ Bench runs are named as the top testbench's plusargs. ``make model`` runs the Mu
      - serious
      - At least 36 words of buffering, built as a 32-word write buffer and an 8-word prefetch filled before the
        request.
-     - ``test=single_link``: 200 datagrams, write buffer high-water mark printed, no overflow, payload against
-       the model.
+     - ``test=tx_stall``: one live link, every datagram against the model, high-water mark printed, no drop.
+       ``test=workload`` prints the high-water mark of each channel at full load.
    * - R2
      - 1080i59.94 is 4,496.7 datagrams a frame. Packing straight through puts the next frame's first 149 words
        in the marker datagram, and the receiver plays 2,976 fill bits a frame and slips its 20-bit phase. A
@@ -35,8 +35,9 @@ Bench runs are named as the top testbench's plusargs. ``make model`` runs the Mu
      - Every frame starts at payload byte 0 of a new datagram. TX closes the datagram at the frame's last word
        and zero-fills it with the marker set. RX stores the marker, stops at the frame's word count and restarts
        the phase.
-     - ``test=format``: an independent ST 2022-6 framing model checks datagrams per frame, zero tail, marker
-       and byte 0 start, and RX fed from the model plays exactly ``FRAME_WORDS`` words a frame.
+     - ``test=framing``: an independent ST 2022-6 framing model checks 4,497 datagrams a 1080i59.94 frame,
+       the zero tail, the marker and the byte 0 start, and RX fed from the model plays exactly ``FRAME_WORDS``
+       words a frame.
    * - R3
      - With the DPLL locked, a slot is released only when ``media_time`` reaches its timestamp plus the
        delay, which is exactly when the 16-word playout FIFO needs it, so the loop settles where the FIFO runs
@@ -54,15 +55,16 @@ Bench runs are named as the top testbench's plusargs. ``make model`` runs the Mu
      - Each asynchronous FIFO and the played-word counter take the resets of both domains through
        synchronizers, and neither side moves until it has seen the other leave reset. The DPLL holds in tx
        reset.
-     - ``test=resets``: each reset alone at its minimum length, mid-datagram, at every pointer value and a
-       random phase. No word leaves a FIFO unless written after the reset, and ``freq_word`` stays in range.
+     - ``test=resets``: each reset alone at its minimum length in mid-traffic. ``test=reset_sweep,seed=2``:
+       minimum-length resets at eight instants across each crossing and all resets together. No word leaves a
+       FIFO unless written after the reset, and ``freq_word`` stays in range.
    * - R5
      - Datagram 201 is lost on both paths. 11,008 bits are 550.4 words, so skipping it joins 202 to the wrong
        remainder, every later word is 8 bits off and TRS never appears again.
      - serious
      - A missing slot is played as 550 or 551 fill words with the bit phase advanced by 8.
-     - ``test=loss``: one datagram dropped on both paths at each value of seq mod 5, every later word (TRS
-       included) compared with the model.
+     - ``test=rx_loss``: one datagram lost on both paths at each bit phase (8, 16, 4, 12, 0), at a frame start
+       and at a marker, every later word (TRS included) compared with the model.
    * - R6
      - Copies A and B of seq 100 back to back. B is dropped at its header, then A stalls or ends short at word
        120, so seq 100 is lost although B delivered it, and a later free by index can release another number's
@@ -71,18 +73,22 @@ Bench runs are named as the top testbench's plusargs. ``make model`` runs the Mu
      - A second copy of a filling slot writes too, with one writer bit per path. Full when either completes,
        freed only when every writer ended short. A path writes or frees only with its bit set and a matching
        seq.
-     - ``make model`` (both models, with a short and a stalled copy). ``test=duplicates``: copies 0, 1 and 3
-       cycles apart with A cut at word 120, and A stalled for ten datagrams.
+     - ``make model`` (both models, with a short and a stalled copy). ``test=rx_copies``: copies 0 to 4 cycles
+       apart in both orders, A cut at word 120 with B 0, 1 and 3 cycles behind, and A stalled for ten
+       datagrams.
    * - R7
      - After ``rst_core_n`` the next playout number is 0 and the source is at 40,000, so no header lies in the
        window until the sequence wraps, 0.19 to 0.49 s later. An outage longer than eight datagrams does the
        same.
      - serious
-     - With no slot filling or full, the next header acquires. Out-of-window headers with no in-window traffic
-       flush the table and acquire again.
-     - ``test=acquire``: start at seq 0x8000. ``test=loss``: ten datagrams lost on both paths, then a jump of
-       1,000. Output resumes within the playout delay plus two datagrams (plus the wait for a marker, R20).
-       ``make model`` with a sequence jump.
+     - While unacquired, the next header acquires. Out-of-window headers with no in-window traffic flush the
+       table, and the next header acquires. The message model later narrowed the plan's rule (acquire whenever
+       no slot is filling or full), because a late copy of a played number then acquired behind the playout and
+       was played twice.
+     - ``test=rx_loss``: start at seq 0x8000, ten datagrams lost on both paths, then a jump of 1,000. Output
+       runs again (slots released on time, blanking at the pins) within the playout delay plus two datagrams of
+       the acquisition, and video words resume at the next frame start (R20). ``make model`` with a sequence
+       jump.
    * - R8
      - A quad group is running and link 2 loses lock. The others overflow in about 50 cycles, and when link 2
        returns at a random word the group resumes across different lines, misaligned until reset.
@@ -120,8 +126,9 @@ Bench runs are named as the top testbench's plusargs. ``make model`` runs the Mu
        crossing difference and one of decision, so a 32-entry FIFO overflows at the stated skew every line.
      - moderate
      - The FIFO has ``DESKEW_DEPTH`` + 3 entries, and the parameter is the tolerated skew in words.
-     - ``test=deskew``: one link late by exactly ``DESKEW_DEPTH`` x 13.5 ns at both word rates and random
-       phases, on the design built at depths 16, 32 and 48.
+     - ``test=deskew``: a quad group at 74.176 MHz with one link late by exactly ``DESKEW_DEPTH`` x 13.5 ns at
+       a random phase, no flush, timestamps equal across the group. It runs at the depth the design is built
+       with.
    * - R13
      - ``rst_tx_n`` alone for 20 µs stalls playout in its slot, so the output stays 20 µs late for good once
        the DPLL locks to it.
@@ -158,7 +165,8 @@ Bench runs are named as the top testbench's plusargs. ``make model`` runs the Mu
      - serious
      - The DPLL measures each played datagram against its own timestamp plus the playout delay, once per
        datagram, and holds at a fill slot.
-     - ``test=dpll``: 50 ppm source offset and packet delay variation, latency held at the playout delay.
+     - ``test=dpll``: fast and slow sources with the loop closed, a 50 ppm source with packet delay variation,
+       latency held at the playout delay and every update checked against the filter.
    * - R18
      - ``pkt_tx_ready`` low for 30 µs with one live link. The staging SRAM fills, the write buffer backs up and
        overflows in the middle of a datagram, and the rest of the frame is sent with a broken bit phase. The
@@ -166,8 +174,8 @@ Bench runs are named as the top testbench's plusargs. ``make model`` runs the Mu
      - serious
      - At a datagram's start, a datagram without room for 172 words is discarded whole and counted, its
        sequence number skipped and its bit phase advanced.
-     - ``test=tx_stall``: ``pkt_tx_ready`` low for 30 µs. ``TX_DROPPED`` counts whole datagrams, the sequence
-       skips, later datagrams of the frame stay aligned and the channel recovers.
+     - ``test=tx_stall``: four live links and ``pkt_tx_ready`` low for 45 µs. ``TX_DROPPED`` equals the gaps
+       in the sequence, every later datagram is checked and the channels resume.
    * - R19
      - Path B delivers eight stale datagrams in a row (an old sender on the same address) while path A carries
        the live stream. The eight out-of-window headers flush a healthy table, and the output falls to blanking
@@ -175,8 +183,9 @@ Bench runs are named as the top testbench's plusargs. ``make model`` runs the Mu
      - moderate
      - A flush also needs ``FLUSH_QUIET`` core cycles (eight datagram periods) without an in-window header on
        either path.
-     - ``test=loss``: a stale burst on B while A is live gives no flush. A true jump flushes after
-       ``FLUSH_QUIET``. ``make model`` with a sequence jump.
+     - ``test=rx_copies``: a burst of late B copies while A loses one gives one fill and no flush.
+       ``test=rx_loss``: a jump with slots still full flushes after ``FLUSH_QUIET``. ``make model`` with a
+       sequence jump.
    * - R20
      - The receiver acquires at datagram 1,001 of a frame, which starts at bit offset 8. It knows neither that
        phase nor the frame's word count, so it plays misaligned words with false TRS and ends the frame at the
@@ -184,7 +193,7 @@ Bench runs are named as the top testbench's plusargs. ``make model`` runs the Mu
      - serious
      - After every acquisition the output sends blanking until a marker datagram has been played, and unpacking
        starts at the next datagram with phase 0 and word count 0.
-     - ``test=acquire``: acquisition in mid-frame, blanking until the marker, then every word of the next frame
+     - ``test=rx_loss``: acquisition in mid-frame, blanking until the marker, then every word of the next frame
        against the model.
 
 Checked and found sound

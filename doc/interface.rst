@@ -700,9 +700,13 @@ played datagram. The value holds between updates.
 * At each played datagram's first payload word, as it enters the playout FIFO, the DPLL takes the phase error
   *e* = ``media_time`` - (timestamp + ``PLAYOUT_DELAY``) as a signed 32-bit count. A positive *e* means
   playout is late, so the frequency word rises.
-* The filter is proportional and integral with shift gains from ``DPLL_GAIN`` (P = bits [4:0], I = bits
-  [12:8]). The integrator *acc* becomes clamp(*acc* + (*e* >>> I)) and the output is clamp((*e* >>> P) +
-  *acc*), where ``>>>`` is an arithmetic shift and clamp limits to ±429,497.
+* The filter is proportional and integral with left-shift gains from ``DPLL_GAIN`` (*kp* = bits [4:0],
+  *ki* = bits [12:8], reset 14 and 3). The error is first saturated to the signed 20-bit range (-524,288 to
+  524,287). Then *P* = sat24(*e* << *kp*) and *I* = sat24(*e* << *ki*), where sat24 saturates to the signed
+  24-bit range. The integrator *acc* becomes clamp(*acc* + *I*), and the output is clamp(*P* + *acc*), where
+  clamp limits to ±429,497 and the output uses the integrator after this update.
+* ``freq_valid`` follows the sampled word by a fixed filter pipeline of about ten cycles. The exact count is
+  free, and ``media_time`` is taken in the cycle the word enters the FIFO.
 * A slot played as fill gives no update, and neither does a slot released silently (while the ``tx_wclk`` side
   is in reset, or before the first marker after an acquisition). The integrator and the output then hold.
 * While ``dpll_enable`` is low each played datagram sends ``freq_word`` = 0 with ``freq_valid``, and the
@@ -744,6 +748,7 @@ on ``desk_*``. ``LINK_MODE`` sets the groups.
   change.
 
 A link may lag the others of its group by up to ``DESKEW_DEPTH`` words (13.5 ns each) without a flush.
+``DESKEW_DEPTH`` is 16 in this design, so the tolerated skew is 216 ns.
 
 Register bus
 ------------
@@ -841,8 +846,8 @@ in the same cycle as the clearing write is kept, so the counter then reads 1. Re
    * - 0x0C
      - ``DPLL_GAIN``
      - RW
-     - 0
-     - [4:0] proportional shift, [12:8] integral shift
+     - 0x0000030E
+     - [4:0] proportional left shift (14), [12:8] integral left shift (3)
    * - 0x0D
      - ``FLUSH_QUIET``
      - RW

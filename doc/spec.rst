@@ -11,23 +11,27 @@ The block is built at two levels. One channel partition is hardened once and pla
 south edge, and the top level holds the shared logic in a strip along the north edge. The four copies are
 identical and take no parameter, so one GDS, abstract and timing model serve all four places.
 
+The plan estimated 16,000 cells a partition and 12,000 at the top. The first synthesis (typical library, no
+scan, no repair) gave the counts in the table, and the floorplan below is derived from them. Nothing was padded
+or cut to reach a size.
+
 .. list-table::
    :header-rows: 1
 
    * - level
      - instances
-     - cells (estimate)
+     - cells (first synthesis, before scan)
      - SRAMs
      - contents
    * - ``sdi_channel``
      - ``u_channel0`` to ``u_channel3``
-     - 16,000 each
+     - 28,200 each
      - 5
      - ingest front, packer, staging memory and framer, RX inputs, duplicate check, jitter buffer, playout,
        DPLL, channel registers
    * - ``sdi_gateway`` (top)
      - one
-     - 12,000
+     - 16,700
      - none
      - link deskew, media time counter, TX arbiter, two RX classifiers and the 2x4 crossbar, register ring node
        and register bank, frame-store pass-through
@@ -108,13 +112,21 @@ leave out is in the models note.
 
 Acquisition:
 
-* When no slot is filling or full, the next header on either path sets *p* to its ``seq``, and its
-  timestamp becomes the playout reference.
+* While the channel is unacquired (after reset, after ``rx_enable`` rises and after a flush), the next
+  header on either path sets *p* to its ``seq``, its timestamp becomes the playout reference, and it claims
+  its slot.
+* An empty table while acquired is not a reason to acquire again. The message model showed that a late copy
+  of a number already played would then acquire behind the playout and be played twice. An outage is carried
+  by fill instead, since *p* advances by one at every release, played or filled, and the source's numbers
+  come back inside the window.
 * Eight headers in a row outside the window flush the table only if, in addition, neither path has delivered
   a header in the window for ``FLUSH_QUIET`` core cycles. The reset value, 6,820 cycles, is eight datagram
   periods (8 x 852.5). A burst of stale or misrouted datagrams on one path therefore never flushes a table that
   the other path keeps filling.
-* The header that completes the flush condition acquires at once.
+* The header that completes the flush condition empties the table and is dropped, and the next header on
+  either path acquires.
+* Every release clears both writer bits of its slot, so the tail of a copy still writing a released slot can
+  never reach the slot's next number.
 
 Playout timing:
 
@@ -141,8 +153,13 @@ the playout FIFO, it forms the phase error *e* = ``media_time`` - (timestamp + `
 32-bit count of 27 MHz ticks. A positive *e* means playout is late, so the frequency word rises.
 
 * One update per played datagram. A slot played as fill gives none and the error is held.
-* The PI filter uses shift gains from ``DPLL_GAIN``. Its integrator is kept in output units and clamped to
-  the output range, so it cannot wind up during a long error.
+* The PI filter uses left-shift gains from ``DPLL_GAIN`` (proportional 14, integral 3 at reset). One tick of
+  error (37 ns) must move the word clock by several ppm, which is thousands of 2^-32 steps, so the error is
+  multiplied rather than divided. It is first saturated to 20 bits, since any larger error saturates the
+  output anyway. With one update per datagram (7.41 µs, 200 ticks) the reset gains give a damping of about 0.6
+  and a time constant of about 19 ms.
+* The integrator is kept in output units and clamped to the output range, so it cannot wind up during a long
+  error.
 * The output is clamped to ±100 ppm, which is ±429,497 in units of 2^-32.
 * While the ``tx_wclk`` side is in reset nothing enters the FIFO, so the integrator and the output hold.
 * The played-word counter (Gray, ``tx_wclk`` to ``core_clk``) is not used by the loop. It serves the tx reset
@@ -273,10 +290,8 @@ below. Each word of depth costs about 280 cells (four links of 21 bits).
      - 622,911
 
 No accepted depth brings the top near 12,000 cells, because the rest of the top already takes about 10,600
-(1,524 of them the port registers that the partition interface requires). By the rule above the depth is 16,
-which tolerates 216 ns of skew. With scan flops the top then holds about 0.49 mm² of cells against about
-0.47 mm² that a 4.3 x 0.22 mm strip holds at 50%, so the strip height is to be confirmed by the first
-floorplan. These figures are estimates from a typical-corner run.
+(1,524 of them the port registers that the partition interface requires). ``DESKEW_DEPTH`` is therefore 16,
+which tolerates 216 ns of skew. These figures are estimates from a typical-corner run.
 
 Jitter buffer
 ~~~~~~~~~~~~~
@@ -344,10 +359,47 @@ pin and its input registers, so ``A_ADDR`` gets two cells like ``A_DIN``. We the
 Floorplan
 ---------
 
-The die is about 4.30 x 2.20 mm. The partitions, about 1.03 x 1.95 mm each, stand in a row along the south
-edge with 40 µm channels between them, and the top logic fills a strip of about 0.22 mm along the north edge.
-That strip holds the top's cells near 50% and its crossing wires on about half of the Metal3 and Metal5
-tracks. First synthesis areas fix the final figures.
+The partitions stand in a row along the south edge with 40 µm channels between them, and the top logic
+fills a strip along the north edge. The plan's figures (die 4.30 x 2.20 mm, partitions 1.03 x 1.95 mm, strip
+0.22 mm) assumed 16,000 cells a partition. The first synthesis areas fix the final figures as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - partition
+     - top strip
+   * - standard cells, typical, no scan
+     - 0.694 mm²
+     - 0.41 mm²
+   * - scan flops (14.5 µm² more each)
+     - 9,896 flops, +0.143 mm²
+     - 5,667 flops, +0.082 mm²
+   * - SRAM hold padding
+     - +0.012 mm²
+     - 
+   * - cells before clock tree and repair
+     - about 0.85 mm²
+     - about 0.49 mm²
+   * - placeable area at 53% or 50%
+     - 1.60 mm²
+     - 0.98 mm²
+   * - macros and pin-edge halos
+     - 5 x 784.5 x 191.3 µm plus 5 x 784.5 x 10 µm, 0.79 mm²
+     - none
+   * - core area
+     - about 2.39 mm²
+     - about 0.98 mm²
+
+* A partition about 2.05 mm tall is then about 1.2 mm wide. The SRAM column (0.96 mm of macros and two
+  110 µm channels) still leaves the two bands at top and bottom.
+* Four partitions and three 40 µm channels make about 4.92 mm, so the die is about 5.0 mm wide.
+* The top's 0.98 mm² over 5.0 mm is a strip of about 0.2 mm, and we keep about 0.25 mm because the strip is
+  bound by its crossing wires on about half of the Metal3 and Metal5 tracks.
+* The die is then about 5.0 x 2.35 mm, still close to 2:1.
+
+These are estimates from typical-corner synthesis. The flow derives the final figures from its own
+synthesized area.
 
 Partition
 ~~~~~~~~~
@@ -574,9 +626,12 @@ Behaviour at errors
        fill. ``RX_SHORT`` counts.
    * - Copies A and B of one datagram back to back or in the same cycle
      - The second copy writes the same slot. ``RX_DUPLICATES`` counts.
-   * - A sequence jump or an outage longer than the buffer
-     - With the table empty the next header acquires. With slots still held, eight out-of-window headers and
-       ``FLUSH_QUIET`` cycles without an in-window header flush and acquire.
+   * - An outage on both paths
+     - Each missing slot is played as fill when its turn comes, and the stream resumes in place when the
+       datagrams return.
+   * - A sequence jump
+     - Eight out-of-window headers and ``FLUSH_QUIET`` cycles without an in-window header flush the table,
+       and the next header acquires.
    * - Acquisition in mid-frame
      - Blanking until a marker datagram has been played, then unpacking from phase 0.
    * - Playout FIFO empty

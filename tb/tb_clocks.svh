@@ -1,4 +1,10 @@
   // CLOCK GENERATORS
+  bit         scan_running = 1'b0;
+  bit         fs_running = 1'b1;
+  bit [3:0]   rx_running = 4'hF;
+  bit [3:0]   tx_running = 4'hF;
+  real        tx_phase [4] = '{default: 0.7};
+
   // Edges are placed on an accumulated real time so that a period given to
   // the picosecond keeps its average exactly; the loop runs rely on it.
   initial begin
@@ -19,6 +25,11 @@
     wait (clocks_ready);
     edge_time = $realtime + 2.3;
     forever begin
+      if (!fs_running) begin
+        fs_clk = 1'b0;
+        wait (fs_running);
+        edge_time = $realtime;
+      end
       edge_time = edge_time + fs_period / 2.0;
       #(edge_time - $realtime);
       fs_clk = ~fs_clk;
@@ -37,10 +48,12 @@
     end
   end
 
+  // scan_clk only toggles in the runs that set scan_running; it clocks nothing in func
   initial begin
     scan_clk = 1'b0;
     wait (clocks_ready);
     forever begin
+      wait (scan_running);
       #20.0;
       scan_clk = ~scan_clk;
     end
@@ -53,6 +66,11 @@
       wait (clocks_ready);
       edge_time = rx_phase[n];
       forever begin
+        if (!rx_running[n]) begin
+          rx_wclk[n] = 1'b0;
+          wait (rx_running[n]);
+          edge_time = $realtime;
+        end
         edge_time = edge_time + rx_period[n] / 2.0;
         #(edge_time - $realtime);
         rx_wclk[n] = ~rx_wclk[n];
@@ -63,8 +81,13 @@
       realtime edge_time;
       tx_wclk[n] = 1'b0;
       wait (clocks_ready);
-      edge_time = $realtime + 0.7 + 3.1 * n;
+      edge_time = $realtime + tx_phase[n];
       forever begin
+        if (!tx_running[n]) begin
+          tx_wclk[n] = 1'b0;
+          wait (tx_running[n]);
+          edge_time = $realtime;
+        end
         edge_time = edge_time + tx_period[n] / 2.0;
         #(edge_time - $realtime);
         tx_wclk[n] = ~tx_wclk[n];

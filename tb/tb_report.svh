@@ -1,7 +1,15 @@
   // REPORTING
+  int error_kinds [string];
+
+  // each kind of failure (its first 24 characters) is printed three times at most
   function automatic void fail(string message);
+    string kind;
     errors++;
-    if (errors <= 30)
+    kind = message.substr(0, message.len() < 24 ? message.len() - 1 : 23);
+    if (!error_kinds.exists(kind))
+      error_kinds[kind] = 0;
+    error_kinds[kind]++;
+    if (error_kinds[kind] <= 3 && errors <= 200)
       $display("%0.1f ns BENCH FAIL: %s", $realtime, message);
   endfunction
 

@@ -627,6 +627,9 @@
     ring_response_t response;
     watchdog_ns = 1.5e6;
     ring_period = 5.0 * core_period;
+    scan_running = 1'b1;
+    rx_running = 4'h0;
+    tx_running = 4'h0;
     power_on();
 
     // reset values, read and write of every register

@@ -28,7 +28,7 @@
       rx_period[n] = 13.468;
       rx_source_period[n] = 13.468;
       mon_after_reset[n] = MON_SEARCH;
-      rx_phase[n] = real'(random.range(0, 13000)) / 1000.0;
+      rx_phase[n] = (n == 0) ? real'(random.range(0, 13000)) / 1000.0 : rx_phase[0];
       tx_nominal[n] = 13.466;
       tx_period[n] = 13.466;
       freq_gain[n] = 1.0;

@@ -20,8 +20,12 @@ if {$read_error} {
   incr failures
 }
 
+# The flow's own SDC lets core_clk through the word clock root muxes on
+# purpose, so only the sign-off modes are held to one clock per register.
+set checks {-unconstrained_endpoints -no_clock -loops -generated_clocks}
+if {![string match *.flow.sdc $::env(SDC)]} { lappend checks -multiple_clock }
 utl::redirectStringBegin
-check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
+check_setup -verbose {*}$checks
 set log [string trim [utl::redirectStringEnd]]
 if {$log ne ""} {
   puts "FAIL check_setup:"

@@ -201,7 +201,7 @@ module chan_regs (
     .value   (playout_delay)
   );
 
-  config_register #(.WIDTH(10)) u_dpll_gain (
+  config_register #(.WIDTH(10), .RESET_VALUE({5'd3, 5'd14})) u_dpll_gain (
     .clk     (clk),
     .rst_n   (rst_n),
     .scan_en (scan_en),

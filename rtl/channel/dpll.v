@@ -26,6 +26,7 @@ module dpll (
   // integrator holds its value until samples resume after the reset.
   reg capture_valid;
   reg error_valid;
+  reg limit_valid;
   reg shift_valid;
   reg saturate_valid;
   reg integrate_valid;
@@ -36,6 +37,7 @@ module dpll (
     if (!rst_n) begin
       capture_valid   <= 1'b0;
       error_valid     <= 1'b0;
+      limit_valid     <= 1'b0;
       shift_valid     <= 1'b0;
       saturate_valid  <= 1'b0;
       integrate_valid <= 1'b0;
@@ -45,7 +47,8 @@ module dpll (
     end else begin
       capture_valid   <= sample_valid & tx_running;
       error_valid     <= capture_valid & tx_running;
-      shift_valid     <= error_valid & tx_running;
+      limit_valid     <= error_valid & tx_running;
+      shift_valid     <= limit_valid & tx_running;
       saturate_valid  <= shift_valid & tx_running;
       integrate_valid <= saturate_valid & tx_running;
       clamp_valid     <= integrate_valid & tx_running;
@@ -55,7 +58,7 @@ module dpll (
   end
 
   // CLOCK GATE
-  wire filter_active = sample_valid | capture_valid | error_valid | shift_valid |
+  wire filter_active = sample_valid | capture_valid | error_valid | limit_valid | shift_valid |
                        saturate_valid | integrate_valid | clamp_valid | output_valid;
   wire filter_clk;
 
@@ -88,15 +91,38 @@ module dpll (
   end
 
   // GAINS
-  reg signed [31:0] proportional_term;
-  reg signed [31:0] integral_step;
-  reg               shift_enable;
+  // The gains are left shifts: one tick of error (37 ns) must move the word
+  // clock by several ppm, which is thousands of 2^-32 steps. The error is
+  // clamped to 20 bits first, since anything larger saturates the output.
+  wire error_above = ~phase_error[31] & (phase_error[30:19] != 12'h000);
+  wire error_below =  phase_error[31] & (phase_error[30:19] != 12'hFFF);
+
+  reg signed [19:0] error_short;
+  reg               clamp_error_enable;
 
   always @(posedge filter_clk) begin
     if (error_valid) begin
-      proportional_term <= phase_error >>> gain_proportional;
-      integral_step     <= phase_error >>> gain_integral;
-      shift_enable      <= error_enable;
+      if (error_above)
+        error_short <= 20'sh7FFFF;
+      else if (error_below)
+        error_short <= -20'sh80000;
+      else
+        error_short <= phase_error[19:0];
+      clamp_error_enable <= error_enable;
+    end
+  end
+
+  wire signed [51:0] error_wide = {{32{error_short[19]}}, error_short};
+
+  reg signed [51:0] proportional_term;
+  reg signed [51:0] integral_step;
+  reg               shift_enable;
+
+  always @(posedge filter_clk) begin
+    if (limit_valid) begin
+      proportional_term <= error_wide <<< gain_proportional;
+      integral_step     <= error_wide <<< gain_integral;
+      shift_enable      <= clamp_error_enable;
     end
   end
 
@@ -105,19 +131,19 @@ module dpll (
   reg signed [23:0] integral_short;
   reg               saturate_enable;
 
-  wire proportional_fits = (proportional_term[31:23] == {9{proportional_term[31]}});
-  wire integral_fits     = (integral_step[31:23] == {9{integral_step[31]}});
+  wire proportional_fits = (proportional_term[51:23] == {29{proportional_term[51]}});
+  wire integral_fits     = (integral_step[51:23] == {29{integral_step[51]}});
 
   always @(posedge filter_clk) begin
     if (shift_valid) begin
       if (proportional_fits)
         proportional_short <= proportional_term[23:0];
       else
-        proportional_short <= proportional_term[31] ? 24'h800000 : 24'h7FFFFF;
+        proportional_short <= proportional_term[51] ? 24'h800000 : 24'h7FFFFF;
       if (integral_fits)
         integral_short <= integral_step[23:0];
       else
-        integral_short <= integral_step[31] ? 24'h800000 : 24'h7FFFFF;
+        integral_short <= integral_step[51] ? 24'h800000 : 24'h7FFFFF;
       saturate_enable <= shift_enable;
     end
   end

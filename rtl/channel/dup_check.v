@@ -114,7 +114,7 @@ module dup_check (
   // CHECK
   wire       release_now = slot_release & acquired;
   wire [2:0] a_slot      = a_header_seq[2:0];
-  wire [2:0] b_slot = b_header_seq[2:0];
+  wire [2:0] b_slot      = b_header_seq[2:0];
 
   // The previous cycle's claims are the only bypass.
   wire a_sees_claim = (a_pending & a_pending_claim & (a_copy_slot == a_slot)) |
@@ -122,7 +122,7 @@ module dup_check (
   wire b_sees_claim = (a_pending & a_pending_claim & (a_copy_slot == b_slot)) |
                       (b_pending & b_pending_claim & (b_copy_slot == b_slot));
 
-  wire [1:0] a_view = a_sees_claim ? FILLING : slot_state[a_slot];
+  wire [1:0] a_view       = a_sees_claim ? FILLING : slot_state[a_slot];
   wire [1:0] b_table_view = b_sees_claim ? FILLING : slot_state[b_slot];
 
   wire       a_check     = a_header_valid & acquired;
@@ -141,9 +141,13 @@ module dup_check (
   wire       b_claims    = b_accept & (b_view == EMPTY);
 
   // Acquisition: while unacquired the first header claims its slot and sets
-  // next_seq. A B header in the same cycle is dropped without a count.
+  // next_seq. A B header in the same cycle is judged against A's new window:
+  // it joins A's slot, claims its own, or is out of the window.
   wire       a_acquires  = a_header_valid & ~acquired;
   wire       b_acquires  = b_header_valid & ~acquired & ~a_header_valid;
+  wire       b_beside    = b_header_valid & a_acquires;
+  wire       b_beside_in = b_beside & b_cross_in;
+  wire       b_beside_joins = b_beside_in & (b_cross[2:0] == 3'd0);
 
   // FLUSH
   wire [1:0] outside_count = {1'b0, a_outside} + {1'b0, b_outside};
@@ -188,7 +192,7 @@ module dup_check (
   // Release at the end of the check cycle already drops a decision for the
   // sequence number that leaves the window.
   wire a_keep = a_takes | a_acquires;
-  wire b_keep = b_takes | b_acquires;
+  wire b_keep = b_takes | b_acquires | b_beside_in;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -203,8 +207,8 @@ module dup_check (
       a_pending_claim    <= a_claims | a_acquires;
       a_pending_position <= a_acquires ? 3'd0 : a_position - {2'd0, release_now};
       b_pending          <= b_keep & ~clear_all & ~(release_now & (b_position == 3'd0));
-      b_pending_claim    <= b_claims | b_acquires;
-      b_pending_position <= b_acquires ? 3'd0 : b_position - {2'd0, release_now};
+      b_pending_claim    <= b_claims | b_acquires | (b_beside_in & ~b_beside_joins);
+      b_pending_position <= b_acquires ? 3'd0 : b_beside ? b_cross[2:0] : b_position - {2'd0, release_now};
     end
   end
 
@@ -288,7 +292,6 @@ module dup_check (
   reg [1:0] state_next [0:7];
   reg [7:0] writer_a_next;
   reg [7:0] writer_b_next;
-  reg [7:0] claim_write;
   integer   s;
 
   always @(*) begin
@@ -314,9 +317,8 @@ module dup_check (
       end
 
       // decisions
-      claim_write[s] = ((a_write_now & (a_copy_slot == s[2:0])) | (b_write_now & (b_copy_slot == s[2:0]))) &
-                       (state_next[s] == EMPTY);
-      if (claim_write[s])
+      if (((a_write_now & (a_copy_slot == s[2:0])) | (b_write_now & (b_copy_slot == s[2:0]))) &
+          (state_next[s] == EMPTY))
         state_next[s] = FILLING;
       writer_a_next[s] = writer_a_next[s] | (a_write_now & (a_copy_slot == s[2:0]));
       writer_b_next[s] = writer_b_next[s] | (b_write_now & (b_copy_slot == s[2:0]));
@@ -328,8 +330,6 @@ module dup_check (
       end
     end
   end
-
-  wire a_writes_slot = a_write_now;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -345,7 +345,11 @@ module dup_check (
     end
   end
 
-  // A claim takes the fields of path A when both paths write the slot.
+  // SLOT FIELDS
+  // Every pending decision loads its fields into its slot, claim or not. A
+  // slot that is filling or full holds the same sequence number, timestamp
+  // and marker, and a slot that ends up empty is never read, so the load
+  // does not wait for the state logic. Path A wins when both load one slot.
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (s = 0; s < 8; s = s + 1)
@@ -353,9 +357,12 @@ module dup_check (
       slot_mark <= 8'd0;
     end else begin
       for (s = 0; s < 8; s = s + 1) begin
-        if (claim_write[s]) begin
-          slot_seq[s]  <= (a_writes_slot & (a_copy_slot == s[2:0])) ? a_copy_seq : b_copy_seq;
-          slot_mark[s] <= (a_writes_slot & (a_copy_slot == s[2:0])) ? a_copy_marker : b_copy_marker;
+        if (a_pending & (a_copy_slot == s[2:0])) begin
+          slot_seq[s]  <= a_copy_seq;
+          slot_mark[s] <= a_copy_marker;
+        end else if (b_pending & (b_copy_slot == s[2:0])) begin
+          slot_seq[s]  <= b_copy_seq;
+          slot_mark[s] <= b_copy_marker;
         end
       end
     end
@@ -363,15 +370,17 @@ module dup_check (
 
   always @(posedge clk) begin
     for (s = 0; s < 8; s = s + 1) begin
-      if (claim_write[s])
-        slot_time[s] <= (a_writes_slot & (a_copy_slot == s[2:0])) ? a_copy_time : b_copy_time;
+      if (a_pending & (a_copy_slot == s[2:0]))
+        slot_time[s] <= a_copy_time;
+      else if (b_pending & (b_copy_slot == s[2:0]))
+        slot_time[s] <= b_copy_time;
     end
   end
 
   // EVENTS
   // Both paths can raise one event in the same cycle, so each counter pulse
   // is spread over the following cycles by a small pending count.
-  wire [1:0] duplicate_count = {1'b0, a_accept & (a_view != EMPTY)} + {1'b0, b_accept & (b_view != EMPTY)};
+  wire [1:0] duplicate_count = {1'b0, a_accept & (a_view != EMPTY)} + {1'b0, (b_accept & (b_view != EMPTY)) | b_beside_joins};
   wire [1:0] short_count     = {1'b0, a_end_valid & ~a_end_complete} + {1'b0, b_end_valid & ~b_end_complete};
 
   reg [2:0] duplicate_pending;
@@ -379,7 +388,7 @@ module dup_check (
   reg [2:0] short_pending;
 
   wire [2:0] duplicate_total = duplicate_pending + {1'b0, duplicate_count};
-  wire [2:0] outside_total   = outside_pending + {1'b0, outside_count};
+  wire [2:0] outside_total   = outside_pending + {1'b0, outside_count} + {2'd0, b_beside & ~b_cross_in};
   wire [2:0] short_total     = short_pending + {1'b0, short_count};
 
   always @(posedge clk or negedge rst_n) begin

@@ -228,8 +228,11 @@ module rx_input (
     end
   end
 
+  // The data write does not wait for room, to keep the pop logic off the
+  // wide enables. Four entries never overflow: the bank wait is at most three
+  // cycles, so a fifth word arrives only in the cycle the head leaves.
   always @(posedge clk) begin
-    if (push & room) begin
+    if (push) begin
       entry_data[write_pointer]  <= word_data;
       entry_index[write_pointer] <= payload_index;
     end

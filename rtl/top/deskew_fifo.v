@@ -1,6 +1,6 @@
 // Flop FIFO for one link ahead of the deskew, with an EAV mark on each word.
 module deskew_fifo #(
-  parameter DESKEW_DEPTH = 32       // 16 to 48
+  parameter DESKEW_DEPTH = 16       // 16 to 48
 ) (
   input  wire        clk,
   input  wire        rst_n,

@@ -1,6 +1,6 @@
 // Link deskew: per-link FIFOs read in step within single, dual or quad groups.
 module link_deskew #(
-  parameter DESKEW_DEPTH = 32       // tolerated skew in words, 16 to 48
+  parameter DESKEW_DEPTH = 16       // tolerated skew in words, 16 to 48
 ) (
   input  wire        clk,
   input  wire        rst_n,

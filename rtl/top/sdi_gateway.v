@@ -1,6 +1,6 @@
 // Gateway top: four channel partitions and the shared logic in the north strip.
 module sdi_gateway #(
-  parameter DESKEW_DEPTH = 32
+  parameter DESKEW_DEPTH = 16
 ) (
   // clocks and resets
   input  wire         core_clk,

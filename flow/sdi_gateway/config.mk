@@ -1,0 +1,77 @@
+export DESIGN_NAME = sdi_gateway
+export PLATFORM = ihp-sg13g2
+export NUM_CORES = 6
+
+PROJECT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+export PROJECT_DIR = $(PROJECT)
+SRAM := RM_IHPSG13_1P_512x64_c2_bm_bist
+
+# SYNTHESIS
+export SDC_FILE = $(PROJECT)/constraints/sdi_gateway.flow.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 8695
+export VERILOG_TOP_PARAMS = DESKEW_DEPTH 16
+
+# The partition is hardened on its own. Synthesis reads its RTL for the ports
+# and keeps it as a box, so the top's netlist never waits for the abstract.
+export SYNTH_BLACKBOXES = sdi_channel
+export SYNTH_CANONICALIZE_TCL = $(PROJECT)/flow/sdi_gateway/synth_box.tcl
+
+# The channel RTL instantiates the SRAM, so its view is read too.
+export LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(WORK_HOME)/lib/$(SRAM)_slow_1p08V_125C.lib
+
+# Settings as in the partition.
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 400
+export ABC_AREA = 1
+export DONT_USE_CELLS = sg13g2_dfrbp_1 sg13g2_dfrbpq_2 \
+	sg13g2_sdfrbp_1 sg13g2_sdfrbpq_2 sg13g2_sdfbbp_1
+
+# PARTITION VIEWS
+# PARTITION_VIEWS is set by mk/top.mk: the partition's own abstract once it
+# exists, otherwise the provisional one in the build folder.
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(SRAM).lef $(PARTITION_VIEWS)/sdi_channel.lef
+export ADDITIONAL_SLOW_LIBS = $(WORK_HOME)/lib/$(SRAM)_slow_1p08V_125C.lib $(PARTITION_VIEWS)/sdi_channel_slow.lib
+export ADDITIONAL_FAST_LIBS = $(WORK_HOME)/lib/$(SRAM)_fast_1p32V_m55C.lib $(PARTITION_VIEWS)/sdi_channel_fast.lib
+export ADDITIONAL_TYP_LIBS = $(WORK_HOME)/lib/$(SRAM)_typ_1p20V_25C.lib $(PARTITION_VIEWS)/sdi_channel_typ.lib
+export CORNERS = slow fast
+
+# FLOORPLAN
+# floorplan.tcl sets the die from the partition's abstract and the top's
+# netlist area. These figures are the plan's, which it replaces.
+export DIE_AREA = 0 0 5000 2350
+export CORE_AREA = 0 0 5000 2350
+
+export REMOVE_ABC_BUFFERS = 1
+export POST_FLOORPLAN_TCL = $(PROJECT)/flow/sdi_gateway/floorplan.tcl
+export MAKE_TRACKS = $(PROJECT)/flow/lib/tracks.tcl
+export FASTROUTE_TCL = $(PROJECT)/flow/lib/fastroute.tcl
+export PDN_TCL = $(PROJECT)/flow/sdi_gateway/pdn.tcl
+
+# Standard-cell area over the strip at the routed stage. The tree, repair and
+# hold padding add about 15% to the placed area, so the strip is sized for the
+# synthesized area with scan at 50 / 1.15 = 43%.
+export UTILIZATION_TARGET = 50
+export UTILIZATION_GROWTH = 1.15
+export CHANNEL_WIDTH = 40
+
+export SCAN_CHAINS = 6
+
+# PLACEMENT
+export PLACE_DENSITY = 0.55
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT)/flow/sdi_gateway/scan.tcl
+export PRE_IO_PLACEMENT_TCL = $(PROJECT)/flow/sdi_gateway/pins.tcl
+export IO_PLACER_H = Metal3
+export IO_PLACER_V = Metal4
+
+# CLOCK TREE
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 0.05
+
+# ROUTING
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal1
+
+# FINISHING

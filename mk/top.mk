@@ -1,0 +1,57 @@
+# TOP LEVEL
+# The top reads the channel RTL only for the partition's ports. Synthesis keeps
+# sdi_channel as a box, and the later stages take its abstract.
+sdi_gateway_RTL = $(sort $(wildcard rtl/top/*.v)) $(sort $(wildcard rtl/common/*.v)) \
+	$(sort $(wildcard rtl/channel/*.v))
+
+TOP_BUILD := build/sdi_gateway
+TOP_NETLIST := $(TOP_BUILD)/synth/sdi_gateway.v
+
+.PHONY: ci-early-top top-partition-views
+
+ifeq ($(DESIGN),sdi_gateway)
+OPENROAD = openroad -no_splash -no_init -threads 6 -exit
+
+# PARTITION VIEWS
+# The partition's own abstract wins once it exists. Until then the top is
+# built on a provisional one made from the partition flow's global placement.
+PARTITION_OWN_VIEWS := build/sdi_channel/views
+PARTITION_TMP := build/top_partition_tmp
+PARTITION_TMP_RESULTS := $(PARTITION_TMP)/results/$(PLATFORM)/sdi_channel/base
+export PARTITION_VIEWS ?= $(abspath $(if $(wildcard $(PARTITION_OWN_VIEWS)/sdi_channel.lef),$(PARTITION_OWN_VIEWS),$(PARTITION_TMP)/views))
+PARTITION_VIEW_FILES := $(addprefix $(PARTITION_VIEWS)/sdi_channel,.lef _slow.lib _fast.lib _typ.lib)
+FLOORPLAN_INPUTS := $(PARTITION_VIEW_FILES)
+
+$(STAMPS)/synth.done: | $(PARTITION_VIEW_FILES)
+
+# Each timing view is written in a session of its own, since with several
+# corners loaded every view gets the slow clock-to-output.
+$(addprefix $(PARTITION_TMP)/views/sdi_channel,.lef _slow.lib _fast.lib _typ.lib) &: $(PARTITION_TMP)/stamps/gplace.done
+	@mkdir -p $(dir $@)
+	sed '/^set_driving_cell/d' constraints/sdi_channel.func.sdc > $(PARTITION_TMP)/views/sdi_channel.views.sdc
+	for corner in slow fast typ; do \
+	  DB=$(PARTITION_TMP_RESULTS)/3_3_place_gp.odb CORNER=$$corner OUT=$(PARTITION_TMP)/views \
+	  SDC=$(PARTITION_TMP)/views/sdi_channel.views.sdc SRAM_LIBS=$(PARTITION_TMP)/lib \
+	  $(OPENROAD) flow/sdi_gateway/partition_views.tcl || exit 1; \
+	done
+
+$(PARTITION_TMP)/stamps/gplace.done: FORCE
+	$(MAKE) --no-print-directory DESIGN=sdi_channel BUILD=$(PARTITION_TMP) NUM_CORES=6 \
+	  OPENROAD="$(OPENROAD)" gplace
+
+top-partition-views: $(PARTITION_TMP)/views/sdi_channel.lef
+
+# NETLIST
+# The synthesized top for signoff, from yosys alone, so that CI needs no
+# partition views.
+$(TOP_NETLIST): $(STAMPS)/synth.hash
+	$(ORFS) do-yosys-canonicalize do-yosys
+	@mkdir -p $(dir $@)
+	cp $(RESULTS)/1_2_yosys.v $@
+
+# CI
+# The top is not placed in CI, so signoff judges its constraints on the
+# synthesized netlist, with the partition as its RTL's ports.
+ci-early-top: $(TOP_NETLIST)
+	signoff run signoff/sdi_gateway.toml --early $(TOP_NETLIST) --out build/signoff_early_top
+endif
