@@ -48,7 +48,7 @@ define stage_hash
 endef
 
 $(STAMPS)/synth.hash: $(SRAM_LIBS) FORCE
-	$(call stage_hash,,$(RTL) $(SRAM_LIBS) $(wildcard constraints/$(DESIGN).*.sdc) flow/lib/count_cells.tcl,FLOORPLAN)
+	$(call stage_hash,,$(RTL) $(SRAM_LIBS) $(wildcard constraints/$(DESIGN).*.sdc) flow/lib/count_cells.tcl $(SYNTH_INPUTS),FLOORPLAN)
 
 $(STAMPS)/floorplan.hash: $(STAMPS)/synth.hash FORCE
 	$(call stage_hash,$<,flow/lib/tracks.tcl flow/lib/fastroute.tcl flow/lib/scan.tcl \

@@ -31,6 +31,7 @@ Both models check the same four properties.
   that playout finishes reading, holds the words of exactly its own sequence number, from either copy.
 * Order. Between two acquisitions the released sequence numbers (played or fill) follow each other by one, so
   no slot is played twice or out of order. The playout index always holds the next sequence number or nothing.
+  While the channel is unacquired nothing is read, and in the pipeline model no decision is registered.
 * Deadlock. No reachable state is stuck (rumur's check with ``--deadlock-detection stuck``). The playout
   release depends only on its time having come, never on the table, so a stalled copy cannot hold it. The
   message model also proves, as a liveness property, that from every state a state is reachable in which every
@@ -125,21 +126,22 @@ Runs with rumur 2025.02.02 and two threads.
      - time
      - result
    * - ``st2022_7.m``
-     - 4,499,568
-     - 21,267,680
-     - 48 s
+     - 4,552,416
+     - 21,495,072
+     - 49 s
      - no error, liveness holds
    * - ``dup_check_pipe.m``
-     - 2,145,912
-     - 31,404,688
-     - 136 s
+     - 2,153,968
+     - 31,469,080
+     - 139 s
      - no error
 
 Each model has covers on the cases that matter (a second copy that joins, a short copy that leaves the slot to
 the other, a stalled copy released as fill, a late copy of a released sequence number, a header ahead of the
-window, a flush at a header, a wrap during playout, and in the pipeline model the bypass, the same-cycle tie, a
-join written as a claim and both kinds of dropped decision). Every cover is reached, and ``make model`` fails if
-one is not.
+window, a flush at a header, an acquisition after a flush, a wrap during playout, and in the pipeline model the
+bypass, the same-cycle tie, a tie at an acquisition and at one after a flush, a header dropped in the cycle of
+a flush, a join written as a claim and both kinds of dropped decision). Every cover is reached, and
+``make model`` fails if one is not.
 
 Findings
 --------
@@ -174,17 +176,19 @@ These rules close every finding above, and both models pass with them.
 
 Acquisition and window:
 
-* Acquisition happens only while the channel is unacquired (after ``rst_core_n``) or at a flush. An empty table
-  is no reason to acquire again (M1). The acquiring header sets the next playout number, becomes the playout
+* Acquisition happens only while the channel is unacquired, after ``rst_core_n`` or after a flush. An empty
+  table is no reason to acquire again (M1). The acquiring header sets the next playout number, becomes the playout
   reference and claims its slot.
 * The window is *d* = (seq - next) mod 65,536 < 8. A header ahead of the window, or behind it (a late copy of a
   released sequence number), is dropped, counts one in ``RX_OUT_OF_WINDOW`` and counts toward the flush. Any
   header in the window, duplicate or not, restarts that count.
-* The flush takes place at the out-of-window header that meets the flush condition. That header acquires in the
-  same cycle. The flush clears every slot with both writer bits and both registered decisions, and ends a read
-  in progress at once.
-* With A and B headers in the same cycle while unacquired (or in the flush cycle), A acquires and B is judged
-  against A's window, with a table that is empty apart from A's claim.
+* The flush takes place at the out-of-window header that meets the flush condition. It clears every slot with
+  both writer bits and both registered decisions, and ends a read in progress at once. The flushing header is
+  dropped and counted like any other header outside the window, and a B header in the same cycle is dropped
+  with the table. The channel is then unacquired, and the next header on either path acquires. A registered
+  decision cannot in fact meet a flush, because its header restarted the count a cycle earlier.
+* With A and B headers in the same cycle while unacquired, after reset or after a flush, A acquires and B is
+  judged against A's window, with a table that is empty apart from A's claim.
 
 Check pipeline:
 
@@ -274,12 +278,13 @@ both copies of one sequence number is identical.
      - A and B copies of *s* both cut at word 120.
      - The slot is freed after the second end, *s* is played as fill.
    * - acquire tie
-     - After reset, A and B word 4 in the same cycle, A with *s*, B with *s* + 1.
+     - After reset, A and B word 4 in the same cycle, A with *s*, B with *s* + 1. Repeat after a flush.
      - A acquires at *s*, B claims *s* + 1. Both are played.
    * - jump
      - Running at *s*, the source jumps by 1,000. Keep sending on both paths.
-     - Eight out-of-window headers, then after ``FLUSH_QUIET`` the next header flushes and acquires.
-       ``ACQUISITIONS`` counts one more, no slot of the old numbers is played after the flush.
+     - Eight out-of-window headers, then after ``FLUSH_QUIET`` the next header flushes and is dropped, and
+       the header after it acquires. ``RX_OUT_OF_WINDOW`` counts the flushing header too, ``ACQUISITIONS``
+       counts one more, no slot of the old numbers is played after the flush.
    * - edge
      - Word 4 of *n* + 8 in the cycle in which *n* is released.
      - Counted in ``RX_OUT_OF_WINDOW``.

@@ -15,7 +15,7 @@ model: $(MODELS:%=$(MODEL_BUILD)/%)
 	  if [ $$status -eq 124 ]; then echo "model $$name: over $(MODEL_TIME_LIMIT) s"; exit 1; fi; \
 	  if [ $$status -ne 0 ]; then echo "model $$name: failed, see $(MODEL_BUILD)/$$name.log"; exit 1; fi; \
 	  grep -q 'No error found' $(MODEL_BUILD)/$$name.log || exit 1; \
-	  if grep -q 'hit 0 times' $(MODEL_BUILD)/$$name.log; then echo "model $$name: a cover was never reached"; exit 1; fi; \
+	  if grep -Eq 'hit 0 times|not hit' $(MODEL_BUILD)/$$name.log; then echo "model $$name: a cover was never reached"; exit 1; fi; \
 	done
 
 $(MODEL_BUILD)/%: $(MODEL_SOURCE)/%.m

@@ -20,6 +20,7 @@ PARTITION_TMP := build/top_partition_tmp
 PARTITION_TMP_RESULTS := $(PARTITION_TMP)/results/$(PLATFORM)/sdi_channel/base
 export PARTITION_VIEWS ?= $(abspath $(if $(wildcard $(PARTITION_OWN_VIEWS)/sdi_channel.lef),$(PARTITION_OWN_VIEWS),$(PARTITION_TMP)/views))
 PARTITION_VIEW_FILES := $(addprefix $(PARTITION_VIEWS)/sdi_channel,.lef _slow.lib _fast.lib _typ.lib)
+SYNTH_INPUTS := flow/sdi_gateway/synth_box.tcl
 FLOORPLAN_INPUTS := $(PARTITION_VIEW_FILES)
 
 $(STAMPS)/synth.done: | $(PARTITION_VIEW_FILES)

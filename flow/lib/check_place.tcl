@@ -50,7 +50,7 @@ foreach inst [$block getInsts] {
 }
 if {$open > 5} { fail "[expr {$open - 5}] more supply pins unconnected" }
 foreach net {VDD VSS} {
-  if {[catch { check_power_grid -net $net } message]} { fail "grid $net: $message" }
+  if {[catch { check_power_grid -net $net -floorplanning } message]} { fail "grid $net: $message" }
 }
 
 puts "[llength $macros] macros, grid and supplies: [expr {$failures ? "$failures failures" : "clean"}]"

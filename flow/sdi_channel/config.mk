@@ -47,10 +47,10 @@ export FASTROUTE_TCL = $(PROJECT)/flow/lib/fastroute.tcl
 export PDN_TCL = $(PROJECT)/flow/sdi_channel/pdn.tcl
 
 # Standard-cell area at the routed stage over the core less macros and halos.
-# The tree, repair and hold padding add about 15% to the placed area, so the
-# floorplan sizes the die for the placed area at 53 / 1.15 = 46%.
+# Placement buffers, the tree and repair add 15 to 20% to the area of the scan
+# netlist on this kit, so the floorplan sizes the die for 53 / 1.18 = 45%.
 export UTILIZATION_TARGET = 53
-export UTILIZATION_GROWTH = 1.15
+export UTILIZATION_GROWTH = 1.18
 
 export SCAN_CHAINS = 8
 
@@ -67,6 +67,10 @@ export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT)/flow/sdi_channel/clock.tcl
 export HOLD_SLACK_MARGIN = 0.05
+
+# test_mode selects the word clock roots ahead of the reference pin that the
+# port budgets use, and the stock path reports then never end.
+export SKIP_REPORT_METRICS = 1
 
 # ROUTING
 export MIN_ROUTING_LAYER = Metal2

@@ -38,9 +38,9 @@ export CORNERS = slow fast
 
 # FLOORPLAN
 # floorplan.tcl sets the die from the partition's abstract and the top's
-# netlist area. These figures are the plan's, which it replaces.
-export DIE_AREA = 0 0 5000 2350
-export CORE_AREA = 0 0 5000 2350
+# netlist area. The first floorplan only has to hold a partition.
+export DIE_AREA = 0 0 6000 4000
+export CORE_AREA = 4.8 3.78 5995.2 3996.22
 
 export REMOVE_ABC_BUFFERS = 1
 export POST_FLOORPLAN_TCL = $(PROJECT)/flow/sdi_gateway/floorplan.tcl

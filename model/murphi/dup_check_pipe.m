@@ -55,6 +55,7 @@ var
   reading: boolean;
   last: seq_t;
   out_of_window: 0..FLUSH_HEADERS;
+  flushed: boolean;          -- unacquired by a flush, not by reset
 
 -- HELPERS
 
@@ -152,17 +153,26 @@ begin
       path[p].pending := path[p].pending - 1;
       i := header_seq % SLOTS;
 
-      if checking & !in_window(header_seq, window_base) & !(quiet & out_of_window + 1 >= FLUSH_HEADERS) then
-        cover "header ahead of the window" (header_seq + SEQ_MOD - window_base) % SEQ_MOD < SEQ_MOD - LAG;
-        cover "late copy of a released seq" (header_seq + SEQ_MOD - window_base) % SEQ_MOD >= SEQ_MOD - LAG;
-        if out_of_window < FLUSH_HEADERS then
-          out_of_window := out_of_window + 1;
+      if flushing then
+        -- A flushed in this cycle, so B's header goes with the table
+        cover "header dropped in the cycle of a flush" true;
+      elsif checking & !in_window(header_seq, window_base) then
+        if quiet & out_of_window + 1 >= FLUSH_HEADERS then
+          cover "flush at a header" true;
+          flushing := true;
+        else
+          cover "header ahead of the window" (header_seq + SEQ_MOD - window_base) % SEQ_MOD < SEQ_MOD - LAG;
+          cover "late copy of a released seq" (header_seq + SEQ_MOD - window_base) % SEQ_MOD >= SEQ_MOD - LAG;
+          if out_of_window < FLUSH_HEADERS then
+            out_of_window := out_of_window + 1;
+          end;
         end;
-      elsif !checking | !in_window(header_seq, window_base) then
-        -- acquisition, after a flush when the window exists; B is then judged against A's window
-        cover "acquisition" !checking;
-        cover "flush at a header" checking;
-        flushing := flushing | checking;
+      elsif !checking then
+        -- acquisition, after reset or a flush; B is then judged against A's window
+        cover "acquisition" true;
+        cover "acquisition after a flush" flushed;
+        cover "acquisition tie" p = 0 & event[1] = HEADER;
+        cover "acquisition tie after a flush" p = 0 & event[1] = HEADER & flushed;
         acquiring := true;
         checking := true;
         acquired_seq := header_seq;
@@ -318,15 +328,26 @@ begin
     for j: slot_t do
       clear_slot(j);
     end;
+    for p: path_t do
+      clear_claim(p);
+    end;
     reading := false;
+    acquired := false;
+    flushed := true;
+    undefine next;
+    undefine due;
+    undefine last;
+    out_of_window := 0;
+  else
+    claim := decided;
   end;
   if acquiring then
     acquired := true;
+    flushed := false;
     next := acquired_seq;
     due := (source + SEQ_MOD - acquired_seq) % SEQ_MOD;
     undefine last;
   end;
-  claim := decided;
 end;
 end;
 
@@ -383,6 +404,7 @@ begin
   reading := false;
   undefine last;
   out_of_window := 0;
+  flushed := false;
 end;
 
 -- PROPERTIES
@@ -405,6 +427,10 @@ invariant "pending decision only for the path's own datagram"
   forall p: path_t do
     claim[p].valid -> (path[p].mode = DATA & path[p].seq = claim[p].seq)
   end;
+
+invariant "no read or decision while unacquired, and a flush leaves the channel unacquired"
+  (!acquired -> (!reading & forall p: path_t do !claim[p].valid end))
+  & (flushed -> !acquired);
 
 invariant "a full slot holds only its own seq"
   forall i: slot_t do

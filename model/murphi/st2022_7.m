@@ -42,6 +42,7 @@ var
   reading: boolean;          -- playout is reading slot next
   last: seq_t;               -- last seq released since acquisition
   out_of_window: 0..FLUSH_HEADERS;
+  flushed: boolean;          -- unacquired by a flush, not by reset
 
 -- SLOT TABLE
 
@@ -65,26 +66,37 @@ var i: slot_t;
 begin
   i := s % SLOTS;
 
-  if acquired & !in_window(s) & !(quiet & out_of_window + 1 >= FLUSH_HEADERS) then
-    cover "header ahead of the window" (s + SEQ_MOD - next) % SEQ_MOD < SEQ_MOD / 2;
-    cover "late copy of a released seq" (s + SEQ_MOD - next) % SEQ_MOD >= SEQ_MOD / 2;
-    if out_of_window < FLUSH_HEADERS then
-      out_of_window := out_of_window + 1;
-    end;
-    return;
-  end;
-
-  -- flush and acquisition
-  if !acquired | !in_window(s) then
-    cover "flush at a header" acquired;
-    for j: slot_t do
-      clear_slot(j);
-    end;
-    reading := false;
+  -- acquisition, after reset or a flush
+  if !acquired then
+    cover "acquisition after a flush" flushed;
     acquired := true;
+    flushed := false;
     next := s;
     due := (source + SEQ_MOD - s) % SEQ_MOD;
     undefine last;
+
+  -- out of window, and the flush
+  elsif !in_window(s) then
+    if quiet & out_of_window + 1 >= FLUSH_HEADERS then
+      cover "flush at a header" true;
+      for j: slot_t do
+        clear_slot(j);
+      end;
+      reading := false;
+      acquired := false;
+      flushed := true;
+      undefine next;
+      undefine due;
+      undefine last;
+      out_of_window := 0;
+    else
+      cover "header ahead of the window" (s + SEQ_MOD - next) % SEQ_MOD < SEQ_MOD / 2;
+      cover "late copy of a released seq" (s + SEQ_MOD - next) % SEQ_MOD >= SEQ_MOD / 2;
+      if out_of_window < FLUSH_HEADERS then
+        out_of_window := out_of_window + 1;
+      end;
+    end;
+    return;
   end;
   out_of_window := 0;
 
@@ -301,6 +313,7 @@ begin
   reading := false;
   undefine last;
   out_of_window := 0;
+  flushed := false;
 end;
 
 -- PROPERTIES
@@ -318,6 +331,9 @@ invariant "writer bit only on a live slot of the path's own datagram"
         (slot[i].state != EMPTY & path[p].mode = DATA & path[p].seq = slot[i].seq)
     end
   end;
+
+invariant "no read while unacquired, and a flush leaves the channel unacquired"
+  (!acquired -> !reading) & (flushed -> !acquired);
 
 invariant "a full slot holds only its own seq"
   forall i: slot_t do

@@ -154,7 +154,7 @@ module dup_check (
   reg        run_six;                   // six or more out of window in a row
   reg        run_seven;
   reg        quiet_expired;
-  wire       flush_now     = quiet_expired &
+  wire       flush_now     = quiet_expired & ~a_accept & ~b_accept &
                              ((a_outside & b_outside & run_six) | ((a_outside ^ b_outside) & run_seven));
 
   reg        rx_enable_delayed;

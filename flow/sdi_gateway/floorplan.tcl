@@ -1,0 +1,132 @@
+source $::env(PROJECT_DIR)/flow/lib/scan.tcl
+
+set block [ord::get_db_block]
+
+# ORFS sources this file inside a procedure, so the values that the procedures
+# below share are global.
+set ::dbu [$block getDbUnitsPerMicron]
+
+proc um {value} { return [expr {double($value) / $::dbu}] }
+proc dbu {value} { return [expr {round($value * $::dbu)}] }
+proc inst_area {inst} {
+  set master [$inst getMaster]
+  return [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+}
+
+# SCAN FLOPS
+# Swapped before the power grid exists, since scan_replace crashes on this kit
+# once the grid is built.
+scan_replace_registers
+
+# PARTITIONS
+# The four copies are found by their master, a block, and ordered by the
+# channel number in their instance name.
+set partitions {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  if {![regexp {^u_channel([0-3])$} [$inst getName] -> channel]} {
+    error "block [$inst getName] is not a channel partition"
+  }
+  dict set partitions $channel $inst
+}
+if {[dict size $partitions] != 4} { error "expected four partitions, found [dict size $partitions]" }
+set master [[dict get $partitions 0] getMaster]
+set partition_width [um [$master getWidth]]
+set partition_height [um [$master getHeight]]
+
+# PASS-THROUGH STAGES
+# Cells of the kept units carry the unit's path in their name, with its
+# brackets escaped.
+set stages {}
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  set cell_area [expr {$cell_area + [inst_area $inst]}]
+  set name [string map {\\ {}} [$inst getName]]
+  if {[regexp {^u_fs_pass\.u_fs_stage_(west|east)/} $name -> side]} {
+    dict lappend stages $side $inst
+  }
+}
+foreach side {west east} {
+  if {[llength [dict get $stages $side]] != 136} { error "fs_pass stage $side has [llength [dict get $stages $side]] cells, not 136" }
+}
+
+# DIE SIZE
+# Four partitions and three channels across, on the routing grid so that the
+# partitions' pins stay on our tracks. The strip above them holds the top's
+# cells at the placed utilization that leaves room for the tree, repair and
+# hold padding.
+set margin_x 4.8
+set margin_y 3.78
+set ::row_height 3.78
+set x_pitch 0.48
+set y_pitch 0.42
+set channel $::env(CHANNEL_WIDTH)
+set step [expr {floor(($partition_width + $channel) / $x_pitch) * $x_pitch}]
+set core_width [expr {3 * $step + $partition_width}]
+set die_width [expr {ceil(($core_width + 2 * $margin_x) / $x_pitch) * $x_pitch}]
+
+set ::placed_utilization [expr {$::env(UTILIZATION_TARGET) / 100.0 / $::env(UTILIZATION_GROWTH)}]
+set strip_bottom [expr {ceil(($margin_y + $partition_height) / $::row_height) * $::row_height}]
+set strip_rows [expr {int(ceil($cell_area / $::placed_utilization / $core_width / $::row_height))}]
+set strip_height [expr {$strip_rows * $::row_height}]
+set die_height [expr {$strip_bottom + $strip_height + $margin_y}]
+puts [format "floorplan: %.0f um2 of cells, partition %.2f x %.2f um, strip %.2f um, die %.2f x %.2f um" \
+  $cell_area $partition_width $partition_height $strip_height $die_width $die_height]
+
+initialize_floorplan \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin_x $margin_y [expr {$die_width - $margin_x}] [expr {$die_height - $margin_y}]] \
+  -site $::env(PLACE_SITE)
+source $::env(MAKE_TRACKS)
+
+# PARTITION ROW
+# Flush with the south edge of the core, channel width at most the plan's.
+set partition_x {}
+for {set i 0} {$i < 4} {incr i} {
+  set inst [dict get $partitions $i]
+  set x [expr {$margin_x + $i * $step}]
+  $inst setOrient R0
+  $inst setLocation [dbu $x] [dbu $margin_y]
+  $inst setPlacementStatus FIRM
+  lappend partition_x $x
+  puts [format "floorplan: %s at (%.2f, %.2f)" [$inst getName] $x $margin_y]
+}
+puts [format "floorplan: channels %.2f um" [expr {$step - $partition_width}]]
+
+# CHANNELS
+# The channels between partitions carry only the grid, so no cell is placed
+# there.
+for {set i 0} {$i < 3} {incr i} {
+  set x1 [expr {[lindex $partition_x $i] + $partition_width}]
+  set x2 [lindex $partition_x [expr {$i + 1}]]
+  create_blockage -region [list $x1 $margin_y $x2 $strip_bottom]
+}
+
+# PASS-THROUGH GROUPS
+# Each stage is a fixed array at a third and two thirds of the width, along
+# the north edge of the strip. Four registers share a row, each followed by a
+# gap of its own width for the clock and repair buffers.
+set columns 4
+set flop_width [um [[[lindex [dict get $stages west] 0] getMaster] getWidth]]
+set flop_step [expr {ceil(2 * $flop_width / $x_pitch) * $x_pitch}]
+set strip_top [expr {$die_height - $margin_y}]
+foreach {side fraction} {west 1 east 2} {
+  set left [expr {round(($fraction * $die_width / 3.0 - $columns * $flop_step / 2) / $x_pitch) * $x_pitch}]
+  set named {}
+  foreach inst [dict get $stages $side] { lappend named [list [$inst getName] $inst] }
+  set index 0
+  foreach item [lsort -dictionary -index 0 $named] {
+    set inst [lindex $item 1]
+    set column [expr {$index % $columns}]
+    set row [expr {$index / $columns + 1}]
+    set x [expr {$left + $column * $flop_step}]
+    set y [expr {$strip_top - $row * $::row_height}]
+    $inst setOrient [expr {(round(($y - $margin_y) / $::row_height) % 2) ? "MX" : "R0"}]
+    $inst setLocation [dbu $x] [dbu $y]
+    $inst setPlacementStatus FIRM
+    incr index
+  }
+  puts [format "floorplan: fs_pass %s stage at x %.2f to %.2f, %d rows from the north edge" $side $left \
+    [expr {$left + $columns * $flop_step}] [expr {($index + $columns - 1) / $columns}]]
+}
