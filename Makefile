@@ -17,7 +17,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 OPENROAD = openroad -no_splash -no_init -threads 8 -exit
 
-.PHONY: all synth floorplan gplace place cts route final ci-place clean FORCE
+.PHONY: all synth floorplan gplace place cts route final ci-place place-paths clean FORCE
 all: place
 
 # SRAM VIEWS
@@ -117,6 +117,13 @@ ci-place: $(STAMPS)/gplace.done
 	done
 	DB=$(RESULTS)/3_3_place_gp.odb $(OPENROAD) flow/lib/check_place.tcl
 	DB=$(RESULTS)/3_3_place_gp.odb CONFIG=$(CONFIG) $(OPENROAD) flow/check_floorplan.tcl
+
+# WORST PATHS
+# Setup paths within 1.5 ns of failing on the placed partition, by unit.
+place-paths: $(STAMPS)/place.done
+	DB=$(RESULTS)/3_place.odb SDC=constraints/$(DESIGN).func.sdc OUT=$(BUILD)/place_paths.txt \
+	COUNT=5000 SLACK_LIMIT=1.5 SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" \
+	$(OPENROAD) flow/lib/report_paths.tcl
 
 clean:
 	rm -rf $(BUILD)

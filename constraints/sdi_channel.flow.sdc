@@ -8,5 +8,8 @@ unset_case_analysis [get_ports scan_en]
 unset_disable_timing -from A1 -to X $word_clock_roots
 
 # TEST CONTROLS
-set_input_delay {*}$core_outside -max 4.35 [get_ports {scan_en test_mode}]
+# The tester settles scan_en and test_mode a whole scan_clk cycle ahead of a
+# capture, so their nets need only reach every register within one core_clk
+# period.
+set_input_delay {*}$core_outside -max 0.0 [get_ports {scan_en test_mode}]
 set_input_delay {*}$core_outside -min 0.0 [get_ports {scan_en test_mode}]

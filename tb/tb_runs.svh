@@ -271,6 +271,7 @@
     first = 16'hFFF0;
 
     // copies 0 to 179 cycles apart, in both orders, and across the sequence wrap
+    note("copies 0 to 179 cycles apart, in both orders, and across the sequence wrap");
     plan_offset(0, first, 0);
     for (int k = 0; k < 12; k++)
       plan_offset(0, first + 16'(2 + k), offsets[k]);
@@ -279,6 +280,7 @@
     plan_offset(0, 16'h0001, -1);
 
     // a copy that ends short at word 120, with the other 0, 1 and 3 cycles behind
+    note("a copy that ends short at word 120, with the other 0, 1 and 3 cycles behind");
     for (int k = 0; k < 3; k++) begin
       plan = '0;
       plan.cut_a = 120;
@@ -304,6 +306,7 @@
     rx_plan[0][int'(first + 16'd30)] = plan;
 
     // a burst of late B copies while A loses one datagram
+    note("a burst of late B copies while A loses one datagram");
     plan = '0;
     plan.stall_b = 10 * 852;
     rx_plan[0][int'(first + 16'd50)] = plan;
@@ -359,6 +362,7 @@
     first = 16'h8000;
 
     // one datagram lost on both paths at every bit phase, at a frame start and a marker
+    note("one datagram lost on both paths at every bit phase, at a frame start and a marker");
     for (int k = 0; k < 7; k++) begin
       plan = '0;
       plan.lose_a = 1'b1;
@@ -367,10 +371,12 @@
     end
 
     // acquisition in mid-frame
+    note("acquisition in mid-frame");
     bring_up(4'h0, 4'h1, 0);
     start_source_at(0, 0, 3, first);
 
     // ten datagrams lost on both paths, then the sequence jumps by 1,000
+    note("ten datagrams lost on both paths, then the sequence jumps by 1,000");
     wait_rx_position(0, 10, 3);
     rx_skip(0, 10);
     rx_seq[0] = rx_seq[0] + 16'd1000;
@@ -387,7 +393,9 @@
     check(value >= 7 + 5 && value <= 7 + 11, $sformatf("PLAYOUT_FILL %0d after seven losses and an outage", value));
 
     // a jump with slots still full: eight headers outside the window and a quiet
+    note("a jump with slots still full: eight headers outside the window and a quiet");
     // time flush the table, and the eighth header acquires
+    note("time flush the table, and the eighth header acquires");
     reg_write(1, CH_FLUSH_QUIET, 1500);
     wait_rx_position(0, 15, 2);
     rx_seq[0] = rx_seq[0] + 16'd3000;
@@ -462,6 +470,7 @@
     end
 
     // a delay step of two million ticks clamps the integrator and the output
+    note("a delay step of two million ticks clamps the integrator and the output");
     freq_loop[1] = 1'b0;
     dpll_check[1] = 1'b0;
     tx_period[1] = 13.468 / 0.99;
@@ -497,11 +506,13 @@
       end
     end
     bring_up(4'hF, 4'h0, 0);
+    note("configured");
     reg_write(0, TOP_LINK_MODE, 2);
     link_mode = 2;
     clear_counter(0, TOP_DESKEW_FLUSHES);
 
     // every link's words arrive its lag later than link 0's
+    note("every link's words arrive its lag later than link 0's");
     begin
       real base;
       base = $realtime + 300.0;
@@ -518,6 +529,7 @@
     check(tx_group_checked >= 24, $sformatf("only %0d timestamps compared across the group", tx_group_checked));
 
     // quad: link 2 stops for 2 us mid-line and resumes at the word the source has reached
+    note("quad: link 2 stops for 2 us mid-line and resumes at the word the source has reached");
     wait (link_index[2] % 250 == 120);
     for (int n = 0; n < 4; n++)
       tx_restart(n, 1, link_frame[n] + 3);
@@ -536,6 +548,7 @@
       expect_format_errors[n] = 1;
 
     // dual mode at 74.25 MHz: the mode write flushes every group
+    note("dual mode at 74.25 MHz: the mode write flushes every group");
     for (int n = 0; n < 4; n++) begin
       tx_restart(n, 1, link_frame[n] + 3);
       tx_ts_chain[n] = 1'b0;
@@ -551,6 +564,7 @@
       expect_format_errors[n]++;
 
     // dual: link 1 stops for 2 us; the 2+3 group keeps running
+    note("dual: link 1 stops for 2 us; the 2+3 group keeps running");
     wait (link_index[1] % 250 == 60);
     for (int n = 0; n < 2; n++)
       tx_restart(n, 1, link_frame[n] + 3);
@@ -633,6 +647,7 @@
     power_on();
 
     // reset values, read and write of every register
+    note("reset values, read and write of every register");
     top.push_back(register(TOP_ID, TOP_ID_VALUE, 0, 0));
     top.push_back(register(TOP_LINK_MODE, 0, 32'h3, 0));
     top.push_back(register(TOP_DESKEW_STATUS, 0, 0, 0));
@@ -715,6 +730,7 @@
     end
 
     // ring: foreign frames, gaps inside frames, a request replaced, BUSY
+    note("ring: foreign frames, gaps inside frames, a request replaced, BUSY");
     ring_traffic = 1'b1;
     ring_gaps = 1'b1;
     for (int k = 0; k < 20; k++) begin
@@ -746,6 +762,7 @@
     reg_expect(0, TOP_MATCH_B_IP, 32'h0BAD_F00D, '1, "MATCH_B_IP after a cut request");
 
     // a counter cleared or read in the cycle of its own event
+    note("a counter cleared or read in the cycle of its own event");
     counter_same_cycle();
 
     // RESET answer while the core side is in reset
@@ -949,16 +966,19 @@
           mon_state[2] == MON_LOCKED && mon_state[3] == MON_LOCKED);
 
     // frame-store reset at its minimum length
+    note("frame-store reset at its minimum length");
     wait_ns(real'(random.range(0, 1000)));
     pulse_reset("fs", 0, 23.0);
     wait_ns(200.0);
     check(fs_following, "fs_out did not follow fs_in after its reset");
 
     // ring reset during a request, and a request in the first cycle after it
+    note("ring reset during a request, and a request in the first cycle after it");
     ring_reset_then_request();
     reg_expect(0, TOP_MATCH_A_IP + 4, rx_match_ip[0][2], '1, "MATCH_A_IP 2 kept through ring reset");
 
     // rx reset at its minimum length in the middle of a frame on link 1
+    note("rx reset at its minimum length in the middle of a frame on link 1");
     wait (link_index[1] == 700);
     wait_ns(real'(random.range(0, 13)));
     clear_counter(0, TOP_DESKEW_FLUSHES);
@@ -971,6 +991,7 @@
     expect_format_errors[1]++;
 
     // rx reset of 5 us, with the status read while it lasts
+    note("rx reset of 5 us, with the status read while it lasts");
     wait (link_index[1] == 300);
     tx_restart(1, 1, link_frame[1] + 2);
     rst_rx_n[1] = 1'b0;
@@ -985,6 +1006,7 @@
     reg_expect(2, CH_TX_FORMAT_ERRORS, expect_format_errors[1], '1, "TX_FORMAT_ERRORS 1 after rx resets");
 
     // tx reset at its minimum length, then 5 us and 60 us
+    note("tx reset at its minimum length, then 5 us and 60 us");
     for (int k = 0; k < 3; k++) begin
       real length;
       length = (k == 0) ? 41.0 : (k == 1) ? 5000.0 : 60000.0;
@@ -1011,7 +1033,9 @@
     reg_expect(3, CH_RX_OUT_OF_WINDOW, 0, '1, "RX_OUT_OF_WINDOW 2 after tx resets");
 
     // core reset at its minimum length with a datagram in flight on A, a ring
+    note("core reset at its minimum length with a datagram in flight on A, a ring");
     // request answered RESET, and datagrams offered in the first cycle after
+    note("request answered RESET, and datagrams offered in the first cycle after");
     rx_on[2] = 1'b0;
     rx_on[3] = 1'b0;
     wait (rx_active[0] && rx_word_index[0] > 60 && rx_queue_a.size() == 0 && rx_queue_b.size() == 0);
@@ -1071,7 +1095,9 @@
           mon_state[2] == MON_LOCKED && mon_state[3] == MON_LOCKED);
 
     // rx resets across the ingest crossing of a word: rx_wclk edge, Gray
+    note("rx resets across the ingest crossing of a word: rx_wclk edge, Gray");
     // pointer through two core flops, read
+    note("pointer through two core flops, read");
     offset = real'(random.range(0, 3000)) / 1000.0;
     for (int k = 0; k < 8; k++) begin
       int n;
@@ -1088,6 +1114,7 @@
       wait_tx_datagrams(n, 5);
 
     // tx resets across the playout crossing: core write, Gray pointer through two tx flops
+    note("tx resets across the playout crossing: core write, Gray pointer through two tx flops");
     for (int k = 0; k < 8; k++) begin
       int n;
       n = 2 + k % 2;
@@ -1102,6 +1129,7 @@
     reg_expect(4, CH_PLAYOUT_FILL, 0, '1, "PLAYOUT_FILL 3 after tx resets");
 
     // every reset together at the longest minimum length, from the running state
+    note("every reset together at the longest minimum length, from the running state");
     rx_on[2] = 1'b0;
     rx_on[3] = 1'b0;
     for (int n = 0; n < 4; n++)

@@ -11,9 +11,8 @@ gui::set_display_controls "Instances/Physical/*" visible false
 gui::set_display_controls "Misc/Instances/Names" visible true
 gui::set_display_controls "Misc/Instances/Blockages" visible true
 gui::set_display_controls "Misc/Scale bar" visible true
-gui::set_display_controls "Shape Types/Pins" visible true
-gui::set_display_controls "Shape Types/Routing/*" visible false
-gui::set_display_controls "Shape Types/Special Routing/*" visible false
+gui::set_display_controls "Shape Types/*" visible false
+gui::set_display_controls "Shape Types/Pins/*" visible true
 
 set block [ord::get_db_block]
 set height [ord::dbu_to_microns [[$block getDieArea] dy]]

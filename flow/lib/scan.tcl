@@ -102,15 +102,25 @@ proc scan_stitch {count report} {
     dict lappend trees [scan_clock_root [$inst findITerm CLK]] $inst
   }
 
-  # Small trees first, so the word clock registers share the south chains.
+  # The largest tree goes between the others, so that a chain changes tree
+  # only between it and one of the two others. The small trees then never meet
+  # in a chain, which in functional mode would add a path between two
+  # asynchronous clocks.
   set die [$block getDieArea]
   set stripe [expr {([$die yMax] - [$die yMin]) / (2 * $count)}]
-  set order {}
-  set tree_of [dict create]
   set sizes {}
   dict for {root insts} $trees { lappend sizes [list [llength $insts] $root] }
-  foreach item [lsort -integer -index 0 $sizes] {
-    set root [lindex $item 1]
+  set sizes [lsort -integer -index 0 $sizes]
+  set largest [lindex $sizes end]
+  set others [lrange $sizes 0 end-1]
+  if {[llength $others] > 2} { error "scan: [llength $sizes] clock trees, the chain order serves three at most" }
+  set half [expr {([llength $others] + 1) / 2}]
+  set ranked [concat [lrange $others 0 [expr {$half - 1}]] [list $largest] [lrange $others $half end]]
+  set order {}
+  set tree_of [dict create]
+  foreach item $ranked {
+    lassign $item size root
+    puts "scan: tree $root, $size registers"
     foreach inst [scan_serpentine [dict get $trees $root] $stripe] {
       lappend order $inst
       dict set tree_of $inst $root

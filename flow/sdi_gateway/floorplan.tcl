@@ -67,7 +67,9 @@ set core_width [expr {3 * $step + $partition_width}]
 set die_width [expr {ceil(($core_width + 2 * $margin_x) / $x_pitch) * $x_pitch}]
 
 set ::placed_utilization [expr {$::env(UTILIZATION_TARGET) / 100.0 / $::env(UTILIZATION_GROWTH)}]
-set strip_bottom [expr {ceil(($margin_y + $partition_height) / $::row_height) * $::row_height}]
+set port_band [expr {4 * $::row_height}]
+set partition_y [expr {$margin_y + $port_band}]
+set strip_bottom [expr {ceil(($partition_y + $partition_height) / $::row_height) * $::row_height}]
 set strip_rows [expr {int(ceil($cell_area / $::placed_utilization / $core_width / $::row_height))}]
 set strip_height [expr {$strip_rows * $::row_height}]
 set die_height [expr {$strip_bottom + $strip_height + $margin_y}]
@@ -81,16 +83,18 @@ initialize_floorplan \
 source $::env(MAKE_TRACKS)
 
 # PARTITION ROW
-# Flush with the south edge of the core, channel width at most the plan's.
+# Two rows above the south edge of the core, which hold the buffers of the
+# SDI ports right below the partitions' pins. Channels are at most the plan's
+# width.
 set partition_x {}
 for {set i 0} {$i < 4} {incr i} {
   set inst [dict get $partitions $i]
   set x [expr {$margin_x + $i * $step}]
   $inst setOrient R0
-  $inst setLocation [dbu $x] [dbu $margin_y]
+  $inst setLocation [dbu $x] [dbu $partition_y]
   $inst setPlacementStatus FIRM
   lappend partition_x $x
-  puts [format "floorplan: %s at (%.2f, %.2f)" [$inst getName] $x $margin_y]
+  puts [format "floorplan: %s at (%.2f, %.2f)" [$inst getName] $x $partition_y]
 }
 puts [format "floorplan: channels %.2f um" [expr {$step - $partition_width}]]
 
@@ -100,7 +104,7 @@ puts [format "floorplan: channels %.2f um" [expr {$step - $partition_width}]]
 for {set i 0} {$i < 3} {incr i} {
   set x1 [expr {[lindex $partition_x $i] + $partition_width}]
   set x2 [lindex $partition_x [expr {$i + 1}]]
-  create_blockage -region [list $x1 $margin_y $x2 $strip_bottom]
+  create_blockage -region [list $x1 $partition_y $x2 $strip_bottom]
 }
 
 # PASS-THROUGH GROUPS
@@ -124,7 +128,7 @@ foreach {side fraction} {west 1 east 2} {
     set y [expr {$strip_top - $row * $::row_height}]
     $inst setOrient [expr {(round(($y - $margin_y) / $::row_height) % 2) ? "MX" : "R0"}]
     $inst setLocation [dbu $x] [dbu $y]
-    $inst setPlacementStatus FIRM
+    $inst setPlacementStatus PLACED
     incr index
   }
   puts [format "floorplan: fs_pass %s stage at x %.2f to %.2f, %d rows from the north edge" $side $left \

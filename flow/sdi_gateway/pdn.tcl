@@ -21,3 +21,15 @@ add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 # TopMetal2 straps above cross. Only the vias between them are added.
 define_pdn_grid -name partition -macro -cells sdi_channel -voltage_domains CORE
 add_pdn_connect -grid partition -layers {TopMetal1 TopMetal2}
+
+# PASS-THROUGH GROUPS
+# The floorplan placed both stage arrays. They are fixed only here, after the
+# macro placer, which refuses fixed cells.
+set fixed 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp {^u_fs_pass\.u_fs_stage_(west|east)/} [string map {\\ {}} [$inst getName]]]} {
+    $inst setPlacementStatus FIRM
+    incr fixed
+  }
+}
+if {$fixed != 272} { error "fixed $fixed pass-through registers, not 272" }

@@ -1,5 +1,5 @@
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
+set ::dbu [$block getDbUnitsPerMicron]
 proc um {value} { return [expr {double($value) / $::dbu}] }
 
 set die [$block getDieArea]

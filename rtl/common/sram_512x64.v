@@ -17,7 +17,6 @@ module sram_512x64 (
   reg        ren_q;
   reg [8:0]  addr_q;
   reg [63:0] din_q;
-  reg        read_pending;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -60,19 +59,11 @@ module sram_512x64 (
   );
 
   // OUTPUT REGISTER
-  // A_DOUT goes straight into this register: the macro's clock-to-output
-  // leaves about 1.2 ns for the wire at the slow corner.
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      read_pending <= 1'b0;
-    end else begin
-      read_pending <= ren_q;
-    end
-  end
-
+  // A_DOUT goes straight into this register with no enable mux: the macro's
+  // clock-to-output leaves about 1.2 ns for the wire at the slow corner, and
+  // its output holds the last read between reads.
   always @(posedge clk) begin
-    if (read_pending)
-      rdata <= dout;
+    rdata <= dout;
   end
 
 endmodule
