@@ -17,7 +17,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 OPENROAD = openroad -no_splash -no_init -threads 8 -exit
 
-.PHONY: all synth floorplan gplace place cts route final ci-place place-paths clean FORCE
+.PHONY: all synth floorplan gplace place cts route final ci-place place-paths place-picture clean FORCE
 all: place
 
 # SRAM VIEWS
@@ -70,10 +70,14 @@ $(STAMPS)/final.hash: $(STAMPS)/route.hash FORCE
 	$(call stage_hash,$<,,END)
 
 # STAGES
-# Each stage saves its own databases under $(RESULTS).
+# Each stage saves its own databases under $(RESULTS). The netlist, the
+# globally placed database and the final layout are also copied to the paths
+# that the sign-off configuration names.
 $(STAMPS)/synth.done: $(STAMPS)/synth.hash
 	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
 	DB=$(RESULTS)/1_synth.odb OUT=$(BUILD)/synth_cells.txt $(OPENROAD) flow/lib/count_cells.tcl
+	mkdir -p $(BUILD)/synth
+	cp $(RESULTS)/1_2_yosys.v $(BUILD)/synth/$(DESIGN).v
 	touch $@
 
 $(STAMPS)/floorplan.done: $(STAMPS)/floorplan.hash | $(STAMPS)/synth.done
@@ -82,6 +86,7 @@ $(STAMPS)/floorplan.done: $(STAMPS)/floorplan.hash | $(STAMPS)/synth.done
 
 $(STAMPS)/gplace.done: $(STAMPS)/gplace.hash | $(STAMPS)/floorplan.done
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	cp $(RESULTS)/3_3_place_gp.odb $(BUILD)/placed.odb
 	touch $@
 
 $(STAMPS)/place.done: $(STAMPS)/place.hash | $(STAMPS)/gplace.done
@@ -97,7 +102,10 @@ $(STAMPS)/route.done: $(STAMPS)/route.hash | $(STAMPS)/cts.done
 	touch $@
 
 $(STAMPS)/final.done: $(STAMPS)/final.hash | $(STAMPS)/route.done
-	$(ORFS) do-finish
+	$(ORFS) do-finish do-gds
+	mkdir -p $(BUILD)/final
+	cp $(RESULTS)/6_final.odb $(BUILD)/final/$(DESIGN).odb
+	cp $(RESULTS)/6_final.gds $(BUILD)/final/$(DESIGN).gds
 	touch $@
 
 synth floorplan gplace place cts route final: %: $(STAMPS)/%.done
@@ -124,6 +132,11 @@ place-paths: $(STAMPS)/place.done
 	DB=$(RESULTS)/3_place.odb SDC=constraints/$(DESIGN).func.sdc OUT=$(BUILD)/place_paths.txt \
 	COUNT=5000 SLACK_LIMIT=1.5 SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" \
 	$(OPENROAD) flow/lib/report_paths.tcl
+
+# PICTURE
+place-picture: $(STAMPS)/place.done
+	DB=$(RESULTS)/3_place.odb OUT=$(CURDIR)/$(BUILD)/placed.png QT_QPA_PLATFORM=offscreen \
+	$(OPENROAD) flow/lib/picture.tcl
 
 clean:
 	rm -rf $(BUILD)

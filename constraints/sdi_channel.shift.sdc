@@ -7,6 +7,7 @@ set_clock_uncertainty -setup 1.2 [get_clocks scan_clk]
 set_clock_uncertainty -hold 0.050 [get_clocks scan_clk]
 
 # TEST CONTROLS
+# Shift runs with every tree on scan_clk and every register on its scan input.
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 

@@ -94,14 +94,17 @@ foreach n {0 1 2 3} {
 
 # RESETS
 # Each reset pin asserts asynchronously into its synchronizers, at the top and
-# in the partitions. The bound keeps the pin's net within one period of the
-# fastest clock that samples it, and hold has no meaning for an asynchronous
-# pin.
+# in the partitions. The pin is referred to the clock it is synchronized into,
+# and the bound keeps its net within one period of the fastest clock that
+# samples it. Hold has no meaning for an asynchronous pin.
 set core_reset_ports [get_ports {rst_core_n rst_rx*_n rst_tx*_n}]
+set_input_delay -clock core_clk 0.0 $core_reset_ports
 set_max_delay -ignore_clock_latency 8.695 -from $core_reset_ports
 set_false_path -hold -from $core_reset_ports
+set_input_delay -clock fs_clk 0.0 [get_ports rst_fs_n]
 set_max_delay -ignore_clock_latency 7.518 -from [get_ports rst_fs_n]
 set_false_path -hold -from [get_ports rst_fs_n]
+set_input_delay -clock ring_clk 0.0 [get_ports rst_ring_n]
 set_max_delay -ignore_clock_latency 40.0 -from [get_ports rst_ring_n]
 set_false_path -hold -from [get_ports rst_ring_n]
 
@@ -115,3 +118,23 @@ set_max_delay -ignore_clock_latency 8.695 -from [get_clocks ring_clk] -to [get_c
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 set_max_delay -ignore_clock_latency 8.695 -from [get_clocks core_clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
+
+# PARTITION CROSSINGS
+# core_clk reaches the partitions' word clock registers only through
+# core_rst_n into their reset synchronizers, and through scan data into
+# chains that start on a word clock tree, which carry nothing in this mode.
+# The bound is one core_clk period, and hold is dropped because the clocks are
+# asynchronous.
+set word_clocks [get_clocks {rx_wclk* tx_wclk*}]
+set_max_delay -ignore_clock_latency 8.695 -from [get_clocks core_clk] -to $word_clocks
+set_false_path -hold -from [get_clocks core_clk] -to $word_clocks
+
+# SCAN CHAIN CROSSINGS
+# fs_clk crosses nothing in this mode. Its registers share chains with the
+# core_clk registers, joined through a lockup latch, so the chain hops
+# between the two trees are bounded by one fs_clk period, the shorter one.
+# Hold is dropped because the clocks are asynchronous.
+set_max_delay -ignore_clock_latency 7.518 -from [get_clocks core_clk] -to [get_clocks fs_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fs_clk]
+set_max_delay -ignore_clock_latency 7.518 -from [get_clocks fs_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks fs_clk] -to [get_clocks core_clk]

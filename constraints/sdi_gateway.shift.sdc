@@ -1,13 +1,18 @@
 # CLOCKS
 # scan_clk enters through the core_clk mux ahead of the trunk, so the
 # partitions' core_clk pins take it balanced with our registers, and through
-# the fs_clk and ring_clk muxes.
-create_clock -name scan_clk -period 40.0 [get_ports scan_clk]
+# the fs_clk and ring_clk muxes. Inside each partition the word clock trees
+# take it from core_clk, but the partition's timing model clocks those
+# registers from its rx_wclk and tx_wclk pins, so scan_clk is given those
+# ports as sources too.
+create_clock -name scan_clk -period 40.0 [get_ports {scan_clk rx_wclk* tx_wclk*}]
 
 set_clock_uncertainty -setup 1.2 [get_clocks scan_clk]
 set_clock_uncertainty -hold 0.050 [get_clocks scan_clk]
 
 # TEST CONTROLS
+# The root muxes pass scan_clk, the reset pins drive the registers directly
+# and every scan register takes its scan input.
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 
@@ -65,14 +70,22 @@ set_output_delay {*}$scan_outside -max 16.0 $ring_outputs
 set_output_delay {*}$scan_outside -min 0.0 $ring_outputs
 
 # SDI PORTS
-# The SDI ports are left without delays in shift. The SerDes is not clocked
-# by scan_clk, and the partitions' word clock pins carry no clock here, since
-# their muxes take scan_clk from core_clk inside.
+# The SerDes side keeps its functional budgets in ns, counted from the word
+# clock pins.
+foreach n {0 1 2 3} {
+  set rx_ports [get_ports "sdi_rx${n}_data[*] sdi_rx${n}_valid"]
+  set tx_ports [get_ports "sdi_tx${n}_data[*]"]
+  set_input_delay -clock scan_clk -max 5.4 $rx_ports
+  set_input_delay -clock scan_clk -min 0.0 $rx_ports
+  set_output_delay -clock scan_clk -max 5.4 $tx_ports
+  set_output_delay -clock scan_clk -min 0.0 $tx_ports
+}
 
 # RESETS
 # In test mode the reset pins drive every register directly. The bound keeps
 # each net within one core_clk period, and hold has no meaning for a pin that
 # the tester holds through the whole shift.
 set reset_ports [get_ports {rst_core_n rst_rx*_n rst_tx*_n rst_fs_n rst_ring_n}]
+set_input_delay -clock scan_clk 0.0 $reset_ports
 set_max_delay -ignore_clock_latency 8.695 -from $reset_ports
 set_false_path -hold -from $reset_ports

@@ -106,8 +106,7 @@
  "flow": {
   "config": "flow/sdi_channel/config.mk",
   "sdc": [
-   "constraints/sdi_channel.func.sdc",
-   "constraints/sdi_channel.shift.sdc"
+   "constraints/sdi_channel.flow.sdc"
   ]
  },
  "goal": {

@@ -191,8 +191,7 @@
  "flow": {
   "config": "flow/sdi_gateway/config.mk",
   "sdc": [
-   "constraints/sdi_gateway.func.sdc",
-   "constraints/sdi_gateway.shift.sdc"
+   "constraints/sdi_gateway.flow.sdc"
   ]
  },
  "goal": {

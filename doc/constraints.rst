@@ -165,3 +165,175 @@ between trees. Sign-off holds each mode by case analysis instead.
 
 After the clock tree is built the flow reads the SDC again with
 ``clock_tree_built`` set, so that the budgets take their reference pins.
+
+Top-level constraints
+=====================
+
+The top level (``sdi_gateway``) is timed in the same two modes, with
+``sdi_gateway.func.sdc`` and ``sdi_gateway.shift.sdc``. The flow reads
+``sdi_gateway.flow.sdc``, which is the func file with ``test_mode`` and
+``scan_en`` left free and given the 3.8 ns core budget. The four partitions
+are timed by their Liberty models, so the top's SDC names only its own ports,
+its own cells and the partitions' clocks as they reach the partition pins.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - mode
+     - source ports
+     - period (ns)
+     - setup uncertainty (ns)
+   * - ``core_clk``
+     - func
+     - ``core_clk``
+     - 8.695
+     - 0.261
+   * - ``rx_wclk0`` to ``rx_wclk3``
+     - func
+     - ``rx_wclk0`` to ``rx_wclk3``
+     - 13.468
+     - 0.404
+   * - ``tx_wclk0`` to ``tx_wclk3``
+     - func
+     - ``tx_wclk0`` to ``tx_wclk3``
+     - 13.466
+     - 0.404
+   * - ``fs_clk``
+     - func
+     - ``fs_clk``
+     - 7.518
+     - 0.226
+   * - ``ring_clk``
+     - func
+     - ``ring_clk``
+     - 40.0
+     - 1.2
+   * - ``scan_clk``
+     - shift
+     - ``scan_clk``, ``rx_wclk*``, ``tx_wclk*``
+     - 40.0
+     - 1.2
+
+Hold uncertainty is 50 ps on every clock. Cells and nets are derated by 5%
+early and late, inputs are driven by ``sg13g2_buf_4`` and outputs carry 10 fF,
+as in the partition.
+
+Case analysis sets ``test_mode`` and ``scan_en`` to 0 in func and to 1 in
+shift. In func the three root muxes pass ``core_clk``, ``fs_clk`` and
+``ring_clk``. In shift they pass ``scan_clk``, and the ``core_clk`` mux sits
+ahead of the trunk, so the partitions' ``core_clk`` pins take ``scan_clk``
+balanced with our own registers.
+
+Each partition carries its word clock trees on ``scan_clk`` in shift through
+its own root muxes, but its timing model clocks those registers from its
+``rx_wclk`` and ``tx_wclk`` pins. In shift ``scan_clk`` therefore has the
+eight word clock ports as sources as well, and the SDI ports keep their
+budgets against it. Without these sources the model's word clock registers
+are unclocked and the SDI outputs unconstrained.
+
+Port budgets
+------------
+
+The budgets of the data ports are the specification's. The south SDI ports
+count from the clock pin, since the SerDes launches and captures with the word
+clock as it arrives at our pin. Every other budget counts from the mean
+arrival of its clock at our registers (``at_mean_arrival`` from
+``/opt/signoff/sdc.tcl``). Every minimum delay is 0 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock in func
+     - max in func (ns)
+     - max in shift (ns)
+     - counts from
+   * - ``sdi_rx{N}_data``, ``sdi_rx{N}_valid`` (in), ``sdi_tx{N}_data`` (out)
+     - ``rx_wclk{N}``, ``tx_wclk{N}``
+     - 5.4
+     - 5.4
+     - clock pin
+   * - ``pkt_tx_*`` (out), ``pkt_tx_ready`` (in), ``pkt_rxa_*``, ``pkt_rxb_*``
+     - ``core_clk``
+     - 3.8
+     - 3.8
+     - mean arrival
+   * - ``freq{N}_word``, ``freq{N}_valid`` (out)
+     - ``core_clk``
+     - 4.2
+     - 4.2
+     - mean arrival
+   * - ``fs_in`` (in), ``fs_out`` (out)
+     - ``fs_clk``
+     - 3.4
+     - 3.4
+     - mean arrival
+   * - ``ring_in_*`` (in), ``ring_out_*`` (out)
+     - ``ring_clk``
+     - 16.0
+     - 16.0
+     - mean arrival
+   * - ``scan_in``, ``scan_out``
+     - ``core_clk``
+     - 3.8
+     - 16.0
+     - mean arrival
+
+In shift every port keeps its functional budget in ns against ``scan_clk``,
+which clocks the registers behind all of them.
+
+Scan ports
+~~~~~~~~~~
+
+The specification gives no budget for the scan ports, so we derive one from
+the partition's. Bits 6 to 37 run from our pins straight to a partition's
+scan pins, and bits 0 to 5 to our own chains.
+
+- In shift the partition allows 20 ns outside its own scan pins, counted from
+  the mean ``scan_clk`` arrival. Its pins sit on its north edge, right under
+  our strip, and ours above it on the north edge, so our route between them
+  is the strip's height plus the partition's north band, under 0.6 mm. We
+  allow it 4 ns, which leaves the chip's test pins 16 ns on each side of our
+  pins. The 40 ns period less 1.2 ns of uncertainty, 16 ns outside and the
+  partition's own 18.8 ns inside hold each chain step within the period.
+- In func the scan inputs of the registers are timed as well, although they
+  carry nothing. They get the 3.8 ns of the packet ports. The partition allows
+  4.35 ns outside its pins in func, so 0.55 ns remain for our route, which is
+  enough for the same 0.6 mm with one buffer.
+- Our own chains start and end among the strip's registers, and 16 ns in
+  shift or 3.8 ns in func leave ample time for the route to any of them.
+
+Exceptions
+----------
+
+- Resets. Every reset pin asserts asynchronously into its synchronizers, at
+  the top and in the partitions, and in test mode the pins drive the
+  registers directly. Each pin is referred to the clock that it is
+  synchronized into with a 0 ns input delay, bounded by
+  ``set_max_delay -ignore_clock_latency`` at one period of the fastest clock
+  that samples it (8.695 ns for ``rst_core_n``, ``rst_rx{N}_n`` and
+  ``rst_tx{N}_n``, 7.518 ns for ``rst_fs_n``, 40 ns for ``rst_ring_n``, and
+  8.695 ns for all of them in shift), and its hold check is dropped. This
+  covers ``rst_rx{N}_n`` into its ``core_clk`` synchronizer, which flushes the
+  deskew of a link in rx reset.
+- Ring node. Register accesses cross between ``ring_clk`` and ``core_clk`` by
+  a four-phase handshake with held data, and ``core_rst_n`` enters
+  ``ring_clk`` through a synchronizer. Both directions are bounded at one
+  ``core_clk`` period, and their hold checks are dropped.
+- Partition word clocks. At the top ``core_clk`` reaches the partitions'
+  word clock registers only through ``core_rst_n`` into their reset
+  synchronizers and through scan data into partition chains that start on a
+  word clock tree. Both are bounded at one ``core_clk`` period without a
+  hold check. The crossings between the word clocks and ``core_clk`` inside
+  the partitions are the partition's own.
+- Scan chain hops. ``fs_clk`` crosses nothing in func. Its registers share
+  the top's chains with ``core_clk`` registers through a lockup latch, so the
+  scan inputs time a path between the two trees in func. Both directions are
+  bounded at one ``fs_clk`` period without a hold check. In shift one clock
+  drives every tree, and these paths keep their hold checks.
+
+No path is declared false outright, and no clock group is used.

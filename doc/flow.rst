@@ -33,8 +33,9 @@ Running it
 ``make synth``, ``floorplan``, ``gplace``, ``place``, ``cts``, ``route`` and
 ``final`` each run the flow up to that stage in ``build/sdi_channel``. A
 database is written after every step. ``make ci-place`` runs to global
-placement and then the checks below, and ``make place-paths`` lists the worst
-setup paths of the placed partition by unit.
+placement and then the checks below. ``make place-paths`` lists the worst
+setup paths of the placed partition by unit, and ``make place-picture`` draws
+it.
 
 Every stage has a stamp in ``build/sdi_channel/stamps`` that holds a hash of
 its inputs: the stamp of the stage before, the tool versions, the stage's own
@@ -73,6 +74,8 @@ names (``u_bank0`` to ``u_bank3`` and ``u_staging``). From south to north:
 the south band, bank 3 (MX) and bank 2 (R0) across a 110 um channel, bank 1
 (MX) and bank 0 (R0) across a second one, and the staging SRAM (MX) under the
 north band. Each pin edge faces logic and carries a 10 um placement keep-out.
+SRAMs that stand back to back are 2 um apart, because the macro's own shapes
+come within 0.03 um of its edges and abutted copies would break metal spacing.
 The south band is as tall as the SDI front and back end, playout, played-word
 counter and DPLL need at the planned utilization.
 
@@ -95,8 +98,12 @@ Scan
 Every register is replaced by ``sg13g2_sdfrbpq_1`` in the floorplan step,
 before the grid exists. After the rough placement the registers are grouped by
 the root of their clock tree (the ``core_clk`` pin or one of the two word
-clock root muxes) and ordered tree by tree along a serpentine from the south
-edge, with the largest tree between the two small ones. The order is cut into
+clock root muxes) and ordered tree by tree along serpentines from the south
+edge, with ``core_clk`` between the two word clock trees. Both of those lie in
+the south band, so the ``core_clk`` serpentine climbs through alternate stripes
+and comes back down through the others. A chain then never joins the two word
+clocks, which would add a path between asynchronous clocks in func, and never
+jumps across the partition. The order is cut into
 eight chains of equal length from ``scan_in[i]`` to ``scan_out[i]``. A lockup
 latch (``sg13g2_dllrq_1``, clocked by the register before it) stands at every
 change of tree, and no chain ends on the first stage of a synchronizer. The
@@ -119,3 +126,8 @@ Checks in CI
   pin sides and layers, Metal5 straps over each SRAM, the grid's layers, the
   flow's routing layer and chain count, and eight complete chains with lockup
   latches at every change of tree.
+
+A floorplan target that is missed on purpose for a while stands in
+``signoff/pending`` under ``floorplan_`` and the item's name with underscores
+(for example ``floorplan_die_height``). The check then reports it and passes,
+and it fails once the row is no longer needed.

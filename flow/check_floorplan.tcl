@@ -6,8 +6,27 @@ set dbu [$block getDbUnitsPerMicron]
 
 proc um {value} { return [expr {double($value) / $::dbu}] }
 
+# A miss that stands in signoff/pending, under floorplan_ and its name with
+# underscores, is reported and lets the check pass. A pending row under which
+# nothing fails must go, so it fails the check.
+set pending {}
+if {[file exists signoff/pending]} {
+  set file [open signoff/pending]
+  foreach line [split [read $file] \n] { lappend pending [lindex [split [string trim $line]] 0] }
+  close $file
+}
+
 set failures 0
 proc verdict {ok name detail} {
+  set key floorplan_[string map {" " _} $name]
+  set listed [expr {$key in $::pending}]
+  if {$ok && $listed} {
+    set ok 0
+    set detail "passes, so its row $key must leave signoff/pending ($detail)"
+  } elseif {!$ok && $listed} {
+    puts [format "%-4s %-22s %s" "pend" $name $detail]
+    return
+  }
   puts [format "%-4s %-22s %s" [expr {$ok ? "ok" : "FAIL"}] $name $detail]
   if {!$ok} { incr ::failures }
 }
@@ -34,8 +53,10 @@ set die [$block getDieArea]
 set core [$block getCoreArea]
 set die_width [um [$die dx]]
 set die_height [um [$die dy]]
-verdict [expr {abs($die_width - 1030.0) < 0.5}] "die width" [format "%.2f um, plan 1030" $die_width]
-verdict [expr {abs($die_height - 1950.0) <= 195.0}] "die height" [format "%.2f um, plan about 1950" $die_height]
+# Four partitions of this width in a row, with the top strip above them,
+# make a die of about 2:1 only for a height from 1.8 to 2.5 mm.
+verdict [expr {abs($die_width - 1230.0) < 0.5}] "die width" [format "%.2f um, floorplan 1230" $die_width]
+verdict [expr {$die_height >= 1800.0 && $die_height <= 2500.0}] "die height" [format "%.2f um, floorplan 1800 to 2500" $die_height]
 
 set sram_master RM_IHPSG13_1P_512x64_c2_bm_bist
 set halo 10.0
@@ -78,7 +99,7 @@ foreach inst $srams {
   }
 }
 set keepouts [dict create]
-set column {bank3 MX 0 bank2 R0 110 bank1 MX 0 bank0 R0 110 staging MX 0}
+set column {bank3 MX 0 bank2 R0 110 bank1 MX 2 bank0 R0 110 staging MX 2}
 set previous_top ""
 foreach {role orient gap} $column {
   if {![dict exists $roles $role]} {

@@ -25,6 +25,12 @@ FLOORPLAN_INPUTS := $(PARTITION_VIEW_FILES)
 
 $(STAMPS)/synth.done: | $(PARTITION_VIEW_FILES)
 
+# The shared checks and reports time the top with the partition's views.
+SLOW_LIBS = $(PLATFORM_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib $(filter %slow_1p08V_125C.lib,$(SRAM_LIBS)) \
+	$(PARTITION_VIEWS)/sdi_channel_slow.lib
+FAST_LIBS = $(PLATFORM_LIB)/sg13g2_stdcell_fast_1p32V_m40C.lib $(filter %fast_1p32V_m55C.lib,$(SRAM_LIBS)) \
+	$(PARTITION_VIEWS)/sdi_channel_fast.lib
+
 # Each timing view is written in a session of its own, since with several
 # corners loaded every view gets the slow clock-to-output.
 $(addprefix $(PARTITION_TMP)/views/sdi_channel,.lef _slow.lib _fast.lib _typ.lib) &: $(PARTITION_TMP)/stamps/gplace.done
@@ -41,6 +47,17 @@ $(PARTITION_TMP)/stamps/gplace.done: FORCE
 	  OPENROAD="$(OPENROAD)" gplace
 
 top-partition-views: $(PARTITION_TMP)/views/sdi_channel.lef
+
+# PLACED TIMING
+# Setup at the slow corner in each sign-off mode, by clock.
+.PHONY: place-timing-top
+place-timing-top: $(STAMPS)/place.done
+	for mode in func shift; do \
+	  DB=$(RESULTS)/3_place.odb SDC=constraints/sdi_gateway.$$mode.sdc \
+	  PARTITION_LIBS="$(filter-out $(PLATFORM_LIB)/%,$(SLOW_LIBS))" OUT=$(BUILD)/place_timing_$$mode.rpt \
+	  $(OPENROAD) flow/sdi_gateway/report_timing.tcl || exit 1; \
+	  head -n 13 $(BUILD)/place_timing_$$mode.rpt; \
+	done
 
 # NETLIST
 # The synthesized top for signoff, from yosys alone, so that CI needs no

@@ -38,5 +38,8 @@
     wait (clocks_ready);
     #(watchdog_ns);
     fail($sformatf("watchdog after %0.0f ns", watchdog_ns));
+    for (int n = 0; n < 4; n++)
+      $display("channel %0d: link on %b frame %0d word %0d, tx seen %0d locked %b, source seq %0d, playout state %0d frames %0d",
+               n, link_on[n], link_frame[n], link_index[n], tx_seen[n], tx_locked[n], rx_seq[n], mon_state[n], mon_frames[n]);
     finish_run();
   end

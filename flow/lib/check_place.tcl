@@ -49,8 +49,15 @@ foreach inst [$block getInsts] {
   }
 }
 if {$open > 5} { fail "[expr {$open - 5}] more supply pins unconnected" }
+
+# Global placement leaves the cells off their rows, so the grid check runs on
+# the macros alone, in this session only: each SRAM supply pin must then reach
+# the grid.
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} { odb::dbInst_destroy $inst }
+}
 foreach net {VDD VSS} {
-  if {[catch { check_power_grid -net $net -floorplanning } message]} { fail "grid $net: $message" }
+  if {[catch { check_power_grid -net $net } message]} { fail "grid $net: $message" }
 }
 
 puts "[llength $macros] macros, grid and supplies: [expr {$failures ? "$failures failures" : "clean"}]"

@@ -48,19 +48,28 @@ proc scan_location {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Registers of one tree in a serpentine through horizontal stripes, starting
-# at the south edge.
-proc scan_serpentine {insts stripe} {
-  set keyed {}
+# Registers of one tree in a serpentine through horizontal stripes, from the
+# south edge. With back set, the serpentine climbs through the even stripes
+# and comes back down through the odd ones, so that it ends in the south too.
+proc scan_serpentine {insts stripe back} {
+  set rows [dict create]
   foreach inst $insts {
     lassign [scan_location $inst] x y
-    set row [expr {$y / $stripe}]
-    set key [expr {$row % 2 ? -$x : $x}]
-    lappend keyed [list $row $key $inst]
+    dict lappend rows [expr {$y / $stripe}] [list $x $inst]
+  }
+  set numbers [lsort -integer [dict keys $rows]]
+  if {$back} {
+    set up {}
+    set down {}
+    foreach row $numbers { if {$row % 2} { set down [linsert $down 0 $row] } else { lappend up $row } }
+    set numbers [concat $up $down]
   }
   set order {}
-  foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
-    lappend order [lindex $item 2]
+  set turn 0
+  foreach row $numbers {
+    set sorted [lsort -integer -index 0 [expr {$turn ? "-decreasing" : "-increasing"}] [dict get $rows $row]]
+    foreach item $sorted { lappend order [lindex $item 1] }
+    set turn [expr {!$turn}]
   }
   return $order
 }
@@ -89,8 +98,10 @@ proc scan_output_net {block inst} {
 # scan_out[i]. Chains are cut from one order (tree by tree, each tree in a
 # serpentine) so that each covers a compact area and changes tree rarely. A
 # lockup latch on the clock of the register before each change of tree holds
-# the data for half a cycle. The chain order is written to report.
-proc scan_stitch {count report} {
+# the data for half a cycle. The chain order is written to report. With
+# return_south, the largest tree's serpentine comes back to the south edge, for
+# small trees that both lie there.
+proc scan_stitch {count report {return_south 0}} {
   set block [ord::get_db_block]
   set db [ord::get_db]
   set lockup_master [$db findMaster $::scan_lockup]
@@ -121,7 +132,8 @@ proc scan_stitch {count report} {
   foreach item $ranked {
     lassign $item size root
     puts "scan: tree $root, $size registers"
-    foreach inst [scan_serpentine [dict get $trees $root] $stripe] {
+    set back [expr {$return_south && $item eq $largest}]
+    foreach inst [scan_serpentine [dict get $trees $root] $stripe $back] {
       lappend order $inst
       dict set tree_of $inst $root
     }

@@ -33,12 +33,20 @@ set sram_width [expr {double([$master getWidth]) / $dbu}]
 set sram_height [expr {double([$master getHeight]) / $dbu}]
 
 # DIE SIZE
-# The width is the plan's 1030 um, four partitions and three 40 um channels
-# across the die. The height brings the placed cells to the utilization the
-# flow settings ask for, over the core less the macros and their halos.
+# The width is 1230 um: the 784 um SRAM column with its halo on the west and
+# a 435 um strip east of it for the vertical traffic. The first synthesis
+# holds 2.3 times the planned cells, and at the plan's 1030 um the die would
+# be 1.4:1; at 1230 um four partitions and their channels keep it near 2:1.
+# The height brings the placed cells to the utilization the flow settings ask
+# for, over the core less the macros and their halos.
 set halo 10.0
 set channel 110.0
-set die_width 1030.0
+
+# Back-to-back SRAMs stand 2 um apart. The macro's own shapes reach within
+# 0.03 um of its edges, so abutted copies would break metal spacing.
+set back_to_back 2.0
+
+set die_width 1230.0
 set margin_x 4.8
 set margin_y 3.78
 set row_height 3.78
@@ -58,7 +66,7 @@ set core_rows [expr {int(ceil($core_needed / $core_width / $row_height))}]
 set core_height [expr {$core_rows * $row_height}]
 set die_height [expr {$core_height + 2 * $margin_y}]
 
-set column_height [expr {5 * $sram_height + 2 * $channel + $halo}]
+set column_height [expr {5 * $sram_height + 2 * $channel + 2 * $back_to_back + $halo}]
 if {$core_height < $column_height + 100} {
   error "core height $core_height um leaves under 100 um beside the SRAM column"
 }
@@ -96,9 +104,9 @@ set y [expr {$margin_y + $south_band}]
 set layout [list \
   bank3 MX 0.0 \
   bank2 R0 $channel \
-  bank1 MX 0.0 \
+  bank1 MX $back_to_back \
   bank0 R0 $channel \
-  staging MX 0.0]
+  staging MX $back_to_back]
 set keepouts {}
 set previous_top $y
 foreach {role orient gap} $layout {
@@ -114,6 +122,9 @@ foreach {role orient gap} $layout {
     lappend keepouts [list $x [expr {$y - $halo}] [expr {$x + $sram_width}] $y]
   } else {
     lappend keepouts [list $x $top [expr {$x + $sram_width}] [expr {$top + $halo}]]
+  }
+  if {$gap == $back_to_back} {
+    lappend keepouts [list $x $previous_top [expr {$x + $sram_width}] $y]
   }
   puts [format "floorplan: %-7s %s at (%.2f, %.2f)" $role $orient $x $y]
   set previous_top $top

@@ -34,10 +34,11 @@ set master [[dict get $partitions 0] getMaster]
 set partition_width [um [$master getWidth]]
 set partition_height [um [$master getHeight]]
 
-# PASS-THROUGH STAGES
+# PASS-THROUGH STAGES AND PORT REGISTERS
 # Cells of the kept units carry the unit's path in their name, with its
 # brackets escaped.
 set stages {}
+set ports {}
 set cell_area 0.0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} continue
@@ -45,6 +46,8 @@ foreach inst [$block getInsts] {
   set name [string map {\\ {}} [$inst getName]]
   if {[regexp {^u_fs_pass\.u_fs_stage_(west|east)/} $name -> side]} {
     dict lappend stages $side $inst
+  } elseif {[regexp {^u_port([0-3])/} $name -> channel] && [[$inst getMaster] getName] eq $::scan_flop} {
+    dict lappend ports $channel $inst
   }
 }
 foreach side {west east} {
@@ -99,12 +102,53 @@ for {set i 0} {$i < 4} {incr i} {
 puts [format "floorplan: channels %.2f um" [expr {$step - $partition_width}]]
 
 # CHANNELS
-# The channels between partitions carry only the grid, so no cell is placed
-# there.
+# The channels between partitions hold no logic. Their blockages are soft,
+# so the repeaters of the nets that run from the south pins to the strip
+# (rst_rx0_n to rst_rx3_n) can still be legalized there.
 for {set i 0} {$i < 3} {incr i} {
   set x1 [expr {[lindex $partition_x $i] + $partition_width}]
   set x2 [lindex $partition_x [expr {$i + 1}]]
-  create_blockage -region [list $x1 $partition_y $x2 $strip_bottom]
+  create_blockage -region [list $x1 $partition_y $x2 $strip_bottom] -soft
+}
+
+# PORT REGISTERS
+# Every register of u_portN drives or captures one pin of partition N. The
+# registers stand in the bottom rows of the strip in the order of their pins
+# along the partition's north edge, two register widths apart, so each is
+# close above its own pin and the buffers of its nets find room beside it.
+set flop_width [um [[[lindex [dict get $stages west] 0] getMaster] getWidth]]
+set flop_step [expr {ceil(2 * $flop_width / $x_pitch) * $x_pitch}]
+for {set i 0} {$i < 4} {incr i} {
+  set partition [dict get $partitions $i]
+  set keyed {}
+  foreach inst [dict get $ports $i] {
+    set pin_x ""
+    foreach pin {D Q} {
+      set net [[$inst findITerm $pin] getNet]
+      if {$net eq "NULL"} continue
+      foreach other [$net getITerms] {
+        if {[$other getInst] eq $partition} {
+          set box [$other getBBox]
+          set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        }
+      }
+    }
+    if {$pin_x eq ""} { error "[$inst getName] reaches no pin of [$partition getName]" }
+    lappend keyed [list $pin_x $inst]
+  }
+  set columns [expr {int(floor($partition_width / $flop_step))}]
+  set rows [expr {int(ceil(double([llength $keyed]) / $columns))}]
+  set index 0
+  foreach item [lsort -integer -index 0 $keyed] {
+    set inst [lindex $item 1]
+    set x [expr {[lindex $partition_x $i] + ($index / $rows) * $flop_step}]
+    set y [expr {$strip_bottom + ($index % $rows) * $::row_height}]
+    $inst setOrient [expr {(round(($y - $margin_y) / $::row_height) % 2) ? "MX" : "R0"}]
+    $inst setLocation [dbu $x] [dbu $y]
+    $inst setPlacementStatus PLACED
+    incr index
+  }
+  puts [format "floorplan: u_port%d, %d registers in %d rows above the partition" $i $index $rows]
 }
 
 # PASS-THROUGH GROUPS
@@ -112,8 +156,6 @@ for {set i 0} {$i < 3} {incr i} {
 # the north edge of the strip. Four registers share a row, each followed by a
 # gap of its own width for the clock and repair buffers.
 set columns 4
-set flop_width [um [[[lindex [dict get $stages west] 0] getMaster] getWidth]]
-set flop_step [expr {ceil(2 * $flop_width / $x_pitch) * $x_pitch}]
 set strip_top [expr {$die_height - $margin_y}]
 foreach {side fraction} {west 1 east 2} {
   set left [expr {round(($fraction * $die_width / 3.0 - $columns * $flop_step / 2) / $x_pitch) * $x_pitch}]

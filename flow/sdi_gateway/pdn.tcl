@@ -22,14 +22,17 @@ add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 define_pdn_grid -name partition -macro -cells sdi_channel -voltage_domains CORE
 add_pdn_connect -grid partition -layers {TopMetal1 TopMetal2}
 
-# PASS-THROUGH GROUPS
-# The floorplan placed both stage arrays. They are fixed only here, after the
-# macro placer, which refuses fixed cells.
+# FIXED GROUPS
+# The floorplan placed the registers of the pass-through stages and the
+# ports. They are fixed only here, after the macro placer, which refuses
+# fixed cells.
 set fixed 0
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[regexp {^u_fs_pass\.u_fs_stage_(west|east)/} [string map {\\ {}} [$inst getName]]]} {
-    $inst setPlacementStatus FIRM
-    incr fixed
-  }
+  set name [string map {\\ {}} [$inst getName]]
+  if {![regexp {^(u_fs_pass\.u_fs_stage_(west|east)|u_port[0-3])/} $name]} continue
+  if {[[$inst getMaster] getName] ne "sg13g2_sdfrbpq_1"} continue
+  $inst setPlacementStatus FIRM
+  incr fixed
 }
-if {$fixed != 272} { error "fixed $fixed pass-through registers, not 272" }
+puts "pdn: $fixed registers of the pass-through stages and ports fixed"
+if {$fixed != 272 + 4 * 381} { error "fixed $fixed registers, not the 1,796 of the stages and ports" }

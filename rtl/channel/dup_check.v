@@ -163,6 +163,7 @@ module dup_check (
 
   reg [3:0]  outside_run;
   reg [15:0] quiet_count;
+  reg        quiet_restart;             // a header in the window, a cycle late for timing
   wire [3:0] outside_run_next = (a_accept | b_accept | clear_all | ~acquired) ? 4'd0 :
                                 (outside_run < 4'd8) ? outside_run + {2'd0, outside_count} : outside_run;
 
@@ -174,9 +175,11 @@ module dup_check (
       run_six           <= 1'b0;
       run_seven         <= 1'b0;
       rx_enable_delayed <= 1'b0;
+      quiet_restart     <= 1'b0;
     end else begin
       rx_enable_delayed <= rx_enable;
-      if (a_accept | b_accept | a_acquires | b_acquires | clear_all)
+      quiet_restart     <= a_accept | b_accept | a_acquires | b_acquires | clear_all;
+      if (quiet_restart)
         quiet_count <= 16'd0;
       else if (quiet_count != 16'hFFFF)
         quiet_count <= quiet_count + 16'd1;
