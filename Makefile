@@ -17,7 +17,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 OPENROAD = openroad -no_splash -no_init -threads 8 -exit
 
-.PHONY: all synth floorplan gplace place cts route final ci-place place-paths place-picture clean FORCE
+.PHONY: all synth floorplan gplace place cts route final views ci-place place-paths place-picture clean FORCE
 all: place
 
 # SRAM VIEWS
@@ -109,6 +109,41 @@ $(STAMPS)/final.done: $(STAMPS)/final.hash | $(STAMPS)/route.done
 	touch $@
 
 synth floorplan gplace place cts route final: %: $(STAMPS)/%.done
+
+# HAND-OFF VIEWS
+# The abstract and one timing view a corner, from the final layout once it
+# exists and from the placed one before. The stage hash covers the database
+# itself, so the views follow every rebuild of it. Each corner runs in a
+# session of its own, and the views SDC leaves out set_driving_cell, which the
+# timing model would otherwise count into every arc. Files are written aside
+# and moved in place, the LEF last, since the top takes the views as soon as
+# the LEF exists.
+VIEWS := $(BUILD)/views
+VIEWS_FROM ?= $(if $(wildcard $(STAMPS)/final.done),final,place)
+VIEWS_DB = $(if $(filter final,$(VIEWS_FROM)),$(BUILD)/final/$(DESIGN).odb,$(RESULTS)/3_place.odb)
+
+$(STAMPS)/views.hash: $(STAMPS)/$(VIEWS_FROM).done FORCE
+	$(call stage_hash,,$(VIEWS_DB) flow/lib/views.tcl constraints/$(DESIGN).func.sdc,END)
+
+$(STAMPS)/views.done: $(STAMPS)/views.hash
+	@rm -rf $(VIEWS).new
+	@mkdir -p $(VIEWS).new $(VIEWS)
+	sed '/^set_driving_cell/d' constraints/$(DESIGN).func.sdc > $(VIEWS).new/$(DESIGN).views.sdc
+	for corner in fast typ slow; do \
+	  DESIGN=$(DESIGN) DB=$(VIEWS_DB) CORNER=$$corner OUT=$(VIEWS).new ROUTED=$(if $(filter final,$(VIEWS_FROM)),1,0) \
+	  SDC=$(VIEWS).new/$(DESIGN).views.sdc MACROS="$(SRAM)" MACRO_LIBS=$(BUILD)/lib \
+	  LEF=$$(test $$corner = slow && echo $(VIEWS).new/$(DESIGN).lef) \
+	  $(OPENROAD) flow/lib/views.tcl > $(VIEWS).new/$$corner.log 2>&1 || { tail -n 20 $(VIEWS).new/$$corner.log; exit 1; }; \
+	done
+	for file in $(DESIGN).views.sdc $(DESIGN)_fast.lib $(DESIGN)_typ.lib $(DESIGN)_slow.lib $(DESIGN).lef; do \
+	  mv -f $(VIEWS).new/$$file $(VIEWS)/$$file; \
+	done
+	mv -f $(VIEWS).new/*.log $(VIEWS)/
+	rmdir $(VIEWS).new
+	echo $(VIEWS_FROM) > $(VIEWS)/source.txt
+	touch $@
+
+views: $(STAMPS)/views.done
 
 # CI
 # Global placement of the partition, then its constraints, legality and grid,

@@ -1,20 +1,97 @@
+  bit bench_ready = 1'b0;
+
   // RUNS
+  // Each run has its own process, so Verilator builds each one as a coroutine
+  // of its own; one case statement inlined every run into one function.
   initial begin
     bench_init();
-    case (test_name)
-      "workload": run_workload();
-      "framing": run_framing();
-      "tx_stall": run_tx_stall();
-      "rx_copies": run_rx_copies();
-      "rx_loss": run_rx_loss();
-      "dpll": run_dpll();
-      "deskew": run_deskew();
-      "registers": run_registers();
-      "resets": run_resets();
-      "reset_sweep": run_reset_sweep();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
-    finish_run();
+    bench_ready = 1'b1;
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "workload") begin
+      run_workload();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "framing") begin
+      run_framing();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "tx_stall") begin
+      run_tx_stall();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "rx_copies") begin
+      run_rx_copies();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "rx_loss") begin
+      run_rx_loss();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "dpll") begin
+      run_dpll();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "deskew") begin
+      run_deskew();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "registers") begin
+      run_registers();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "resets") begin
+      run_resets();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "reset_sweep") begin
+      run_reset_sweep();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (!(test_name inside {"workload", "framing", "tx_stall", "rx_copies", "rx_loss", "dpll", "deskew", "registers", "resets", "reset_sweep"}))
+      fail($sformatf("unknown test %s", test_name));
   end
 
   // COMMON STEPS
@@ -496,6 +573,10 @@
     lag[1] = limit - real'(random.range(0, 100));
     lag[2] = real'(random.range(0, int'(limit)));
     lag[3] = limit;
+    void'($value$plusargs("lag1=%f", lag[1]));
+    void'($value$plusargs("lag2=%f", lag[2]));
+    void'($value$plusargs("lag3=%f", lag[3]));
+    $display("lags %0.1f %0.1f %0.1f %0.1f", lag[0], lag[1], lag[2], lag[3]);
     begin
       real phase;
       phase = real'(random.range(0, 13481)) / 1000.0;
@@ -522,8 +603,23 @@
         tx_group[n] = 0;
       end
     end
-    for (int n = 0; n < 4; n++)
-      wait_tx_datagrams(n, 9);
+    fork
+      begin
+        for (int n = 0; n < 4; n++)
+          wait_tx_datagrams(n, 9);
+      end
+      begin
+        wait_ns(150000.0);
+      end
+    join_any
+    disable fork;
+    begin
+      logic [31:0] status;
+      logic [31:0] flushes;
+      reg_read(0, TOP_DESKEW_STATUS, status);
+      reg_read(0, TOP_DESKEW_FLUSHES, flushes);
+      $display("quad: status %h flushes %0d, seen %0d %0d %0d %0d", status, flushes, tx_seen[0], tx_seen[1], tx_seen[2], tx_seen[3]);
+    end
     reg_expect(0, TOP_DESKEW_STATUS, 32'hF, '1, "DESKEW_STATUS in quad mode");
     reg_expect(0, TOP_DESKEW_FLUSHES, 0, '1, "DESKEW_FLUSHES at the tolerated skew");
     check(tx_group_checked >= 24, $sformatf("only %0d timestamps compared across the group", tx_group_checked));

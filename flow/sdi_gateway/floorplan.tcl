@@ -116,6 +116,8 @@ for {set i 0} {$i < 3} {incr i} {
 # registers stand in the bottom rows of the strip in the order of their pins
 # along the partition's north edge, two register widths apart, so each is
 # close above its own pin and the buffers of its nets find room beside it.
+# The row that touches the partition is cut with the partition's rows, so the
+# registers start one row higher.
 set flop_width [um [[[lindex [dict get $stages west] 0] getMaster] getWidth]]
 set flop_step [expr {ceil(2 * $flop_width / $x_pitch) * $x_pitch}]
 for {set i 0} {$i < 4} {incr i} {
@@ -142,7 +144,7 @@ for {set i 0} {$i < 4} {incr i} {
   foreach item [lsort -integer -index 0 $keyed] {
     set inst [lindex $item 1]
     set x [expr {[lindex $partition_x $i] + ($index / $rows) * $flop_step}]
-    set y [expr {$strip_bottom + ($index % $rows) * $::row_height}]
+    set y [expr {$strip_bottom + ($index % $rows + 1) * $::row_height}]
     $inst setOrient [expr {(round(($y - $margin_y) / $::row_height) % 2) ? "MX" : "R0"}]
     $inst setLocation [dbu $x] [dbu $y]
     $inst setPlacementStatus PLACED

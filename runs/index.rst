@@ -1,0 +1,56 @@
+Runs
+====
+
+Each run that decided something has a record below. Figures are at the slow corner (1.08 V, 125 C) with
+5% derates and the setup uncertainty unless a row says otherwise. Until the tree is built, clocks are ideal.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold
+     - overflow
+     - DRC
+     - area
+   * - run01
+     - 24f40b4
+     - both
+     - synthesis (yosys, typical library)
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - channel 0.70 mm2, top 0.41 mm2 (no scan)
+   * - run02
+     - 24f40b4
+     - sdi_channel
+     - detailed placement, 1030 um wide
+     - -1.045
+     - -14.09
+     - not run
+     - not run
+     - not run
+     - 0.94 mm2 cells with scan, die 1030 x 2820 um
+   * - run03
+     - 0cd3168
+     - sdi_channel
+     - detailed placement, 1230 um wide
+     - 0.000 (worst path +0.279)
+     - 0.000
+     - not run
+     - not run
+     - not run
+     - 0.94 mm2 cells with scan, die 1230 x 2359 um, 47.2% at global placement
+
+.. toctree::
+   :maxdepth: 1
+
+   run01_first_synthesis
+   run02_channel_place_1030
+   run03_channel_place_1230
