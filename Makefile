@@ -10,14 +10,14 @@ CONFIG := flow/$(DESIGN)/config.mk
 sdi_channel_RTL ?= $(sort $(wildcard rtl/channel/*.v)) $(sort $(wildcard rtl/common/*.v))
 RTL = $($(DESIGN)_RTL)
 
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/$(CONFIG) \
 	WORK_HOME=$(CURDIR)/$(BUILD) \
 	VERILOG_FILES="$(abspath $(RTL))"
 
 OPENROAD = openroad -no_splash -no_init -threads 8 -exit
 
-.PHONY: all synth floorplan gplace place cts route final views ci-place place-paths place-picture clean FORCE
+.PHONY: all synth floorplan gplace place cts hold route final views ci-place place-paths place-picture clean FORCE
 all: place
 
 # SRAM VIEWS
@@ -58,13 +58,17 @@ $(STAMPS)/gplace.hash: $(STAMPS)/floorplan.hash FORCE
 	$(call stage_hash,$<,flow/lib/scan.tcl flow/$(DESIGN)/pins.tcl flow/$(DESIGN)/scan.tcl,CLOCK TREE)
 
 $(STAMPS)/place.hash: $(STAMPS)/gplace.hash FORCE
-	$(call stage_hash,$<,,CLOCK TREE)
+	$(call stage_hash,$<,$(PLACE_INPUTS),CLOCK TREE)
 
 $(STAMPS)/cts.hash: $(STAMPS)/place.hash FORCE
-	$(call stage_hash,$<,flow/$(DESIGN)/clock.tcl,ROUTING)
+	$(call stage_hash,$<,flow/lib/clock_hang.tcl flow/lib/parasitics.tcl \
+	  flow/$(DESIGN)/clock.tcl flow/$(DESIGN)/clock_repair.tcl,HOLD)
 
-$(STAMPS)/route.hash: $(STAMPS)/cts.hash FORCE
-	$(call stage_hash,$<,,FINISHING)
+$(STAMPS)/hold.hash: $(STAMPS)/cts.hash FORCE
+	$(call stage_hash,$<,flow/lib/hold_report.tcl flow/$(DESIGN)/hold.tcl,ROUTING)
+
+$(STAMPS)/route.hash: $(STAMPS)/hold.hash FORCE
+	$(call stage_hash,$<,flow/$(DESIGN)/route.tcl,FINISHING)
 
 $(STAMPS)/final.hash: $(STAMPS)/route.hash FORCE
 	$(call stage_hash,$<,,END)
@@ -93,11 +97,18 @@ $(STAMPS)/place.done: $(STAMPS)/place.hash | $(STAMPS)/gplace.done
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	touch $@
 
+# The tree stage leaves 4_1_cts.odb. Hold repair reads it and writes
+# 4_cts.odb, the database that routing starts from.
 $(STAMPS)/cts.done: $(STAMPS)/cts.hash | $(STAMPS)/place.done
-	$(ORFS) do-cts
+	$(ORFS) do-4_1_cts
 	touch $@
 
-$(STAMPS)/route.done: $(STAMPS)/route.hash | $(STAMPS)/cts.done
+$(STAMPS)/hold.done: $(STAMPS)/hold.hash | $(STAMPS)/cts.done
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/$(DESIGN)/hold.tcl RUN_LOG_NAME_STEM=4_2_hold
+	test -f $(RESULTS)/4_cts.odb -a $(RESULTS)/4_cts.odb -nt $(RESULTS)/4_1_cts.odb
+	touch $@
+
+$(STAMPS)/route.done: $(STAMPS)/route.hash | $(STAMPS)/hold.done
 	$(ORFS) do-route
 	touch $@
 
@@ -108,7 +119,7 @@ $(STAMPS)/final.done: $(STAMPS)/final.hash | $(STAMPS)/route.done
 	cp $(RESULTS)/6_final.gds $(BUILD)/final/$(DESIGN).gds
 	touch $@
 
-synth floorplan gplace place cts route final: %: $(STAMPS)/%.done
+synth floorplan gplace place cts hold route final: %: $(STAMPS)/%.done
 
 # HAND-OFF VIEWS
 # The abstract and one timing view a corner, from the final layout once it

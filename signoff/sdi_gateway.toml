@@ -24,6 +24,61 @@ sdc = ["constraints/sdi_gateway.func.sdc"]
 name = "shift"
 sdc = ["constraints/sdi_gateway.shift.sdc"]
 
+# PORT BUDGETS
+# The locked budgets hold in func. The same figures hold in shift against
+# scan_clk, and the scan ports take the budgets derived in the constraints
+# notes. Every input is driven by a four-drive buffer and every output
+# carries 10 fF, as the partition's ports do.
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 3.8]
+output_ns = [0.0, 3.8]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 16.0]
+output_ns = [0.0, 16.0]
+
+[[timing.port]]
+name = ["sdi_rx*"]
+modes = ["shift"]
+input_ns = [0.0, 5.4]
+
+[[timing.port]]
+name = ["sdi_tx*"]
+modes = ["shift"]
+output_ns = [0.0, 5.4]
+
+[[timing.port]]
+name = ["pkt_*"]
+modes = ["shift"]
+input_ns = [0.0, 3.8]
+output_ns = [0.0, 3.8]
+
+[[timing.port]]
+name = ["freq*"]
+modes = ["shift"]
+output_ns = [0.0, 4.2]
+
+[[timing.port]]
+name = ["fs_in", "fs_out"]
+modes = ["shift"]
+input_ns = [0.0, 3.4]
+output_ns = [0.0, 3.4]
+
+[[timing.port]]
+name = ["ring_in*", "ring_out*"]
+modes = ["shift"]
+input_ns = [0.0, 16.0]
+output_ns = [0.0, 16.0]
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
