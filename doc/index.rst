@@ -14,4 +14,5 @@ SG13G2 at 115 MHz as one channel partition placed four times under a top-level s
    models
    constraints
    flow
+   checks
    integration
