@@ -17,7 +17,7 @@ ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 OPENROAD = openroad -no_splash -no_init -threads 8 -exit
 
-.PHONY: all synth floorplan gplace place cts hold route final views ci-place place-paths place-picture clean FORCE
+.PHONY: all synth floorplan gplace place cts hold grt route final views clock-report congestion-picture ci-place place-paths place-picture clean FORCE
 all: place
 
 # SRAM VIEWS
@@ -67,8 +67,11 @@ $(STAMPS)/cts.hash: $(STAMPS)/place.hash FORCE
 $(STAMPS)/hold.hash: $(STAMPS)/cts.hash FORCE
 	$(call stage_hash,$<,flow/lib/hold_report.tcl flow/$(DESIGN)/hold.tcl,ROUTING)
 
-$(STAMPS)/route.hash: $(STAMPS)/hold.hash FORCE
-	$(call stage_hash,$<,flow/$(DESIGN)/route.tcl,FINISHING)
+$(STAMPS)/grt.hash: $(STAMPS)/hold.hash FORCE
+	$(call stage_hash,$<,flow/lib/timing_summary.tcl flow/$(DESIGN)/route.tcl flow/$(DESIGN)/route_report.tcl,FINISHING)
+
+$(STAMPS)/route.hash: $(STAMPS)/grt.hash FORCE
+	$(call stage_hash,$<,,FINISHING)
 
 $(STAMPS)/final.hash: $(STAMPS)/route.hash FORCE
 	$(call stage_hash,$<,,END)
@@ -108,8 +111,14 @@ $(STAMPS)/hold.done: $(STAMPS)/hold.hash | $(STAMPS)/cts.done
 	test -f $(RESULTS)/4_cts.odb -a $(RESULTS)/4_cts.odb -nt $(RESULTS)/4_1_cts.odb
 	touch $@
 
-$(STAMPS)/route.done: $(STAMPS)/route.hash | $(STAMPS)/hold.done
-	$(ORFS) do-route
+# Global routing is judged on its own before detailed routing starts: the
+# congestion report, and a picture of it when any layer overflows.
+$(STAMPS)/grt.done: $(STAMPS)/grt.hash | $(STAMPS)/hold.done
+	$(ORFS) do-5_1_grt || { $(MAKE) --no-print-directory congestion-picture; exit 1; }
+	touch $@
+
+$(STAMPS)/route.done: $(STAMPS)/route.hash | $(STAMPS)/grt.done
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
 $(STAMPS)/final.done: $(STAMPS)/final.hash | $(STAMPS)/route.done
@@ -119,7 +128,7 @@ $(STAMPS)/final.done: $(STAMPS)/final.hash | $(STAMPS)/route.done
 	cp $(RESULTS)/6_final.gds $(BUILD)/final/$(DESIGN).gds
 	touch $@
 
-synth floorplan gplace place cts hold route final: %: $(STAMPS)/%.done
+synth floorplan gplace place cts hold grt route final: %: $(STAMPS)/%.done
 
 # HAND-OFF VIEWS
 # The abstract and one timing view a corner, from the final layout once it
@@ -178,6 +187,23 @@ place-paths: $(STAMPS)/place.done
 	DB=$(RESULTS)/3_place.odb SDC=constraints/$(DESIGN).func.sdc OUT=$(BUILD)/place_paths.txt \
 	COUNT=5000 SLACK_LIMIT=1.5 SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" \
 	$(OPENROAD) flow/lib/report_paths.tcl
+
+# CLOCK TREE REPORT
+# Insertion and skew of every clock in both modes, one corner a session.
+CLOCK_DB ?= $(RESULTS)/4_cts.odb
+clock-report:
+	rm -f $(BUILD)/clock_report.txt
+	for mode in func shift; do for corner in slow fast; do \
+	  DB=$(CLOCK_DB) CORNER=$$corner SDC=constraints/$(DESIGN).$$mode.sdc OUT=$(BUILD)/clock_report.txt \
+	  MACROS="$(SRAM)" MACRO_LIBS=$(BUILD)/lib SPEF=$(CLOCK_SPEF) $(OPENROAD) flow/lib/clock_report.tcl > /dev/null || exit 1; \
+	done; done
+	cat $(BUILD)/clock_report.txt
+
+# CONGESTION PICTURE
+congestion-picture:
+	DB=$(firstword $(wildcard $(RESULTS)/5_1_grt-failed.odb $(RESULTS)/5_1_grt.odb)) \
+	REPORT=$(CURDIR)/$(BUILD)/reports/$(PLATFORM)/$(DESIGN)/base/congestion.rpt \
+	OUT=$(CURDIR)/$(BUILD)/congestion.png QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/lib/congestion_picture.tcl
 
 # PICTURE
 place-picture: $(STAMPS)/place.done

@@ -120,14 +120,17 @@ set_max_delay -ignore_clock_latency 8.695 -from [get_clocks core_clk] -to [get_c
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
 
 # PARTITION CROSSINGS
-# core_clk reaches the partitions' word clock registers only through
-# core_rst_n into their reset synchronizers, and through scan data into
-# chains that start on a word clock tree, which carry nothing in this mode.
-# The bound is one core_clk period, and hold is dropped because the clocks are
-# asynchronous.
+# At the top core_clk reaches the partitions' word clock registers only
+# through core_rst_n into their reset synchronizers. The other paths between
+# core_clk and a word clock are scan data into and out of partition chains
+# that start or end on a word clock tree, which carry nothing in this mode.
+# Each direction is bounded by one core_clk period, the shorter one, and hold
+# is dropped because the clocks are asynchronous.
 set word_clocks [get_clocks {rx_wclk* tx_wclk*}]
 set_max_delay -ignore_clock_latency 8.695 -from [get_clocks core_clk] -to $word_clocks
 set_false_path -hold -from [get_clocks core_clk] -to $word_clocks
+set_max_delay -ignore_clock_latency 8.695 -from $word_clocks -to [get_clocks core_clk]
+set_false_path -hold -from $word_clocks -to [get_clocks core_clk]
 
 # SCAN CHAIN CROSSINGS
 # fs_clk crosses nothing in this mode. Its registers share chains with the

@@ -294,16 +294,15 @@ the partition's. Bits 6 to 37 run from our pins straight to a partition's
 scan pins, and bits 0 to 5 to our own chains.
 
 - In shift the partition allows 20 ns outside its own scan pins, counted from
-  the mean ``scan_clk`` arrival. Its pins sit on its north edge, right under
-  our strip, and ours above it on the north edge, so our route between them
-  is the strip's height plus the partition's north band, under 0.6 mm. We
-  allow it 4 ns, which leaves the chip's test pins 16 ns on each side of our
-  pins. The 40 ns period less 1.2 ns of uncertainty, 16 ns outside and the
-  partition's own 18.8 ns inside hold each chain step within the period.
+  the mean ``scan_clk`` arrival. Its pins sit on its north edge and ours on
+  the north edge above it, so our route between them is the strip's height
+  and at most the partition's width across, under 1.5 mm. We allow it 4 ns,
+  which leaves the chip's test pins 16 ns on each side of our pins.
 - In func the scan inputs of the registers are timed as well, although they
-  carry nothing. They get the 3.8 ns of the packet ports. The partition allows
-  4.35 ns outside its pins in func, so 0.55 ns remain for our route, which is
-  enough for the same 0.6 mm with one buffer.
+  carry nothing. They get the 3.8 ns of the packet ports, which leaves
+  0.55 ns of the partition's 4.35 ns for our route. The placed top meets
+  these paths with more than 2 ns to spare, since the partition's first scan
+  register is well inside its own budget.
 - Our own chains start and end among the strip's registers, and 16 ns in
   shift or 3.8 ns in func leave ample time for the route to any of them.
 
@@ -325,11 +324,12 @@ Exceptions
   ``ring_clk`` through a synchronizer. Both directions are bounded at one
   ``core_clk`` period, and their hold checks are dropped.
 - Partition word clocks. At the top ``core_clk`` reaches the partitions'
-  word clock registers only through ``core_rst_n`` into their reset
-  synchronizers and through scan data into partition chains that start on a
-  word clock tree. Both are bounded at one ``core_clk`` period without a
-  hold check. The crossings between the word clocks and ``core_clk`` inside
-  the partitions are the partition's own.
+  word clock registers through ``core_rst_n`` into their reset
+  synchronizers. The other paths between ``core_clk`` and a word clock are
+  scan data into and out of partition chains that start or end on a word
+  clock tree, which carry nothing in func. Each direction is bounded at one
+  ``core_clk`` period without a hold check. The crossings between the word
+  clocks and ``core_clk`` inside the partitions are the partition's own.
 - Scan chain hops. ``fs_clk`` crosses nothing in func. Its registers share
   the top's chains with ``core_clk`` registers through a lockup latch, so the
   scan inputs time a path between the two trees in func. Both directions are

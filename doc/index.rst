@@ -15,4 +15,5 @@ SG13G2 at 115 MHz as one channel partition placed four times under a top-level s
    constraints
    flow
    checks
+   floorplan_top
    integration

@@ -25,11 +25,14 @@ define ci_run
 	@echo "CI step $(1) ended with $$(cat $(CI_DIR)/$(1).rc)"
 endef
 
+# make's call splits its arguments at commas, so the check list is a variable.
+CI_FUNCTION_CHECKS := lock,design,bench,mutants
+
 ci-step-gateway-function:
-	$(call ci_run,gateway-function,signoff run signoff/sdi_gateway.toml -j 4 --only lock,design,bench,mutants --out $(CI_DIR)/gateway_function)
+	$(call ci_run,gateway-function,signoff run signoff/sdi_gateway.toml -j 4 --only $(CI_FUNCTION_CHECKS) --out $(CI_DIR)/gateway_function)
 
 ci-step-channel-function: ci-step-gateway-function
-	$(call ci_run,channel-function,signoff run signoff/sdi_channel.toml -j 4 --only lock,design,bench,mutants --out $(CI_DIR)/channel_function)
+	$(call ci_run,channel-function,signoff run signoff/sdi_channel.toml -j 4 --only $(CI_FUNCTION_CHECKS) --out $(CI_DIR)/channel_function)
 
 ci-step-channel-place:
 	$(call ci_run,channel-place,$(MAKE) --no-print-directory DESIGN=sdi_channel ci-place)

@@ -22,6 +22,7 @@ export PARTITION_VIEWS ?= $(abspath $(if $(wildcard $(PARTITION_OWN_VIEWS)/sdi_c
 PARTITION_VIEW_FILES := $(addprefix $(PARTITION_VIEWS)/sdi_channel,.lef _slow.lib _fast.lib _typ.lib)
 SYNTH_INPUTS := flow/sdi_gateway/synth_box.tcl
 FLOORPLAN_INPUTS := $(PARTITION_VIEW_FILES)
+PLACE_INPUTS := flow/sdi_gateway/place_repair.tcl
 
 $(STAMPS)/synth.done: | $(PARTITION_VIEW_FILES)
 

@@ -64,6 +64,6 @@ package sdi_bench_pkg;
 
   // DESKEW
   // The depth the block is built with, in words; the skew runs use it.
-  localparam int DESKEW_DEPTH = 32;
+  localparam int DESKEW_DEPTH = 16;
 
 endpackage

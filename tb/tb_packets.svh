@@ -350,6 +350,8 @@
   int          rx_delay_a [4] = '{default: 0};         // path delay in core cycles, -1 for no copy
   int          rx_delay_b [4] = '{default: 0};
   int          rx_jitter [4] = '{default: 0};          // packet delay variation, cycles
+  bit          rx_stop_at_frame_end [4] = '{default: 0};
+  bit          fill_check [4] = '{default: 1};
   int          rx_random_b [4] = '{default: 0};        // B's extra delay, random up to this, where no plan is given
   rx_plan_t    rx_plan [4][int];
   logic [31:0] rx_ts_of [4][int];      // key frame * 256 + datagram
@@ -459,6 +461,10 @@
           #(due - $realtime);
         if (rx_on[n])
           rx_emit(n);
+        if (rx_stop_at_frame_end[n] && rx_dgram[n] == 0) begin
+          rx_on[n] = 1'b0;
+          rx_stop_at_frame_end[n] = 1'b0;
+        end
       end
     end
   end

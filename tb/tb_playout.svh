@@ -139,6 +139,23 @@
     return value != BLANK_WORD && value[19:10] != 10'h3FF && value[19:10] != 10'h000;
   endfunction
 
+  // tx_wclk edges since the tx side last left reset (two edges of synchronizer)
+  longint      tx_edges [4] = '{default: 0};
+  int          tx_release_edges [4] = '{default: 0};
+
+  for (genvar n = 0; n < 4; n++) begin : g_tx_edges
+    always @(posedge tx_wclk[n]) begin
+      if (!rst_tx_n[n] || !rst_core_n) begin
+        tx_release_edges[n] = 0;
+        tx_edges[n] = 0;
+      end else begin
+        tx_release_edges[n]++;
+        if (tx_release_edges[n] > 2)
+          tx_edges[n]++;
+      end
+    end
+  end
+
   for (genvar n = 0; n < 4; n++) begin : g_playout_monitor
     always @(posedge tx_wclk[n]) begin
       logic [19:0] value;

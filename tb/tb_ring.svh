@@ -17,6 +17,7 @@
   longint         ring_cycle = 0;
   bit             ring_gaps = 0;          // idle slots inside request frames
   bit             ring_traffic = 0;       // frames for other nodes between requests
+  bit             ring_lock = 1'b0;      // one access at a time
   int             ring_foreign_sent = 0;
   int             ring_foreign_seen = 0;
 
@@ -286,6 +287,9 @@
   task automatic ring_access(bit write, int target, int index, logic [31:0] wdata,
                              output logic [31:0] rdata, output logic [7:0] status);
     ring_response_t response;
+    while (ring_lock)
+      @(posedge ring_clk);
+    ring_lock = 1'b1;
     while (ring_since_reset < ring_response_end + 9 || ring_queue.size() > 0)
       @(posedge ring_clk);
     ring_request(write, target, index, wdata);
@@ -303,6 +307,7 @@
                     response.address, response.word0[9], ring_address(target, index), write));
     if (write && status == STATUS_OK)
       check(rdata == wdata, $sformatf("ring: write response data %h, written %h", rdata, wdata));
+    ring_lock = 1'b0;
   endtask
 
   task automatic reg_write(int target, int index, logic [31:0] value);

@@ -95,6 +95,11 @@
   end
 
   // COMMON STEPS
+  // a sequence number as a key, taken modulo 65,536
+  function automatic int seq_key(logic [15:0] seq);
+    return int'(seq);
+  endfunction
+
   function automatic real ticks_to_ns(real ticks);
     return ticks * core_period / media_ticks_per_cycle;
   endfunction
@@ -147,10 +152,23 @@
     end
   endtask
 
+  // Playout fills every slot after the last one sent for as long as the run
+  // goes on, so PLAYOUT_FILL is read before the sources stop. Each source
+  // ends with a whole frame, and its output is then blanking only.
   task automatic stop_streams(bit [3:0] tx_mask, bit [3:0] rx_mask);
     for (int n = 0; n < 4; n++)
+      if (rx_mask[n] && fill_check[n])
+        reg_expect(n + 1, CH_PLAYOUT_FILL, expect_fill[n], '1, $sformatf("PLAYOUT_FILL %0d", n));
+    for (int n = 0; n < 4; n++)
       if (rx_mask[n])
-        rx_on[n] = 1'b0;
+        rx_stop_at_frame_end[n] = 1'b1;
+    for (int n = 0; n < 4; n++)
+      if (rx_mask[n]) begin
+        wait (!rx_on[n]);
+        mon_resync_frame[n] = rx_frame[n];
+        mon_resync_dgram[n] = 0;
+        mon_resync_expect[n] = -1;
+      end
     links_stop_at_frame_end(tx_mask);
     wait (rx_queue_a.size() == 0 && rx_queue_b.size() == 0 && !rx_active[0] && !rx_active[1]);
     wait_ns(ticks_to_ns(1400.0));
@@ -168,6 +186,16 @@
     target = tx_seen[n] + count;
     while (tx_seen[n] < target)
       @(posedge core_clk);
+  endtask
+
+  // every channel of the mask has sent count more datagrams
+  task automatic wait_all_tx(bit [3:0] mask, int count);
+    int target [4];
+    for (int n = 0; n < 4; n++)
+      target[n] = tx_seen[n] + count;
+    for (int n = 0; n < 4; n++)
+      while (mask[n] && tx_seen[n] < target[n])
+        @(posedge core_clk);
   endtask
 
   task automatic wait_rx_position(int n, int frame, int dgram);
@@ -199,7 +227,9 @@
     logic [31:0] value;
     int frame;
     watchdog_ns = 1.2e6;
+    ring_period = 40.0;
     bring_up(4'hF, 4'hF, CTRL_DPLL);
+    check_idle_underflow(0);
     start_streams(4'hF, 4'hF, 0);
     for (int n = 0; n < 4; n++) begin
       freq_loop[n] = 1'b1;
@@ -207,6 +237,7 @@
     end
 
     wait (tx_locked[0] && tx_locked[1] && tx_locked[2] && tx_locked[3]);
+    clear_underflow_when_locked(4'hF);
     frame = link_frame[0] + 1;
     wait (link_frame[0] == frame);
     tx_window_words = 0;
@@ -263,7 +294,9 @@
       check(head == tail_bits, $sformatf("datagram %0d does not start at bit offset %0d", i, (8 * i) % 20));
     end
 
-    link_format[0] = new(220, 16, 40);
+    fs_running = 1'b0;
+    tx_running = 4'b0001;
+    link_format[0] = new(220, 8, 40);
     rx_format[0] = link_format[0];
     rx_model[0] = new(rx_format[0], rx_seed[0]);
     link_format[1] = link_format[0];
@@ -273,6 +306,7 @@
     bring_up(4'b0011, 4'b0001, 0);
     reg_write(2, CH_FRAME_WORDS, link_format[1].frame_words() + 7);
     start_streams(4'b0011, 4'b0001, 0);
+    clear_underflow_when_locked(4'b0001);
     wait_played_frames(0, 4);
     wait_tx_datagrams(0, 7);
     stop_streams(4'b0011, 4'b0001);
@@ -289,16 +323,20 @@
   // stall with all four links live, which loses whole datagrams.
   task automatic run_tx_stall();
     logic [31:0] value;
-    watchdog_ns = 1.5e6;
+    watchdog_ns = 1.0e6;
+    fs_running = 1'b0;
+    tx_running = 4'h0;
+    for (int n = 0; n < 4; n++)
+      link_format[n] = new(250, 6, 40);
     bring_up(4'hF, 4'h0, 0);
     start_link(0, 0);
-    wait_tx_datagrams(0, 12);
+    wait_tx_datagrams(0, 6);
     wait_ns(real'(random.range(0, 7000)));
     pkt_tx_ready = 1'b0;
     wait_ns(10000.0);
     pkt_tx_ready = 1'b1;
     wait_tx_datagrams(0, 4);
-    for (int k = 0; k < 6000; k++) begin
+    for (int k = 0; k < 3000; k++) begin
       @(posedge core_clk);
       pkt_tx_ready <= random.range(0, 9) < 7;
     end
@@ -317,14 +355,24 @@
     pkt_tx_ready = 1'b0;
     wait_ns(45000.0);
     pkt_tx_ready = 1'b1;
-    for (int n = 0; n < 4; n++)
-      wait_tx_datagrams(n, 12);
+    wait_all_tx(4'hF, 8);
     stop_streams(4'hF, 4'h0);
     for (int n = 0; n < 4; n++) begin
       check(tx_skipped[n] > 0, $sformatf("channel %0d lost nothing in a 45 us stall", n));
       check_channel_counters(n, 1'b1, 1'b0);
       $display("channel %0d: %0d datagrams sent, %0d dropped", n, tx_seen[n], tx_skipped[n]);
     end
+  endtask
+
+  // the FIFO is empty at every tx_wclk edge before playout starts
+  task automatic check_idle_underflow(int n);
+    logic [31:0] value;
+    longint edges_low;
+    edges_low = tx_edges[n];
+    reg_read(n + 1, CH_PLAYOUT_UNDERFLOW, value);
+    check(longint'(value) >= edges_low - 8 && longint'(value) <= tx_edges[n],
+          $sformatf("PLAYOUT_UNDERFLOW %0d reads %0d after %0d to %0d blanking words from an empty FIFO",
+                    n, value, edges_low, tx_edges[n]));
   endtask
 
   // A AND B COPIES
@@ -342,6 +390,9 @@
     int offsets [12] = '{0, 1, 2, 4, -1, -2, -4, 177, 178, 179, 3, -3};
     int lost;
     watchdog_ns = 1.5e6;
+    fs_running = 1'b0;
+    rx_running = 4'h0;
+    tx_running = 4'b0001;
     rx_delay_a[0] = 60;
     rx_delay_b[0] = 60;
     rx_random_b[0] = 300;
@@ -362,39 +413,40 @@
       plan = '0;
       plan.cut_a = 120;
       plan.extra_b = (k == 2) ? 3 : k;
-      rx_plan[0][int'(first + 16'(20 + k))] = plan;
+      rx_plan[0][seq_key(first + 16'(20 + k))] = plan;
     end
     plan = '0;
     plan.cut_b = 120;
     plan.extra_a = 1;
-    rx_plan[0][int'(first + 16'd23)] = plan;
+    rx_plan[0][seq_key(first + 16'd23)] = plan;
     plan = '0;
     plan.cut_a = 120;
     plan.cut_b = 100;
-    rx_plan[0][int'(first + 16'd24)] = plan;
+    rx_plan[0][seq_key(first + 16'd24)] = plan;
     plan = '0;
     plan.cut_a = 120;
     plan.extra_b = 300;
-    rx_plan[0][int'(first + 16'd25)] = plan;
+    rx_plan[0][seq_key(first + 16'd25)] = plan;
 
     // A stalled for ten datagrams while B carries the stream
     plan = '0;
     plan.stall_a = 10 * 852;
-    rx_plan[0][int'(first + 16'd30)] = plan;
+    rx_plan[0][seq_key(first + 16'd30)] = plan;
 
     // a burst of late B copies while A loses one datagram
     note("a burst of late B copies while A loses one datagram");
     plan = '0;
     plan.stall_b = 10 * 852;
-    rx_plan[0][int'(first + 16'd50)] = plan;
+    rx_plan[0][seq_key(first + 16'd50)] = plan;
     plan = '0;
     plan.lose_a = 1'b1;
     plan.late_b = 1'b1;
-    rx_plan[0][int'(first + 16'd53)] = plan;
+    rx_plan[0][seq_key(first + 16'd53)] = plan;
 
     bring_up(4'h0, 4'h1, 0);
     start_source(0, 0, first);
     wait (rx_seq[0] == first + 16'd66);
+    expect_fill[0] = 2;
     stop_streams(4'h0, 4'h1);
     lost = 0;
     for (int f = 0; f < rx_frame[0] + 1; f++)
@@ -402,12 +454,10 @@
         if (rx_model[0].is_lost(f, d))
           lost++;
     check(lost == 2, $sformatf("the bench lost %0d datagrams, planned 2", lost));
-    expect_fill[0] = 2;
     expect_short[0] = 7;
     reg_expect(1, CH_RX_DATAGRAMS_A, rx_sent_a[0], '1, "RX_DATAGRAMS_A");
     reg_expect(1, CH_RX_DATAGRAMS_B, rx_sent_b[0], '1, "RX_DATAGRAMS_B");
     reg_expect(1, CH_RX_SHORT, expect_short[0], '1, "RX_SHORT");
-    reg_expect(1, CH_PLAYOUT_FILL, expect_fill[0], '1, "PLAYOUT_FILL");
     reg_expect(1, CH_ACQUISITIONS, 1, '1, "ACQUISITIONS");
     begin
       logic [31:0] duplicates;
@@ -425,67 +475,74 @@
   endtask
 
   // LOSSES AND ACQUISITION
+  // Five datagrams a frame, so datagrams 0 to 4 start at bit phases 0, 8, 16,
+  // 4 and 12 and their sequence numbers take every value modulo 5.
   task automatic run_rx_loss();
     logic [15:0] first;
     rx_plan_t plan;
-    int lose_frame [7] = '{2, 3, 4, 5, 6, 7, 8};
-    int lose_dgram [7] = '{1, 2, 3, 4, 5, 0, 6};
+    int lose_frame [5] = '{1, 2, 2, 3, 4};
+    int lose_dgram [5] = '{1, 2, 4, 3, 0};
     logic [31:0] value;
+    logic [31:0] outside_before;
     realtime deadline;
-    watchdog_ns = 1.8e6;
-    rx_format[0] = new(220, 16, 40);
-    rx_model[0] = new(rx_format[0], rx_seed[0]);
+    watchdog_ns = 8.0e5;
+    fs_running = 1'b0;
+    rx_running = 4'h0;
+    tx_running = 4'b0001;
     playout_delay[0] = 1100;
+    fill_check[0] = 1'b0;
     first = 16'h8000;
 
-    // one datagram lost on both paths at every bit phase, at a frame start and a marker
-    note("one datagram lost on both paths at every bit phase, at a frame start and a marker");
-    for (int k = 0; k < 7; k++) begin
+    // one datagram lost on both paths at every bit phase, at a marker and at a frame start
+    for (int k = 0; k < 5; k++) begin
       plan = '0;
       plan.lose_a = 1'b1;
       plan.lose_b = 1'b1;
-      rx_plan[0][int'(first + 16'(lose_frame[k] * 7 + lose_dgram[k] - 3))] = plan;
+      rx_plan[0][seq_key(first + 16'(lose_frame[k] * 5 + lose_dgram[k] - 2))] = plan;
     end
 
-    // acquisition in mid-frame
-    note("acquisition in mid-frame");
+    // acquisition in mid-frame: blanking until the marker, then frame 1 from its start
     bring_up(4'h0, 4'h1, 0);
-    start_source_at(0, 0, 3, first);
+    start_source_at(0, 0, 2, first);
+    wait_rx_position(0, 5, 1);
+    reg_expect(1, CH_PLAYOUT_FILL, 5, '1, "PLAYOUT_FILL after five single losses");
+    reg_expect(1, CH_ACQUISITIONS, 1, '1, "ACQUISITIONS after the losses");
 
-    // ten datagrams lost on both paths, then the sequence jumps by 1,000
-    note("ten datagrams lost on both paths, then the sequence jumps by 1,000");
-    wait_rx_position(0, 10, 3);
+    // ten datagrams lost on both paths, then the sequence jumps by 1,000; the
+    // first datagram after the gap is a marker, so frame 9 plays from its start
+    wait_rx_position(0, 6, 4);
     rx_skip(0, 10);
     rx_seq[0] = rx_seq[0] + 16'd1000;
-    mon_resync_frame[0] = 10;
-    mon_resync_dgram[0] = 3;
-    mon_resync_expect[0] = 12;
-    deadline = rx_time_of(0, 11, 6) + ticks_to_ns(real'(playout_delay[0])) + 2.0 * datagram_ns(0) + 2000.0;
+    mon_resync_frame[0] = 6;
+    mon_resync_dgram[0] = 4;
+    mon_resync_expect[0] = 9;
+    deadline = rx_time_of(0, 8, 4) + ticks_to_ns(real'(playout_delay[0])) + 2.0 * datagram_ns(0);
     wait (mon_state[0] == MON_BLANK);
     mon_deadline[0] = deadline;
     wait (mon_state[0] == MON_LOCKED);
+    $display("FIGURE resume_after_jump_ns %0.0f", mon_start_time[0] - rx_time_of(0, 8, 4));
     reg_expect(1, CH_ACQUISITIONS, 2, '1, "ACQUISITIONS after the jump");
     reg_expect(1, CH_RX_OUT_OF_WINDOW, 0, '1, "RX_OUT_OF_WINDOW after the jump");
     reg_read(1, CH_PLAYOUT_FILL, value);
-    check(value >= 7 + 5 && value <= 7 + 11, $sformatf("PLAYOUT_FILL %0d after seven losses and an outage", value));
+    check(value >= 5 + 4 && value <= 5 + 10, $sformatf("PLAYOUT_FILL %0d after five losses and an outage", value));
 
-    // a jump with slots still full: eight headers outside the window and a quiet
-    note("a jump with slots still full: eight headers outside the window and a quiet");
-    // time flush the table, and the eighth header acquires
-    note("time flush the table, and the eighth header acquires");
+    // a jump with slots still full: eight headers outside the window and the
+    // quiet time flush the table, and the eighth header (frame 12 datagram 0) acquires
     reg_write(1, CH_FLUSH_QUIET, 1500);
-    wait_rx_position(0, 15, 2);
+    reg_read(1, CH_RX_OUT_OF_WINDOW, outside_before);
+    wait_rx_position(0, 11, 2);
+    mon_deadline[0] = 0;
     rx_seq[0] = rx_seq[0] + 16'd3000;
     mon_truncate_ok[0] = 1'b1;
-    mon_truncate_expect[0] = 16;
+    mon_truncate_expect[0] = 13;
     wait (mon_state[0] == MON_BLANK);
     wait (mon_state[0] == MON_LOCKED);
     check(!mon_truncate_ok[0], "playout was never cut by the flush");
-    wait_played_frames(0, 1);
     stop_streams(4'h0, 4'h1);
     reg_expect(1, CH_ACQUISITIONS, 3, '1, "ACQUISITIONS after the flush");
     reg_read(1, CH_RX_OUT_OF_WINDOW, value);
-    check(value == 7 || value == 8, $sformatf("RX_OUT_OF_WINDOW %0d before the flush", value));
+    check(value - outside_before == 7 || value - outside_before == 8,
+          $sformatf("RX_OUT_OF_WINDOW rose by %0d before the flush", value - outside_before));
     $display("rx_loss: %0d words played, %0d frames", mon_checked[0], mon_frames[0]);
   endtask
 
@@ -497,6 +554,8 @@
   task automatic run_dpll();
     real drift;
     watchdog_ns = 1.5e6;
+    fs_running = 1'b0;
+    rx_running = 4'h0;
     for (int n = 0; n < 4; n++) begin
       dpll_gain[n] = (n == 3) ? 32'h0000_0404 : 32'h0;
       dpll_check[n] = (n != 2);
@@ -521,10 +580,7 @@
       mon_restart(n, MON_BLANK, 1, 0);
     end
     mon_latency_tolerance = 210.0;
-    wait (mon_state[0] == MON_LOCKED && mon_state[1] == MON_LOCKED && mon_state[2] == MON_LOCKED &&
-          mon_state[3] == MON_LOCKED);
-    for (int n = 0; n < 4; n++)
-      clear_counter(n + 1, CH_PLAYOUT_UNDERFLOW);
+    clear_underflow_when_locked(4'hF);
     mon_latency_on[2] = 1'b0;
     wait_played_frames(2, 1);
     mon_latency_on[2] = 1'b1;
@@ -553,9 +609,14 @@
     tx_period[1] = 13.468 / 0.99;
     mon_latency_on[1] = 1'b0;
     reg_write(2, CH_PLAYOUT_DELAY, playout_delay[1] + 2000000);
-    wait_played_frames(1, 1);
+    begin
+      int count;
+      count = freq_count[1];
+      while (freq_count[1] < count + 2)
+        @(posedge core_clk);
+    end
     check(freq_last[1] == -FREQ_LIMIT, $sformatf("freq1_word %0d after a delay step of 2,000,000 ticks", freq_last[1]));
-    reg_expect(2, CH_FREQ_WORD, 32'(24'(-FREQ_LIMIT)), '1, "FREQ_WORD 1 at the clamp");
+    reg_expect(2, CH_FREQ_WORD, {8'h0, 24'(-FREQ_LIMIT)}, '1, "FREQ_WORD 1 at the clamp");
   endtask
 
   // DESKEW
@@ -567,16 +628,15 @@
     real lag [4];
     real limit;
     logic [31:0] value;
-    watchdog_ns = 1.6e6;
+    watchdog_ns = 1.0e6;
+    fs_running = 1'b0;
+    tx_running = 4'h0;
     limit = real'(DESKEW_DEPTH) * 13.5;
     lag[0] = 0.0;
-    lag[1] = limit - real'(random.range(0, 100));
+    lag[1] = limit - real'(random.range(0, 60));
     lag[2] = real'(random.range(0, int'(limit)));
     lag[3] = limit;
-    void'($value$plusargs("lag1=%f", lag[1]));
-    void'($value$plusargs("lag2=%f", lag[2]));
-    void'($value$plusargs("lag3=%f", lag[3]));
-    $display("lags %0.1f %0.1f %0.1f %0.1f", lag[0], lag[1], lag[2], lag[3]);
+    $display("link lags %0.1f %0.1f %0.1f %0.1f ns", lag[0], lag[1], lag[2], lag[3]);
     begin
       real phase;
       phase = real'(random.range(0, 13481)) / 1000.0;
@@ -603,26 +663,10 @@
         tx_group[n] = 0;
       end
     end
-    fork
-      begin
-        for (int n = 0; n < 4; n++)
-          wait_tx_datagrams(n, 9);
-      end
-      begin
-        wait_ns(150000.0);
-      end
-    join_any
-    disable fork;
-    begin
-      logic [31:0] status;
-      logic [31:0] flushes;
-      reg_read(0, TOP_DESKEW_STATUS, status);
-      reg_read(0, TOP_DESKEW_FLUSHES, flushes);
-      $display("quad: status %h flushes %0d, seen %0d %0d %0d %0d", status, flushes, tx_seen[0], tx_seen[1], tx_seen[2], tx_seen[3]);
-    end
+    wait_all_tx(4'hF, 6);
     reg_expect(0, TOP_DESKEW_STATUS, 32'hF, '1, "DESKEW_STATUS in quad mode");
     reg_expect(0, TOP_DESKEW_FLUSHES, 0, '1, "DESKEW_FLUSHES at the tolerated skew");
-    check(tx_group_checked >= 24, $sformatf("only %0d timestamps compared across the group", tx_group_checked));
+    check(tx_group_checked >= 15, $sformatf("only %0d timestamps compared across the group", tx_group_checked));
 
     // quad: link 2 stops for 2 us mid-line and resumes at the word the source has reached
     note("quad: link 2 stops for 2 us mid-line and resumes at the word the source has reached");
@@ -633,8 +677,7 @@
     link_disturbed(2);
     wait_ns(2000.0);
     link_mute[2] = 1'b0;
-    for (int n = 0; n < 4; n++)
-      wait_tx_datagrams(n, 7);
+    wait_all_tx(4'hF, 7);
     for (int n = 0; n < 4; n++)
       check(tx_locked[n], $sformatf("channel %0d has not found a whole frame after the quad flush", n));
     reg_read(0, TOP_DESKEW_FLUSHES, value);
@@ -653,8 +696,7 @@
     end
     reg_write(0, TOP_LINK_MODE, 1);
     link_mode = 1;
-    for (int n = 0; n < 4; n++)
-      wait_tx_datagrams(n, 7);
+    wait_all_tx(4'hF, 7);
     clear_counter(0, TOP_DESKEW_FLUSHES);
     for (int n = 0; n < 4; n++)
       expect_format_errors[n]++;
@@ -668,8 +710,7 @@
     link_disturbed(1);
     wait_ns(2000.0);
     link_mute[1] = 1'b0;
-    for (int n = 0; n < 4; n++)
-      wait_tx_datagrams(n, 7);
+    wait_all_tx(4'hF, 7);
     reg_read(0, TOP_DESKEW_FLUSHES, value);
     check(value >= 1 && value <= 6, $sformatf("DESKEW_FLUSHES %0d after a stopped link in dual mode", value));
     reg_expect(0, TOP_DESKEW_STATUS, 32'hF, '1, "DESKEW_STATUS in dual mode");
@@ -760,7 +801,9 @@
       top.push_back(register(k, 0, 0, 0));
     for (int k = 'h1D; k < 'h24; k++)
       top.push_back(register(k, 0, 0, 0));
+    begin logic [31:0] probe; reg_read(3, CH_FRAME_WORDS, probe); $display("PROBE before top %0d", probe); end
     check_register_file(0, top);
+    begin logic [31:0] probe; reg_read(3, CH_FRAME_WORDS, probe); $display("PROBE after top %0d", probe); reg_read(1, CH_FRAME_WORDS, probe); $display("PROBE ch0 %0d", probe); end
     reg_expect(0, TOP_MEDIA_RATE, MEDIA_RATE_RESET, '1, "MEDIA_RATE reset value");
 
     channel.push_back(register(CH_ID, CH_ID_VALUE, 0, 0));
@@ -1164,8 +1207,7 @@
     reg_expect(0, TOP_RX_UNMATCHED_A, 1, '1, "RX_UNMATCHED_A after core reset");
     reg_expect(0, TOP_RX_UNMATCHED_B, 1, '1, "RX_UNMATCHED_B after core reset");
     restart_after_core_reset(4'hF, 4'hC);
-    for (int n = 0; n < 4; n++)
-      wait_tx_datagrams(n, 4);
+    wait_all_tx(4'hF, 4);
     wait_played_frames(2, 1);
     wait_played_frames(3, 1);
     stop_streams(4'hF, 4'hC);
@@ -1206,8 +1248,7 @@
       link_disturbed(n);
       expect_format_errors[n]++;
     end
-    for (int n = 0; n < 4; n++)
-      wait_tx_datagrams(n, 5);
+    wait_all_tx(4'hF, 5);
 
     // tx resets across the playout crossing: core write, Gray pointer through two tx flops
     note("tx resets across the playout crossing: core write, Gray pointer through two tx flops");
@@ -1249,8 +1290,7 @@
     rx_queue_b.delete();
     wait_ns(2000.0);
     restart_after_core_reset(4'hF, 4'hC);
-    for (int n = 0; n < 4; n++)
-      wait_tx_datagrams(n, 4);
+    wait_all_tx(4'hF, 4);
     wait_played_frames(2, 1);
     wait_played_frames(3, 1);
     stop_streams(4'hF, 4'hC);

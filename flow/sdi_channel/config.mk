@@ -62,18 +62,33 @@ export IO_PLACER_H = Metal3
 export IO_PLACER_V = Metal4
 
 # CLOCK TREE
+# Leaves of eight sinks at most, since the kit's fanout limit binds the tree
+# too. Repeaters every 300 um along the trunk gave the least insertion and
+# skew between 100 and 500 um on this partition.
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+export CTS_BUF_DISTANCE = 300
+export PRE_CTS_TCL = $(PROJECT)/flow/sdi_channel/clock.tcl
+export POST_CTS_TCL = $(PROJECT)/flow/sdi_channel/clock_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(PROJECT)/flow/sdi_channel/clock.tcl
-export HOLD_SLACK_MARGIN = 0.05
+export FLOW_SDC = $(PROJECT)/constraints/sdi_channel.flow.sdc
+
+# Clock nets are routed on Metal4 and Metal5 alone (route.tcl), so they are
+# estimated with those layers' figures from here on.
+export LAYER_PARASITICS_FILE = $(PROJECT)/flow/lib/parasitics.tcl
 
 # test_mode selects the word clock roots ahead of the reference pin that the
 # port budgets use, and the stock path reports then never end.
 export SKIP_REPORT_METRICS = 1
 
+# HOLD
+export HOLD_SLACK_MARGIN = 0.05
+
 # ROUTING
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT)/flow/sdi_channel/route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT)/flow/sdi_channel/route_report.tcl
 
 # FINISHING
+# Filler only: decap cells placed after routing break spacing to the wires.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -50,7 +50,7 @@ export PDN_TCL = $(PROJECT)/flow/sdi_gateway/pdn.tcl
 
 # Standard-cell area over the strip at the routed stage. The tree, repair and
 # hold padding add about 15% to the placed area, so the strip is sized for the
-# synthesized area with scan at 50 / 1.15 = 43%.
+# synthesized area with scan at 50 / 1.15 = 43.5%.
 export UTILIZATION_TARGET = 50
 export UTILIZATION_GROWTH = 1.15
 export CHANNEL_WIDTH = 40
@@ -63,6 +63,7 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT)/flow/sdi_gateway/scan.tcl
 export PRE_IO_PLACEMENT_TCL = $(PROJECT)/flow/sdi_gateway/pins.tcl
 export IO_PLACER_H = Metal3
 export IO_PLACER_V = Metal4
+export POST_DETAIL_PLACE_TCL = $(PROJECT)/flow/sdi_gateway/place_repair.tcl
 
 # CLOCK TREE
 export CTS_CLUSTER_SIZE = 8

@@ -63,7 +63,6 @@ set margin_x 4.8
 set margin_y 3.78
 set ::row_height 3.78
 set x_pitch 0.48
-set y_pitch 0.42
 set channel $::env(CHANNEL_WIDTH)
 set step [expr {floor(($partition_width + $channel) / $x_pitch) * $x_pitch}]
 set core_width [expr {3 * $step + $partition_width}]

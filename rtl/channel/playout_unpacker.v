@@ -78,7 +78,9 @@ module playout_unpacker (
   assign fill_busy   = fill_active;
 
   // FIFO WRITE
-  wire audible_word = word_step & bits_audible;
+  // Words left over from a slot that a tx reset cut are sent as blanking,
+  // because playout only rejoins at the next slot that falls due.
+  wire audible_word = word_step & bits_audible & ~blank_enable;
   wire played_write = (fill_step | audible_word) & tx_running;
   wire blank_write  = blank_enable & tx_running & ~fifo_full & ~played_write;
 
@@ -251,6 +253,8 @@ module playout_unpacker (
         sample_pending <= 1'b0;
       end else if (load_word & entry_first) begin
         sample_pending <= entry_audible;
+      end else if (blank_enable) begin
+        sample_pending <= 1'b0;
       end else if (sample_pending & played_write) begin
         sample_pending <= 1'b0;
         sample_valid   <= 1'b1;

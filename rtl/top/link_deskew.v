@@ -121,13 +121,15 @@ module link_deskew #(
   assign desk_align = start & ~flush;
 
   // GROUP STATE
+  // Every group leaves core reset already flushed, so the rx reset levels
+  // that the synchronizer shows for its first cycles count no flush.
   reg [3:0] flush_last;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       mode_last <= 2'd0;
       aligned <= 4'd0;
-      flush_last <= 4'd0;
+      flush_last <= 4'hF;
     end else begin
       mode_last <= link_mode;
       aligned <= (aligned | start) & ~flush;
