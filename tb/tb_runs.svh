@@ -779,8 +779,8 @@
     watchdog_ns = 1.5e6;
     ring_period = 5.0 * core_period;
     scan_running = 1'b1;
-    rx_running = 4'h0;
-    tx_running = 4'h0;
+    void'($value$plusargs("rxtx=%h", rx_running));
+    tx_running = rx_running;
     power_on();
 
     // reset values, read and write of every register
