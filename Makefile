@@ -51,7 +51,7 @@ $(STAMPS)/synth.hash: $(SRAM_LIBS) FORCE
 	$(call stage_hash,,$(RTL) $(SRAM_LIBS) $(wildcard constraints/$(DESIGN).*.sdc) flow/lib/count_cells.tcl $(SYNTH_INPUTS),FLOORPLAN)
 
 $(STAMPS)/floorplan.hash: $(STAMPS)/synth.hash FORCE
-	$(call stage_hash,$<,flow/lib/tracks.tcl flow/lib/fastroute.tcl flow/lib/scan.tcl \
+	$(call stage_hash,$<,flow/lib/tracks.tcl flow/lib/fastroute.tcl flow/lib/scan.tcl flow/lib/fence.tcl \
 	  flow/$(DESIGN)/floorplan.tcl flow/$(DESIGN)/pdn.tcl $(FLOORPLAN_INPUTS),PLACEMENT)
 
 $(STAMPS)/gplace.hash: $(STAMPS)/floorplan.hash FORCE
@@ -61,11 +61,12 @@ $(STAMPS)/place.hash: $(STAMPS)/gplace.hash FORCE
 	$(call stage_hash,$<,$(PLACE_INPUTS),CLOCK TREE)
 
 $(STAMPS)/cts.hash: $(STAMPS)/place.hash FORCE
-	$(call stage_hash,$<,flow/lib/clock_hang.tcl flow/lib/parasitics.tcl \
+	$(call stage_hash,$<,flow/lib/clock_hang.tcl flow/lib/parasitics.tcl flow/lib/fence.tcl flow/lib/timing_summary.tcl \
 	  flow/$(DESIGN)/clock.tcl flow/$(DESIGN)/clock_repair.tcl,HOLD)
 
 $(STAMPS)/hold.hash: $(STAMPS)/cts.hash FORCE
-	$(call stage_hash,$<,flow/lib/hold_report.tcl flow/$(DESIGN)/hold.tcl,ROUTING)
+	$(call stage_hash,$<,flow/lib/hold_report.tcl flow/lib/fence.tcl flow/lib/timing_summary.tcl \
+	  flow/$(DESIGN)/hold.tcl,ROUTING)
 
 $(STAMPS)/grt.hash: $(STAMPS)/hold.hash FORCE
 	$(call stage_hash,$<,flow/lib/timing_summary.tcl flow/$(DESIGN)/route.tcl flow/$(DESIGN)/route_report.tcl,FINISHING)

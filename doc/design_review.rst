@@ -4,10 +4,11 @@ Design review
 The plan was reviewed before any design work by reviewers who had no part in writing it and who were given
 only the requirements and the plan. Each pass worked concrete cases through one kind of fault across the whole
 design (ordinary operation, limits and mode changes, and the budgets) and reported only faults it could show.
-A second pass over the fixed plan found four more faults (R17 to R20). The plan and the specification include
-every fix below.
+A second pass over the fixed plan found four more faults (R17 to R20). R21 came from the ingest testbench once
+the framer was built. The specification includes every fix below.
 
-Bench runs are named as the top testbench's plusargs. ``make model`` runs the Murphi models.
+Bench runs are named by the top testbench's plusargs. ``make model`` runs the Murphi models. R9 to R11, R15 and
+R16 are layout faults, and their rows name the flow step or check that covers them and what has not yet run.
 
 .. list-table::
    :header-rows: 1
@@ -23,10 +24,10 @@ Bench runs are named as the top testbench's plusargs. ``make model`` runs the Mu
        words arrive with no back pressure, against 32 words of buffer, so about 3 words are lost in every
        datagram.
      - serious
-     - At least 36 words of buffering, built as a 32-word write buffer and an 8-word prefetch filled before the
-       request.
-     - ``test=tx_stall``: one live link, every datagram against the model, high-water mark printed, no drop.
-       ``test=workload`` prints the high-water mark of each channel at full load.
+     - At least 36 words of buffering, built as a 32-word write buffer and a prefetch filled before the
+       request (12 words, see R21).
+     - ``+test=tx_stall``: one live link, every datagram against the model, high-water mark printed, no drop.
+       ``+test=workload`` prints the high-water mark of each channel at full load.
    * - R2
      - 1080i59.94 is 4,496.7 datagrams a frame. Packing straight through puts the next frame's first 149 words
        in the marker datagram, and the receiver plays 2,976 fill bits a frame and slips its 20-bit phase. A
@@ -35,7 +36,7 @@ Bench runs are named as the top testbench's plusargs. ``make model`` runs the Mu
      - Every frame starts at payload byte 0 of a new datagram. TX closes the datagram at the frame's last word
        and zero-fills it with the marker set. RX stores the marker, stops at the frame's word count and restarts
        the phase.
-     - ``test=framing``: an independent ST 2022-6 framing model checks 4,497 datagrams a 1080i59.94 frame,
+     - ``+test=framing``: an independent ST 2022-6 framing model checks 4,497 datagrams a 1080i59.94 frame,
        the zero tail, the marker and the byte 0 start, and RX fed from the model plays exactly ``FRAME_WORDS``
        words a frame.
    * - R3
@@ -44,7 +45,7 @@ Bench runs are named as the top testbench's plusargs. ``make model`` runs the Mu
        empty.
      - serious
      - The timestamp starts playout only at acquisition. After that playout is paced by FIFO space.
-     - ``test=dpll``: packet delay variation and a 50 ppm source offset. The DPLL locks, no underflow, and
+     - ``+test=dpll``: packet delay variation and a 50 ppm source offset. The DPLL locks, no underflow, and
        latency equals the playout delay within one datagram.
    * - R4
      - ``rst_rx_n`` alone mid-datagram clears the write pointer's Gray bits at once, so the read side can see
@@ -55,7 +56,7 @@ Bench runs are named as the top testbench's plusargs. ``make model`` runs the Mu
      - Each asynchronous FIFO and the played-word counter take the resets of both domains through
        synchronizers, and neither side moves until it has seen the other leave reset. The DPLL holds in tx
        reset.
-     - ``test=resets``: each reset alone at its minimum length in mid-traffic. ``test=reset_sweep,seed=2``:
+     - ``+test=resets``: each reset alone at its minimum length in mid-traffic. ``+test=reset_sweep +seed=2``:
        minimum-length resets at eight instants across each crossing and all resets together. No word leaves a
        FIFO unless written after the reset, and ``freq_word`` stays in range.
    * - R5
@@ -63,7 +64,7 @@ Bench runs are named as the top testbench's plusargs. ``make model`` runs the Mu
        remainder, every later word is 8 bits off and TRS never appears again.
      - serious
      - A missing slot is played as 550 or 551 fill words with the bit phase advanced by 8.
-     - ``test=rx_loss``: one datagram lost on both paths at each bit phase (8, 16, 4, 12, 0), at a frame start
+     - ``+test=rx_loss``: one datagram lost on both paths at each bit phase (8, 16, 4, 12, 0), at a frame start
        and at a marker, every later word (TRS included) compared with the model.
    * - R6
      - Copies A and B of seq 100 back to back. B is dropped at its header, then A stalls or ends short at word
@@ -73,7 +74,7 @@ Bench runs are named as the top testbench's plusargs. ``make model`` runs the Mu
      - A second copy of a filling slot writes too, with one writer bit per path. Full when either completes,
        freed only when every writer ended short. A path writes or frees only with its bit set and a matching
        seq.
-     - ``make model`` (both models, with a short and a stalled copy). ``test=rx_copies``: copies 0 to 4 cycles
+     - ``make model`` (both models, with a short and a stalled copy). ``+test=rx_copies``: copies 0 to 4 cycles
        apart in both orders, A cut at word 120 with B 0, 1 and 3 cycles behind, and A stalled for ten
        datagrams.
    * - R7
@@ -85,7 +86,7 @@ Bench runs are named as the top testbench's plusargs. ``make model`` runs the Mu
        table, and the next header acquires. The message model later narrowed the plan's rule (acquire whenever
        no slot is filling or full), because a late copy of a played number then acquired behind the playout and
        was played twice.
-     - ``test=rx_loss``: start at seq 0x8000, ten datagrams lost on both paths, then a jump of 1,000. Output
+     - ``+test=rx_loss``: start at seq 0x8000, ten datagrams lost on both paths, then a jump of 1,000. Output
        runs again (slots released on time, blanking at the pins) within the playout delay plus two datagrams of
        the acquisition, and video words resume at the next frame start (R20). ``make model`` with a sequence
        jump.
@@ -95,7 +96,7 @@ Bench runs are named as the top testbench's plusargs. ``make model`` runs the Mu
      - serious
      - Overflow, a member's rx reset or a misplaced EAV flushes the group, which sends nothing valid until it
        aligns again.
-     - ``test=deskew``: dual and quad groups, one link stopped for 2 µs mid-line and restarted at a random
+     - ``+test=deskew``: dual and quad groups, one link stopped for 2 µs mid-line and restarted at a random
        word, aligned again at the next common EAV.
    * - R9
      - In ``shift`` each partition took ``scan_clk`` on its own pin outside the balanced trunk, about 2 ns
@@ -104,29 +105,33 @@ Bench runs are named as the top testbench's plusargs. ``make model`` runs the Mu
      - serious
      - One ``core_clk`` mux at the top ahead of the trunk. Partitions take ``scan_clk`` on their ``core_clk``
        pins and mux their word clock roots onto it.
-     - Top hold in ``shift`` at the fast corner, the port class of the hold-buffer report, and flat timing in
-       ``shift``.
+     - Top hold in ``shift`` at the fast corner after the top's clock tree, the port class of the hold-buffer
+       report, and flat timing in ``shift``. The placed top meets ``shift`` setup with ideal clocks. The top's
+       tree, its hold and its routed timing are not yet run.
    * - R10
      - Metal1 rails and TopMetal2 both run horizontally, so a TopMetal2-only grid reaches at best one rail in
        20 in the top strip.
      - serious
      - TopMetal1 straps over the strip, joined to Metal1 and TopMetal2.
-     - Top power grid stage with ``check_power_grid``, the sign-off grid check and the CI check for
-       unconnected supplies.
+     - ``check_power_grid`` on each supply net after the top's grid step, and the check for unconnected supply
+       pins that CI runs on the partition. Both are clean on the placed top. The sign-off grid check and the
+       IR drop of the routed top are not yet run.
    * - R11
      - A 0.17 mm strip holds 0.40 to 0.42 mm² of top cells at 56 to 58% (73 to 76% with 40 µm halos), and 594
        nets cross into the middle on 708 Metal3 and Metal5 tracks.
      - serious
-     - Strip of about 0.22 mm. RX A and B are one shared bus each with a valid and ready per channel, and TX is
-       a chained mux, so each stream crosses once.
-     - Top synthesis area, and global route of the top with the four partition abstracts (congestion between
-       1.8 and 2.5 mm).
+     - A strip sized from the top's synthesized area, 0.22 mm in the plan and 268.38 µm as built. RX A and B
+       are one shared bus each with a valid and ready per channel, and TX is a chained mux, so each stream
+       crosses once.
+     - Top synthesis area: 583,050 µm² with scan gives a strip of 268.38 µm, and the placed top fills 47.6% of
+       it. Global route of the top with the four partition abstracts (congestion between 1.8 and 2.5 mm) is not
+       yet run.
    * - R12
      - ``DESKEW_DEPTH`` = 32 must tolerate 432 ns, but the leading link then holds 33 words plus one of
        crossing difference and one of decision, so a 32-entry FIFO overflows at the stated skew every line.
      - moderate
      - The FIFO has ``DESKEW_DEPTH`` + 3 entries, and the parameter is the tolerated skew in words.
-     - ``test=deskew``: a quad group at 74.176 MHz with one link late by exactly ``DESKEW_DEPTH`` x 13.5 ns at
+     - ``+test=deskew``: a quad group at 74.176 MHz with one link late by exactly ``DESKEW_DEPTH`` x 13.5 ns at
        a random phase, no flush, timestamps equal across the group. It runs at the depth the design is built
        with.
    * - R13
@@ -134,14 +139,14 @@ Bench runs are named as the top testbench's plusargs. ``make model`` runs the Mu
        the DPLL locks to it.
      - moderate
      - While tx is in reset, playout keeps releasing slots on time and discards their words.
-     - ``test=resets``: ``rst_tx_n`` alone for 5 µs and 60 µs. Latency returns to the playout delay within one
+     - ``+test=resets``: ``rst_tx_n`` alone for 5 µs and 60 µs. Latency returns to the playout delay within one
        datagram, nothing dropped.
    * - R14
      - ``pkt_tx_ready`` low for 10 µs with one live link. Two datagrams then go back to back, and 60 words must
        be held against 32.
      - moderate
      - A channel requests the arbiter only while its write buffer holds at most two words.
-     - ``test=tx_stall``: one live link, ``pkt_tx_ready`` low for 10 µs, every packed word checked at
+     - ``+test=tx_stall``: one live link, ``pkt_tx_ready`` low for 10 µs, every packed word checked at
        ``pkt_tx_*``, high-water mark printed.
    * - R15
      - With one delay cell the SRAM hold path gives (0.40 + 0.70) x 0.95 = 1.045 ns against 1.10 ns at the slow
@@ -149,15 +154,16 @@ Bench runs are named as the top testbench's plusargs. ``make model`` runs the Mu
      - moderate
      - Two delay cells on every ``A_DIN`` and ``A_ADDR`` pin, one on ``A_MEN``, ``A_WEN`` and ``A_REN``.
        ``A_CLK`` arrives no later than its input registers' clock.
-     - Partition hold after clock tree synthesis at the slow and fast corners to the SRAM pins, and the macro
-       class of the hold-buffer report.
+     - Partition hold after the clock tree (the flow's hold stage) at the slow and fast corners to the SRAM
+       pins, and the macro class of the hold-buffer report. Hold on the routed partition is not yet run.
    * - R16
      - Two SRAMs' registers and padding need 40,000 to 53,000 µm² of channel at 53%, and an 80 µm channel with
        a 40 µm halo has none left.
      - moderate
      - Channels of 110 µm, halo 10 µm on pin edges, the height taken from the north band.
-     - Partition floorplan and global placement density in the channels, global route congestion at the
-       channel mouths.
+     - Partition floorplan check in CI (SRAM order, spacing, orientation and keep-outs, utilization), clean
+       at 1,230 µm, and global placement density in the channels. Global route congestion at the channel
+       mouths is not yet run.
    * - R17
      - The DPLL compared words played with the count that ``media_time`` gives since the reference. That count
        assumes the nominal word rate, so a source 50 ppm off the media clock (or a 74.176 MHz source) makes the
@@ -165,7 +171,7 @@ Bench runs are named as the top testbench's plusargs. ``make model`` runs the Mu
      - serious
      - The DPLL measures each played datagram against its own timestamp plus the playout delay, once per
        datagram, and holds at a fill slot.
-     - ``test=dpll``: fast and slow sources with the loop closed, a 50 ppm source with packet delay variation,
+     - ``+test=dpll``: fast and slow sources with the loop closed, a 50 ppm source with packet delay variation,
        latency held at the playout delay and every update checked against the filter.
    * - R18
      - ``pkt_tx_ready`` low for 30 µs with one live link. The staging SRAM fills, the write buffer backs up and
@@ -174,7 +180,7 @@ Bench runs are named as the top testbench's plusargs. ``make model`` runs the Mu
      - serious
      - At a datagram's start, a datagram without room for 172 words is discarded whole and counted, its
        sequence number skipped and its bit phase advanced.
-     - ``test=tx_stall``: four live links and ``pkt_tx_ready`` low for 45 µs. ``TX_DROPPED`` equals the gaps
+     - ``+test=tx_stall``: four live links and ``pkt_tx_ready`` low for 45 µs. ``TX_DROPPED`` equals the gaps
        in the sequence, every later datagram is checked and the channels resume.
    * - R19
      - Path B delivers eight stale datagrams in a row (an old sender on the same address) while path A carries
@@ -183,8 +189,8 @@ Bench runs are named as the top testbench's plusargs. ``make model`` runs the Mu
      - moderate
      - A flush also needs ``FLUSH_QUIET`` core cycles (eight datagram periods) without an in-window header on
        either path.
-     - ``test=rx_copies``: a burst of late B copies while A loses one gives one fill and no flush.
-       ``test=rx_loss``: a jump with slots still full flushes after ``FLUSH_QUIET``. ``make model`` with a
+     - ``+test=rx_copies``: a burst of late B copies while A loses one gives one fill and no flush.
+       ``+test=rx_loss``: a jump with slots still full flushes after ``FLUSH_QUIET``. ``make model`` with a
        sequence jump.
    * - R20
      - The receiver acquires at datagram 1,001 of a frame, which starts at bit offset 8. It knows neither that
@@ -193,8 +199,17 @@ Bench runs are named as the top testbench's plusargs. ``make model`` runs the Mu
      - serious
      - After every acquisition the output sends blanking until a marker datagram has been played, and unpacking
        starts at the next datagram with phase 0 and word count 0.
-     - ``test=rx_loss``: acquisition in mid-frame, blanking until the marker, then every word of the next frame
+     - ``+test=rx_loss``: acquisition in mid-frame, blanking until the marker, then every word of the next frame
        against the model.
+   * - R21
+     - One link at 74.25 MHz with ``pkt_tx_ready`` high. A staging read reaches the prefetch four cycles after
+       its request, so four prefetch entries are always held by reads in flight. An 8-word prefetch then frees
+       only four SRAM cycles for writes during a burst, the write buffer reaches 31 of its 32 words, and the
+       framer has to put a gap into every datagram.
+     - moderate
+     - A 12-word prefetch, which frees eight write cycles and keeps the write buffer at 30 words or fewer.
+     - ``+test=tx_stall`` and ``+test=workload``: the high-water mark of each channel and no gap in a datagram
+       while ``pkt_tx_ready`` is high. The ingest testbench saw 25 to 28 words.
 
 Checked and found sound
 -----------------------

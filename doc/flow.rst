@@ -63,8 +63,11 @@ tables. Sign-off reads the kit's views.
 Floorplan
 ---------
 
-The die is 1030 um wide, so four partitions and three 40 um channels fit the
-die's width. Its height is set from the area of the scan netlist. Placement
+The die is 1230 um wide: the SRAM column with its margin on the west and a
+435 um strip east of it for the vertical traffic. At the plan's 1030 um the
+synthesized cells would need a partition 2.82 mm tall and a top die of
+1.37:1, so the width follows the channel's real size and keeps the die near
+2:1. Its height is set from the area of the scan netlist. Placement
 buffers, the tree and repair add 15 to 20% to that area on this kit, so the
 floorplan aims at 53 / 1.18 = 45% of the core less the SRAMs and their halos,
 which ends near the 53% target once routed.

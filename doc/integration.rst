@@ -8,7 +8,8 @@ delivered as well, because the top's GDS and netlist refer to the partition as a
 Hand-off views
 --------------
 
-The Makefile builds every view from a clean checkout with the installed tools.
+The block is 5,048.64 x 2,649.78 µm and the partition 1,230 x 2,358.72 µm. The Makefile builds every view from a
+clean checkout with the installed tools. Not every view exists yet, because neither level has been routed.
 
 .. list-table::
    :header-rows: 1
@@ -16,32 +17,52 @@ The Makefile builds every view from a clean checkout with the installed tools.
    * - level
      - view
      - use
+     - state
+   * - ``sdi_channel``
+     - LEF abstract
+     - pins on Metal4, supply pins on TopMetal1, obstructions from Metal1 to TopMetal1, for placement and
+       routing above it
+     - written from the placed database
+   * - ``sdi_channel``
+     - Liberty at the slow (1.08 V, 125 °C), typical (1.20 V, 25 °C) and fast (1.32 V) corners
+     - timing model of the partition at its pins
+     - written from the placed database with ideal clocks, one corner per session
    * - ``sdi_channel``
      - GDS
      - merged into the chip layout under each ``u_channel`` instance
-   * - ``sdi_channel``
-     - LEF abstract
-     - pins, obstructions and supply pins on TopMetal1 and Metal5 for placement and routing above it
-   * - ``sdi_channel``
-     - Liberty at the slow (1.08 V, 125 °C), typical and fast (1.32 V, -55 °C) corners
-     - timing model of the partition at its pins
+     - not yet built
    * - ``sdi_channel``
      - netlist
      - equivalence and gate-level simulation
+     - not yet built
    * - ``sdi_channel``
      - SPEF
      - parasitics for flat timing across both levels
-   * - ``sdi_gateway``
-     - GDS
-     - the block, with the partitions placed
-   * - ``sdi_gateway``
-     - netlist
-     - equivalence, gate-level simulation and chip timing
+     - not yet built
    * - ``sdi_gateway``
      - SDC for ``func`` and for ``shift``
      - the block's clocks, port budgets and exceptions in each mode
+     - written
+   * - ``sdi_gateway``
+     - GDS
+     - the block, with the partitions placed
+     - not yet built
+   * - ``sdi_gateway``
+     - netlist
+     - equivalence, gate-level simulation and chip timing
+     - not yet built
+   * - ``sdi_gateway``
+     - SPEF
+     - chip timing
+     - not yet built
 
-Figures that rest on an abstract or on a typical-only SRAM model are marked as estimates in the run records.
+``make DESIGN=sdi_channel views`` writes the partition's abstract and Liberty files. They come from the final
+layout once it exists and from the placed database until then. Each corner is written in an OpenROAD session
+of its own, because with several corners loaded every view takes the slow corner's clock-to-output. The views
+are read with the ``func`` constraints less ``set_driving_cell``, which the timing model would otherwise count
+into every arc. Until the partition is routed its timing model rests on ideal clocks and placement
+parasitics, so every figure that uses it is an estimate. A synthesized top netlist is written for the early
+sign-off run only and is not a hand-off view.
 
 Clocks
 ------

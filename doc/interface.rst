@@ -583,8 +583,9 @@ TX request, grant and ready
 
 Between the top's ``tx_arbiter`` and a channel, cycles are counted at the partition pins.
 
-* ``tx_request`` is high while the channel has a complete datagram staged, its 8-word prefetch full and its
-  write buffer holding at most two words. It is low in reset.
+* ``tx_request`` is high while the channel has a complete datagram staged, its prefetch holding 12 words (or
+  the whole stored payload, if that is shorter) and its write buffer holding at most two words. It is low in
+  reset.
 * The arbiter sends ``tx_grant`` as a one-cycle pulse to one channel at a time. It grants only a channel
   whose ``tx_request`` it has registered high, and it sends no other grant until the last word of the granted
   datagram has reached its output stage.
@@ -637,6 +638,10 @@ its sequence number and marker come from word 3.
   reference and claims its slot. ``ACQUISITIONS`` counts one and ``STATUS[0]`` is set. An empty table while
   acquired is no reason to acquire again, since a late copy of a number already played would then be played a
   second time.
+* A B header in the cycle of A's acquisition is judged against A's new window. With A's sequence number it
+  joins A's slot (``RX_DUPLICATES`` counts one), with another number in the window it claims its own slot, and
+  outside the window it is dropped and counts one in ``RX_OUT_OF_WINDOW``. It does not count toward a flush,
+  because the count of headers outside the window starts from zero at the acquisition.
 * A header in the window whose slot is empty claims it. The slot becomes filling, with the path's writer bit
   set, and the datagram's payload is written.
 * A header in the window whose slot is filling with the same sequence number sets its own writer bit and
@@ -644,7 +649,8 @@ its sequence number and marker come from word 3.
 * A header in the window whose slot is full is dropped and counts one in ``RX_DUPLICATES``.
 * A header outside the window, ahead of it or behind it, is dropped and counts one in ``RX_OUT_OF_WINDOW``.
   Every header in the window (claim, second copy or duplicate) restarts the count of out-of-window headers in
-  a row.
+  a row. A cycle with an in-window header on either path ends with the count at zero, whatever the order of
+  the A and B headers in it.
 * A datagram that ends before its word 4 has no header and is ignored by the slot table.
 * A copy is complete when its last word is word 177. The slot becomes full when either copy completes.
 * A copy ends short when its last word comes earlier or later than word 177, or when a new ``first`` cuts
@@ -656,8 +662,15 @@ its sequence number and marker come from word 3.
 * *p* moves only by one at each release, or at an acquisition.
 * Flush. When eight headers in a row (both paths together) are outside the window, and in addition no header
   in the window has come on either path for ``FLUSH_QUIET`` core cycles, the header that completes the eight
-  flushes the table. Every slot is emptied, a playout read ends, the channel is unacquired and the next header
-  on either path acquires. The flushing header itself is dropped.
+  flushes the table. Once the count stands at eight, any later header outside the window flushes as soon as
+  the quiet time has passed. Every slot is emptied, a playout read ends and the channel is unacquired. The
+  flushing header itself is dropped and counts one in ``RX_OUT_OF_WINDOW``, and the next header on either path
+  acquires.
+* An in-window header on the other path in the same cycle as what would be the flushing header prevents the
+  flush. If both headers of a cycle are outside the window and together complete the eight, the table is
+  flushed and both are dropped and counted.
+* The quiet time runs from the cycle after the last in-window header or acquisition, since the counter restarts
+  one cycle late. At 6,820 cycles the difference cannot be observed.
 
 Playout
 ~~~~~~~
@@ -689,6 +702,9 @@ Playout
   when ``media_time`` reaches its timestamp plus ``PLAYOUT_DELAY`` and its words are discarded. A missing slot
   is released as fill when a later full slot falls due. After the ``tx_wclk`` side leaves reset, playout
   rejoins at the first slot that falls due, so latency is again ``PLAYOUT_DELAY``.
+* When a tx reset cuts a slot being played, the words of that slot still in the unpacker when the ``tx_wclk``
+  side comes back are sent as blanking. The slot gives no DPLL update unless its first word had already entered
+  the FIFO.
 
 Frequency words
 ~~~~~~~~~~~~~~~
@@ -743,6 +759,9 @@ on ``desk_*``. ``LINK_MODE`` sets the groups.
   that stops makes the others overflow within ``DESKEW_DEPTH`` + 3 of their words.
 * ``DESKEW_FLUSHES`` counts one for every cycle in which any group begins a flush. A flush that an rx reset
   holds counts once, and groups that flush in the same cycle count once together.
+* Every group leaves ``rst_core_n`` already flushed, so ``DESKEW_FLUSHES`` reads 0 after reset although the rx
+  reset levels reach the deskew through synchronizers that show every link in reset for the first cycles. Only
+  a flush that begins after reset counts.
 * ``DESKEW_STATUS`` bit N is set while link N's group is aligned.
 * In single mode a link never sees a misplaced EAV. Its group flushes only on overflow, rx reset or a mode
   change.
@@ -1203,7 +1222,12 @@ Where requests meet
    * - A and B headers with different sequence numbers in the same cycle
      - Each is judged alone against the same window. Two numbers in the window have different slots.
    * - A and B headers in the same cycle while unacquired
-     - A acquires, and B is then judged against A's window.
+     - A acquires, and B is then judged against A's new window. B joins A's slot, claims its own, or is
+       dropped and counted in ``RX_OUT_OF_WINDOW``.
+   * - In one cycle, an in-window header on one path and what would be the flushing header on the other
+     - No flush. The out-of-window header is dropped and counted, and the count restarts.
+   * - Both headers of a cycle outside the window, completing the eight with ``FLUSH_QUIET`` passed
+     - The table is flushed, both headers are dropped and counted, and the next header acquires.
    * - A release of *p* in the cycle a header for *p* + 8 is checked
      - The header sees the old window and is dropped as out of window (counted).
    * - A header for *p* whose slot is released as fill in the same or the next cycle

@@ -187,6 +187,10 @@ Acquisition and window:
   dropped and counted like any other header outside the window, and a B header in the same cycle is dropped
   with the table. The channel is then unacquired, and the next header on either path acquires. A registered
   decision cannot in fact meet a flush, because its header restarted the count a cycle earlier.
+* The RTL is stricter within one cycle. An in-window header on either path restarts the count whatever the
+  order of A and B, and it prevents a flush in its cycle. The RTL therefore flushes only at headers where the
+  models may flush, and the models cover the cycle without a flush through their free choice of the quiet
+  condition.
 * With A and B headers in the same cycle while unacquired, after reset or after a flush, A acquires and B is
   judged against A's window, with a table that is empty apart from A's claim.
 

@@ -12,8 +12,8 @@ south edge, and the top level holds the shared logic in a strip along the north 
 identical and take no parameter, so one GDS, abstract and timing model serve all four places.
 
 The plan estimated 16,000 cells a partition and 12,000 at the top. The first synthesis (typical library, no
-scan, no repair) gave the counts in the table, and the floorplan below is derived from them. Nothing was padded
-or cut to reach a size.
+scan, no repair) gave the counts in the table. The floorplan below is derived from the area of the flow's own
+synthesis. Nothing was padded or cut to reach a size.
 
 .. list-table::
    :header-rows: 1
@@ -73,7 +73,7 @@ Ingest path
 * ``tx_packer`` finds frame starts (the EAV of line 1), packs 20-bit words into 64-bit words, holds them in a
   32-word write buffer and writes the staging SRAM. It samples ``media_time`` at the first 64-bit payload word of
   each datagram, closes the datagram at the frame's last word, and applies the staging overflow rule below.
-* ``tx_framer`` keeps an 8-word prefetch of the next staged datagram, builds the six header words from the
+* ``tx_framer`` keeps a 12-word prefetch of the next staged datagram, builds the six header words from the
   channel registers and per-datagram state (identification, checksum, sequence number, timestamp, marker,
   frame count), and sends the datagram on ``tx_*`` after a grant. It sends the zero tail of a frame's last
   datagram without storing it.
@@ -114,7 +114,8 @@ Acquisition:
 
 * While the channel is unacquired (after reset, after ``rx_enable`` rises and after a flush), the next
   header on either path sets *p* to its ``seq``, its timestamp becomes the playout reference, and it claims
-  its slot.
+  its slot. A B header in the cycle of A's acquisition is judged against A's new window, so it joins A's
+  slot, claims its own or is dropped as out of window.
 * An empty table while acquired is not a reason to acquire again. The message model showed that a late copy
   of a number already played would then acquire behind the playout and be played twice. An outage is carried
   by fill instead, since *p* advances by one at every release, played or filled, and the source's numbers
@@ -125,6 +126,12 @@ Acquisition:
   the other path keeps filling.
 * The header that completes the flush condition empties the table and is dropped, and the next header on
   either path acquires.
+* Every cycle with an in-window header, on either path and in either order, restarts the count of headers
+  outside the window. An in-window header in the same cycle as what would be the eighth outside one therefore
+  prevents the flush.
+* The quiet counter restarts one cycle after the in-window header, because restarting it from the window
+  check in the same cycle was the slowest path of the placed partition. One cycle in 6,820 cannot be
+  observed.
 * Every release clears both writer bits of its slot, so the tail of a copy still writing a released slot can
   never reach the slot's next number.
 
@@ -143,7 +150,9 @@ Playout timing:
   advanced by 8, so the raster and the played-word count keep time. Skipping it instead would join the next
   datagram to the wrong remainder and shift every later word by 8 bits.
 * While the ``tx_wclk`` side is in reset, and until the first marker after an acquisition, slots are released
-  on time and their words discarded, so latency does not grow by the length of the reset.
+  on time and their words discarded, so latency does not grow by the length of the reset. The words of a slot
+  that a tx reset cuts, still in the unpacker when the side comes back, are sent as blanking, because playout
+  rejoins only at the next slot that falls due.
 
 DPLL
 ~~~~
@@ -202,9 +211,15 @@ over 64 bits at 115 MHz is 0.202 words a cycle), and a granted datagram must lea
 * During the 172 payload cycles of a burst the SRAM is read in nearly every cycle, and 172 x 0.202 = 34.7
   packer words arrive. The SDI side has no back pressure.
 * With one more word for the 64-bit word being assembled, the path needs at least 36 words of flop buffering.
-* We use 40: a 32-word write buffer ahead of the SRAM and an 8-word prefetch behind it, filled before the
-  request. The prefetch lets the SRAM take 8 writes during a burst, so the write buffer must hold 35 - 8 = 27
-  words plus what it held at the grant.
+* We use 44: a 32-word write buffer ahead of the SRAM and a 12-word prefetch behind it, filled before the
+  request.
+* A read issued in cycle *t* reaches the wrapper's output register in *t* + 3 and can leave the prefetch in
+  *t* + 4. While the burst takes one word a cycle, four prefetch entries are therefore always held by reads in
+  flight, and only the other entries free SRAM cycles for writes. The 12-word prefetch lets the SRAM take 8
+  writes during a burst, so the write buffer must hold 35 - 8 = 27 words plus what it held at the grant.
+* An 8-word prefetch frees only 4 write cycles. The write buffer then reaches 31 of its 32 words, and the
+  framer has to insert a gap in every datagram. With 12 words the ingest testbench saw a high-water mark of
+  25 to 28 words over every ``tx_ready`` pattern and about 4,600 datagrams of a full 1080i59.94 frame.
 
 Request rule
 ~~~~~~~~~~~~
@@ -228,9 +243,9 @@ its bit phase still advances so later datagrams of the frame stay in place. The 
 drains and a channel recovers after any stall of ``pkt_tx_ready``.
 
 The longest stall without a loss follows from the worst phase. When the stall begins just as a datagram is
-staged and the next one starts packing, the staged one has at most 164 words in the SRAM (8 are in the
+staged and the next one starts packing, the staged one has at most 160 words in the SRAM (12 are in the
 prefetch), and once granted it moves 8 more into the arbiter's FIFO and refills the prefetch. The next start,
-one period later, sees 156 + 172 = 328 words and is admitted. The start after that sees about 500 and is not.
+one period later, sees 152 + 172 = 324 words and is admitted. The start after that sees about 500 and is not.
 A stall shorter than two datagram periods (1,705 cycles, 14.8 µs) therefore never drops a datagram, and the
 10 µs stall of the request-rule test is inside it.
 
@@ -313,7 +328,9 @@ SRAM timing and hold padding
 All 20 SRAMs are ``RM_IHPSG13_1P_512x64_c2_bm_bist`` (784.5 x 191.3 µm, pins on the bottom edge only, Metal1 to
 Metal4 blocked), behind one wrapper. The wrapper ties the bit mask high, the BIST pins low and ``A_DLY`` high.
 Every SRAM input is driven by a register of its own beside the macro with no logic between, and ``A_DOUT``
-goes straight into a register beside the pins.
+goes straight into a register beside the pins. That register has no enable and loads in every cycle, since
+the macro holds its last read data on ``A_DOUT`` until the next read. An enable mux would cost about 0.14 ns
+on the path that binds setup.
 
 The read path binds setup. At the slow corner the clock-to-output is 6.42 to 6.56 ns, 6.89 ns with the 5%
 derate, which leaves about 1.2 ns of the 8.434 ns (period less uncertainty) for the wire and the capture
@@ -359,9 +376,13 @@ pin and its input registers, so ``A_ADDR`` gets two cells like ``A_DIN``. We the
 Floorplan
 ---------
 
-The partitions stand in a row along the south edge with 40 µm channels between them, and the top logic
-fills a strip along the north edge. The plan's figures (die 4.30 x 2.20 mm, partitions 1.03 x 1.95 mm, strip
-0.22 mm) assumed 16,000 cells a partition. The first synthesis areas fix the final figures as follows.
+The partitions stand in a row along the south edge with channels of just under 40 µm between them, and the
+top logic fills a strip along the north edge. The plan's figures (die 4.30 x 2.20 mm, partitions 1.03 x
+1.95 mm, strip 0.22 mm) assumed 16,000 cells a partition. The synthesized channel holds 2.3 times that. At the
+plan's width of 1,030 µm its cells need a partition 2.82 mm tall, and the die would be 4.25 x 3.10 mm (1.37:1)
+against the required 2:1. The partition is therefore 1,230 µm wide: the 784.5 µm SRAM column with its margin on
+the west and a 435 µm strip east of it for the vertical traffic. Both heights follow from the flow's own
+synthesized area.
 
 .. list-table::
    :header-rows: 1
@@ -369,37 +390,36 @@ fills a strip along the north edge. The plan's figures (die 4.30 x 2.20 mm, part
    * - item
      - partition
      - top strip
-   * - standard cells, typical, no scan
-     - 0.694 mm²
-     - 0.41 mm²
-   * - scan flops (14.5 µm² more each)
-     - 9,896 flops, +0.143 mm²
-     - 5,667 flops, +0.082 mm²
-   * - SRAM hold padding
-     - +0.012 mm²
-     - 
-   * - cells before clock tree and repair
-     - about 0.85 mm²
-     - about 0.49 mm²
-   * - placeable area at 53% or 50%
-     - 1.60 mm²
-     - 0.98 mm²
+   * - cells after scan replacement (flow synthesis, slow library, ABC buffers removed)
+     - 932,879 µm²
+     - 583,050 µm²
+   * - utilization before the tree and repair
+     - 53 / 1.18 = 44.9%
+     - 50 / 1.15 = 43.5%
+   * - placeable area
+     - 2.077 mm²
+     - 1.341 mm²
    * - macros and pin-edge halos
-     - 5 x 784.5 x 191.3 µm plus 5 x 784.5 x 10 µm, 0.79 mm²
+     - 5 x 784.48 x 191.34 µm plus 5 x 784.48 x 10 µm, 0.79 mm²
      - none
-   * - core area
-     - about 2.39 mm²
-     - about 0.98 mm²
+   * - core width
+     - 1,220.4 µm (4.8 µm margins)
+     - 5,039.04 µm
+   * - core height
+     - 622 rows of 3.78 µm, 2,351.16 µm
+     - 71 rows, 268.38 µm
+   * - outline
+     - 1,230 x 2,358.72 µm
+     - strip of 268.38 µm
 
-* A partition about 2.05 mm tall is then about 1.2 mm wide. The SRAM column (0.96 mm of macros and two
-  110 µm channels) still leaves the two bands at top and bottom.
-* Four partitions and three 40 µm channels make about 4.92 mm, so the die is about 5.0 mm wide.
-* The top's 0.98 mm² over 5.0 mm is a strip of about 0.2 mm, and we keep about 0.25 mm because the strip is
-  bound by its crossing wires on about half of the Metal3 and Metal5 tracks.
-* The die is then about 5.0 x 2.35 mm, still close to 2:1.
-
-These are estimates from typical-corner synthesis. The flow derives the final figures from its own
-synthesized area.
+* The tree, repair and hold padding add 15 to 20% to the cell area on this kit, so the partition reaches 53%
+  and the strip 50% once routed. The placed partition is at 47.2% after global placement, and the placed top
+  fills 47.6% of its strip.
+* The SRAM column (0.96 mm of macros and two 110 µm channels) still leaves a band at top and bottom.
+* The partition pitch is 1,269.60 µm, so the channels between partitions are 39.6 µm.
+* Under the partitions a 15.12 µm band holds the south ports' buffers.
+* The die is 5,048.64 x 2,649.78 µm, 1.9:1. The top-level floorplan note gives the derivation of the pitch,
+  the band and the strip.
 
 Partition
 ~~~~~~~~~
@@ -423,8 +443,8 @@ to north:
    * - north band
      - interface registers, packer, framer, RX inputs, slot table, registers
 
-A strip of about 0.2 mm east of the column carries the vertical traffic. All SRAM pins, with their registers
-and hold padding, are therefore in the two channels or the north band. Two SRAMs' registers and padding need
+The 435 µm strip east of the column carries the vertical traffic. All SRAM pins, with their registers and
+hold padding, are therefore in the two channels or the north band. Two SRAMs' registers and padding need
 40,000 to 53,000 µm² of channel at 53%, which is why the channels are 110 µm with a 10 µm halo on pin edges,
 the height taken from the north band.
 

@@ -48,9 +48,32 @@ Each run that decided something has a record below. Figures are at the slow corn
      - not run
      - 0.94 mm2 cells with scan, die 1230 x 2359 um, 47.2% at global placement
 
+   * - run04
+     - 6f24203
+     - sdi_gateway
+     - detailed placement on the partition's placed abstract
+     - -0.028
+     - -0.051
+     - not run
+     - not run
+     - not run
+     - strip 268.38 um at 47.6%, die 5048.64 x 2649.78 um
+   * - run05
+     - 6f24203
+     - sdi_channel
+     - clock tree and hold repair, estimated wires
+     - +0.35
+     - 0.000
+     - +0.22 slow, +0.05 fast; 871 buffers, 1.28%
+     - global route not finished
+     - not run
+     - 1,111,342 um2 of standard cells
+
 .. toctree::
    :maxdepth: 1
 
    run01_first_synthesis
    run02_channel_place_1030
    run03_channel_place_1230
+   run04_top_place
+   run05_channel_tree_hold

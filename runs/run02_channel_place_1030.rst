@@ -20,7 +20,7 @@ The failing path cleared the flush quiet counter from the end of the one-cycle w
 Fixes in commit 0cd3168:
 
 - The partition is 1,230 um wide: the 784 um SRAM column with its halo and a 435 um east strip. The height then
-  comes out at 2,359 um and the die at about 5.0 x 2.7 mm.
+  comes out at 2,359 um and the top die at 5.05 x 2.65 mm (run04).
 - The quiet counter restarts a cycle after the in-window header. The flush quiet time is 6,820 cycles, so the
   cycle changes nothing that can be observed, and the flush itself still checks the headers of its own cycle.
 

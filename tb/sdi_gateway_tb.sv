@@ -28,11 +28,11 @@ module sdi_gateway_tb;
   real        ring_period = 0.0;
 
   // RESETS
-  logic       rst_core_n = 0;
-  logic [3:0] rst_rx_n = 0;
-  logic [3:0] rst_tx_n = 0;
-  logic       rst_fs_n = 0;
-  logic       rst_ring_n = 0;
+  logic       rst_core_n = '1;
+  logic [3:0] rst_rx_n = '1;
+  logic [3:0] rst_tx_n = '1;
+  logic       rst_fs_n = '1;
+  logic       rst_ring_n = '1;
 
   // PORTS
   logic [19:0]  sdi_rx_data [4] = '{default: 0};

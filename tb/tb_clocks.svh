@@ -95,6 +95,9 @@
     end
   end
 
+  // a reset asserted in the same time step as an edge is judged from the next edge
+  bit core_reset_held = 1'b0;
+
   // core cycle count and the bench's copy of media_time
   longint cycle = 0;
   longint media_base_cycle = 0;

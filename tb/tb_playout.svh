@@ -269,7 +269,8 @@
   for (genvar n = 0; n < 4; n++) begin : g_freq_monitor
     always @(posedge core_clk) begin
       if (!rst_core_n) begin
-        check(!freq_valid[n] && freq_word[n] == 24'h0, $sformatf("freq%0d active in core reset", n));
+        if (core_reset_held)
+          check(!freq_valid[n] && freq_word[n] == 24'h0, $sformatf("freq%0d active in core reset", n));
         freq_held[n] = 24'h0;
       end else begin
         if (freq_valid[n]) begin

@@ -63,11 +63,11 @@
       dpll_gain[n] = 32'h0000_0000;
       mon_state[n] = MON_OFF;
     end
-    rst_core_n = 1'b0;
-    rst_rx_n = 4'h0;
-    rst_tx_n = 4'h0;
-    rst_fs_n = 1'b0;
-    rst_ring_n = 1'b0;
+    rst_core_n = 1'b1;
+    rst_rx_n = 4'hF;
+    rst_tx_n = 4'hF;
+    rst_fs_n = 1'b1;
+    rst_ring_n = 1'b1;
     pkt_tx_ready = 1'b1;
     rx_valid = 2'b00;
     rx_first = 2'b00;
@@ -103,7 +103,14 @@
   endfunction
 
   // all resets low, clocks running, then released in a random order
+  // the resets fall after time 0, so asynchronous resets see their edge
   task automatic power_on();
+    #1.0;
+    rst_core_n = 1'b0;
+    rst_rx_n = 4'h0;
+    rst_tx_n = 4'h0;
+    rst_fs_n = 1'b0;
+    rst_ring_n = 1'b0;
     clocks_ready = 1'b1;
     #(200.0 + real'(random.range(0, 40)));
     fork

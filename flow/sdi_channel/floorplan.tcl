@@ -133,3 +133,22 @@ foreach {role orient gap} $layout {
 foreach box $keepouts {
   create_blockage -region $box
 }
+
+# CHANNEL FENCES
+# The two channels between facing SRAMs open only to the east, and no
+# vertical layer crosses an SRAM. Placed freely, the channels filled with RX
+# input and jitter buffer logic whose wires then overflowed the channel mouths
+# and crossed the SRAMs. Each channel therefore holds only its two wrappers'
+# registers and their delay cells, so that just their data, address and read
+# data wires pass the mouth.
+source $::env(PROJECT_DIR)/flow/lib/fence.tcl
+foreach {name lower upper} {channel_south bank3 bank2 channel_north bank1 bank0} {
+  set bottom [expr {double([[[dict get $srams $lower] getBBox] yMax]) / $dbu}]
+  set top [expr {double([[[dict get $srams $upper] getBBox] yMin]) / $dbu}]
+  set prefixes {}
+  foreach role [list $lower $upper] {
+    lappend prefixes [fence_wrapper [[dict get $srams $role] getName]]
+  }
+  set cells [fence_create $name [list $margin_x $bottom [expr {$x + $sram_width}] $top] $prefixes]
+  puts [format "floorplan: %s from %.2f to %.2f, %d cells of %s" $name $bottom $top $cells $prefixes]
+}

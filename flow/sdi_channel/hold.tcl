@@ -3,6 +3,7 @@ load_design 4_1_cts.odb 4_cts.sdc
 source $::env(PROJECT_DIR)/flow/lib/clock_hang.tcl
 source $::env(PROJECT_DIR)/flow/lib/hold_report.tcl
 source $::env(PROJECT_DIR)/flow/lib/timing_summary.tcl
+source $::env(PROJECT_DIR)/flow/lib/fence.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
 report_worst_slack -min
@@ -36,7 +37,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-puts "SRAM padding: $padded delay cells"
+puts "SRAM padding: $padded delay cells, [fence_adopt_buffers] in channel fences"
 detailed_placement
 estimate_parasitics -placement
 report_worst_slack -min
@@ -46,6 +47,7 @@ report_worst_slack -min
 # that scan shifts and the paths between trees under scan_clk are repaired
 # as well as the functional ones.
 repair_timing_helper -hold
+puts "hold buffers in channel fences: [fence_adopt_buffers]"
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -16,17 +16,21 @@ set_io_pin_constraint -region bottom:* -pin_names $south_pins
 set_io_pin_constraint -region top:* -pin_names $north_pins
 
 # CORE CLOCK PIN
-# core_clk enters above the registers' centre of mass, which lies near the
-# east edge of the SRAM column, so that the trunk down to the south band is
-# no longer than the partition's height.
+# core_clk enters above the registers' centre of mass, but no further west
+# than just past the SRAM column, since no vertical layer crosses an SRAM and
+# the trunk down to the south band has to run east of the column.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 set register_x 0.0
 set registers 0
-foreach inst [[ord::get_db_block] getInsts] {
-  if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
+set column_east 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} { set column_east [expr {max($column_east, [[$inst getBBox] xMax])}] }
+  if {![string match sg13g2_sdf* [$master getName]]} continue
   lassign [$inst getLocation] x y
   set register_x [expr {$register_x + $x}]
   incr registers
 }
-set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-set clock_x [expr {round($register_x / $registers / $dbu)}]
-set_io_pin_constraint -region top:[expr {$clock_x - 10}]-[expr {$clock_x + 10}] -pin_names core_clk
+set clock_x [expr {round(max($register_x / $registers, $column_east + 15 * $dbu) / $dbu)}]
+set_io_pin_constraint -region top:[expr {$clock_x - 5}]-[expr {$clock_x + 5}] -pin_names core_clk

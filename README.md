@@ -29,10 +29,10 @@ yet. Each open item stands in `signoff/pending` with its reason. RTL is not froz
 | channels between partitions | at most 40 um | 39.6 um | run04, 6f24203 |
 | die | about 2:1 | 5048.64 x 2649.78 um (1.9:1) | run04, 6f24203 |
 | TX load (`bench_tx_load_pct`) | at least 83.0 | not yet measured: the workload run does not pass | |
-| hold buffers, each level | at most 10% of standard-cell area | partition after its tree: 1.28% (871 cells, of which 745 planned at the SRAMs); top not run | partition flow after run04, not yet recorded as a run |
-| `core_clk` skew across the hierarchy | at most 0.6 ns | partition alone after its tree: 0.49 ns; across the hierarchy not run | as above |
-| `core_clk` insertion | 5.1 ns from the block pin, 2.7 ns in a partition | partition: 1.95 ns at most; from the block pin not run | as above |
-| other clocks | skew 0.5 ns, insertion 2.7 ns | partition: `rx_wclk` 1.34 ns, skew 0.09 ns; `tx_wclk` 1.07 ns, skew 0.04 ns | as above |
+| hold buffers, each level | at most 10% of standard-cell area | partition after its tree: 1.28% (871 cells, of which 745 planned at the SRAMs); top not run | run05 |
+| `core_clk` skew across the hierarchy | at most 0.6 ns | partition alone after its tree: 0.49 ns; across the hierarchy not run | run05 |
+| `core_clk` insertion | 5.1 ns from the block pin, 2.7 ns in a partition | partition: 1.95 ns at most; from the block pin not run | run05 |
+| other clocks | skew 0.5 ns, insertion 2.7 ns | partition: `rx_wclk` 1.34 ns, skew 0.09 ns; `tx_wclk` 1.07 ns, skew 0.04 ns | run05 |
 | static IR drop | 1.5% a level | not run | |
 | scan shift through every chain | every chain | 8 partition chains and 38 top chains shift at their traced lengths | `make scan-sim`, 6f24203 |
 | no unknown control output after reset | every control output | none unknown (four-state RTL simulation) | `make xcheck`, 6f24203 |
