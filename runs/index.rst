@@ -77,3 +77,4 @@ Each run that decided something has a record below. Figures are at the slow corn
    run03_channel_place_1230
    run04_top_place
    run05_channel_tree_hold
+   run06_bench

@@ -173,6 +173,8 @@
         case (mon_state[n])
           MON_BLANK: begin
             if (value == 20'hFFFFF) begin
+              if (mon_first_edge[n] == 0)
+                mon_first_edge[n] = tx_edges[n];
               mon_state[n] = MON_START;
               mon_buffer[n].delete();
               mon_buffer[n].push_back(value);

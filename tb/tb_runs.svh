@@ -252,6 +252,7 @@
       check(mon_state[n] == MON_LOCKED && mon_frames[n] >= 2,
             $sformatf("sdi_tx%0d has played %0d whole frames", n, mon_frames[n]));
     stop_streams(4'hF, 4'hF);
+    check_played_words(0);
     for (int n = 0; n < 4; n++) begin
       report_high_water(n, value);
       expect_duplicates[n] = rx_generated[n];
@@ -373,6 +374,17 @@
     check(longint'(value) >= edges_low - 8 && longint'(value) <= tx_edges[n],
           $sformatf("PLAYOUT_UNDERFLOW %0d reads %0d after %0d to %0d blanking words from an empty FIFO",
                     n, value, edges_low, tx_edges[n]));
+  endtask
+
+  // every tx_wclk edge since the first frame start took a word from the FIFO
+  task automatic check_played_words(int n);
+    logic [31:0] value;
+    longint edges_low;
+    edges_low = tx_edges[n] - mon_first_edge[n];
+    reg_read(n + 1, CH_PLAYED_WORDS, value);
+    check(longint'(value) >= edges_low - 8 && longint'(value) <= tx_edges[n] - mon_first_edge[n] + 1,
+          $sformatf("PLAYED_WORDS %0d reads %0d after %0d to %0d words played", n, value, edges_low,
+                    tx_edges[n] - mon_first_edge[n] + 1));
   endtask
 
   // A AND B COPIES
@@ -783,9 +795,6 @@
     tx_running = 4'b0100;
     power_on();
 
-    begin logic [31:0] probe; for (int t = 1; t < 5; t++) begin reg_read(t, CH_FRAME_WORDS, probe); $display("PROBE power-on target %0d %0d", t, probe); end
-      pulse_reset("core", 0, 200.0); wait_core(10);
-      for (int t = 1; t < 5; t++) begin reg_read(t, CH_FRAME_WORDS, probe); $display("PROBE after pulse target %0d %0d", t, probe); end end
     // reset values, read and write of every register
     note("reset values, read and write of every register");
     top.push_back(register(TOP_ID, TOP_ID_VALUE, 0, 0));

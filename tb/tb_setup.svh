@@ -103,7 +103,9 @@
   endfunction
 
   // all resets low, clocks running, then released in a random order
-  // the resets fall after time 0, so asynchronous resets see their edge
+  // Reset synchronizers start at 0 in simulation, so their outputs would never
+  // fall. A first short pulse lets every synchronized reset rise and fall
+  // once, as a level-sensitive reset in silicon needs no edge.
   task automatic power_on();
     #1.0;
     rst_core_n = 1'b0;
@@ -112,6 +114,18 @@
     rst_fs_n = 1'b0;
     rst_ring_n = 1'b0;
     clocks_ready = 1'b1;
+    #60.0;
+    rst_core_n = 1'b1;
+    rst_rx_n = 4'hF;
+    rst_tx_n = 4'hF;
+    rst_fs_n = 1'b1;
+    rst_ring_n = 1'b1;
+    #130.0;
+    rst_core_n = 1'b0;
+    rst_rx_n = 4'h0;
+    rst_tx_n = 4'h0;
+    rst_fs_n = 1'b0;
+    rst_ring_n = 1'b0;
     #(200.0 + real'(random.range(0, 40)));
     fork
       begin

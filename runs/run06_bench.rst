@@ -1,0 +1,56 @@
+run06: the top-level bench under signoff
+========================================
+
+The bench (``tb/``, expected values from ``model/sdi_model_pkg.sv``) ran under ``signoff run
+signoff/sdi_gateway.toml --only design,bench`` with 8 cores: Verilator builds it in under a minute and the ten
+runs take 30 s together.
+
+The first build took over 25 minutes, because Verilator had inlined every run into one coroutine of 192,902
+lines; with one process per run the largest function has about 31,000 lines. The first complete run then failed
+every run. Each failure was traced to its cause against the specification:
+
+.. list-table::
+   :header-rows: 1
+
+   * - failure
+     - cause
+     - fix
+   * - ``reset_sweep``: words of a slot cut by a tx reset played after the reset
+     - RTL
+     - the unpacker sends blanking for them (commit 6f24203)
+   * - ``registers``: ``DESKEW_FLUSHES`` reads 1 after reset
+     - RTL
+     - the reset levels in the synchronizer's first cycles count no flush (commit 6f24203)
+   * - ``workload``, ``framing``, ``rx_copies``: blanking where video was expected
+     - bench: its source stopped mid-frame, and the design plays fill as specified
+     - bench
+   * - ``deskew``: watchdog
+     - bench: it assumed ``DESKEW_DEPTH`` 32 against the design's 16
+     - bench
+   * - ``rx_copies``: no cut, stall or loss happened
+     - bench: its plan keys were 32 bits wide
+     - bench
+   * - ``resets``: ready high in core reset
+     - bench: reset dropped in the time step of the sampling edge
+     - bench
+   * - ``tx_stall``: word withdrawn while ``pkt_tx_ready`` was low
+     - bench: ``pkt_tx_ready`` changed at the sampling edge
+     - open
+   * - ``dpll``: filter check
+     - bench: right-shift gains against the specification's left shifts
+     - open
+   * - ``registers``: ``DPLL_GAIN`` reset value
+     - bench: expects 0 against 0x30E
+     - open
+   * - ``rx_loss``: sequence jump
+     - bench: expects acquisition on an empty table; the specification acquires only after a flush
+     - open
+   * - ``workload``: ``PLAYOUT_UNDERFLOW`` reads 6
+     - bench: counts every blanking word since the tx reset; the design writes blanking into the FIFO before
+       the first slot, so few of them come from an empty FIFO
+     - open
+
+State at commit 6a35064: 19 of 24 bench items pass (``framing``, ``rx_copies``, ``deskew``, ``resets``,
+``reset_sweep`` among them); ``workload``, ``tx_stall``, ``rx_loss``, ``dpll`` and ``registers`` fail, each on
+the bench-side cause in the table, and stand in ``signoff/pending``. ``FIGURE tx_load_pct`` is not yet printed,
+since the workload run stops at its first failure. Mutants, coverage and gate simulation were not run.
