@@ -62,7 +62,7 @@ $(STAMPS)/place.hash: $(STAMPS)/gplace.hash FORCE
 
 $(STAMPS)/cts.hash: $(STAMPS)/place.hash FORCE
 	$(call stage_hash,$<,flow/lib/clock_hang.tcl flow/lib/parasitics.tcl flow/lib/fence.tcl flow/lib/timing_summary.tcl \
-	  flow/$(DESIGN)/clock.tcl flow/$(DESIGN)/clock_repair.tcl,HOLD)
+	  flow/$(DESIGN)/fence_guard.tcl flow/$(DESIGN)/clock.tcl flow/$(DESIGN)/clock_repair.tcl,HOLD)
 
 $(STAMPS)/hold.hash: $(STAMPS)/cts.hash FORCE
 	$(call stage_hash,$<,flow/lib/hold_report.tcl flow/lib/fence.tcl flow/lib/timing_summary.tcl \

@@ -252,7 +252,9 @@ package sdi_model_pkg;
 
   // PLAYOUT
   // The receive side plays frame f of a source as its FRAME_WORDS words. A
-  // word with any bit in a lost datagram is sent as the blanking word.
+  // word that completes in a lost datagram is sent as the blanking word. A
+  // word that begins in a lost datagram and completes in a received one
+  // carries the received bits in its low part, and its other bits are free.
   typedef struct packed {
     logic [19:0] value;
     logic [19:0] mask;   // bits that must match
@@ -279,16 +281,22 @@ package sdi_model_pkg;
     function expected_word_t expected(int frame, int index);
       expected_word_t result;
       longint first_bit;
+      longint last_bit;
       int first_datagram;
       int last_datagram;
+      int known_bits;
       first_bit = longint'(index) * 20;
+      last_bit = first_bit + 19;
       first_datagram = int'(first_bit / PAYLOAD_BITS);
-      last_datagram = int'((first_bit + 19) / PAYLOAD_BITS);
+      last_datagram = int'(last_bit / PAYLOAD_BITS);
+      result.value = format.word(seed, frame, index);
       result.mask = 20'hFFFFF;
-      if (is_lost(frame, first_datagram) || is_lost(frame, last_datagram))
+      if (is_lost(frame, last_datagram)) begin
         result.value = BLANK_WORD;
-      else
-        result.value = format.word(seed, frame, index);
+      end else if (first_datagram != last_datagram && is_lost(frame, first_datagram)) begin
+        known_bits = int'(last_bit - longint'(last_datagram) * PAYLOAD_BITS + 1);
+        result.mask = 20'hFFFFF >> (20 - known_bits);
+      end
       return result;
     endfunction
 

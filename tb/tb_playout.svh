@@ -25,6 +25,7 @@
   int          mon_latency_count [4] = '{default: 0};
   logic [31:0] playout_delay [4] = '{default: 0};
   realtime     mon_start_time [4] = '{default: 0.0};
+  longint      mon_first_edge [4] = '{default: 0};   // tx_edges at the first word played
   int          mon_reset_edges [4] = '{default: 0};
   int          mon_after_reset [4] = '{default: 0};   // MON_SEARCH after a tx reset, MON_BLANK after a core reset
   bit          mon_truncate_ok [4] = '{default: 0};   // playout may stop at any word and blank until the next frame
@@ -33,7 +34,8 @@
 
   // DPLL filter with equal shifts: out - acc is twice (e >>> shift)
   bit          dpll_check [4] = '{default: 0};
-  int          dpll_shift [4] = '{default: 0};
+  int          dpll_kp [4] = '{default: 0};
+  int          dpll_ki [4] = '{default: 0};
   longint      dpll_acc [4] = '{default: 0};
   int          dpll_half [4][$];
   realtime     dpll_time [4][$];
@@ -94,9 +96,7 @@
 
   // the update for this datagram came as its first word entered the playout FIFO
   function automatic void dpll_pair(int n, real latency);
-    int half;
-    int low;
-    int high;
+    int error;
     while (dpll_time[n].size() > 0 && $realtime - dpll_time[n][0] > 500.0) begin
       void'(dpll_time[n].pop_front());
       void'(dpll_half[n].pop_front());
@@ -107,11 +107,9 @@
       return;
     end
     void'(dpll_time[n].pop_front());
-    half = dpll_half[n].pop_front();
-    low = int'(latency - 9.0) >>> dpll_shift[n];
-    high = int'(latency + 2.0) >>> dpll_shift[n];
-    check(half >= low && half <= high,
-          $sformatf("freq%0d: update took e >>> %0d = %0d, playout was %0.1f ticks late", n, dpll_shift[n], half, latency));
+    error = dpll_half[n].pop_front();
+    check(real'(error) >= latency - 9.0 && real'(error) <= latency + 2.0,
+          $sformatf("freq%0d: update took a phase error of %0d, playout was %0.1f ticks late", n, error, latency));
     dpll_paired[n]++;
   endfunction
 
@@ -300,11 +298,13 @@
             check(value == 0, $sformatf("freq%0d_word %0d with the DPLL disabled", n, value));
           if (dpll_check[n]) begin
             longint difference;
+            longint divisor;
             difference = longint'(value) - dpll_acc[n];
-            check(difference % 2 == 0 && value > -FREQ_LIMIT && value < FREQ_LIMIT,
+            divisor = (64'd1 << dpll_kp[n]) + (64'd1 << dpll_ki[n]);
+            check(difference % divisor == 0 && value > -FREQ_LIMIT && value < FREQ_LIMIT,
                   $sformatf("freq%0d_word %0d after integrator %0d breaks the filter", n, value, dpll_acc[n]));
-            dpll_acc[n] = dpll_acc[n] + difference / 2;
-            dpll_half[n].push_back(int'(difference / 2));
+            dpll_acc[n] = dpll_acc[n] + ((difference / divisor) << dpll_ki[n]);
+            dpll_half[n].push_back(int'(difference / divisor));
             dpll_time[n].push_back($realtime);
           end
         end else begin

@@ -252,8 +252,8 @@
       check(mon_state[n] == MON_LOCKED && mon_frames[n] >= 2,
             $sformatf("sdi_tx%0d has played %0d whole frames", n, mon_frames[n]));
     stop_streams(4'hF, 4'hF);
-    check_played_words(0);
     for (int n = 0; n < 4; n++) begin
+      check_played_words(n);
       report_high_water(n, value);
       expect_duplicates[n] = rx_generated[n];
       check_channel_counters(n, 1'b1, 1'b1);
@@ -365,26 +365,25 @@
     end
   endtask
 
-  // the FIFO is empty at every tx_wclk edge before playout starts
+  // the channel writes blanking into the FIFO while nothing plays, so only the
+  // few words after a reset come from an empty FIFO
   task automatic check_idle_underflow(int n);
     logic [31:0] value;
-    longint edges_low;
-    edges_low = tx_edges[n];
     reg_read(n + 1, CH_PLAYOUT_UNDERFLOW, value);
-    check(longint'(value) >= edges_low - 8 && longint'(value) <= tx_edges[n],
-          $sformatf("PLAYOUT_UNDERFLOW %0d reads %0d after %0d to %0d blanking words from an empty FIFO",
-                    n, value, edges_low, tx_edges[n]));
+    check(value > 0 && value <= 16, $sformatf("PLAYOUT_UNDERFLOW %0d reads %0d after reset", n, value));
   endtask
 
-  // every tx_wclk edge since the first frame start took a word from the FIFO
+  // every tx_wclk edge since the tx side left reset took a word from the FIFO,
+  // apart from the few of the underflow count
   task automatic check_played_words(int n);
     logic [31:0] value;
+    logic [31:0] underflow;
     longint edges_low;
-    edges_low = tx_edges[n] - mon_first_edge[n];
+    reg_read(n + 1, CH_PLAYOUT_UNDERFLOW, underflow);
+    edges_low = tx_edges[n];
     reg_read(n + 1, CH_PLAYED_WORDS, value);
-    check(longint'(value) >= edges_low - 8 && longint'(value) <= tx_edges[n] - mon_first_edge[n] + 1,
-          $sformatf("PLAYED_WORDS %0d reads %0d after %0d to %0d words played", n, value, edges_low,
-                    tx_edges[n] - mon_first_edge[n] + 1));
+    check(longint'(value) >= edges_low - 24 && longint'(value) <= tx_edges[n],
+          $sformatf("PLAYED_WORDS %0d reads %0d after %0d to %0d edges", n, value, edges_low, tx_edges[n]));
   endtask
 
   // A AND B COPIES
@@ -520,26 +519,28 @@
     reg_expect(1, CH_PLAYOUT_FILL, 5, '1, "PLAYOUT_FILL after five single losses");
     reg_expect(1, CH_ACQUISITIONS, 1, '1, "ACQUISITIONS after the losses");
 
-    // ten datagrams lost on both paths, then the sequence jumps by 1,000; the
-    // first datagram after the gap is a marker, so frame 9 plays from its start
+    // ten datagrams lost on both paths, then the sequence jumps by 1,000. The
+    // A and B headers of four datagrams fall outside the window; the eighth
+    // flushes and is dropped, the next (frame 9 datagram 3) acquires, and video
+    // resumes with frame 10 at its time plus the delay
     wait_rx_position(0, 6, 4);
     rx_skip(0, 10);
     rx_seq[0] = rx_seq[0] + 16'd1000;
     mon_resync_frame[0] = 6;
     mon_resync_dgram[0] = 4;
-    mon_resync_expect[0] = 9;
-    deadline = rx_time_of(0, 8, 4) + ticks_to_ns(real'(playout_delay[0])) + 2.0 * datagram_ns(0);
+    mon_resync_expect[0] = 10;
+    deadline = rx_time_of(0, 10, 0) + ticks_to_ns(real'(playout_delay[0])) + datagram_ns(0);
     wait (mon_state[0] == MON_BLANK);
     mon_deadline[0] = deadline;
     wait (mon_state[0] == MON_LOCKED);
-    $display("FIGURE resume_after_jump_ns %0.0f", mon_start_time[0] - rx_time_of(0, 8, 4));
+    $display("FIGURE resume_after_acquisition_ns %0.0f", mon_start_time[0] - rx_time_of(0, 9, 3));
     reg_expect(1, CH_ACQUISITIONS, 2, '1, "ACQUISITIONS after the jump");
-    reg_expect(1, CH_RX_OUT_OF_WINDOW, 0, '1, "RX_OUT_OF_WINDOW after the jump");
+    reg_expect(1, CH_RX_OUT_OF_WINDOW, 8, '1, "RX_OUT_OF_WINDOW after the jump");
     reg_read(1, CH_PLAYOUT_FILL, value);
     check(value >= 5 + 4 && value <= 5 + 10, $sformatf("PLAYOUT_FILL %0d after five losses and an outage", value));
 
     // a jump with slots still full: eight headers outside the window and the
-    // quiet time flush the table, and the eighth header (frame 12 datagram 0) acquires
+    // quiet time flush the table at frame 12 datagram 0, the next header acquires
     reg_write(1, CH_FLUSH_QUIET, 1500);
     reg_read(1, CH_RX_OUT_OF_WINDOW, outside_before);
     wait_rx_position(0, 11, 2);
@@ -553,25 +554,26 @@
     stop_streams(4'h0, 4'h1);
     reg_expect(1, CH_ACQUISITIONS, 3, '1, "ACQUISITIONS after the flush");
     reg_read(1, CH_RX_OUT_OF_WINDOW, value);
-    check(value - outside_before == 7 || value - outside_before == 8,
-          $sformatf("RX_OUT_OF_WINDOW rose by %0d before the flush", value - outside_before));
+    check(value - outside_before == 8, $sformatf("RX_OUT_OF_WINDOW rose by %0d up to the flush", value - outside_before));
     $display("rx_loss: %0d words played, %0d frames", mon_checked[0], mon_frames[0]);
   endtask
 
   // DPLL
-  // Channels 0 and 1 see a source 1% fast and 1% slow with the synthesizer's
-  // gain scaled by 300,000 so that the loop closes within the run. Channel 2
-  // has the same fast source and no DPLL. Channel 3 has a 50 ppm source and
-  // packet delay variation on both paths, at the real scale.
+  // Channels 0 and 1 see a source 1% fast and 1% slow, with gains of 0 and the
+  // synthesizer's gain scaled by 300,000 so that the loop closes within the
+  // run. Channel 2 has the same fast source and no DPLL. Channel 3 has a
+  // 50 ppm source and packet delay variation on both paths, at the real scale
+  // and the reset gains.
   task automatic run_dpll();
     real drift;
     watchdog_ns = 1.5e6;
     fs_running = 1'b0;
     rx_running = 4'h0;
     for (int n = 0; n < 4; n++) begin
-      dpll_gain[n] = (n == 3) ? 32'h0000_0404 : 32'h0;
+      dpll_gain[n] = (n == 3) ? 32'h0000_030E : 32'h0;
       dpll_check[n] = (n != 2);
-      dpll_shift[n] = (n == 3) ? 4 : 0;
+      dpll_kp[n] = (n == 3) ? 14 : 0;
+      dpll_ki[n] = (n == 3) ? 3 : 0;
       tx_nominal[n] = 13.468;
       tx_period[n] = 13.468;
       freq_loop[n] = (n != 2);
@@ -828,12 +830,12 @@
     channel.push_back(register(CH_HBRMT_CTL, 0, 32'hFFFFFF, 0));
     channel.push_back(register(CH_HBRMT_FMT, 0, '1, 0));
     channel.push_back(register(CH_PLAYOUT_DELAY, 0, '1, 0));
-    channel.push_back(register(CH_DPLL_GAIN, 0, 32'h1F1F, 0));
+    channel.push_back(register(CH_DPLL_GAIN, 32'h030E, 32'h1F1F, 0));
     channel.push_back(register(CH_FLUSH_QUIET, 6820, 32'hFFFF, 0));
     for (int k = CH_TX_DATAGRAMS; k <= CH_ACQUISITIONS; k++)
-      channel.push_back(register(k, 0, 0, 1));
+      if (k != CH_PLAYOUT_UNDERFLOW)
+        channel.push_back(register(k, 0, 0, 1));
     channel.push_back(register(CH_FREQ_WORD, 0, 0, 0));
-    channel.push_back(register(CH_PLAYED_WORDS, 0, 0, 0));
     channel.push_back(register('h0E, 0, 0, 0));
     channel.push_back(register('h0F, 0, 0, 0));
     channel.push_back(register('h1F, 0, 0, 0));
@@ -843,6 +845,8 @@
     channel.push_back(register('h3FF, 0, 0, 0));
     check_register_file(3, channel);
     reg_expect(3, CH_STATUS, 0, 32'h7, "STATUS out of reset");
+    check_idle_underflow(2);
+    check_played_words(2);
     for (int target = 5; target < 16; target += 5) begin
       reg_write(target, 1, 32'hFFFFFFFF);
       reg_expect(target, 1, 0, '1, $sformatf("target %0d", target));

@@ -60,7 +60,7 @@
       rx_delay_b[n] = 40 + random.range(0, 300);
       tx_group[n] = -1;
       playout_delay[n] = 600;
-      dpll_gain[n] = 32'h0000_0000;
+      dpll_gain[n] = 32'h0000_030E;
       mon_state[n] = MON_OFF;
     end
     rst_core_n = 1'b1;

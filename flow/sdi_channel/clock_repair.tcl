@@ -96,13 +96,6 @@ if {[llength $early_registers]} {
   error "[llength $early_registers] SRAM input registers are clocked ahead of their SRAM, first [lindex $early_registers 0]"
 }
 
-# CHANNEL FENCES
-# Tree buffers that clock only registers of an SRAM channel join its group,
-# or the legalizer would keep them outside it.
-source $::env(PROJECT_DIR)/flow/lib/fence.tcl
-puts "channel fences: [fence_adopt_buffers] buffers joined"
-detailed_placement
-
 # TREE-AWARE CONSTRAINTS
 # Port budgets count from the mean arrival of core_clk at our registers, which
 # exists only now that the tree is built. The SDC is read again for that.

@@ -58,6 +58,7 @@ export SCAN_CHAINS = 8
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT)/flow/sdi_channel/scan.tcl
 export PRE_IO_PLACEMENT_TCL = $(PROJECT)/flow/sdi_channel/pins.tcl
+export PRE_DETAIL_PLACE_TCL = $(PROJECT)/flow/sdi_channel/fence_guard.tcl
 export IO_PLACER_H = Metal3
 export IO_PLACER_V = Metal4
 

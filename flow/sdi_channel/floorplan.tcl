@@ -134,21 +134,28 @@ foreach box $keepouts {
   create_blockage -region $box
 }
 
-# CHANNEL FENCES
-# The two channels between facing SRAMs open only to the east, and no
-# vertical layer crosses an SRAM. Placed freely, the channels filled with RX
-# input and jitter buffer logic whose wires then overflowed the channel mouths
-# and crossed the SRAMs. Each channel therefore holds only its two wrappers'
-# registers and their delay cells, so that just their data, address and read
-# data wires pass the mouth.
+# PLACEMENT FENCES
+# No vertical routing layer crosses an SRAM, and the two channels between
+# facing SRAMs open only to the east. Placed freely, RX input and jitter
+# buffer logic filled the channels and the south band, and their wires
+# overflowed the channel mouths and crossed the SRAMs. Each channel therefore
+# holds only its two SRAM wrappers, and the south band only the south units,
+# so that the rest settles in the north band and the strip east of the column.
 source $::env(PROJECT_DIR)/flow/lib/fence.tcl
 foreach {name lower upper} {channel_south bank3 bank2 channel_north bank1 bank0} {
   set bottom [expr {double([[[dict get $srams $lower] getBBox] yMax]) / $dbu}]
   set top [expr {double([[[dict get $srams $upper] getBBox] yMin]) / $dbu}]
-  set prefixes {}
+  set wrappers {}
   foreach role [list $lower $upper] {
-    lappend prefixes [fence_wrapper [[dict get $srams $role] getName]]
+    lappend wrappers [join [lrange [split [[dict get $srams $role] getName] /] 0 end-1] /]
   }
-  set cells [fence_create $name [list $margin_x $bottom [expr {$x + $sram_width}] $top] $prefixes]
-  puts [format "floorplan: %s from %.2f to %.2f, %d cells of %s" $name $bottom $top $cells $prefixes]
+  set box [list $margin_x $bottom [expr {$x + $sram_width}] $top]
+  set cells [fence_create $name [list $box] "^([join $wrappers |])/"]
+  puts [format "floorplan: %s from %.2f to %.2f um, %d cells" $name $bottom $top $cells]
 }
+
+set south_top [expr {double([[[dict get $srams bank3] getBBox] yMin]) / $dbu}]
+set south_box [list $margin_x $margin_y [expr {$die_width - $margin_x}] $south_top]
+set cells [fence_create south_band [list $south_box] \
+  {^(u_sdi_rx_front|u_sdi_tx_back|u_playout|u_played_counter|u_dpll|u_rx_clock_mux|u_tx_clock_mux|u_rx_reset_sync|u_tx_reset_sync)[./_]}]
+puts [format "floorplan: south band up to %.2f um, %d cells" $south_top $cells]

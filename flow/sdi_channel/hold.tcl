@@ -3,7 +3,7 @@ load_design 4_1_cts.odb 4_cts.sdc
 source $::env(PROJECT_DIR)/flow/lib/clock_hang.tcl
 source $::env(PROJECT_DIR)/flow/lib/hold_report.tcl
 source $::env(PROJECT_DIR)/flow/lib/timing_summary.tcl
-source $::env(PROJECT_DIR)/flow/lib/fence.tcl
+source $::env(PROJECT_DIR)/flow/sdi_channel/fence_guard.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
 report_worst_slack -min
@@ -37,7 +37,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-puts "SRAM padding: $padded delay cells, [fence_adopt_buffers] in channel fences"
+puts "SRAM padding: $padded delay cells"
 detailed_placement
 estimate_parasitics -placement
 report_worst_slack -min
@@ -47,7 +47,6 @@ report_worst_slack -min
 # that scan shifts and the paths between trees under scan_clk are repaired
 # as well as the functional ones.
 repair_timing_helper -hold
-puts "hold buffers in channel fences: [fence_adopt_buffers]"
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

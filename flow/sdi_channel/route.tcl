@@ -1,3 +1,5 @@
+source $::env(PROJECT_DIR)/flow/sdi_channel/fence_guard.tcl
+
 # CLOCK LAYERS
 # Clock nets stay on Metal4 and Metal5, whose resistance is a quarter of the
 # lower layers', as the tree was built for.
@@ -9,6 +11,7 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -
 # channel and 60 um beyond its mouth.
 set block [ord::get_db_block]
 foreach region [$block getRegions] {
+  if {![string match channel_* [$region getName]]} continue
   foreach box [$region getBoundaries] {
     set_global_routing_region_adjustment [list \
       [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
