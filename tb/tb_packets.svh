@@ -300,11 +300,16 @@
     end
   endfunction
 
+  // a disturbance before the last one was recovered adds to its allowance
   function automatic void tx_restart(int n, int dirty, int first_frame_max);
-    tx_dirty_closing[n] = tx_locked[n];
+    if (tx_locked[n]) begin
+      tx_dirty_closing[n] = 1'b1;
+      tx_dirty_left[n] = dirty;
+      tx_dirty_seen[n] = 0;
+    end else begin
+      tx_dirty_left[n] += dirty;
+    end
     tx_locked[n] = 1'b0;
-    tx_dirty_left[n] = dirty;
-    tx_dirty_seen[n] = 0;
     tx_first_frame_max[n] = first_frame_max;
   endfunction
 

@@ -791,7 +791,7 @@
     logic [7:0] status;
     ring_response_t response;
     watchdog_ns = 1.5e6;
-    ring_period = 5.0 * core_period;
+    ring_period = 2.0 * core_period;
     scan_running = 1'b1;
     rx_running = 4'b0100;
     tx_running = 4'b0100;
@@ -934,7 +934,7 @@
   endtask
 
   // A read returns the value before an event of its decode cycle, and a clear
-  // keeps an event of its decode cycle. With the ring clock at five core cycles
+  // keeps an event of its decode cycle. With the ring clock at two core cycles
   // the decode cycle is fixed relative to the request, so at every offset
   // exactly one of the two sees the event.
   task automatic counter_same_cycle();
@@ -949,7 +949,7 @@
     for (int mode = 0; mode < 2; mode++)
       for (int offset = 0; offset < 24; offset++) begin
         clear_counter(0, TOP_RX_UNMATCHED_A);
-        wait_ns(1000.0);
+        wait_ns(300.0);
         while (ring_since_reset < ring_response_end + 9)
           @(posedge ring_clk);
         ring_request_seen = 1'b0;
@@ -962,7 +962,7 @@
         d = '0;
         d.channel = -1;
         d.last_word = DATAGRAM_WORDS - 1;
-        d.start_cycle = request_cycle + 16 + offset;
+        d.start_cycle = request_cycle + offset;
         rx_queue_insert(0, d);
         rx_unmatched_sent[0]++;
         begin
@@ -970,7 +970,7 @@
           ring_wait_response(response, 200);
           value = response.data;
         end
-        wait_ns(3000.0);
+        wait_ns(1800.0);
         if (mode == 0) begin
           seen_by_read[offset] = value;
         end else begin
@@ -989,6 +989,7 @@
       clear_hits += kept_by_clear[offset];
     end
     check(read_hits > 0 && clear_hits > 0, "the offsets did not cross the decode cycle");
+    $display("counter event seen by a read at %0d of 24 offsets, kept by a clear at %0d", read_hits, clear_hits);
   endtask
 
   // RESETS IN TRAFFIC
@@ -1182,7 +1183,7 @@
         reg_read(3, CH_PLAYED_WORDS, value);
         check(value <= 400, $sformatf("PLAYED_WORDS %0d soon after a tx reset", value));
       end
-      wait_played_frames(2, 2);
+      wait_played_frames(2, 1);
       check(freq_count[2] > count, "no frequency word after a tx reset");
     end
     check(freq_in_tx_reset[2] == 0, $sformatf("%0d frequency words during tx reset", freq_in_tx_reset[2]));

@@ -50,15 +50,16 @@ proc fence_adopt {} {
   return $count
 }
 
-# Every legalization in the session adopts new cells first. A buffer that the
-# resizer or the tree builder drops inside a fence would otherwise have to
-# leave it, and from the west end of an SRAM channel the nearest free row lies
-# beyond the legalizer's reach.
+# Every legalization in the session adopts new cells first, so that a buffer
+# that the resizer or the tree builder drops inside a fence may stay there. A
+# repeater dropped over an SRAM may lie further from a free row than the
+# legalizer's default reach, so the reach is widened to the partition's width.
 proc fence_guard_placement {} {
   if {[info commands ::fence_detailed_placement] ne ""} return
   rename ::detailed_placement ::fence_detailed_placement
   proc ::detailed_placement {args} {
     puts "placement fences: [fence_adopt] new cells joined"
+    if {"-max_displacement" ni $args} { lappend args -max_displacement {1300 800} }
     ::fence_detailed_placement {*}$args
   }
 }
