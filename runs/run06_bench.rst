@@ -54,3 +54,10 @@ State at commit 6a35064: 19 of 24 bench items pass (``framing``, ``rx_copies``, 
 ``reset_sweep`` among them); ``workload``, ``tx_stall``, ``rx_loss``, ``dpll`` and ``registers`` fail, each on
 the bench-side cause in the table, and stand in ``signoff/pending``. ``FIGURE tx_load_pct`` is not yet printed,
 since the workload run stops at its first failure. Mutants, coverage and gate simulation were not run.
+
+State at commit 535874f (CI run in a clean clone): the bench's later corrections made ``workload``, ``dpll``
+and ``registers`` pass, and the workload run prints ``FIGURE tx_load_pct 83.58`` against the goal of at least
+83.0, with write buffer high-water marks of 27, 27, 27 and 28 words. ``tx_stall`` still fails on the bench's
+race at ``pkt_tx_ready``, ``rx_loss`` on blanking at frame 1 word 1100 after the sequence jump, and
+``rx_copies``, which passed at 6a35064, now fails on blanking at frame 10 word 2201; the causes of the last two
+are not yet traced. All three stand in ``signoff/pending``.

@@ -15,8 +15,8 @@ north strip. The placed partition is in `runs/pictures/sdi_channel_placed.png`.
 
 The design is **not signed off**. Both levels are at full size and placed at 115 MHz with slow-corner setup
 within the target. The partition's clock tree and hold repair have run; routing, GDS and the full `signoff
-run` at both levels have not. The top-level bench builds and runs under `signoff`, but not every run passes
-yet. Each open item stands in `signoff/pending` with its reason. RTL is not frozen.
+run` at both levels have not. The top-level bench builds and runs under `signoff`; seven of its ten runs pass,
+and tx_stall, rx_loss and rx_copies do not yet. Each open item stands in `signoff/pending` with its reason. RTL is not frozen.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
@@ -28,7 +28,7 @@ yet. Each open item stands in `signoff/pending` with its reason. RTL is not froz
 | top strip utilization | 50% routed | 47.6% placed | run04, 6f24203 |
 | channels between partitions | at most 40 um | 39.6 um | run04, 6f24203 |
 | die | about 2:1 | 5048.64 x 2649.78 um (1.9:1) | run04, 6f24203 |
-| TX load (`bench_tx_load_pct`) | at least 83.0 | not yet measured: the workload run does not pass | |
+| TX load (`bench_tx_load_pct`) | at least 83.0 | 83.58 (write buffer high-water mark 27 to 28 of 32 words) | run06, CI of 535874f |
 | hold buffers, each level | at most 10% of standard-cell area | partition after its tree: 1.28% (871 cells, of which 745 planned at the SRAMs); top not run | run05 |
 | `core_clk` skew across the hierarchy | at most 0.6 ns | partition alone after its tree: 0.49 ns; across the hierarchy not run | run05 |
 | `core_clk` insertion | 5.1 ns from the block pin, 2.7 ns in a partition | partition: 1.95 ns at most; from the block pin not run | run05 |
