@@ -299,19 +299,6 @@ package sdi_model_pkg;
       end
       return result;
     endfunction
-
-    // fill words counted for a lost datagram: words whose last bit lies in it
-    function int fill_words(int datagram);
-      longint low;
-      longint high;
-      longint words;
-      low = longint'(datagram) * PAYLOAD_BITS;
-      high = low + PAYLOAD_BITS;
-      if (high > longint'(format.frame_words()) * 20)
-        high = longint'(format.frame_words()) * 20;
-      words = high / 20 - low / 20;
-      return int'(words);
-    endfunction
   endclass
 
   // REFERENCE FRAMING CHECK

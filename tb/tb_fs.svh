@@ -5,7 +5,6 @@
   logic [135:0] fs_history [2] = '{default: 0};
   int           fs_since_reset = 0;
   bit           fs_following = 0;
-  longint       fs_checked = 0;
 
   always @(posedge fs_clk) begin
     if (!rst_fs_n) begin
@@ -18,7 +17,6 @@
         check(fs_out == fs_history[1] && fs_since_reset >= 3,
               $sformatf("fs_out %h, fs_in two cycles earlier was %h", fs_out, fs_history[1]));
         fs_following = 1'b1;
-        fs_checked++;
       end else begin
         check(fs_since_reset <= 5, "fs_out still 0 five cycles after reset");
       end

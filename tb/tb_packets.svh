@@ -1,3 +1,14 @@
+  // PKT_TX READY
+  // Driven from a static process at the edge, so the design and the monitor
+  // see the same value in every cycle.
+  localparam int READY_HIGH = 0;
+  localparam int READY_LOW = 1;
+  localparam int READY_RANDOM = 2;       // high in 7 cycles of 10
+  int tx_ready_mode = READY_HIGH;
+
+  always @(posedge core_clk)
+    pkt_tx_ready <= (tx_ready_mode == READY_HIGH) || (tx_ready_mode == READY_RANDOM && random.range(0, 9) < 7);
+
   // TX SCOREBOARD
   channel_config_t chan_cfg [4] = '{default: '0};
   bit          tx_expect [4] = '{default: 0};          // datagrams from this channel are expected
@@ -334,9 +345,12 @@
     int cut_b;
     int extra_a;                 // cycles added to the path delay
     int extra_b;
-    int stall_a;                 // cycles that A stops at word 60
-    int stall_b;
-    bit late_b;                  // B's copy comes after its slot was played
+    int stall_a;                 // cycles that A stops at stall_word
+    int stall_b;                 // cycles that B stops at word 60
+    int stall_word;              // 0 for word 60
+    bit late_a;                  // A's copy comes after its slot was played
+    bit late_b;
+    bit b_next;                  // B sends the next number in the cycle of A's copy, not its own
   } rx_plan_t;
 
   rx_desc_t    rx_queue_a [$];
@@ -363,7 +377,6 @@
   int          rx_sent_a [4] = '{default: 0};
   int          rx_sent_b [4] = '{default: 0};
   int          rx_generated [4] = '{default: 0};
-  int          rx_unmatched_sent [2] = '{default: 0};
   logic [31:0] rx_match_ip [2][4] = '{default: '{default: 0}};
   logic [15:0] rx_match_port [2][4] = '{default: '{default: 0}};
   playout_model rx_model [4];
@@ -428,14 +441,16 @@
       plan = rx_plan[n][int'(d.seq)];
     else if (rx_random_b[n] > 0)
       plan.extra_b = random.range(0, rx_random_b[n]);
-    lost_a = plan.lose_a || rx_delay_a[n] < 0 || plan.cut_a != 0;
+    lost_a = plan.lose_a || rx_delay_a[n] < 0 || plan.cut_a != 0 || plan.late_a;
     lost_b = plan.lose_b || rx_delay_b[n] < 0 || plan.cut_b != 0 || plan.late_b;
     if (!plan.lose_a && rx_delay_a[n] >= 0) begin
       d.start_cycle = cycle + rx_delay_a[n] + plan.extra_a + (rx_jitter[n] > 0 ? random.range(0, rx_jitter[n]) : 0);
       d.last_word = plan.cut_a != 0 ? plan.cut_a : DATAGRAM_WORDS - 1;
-      d.stall_at = plan.stall_a != 0 ? 60 : 0;
+      d.stall_at = plan.stall_a == 0 ? 0 : plan.stall_word != 0 ? plan.stall_word : 60;
       d.stall_cycles = plan.stall_a;
       rx_queue_insert(0, d);
+      if (plan.b_next)
+        rx_queue_insert(1, rx_next_copy(n, d));
     end
     if (!plan.lose_b && rx_delay_b[n] >= 0) begin
       d.start_cycle = cycle + rx_delay_b[n] + plan.extra_b + (rx_jitter[n] > 0 ? random.range(0, rx_jitter[n]) : 0);
@@ -453,6 +468,28 @@
       rx_dgram[n] = 0;
       rx_frame[n]++;
     end
+  endfunction
+
+  // B's copy of the next sequence number, made early to start with A's copy
+  function automatic rx_desc_t rx_next_copy(int n, rx_desc_t a);
+    rx_desc_t d;
+    longint position;
+    d = a;
+    d.dgram = a.dgram + 1;
+    d.frame = a.frame;
+    if (d.dgram == rx_format[n].datagrams_per_frame()) begin
+      d.dgram = 0;
+      d.frame++;
+    end
+    d.seq = a.seq + 1;
+    position = longint'(d.frame - rx_frame0[n]) * rx_format[n].frame_words() +
+               longint'(d.dgram) * PAYLOAD_BITS / 20;
+    d.timestamp = 32'(longint'(media_at(rx_t0[n] + real'(position) * rx_word_period[n]) + rx_ts_offset[n]));
+    d.marker = (d.dgram == rx_format[n].datagrams_per_frame() - 1);
+    d.last_word = DATAGRAM_WORDS - 1;
+    d.stall_at = 0;
+    d.stall_cycles = 0;
+    return d;
   endfunction
 
   for (genvar n = 0; n < 4; n++) begin : g_rx_source
@@ -540,12 +577,10 @@
   bit       rx_active [2] = '{default: 0};
   int       rx_word_index [2] = '{default: 0};
   int       rx_stall_left [2] = '{default: 0};
-  int       rx_taken_words [2] = '{default: 0};
 
   for (genvar p = 0; p < 2; p++) begin : g_rx_path
     always @(posedge core_clk) begin
       if (rx_valid[p] && rx_ready[p]) begin
-        rx_taken_words[p]++;
         if (rx_word_index[p] == rx_current[p].last_word) begin
           rx_active[p] = 1'b0;
           if (rx_current[p].channel >= 0) begin

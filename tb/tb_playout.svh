@@ -16,7 +16,6 @@
   logic [19:0] mon_buffer [4][$];
   longint      mon_checked [4] = '{default: 0};
   int          mon_frames [4] = '{default: 0};
-  int          mon_errors [4] = '{default: 0};
   bit          mon_latency_on [4] = '{default: 0};
   real         mon_latency_tolerance = 0.0;
   real         mon_latency_min [4] = '{default: 0.0};
@@ -30,7 +29,6 @@
   int          mon_after_reset [4] = '{default: 0};   // MON_SEARCH after a tx reset, MON_BLANK after a core reset
   bit          mon_truncate_ok [4] = '{default: 0};   // playout may stop at any word and blank until the next frame
   int          mon_truncate_expect [4] = '{default: 0};
-  realtime     mon_truncated_at [4] = '{default: 0.0};
 
   // DPLL filter with equal shifts: out - acc is twice (e >>> shift)
   bit          dpll_check [4] = '{default: 0};
@@ -210,9 +208,7 @@
               mon_state[n] = MON_BLANK;
               mon_expect_frame[n] = mon_truncate_expect[n];
               mon_truncate_ok[n] = 1'b0;
-              mon_truncated_at[n] = $realtime;
             end else if (((value ^ e.value) & e.mask) != 20'h0) begin
-              mon_errors[n]++;
               fail($sformatf("sdi_tx%0d frame %0d word %0d: %h, expected %h (mask %h)",
                              n, mon_frame[n], mon_index[n], value, e.value, e.mask));
               mon_state[n] = MON_SEARCH;
@@ -263,8 +259,19 @@
   int      freq_min [4] = '{default: 0};
   int      freq_max [4] = '{default: 0};
   longint  freq_last_cycle [4] = '{default: 0};
-  longint  freq_min_spacing [4] = '{default: 0};
   logic [23:0] freq_held [4] = '{default: 0};
+
+  // played datagrams are apart by the words of the shortest one, the marker
+  // datagram; a fifth of it is allowed for the FIFO and the filter pipeline
+  function automatic longint freq_spacing(int n);
+    int dpf;
+    real words;
+    dpf = rx_format[n].datagrams_per_frame();
+    words = real'(rx_format[n].frame_words()) - real'(longint'(dpf - 1) * PAYLOAD_BITS / 20);
+    if (words > real'(PAYLOAD_BITS) / 20.0)
+      words = real'(PAYLOAD_BITS) / 20.0;
+    return longint'(0.8 * words * tx_period[n] / core_period);
+  endfunction
 
   for (genvar n = 0; n < 4; n++) begin : g_freq_monitor
     always @(posedge core_clk) begin
@@ -278,12 +285,11 @@
           value = int'(signed'(freq_word[n]));
           check(value >= -FREQ_LIMIT && value <= FREQ_LIMIT,
                 $sformatf("freq%0d_word %0d beyond 100 ppm", n, value));
-          if (freq_count[n] > 0 && cycle - freq_last_cycle[n] < freq_min_spacing[n])
-            freq_min_spacing[n] = cycle - freq_last_cycle[n];
+          check(freq_count[n] == 0 || cycle - freq_last_cycle[n] >= freq_spacing(n),
+                $sformatf("freq%0d_valid again after %0d cycles", n, cycle - freq_last_cycle[n]));
           if (freq_count[n] == 0) begin
             freq_min[n] = value;
             freq_max[n] = value;
-            freq_min_spacing[n] = 64'd1 << 40;
           end
           if (value < freq_min[n])
             freq_min[n] = value;

@@ -19,7 +19,6 @@
   bit             ring_traffic = 0;       // frames for other nodes between requests
   bit             ring_lock = 1'b0;      // one access at a time
   int             ring_foreign_sent = 0;
-  int             ring_foreign_seen = 0;
 
   initial ring_cycle = 0;
 
@@ -92,8 +91,6 @@
   logic [15:0]  ring_collect [4] = '{default: 0};
   int           ring_collect_count = 0;
   bit           ring_collect_in_place = 0;
-  int           ring_own_removed = 0;
-  int           ring_own_answered = 0;
   longint       ring_request_end = 0;      // slot in which the last request word entered
   longint       ring_response_start = 0;   // slot in which the last placed response began
   longint       ring_response_end = 0;     // slot in which the last response ended
@@ -203,7 +200,6 @@
               $sformatf("%s: request word %0d removed after its frame was answered in place", where, old.word));
         if (old.word == 3'd3) begin
           ring_pending++;
-          ring_own_removed++;
         end
         return;
       end
@@ -253,7 +249,6 @@
         check(ring_collect[0][15:10] == NODE_ADDRESS && ring_collect[0][8],
               $sformatf("placed response word 0 %h lacks node address or response bit", ring_collect[0]));
         ring_pending--;
-        ring_own_answered++;
       end
     end
   endfunction

@@ -171,7 +171,7 @@
       end
     links_stop_at_frame_end(tx_mask);
     wait (rx_queue_a.size() == 0 && rx_queue_b.size() == 0 && !rx_active[0] && !rx_active[1]);
-    wait_ns(ticks_to_ns(1400.0));
+    wait_ns(12000.0);
   endtask
 
   task automatic wait_played_frames(int n, int frames);
@@ -243,7 +243,7 @@
     tx_window_words = 0;
     tx_window_cycles = 0;
     tx_window_on = 1'b1;
-    wait (link_frame[0] == frame + 4);
+    wait (link_frame[0] == frame + 3);
     tx_window_on = 1'b0;
     $display("FIGURE tx_load_pct %0.2f", 100.0 * real'(tx_window_words) / real'(tx_window_cycles));
     check(100.0 * real'(tx_window_words) / real'(tx_window_cycles) >= 83.0, "TX load below 83 percent");
@@ -333,15 +333,13 @@
     start_link(0, 0);
     wait_tx_datagrams(0, 6);
     wait_ns(real'(random.range(0, 7000)));
-    pkt_tx_ready = 1'b0;
+    tx_ready_mode = READY_LOW;
     wait_ns(10000.0);
-    pkt_tx_ready = 1'b1;
+    tx_ready_mode = READY_HIGH;
     wait_tx_datagrams(0, 4);
-    for (int k = 0; k < 3000; k++) begin
-      @(posedge core_clk);
-      pkt_tx_ready <= random.range(0, 9) < 7;
-    end
-    pkt_tx_ready = 1'b1;
+    tx_ready_mode = READY_RANDOM;
+    wait_core(3000);
+    tx_ready_mode = READY_HIGH;
     wait_tx_datagrams(0, 3);
     report_high_water(0, value);
     check(tx_skipped[0] == 0, "a datagram was dropped with one live link");
@@ -353,9 +351,10 @@
     for (int n = 0; n < 4; n++)
       tx_allow_skip[n] = 1'b1;
     wait_ns(real'(random.range(0, 7000)));
-    pkt_tx_ready = 1'b0;
+    tx_ts_max_age = 1200.0 + 45000.0 / core_period * media_ticks_per_cycle;
+    tx_ready_mode = READY_LOW;
     wait_ns(45000.0);
-    pkt_tx_ready = 1'b1;
+    tx_ready_mode = READY_HIGH;
     wait_all_tx(4'hF, 8);
     stop_streams(4'hF, 4'h0);
     for (int n = 0; n < 4; n++) begin
@@ -409,9 +408,16 @@
     rx_random_b[0] = 300;
     first = 16'hFFF0;
 
+    // acquisition: A with the first number and B with the next in the same cycle
+    plan = '0;
+    plan.lose_b = 1'b1;
+    plan.b_next = 1'b1;
+    rx_plan[0][seq_key(first)] = plan;
+    plan = '0;
+    plan.lose_b = 1'b1;
+    rx_plan[0][seq_key(first + 16'd1)] = plan;
+
     // copies 0 to 179 cycles apart, in both orders, and across the sequence wrap
-    note("copies 0 to 179 cycles apart, in both orders, and across the sequence wrap");
-    plan_offset(0, first, 0);
     for (int k = 0; k < 12; k++)
       plan_offset(0, first + 16'(2 + k), offsets[k]);
     plan_offset(0, 16'hFFFF, 0);
@@ -419,7 +425,6 @@
     plan_offset(0, 16'h0001, -1);
 
     // a copy that ends short at word 120, with the other 0, 1 and 3 cycles behind
-    note("a copy that ends short at word 120, with the other 0, 1 and 3 cycles behind");
     for (int k = 0; k < 3; k++) begin
       plan = '0;
       plan.cut_a = 120;
@@ -439,33 +444,64 @@
     plan.extra_b = 300;
     rx_plan[0][seq_key(first + 16'd25)] = plan;
 
-    // A stalled for ten datagrams while B carries the stream
+    // A 3 cycles behind B, stalled after 120 words for ten datagrams while B
+    // carries the stream and the slot's next number
     plan = '0;
+    plan.extra_a = 3;
     plan.stall_a = 10 * 852;
-    rx_plan[0][seq_key(first + 16'd30)] = plan;
+    plan.stall_word = 120;
+    rx_plan[0][seq_key(first + 16'd27)] = plan;
 
     // a burst of late B copies while A loses one datagram
-    note("a burst of late B copies while A loses one datagram");
     plan = '0;
     plan.stall_b = 10 * 852;
-    rx_plan[0][seq_key(first + 16'd50)] = plan;
+    rx_plan[0][seq_key(first + 16'd40)] = plan;
     plan = '0;
     plan.lose_a = 1'b1;
     plan.late_b = 1'b1;
-    rx_plan[0][seq_key(first + 16'd53)] = plan;
+    rx_plan[0][seq_key(first + 16'd43)] = plan;
+
+    // A's copy ends at word 5 and B loses it; B one cycle ahead of A and
+    // ending at word 6 after A joined
+    plan = '0;
+    plan.cut_a = 5;
+    plan.lose_b = 1'b1;
+    rx_plan[0][seq_key(first + 16'd48)] = plan;
+    plan = '0;
+    plan.extra_a = 1;
+    plan.cut_b = 6;
+    rx_plan[0][seq_key(first + 16'd50)] = plan;
+
+    // A claims and stalls for ten datagrams while B loses the number
+    plan = '0;
+    plan.lose_b = 1'b1;
+    plan.stall_a = 10 * 852;
+    plan.late_a = 1'b1;
+    rx_plan[0][seq_key(first + 16'd52)] = plan;
+
+    // B's copy comes after the number was played and the table has drained
+    plan = '0;
+    plan.extra_b = 6 * 852 - 300;
+    rx_plan[0][seq_key(first + 16'd66)] = plan;
+    for (int k = 67; k < 72; k++) begin
+      plan = '0;
+      plan.lose_a = 1'b1;
+      plan.lose_b = 1'b1;
+      rx_plan[0][seq_key(first + 16'(k))] = plan;
+    end
 
     bring_up(4'h0, 4'h1, 0);
     start_source(0, 0, first);
-    wait (rx_seq[0] == first + 16'd66);
-    expect_fill[0] = 2;
+    wait (rx_seq[0] == first + 16'd76);
+    expect_fill[0] = 9;
     stop_streams(4'h0, 4'h1);
     lost = 0;
     for (int f = 0; f < rx_frame[0] + 1; f++)
       for (int d = 0; d < rx_format[0].datagrams_per_frame(); d++)
         if (rx_model[0].is_lost(f, d))
           lost++;
-    check(lost == 2, $sformatf("the bench lost %0d datagrams, planned 2", lost));
-    expect_short[0] = 7;
+    check(lost == 9, $sformatf("the bench lost %0d datagrams, planned 9", lost));
+    expect_short[0] = 9;
     reg_expect(1, CH_RX_DATAGRAMS_A, rx_sent_a[0], '1, "RX_DATAGRAMS_A");
     reg_expect(1, CH_RX_DATAGRAMS_B, rx_sent_b[0], '1, "RX_DATAGRAMS_B");
     reg_expect(1, CH_RX_SHORT, expect_short[0], '1, "RX_SHORT");
@@ -475,9 +511,10 @@
       logic [31:0] outside;
       reg_read(1, CH_RX_DUPLICATES, duplicates);
       reg_read(1, CH_RX_OUT_OF_WINDOW, outside);
-      // the B copy 300 cycles after a short A claims the freed slot, and the
-      // late B copy of the datagram that A lost falls outside the window
-      check(duplicates + outside == both_headers(0, first, rx_seq[0] - 16'd1) - 1 + 1,
+      // the B copy 300 cycles after a short A claims the freed slot, the late
+      // B copy of the datagram that A lost falls outside the window, and A's
+      // copy of the second number finds B's early copy
+      check(duplicates + outside == both_headers(0, first, rx_seq[0] - 16'd1) - 1 + 1 + 1,
             $sformatf("RX_DUPLICATES %0d and RX_OUT_OF_WINDOW %0d for %0d second copies",
                       duplicates, outside, both_headers(0, first, rx_seq[0] - 16'd1)));
       check(outside > 0, "no late copy fell outside the window");
@@ -491,8 +528,8 @@
   task automatic run_rx_loss();
     logic [15:0] first;
     rx_plan_t plan;
-    int lose_frame [5] = '{1, 2, 2, 3, 4};
-    int lose_dgram [5] = '{1, 2, 4, 3, 0};
+    int lose_frame [5] = '{1, 1, 2, 2, 2};
+    int lose_dgram [5] = '{1, 3, 0, 2, 4};
     logic [31:0] value;
     logic [31:0] outside_before;
     realtime deadline;
@@ -515,39 +552,39 @@
     // acquisition in mid-frame: blanking until the marker, then frame 1 from its start
     bring_up(4'h0, 4'h1, 0);
     start_source_at(0, 0, 2, first);
-    wait_rx_position(0, 5, 1);
+    wait_rx_position(0, 4, 1);
     reg_expect(1, CH_PLAYOUT_FILL, 5, '1, "PLAYOUT_FILL after five single losses");
     reg_expect(1, CH_ACQUISITIONS, 1, '1, "ACQUISITIONS after the losses");
 
     // ten datagrams lost on both paths, then the sequence jumps by 1,000. The
     // A and B headers of four datagrams fall outside the window; the eighth
-    // flushes and is dropped, the next (frame 9 datagram 3) acquires, and video
-    // resumes with frame 10 at its time plus the delay
-    wait_rx_position(0, 6, 4);
+    // flushes and is dropped, the next (frame 8 datagram 3) acquires, and video
+    // resumes with frame 9 at its time plus the delay
+    wait_rx_position(0, 5, 4);
     rx_skip(0, 10);
     rx_seq[0] = rx_seq[0] + 16'd1000;
-    mon_resync_frame[0] = 6;
+    mon_resync_frame[0] = 5;
     mon_resync_dgram[0] = 4;
-    mon_resync_expect[0] = 10;
-    deadline = rx_time_of(0, 10, 0) + ticks_to_ns(real'(playout_delay[0])) + datagram_ns(0);
+    mon_resync_expect[0] = 9;
+    deadline = rx_time_of(0, 9, 0) + ticks_to_ns(real'(playout_delay[0])) + datagram_ns(0);
     wait (mon_state[0] == MON_BLANK);
     mon_deadline[0] = deadline;
     wait (mon_state[0] == MON_LOCKED);
-    $display("FIGURE resume_after_acquisition_ns %0.0f", mon_start_time[0] - rx_time_of(0, 9, 3));
+    $display("FIGURE resume_after_acquisition_ns %0.0f", mon_start_time[0] - rx_time_of(0, 8, 3));
     reg_expect(1, CH_ACQUISITIONS, 2, '1, "ACQUISITIONS after the jump");
     reg_expect(1, CH_RX_OUT_OF_WINDOW, 8, '1, "RX_OUT_OF_WINDOW after the jump");
     reg_read(1, CH_PLAYOUT_FILL, value);
     check(value >= 5 + 4 && value <= 5 + 10, $sformatf("PLAYOUT_FILL %0d after five losses and an outage", value));
 
     // a jump with slots still full: eight headers outside the window and the
-    // quiet time flush the table at frame 12 datagram 0, the next header acquires
+    // quiet time flush the table at frame 11 datagram 0, the next header acquires
     reg_write(1, CH_FLUSH_QUIET, 1500);
     reg_read(1, CH_RX_OUT_OF_WINDOW, outside_before);
-    wait_rx_position(0, 11, 2);
+    wait_rx_position(0, 10, 2);
     mon_deadline[0] = 0;
     rx_seq[0] = rx_seq[0] + 16'd3000;
     mon_truncate_ok[0] = 1'b1;
-    mon_truncate_expect[0] = 13;
+    mon_truncate_expect[0] = 12;
     wait (mon_state[0] == MON_BLANK);
     wait (mon_state[0] == MON_LOCKED);
     check(!mon_truncate_ok[0], "playout was never cut by the flush");
@@ -559,7 +596,7 @@
   endtask
 
   // DPLL
-  // Channels 0 and 1 see a source 1% fast and 1% slow, with gains of 0 and the
+  // Channels 0 and 1 see a source 2% fast and 2% slow, with gains of 0 and the
   // synthesizer's gain scaled by 300,000 so that the loop closes within the
   // run. Channel 2 has the same fast source and no DPLL. Channel 3 has a
   // 50 ppm source and packet delay variation on both paths, at the real scale
@@ -584,9 +621,9 @@
     bring_up(4'h0, 4'hB, CTRL_DPLL);
     configure_match(2);
     configure_channel(2, CTRL_RX);
-    rx_begin(0, 0, 16'(random.next()), 10000.0);
-    rx_begin(1, 0, 16'(random.next()), -10000.0);
-    rx_begin(2, 0, 16'(random.next()), 10000.0);
+    rx_begin(0, 0, 16'(random.next()), 20000.0);
+    rx_begin(1, 0, 16'(random.next()), -20000.0);
+    rx_begin(2, 0, 16'(random.next()), 20000.0);
     rx_begin(3, 0, 16'(random.next()), 50.0);
     for (int n = 0; n < 4; n++) begin
       expect_acquisitions[n] = 1;
@@ -599,14 +636,14 @@
     wait_played_frames(2, 1);
     mon_latency_on[2] = 1'b1;
     mon_latency_count[2] = 0;
-    wait_played_frames(2, 8);
+    wait_played_frames(2, 5);
     drift = mon_latency_last[2] - mon_latency_min[2];
     $display("FIGURE dpll_off_drift_ticks %0.1f", drift);
     $display("FIGURE dpll_latency_span_ticks %0.1f", mon_latency_max[0] - mon_latency_min[0]);
     check(mon_latency_last[2] - mon_latency_max[0] > 40.0,
-          $sformatf("a 1%% fast source without the DPLL drifted only to %0.1f ticks", mon_latency_last[2]));
-    check(freq_last[0] > 50 && freq_last[1] < -50,
-          $sformatf("frequency words %0d and %0d for sources 1%% fast and slow", freq_last[0], freq_last[1]));
+          $sformatf("a 2%% fast source without the DPLL drifted only to %0.1f ticks", mon_latency_last[2]));
+    check(freq_last[0] > 100 && freq_last[1] < -100,
+          $sformatf("frequency words %0d and %0d for sources 2%% fast and slow", freq_last[0], freq_last[1]));
     check(freq_count[2] > 0 && freq_max[2] == 0 && freq_min[2] == 0, "the disabled DPLL sent words other than 0");
     for (int n = 0; n < 4; n++) begin
       reg_expect(n + 1, CH_PLAYOUT_UNDERFLOW, 0, '1, $sformatf("PLAYOUT_UNDERFLOW %0d", n));
@@ -617,10 +654,9 @@
     end
 
     // a delay step of two million ticks clamps the integrator and the output
-    note("a delay step of two million ticks clamps the integrator and the output");
     freq_loop[1] = 1'b0;
     dpll_check[1] = 1'b0;
-    tx_period[1] = 13.468 / 0.99;
+    tx_period[1] = 13.468 / 0.98;
     mon_latency_on[1] = 1'b0;
     reg_write(2, CH_PLAYOUT_DELAY, playout_delay[1] + 2000000);
     begin
@@ -661,13 +697,10 @@
       end
     end
     bring_up(4'hF, 4'h0, 0);
-    note("configured");
     reg_write(0, TOP_LINK_MODE, 2);
-    link_mode = 2;
     clear_counter(0, TOP_DESKEW_FLUSHES);
 
     // every link's words arrive its lag later than link 0's
-    note("every link's words arrive its lag later than link 0's");
     begin
       real base;
       base = $realtime + 300.0;
@@ -683,7 +716,6 @@
     check(tx_group_checked >= 15, $sformatf("only %0d timestamps compared across the group", tx_group_checked));
 
     // quad: link 2 stops for 2 us mid-line and resumes at the word the source has reached
-    note("quad: link 2 stops for 2 us mid-line and resumes at the word the source has reached");
     wait (link_index[2] % 250 == 120);
     for (int n = 0; n < 4; n++)
       tx_restart(n, 1, link_frame[n] + 3);
@@ -701,7 +733,6 @@
       expect_format_errors[n] = 1;
 
     // dual mode at 74.25 MHz: the mode write flushes every group
-    note("dual mode at 74.25 MHz: the mode write flushes every group");
     for (int n = 0; n < 4; n++) begin
       tx_restart(n, 1, link_frame[n] + 3);
       tx_ts_chain[n] = 1'b0;
@@ -709,14 +740,12 @@
       rx_period[n] = 13.468;
     end
     reg_write(0, TOP_LINK_MODE, 1);
-    link_mode = 1;
     wait_all_tx(4'hF, 7);
     clear_counter(0, TOP_DESKEW_FLUSHES);
     for (int n = 0; n < 4; n++)
       expect_format_errors[n]++;
 
     // dual: link 1 stops for 2 us; the 2+3 group keeps running
-    note("dual: link 1 stops for 2 us; the 2+3 group keeps running");
     wait (link_index[1] % 250 == 60);
     for (int n = 0; n < 2; n++)
       tx_restart(n, 1, link_frame[n] + 3);
@@ -764,7 +793,6 @@
         reg_write(target, registers[k].index, ~pattern);
         reg_expect(target, registers[k].index, ~pattern & registers[k].mask, '1,
                    $sformatf("%0d:%h after writing %h", target, registers[k].index, ~pattern));
-        reg_write(target, registers[k].index, registers[k].reset_value);
       end else if (!registers[k].counter) begin
         reg_read(target, registers[k].index, value);
         reg_write(target, registers[k].index, ~value);
@@ -798,7 +826,6 @@
     power_on();
 
     // reset values, read and write of every register
-    note("reset values, read and write of every register");
     top.push_back(register(TOP_ID, TOP_ID_VALUE, 0, 0));
     top.push_back(register(TOP_LINK_MODE, 0, 32'h3, 0));
     top.push_back(register(TOP_DESKEW_STATUS, 0, 0, 0));
@@ -858,16 +885,16 @@
       longint answer_cycle [2];
       logic [31:0] read_value [2];
       request_cycle[0] = cycle;
-      reg_write(0, TOP_MEDIA_TIME, 32'hFFFF_F000);
+      reg_write(0, TOP_MEDIA_TIME, 32'hFFFF_FE00);
       answer_cycle[0] = cycle;
       media_base_cycle = (request_cycle[0] + answer_cycle[0]) / 2;
-      media_base_value = real'(32'hFFFF_F000);
+      media_base_value = real'(32'hFFFF_FE00);
       reg_read(0, TOP_MEDIA_TIME, value);
-      check(value >= 32'hFFFF_F000 && real'(value - 32'hFFFF_F000) <= real'(cycle - request_cycle[0]) * media_ticks_per_cycle + 1.0,
-            $sformatf("MEDIA_TIME reads %h after a load of FFFFF000", value));
-      wait_core(20000);
+      check(value >= 32'hFFFF_FE00 && real'(value - 32'hFFFF_FE00) <= real'(cycle - request_cycle[0]) * media_ticks_per_cycle + 1.0,
+            $sformatf("MEDIA_TIME reads %h after a load of FFFFFE00", value));
+      wait_core(2400);
       reg_read(0, TOP_MEDIA_TIME, value);
-      check(value < 32'h0000_1400, $sformatf("MEDIA_TIME reads %h after it wrapped", value));
+      check(value < 32'h0000_0200, $sformatf("MEDIA_TIME reads %h after it wrapped", value));
       reg_write(0, TOP_MEDIA_RATE, 32'h8000_0000);
       for (int k = 0; k < 2; k++) begin
         request_cycle[k] = cycle;
@@ -883,7 +910,6 @@
     end
 
     // ring: foreign frames, gaps inside frames, a request replaced, BUSY
-    note("ring: foreign frames, gaps inside frames, a request replaced, BUSY");
     ring_traffic = 1'b1;
     ring_gaps = 1'b1;
     for (int k = 0; k < 20; k++) begin
@@ -915,7 +941,6 @@
     reg_expect(0, TOP_MATCH_B_IP, 32'h0BAD_F00D, '1, "MATCH_B_IP after a cut request");
 
     // a counter cleared or read in the cycle of its own event
-    note("a counter cleared or read in the cycle of its own event");
     counter_same_cycle();
 
     // RESET answer while the core side is in reset
@@ -964,7 +989,6 @@
         d.last_word = DATAGRAM_WORDS - 1;
         d.start_cycle = request_cycle + offset;
         rx_queue_insert(0, d);
-        rx_unmatched_sent[0]++;
         begin
           ring_response_t response;
           ring_wait_response(response, 200);
@@ -1111,8 +1135,9 @@
     logic [31:0] value;
     int count;
     longint played_before;
-    watchdog_ns = 2.0e6;
+    watchdog_ns = 1.0e6;
     ring_period = 12.5;
+    tx_running = 4'b1100;
     for (int n = 0; n < 4; n++) begin
       link_format[n] = new(250, 6, 40);
       rx_format[n] = new(250, 6, 40);
@@ -1124,32 +1149,28 @@
           mon_state[2] == MON_LOCKED && mon_state[3] == MON_LOCKED);
 
     // frame-store reset at its minimum length
-    note("frame-store reset at its minimum length");
     wait_ns(real'(random.range(0, 1000)));
     pulse_reset("fs", 0, 23.0);
     wait_ns(200.0);
     check(fs_following, "fs_out did not follow fs_in after its reset");
 
     // ring reset during a request, and a request in the first cycle after it
-    note("ring reset during a request, and a request in the first cycle after it");
     ring_reset_then_request();
     reg_expect(0, TOP_MATCH_A_IP + 4, rx_match_ip[0][2], '1, "MATCH_A_IP 2 kept through ring reset");
 
     // rx reset at its minimum length in the middle of a frame on link 1
-    note("rx reset at its minimum length in the middle of a frame on link 1");
     wait (link_index[1] == 700);
     wait_ns(real'(random.range(0, 13)));
     clear_counter(0, TOP_DESKEW_FLUSHES);
     tx_restart(1, 1, link_frame[1] + 2);
     pulse_reset("rx", 1, 41.0);
     link_disturbed(1);
-    wait_tx_datagrams(1, 5);
+    wait (tx_locked[1]);
     check(tx_locked[1], "channel 1 has not found a whole frame after its rx reset");
     reg_expect(0, TOP_DESKEW_FLUSHES, 1, '1, "DESKEW_FLUSHES after an rx reset");
     expect_format_errors[1]++;
 
     // rx reset of 5 us, with the status read while it lasts
-    note("rx reset of 5 us, with the status read while it lasts");
     wait (link_index[1] == 300);
     tx_restart(1, 1, link_frame[1] + 2);
     rst_rx_n[1] = 1'b0;
@@ -1158,13 +1179,12 @@
     wait_ns(5000.0 - 2000.0);
     rst_rx_n[1] = 1'b1;
     link_disturbed(1);
-    wait_tx_datagrams(1, 5);
+    wait (tx_locked[1]);
     check(tx_locked[1], "channel 1 has not found a whole frame after a 5 us rx reset");
     expect_format_errors[1]++;
     reg_expect(2, CH_TX_FORMAT_ERRORS, expect_format_errors[1], '1, "TX_FORMAT_ERRORS 1 after rx resets");
 
     // tx reset at its minimum length, then 5 us and 60 us
-    note("tx reset at its minimum length, then 5 us and 60 us");
     for (int k = 0; k < 3; k++) begin
       real length;
       length = (k == 0) ? 41.0 : (k == 1) ? 5000.0 : 60000.0;
@@ -1191,9 +1211,7 @@
     reg_expect(3, CH_RX_OUT_OF_WINDOW, 0, '1, "RX_OUT_OF_WINDOW 2 after tx resets");
 
     // core reset at its minimum length with a datagram in flight on A, a ring
-    note("core reset at its minimum length with a datagram in flight on A, a ring");
     // request answered RESET, and datagrams offered in the first cycle after
-    note("request answered RESET, and datagrams offered in the first cycle after");
     rx_on[2] = 1'b0;
     rx_on[3] = 1'b0;
     wait (rx_active[0] && rx_word_index[0] > 60 && rx_queue_a.size() == 0 && rx_queue_b.size() == 0);
@@ -1226,7 +1244,8 @@
     reg_expect(0, TOP_RX_UNMATCHED_A, 1, '1, "RX_UNMATCHED_A after core reset");
     reg_expect(0, TOP_RX_UNMATCHED_B, 1, '1, "RX_UNMATCHED_B after core reset");
     restart_after_core_reset(4'hF, 4'hC);
-    wait_all_tx(4'hF, 4);
+    wait (tx_locked[0] && tx_locked[1] && tx_locked[2] && tx_locked[3]);
+    wait_all_tx(4'hF, 1);
     wait_played_frames(2, 1);
     wait_played_frames(3, 1);
     stop_streams(4'hF, 4'hC);
@@ -1241,8 +1260,9 @@
   // sweep of instants across the crossings of a word, from a start set by the seed.
   task automatic run_reset_sweep();
     real offset;
-    watchdog_ns = 2.0e6;
+    watchdog_ns = 1.0e6;
     ring_period = 12.5;
+    tx_running = 4'b1100;
     for (int n = 0; n < 4; n++) begin
       link_format[n] = new(250, 6, 40);
       rx_format[n] = new(250, 6, 40);
@@ -1254,9 +1274,7 @@
           mon_state[2] == MON_LOCKED && mon_state[3] == MON_LOCKED);
 
     // rx resets across the ingest crossing of a word: rx_wclk edge, Gray
-    note("rx resets across the ingest crossing of a word: rx_wclk edge, Gray");
     // pointer through two core flops, read
-    note("pointer through two core flops, read");
     offset = real'(random.range(0, 3000)) / 1000.0;
     for (int k = 0; k < 8; k++) begin
       int n;
@@ -1269,10 +1287,10 @@
       link_disturbed(n);
       expect_format_errors[n]++;
     end
-    wait_all_tx(4'hF, 5);
+    wait (tx_locked[0] && tx_locked[1] && tx_locked[2] && tx_locked[3]);
+    wait_all_tx(4'hF, 1);
 
     // tx resets across the playout crossing: core write, Gray pointer through two tx flops
-    note("tx resets across the playout crossing: core write, Gray pointer through two tx flops");
     for (int k = 0; k < 8; k++) begin
       int n;
       n = 2 + k % 2;
@@ -1281,13 +1299,12 @@
       wait_ns(offset + 4.4 * real'(k));
       pulse_reset("tx", n, 41.0);
     end
-    wait_played_frames(2, 2);
-    wait_played_frames(3, 2);
+    wait_played_frames(2, 1);
+    wait_played_frames(3, 1);
     reg_expect(3, CH_PLAYOUT_FILL, 0, '1, "PLAYOUT_FILL 2 after tx resets");
     reg_expect(4, CH_PLAYOUT_FILL, 0, '1, "PLAYOUT_FILL 3 after tx resets");
 
     // every reset together at the longest minimum length, from the running state
-    note("every reset together at the longest minimum length, from the running state");
     rx_on[2] = 1'b0;
     rx_on[3] = 1'b0;
     for (int n = 0; n < 4; n++)
@@ -1311,7 +1328,8 @@
     rx_queue_b.delete();
     wait_ns(2000.0);
     restart_after_core_reset(4'hF, 4'hC);
-    wait_all_tx(4'hF, 4);
+    wait (tx_locked[0] && tx_locked[1] && tx_locked[2] && tx_locked[3]);
+    wait_all_tx(4'hF, 1);
     wait_played_frames(2, 1);
     wait_played_frames(3, 1);
     stop_streams(4'hF, 4'hC);

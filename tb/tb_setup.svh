@@ -2,15 +2,12 @@
   bit          media_valid = 0;
   int          dpll_gain [4] = '{default: 0};
   int          chan_ctrl [4] = '{default: 0};
-  int          link_mode = 0;
   int          expect_acquisitions [4] = '{default: 0};
   int          expect_duplicates [4] = '{default: 0};
   int          expect_short [4] = '{default: 0};
   int          expect_out_of_window [4] = '{default: 0};
   int          expect_fill [4] = '{default: 0};
   int          expect_format_errors [4] = '{default: 0};
-  int          expect_flushes = 0;
-  realtime     core_release_time = 0.0;
 
   bit          underflow_cleared [4] = '{default: 0};
 
@@ -155,7 +152,6 @@
   // media_time counts from zero once the top's core logic leaves reset
   task automatic core_released();
     rst_core_n = 1'b1;
-    core_release_time = $realtime;
     @(posedge core_clk);
     media_base_cycle = cycle + 3;
     media_base_value = 0.0;
