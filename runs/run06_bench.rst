@@ -61,3 +61,9 @@ and ``registers`` pass, and the workload run prints ``FIGURE tx_load_pct 83.58``
 race at ``pkt_tx_ready``, ``rx_loss`` on blanking at frame 1 word 1100 after the sequence jump, and
 ``rx_copies``, which passed at 6a35064, now fails on blanking at frame 10 word 2201; the causes of the last two
 are not yet traced. All three stand in ``signoff/pending``.
+
+State at commit 9fba8a8: the bench now drives ``pkt_tx_ready`` from a static process, so ``tx_stall`` passes.
+Eight of the ten runs pass, in 20.7 s together. ``rx_copies`` and ``rx_loss`` fail on one RTL miss (F5): when a
+datagram is lost, the 20-bit word that starts in its fill and ends in the next received datagram is sent as the
+blanking word, where the interface's Playout section gives it that datagram's bits (``rx_loss``, frame 1 word
+1100 at 84,252 ns). It stands in ``signoff/pending`` and is the next RTL fix.
