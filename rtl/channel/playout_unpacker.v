@@ -40,7 +40,6 @@ module playout_unpacker (
   reg        have_word;                // bit_count is 20 or more
   reg        bits_audible;
   reg [2:0]  bits_slot;
-  reg        poison;                   // next word carries bits of a lost datagram
   reg        datagram_open;            // words of the loaded datagram still queued
   reg        marker_tail;              // the marker datagram's last word is loaded
   reg        discarding;
@@ -85,7 +84,7 @@ module playout_unpacker (
   wire blank_write  = blank_enable & tx_running & ~fifo_full & ~played_write;
 
   assign fifo_write = played_write | blank_write;
-  assign fifo_data  = (audible_word & ~poison) ? bits[82:63] : BLANKING;
+  assign fifo_data  = audible_word ? bits[82:63] : BLANKING;
 
   // A lost datagram spans 550 words, or 551 when 12 or more bits of the word
   // in progress came before it, and moves the bit phase on by 8.
@@ -118,7 +117,6 @@ module playout_unpacker (
       have_word     <= 1'b0;
       bits_audible  <= 1'b0;
       bits_slot     <= 3'd0;
-      poison        <= 1'b0;
       datagram_open <= 1'b0;
       marker_tail   <= 1'b0;
       discarding    <= 1'b0;
@@ -127,19 +125,16 @@ module playout_unpacker (
       bits          <= 83'd0;
       bit_count     <= 7'd0;
       have_word     <= 1'b0;
-      poison        <= 1'b0;
       datagram_open <= 1'b0;
       marker_tail   <= 1'b0;
       discarding    <= 1'b0;
     end else if (skip_active) begin
       bits      <= 83'd0;
       bit_count <= skip_ends ? 7'd0 : {2'd0, fill_phase};
-      poison    <= ~skip_ends & (fill_phase != 5'd0);
     end else if (frame_end) begin
       bits          <= 83'd0;
       bit_count     <= 7'd0;
       have_word     <= 1'b0;
-      poison        <= 1'b0;
       marker_tail   <= 1'b0;
       discarding    <= word_step & datagram_open;
       cut_slot      <= bits_slot;
@@ -148,15 +143,12 @@ module playout_unpacker (
       bits      <= {bits[62:0], 20'd0};
       bit_count <= bit_count - 7'd20;
       have_word <= (bit_count >= 7'd40);
-      poison    <= 1'b0;
     end else if (fill_step & fill_last) begin
       bits      <= 83'd0;
       bit_count <= fill_marker ? 7'd0 : {2'd0, fill_phase};
-      poison    <= ~fill_marker & (fill_phase != 5'd0);
     end else if (marker_end) begin
       bits        <= 83'd0;
       bit_count   <= 7'd0;
-      poison      <= 1'b0;
       marker_tail <= 1'b0;
     end else if (load_word) begin
       bits          <= loaded_bits;
@@ -169,7 +161,6 @@ module playout_unpacker (
     end else if (start_fill | start_skip) begin
       bits      <= 83'd0;
       bit_count <= 7'd0;
-      poison    <= 1'b0;
     end else if ((discard_word & entry_last) | discard_done) begin
       discarding <= 1'b0;
     end
