@@ -21,7 +21,15 @@ settings and scripts live in ``flow/``:
    * - ``flow/sdi_channel/scan.tcl``
      - chain stitching after the rough placement
    * - ``flow/sdi_channel/clock.tcl``
-     - constraints with the built tree, and repair
+     - SRAM and test clock pins taken off ``core_clk`` ahead of the tree
+   * - ``flow/sdi_channel/clock_repair.tcl``
+     - those pins hung on the built tree, constraints again, setup repair
+   * - ``flow/sdi_channel/hold.tcl``
+     - SRAM delay cells and hold repair
+   * - ``flow/sdi_channel/route.tcl``
+     - clock layers and routing capacity
+   * - ``flow/sdi_channel/detail_place.tcl``
+     - removal of the placement fences and the column waypoints, ahead of legalization
    * - ``flow/lib/``
      - procedures and settings shared with the top level, and the checks
    * - ``flow/check_floorplan.tcl``
@@ -30,19 +38,22 @@ settings and scripts live in ``flow/``:
 Running it
 ----------
 
-``make synth``, ``floorplan``, ``gplace``, ``place``, ``cts``, ``route`` and
-``final`` each run the flow up to that stage in ``build/sdi_channel``. A
-database is written after every step. ``make ci-place`` runs to global
-placement and then the checks below. ``make place-paths`` lists the worst
-setup paths of the placed partition by unit, and ``make place-picture`` draws
-it.
+``make synth``, ``floorplan``, ``gplace``, ``place``, ``cts``, ``hold``,
+``grt``, ``route`` and ``final`` each run the flow up to that stage in
+``build/sdi_channel``. A database is written after every step. ``make
+ci-place`` runs to global placement and then the checks below. ``make
+place-paths`` lists the worst setup paths of the placed partition by unit,
+``make place-picture`` draws it, ``make clock-report`` gives insertion and skew
+of every clock in both modes at both corners, and ``make congestion-picture``
+draws the global router's overflow. ``make views`` writes the hand-off views.
 
 Every stage has a stamp in ``build/sdi_channel/stamps`` that holds a hash of
 its inputs: the stamp of the stage before, the tool versions, the stage's own
 scripts and the part of ``config.mk`` up to the next stage's section. A stamp
 is rewritten only when the hash changes, so a build folder that comes back
 under a fresh checkout is not rebuilt. ORFS's own ``do-`` targets run each
-step, since its rules would follow file dates.
+step, since its rules would follow file dates. The views' stamp hashes the
+database they are written from.
 
 Synthesis
 ---------
@@ -63,14 +74,12 @@ tables. Sign-off reads the kit's views.
 Floorplan
 ---------
 
-The die is 1230 um wide: the SRAM column with its margin on the west and a
-435 um strip east of it for the vertical traffic. At the plan's 1030 um the
-synthesized cells would need a partition 2.82 mm tall and a top die of
-1.37:1, so the width follows the channel's real size and keeps the die near
-2:1. Its height is set from the area of the scan netlist. Placement
-buffers, the tree and repair add 15 to 20% to that area on this kit, so the
-floorplan aims at 53 / 1.18 = 45% of the core less the SRAMs and their halos,
-which ends near the 53% target once routed.
+The die is 1230 um wide: the 784.5 um SRAM column with its halo on the west and
+a 435 um strip east of it for the vertical traffic. Four partitions and three
+40 um channels then keep the die near 2:1. The height is set from the area of
+the scan netlist. Placement buffers, the tree and repair add 15 to 20% to that
+area on this kit, so the floorplan aims at 53 / 1.18 = 45% of the core less
+the SRAMs and their halos, which ends near the 53% target once routed.
 
 The five SRAMs form one column against the west edge, found by their wrapper
 names (``u_bank0`` to ``u_bank3`` and ``u_staging``). From south to north:
@@ -84,6 +93,29 @@ counter and DPLL need at the planned utilization.
 
 The SDI ports, ``rx_wclk``, ``tx_wclk``, ``rst_rx_n`` and ``rst_tx_n`` are
 placed on the south edge and every other pin on the north edge, on Metal4.
+``core_clk`` enters above the registers' centre of mass, but no further west
+than 15 um past the SRAM column, so that the clock trunk runs down the east
+strip.
+
+No vertical routing layer crosses an SRAM (Metal1 to Metal4 are blocked and
+Metal5 runs horizontally), and each channel opens only to the east. A net
+whose pins all lie west of the column's edge but on both sides of an SRAM must
+leave its own bounding box to get around, which the global router does not
+do. Placed freely, 579 such nets came from the jitter buffer's logic and the
+RX inputs, and global routing overflowed over every SRAM. Global placement
+therefore runs with exclusive fences (``flow/lib/fence.tcl``):
+
+- each channel holds only the cells of its two SRAM wrappers,
+- the south band holds only the SDI front and back end, DPLL, played-word
+  counter, clock muxes and tx reset synchronizer,
+- the playout, playout FIFO and the jitter buffer's own logic stand in the
+  east strip from the south band up to the height their area needs at 45%.
+
+The fences are removed ahead of the first legalization, so buffers added later
+go wherever the repair puts them. With the fences, 15 nets are left that must
+pass the column on the west. The timing-driven passes of global placement
+stopped in the resizer (RSZ-2008) with the fences, so placement runs without
+them and timing is repaired after placement and after the tree.
 
 Supply grid
 -----------
@@ -112,6 +144,84 @@ latch (``sg13g2_dllrq_1``, clocked by the register before it) stands at every
 change of tree, and no chain ends on the first stage of a synchronizer. The
 full global placement then places the chains with everything else. The chain
 order is written to ``scan_chains.txt`` beside the databases.
+
+Clock tree
+----------
+
+``core_clk`` has one tree from its pin, ``rx_wclk`` and ``tx_wclk`` one each
+from the output of their root muxes. Leaves take eight sinks at most, since
+the kit's fanout limit of 8 binds the tree too, and the trunk has repeaters
+every 300 um, which gave the least insertion and skew between 100 and 500 um.
+Clock nets are routed on Metal4 and Metal5 only, and the flow estimates them
+with those layers' resistance (``flow/lib/parasitics.tcl``). The platform's
+clock figure is close to Metal2's and made the tree look 0.2 ns slower.
+
+Two kinds of clock pin are kept away from the tree builder
+(``clock.tcl``) and joined to the built tree afterwards
+(``clock_repair.tcl``, ``flow/lib/clock_hang.tcl``):
+
+- SRAM ``A_CLK`` pins. The builder would give them a macro tree of their own,
+  balanced against the registers only roughly. Each is hung on the latest
+  register tree net that still reaches it ahead of every input register of
+  its macro, which the step checks once all pins are hung. An early
+  ``A_CLK`` takes hold margin from the data pins and gives it to the read
+  path.
+- The test inputs of the two root muxes. On ``core_clk`` they made the whole
+  register tree wait for the word clock trees. Each is hung where the tree's
+  arrival plus the word clock tree's own depth comes closest to the mean
+  ``core_clk`` register arrival. For ``rx_wclk`` no net within 800 um of its
+  mux arrives that early, so in shift its registers run about 0.5 ns behind.
+
+No pin is hung on a net that only a wire across an SRAM would reach. The
+hanging is written to ``clock_hang.rpt`` in the reports. Then the flow SDC is
+read again with ``clock_tree_built`` set, so that the port budgets follow the
+tree, and setup is repaired at both corners. Hold is left to the next stage.
+
+Hold
+----
+
+Hold is repaired in a stage of its own (``make hold``, ``hold.tcl``), on the
+database of the tree. The script first puts two delay cells
+(``sg13g2_dlygate4sd3_1``) ahead of every ``A_DIN`` and ``A_ADDR`` pin and
+one ahead of ``A_MEN``, ``A_WEN`` and ``A_REN``, 745 cells in all, and then
+runs ``repair_timing -hold`` at both corners with a margin of 50 ps on the
+flow SDC, where ``scan_en`` and ``test_mode`` are free. The shift paths and
+the paths between trees under ``scan_clk`` are therefore repaired together
+with the functional ones. ``hold_buffers.rpt`` classes every hold buffer by
+the worst hold path through it (``flow/lib/hold_report.tcl``): macro, port,
+scan, crossing (between two trees) or local.
+
+Routing
+-------
+
+Global routing is a stage of its own (``make grt``) and is judged before
+detailed routing starts. ``route.tcl`` keeps clock nets on Metal4 and Metal5
+and sets the routing capacity. The floorplan's adjustments (0.65 on Metal2,
+0.5 on Metal3, 0.15 above) overflowed where the channels open to the east
+strip, so global routing runs with 0.45 on Metal2, 0.35 on Metal3, 0.1 on
+Metal4 and 0.05 on Metal5, and with no adjustment on Metal3 over each channel
+and for 150 um beyond its mouth. A region adjustment on Metal5 multiplied that
+layer's capacity in the router's own resource report, so there is none. A
+signal net whose pins all lie west of the column but on both sides of an SRAM
+gets a buffer 20 um east of the column in the placement stage
+(``flow/lib/waypoints.tcl``), so that its route may go round. When global
+routing fails, ``make congestion-picture`` draws the overflowing gcells over
+the placement.
+
+Filler is ``sg13g2_fill_1`` and ``sg13g2_fill_2`` only, since decap cells
+placed after routing break spacing to the wires.
+
+Hand-off views
+--------------
+
+``make views`` writes ``build/sdi_channel/views/sdi_channel.lef`` and one
+Liberty view a corner (``sdi_channel_slow.lib``, ``_fast.lib``, ``_typ.lib``),
+from the final database once it exists and from the placed one before. Each
+view is written in a session with only its corner loaded, from the func SDC
+without ``set_driving_cell`` (see the constraints notes). The abstract has the
+pins, obstructions over every layer that the partition uses, and the supply
+pins on the TopMetal1 straps. The files are written aside and moved in place
+with the LEF last, since the top takes the views as soon as the LEF exists.
 
 Checks in CI
 ------------

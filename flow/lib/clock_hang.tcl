@@ -74,14 +74,16 @@ proc clock_pin_xy {iterm} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# The pin of a net nearest to a point, as {distance_um pin_name}. A new load
-# there sees about that pin's arrival.
+# The pin of a net nearest to a point, as {distance_um pin_name}, leaving out
+# pins that only a wire across an SRAM would reach. A new load there sees
+# about that pin's arrival.
 proc clock_net_nearest {net x y} {
   set best ""
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   foreach iterm [$net getITerms] {
     lassign [clock_pin_xy $iterm] px py
     set d [expr {(abs($px - $x) + abs($py - $y)) / double($dbu)}]
+    if {[clock_crosses_macro $x $y $px $py]} continue
     if {$best eq "" || $d < [lindex $best 0]} {
       set best [list $d [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
     }
@@ -92,6 +94,26 @@ proc clock_net_nearest {net x y} {
     if {$best eq "" || $d < [lindex $best 0]} { set best [list $d [$bterm getName]] }
   }
   return $best
+}
+
+# Whether a wire from one point to another would have to cross a macro, seen
+# as a vertical run at the more western of the two x positions. No vertical
+# layer crosses the SRAMs.
+proc clock_crosses_macro {x1 y1 x2 y2} {
+  if {![info exists ::clock_macro_boxes]} {
+    set ::clock_macro_boxes {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[[$inst getMaster] isBlock]} { lappend ::clock_macro_boxes [$inst getBBox] }
+    }
+  }
+  set margin [[ord::get_db_block] getDbUnitsPerMicron]
+  set low [expr {min($y1, $y2)}]
+  set high [expr {max($y1, $y2)}]
+  set west [expr {min($x1, $x2)}]
+  foreach box $::clock_macro_boxes {
+    if {$west < [$box xMax] && $low < [$box yMax] - $margin && $high > [$box yMin] + $margin} { return 1 }
+  }
+  return 0
 }
 
 proc clock_loads {net} {
@@ -117,7 +139,7 @@ proc clock_hang {inst_name pin_name nets target rule margin max_fanout {exclude 
       lassign $entry net driver
       if {[clock_loads $net] >= $max_fanout || [$net getName] in $exclude} continue
       lassign [clock_net_nearest $net $x $y] distance nearest
-      if {$distance > $reach} continue
+      if {$distance eq "" || $distance > $reach} continue
       set arrival [clock_pin_arrival $nearest]
       if {$rule eq "before"} {
         if {$arrival > $target - $margin} continue

@@ -17,15 +17,15 @@ read_db $::env(DB)
 
 # CONSTRAINTS AND WIRES
 # A routed block is timed on its extracted wires with its tree propagated, and
-# the port budgets then count from the tree's mean arrival. A placed block has
-# estimated wires and ideal clocks.
+# the port budgets then count from the tree's mean arrival. The SPEF is read
+# again after the SDC, because a load set after it is timed wrongly until
+# then. A placed block has estimated wires and ideal clocks.
 source $platform/setRC.tcl
 if {$::env(ROUTED)} {
+  read_spef $::env(SPEF)
   set ::clock_tree_built 1
   read_sdc $::env(SDC)
-  set_propagated_clock [all_clocks]
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  read_spef $::env(SPEF)
 } else {
   read_sdc $::env(SDC)
   estimate_parasitics -placement

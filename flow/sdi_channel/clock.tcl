@@ -1,5 +1,4 @@
 source $::env(PROJECT_DIR)/flow/lib/clock_hang.tcl
-source $::env(PROJECT_DIR)/flow/sdi_channel/fence_guard.tcl
 set ::clock_unhooked {}
 
 # SRAM CLOCK PINS

@@ -56,9 +56,14 @@ export SCAN_CHAINS = 8
 
 # PLACEMENT
 export PLACE_DENSITY = 0.60
+
+# The timing-driven passes stop in the resizer (RSZ-2008, no wire step for
+# the jitter buffer's bank select) once the jitter buffer is fenced east of
+# the SRAM column. Timing is repaired after placement and after the tree.
+export GPL_TIMING_DRIVEN = 0
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT)/flow/sdi_channel/scan.tcl
 export PRE_IO_PLACEMENT_TCL = $(PROJECT)/flow/sdi_channel/pins.tcl
-export PRE_DETAIL_PLACE_TCL = $(PROJECT)/flow/sdi_channel/fence_guard.tcl
+export PRE_DETAIL_PLACE_TCL = $(PROJECT)/flow/sdi_channel/detail_place.tcl
 export IO_PLACER_H = Metal3
 export IO_PLACER_V = Metal4
 

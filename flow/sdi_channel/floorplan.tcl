@@ -157,5 +157,24 @@ foreach {name lower upper} {channel_south bank3 bank2 channel_north bank1 bank0}
 set south_top [expr {double([[[dict get $srams bank3] getBBox] yMin]) / $dbu}]
 set south_box [list $margin_x $margin_y [expr {$die_width - $margin_x}] $south_top]
 set cells [fence_create south_band [list $south_box] \
-  {^(u_sdi_rx_front|u_sdi_tx_back|u_playout|u_played_counter|u_dpll|u_rx_clock_mux|u_tx_clock_mux|u_rx_reset_sync|u_tx_reset_sync)[./_]}]
+  {^(u_sdi_rx_front|u_sdi_tx_back|u_played_counter|u_dpll|u_rx_clock_mux|u_tx_clock_mux|u_tx_reset_sync)[./]}]
 puts [format "floorplan: south band up to %.2f um, %d cells" $south_top $cells]
+
+# The playout path and the jitter buffer's own logic read and write all four
+# banks, so they stand east of the column between the two channel mouths.
+# Anywhere west of it, their wires to the south band and the slot table would
+# have to leave their own bounding box to pass the column.
+set east_pattern {^(u_playout|u_playout_fifo|u_jitter_buffer)[./]}
+set east_area 0.0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[regexp {^u_jitter_buffer/u_bank} $name] || ![regexp $east_pattern $name]} continue
+  set m [$inst getMaster]
+  set east_area [expr {$east_area + double([$m getWidth]) * [$m getHeight] / $dbu / $dbu}]
+}
+set east_x [expr {$x + $sram_width + $halo}]
+set east_width [expr {$die_width - $margin_x - $east_x}]
+set east_top [expr {$south_top + ceil($east_area / $placed_utilization / $east_width / $row_height) * $row_height}]
+set east_box [list $east_x $south_top [expr {$die_width - $margin_x}] $east_top]
+set cells [fence_create east_strip [list $east_box] "(?!^u_jitter_buffer/u_bank)$east_pattern"]
+puts [format "floorplan: east strip from %.2f to %.2f um, %d cells" $south_top $east_top $cells]

@@ -3,7 +3,6 @@ load_design 4_1_cts.odb 4_cts.sdc
 source $::env(PROJECT_DIR)/flow/lib/clock_hang.tcl
 source $::env(PROJECT_DIR)/flow/lib/hold_report.tcl
 source $::env(PROJECT_DIR)/flow/lib/timing_summary.tcl
-source $::env(PROJECT_DIR)/flow/sdi_channel/fence_guard.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
 report_worst_slack -min

@@ -1,2 +1,0 @@
-source $::env(PROJECT_DIR)/flow/lib/fence.tcl
-fence_guard_placement
