@@ -67,3 +67,29 @@ Eight of the ten runs pass, in 20.7 s together. ``rx_copies`` and ``rx_loss`` fa
 datagram is lost, the 20-bit word that starts in its fill and ends in the next received datagram is sent as the
 blanking word, where the interface's Playout section gives it that datagram's bits (``rx_loss``, frame 1 word
 1100 at 84,252 ns). It stands in ``signoff/pending`` and is the next RTL fix.
+
+State at commit 790642c: the word that starts in a lost datagram's fill and ends in the next received datagram
+was sent as the blanking word, because the unpacker marked it with a flag at the end of every fill or silent
+release that left a nonzero bit phase. The interface's Playout section gives that word the next datagram's bits
+in its low part, with its other bits free. The flag is removed from ``playout_unpacker.v``, so the word is
+taken from the bit buffer, which already holds the next datagram's bits below zeros for the lost part.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - before (9fba8a8)
+     - after (790642c)
+   * - rx_loss
+     - fails, frame 1 word 1100: 10200 against 25217 (mask 0000f)
+     - passes
+   * - rx_copies
+     - fails, frame 8 word 2201
+     - passes
+   * - all ten runs, channel and gateway configurations
+     - eight pass
+     - ten pass (15 of 15 and 24 of 24 bench items)
+
+The free high bits of that one word are the fill's zeros, so where the leftover phase is 10 bits or more its
+luma half is 000h, a value that active video never carries. The interface allows it; a downstream receiver
+that checks for reserved values would flag that word. This is listed as a weakness in the README.

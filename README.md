@@ -15,8 +15,8 @@ north strip. The placed partition is in `runs/pictures/sdi_channel_placed.png`.
 
 The design is **not signed off**. Both levels are at full size and placed at 115 MHz with slow-corner setup
 within the target. The partition's clock tree and hold repair have run; routing, GDS and the full `signoff
-run` at both levels have not. The top-level bench builds and runs under `signoff`; eight of its ten runs pass;
-rx_copies and rx_loss fail on one RTL miss at a lost datagram's last word (run06). Each open item stands in `signoff/pending` with its reason. RTL is not frozen.
+run` at both levels have not. The top-level bench builds and runs under `signoff`, and all ten runs pass at both levels
+(run06, after the RTL fix F5). Each open item stands in `signoff/pending` with its reason. RTL is not frozen.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
