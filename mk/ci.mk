@@ -2,14 +2,14 @@
 # The function checks and the partition's placement run side by side; each
 # step leaves a verdict file, and the summary fails if any step failed.
 CI_DIR := build/ci
-CI_STEPS := gateway-function channel-function channel-place channel-early gateway-early
+CI_STEPS := gateway-function channel-function channel-place channel-early gateway-early own-check-tests
 
 .PHONY: ci $(addprefix ci-step-,$(CI_STEPS))
 
 ci:
 	@rm -rf $(CI_DIR)
 	@mkdir -p $(CI_DIR)
-	-@$(MAKE) --no-print-directory -j 3 $(addprefix ci-step-,$(CI_STEPS))
+	-@$(MAKE) --no-print-directory -j 4 $(addprefix ci-step-,$(CI_STEPS))
 	@pass=0; fail=0; \
 	for step in $(CI_STEPS); do \
 	  if [ "$$(cat $(CI_DIR)/$$step.rc 2>/dev/null)" = 0 ]; then pass=$$((pass + 1)); echo "PASS $$step"; \
@@ -26,13 +26,13 @@ define ci_run
 endef
 
 # make's call splits its arguments at commas, so the check list is a variable.
-CI_FUNCTION_CHECKS := lock,design,bench,mutants
+CI_FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 
 ci-step-gateway-function:
-	$(call ci_run,gateway-function,signoff run signoff/sdi_gateway.toml -j 4 --only $(CI_FUNCTION_CHECKS) --out $(CI_DIR)/gateway_function)
+	$(call ci_run,gateway-function,signoff run signoff/sdi_gateway.toml -j 5 --only $(CI_FUNCTION_CHECKS) --out $(CI_DIR)/gateway_function)
 
-ci-step-channel-function: ci-step-gateway-function
-	$(call ci_run,channel-function,signoff run signoff/sdi_channel.toml -j 4 --only $(CI_FUNCTION_CHECKS) --out $(CI_DIR)/channel_function)
+ci-step-channel-function:
+	$(call ci_run,channel-function,signoff run signoff/sdi_channel.toml -j 5 --only $(CI_FUNCTION_CHECKS) --out $(CI_DIR)/channel_function)
 
 ci-step-channel-place:
 	$(call ci_run,channel-place,$(MAKE) --no-print-directory DESIGN=sdi_channel ci-place)
@@ -42,3 +42,6 @@ ci-step-channel-early: ci-step-channel-place
 
 ci-step-gateway-early:
 	$(call ci_run,gateway-early,$(MAKE) --no-print-directory DESIGN=sdi_gateway ci-early-top)
+
+ci-step-own-check-tests:
+	$(call ci_run,own-check-tests,$(MAKE) --no-print-directory own-check-tests)

@@ -260,14 +260,27 @@ package sdi_model_pkg;
     logic [19:0] mask;   // bits that must match
   } expected_word_t;
 
+  // A frame ends when FRAME_WORDS words have been played or at the end of its
+  // marker datagram, so a FRAME_WORDS above the frame's length plays the words
+  // of the zero tail that complete inside the marker datagram. A FRAME_WORDS
+  // below the frame's length, and a lost marker datagram with a longer one,
+  // are not modelled.
   class playout_model;
     sdi_format format;
     int unsigned seed;
     bit lost[int];       // key: frame * 256 + datagram
+    int frame_length;    // words played per frame
 
     function new(sdi_format format, int unsigned seed);
       this.format = format;
       this.seed = seed;
+      this.frame_length = format.frame_words();
+    endfunction
+
+    function void set_frame_words(int words);
+      longint whole;
+      whole = longint'(format.datagrams_per_frame()) * PAYLOAD_BITS / 20;
+      frame_length = (longint'(words) < whole) ? words : int'(whole);
     endfunction
 
     function void mark_lost(int frame, int datagram);
@@ -289,7 +302,7 @@ package sdi_model_pkg;
       last_bit = first_bit + 19;
       first_datagram = int'(first_bit / PAYLOAD_BITS);
       last_datagram = int'(last_bit / PAYLOAD_BITS);
-      result.value = format.word(seed, frame, index);
+      result.value = (index < format.frame_words()) ? format.word(seed, frame, index) : 20'h00000;
       result.mask = 20'hFFFFF;
       if (is_lost(frame, last_datagram)) begin
         result.value = BLANK_WORD;
@@ -300,6 +313,26 @@ package sdi_model_pkg;
       return result;
     endfunction
   endclass
+
+  // DPLL FILTER
+  // One update: the phase error saturated to 20 bits, each term shifted left
+  // by its gain and saturated to 24 bits, the integrator and the output
+  // clamped to 100 ppm.
+  function automatic longint saturate(longint value, longint low, longint high);
+    return (value < low) ? low : (value > high) ? high : value;
+  endfunction
+
+  function automatic void dpll_update(input longint error, input int kp, input int ki,
+                                      inout longint integrator, output longint word);
+    longint limited;
+    longint proportional;
+    longint integral;
+    limited = saturate(error, -64'sd524288, 64'sd524287);
+    proportional = saturate(limited * (64'sd1 << kp), -64'sd8388608, 64'sd8388607);
+    integral = saturate(limited * (64'sd1 << ki), -64'sd8388608, 64'sd8388607);
+    integrator = saturate(integrator + integral, -FREQ_LIMIT, FREQ_LIMIT);
+    word = saturate(proportional + integrator, -FREQ_LIMIT, FREQ_LIMIT);
+  endfunction
 
   // REFERENCE FRAMING CHECK
   // Packs a whole frame of the given format through the bit-level rule and

@@ -78,3 +78,4 @@ Each run that decided something has a record below. Figures are at the slow corn
    run04_top_place
    run05_channel_tree_hold
    run06_bench
+   run08_coverage_mutants

@@ -56,3 +56,51 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement; scan_in is declared in the RTL but drives nothing there"
+
+# COVERAGE
+[[coverage.exclude]]
+module = "playout_unpacker"
+text = ["bit_count <= fill_marker ? 7'd0"]
+reason = "fill_marker is loaded only from an audible fill entry, which playout queues for a paced fill of an empty slot with the marker bit at 0, so it is 0 whenever a fill ends"
+
+# LOCKUP LATCHES
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock tree to another; they hold the last bit for half a scan_clk cycle"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_played_counter.played_binary[31]", "u_played_counter.played_gray", "u_played_counter.underflow_binary[3]", "u_played_counter.underflow_gray", "u_playout_fifo.read_binary[4]", "u_playout_fifo.read_gray", "u_playout_fifo.write_binary[4]", "u_playout_fifo.write_gray", "u_sdi_rx_front.read_binary[4]", "u_sdi_rx_front.read_gray", "u_sdi_rx_front.write_binary[4]", "u_sdi_rx_front.write_gray"]
+reason = "Gray-coded pointers and counts, two-stage synchronisers; the top bit of each Gray code equals the binary count's top bit, which synthesis keeps under the binary name"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_rx_n"]
+to = ["u_sdi_rx_front.u_read_reset_sync.reset_stage1", "u_sdi_rx_front.u_read_reset_sync.reset_stage2", "u_sdi_rx_front.u_write_reset_sync.reset_stage1", "u_sdi_rx_front.u_write_reset_sync.reset_stage2"]
+reason = "the RX link reset is asserted asynchronously and released through a two-stage synchroniser in each domain of the RX front end"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_tx_n", "u_playout_fifo.read_side_up", "u_playout_fifo.write_side_up", "u_sdi_rx_front.read_side_up"]
+reason = "each FIFO between clocks is reset from both of its domains; a side's ready flag enters the other domain through a reset-cleared two-stage synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_playout_fifo.memory"]
+to = ["u_sdi_tx_back.sdi_tx_data"]
+reason = "playout FIFO words, read under the synchronised Gray write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_sdi_rx_front.g_memory[*].entry_word"]
+to = ["u_sdi_rx_front.link_data"]
+reason = "RX front-end FIFO words, read under the synchronised Gray write pointer"
+
+[[crossing]]
+scheme = "other"
+from = ["u_sdi_rx_front.capture_data[14]"]
+to = ["scan_out"]
+modes = ["func"]
+reason = "the last register of a scan chain drives its scan_out pin, which only the tester reads, in shift under scan_clk"

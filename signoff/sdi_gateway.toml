@@ -84,3 +84,14 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement"
+
+# COVERAGE
+[[coverage.exclude]]
+module = "playout_unpacker"
+text = ["bit_count <= fill_marker ? 7'd0"]
+reason = "fill_marker is loaded only from an audible fill entry, which playout queues for a paced fill of an empty slot with the marker bit at 0, so it is 0 whenever a fill ends"
+
+[[coverage.exclude]]
+module = "ring_node"
+text = ["response_status <= access_refused_held ? STATUS_RESET"]
+reason = "access_refused is set only when a channel gives no reg_ack. A channel leaves core reset at most two core_clk cycles after the top, and a register request reaches its pins no sooner than three cycles after the top leaves reset, so every request that top_regs sends is acknowledged"

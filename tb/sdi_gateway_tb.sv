@@ -33,6 +33,7 @@ module sdi_gateway_tb;
   logic [3:0] rst_tx_n = '1;
   logic       rst_fs_n = '1;
   logic       rst_ring_n = '1;
+  logic       test_mode = 0;
 
   // PORTS
   logic [19:0]  sdi_rx_data [4] = '{default: 0};
@@ -86,7 +87,7 @@ module sdi_gateway_tb;
     .rst_fs_n       (rst_fs_n),
     .rst_ring_n     (rst_ring_n),
     .scan_en        (1'b0),
-    .test_mode      (1'b0),
+    .test_mode      (test_mode),
     .scan_in        (38'd0),
     .scan_out       (scan_out),
     .sdi_rx0_data   (sdi_rx_data[0]),

@@ -6,12 +6,21 @@
   int           fs_since_reset = 0;
   bit           fs_following = 0;
 
+  // A simulator applies an asynchronous reset only on its edge, and in a run
+  // from a random start the synchronized reset may already be low, so the
+  // stages clear at the first fs_clk edge in reset. fs_out is judged from the
+  // second one.
+  int           fs_reset_edges = 0;
+
   always @(posedge fs_clk) begin
     if (!rst_fs_n) begin
-      check(fs_out == '0, "fs_out not 0 in reset");
+      if (fs_reset_edges > 0)
+        check(fs_out == '0, "fs_out not 0 in reset");
+      fs_reset_edges++;
       fs_since_reset = 0;
       fs_following = 1'b0;
     end else begin
+      fs_reset_edges = 0;
       fs_since_reset++;
       if (fs_following || fs_out != '0) begin
         check(fs_out == fs_history[1] && fs_since_reset >= 3,

@@ -40,6 +40,7 @@
   int          tx_group_checked = 0;
 
   logic [63:0] tx_words [$];
+  int          tx_order [$];               // channel of each datagram in the order sent
   logic [1:0]  tx_channel_now = 0;
   longint      tx_accepted = 0;
   longint      tx_window_words = 0;
@@ -82,6 +83,7 @@
         end
         tx_words.push_back(pkt_tx_data);
         if (pkt_tx_last) begin
+          tx_order.push_back(int'(tx_channel_now));
           check(tx_words.size() == DATAGRAM_WORDS,
                 $sformatf("channel %0d datagram of %0d words", tx_channel_now, tx_words.size()));
           if (tx_words.size() == DATAGRAM_WORDS)
@@ -336,6 +338,7 @@
     int          last_word;      // 177 for a whole copy
     int          stall_at;
     int          stall_cycles;
+    bit          open_end;       // the last word goes without last, so the next first cuts the copy
   } rx_desc_t;
 
   typedef struct packed {
@@ -351,6 +354,9 @@
     bit late_a;                  // A's copy comes after its slot was played
     bit late_b;
     bit b_next;                  // B sends the next number in the cycle of A's copy, not its own
+    int chain_a;                 // A sends this many next numbers right behind this copy, cut alike
+    bit open_a;                  // A's cut copies end without last, all but the chain's final one
+    bit sent_a;                  // A's copy went out early in a chain
   } rx_plan_t;
 
   rx_desc_t    rx_queue_a [$];
@@ -380,6 +386,8 @@
   logic [31:0] rx_match_ip [2][4] = '{default: '{default: 0}};
   logic [15:0] rx_match_port [2][4] = '{default: '{default: 0}};
   playout_model rx_model [4];
+  longint      rx_header_cycle [4][$];   // pkt_rx cycle of each header word, both paths
+  logic [15:0] rx_header_seq [4][$];
 
   function automatic void rx_queue_insert(int path, rx_desc_t d);
     int position;
@@ -434,6 +442,7 @@
     d.last_word = DATAGRAM_WORDS - 1;
     d.stall_at = 0;
     d.stall_cycles = 0;
+    d.open_end = 1'b0;
     key = rx_frame[n] * 256 + rx_dgram[n];
     rx_ts_of[n][key] = d.timestamp;
     plan = '0;
@@ -443,14 +452,29 @@
       plan.extra_b = random.range(0, rx_random_b[n]);
     lost_a = plan.lose_a || rx_delay_a[n] < 0 || plan.cut_a != 0 || plan.late_a;
     lost_b = plan.lose_b || rx_delay_b[n] < 0 || plan.cut_b != 0 || plan.late_b;
-    if (!plan.lose_a && rx_delay_a[n] >= 0) begin
+    if (!plan.lose_a && !plan.sent_a && rx_delay_a[n] >= 0) begin
       d.start_cycle = cycle + rx_delay_a[n] + plan.extra_a + (rx_jitter[n] > 0 ? random.range(0, rx_jitter[n]) : 0);
       d.last_word = plan.cut_a != 0 ? plan.cut_a : DATAGRAM_WORDS - 1;
       d.stall_at = plan.stall_a == 0 ? 0 : plan.stall_word != 0 ? plan.stall_word : 60;
       d.stall_cycles = plan.stall_a;
+      d.open_end = plan.open_a;
       rx_queue_insert(0, d);
       if (plan.b_next)
         rx_queue_insert(1, rx_next_copy(n, d));
+
+      // the chain's copies queue at this copy's start, so each follows the last one's final word
+      begin
+        rx_desc_t next;
+        next = d;
+        for (int j = 1; j <= plan.chain_a; j++) begin
+          next = rx_next_copy(n, next);
+          next.start_cycle = d.start_cycle;
+          next.last_word = d.last_word;
+          next.open_end = (j < plan.chain_a) && plan.open_a;
+          rx_queue_insert(0, next);
+        end
+      end
+      d.open_end = 1'b0;
     end
     if (!plan.lose_b && rx_delay_b[n] >= 0) begin
       d.start_cycle = cycle + rx_delay_b[n] + plan.extra_b + (rx_jitter[n] > 0 ? random.range(0, rx_jitter[n]) : 0);
@@ -489,6 +513,7 @@
     d.last_word = DATAGRAM_WORDS - 1;
     d.stall_at = 0;
     d.stall_cycles = 0;
+    d.open_end = 1'b0;
     return d;
   endfunction
 
@@ -580,6 +605,10 @@
 
   for (genvar p = 0; p < 2; p++) begin : g_rx_path
     always @(posedge core_clk) begin
+      if (rx_valid[p] && rx_ready[p] && rx_word_index[p] == 4 && rx_current[p].channel >= 0) begin
+        rx_header_cycle[rx_current[p].channel].push_back(cycle);
+        rx_header_seq[rx_current[p].channel].push_back(rx_current[p].seq);
+      end
       if (rx_valid[p] && rx_ready[p]) begin
         if (rx_word_index[p] == rx_current[p].last_word) begin
           rx_active[p] = 1'b0;
@@ -617,7 +646,7 @@
       end else if (rx_active[p]) begin
         rx_valid[p] <= 1'b1;
         rx_first[p] <= (rx_word_index[p] == 0);
-        rx_last[p] <= (rx_word_index[p] == rx_current[p].last_word);
+        rx_last[p] <= (rx_word_index[p] == rx_current[p].last_word) && !rx_current[p].open_end;
         rx_data[p] <= rx_word(rx_current[p], p, rx_word_index[p]);
       end else begin
         rx_valid[p] <= 1'b0;

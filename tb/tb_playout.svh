@@ -29,6 +29,9 @@
   int          mon_after_reset [4] = '{default: 0};   // MON_SEARCH after a tx reset, MON_BLANK after a core reset
   bit          mon_truncate_ok [4] = '{default: 0};   // playout may stop at any word and blank until the next frame
   int          mon_truncate_expect [4] = '{default: 0};
+  longint      mon_truncate_cycle [4] = '{default: 0};
+  bit          mon_strict [4] = '{default: 0};        // since a tx reset: blanking, then the stream without a gap
+  logic [19:0] mon_history [4][$];
 
   // DPLL filter with equal shifts: out - acc is twice (e >>> shift)
   bit          dpll_check [4] = '{default: 0};
@@ -57,7 +60,7 @@
 
   function automatic void mon_next(int n);
     mon_index[n]++;
-    if (mon_index[n] == rx_format[n].frame_words()) begin
+    if (mon_index[n] == rx_model[n].frame_length) begin
       mon_index[n] = 0;
       mon_frame[n]++;
       mon_frames[n]++;
@@ -116,7 +119,7 @@
     int length;
     length = mon_buffer[n].size();
     for (int f = rx_frame0[n]; f <= rx_frame[n]; f++)
-      for (int j = 0; j + length <= rx_format[n].frame_words(); j++) begin
+      for (int j = 0; j + length <= rx_model[n].frame_length; j++) begin
         bit hit;
         hit = 1'b1;
         for (int k = 0; k < length && hit; k++)
@@ -129,6 +132,33 @@
         end
       end
     return 1'b0;
+  endfunction
+
+  // After a tx reset the output is blanking, then at most one word that
+  // began in a slot released while the side was down, then the stream
+  // without a gap up to the words that found its position.
+  function automatic void mon_check_rejoin(int n, int frame, int index);
+    int f;
+    int i;
+    int k;
+    f = frame;
+    i = index;
+    k = mon_history[n].size() - 1;
+    while (k >= 0 && f >= rx_frame0[n]) begin
+      if (i == 0) begin
+        f--;
+        i = rx_model[n].frame_length;
+      end
+      i--;
+      if (f < rx_frame0[n] || !mon_matches(n, f, i, mon_history[n][k]))
+        break;
+      k--;
+    end
+    k--;
+    for (; k >= 0; k--)
+      check(mon_history[n][k] == BLANK_WORD,
+            $sformatf("sdi_tx%0d: word %h after a tx reset, %0d words before playout rejoined frame %0d",
+                      n, mon_history[n][k], mon_history[n].size() - k, frame));
   endfunction
 
   function automatic bit mon_informative(logic [19:0] value);
@@ -163,6 +193,8 @@
         if (mon_state[n] != MON_OFF) begin
           mon_state[n] = mon_after_reset[n];
           mon_buffer[n].delete();
+          mon_strict[n] = (mon_after_reset[n] == MON_SEARCH);
+          mon_history[n].delete();
         end
       end else begin
         mon_reset_edges[n] = 0;
@@ -208,10 +240,12 @@
               mon_state[n] = MON_BLANK;
               mon_expect_frame[n] = mon_truncate_expect[n];
               mon_truncate_ok[n] = 1'b0;
+              mon_truncate_cycle[n] = cycle;
             end else if (((value ^ e.value) & e.mask) != 20'h0) begin
               fail($sformatf("sdi_tx%0d frame %0d word %0d: %h, expected %h (mask %h)",
                              n, mon_frame[n], mon_index[n], value, e.value, e.mask));
               mon_state[n] = MON_SEARCH;
+              mon_strict[n] = 1'b0;
               mon_buffer[n].delete();
             end else begin
               mon_checked[n]++;
@@ -226,6 +260,8 @@
             end
           end
           MON_SEARCH: begin
+            if (mon_strict[n])
+              mon_history[n].push_back(value);
             if (mon_informative(value))
               mon_buffer[n].push_back(value);
             else
@@ -236,7 +272,10 @@
               if (mon_find(n, frame, index)) begin
                 mon_frame[n] = frame;
                 mon_index[n] = index;
-                if (mon_index[n] == rx_format[n].frame_words()) begin
+                if (mon_strict[n])
+                  mon_check_rejoin(n, frame, index);
+                mon_strict[n] = 1'b0;
+                if (mon_index[n] == rx_model[n].frame_length) begin
                   mon_index[n] = 0;
                   mon_frame[n]++;
                 end

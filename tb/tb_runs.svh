@@ -267,7 +267,10 @@
   // FRAMING
   // The real format's layout in the model, then a small format with a long
   // zero tail through both directions of channel 0 at 74.176 MHz, and a
-  // FRAME_WORDS longer than the frame on channel 1.
+  // FRAME_WORDS longer than the frame on channel 1 for packing and on
+  // channel 2 for playout, where each frame then ends with its marker
+  // datagram and plays the zero words of its tail. Channel 3 packs frames
+  // of 1,540 words, whose last word spills 16 bits into a 64-bit word of its own.
   task automatic run_framing();
     sdi_format real_format;
     logic [31:0] value;
@@ -296,31 +299,41 @@
     end
 
     fs_running = 1'b0;
-    tx_running = 4'b0001;
+    tx_running = 4'b0101;
     link_format[0] = new(220, 8, 40);
     rx_format[0] = link_format[0];
     rx_model[0] = new(rx_format[0], rx_seed[0]);
     link_format[1] = link_format[0];
+    link_format[3] = new(220, 7, 40);
     rx_period[0] = 13.4815;
     rx_source_period[0] = 13.4815;
     tx_period[0] = 13.4815;
-    bring_up(4'b0011, 4'b0001, 0);
+    bring_up(4'b1011, 4'b0101, 0);
     reg_write(2, CH_FRAME_WORDS, link_format[1].frame_words() + 7);
-    start_streams(4'b0011, 4'b0001, 0);
-    clear_underflow_when_locked(4'b0001);
+    reg_write(3, CH_FRAME_WORDS, rx_format[2].frame_words() + 7);
+    rx_model[2].set_frame_words(rx_format[2].frame_words() + 7);
+    start_streams(4'b1011, 4'b0101, 0);
+    clear_underflow_when_locked(4'b0101);
     wait_played_frames(0, 4);
+    wait_played_frames(2, 2);
     wait_tx_datagrams(0, 7);
-    stop_streams(4'b0011, 4'b0001);
+    wait_tx_datagrams(3, 7);
+    stop_streams(4'b1011, 4'b0101);
     expect_duplicates[0] = rx_generated[0];
     check_channel_counters(0, 1'b1, 1'b1);
     report_high_water(0, value);
+    expect_duplicates[2] = rx_generated[2];
+    check_channel_counters(2, 1'b0, 1'b1);
+    check_channel_counters(3, 1'b1, 1'b0);
     expect_format_errors[1] = tx_frame[1] - tx_first_frame[1];
     check_channel_counters(1, 1'b1, 1'b0);
-    $display("framing: %0d frames played, %0d datagrams packed", mon_frames[0], tx_seen[0]);
+    $display("framing: %0d frames played, %0d datagrams packed, %0d frames of %0d words played on channel 2",
+             mon_frames[0], tx_seen[0], mon_frames[2], rx_model[2].frame_length);
   endtask
 
   // TX STALLS
-  // One live link with pkt_tx_ready low for 10 us and toggling, then a long
+  // One live link with pkt_tx_ready low for 10 us and toggling, then pairs of
+  // live links, each with a stall after which grants alternate, then a long
   // stall with all four links live, which loses whole datagrams.
   task automatic run_tx_stall();
     logic [31:0] value;
@@ -345,16 +358,30 @@
     check(tx_skipped[0] == 0, "a datagram was dropped with one live link");
     reg_expect(1, CH_TX_DROPPED, 0, '1, "TX_DROPPED 0");
 
-    for (int n = 1; n < 4; n++)
-      start_link(n, 0);
-    wait (tx_locked[1] && tx_locked[2] && tx_locked[3]);
+    // pairs of packing channels 0 and 3, 1 and 3, 1 and 2, 0 and 2, all
+    // four links running. A channel may hold a datagram that waits for the
+    // other's when a stall begins, so the stall can cost it one.
     for (int n = 0; n < 4; n++)
       tx_allow_skip[n] = 1'b1;
+    reg_write(2, CH_CTRL, 0);
+    reg_write(3, CH_CTRL, 0);
+    for (int n = 1; n < 4; n++)
+      start_link(n, 0);
+    stall_pair(4'b1001, 3);
+    swap_packing(0, 1);
+    stall_pair(4'b1010, 1);
+    swap_packing(3, 2);
+    stall_pair(4'b0110, 2);
+    swap_packing(1, 0);
+    stall_pair(4'b0101, 0);
+    fork
+      set_packing(1, 1'b1);
+      set_packing(3, 1'b1);
+    join
+    wait (tx_locked[0] && tx_locked[1] && tx_locked[2] && tx_locked[3]);
     wait_ns(real'(random.range(0, 7000)));
     tx_ts_max_age = 1200.0 + 45000.0 / core_period * media_ticks_per_cycle;
-    tx_ready_mode = READY_LOW;
-    wait_ns(45000.0);
-    tx_ready_mode = READY_HIGH;
+    stall_round_robin(4'hF, 45000.0);
     wait_all_tx(4'hF, 8);
     stop_streams(4'hF, 4'h0);
     for (int n = 0; n < 4; n++) begin
@@ -362,6 +389,62 @@
       check_channel_counters(n, 1'b1, 1'b0);
       $display("channel %0d: %0d datagrams sent, %0d dropped", n, tx_seen[n], tx_skipped[n]);
     end
+  endtask
+
+  // a stall of 13 us once the newest link has sent its first datagram
+  task automatic stall_pair(bit [3:0] live, int newest);
+    wait_tx_datagrams(newest, 1);
+    stall_round_robin(live, 13000.0);
+  endtask
+
+  // Every live channel completes a datagram in any 7.4 us, so after a stall
+  // of at least that each holds one. The first datagram after the stall may
+  // have been granted before it; from the second on, grants go round robin
+  // among the live channels for a whole round.
+  task automatic stall_round_robin(bit [3:0] live, real stall_ns);
+    int start;
+    int rounds;
+    tx_ready_mode = READY_LOW;
+    wait_ns(stall_ns);
+    start = tx_order.size();
+    tx_ready_mode = READY_HIGH;
+    rounds = $countones(live);
+    while (tx_order.size() < start + 2 + rounds)
+      @(posedge core_clk);
+    for (int k = start + 1; k < start + 1 + rounds; k++) begin
+      int next;
+      next = tx_order[k];
+      do
+        next = (next + 1) % 4;
+      while (!live[next]);
+      check(tx_order[k + 1] == next,
+            $sformatf("after a stall, channel %0d sent after channel %0d, round robin among %b gives %0d",
+                      tx_order[k + 1], tx_order[k], live, next));
+    end
+  endtask
+
+  // tx_enable written in mid-frame: when it falls the frame in progress is
+  // packed and sent to its end, and when it rises packing starts with the
+  // next frame
+  task automatic set_packing(int n, bit on);
+    int frame;
+    wait (link_index[n] > 300 && link_index[n] < 900);
+    frame = link_frame[n];
+    if (on) begin
+      link_disturbed(n);
+      tx_restart(n, 0, frame + 1);
+    end
+    reg_write(n + 1, CH_CTRL, on ? CTRL_TX : 0);
+    chan_ctrl[n] = on ? CTRL_TX : 0;
+    if (!on)
+      wait (tx_frame[n] == frame + 1);
+  endtask
+
+  task automatic swap_packing(int off, int on);
+    fork
+      set_packing(off, 1'b0);
+      set_packing(on, 1'b1);
+    join
   endtask
 
   // the channel writes blanking into the FIFO while nothing plays, so only the
@@ -423,6 +506,11 @@
     plan_offset(0, 16'hFFFF, 0);
     plan_offset(0, 16'h0000, 1);
     plan_offset(0, 16'h0001, -1);
+
+    // A's copy ends at word 300, long past word 177, while B completes the slot
+    plan = '0;
+    plan.cut_a = 300;
+    rx_plan[0][seq_key(first + 16'd19)] = plan;
 
     // a copy that ends short at word 120, with the other 0, 1 and 3 cycles behind
     for (int k = 0; k < 3; k++) begin
@@ -490,9 +578,33 @@
       rx_plan[0][seq_key(first + 16'(k))] = plan;
     end
 
+    // A sends five copies that end at word 20, back to back, each of the
+    // first four cut by the next one's first word; each start is one word
+    // later in the bank rotation than the last. The four copies ahead of
+    // their time end short before B's copies come, so B claims those slots
+    // afresh, as it does after A's short copies of the three numbers that
+    // follow: with the number 25 one such slot of every index, each after
+    // B has written other slots.
+    plan = '0;
+    plan.cut_a = 120;
+    plan.extra_b = 300;
+    rx_plan[0][seq_key(first + 16'd78)] = plan;
+    rx_plan[0][seq_key(first + 16'd79)] = plan;
+    rx_plan[0][seq_key(first + 16'd80)] = plan;
+    plan = '0;
+    plan.cut_a = 20;
+    plan.open_a = 1'b1;
+    plan.chain_a = 4;
+    rx_plan[0][seq_key(first + 16'd73)] = plan;
+    for (int k = 74; k < 78; k++) begin
+      plan = '0;
+      plan.sent_a = 1'b1;
+      rx_plan[0][seq_key(first + 16'(k))] = plan;
+    end
+
     bring_up(4'h0, 4'h1, 0);
     start_source(0, 0, first);
-    wait (rx_seq[0] == first + 16'd76);
+    wait (rx_seq[0] == first + 16'd81);
     expect_fill[0] = 9;
     stop_streams(4'h0, 4'h1);
     lost = 0;
@@ -501,7 +613,7 @@
         if (rx_model[0].is_lost(f, d))
           lost++;
     check(lost == 9, $sformatf("the bench lost %0d datagrams, planned 9", lost));
-    expect_short[0] = 9;
+    expect_short[0] = 18;
     reg_expect(1, CH_RX_DATAGRAMS_A, rx_sent_a[0], '1, "RX_DATAGRAMS_A");
     reg_expect(1, CH_RX_DATAGRAMS_B, rx_sent_b[0], '1, "RX_DATAGRAMS_B");
     reg_expect(1, CH_RX_SHORT, expect_short[0], '1, "RX_SHORT");
@@ -511,10 +623,11 @@
       logic [31:0] outside;
       reg_read(1, CH_RX_DUPLICATES, duplicates);
       reg_read(1, CH_RX_OUT_OF_WINDOW, outside);
-      // the B copy 300 cycles after a short A claims the freed slot, the late
-      // B copy of the datagram that A lost falls outside the window, and A's
-      // copy of the second number finds B's early copy
-      check(duplicates + outside == both_headers(0, first, rx_seq[0] - 16'd1) - 1 + 1 + 1,
+      // the B copy 300 cycles after a short A claims the freed slot, and so
+      // do the seven later ones of that kind; the late B copy of the datagram
+      // that A lost falls outside the window, and A's copy of the second
+      // number finds B's early copy
+      check(duplicates + outside == both_headers(0, first, rx_seq[0] - 16'd1) - 1 - 7 + 1 + 1,
             $sformatf("RX_DUPLICATES %0d and RX_OUT_OF_WINDOW %0d for %0d second copies",
                       duplicates, outside, both_headers(0, first, rx_seq[0] - 16'd1)));
       check(outside > 0, "no late copy fell outside the window");
@@ -532,8 +645,10 @@
     int lose_dgram [5] = '{1, 3, 0, 2, 4};
     logic [31:0] value;
     logic [31:0] outside_before;
+    logic [31:0] fill_before;
+    logic [15:0] jump;
     realtime deadline;
-    watchdog_ns = 8.0e5;
+    watchdog_ns = 1.0e6;
     fs_running = 1'b0;
     rx_running = 4'h0;
     tx_running = 4'b0001;
@@ -583,24 +698,115 @@
     wait_rx_position(0, 10, 2);
     mon_deadline[0] = 0;
     rx_seq[0] = rx_seq[0] + 16'd3000;
+    jump = rx_seq[0];
     mon_truncate_ok[0] = 1'b1;
     mon_truncate_expect[0] = 12;
     wait (mon_state[0] == MON_BLANK);
     wait (mon_state[0] == MON_LOCKED);
     check(!mon_truncate_ok[0], "playout was never cut by the flush");
-    stop_streams(4'h0, 4'h1);
     reg_expect(1, CH_ACQUISITIONS, 3, '1, "ACQUISITIONS after the flush");
     reg_read(1, CH_RX_OUT_OF_WINDOW, value);
     check(value - outside_before == 8, $sformatf("RX_OUT_OF_WINDOW rose by %0d up to the flush", value - outside_before));
+
+    // The flush ends the playout read at once, not at the next acquisition.
+    // The words already in the playout FIFO, and model words of the line
+    // blanking that the cut may fall in, come out before the first blanking
+    // word that departs from the model.
+    begin
+      longint flush_cycle;
+      int outside;
+      outside = 0;
+      flush_cycle = 0;
+      foreach (rx_header_cycle[0][k])
+        if (16'(rx_header_seq[0][k] - jump) < 16'd100 && outside < 8) begin
+          outside++;
+          flush_cycle = rx_header_cycle[0][k];
+        end
+      check(mon_truncate_cycle[0] > flush_cycle && mon_truncate_cycle[0] - flush_cycle <= 200,
+            $sformatf("playout cut %0d cycles after the flushing header", mon_truncate_cycle[0] - flush_cycle));
+    end
+
+    // a jump at frame 13 datagram 4 with FLUSH_QUIET at 4,000 cycles: the
+    // count of headers outside the window stands at eight before the quiet
+    // time has passed, and the first header after it flushes. The next
+    // header acquires in frame 14 with a playout delay of seven and a half
+    // datagrams.
+    reg_write(1, CH_FLUSH_QUIET, 4000);
+    reg_write(1, CH_PLAYOUT_DELAY, 1500);
+    reg_read(1, CH_RX_OUT_OF_WINDOW, outside_before);
+    wait_rx_position(0, 13, 4);
+    rx_seq[0] = rx_seq[0] + 16'd20000;
+    jump = rx_seq[0];
+    mon_truncate_ok[0] = 1'b1;
+    mon_truncate_expect[0] = 15;
+
+    // six datagrams lost on both paths in a row, frame 16 datagram 1 to frame
+    // 17 datagram 1; the one after them is full before playout reaches the
+    // first
+    for (int k = 0; k < 6; k++) begin
+      plan = '0;
+      plan.lose_a = 1'b1;
+      plan.lose_b = 1'b1;
+      rx_plan[0][seq_key(jump + 16'(12 + k))] = plan;
+    end
+    wait (mon_state[0] == MON_BLANK);
+    playout_delay[0] = 1500;
+    wait (mon_state[0] == MON_LOCKED);
+    check(!mon_truncate_ok[0], "playout was never cut by the flush after the held count");
+    reg_expect(1, CH_ACQUISITIONS, 4, '1, "ACQUISITIONS after the held count");
+    reg_read(1, CH_RX_OUT_OF_WINDOW, value);
+    check_held_flush(0, jump, 4000, int'(value - outside_before));
+    reg_read(1, CH_PLAYOUT_FILL, fill_before);
+    wait_rx_position(0, 19, 0);
+    reg_read(1, CH_PLAYOUT_FILL, value);
+    check(value - fill_before == 6, $sformatf("PLAYOUT_FILL rose by %0d for six datagrams lost in a row", value - fill_before));
+    stop_streams(4'h0, 4'h1);
     $display("rx_loss: %0d words played, %0d frames", mon_checked[0], mon_frames[0]);
   endtask
+
+  // After a jump the flush comes with the first header outside the window
+  // that is at least FLUSH_QUIET cycles, and three of pipeline, after the
+  // last header in the window. Both headers of that cycle count. Headers
+  // within a few cycles of that point may fall on either side.
+  function automatic void check_held_flush(int n, logic [15:0] jump, int quiet, int counted);
+    longint last_in;
+    int low;
+    int high;
+    last_in = 0;
+    foreach (rx_header_cycle[n][k])
+      if (16'(rx_header_seq[n][k] - jump) >= 16'd100 && rx_header_cycle[n][k] > last_in)
+        last_in = rx_header_cycle[n][k];
+    low = 1000;
+    high = 0;
+    for (int q = quiet; q <= quiet + 8; q++) begin
+      longint flush_cycle;
+      int count;
+      flush_cycle = -1;
+      foreach (rx_header_cycle[n][k])
+        if (16'(rx_header_seq[n][k] - jump) < 16'd100 && rx_header_cycle[n][k] - last_in >= q &&
+            (flush_cycle < 0 || rx_header_cycle[n][k] < flush_cycle))
+          flush_cycle = rx_header_cycle[n][k];
+      count = 0;
+      foreach (rx_header_cycle[n][k])
+        if (16'(rx_header_seq[n][k] - jump) < 16'd100 && rx_header_cycle[n][k] <= flush_cycle)
+          count++;
+      if (count < low)
+        low = count;
+      if (count > high)
+        high = count;
+    end
+    check(counted >= 9 && counted >= low && counted <= high,
+          $sformatf("RX_OUT_OF_WINDOW rose by %0d up to the flush after a held count, expected %0d to %0d",
+                    counted, low, high));
+  endfunction
 
   // DPLL
   // Channels 0 and 1 see a source 2% fast and 2% slow, with gains of 0 and the
   // synthesizer's gain scaled by 300,000 so that the loop closes within the
   // run. Channel 2 has the same fast source and no DPLL. Channel 3 has a
   // 50 ppm source and packet delay variation on both paths, at the real scale
-  // and the reset gains.
+  // and the reset gains, and loses one datagram on both paths; the datagram
+  // after the fill must give its update.
   task automatic run_dpll();
     real drift;
     watchdog_ns = 1.5e6;
@@ -625,6 +831,13 @@
     rx_begin(1, 0, 16'(random.next()), -20000.0);
     rx_begin(2, 0, 16'(random.next()), 20000.0);
     rx_begin(3, 0, 16'(random.next()), 50.0);
+    begin
+      rx_plan_t plan;
+      plan = '0;
+      plan.lose_a = 1'b1;
+      plan.lose_b = 1'b1;
+      rx_plan[3][seq_key(rx_seq[3] + 16'd18)] = plan;
+    end
     for (int n = 0; n < 4; n++) begin
       expect_acquisitions[n] = 1;
       mon_latency_on[n] = 1'b1;
@@ -647,7 +860,7 @@
     check(freq_count[2] > 0 && freq_max[2] == 0 && freq_min[2] == 0, "the disabled DPLL sent words other than 0");
     for (int n = 0; n < 4; n++) begin
       reg_expect(n + 1, CH_PLAYOUT_UNDERFLOW, 0, '1, $sformatf("PLAYOUT_UNDERFLOW %0d", n));
-      reg_expect(n + 1, CH_PLAYOUT_FILL, 0, '1, $sformatf("PLAYOUT_FILL %0d", n));
+      reg_expect(n + 1, CH_PLAYOUT_FILL, (n == 3) ? 1 : 0, '1, $sformatf("PLAYOUT_FILL %0d", n));
       reg_expect(n + 1, CH_RX_OUT_OF_WINDOW, 0, '1, $sformatf("RX_OUT_OF_WINDOW %0d", n));
       $display("channel %0d: freq %0d to %0d, last %0d, latency %0.1f to %0.1f, %0d updates paired",
                n, freq_min[n], freq_max[n], freq_last[n], mon_latency_min[n], mon_latency_max[n], dpll_paired[n]);
@@ -667,6 +880,32 @@
     end
     check(freq_last[1] == -FREQ_LIMIT, $sformatf("freq1_word %0d after a delay step of 2,000,000 ticks", freq_last[1]));
     reg_expect(2, CH_FREQ_WORD, {8'h0, 24'(-FREQ_LIMIT)}, '1, "FREQ_WORD 1 at the clamp");
+
+    // gains of 20 and 10 saturate both terms at 24 bits, then a step of
+    // 4,000,000 ticks the other way takes the integrator and the output to
+    // the upper clamp; the integrator starts at the lower clamp
+    begin
+      longint integrator;
+      longint word;
+      integrator = -FREQ_LIMIT;
+      reg_write(2, CH_DPLL_GAIN, 32'h0000_0A14);
+      wait_freq_updates(1, 2);
+      dpll_update(-64'sd2000000, 20, 10, integrator, word);
+      check(freq_last[1] == word, $sformatf("freq1_word %0d with gains 20 and 10, filter gives %0d", freq_last[1], word));
+      reg_write(2, CH_PLAYOUT_DELAY, playout_delay[1] - 2000000);
+      wait_freq_updates(1, 2);
+      dpll_update(64'sd2000000, 20, 10, integrator, word);
+      check(freq_last[1] == word, $sformatf("freq1_word %0d after a step to 2,000,000 ticks late, filter gives %0d",
+                                            freq_last[1], word));
+      reg_expect(2, CH_FREQ_WORD, {8'h0, 24'(word)}, '1, "FREQ_WORD 1 at the upper clamp");
+    end
+  endtask
+
+  task automatic wait_freq_updates(int n, int updates);
+    int count;
+    count = freq_count[n];
+    while (freq_count[n] < count + updates)
+      @(posedge core_clk);
   endtask
 
   // DESKEW
@@ -874,6 +1113,43 @@
     reg_expect(3, CH_STATUS, 0, 32'h7, "STATUS out of reset");
     check_idle_underflow(2);
     check_played_words(2);
+
+    // no register answers at its index with bit 5, 6 or 7 set as well
+    for (int index = 0; index < 'h1F; index++)
+      for (int b = 5; b < 8; b++)
+        reg_expect(3, index | (1 << b), 0, '1, $sformatf("unused index %0h", index | (1 << b)));
+
+    // with tx_wclk stopped the tx side cannot leave a tx reset, so the core
+    // side still shows it in reset
+    tx_running[2] = 1'b0;
+    wait_ns(100.0);
+    pulse_reset("tx", 2, 41.0);
+    wait_ns(500.0);
+    reg_expect(3, CH_STATUS, 32'h2, 32'h2, "STATUS tx reset bit after a tx reset with tx_wclk stopped");
+    tx_running[2] = 1'b1;
+    wait_ns(500.0);
+    reg_expect(3, CH_STATUS, 32'h0, 32'h2, "STATUS tx reset bit once tx_wclk runs");
+
+    // PLAYED_WORDS and the underflows since a tx reset add up to the tx_wclk
+    // edges since the side left reset, less the first, whose word was sent
+    // from the reset value; read with tx_wclk stopped
+    for (int k = 0; k < 3; k++) begin
+      logic [31:0] underflow_before;
+      logic [31:0] underflow_after;
+      logic [31:0] played;
+      reg_read(3, CH_PLAYOUT_UNDERFLOW, underflow_before);
+      wait_ns(real'(random.range(0, 100)));
+      pulse_reset("tx", 2, 41.0);
+      wait_ns(1000.0 + 700.0 * real'(k));
+      tx_running[2] = 1'b0;
+      wait_ns(200.0);
+      reg_read(3, CH_PLAYOUT_UNDERFLOW, underflow_after);
+      reg_read(3, CH_PLAYED_WORDS, played);
+      check(longint'(played) + longint'(underflow_after - underflow_before) == tx_edges[2] - 1,
+            $sformatf("PLAYED_WORDS %0d and %0d underflows after %0d tx_wclk edges",
+                      played, underflow_after - underflow_before, tx_edges[2]));
+      tx_running[2] = 1'b1;
+    end
     for (int target = 5; target < 16; target += 5) begin
       reg_write(target, 1, 32'hFFFFFFFF);
       reg_expect(target, 1, 0, '1, $sformatf("target %0d", target));
@@ -943,6 +1219,73 @@
     // a counter cleared or read in the cycle of its own event
     counter_same_cycle();
 
+    // datagrams that close or are cut by a new first word before word 2 are
+    // unmatched, as is the whole one behind them
+    clear_counter(0, TOP_RX_UNMATCHED_A);
+    begin
+      rx_desc_t d;
+      d = '0;
+      d.channel = -1;
+      d.start_cycle = cycle + 10;
+      d.last_word = 0;
+      rx_queue_insert(0, d);
+      d.last_word = 1;
+      rx_queue_insert(0, d);
+      d.open_end = 1'b1;
+      rx_queue_insert(0, d);
+      d.open_end = 1'b0;
+      d.last_word = DATAGRAM_WORDS - 1;
+      rx_queue_insert(0, d);
+    end
+    wait (rx_queue_a.size() == 0 && !rx_active[0]);
+    wait_ns(500.0);
+    reg_expect(0, TOP_RX_UNMATCHED_A, 4, '1, "RX_UNMATCHED_A after datagrams of one and two words");
+
+    // acquisition by copies a cycle apart on idle paths, in every channel: B
+    // first, so A is judged against the window that B has just set, then
+    // after rx_enable rises again A first; each second copy joins the slot
+    for (int n = 0; n < 4; n++) begin
+      configure_match(n);
+      for (int k = 0; k < 2; k++) begin
+        rx_desc_t d;
+        reg_write(n + 1, CH_CTRL, 0);
+        reg_write(n + 1, CH_CTRL, CTRL_RX);
+        d = '0;
+        d.channel = n;
+        d.seq = 16'(random.next());
+        d.timestamp = 32'(longint'(media_now()));
+        d.last_word = DATAGRAM_WORDS - 1;
+        d.start_cycle = cycle + 10;
+        rx_queue_insert(1 - k, d);
+        d.start_cycle = cycle + 11;
+        rx_queue_insert(k, d);
+        wait (rx_queue_a.size() == 0 && rx_queue_b.size() == 0 && !rx_active[0] && !rx_active[1]);
+        wait_ns(300.0);
+      end
+      reg_write(n + 1, CH_CTRL, 0);
+      reg_expect(n + 1, CH_ACQUISITIONS, 2, '1, $sformatf("ACQUISITIONS %0d by copies a cycle apart", n));
+      reg_expect(n + 1, CH_RX_DUPLICATES, 2, '1, $sformatf("RX_DUPLICATES %0d with copies a cycle apart", n));
+      reg_expect(n + 1, CH_RX_OUT_OF_WINDOW, 0, '1, $sformatf("RX_OUT_OF_WINDOW %0d with copies a cycle apart", n));
+    end
+
+    // RESET in the response of a request whose core side enters reset a
+    // cycle after its last word; a channel register keeps the access open
+    // longest
+    while (ring_since_reset < ring_response_end + 9 || ring_queue.size() > 0)
+      @(posedge ring_clk);
+    ring_request(1'b0, 3, CH_ID, 32'h0);
+    wait (ring_queue.size() == 0);
+    @(posedge ring_clk);
+    rst_core_n = 1'b0;
+    media_valid = 1'b0;
+    ring_wait_response(response, 200);
+    check(!response.in_place && response.word0[7:0] == STATUS_RESET && response.address == ring_address(3, CH_ID),
+          $sformatf("request cut by a core reset answered %h for address %h (in place %b)",
+                    response.word0, response.address, response.in_place));
+    wait_ns(200.0);
+    core_released();
+    wait_core(10);
+
     // RESET answer while the core side is in reset
     rst_core_n = 1'b0;
     media_valid = 1'b0;
@@ -956,6 +1299,55 @@
     reg_expect(0, TOP_LINK_MODE, 0, '1, "LINK_MODE after core reset");
     $display("ring: %0d foreign frames passed, longest wait for a response %0d cycles",
              ring_foreign_sent, ring_response_wait_max);
+
+    // TEST MODE
+    // scan_clk runs every tree, so with every tx_wclk stopped each channel's
+    // tx side takes a word from its FIFO, or counts an underflow, at each
+    // scan_clk edge. The pass-through runs on scan_clk too, so its fs_clk
+    // check stops.
+    fs_running = 1'b0;
+    tx_running = 4'h0;
+    wait_ns(200.0);
+    begin
+      logic [31:0] played [4];
+      logic [31:0] underflow [4];
+      logic [31:0] played_after;
+      logic [31:0] underflow_after;
+      longint words;
+      for (int n = 0; n < 4; n++) begin
+        reg_read(n + 1, CH_PLAYED_WORDS, played[n]);
+        reg_read(n + 1, CH_PLAYOUT_UNDERFLOW, underflow[n]);
+      end
+      @(posedge scan_clk);
+      test_mode = 1'b1;
+      repeat (40)
+        @(posedge scan_clk);
+      @(negedge scan_clk);
+      test_mode = 1'b0;
+      wait_ns(200.0);
+      for (int n = 0; n < 4; n++) begin
+        reg_read(n + 1, CH_PLAYED_WORDS, played_after);
+        reg_read(n + 1, CH_PLAYOUT_UNDERFLOW, underflow_after);
+        words = longint'(played_after - played[n]) + longint'(underflow_after - underflow[n]);
+        check(words >= 38 && words <= 42,
+              $sformatf("sdi_tx%0d took %0d words in 40 scan_clk cycles of test mode", n, words));
+      end
+    end
+
+    // The reset synchronizers are bypassed, so the ready ports follow the
+    // core reset pin at the first scan_clk edge instead of the third.
+    @(posedge scan_clk);
+    test_mode = 1'b1;
+    rst_core_n = 1'b0;
+    media_valid = 1'b0;
+    repeat (3)
+      @(posedge scan_clk);
+    check(rx_ready == 2'b00, "pkt_rx ready high in core reset in test mode");
+    @(negedge scan_clk);
+    rst_core_n = 1'b1;
+    @(posedge scan_clk);
+    #1.0;
+    check(rx_ready == 2'b11, $sformatf("pkt_rx ready %b one scan_clk edge after core reset in test mode", rx_ready));
   endtask
 
   // A read returns the value before an event of its decode cycle, and a clear
@@ -1184,10 +1576,11 @@
     expect_format_errors[1]++;
     reg_expect(2, CH_TX_FORMAT_ERRORS, expect_format_errors[1], '1, "TX_FORMAT_ERRORS 1 after rx resets");
 
-    // tx reset at its minimum length, then 5 us and 60 us
-    for (int k = 0; k < 3; k++) begin
+    // tx reset at its minimum length, then 5 us, 60 us and one datagram
+    // longer, so the two long ones rejoin at datagrams of different bit phase
+    for (int k = 0; k < 4; k++) begin
       real length;
-      length = (k == 0) ? 41.0 : (k == 1) ? 5000.0 : 60000.0;
+      length = (k == 0) ? 41.0 : (k == 1) ? 5000.0 : (k == 2) ? 60000.0 : 60000.0 + datagram_ns(2);
       wait_ns(real'(random.range(0, 3000)));
       count = freq_count[2];
       rst_tx_n[2] = 1'b0;
