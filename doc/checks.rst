@@ -1,11 +1,13 @@
-Scan and reset checks
-=====================
+Project checks
+==============
 
-Sign-off does not trace scan chains and judges no output before reset has acted, so two checks of our own
-cover them: a shift simulation through every chain of a level, and a four-state simulation of the top's RTL
-after reset. Their scripts are in ``scripts/``, the testbench of the second in ``tests/xcheck/``, and both
-write to ``build/checks/``. Each prints ``PASS name`` or ``FAIL name`` as its last line and exits non-zero on
-a failure, a missing tool or a missing file.
+Sign-off judges each level on its own, so the targets that span the hierarchy or that it does not measure
+are covered by checks of our own. They are a shift simulation through every chain of a level, a four-state
+simulation of the top's RTL after reset, flat timing across both levels, hold buffers by path class, clock
+skew and insertion, and utilization with the channel widths. Their scripts are in ``scripts/``. Each prints
+``PASS name`` or ``FAIL name`` as its last line and exits non-zero on a failure, a missing tool or a missing
+file. The scan and reset checks write to ``build/checks/`` and the other four to ``build/own_checks/``.
+``make signoff`` runs them all after the flow and ``signoff`` (see the last section).
 
 Scan shift simulation
 ---------------------
@@ -165,3 +167,242 @@ Not covered:
 * Data ports other than ``sdi_tx``. ``pkt_tx_data``, ``pkt_tx_channel``, ``freq{N}_word``, ``ring_out_data``,
   ``fs_out`` and ``scan_out`` are not checked, and idle data inputs are 0 rather than unknown.
 * Resets one at a time, in mid-traffic, and netlists. The resets are applied once, together, on the RTL.
+
+Checks on the routed levels
+---------------------------
+
+Four checks read the final databases of both levels, and each level's netlist and parasitics as ``signoff``
+extracted them (``build/signoff/LEVEL/layout/final.v`` and ``build/signoff/LEVEL/parasitics/CORNER.spef``,
+with ``CORNER`` ``slow_1p08V_125C`` or ``fast_1p32V_m40C``).
+They run after both ``signoff`` runs, or on their own once those exist:
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - script
+     - limit (the specification's)
+   * - ``make own-flat-timing``
+     - ``flat_timing.sh``, ``flat_session.tcl``, ``spef_join.tcl``
+     - setup and hold slack at least 0 in ``func`` and ``shift``, slow and fast corners
+   * - ``make own-hold-classes``
+     - ``hold_classes.sh``, ``hold_classes.tcl``
+     - hold buffers at most 10% of the standard-cell area at each level
+   * - ``make own-clock-skew``
+     - ``clock_skew.sh``, ``clock_skew.tcl``
+     - ``core_clk`` skew 0.6 ns over both levels, insertion 5.1 ns from the block pin and 2.7 ns inside a
+       partition; other clocks skew 0.5 ns and insertion 2.7 ns, in ``func``
+   * - ``make own-utilization``
+     - ``utilization.sh``, ``utilization.tcl``
+     - 53% in the partition, 50% in the top strip, channels at most 40 um
+
+``make own-checks`` runs all four. Exit code 1 means a target was missed and 2 that the check could not run
+(a missing or unreadable input, a crash, a time-out or a missing section of its own output). Before both
+levels are routed, ``OWN_PARASITICS=estimated`` writes the netlists from ``OWN_TOP_DB`` and
+``OWN_PARTITION_DB`` (any placed database) with parasitics estimated from the placement
+(``scripts/flat_inputs.tcl``), and the figures are then estimates.
+
+Flat timing
+~~~~~~~~~~~
+
+Flat timing is the check on the top-to-partition ports, which launch and capture on trees of very different
+depth. Each mode and corner is timed in an OpenSTA session of its own, as ``signoff`` times each level. The
+session reads the kit's Liberty for the corner (the SRAM's ``fast_1p32V_m55C`` view with the cells'
+``fast_1p32V_m40C``), links the top's netlist with the partition's netlist in ``u_channel0`` to
+``u_channel3``, and reads the partition's SPEF once for each instance with ``read_spef -path``. The top's
+SDC of the mode is read with ``clock_tree_built`` set, clocks are propagated, and the 5% derates on cells and
+nets are set again after it. The port budgets of the top SDC then count from the mean arrival over the
+registers of both levels, not of the top alone.
+
+OpenSTA keeps the parasitics of a net under its highest net. For a net that enters a partition the inner
+segment, from the partition pin to the cells behind it, is read under the partition's own port net and then
+never used, and the driver at the top sees neither that wire nor those pins. ``spef_join.tcl`` therefore
+writes every such net again as one network under the top's net name, with the inner segment of each
+partition that it enters hung on the partition pin, and the session reads that file last. Coupling
+capacitance is grounded, as the reader does by default. In the two-level test case, 1 pF put on the inner
+segment of the first partition's input left the top register's delay unchanged without the join, and raised
+it from 0.27 to 4.78 ns with it.
+
+The session stops as unable to run when any driver of a net lacks parasitics or is only partly annotated
+(a name that failed to match), when a register clock pin takes two clocks (the mode's case analysis did not
+reach into a partition), or when no path crosses a partition pin. The partitions' word clock root muxes need
+no disabled arc here, since OpenSTA follows the ``test_mode`` case analysis through them.
+
+The table gives, for each mode and corner, WNS, TNS and failing endpoints of setup (with recovery) and hold
+(with removal), and the worst slack of the paths through a partition pin. ``build/own_checks/flat_timing/MODE.CORNER.rpt`` lists the 20
+worst failing endpoints of each check with the level at each end (top, a partition or a port), and the worst
+setup and hold path across the boundary in full.
+
+Hold buffers by path class
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The classes are those of the flow's hold report (``flow/lib/hold_report.tcl``): macro, port, scan, crossing
+and local, by the worst hold path through the buffer. A path to or from a partition pin at the top is a port
+path, as in the top's hold stage. Each level is read in one OpenROAD session a sign-off mode with both
+corners loaded, and a buffer takes the class of its worst path over both modes. The database is the final
+one as ``signoff`` wrote it (``layout/final.odb``), whose names match its parasitics, and a net left without
+parasitics stops the check. A buffer with no constrained hold path through it is counted as unmatched. The
+share is the buffers' cell area over the standard-cell area of the level, which leaves out fill and decap
+cells, SRAMs and partitions. In ``func`` alone the check gave every buffer of the top after its hold repair
+the class that the flow's own report gave it. Over both modes, 43 local and 51 unmatched buffers became
+crossing (their worst path runs between trees under ``scan_clk``), and 19 scan and 6 unmatched buffers became
+port.
+
+Clock skew and insertion
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flat session of ``func`` at each corner gives the latest rising arrival, with the 5% late derate, at
+every flop and lockup latch that a clock reaches and, for ``core_clk``, at every SRAM ``A_CLK`` pin of the
+four partitions. An SRAM clock pin that ``core_clk`` does not reach is a miss. Skew is the spread of the
+arrivals over both levels, and insertion from the block pin is the latest arrival. Insertion inside a
+partition counts from the earliest arrival at the cells that the partition's ``core_clk`` pin drives. Rows
+marked ``info`` (the top's own sinks, one partition's sinks of a word clock) are not judged. ``scan_clk`` is
+judged by hold in ``shift``, not here.
+
+Utilization and channels
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Utilization is standard-cell area (without fill and decap) over the free area. In the partition the free
+area is the core less the five SRAMs and the 10 um keep-out along each SRAM's pin edge, as the floorplan
+check counts it. At the top it is the core width times the rows above the partitions, and every cell of the
+top counts, including the port buffers below the partitions and the repeaters in the channels. The
+specification gives one figure for each level, which we hold as a ceiling, since it sets the routing room. The channels are the gaps between neighbouring partitions.
+
+Results before the top is routed
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The checks have run on the routed partition, with its netlist and parasitics from ``signoff run --only
+parasitics``, and on the top after its tree and hold repair, with ``OWN_PARASITICS=estimated`` for the top's
+wires. The top was placed on the partition's placed abstract. Every figure below that involves the top is
+therefore an estimate. A flat session of 263,000 instances took 5 to 6 minutes, the clock check 4 to 5
+minutes a corner, and the hold buffer classes 10 minutes a level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - verdict
+   * - flat timing, ``func``
+     - setup -0.869 ns at slow inside each partition (``reg_valid_pin`` to ``u_chan_regs/reg_rdata[17]``,
+       as in the partition's own routed timing), -0.535 ns across the boundary (``scan_in[6]`` into a
+       ``tx_wclk0`` scan input); hold -0.064 ns at fast, 64 endpoints, from ``u_port3`` to the RX inputs of
+       ``u_channel3``
+     - miss
+   * - flat timing, ``shift``
+     - recovery -2.109 ns at slow (``rst_core_n`` to the partitions' reset pins); hold -1.971 ns at fast
+       (``sdi_rx3_data`` into ``u_channel3``)
+     - miss
+   * - ``core_clk`` skew and insertion
+     - skew 0.722 ns at slow and 0.510 ns at fast; insertion 3.32 ns from the block pin, 1.83 to 1.87 ns
+       inside a partition; the top's registers at 2.59 to 2.69 ns and the partitions' at 2.67 to 3.32 ns,
+       with ``u_channel3``'s pin reached 0.17 ns after ``u_channel1``'s
+     - miss
+   * - other clocks
+     - skew at most 0.27 ns (``fs_clk``), insertion at most 1.37 ns (``rx_wclk{N}``)
+     - met
+   * - hold buffers, partition (routed)
+     - 1,286 buffers, 1.85% (macro 745, port 138, scan 387, crossing 16)
+     - met
+   * - hold buffers, top (before routing)
+     - 345 buffers, 0.80% (port 251, crossing 94)
+     - met
+   * - utilization
+     - partition 54.7% routed; top strip 52.1% before routing (704,359 um2 over 5039.04 x 268.38 um);
+       channels 39.60 um
+     - strip missed
+
+Check tests
+~~~~~~~~~~~
+
+``make own-check-tests`` (``tests/cases/run.sh``, about 15 s) runs each check on small inputs built from
+``tests/cases/``: a stand-in top with four partitions of two registers and an SRAM whose clock is either one
+buffer or four delay cells deep, hold-buffer levels made by ``make_db.tcl``, and a top of four stand-in
+partition abstracts. Each case must end with the expected exit code and line:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - input
+     - exit
+     - line seen
+   * - ``flat_timing_deep``
+     - partitions clocked 2.5 ns late
+     - 1
+     - ``func slow ... -2.246 -2.246 1 -2.246 FAIL``
+   * - ``flat_timing_no_spef``
+     - partition SPEF missing
+     - 2
+     - ``PARTITION_SPEF_SLOW: no file``
+   * - ``flat_timing_wrong_spef``
+     - deep partition read with the shallow one's SPEF
+     - 2
+     - ``12 drivers of nets without parasitics ... and 4 partly annotated``
+   * - ``clock_skew_deep``
+     - partitions clocked 2.5 ns late
+     - 1
+     - ``slow core_clk all levels 14 0.000 2.472 2.472 ... MISS``
+   * - ``hold_classes_many``
+     - four hold buffers ahead of four registers
+     - 1
+     - ``sdi_channel all 4 65 24.32% ... MISS``
+   * - ``hold_classes_no_db``
+     - database missing
+     - 2
+     - ``no database``
+   * - ``hold_classes_cut_spef``
+     - parasitics with one net cut out
+     - 2
+     - ``1 drivers of nets without parasitics (register_0/Q)``
+   * - ``utilization_far``
+     - partitions 60 um apart
+     - 1
+     - ``channel u_channel0 u_channel1 60.00 um at most 40 um MISS``
+   * - ``utilization_wrong_level``
+     - the top's database given as the partition's
+     - 2
+     - ``holds sdi_gateway, not sdi_channel``
+
+The same inputs with a one-buffer tree, two hold buffers among forty registers (with and without parasitics)
+and partitions 39.6 um apart pass (``flat_timing_shallow``, ``clock_skew_shallow``, ``hold_classes_few``,
+``hold_classes_spef``, ``utilization_near``). The hold buffer cases also show the port and local classes.
+
+Sign-off run
+------------
+
+``make signoff`` runs these steps in order, each with its log and exit code in ``build/signoff_run/``, and
+never stops at a failure:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - command
+   * - ``build-channel``
+     - ``make DESIGN=sdi_channel final``, then ``make DESIGN=sdi_channel VIEWS_FROM=final views``
+   * - ``build-gateway``
+     - ``make DESIGN=sdi_gateway final``
+   * - ``signoff-channel``, ``signoff-gateway``
+     - ``signoff run signoff/LEVEL.toml --out build/signoff/LEVEL``
+   * - ``scan-sim-channel``, ``scan-sim-gateway``
+     - ``make scan-sim`` on each level's final database
+   * - ``xcheck``
+     - ``make xcheck``
+   * - ``flat_timing``, ``hold_classes``, ``clock_skew``, ``utilization``
+     - the checks above
+
+A ``signoff`` step takes the command's verdict. A check of our own that misses its target is open when
+``signoff/pending`` has a row whose key is the step's name (``flat_timing``, for example), and fails when it
+passes while its row is still listed. Every other non-zero exit fails. The run ends with a table of the
+steps and ``signoff: N passed, N open, N failed``. It exits 1 when any step failed. The design is signed off
+only when every step passes, which the last line states.
+
+Not covered:
+
+* The flat checks read the partition's parasitics of one extraction for all four copies, and the top's SDC
+  alone. The partition's own port budgets are not applied in the flat session.
+* Coupling between a boundary net and its neighbours is grounded, so no crosstalk delay is seen.
+* The utilization targets are held as ceilings, which is our reading of the single figure that the specification gives.
+* No check here has yet run on routed databases of both levels. ``make signoff`` has not run whole; its
+  steps and verdicts were tried with the flow and ``signoff`` replaced by stand-ins.

@@ -1,0 +1,120 @@
+# SIGN-OFF RUN
+# make signoff builds both levels to GDS, runs signoff at each level, the scan
+# shift and reset simulations and the project's own checks, and reports every
+# step. It stops at no failure and fails when any step fails. A step of our
+# own that misses a target is open when signoff/pending lists its key. The
+# partition's views are written in a make of their own, since the views
+# follow the final layout only when it exists as make starts.
+SIGNOFF_OUT := build/signoff
+SIGNOFF_RUN := build/signoff_run
+OWN_OUT := build/own_checks
+SIGNOFF_JOBS ?= 4
+OWN_THREADS ?= 2
+
+PARTITION_FINAL := build/sdi_channel/final/sdi_channel.odb
+TOP_FINAL := build/sdi_gateway/final/sdi_gateway.odb
+
+.PHONY: signoff own-checks own-flat-timing own-clock-skew own-hold-classes own-utilization own-flat-inputs own-check-tests
+
+# OWN CHECK INPUTS
+# The final databases, and each level's netlist and parasitics as signoff
+# extracted them (one SPEF a corner). With OWN_PARASITICS=estimated the
+# netlists and placement estimates are written from OWN_TOP_DB and
+# OWN_PARTITION_DB instead, for a look before both levels are routed.
+OWN_PARASITICS ?= signoff
+OWN_TOP_DB ?= $(TOP_FINAL)
+OWN_PARTITION_DB ?= $(PARTITION_FINAL)
+OWN_FLAT := $(OWN_OUT)/flat_inputs
+
+ifeq ($(OWN_PARASITICS),estimated)
+OWN_TOP_NETLIST ?= $(OWN_FLAT)/sdi_gateway.v
+OWN_PARTITION_NETLIST ?= $(OWN_FLAT)/sdi_channel.v
+OWN_TOP_SPEF_SLOW ?= $(OWN_FLAT)/sdi_gateway.spef
+OWN_TOP_SPEF_FAST ?= $(OWN_FLAT)/sdi_gateway.spef
+OWN_PARTITION_SPEF_SLOW ?= $(OWN_FLAT)/sdi_channel.spef
+OWN_PARTITION_SPEF_FAST ?= $(OWN_FLAT)/sdi_channel.spef
+OWN_FLAT_READY := own-flat-inputs
+else
+OWN_TOP_NETLIST ?= $(SIGNOFF_OUT)/sdi_gateway/layout/final.v
+OWN_PARTITION_NETLIST ?= $(SIGNOFF_OUT)/sdi_channel/layout/final.v
+OWN_TOP_SPEF_SLOW ?= $(SIGNOFF_OUT)/sdi_gateway/parasitics/slow_1p08V_125C.spef
+OWN_TOP_SPEF_FAST ?= $(SIGNOFF_OUT)/sdi_gateway/parasitics/fast_1p32V_m40C.spef
+OWN_PARTITION_SPEF_SLOW ?= $(SIGNOFF_OUT)/sdi_channel/parasitics/slow_1p08V_125C.spef
+OWN_PARTITION_SPEF_FAST ?= $(SIGNOFF_OUT)/sdi_channel/parasitics/fast_1p32V_m40C.spef
+OWN_FLAT_READY :=
+endif
+
+OWN_ENV = THREADS=$(OWN_THREADS) TOP_DB=$(OWN_TOP_DB) PARTITION_DB=$(OWN_PARTITION_DB) \
+	TOP_NETLIST=$(OWN_TOP_NETLIST) PARTITION_NETLIST=$(OWN_PARTITION_NETLIST) \
+	TOP_SPEF_SLOW=$(OWN_TOP_SPEF_SLOW) TOP_SPEF_FAST=$(OWN_TOP_SPEF_FAST) \
+	PARTITION_SPEF_SLOW=$(OWN_PARTITION_SPEF_SLOW) PARTITION_SPEF_FAST=$(OWN_PARTITION_SPEF_FAST) \
+	MACRO_LIBS=$(CURDIR)/build/sdi_channel/lib PARTITION_VIEWS=$(CURDIR)/build/sdi_channel/views
+
+# The hold buffer classes read the database that signoff wrote with its
+# parasitics, whose names match them. Placement estimates are made in the
+# session itself.
+ifeq ($(OWN_PARASITICS),estimated)
+OWN_HOLD_ENV = $(OWN_ENV) TOP_SPEF_SLOW= TOP_SPEF_FAST= PARTITION_SPEF_SLOW= PARTITION_SPEF_FAST=
+else
+OWN_HOLD_ENV = $(OWN_ENV) TOP_DB=$(SIGNOFF_OUT)/sdi_gateway/layout/final.odb \
+	PARTITION_DB=$(SIGNOFF_OUT)/sdi_channel/layout/final.odb
+endif
+
+own-flat-inputs:
+	@mkdir -p $(OWN_FLAT)
+	for level in sdi_channel sdi_gateway; do \
+	  db=$$(test $$level = sdi_channel && echo $(OWN_PARTITION_DB) || echo $(OWN_TOP_DB)); \
+	  libs="build/sdi_channel/lib/$(SRAM)_slow_1p08V_125C.lib $$(test $$level = sdi_gateway && echo build/sdi_channel/views/sdi_channel_slow.lib)"; \
+	  PROJECT_DIR=$(CURDIR) DB=$$db MACRO_LIBS="$$libs" NETLIST=$(OWN_FLAT)/$$level.v SPEF=$(OWN_FLAT)/$$level.spef \
+	  openroad -no_splash -no_init -threads $(OWN_THREADS) -exit scripts/flat_inputs.tcl > $(OWN_FLAT)/$$level.log 2>&1 \
+	  || { tail -n 20 $(OWN_FLAT)/$$level.log; exit 1; }; \
+	done
+
+own-flat-timing: $(OWN_FLAT_READY)
+	$(OWN_ENV) scripts/flat_timing.sh $(OWN_OUT)/flat_timing
+
+own-clock-skew: $(OWN_FLAT_READY)
+	$(OWN_ENV) scripts/clock_skew.sh $(OWN_OUT)/clock_skew
+
+own-hold-classes:
+	$(OWN_HOLD_ENV) scripts/hold_classes.sh $(OWN_OUT)/hold_classes
+
+own-utilization:
+	$(OWN_ENV) scripts/utilization.sh $(OWN_OUT)/utilization
+
+own-checks: own-flat-timing own-clock-skew own-hold-classes own-utilization
+
+# CHECK TESTS
+# Each own check on inputs made to fail it, and on the same inputs made to
+# pass where they are small enough to build here.
+own-check-tests:
+	tests/cases/run.sh $(OWN_OUT)/tests
+
+# STEPS
+# Each step keeps its log and exit code and never stops make.
+define signoff_step
+	@echo "signoff step $(1) started $$(date +%T)"
+	@{ $(2); } > $(SIGNOFF_RUN)/$(1).log 2>&1; echo $$? > $(SIGNOFF_RUN)/$(1).rc
+	@echo "signoff step $(1) ended with $$(cat $(SIGNOFF_RUN)/$(1).rc)"
+endef
+
+SIGNOFF_STEPS := build-channel build-gateway signoff-channel signoff-gateway scan-sim-channel scan-sim-gateway \
+	xcheck flat_timing hold_classes clock_skew utilization
+
+signoff:
+	@rm -rf $(SIGNOFF_RUN)
+	@mkdir -p $(SIGNOFF_RUN)
+	$(call signoff_step,build-channel,$(MAKE) --no-print-directory DESIGN=sdi_channel final && \
+	  $(MAKE) --no-print-directory DESIGN=sdi_channel VIEWS_FROM=final views)
+	$(call signoff_step,build-gateway,$(MAKE) --no-print-directory DESIGN=sdi_gateway final)
+	$(call signoff_step,signoff-channel,signoff run signoff/sdi_channel.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/sdi_channel)
+	$(call signoff_step,signoff-gateway,signoff run signoff/sdi_gateway.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/sdi_gateway)
+	$(call signoff_step,scan-sim-channel,$(MAKE) --no-print-directory DESIGN=sdi_channel scan-sim SCAN_DB=$(PARTITION_FINAL))
+	$(call signoff_step,scan-sim-gateway,$(MAKE) --no-print-directory DESIGN=sdi_gateway scan-sim SCAN_DB=$(TOP_FINAL) \
+	  SCAN_PARTITION_DB=$(PARTITION_FINAL))
+	$(call signoff_step,xcheck,$(MAKE) --no-print-directory xcheck)
+	$(call signoff_step,flat_timing,$(OWN_ENV) scripts/flat_timing.sh $(OWN_OUT)/flat_timing)
+	$(call signoff_step,hold_classes,$(OWN_HOLD_ENV) scripts/hold_classes.sh $(OWN_OUT)/hold_classes)
+	$(call signoff_step,clock_skew,$(OWN_ENV) scripts/clock_skew.sh $(OWN_OUT)/clock_skew)
+	$(call signoff_step,utilization,$(OWN_ENV) scripts/utilization.sh $(OWN_OUT)/utilization)
+	@scripts/signoff_summary.sh $(SIGNOFF_RUN) signoff/pending $(SIGNOFF_STEPS)

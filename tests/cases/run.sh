@@ -1,0 +1,99 @@
+#!/usr/bin/env bash
+set -u
+
+out=$1
+root=$(cd "$(dirname "$0")/../.." && pwd)
+cases=$root/tests/cases
+kit=$FLOW_HOME/platforms/ihp-sg13g2/lib
+rm -rf "$out"
+mkdir -p "$out"
+passed=0
+failed=0
+
+# A case passes when the check exits with the expected code and prints the
+# expected line.
+expect() {
+  local name=$1 code=$2 pattern=$3
+  shift 3
+  "$@" > "$out/$name.log" 2>&1
+  local status=$?
+  if [ $status -eq "$code" ] && grep -Eq -- "$pattern" "$out/$name.log"; then
+    passed=$((passed + 1))
+    echo "PASS $name (exit $status)"
+  else
+    failed=$((failed + 1))
+    echo "FAIL $name: exit $status, expected $code and '$pattern'; see $out/$name.log"
+  fi
+}
+
+# build NAME COMMAND: a test input that must be made before the cases run.
+build() {
+  local name=$1
+  shift
+  "$@" > "$out/$name.build.log" 2>&1 || { echo "cannot build $name, see $out/$name.build.log"; echo "FAIL own-check-tests"; exit 2; }
+}
+
+# TWO LEVELS
+# The stand-in top with four partitions whose clock tree is either one buffer
+# or four delay cells deep. The deep one clocks its registers and SRAM about
+# 2.5 ns after the top's, so a top register that feeds it misses hold and the
+# clock spread misses its target.
+levels=$cases/two_levels
+build top_spef env NETLISTS="$levels/channel_shallow.v $levels/top.v" MODULE=sdi_gateway SPEF=$out/top.spef \
+  sta -no_splash -exit "$levels/toy_spef.tcl"
+for depth in shallow deep; do
+  build ${depth}_spef env NETLISTS=$levels/channel_$depth.v MODULE=sdi_channel SPEF=$out/channel_$depth.spef \
+    sta -no_splash -exit "$levels/toy_spef.tcl"
+done
+flat() {
+  local depth=$1 spef=$2
+  shift 2
+  env TOP_NETLIST=$levels/top.v PARTITION_NETLIST=$levels/channel_$depth.v \
+    TOP_SPEF_SLOW=$out/top.spef TOP_SPEF_FAST=$out/top.spef PARTITION_SPEF_SLOW=$spef PARTITION_SPEF_FAST=$spef \
+    SDC_DIR=$levels MACRO_LIBS=$kit THREADS=1 "$@"
+}
+expect flat_timing_shallow 0 '^PASS flat_timing' flat shallow $out/channel_shallow.spef "$root/scripts/flat_timing.sh" $out/flat_shallow
+expect flat_timing_deep 1 '^func +fast .* -0\.[0-9]+ .*FAIL$' flat deep $out/channel_deep.spef "$root/scripts/flat_timing.sh" $out/flat_deep
+expect flat_timing_no_spef 2 'PARTITION_SPEF_SLOW: no file' flat shallow $out/none.spef "$root/scripts/flat_timing.sh" $out/flat_none
+expect flat_timing_wrong_spef 2 'drivers of nets without parasitics' flat deep $out/channel_shallow.spef "$root/scripts/flat_timing.sh" $out/flat_wrong
+expect clock_skew_shallow 0 '^PASS clock_skew' flat shallow $out/channel_shallow.spef "$root/scripts/clock_skew.sh" $out/clock_shallow
+expect clock_skew_deep 1 '^slow +core_clk +all levels .*MISS$' flat deep $out/channel_deep.spef "$root/scripts/clock_skew.sh" $out/clock_deep
+
+# HOLD BUFFERS
+# Forty registers with two hold buffers, and four registers with four.
+holds=$cases/hold_classes
+build hold_few env FLOPS=40 BUFFERS=2 OUT=$out/hold_few.odb openroad -no_splash -no_init -threads 1 -exit "$holds/make_db.tcl"
+build hold_many env FLOPS=4 BUFFERS=4 OUT=$out/hold_many.odb openroad -no_splash -no_init -threads 1 -exit "$holds/make_db.tcl"
+hold() {
+  env LEVELS=sdi_channel PARTITION_DB=$1 SDC_DIR=$holds MACRO_LIBS=$kit THREADS=1 "$root/scripts/hold_classes.sh" $2
+}
+expect hold_classes_few 0 '^sdi_channel +local +1 ' hold $out/hold_few.odb $out/hold_few
+expect hold_classes_many 1 '^sdi_channel +all +4 .*MISS$' hold $out/hold_many.odb $out/hold_many
+expect hold_classes_no_db 2 'no database' hold $out/hold_none.odb $out/hold_none
+
+# The same level with parasitics for every net, and with those of one net cut out.
+build hold_spef env NETLISTS=$out/hold_few.odb.v MODULE=sdi_channel SPEF=$out/hold_few.spef \
+  sta -no_splash -exit "$levels/toy_spef.tcl"
+awk '/^\*D_NET q_0 / { skip = 1 } !skip { print } skip && /^\*END/ { skip = 0 }' $out/hold_few.spef > $out/hold_cut.spef
+spef_hold() {
+  env PARTITION_SPEF_SLOW=$2 PARTITION_SPEF_FAST=$2 LEVELS=sdi_channel PARTITION_DB=$1 SDC_DIR=$holds MACRO_LIBS=$kit \
+    THREADS=1 "$root/scripts/hold_classes.sh" $3
+}
+expect hold_classes_spef 0 'sdi_channel, mode shift, .* extracted wires' spef_hold $out/hold_few.odb $out/hold_few.spef $out/hold_spef
+expect hold_classes_cut_spef 2 '1 drivers of nets without parasitics \(register_0/Q\)' \
+  spef_hold $out/hold_few.odb $out/hold_cut.spef $out/hold_cut
+
+# UTILIZATION
+# A strip at 50% over partitions 39.6 um apart, and the same 60 um apart.
+use=$cases/utilization
+for channel in 39.6 60; do
+  build top_$channel env CHANNEL=$channel OUT=$out/top_$channel.odb openroad -no_splash -no_init -threads 1 -exit "$use/make_db.tcl"
+done
+expect utilization_near 0 '^PASS utilization' env LEVELS=sdi_gateway TOP_DB=$out/top_39.6.odb "$root/scripts/utilization.sh" $out/use_near
+expect utilization_far 1 'channel u_channel0 u_channel1 +60\.00 um .*MISS$' \
+  env LEVELS=sdi_gateway TOP_DB=$out/top_60.odb "$root/scripts/utilization.sh" $out/use_far
+expect utilization_wrong_level 2 'holds sdi_gateway, not sdi_channel' \
+  env LEVELS=sdi_channel PARTITION_DB=$out/top_60.odb "$root/scripts/utilization.sh" $out/use_wrong
+
+echo "own-check-tests: $passed passed, $failed failed"
+[ $failed -eq 0 ]

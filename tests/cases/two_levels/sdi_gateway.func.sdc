@@ -1,0 +1,5 @@
+create_clock -name core_clk -period 8.695 [get_ports core_clk]
+set_clock_uncertainty -setup 0.261 [get_clocks core_clk]
+set_clock_uncertainty -hold 0.050 [get_clocks core_clk]
+set_input_delay -clock core_clk 1.0 [get_ports data_in]
+set_output_delay -clock core_clk 1.0 [get_ports data_out]

@@ -1,0 +1,5 @@
+create_clock -name scan_clk -period 40.0 [get_ports core_clk]
+set_clock_uncertainty -setup 1.2 [get_clocks scan_clk]
+set_clock_uncertainty -hold 0.050 [get_clocks scan_clk]
+set_input_delay -clock scan_clk 1.0 [get_ports data_in]
+set_output_delay -clock scan_clk 1.0 [get_ports data_out]
