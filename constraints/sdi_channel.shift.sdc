@@ -58,12 +58,13 @@ set_output_delay {*}$scan_outside -max 20.0 [get_ports {scan_out[*]}]
 set_output_delay {*}$scan_outside -min 0.0 [get_ports {scan_out[*]}]
 
 # SDI INTERFACES
-# The SDI registers shift on scan_clk like every other register, so their
-# pins keep the functional budgets against the scan clock at our pin.
-set_input_delay -clock scan_clk -max 5.4 [get_ports {sdi_rx_data[*] sdi_rx_valid}]
-set_input_delay -clock scan_clk -min 0.0 [get_ports {sdi_rx_data[*] sdi_rx_valid}]
-set_output_delay -clock scan_clk -max 5.4 [get_ports {sdi_tx_data[*]}]
-set_output_delay -clock scan_clk -min 0.0 [get_ports {sdi_tx_data[*]}]
+# The SDI registers shift on scan_clk like every other register, so in shift
+# their pins take the partition's port budget against the mean scan_clk
+# arrival, as the core_clk interfaces do.
+set_input_delay {*}$scan_outside -max 4.35 [get_ports {sdi_rx_data[*] sdi_rx_valid}]
+set_input_delay {*}$scan_outside -min 0.0 [get_ports {sdi_rx_data[*] sdi_rx_valid}]
+set_output_delay {*}$scan_outside -max 4.35 [get_ports {sdi_tx_data[*]}]
+set_output_delay {*}$scan_outside -min 0.0 [get_ports {sdi_tx_data[*]}]
 
 # RESETS
 # In test mode the reset pins drive every register directly. The bound keeps

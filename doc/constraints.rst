@@ -137,7 +137,10 @@ the same delay to clock and data.
 In shift every core port keeps its functional budget in ns against
 ``scan_clk``. The top's port registers take ``scan_clk`` through the same
 balanced trunk, so hold between the levels is as in func. The SDI registers
-shift on ``scan_clk`` too, and their pins keep the 5.4 ns budgets against it.
+shift on ``scan_clk`` too. In shift their pins take the partition's 4.35 ns
+budget against the mean ``scan_clk`` arrival, like the core ports, since the
+5.4 ns budgets against the clock at our pin left only 3.6 ns counted from the
+registers, where ``scan_clk`` arrives through the word clock trees.
 The scan ports run to the chip's test pins, and we give each side half of the
 ``scan_clk`` period.
 
