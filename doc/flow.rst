@@ -27,7 +27,7 @@ settings and scripts live in ``flow/``:
    * - ``flow/sdi_channel/hold.tcl``
      - SRAM delay cells and hold repair
    * - ``flow/sdi_channel/route.tcl``
-     - clock layers and routing capacity
+     - clock layers, routing capacity and input pin diodes
    * - ``flow/sdi_channel/detail_place.tcl``
      - removal of the placement fences and the column waypoints, ahead of legalization
    * - ``flow/lib/``
@@ -211,6 +211,26 @@ the placement.
 Filler is ``sg13g2_fill_1`` and ``sg13g2_fill_2`` only, since decap cells
 placed after routing break spacing to the wires.
 
+Routed timing against extraction
+--------------------------------
+
+The route stage estimates wires with the platform's layer figures and 2 ohm
+vias. Sign-off extracts them with the kit's rules and the technology LEF's
+20 ohm a via cut, and the first full sign-off run of the routed partition saw
+setup at -0.87 ns in the register read mux, 182 pins over the slew limit and
+79 over the capacitance limit on the long nets between the RX inputs, the
+jitter buffer's logic east of the column and the SRAM input registers. The
+global route had estimated +0.03 ns, and the same nets 24 to 33% lighter.
+
+In shift, ``scan_clk`` reaches the SDI capture registers through the
+``core_clk`` tree, the RX root mux and the ``rx_wclk`` tree, about 2.4 ns after
+the pin, while the flow constraints time those inputs against ``rx_wclk``
+alone, so shift hold on those inputs misses by up to 0.91 ns.
+
+Both stand open in ``signoff/pending``. An ECO on the routed database and
+repair margins ahead of routing were tried (run09); neither is in the flow
+yet.
+
 Hand-off views
 --------------
 
@@ -244,3 +264,101 @@ A floorplan target that is missed on purpose for a while stands in
 ``signoff/pending`` under ``floorplan_`` and the item's name with underscores
 (for example ``floorplan_die_height``). The check then reports it and passes,
 and it fails once the row is no longer needed.
+
+Top level
+---------
+
+The top (``sdi_gateway``) runs the same stages with the scripts in
+``flow/sdi_gateway``: ``make DESIGN=sdi_gateway place cts hold grt route
+final``, with four threads. It takes the partition's abstract and timing
+views from ``build/sdi_channel/views`` and builds a provisional set from the
+partition's global placement only while those are missing (``mk/top.mk``). A
+new set of views reruns the top from its floorplan, since the views are
+inputs of that stage. The die, the strip and the grid are described in the
+top-level floorplan notes.
+
+Clock tree
+~~~~~~~~~~
+
+``core_clk`` enters mid-block and passes its root mux. The tree builder gets
+the top's own registers only. The four partitions' ``core_clk`` pins are
+taken off the root net before the tree is built (``clock.tcl``) and get a
+trunk of their own afterwards (``clock_repair.tcl``):
+
+- each pin has a chain of ``sg13g2_buf_16`` from the mux, one every 500 um
+  along the middle of the strip and down to the pin,
+- the partition's insertion window is read from the min and max clock tree
+  paths of its ``core_clk`` pin in its slow view (1.19 to 1.60 ns in the
+  routed views),
+- the pins must see the clock when the middle of that window lines up with
+  the middle of the top's register arrivals. The longest chain sets the
+  pace: the register tree is delayed at its root by ``sg13g2_buf_4`` pads
+  until it waits for that chain, and the other chains get pads at the root
+  until they arrive with it. The last pad of each run takes the buffer size
+  that comes closest.
+
+Views written from a placed partition time its registers with ideal clocks,
+so their clock tree paths measure only the unbuffered clock net, and the
+window then counts as zero. The register tree is never delayed past the
+specification's insertion limit of 5.1 ns.
+
+``scan_clk`` passes the same root mux, so in shift the partitions take it
+through the same trunk. The ``fs_clk`` tree's branch that serves only the
+west pass-through stage is padded until its earliest register is clocked at
+least 30 ps after the latest east register at both corners, which keeps the
+hold check between the stages positive. The figures are written to
+``clock_trunk.rpt`` in the reports.
+
+After the tree the flow SDC is read again with ``clock_tree_built`` set, so
+that the port budgets follow the tree, and setup is repaired at both corners.
+
+Hold
+~~~~
+
+``hold.tcl`` runs in two sessions, since one session holds one mode. The
+first reads the shift SDC and repairs hold at both corners, which covers the
+paths between the ``core_clk``, ``fs_clk`` and ``ring_clk`` trees that
+``scan_clk`` drives in shift and the flow SDC drops as asynchronous. The
+second repairs hold with the flow SDC and writes ``4_cts.odb``.
+``hold_buffers.rpt`` classes every hold buffer by the worst flow-SDC path
+through it. A path into or out of a partition counts as a port path, and a
+buffer that only the shift SDC needed shows as unmatched.
+
+Routing
+~~~~~~~
+
+Signals route on Metal2 to TopMetal1 and clock nets on Metal4 and Metal5
+(``route.tcl``). Only Metal3 and Metal5 run along the strip, and the
+partitions' abstracts block every routing layer over them, so the strip's
+horizontal tracks bind: over 1,000 nets cross some points of the strip,
+against 1,262 tracks on the two layers. Global routing therefore keeps
+nearly all of them (adjustments of 0.05 on Metal3 and none on Metal5) and
+leaves half of Metal2 to pin access. With the floorplan's adjustments (0.5
+on Metal3, 0.15 on Metal5) the first pass overflowed on 104,000 gcells, and
+with these on 4,300.
+
+The router's own rounds then level off at 750 to 900 gcells of horizontal
+overflow between x 1750 and 2300 um, where the west pass-through stage,
+classifier B and the register bank meet. Global routing keeps five rounds
+and hands its routes to the detailed router (``-allow_congestion``, which
+``route.tcl`` also passes to the flow's incremental routes), and the repair
+that the flow would run on the global routes is skipped, since setup was met
+after the tree and every repair reroutes through the overflow.
+
+The abstract carries no antenna figures. Before global routing a
+``sg13g2_antennanp`` is placed right outside every partition input pin and
+beside every gate that a partition output drives (1,784 diodes). The flow's
+own antenna repair on the global routes found 396 more nets and placed 432
+jumpers and 123 diodes, but its reroute through the overflow had not ended
+after 17 minutes on one thread, so it is switched off for now, after global
+and after detailed routing alike, and the top's own antenna nets stay open.
+Detailed routing stops after 20 rounds.
+
+Finishing
+~~~~~~~~~
+
+Filler is ``sg13g2_fill_1`` and ``sg13g2_fill_2`` only. The partition's GDS
+(``build/sdi_channel/final/sdi_channel.gds``) is merged into the top's; while
+it is missing, its cell stays empty. ``make DESIGN=sdi_gateway
+top-handoff`` copies the routed netlist, its parasitics, the GDS and both
+modes' SDC to ``build/sdi_gateway/handoff``.

@@ -7,10 +7,10 @@ sdi_gateway_RTL = $(sort $(wildcard rtl/top/*.v)) $(sort $(wildcard rtl/common/*
 TOP_BUILD := build/sdi_gateway
 TOP_NETLIST := $(TOP_BUILD)/synth/sdi_gateway.v
 
-.PHONY: ci-early-top top-partition-views
+.PHONY: ci-early-top top-partition-views top-handoff
 
 ifeq ($(DESIGN),sdi_gateway)
-OPENROAD = openroad -no_splash -no_init -threads 6 -exit
+OPENROAD = openroad -no_splash -no_init -threads 4 -exit
 
 # PARTITION VIEWS
 # The partition's own abstract wins once it exists. Until then the top is
@@ -44,7 +44,7 @@ $(addprefix $(PARTITION_TMP)/views/sdi_channel,.lef _slow.lib _fast.lib _typ.lib
 	done
 
 $(PARTITION_TMP)/stamps/gplace.done: FORCE
-	$(MAKE) --no-print-directory DESIGN=sdi_channel BUILD=$(PARTITION_TMP) NUM_CORES=6 \
+	$(MAKE) --no-print-directory DESIGN=sdi_channel BUILD=$(PARTITION_TMP) NUM_CORES=4 \
 	  OPENROAD="$(OPENROAD)" gplace
 
 top-partition-views: $(PARTITION_TMP)/views/sdi_channel.lef
@@ -67,6 +67,19 @@ $(TOP_NETLIST): $(STAMPS)/synth.hash
 	$(ORFS) do-yosys-canonicalize do-yosys
 	@mkdir -p $(dir $@)
 	cp $(RESULTS)/1_2_yosys.v $@
+
+# HAND-OFF
+# The routed top for chip integration: its netlist, parasitics and layout,
+# and the constraints of both modes. The partition's own views come from its
+# flow.
+TOP_HANDOFF := $(TOP_BUILD)/handoff
+top-handoff: $(STAMPS)/final.done
+	@mkdir -p $(TOP_HANDOFF)
+	cp $(RESULTS)/6_final.v $(TOP_HANDOFF)/sdi_gateway.v
+	cp $(RESULTS)/6_final.spef $(TOP_HANDOFF)/sdi_gateway.spef
+	cp $(TOP_BUILD)/final/sdi_gateway.gds $(TOP_HANDOFF)/sdi_gateway.gds
+	cp constraints/sdi_gateway.func.sdc constraints/sdi_gateway.shift.sdc $(TOP_HANDOFF)/
+	cp $(PARTITION_VIEWS)/source.txt $(TOP_HANDOFF)/partition_views.txt 2>/dev/null || echo provisional > $(TOP_HANDOFF)/partition_views.txt
 
 # CI
 # The top is not placed in CI, so signoff judges its constraints on the

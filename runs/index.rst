@@ -68,6 +68,26 @@ Each run that decided something has a record below. Figures are at the slow corn
      - global route not finished
      - not run
      - 1,111,342 um2 of standard cells
+   * - run07
+     - 39010e2 (RTL of 790642c)
+     - sdi_channel
+     - routed to GDS
+     - +0.028 at global route (flow estimate)
+     - 0.000
+     - +0.222 slow, +0.050 fast; 1,043 buffers, 1.52%
+     - 0
+     - 0 (router), 0 antenna
+     - 1,123,023 um2 of standard cells
+   * - run09
+     - 39010e2 (RTL of 790642c)
+     - sdi_channel
+     - full sign-off of run07's layout
+     - -0.869 (extracted)
+     - 20.2
+     - -0.913 shift on the SDI inputs; func met
+     - 0
+     - 0 (KLayout deck)
+     - 1,132,300 um2 of cells
 
 .. toctree::
    :maxdepth: 1
@@ -78,4 +98,6 @@ Each run that decided something has a record below. Figures are at the slow corn
    run04_top_place
    run05_channel_tree_hold
    run06_bench
+   run07_channel_global_route
    run08_coverage_mutants
+   run09_channel_signoff

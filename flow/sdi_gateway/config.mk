@@ -1,6 +1,6 @@
 export DESIGN_NAME = sdi_gateway
 export PLATFORM = ihp-sg13g2
-export NUM_CORES = 6
+export NUM_CORES = 4
 
 PROJECT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 export PROJECT_DIR = $(PROJECT)
@@ -57,6 +57,9 @@ export CHANNEL_WIDTH = 40
 
 export SCAN_CHAINS = 6
 
+# Port registers stand within this distance (um) of their partition pin.
+export PORT_REGISTER_REACH = 100
+
 # PLACEMENT
 export PLACE_DENSITY = 0.55
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT)/flow/sdi_gateway/scan.tcl
@@ -66,13 +69,60 @@ export IO_PLACER_V = Metal4
 export POST_DETAIL_PLACE_TCL = $(PROJECT)/flow/sdi_gateway/place_repair.tcl
 
 # CLOCK TREE
+# Leaves of eight sinks at most, since the kit's fanout limit binds the tree
+# too. The partitions' core_clk pins are left to a trunk of our own
+# (clock.tcl, clock_repair.tcl), which delivers the clock to them early by
+# their own insertion.
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+export CTS_BUF_DISTANCE = 300
+export PRE_CTS_TCL = $(PROJECT)/flow/sdi_gateway/clock.tcl
+export POST_CTS_TCL = $(PROJECT)/flow/sdi_gateway/clock_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+export FLOW_SDC = $(PROJECT)/constraints/sdi_gateway.flow.sdc
+
+# Clock nets are routed on Metal4 and Metal5 alone (route.tcl), so they are
+# estimated with those layers' figures from here on.
+export LAYER_PARASITICS_FILE = $(PROJECT)/flow/lib/parasitics.tcl
+
+# test_mode selects the core_clk root ahead of the reference pin that the
+# port budgets use, and the stock path reports then never end.
+export SKIP_REPORT_METRICS = 1
+
+# HOLD
 export HOLD_SLACK_MARGIN = 0.05
 
 # ROUTING
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT)/flow/sdi_gateway/route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT)/flow/sdi_gateway/route_report.tcl
+
+# The strip's horizontal tracks bind. The router's extra rounds level off at
+# 750 to 900 gcells of overflow, all horizontal, between x 1750 and 2300 um
+# where the west pass-through stage, classifier B and the register bank meet,
+# and a second set of rounds after dropping the clock rules did no better.
+# Five rounds are kept and the routes are handed to the detailed router,
+# which has the tracks that the gcell model leaves out.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 5 -congestion_report_iter_step 5 -allow_congestion -verbose
+
+# Setup was met after the tree and improves again once extracted, and each
+# repair here reroutes through the overflow. The antenna repair on the
+# global routes (396 nets, 432 jumpers and 123 diodes) then ran its own
+# reroute for over 17 minutes on one thread without ending, so the top's
+# antennas outside the partitions' pins are left to a later round.
+export SKIP_INCREMENTAL_REPAIR = 1
+export MAX_REPAIR_ANTENNAS_ITER_GRT =
+export MAX_REPAIR_ANTENNAS_ITER_DRT =
+export DETAILED_ROUTE_END_ITERATION = 20
 
 # FINISHING
+# Filler only: decap cells placed after routing break spacing to the wires.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
+# The partition's layout is merged into ours once its flow has written it.
+# Until then its cell stays empty in our GDS.
+PARTITION_GDS := $(wildcard $(PROJECT)/build/sdi_channel/final/sdi_channel.gds)
+export ADDITIONAL_GDS = $(PARTITION_GDS)
+ifeq ($(PARTITION_GDS),)
+override export GDS_ALLOW_EMPTY = RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)|sdi_channel
+endif

@@ -113,8 +113,13 @@ for {set i 0} {$i < 3} {incr i} {
 # PORT REGISTERS
 # Every register of u_portN drives or captures one pin of partition N. The
 # registers stand in the bottom rows of the strip in the order of their pins
-# along the partition's north edge, two register widths apart, so each is
-# close above its own pin and the buffers of its nets find room beside it.
+# along the partition's north edge, in columns two register widths apart, so
+# the buffers of its nets find room beside it. Each register takes the column
+# nearest its pin that still has room, and the columns take as many rows as
+# keep every register within PORT_REGISTER_REACH of its pin. Spread evenly
+# over the partition's width, the registers stood up to 600 um from their
+# pins, which sit east of the SRAM column, and those wires took about 130 of
+# the strip's horizontal tracks over each partition.
 # The row that touches the partition is cut with the partition's rows, so the
 # registers start one row higher.
 set flop_width [um [[[lindex [dict get $stages west] 0] getMaster] getWidth]]
@@ -137,19 +142,36 @@ for {set i 0} {$i < 4} {incr i} {
     if {$pin_x eq ""} { error "[$inst getName] reaches no pin of [$partition getName]" }
     lappend keyed [list $pin_x $inst]
   }
+  set sorted [lsort -integer -index 0 $keyed]
+  set count [llength $sorted]
   set columns [expr {int(floor($partition_width / $flop_step))}]
-  set rows [expr {int(ceil(double([llength $keyed]) / $columns))}]
-  set index 0
-  foreach item [lsort -integer -index 0 $keyed] {
-    set inst [lindex $item 1]
-    set x [expr {[lindex $partition_x $i] + ($index / $rows) * $flop_step}]
-    set y [expr {$strip_bottom + ($index % $rows + 1) * $::row_height}]
+  set left [lindex $partition_x $i]
+  for {set rows [expr {int(ceil(double($count) / $columns))}]} {1} {incr rows} {
+    set filled [lrepeat $columns 0]
+    set moved 0.0
+    set spots {}
+    foreach item $sorted {
+      lassign $item pin_x inst
+      set wanted [expr {min($columns - 1, max(0, int(round(([um $pin_x] - $left - $flop_width / 2) / $flop_step))))}]
+      for {set step 0} {$step < 2 * $columns} {incr step} {
+        set column [expr {$wanted + ($step % 2 ? -1 : 1) * (($step + 1) / 2)}]
+        if {$column >= 0 && $column < $columns && [lindex $filled $column] < $rows} break
+      }
+      set row [lindex $filled $column]
+      lset filled $column [expr {$row + 1}]
+      set x [expr {$left + $column * $flop_step}]
+      set moved [expr {max($moved, abs($x + $flop_width / 2 - [um $pin_x]))}]
+      lappend spots [list $inst $x [expr {$strip_bottom + ($row + 1) * $::row_height}]]
+    }
+    if {$moved <= $::env(PORT_REGISTER_REACH)} break
+  }
+  foreach spot $spots {
+    lassign $spot inst x y
     $inst setOrient [expr {(round(($y - $margin_y) / $::row_height) % 2) ? "MX" : "R0"}]
     $inst setLocation [dbu $x] [dbu $y]
     $inst setPlacementStatus PLACED
-    incr index
   }
-  puts [format "floorplan: u_port%d, %d registers in %d rows above the partition" $i $index $rows]
+  puts [format "floorplan: u_port%d, %d registers in %d rows, at most %.1f um from their pins" $i $count $rows $moved]
 }
 
 # PASS-THROUGH GROUPS

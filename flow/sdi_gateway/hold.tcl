@@ -1,0 +1,68 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+
+# SHIFT PASS
+# In shift scan_clk drives every tree through the three root muxes, so the
+# paths between the core_clk trunk and the fs_clk and ring_clk trees keep a
+# hold check that the flow constraints drop as asynchronous. This file runs
+# once more as a session of its own with the shift constraints, ahead of the
+# repair with the flow constraints, since one session holds one mode.
+if {[info exists ::env(HOLD_MODE)] && $::env(HOLD_MODE) eq "shift"} {
+  source $::env(SCRIPTS_DIR)/read_liberty.tcl
+  read_db $::env(RESULTS_DIR)/4_1_cts.odb
+  set ::clock_tree_built 1
+  read_sdc $::env(PROJECT_DIR)/constraints/sdi_gateway.shift.sdc
+  source $::env(LAYER_PARASITICS_FILE)
+  set_dont_use $::env(DONT_USE_CELLS)
+  estimate_parasitics -placement
+  report_worst_slack -min
+  repair_timing_helper -hold
+  detailed_placement
+  check_placement -verbose
+  estimate_parasitics -placement
+  report_worst_slack -max
+  report_worst_slack -min
+  orfs_write_db $::env(RESULTS_DIR)/4_1_shift_hold.odb
+  exit
+}
+exec env HOLD_MODE=shift openroad -no_splash -no_init -threads $::env(NUM_CORES) -exit \
+  $::env(PROJECT_DIR)/flow/sdi_gateway/hold.tcl >@ stdout 2>@ stderr
+
+load_design 4_1_shift_hold.odb 4_cts.sdc
+source $::env(PROJECT_DIR)/flow/lib/hold_report.tcl
+source $::env(PROJECT_DIR)/flow/lib/timing_summary.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+
+# A path into or out of a partition starts or ends on a pin of its timing
+# model, which has no clock pin of its own name. Such paths are port paths of
+# the top.
+rename hold_path_class hold_path_class_of_cells
+proc hold_path_class {path} {
+  foreach pin [list [get_property $path startpoint] [get_property $path endpoint]] {
+    if {[$pin is_top_level_port]} continue
+    if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} { return port }
+  }
+  return [hold_path_class_of_cells $path]
+}
+
+estimate_parasitics -placement
+report_worst_slack -min
+
+# HOLD REPAIR
+# Both corners, with scan_en and test_mode free in the flow constraints, so
+# that scan shifts within each tree are repaired as well as the functional
+# paths.
+repair_timing_helper -hold
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+timing_summary $::env(REPORTS_DIR)/timing_summary.txt hold
+
+orfs_write_db $::env(RESULTS_DIR)/4_cts.odb
+orfs_write_sdc $::env(RESULTS_DIR)/4_cts.sdc
+
+set figures [hold_report $::env(REPORTS_DIR)/hold_buffers.rpt]
+puts [format "hold buffers: %d cells, %.0f um2, %.2f%% of %.0f um2" [lindex $figures 0] [lindex $figures 1] \
+  [expr {100.0 * [lindex $figures 1] / [lindex $figures 2]}] [lindex $figures 2]]

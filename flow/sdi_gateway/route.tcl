@@ -1,0 +1,73 @@
+# CLOCK LAYERS
+# Clock nets stay on Metal4 and Metal5, as the trunk and the trees were
+# estimated.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock Metal4-Metal5
+
+# LAYER ADJUSTMENTS
+# Only Metal3 and Metal5 run along the strip, and over 1,000 nets cross some
+# points of it against 1,262 tracks on the two layers. The floorplan's
+# adjustments (0.5 on Metal3, 0.15 on Metal5) left 104,000 gcells of
+# overflow, so the horizontal layers keep nearly all their tracks and Metal2
+# gives up half of its own to pin access.
+set_global_routing_layer_adjustment Metal2 0.5
+set_global_routing_layer_adjustment Metal3 0.05
+set_global_routing_layer_adjustment Metal4 0.1
+set_global_routing_layer_adjustment Metal5 0.0
+set_global_routing_layer_adjustment TopMetal1 0.1
+
+# INCREMENTAL ROUTES
+# The flow's incremental routes after the first one do not take
+# GLOBAL_ROUTE_ARGS, so they would stop on the overflow that the first route
+# is allowed to hand on to the detailed router. They get -allow_congestion
+# too.
+if {[info commands ::global_route_of_flow] eq ""} {
+  rename ::global_route ::global_route_of_flow
+  proc ::global_route {args} {
+    if {"-end_incremental" in $args && "-allow_congestion" ni $args} { lappend args -allow_congestion }
+    ::global_route_of_flow {*}$args
+  }
+}
+
+# PARTITION ANTENNAS
+# The partition's abstract carries no antenna figures, so a long top wire
+# into a partition gate, or out of a partition driver into one of ours, would
+# pass check_antennas and still break the rule in the layout. Each partition
+# input gets a diode right outside its pin, and each gate that a partition
+# output drives gets one beside it.
+set block [ord::get_db_block]
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set row [expr {round(3.78 * [$block getDbUnitsPerMicron])}]
+set ::diodes 0
+proc diode_at {block master net x y} {
+  set inst [odb::dbInst_create $block $master partition_antenna_$::diodes]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $net
+  incr ::diodes
+}
+
+foreach partition [$block getInsts] {
+  if {![[$partition getMaster] isBlock]} continue
+  set edge [$partition getBBox]
+  foreach iterm [$partition getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    if {[$iterm isInputSignal]} {
+      set box [$iterm getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {[$box yMin] > ([$edge yMin] + [$edge yMax]) / 2 ? [$edge yMax] : [$edge yMin] - $row}]
+      diode_at $block $diode_master $net $x $y
+    } elseif {[$iterm isOutputSignal]} {
+      foreach load [$net getITerms] {
+        set inst [$load getInst]
+        if {![$load isInputSignal] || [[$inst getMaster] isBlock]} continue
+        lassign [$inst getLocation] x y
+        diode_at $block $diode_master $net $x $y
+      }
+    }
+  }
+}
+puts "partition antennas: $::diodes diodes"
+global_connect
+detailed_placement
+check_placement -verbose
