@@ -186,7 +186,9 @@ Top-level constraints
 The top level (``sdi_gateway``) is timed in the same two modes, with
 ``sdi_gateway.func.sdc`` and ``sdi_gateway.shift.sdc``. The flow reads
 ``sdi_gateway.flow.sdc``, which is the func file with ``test_mode`` and
-``scan_en`` left free and given the 3.8 ns core budget. The four partitions
+``scan_en`` left free and given the whole ``core_clk`` cycle from the mean
+arrival, since both are constant in every sign-off mode and their trees across
+the strip missed the 3.8 ns packet budget by up to 1.2 ns. The four partitions
 are timed by their Liberty models, so the top's SDC names only its own ports,
 its own cells and the partitions' clocks as they reach the partition pins.
 

@@ -107,7 +107,9 @@ R16 are layout faults, and their rows name the flow step or check that covers th
        pins and mux their word clock roots onto it.
      - Top hold in ``shift`` at the fast corner after the top's clock tree, the port class of the hold-buffer
        report, and flat timing in ``shift``. The placed top meets ``shift`` setup with ideal clocks. The top's
-       tree, its hold and its routed timing are not yet run.
+       tree and hold stage have run; its routed timing and flat ``shift`` timing on routed layouts are not yet
+       run. In the routed partition alone (run09) ``scan_clk`` reaches the SDI capture registers 2.4 ns after
+       the pin; shift hold on the SDI inputs is met with their budgets counted from the mean arrival.
    * - R10
      - Metal1 rails and TopMetal2 both run horizontally, so a TopMetal2-only grid reaches at best one rail in
        20 in the top strip.
@@ -155,15 +157,17 @@ R16 are layout faults, and their rows name the flow step or check that covers th
      - Two delay cells on every ``A_DIN`` and ``A_ADDR`` pin, one on ``A_MEN``, ``A_WEN`` and ``A_REN``.
        ``A_CLK`` arrives no later than its input registers' clock.
      - Partition hold after the clock tree (the flow's hold stage) at the slow and fast corners to the SRAM
-       pins, and the macro class of the hold-buffer report. Hold on the routed partition is not yet run.
+       pins, and the macro class of the hold-buffer report. In the first full sign-off of the routed partition
+       (run09) func hold is met at every corner, and its 745 planned SRAM cells stay in the macro class.
    * - R16
      - Two SRAMs' registers and padding need 40,000 to 53,000 µm² of channel at 53%, and an 80 µm channel with
        a 40 µm halo has none left.
      - moderate
      - Channels of 110 µm, halo 10 µm on pin edges, the height taken from the north band.
      - Partition floorplan check in CI (SRAM order, spacing, orientation and keep-outs, utilization), clean
-       at 1,230 µm, and global placement density in the channels. Global route congestion at the channel
-       mouths is not yet run.
+       at 1,230 µm, and global placement density in the channels. Global route of the partition gave no
+       overflow and detailed routing no violation (run07), once the channel fences held only their SRAM
+       wrappers during global placement.
    * - R17
      - The DPLL compared words played with the count that ``media_time`` gives since the reference. That count
        assumes the nominal word rate, so a source 50 ppm off the media clock (or a 74.176 MHz source) makes the

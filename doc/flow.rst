@@ -225,9 +225,10 @@ global route had estimated +0.03 ns, and the same nets 24 to 33% lighter.
 In shift, ``scan_clk`` reaches the SDI capture registers through the
 ``core_clk`` tree, the RX root mux and the ``rx_wclk`` tree, about 2.4 ns after
 the pin, while the flow constraints time those inputs against ``rx_wclk``
-alone, so shift hold on those inputs misses by up to 0.91 ns.
+alone. Counted from the mean ``scan_clk`` arrival, as the shift SDC now does,
+their hold is met, and one shift hold endpoint misses by 14 ps.
 
-Both stand open in ``signoff/pending``. An ECO on the routed database and
+These stand open in ``signoff/pending``. An ECO on the routed database and
 repair margins ahead of routing were tried (run09); neither is in the flow
 yet.
 

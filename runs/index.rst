@@ -88,6 +88,16 @@ Each run that decided something has a record below. Figures are at the slow corn
      - 0
      - 0 (KLayout deck)
      - 1,132,300 um2 of cells
+   * - run10
+     - af50371
+     - sdi_gateway
+     - global route on the routed partition's views
+     - -0.766 at global route (flow estimate)
+     - -4.16
+     - +0.193 slow, +0.046 fast; 495 buffers, 1.15%
+     - 2,167 gcells
+     - not routed
+     - 700,202 um2 of standard cells
 
 .. toctree::
    :maxdepth: 1
@@ -101,3 +111,4 @@ Each run that decided something has a record below. Figures are at the slow corn
    run07_channel_global_route
    run08_coverage_mutants
    run09_channel_signoff
+   run10_top_global_route

@@ -58,4 +58,10 @@ Two fixes were tried and neither is in the flow:
   estimates): setup after hold repair went from -0.003 to +0.294 ns, but global routing overflowed in four
   gcells of 21.6 um, so the run went no further.
 
+The checks that the configuration and bench changes touch ran again on the same layout (``--only
+structure,crossings,sdc,gatesim`` and ``--only slack,clocks,electrical``). Structure and crossings pass. With
+the SDI pins' shift budgets counted from the mean ``scan_clk`` arrival, shift hold on the SDI inputs is met;
+one shift hold endpoint misses by 14 ps at the fast corner (a Gray read pointer into its synchroniser). Setup,
+slew, capacitance and the clock pin slew are unchanged.
+
 The verdict was SIGNOFF FAIL. The open items stand in ``signoff/pending`` with these figures.

@@ -249,8 +249,10 @@ proc top_pad {} {
 }
 
 set core_pins [register_clock_pins core_clk]
-# The register tree's span is measured again only when asked, since the
-# chains' padding leaves it alone.
+# The register tree's span is measured again only when asked, to save time
+# while the chains are padded. Their pads load the root mux less than the
+# chains' own first buffers, so the tree arrives up to 0.2 ns earlier by the
+# end, which the figures after legalization show.
 proc balance_state {{tree 1}} {
   global core_pins partitions insertion slow top_latest top_span
   estimate_parasitics -placement

@@ -9,34 +9,73 @@ holds the link deskew, media time, TX arbiter, RX classifiers, register ring nod
 <img src="runs/pictures/sdi_gateway_placed.png" width="480" alt="placed top level">
 
 The picture is the placed top of run04: four partitions in a row along the south edge and the top logic in the
-north strip. The placed partition is in `runs/pictures/sdi_channel_placed.png`.
+north strip. The routed partition of run07 is in `runs/pictures/sdi_channel_routed.png`.
 
 ## Status
 
-The design is **not signed off**. Both levels are at full size and placed at 115 MHz with slow-corner setup
-within the target. The partition's clock tree and hold repair have run; routing, GDS and the full `signoff
-run` at both levels have not. The top-level bench builds and runs under `signoff`, and all ten runs pass at both levels
-(run06, after the RTL fix F5). Each open item stands in `signoff/pending` with its reason. RTL is not frozen.
+The design is **not signed off**. The partition (`sdi_channel`) is routed to GDS and has had one full `signoff
+run` (run09): 20 checks pass, DRC, LVS, antennas, equivalence and coverage among them, and it fails on setup
+(-0.869 ns), slew and capacitance after extraction, which the route stage's wire estimate did not show. The
+top (`sdi_gateway`) has its tree, hold repair and global route on the partition's routed views, and global
+routing overflows in 2,167 gcells where about 1,000 nets cross the strip (run10); its detailed route, GDS and
+full sign-off have not run. Every open item stands in `signoff/pending` with its
+figure. The bench passes all ten runs at both levels with 100% line and branch coverage and passes the mutant
+bars (run08). RTL is frozen at 790642c (below).
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| channel cells | about 16,000 (locked planned size 32,000) | 36,128 logic cells and 9,964 registers | run03, 0cd3168 |
+| channel cells | about 16,000 (locked planned size 32,000) | 35,649 logic cells and 9,963 registers; 38,288 cells as signoff counts them | run07, run09, 39010e2 |
 | top cells | about 12,000 | 23,885 logic cells and 6,287 flops (16,655 mapped cells on the typical library) | run04, 6f24203; run01 |
 | placed setup WNS, `core_clk`, slow corner, partition | no worse than -0.435 ns | 0.000 ns (worst path +0.279 ns) | run03, 0cd3168 |
 | placed setup WNS, `core_clk`, slow corner, top | no worse than -0.435 ns | -0.028 ns, on the partition's placed abstract (estimate) | run04, 6f24203 |
-| partition utilization | 53% routed | 47.2% at global placement (planned 45%) | run03, 0cd3168 |
-| top strip utilization | 50% routed | 47.6% placed | run04, 6f24203 |
+| routed setup and hold, partition, both modes, three corners | not negative | setup -0.869 ns (func, slow); hold met in func, -0.014 ns at one shift endpoint (fast) | run09, shift SDC of 0462985 |
+| slew, capacitance, partition | Liberty's limits | 182 pins over the slew limit, 79 over the capacitance limit (slow) | run09 |
+| DRC, LVS, antennas, partition | none | none | run09 |
+| partition utilization | 53% routed | 54.7% routed (own check) | run07, `make own-utilization` |
+| top strip utilization | 50% routed | 52.1% after tree and hold, before routing (own check, estimate) | `make own-utilization` |
+| top global route | no overflow | 2,167 gcells, all horizontal, at the strip's middle | run10, af50371 |
 | channels between partitions | at most 40 um | 39.6 um | run04, 6f24203 |
 | die | about 2:1 | 5048.64 x 2649.78 um (1.9:1) | run04, 6f24203 |
-| TX load (`bench_tx_load_pct`) | at least 83.0 | 83.58 (write buffer high-water mark 27 to 28 of 32 words) | run06, CI of 535874f |
-| hold buffers, each level | at most 10% of standard-cell area | partition after its tree: 1.28% (871 cells, of which 745 planned at the SRAMs); top not run | run05 |
-| `core_clk` skew across the hierarchy | at most 0.6 ns | partition alone after its tree: 0.49 ns; across the hierarchy not run | run05 |
-| `core_clk` insertion | 5.1 ns from the block pin, 2.7 ns in a partition | partition: 1.95 ns at most; from the block pin not run | run05 |
-| other clocks | skew 0.5 ns, insertion 2.7 ns | partition: `rx_wclk` 1.34 ns, skew 0.09 ns; `tx_wclk` 1.07 ns, skew 0.04 ns | run05 |
-| static IR drop | 1.5% a level | not run | |
+| TX load (`bench_tx_load_pct`) | at least 83.0 | 83.57 (write buffer high-water mark 27 to 28 of 32 words) | run09 |
+| coverage, lines and branches | 90% | 100% and 100% at both levels | run08 |
+| mutants | 26 of 30, 14 of 20 in control | channel 27 of 30, 17 of 20; gateway 27 of 30, 16 of 20 | run08 |
+| hold buffers, each level | at most 10% of standard-cell area | partition routed: 1.52% in the flow's classes, 1.85% in the own check's; top before routing: 0.80% | run07, own check |
+| `core_clk` skew across the hierarchy | at most 0.6 ns | 0.722 ns at slow (routed partition, top before routing, estimate) | own check |
+| `core_clk` insertion | 5.1 ns from the block pin, 2.7 ns in a partition | 3.32 ns from the block pin, 1.83 to 1.87 ns in a partition (estimate) | own check |
+| other clocks | skew 0.5 ns, insertion 2.7 ns | skew at most 0.27 ns, insertion at most 1.37 ns (estimate) | own check |
+| static IR drop | 1.5% a level | partition 0.09% on VDD (ideal supplies at its TopMetal1 pins); top not run | run09 |
+| power | reported | partition 63.0 mW on the workload | run09 |
 | scan shift through every chain | every chain | 8 partition chains and 38 top chains shift at their traced lengths | `make scan-sim`, 6f24203 |
-| no unknown control output after reset | every control output | none unknown (four-state RTL simulation) | `make xcheck`, 6f24203 |
-| signoff | SIGNOFF PASS at both levels | not run in full | |
+| no unknown control output after reset | every control output | none unknown (four-state RTL simulation) | `make xcheck`, 790642c |
+| flat timing across the hierarchy | not negative | not run on a routed top; estimates in doc/checks.rst | own check |
+| signoff | SIGNOFF PASS at both levels | partition SIGNOFF FAIL (run09); top not run in full | run09 |
+
+### RTL freeze
+
+RTL is frozen at commit 790642c, the fix for the lost datagram's straddling word (F5), which every layout of
+this state was built from. From here an RTL change needs a reason from a report, the review table or a
+failing test.
+
+### Known open items and weaknesses
+
+- Routed timing against extraction (run09): the long nets between the RX inputs, the jitter buffer's logic and
+  the SRAM input registers are 24 to 33% heavier extracted than at global route. An ECO on the routed
+  database repaired timing to +0.051 ns but its incremental detailed route did not converge, and repair
+  margins ahead of routing overflowed global routing in four gcells. Both are listed in run09.
+- In shift, one Gray pointer bit into its synchroniser misses hold by 14 ps at the fast corner, since both
+  registers take `scan_clk` through different trees there.
+- The top's `core_clk` trunk reaches the partitions up to 0.63 ns after its own registers (own check,
+  estimate), over the 0.6 ns skew target.
+- The word that straddles a lost datagram's fill carries zeros in its free high bits, so its luma half can
+  be 000h, a value that active video never carries (run06).
+- If `rst_core_n` falls in the ring cycle that carries a request's last word, the ring node starts its RESET
+  response in that word's own slot, where the interface keeps `ring_out` invalid for the request's four
+  slots. The bench asserts the reset one ring cycle later; the RTL or the interface must change (run08).
+- The top's strip does not route (run10): the register bank, the classifiers and the arbiter spread far from
+  mid-block, and the shift SDC lets hold repair pad the partitions' last scan outputs into func setup misses.
+- The top's deskew FIFOs of links 1 and 2 are not above their own partitions, and the deskew group start,
+  register read mux and `pkt_tx_ready` fan-out are near-critical at the top.
+- `playout_fifo` and `sdi_rx_front` repeat one asynchronous FIFO pattern.
 
 The channel is 2.3 times and the top 2 times the planned cell count. The plan's own buffers (40 to 44 words of
 64 bits in the staging path, skid buffers, registered SRAM ports and registered ports at both levels) hold
@@ -56,11 +95,12 @@ needs rumur (Debian package `rumur`).
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench and mutants at both levels, the partition through global placement with its checks, `signoff run --early` at both levels |
-| `make DESIGN=sdi_channel place` | the partition from RTL to detailed placement, in `build/sdi_channel` |
-| `make DESIGN=sdi_gateway place` | the top from RTL to detailed placement, in `build/sdi_gateway` |
-| `make DESIGN=sdi_channel cts hold route` | the partition's clock tree, hold repair and routing |
-| `make scan-sim DESIGN=...`, `make xcheck` | the project's own checks: scan shift through every chain, and the four-state reset simulation |
+| `make ci` | the test command: lock, design, bench, coverage and mutants at both levels, the partition through global placement with its checks, `signoff run --early` at both levels, and the own checks' bad-input tests |
+| `make DESIGN=sdi_channel final views` | the partition from RTL to GDS, then its LEF abstract and one Liberty view a corner, in `build/sdi_channel` |
+| `make DESIGN=sdi_gateway final` | the top from RTL to GDS on the partition's views, in `build/sdi_gateway` |
+| `make signoff` | both levels from a clean checkout to GDS, `signoff run` at each level, the scan and reset simulations and the own checks (hours; not yet run whole) |
+| `make own-checks` | flat timing, hold buffer classes, `core_clk` skew and utilization across both levels (doc/checks.rst) |
+| `make scan-sim DESIGN=...`, `make xcheck` | scan shift through every chain, and the four-state reset simulation |
 | `make model` | the two Murphi models (outside CI, about three minutes) |
 
 Every stage keeps its database and a stamp holding a hash of its inputs, so a stage runs again only when the
