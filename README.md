@@ -95,7 +95,7 @@ needs rumur (Debian package `rumur`).
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command (about 34 minutes in a clean clone at e2f86d0's CI state, most of it in the mutants): lock, design, bench, coverage and mutants at both levels, the partition through global placement with its checks, `signoff run --early` at both levels, and the own checks' bad-input tests |
+| `make ci` | the test command (about 34 minutes in a clean clone of af50371, most of it in the mutants): lock, design, bench, coverage and mutants at both levels, the partition through global placement with its checks, `signoff run --early` at both levels, and the own checks' bad-input tests |
 | `make DESIGN=sdi_channel final views` | the partition from RTL to GDS, then its LEF abstract and one Liberty view a corner, in `build/sdi_channel` |
 | `make DESIGN=sdi_gateway final` | the top from RTL to GDS on the partition's views, in `build/sdi_gateway` |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` at each level, the scan and reset simulations and the own checks (hours; not yet run whole) |
