@@ -51,7 +51,7 @@ $(STAMPS)/synth.hash: $(SRAM_LIBS) FORCE
 	$(call stage_hash,,$(RTL) $(SRAM_LIBS) $(wildcard constraints/$(DESIGN).*.sdc) flow/lib/count_cells.tcl $(SYNTH_INPUTS),FLOORPLAN)
 
 $(STAMPS)/floorplan.hash: $(STAMPS)/synth.hash FORCE
-	$(call stage_hash,$<,flow/lib/tracks.tcl flow/lib/fastroute.tcl flow/lib/scan.tcl $($(DESIGN)_FLOORPLAN_FILES) \
+	$(call stage_hash,$<,flow/lib/tracks.tcl flow/lib/fastroute.tcl flow/lib/scan.tcl flow/lib/parasitics.tcl $($(DESIGN)_FLOORPLAN_FILES) \
 	  flow/$(DESIGN)/floorplan.tcl flow/$(DESIGN)/pdn.tcl $(FLOORPLAN_INPUTS),PLACEMENT)
 
 $(STAMPS)/gplace.hash: $(STAMPS)/floorplan.hash FORCE
@@ -64,7 +64,7 @@ $(STAMPS)/place.hash: $(STAMPS)/gplace.hash FORCE
 	$(call stage_hash,$<,$($(DESIGN)_PLACE_INPUTS) $(PLACE_INPUTS),CLOCK TREE)
 
 $(STAMPS)/cts.hash: $(STAMPS)/place.hash FORCE
-	$(call stage_hash,$<,flow/lib/clock_hang.tcl flow/lib/parasitics.tcl flow/lib/timing_summary.tcl \
+	$(call stage_hash,$<,flow/lib/clock_hang.tcl flow/lib/timing_summary.tcl \
 	  flow/$(DESIGN)/clock.tcl flow/$(DESIGN)/clock_repair.tcl,HOLD)
 
 $(STAMPS)/hold.hash: $(STAMPS)/cts.hash FORCE
@@ -147,8 +147,7 @@ VIEWS_FROM ?= $(if $(wildcard $(STAMPS)/final.done),final,place)
 VIEWS_DB = $(if $(filter final,$(VIEWS_FROM)),$(BUILD)/final/$(DESIGN).odb,$(RESULTS)/3_place.odb)
 
 $(STAMPS)/views.hash: $(STAMPS)/$(VIEWS_FROM).done FORCE
-	$(call stage_hash,,$(VIEWS_DB) $(if $(filter final,$(VIEWS_FROM)),$(RESULTS)/6_final.spef) \
-	  flow/lib/views.tcl constraints/$(DESIGN).func.sdc,END)
+	$(call stage_hash,,$(VIEWS_DB) flow/lib/views.tcl flow/lib/parasitics.tcl constraints/$(DESIGN).func.sdc,END)
 
 $(STAMPS)/views.done: $(STAMPS)/views.hash
 	@rm -rf $(VIEWS).new
@@ -156,7 +155,7 @@ $(STAMPS)/views.done: $(STAMPS)/views.hash
 	sed '/^set_driving_cell/d' constraints/$(DESIGN).func.sdc > $(VIEWS).new/$(DESIGN).views.sdc
 	for corner in fast typ slow; do \
 	  DESIGN=$(DESIGN) DB=$(VIEWS_DB) CORNER=$$corner OUT=$(VIEWS).new ROUTED=$(if $(filter final,$(VIEWS_FROM)),1,0) \
-	  SPEF=$(RESULTS)/6_final.spef \
+	  PROJECT_DIR=$(CURDIR) RCX_RULES=$(FLOW_HOME)/platforms/$(PLATFORM)/rcx_patterns.rules \
 	  SDC=$(VIEWS).new/$(DESIGN).views.sdc MACROS="$(SRAM)" MACRO_LIBS=$(BUILD)/lib \
 	  LEF=$$(test $$corner = slow && echo $(VIEWS).new/$(DESIGN).lef) \
 	  $(OPENROAD) flow/lib/views.tcl > $(VIEWS).new/$$corner.log 2>&1 || { tail -n 20 $(VIEWS).new/$$corner.log; exit 1; }; \
@@ -165,6 +164,7 @@ $(STAMPS)/views.done: $(STAMPS)/views.hash
 	  mv -f $(VIEWS).new/$$file $(VIEWS)/$$file; \
 	done
 	mv -f $(VIEWS).new/*.log $(VIEWS)/
+	rm -f $(VIEWS).new/*.spef
 	rmdir $(VIEWS).new
 	echo $(VIEWS_FROM) > $(VIEWS)/source.txt
 	touch $@

@@ -34,18 +34,29 @@ scan netlist. With the partition at 1230 x 2358.72 um:
      - 15.12 um
      - four rows under the partitions, the least height in which the grid
        generator can strap their rails
-   * - strip height
+   * - strip height, cells
      - 268.38 um
      - 583,050 um2 of cells at 50 / 1.15 = 43.5% over the core width, 71 rows
+   * - strip height, wires
+     - 351.54 um
+     - 1,000 nets along the strip on 60% of the Metal3 and Metal5 tracks
+       (0.42 um pitch, 4.76 tracks a um of height), 93 rows
    * - die
-     - 5048.64 x 2649.78 um
-     - 1.9 to 1
+     - 5048.64 x 2725.38 um
+     - 1.85 to 1
 
 The 583,050 um2 are the synthesized cells after scan replacement, with the
 buffers that ABC adds removed. The tree, repair and hold padding add about
-15% to that area, so the strip reaches the 50% target once routed. The placed
-database holds 643,577 um2 of cells (35,159 cells with ties and repair
-buffers), 47.6% of the strip.
+15% to that area.
+
+The strip is as tall as the taller of the two figures. Sized for its cells
+alone (run10), global routing overflowed in 2,167 gcells between x 1,750 and
+2,300 um, where about 1,000 nets cross the strip (the ``fs_pass`` bus, the
+register bank's wiring to the classifiers and within itself, the packet
+port buffers) against 1,262 tracks on Metal3 and Metal5. The strip is
+therefore sized for the wires (``STRIP_CROSSING_NETS`` and
+``STRIP_TRACK_SHARE``), and its cells stand below the 50% ceiling. The
+first global route on this strip ended without overflow (run11).
 
 Strip
 -----

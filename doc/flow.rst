@@ -153,8 +153,7 @@ from the output of their root muxes. Leaves take eight sinks at most, since
 the kit's fanout limit of 8 binds the tree too, and the trunk has repeaters
 every 300 um, which gave the least insertion and skew between 100 and 500 um.
 Clock nets are routed on Metal4 and Metal5 only, and the flow estimates them
-with those layers' resistance (``flow/lib/parasitics.tcl``). The platform's
-clock figure is close to Metal2's and made the tree look 0.2 ns slower.
+with those layers' figures (see the wire figures below).
 
 Two kinds of clock pin are kept away from the tree builder
 (``clock.tcl``) and joined to the built tree afterwards
@@ -184,7 +183,7 @@ Hold is repaired in a stage of its own (``make hold``, ``hold.tcl``), on the
 database of the tree. The script first puts two delay cells
 (``sg13g2_dlygate4sd3_1``) ahead of every ``A_DIN`` and ``A_ADDR`` pin and
 one ahead of ``A_MEN``, ``A_WEN`` and ``A_REN``, 745 cells in all, and then
-runs ``repair_timing -hold`` at both corners with a margin of 50 ps on the
+runs ``repair_timing -hold`` at both corners with a margin of 80 ps on the
 flow SDC, where ``scan_en`` and ``test_mode`` are free. The shift paths and
 the paths between trees under ``scan_clk`` are therefore repaired together
 with the functional ones. ``hold_buffers.rpt`` classes every hold buffer by
@@ -211,26 +210,61 @@ the placement.
 Filler is ``sg13g2_fill_1`` and ``sg13g2_fill_2`` only, since decap cells
 placed after routing break spacing to the wires.
 
-Routed timing against extraction
---------------------------------
+Wire figures
+------------
 
-The route stage estimates wires with the platform's layer figures and 2 ohm
-vias. Sign-off extracts them with the kit's rules and the technology LEF's
-20 ohm a via cut, and the first full sign-off run of the routed partition saw
-setup at -0.87 ns in the register read mux, 182 pins over the slew limit and
-79 over the capacitance limit on the long nets between the RX inputs, the
-jitter buffer's logic east of the column and the SRAM input registers. The
-global route had estimated +0.03 ns, and the same nets 24 to 33% lighter.
+Every stage estimates wires with the figures in ``flow/lib/parasitics.tcl``,
+which were fitted to sign-off's own extraction of the routed partition of
+run07 (the kit's rules, the technology LEF's 20 ohm a via cut). A
+least-squares fit over 44,350 nets of each net's extracted capacitance and
+resistance against its routed length on each layer gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - capacitance (fF/um), fitted
+     - capacitance (fF/um), platform
+     - resistance (ohm/um), fitted
+     - resistance (ohm/um), platform
+   * - Metal2
+     - 0.167
+     - 0.169
+     - 0.44
+     - 2.5
+   * - Metal3
+     - 0.172
+     - 0.183
+     - 0.44
+     - 1.5
+   * - Metal4
+     - 0.174
+     - 0.166
+     - 0.44
+     - 0.63
+   * - Metal5
+     - 0.177
+     - 0.086
+     - 0.44
+     - 0.68
+
+Sign-off scales capacitance by 1.12 at the slow corner and 0.88 at the fast
+one, and the flow does the same for each corner it defines. With the
+platform's figures (half the capacitance on Metal5, a tenth of the via
+resistance) the long nets between the RX inputs, the jitter buffer's logic
+east of the column and the SRAM input registers came out 24 to 33% heavier
+extracted than estimated, and the global route's +0.03 ns became -0.87 ns
+at sign-off (run09), with 182 pins over the slew limit and 79 over the
+capacitance limit. The fit's median error on a single net is 11%, so slew
+and capacitance are repaired with 10% in hand.
 
 In shift, ``scan_clk`` reaches the SDI capture registers through the
 ``core_clk`` tree, the RX root mux and the ``rx_wclk`` tree, about 2.4 ns after
 the pin, while the flow constraints time those inputs against ``rx_wclk``
-alone. Counted from the mean ``scan_clk`` arrival, as the shift SDC now does,
-their hold is met, and one shift hold endpoint misses by 14 ps.
-
-These stand open in ``signoff/pending``. An ECO on the routed database and
-repair margins ahead of routing were tried (run09); neither is in the flow
-yet.
+alone. Counted from the mean ``scan_clk`` arrival, as the shift SDC does,
+their hold is met. One shift hold endpoint between two trees missed by 14 ps
+in run09, 64 ps below the flow's estimate, so hold is repaired with 80 ps in
+hand.
 
 Hand-off views
 --------------
@@ -239,7 +273,9 @@ Hand-off views
 Liberty view a corner (``sdi_channel_slow.lib``, ``_fast.lib``, ``_typ.lib``),
 from the final database once it exists and from the placed one before. Each
 view is written in a session with only its corner loaded, from the func SDC
-without ``set_driving_cell`` (see the constraints notes). The abstract has the
+without ``set_driving_cell`` (see the constraints notes). A routed partition
+is extracted for each view as sign-off extracts it, with its corner's
+capacitance scaling. The abstract has the
 pins, obstructions over every layer that the partition uses, and the supply
 pins on the TopMetal1 straps. The files are written aside and moved in place
 with the LEF last, since the top takes the views as soon as the LEF exists.

@@ -38,7 +38,7 @@ $(addprefix $(PARTITION_TMP)/views/sdi_channel,.lef _slow.lib _fast.lib _typ.lib
 	@mkdir -p $(dir $@)
 	sed '/^set_driving_cell/d' constraints/sdi_channel.func.sdc > $(PARTITION_TMP)/views/sdi_channel.views.sdc
 	for corner in slow fast typ; do \
-	  DB=$(PARTITION_TMP_RESULTS)/3_3_place_gp.odb CORNER=$$corner OUT=$(PARTITION_TMP)/views \
+	  DB=$(PARTITION_TMP_RESULTS)/3_3_place_gp.odb CORNER=$$corner OUT=$(PARTITION_TMP)/views PROJECT_DIR=$(CURDIR) \
 	  SDC=$(PARTITION_TMP)/views/sdi_channel.views.sdc SRAM_LIBS=$(PARTITION_TMP)/lib \
 	  $(OPENROAD) flow/sdi_gateway/partition_views.tcl || exit 1; \
 	done

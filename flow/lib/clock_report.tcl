@@ -8,6 +8,7 @@ set suffix [dict get {
   fast {fast_1p32V_m40C fast_1p32V_m55C}
   typ {typ_1p20V_25C typ_1p20V_25C}
 } $corner]
+define_corners $corner
 read_liberty $platform/lib/sg13g2_stdcell_[lindex $suffix 0].lib
 foreach macro $::env(MACROS) {
   read_liberty $::env(MACRO_LIBS)/${macro}_[lindex $suffix 1].lib

@@ -6,7 +6,7 @@ foreach lib $::env(SLOW_LIBS) { read_liberty -corner slow $lib }
 foreach lib $::env(FAST_LIBS) { read_liberty -corner fast $lib }
 read_db $::env(DB)
 read_sdc $::env(SDC)
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+source flow/lib/parasitics.tcl
 estimate_parasitics -placement
 
 proc unit_of {name} {

@@ -9,23 +9,32 @@ set suffix [dict get {
   typ {typ_1p20V_25C typ_1p20V_25C}
 } $corner]
 
+define_corners $corner
 read_liberty $platform/lib/sg13g2_stdcell_[lindex $suffix 0].lib
 foreach macro $::env(MACROS) {
   read_liberty $::env(MACRO_LIBS)/${macro}_[lindex $suffix 1].lib
 }
 read_db $::env(DB)
+source $::env(PROJECT_DIR)/flow/lib/parasitics.tcl
 
 # CONSTRAINTS AND WIRES
 # A routed block is timed on its extracted wires with its tree propagated, and
-# the port budgets then count from the tree's mean arrival. The SPEF is read
-# again after the SDC, because a load set after it is timed wrongly until
-# then. A placed block has estimated wires and ideal clocks.
-source $platform/setRC.tcl
+# the port budgets then count from the tree's mean arrival. Extraction takes
+# the kit's rules, the technology LEF's via resistance and sign-off's corner
+# scaling of capacitance. The SPEF is read again after the SDC, because a load
+# set after it is timed wrongly until then. A placed block has estimated wires
+# and ideal clocks.
 if {$::env(ROUTED)} {
-  read_spef $::env(SPEF)
+  set scale [dict get {slow 1.12 fast 0.88 typ 1.0} $corner]
+  set spef $::env(OUT)/$::env(DESIGN)_$corner.spef
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  adjust_rc -cc_factor $scale -gndc_factor $scale
+  write_spef $spef
+  read_spef $spef
   set ::clock_tree_built 1
   read_sdc $::env(SDC)
-  read_spef $::env(SPEF)
+  read_spef $spef
 } else {
   read_sdc $::env(SDC)
   estimate_parasitics -placement

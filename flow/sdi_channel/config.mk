@@ -46,6 +46,10 @@ export MAKE_TRACKS = $(PROJECT)/flow/lib/tracks.tcl
 export FASTROUTE_TCL = $(PROJECT)/flow/lib/fastroute.tcl
 export PDN_TCL = $(PROJECT)/flow/sdi_channel/pdn.tcl
 
+# Wire figures fitted to sign-off's extraction, for every stage that
+# estimates wires.
+export LAYER_PARASITICS_FILE = $(PROJECT)/flow/lib/parasitics.tcl
+
 # Standard-cell area at the routed stage over the core less macros and halos.
 # Placement buffers, the tree and repair add 15 to 20% to the area of the scan
 # netlist on this kit, so the floorplan sizes the die for 53 / 1.18 = 45%.
@@ -67,6 +71,11 @@ export PRE_DETAIL_PLACE_TCL = $(PROJECT)/flow/sdi_channel/detail_place.tcl
 export IO_PLACER_H = Metal3
 export IO_PLACER_V = Metal4
 
+# Detailed routes run longer than the global ones that the last repair sees,
+# so slew and capacitance are repaired with 10% in hand.
+export SLEW_MARGIN = 10
+export CAP_MARGIN = 10
+
 # CLOCK TREE
 # Leaves of eight sinks at most, since the kit's fanout limit binds the tree
 # too. Repeaters every 300 um along the trunk gave the least insertion and
@@ -78,16 +87,14 @@ export POST_CTS_TCL = $(PROJECT)/flow/sdi_channel/clock_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_SDC = $(PROJECT)/constraints/sdi_channel.flow.sdc
 
-# Clock nets are routed on Metal4 and Metal5 alone (route.tcl), so they are
-# estimated with those layers' figures from here on.
-export LAYER_PARASITICS_FILE = $(PROJECT)/flow/lib/parasitics.tcl
-
 # test_mode selects the word clock roots ahead of the reference pin that the
 # port budgets use, and the stock path reports then never end.
 export SKIP_REPORT_METRICS = 1
 
 # HOLD
-export HOLD_SLACK_MARGIN = 0.05
+# Extracted, one shift path between trees kept 64 ps less hold slack at the
+# fast corner than the flow's estimate gave (run09).
+export HOLD_SLACK_MARGIN = 0.08
 
 # ROUTING
 export MIN_ROUTING_LAYER = Metal2

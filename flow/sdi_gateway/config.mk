@@ -48,11 +48,22 @@ export MAKE_TRACKS = $(PROJECT)/flow/lib/tracks.tcl
 export FASTROUTE_TCL = $(PROJECT)/flow/lib/fastroute.tcl
 export PDN_TCL = $(PROJECT)/flow/sdi_gateway/pdn.tcl
 
+# Wire figures fitted to sign-off's extraction, for every stage that
+# estimates wires.
+export LAYER_PARASITICS_FILE = $(PROJECT)/flow/lib/parasitics.tcl
+
 # Standard-cell area over the strip at the routed stage. The tree, repair and
 # hold padding add about 15% to the placed area, so the strip is sized for the
 # synthesized area with scan at 50 / 1.15 = 43.5%.
 export UTILIZATION_TARGET = 50
 export UTILIZATION_GROWTH = 1.15
+
+# Sized for the cells alone, the strip overflowed in global routing where
+# about 1,000 nets cross it (run10). It is made tall enough for those nets to
+# take 60% of its Metal3 and Metal5 tracks, which leaves its cells below the
+# utilization target.
+export STRIP_CROSSING_NETS = 1000
+export STRIP_TRACK_SHARE = 0.6
 export CHANNEL_WIDTH = 40
 
 export SCAN_CHAINS = 6
@@ -80,10 +91,6 @@ export POST_CTS_TCL = $(PROJECT)/flow/sdi_gateway/clock_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_SDC = $(PROJECT)/constraints/sdi_gateway.flow.sdc
 
-# Clock nets are routed on Metal4 and Metal5 alone (route.tcl), so they are
-# estimated with those layers' figures from here on.
-export LAYER_PARASITICS_FILE = $(PROJECT)/flow/lib/parasitics.tcl
-
 # test_mode selects the core_clk root ahead of the reference pin that the
 # port budgets use, and the stock path reports then never end.
 export SKIP_REPORT_METRICS = 1
@@ -97,22 +104,15 @@ export MAX_ROUTING_LAYER = TopMetal1
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT)/flow/sdi_gateway/route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT)/flow/sdi_gateway/route_report.tcl
 
-# The strip's horizontal tracks bind. The router's extra rounds level off at
-# 750 to 900 gcells of overflow, all horizontal, between x 1750 and 2300 um
-# where the west pass-through stage, classifier B and the register bank meet,
-# and a second set of rounds after dropping the clock rules did no better.
-# Five rounds are kept and the routes are handed to the detailed router,
-# which has the tracks that the gcell model leaves out.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 5 -congestion_report_iter_step 5 -allow_congestion -verbose
+# The strip is sized for its wires (FLOORPLAN), so global routing must end
+# without overflow before the detailed router starts.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
 
-# Setup was met after the tree and improves again once extracted, and each
-# repair here reroutes through the overflow. The antenna repair on the
-# global routes (396 nets, 432 jumpers and 123 diodes) then ran its own
-# reroute for over 17 minutes on one thread without ending, so the top's
-# antennas outside the partitions' pins are left to a later round.
-export SKIP_INCREMENTAL_REPAIR = 1
+# The antenna repair on the global routes of run10 (396 nets) ran its own
+# reroute through the overflow for over 17 minutes on one thread without
+# ending. The top's antennas are repaired after detailed routing instead,
+# each round with a detailed route of its own.
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
-export MAX_REPAIR_ANTENNAS_ITER_DRT =
 export DETAILED_ROUTE_END_ITERATION = 20
 
 # FINISHING

@@ -72,11 +72,20 @@ set ::placed_utilization [expr {$::env(UTILIZATION_TARGET) / 100.0 / $::env(UTIL
 set port_band [expr {4 * $::row_height}]
 set partition_y [expr {$margin_y + $port_band}]
 set strip_bottom [expr {ceil(($partition_y + $partition_height) / $::row_height) * $::row_height}]
-set strip_rows [expr {int(ceil($cell_area / $::placed_utilization / $core_width / $::row_height))}]
+set cell_rows [expr {int(ceil($cell_area / $::placed_utilization / $core_width / $::row_height))}]
+
+# The strip is bound by the nets that run along it on Metal3 and Metal5
+# rather than by its cells. It is made tall enough for the most nets that
+# cross one point of it to take STRIP_TRACK_SHARE of those tracks.
+set track_pitch 0.42
+set tracks_per_um [expr {2.0 / $track_pitch}]
+set wire_height [expr {$::env(STRIP_CROSSING_NETS) / $::env(STRIP_TRACK_SHARE) / $tracks_per_um}]
+set wire_rows [expr {int(ceil($wire_height / $::row_height))}]
+set strip_rows [expr {max($cell_rows, $wire_rows)}]
 set strip_height [expr {$strip_rows * $::row_height}]
 set die_height [expr {$strip_bottom + $strip_height + $margin_y}]
-puts [format "floorplan: %.0f um2 of cells, partition %.2f x %.2f um, strip %.2f um, die %.2f x %.2f um" \
-  $cell_area $partition_width $partition_height $strip_height $die_width $die_height]
+puts [format "floorplan: %.0f um2 of cells, partition %.2f x %.2f um, strip %.2f um (%d rows for the cells, %d for the wires), die %.2f x %.2f um" \
+  $cell_area $partition_width $partition_height $strip_height $cell_rows $wire_rows $die_width $die_height]
 
 initialize_floorplan \
   -die_area [list 0 0 $die_width $die_height] \

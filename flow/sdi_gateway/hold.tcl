@@ -4,16 +4,22 @@ source $::env(SCRIPTS_DIR)/load.tcl
 # In shift scan_clk drives every tree through the three root muxes, so the
 # paths between the core_clk trunk and the fs_clk and ring_clk trees keep a
 # hold check that the flow constraints drop as asynchronous. This file runs
-# once more as a session of its own with the shift constraints, ahead of the
-# repair with the flow constraints, since one session holds one mode.
+# again as sessions of its own with the shift constraints, ahead of the repair
+# with the flow constraints, since one session holds one mode. Each corner
+# gets a session of its own, because the shift SDC gives the word clock pins
+# the trunk's arrival, which holds one corner's figure only.
 if {[info exists ::env(HOLD_MODE)] && $::env(HOLD_MODE) eq "shift"} {
+  set ::env(CORNERS) $::env(HOLD_CORNER)
   source $::env(SCRIPTS_DIR)/read_liberty.tcl
-  read_db $::env(RESULTS_DIR)/4_1_cts.odb
+  read_db $::env(RESULTS_DIR)/$::env(HOLD_DB)
   set ::clock_tree_built 1
-  read_sdc $::env(PROJECT_DIR)/constraints/sdi_gateway.shift.sdc
   source $::env(LAYER_PARASITICS_FILE)
   set_dont_use $::env(DONT_USE_CELLS)
   estimate_parasitics -placement
+
+  # The SDC measures the tree's arrivals, so it is read once the wires are
+  # estimated.
+  read_sdc $::env(PROJECT_DIR)/constraints/sdi_gateway.shift.sdc
   report_worst_slack -min
   repair_timing_helper -hold
   detailed_placement
@@ -24,8 +30,10 @@ if {[info exists ::env(HOLD_MODE)] && $::env(HOLD_MODE) eq "shift"} {
   orfs_write_db $::env(RESULTS_DIR)/4_1_shift_hold.odb
   exit
 }
-exec env HOLD_MODE=shift openroad -no_splash -no_init -threads $::env(NUM_CORES) -exit \
-  $::env(PROJECT_DIR)/flow/sdi_gateway/hold.tcl >@ stdout 2>@ stderr
+foreach {corner db} {fast 4_1_cts.odb slow 4_1_shift_hold.odb} {
+  exec env HOLD_MODE=shift HOLD_CORNER=$corner HOLD_DB=$db openroad -no_splash -no_init \
+    -threads $::env(NUM_CORES) -exit $::env(PROJECT_DIR)/flow/sdi_gateway/hold.tcl >@ stdout 2>@ stderr
+}
 
 load_design 4_1_shift_hold.odb 4_cts.sdc
 source $::env(PROJECT_DIR)/flow/lib/hold_report.tcl

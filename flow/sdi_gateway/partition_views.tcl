@@ -9,15 +9,16 @@ set suffix [dict get {
   typ {typ_1p20V_25C typ_1p20V_25C}
 } $corner]
 
+define_corners $corner
 read_liberty $platform/lib/sg13g2_stdcell_[lindex $suffix 0].lib
 read_liberty $::env(SRAM_LIBS)/${sram}_[lindex $suffix 1].lib
 read_db $::env(DB)
 read_sdc $::env(SDC)
 
 # WIRES
-# Placed wires are estimated with the platform's layer figures, and the clocks
-# stay ideal, since no tree has been built yet.
-source $platform/setRC.tcl
+# Placed wires are estimated, and the clocks stay ideal, since no tree has
+# been built yet.
+source $::env(PROJECT_DIR)/flow/lib/parasitics.tcl
 estimate_parasitics -placement
 
 write_timing_model -library_name sdi_channel_$corner -cell_name sdi_channel \
