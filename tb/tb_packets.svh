@@ -49,6 +49,13 @@
   bit          tx_port_check = 0;
   logic [67:0] tx_held = 0;
   bit          tx_held_valid = 0;
+  longint      tx_first_cycle = 0;         // cycle of the current datagram's first word
+
+  // a header register write that may apply from the next datagram on
+  channel_config_t tx_config_next [4];
+  bit          tx_config_pending [4] = '{default: 0};
+  bit          tx_config_taken [4] = '{default: 0};     // the last datagram was the first with it
+  longint      tx_header_cycle [4] = '{default: 0};  // first word cycle of the last datagram
 
   initial begin
     tx_ts_tolerance = 3.0;
@@ -77,6 +84,7 @@
         if (tx_words.size() == 0) begin
           check(pkt_tx_first, $sformatf("pkt_tx word without pkt_tx_first at datagram start (channel %0d)", pkt_tx_channel));
           tx_channel_now = pkt_tx_channel;
+          tx_first_cycle = cycle;
         end else begin
           check(!pkt_tx_first, "pkt_tx_first inside a datagram");
           check(pkt_tx_channel == tx_channel_now, "pkt_tx_channel changed inside a datagram");
@@ -164,6 +172,28 @@
     expected.marker = h.marker;
     expected.timestamp = h.timestamp;
     expected.frame_count = h.frame_count;
+    tx_header_cycle[n] = tx_first_cycle;
+    tx_config_taken[n] = 1'b0;
+    if (tx_config_pending[n]) begin
+      header_t changed;
+      bit same;
+      changed = config_header(tx_config_next[n]);
+      changed.ident = h.ident;
+      changed.seq = h.seq;
+      changed.marker = h.marker;
+      changed.timestamp = h.timestamp;
+      changed.frame_count = h.frame_count;
+      same = 1'b1;
+      for (int k = 0; k < HEADER_WORDS; k++)
+        if (tx_words[k] != header_word(changed, k))
+          same = 1'b0;
+      if (same) begin
+        chan_cfg[n] = tx_config_next[n];
+        expected = changed;
+        tx_config_pending[n] = 1'b0;
+        tx_config_taken[n] = 1'b1;
+      end
+    end
     for (int k = 0; k < HEADER_WORDS; k++)
       check(tx_words[k] == header_word(expected, k),
             $sformatf("%s: header word %0d is %h, expected %h", who, k, tx_words[k], header_word(expected, k)));
@@ -357,6 +387,10 @@
     int chain_a;                 // A sends this many next numbers right behind this copy, cut alike
     bit open_a;                  // A's cut copies end without last, all but the chain's final one
     bit sent_a;                  // A's copy went out early in a chain
+    int chain_b;                 // B sends this many next numbers whole right behind this copy
+    bit open_b;                  // B's cut copy ends without last, so the chain's next first cuts it
+    bit sent_b;                  // B's copy went out early in a chain
+    int phase_b;                 // B's start cycle modulo 4, plus one; 0 for any cycle
   } rx_plan_t;
 
   rx_desc_t    rx_queue_a [$];
@@ -476,12 +510,24 @@
       end
       d.open_end = 1'b0;
     end
-    if (!plan.lose_b && rx_delay_b[n] >= 0) begin
+    if (!plan.lose_b && !plan.sent_b && rx_delay_b[n] >= 0) begin
       d.start_cycle = cycle + rx_delay_b[n] + plan.extra_b + (rx_jitter[n] > 0 ? random.range(0, rx_jitter[n]) : 0);
+      if (plan.phase_b != 0)
+        d.start_cycle += longint'(((plan.phase_b - 1 - int'(d.start_cycle % 4)) % 4 + 4) % 4);
       d.last_word = plan.cut_b != 0 ? plan.cut_b : DATAGRAM_WORDS - 1;
       d.stall_at = plan.stall_b != 0 ? 60 : 0;
       d.stall_cycles = plan.stall_b;
+      d.open_end = plan.open_b;
       rx_queue_insert(1, d);
+      begin
+        rx_desc_t next;
+        next = d;
+        for (int j = 1; j <= plan.chain_b; j++) begin
+          next = rx_next_copy(n, next);
+          next.start_cycle = d.start_cycle;
+          rx_queue_insert(1, next);
+        end
+      end
     end
     if (lost_a && lost_b)
       rx_model[n].mark_lost(rx_frame[n], rx_dgram[n]);

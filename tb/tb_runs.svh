@@ -90,7 +90,16 @@
 
   initial begin
     wait (bench_ready);
-    if (!(test_name inside {"workload", "framing", "tx_stall", "rx_copies", "rx_loss", "dpll", "deskew", "registers", "resets", "reset_sweep"}))
+    if (test_name == "rx_overflow") begin
+      run_rx_overflow();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (!(test_name inside {"workload", "framing", "tx_stall", "rx_copies", "rx_loss", "dpll", "deskew", "registers", "resets", "reset_sweep",
+                            "rx_overflow"}))
       fail($sformatf("unknown test %s", test_name));
   end
 
@@ -332,12 +341,14 @@
   endtask
 
   // TX STALLS
-  // One live link with pkt_tx_ready low for 10 us and toggling, then pairs of
+  // One live link, on which the header registers are written close to a
+  // datagram, with pkt_tx_ready low for 10 us and toggling, then pairs of
   // live links, each with a stall after which grants alternate, then a long
   // stall with all four links live, which loses whole datagrams.
   task automatic run_tx_stall();
     logic [31:0] value;
     watchdog_ns = 1.0e6;
+    ring_period = 2.0 * core_period;
     fs_running = 1'b0;
     tx_running = 4'h0;
     for (int n = 0; n < 4; n++)
@@ -345,6 +356,7 @@
     bring_up(4'hF, 4'h0, 0);
     start_link(0, 0);
     wait_tx_datagrams(0, 6);
+    check_header_instant(0, 0, 64);
     wait_ns(real'(random.range(0, 7000)));
     tx_ready_mode = READY_LOW;
     wait_ns(10000.0);
@@ -389,6 +401,79 @@
       check_channel_counters(n, 1'b1, 1'b0);
       $display("channel %0d: %0d datagrams sent, %0d dropped", n, tx_seen[n], tx_skipped[n]);
     end
+  endtask
+
+  function automatic longint tx_end_position(int n, int frame, int dgram);
+    if (dgram + 1 == link_format[n].datagrams_per_frame())
+      return tx_position(n, frame + 1, 0);
+    return tx_position(n, frame, dgram + 1);
+  endfunction
+
+  // HEADER READ INSTANT
+  // RTP_SSRC and HBRMT_FMT are written a chosen number of cycles ahead of the
+  // first word of channel n's next datagram, and that datagram shows whether
+  // the write came in time. The framer reads every header register at one
+  // instant, so one distance must divide the writes in time from those too
+  // late for both registers. HBRMT_FMT finds that distance by bisection
+  // between low and high, then RTP_SSRC is written 4 and 2 cycles either
+  // side of it.
+  task automatic check_header_instant(int n, int low, int high);
+    int in_time;
+    int too_late;
+    int ssrc_offset [4] = '{-4, 4, -2, 2};
+    in_time = high;
+    too_late = low;
+    wait_tx_datagrams(n, 1);
+    for (int k = 0; k < 8; k++) begin
+      bit ssrc;
+      int distance;
+      int frame;
+      int dgram;
+      longint words;
+      longint request;
+      logic [31:0] value;
+      ssrc = (k >= 4);
+      distance = (in_time + too_late) / 2 + (ssrc ? ssrc_offset[k - 4] : 0);
+
+      // The next datagram completes this many link words after the last one.
+      // The request enters the ring two ring cycles after it is queued.
+      frame = tx_dgram[n] == 0 ? tx_frame[n] - 1 : tx_frame[n];
+      dgram = tx_dgram[n] == 0 ? link_format[n].datagrams_per_frame() - 1 : tx_dgram[n] - 1;
+      words = tx_end_position(n, tx_frame[n], tx_dgram[n]) - tx_end_position(n, frame, dgram);
+      request = tx_header_cycle[n] + longint'(real'(words) * rx_period[n] / core_period) - distance -
+                longint'(2.0 * ring_period / core_period);
+      while (cycle < request)
+        @(posedge core_clk);
+
+      value = random.next();
+      tx_config_next[n] = chan_cfg[n];
+      if (ssrc)
+        tx_config_next[n].ssrc = value;
+      else
+        tx_config_next[n].hbrmt_format = value;
+      tx_config_pending[n] = 1'b1;
+      ring_request_seen = 1'b0;
+      reg_write(n + 1, ssrc ? CH_RTP_SSRC : CH_HBRMT_FMT, value);
+      request = ring_request_cycle;
+      wait_tx_datagrams(n, 1);
+      distance = int'(tx_header_cycle[n] - request);
+      $display("header instant: %s written %0d cycles ahead, %s", ssrc ? "RTP_SSRC" : "HBRMT_FMT",
+               distance, tx_config_taken[n] ? "in time" : "too late");
+      if (tx_config_taken[n] && distance < in_time)
+        in_time = distance;
+      if (!tx_config_taken[n] && distance > too_late)
+        too_late = distance;
+
+      // a write too late for one datagram applies to the next
+      if (tx_config_pending[n]) begin
+        wait_tx_datagrams(n, 1);
+        check(!tx_config_pending[n], $sformatf("channel %0d: header register write never applied", n));
+        tx_config_pending[n] = 1'b0;
+      end
+    end
+    check(too_late > low && in_time < high && too_late < in_time,
+          $sformatf("channel %0d: header registers written %0d cycles ahead of a datagram were too late, %0d in time",
+                    n, too_late, in_time));
   endtask
 
   // a stall of 13 us once the newest link has sent its first datagram
@@ -806,9 +891,11 @@
   // run. Channel 2 has the same fast source and no DPLL. Channel 3 has a
   // 50 ppm source and packet delay variation on both paths, at the real scale
   // and the reset gains, and loses one datagram on both paths; the datagram
-  // after the fill must give its update.
+  // after the fill must give its update. Channel 2's DPLL is then switched
+  // on, and at the end every channel's rx_enable falls and rises again.
   task automatic run_dpll();
     real drift;
+    int channel2_count;
     watchdog_ns = 1.5e6;
     fs_running = 1'b0;
     rx_running = 4'h0;
@@ -866,6 +953,22 @@
                n, freq_min[n], freq_max[n], freq_last[n], mon_latency_min[n], mon_latency_max[n], dpll_paired[n]);
     end
 
+    // Channel 2's DPLL is switched on between two updates with gains of 0
+    // and 4. Its integrator was cleared by the updates while it was off, and
+    // every later word must follow the filter from there.
+    wait_freq_updates(2, 1);
+    reg_write(3, CH_DPLL_GAIN, 32'h0000_0400);
+    reg_write(3, CH_CTRL, CTRL_RX | CTRL_DPLL);
+    chan_ctrl[2] = CTRL_RX | CTRL_DPLL;
+    dpll_kp[2] = 0;
+    dpll_ki[2] = 4;
+    dpll_acc[2] = 0;
+    dpll_half[2].delete();
+    dpll_time[2].delete();
+    dpll_paired[2] = 0;
+    dpll_check[2] = 1'b1;
+    channel2_count = freq_count[2];
+
     // a delay step of two million ticks clamps the integrator and the output
     freq_loop[1] = 1'b0;
     dpll_check[1] = 1'b0;
@@ -899,6 +1002,25 @@
                                             freq_last[1], word));
       reg_expect(2, CH_FREQ_WORD, {8'h0, 24'(word)}, '1, "FREQ_WORD 1 at the upper clamp");
     end
+    check(freq_count[2] - channel2_count >= 3 && dpll_paired[2] >= 2,
+          $sformatf("freq2: %0d updates and %0d paired since its DPLL was switched on",
+                    freq_count[2] - channel2_count, dpll_paired[2]));
+
+    // rx_enable low and high again in mid-stream, so every channel is
+    // unacquired after paced playout. The channel then writes blanking into
+    // the FIFO, and none is sent from an empty FIFO.
+    for (int n = 0; n < 4; n++) begin
+      mon_state[n] = MON_OFF;
+      dpll_check[n] = 1'b0;
+      clear_counter(n + 1, CH_PLAYOUT_UNDERFLOW);
+    end
+    for (int n = 0; n < 4; n++) begin
+      reg_write(n + 1, CH_CTRL, chan_ctrl[n] & ~CTRL_RX);
+      reg_write(n + 1, CH_CTRL, chan_ctrl[n]);
+    end
+    wait_ns(2000.0);
+    for (int n = 0; n < 4; n++)
+      reg_expect(n + 1, CH_PLAYOUT_UNDERFLOW, 0, '1, $sformatf("PLAYOUT_UNDERFLOW %0d after rx_enable rose again", n));
   endtask
 
   task automatic wait_freq_updates(int n, int updates);
@@ -1730,4 +1852,41 @@
       expect_duplicates[n] = rx_generated[n];
       check_channel_counters(n, 1'b1, n >= 2);
     end
+  endtask
+
+  // RX SKID BUFFER
+  // Path B sends copies 23 words long, each cut by the next datagram's first
+  // word with no gap, at each of the four bank phases, and path A's copies
+  // come late. Every copy is legal input, so each must be received whole.
+  // The design fails this run (the skid buffer overflows), and it is kept
+  // out of the sign-off bench until the fix.
+  task automatic run_rx_overflow();
+    int n = 0;
+    logic [15:0] first;
+    rx_plan_t plan;
+    watchdog_ns = 1.5e6;
+    fs_running = 1'b0;
+    rx_running = 4'h0;
+    tx_running = 4'b1 << n;
+    rx_delay_a[n] = 60;
+    rx_delay_b[n] = 60;
+    first = 16'h1000;
+    for (int k = 0; k < 4; k++) begin
+      plan = '0;
+      plan.cut_b = 23;
+      plan.open_b = 1'b1;
+      plan.chain_b = 1;
+      plan.phase_b = 1 + k;
+      plan.extra_a = 300;
+      rx_plan[n][seq_key(first + 16'(4 + 2 * k))] = plan;
+      plan = '0;
+      plan.sent_b = 1'b1;
+      plan.lose_a = 1'b1;
+      rx_plan[n][seq_key(first + 16'(5 + 2 * k))] = plan;
+    end
+    bring_up(4'h0, 4'b1 << n, 0);
+    start_source(n, 0, first);
+    wait (rx_seq[n] == first + 16'd40);
+    stop_streams(4'h0, 4'b1 << n);
+    reg_expect(n + 1, CH_RX_SHORT, 4, '1, "RX_SHORT");
   endtask
