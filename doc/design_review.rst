@@ -122,12 +122,12 @@ R16 are layout faults, and their rows name the flow step or check that covers th
      - A 0.17 mm strip holds 0.40 to 0.42 mm² of top cells at 56 to 58% (73 to 76% with 40 µm halos), and 594
        nets cross into the middle on 708 Metal3 and Metal5 tracks.
      - serious
-     - A strip sized from the top's synthesized area, 0.22 mm in the plan and 268.38 µm as built. RX A and B
-       are one shared bus each with a valid and ready per channel, and TX is a chained mux, so each stream
-       crosses once.
-     - Top synthesis area: 583,050 µm² with scan gives a strip of 268.38 µm, and the placed top fills 47.6% of
-       it. Global route of the top with the four partition abstracts (congestion between 1.8 and 2.5 mm) is not
-       yet run.
+     - A strip sized from the top's synthesized area and from the nets that cross it, whichever is taller.
+       RX A and B are one shared bus each with a valid and ready per channel, and TX is a chained mux, so each
+       stream crosses once.
+     - Sized from its area alone (268.38 µm), the strip overflowed in 2,167 gcells at global route, where
+       about 1,000 nets cross it (run10). Sized for those nets on 60% of its Metal3 and Metal5 tracks
+       (351.54 µm), global route ends without overflow (run12). The top's detailed route has not finished.
    * - R12
      - ``DESKEW_DEPTH`` = 32 must tolerate 432 ns, but the leading link then holds 33 words plus one of
        crossing difference and one of decision, so a 32-entry FIFO overflows at the stated skew every line.

@@ -99,6 +99,27 @@ Each run that decided something has a record below. Figures are at the slow corn
      - not routed
      - 700,202 um2 of standard cells
 
+   * - run11
+     - 7e9e79a (RTL of 790642c)
+     - sdi_channel
+     - routed to GDS with fitted wire figures, full sign-off
+     - -0.346 (extracted)
+     - -3.142
+     - met in both modes; 1,188 buffers, 1.72%
+     - 0
+     - 0 (KLayout deck), 0 antenna
+     - 1,128,415 um2 of standard cells
+   * - run12
+     - 7e9e79a
+     - sdi_gateway
+     - global route on run11's views, strip sized for its wires; detailed route not finished
+     - +0.031 at global route (flow estimate)
+     - 0.000
+     - +0.350 slow, +0.071 fast; 547 buffers, 1.30%
+     - 0
+     - not routed
+     - 688,496 um2 of standard cells
+
 .. toctree::
    :maxdepth: 1
 
@@ -112,3 +133,4 @@ Each run that decided something has a record below. Figures are at the slow corn
    run08_coverage_mutants
    run09_channel_signoff
    run10_top_global_route
+   run11_channel_fitted_wires

@@ -13,14 +13,16 @@ north strip. The routed partition of run07 is in `runs/pictures/sdi_channel_rout
 
 ## Status
 
-The design is **not signed off**. The partition (`sdi_channel`) is routed to GDS and has had one full `signoff
-run` (run09): 20 checks pass, DRC, LVS, antennas, equivalence and coverage among them, and it fails on setup
-(-0.869 ns), slew and capacitance after extraction, which the route stage's wire estimate did not show. The
-top (`sdi_gateway`) has its tree, hold repair and global route on the partition's routed views, and global
-routing overflows in 2,167 gcells where about 1,000 nets cross the strip (run10); its detailed route, GDS and
-full sign-off have not run. Every open item stands in `signoff/pending` with its
-figure. The bench passes all ten runs at both levels with 100% line and branch coverage and passes the mutant
-bars (run08). RTL is frozen at 790642c (below).
+The design is **not signed off**. The partition (`sdi_channel`) was rebuilt with wire figures fitted to
+sign-off's extraction and run through `signoff run` in full (run11, the flow of 7e9e79a): 25 checks pass, DRC, LVS,
+antennas, equivalence, gate-level simulation, coverage and mutants among them. Setup misses by 0.346 ns at the
+slow corner (was -0.869 ns in run09), 35 pins are over the slew limit, 4 over the capacitance limit and one
+register clock pin over the clock slew limit. Three different attempts on this setup miss are recorded (run09,
+run11), so it stays pending with its best figure. The top (`sdi_gateway`), on a strip sized for its wires, now
+routes globally without overflow with setup +0.031 ns (run12); its detailed route, GDS and full sign-off have not
+finished. The bench passes at both levels with 100% line and branch coverage, and one added run (`rx_overflow`)
+shows an RTL fault in the RX skid buffer that is not fixed yet (below). Every open item stands in
+`signoff/pending` with its figure. RTL is frozen at 790642c (below).
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
@@ -28,18 +30,18 @@ bars (run08). RTL is frozen at 790642c (below).
 | top cells | about 12,000 | 23,885 logic cells and 6,287 flops (16,655 mapped cells on the typical library) | run04, 6f24203; run01 |
 | placed setup WNS, `core_clk`, slow corner, partition | no worse than -0.435 ns | 0.000 ns (worst path +0.279 ns) | run03, 0cd3168 |
 | placed setup WNS, `core_clk`, slow corner, top | no worse than -0.435 ns | -0.028 ns, on the partition's placed abstract (estimate) | run04, 6f24203 |
-| routed setup and hold, partition, both modes, three corners | not negative | setup -0.869 ns (func, slow); hold met in func, -0.014 ns at one shift endpoint (fast) | run09, shift SDC of 0462985 |
-| slew, capacitance, partition | Liberty's limits | 182 pins over the slew limit, 79 over the capacitance limit (slow) | run09 |
-| DRC, LVS, antennas, partition | none | none | run09 |
+| routed setup and hold, partition, both modes, three corners | not negative | setup -0.346 ns (func, slow, 18 endpoints); hold met in both modes | run11, 7e9e79a |
+| slew, capacitance, partition | Liberty's limits | 35 pins over the slew limit (worst 3.30 ns), 4 over the capacitance limit (slow) | run11 |
+| DRC, LVS, antennas, partition | none | none | run11 |
 | partition utilization | 53% routed | 54.7% routed (own check) | run07, `make own-utilization` |
 | top strip utilization | 50% routed | 52.1% after tree and hold, before routing (own check, estimate) | `make own-utilization` |
-| top global route | no overflow | 2,167 gcells, all horizontal, at the strip's middle | run10, af50371 |
+| top global route | no overflow | 0 gcells, setup +0.031 ns (flow estimate) | run12, 7e9e79a |
 | channels between partitions | at most 40 um | 39.6 um | run04, 6f24203 |
-| die | about 2:1 | 5048.64 x 2649.78 um (1.9:1) | run04, 6f24203 |
+| die | about 2:1 | 5048.64 x 2725.38 um (1.85:1), strip sized for its wires | run12, 7e9e79a |
 | TX load (`bench_tx_load_pct`) | at least 83.0 | 83.57 (write buffer high-water mark 27 to 28 of 32 words) | run09 |
 | coverage, lines and branches | 90% | 100% and 100% at both levels | run08 |
 | mutants | 26 of 30, 14 of 20 in control | channel 27 of 30, 17 of 20; gateway 27 of 30, 16 of 20 | run08 |
-| hold buffers, each level | at most 10% of standard-cell area | partition routed: 1.52% in the flow's classes, 1.85% in the own check's; top before routing: 0.80% | run07, own check |
+| hold buffers, each level | at most 10% of standard-cell area | partition routed: 1.72% in the flow's classes (run11); top after hold repair: 1.30% (run12) | flow reports |
 | `core_clk` skew across the hierarchy | at most 0.6 ns | 0.722 ns at slow (routed partition, top before routing, estimate) | own check |
 | `core_clk` insertion | 5.1 ns from the block pin, 2.7 ns in a partition | 3.32 ns from the block pin, 1.83 to 1.87 ns in a partition (estimate) | own check |
 | other clocks | skew 0.5 ns, insertion 2.7 ns | skew at most 0.27 ns, insertion at most 1.37 ns (estimate) | own check |
@@ -48,7 +50,7 @@ bars (run08). RTL is frozen at 790642c (below).
 | scan shift through every chain | every chain | 8 partition chains and 38 top chains shift at their traced lengths | `make scan-sim`, 6f24203 |
 | no unknown control output after reset | every control output | none unknown (four-state RTL simulation) | `make xcheck`, 790642c |
 | flat timing across the hierarchy | not negative | not run on a routed top; estimates in doc/checks.rst | own check |
-| signoff | SIGNOFF PASS at both levels | partition SIGNOFF FAIL (run09); top not run in full | run09 |
+| signoff | SIGNOFF PASS at both levels | partition: slack, electrical and clocks open (run11, verdict FAIL only on two pending rows gone stale, since removed); top not run in full | run11 |
 
 ### RTL freeze
 
@@ -58,12 +60,16 @@ failing test.
 
 ### Known open items and weaknesses
 
-- Routed timing against extraction (run09): the long nets between the RX inputs, the jitter buffer's logic and
-  the SRAM input registers are 24 to 33% heavier extracted than at global route. An ECO on the routed
-  database repaired timing to +0.051 ns but its incremental detailed route did not converge, and repair
-  margins ahead of routing overflowed global routing in four gcells. Both are listed in run09.
-- In shift, one Gray pointer bit into its synchroniser misses hold by 14 ps at the fast corner, since both
-  registers take `scan_clk` through different trees there.
+- RX skid buffer overflow (found by the bench's `rx_overflow` run, `scripts/rx_overflow.sh`): a copy 23 words
+  long, cut by the next datagram's first word with no gap, makes the four-entry skid buffer in `rx_input`
+  take a fifth word, and every fourth payload word of the next copy is stored wrong. The input is legal by
+  the interface's Channel receive section. The run fails on the frozen RTL and is kept out of the sign-off
+  bench until an ECO fixes it.
+- Routed timing against extraction: with the fitted wire figures the partition misses setup by 0.346 ns in
+  the register read mux and the duplicate check (run11). An ECO on the routed database repairs it to +0.054 ns
+  before routing, but its detailed route reads back the router's own jogs to off-grid port and SRAM pins
+  as non-orthogonal wires (DRT-1010) and, with those nets rerouted, reports over 300,000 violations. It is
+  not in the flow.
 - The top's `core_clk` trunk reaches the partitions up to 0.63 ns after its own registers (own check,
   estimate), over the 0.6 ns skew target.
 - The word that straddles a lost datagram's fill carries zeros in its free high bits, so its luma half can
@@ -71,8 +77,8 @@ failing test.
 - If `rst_core_n` falls in the ring cycle that carries a request's last word, the ring node starts its RESET
   response in that word's own slot, where the interface keeps `ring_out` invalid for the request's four
   slots. The bench asserts the reset one ring cycle later; the RTL or the interface must change (run08).
-- The top's strip does not route (run10): the register bank, the classifiers and the arbiter spread far from
-  mid-block, and the shift SDC lets hold repair pad the partitions' last scan outputs into func setup misses.
+- The top's shift SDC gives the word clock pins the trunk's arrival at each partition's `core_clk` pin, but
+  not the partition's own difference between its `core_clk` and word clock pins ahead of their root muxes.
 - The top's deskew FIFOs of links 1 and 2 are not above their own partitions, and the deskew group start,
   register read mux and `pkt_tx_ready` fan-out are near-critical at the top.
 - `playout_fifo` and `sdi_rx_front` repeat one asynchronous FIFO pattern.
