@@ -1,5 +1,3 @@
-source /opt/signoff/sdc.tcl
-
 # CLOCKS
 # scan_clk enters through the core_clk mux ahead of the trunk, so the
 # partitions' core_clk pins take it balanced with our registers, and through
@@ -28,34 +26,11 @@ set_timing_derate -late 1.05 -net_delay
 set_driving_cell -lib_cell sg13g2_buf_4 [all_inputs]
 set_load 0.010 [all_outputs]
 
-# WORD CLOCK LATENCY
-# scan_clk reaches a partition's word clock trees through our trunk and its
-# core_clk pin, so each word clock port takes the trunk's arrival at that pin
-# as source latency, early and late over the corners loaded. Without it the
-# partitions' scan outputs read 1.3 ns early and hold repair padded them by
-# 1.5 ns (run10). Left out is the difference inside the partition between its
-# core_clk and word clock pins and their root muxes.
-if {[info exists ::clock_tree_built] && $::clock_tree_built} {
-  set_propagated_clock [get_clocks scan_clk]
-  sta::worst_slack_cmd max
-  set word_latency {}
-  foreach n {0 1 2 3} {
-    set vertex [lindex [[get_pins u_channel$n/core_clk] vertices] 0]
-    set arrivals [::clock_arrival::at_vertex $vertex rise 1]
-    if {![dict exists $arrivals scan_clk]} { error "scan_clk does not reach u_channel$n/core_clk" }
-    dict set word_latency $n [dict values [dict get $arrivals scan_clk]]
-  }
-  dict for {n times} $word_latency {
-    set ports [get_ports "rx_wclk$n tx_wclk$n"]
-    set_clock_latency -source -early [sta::time_sta_ui [tcl::mathfunc::min {*}$times]] -clock [get_clocks scan_clk] $ports
-    set_clock_latency -source -late [sta::time_sta_ui [tcl::mathfunc::max {*}$times]] -clock [get_clocks scan_clk] $ports
-  }
-}
-
 # SCAN PORTS
 # Each side of the chip's test pins gets 16 ns of the 40 ns period: the
 # partitions allow 20 ns outside their own pins, and 4 ns of that is the
 # route between our pins and theirs.
+source /opt/signoff/sdc.tcl
 set scan_outside [at_mean_arrival scan_clk]
 
 set_input_delay {*}$scan_outside -max 16.0 [get_ports {scan_in[*]}]
@@ -96,16 +71,14 @@ set_output_delay {*}$scan_outside -min 0.0 $ring_outputs
 
 # SDI PORTS
 # The SerDes side keeps its functional budgets in ns, counted from the word
-# clock pins as scan_clk reaches them through the trunk.
+# clock pins.
 foreach n {0 1 2 3} {
   set rx_ports [get_ports "sdi_rx${n}_data[*] sdi_rx${n}_valid"]
   set tx_ports [get_ports "sdi_tx${n}_data[*]"]
-  set rx_clock [list -clock scan_clk -reference_pin [get_ports rx_wclk$n]]
-  set tx_clock [list -clock scan_clk -reference_pin [get_ports tx_wclk$n]]
-  set_input_delay {*}$rx_clock -max 5.4 $rx_ports
-  set_input_delay {*}$rx_clock -min 0.0 $rx_ports
-  set_output_delay {*}$tx_clock -max 5.4 $tx_ports
-  set_output_delay {*}$tx_clock -min 0.0 $tx_ports
+  set_input_delay -clock scan_clk -max 5.4 $rx_ports
+  set_input_delay -clock scan_clk -min 0.0 $rx_ports
+  set_output_delay -clock scan_clk -max 5.4 $tx_ports
+  set_output_delay -clock scan_clk -min 0.0 $tx_ports
 }
 
 # RESETS
