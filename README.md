@@ -77,8 +77,11 @@ failing test.
 - If `rst_core_n` falls in the ring cycle that carries a request's last word, the ring node starts its RESET
   response in that word's own slot, where the interface keeps `ring_out` invalid for the request's four
   slots. The bench asserts the reset one ring cycle later; the RTL or the interface must change (run08).
-- The top's shift SDC gives the word clock pins the trunk's arrival at each partition's `core_clk` pin, but
-  not the partition's own difference between its `core_clk` and word clock pins ahead of their root muxes.
+- In shift, the partitions' timing views clock their word clock registers from the `rx_wclk` and `tx_wclk`
+  pins with no latency, while `scan_clk` reaches them through the `core_clk` trunk about 1.2 to 3.3 ns later.
+  Run12's hold repair used a shift SDC that put the trunk's arrival on those ports as source latency; sign-off
+  reads a source latency only on a clock, so that SDC failed its sdc check and the committed shift SDC times
+  those pins without it again. The top's shift hold on the partitions' scan outputs is therefore pessimistic.
 - The top's deskew FIFOs of links 1 and 2 are not above their own partitions, and the deskew group start,
   register read mux and `pkt_tx_ready` fan-out are near-critical at the top.
 - `playout_fifo` and `sdi_rx_front` repeat one asynchronous FIFO pattern.
