@@ -352,11 +352,11 @@ that the port budgets follow the tree, and setup is repaired at both corners.
 Hold
 ~~~~
 
-``hold.tcl`` runs in two sessions, since one session holds one mode. The
-first reads the shift SDC and repairs hold at both corners, which covers the
-paths between the ``core_clk``, ``fs_clk`` and ``ring_clk`` trees that
-``scan_clk`` drives in shift and the flow SDC drops as asynchronous. The
-second repairs hold with the flow SDC and writes ``4_cts.odb``.
+``hold.tcl`` runs in three sessions, since one session holds one mode. The
+first two read the shift SDC and repair hold at the fast and then the slow
+corner, one corner a session, which covers the paths between the ``core_clk``,
+``fs_clk`` and ``ring_clk`` trees that ``scan_clk`` drives in shift and the
+flow SDC drops as asynchronous. The second repairs hold with the flow SDC and writes ``4_cts.odb``.
 ``hold_buffers.rpt`` classes every hold buffer by the worst flow-SDC path
 through it. A path into or out of a partition counts as a port path, and a
 buffer that only the shift SDC needed shows as unmatched.
@@ -367,28 +367,21 @@ Routing
 Signals route on Metal2 to TopMetal1 and clock nets on Metal4 and Metal5
 (``route.tcl``). Only Metal3 and Metal5 run along the strip, and the
 partitions' abstracts block every routing layer over them, so the strip's
-horizontal tracks bind: over 1,000 nets cross some points of the strip,
-against 1,262 tracks on the two layers. Global routing therefore keeps
-nearly all of them (adjustments of 0.05 on Metal3 and none on Metal5) and
-leaves half of Metal2 to pin access. With the floorplan's adjustments (0.5
-on Metal3, 0.15 on Metal5) the first pass overflowed on 104,000 gcells, and
-with these on 4,300.
-
-The router's own rounds then level off at 750 to 900 gcells of horizontal
-overflow between x 1750 and 2300 um, where the west pass-through stage,
-classifier B and the register bank meet. Global routing keeps five rounds
-and hands its routes to the detailed router (``-allow_congestion``, which
-``route.tcl`` also passes to the flow's incremental routes), and the repair
-that the flow would run on the global routes is skipped, since setup was met
-after the tree and every repair reroutes through the overflow.
+horizontal tracks bind. Global routing keeps nearly all of them (adjustments
+of 0.05 on Metal3 and none on Metal5) and leaves half of Metal2 to pin access.
+On the strip sized for its cells alone, about 1,000 nets crossed some points of
+it against 1,262 tracks, and global routing overflowed in 2,167 gcells (run10).
+On the strip sized for its wires (see the top-level floorplan notes) it ends
+without overflow (run12), so global routing must now end clean, and the
+flow's repair on the global routes runs.
 
 The abstract carries no antenna figures. Before global routing a
 ``sg13g2_antennanp`` is placed right outside every partition input pin and
 beside every gate that a partition output drives (1,784 diodes). The flow's
 own antenna repair on the global routes found 396 more nets and placed 432
 jumpers and 123 diodes, but its reroute through the overflow had not ended
-after 17 minutes on one thread, so it is switched off for now, after global
-and after detailed routing alike, and the top's own antenna nets stay open.
+after 17 minutes on one thread (run10), so the top's antennas are repaired
+after detailed routing instead, each round with a detailed route of its own.
 Detailed routing stops after 20 rounds.
 
 Finishing
