@@ -1855,11 +1855,11 @@
   endtask
 
   // RX SKID BUFFER
-  // Path B sends copies 23 words long, each cut by the next datagram's first
-  // word with no gap, at each of the four bank phases, and path A's copies
-  // come late. Every copy is legal input, so each must be received whole.
-  // The design fails this run (the skid buffer overflows), and it is kept
-  // out of the sign-off bench until the fix.
+  // Path B sends copies 20 to 23 words long, each cut by the next datagram's
+  // first word with no gap, at each of the four bank phases, and path A's
+  // copies come late. Every copy is legal input, so each must be received
+  // whole. The run is kept out of the sign-off bench while the design fails
+  // it.
   task automatic run_rx_overflow();
     int n = 0;
     logic [15:0] first;
@@ -1871,12 +1871,12 @@
     rx_delay_a[n] = 60;
     rx_delay_b[n] = 60;
     first = 16'h1000;
-    for (int k = 0; k < 4; k++) begin
+    for (int k = 0; k < 16; k++) begin
       plan = '0;
-      plan.cut_b = 23;
+      plan.cut_b = 20 + k / 4;
       plan.open_b = 1'b1;
       plan.chain_b = 1;
-      plan.phase_b = 1 + k;
+      plan.phase_b = 1 + k % 4;
       plan.extra_a = 300;
       rx_plan[n][seq_key(first + 16'(4 + 2 * k))] = plan;
       plan = '0;
@@ -1888,5 +1888,5 @@
     start_source(n, 0, first);
     wait (rx_seq[n] == first + 16'd40);
     stop_streams(4'h0, 4'b1 << n);
-    reg_expect(n + 1, CH_RX_SHORT, 4, '1, "RX_SHORT");
+    reg_expect(n + 1, CH_RX_SHORT, 16, '1, "RX_SHORT");
   endtask
