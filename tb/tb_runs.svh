@@ -1858,8 +1858,9 @@
   // Path B sends copies 20 to 23 words long, each cut by the next datagram's
   // first word with no gap, at each of the four bank phases, and path A's
   // copies come late. Every copy is legal input, so each must be received
-  // whole. The run is kept out of the sign-off bench while the design fails
-  // it.
+  // whole. A probe of this case reported a skid buffer overflow, which this
+  // run does not show, so it stays out of the sign-off bench until the two
+  // are reconciled.
   task automatic run_rx_overflow();
     int n = 0;
     logic [15:0] first;

@@ -21,7 +21,7 @@ register clock pin over the clock slew limit. Three different attempts on this s
 run11), so it stays pending with its best figure. The top (`sdi_gateway`), on a strip sized for its wires, now
 routes globally without overflow with setup +0.031 ns (run12); its detailed route, GDS and full sign-off have not
 finished. The bench passes at both levels with 100% line and branch coverage, and one added run (`rx_overflow`)
-comes from a probe that showed an RTL fault in the RX skid buffer, not fixed yet (below). Every open item stands in
+holds an RX skid buffer case that a probe reported as failing, which is not confirmed (below). Every open item stands in
 `signoff/pending` with its figure. RTL is frozen at 790642c (below).
 
 | target | limit | measured | run, commit |
@@ -60,12 +60,11 @@ failing test.
 
 ### Known open items and weaknesses
 
-- RX skid buffer overflow: a bench probe sent path B copies of 20 to 23 words, each cut by the next
-  datagram's first word with no gap, at all four bank phases. On the frozen RTL the four-entry skid buffer in
-  `rx_input` took a fifth word 34 times and the played video did not match. The input is legal by the
-  interface's Channel receive section. The probe is the bench's `rx_overflow` run (`scripts/rx_overflow.sh`),
-  kept out of the sign-off bench until an ECO fixes the RTL. A shorter form of the run (23-word copies only)
-  passed, and the committed form has not yet been run to its end in this repository.
+- RX skid buffer overflow, not confirmed: a bench probe outside the repository sent path B copies of 20 to
+  23 words, each cut by the next datagram's first word with no gap, and reported the four-entry skid buffer
+  in `rx_input` taking a fifth word 34 times on the frozen RTL. The bench's `rx_overflow` run
+  (`scripts/rx_overflow.sh`) is our transcription of that probe, and it passes on the frozen RTL. Until the
+  difference is found the run stays out of the sign-off bench and the fault is neither confirmed nor ruled out.
 - Routed timing against extraction: with the fitted wire figures the partition misses setup by 0.346 ns in
   the register read mux and the duplicate check (run11). An ECO on the routed database repairs it to +0.054 ns
   before routing, but its detailed route reads back the router's own jogs to off-grid port and SRAM pins
