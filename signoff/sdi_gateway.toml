@@ -95,3 +95,12 @@ reason = "fill_marker is loaded only from an audible fill entry, which playout q
 module = "ring_node"
 text = ["response_status <= access_refused_held ? STATUS_RESET"]
 reason = "access_refused is set only when a channel gives no reg_ack. A channel leaves core reset at most two core_clk cycles after the top, and a register request reaches its pins no sooner than three cycles after the top leaves reset, so every request that top_regs sends is acknowledged"
+
+# DECKS
+# The kit's main rules run on the top; its extra rules do not. The top is
+# 13.8 mm2 and, in signoff's tiles, the extra rules take most of an hour for
+# each 3 mm square; signoff's release bar leaves them out of any block over
+# 10,000 cells. The partition's GDS, which the top holds four times, passes
+# them in the partition's own run.
+[decks]
+extra_rules = false
