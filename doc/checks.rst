@@ -371,8 +371,10 @@ and partitions 39.6 um apart pass (``flat_timing_shallow``, ``clock_skew_shallow
 Sign-off run
 ------------
 
-``make signoff`` runs these steps in order, each with its log and exit code in ``build/signoff_run/``, and
-never stops at a failure:
+``make signoff`` runs these steps, each with its log and exit code in ``build/signoff_run/``, and never stops
+at a failure. They run in four waves, and the steps of a wave side by side: the partition's build; the top's
+build, the partition's sign-off and its scan flush; the top's sign-off, its scan flush and ``xcheck``; the own
+checks. The top's sign-off waits for the partition's, because its levels check reads that verdict.
 
 .. list-table::
    :header-rows: 1

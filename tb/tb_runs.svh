@@ -1855,12 +1855,11 @@
   endtask
 
   // RX SKID BUFFER
-  // Path B sends copies 20 to 23 words long, each cut by the next datagram's
-  // first word with no gap, at each of the four bank phases, and path A's
-  // copies come late. Every copy is legal input, so each must be received
-  // whole. A probe of this case reported a skid buffer overflow, which this
-  // run does not show, so it stays out of the sign-off bench until the two
-  // are reconciled.
+  // Path B sends copies 20 to 23 words long, then 7 words long, each cut by
+  // the next datagram's first word with no gap, at each of the four bank
+  // phases, and path A's copies come late. Every copy is legal input, so each
+  // must be received whole. The design fails this run (the skid buffer
+  // overflows), so it stays out of the sign-off bench until the fix.
   task automatic run_rx_overflow();
     int n = 0;
     logic [15:0] first;
@@ -1872,9 +1871,9 @@
     rx_delay_a[n] = 60;
     rx_delay_b[n] = 60;
     first = 16'h1000;
-    for (int k = 0; k < 16; k++) begin
+    for (int k = 0; k < 20; k++) begin
       plan = '0;
-      plan.cut_b = 20 + k / 4;
+      plan.cut_b = k < 16 ? 20 + k / 4 : 6;
       plan.open_b = 1'b1;
       plan.chain_b = 1;
       plan.phase_b = 1 + k % 4;
@@ -1887,7 +1886,7 @@
     end
     bring_up(4'h0, 4'b1 << n, 0);
     start_source(n, 0, first);
-    wait (rx_seq[n] == first + 16'd40);
+    wait (rx_seq[n] == first + 16'd48);
     stop_streams(4'h0, 4'b1 << n);
-    reg_expect(n + 1, CH_RX_SHORT, 16, '1, "RX_SHORT");
+    reg_expect(n + 1, CH_RX_SHORT, 20, '1, "RX_SHORT");
   endtask

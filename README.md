@@ -20,8 +20,8 @@ slow corner (was -0.869 ns in run09), 35 pins are over the slew limit, 4 over th
 register clock pin over the clock slew limit. Three different attempts on this setup miss are recorded (run09,
 run11), so it stays pending with its best figure. The top (`sdi_gateway`), on a strip sized for its wires, now
 routes globally without overflow with setup +0.031 ns (run12); its detailed route, GDS and full sign-off have not
-finished. The bench passes at both levels with 100% line and branch coverage, and one added run (`rx_overflow`)
-holds an RX skid buffer case that a probe reported as failing, which is not confirmed (below). Every open item stands in
+finished. The bench passes at both levels with 100% line and branch coverage. One added run (`rx_overflow`) fails: it
+shows an RX skid buffer overflow in `rx_input` on legal input, an RTL fault that is still open (below). Every open item stands in
 `signoff/pending` with its figure. RTL is frozen at 790642c (below).
 
 | target | limit | measured | run, commit |
@@ -60,11 +60,16 @@ failing test.
 
 ### Known open items and weaknesses
 
-- RX skid buffer overflow, not confirmed: a bench probe outside the repository sent path B copies of 20 to
-  23 words, each cut by the next datagram's first word with no gap, and reported the four-entry skid buffer
-  in `rx_input` taking a fifth word 34 times on the frozen RTL. The bench's `rx_overflow` run
-  (`scripts/rx_overflow.sh`) is our transcription of that probe, and it passes on the frozen RTL. Until the
-  difference is found the run stays out of the sign-off bench and the fault is neither confirmed nor ruled out.
+- RX skid buffer overflow (open RTL fault): when a copy on one path is cut by the next datagram's first word
+  with no idle cycle, and its word 0 reached `rx_input` at one of the four bank phases, the four-entry skid
+  buffer takes a fifth word. Nothing stalls the path (`rx_ready` is always 1), so the write lands on the head
+  entry, and one word in five of the next datagram is lost (34 of 172). The copies that fail end on word 6,
+  10, 14 and so on to 38. The input is legal under the interface's stream port and RX classifier rules. The
+  bench's `rx_overflow` run (`scripts/rx_overflow.sh`, outside the sign-off bench) shows it with 60 output
+  words wrong, and `make signoff` runs it as a listed miss. An earlier version of the script judged the run
+  by the simulator's exit status, which is 0 whatever the bench finds, and so reported a pass; it now reads
+  the bench's result line. A deeper buffer alone is not the fix, since back-to-back chains of short copies
+  fill eight entries, so the depth and the header wait must be sized together.
 - Routed timing against extraction: with the fitted wire figures the partition misses setup by 0.346 ns in
   the register read mux and the duplicate check (run11). An ECO on the routed database repairs it to +0.054 ns
   before routing, but its detailed route reads back the router's own jogs to off-grid port and SRAM pins
