@@ -61,9 +61,20 @@ proc scan_loads {net inverted} {
   return $loads
 }
 
+# The clock net of a pin above its tree: buffers are passed, and the first
+# other driver or a port ends the walk. After the tree a latch and the flop
+# ahead of it sit on different leaves of one clock.
 proc clock_net {inst pin} {
   set net [[$inst findITerm $pin] getNet]
-  return [expr {$net eq "NULL" ? "" : [$net getName]}]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} { return [$net getName] }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
 }
 
 # TRACE
