@@ -108,11 +108,11 @@ export POST_GLOBAL_ROUTE_TCL = $(PROJECT)/flow/sdi_gateway/route_report.tcl
 # without overflow before the detailed router starts.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
 
-# The antenna repair on the global routes of run10 (396 nets) ran its own
-# reroute through the overflow for over 17 minutes on one thread without
-# ending. The top's antennas are repaired after detailed routing instead,
-# each round with a detailed route of its own.
-export MAX_REPAIR_ANTENNAS_ITER_GRT =
+# Antennas are repaired on the clean global routes, so that their diodes are
+# legalized before detailed routing. Repaired only after detailed routing
+# (run13), 856 diodes went into the routed strip and the next detailed route
+# stalled for over 45 minutes on one thread at 59 violations.
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export DETAILED_ROUTE_END_ITERATION = 20
 
 # FINISHING
