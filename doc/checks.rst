@@ -406,5 +406,6 @@ Not covered:
   alone. The partition's own port budgets are not applied in the flat session.
 * Coupling between a boundary net and its neighbours is grounded, so no crosstalk delay is seen.
 * The utilization targets are held as ceilings, which is our reading of the single figure that the specification gives.
-* No check here has yet run on routed databases of both levels. ``make signoff`` has not run whole; its
-  steps and verdicts were tried with the flow and ``signoff`` replaced by stand-ins.
+* ``make signoff`` ran from a clean checkout in run15. It built the partition to GDS and ran its sign-off,
+  and its top build stalled in detailed routing, so the own checks had no routed top there. They ran on
+  run13's routed top instead.

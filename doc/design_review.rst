@@ -106,9 +106,10 @@ R16 are layout faults, and their rows name the flow step or check that covers th
      - One ``core_clk`` mux at the top ahead of the trunk. Partitions take ``scan_clk`` on their ``core_clk``
        pins and mux their word clock roots onto it.
      - Top hold in ``shift`` at the fast corner after the top's clock tree, the port class of the hold-buffer
-       report, and flat timing in ``shift``. The placed top meets ``shift`` setup with ideal clocks. The top's
-       tree and hold stage have run; its routed timing and flat ``shift`` timing on routed layouts are not yet
-       run. In the routed partition alone (run09) ``scan_clk`` reaches the SDI capture registers 2.4 ns after
+       report, and flat timing in ``shift``. The placed top meets ``shift`` setup with ideal clocks. On the first
+       routed top (run13) sign-off finds hold met in ``shift`` at every corner, with ``scan_clk`` reaching the
+       ``fs_pass`` registers 1.5 ns before the mean of the port registers (a port skew miss) and the SDI ports'
+       shift windows outside their budget; flat ``shift`` timing on routed layouts is in the own checks. In the routed partition alone (run09) ``scan_clk`` reaches the SDI capture registers 2.4 ns after
        the pin; shift hold on the SDI inputs is met with their budgets counted from the mean arrival.
    * - R10
      - Metal1 rails and TopMetal2 both run horizontally, so a TopMetal2-only grid reaches at best one rail in
@@ -116,8 +117,8 @@ R16 are layout faults, and their rows name the flow step or check that covers th
      - serious
      - TopMetal1 straps over the strip, joined to Metal1 and TopMetal2.
      - ``check_power_grid`` on each supply net after the top's grid step, and the check for unconnected supply
-       pins that CI runs on the partition. Both are clean on the placed top. The sign-off grid check and the
-       IR drop of the routed top are not yet run.
+       pins that CI runs on the partition. Both are clean on the placed top, and sign-off's grid check passes on
+       the routed top (run13).
    * - R11
      - A 0.17 mm strip holds 0.40 to 0.42 mm² of top cells at 56 to 58% (73 to 76% with 40 µm halos), and 594
        nets cross into the middle on 708 Metal3 and Metal5 tracks.
@@ -127,7 +128,8 @@ R16 are layout faults, and their rows name the flow step or check that covers th
        stream crosses once.
      - Sized from its area alone (268.38 µm), the strip overflowed in 2,167 gcells at global route, where
        about 1,000 nets cross it (run10). Sized for those nets on 60% of its Metal3 and Metal5 tracks
-       (351.54 µm), global route ends without overflow (run12). The top's detailed route has not finished.
+       (351.54 µm), global route ends without overflow (run12, run13), and detailed routing ends with no
+       violation (run13). The detailed routes that follow antenna repair on routed wires stall (run13).
    * - R12
      - ``DESKEW_DEPTH`` = 32 must tolerate 432 ns, but the leading link then holds 33 words plus one of
        crossing difference and one of decision, so a 32-entry FIFO overflows at the stated skew every line.

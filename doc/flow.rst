@@ -378,11 +378,13 @@ flow's repair on the global routes runs.
 The abstract carries no antenna figures. Before global routing a
 ``sg13g2_antennanp`` is placed right outside every partition input pin and
 beside every gate that a partition output drives (1,784 diodes). The flow's
-own antenna repair on the global routes found 396 more nets and placed 432
-jumpers and 123 diodes, but its reroute through the overflow had not ended
-after 17 minutes on one thread (run10), so the top's antennas are repaired
-after detailed routing instead, each round with a detailed route of its own.
-Detailed routing stops after 20 rounds.
+own antenna repair then runs on the global routes, which end without overflow,
+and its diodes are legalized before detailed routing. In run13 it found 341
+nets and placed 332 jumpers and 115 diodes in five rounds, leaving none. With
+the repair only after detailed routing, 856 diodes went into the routed strip,
+and the detailed route that followed stalled on one thread at 59 violations
+for over 45 minutes (run13's first attempt, and run12 at 45). Detailed routing
+stops after 20 rounds.
 
 Finishing
 ~~~~~~~~~

@@ -119,6 +119,36 @@ Each run that decided something has a record below. Figures are at the slow corn
      - 0
      - not routed
      - 688,496 um2 of standard cells
+   * - run13
+     - ee9563e, 28bbeeb (variant)
+     - sdi_gateway
+     - routed to GDS once without repair after detailed routing; layout and timing checks of sign-off
+     - -0.404 (extracted)
+     - -8.615
+     - met in both modes; 555 buffers, 1.32%
+     - 0
+     - 0 violations in routing; 169 antenna nets
+     - 12.27 mm2 of cells with the four partitions (flow report)
+   * - run14
+     - 7e9e79a (RTL of 790642c)
+     - sdi_channel
+     - ECO on run11's layout with every wire routed again
+     - -0.840 (own extraction)
+     - -35.706
+     - +0.236 slow, +0.053 fast
+     - 0
+     - 0 violations in routing, 0 antenna
+     - run11's cells plus 75 buffers
+   * - run15
+     - ee9563e
+     - both
+     - ``make signoff`` from a clean checkout; partition as run11, top stopped in detailed routing
+     - -0.346 (partition)
+     - -3.142
+     - met (partition)
+     - 0
+     - 0 (partition)
+     - as run11
 
 .. toctree::
    :maxdepth: 1
@@ -134,3 +164,6 @@ Each run that decided something has a record below. Figures are at the slow corn
    run09_channel_signoff
    run10_top_global_route
    run11_channel_fitted_wires
+   run13_top_route
+   run14_channel_eco_reroute
+   run15_release_from_clean_checkout

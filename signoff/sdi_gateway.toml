@@ -16,6 +16,11 @@ lef = "build/sdi_channel/views/sdi_channel.lef"
 gds = "build/sdi_channel/final/sdi_channel.gds"
 lib = { slow = "build/sdi_channel/views/sdi_channel_slow.lib", typical = "build/sdi_channel/views/sdi_channel_typ.lib", fast = "build/sdi_channel/views/sdi_channel_fast.lib" }
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a top scan chain passes from one clock tree to another (the ring node to the deskew FIFOs, the fs_pass stages); they hold the last bit for half a scan_clk cycle"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/sdi_gateway.func.sdc"]

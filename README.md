@@ -13,15 +13,19 @@ north strip. The routed partition of run07 is in `runs/pictures/sdi_channel_rout
 
 ## Status
 
-The design is **not signed off**. The partition (`sdi_channel`) was rebuilt with wire figures fitted to
-sign-off's extraction and run through `signoff run` in full (run11, the flow of 7e9e79a): 25 checks pass, DRC, LVS,
-antennas, equivalence, gate-level simulation, coverage and mutants among them. Setup misses by 0.346 ns at the
-slow corner (was -0.869 ns in run09), 35 pins are over the slew limit, 4 over the capacitance limit and one
-register clock pin over the clock slew limit. Three different attempts on this setup miss are recorded (run09,
-run11), so it stays pending with its best figure. The top (`sdi_gateway`), on a strip sized for its wires, now
-routes globally without overflow with setup +0.031 ns (run12); its detailed route, GDS and full sign-off have not
-finished. The bench passes at both levels with 100% line and branch coverage. One added run (`rx_overflow`) fails: it
-shows an RX skid buffer overflow in `rx_input` on legal input, an RTL fault that is still open (below). Every open item stands in
+The design is **not signed off**. The partition (`sdi_channel`) is built to GDS and run through `signoff run` in
+full (run11, repeated exactly from a clean checkout in run15): 25 checks pass, DRC, LVS, antennas, equivalence,
+gate-level simulation, coverage and mutants among them. Setup misses by 0.346 ns at the slow corner, 35 pins
+are over the slew limit, 4 over the capacitance limit and one register clock pin over the clock slew limit.
+Four different attempts on the setup miss are recorded (run09, run11, run14), so it stays pending with its best
+figure. The top (`sdi_gateway`) is routed to GDS for the first time (run13), in a variant that leaves out the
+antenna repair after detailed routing, because each detailed route that followed that repair stalled. Its
+layout and timing checks ran on that GDS: hold is met in both modes at every corner, setup misses by 0.404 ns,
+and 169 antenna nets, 23 capacitance pins, the `ring_clk` root's fanout and 146 unlisted crossings fail. The
+bench passes at both levels with 100% line and branch coverage, and the top's mutants pass, but one gate-level
+run of the top fails in test mode (run15). The bench's `rx_overflow` run fails on an RX skid buffer overflow, an
+RTL fault found this way and not yet fixed on main (below). `make signoff` ran from a clean checkout for the
+first time (run15) and built the partition to GDS; its top build stalled as above. Every open item stands in
 `signoff/pending` with its figure. RTL is frozen at 790642c (below).
 
 | target | limit | measured | run, commit |
@@ -30,27 +34,29 @@ shows an RX skid buffer overflow in `rx_input` on legal input, an RTL fault that
 | top cells | about 12,000 | 23,885 logic cells and 6,287 flops (16,655 mapped cells on the typical library) | run04, 6f24203; run01 |
 | placed setup WNS, `core_clk`, slow corner, partition | no worse than -0.435 ns | 0.000 ns (worst path +0.279 ns) | run03, 0cd3168 |
 | placed setup WNS, `core_clk`, slow corner, top | no worse than -0.435 ns | -0.028 ns, on the partition's placed abstract (estimate) | run04, 6f24203 |
-| routed setup and hold, partition, both modes, three corners | not negative | setup -0.346 ns (func, slow, 18 endpoints); hold met in both modes | run11, 7e9e79a |
+| routed setup and hold, partition, both modes, three corners | not negative | setup -0.346 ns (func, slow, 18 endpoints); hold met in both modes | run11, 7e9e79a; run15, ee9563e |
+| routed setup and hold, top, both modes, three corners | not negative | setup -0.404 ns (func, slow, 34 endpoints); hold met in both modes | run13, 28bbeeb variant |
 | slew, capacitance, partition | Liberty's limits | 35 pins over the slew limit (worst 3.30 ns), 4 over the capacitance limit (slow) | run11 |
-| DRC, LVS, antennas, partition | none | none | run11 |
+| DRC, LVS, antennas, partition | none | none | run11, run15 |
+| antennas, top | none | 169 nets (no repair after detailed routing in the judged variant) | run13 |
 | partition utilization | 53% routed | 54.7% routed (own check) | run07, `make own-utilization` |
 | top strip utilization | 50% routed | 52.1% after tree and hold, before routing (own check, estimate) | `make own-utilization` |
-| top global route | no overflow | 0 gcells, setup +0.031 ns (flow estimate) | run12, 7e9e79a |
+| top global route | no overflow | 0 gcells, setup +0.031 ns (flow estimate) | run12, run13 |
 | channels between partitions | at most 40 um | 39.6 um | run04, 6f24203 |
 | die | about 2:1 | 5048.64 x 2725.38 um (1.85:1), strip sized for its wires | run12, 7e9e79a |
 | TX load (`bench_tx_load_pct`) | at least 83.0 | 83.57 (write buffer high-water mark 27 to 28 of 32 words) | run09 |
 | coverage, lines and branches | 90% | 100% and 100% at both levels | run08 |
 | mutants | 26 of 30, 14 of 20 in control | channel 27 of 30, 17 of 20; gateway 27 of 30, 16 of 20 | run08 |
-| hold buffers, each level | at most 10% of standard-cell area | partition routed: 1.72% in the flow's classes (run11); top after hold repair: 1.30% (run12) | flow reports |
+| hold buffers, each level | at most 10% of standard-cell area | partition routed: 1.72% in the flow's classes (run11); top after hold repair: 1.32%, 555 cells (run13) | flow reports |
 | `core_clk` skew across the hierarchy | at most 0.6 ns | 0.722 ns at slow (routed partition, top before routing, estimate) | own check |
 | `core_clk` insertion | 5.1 ns from the block pin, 2.7 ns in a partition | 3.32 ns from the block pin, 1.83 to 1.87 ns in a partition (estimate) | own check |
 | other clocks | skew 0.5 ns, insertion 2.7 ns | skew at most 0.27 ns, insertion at most 1.37 ns (estimate) | own check |
 | static IR drop | 1.5% a level | partition 0.09% on VDD (ideal supplies at its TopMetal1 pins); top not run | run09 |
 | power | reported | partition 63.0 mW on the workload | run09 |
-| scan shift through every chain | every chain | 8 partition chains and 38 top chains shift at their traced lengths | `make scan-sim`, 6f24203 |
+| scan shift through every chain | every chain | routed partition: 8 chains shift at their traced lengths (544b751); top: 38 chains at 6f24203, not yet on a routed top | `make scan-sim` |
 | no unknown control output after reset | every control output | none unknown (four-state RTL simulation) | `make xcheck`, 790642c |
 | flat timing across the hierarchy | not negative | not run on a routed top; estimates in doc/checks.rst | own check |
-| signoff | SIGNOFF PASS at both levels | partition: slack, electrical and clocks open (run11, verdict FAIL only on two pending rows gone stale, since removed); top not run in full | run11 |
+| signoff | SIGNOFF PASS at both levels | partition: slack, electrical and clocks open (run11; run15 failed rtl once under load, which passed again alone); top: layout checks of run13 and function checks of run15, not yet one full run | run11, run13, run15 |
 
 ### RTL freeze
 
@@ -72,9 +78,28 @@ failing test.
   fill eight entries, so the depth and the header wait must be sized together.
 - Routed timing against extraction: with the fitted wire figures the partition misses setup by 0.346 ns in
   the register read mux and the duplicate check (run11). An ECO on the routed database repairs it to +0.054 ns
-  before routing, but its detailed route reads back the router's own jogs to off-grid port and SRAM pins
-  as non-orthogonal wires (DRT-1010) and, with those nets rerouted, reports over 300,000 violations. It is
-  not in the flow.
+  before routing, but its detailed route stops on the router's own jogs to off-grid pins (DRT-1010) when other
+  wires are kept (run11). With every wire routed again from the guides the route is clean, but setup falls to
+  -0.840 ns, since the repair was sized for wires that the reroute moves (run14). The ECO is not in the flow.
+- One register clock pin of the SDI front end sits on a branch net of the `core_clk` tree, which drives six
+  leaf buffers and reaches the pin 300 um from its driver (238.8 ps of slew at the typical corner, run11). The
+  tree builder leaves 18 register clock pins on branch nets more than 150 um from their driver. Moving them to
+  the nearest leaf with room is not yet in the flow.
+- Top detailed routing after antenna repair: every detailed route that followed a repair on routed wires
+  stalled for 25 to 45 minutes on one thread in a single "guides tiles" iteration, at 30 to 59 violations
+  (run12, run13). Repair on the global routes leaves 169 nets for a later round, so the flow of 28bbeeb still
+  meets the stall. The top judged in run13 was routed once, without that repair.
+- Top gate-level simulation in test mode: in `+test=registers` the synthesized top reads the played and
+  underflow counters after 40 `scan_clk` cycles of test mode as a jump of about -1.1e8 words at three seeds,
+  where the RTL reads 38 to 42 (run15). The bench switches `test_mode` while the clocks run, through the top's
+  gate-level clock muxes, which the RTL models do not show. The cause is not yet found.
+- The top's `ring_clk` tree root drives 32 pins against the Liberty fanout limit of 8, and 146 crossings at the
+  top (the reset synchronizers, the ring node's request and acknowledge synchronizers and its held read data)
+  have no `[[crossing]]` entry (run13).
+- In the sign-off run of run15 the partition's `rtl` check reported 1,185 registers whose next states differ
+  from the RTL, after 6,817 s on a loaded machine. On the same database alone it passed in 329 s with every
+  register matched, as in run11. We take this as the command's register matching depending on load (a tool
+  weakness), and it has no pending row, since the check passes when run alone.
 - The top's `core_clk` trunk reaches the partitions up to 0.63 ns after its own registers (own check,
   estimate), over the 0.6 ns skew target.
 - The word that straddles a lost datagram's fill carries zeros in its free high bits, so its luma half can
@@ -86,7 +111,9 @@ failing test.
   pins with no latency, while `scan_clk` reaches them through the `core_clk` trunk about 1.2 to 3.3 ns later.
   Run12's hold repair used a shift SDC that put the trunk's arrival on those ports as source latency; sign-off
   reads a source latency only on a clock, so that SDC failed its sdc check and the committed shift SDC times
-  those pins without it again. The top's shift hold on the partitions' scan outputs is therefore pessimistic.
+  those pins without it again. The top's shift hold on the partitions' scan outputs is therefore pessimistic. On the routed top, sign-off's sdc check
+  finds the SDI ports' shift windows at -3.342 to 2.058 ns (inputs) and 3.342 to 8.742 ns (outputs) against the
+  mean clock arrival, where 0 to 5.4 ns is the budget (run13).
 - The top's deskew FIFOs of links 1 and 2 are not above their own partitions, and the deskew group start,
   register read mux and `pkt_tx_ready` fan-out are near-critical at the top.
 - `playout_fifo` and `sdi_rx_front` repeat one asynchronous FIFO pattern.
@@ -112,7 +139,7 @@ needs rumur (Debian package `rumur`).
 | `make ci` | the test command (about 34 minutes in a clean clone of af50371, most of it in the mutants): lock, design, bench, coverage and mutants at both levels, the partition through global placement with its checks, `signoff run --early` at both levels, and the own checks' bad-input tests |
 | `make DESIGN=sdi_channel final views` | the partition from RTL to GDS, then its LEF abstract and one Liberty view a corner, in `build/sdi_channel` |
 | `make DESIGN=sdi_gateway final` | the top from RTL to GDS on the partition's views, in `build/sdi_gateway` |
-| `make signoff` | both levels from a clean checkout to GDS, `signoff run` at each level, the scan and reset simulations and the own checks (hours; not yet run whole) |
+| `make signoff` | both levels from a clean checkout to GDS, `signoff run` at each level, the scan and reset simulations, the `rx_overflow` run and the own checks, independent steps side by side (hours; run15 reached the top's detailed route) |
 | `make own-checks` | flat timing, hold buffer classes, `core_clk` skew and utilization across both levels (doc/checks.rst) |
 | `make scan-sim DESIGN=...`, `make xcheck` | scan shift through every chain, and the four-state reset simulation |
 | `make model` | the two Murphi models (outside CI, about three minutes) |
