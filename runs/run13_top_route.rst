@@ -43,7 +43,22 @@ The bench, coverage, mutants and gate-level checks ran in run15 on the same RTL 
      - 146 crossings without a ``[[crossing]]`` entry: the three reset synchronizers, the ring node's
        request and acknowledge synchronizers and the ring node's held read data
    * - structure
-     - the two lockup latches of the top's chains were not listed under ``[[allow]]`` (now listed)
+     - the two lockup latches of the top's chains were not listed under ``[[allow]]``; listed since, and
+       ``--only structure`` then passes
+   * - clocks
+     - 15 of 16 items pass; in shift, ``scan_clk`` reaches the ``fs_pass`` registers at 1.80 ns against a mean
+       of 3.34 ns at the port registers (port skew 1.54 ns against 1.2)
+   * - sdc
+     - the SDI ports' shift windows are -3.342 to 2.058 ns (inputs) and 3.342 to 8.742 ns (outputs) against
+       the mean clock arrival, where the budget is 0 to 5.4 ns
+   * - levels
+     - fails on the partition's own verdict (run15's copy, FAIL on its rtl check under load)
+   * - drc, lvs
+     - pass; the kit's main rules (the extra rules are left out, as signoff's release bar does above 10,000
+       cells), with the partition taken from its own passing run
+   * - ir, grid, power
+     - pass: 0.21% on VSS and 0.18% on VDD with ideal supplies at the TopMetal2 pins, 329.1 mW with each
+       partition at its own 63.18 mW
    * - bench, coverage, mutants (run15)
      - pass: 24 bench runs, coverage, mutants
    * - gatesim (run15)
@@ -51,3 +66,41 @@ The bench, coverage, mutants and gate-level checks ran in run15 on the same RTL 
        test mode", read from the played and underflow counters after test mode is entered and left mid-run
    * - equiv, rtl, placement, grid, parasitics, corners, macros, size, design, lock
      - pass
+
+Verdict: SIGNOFF FAIL, 17 passed, failed: structure, crossings, antenna, slack, clocks, electrical, sdc and
+levels. From the report::
+
+    figures: synth_cells=25903 die_area_um2=1.3759e+07 core_area_um2=1.3695e+07 cell_area_um2=6.9909e+05
+      wire_length_um=4.4614e+06 power_mw=329.07 period_ns=8.695 setup_slack_ns=-0.40431 hold_slack_ns=0.038795
+
+Own checks on both routed levels
+--------------------------------
+
+``make own-checks`` read this run's netlist and parasitics and run15's partition.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - flat timing, func
+     - setup -0.512 ns at slow (110 endpoints, TNS -23.0 ns), hold met (+0.014 ns at fast)
+   * - flat timing, shift
+     - setup -2.609 ns at slow (6,676 endpoints), hold -2.634 ns at slow and -1.260 ns at fast
+   * - ``core_clk`` skew
+     - 0.787 ns at slow across both levels against 0.6 ns, 0.465 ns at fast; insertion 3.326 ns from the block
+       pin and 1.82 to 1.85 ns inside a partition
+   * - other clocks
+     - skew at most 0.355 ns (``fs_clk``), insertion at most 1.47 ns
+   * - hold buffers by class
+     - top 1.29% (555 cells: port 417, crossing 138); partition 2.35% (1,646 cells: macro 745, scan 662, port
+       208, crossing 26, local 5)
+   * - utilization
+     - partition 55.2% against 53% (miss), top strip 39.5% against 50%, channels 39.6 um against 40 um
+
+Flat func setup is 0.108 ns worse than the top alone, since paths inside the partitions and across their
+boundary are counted. The shift misses cross the hierarchy, where the partitions' word clock registers take
+``scan_clk`` through the ``core_clk`` trunk; their cause is not yet read path by path.
+
+Not run: a full sign-off of this layout in one run with ``--record``, the top's scan flush on a routed top,
+and the antenna repair that would make this layout the flow's own.

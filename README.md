@@ -38,24 +38,24 @@ first time (run15) and built the partition to GDS; its top build stalled as abov
 | routed setup and hold, top, both modes, three corners | not negative | setup -0.404 ns (func, slow, 34 endpoints); hold met in both modes | run13, 28bbeeb variant |
 | slew, capacitance, partition | Liberty's limits | 35 pins over the slew limit (worst 3.30 ns), 4 over the capacitance limit (slow) | run11 |
 | DRC, LVS, antennas, partition | none | none | run11, run15 |
-| antennas, top | none | 169 nets (no repair after detailed routing in the judged variant) | run13 |
-| partition utilization | 53% routed | 54.7% routed (own check) | run07, `make own-utilization` |
-| top strip utilization | 50% routed | 52.1% after tree and hold, before routing (own check, estimate) | `make own-utilization` |
+| DRC, LVS, antennas, top | none | DRC (main rules) and LVS clean; 169 antenna nets (no repair after detailed routing in the judged variant) | run13 |
+| partition utilization | 53% routed | 55.2% routed | own check on run15 |
+| top strip utilization | 50% routed | 39.5% routed | own check on run13 |
 | top global route | no overflow | 0 gcells, setup +0.031 ns (flow estimate) | run12, run13 |
 | channels between partitions | at most 40 um | 39.6 um | run04, 6f24203 |
 | die | about 2:1 | 5048.64 x 2725.38 um (1.85:1), strip sized for its wires | run12, 7e9e79a |
 | TX load (`bench_tx_load_pct`) | at least 83.0 | 83.57 (write buffer high-water mark 27 to 28 of 32 words) | run09 |
 | coverage, lines and branches | 90% | 100% and 100% at both levels | run08 |
 | mutants | 26 of 30, 14 of 20 in control | channel 27 of 30, 17 of 20; gateway 27 of 30, 16 of 20 | run08 |
-| hold buffers, each level | at most 10% of standard-cell area | partition routed: 1.72% in the flow's classes (run11); top after hold repair: 1.32%, 555 cells (run13) | flow reports |
-| `core_clk` skew across the hierarchy | at most 0.6 ns | 0.722 ns at slow (routed partition, top before routing, estimate) | own check |
-| `core_clk` insertion | 5.1 ns from the block pin, 2.7 ns in a partition | 3.32 ns from the block pin, 1.83 to 1.87 ns in a partition (estimate) | own check |
-| other clocks | skew 0.5 ns, insertion 2.7 ns | skew at most 0.27 ns, insertion at most 1.37 ns (estimate) | own check |
-| static IR drop | 1.5% a level | partition 0.09% on VDD (ideal supplies at its TopMetal1 pins); top not run | run09 |
-| power | reported | partition 63.0 mW on the workload | run09 |
+| hold buffers, each level | at most 10% of standard-cell area | partition 2.35% (1,646 cells: macro 745, scan 662, port 208); top 1.29% (555 cells: port 417, crossing 138), each from its worst hold path | own check on run13 and run15 |
+| `core_clk` skew across the hierarchy | at most 0.6 ns | 0.787 ns at slow, 0.465 ns at fast (routed levels) | own check on run13 and run15 |
+| `core_clk` insertion | 5.1 ns from the block pin, 2.7 ns in a partition | 3.326 ns from the block pin, 1.82 to 1.85 ns in a partition (slow) | own check on run13 and run15 |
+| other clocks | skew 0.5 ns, insertion 2.7 ns | skew at most 0.355 ns (`fs_clk`), insertion at most 1.47 ns (slow) | own check on run13 and run15 |
+| static IR drop | 1.5% a level | partition 0.09% on VDD (run09); top 0.21% on VSS, 0.18% on VDD, ideal supplies at its TopMetal2 pins | run09, run13 |
+| power | reported | partition 63.2 mW, top 329.1 mW with four partitions, on the workload | run11, run13 |
 | scan shift through every chain | every chain | routed partition: 8 chains shift at their traced lengths (544b751); top: 38 chains at 6f24203, not yet on a routed top | `make scan-sim` |
 | no unknown control output after reset | every control output | none unknown (four-state RTL simulation) | `make xcheck`, 790642c |
-| flat timing across the hierarchy | not negative | not run on a routed top; estimates in doc/checks.rst | own check |
+| flat timing across the hierarchy | not negative | func: setup -0.512 ns at slow (110 endpoints), hold met; shift: setup -2.609 ns, hold -2.634 ns (slow) and -1.260 ns (fast) | own check on run13 and run15 |
 | signoff | SIGNOFF PASS at both levels | partition: slack, electrical and clocks open (run11; run15 failed rtl once under load, which passed again alone); top: layout checks of run13 and function checks of run15, not yet one full run | run11, run13, run15 |
 
 ### RTL freeze
@@ -75,7 +75,9 @@ failing test.
   words wrong, and `make signoff` runs it as a listed miss. An earlier version of the script judged the run
   by the simulator's exit status, which is 0 whatever the bench finds, and so reported a pass; it now reads
   the bench's result line. A deeper buffer alone is not the fix, since back-to-back chains of short copies
-  fill eight entries, so the depth and the header wait must be sized together.
+  fill eight entries, so the depth and the header wait must be sized together. A fix that marks the cut end on the waiting last
+  word, with a k-induction proof that four entries then never overflow, is on the branch `rx-input-cut-mark`
+  and not on main, since no layout of it exists yet.
 - Routed timing against extraction: with the fitted wire figures the partition misses setup by 0.346 ns in
   the register read mux and the duplicate check (run11). An ECO on the routed database repairs it to +0.054 ns
   before routing, but its detailed route stops on the router's own jogs to off-grid pins (DRT-1010) when other
@@ -100,8 +102,8 @@ failing test.
   from the RTL, after 6,817 s on a loaded machine. On the same database alone it passed in 329 s with every
   register matched, as in run11. We take this as the command's register matching depending on load (a tool
   weakness), and it has no pending row, since the check passes when run alone.
-- The top's `core_clk` trunk reaches the partitions up to 0.63 ns after its own registers (own check,
-  estimate), over the 0.6 ns skew target.
+- The top's `core_clk` registers are clocked from 2.539 ns and the partitions' up to 3.326 ns at the slow
+  corner, a spread of 0.787 ns over the 0.6 ns skew target (own check on the routed levels).
 - The word that straddles a lost datagram's fill carries zeros in its free high bits, so its luma half can
   be 000h, a value that active video never carries (run06).
 - If `rst_core_n` falls in the ring cycle that carries a request's last word, the ring node starts its RESET
