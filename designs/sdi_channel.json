@@ -93,7 +93,8 @@
    "+test=deskew",
    "+test=registers",
    "+test=resets",
-   "+test=reset_sweep +seed=2"
+   "+test=reset_sweep +seed=2",
+   "+test=rx_overflow"
   ],
   "instance": "dut.u_channel0"
  },

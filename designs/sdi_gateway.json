@@ -178,7 +178,8 @@
    "+test=deskew",
    "+test=registers",
    "+test=resets",
-   "+test=reset_sweep +seed=2"
+   "+test=reset_sweep +seed=2",
+   "+test=rx_overflow"
   ]
  },
  "spec": "doc/spec.rst",

@@ -5,7 +5,7 @@ CHECKS_BUILD := build/checks
 SCAN_DB ?= $(RESULTS)/3_place.odb
 SCAN_PARTITION_DB ?= build/sdi_channel/results/$(PLATFORM)/sdi_channel/base/3_place.odb
 
-.PHONY: scan-sim xcheck
+.PHONY: scan-sim xcheck formal
 
 # The top's chains 6 to 37 run through the partitions, so the partition is
 # traced and simulated first and its netlist is taken into the top's run.
@@ -20,3 +20,9 @@ endif
 
 xcheck:
 	scripts/xcheck.sh $(CHECKS_BUILD)/xcheck
+
+# The skid buffer proof of rx_input (k-induction) and its reached cases.
+formal:
+	@mkdir -p $(CHECKS_BUILD)/formal
+	cd formal && sby -f -d $(CURDIR)/$(CHECKS_BUILD)/formal/prove rx_input.sby prove
+	cd formal && sby -f -d $(CURDIR)/$(CHECKS_BUILD)/formal/cover rx_input.sby cover

@@ -2,7 +2,7 @@
 # The function checks and the partition's placement run side by side; each
 # step leaves a verdict file, and the summary fails if any step failed.
 CI_DIR := build/ci
-CI_STEPS := gateway-function channel-function channel-place channel-early gateway-early own-check-tests
+CI_STEPS := gateway-function channel-function channel-place channel-early gateway-early own-check-tests formal
 
 .PHONY: ci $(addprefix ci-step-,$(CI_STEPS))
 
@@ -45,3 +45,6 @@ ci-step-gateway-early:
 
 ci-step-own-check-tests:
 	$(call ci_run,own-check-tests,$(MAKE) --no-print-directory own-check-tests)
+
+ci-step-formal:
+	$(call ci_run,formal,$(MAKE) --no-print-directory formal)

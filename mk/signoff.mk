@@ -94,7 +94,7 @@ own-check-tests:
 # Each step keeps its log and exit code and never stops make. Steps that
 # need nothing from each other run side by side: the top's build beside the
 # partition's sign-off and scan flush, and the top's sign-off beside the top's
-# scan flush, the reset simulation and the bench's rx_overflow run. The top's sign-off waits for the
+# scan flush and the reset simulation. The top's sign-off waits for the
 # partition's, whose verdict its levels check reads. The own checks read
 # both sign-offs' netlists and parasitics, so they come last.
 define signoff_step
@@ -104,7 +104,7 @@ define signoff_step
 endef
 
 SIGNOFF_STEPS := build-channel build-gateway signoff-channel signoff-gateway scan-sim-channel scan-sim-gateway \
-	xcheck rx_overflow flat_timing hold_classes clock_skew utilization
+	xcheck flat_timing hold_classes clock_skew utilization
 
 signoff:
 	@rm -rf $(SIGNOFF_RUN)
@@ -119,7 +119,6 @@ signoff:
 	$(call signoff_step,scan-sim-gateway,$(MAKE) --no-print-directory DESIGN=sdi_gateway scan-sim SCAN_DB=$(TOP_FINAL) \
 	  SCAN_PARTITION_DB=$(PARTITION_FINAL)) & \
 	$(call signoff_step,xcheck,$(MAKE) --no-print-directory xcheck) & \
-	$(call signoff_step,rx_overflow,THREADS=2 scripts/rx_overflow.sh build/rx_overflow) & \
 	wait
 	@$(call signoff_step,flat_timing,$(OWN_ENV) scripts/flat_timing.sh $(OWN_OUT)/flat_timing) & \
 	$(call signoff_step,hold_classes,$(OWN_HOLD_ENV) scripts/hold_classes.sh $(OWN_OUT)/hold_classes) & \

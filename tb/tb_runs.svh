@@ -1858,8 +1858,7 @@
   // Path B sends copies 20 to 23 words long, then 7 words long, each cut by
   // the next datagram's first word with no gap, at each of the four bank
   // phases, and path A's copies come late. Every copy is legal input, so each
-  // must be received whole. The design fails this run (the skid buffer
-  // overflows), so it stays out of the sign-off bench until the fix.
+  // must be received whole.
   task automatic run_rx_overflow();
     int n = 0;
     logic [15:0] first;

@@ -169,8 +169,11 @@ module rx_input (
   wire decision_ready = ~header_pending & ~header_valid & ~header_valid_delayed;
 
   // SKID BUFFER
-  // Entries are payload words or bare end marks. A payload word leaves only in
-  // its bank phase, so up to three cycles of wait pile up behind the head.
+  // Entries are payload words or bare end marks. Every entry leaves within
+  // three cycles of its push: a word waits at most three cycles for its bank,
+  // the previous datagram's entries are gone by the next word 4, and the
+  // decision is in when word 6 is stored. With one push a cycle, four entries
+  // never overflow.
   reg [63:0] entry_data     [0:3];
   reg [7:0]  entry_index    [0:3];
   reg [3:0]  entry_valid;
@@ -181,9 +184,6 @@ module rx_input (
   reg [1:0]  read_pointer;
   reg [1:0]  write_pointer;
   reg [2:0]  entry_count;
-
-  wire       push          = payload_word | own_end | cut_end;
-  wire [7:0] payload_index = word_index - 8'd6;
 
   assign previous_present = |(entry_valid & (entry_parity ^ {4{datagram_parity}}));
 
@@ -197,6 +197,18 @@ module rx_input (
   wire        head_in_phase = ~head_is_word | (head_index[1:0] == write_bank);
   wire        pop           = not_empty & (head_previous | decision_ready) & head_in_phase;
   wire        room          = (entry_count != 3'd4) | pop;
+
+  wire [1:0]  tail_pointer  = write_pointer - 2'd1;
+  wire        tail_pops     = pop & (read_pointer == tail_pointer);
+  wire        tail_current  = entry_valid[tail_pointer] & ~(entry_parity[tail_pointer] ^ datagram_parity);
+
+  // A cut end is marked on the cut datagram's last word while that word
+  // waits. As an entry of its own it would take one more pop cycle, delay the
+  // next header by one cycle, and add one entry for every cut datagram of a
+  // back-to-back chain.
+  wire        mark_tail     = cut_end & tail_current & ~tail_pops;
+  wire        push          = payload_word | own_end | (cut_end & ~mark_tail);
+  wire [7:0]  payload_index = word_index - 8'd6;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -221,6 +233,8 @@ module rx_input (
         entry_is_end[write_pointer]   <= final_word | cut_end;
         entry_complete[write_pointer] <= final_word & ~cut_end & (word_index == 8'd177);
       end
+      if (mark_tail)
+        entry_is_end[tail_pointer] <= 1'b1;
       if ((push & room) & ~pop)
         entry_count <= entry_count + 3'd1;
       else if (~(push & room) & pop)
@@ -229,8 +243,7 @@ module rx_input (
   end
 
   // The data write does not wait for room, to keep the pop logic off the
-  // wide enables. Four entries never overflow: the bank wait is at most three
-  // cycles, so a fifth word arrives only in the cycle the head leaves.
+  // wide enables. A push always finds room, as sized above.
   always @(posedge clk) begin
     if (push) begin
       entry_data[write_pointer]  <= word_data;

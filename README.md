@@ -23,8 +23,8 @@ antenna repair after detailed routing, because each detailed route that followed
 layout and timing checks ran on that GDS: hold is met in both modes at every corner, setup misses by 0.404 ns,
 and 169 antenna nets, 23 capacitance pins, the `ring_clk` root's fanout and 146 unlisted crossings fail. The
 bench passes at both levels with 100% line and branch coverage, and the top's mutants pass, but one gate-level
-run of the top fails in test mode (run15). The bench's `rx_overflow` run fails on an RX skid buffer overflow, an
-RTL fault found this way and not yet fixed on main (below). `make signoff` ran from a clean checkout for the
+run of the top fails in test mode (run15). The RTL fix of an RX skid buffer overflow in `rx_input`, which the bench's `rx_overflow` run
+found, is not yet in a layout (below). `make signoff` ran from a clean checkout for the
 first time (run15) and built the partition to GDS; its top build stalled as above. Every open item stands in
 `signoff/pending` with its figure. RTL is frozen at 790642c (below).
 
@@ -66,18 +66,13 @@ failing test.
 
 ### Known open items and weaknesses
 
-- RX skid buffer overflow (open RTL fault): when a copy on one path is cut by the next datagram's first word
-  with no idle cycle, and its word 0 reached `rx_input` at one of the four bank phases, the four-entry skid
-  buffer takes a fifth word. Nothing stalls the path (`rx_ready` is always 1), so the write lands on the head
-  entry, and one word in five of the next datagram is lost (34 of 172). The copies that fail end on word 6,
-  10, 14 and so on to 38. The input is legal under the interface's stream port and RX classifier rules. The
-  bench's `rx_overflow` run (`scripts/rx_overflow.sh`, outside the sign-off bench) shows it with 60 output
-  words wrong, and `make signoff` runs it as a listed miss. An earlier version of the script judged the run
-  by the simulator's exit status, which is 0 whatever the bench finds, and so reported a pass; it now reads
-  the bench's result line. A deeper buffer alone is not the fix, since back-to-back chains of short copies
-  fill eight entries, so the depth and the header wait must be sized together. A fix that marks the cut end on the waiting last
-  word, with a k-induction proof that four entries then never overflow, is on the branch `rx-input-cut-mark`
-  and not on main, since no layout of it exists yet.
+- RX skid buffer overflow, fixed in the RTL and not yet in a layout: when a copy on one path was cut by the
+  next datagram's first word with no idle cycle, its end mark took an entry of its own one cycle after its last
+  word, which held the next header back a cycle, so a chain of such copies grew the four-entry buffer by one
+  entry a datagram until a word overwrote the head. The cut end is now marked on the waiting last word, every
+  entry leaves within three cycles of its push, and `make formal` proves by k-induction that the buffer never
+  takes a word while full under the interface's rules. The bench's `rx_overflow` run is in the sign-off
+  bench. Every layout and sign-off figure above is still of the frozen RTL (790642c), which fails that run.
 - Routed timing against extraction: with the fitted wire figures the partition misses setup by 0.346 ns in
   the register read mux and the duplicate check (run11). An ECO on the routed database repairs it to +0.054 ns
   before routing, but its detailed route stops on the router's own jogs to off-grid pins (DRT-1010) when other
@@ -141,9 +136,10 @@ needs rumur (Debian package `rumur`).
 | `make ci` | the test command (about 34 minutes in a clean clone of af50371, most of it in the mutants): lock, design, bench, coverage and mutants at both levels, the partition through global placement with its checks, `signoff run --early` at both levels, and the own checks' bad-input tests |
 | `make DESIGN=sdi_channel final views` | the partition from RTL to GDS, then its LEF abstract and one Liberty view a corner, in `build/sdi_channel` |
 | `make DESIGN=sdi_gateway final` | the top from RTL to GDS on the partition's views, in `build/sdi_gateway` |
-| `make signoff` | both levels from a clean checkout to GDS, `signoff run` at each level, the scan and reset simulations, the `rx_overflow` run and the own checks, independent steps side by side (hours; run15 reached the top's detailed route) |
+| `make signoff` | both levels from a clean checkout to GDS, `signoff run` at each level, the scan and reset simulations, and the own checks, independent steps side by side (hours; run15 reached the top's detailed route) |
 | `make own-checks` | flat timing, hold buffer classes, `core_clk` skew and utilization across both levels (doc/checks.rst) |
 | `make scan-sim DESIGN=...`, `make xcheck` | scan shift through every chain, and the four-state reset simulation |
+| `make formal` | the SymbiYosys proof that the RX skid buffer never takes a word while full (seconds) |
 | `make model` | the two Murphi models (outside CI, about three minutes) |
 
 Every stage keeps its database and a stamp holding a hash of its inputs, so a stage runs again only when the
@@ -155,6 +151,7 @@ content of its inputs changes.
 |---|---|
 | `rtl/` | Verilog, one module per file: `common/` (SRAM, clock gate, clock mux and synchronizer wrappers), `channel/`, `top/` |
 | `tb/`, `model/` | the top-level testbench and the reference model; `model/murphi/` holds the two protocol models |
+| `formal/` | the skid buffer proof of `rx_input`, its properties bound into the module |
 | `constraints/` | SDC by mode (`func`, `shift`) and the flow's SDC, for both levels |
 | `flow/` | the Tcl flow library and each level's setup, floorplan, supply grid, pins, scan and clock scripts |
 | `signoff/` | the signoff configurations, the locked limits and the pending list |
