@@ -31,8 +31,8 @@ sdc = ["constraints/sdi_gateway.shift.sdc"]
 
 # PORT BUDGETS
 # The locked budgets hold in func. The same figures hold in shift against
-# scan_clk, and the scan ports take the budgets derived in the constraints
-# notes. Every input is driven by a four-drive buffer and every output
+# scan_clk, the SDI ports at their clock pins as in func, and the scan ports
+# take the budgets derived in the constraints notes. Every input is driven by a four-drive buffer and every output
 # carries 10 fF, as the partition's ports do.
 [[timing.port]]
 name = "*"
@@ -55,11 +55,13 @@ output_ns = [0.0, 16.0]
 name = ["sdi_rx*"]
 modes = ["shift"]
 input_ns = [0.0, 5.4]
+against = "pin"
 
 [[timing.port]]
 name = ["sdi_tx*"]
 modes = ["shift"]
 output_ns = [0.0, 5.4]
+against = "pin"
 
 [[timing.port]]
 name = ["pkt_*"]
@@ -89,6 +91,42 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_fs_n", "rst_ring_n"]
+reason = "each top reset is asserted asynchronously and released through the two-stage reset synchroniser of its clock"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_rx*_n", "rst_tx*_n", "u_core_reset_sync.reset_stage2"]
+to = ["u_channel*.rst_rx_n", "u_channel*.rst_tx_n", "u_channel*.rst_core_n"]
+reason = "resets handed to a partition pin; each partition releases them through its own reset synchronisers in every domain they reach, which the partition's sign-off judges"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.request", "u_ring_node.acknowledge", "u_core_reset_sync.reset_stage2", "rst_rx*_n"]
+reason = "the ring node's request and acknowledge, the core reset's state into ring_clk and each RX link reset's level into core_clk, each through a two-stage synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.request_address", "u_ring_node.request_data", "u_ring_node.response_write"]
+to = ["u_ring_node.access_index", "u_ring_node.access_target", "u_ring_node.access_wdata", "u_ring_node.access_write"]
+reason = "request fields held by the ring side from the end of capture until the response has gone, sampled once on the rising edge of the synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.rdata_held", "u_ring_node.access_refused_held"]
+to = ["u_ring_node.response_data", "u_ring_node.response_status"]
+reason = "read data and refusal held by the core side while acknowledge stands, taken on the ring side under the synchronised acknowledge"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_in*", "u_channel*.scan_out", "u_fs_pass.u_fs_stage_east.q[99]"]
+to = ["u_channel*.scan_in", "scan_out*"]
+modes = ["func"]
+reason = "scan chain ends at a partition or a scan_out pin; in func scan_en holds every scan mux on its functional input, and in shift both ends run on scan_clk"
 
 # COVERAGE
 [[coverage.exclude]]
