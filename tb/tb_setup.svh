@@ -104,6 +104,9 @@
   // fall. A first short pulse lets every synchronized reset rise and fall
   // once, as a level-sensitive reset in silicon needs no edge.
   task automatic power_on();
+    bit [3:0] rx_used;
+    bit [3:0] tx_used;
+    real      hold;
     #1.0;
     rst_core_n = 1'b0;
     rst_rx_n = 4'h0;
@@ -123,7 +126,20 @@
     rst_tx_n = 4'h0;
     rst_fs_n = 1'b0;
     rst_ring_n = 1'b0;
-    #(200.0 + real'(random.range(0, 40)));
+    hold = 200.0 + real'(random.range(0, 40));
+
+    // The first pulse only works where a clock runs, so every word clock
+    // runs for part of the second one, also those that the run keeps
+    // stopped. A domain with no clock edge in reset would otherwise keep its
+    // random start state.
+    rx_used = rx_running;
+    tx_used = tx_running;
+    rx_running = 4'hF;
+    tx_running = 4'hF;
+    #100.0;
+    rx_running = rx_used;
+    tx_running = tx_used;
+    #(hold - 100.0);
     fork
       begin
         #(real'(random.range(0, 30)));

@@ -86,10 +86,12 @@ failing test.
   stalled for 25 to 45 minutes on one thread in a single "guides tiles" iteration, at 30 to 59 violations
   (run12, run13). Repair on the global routes leaves 169 nets for a later round, so the flow of 28bbeeb still
   meets the stall. The top judged in run13 was routed once, without that repair.
-- Top gate-level simulation in test mode: in `+test=registers` the synthesized top reads the played and
-  underflow counters after 40 `scan_clk` cycles of test mode as a jump of about -1.1e8 words at three seeds,
-  where the RTL reads 38 to 42 (run15). The bench switches `test_mode` while the clocks run, through the top's
-  gate-level clock muxes, which the RTL models do not show. The cause is not yet found.
+- Bench start-up from random register states: the played-word counters of a channel whose `tx_wclk` the run
+  keeps stopped were never cleared in simulation, because a simulator applies an asynchronous reset only on an
+  edge, and that domain saw none. In `+test=registers` at random seeds the top's gate-level run (and the RTL,
+  started from random states) read a jump of about -1.1e8 words. Silicon clears these registers by level. The
+  bench now runs every word clock for 100 ns of the second reset pulse, and the run passes at gate level at
+  seeds 1 to 3 and from all ones.
 - The top's `ring_clk` tree root drives 32 pins against the Liberty fanout limit of 8, and 146 crossings at the
   top (the reset synchronizers, the ring node's request and acknowledge synchronizers and its held read data)
   have no `[[crossing]]` entry (run13).
