@@ -64,7 +64,7 @@ $(STAMPS)/place.hash: $(STAMPS)/gplace.hash FORCE
 	$(call stage_hash,$<,$($(DESIGN)_PLACE_INPUTS) $(PLACE_INPUTS),CLOCK TREE)
 
 $(STAMPS)/cts.hash: $(STAMPS)/place.hash FORCE
-	$(call stage_hash,$<,flow/lib/clock_hang.tcl flow/lib/timing_summary.tcl \
+	$(call stage_hash,$<,flow/lib/clock_hang.tcl flow/lib/branch_pins.tcl flow/lib/clock_fanout.tcl flow/lib/timing_summary.tcl \
 	  flow/$(DESIGN)/clock.tcl flow/$(DESIGN)/clock_repair.tcl,HOLD)
 
 $(STAMPS)/hold.hash: $(STAMPS)/cts.hash FORCE

@@ -6,6 +6,13 @@ source constraints/sdi_gateway.func.sdc
 unset_case_analysis [get_ports test_mode]
 unset_case_analysis [get_ports scan_en]
 
+# TEST CLOCK ROOTS
+# After the tree the fs_clk and ring_clk muxes take their test input from the
+# core_clk tree. core_clk is kept out of their trees here, because in every
+# test mode those trees run at scan_clk's 40 ns, and the ring logic would
+# otherwise be repaired to core_clk's period.
+set_disable_timing -from A1 -to X [get_cells {u_fs_clk_mux.u_cell u_ring_clk_mux.u_cell}]
+
 # TEST CONTROLS
 # Both pins are constants in every sign-off mode. test_mode holds through a
 # whole test and scan_en changes only between scan loads, at scan_clk's 40 ns.

@@ -1,7 +1,8 @@
 # CLOCKS
 # scan_clk enters through the core_clk mux ahead of the trunk, so the
-# partitions' core_clk pins take it balanced with our registers, and through
-# the fs_clk and ring_clk muxes. Inside each partition the word clock trees
+# partitions' core_clk pins take it balanced with our registers. The fs_clk
+# and ring_clk muxes take it from the core_clk tree at the depth that levels
+# their registers with ours. Inside each partition the word clock trees
 # take it from core_clk, but the partition's timing model clocks those
 # registers from its rx_wclk and tx_wclk pins, so scan_clk is given those
 # ports as sources too.

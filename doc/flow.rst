@@ -172,9 +172,22 @@ Two kinds of clock pin are kept away from the tree builder
   mux arrives that early, so in shift its registers run about 0.5 ns behind.
 
 No pin is hung on a net that only a wire across an SRAM would reach. The
-hanging is written to ``clock_hang.rpt`` in the reports. Then the flow SDC is
-read again with ``clock_tree_built`` set, so that the port budgets follow the
-tree, and setup is repaired at both corners. Hold is left to the next stage.
+hanging is written to ``clock_hang.rpt`` in the reports.
+
+The builder also leaves a few register clock pins on branch nets, which drive
+clock buffers and run hundreds of microns from their driver. One of them
+failed sign-off's clock slew limit in run11. Each register clock pin more
+than 150 um from the driver of such a net joins the nearest leaf net of the
+same tree that has room under the fanout limit (``flow/lib/branch_pins.tcl``,
+18 pins in run16, listed in ``clock_branch_pins.rpt``). Clock gates stay on
+their branch nets.
+
+Then the flow SDC is read again with ``clock_tree_built`` set, so that the
+port budgets follow the tree, and setup is repaired at both corners with
+0.3 ns in hand (``SETUP_SLACK_MARGIN``), since the routed partition of run11
+read 0.33 ns worse at sign-off than the flow after global routing. The same
+margin applies to the repair after global routing. Hold is left to the next
+stage.
 
 Hold
 ----
@@ -340,14 +353,28 @@ window then counts as zero. The register tree is never delayed past the
 specification's insertion limit of 5.1 ns.
 
 ``scan_clk`` passes the same root mux, so in shift the partitions take it
-through the same trunk. The ``fs_clk`` tree's branch that serves only the
+through the same trunk. The ``fs_clk`` and ``ring_clk`` root muxes take their
+test input from the ``core_clk`` register tree, where the tree's arrival plus
+the mux's own tree depth comes nearest the mean ``core_clk`` register
+arrival. Taken straight from the ``scan_clk`` pin, their registers were
+clocked 1.5 ns ahead of ours in shift (run13), over the port skew limit. The
+flow SDC disables the muxes' test arcs, so that ``core_clk`` stays out of
+those trees in the flow, and buffers left without a load on the old
+``scan_clk`` net are removed. Any clock buffer that drives more than eight
+loads afterwards gets a level of buffers of its own
+(``flow/lib/clock_fanout.tcl``): ``ring_clk``'s registers sit close together,
+and the builder's root buffer drove 32 leaf buffers in run13. The ``fs_clk`` tree's branch that serves only the
 west pass-through stage is padded until its earliest register is clocked at
 least 30 ps after the latest east register at both corners, which keeps the
 hold check between the stages positive. The figures are written to
 ``clock_trunk.rpt`` in the reports.
 
 After the tree the flow SDC is read again with ``clock_tree_built`` set, so
-that the port budgets follow the tree, and setup is repaired at both corners.
+that the port budgets follow the tree, and setup is repaired at both corners
+with 0.4 ns in hand, since the routed top of run13 read 0.435 ns worse at
+sign-off than the flow after global routing. Slew and capacitance are
+repaired with 20% in hand, because the capacitance misses of run13 sat on the
+small drivers of its worst setup path.
 
 Hold
 ~~~~

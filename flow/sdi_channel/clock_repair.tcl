@@ -96,6 +96,15 @@ if {[llength $early_registers]} {
   error "[llength $early_registers] SRAM input registers are clocked ahead of their SRAM, first [lindex $early_registers 0]"
 }
 
+# REGISTERS ON BRANCH NETS
+# Register clock pins that the tree builder left far out on branch nets join
+# the nearest leaf with room (flow/lib/branch_pins.tcl).
+source $::env(PROJECT_DIR)/flow/lib/branch_pins.tcl
+set report [open $::env(REPORTS_DIR)/clock_branch_pins.rpt w]
+branch_pins_move core_clk 150.0 $report
+close $report
+estimate_parasitics -placement
+
 # TREE-AWARE CONSTRAINTS
 # Port budgets count from the mean arrival of core_clk at our registers, which
 # exists only now that the tree is built. The SDC is read again for that.

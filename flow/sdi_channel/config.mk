@@ -72,7 +72,9 @@ export IO_PLACER_H = Metal3
 export IO_PLACER_V = Metal4
 
 # Detailed routes run longer than the global ones that the last repair sees,
-# so slew and capacitance are repaired with 10% in hand.
+# so slew and capacitance are repaired with 10% in hand. With 20%, the extra
+# buffers on the jitter buffer's SRAM input nets overflowed the mouth of the
+# north channel in global routing (run16).
 export SLEW_MARGIN = 10
 export CAP_MARGIN = 10
 
@@ -86,6 +88,12 @@ export PRE_CTS_TCL = $(PROJECT)/flow/sdi_channel/clock.tcl
 export POST_CTS_TCL = $(PROJECT)/flow/sdi_channel/clock_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_SDC = $(PROJECT)/constraints/sdi_channel.flow.sdc
+
+# Setup is repaired with 0.3 ns in hand, after the tree and after global
+# routing: the routed partition of run11 read 0.33 ns worse at sign-off than
+# the flow's estimate after global routing (-0.346 ns against -0.014 ns), on
+# small gates driving long read-mux and duplicate-check wires.
+export SETUP_SLACK_MARGIN = 0.3
 
 # test_mode selects the word clock roots ahead of the reference pin that the
 # port budgets use, and the stock path reports then never end.

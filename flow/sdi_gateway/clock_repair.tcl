@@ -395,6 +395,70 @@ for {set round 0} {$round < 20} {incr round} {
 }
 puts $report "fs_clk west branch delayed by $fs_pads pads"
 
+# TEST CLOCK INPUTS OF THE FS_CLK AND RING_CLK ROOTS
+# In shift scan_clk reaches the fs_clk and ring_clk trees through their root
+# muxes. Taken straight from the scan_clk pin, their registers were clocked
+# 1.5 ns ahead of the core_clk registers behind the trunk (run13), over the
+# port skew limit and into shift hold. Each mux's test input joins the
+# core_clk register tree where the tree's arrival plus the mux's own tree
+# depth comes nearest the mean core_clk register arrival. Buffers left with
+# no load on the old scan_clk net are removed.
+proc tree_nets_below {net} {
+  set found {}
+  set queue [list $net]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+      set next [[$inst findITerm X] getNet]
+      if {$next eq "NULL"} continue
+      lappend queue $next
+      if {![string match trunk* [$inst getName]]} { lappend found [list $next [$inst getName]/X] }
+    }
+  }
+  return $found
+}
+
+proc remove_unloaded_buffers {net} {
+  while {$net ne "NULL" && [clock_loads $net] == 0 && [$net getBTerms] eq ""} {
+    set driver [driver_of $net]
+    set inst [$driver getInst]
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} return
+    set next [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $next
+  }
+}
+
+set core_nets [tree_nets_below $root_net]
+lassign [span $core_pins core_clk $slow] low core_mean high
+foreach {mux clock} {u_fs_clk_mux.u_cell fs_clk u_ring_clk_mux.u_cell ring_clk} {
+  lassign [span [register_clock_pins $clock] $clock $slow] low clock_mean high
+  set depth [expr {$clock_mean - [arrival $mux/A0 $clock $slow]}]
+  set target [expr {$core_mean - $depth}]
+  set iterm [[$::block findInst $mux] findITerm A1]
+  set old_net [$iterm getNet]
+  $iterm disconnect
+  if {[catch {clock_hang $mux A1 $core_nets $target near 0.1 8} hung]} {
+    set hung [clock_hang $mux A1 $core_nets $target before 0.0 8]
+  }
+  lassign $hung net nearest tap_arrival reach
+  remove_unloaded_buffers $old_net
+  puts $report [format "%-22s A1 on %-36s beside %-36s %.3f ns, target %.3f ns (tree depth %.3f ns)" \
+    $mux $net $nearest $tap_arrival $target $depth]
+}
+estimate_parasitics -placement
+
+# CLOCK BUFFER FANOUT
+# Clock buffers over the fanout limit get a level of buffers of their own
+# (flow/lib/clock_fanout.tcl); ring_clk's root drove 32 in run13.
+source $::env(PROJECT_DIR)/flow/lib/clock_fanout.tcl
+clock_fanout_split 8 $report
+
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -79,6 +79,13 @@ export IO_PLACER_H = Metal3
 export IO_PLACER_V = Metal4
 export POST_DETAIL_PLACE_TCL = $(PROJECT)/flow/sdi_gateway/place_repair.tcl
 
+# Detailed routes run longer than the global ones that the last repair sees:
+# in run13, 23 pins were over 300 fF at sign-off, up to 389 fF, and their
+# small drivers took most of the worst setup path. Slew and capacitance are
+# repaired with 20% in hand.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
+
 # CLOCK TREE
 # Leaves of eight sinks at most, since the kit's fanout limit binds the tree
 # too. The partitions' core_clk pins are left to a trunk of our own
@@ -90,6 +97,11 @@ export PRE_CTS_TCL = $(PROJECT)/flow/sdi_gateway/clock.tcl
 export POST_CTS_TCL = $(PROJECT)/flow/sdi_gateway/clock_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_SDC = $(PROJECT)/constraints/sdi_gateway.flow.sdc
+
+# Setup is repaired with 0.4 ns in hand, after the tree and after global
+# routing: the routed top of run13 read 0.435 ns worse at sign-off than the
+# flow's estimate after global routing (-0.404 ns against +0.031 ns).
+export SETUP_SLACK_MARGIN = 0.4
 
 # test_mode selects the core_clk root ahead of the reference pin that the
 # port budgets use, and the stock path reports then never end.
@@ -108,11 +120,11 @@ export POST_GLOBAL_ROUTE_TCL = $(PROJECT)/flow/sdi_gateway/route_report.tcl
 # without overflow before the detailed router starts.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
 
-# Antennas are repaired on the clean global routes, so that their diodes are
-# legalized before detailed routing. Repaired only after detailed routing
-# (run13), 856 diodes went into the routed strip and the next detailed route
-# stalled for over 45 minutes on one thread at 59 violations.
-export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+# Antennas are repaired on the clean global routes with a ratio margin in
+# route_report.tcl, so that their diodes are legalized before detailed
+# routing and few nets are left for the repair after it. The stock repair on
+# the global routes takes no margin and is off.
+export MAX_REPAIR_ANTENNAS_ITER_GRT =
 export DETAILED_ROUTE_END_ITERATION = 20
 
 # FINISHING
