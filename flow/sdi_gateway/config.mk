@@ -120,11 +120,14 @@ export POST_GLOBAL_ROUTE_TCL = $(PROJECT)/flow/sdi_gateway/route_report.tcl
 # without overflow before the detailed router starts.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
 
-# Antennas are repaired on the clean global routes with a ratio margin in
-# route_report.tcl, so that their diodes are legalized before detailed
-# routing and few nets are left for the repair after it. The stock repair on
-# the global routes takes no margin and is off.
+# Antennas are repaired on the clean global routes in route_report.tcl, so
+# that their diodes are legalized before detailed routing. The stock repair on
+# the global routes takes no margin and is off. The repair after detailed
+# routing is off too: its detailed routes stalled for over ten minutes in a
+# single "guides tiles" round at 13 to 59 violations (run12, run13, and the
+# second round of run17's experiment), so about 150 nets stay over the rule.
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
+export MAX_REPAIR_ANTENNAS_ITER_DRT =
 export DETAILED_ROUTE_END_ITERATION = 20
 
 # FINISHING
