@@ -31,8 +31,8 @@ sdc = ["constraints/sdi_gateway.shift.sdc"]
 
 # PORT BUDGETS
 # The locked budgets hold in func. The same figures hold in shift against
-# scan_clk, the SDI ports at their clock pins as in func, and the scan ports
-# take the budgets derived in the constraints notes. Every input is driven by a four-drive buffer and every output
+# scan_clk, and the scan ports take the budgets derived in the constraints
+# notes. Every input is driven by a four-drive buffer and every output
 # carries 10 fF, as the partition's ports do.
 [[timing.port]]
 name = "*"
@@ -55,13 +55,11 @@ output_ns = [0.0, 16.0]
 name = ["sdi_rx*"]
 modes = ["shift"]
 input_ns = [0.0, 5.4]
-against = "pin"
 
 [[timing.port]]
 name = ["sdi_tx*"]
 modes = ["shift"]
 output_ns = [0.0, 5.4]
-against = "pin"
 
 [[timing.port]]
 name = ["pkt_*"]
