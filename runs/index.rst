@@ -149,6 +149,26 @@ Each run that decided something has a record below. Figures are at the slow corn
      - 0
      - 0 (partition)
      - as run11
+   * - run16
+     - 776f60d
+     - sdi_channel
+     - GDS on the rx_input fix, sign-off in full (DRC run apart)
+     - -0.705
+     - -1.026
+     - met
+     - 0
+     - 0 (routing); DRC see record
+     - hold buffers 2.70%
+   * - run17
+     - 1ed9369
+     - sdi_gateway
+     - GDS on run16's partition, sign-off in full
+     - -0.256
+     - -0.784
+     - met
+     - 0
+     - not yet reported
+     - 154 antenna nets
 
 .. toctree::
    :maxdepth: 1
@@ -167,3 +187,5 @@ Each run that decided something has a record below. Figures are at the slow corn
    run13_top_route
    run14_channel_eco_reroute
    run15_release_from_clean_checkout
+   run16_channel_rx_fix
+   run17_top_rebuild
