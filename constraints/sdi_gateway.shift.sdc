@@ -71,15 +71,19 @@ set_output_delay {*}$scan_outside -max 16.0 $ring_outputs
 set_output_delay {*}$scan_outside -min 0.0 $ring_outputs
 
 # SDI PORTS
-# The SerDes side keeps its functional budgets in ns, counted from the word
-# clock pins.
+# The SerDes side keeps its functional budgets in ns. In shift the registers
+# behind these ports are clocked from the core_clk trunk through the
+# partitions' word clock muxes, not from the word clock pins, so the budgets
+# count from scan_clk's mean arrival as at the other ports. Counted from the
+# clock's source instead, the windows stood 3.3 ns early against that
+# arrival, and flat timing missed hold at the SDI inputs by 2.3 ns (run17).
 foreach n {0 1 2 3} {
   set rx_ports [get_ports "sdi_rx${n}_data[*] sdi_rx${n}_valid"]
   set tx_ports [get_ports "sdi_tx${n}_data[*]"]
-  set_input_delay -clock scan_clk -max 5.4 $rx_ports
-  set_input_delay -clock scan_clk -min 0.0 $rx_ports
-  set_output_delay -clock scan_clk -max 5.4 $tx_ports
-  set_output_delay -clock scan_clk -min 0.0 $tx_ports
+  set_input_delay {*}$scan_outside -max 5.4 $rx_ports
+  set_input_delay {*}$scan_outside -min 0.0 $rx_ports
+  set_output_delay {*}$scan_outside -max 5.4 $tx_ports
+  set_output_delay {*}$scan_outside -min 0.0 $tx_ports
 }
 
 # RESETS

@@ -81,10 +81,12 @@ export POST_DETAIL_PLACE_TCL = $(PROJECT)/flow/sdi_gateway/place_repair.tcl
 
 # Detailed routes run longer than the global ones that the last repair sees:
 # in run13, 23 pins were over 300 fF at sign-off, up to 389 fF, and their
-# small drivers took most of the worst setup path. Slew and capacitance are
-# repaired with 20% in hand.
-export SLEW_MARGIN = 20
-export CAP_MARGIN = 20
+# small drivers took most of the worst setup path. With 20% in hand, run17
+# still had 6 pins up to 325.5 fF, 36% over the 240 fF that the repair aimed
+# at, and 2 pins over the slew limit. Slew and capacitance are repaired with
+# 40% in hand, which the strip's 39% utilization leaves room for.
+export SLEW_MARGIN = 40
+export CAP_MARGIN = 40
 
 # CLOCK TREE
 # Leaves of eight sinks at most, since the kit's fanout limit binds the tree
@@ -98,10 +100,12 @@ export POST_CTS_TCL = $(PROJECT)/flow/sdi_gateway/clock_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_SDC = $(PROJECT)/constraints/sdi_gateway.flow.sdc
 
-# Setup is repaired with 0.4 ns in hand, after the tree and after global
-# routing: the routed top of run13 read 0.435 ns worse at sign-off than the
-# flow's estimate after global routing (-0.404 ns against +0.031 ns).
-export SETUP_SLACK_MARGIN = 0.4
+# Setup is repaired with 0.8 ns in hand, after the tree and after global
+# routing: the routed top read worse at sign-off than the flow's estimate
+# after global routing by 0.435 ns in run13 (-0.404 ns against +0.031 ns)
+# and by 0.726 ns in run17 (-0.256 ns against +0.470 ns, with 0.4 ns in
+# hand), where small gates drove the strip's long wires.
+export SETUP_SLACK_MARGIN = 0.8
 
 # test_mode selects the core_clk root ahead of the reference pin that the
 # port budgets use, and the stock path reports then never end.
@@ -122,12 +126,14 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 
 # Antennas are repaired on the clean global routes in route_report.tcl, so
 # that their diodes are legalized before detailed routing. The stock repair on
-# the global routes takes no margin and is off. The repair after detailed
-# routing is off too: its detailed routes stalled for over ten minutes in a
-# single "guides tiles" round at 13 to 59 violations (run12, run13, and the
-# second round of run17's experiment), so about 150 nets stay over the rule.
+# the global routes takes no margin and is off. After detailed routing one
+# round of repair runs: in run17 its detailed route was clean after about 20
+# minutes and left 34 of 154 antenna nets (294 diodes), and in run17's
+# experiment 16 (325 diodes). The second round stalled in both, for over ten
+# minutes in a single "guides tiles" round, as later rounds had in run12 and
+# run13, so the flow stops after one.
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
-export MAX_REPAIR_ANTENNAS_ITER_DRT =
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
 export DETAILED_ROUTE_END_ITERATION = 20
 
 # FINISHING
