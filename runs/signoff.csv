@@ -1,23 +1,23 @@
 name,figure,value
 sdi_channel,bench_dpll_latency_span_ticks,40.6
-sdi_channel,bench_dpll_off_drift_ticks,94.1
+sdi_channel,bench_dpll_off_drift_ticks,95.1
 sdi_channel,bench_frame_datagrams_1080i,4497
-sdi_channel,bench_resume_after_acquisition_ns,48437
+sdi_channel,bench_resume_after_acquisition_ns,48451
 sdi_channel,bench_tx_load_pct,83.57
 sdi_channel,bench_wbuf_high_water_0,27
 sdi_channel,bench_wbuf_high_water_1,27
 sdi_channel,bench_wbuf_high_water_2,27
 sdi_channel,bench_wbuf_high_water_3,28
-sdi_channel,cell_area_um2,1.14341e+06
-sdi_channel,core_area_um2,2.85957e+06
-sdi_channel,die_area_um2,2.89193e+06
-sdi_channel,excepted_endpoints,4372
+sdi_channel,cell_area_um2,1.15948e+06
+sdi_channel,core_area_um2,2.8734e+06
+sdi_channel,die_area_um2,2.90588e+06
+sdi_channel,excepted_endpoints,4442
 sdi_channel,exceptions,17
-sdi_channel,hold_slack_ns,0.046745
+sdi_channel,hold_slack_ns,0.061369
 sdi_channel,max_delays_ns,8.695
 sdi_channel,period_ns,8.695
-sdi_channel,power_mw,63.1785
-sdi_channel,setup_slack_ns,-0.346153
-sdi_channel,synth_cells,38288
-sdi_channel,timed_endpoints,45222
-sdi_channel,wire_length_um,4.11417e+06
+sdi_channel,power_mw,63.7136
+sdi_channel,setup_slack_ns,-0.704775
+sdi_channel,synth_cells,39190
+sdi_channel,timed_endpoints,45257
+sdi_channel,wire_length_um,4.22284e+06
