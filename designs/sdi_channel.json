@@ -94,7 +94,8 @@
    "+test=registers",
    "+test=resets",
    "+test=reset_sweep +seed=2",
-   "+test=rx_overflow"
+   "+test=rx_overflow",
+   "+test=rx_cut_ends"
   ],
   "instance": "dut.u_channel0"
  },

@@ -179,7 +179,8 @@
    "+test=registers",
    "+test=resets",
    "+test=reset_sweep +seed=2",
-   "+test=rx_overflow"
+   "+test=rx_overflow",
+   "+test=rx_cut_ends"
   ]
  },
  "spec": "doc/spec.rst",

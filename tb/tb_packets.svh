@@ -391,6 +391,8 @@
     bit open_b;                  // B's cut copy ends without last, so the chain's next first cuts it
     bit sent_b;                  // B's copy went out early in a chain
     int phase_b;                 // B's start cycle modulo 4, plus one; 0 for any cycle
+    bit whole_a;                 // A's chain copies go whole, as B's do
+    int phase_a;                 // A's start cycle modulo 4, plus one; 0 for any cycle
   } rx_plan_t;
 
   rx_desc_t    rx_queue_a [$];
@@ -488,6 +490,8 @@
     lost_b = plan.lose_b || rx_delay_b[n] < 0 || plan.cut_b != 0 || plan.late_b;
     if (!plan.lose_a && !plan.sent_a && rx_delay_a[n] >= 0) begin
       d.start_cycle = cycle + rx_delay_a[n] + plan.extra_a + (rx_jitter[n] > 0 ? random.range(0, rx_jitter[n]) : 0);
+      if (plan.phase_a != 0)
+        d.start_cycle += longint'(((plan.phase_a - 1 - int'(d.start_cycle % 4)) % 4 + 4) % 4);
       d.last_word = plan.cut_a != 0 ? plan.cut_a : DATAGRAM_WORDS - 1;
       d.stall_at = plan.stall_a == 0 ? 0 : plan.stall_word != 0 ? plan.stall_word : 60;
       d.stall_cycles = plan.stall_a;
@@ -503,8 +507,10 @@
         for (int j = 1; j <= plan.chain_a; j++) begin
           next = rx_next_copy(n, next);
           next.start_cycle = d.start_cycle;
-          next.last_word = d.last_word;
-          next.open_end = (j < plan.chain_a) && plan.open_a;
+          if (!plan.whole_a) begin
+            next.last_word = d.last_word;
+            next.open_end = (j < plan.chain_a) && plan.open_a;
+          end
           rx_queue_insert(0, next);
         end
       end

@@ -98,8 +98,16 @@
 
   initial begin
     wait (bench_ready);
+    if (test_name == "rx_cut_ends") begin
+      run_rx_cut_ends();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
     if (!(test_name inside {"workload", "framing", "tx_stall", "rx_copies", "rx_loss", "dpll", "deskew", "registers", "resets", "reset_sweep",
-                            "rx_overflow"}))
+                            "rx_overflow", "rx_cut_ends"}))
       fail($sformatf("unknown test %s", test_name));
   end
 
@@ -1888,4 +1896,40 @@
     wait (rx_seq[n] == first + 16'd48);
     stop_streams(4'h0, 4'b1 << n);
     reg_expect(n + 1, CH_RX_SHORT, 20, '1, "RX_SHORT");
+  endtask
+
+  // Path A sends copies 7 and 23 words long, each cut by the next number's
+  // first word with no gap, at each of the four bank phases. The copy behind
+  // each cut one is whole and path B loses it, so it alone fills its slot and
+  // every word of it is played. B's copies of the cut numbers come late.
+  task automatic run_rx_cut_ends();
+    int n = 0;
+    logic [15:0] first;
+    rx_plan_t plan;
+    watchdog_ns = 1.0e6;
+    fs_running = 1'b0;
+    rx_running = 4'h0;
+    tx_running = 4'b1 << n;
+    rx_delay_a[n] = 60;
+    rx_delay_b[n] = 60;
+    first = 16'h2000;
+    for (int k = 0; k < 8; k++) begin
+      plan = '0;
+      plan.cut_a = k < 4 ? 6 : 22;
+      plan.open_a = 1'b1;
+      plan.chain_a = 1;
+      plan.whole_a = 1'b1;
+      plan.phase_a = 1 + k % 4;
+      plan.extra_b = 300;
+      rx_plan[n][seq_key(first + 16'(4 + 2 * k))] = plan;
+      plan = '0;
+      plan.sent_a = 1'b1;
+      plan.lose_b = 1'b1;
+      rx_plan[n][seq_key(first + 16'(5 + 2 * k))] = plan;
+    end
+    bring_up(4'h0, 4'b1 << n, 0);
+    start_source(n, 0, first);
+    wait (rx_seq[n] == first + 16'd24);
+    stop_streams(4'h0, 4'b1 << n);
+    reg_expect(n + 1, CH_RX_SHORT, 8, '1, "RX_SHORT");
   endtask

@@ -73,8 +73,9 @@ failing test.
   four-entry buffer by one entry a datagram until a word overwrote the head. The cut end is now marked on the
   waiting last word, every entry leaves within three cycles of its push, and `make formal` proves by
   k-induction that the buffer never takes a word while full under the interface's rules. The bench's
-  `rx_overflow` run is in the sign-off bench. Two mutants of the new logic survive: `push & room` held at 1,
-  which the proof shows to be equivalent, and the tail entry's parity check inverted, which no run detects yet.
+  `rx_overflow` run is in the sign-off bench, and `rx_cut_ends` cuts copies the same way on path A, which
+  catches the tail entry's parity check inverted in that path. One mutant of the new logic survives, `push & room`
+  held at 1, which the proof shows to be equivalent.
 - Routed timing against extraction: the partition's routes read slower at sign-off than the flow's estimate
   after global routing, on small gates driving long wires (register read mux and duplicate check in run11,
   -0.346 ns; a configuration register into the TX packer in run16, -0.705 ns). Fitted wire figures (run11),
