@@ -247,18 +247,21 @@ balanced with our own registers.
 Each partition carries its word clock trees on ``scan_clk`` in shift through
 its own root muxes, but its timing model clocks those registers from its
 ``rx_wclk`` and ``tx_wclk`` pins. In shift ``scan_clk`` therefore has the
-eight word clock ports as sources as well, and the SDI ports keep their
-budgets against it. Without these sources the model's word clock registers
-are unclocked and the SDI outputs unconstrained.
+eight word clock ports as sources as well. Without these sources the model's
+word clock registers are unclocked and the SDI outputs unconstrained.
 
 Port budgets
 ------------
 
-The budgets of the data ports are the specification's. The south SDI ports
-count from the clock pin, since the SerDes launches and captures with the word
-clock as it arrives at our pin. Every other budget counts from the mean
-arrival of its clock at our registers (``at_mean_arrival`` from
-``/opt/signoff/sdc.tcl``). Every minimum delay is 0 ns.
+The budgets of the data ports are the specification's. In func the south SDI
+ports count from the clock pin, since the SerDes launches and captures with
+the word clock as it arrives at our pin. Every other budget, and the SDI
+ports' in shift, counts from the mean arrival of its clock at our registers
+(``at_mean_arrival`` from ``/opt/signoff/sdc.tcl``). In shift the registers
+behind the SDI ports take ``scan_clk`` through the ``core_clk`` trunk, about
+3.3 ns after the word clock pins at the slow corner, so budgets counted from
+those pins stood that much early against the registers, and flat timing
+missed hold at the SDI inputs by 2.3 ns (run17). Every minimum delay is 0 ns.
 
 .. list-table::
    :header-rows: 1
@@ -272,7 +275,7 @@ arrival of its clock at our registers (``at_mean_arrival`` from
      - ``rx_wclk{N}``, ``tx_wclk{N}``
      - 5.4
      - 5.4
-     - clock pin
+     - clock pin in func, mean arrival in shift
    * - ``pkt_tx_*`` (out), ``pkt_tx_ready`` (in), ``pkt_rxa_*``, ``pkt_rxb_*``
      - ``core_clk``
      - 3.8
