@@ -899,8 +899,10 @@
   // run. Channel 2 has the same fast source and no DPLL. Channel 3 has a
   // 50 ppm source and packet delay variation on both paths, at the real scale
   // and the reset gains, and loses one datagram on both paths; the datagram
-  // after the fill must give its update. Channel 2's DPLL is then switched
-  // on, and at the end every channel's rx_enable falls and rises again.
+  // after the fill must give its update. Path A alone then loses eight
+  // datagrams in a row, one in every slot, and each of their updates must
+  // take the timestamp of B's copy. Channel 2's DPLL is then switched on,
+  // and at the end every channel's rx_enable falls and rises again.
   task automatic run_dpll();
     real drift;
     int channel2_count;
@@ -932,6 +934,10 @@
       plan.lose_a = 1'b1;
       plan.lose_b = 1'b1;
       rx_plan[3][seq_key(rx_seq[3] + 16'd18)] = plan;
+      plan = '0;
+      plan.lose_a = 1'b1;
+      for (int k = 22; k < 30; k++)
+        rx_plan[3][seq_key(rx_seq[3] + 16'(k))] = plan;
     end
     for (int n = 0; n < 4; n++) begin
       expect_acquisitions[n] = 1;
