@@ -169,6 +169,16 @@ Each run that decided something has a record below. Figures are at the slow corn
      - 0
      - not yet reported
      - 154 antenna nets
+   * - run18
+     - d7949ff
+     - sdi_gateway
+     - GDS on run16's partition, sign-off in full (OPEN)
+     - -0.296
+     - -0.308
+     - met
+     - 0
+     - 0; 26 antenna nets
+     - hold buffers 0.94% (SDI outputs)
 
 .. toctree::
    :maxdepth: 1
@@ -189,3 +199,4 @@ Each run that decided something has a record below. Figures are at the slow corn
    run15_release_from_clean_checkout
    run16_channel_rx_fix
    run17_top_rebuild
+   run18_top_margins
