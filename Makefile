@@ -92,7 +92,7 @@ $(STAMPS)/synth.done: $(STAMPS)/synth.hash
 	touch $@
 
 $(STAMPS)/floorplan.done: $(STAMPS)/floorplan.hash | $(STAMPS)/synth.done
-	$(ORFS) do-floorplan
+	$(ORFS) $(FLOORPLAN_STEPS) do-floorplan
 	touch $@
 
 $(STAMPS)/gplace.done: $(STAMPS)/gplace.hash | $(STAMPS)/floorplan.done

@@ -110,7 +110,9 @@ R16 are layout faults, and their rows name the flow step or check that covers th
        routed top (run13) sign-off finds hold met in ``shift`` at every corner, with ``scan_clk`` reaching the
        ``fs_pass`` registers 1.5 ns before the mean of the port registers (a port skew miss) and the SDI ports'
        shift windows outside their budget; flat ``shift`` timing on routed layouts is in the own checks. In the routed partition alone (run09) ``scan_clk`` reaches the SDI capture registers 2.4 ns after
-       the pin; shift hold on the SDI inputs is met with their budgets counted from the mean arrival.
+       the pin; shift hold on the SDI inputs is met with their budgets counted from the mean arrival. The top's
+       shift SDC counts them so from run18 on, where sign-off passes the port skew and the SDI windows, and
+       hold in ``shift`` is met at every corner.
    * - R10
      - Metal1 rails and TopMetal2 both run horizontally, so a TopMetal2-only grid reaches at best one rail in
        20 in the top strip.

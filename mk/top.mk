@@ -22,6 +22,11 @@ export PARTITION_VIEWS ?= $(abspath $(if $(wildcard $(PARTITION_OWN_VIEWS)/sdi_c
 PARTITION_VIEW_FILES := $(addprefix $(PARTITION_VIEWS)/sdi_channel,.lef _slow.lib _fast.lib _typ.lib)
 SYNTH_INPUTS := flow/sdi_gateway/synth_box.tcl
 FLOORPLAN_INPUTS := $(PARTITION_VIEW_FILES)
+# The synthesized database holds the partition's abstract as it was read, and
+# the netlist does not depend on it. The floorplan stage therefore writes that
+# database again from the netlist with the current abstract: a stale one kept
+# the old partition outline in a top built on a new one (run20).
+FLOORPLAN_STEPS := do-1_synth
 PLACE_INPUTS := flow/sdi_gateway/place_repair.tcl
 
 $(STAMPS)/synth.done: | $(PARTITION_VIEW_FILES)

@@ -179,6 +179,26 @@ Each run that decided something has a record below. Figures are at the slow corn
      - 0
      - 0; 26 antenna nets
      - hold buffers 0.94% (SDI outputs)
+   * - run19
+     - 9d6e617
+     - sdi_channel
+     - GDS with a 0.8 ns setup margin and a taller die, sign-off in full (OPEN on electrical)
+     - +0.687
+     - 0.000
+     - met
+     - 0
+     - 0
+     - utilization 52.8%
+   * - run20
+     - 9d6e617
+     - sdi_gateway
+     - GDS on run19's views over run16's stale outline; sign-off stopped at macros
+     - not counted
+     - not counted
+     - not counted
+     - 0
+     - not run
+     - flow fix in the floorplan stage
 
 .. toctree::
    :maxdepth: 1
@@ -200,3 +220,5 @@ Each run that decided something has a record below. Figures are at the slow corn
    run16_channel_rx_fix
    run17_top_rebuild
    run18_top_margins
+   run19_channel_margin_die
+   run20_top_on_run19

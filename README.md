@@ -14,19 +14,18 @@ north strip. The routed partition of run16 is in `runs/pictures/sdi_channel_rout
 
 ## Status
 
-The design is **not signed off**. Both levels were rebuilt on the RTL fix of an RX skid buffer overflow
-(dc725aa): the partition (`sdi_channel`) in run16 and the top (`sdi_gateway`) on it in run17, each from
-synthesis to GDS with `make`. The partition's sign-off passes every check it ran (DRC aside, below) except
-setup (-0.705 ns at the slow corner, 4 endpoints), slew, capacitance, the `tx_wclk` root's fanout and one
-lockup latch's clock slew. Five different attempts on the partition's setup miss are recorded (run09, run11,
-run14, run16), so it stays pending with its figures. The top misses setup by 0.256 ns (7 endpoints, was
-0.404 ns with 34 in run13), has 154 antenna nets that the flow no longer repairs after detailed routing,
-because each detailed route after such a repair could stall, and a few slew and capacitance pins. Its
-shift port skew, clock fanout, crossings and gate-level runs now pass. Neither level's DRC had reported when
-this state was committed, and the partition's sign-off run was stopped before its verdict, so the top's LVS
-could not take the partition as clean and its levels check fails (run16, run17).
-The bench passes at both levels with 100% line and branch coverage, and mutants and gate-level simulation pass
-at the top. Every open item stands in `signoff/pending` with its figure. RTL is frozen at dc725aa (below).
+The design is **not signed off**. The partition (`sdi_channel`) as the current flow builds it, run19, meets setup
+(+0.687 ns at the slow corner, was -0.705 ns in run16) with a setup margin of 0.8 ns and a die sized for its
+growth. Its full sign-off (flow of 9d6e617, crossing list of 09fb241) is OPEN only on slew and capacitance (24
+and 3 pins at the slow corner, on the jitter buffer's SRAM input and read data registers), with DRC, LVS, clocks
+and crossings passing. The last top (`sdi_gateway`) signed off in full is run18, built on run16's partition: 26
+checks pass, DRC and LVS with the partition inside among them, and it is OPEN on setup (-0.296 ns at 2 endpoints,
+the register read mux from the ring node), two slew pins, 26 antenna nets and levels, since run16's own sign-off
+was OPEN. The top built on run19's partition (run20) kept run16's partition outline from a synthesized database
+that the flow did not write again, which sign-off's macros check caught; the flow now writes it again at the
+floorplan, and that top has not been rebuilt yet. The bench passes at both levels with 100% line and branch
+coverage, and mutants and gate-level simulation pass at both levels. Every open item stands in `signoff/pending`
+with its figure. RTL is frozen at dc725aa (below).
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
@@ -34,29 +33,29 @@ at the top. Every open item stands in `signoff/pending` with its figure. RTL is 
 | top cells | about 12,000 | 23,885 logic cells and 6,287 flops (16,655 mapped cells on the typical library) | run04, 6f24203; run01 |
 | placed setup WNS, `core_clk`, slow corner, partition | no worse than -0.435 ns | 0.000 ns (worst path +0.279 ns) | run03, 0cd3168 |
 | placed setup WNS, `core_clk`, slow corner, top | no worse than -0.435 ns | -0.028 ns, on the partition's placed abstract (estimate) | run04, 6f24203 |
-| routed setup and hold, partition, both modes, three corners | not negative | setup -0.705 ns (func, slow, 4 endpoints); hold met in both modes; best WNS -0.346 ns (run11) | run16, 776f60d |
-| routed setup and hold, top, both modes, three corners | not negative | setup -0.256 ns (func, slow, 7 endpoints); hold met in both modes | run17, 1ed9369 |
-| slew, capacitance, partition | Liberty's limits | 27 pins over the slew limit (worst 2.776 ns), 7 over the capacitance limit (worst 341.1 fF, slow) | run16 |
-| DRC, LVS, antennas, partition | none | LVS and antennas clean (run16); DRC clean in run11 and run15; DRC of run16 still running at this commit | run16 |
-| DRC, LVS, antennas, top | none | LVS of the top's own items clean, the partition's inside not taken (no partition verdict); DRC still running at this commit; 154 antenna nets (no repair after detailed routing) | run17 |
-| partition utilization | 53% routed | 55.6% routed | own check on run16 |
-| top strip utilization | 50% routed | 39.4% routed | own check on run17 |
-| top global route | no overflow | 0 gcells, setup +0.470 ns (flow estimate) | run17 |
+| routed setup and hold, partition, both modes, three corners | not negative | setup +0.687 ns (func, slow), hold met in both modes (+0.045 ns); -0.705 ns in run16 | run19, 9d6e617 |
+| routed setup and hold, top, both modes, three corners | not negative | setup -0.296 ns (func, slow, 2 endpoints); hold met in both modes | run18, e356f5e |
+| slew, capacitance, partition | Liberty's limits | 24 pins over the slew limit (worst 2.832 ns), 3 over the capacitance limit (worst 339.3 fF, slow), on the jitter buffer's SRAM input and read data registers | run19 |
+| DRC, LVS, antennas, partition | none | DRC, LVS and antennas clean | run19 |
+| DRC, LVS, antennas, top | none | DRC and LVS clean, the partition's inside taken as clean from run16's report; 26 antenna nets after one repair round after detailed routing | run18 |
+| partition utilization | 53% routed | 52.8% routed (55.6% in run16; run19's die is 4.3% taller) | own check on run19 |
+| top strip utilization | 50% routed | 40.2% routed | own check on run18 |
+| top global route | no overflow | 0 gcells, setup +0.512 ns (flow estimate) | run18 |
 | channels between partitions | at most 40 um | 39.6 um | run04, 6f24203 |
 | die | about 2:1 | 5048.64 x 2725.38 um (1.85:1), strip sized for its wires | run12, 7e9e79a |
 | TX load (`bench_tx_load_pct`) | at least 83.0 | 83.57 (write buffer high-water mark 27 to 28 of 32 words) | run09 |
 | coverage, lines and branches | 90% | 100% and 100% at both levels | run08 |
-| mutants | 26 of 30, 14 of 20 in control | channel 27 of 30, 17 of 20; gateway 27 of 30, 16 of 20 | run08 |
-| hold buffers, each level | at most 10% of standard-cell area | partition 2.70% (1,918 cells: macro 745, scan 915, port 227); top 0.20% (86 cells, port), each from its worst hold path | own check on run16 and run17 |
-| `core_clk` skew across the hierarchy | at most 0.6 ns | 0.671 ns at slow (top registers 2.676 to 2.953 ns, partitions' to 3.347 ns; each partition alone 0.566 ns), 0.438 ns at fast | own check on run16 and run17 |
-| `core_clk` insertion | 5.1 ns from the block pin, 2.7 ns in a partition | 3.347 ns from the block pin, 1.94 to 1.95 ns in a partition (slow) | own check on run16 and run17 |
-| other clocks | skew 0.5 ns, insertion 2.7 ns | skew at most 0.336 ns (`fs_clk`), insertion at most 1.431 ns (slow) | own check on run16 and run17 |
+| mutants | 26 of 30, 14 of 20 in control | partition and top pass (run16, run18); two survivors of the partition's draw now have tests (`rx_cut_ends`, and path A losses in `dpll`) | run08, run16, run18 |
+| hold buffers, each level | at most 10% of standard-cell area | partition 2.70% (1,918 cells: macro 745, scan 915, port 227, crossing 12, local 19); top 0.92% (401 cells, port, two on each SDI output, see below), each from its worst hold path | own check on run16 and run18 |
+| `core_clk` skew across the hierarchy | at most 0.6 ns | 0.657 ns at slow (top registers 2.686 to 2.958 ns, partitions' to 3.343 ns; each partition alone 0.566 ns), 0.422 ns at fast | own check on run16 and run18 |
+| `core_clk` insertion | 5.1 ns from the block pin, 2.7 ns in a partition | 3.343 ns from the block pin, 1.93 to 1.95 ns in a partition (slow) | own check on run16 and run18 |
+| other clocks | skew 0.5 ns, insertion 2.7 ns | skew at most 0.378 ns (`fs_clk`), insertion at most 1.481 ns (slow) | own check on run16 and run18 |
 | static IR drop | 1.5% a level | partition 0.09% on VDD (run09); top 0.21% on VSS, 0.18% on VDD, ideal supplies at its TopMetal2 pins | run09, run13 |
-| power | reported | partition 63.2 mW, top 329.1 mW with four partitions, on the workload | run11, run13 |
-| scan shift through every chain | every chain | routed partition: 8 chains shift at their traced lengths; routed top: 38 chains, 1,446 bits each | `make scan-sim` on run16 and run17 |
+| power | reported | partition 63.7 mW (run16), top 331.4 mW with four partitions (run18), on the workload | run16, run18 |
+| scan shift through every chain | every chain | routed partition: 8 chains shift at their traced lengths (run16, run19); routed top: 38 chains, 1,446 bits each (run18) | `make scan-sim` on run16, run18 and run19 |
 | no unknown control output after reset | every control output | none unknown (four-state RTL simulation) | `make xcheck`, dc725aa |
-| flat timing across the hierarchy | not negative | func: setup -0.693 ns at slow (27 endpoints), hold met; shift: setup -2.054 ns, hold -2.323 ns (slow) and -1.148 ns (fast) | own check on run16 and run17 |
-| signoff | SIGNOFF PASS at both levels | partition: slack, electrical and clocks open, run stopped before DRC and verdict (run16); top: antenna, electrical, slack and sdc open, LVS error for the partition's inside, levels failing, DRC not yet reported (run17) | run16, run17 |
+| flat timing across the hierarchy | not negative | func: setup -0.692 ns at slow (18 endpoints, the partition's own miss of run16), hold met; shift: setup -1.363 ns (the reset pins' bound across both levels), hold met at slow, -0.031 ns at fast on one `fs_out` port | own check on run16 and run18 |
+| signoff | SIGNOFF PASS at both levels | partition: OPEN on electrical (slew, capacitance) only (run19); top: OPEN on antenna, electrical (slew), slack and levels (run18) | run19, run18 |
 
 ### RTL freeze
 
@@ -75,20 +74,27 @@ failing test.
   k-induction that the buffer never takes a word while full under the interface's rules. The bench's
   `rx_overflow` run is in the sign-off bench, and `rx_cut_ends` cuts copies the same way on path A, which
   catches the tail entry's parity check inverted in that path. One mutant of the new logic survives, `push & room`
-  held at 1, which the proof shows to be equivalent.
-- Routed timing against extraction: the partition's routes read slower at sign-off than the flow's estimate
-  after global routing, on small gates driving long wires (register read mux and duplicate check in run11,
-  -0.346 ns; a configuration register into the TX packer in run16, -0.705 ns). Fitted wire figures (run11),
-  an ECO on the routed database (run11, stopped in detailed routing), the ECO with every wire rerouted (run14,
-  -0.840 ns) and a 0.3 ns setup margin in the flow (run16, 4 endpoints instead of 18) have not closed it.
-- Clock pins far out on branch nets: the flow now moves register clock pins more than 150 um from their
-  driver to a leaf (18 in run16), which cleared run11's clock slew miss. A lockup latch's gate pin is not
-  moved and shows 304.3 ps of slew at the typical corner (run16). The tree builder also gave the partition's
-  `tx_wclk` root buffer 16 loads in run16; the top's fanout split does not yet run on the partition.
-- Top antennas: repair on the global routes (diodes, 30% margin) leaves 154 nets over the rule after detailed
-  routing (run17), since the router lays long strip nets out otherwise than their guides. A repair after
-  detailed routing converges for one or two rounds, but a later detailed route stalled for over ten minutes in
-  one "guides tiles" round in run12, run13 and run17's experiment, so the flow leaves that repair out.
+  held at 1, which the proof shows to be equivalent. The partition's draw also left path B's load of a slot's
+  time held off (slot 1 of the duplicate check); the `dpll` run now loses eight datagrams in a row on path A of
+  channel 3, so every slot's time comes from B and its DPLL update is checked. Both new tests were seen to fail
+  on the mutated RTL. The top's draw is drawn in one instance at a time, and these two runs use channels 0 and
+  3 only.
+- Routed timing against extraction: both levels' routes read 0.7 to 0.8 ns slower at sign-off than the flow's
+  estimate after global routing, on small gates driving long wires. The partition closed in run19 with a
+  0.8 ns setup margin and a die sized for its growth (+0.687 ns), after fitted wire figures (run11), two ECOs
+  (run11, run14) and a 0.3 ns margin (run16) had not. The top's register read mux from the ring node still
+  misses by 0.296 ns (run18), where the 0.8 ns margin took the global-route estimate only from +0.470 to
+  +0.512 ns.
+- Clock pins far out on branch nets: the flow moves register clock pins and lockup latch gate pins more than
+  150 um from their driver to a leaf, and splits clock buffers over the fanout limit at both levels. run19's
+  partition passes clock slew and fanout.
+- Scan chains are stitched by place, so which register ends a chain follows the layout. In run19 chain 7 ends
+  on the RX write side's reset synchronizer output, a crossing into `scan_out` that the crossing list names
+  with the layout's run; a new layout can need the entry changed.
+- Top antennas: repair on the global routes (diodes, 30% margin) leaves about 150 nets over the rule after
+  detailed routing, since the router lays long strip nets out otherwise than their guides. The flow then runs
+  one repair round after detailed routing, which left 26 nets in run18 (worst ratio 1041). Second rounds
+  stalled for over ten minutes in one "guides tiles" round in run12, run13 and run17.
 - Bench start-up from random register states: the played-word counters of a channel whose `tx_wclk` the run
   keeps stopped were never cleared in simulation, because a simulator applies an asynchronous reset only on an
   edge, and that domain saw none. In `+test=registers` at random seeds the top's gate-level run (and the RTL,
@@ -99,24 +105,24 @@ failing test.
   from the RTL, after 6,817 s on a loaded machine. On the same database alone it passed in 329 s with every
   register matched, as in run11. We take this as the command's register matching depending on load (a tool
   weakness), and it has no pending row, since the check passes when run alone.
-- `core_clk` skew across the hierarchy is 0.671 ns at the slow corner against 0.6 ns: each partition's own
+- `core_clk` skew across the hierarchy is 0.657 ns at the slow corner against 0.6 ns: each partition's own
   registers spread over 0.566 ns, and the trunk places that window within the top's (own check on run16 and
-  run17). The partition's own tree has to close up first.
-- Flat timing in shift fails by about 2 ns on paths that sign-off does not see at either level: the reset
-  pins' bound of one `core_clk` period across both levels (`rst_core_n` reaches partition registers after
-  about 10.4 ns) and hold from the SDI inputs, whose shift delays count from the word clock pins while `scan_clk`
-  reaches those registers through the trunk (own check on run16 and run17).
+  run18). The partition's own tree has to close up first.
+- Flat timing in shift fails on the reset pins' bound of one `core_clk` period, which each level meets alone
+  and both together miss by 1.363 ns (`rst_core_n` reaches partition registers after about 10 ns), and by
+  0.031 ns of hold at the fast corner on one `fs_out` port. Hold from the SDI inputs, -2.3 ns in run17, is met
+  since their shift budgets count from the mean arrival (own check on run16 and run18).
 - The word that straddles a lost datagram's fill carries zeros in its free high bits, so its luma half can
   be 000h, a value that active video never carries (run06).
 - If `rst_core_n` falls in the ring cycle that carries a request's last word, the ring node starts its RESET
   response in that word's own slot, where the interface keeps `ring_out` invalid for the request's four
   slots. The bench asserts the reset one ring cycle later; the RTL or the interface must change (run08).
 - In shift, the partitions' timing views clock their word clock registers from the `rx_wclk` and `tx_wclk`
-  pins with no latency, while `scan_clk` reaches them through the `core_clk` trunk about 1.2 to 3.3 ns later.
-  The top's shift SDC therefore counts the SDI ports' delays from those pins, and sign-off's sdc check, which
-  counts them from the mean clock arrival, finds windows of -3.342 to 2.058 ns (inputs) and 3.342 to 8.742 ns
-  (outputs) against 0 to 5.4 ns (run13). Timing those ports against their pins in shift is not ours to set,
-  since the lock check takes `against` outside the locked files as a move of the locked budgets.
+  pins with no latency, while `scan_clk` reaches them through the `core_clk` trunk about 3.3 ns later. The
+  top's shift SDC counts the SDI budgets from `scan_clk`'s mean arrival (run18), which passes sign-off's sdc
+  check and flat hold, but the flow's hold repair, which sees the views, then puts two delay buffers on every
+  SDI output (401 cells, 0.92% of the top's cell area) that silicon does not need. A source latency on the word
+  clock pins failed sign-off's sdc check (run12); a shift timing view of the partition is the open fix.
 - The top's deskew FIFOs of links 1 and 2 are not above their own partitions, and the deskew group start,
   register read mux and `pkt_tx_ready` fan-out are near-critical at the top.
 - `playout_fifo` and `sdi_rx_front` repeat one asynchronous FIFO pattern.
@@ -124,7 +130,7 @@ failing test.
 The channel is 2.3 times and the top 2 times the planned cell count. The plan's own buffers (40 to 44 words of
 64 bits in the staging path, skid buffers, registered SRAM ports and registered ports at both levels) hold
 about 6,000 flops a channel; nothing was padded or cut. `DESKEW_DEPTH` is 16, the accepted value nearest the
-top's estimate. The partition is therefore 1230 x 2358.72 um instead of the plan's 1.03 x 1.95 mm (run02,
+top's estimate. The partition is therefore 1230 x 2460.78 um (run19) instead of the plan's 1.03 x 1.95 mm (run02,
 run03).
 
 Sign-off is the installed `signoff` command, which the project needs and does not wrap. The locked limits
