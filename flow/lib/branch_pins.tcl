@@ -2,7 +2,8 @@
 # The tree builder leaves a few register clock pins on nets that also drive
 # clock buffers, hundreds of microns from their driver, where their slew
 # passes the clock slew limit (one such pin failed sign-off's clock slew in
-# run11). Each register clock pin farther than BRANCH_REACH um from its
+# run11), and a lockup latch's gate pin failed it in run16. Each register
+# or lockup latch clock pin farther than BRANCH_REACH um from its
 # driver joins the nearest leaf net that still has room under the fanout
 # limit of 8. Macro clock pins and the root muxes' test inputs stay where
 # clock_repair.tcl hung them. Needs clock_hang.tcl.
@@ -49,8 +50,9 @@ proc branch_pins_move {clock reach report} {
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       # Clock gates stay where the tree builder balanced them against their
-      # own registers below.
-      if {[[$iterm getMTerm] getName] ne "CLK" || [[$inst getMaster] isBlock]} continue
+      # own registers below. Lockup latches move like registers.
+      set pin_name [[$iterm getMTerm] getName]
+      if {$pin_name ni {CLK GATE_N} || [[$inst getMaster] isBlock]} continue
       if {[regexp {lgcp} [[$inst getMaster] getName]]} continue
       lassign [clock_pin_xy $iterm] x y
       set distance [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / double($dbu)}]
@@ -64,15 +66,15 @@ proc branch_pins_move {clock reach report} {
         if {$best eq "" || $d < [lindex $best 0]} { set best [list $d $leaf] }
       }
       if {$best eq ""} {
-        puts $report [format "clock pin %s/CLK stays on %s (%.0f um): no leaf of its tree has room" \
-          [$inst getName] [$net getName] $distance]
+        puts $report [format "clock pin %s/%s stays on %s (%.0f um): no leaf of its tree has room" \
+          [$inst getName] $pin_name [$net getName] $distance]
         continue
       }
       $iterm disconnect
       $iterm connect [lindex $best 1]
       incr moved
-      puts $report [format "clock pin %s/CLK moved from %s (%.0f um from its driver) to %s (%.0f um)" \
-        [$inst getName] [$net getName] $distance [[lindex $best 1] getName] [expr {[lindex $best 0] / double($dbu)}]]
+      puts $report [format "clock pin %s/%s moved from %s (%.0f um from its driver) to %s (%.0f um)" \
+        [$inst getName] $pin_name [$net getName] $distance [[lindex $best 1] getName] [expr {[lindex $best 0] / double($dbu)}]]
     }
   }
   puts $report "$moved register clock pins of $clock moved from branch nets to leaves"

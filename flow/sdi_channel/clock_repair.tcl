@@ -103,6 +103,16 @@ source $::env(PROJECT_DIR)/flow/lib/branch_pins.tcl
 set report [open $::env(REPORTS_DIR)/clock_branch_pins.rpt w]
 branch_pins_move core_clk 150.0 $report
 close $report
+
+# CLOCK BUFFER FANOUT
+# Clock buffers over the fanout limit get a level of buffers of their own
+# (flow/lib/clock_fanout.tcl); tx_wclk's root drove 16 in run16.
+source $::env(PROJECT_DIR)/flow/lib/clock_fanout.tcl
+set report [open $::env(REPORTS_DIR)/clock_fanout.rpt w]
+clock_fanout_split 8 $report
+close $report
+detailed_placement
+check_placement -verbose
 estimate_parasitics -placement
 
 # TREE-AWARE CONSTRAINTS

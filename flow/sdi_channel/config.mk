@@ -51,10 +51,11 @@ export PDN_TCL = $(PROJECT)/flow/sdi_channel/pdn.tcl
 export LAYER_PARASITICS_FILE = $(PROJECT)/flow/lib/parasitics.tcl
 
 # Standard-cell area at the routed stage over the core less macros and halos.
-# Placement buffers, the tree and repair add 15 to 20% to the area of the scan
-# netlist on this kit, so the floorplan sizes the die for 53 / 1.18 = 45%.
+# Placement buffers, the tree, repair and hold buffers took the scan netlist
+# from the 45% that the die was sized for to 55.6% in run16, a growth of
+# 1.24, so the floorplan sizes the die for 53 / 1.25 = 42.4%.
 export UTILIZATION_TARGET = 53
-export UTILIZATION_GROWTH = 1.18
+export UTILIZATION_GROWTH = 1.25
 
 export SCAN_CHAINS = 8
 
@@ -89,11 +90,13 @@ export POST_CTS_TCL = $(PROJECT)/flow/sdi_channel/clock_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_SDC = $(PROJECT)/constraints/sdi_channel.flow.sdc
 
-# Setup is repaired with 0.3 ns in hand, after the tree and after global
-# routing: the routed partition of run11 read 0.33 ns worse at sign-off than
-# the flow's estimate after global routing (-0.346 ns against -0.014 ns), on
-# small gates driving long read-mux and duplicate-check wires.
-export SETUP_SLACK_MARGIN = 0.3
+# Setup is repaired with 0.8 ns in hand, after the tree and after global
+# routing: the routed partition read worse at sign-off than the flow's
+# estimate after global routing by 0.33 ns in run11 (-0.346 ns against
+# -0.014 ns) and by 0.765 ns in run16 (-0.705 ns against +0.060 ns), on
+# small gates driving long read-mux, duplicate-check and configuration
+# wires.
+export SETUP_SLACK_MARGIN = 0.8
 
 # test_mode selects the word clock roots ahead of the reference pin that the
 # port budgets use, and the stock path reports then never end.
