@@ -8,16 +8,16 @@ sdi_channel,bench_wbuf_high_water_0,27
 sdi_channel,bench_wbuf_high_water_1,27
 sdi_channel,bench_wbuf_high_water_2,27
 sdi_channel,bench_wbuf_high_water_3,28
-sdi_channel,cell_area_um2,1.15948e+06
-sdi_channel,core_area_um2,2.8734e+06
-sdi_channel,die_area_um2,2.90588e+06
-sdi_channel,excepted_endpoints,4442
+sdi_channel,cell_area_um2,1.16402e+06
+sdi_channel,core_area_um2,2.99332e+06
+sdi_channel,die_area_um2,3.02676e+06
+sdi_channel,excepted_endpoints,4398
 sdi_channel,exceptions,17
-sdi_channel,hold_slack_ns,0.061369
+sdi_channel,hold_slack_ns,0.045014
 sdi_channel,max_delays_ns,8.695
 sdi_channel,period_ns,8.695
-sdi_channel,power_mw,63.7136
-sdi_channel,setup_slack_ns,-0.704775
+sdi_channel,power_mw,63.7087
+sdi_channel,setup_slack_ns,0.687452
 sdi_channel,synth_cells,39190
-sdi_channel,timed_endpoints,45257
-sdi_channel,wire_length_um,4.22284e+06
+sdi_channel,timed_endpoints,45235
+sdi_channel,wire_length_um,4.24788e+06
