@@ -83,5 +83,7 @@ synchronizer output instead of a capture register, so the crossing list's entry 
     PASS  drc          3 of 3 items passed, 6577 s
     SIGNOFF OPEN sdi_channel (not signed off): 27 passed; open: electrical
 
-Utilization (own check) is 52.8% against 53%. The other own checks need a top on this partition and have not
+Utilization (own check) is 52.8% against 53%. The picture (``runs/pictures/sdi_channel_routed.png``, written
+by ``flow/lib/picture.tcl`` from the final database) shows that the placer left most of the added height at the
+south edge nearly empty, below the SRAM column, so the logic elsewhere is as dense as before. The other own checks need a top on this partition and have not
 run on it.

@@ -9,7 +9,7 @@ holds the link deskew, media time, TX arbiter, RX classifiers, register ring nod
 <img src="runs/pictures/sdi_gateway_placed.png" width="480" alt="placed top level">
 
 The picture is the placed top of run04: four partitions in a row along the south edge and the top logic in the
-north strip. The routed partition of run16 is in `runs/pictures/sdi_channel_routed.png`, and the routed top of run13 in
+north strip. The routed partition of run19 is in `runs/pictures/sdi_channel_routed.png`, and the routed top of run13 in
 `runs/pictures/sdi_gateway_routed.png`.
 
 ## Status
