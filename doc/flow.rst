@@ -77,9 +77,10 @@ Floorplan
 The die is 1230 um wide: the 784.5 um SRAM column with its halo on the west and
 a 435 um strip east of it for the vertical traffic. Four partitions and three
 40 um channels then keep the die near 2:1. The height is set from the area of
-the scan netlist. Placement buffers, the tree and repair add 15 to 20% to that
-area on this kit, so the floorplan aims at 53 / 1.18 = 45% of the core less
-the SRAMs and their halos, which ends near the 53% target once routed.
+the scan netlist. Placement buffers, the tree, repair and hold buffers took
+that area up by a factor of 1.24 in run16 (55.6% routed), so the floorplan aims
+at 53 / 1.25 = 42.4% of the core less the SRAMs and their halos, which ended at
+52.8% routed in run19.
 
 The five SRAMs form one column against the west edge, found by their wrapper
 names (``u_bank0`` to ``u_bank3`` and ``u_staging``). From south to north:
@@ -176,17 +177,22 @@ hanging is written to ``clock_hang.rpt`` in the reports.
 
 The builder also leaves a few register clock pins on branch nets, which drive
 clock buffers and run hundreds of microns from their driver. One of them
-failed sign-off's clock slew limit in run11. Each register clock pin more
-than 150 um from the driver of such a net joins the nearest leaf net of the
-same tree that has room under the fanout limit (``flow/lib/branch_pins.tcl``,
-18 pins in run16, listed in ``clock_branch_pins.rpt``). Clock gates stay on
-their branch nets.
+failed sign-off's clock slew limit in run11, and a lockup latch gate in run16.
+Each register clock pin or lockup latch gate more than 150 um from the driver
+of such a net joins the nearest leaf net of the same tree that has room under
+the fanout limit (``flow/lib/branch_pins.tcl``, 8 pins in run19, listed in
+``clock_branch_pins.rpt``). Clock gates stay on their branch nets. A clock
+buffer left with more than eight loads gets a level of buffers of its own
+(``flow/lib/clock_fanout.tcl``, ``clock_fanout.rpt``); the ``tx_wclk`` root
+drove 16 in run16.
 
 Then the flow SDC is read again with ``clock_tree_built`` set, so that the
 port budgets follow the tree, and setup is repaired at both corners with
-0.3 ns in hand (``SETUP_SLACK_MARGIN``), since the routed partition of run11
-read 0.33 ns worse at sign-off than the flow after global routing. The same
-margin applies to the repair after global routing. Hold is left to the next
+0.8 ns in hand (``SETUP_SLACK_MARGIN``), since the routed partition read
+0.765 ns worse at sign-off than the flow after global routing in run16 (0.33 ns
+in run11). The same margin applies to the repair after global routing, which
+reached +0.705 ns in run19, and the routed partition met setup at sign-off
+with +0.687 ns. Hold is left to the next
 stage.
 
 Hold
@@ -324,7 +330,10 @@ final``, with four threads. It takes the partition's abstract and timing
 views from ``build/sdi_channel/views`` and builds a provisional set from the
 partition's global placement only while those are missing (``mk/top.mk``). A
 new set of views reruns the top from its floorplan, since the views are
-inputs of that stage. The die, the strip and the grid are described in the
+inputs of that stage. The floorplan stage first writes ``1_synth.odb`` again
+from the netlist, because that database holds the abstract as it was read and
+the netlist does not depend on it: run20 kept run16's partition outline that
+way under run19's layout, which sign-off's macros check caught. The die, the strip and the grid are described in the
 top-level floorplan notes.
 
 Clock tree
@@ -371,10 +380,10 @@ hold check between the stages positive. The figures are written to
 
 After the tree the flow SDC is read again with ``clock_tree_built`` set, so
 that the port budgets follow the tree, and setup is repaired at both corners
-with 0.4 ns in hand, since the routed top of run13 read 0.435 ns worse at
-sign-off than the flow after global routing. Slew and capacitance are
-repaired with 20% in hand, because the capacitance misses of run13 sat on the
-small drivers of its worst setup path.
+with 0.8 ns in hand, since the routed top read 0.435 ns (run13) and 0.726 ns
+(run17) worse at sign-off than the flow after global routing. Slew and
+capacitance are repaired with 40% in hand, because the capacitance misses of
+run13 and run17 sat on small drivers of long strip wires; run18 had none.
 
 Hold
 ~~~~
@@ -410,8 +419,11 @@ and its diodes are legalized before detailed routing. In run13 it found 341
 nets and placed 332 jumpers and 115 diodes in five rounds, leaving none. With
 the repair only after detailed routing, 856 diodes went into the routed strip,
 and the detailed route that followed stalled on one thread at 59 violations
-for over 45 minutes (run13's first attempt, and run12 at 45). Detailed routing
-stops after 20 rounds.
+for over 45 minutes (run13's first attempt, and run12 at 45). Diodes only, with
+a 30% ratio margin, left 154 nets after detailed routing (run17), so one round
+of repair follows detailed routing, which left 26 (run18). Second rounds stalled
+in a "guides tiles" round in run17 and its experiment. Detailed routing stops
+after 20 rounds.
 
 Finishing
 ~~~~~~~~~
