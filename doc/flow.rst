@@ -226,6 +226,18 @@ gets a buffer 20 um east of the column in the placement stage
 routing fails, ``make congestion-picture`` draws the overflowing gcells over
 the placement.
 
+The repair after global routing holds 35% of the slew limit and 30% of the
+capacitance limit in hand (``route.tcl``), and placement keeps 10%. The nets
+from the jitter buffer's fence to its bank input and read data registers
+beside the SRAMs came out of detailed routing heavier than their global
+routes: in run19, with 10% in hand, 24 pins broke the slow corner's slew limit
+at sign-off by up to 13% and 3 the capacitance limit, and one such net read
+218 fF extracted against 135 fF estimated from placement. With 20% at
+placement as well, the extra buffers had crowded the north channel's mouth
+(run16). In run22 the repair after global routing found 222 slew and 197
+capacitance violations with these margins and inserted 294 buffers, and
+global routing still ended without overflow.
+
 Filler is ``sg13g2_fill_1`` and ``sg13g2_fill_2`` only, since decap cells
 placed after routing break spacing to the wires.
 

@@ -1,3 +1,15 @@
+# REPAIR MARGINS AT GLOBAL ROUTE
+# The long nets from the jitter buffer's fence to its bank input and read data
+# registers beside the SRAMs came out of detailed routing heavier than their
+# global routes: in run19, bank_wdata[0][18] read 218 fF extracted against
+# 135 fF estimated from placement, and 24 pins broke the slow corner's slew
+# limit by up to 13% (2.832 ns against 2.507) and 3 the 300 fF limit, though
+# the repair after global routing held 10% in hand. The repair after global
+# routing holds 35% of slew and 30% of capacitance in hand; placement keeps
+# 10%, since 20% there crowded the north channel's mouth (run16).
+set ::env(SLEW_MARGIN) 35
+set ::env(CAP_MARGIN) 30
+
 # CLOCK LAYERS
 # Clock nets stay on Metal4 and Metal5, whose resistance is a quarter of the
 # lower layers', as the tree was built for.
