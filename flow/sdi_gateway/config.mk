@@ -100,12 +100,14 @@ export POST_CTS_TCL = $(PROJECT)/flow/sdi_gateway/clock_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_SDC = $(PROJECT)/constraints/sdi_gateway.flow.sdc
 
-# Setup is repaired with 0.8 ns in hand, after the tree and after global
+# Setup is repaired with 1.0 ns in hand, after the tree and after global
 # routing: the routed top read worse at sign-off than the flow's estimate
-# after global routing by 0.435 ns in run13 (-0.404 ns against +0.031 ns)
-# and by 0.726 ns in run17 (-0.256 ns against +0.470 ns, with 0.4 ns in
-# hand), where small gates drove the strip's long wires.
-export SETUP_SLACK_MARGIN = 0.8
+# after global routing by 0.435 ns in run13 (-0.404 ns against +0.031 ns),
+# by 0.726 ns in run17 (-0.256 ns against +0.470 ns, with 0.4 ns in hand)
+# and by 0.808 ns in run18 (-0.296 ns against +0.512 ns, with 0.8 ns in
+# hand), where small gates drove the strip's long wires. With 0.8 ns in
+# hand, run21's repair after global routing stopped at +0.799 ns.
+export SETUP_SLACK_MARGIN = 1.0
 
 # test_mode selects the core_clk root ahead of the reference pin that the
 # port budgets use, and the stock path reports then never end.

@@ -1,11 +1,14 @@
 # ANTENNAS
-# Antennas are repaired on the clean global routes with diodes only and a
-# ratio margin of 30%, so that the diodes are legalized before detailed
-# routing. After the stock repair (243 nets jumpered, 115 diodes) 169 nets
-# broke the rule in the routed top (run13); with diodes only (731) it was 154
-# (run17), since the detailed router lays out many long nets otherwise than
-# their guides.
-repair_antennas -iterations 5 -ratio_margin 30 -diode_only
+# Antennas are repaired on the clean global routes with diodes only, so that
+# the diodes are legalized before detailed routing. After the stock repair
+# (243 nets jumpered, 115 diodes) 169 nets broke the rule in the routed top
+# (run13); with diodes only and a ratio margin of 30% (731 diodes) it was 154
+# (run17), and 180 in run21 (982 diodes), since the detailed router lays out
+# many long nets otherwise than their guides. A net that has a diode beside
+# its gate takes the rule's far higher limit for diode-protected gates, so
+# the margin is 70%: a net then breaks the rule after detailed routing only
+# if its wires on one layer come out over three times their guides' share.
+repair_antennas -iterations 5 -ratio_margin 70 -diode_only
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
 estimate_parasitics -global_routing
