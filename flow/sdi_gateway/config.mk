@@ -128,14 +128,13 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 
 # Antennas are repaired on the clean global routes in route_report.tcl, so
 # that their diodes are legalized before detailed routing. The stock repair on
-# the global routes takes no margin and is off. After detailed routing one
-# round of repair runs: in run17 its detailed route was clean after about 20
-# minutes and left 34 of 154 antenna nets (294 diodes), and in run17's
-# experiment 16 (325 diodes). The second round stalled in both, for over ten
-# minutes in a single "guides tiles" round, as later rounds had in run12 and
-# run13, so the flow stops after one.
+# the global routes takes no margin and is off. There is no repair after
+# detailed routing: its detailed route stalled on one thread in a "guides
+# tiles" round in run12, run13, run17, its experiment and run21 (over 30
+# minutes at 54 violations), and finished in run18 (20 minutes, 26 antenna
+# nets left of 140).
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
+export MAX_REPAIR_ANTENNAS_ITER_DRT =
 export DETAILED_ROUTE_END_ITERATION = 20
 
 # FINISHING
