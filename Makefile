@@ -78,7 +78,7 @@ $(STAMPS)/route.hash: $(STAMPS)/grt.hash FORCE
 	$(call stage_hash,$<,,FINISHING)
 
 $(STAMPS)/final.hash: $(STAMPS)/route.hash FORCE
-	$(call stage_hash,$<,,END)
+	$(call stage_hash,$<,$(FINAL_INPUTS),END)
 
 # STAGES
 # Each stage saves its own databases under $(RESULTS). The netlist, the
@@ -125,7 +125,11 @@ $(STAMPS)/route.done: $(STAMPS)/route.hash | $(STAMPS)/grt.done
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
+# A design may name a script that takes the routed database first and writes
+# the flow's 5_route.odb from it (ANTENNA_SCRIPT, the top). It runs under a
+# time limit, so that a stalled detailed route fails the build.
 $(STAMPS)/final.done: $(STAMPS)/final.hash | $(STAMPS)/route.done
+	$(if $(ANTENNA_SCRIPT),timeout $(ANTENNA_TIME_LIMIT) $(ORFS) run RUN_SCRIPT=$(CURDIR)/$(ANTENNA_SCRIPT) RUN_LOG_NAME_STEM=5_4_antenna)
 	$(ORFS) do-finish do-gds
 	mkdir -p $(BUILD)/final
 	cp $(RESULTS)/6_final.odb $(BUILD)/final/$(DESIGN).odb

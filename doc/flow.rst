@@ -432,10 +432,17 @@ nets and placed 332 jumpers and 115 diodes in five rounds, leaving none. With
 the repair only after detailed routing, 856 diodes went into the routed strip,
 and the detailed route that followed stalled on one thread at 59 violations
 for over 45 minutes (run13's first attempt, and run12 at 45). Diodes only, with
-a 30% ratio margin, left 154 nets after detailed routing (run17), so one round
-of repair follows detailed routing, which left 26 (run18). Second rounds stalled
-in a "guides tiles" round in run17 and its experiment. Detailed routing stops
-after 20 rounds.
+a 30% ratio margin, left 154 nets after detailed routing (run17) and 180
+(run21). A round of repair after detailed routing left 26 in run18, but the
+detailed route of such rounds stalled on one thread in a "guides tiles" round
+in run12, run13, run17, its experiment and run21. Read from the
+saved database in a session of its own, the same round inserted 370 diodes in
+run23's layout and ended clean in eight minutes, leaving 16 of 173 nets. The
+route stage therefore runs no repair after detailed routing, and the final
+stage starts with that round (``flow/sdi_gateway/antenna.tcl``, from run24),
+under a time limit of an hour, so that a stall fails the build. The repair on
+the global routes takes a 70% ratio margin, which placed about as many diodes
+as 30% (1,000 in run23). Detailed routing stops after 20 rounds.
 
 Finishing
 ~~~~~~~~~

@@ -28,6 +28,11 @@ FLOORPLAN_INPUTS := $(PARTITION_VIEW_FILES)
 # the old partition outline in a top built on a new one (run20).
 FLOORPLAN_STEPS := do-1_synth
 PLACE_INPUTS := flow/sdi_gateway/place_repair.tcl
+# One antenna round on the routed database ahead of the final stage
+# (flow/sdi_gateway/antenna.tcl): about 12 minutes in run24.
+ANTENNA_SCRIPT := flow/sdi_gateway/antenna.tcl
+ANTENNA_TIME_LIMIT := 3600
+FINAL_INPUTS := $(ANTENNA_SCRIPT)
 
 $(STAMPS)/synth.done: | $(PARTITION_VIEW_FILES)
 

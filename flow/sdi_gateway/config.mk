@@ -128,11 +128,12 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 
 # Antennas are repaired on the clean global routes in route_report.tcl, so
 # that their diodes are legalized before detailed routing. The stock repair on
-# the global routes takes no margin and is off. There is no repair after
-# detailed routing: its detailed route stalled on one thread in a "guides
-# tiles" round in run12, run13, run17, its experiment and run21 (over 30
-# minutes at 54 violations), and finished in run18 (20 minutes, 26 antenna
-# nets left of 140).
+# the global routes takes no margin and is off. The route stage runs no
+# repair after detailed routing: in its session the round's detailed route
+# stalled on one thread in a "guides tiles" round in run12, run13, run17, its
+# experiment and run21 (over 30 minutes at 54 violations), and finished in
+# run18 (20 minutes, 26 antenna nets left of 140). The final stage runs that
+# round from the saved database instead (antenna.tcl, mk/top.mk).
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
 export MAX_REPAIR_ANTENNAS_ITER_DRT =
 export DETAILED_ROUTE_END_ITERATION = 20

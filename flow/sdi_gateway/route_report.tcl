@@ -3,11 +3,11 @@
 # the diodes are legalized before detailed routing. After the stock repair
 # (243 nets jumpered, 115 diodes) 169 nets broke the rule in the routed top
 # (run13); with diodes only and a ratio margin of 30% (731 diodes) it was 154
-# (run17), and 180 in run21 (982 diodes), since the detailed router lays out
-# many long nets otherwise than their guides. A net that has a diode beside
-# its gate takes the rule's far higher limit for diode-protected gates, so
-# the margin is 70%: a net then breaks the rule after detailed routing only
-# if its wires on one layer come out over three times their guides' share.
+# (run17), and 180 in run21 (989 diodes), since the detailed router lays out
+# many long nets otherwise than their guides. A 70% margin placed about as
+# many diodes (1,000) and left 173 (run23): the nets that break the rule after
+# detailed routing are mostly not the ones that the guides show near it. The
+# antenna stage after routing (antenna.tcl) repairs the rest.
 repair_antennas -iterations 5 -ratio_margin 70 -diode_only
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
