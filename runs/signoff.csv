@@ -8,19 +8,19 @@ sdi_channel,bench_wbuf_high_water_0,27
 sdi_channel,bench_wbuf_high_water_1,27
 sdi_channel,bench_wbuf_high_water_2,27
 sdi_channel,bench_wbuf_high_water_3,28
-sdi_channel,cell_area_um2,1.16402e+06
+sdi_channel,cell_area_um2,1.16833e+06
 sdi_channel,core_area_um2,2.99332e+06
 sdi_channel,die_area_um2,3.02676e+06
-sdi_channel,excepted_endpoints,4398
+sdi_channel,excepted_endpoints,4424
 sdi_channel,exceptions,17
-sdi_channel,hold_slack_ns,0.045014
+sdi_channel,hold_slack_ns,0.046231
 sdi_channel,max_delays_ns,8.695
 sdi_channel,period_ns,8.695
-sdi_channel,power_mw,63.7087
-sdi_channel,setup_slack_ns,0.687452
+sdi_channel,power_mw,63.7536
+sdi_channel,setup_slack_ns,0.741224
 sdi_channel,synth_cells,39190
-sdi_channel,timed_endpoints,45235
-sdi_channel,wire_length_um,4.24788e+06
+sdi_channel,timed_endpoints,45248
+sdi_channel,wire_length_um,4.25359e+06
 sdi_gateway,bench_dpll_latency_span_ticks,40.6
 sdi_gateway,bench_dpll_off_drift_ticks,95.1
 sdi_gateway,bench_frame_datagrams_1080i,4497
@@ -30,16 +30,16 @@ sdi_gateway,bench_wbuf_high_water_0,27
 sdi_gateway,bench_wbuf_high_water_1,27
 sdi_gateway,bench_wbuf_high_water_2,27
 sdi_gateway,bench_wbuf_high_water_3,28
-sdi_gateway,cell_area_um2,711991
-sdi_gateway,core_area_um2,1.37523e+07
-sdi_gateway,die_area_um2,1.38167e+07
-sdi_gateway,excepted_endpoints,3428
+sdi_gateway,cell_area_um2,713295
+sdi_gateway,core_area_um2,1.42666e+07
+sdi_gateway,die_area_um2,1.4332e+07
+sdi_gateway,excepted_endpoints,3468
 sdi_gateway,exceptions,24
-sdi_gateway,hold_slack_ns,0.051401
+sdi_gateway,hold_slack_ns,0.010804
 sdi_gateway,max_delays_ns,56.213
 sdi_gateway,period_ns,8.695
-sdi_gateway,power_mw,331.374
-sdi_gateway,setup_slack_ns,-0.296359
+sdi_gateway,power_mw,330.709
+sdi_gateway,setup_slack_ns,0.929705
 sdi_gateway,synth_cells,25903
-sdi_gateway,timed_endpoints,31250
-sdi_gateway,wire_length_um,4.58865e+06
+sdi_gateway,timed_endpoints,31270
+sdi_gateway,wire_length_um,4.58569e+06
