@@ -131,7 +131,8 @@ R16 are layout faults, and their rows name the flow step or check that covers th
      - Sized from its area alone (268.38 µm), the strip overflowed in 2,167 gcells at global route, where
        about 1,000 nets cross it (run10). Sized for those nets on 60% of its Metal3 and Metal5 tracks
        (351.54 µm), global route ends without overflow (run12, run13), and detailed routing ends with no
-       violation (run13). The detailed routes that follow antenna repair on routed wires stall (run13).
+       violation (run13, run24). The detailed routes that follow antenna repair in the route stage's session stall
+       (run13, run21); read from the saved database, the round ends clean and leaves 16 antenna nets (run24).
    * - R12
      - ``DESKEW_DEPTH`` = 32 must tolerate 432 ns, but the leading link then holds 33 words plus one of
        crossing difference and one of decision, so a 32-entry FIFO overflows at the stated skew every line.
@@ -162,7 +163,8 @@ R16 are layout faults, and their rows name the flow step or check that covers th
        ``A_CLK`` arrives no later than its input registers' clock.
      - Partition hold after the clock tree (the flow's hold stage) at the slow and fast corners to the SRAM
        pins, and the macro class of the hold-buffer report. In the first full sign-off of the routed partition
-       (run09) func hold is met at every corner, and its 745 planned SRAM cells stay in the macro class.
+       (run09) func hold is met at every corner, and its 745 planned SRAM cells stay in the macro class. In
+       run22's sign-off (PASS) hold is met in both modes at every corner (+0.046 ns), with the same 745 cells.
    * - R16
      - Two SRAMs' registers and padding need 40,000 to 53,000 µm² of channel at 53%, and an 80 µm channel with
        a 40 µm halo has none left.

@@ -199,6 +199,56 @@ Each run that decided something has a record below. Figures are at the slow corn
      - 0
      - not run
      - flow fix in the floorplan stage
+   * - run21
+     - b59a79f
+     - sdi_gateway
+     - detailed routing on run19's views; the antenna round's detailed route stalled
+     - +0.799 (flow, global route)
+     - 0.000
+     - met (flow)
+     - 0
+     - not run
+     - 406 hold buffers (SDI outputs)
+   * - run22
+     - 8a377f1
+     - sdi_channel
+     - GDS from global routing with 35% slew and 30% capacitance margins, sign-off in full (PASS)
+     - +0.741
+     - 0.000
+     - met
+     - 0
+     - 0
+     - no slew or capacitance pin over
+   * - run23
+     - 0c2bfe6
+     - sdi_gateway
+     - GDS on run22's views, 1.0 ns setup margin; slack, electrical, antenna, clocks and sdc signed off
+     - +0.917
+     - 0.000
+     - met
+     - 0
+     - not run; 173 antenna nets
+     - hold buffers 0.97% (SDI outputs)
+   * - run24
+     - 02c0908
+     - sdi_gateway
+     - run23's route with the antenna round in the final stage, sign-off in full (OPEN on antenna and electrical)
+     - +0.930
+     - 0.000
+     - met
+     - 0
+     - 0; 16 antenna nets
+     - one slew pin 8 ps over
+   * - run25
+     - b59a79f
+     - both
+     - ``make signoff`` from a clean checkout: partition GDS and sign-off, top stopped in detailed routing
+     - +0.687 (partition)
+     - 0.000
+     - met
+     - 0
+     - 0 (partition)
+     - run19 and run21 again
 
 .. toctree::
    :maxdepth: 1
@@ -222,3 +272,8 @@ Each run that decided something has a record below. Figures are at the slow corn
    run18_top_margins
    run19_channel_margin_die
    run20_top_on_run19
+   run21_top_on_run19
+   run22_channel_route_margins
+   run23_top_on_run22
+   run24_top_antenna_stage
+   run25_release_b59a79f
