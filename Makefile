@@ -4,6 +4,7 @@ PLATFORM := ihp-sg13g2
 BUILD := build/$(DESIGN)
 STAMPS := $(BUILD)/stamps
 RESULTS := $(BUILD)/results/$(PLATFORM)/$(DESIGN)/base
+LOGS := $(BUILD)/logs/$(PLATFORM)/$(DESIGN)/base
 CONFIG := flow/$(DESIGN)/config.mk
 
 # RTL
@@ -126,10 +127,26 @@ $(STAMPS)/route.done: $(STAMPS)/route.hash | $(STAMPS)/grt.done
 	touch $@
 
 # A design may name a script that takes the routed database first and writes
-# the flow's 5_route.odb from it (ANTENNA_SCRIPT, the top). It runs under a
-# time limit, so that a stalled detailed route fails the build.
+# the flow's 5_route.odb from it (ANTENNA_SCRIPT, the top). It runs once a
+# round, up to ANTENNA_ROUNDS times, each in a session of its own and under a
+# time limit, so that a stalled detailed route fails the build, and stops
+# after the round whose log reports no antenna net. A design may then name an
+# ECO script that reads the last round's database and writes 5_route.odb
+# (ELECTRICAL_SCRIPT, the top), in two sessions, each under the same limit,
+# whose second log must report the database written.
+ANTENNA_ROUNDS ?= 3
 $(STAMPS)/final.done: $(STAMPS)/final.hash | $(STAMPS)/route.done
-	$(if $(ANTENNA_SCRIPT),timeout $(ANTENNA_TIME_LIMIT) $(ORFS) run RUN_SCRIPT=$(CURDIR)/$(ANTENNA_SCRIPT) RUN_LOG_NAME_STEM=5_4_antenna)
+	$(if $(ANTENNA_SCRIPT),rm -f $(RESULTS)/5_4_antenna.odb $(LOGS)/5_4_antenna_*.log; \
+	for round in $$(seq $(ANTENNA_ROUNDS)); do \
+	  ANTENNA_ROUND=$$round timeout $(ANTENNA_TIME_LIMIT) \
+	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/$(ANTENNA_SCRIPT) RUN_LOG_NAME_STEM=5_4_antenna_$$round || exit 1; \
+	  grep -q "^antenna round $$round: 0 nets" $(LOGS)/5_4_antenna_$$round.log && break; \
+	done; test -e $(RESULTS)/5_4_antenna.odb)
+	$(if $(ELECTRICAL_SCRIPT),rm -f $(RESULTS)/5_5_electrical.tcl $(LOGS)/5_5_electrical_*.log; \
+	for step in find split; do \
+	  ELECTRICAL_STEP=$$step timeout $(ANTENNA_TIME_LIMIT) \
+	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/$(ELECTRICAL_SCRIPT) RUN_LOG_NAME_STEM=5_5_electrical_$$step || exit 1; \
+	done; grep -q "^electrical: 5_route.odb written" $(LOGS)/5_5_electrical_split.log)
 	$(ORFS) do-finish do-gds
 	mkdir -p $(BUILD)/final
 	cp $(RESULTS)/6_final.odb $(BUILD)/final/$(DESIGN).odb

@@ -439,10 +439,39 @@ in run12, run13, run17, its experiment and run21. Read from the
 saved database in a session of its own, the same round inserted 370 diodes in
 run23's layout and ended clean in eight minutes, leaving 16 of 173 nets. The
 route stage therefore runs no repair after detailed routing, and the final
-stage starts with that round (``flow/sdi_gateway/antenna.tcl``, from run24),
-under a time limit of an hour, so that a stall fails the build. The repair on
-the global routes takes a 70% ratio margin, which placed about as many diodes
-as 30% (1,000 in run23). Detailed routing stops after 20 rounds.
+stage starts with such rounds (``flow/sdi_gateway/antenna.tcl``), each in a
+session of its own that reads the database the one before wrote, up to three,
+until no net breaks the rule. Each runs under a time limit of an hour, so that
+a stall fails the build. The first round uses the stock margin and the later
+ones 30%: on run24's layout a second round placed 25 diodes and left one net
+of 16, and a third placed one diode and left none. The repair on the global routes takes a 70% ratio margin, which placed
+about as many diodes as 30% (1,000 in run23). Detailed routing stops after 20
+rounds.
+
+Electrical repair on extracted wires
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The repairs before detailed routing see estimated wires, and some long strip
+nets come out much heavier. In run24 one pin was over the slow corner's slew
+limit at sign-off: a ``sg13g2_buf_4`` drives ``media_time[25]`` to two port
+registers up to 2.5 mm away, estimated on its global route at 0.51 pF and
+0.99 ns of slew, and extracted at 0.63 pF and 3.0 kohm, over twice the
+estimated resistance, for 2.515 ns against 2.507. After the antenna rounds,
+``flow/sdi_gateway/electrical.tcl`` extracts the routed top as the views are
+extracted and splits every net with a pin over the slew or capacitance limit
+less 15%: a ``sg13g2_buf_8`` halfway between the driver and the farthest such
+pin takes every pin beyond that point, the antenna diodes among them. Only the
+new buffers are legalized, only the split nets are routed again, and the filler
+follows. ``repair_design`` did not serve: read from a SPEF, it judges new wires
+by wire load models and mended nothing on that net in a trial, and it counts
+the antenna diodes against the fanout limit of 8, so that it buffered 54 nets
+that carry them, whose new routes the detailed router then refused. Extraction
+also rewrites the wires' encoding, after which the detailed router stopped on
+port nets' wires that it could not read (DRT-1010). The stage therefore runs in
+two sessions: the first extracts and writes the splits to
+``5_5_electrical.tcl``, and the second makes them on the database as the
+antenna rounds left it, routes, writes ``5_route.odb`` and only then extracts
+again to report.
 
 Finishing
 ~~~~~~~~~

@@ -28,11 +28,15 @@ FLOORPLAN_INPUTS := $(PARTITION_VIEW_FILES)
 # the old partition outline in a top built on a new one (run20).
 FLOORPLAN_STEPS := do-1_synth
 PLACE_INPUTS := flow/sdi_gateway/place_repair.tcl
-# One antenna round on the routed database ahead of the final stage
-# (flow/sdi_gateway/antenna.tcl): about 12 minutes in run24.
+# Antenna rounds on the routed database ahead of the final stage, each in a
+# session of its own under a time limit (flow/sdi_gateway/antenna.tcl): the
+# first took about 12 minutes in run24.
 ANTENNA_SCRIPT := flow/sdi_gateway/antenna.tcl
 ANTENNA_TIME_LIMIT := 3600
-FINAL_INPUTS := $(ANTENNA_SCRIPT)
+# Slew and capacitance repaired on the extracted wires of the routed top
+# (flow/sdi_gateway/electrical.tcl).
+ELECTRICAL_SCRIPT := flow/sdi_gateway/electrical.tcl
+FINAL_INPUTS := $(ANTENNA_SCRIPT) $(ELECTRICAL_SCRIPT)
 
 $(STAMPS)/synth.done: | $(PARTITION_VIEW_FILES)
 
