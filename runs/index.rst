@@ -249,6 +249,37 @@ Each run that decided something has a record below. Figures are at the slow corn
      - 0
      - 0 (partition)
      - run19 and run21 again
+   * - run26
+     - 452c0a8
+     - both
+     - ``make signoff`` from a clean checkout: both levels to GDS; partition sign-off FAIL on ``rtl`` alone
+       (tool weakness), top as run24
+     - +0.741 (partition), +0.930 (top)
+     - 0.000
+     - met
+     - 0
+     - 0 (partition and top)
+     - run22 and run24 again
+   * - run27
+     - 5bc1e07
+     - sdi_gateway
+     - run23's route, final stage with three antenna rounds and the electrical ECO; sign-off in full
+     - +0.945
+     - 0.000
+     - met (+0.010)
+     - 0
+     - 0; no antenna net
+     - one split buffer more than run24
+   * - run28
+     - trunk-passes (not merged)
+     - sdi_gateway
+     - ``core_clk`` trunk balanced in passes; stopped in detailed routing (pins 0.41 ns apart after legalization)
+     - +0.025 at global route
+     - 0.000
+     - met
+     - 0
+     - not run
+     - not measured
 
 .. toctree::
    :maxdepth: 1
@@ -277,3 +308,6 @@ Each run that decided something has a record below. Figures are at the slow corn
    run23_top_on_run22
    run24_top_antenna_stage
    run25_release_b59a79f
+   run26_release_452c0a8
+   run27_top_antenna_rounds_eco
+   run28_top_trunk_passes

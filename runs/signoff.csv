@@ -30,16 +30,16 @@ sdi_gateway,bench_wbuf_high_water_0,27
 sdi_gateway,bench_wbuf_high_water_1,27
 sdi_gateway,bench_wbuf_high_water_2,27
 sdi_gateway,bench_wbuf_high_water_3,28
-sdi_gateway,cell_area_um2,713295
+sdi_gateway,cell_area_um2,713460
 sdi_gateway,core_area_um2,1.42666e+07
 sdi_gateway,die_area_um2,1.4332e+07
 sdi_gateway,excepted_endpoints,3468
 sdi_gateway,exceptions,24
-sdi_gateway,hold_slack_ns,0.010804
+sdi_gateway,hold_slack_ns,0.010257
 sdi_gateway,max_delays_ns,56.213
 sdi_gateway,period_ns,8.695
-sdi_gateway,power_mw,330.709
-sdi_gateway,setup_slack_ns,0.929705
+sdi_gateway,power_mw,330.706
+sdi_gateway,setup_slack_ns,0.945462
 sdi_gateway,synth_cells,25903
 sdi_gateway,timed_endpoints,31270
-sdi_gateway,wire_length_um,4.58569e+06
+sdi_gateway,wire_length_um,4.58575e+06
