@@ -94,6 +94,11 @@ module playout_unpacker (
   wire [4:0]  phase_after = long_fill ? start_phase - 5'd12 : start_phase + 5'd8;
   wire [82:0] loaded_bits = bits | ({entry_data, 19'd0} >> start_phase);
 
+  // The word that a lost or skipped slot leaves unfinished gets the blanking
+  // word's high bits in place of the lost ones, because zeros there would
+  // make its luma a reserved value.
+  wire [19:0] fill_prefix = BLANKING & ~(20'hFFFFF >> fill_phase);
+
   // A skipped slot ends the frame when the frame has no more words than it.
   wire skip_ends = skip_marker | skip_remaining[22] | (skip_remaining == 23'd0);
 
@@ -129,7 +134,7 @@ module playout_unpacker (
       marker_tail   <= 1'b0;
       discarding    <= 1'b0;
     end else if (skip_active) begin
-      bits      <= 83'd0;
+      bits      <= skip_ends ? 83'd0 : {fill_prefix, 63'd0};
       bit_count <= skip_ends ? 7'd0 : {2'd0, fill_phase};
     end else if (frame_end) begin
       bits          <= 83'd0;
@@ -144,7 +149,7 @@ module playout_unpacker (
       bit_count <= bit_count - 7'd20;
       have_word <= (bit_count >= 7'd40);
     end else if (fill_step & fill_last) begin
-      bits      <= 83'd0;
+      bits      <= fill_marker ? 83'd0 : {fill_prefix, 63'd0};
       bit_count <= fill_marker ? 7'd0 : {2'd0, fill_phase};
     end else if (marker_end) begin
       bits        <= 83'd0;
