@@ -76,6 +76,7 @@ module ring_node #(
 
   // FRAME TRACKING
   reg  [1:0]  state;
+  reg         last_slot_passing;     // the request's last slot is in stage 2
   reg         in_frame;
   reg  [1:0]  word_index;
   reg         taking;
@@ -171,15 +172,21 @@ module ring_node #(
   end
 
   // REQUEST STATE
+  // A core reset seen in the first REQUEST cycle waits one cycle, because the
+  // window would otherwise open on the request's own last slot, still empty
+  // in stage 3, and the response would leave in that slot.
   always @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
       state <= IDLE;
+      last_slot_passing <= 1'b0;
       request <= 1'b0;
       inserting <= 1'b0;
       insert_index <= 2'd0;
       response_write <= 1'b0;
       response_status <= STATUS_OK;
     end else begin
+      last_slot_passing <= word_later & taking & (word_index == 2'd3);
+
       case (state)
         IDLE, CAPTURE: begin
           if (take_frame) begin
@@ -197,7 +204,7 @@ module ring_node #(
             state <= RESPOND;
             request <= 1'b0;
             response_status <= access_refused_held ? STATUS_RESET : STATUS_OK;
-          end else if (~core_running) begin
+          end else if (~core_running & ~last_slot_passing) begin
             state <= RESPOND;
             request <= 1'b0;
             response_status <= STATUS_RESET;
