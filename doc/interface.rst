@@ -687,9 +687,9 @@ Playout
   The rest of that datagram is discarded and the next datagram starts the next frame at bit phase 0.
 * A slot that is not full when playout reaches it is played as fill. It gives the 550 or 551 words that
   complete inside the missing datagram, and the bit phase advances by 8 as for a received one. Each of these
-  words is the blanking word. A word that begins in a missing datagram and completes in the next one carries
-  the next datagram's bits in its low part, and its other bits are free. ``PLAYOUT_FILL`` counts one, and the
-  slot's writer bits are cleared.
+  words is the blanking word. A word that begins in a missing datagram, or in one released silently, and
+  completes in the next one carries the next datagram's bits in its low part and the bits of the blanking word
+  above them. ``PLAYOUT_FILL`` counts one, and the slot's writer bits are cleared.
 * While no slot is being played (before the first slot, until the first marker after an acquisition, and
   after a tx reset until playout rejoins), the channel writes blanking words into the playout FIFO as fast as
   it has room.

@@ -149,6 +149,11 @@ Playout timing:
 * A missing slot is played as the 550 or 551 words that would have completed inside it, with the bit phase
   advanced by 8, so the raster and the played-word count keep time. Skipping it instead would join the next
   datagram to the wrong remainder and shift every later word by 8 bits.
+* The word that begins in a missing or silently released slot and completes in the next datagram carries the
+  next datagram's bits in its low part and the blanking word's bits above them. Zeros there can make its luma
+  000h to 003h, values reserved for timing references that active video never carries. With the blanking
+  word's bits the luma lies between 040h and 07Fh, and the chroma, where the missing bits reach it, between
+  200h and 2FFh.
 * While the ``tx_wclk`` side is in reset, and until the first marker after an acquisition, slots are released
   on time and their words discarded, so latency does not grow by the length of the reset. The words of a slot
   that a tx reset cuts, still in the unpacker when the side comes back, are sent as blanking, because playout

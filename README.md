@@ -69,6 +69,18 @@ were built from. The earlier freeze at 790642c (the lost datagram's straddling w
 run15. From here an RTL change needs a reason from a report, the review table or a
 failing test.
 
+Two changes were made after the freeze, each where the RTL broke a rule of the interface. The layouts up to
+run28 do not have them.
+
+- Ring node (fcd5de6): when `rst_core_n` fell in the ring cycle of a request's last word, or of an earlier
+  word of the same request, the RESET response started in the last word's own slot, which the interface keeps
+  empty. A core reset seen in the first cycle after the last word now waits one ring cycle, so the response
+  starts in the slot after it at the earliest. This adds one register to the top.
+- Playout unpacker (b9464ae): the word that begins in a lost or silently released slot and ends in the next
+  datagram carried zeros above that datagram's bits, so its luma could be 000h to 003h, which is reserved for
+  timing references. It now carries the blanking word's bits there, as the specification's section on playout
+  timing gives. No register is added, and only two bits of the bit buffer change their next state.
+
 ### Known open items and weaknesses
 
 - RX skid buffer overflow, fixed in dc725aa and in the layouts of run16 and run17: when a copy on one path
