@@ -15,7 +15,8 @@ export PROJECT_DIR=$root
 # The specification's hold buffer budget, in percent of standard-cell area.
 share_limit=10
 
-# Exit 1 is a level over its budget, exit 2 a run that could not be judged.
+# Exit 1 is a level over its budget, exit 2 a run that could not be judged,
+# which includes a buffer that no hold path places in a class.
 cannot() {
   echo "hold_classes: $*"
   echo "FAIL hold_classes"
@@ -24,7 +25,7 @@ cannot() {
 
 command -v openroad > /dev/null || cannot "openroad not found"
 mkdir -p "$out"
-rm -f "$out"/*.tsv
+rm -f "$out"/*.tsv "$out"/*.unclassed
 missed=0
 for level in $levels; do
   case $level in
@@ -59,7 +60,7 @@ for level in $levels; do
   done
 
   # VERDICT
-  awk -v level=$level -v limit=$share_limit '
+  awk -v level=$level -v limit=$share_limit -v unclassed=$out/$level.unclassed '
     $1 == "cells" { cells = $2; next }
     $1 != "buffer" { bad = 1; next }
     {
@@ -76,12 +77,15 @@ for level in $levels; do
         printf "%-12s %-10s %6d %10.0f %6.2f%%\n", level, order[i], count[order[i]], sum[order[i]], 100 * sum[order[i]] / cells
       share = 100 * total / cells
       printf "%-12s %-10s %6d %10.0f %6.2f%%  of %.0f um2, limit %d%%  %s\n", level, "all", buffers, total, share, cells, limit, share <= limit ? "ok" : "MISS"
+      for (name in class) if (class[name] == "unmatched") print name > unclassed
+      if (count["unmatched"]) exit 3
       exit share <= limit ? 0 : 1
     }' "$out/$level.func.tsv" "$out/$level.shift.tsv" > "$out/$level.txt"
   status=$?
   printf '%-12s %-10s %6s %10s %7s\n' level class cells "area um2" share
   cat "$out/$level.txt"
   [ $status -eq 2 ] && cannot "$level: unreadable buffer list"
+  [ $status -eq 3 ] && cannot "$level: $(wc -l < "$out/$level.unclassed") buffers with no hold path in any mode ($(sort "$out/$level.unclassed" | head -n 5 | xargs))"
   [ $status -eq 1 ] && missed=1
 done
 echo "hold_classes: each buffer in the class of its worst hold path over func and shift at both corners; buffers in $out/*.tsv"
