@@ -61,6 +61,19 @@ proc hold_path_class {path} {
   return [hold_path_class_of_cells $path]
 }
 
+# A session under the flow's constraints classes only the buffers that no
+# sign-off mode times, named in BUFFERS.
+set chosen {}
+if {[info exists ::env(BUFFERS)] && $::env(BUFFERS) ne ""} {
+  if {![file readable $::env(BUFFERS)]} { hold_stop "no buffer list $::env(BUFFERS)" }
+  foreach name [split [string trim [read [open $::env(BUFFERS)]]] \n] { dict set chosen $name 1 }
+}
+
+# Timing is updated in full before any path is searched. Under the flow
+# constraints a first find_timing_paths -through crashed OpenROAD on run27's
+# top.
+report_worst_slack -min
+
 set dbu [$block getDbUnitsPerMicron]
 set cell_area 0.0
 set out [open $::env(OUT) w]
@@ -71,6 +84,7 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + $area}]
   set name [$inst getName]
   if {![hold_is_buffer $name]} continue
+  if {[dict size $chosen] && ![dict exists $chosen $name]} continue
   set paths [find_timing_paths -through [get_pins $name/X] -path_delay min -group_path_count 1]
   if {[llength $paths]} {
     set path [lindex $paths 0]
@@ -83,3 +97,44 @@ foreach inst [$block getInsts] {
 puts $out [format "cells %.4f %s %s" $cell_area $::env(MODE) $wires]
 close $out
 puts [format "hold classes: %s, mode %s, %.0f um2 of standard cells, %s wires" $::env(LEVEL) $::env(MODE) $cell_area $wires]
+
+# SRAM INPUT PADDING
+# Every SRAM data, address and enable pin with hold buffers or planned delay
+# cells ahead of it, with the setup slack at the slow corner and the worst
+# hold slack of the path that runs through them.
+if {[info exists ::env(SRAM_OUT)] && $::env(SRAM_OUT) ne ""} {
+  set out [open $::env(SRAM_OUT) w]
+  set macros 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^RM_IHP} [[$inst getMaster] getName]]} continue
+    incr macros
+    foreach iterm [$inst getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      if {![regexp {^A_(DIN|ADDR)\[|^A_(MEN|WEN|REN)$} $pin]} continue
+      set cells {}
+      set net [$iterm getNet]
+      while {$net ne "NULL"} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![hold_is_buffer [[$driver getInst] getName]]} break
+        lappend cells [[$driver getInst] getName]
+        set net [[[$driver getInst] findITerm A] getNet]
+      }
+      if {![llength $cells]} continue
+      # A path search frees the paths of the one before, so each is read at once.
+      set name [$inst getName]/$pin
+      set setup_slack -
+      set start -
+      set hold_slack -
+      set setup [find_timing_paths -to [get_pins $name] -path_delay max -corner slow -group_path_count 1]
+      if {[llength $setup]} {
+        set setup_slack [format %.4f [get_property [lindex $setup 0] slack]]
+        set start [get_full_name [get_property [lindex $setup 0] startpoint]]
+      }
+      set hold [find_timing_paths -to [get_pins $name] -path_delay min -group_path_count 1]
+      if {[llength $hold]} { set hold_slack [format %.4f [get_property [lindex $hold 0] slack]] }
+      puts $out "pin $name [llength $cells] $setup_slack $hold_slack $start [join $cells ,]"
+    }
+  }
+  puts $out "macros $macros $::env(MODE)"
+  close $out
+}

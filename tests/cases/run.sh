@@ -71,6 +71,23 @@ expect hold_classes_few 0 '^sdi_channel +local +1 ' hold $out/hold_few.odb $out/
 expect hold_classes_many 1 '^sdi_channel +all +4 .*MISS$' hold $out/hold_many.odb $out/hold_many
 expect hold_classes_no_db 2 'no database' hold $out/hold_none.odb $out/hold_none
 
+# A hold buffer on scan_en, which both modes hold constant, is classed under
+# the flow's constraints. One that drives nothing has no class and stops the check.
+build hold_control env FLOPS=4 BUFFERS=0 CONTROL=1 OUT=$out/hold_control.odb openroad -no_splash -no_init -threads 1 -exit "$holds/make_db.tcl"
+build hold_stray env FLOPS=4 BUFFERS=0 STRAY=1 OUT=$out/hold_stray.odb openroad -no_splash -no_init -threads 1 -exit "$holds/make_db.tcl"
+expect hold_classes_control 0 '^sdi_channel +1 of them classed under the flow constraints only' hold $out/hold_control.odb $out/hold_control
+expect hold_classes_stray 2 '1 buffers with no hold path in any mode or in the flow.s constraints \(hold_91\)' \
+  hold $out/hold_stray.odb $out/hold_stray
+
+# An SRAM enable behind one delay cell, and behind twelve, which leave less
+# setup slack than the flow's margin. The second level has a hundred
+# registers, so that its hold buffers stay within their share.
+build hold_sram_one env FLOPS=4 BUFFERS=0 SRAM=1 OUT=$out/hold_sram_one.odb openroad -no_splash -no_init -threads 1 -exit "$holds/make_db.tcl"
+build hold_sram_twelve env FLOPS=100 BUFFERS=0 SRAM=12 OUT=$out/hold_sram_twelve.odb openroad -no_splash -no_init -threads 1 -exit "$holds/make_db.tcl"
+expect hold_classes_sram_one 0 '^sdi_channel +sram +1 padded inputs, 1 cells, .* 0 under .* ok$' hold $out/hold_sram_one.odb $out/hold_sram_one
+expect hold_classes_sram_twelve 1 '^sdi_channel +sram +1 padded inputs, 12 cells, .* 1 under .* MISS$' \
+  hold $out/hold_sram_twelve.odb $out/hold_sram_twelve
+
 # The same level with parasitics for every net, and with those of one net cut out.
 build hold_spef env NETLISTS=$out/hold_few.odb.v MODULE=sdi_channel SPEF=$out/hold_few.spef \
   sta -no_splash -exit "$levels/toy_spef.tcl"
