@@ -241,12 +241,27 @@ and local, by the worst hold path through the buffer. A path to or from a partit
 path, as in the top's hold stage. Each level is read in one OpenROAD session a sign-off mode with both
 corners loaded, and a buffer takes the class of its worst path over both modes. The database is the final
 one as ``signoff`` wrote it (``layout/final.odb``), whose names match its parasitics, and a net left without
-parasitics stops the check. A buffer with no constrained hold path through it is counted as unmatched. The
-share is the buffers' cell area over the standard-cell area of the level, which leaves out fill and decap
-cells, SRAMs and partitions. In ``func`` alone the check gave every buffer of the top after its hold repair
-the class that the flow's own report gave it. Over both modes, 43 local and 51 unmatched buffers became
-crossing (their worst path runs between trees under ``scan_clk``), and 19 scan and 6 unmatched buffers became
-port.
+parasitics stops the check. The share is the buffers' cell area over the standard-cell area of the level,
+which leaves out fill and decap cells, SRAMs and partitions. In ``func`` alone the check gave every buffer of
+the top after its hold repair the class that the flow's own report gave it. Over both modes, 43 local and 51
+unmatched buffers became crossing (their worst path runs between trees under ``scan_clk``), and 19 scan and 6
+unmatched buffers became port.
+
+A buffer on a test control has no path in either mode, since both hold ``scan_en`` and ``test_mode``
+constant. The hold repair placed it under the flow's constraints (``constraints/LEVEL.flow.sdc``), which leave
+both pins free, so a third session classes such buffers under those constraints, and the report counts them.
+On run27's top this was one buffer, ``u_top_regs/hold20903`` between the ``scan_en`` input buffer and the scan
+enables of two ``u_top_regs`` registers, a port path with +0.361 ns of hold at fast. A buffer that has no
+path there either is in no class, and the check then cannot judge the level (exit 2).
+
+The same sessions list every SRAM input (``A_DIN``, ``A_ADDR``, ``A_MEN``, ``A_WEN``, ``A_REN``) with delay
+cells or hold buffers ahead of it, with the worst setup slack at the slow corner over both modes and the worst
+hold slack (``build/own_checks/hold_classes/LEVEL.sram.txt``). The specification places the padding on paths
+with over 6 ns of setup slack, and a path with less slack than the level's ``SETUP_SLACK_MARGIN`` (0.8 ns in
+the partition) is a miss, since the padding then sits on a path that the flow treats as critical. On run22's
+routed partition with sign-off's parasitics all 380 padded pins (745 cells) start at their own input register,
+and the worst is +6.185 ns (``u_tx_packer/u_staging/u_macro/A_DIN[60]``). The list is
+``runs/reports/run22_channel_sram_padding.txt``.
 
 Clock skew and insertion
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -355,6 +370,14 @@ partition abstracts. Each case must end with the expected exit code and line:
      - parasitics with one net cut out
      - 2
      - ``1 drivers of nets without parasitics (register_0/Q)``
+   * - ``hold_classes_stray``
+     - a hold buffer that drives nothing
+     - 2
+     - ``1 buffers with no hold path in any mode or in the flow's constraints (hold_91)``
+   * - ``hold_classes_sram_twelve``
+     - an SRAM enable behind twelve delay cells
+     - 1
+     - ``sdi_channel sram 1 padded inputs, 12 cells, worst setup -0.016 ns ... MISS``
    * - ``utilization_far``
      - partitions 60 um apart
      - 1
@@ -366,7 +389,9 @@ partition abstracts. Each case must end with the expected exit code and line:
 
 The same inputs with a one-buffer tree, two hold buffers among forty registers (with and without parasitics)
 and partitions 39.6 um apart pass (``flat_timing_shallow``, ``clock_skew_shallow``, ``hold_classes_few``,
-``hold_classes_spef``, ``utilization_near``). The hold buffer cases also show the port and local classes.
+``hold_classes_spef``, ``utilization_near``), as do a hold buffer on ``scan_en``, classed port under the flow's
+constraints (``hold_classes_control``), and an SRAM enable behind one delay cell (``hold_classes_sram_one``).
+The hold buffer cases also show the port and local classes.
 
 Sign-off run
 ------------

@@ -51,7 +51,7 @@ branch coverage, and mutants and gate-level simulation pass at both levels. RTL 
 | TX load (`bench_tx_load_pct`) | at least 83.0 | 83.57 (write buffer high-water mark 27 to 28 of 32 words) | run09 |
 | coverage, lines and branches | 90% | 100% and 100% at both levels | run08 |
 | mutants | 26 of 30, 14 of 20 in control | partition and top pass (run22, run27); two survivors of the partition's draw have tests (`rx_cut_ends`, and path A losses in `dpll`) | run08, run22, run24 |
-| hold buffers, each level | at most 10% of standard-cell area | partition 2.02% (1,449 cells: macro 745, scan 513, port 170, crossing 14, local 7); top 0.95% (414 cells, port, two on each SDI output, see below; 1 unmatched), each from its worst hold path | own check on run22 and run27 |
+| hold buffers, each level | at most 10% of standard-cell area | partition 2.02% (1,449 cells: macro 745, scan 513, port 170, crossing 14, local 7); top 0.95% (415 cells, port: two on each SDI output, see below, and one on `scan_en` classed under the flow constraints), each from its worst hold path; SRAM input padding at least +6.185 ns of setup slack at slow (380 pins, 745 cells) against the flow's 0.8 ns margin | own check on run22 and run27 (fc36124) |
 | `core_clk` skew across the hierarchy | at most 0.6 ns | 0.668 ns at slow: the trunk reaches the four partition clock pins about 0.12 ns apart, and each partition alone spreads 0.545 ns (top registers 2.737 to 3.055 ns, partitions' 2.700 to 3.368 ns); 0.392 ns at fast (0.677 ns on run24) | own check on run22 and run27 |
 | `core_clk` insertion | 5.1 ns from the block pin, 2.7 ns in a partition | 3.368 ns from the block pin, 1.906 to 1.919 ns in a partition (slow) | own check on run22 and run27 |
 | other clocks | skew 0.5 ns, insertion 2.7 ns | skew at most 0.316 ns (`fs_clk`), insertion at most 1.492 ns (slow) | own check on run22 and run27 |
