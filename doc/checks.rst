@@ -397,9 +397,14 @@ Sign-off run
 ------------
 
 ``make signoff`` runs these steps, each with its log and exit code in ``build/signoff_run/``, and never stops
-at a failure. They run in four waves, and the steps of a wave side by side: the partition's build; the top's
-build, the partition's sign-off and its scan flush; the top's sign-off, its scan flush and ``xcheck``; the own
-checks. The top's sign-off waits for the partition's, because its levels check reads that verdict.
+at a failure. They run in five waves, and the steps of a wave side by side: the partition's build; the top's
+build and the partition's scan flush; the partition's sign-off alone; the top's sign-off alone; the top's scan
+flush, ``xcheck`` and the own checks. The top's sign-off waits for the partition's, because its levels check
+reads that verdict. Each sign-off runs alone because the partition's ``rtl`` check, beside the top's build,
+gave up its comparison with the RTL as written after 89 minutes in run26 (98 s alone, 26 minutes inside
+run22's sign-off) and then failed on 1,185 registers against its second reading, whose registers do not match
+the netlist. The partition's sign-off also runs with ``patience = 8``, twice run26's time limits. Other work on
+the machine is outside the run's control and must be kept off it for a release run.
 
 .. list-table::
    :header-rows: 1

@@ -1,6 +1,11 @@
 include = "signoff/sdi_channel.limits.toml"
 design = "designs/sdi_channel.json"
-patience = 4
+# The rtl check's comparison with its first reading of the RTL took 98 s
+# alone and 26 minutes inside run22's sign-off, and was given up after 89
+# minutes beside the top's build in run26, where the check then failed on a
+# second reading whose registers do not match the netlist. Twice run26's
+# limits leave nearly seven times run22's time.
+patience = 8
 
 [files]
 synth = "build/sdi_channel/synth/sdi_channel.v"

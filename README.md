@@ -117,12 +117,16 @@ failing test.
   seeds 1 to 3 and from all ones.
 - The partition's `rtl` check reported 1,185 of 9,961 registers whose next states differ from the RTL in all
   three release runs from clean checkouts (run15, run25 and run26), each inside `make signoff` beside the top's
-  build on a loaded machine. On the same netlist and layout, run alone afterwards in the same clone, it passed
-  with every register matched (run15: 329 s; run25: 7 of 7 items in 262 s), and it passed in the full sign-offs
-  of run19 and run22. In run26 its folder shows the "written" readings of the RTL at the start and the
-  "optimised" ones 87 minutes later. We take this as the command's register matching depending on the
-  conditions it runs in (a tool weakness), and it has no pending row, since the check passes when run alone and
-  a row on a passing item fails. A larger `patience` for the release run was not tried.
+  build on a loaded machine, and passed on the same netlist run alone (run15: 329 s; run25: 262 s; run22's
+  layout, 236 s) and in the full sign-offs of run19 and run22. Its folder in run26 shows the check's first
+  readings of the RTL ("written") at 17:29 to 17:31, then nothing until second readings ("optimised") at 18:58
+  and 19:04, 89 minutes after the check started, and it compared against those. Run22's sign-off and the run
+  alone on its layout made no second reading, their first comparison took 26 minutes and 98 s, and they
+  compared 10,002 registers (9,961 in the failing runs). The second reading merges registers and renames the
+  split memories (`u_dup_check.slot_state` among the 19 netlist registers without a partner). We read this as
+  the first comparison given up at the check's time limit under load, which the check reports as registers
+  that differ, with no note of a time limit. `make signoff` now runs each level's sign-off
+  with no other step beside it, and the partition's with `patience = 8`, twice run26's limits.
 - `core_clk` skew across the hierarchy is 0.668 ns at the slow corner against 0.6 ns (own check on run22 and
   run27; 0.677 ns on run24, the same trunk). Each partition's own registers spread over 0.545 ns, within the
   top's window, but the top's trunk reaches the four partition clock pins about 0.12 ns apart, `u_channel0`
