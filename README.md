@@ -51,7 +51,7 @@ branch coverage, and mutants and gate-level simulation pass at both levels. RTL 
 | TX load (`bench_tx_load_pct`) | at least 83.0 | 83.57 (write buffer high-water mark 27 to 28 of 32 words) | run09 |
 | coverage, lines and branches | 90% | 100% and 100% at both levels | run08 |
 | mutants | 26 of 30, 14 of 20 in control | partition and top pass (run22, run27); two survivors of the partition's draw have tests (`rx_cut_ends`, and path A losses in `dpll`) | run08, run22, run24 |
-| hold buffers, each level | at most 10% of standard-cell area | partition 2.02% (1,449 cells: macro 745, scan 513, port 170, crossing 14, local 7); top 0.95% (414 cells, port, two on each SDI output, see below; 1 unmatched), each from its worst hold path | own check on run22 and run27 |
+| hold buffers, each level | at most 10% of standard-cell area | partition 2.02% (1,449 cells: macro 745, scan 513, port 170, crossing 14, local 7); top 0.95% (415 cells, port: two on each SDI output, see below, and one on `scan_en` classed under the flow constraints), each from its worst hold path; SRAM input padding at least +6.185 ns of setup slack at slow (380 pins, 745 cells) against the flow's 0.8 ns margin | own check on run22 and run27 (fc36124) |
 | `core_clk` skew across the hierarchy | at most 0.6 ns | 0.668 ns at slow: the trunk reaches the four partition clock pins about 0.12 ns apart, and each partition alone spreads 0.545 ns (top registers 2.737 to 3.055 ns, partitions' 2.700 to 3.368 ns); 0.392 ns at fast (0.677 ns on run24) | own check on run22 and run27 |
 | `core_clk` insertion | 5.1 ns from the block pin, 2.7 ns in a partition | 3.368 ns from the block pin, 1.906 to 1.919 ns in a partition (slow) | own check on run22 and run27 |
 | other clocks | skew 0.5 ns, insertion 2.7 ns | skew at most 0.316 ns (`fs_clk`), insertion at most 1.492 ns (slow) | own check on run22 and run27 |
@@ -129,12 +129,16 @@ run28 do not have them.
   seeds 1 to 3 and from all ones.
 - The partition's `rtl` check reported 1,185 of 9,961 registers whose next states differ from the RTL in all
   three release runs from clean checkouts (run15, run25 and run26), each inside `make signoff` beside the top's
-  build on a loaded machine. On the same netlist and layout, run alone afterwards in the same clone, it passed
-  with every register matched (run15: 329 s; run25: 7 of 7 items in 262 s), and it passed in the full sign-offs
-  of run19 and run22. In run26 its folder shows the "written" readings of the RTL at the start and the
-  "optimised" ones 87 minutes later. We take this as the command's register matching depending on the
-  conditions it runs in (a tool weakness), and it has no pending row, since the check passes when run alone and
-  a row on a passing item fails. A larger `patience` for the release run was not tried.
+  build on a loaded machine, and passed on the same netlist run alone (run15: 329 s; run25: 262 s; run22's
+  layout, 236 s) and in the full sign-offs of run19 and run22. Its folder in run26 shows the check's first
+  readings of the RTL ("written") at 17:29 to 17:31, then nothing until second readings ("optimised") at 18:58
+  and 19:04, 89 minutes after the check started, and it compared against those. Run22's sign-off and the run
+  alone on its layout made no second reading, their first comparison took 26 minutes and 98 s, and they
+  compared 10,002 registers (9,961 in the failing runs). The second reading merges registers and renames the
+  split memories (`u_dup_check.slot_state` among the 19 netlist registers without a partner). We read this as
+  the first comparison given up at the check's time limit under load, which the check reports as registers
+  that differ, with no note of a time limit. `make signoff` now runs each level's sign-off
+  with no other step beside it, and the partition's with `patience = 8`, twice run26's limits.
 - `core_clk` skew across the hierarchy is 0.668 ns at the slow corner against 0.6 ns (own check on run22 and
   run27; 0.677 ns on run24, the same trunk). Each partition's own registers spread over 0.545 ns, within the
   top's window, but the top's trunk reaches the four partition clock pins about 0.12 ns apart, `u_channel0`
