@@ -138,6 +138,7 @@ proc groups_of {check end start domain end_tree start_tree is_port} {
 # SLACKS
 set worst {}
 set counts {}
+set sram_setup {}
 set func_trees {}
 foreach mode $modes {
     foreach {role corner} $corners {
@@ -157,8 +158,17 @@ foreach mode $modes {
         foreach row $rows {
             set fields [split $row \t]
             if {[lindex $fields 0] eq "worst" && [lindex $fields 1] eq "min"} { set worst_row [lindex $fields 2] }
-            if {[lindex $fields 0] ne "slack" || [lindex $fields 1] ne "min"} continue
-            lassign $fields - - check is_port slack end start
+            if {[lindex $fields 0] ne "slack"} continue
+            lassign $fields - side check is_port slack end start
+
+            # Setup at the SRAM inputs, where the hold padding sits.
+            if {$side eq "max"} {
+                set key [list $mode $role]
+                if {[regexp {/u_macro/A_} $end] && (![dict exists $sram_setup $key] || $slack < [lindex [dict get $sram_setup $key] 0])} {
+                    dict set sram_setup $key [list $slack $start $end]
+                }
+                continue
+            }
             incr seen
             set domain ""
             foreach pin [list $end $start] {
@@ -271,6 +281,24 @@ foreach group $groups {
         puts $rst "     - [lindex $values 0]"
         puts $rst "     - [lindex $values 1]"
         puts $rst "     - ``$start`` to ``$end`` ($role)"
+    }
+}
+if {[dict size $sram_setup]} {
+    puts $rst ""
+    puts $rst ".. list-table:: Worst setup slack at the SRAM inputs of $level ($run), ns"
+    puts $rst "   :header-rows: 1"
+    puts $rst ""
+    puts $rst "   * - mode"
+    puts $rst "     - corner"
+    puts $rst "     - slack"
+    puts $rst "     - path"
+    dict for {key value} $sram_setup {
+        lassign $key mode role
+        lassign $value slack start end
+        puts $rst "   * - $mode"
+        puts $rst "     - $role"
+        puts $rst "     - [format %+.3f $slack]"
+        puts $rst "     - ``$start`` to ``$end``"
     }
 }
 puts $rst ""

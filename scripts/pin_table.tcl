@@ -66,7 +66,10 @@ proc owners {start direction} {
                 continue
             }
             if {$pin in {SCD SCE}} {
-                if {$stages == 0} { dict set units [expr {$pin eq "SCD" ? "scan chain" : "scan enable"}] 1 }
+                if {$stages == 0} {
+                    set unit [unit_of [$instance getName]]
+                    dict set units [expr {$pin eq "SCE" ? "scan enable" : $unit eq "" ? "port register" : $unit}] 1
+                }
                 continue
             }
             set unit [unit_of [$instance getName]]
