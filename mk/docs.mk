@@ -1,7 +1,8 @@
 # DOCUMENT TABLES
-# The pin maps of both levels from their final databases, and the worst hold
+# The pin maps of both levels from their final databases, the worst hold
 # slack by domain and path group from each level's sign-off and the own hold
-# buffer check. DOC_RUN names the run that made them, and every table says
+# buffer check, and the window for the chip's interface registers from the
+# top's port slacks. DOC_RUN names the run that made them, and every table says
 # so (DOC_RUN_CHANNEL and DOC_RUN_GATEWAY where the levels come from two
 # runs). They only read build results.
 DOC_TABLES := doc/tables
@@ -23,5 +24,6 @@ doc-tables:
 	  build/doc_tables/hold_sdi_channel
 	tclsh scripts/hold_table.tcl sdi_gateway $(SIGNOFF_OUT)/sdi_gateway $(OWN_OUT)/hold_classes $(DOC_RUN_GATEWAY) \
 	  build/doc_tables/hold_sdi_gateway $(DOC_PARTITION_LIB)
+	tclsh scripts/port_windows.tcl $(SIGNOFF_OUT)/sdi_gateway $(DOC_RUN_GATEWAY) $(DOC_TABLES)/windows_sdi_gateway.inc
 	cp build/doc_tables/hold_sdi_channel.rst $(DOC_TABLES)/hold_sdi_channel.inc
 	cp build/doc_tables/hold_sdi_gateway.rst $(DOC_TABLES)/hold_sdi_gateway.inc
