@@ -15,5 +15,6 @@ SG13G2 at 115 MHz as one channel partition placed four times under a top-level s
    constraints
    flow
    checks
+   hold
    floorplan_top
    integration

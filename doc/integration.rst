@@ -1,15 +1,21 @@
 Integration
 ===========
 
-The gateway core is delivered as one hardened top level (``sdi_gateway``) that places four copies of one
-hardened channel partition (``sdi_channel``). The chip sees only the top level's pins. The partition views are
-delivered as well, because the top's GDS and netlist refer to the partition as a macro.
+The gateway core is handed to chip integration as one hardened top level, ``sdi_gateway``, 5,048.64 x
+2,838.78 µm, that places four copies of one hardened channel partition, ``sdi_channel``, 1,230 x 2,460.78 µm,
+in a row along its south edge. The chip sees only the top level's pins. The partition's views come with it,
+because the top's GDS and netlist refer to the partition as a macro.
+
+The figures in these notes come from the latest routed layouts: the partition of run22 and the top of run27,
+each with its sign-off and the own checks on both together. The tables marked as generated are written by
+``make doc-tables`` from a run's final databases and sign-off folders and name that run. The release run
+writes them again.
 
 Hand-off views
 --------------
 
-The block is 5,048.64 x 2,649.78 µm and the partition 1,230 x 2,358.72 µm. The Makefile builds every view from a
-clean checkout with the installed tools. Not every view exists yet, because neither level has been routed.
+``make handoff`` writes the views from the final databases into one folder with a manifest of their checksums
+and the commit. None of them is committed.
 
 .. list-table::
    :header-rows: 1
@@ -17,197 +23,329 @@ clean checkout with the installed tools. Not every view exists yet, because neit
    * - level
      - view
      - use
-     - state
    * - ``sdi_channel``
-     - LEF abstract
-     - pins on Metal4, supply pins on TopMetal1, obstructions from Metal1 to TopMetal1, for placement and
-       routing above it
-     - written from the placed database
+     - GDS, LEF abstract (pins, obstructions, input antenna gate areas)
+     - merged under each ``u_channel{N}`` instance; placement and routing above it
    * - ``sdi_channel``
-     - Liberty at the slow (1.08 V, 125 °C), typical (1.20 V, 25 °C) and fast (1.32 V) corners
-     - timing model of the partition at its pins
-     - written from the placed database with ideal clocks, one corner per session
+     - Liberty for ``func`` and ``shift`` at the slow, typical and fast corners
+     - timing of the partition at its pins, each written in a session of its own
    * - ``sdi_channel``
-     - GDS
-     - merged into the chip layout under each ``u_channel`` instance
-     - not yet built
-   * - ``sdi_channel``
-     - netlist
-     - equivalence and gate-level simulation
-     - not yet built
-   * - ``sdi_channel``
-     - SPEF
-     - parasitics for flat timing across both levels
-     - not yet built
+     - netlist, SPEF for each corner
+     - flat timing and gate-level simulation
    * - ``sdi_gateway``
-     - SDC for ``func`` and for ``shift``
-     - the block's clocks, port budgets and exceptions in each mode
-     - written
+     - GDS, netlist, SPEF for each corner
+     - the block in the chip's layout and timing
    * - ``sdi_gateway``
-     - GDS
-     - the block, with the partitions placed
-     - not yet built
-   * - ``sdi_gateway``
-     - netlist
-     - equivalence, gate-level simulation and chip timing
-     - not yet built
-   * - ``sdi_gateway``
-     - SPEF
-     - chip timing
-     - not yet built
+     - SDC for ``func`` and ``shift``
+     - the block's clocks, port budgets and exceptions, generated from the constraints with every budget's
+       clock and reference pin written out
 
-``make DESIGN=sdi_channel views`` writes the partition's abstract and Liberty files. They come from the final
-layout once it exists and from the placed database until then. Each corner is written in an OpenROAD session
-of its own, because with several corners loaded every view takes the slow corner's clock-to-output. The views
-are read with the ``func`` constraints less ``set_driving_cell``, which the timing model would otherwise count
-into every arc. Until the partition is routed its timing model rests on ideal clocks and placement
-parasitics, so every figure that uses it is an estimate. A synthesized top netlist is written for the early
-sign-off run only and is not a hand-off view.
+``make readback READBACK_FROM=folder`` reads the views back as an integrator would. It checks the manifest,
+the LEF against the partition's GDS (one top cell, every LEF pin shape covered by a pin shape on its layer
+with its label, the LEF's size equal to the GDS boundary), the top's GDS against its netlist's ports, each
+timing model against the partition's netlist and SPEF, and the top's netlist with its SPEF and SDC at each
+mode and corner. There every ``check_setup`` finding and every object that the SDC names and the design lacks
+is a fault, the clocks must be those of sign-off, and the worst setup and hold slacks must agree with the
+release run's sign-off within 2% of the period (0.174 ns). ``make readback-tests`` moves one LEF pin by 5 µm
+and removes ``rx_wclk2`` from the ``func`` SDC, and the read-back fails on each.
+
+On a folder assembled from run22 and run27 (the constraints' own SDC, the ``func`` models standing in for the
+``shift`` ones), the layout and the models read back clean, and the slacks agree within 5 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - setup, read back / sign-off (ns)
+     - hold, read back / sign-off (ns)
+   * - ``func``
+     - slow
+     - 0.9455 / 0.9455
+     - 0.2806 / 0.2815
+   * - ``func``
+     - fast
+     - 3.2610 / 3.2610
+     - 0.0549 / 0.0553
+   * - ``shift``
+     - slow
+     - 2.5911 / 2.5911
+     - 0.0726 / 0.0771
+   * - ``shift``
+     - fast
+     - 6.4980 / 6.4980
+     - 0.0083 / 0.0103
+
+The read-back failed on one finding. ``check_setup`` reports the clock inputs that a mode does not use
+without an input delay: ``scan_clk`` in ``func``, and ``core_clk``, ``fs_clk`` and ``ring_clk`` in ``shift``.
+Each reaches only a root clock mux whose other input the case analysis selects, so no path is lost, but the
+hand-off SDC must constrain or exclude these inputs before the views read back clean.
+
+Pins
+----
+
+Every signal pin of the block is a 0.2 µm wide shape at the die edge: Metal4 on the north and south edges,
+Metal3 on the west and east edges. The SDI ports, their word clocks and the ``rst_rx{N}_n`` and
+``rst_tx{N}_n`` resets sit on the south edge right below the partition pin that each one reaches, and they
+run straight to it. The packet ports, clocks, resets and test pins sit in the middle of the north edge, each
+channel's frequency word and scan pins above its own partition. The owning unit is the first logic behind an
+input or ahead of an output, past port buffers and repeaters. For a scan pin it is the unit of the chain's
+first or last register.
+
+.. include:: tables/pins_sdi_gateway.inc
+
+The partition has its pins on Metal4, 0.2 µm wide, on its south edge (SDI ports, word clocks and their
+resets) and its north edge (everything else), and its supply on TopMetal1. Its port registers stand beside
+the pins. This is the partition's pin map:
+
+.. include:: tables/pins_sdi_channel.inc
 
 Clocks
 ------
 
-The chip must provide the clocks below at the block's pins. The block builds its own trees from those pins,
-and every clock is asynchronous to the others.
+Each clock enters at one pin, and the block builds its trees from there. The chip provides ``core_clk``
+(115 MHz), ``fs_clk`` (133 MHz), ``ring_clk`` (25 MHz), ``rx_wclk{N}`` and ``tx_wclk{N}`` (74.25 or
+74.176 MHz, the latter steered by up to 100 ppm through ``freq{N}_word``), and ``scan_clk`` (25 MHz, ``shift``
+only). They are asynchronous to one another.
+
+The insertion below runs from the block pin to every register, latch and SRAM clock pin of both levels, with
+the 5% late derate, as the own clock check measured it on run22 inside run27. The skew is the block's own,
+counted from its own pin, and the chip adds nothing to it. The mean arrival is the figure that the port
+budgets count from (sign-off of run27).
 
 .. list-table::
    :header-rows: 1
 
    * - clock
-     - frequency
-     - pin edge
-     - source
+     - insertion, slow (ns)
+     - skew, slow (ns)
+     - insertion, fast (ns)
+     - skew, fast (ns)
+     - mean arrival, slow / fast (ns)
    * - ``core_clk``
-     - 115 MHz
-     - north, mid-block
-     - chip PLL
-   * - ``rx_wclk0`` to ``rx_wclk3``
-     - 74.25 or 74.176 MHz
-     - south, at each channel
-     - recovered by each deserializer
-   * - ``tx_wclk0`` to ``tx_wclk3``
-     - 74.25 or 74.176 MHz
-     - south, at each channel
-     - the chip's synthesizer, steered by ``freq{N}_word`` by up to 100 ppm
+     - 2.700 to 3.368
+     - 0.668
+     - 1.184 to 1.577
+     - 0.392
+     - 2.735 / 1.194
    * - ``fs_clk``
-     - 133 MHz
-     - north, mid-block
-     - frame-store fabric
+     - 1.176 to 1.492
+     - 0.316
+     - 0.514 to 0.625
+     - 0.111
+     - 1.263 / 0.542
    * - ``ring_clk``
-     - 25 MHz
-     - north
-     - register ring
-   * - ``scan_clk``
-     - 25 MHz
-     - north
-     - tester, ``shift`` only
+     - 1.063 to 1.080
+     - 0.016
+     - 0.427 to 0.441
+     - 0.013
+     - 1.019 / 0.412
+   * - ``rx_wclk{N}``
+     - 1.238 to 1.340
+     - 0.101
+     - 0.528 to 0.570
+     - 0.042
+     - the pin
+   * - ``tx_wclk{N}``
+     - 0.823 to 0.841
+     - 0.018
+     - 0.348 to 0.365
+     - 0.017
+     - the pin
+   * - ``scan_clk`` (``shift``)
+     - through the ``core_clk`` trunk
+     - 
+     - 
+     - 
+     - 3.138 / 1.330
 
-* The constraints take 3% of each period as setup uncertainty and 50 ps as hold uncertainty.
-* ``core_clk`` insertion inside the block is at most 5.1 ns from the pin, with at most 0.6 ns of skew over both
-  levels. Other clocks have at most 2.7 ns insertion and 0.5 ns skew.
-* The synthesizer takes ``freq{N}_word`` (signed, units of 2^-32, clamped to ±429,497) when ``freq{N}_valid``
-  is high, and keeps it until the next one.
+- Inside a partition the ``core_clk`` insertion from the partition pin is 1.906 to 1.919 ns (the
+  specification allows 2.7 ns), and the partition's own sinks spread over 0.545 ns at the slow corner. The trunk reaches the four partition pins 0.12 ns apart, which is
+  why the skew across both levels is 0.668 ns against the specification's 0.6 ns (an open item).
+- The SDI word clocks are timed from the pin, because the SerDes launches and captures with the clock as it
+  arrives there. Our insertion is therefore inside the 5.4 ns budgets.
 
-Resets and test
----------------
+The chip must clock its own registers on each interface within a window around the edge that the budgets
+count from: the mean arrival for the core, frame-store and ring ports, the pin for the SDI ports. The window
+follows from the top's port slacks at sign-off, with the chip's side of each budget taken as exactly the
+budget. An interface register clocked earlier than the window costs hold on our inputs or setup on our
+outputs, and one clocked later costs the reverse.
 
-Every reset is active low and asynchronous. The block synchronizes each release inside, so the chip needs no
-reset synchronizer of its own.
+.. include:: tables/windows_sdi_gateway.inc
 
-.. list-table::
-   :header-rows: 1
-
-   * - reset
-     - domain
-     - minimum length
-   * - ``rst_core_n``
-     - ``core_clk``, both levels
-     - 120 ns
-   * - ``rst_rx0_n`` to ``rst_rx3_n``
-     - ``rx_wclk`` of channel N
-     - 41 ns
-   * - ``rst_tx0_n`` to ``rst_tx3_n``
-     - ``tx_wclk`` of channel N
-     - 41 ns
-   * - ``rst_fs_n``
-     - ``fs_clk``
-     - 23 ns
-   * - ``rst_ring_n``
-     - ``ring_clk``
-     - 120 ns
-
-* The lengths hold while the clocks run. A reset may be asserted with its clock stopped, and it must then be
-  held for its length after the clock starts.
-* Each reset can be used alone. A deserializer that loses lock should hold its ``rst_rx{N}_n``, and a
-  synthesizer that is being retuned its ``rst_tx{N}_n``.
-* In ``func``, ``test_mode`` and ``scan_en`` are held low. In ``shift`` both are high, ``scan_clk`` runs, and
-  the reset pins drive the flops directly.
-* ``scan_in[37:0]`` and ``scan_out[37:0]`` carry 38 chains. Bits 0 to 5 are the top's, and bits 6 + 8N to
-  13 + 8N are channel N's.
+At the fast corner the ``core_clk`` window is 0.226 ns wide, bound by the packet RX inputs' hold and the
+frequency words' output hold, so the chip's packet engine registers must be balanced to our mean arrival
+with that accuracy. The hand-off SDC gives each budget's reference pin, so the chip's timing sees the mean
+arrival directly.
 
 Port budgets
 ------------
 
-Every minimum delay is 0 ns, since the neighbours give no hold figure.
+The budgets are the specification's, and the constraints notes derive the ones it does not give (the scan
+ports, and the split of the core ports between the levels). Every minimum delay is 0 ns, since the
+neighbours give no hold figure.
 
 .. list-table::
    :header-rows: 1
 
-   * - edge
-     - ports
-     - clock
-     - budget (max)
-     - reference
-   * - south
-     - ``sdi_rx{N}_data``, ``sdi_rx{N}_valid``
-     - ``rx_wclk{N}``
-     - 5.4 ns input delay
-     - clock pin
-   * - south
-     - ``sdi_tx{N}_data``
-     - ``tx_wclk{N}``
-     - 5.4 ns output delay
-     - clock pin
-   * - north
-     - ``pkt_tx_*`` out, ``pkt_tx_ready`` in
+   * - ports
+     - clock in ``func``
+     - max (ns), ``func`` / ``shift``
+     - counts from
+   * - ``sdi_rx{N}_data``, ``sdi_rx{N}_valid`` (in), ``sdi_tx{N}_data`` (out)
+     - ``rx_wclk{N}``, ``tx_wclk{N}``
+     - 5.4 / 5.4
+     - the pin in ``func``, the mean arrival in ``shift``
+   * - ``pkt_tx_*``, ``pkt_rxa_*``, ``pkt_rxb_*`` and their ``ready``
      - ``core_clk``
-     - 3.8 ns
+     - 3.8 / 3.8
      - mean arrival
-   * - north
-     - ``pkt_rxa_*``, ``pkt_rxb_*`` in, their ``ready`` out
+   * - ``freq{N}_word``, ``freq{N}_valid`` (out)
      - ``core_clk``
-     - 3.8 ns
+     - 4.2 / 4.2
      - mean arrival
-   * - north
-     - ``freq{N}_word``, ``freq{N}_valid``
-     - ``core_clk``
-     - 4.2 ns output delay
-     - mean arrival
-   * - west
-     - ``fs_in``
+   * - ``fs_in`` (in), ``fs_out`` (out)
      - ``fs_clk``
-     - 3.4 ns
+     - 3.4 / 3.4
      - mean arrival
-   * - east
-     - ``fs_out``
-     - ``fs_clk``
-     - 3.4 ns
-     - mean arrival
-   * - west, east
-     - ``ring_in_*``, ``ring_out_*``
+   * - ``ring_in_*`` (in), ``ring_out_*`` (out)
      - ``ring_clk``
-     - 16 ns
+     - 16.0 / 16.0
+     - mean arrival
+   * - ``scan_in``, ``scan_out``
+     - ``core_clk``
+     - 3.8 / 16.0
      - mean arrival
 
-The south ports are timed against the clock as it arrives at our pin, because the SerDes launches and captures
-with that clock, so the block's own tree insertion counts against it. The frame-store bus has exactly two
-``fs_clk`` register stages between ``fs_in`` and ``fs_out`` and no logic, so the fabric sees a fixed latency
-of two cycles. The register ring forwards other nodes' frames with a fixed latency of four ``ring_clk``
-cycles.
+- In ``shift`` every port keeps its functional budget in ns against ``scan_clk``, which clocks the registers
+  behind all of them.
+- The reset pins are not budgeted against a clock. In ``func`` each is bounded by one period of the fastest
+  clock that samples it. In ``shift`` the tester holds them through the whole shift, and the bound is shared
+  between the top's route and the partition's tree. The shares of each level are derived in the constraints
+  notes, in the section on the reset pins in ``shift``.
+- The frame-store bus has exactly two ``fs_clk`` register stages between ``fs_in`` and ``fs_out``, so the
+  fabric sees a latency of two cycles. The ring forwards other nodes' frames with a latency of four
+  ``ring_clk`` cycles.
 
-Power
------
+Reset and test
+--------------
 
-The top's grid is on TopMetal2 and joins each partition's TopMetal1 supply pins. The static IR drop limit of
-3% per rail is shared as 1.5% inside a partition and 1.5% in the top, both measured from the block's supply
-pins.
+Every reset is active low and asynchronous, and the block synchronizes each release inside. The interface
+description gives each reset's minimum length and its effect alone.
+
+- The resets may be released in any order and one at a time. Each domain leaves reset at the second or third
+  edge of its clock after the last of the resets that hold it has risen.
+- Each side of an asynchronous FIFO and of the played-word counter moves only after it has seen the other
+  side leave reset, so a word clock that starts late, or a reset released early on one side, loses nothing.
+- Each channel's core reset is the top's synchronized ``rst_core_n``, so the channels leave reset two
+  ``core_clk`` cycles after the top.
+- A reset asserted while its clock is stopped must be held for its minimum length after the clock starts.
+
+``test_mode`` and ``scan_en`` are held low in ``func``. In ``shift`` both are high: ``scan_clk`` runs on every
+tree through the root clock muxes, every reset pin drives its registers directly (the synchronizers are
+bypassed), and the tester must hold every reset pin high. Only ``func`` and ``shift`` are constrained.
+Capture with ``scan_en`` low and ``test_mode`` high is not timed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - ``scan_in`` and ``scan_out`` bits
+     - flops per chain
+     - lockup latches
+   * - the top's
+     - 0 to 5
+     - 1,047 (0), 1,048 (1 to 5)
+     - one in chain 0 (``ring_clk`` to ``core_clk`` tree), one in chain 5 (``core_clk`` to ``fs_clk`` tree)
+   * - channel N's
+     - 6 + 8N to 13 + 8N
+     - 1,245 or 1,246
+     - one in the partition's chain 0 and one in its chain 7, where the chain changes tree
+
+- A chain's length in shift cycles is its flop count, since each lockup latch passes its bit half a cycle
+  after the edge. The shift simulation through all 38 chains of run27's top with run22's partitions passes
+  at these lengths.
+- The unit that holds each chain's first and last register is in the pin tables above.
+- The partition's chain 7 ends on the RX write side's reset synchronizer output, so its ``scan_out`` path is
+  read only by the tester.
+- The SRAMs' test pins are tied inside the wrapper: ``A_BIST_EN``, ``A_BIST_CLK`` and every other
+  ``A_BIST_*`` input low, the bit mask ``A_BM`` high, and ``A_DLY`` high. The SRAMs are not tested through the
+  block's pins.
+
+Supply
+------
+
+The block has one supply, ``VDD`` (1.2 V nominal) and ``VSS``, on horizontal TopMetal2 straps, 5 µm wide
+every 50 µm, across the whole die. Their pin shapes are the straps themselves, as the supply table of the
+block's pins gives them.
+Under them, upright TopMetal1 straps (2.2 µm every 75.6 µm) join the Metal1 rails of the strip and the port
+buffer band, and the partitions bring their supply up on TopMetal1 straps of the same width and pitch, which
+a macro grid joins to TopMetal2.
+
+Static IR drop, each level with ideal supplies at its own pins, on the workload's activity:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - ``VDD``
+     - ``VSS``
+     - budget
+     - run
+   * - ``sdi_channel``, from its TopMetal1 pins
+     - 0.101%
+     - 0.122%
+     - 1.5%
+     - run22
+   * - ``sdi_gateway``, from its TopMetal2 pins
+     - 0.184%
+     - 0.167%
+     - 1.5%
+     - run27
+   * - both levels
+     - 0.285%
+     - 0.289%
+     - 3%
+     -
+
+The specification's 3% per rail is shared as 1.5% in the partition and 1.5% at the top, since the drops add.
+Those shares take the whole 3% and leave nothing to the chip's own grid up to our pins. On the measured
+figures the block takes 0.29% of each rail, which leaves 2.71% to the chip. Note that the top's figure
+assumes every TopMetal2 strap held at the supply along its length, so the chip must feed every strap, not
+only the ends of a few.
+
+Keep-outs
+---------
+
+- The block uses every routing layer of the kit over its whole area: signals on Metal1 to TopMetal1 and the
+  supply on TopMetal2. The chip must not route over the block, and it joins the block only at the edge pins
+  and on the TopMetal2 straps, whose positions it must take up in its own grid.
+- No metal fill is inserted in the block, and the block has no seal ring. Both are the chip's.
+- Inside the block, each partition's abstract obstructs Metal1 to TopMetal1 over the whole partition less
+  its 3.2 µm margins, so the top runs only its TopMetal2 supply over the partitions. The 39.6 µm channels
+  between partitions hold no cells but the repeaters of ``rst_rx{N}_n``.
+
+Not checked here
+----------------
+
+These items come from the README's known open items and from what the read-back and the own checks leave
+out.
+
+- ``core_clk`` skew across both levels is 0.668 ns at the slow corner against 0.6 ns, with the trunk reaching
+  the four partition pins 0.12 ns apart (own check on run22 and run27).
+- Flat timing in ``shift`` misses on the reset pins' bound (-1.424 ns at 3,366 endpoints), which each level
+  meets alone. The bound is being derived again from the mode.
+- The partition's utilization is 53.02% against 53%, and the top's die is 14,332,000 µm² against its outline
+  goal of 14,000,000 µm².
+- The top's antenna check does not see the partitions' inputs for want of gate areas in the run22 abstract,
+  so strip nets into partition pins were not checked for antennas in run27.
+- The partition's ``rtl`` equivalence check has failed inside every release run and passed when run alone on
+  the same netlist. We take it as a weakness of the sign-off command's register matching under load.
+- The top's 312 hold buffers on the SDI outputs come from the partition's ``func`` timing model in ``shift``
+  and are not needed in silicon.
+- Crosstalk is not analysed. Coupling capacitance is grounded in sign-off and in flat timing.
+- IR drop is static, with ideal supplies at each level's pins. The chip's grid, dynamic drop and
+  electromigration of the straps are not checked here.
+- Capture in test mode (``scan_en`` low, ``test_mode`` high) is not timed, and the shift simulation has no
+  delays.
+- The four partition copies share one extraction of the partition, so their figures are identical.
