@@ -67,9 +67,12 @@ set_output_delay {*}$scan_outside -max 4.35 [get_ports {sdi_tx_data[*]}]
 set_output_delay {*}$scan_outside -min 0.0 [get_ports {sdi_tx_data[*]}]
 
 # RESETS
-# In test mode the reset pins drive every register directly. The bound keeps
-# that net within one core_clk cycle, and hold has no meaning for a pin that
-# the tester holds through the whole shift.
+# In test mode the reset pins drive every register directly, and the tester
+# changes them only against scan_clk. Our share of the block's 24 ns is 16 ns
+# from our pin, and it holds the setup uncertainty, which a path delay does
+# not take, so the bound is 14.8 ns. The timer takes the recovery time out
+# itself. The top's route to our pin has the other 8 ns. Hold has no meaning
+# for a pin that the tester holds through the whole shift.
 set reset_ports [get_ports {rst_core_n rst_rx_n rst_tx_n}]
-set_max_delay -ignore_clock_latency 8.695 -from $reset_ports
+set_max_delay -ignore_clock_latency 14.8 -from $reset_ports
 set_false_path -hold -from $reset_ports

@@ -87,10 +87,16 @@ foreach n {0 1 2 3} {
 }
 
 # RESETS
-# In test mode the reset pins drive every register directly. The bound keeps
-# each net within one core_clk period, and hold has no meaning for a pin that
-# the tester holds through the whole shift.
+# In test mode the reset pins drive every register directly, and the tester
+# changes them only against scan_clk. As at the scan ports, the tester has
+# 16 ns outside our pins and the block 24 ns from them, less the setup
+# uncertainty, which a path delay does not take. Our own registers have all
+# of it. A path into a partition ends on its timing view, or in a flat run on
+# its registers, so it is held to the block's share as a whole: 8 ns of it is
+# our route to the partition pin and 16 ns the partition's own, which its
+# shift constraints bound. Hold has no meaning for a pin that the tester holds
+# through the whole shift.
 set reset_ports [get_ports {rst_core_n rst_rx*_n rst_tx*_n rst_fs_n rst_ring_n}]
 set_input_delay -clock scan_clk 0.0 $reset_ports
-set_max_delay -ignore_clock_latency 8.695 -from $reset_ports
+set_max_delay -ignore_clock_latency 22.8 -from $reset_ports
 set_false_path -hold -from $reset_ports

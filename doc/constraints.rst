@@ -144,13 +144,82 @@ registers, where ``scan_clk`` arrives through the word clock trees.
 The scan ports run to the chip's test pins, and we give each side half of the
 ``scan_clk`` period.
 
+Reset pins in shift
+-------------------
+
+In test mode ``reset_sync`` passes each reset pin straight to the registers
+behind it, and every tree runs on ``scan_clk``. The tester changes the reset
+pins only against ``scan_clk``, so their bound in shift comes from its 40 ns
+period. No test mode needs them within one ``core_clk`` period, because
+``test_mode`` selects ``scan_clk`` at every tree root, during shift and
+between scan loads alike, and ``core_clk`` then clocks nothing.
+
+We split the period as at the scan ports:
+
+- The tester and the chip's wiring have 16 ns outside the block's reset pins,
+  as outside its scan pins.
+- The block has the other 24 ns, from its pin to the recovery check of every
+  register that the pin reaches, counted without clock latency.
+- Of those 24 ns, the top's route from its pin to a partition pin has 8 ns and
+  the partition's tree from its own pin 16 ns. The setup uncertainty (1.2 ns)
+  and the registers' recovery time are inside the partition's share.
+- The top's own registers lie wholly in the top and have the whole 24 ns, with
+  the uncertainty inside.
+
+A path delay takes no clock uncertainty, so each ``set_max_delay`` is its share
+less 1.2 ns. The timer takes the recovery time out by itself.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - path
+     - share (ns)
+     - ``set_max_delay`` (ns)
+   * - partition
+     - own reset pin to its registers
+     - 16
+     - 14.8
+   * - top
+     - block pin to the top's registers
+     - 24
+     - 22.8
+   * - top
+     - block pin to a partition pin
+     - 8
+     - none of its own (see below)
+   * - both
+     - block pin through a partition pin to its registers
+     - 24
+     - 22.8, from the top's SDC
+
+Each level's shift SDC carries its own bound only. At the top, a path from a
+reset pin into a partition ends on the partition's timing view, and in the
+flat check on the partition's registers, so both hold the two levels together
+to the block's 22.8 ns. Note that ``write_timing_model`` writes the partition's
+measured reset timing into the view, not its bound: shift views of run22
+written with a bound of 8.695 ns and of 14 ns were the same file. The top's
+8 ns to the partition pin is therefore checked by no tool alone. It is the
+share that the top may plan for, and it is safe as long as the partition stays
+within its 16 ns and the top is timed again with each new view.
+
+The first shift constraints bounded the reset pins by one ``core_clk`` period
+at each level, the functional bound. Each level met it alone, but across both
+levels the routed partition of run22 under the top of run27 missed it by
+1.424 ns at 3,366 endpoints in flat timing. The worst path there took 3.44 ns
+to the top's last buffer ahead of the partition pin and 6.32 ns from it to a
+partition register. In the partition's own sign-off its tree takes 6.42 ns
+from the pin. Both fit their shares with room, so the layouts stay as they
+are.
+
 Exceptions
 ----------
 
 - Resets. ``rst_core_n``, ``rst_rx_n`` and ``rst_tx_n`` assert asynchronously
   into the reset synchronizers, and in test mode they drive every register
-  directly. Each is bounded by ``set_max_delay -ignore_clock_latency`` at one
-  ``core_clk`` period, with ``set_false_path -hold``.
+  directly. Each is bounded by ``set_max_delay -ignore_clock_latency``, at one
+  ``core_clk`` period in func and at 14.8 ns in shift (see above), with
+  ``set_false_path -hold``.
 - Crossings. In func every path between ``core_clk`` and a word clock passes a
   Gray pointer, a synchronized level or a reset synchronizer. Each direction of
   each pair is bounded at 8.695 ns, the shorter period, so that a Gray count
@@ -165,6 +234,12 @@ giving both the core port budget. ``core_clk`` then also reaches the word
 clock trees through their root muxes, and every scan input is timed, so one
 run of timing repair covers the functional paths and the shift-mode hold paths
 between trees. Sign-off holds each mode by case analysis instead.
+
+The reset pins keep the functional bound of one ``core_clk`` period in the
+flow. With ``test_mode`` free it also covers the reset bypass into every
+register, more tightly than the shift bound needs. It drives no repair, since
+each level's sign-off of run22 and run27 met it with 1.9 ns or more on every
+reset path, so the flow SDCs of both levels keep it.
 
 After the clock tree is built the flow reads the SDC again with
 ``clock_tree_built`` set, so that the budgets take their reference pins.
@@ -335,7 +410,8 @@ Exceptions
   ``set_max_delay -ignore_clock_latency`` at one period of the fastest clock
   that samples it (8.695 ns for ``rst_core_n``, ``rst_rx{N}_n`` and
   ``rst_tx{N}_n``, 7.518 ns for ``rst_fs_n``, 40 ns for ``rst_ring_n``, and
-  8.695 ns for all of them in shift), and its hold check is dropped. This
+  22.8 ns for all of them in shift, derived with the partition's bound in
+  the channel partition's notes), and its hold check is dropped. This
   covers ``rst_rx{N}_n`` into its ``core_clk`` synchronizer, which flushes the
   deskew of a link in rx reset.
 - Ring node. Register accesses cross between ``ring_clk`` and ``core_clk`` by
