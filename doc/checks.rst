@@ -363,10 +363,75 @@ partition abstracts. Each case must end with the expected exit code and line:
      - the top's database given as the partition's
      - 2
      - ``holds sdi_gateway, not sdi_channel``
+   * - ``handoff_sdc_check_moved``
+     - generated SDC with its reference pin moved to the first of three registers
+     - 1
+     - ``func slow 3.6647 3.5451 0.1032 -0.0164 3 119.6 FAIL``
+   * - ``handoff_sdc_check_missing``
+     - generated SDC missing
+     - 2
+     - ``no generated SDC``
+   * - ``handoff_sdc_other_helper``
+     - constraints that also call ``mean_clock_arrival``
+     - 2
+     - ``line not written out``
 
 The same inputs with a one-buffer tree, two hold buffers among forty registers (with and without parasitics)
 and partitions 39.6 um apart pass (``flat_timing_shallow``, ``clock_skew_shallow``, ``hold_classes_few``,
 ``hold_classes_spef``, ``utilization_near``). The hold buffer cases also show the port and local classes.
+The hand-off cases use a top of three registers one, two and three buffers down its clock tree, whose
+generated SDC takes the middle one as its reference pin (``handoff_sdc_generate``) and reads back with every
+slack unchanged (``handoff_sdc_check_same``).
+
+Hand-off SDC read-back
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff-sdc-check`` (``scripts/handoff_sdc_check.sh`` and ``.tcl``) times the routed top with each
+hand-off SDC and with the constraints that it was generated from, mode by mode at the slow and fast
+corners, each in an OpenROAD session of its own as ``signoff`` times the top. It compares the worst setup and
+hold slack and the setup and hold slack of every port, and fails on any figure that moves by more than 5 ps
+or is missing from either side. On the run27 top, with the partition views of run22, the largest difference
+was 0.3 ps (``build/own_checks/handoff_sdc``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - setup (ns)
+     - hold (ns)
+     - ports
+     - largest difference (ps)
+   * - ``func``
+     - slow
+     - 0.9455
+     - 0.2815 and 0.2813
+     - 879
+     - 0.3
+   * - ``func``
+     - fast
+     - 3.2610
+     - 0.0553 and 0.0552
+     - 879
+     - 0.2
+   * - ``shift``
+     - slow
+     - 16.0554
+     - 0.0771 and 0.0773
+     - 879
+     - 0.3
+   * - ``shift``
+     - fast
+     - 17.7365
+     - 0.0103 and 0.0102
+     - 879
+     - 0.1
+
+The generator loads all three corners and the constraints read at one corner, so their reference pins can
+differ. For ``core_clk``, ``ring_clk`` and ``scan_clk`` the chosen register lies within 0.3 ps of the mean at
+every corner. The ``fs_clk`` registers sit in two groups a third of the block apart, with none near their
+mean, and both sessions chose the same register, 120.5 ps from the mean at slow, 64.9 ps at typical and
+35.1 ps at fast. The shift figures are those of the shift constraints with the reset bound of 22.8 ns.
 
 Sign-off run
 ------------

@@ -42,7 +42,7 @@ clean checkout with the installed tools. Not every view exists yet, because neit
    * - ``sdi_gateway``
      - SDC for ``func`` and for ``shift``
      - the block's clocks, port budgets and exceptions in each mode
-     - written
+     - generated from the constraints on the routed top
    * - ``sdi_gateway``
      - GDS
      - the block, with the partitions placed
@@ -63,6 +63,17 @@ are read with the ``func`` constraints less ``set_driving_cell``, which the timi
 into every arc. Until the partition is routed its timing model rests on ideal clocks and placement
 parasitics, so every figure that uses it is an estimate. A synthesized top netlist is written for the early
 sign-off run only and is not a hand-off view.
+
+The top's SDCs are generated from the constraints by ``make handoff-sdc`` (``flow/lib/handoff_sdc.tcl``), on
+the routed top and the parasitics of its sign-off run. The constraints count the port budgets from the mean
+clock arrival through a helper of the sign-off command (``at_mean_arrival``), which chip integration does not
+have. The generator loads the slow, typical and fast corners at once, lets the helper choose for each clock
+the register whose clock pin lies nearest the mean at all three, and writes that choice out as ``-clock CLOCK
+-reference_pin PIN``, with the mean at each corner in a comment. A budget written as one number would hold
+at one corner only, since the arrivals at the fast corner are under half those at the slow one. The
+reference pins are register clock pins of that layout, so the SDCs serve only with its netlist. ``make
+handoff-sdc-check`` times both SDCs against the constraints at the slow and fast corners and fails on any
+slack that moves by more than 5 ps.
 
 Clocks
 ------
@@ -141,7 +152,8 @@ reset synchronizer of its own.
 * Each reset can be used alone. A deserializer that loses lock should hold its ``rst_rx{N}_n``, and a
   synthesizer that is being retuned its ``rst_tx{N}_n``.
 * In ``func``, ``test_mode`` and ``scan_en`` are held low. In ``shift`` both are high, ``scan_clk`` runs, and
-  the reset pins drive the flops directly.
+  the reset pins drive the flops directly. A reset pin then has the scan ports' budget: it must reach our pin
+  within 16 ns of the ``scan_clk`` edge at the block's registers, which leaves the block 24 ns.
 * ``scan_in[37:0]`` and ``scan_out[37:0]`` carry 38 chains. Bits 0 to 5 are the top's, and bits 6 + 8N to
   13 + 8N are channel N's.
 

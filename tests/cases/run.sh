@@ -95,5 +95,34 @@ expect utilization_far 1 'channel u_channel0 u_channel1 +60\.00 um .*MISS$' \
 expect utilization_wrong_level 2 'holds sdi_gateway, not sdi_channel' \
   env LEVELS=sdi_channel PARTITION_DB=$out/top_60.odb "$root/scripts/utilization.sh" $out/use_wrong
 
+# HAND-OFF SDC
+# A top whose registers sit one, two and three buffers down its clock tree.
+# The SDC generated from its constraints must time as they do, and the same
+# SDC with its reference pin moved to the first register must not. A use of
+# the helper that the generator can't write out stops it.
+handoff=$cases/handoff_sdc
+build handoff_spef env NETLISTS=$handoff/top.v MODULE=sdi_gateway SPEF=$out/handoff.spef \
+  sta -no_splash -exit "$levels/toy_spef.tcl"
+handoff_env() {
+  env NETLIST=$handoff/top.v TOP=sdi_gateway CORNERS="slow typ fast" PROJECT_DIR=$root THREADS=1 \
+    LIBS_SLOW=$kit/sg13g2_stdcell_slow_1p08V_125C.lib LIBS_TYP=$kit/sg13g2_stdcell_typ_1p20V_25C.lib \
+    LIBS_FAST=$kit/sg13g2_stdcell_fast_1p32V_m40C.lib \
+    SPEF_SLOW=$out/handoff.spef SPEF_TYP=$out/handoff.spef SPEF_FAST=$out/handoff.spef "$@"
+}
+mkdir -p $out/handoff_good $out/handoff_moved
+expect handoff_sdc_generate 0 '^handoff_sdc: .* with 1 budgets' handoff_env SDC=$handoff/sdi_gateway.func.sdc \
+  OUT=$out/handoff_good/sdi_gateway.func.sdc sta -no_splash -exit "$root/flow/lib/handoff_sdc.tcl"
+sed -E 's/-reference_pin \[get_pins \{[^}]*\}\]/-reference_pin [get_pins {first\/CLK}]/' \
+  $out/handoff_good/sdi_gateway.func.sdc > $out/handoff_moved/sdi_gateway.func.sdc
+expect handoff_sdc_check_same 0 '^PASS handoff_sdc_check' handoff_env SDC_DIR=$handoff HANDOFF_DIR=$out/handoff_good \
+  MODES=func "$root/scripts/handoff_sdc_check.sh" $out/handoff_check_same
+expect handoff_sdc_check_moved 1 '^func +slow .*FAIL$' handoff_env SDC_DIR=$handoff HANDOFF_DIR=$out/handoff_moved \
+  MODES=func "$root/scripts/handoff_sdc_check.sh" $out/handoff_check_moved
+expect handoff_sdc_check_missing 2 'no generated SDC' handoff_env SDC_DIR=$handoff HANDOFF_DIR=$out/handoff_none \
+  MODES=func "$root/scripts/handoff_sdc_check.sh" $out/handoff_check_missing
+sed '/at_mean_arrival/a set core_mean [mean_clock_arrival core_clk slow]' $handoff/sdi_gateway.func.sdc > $out/handoff_other.sdc
+expect handoff_sdc_other_helper 2 'line not written out' handoff_env SDC=$out/handoff_other.sdc \
+  OUT=$out/handoff_other_out.sdc sta -no_splash -exit "$root/flow/lib/handoff_sdc.tcl"
+
 echo "own-check-tests: $passed passed, $failed failed"
 [ $failed -eq 0 ]
