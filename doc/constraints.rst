@@ -197,8 +197,8 @@ Each level's shift SDC carries its own bound only. At the top, a path from a
 reset pin into a partition ends on the partition's timing view, and in the
 flat check on the partition's registers, so both hold the two levels together
 to the block's 22.8 ns. Note that ``write_timing_model`` writes the partition's
-measured reset timing into the view, not its bound: shift views of run22
-written with a bound of 8.695 ns and of 14 ns were the same file. The top's
+measured reset timing into the view, not its bound: slow-corner shift views of
+run22 written with a bound of 8.695 ns and of 14 ns were the same file. The top's
 8 ns to the partition pin is therefore checked by no tool alone. It is the
 share that the top may plan for, and it is safe as long as the partition stays
 within its 16 ns and the top is timed again with each new view.
@@ -210,7 +210,28 @@ levels the routed partition of run22 under the top of run27 missed it by
 to the top's last buffer ahead of the partition pin and 6.32 ns from it to a
 partition register. In the partition's own sign-off its tree takes 6.42 ns
 from the pin. Both fit their shares with room, so the layouts stay as they
-are.
+are. Flat timing of the same layouts in shift, with the first bound and with
+the shares:
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset bound at the top
+     - setup at slow (ns)
+     - failing endpoints
+     - setup at fast (ns)
+   * - 8.695 ns
+     - -1.424
+     - 3,366
+     - +4.981
+   * - 22.8 ns
+     - +12.681
+     - 0
+     - +17.736
+
+Hold in shift is unchanged (+0.242 ns at slow, +0.031 ns at fast), since the
+reset pins have no hold check. At slow the worst path is still the reset path
+above (build/own_checks/flat_timing/shift.slow.rpt).
 
 Exceptions
 ----------

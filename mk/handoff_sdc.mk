@@ -2,13 +2,15 @@
 # The top's func and shift SDCs for chip integration, generated from the
 # constraints on the routed top, with each mean arrival budget written out as
 # its clock and reference pin. They read the layout and parasitics that
-# sign-off wrote, whose names match, and every hand-off corner at once.
+# sign-off wrote, whose names match, and every hand-off corner at once. Their
+# logs stay out of the hand-off folder.
 HANDOFF ?= build/handoff
 HANDOFF_SDC_LAYOUT ?= build/signoff/sdi_gateway
 HANDOFF_SDC_THREADS ?= 2
 HANDOFF_SDC_DB = $(HANDOFF_SDC_LAYOUT)/layout/final.odb
 HANDOFF_SDC_SPEF = $(addprefix $(HANDOFF_SDC_LAYOUT)/parasitics/,slow_1p08V_125C.spef typ_1p20V_25C.spef fast_1p32V_m40C.spef)
 HANDOFF_SDC_CHECK ?= build/own_checks/handoff_sdc
+HANDOFF_SDC_LOGS ?= build/handoff_sdc
 
 # The partition's view for a mode and corner; make passes $mode and $corner
 # to the shell.
@@ -22,16 +24,16 @@ handoff_libs = $(handoff_kit)/sg13g2_stdcell_$(1).lib build/sdi_channel/lib/RM_I
 handoff-sdc: $(HANDOFF)/sdi_gateway.func.sdc $(HANDOFF)/sdi_gateway.shift.sdc
 
 $(HANDOFF)/sdi_gateway.%.sdc: constraints/sdi_gateway.%.sdc flow/lib/handoff_sdc.tcl $(HANDOFF_SDC_DB) $(HANDOFF_SDC_SPEF)
-	@mkdir -p $(HANDOFF)
+	@mkdir -p $(HANDOFF) $(HANDOFF_SDC_LOGS)
 	mode=$*; \
 	LIBS_SLOW="$(call handoff_libs,slow_1p08V_125C,slow_1p08V_125C) $$(corner=slow; echo $(HANDOFF_VIEW))" \
 	LIBS_TYP="$(call handoff_libs,typ_1p20V_25C,typ_1p20V_25C) $$(corner=typ; echo $(HANDOFF_VIEW))" \
 	LIBS_FAST="$(call handoff_libs,fast_1p32V_m40C,fast_1p32V_m55C) $$(corner=fast; echo $(HANDOFF_VIEW))" \
 	SPEF_SLOW=$(word 1,$(HANDOFF_SDC_SPEF)) SPEF_TYP=$(word 2,$(HANDOFF_SDC_SPEF)) SPEF_FAST=$(word 3,$(HANDOFF_SDC_SPEF)) \
 	CORNERS="slow typ fast" DB=$(HANDOFF_SDC_DB) SDC=constraints/sdi_gateway.$*.sdc OUT=$@ PROJECT_DIR=$(CURDIR) \
-	openroad -no_splash -no_init -threads $(HANDOFF_SDC_THREADS) -exit flow/lib/handoff_sdc.tcl > $(HANDOFF)/sdi_gateway.$*.sdc.log 2>&1 \
-	|| { tail -n 20 $(HANDOFF)/sdi_gateway.$*.sdc.log; exit 1; }
-	grep '^handoff_sdc:' $(HANDOFF)/sdi_gateway.$*.sdc.log
+	openroad -no_splash -no_init -threads $(HANDOFF_SDC_THREADS) -exit flow/lib/handoff_sdc.tcl > $(HANDOFF_SDC_LOGS)/sdi_gateway.$*.log 2>&1 \
+	|| { tail -n 20 $(HANDOFF_SDC_LOGS)/sdi_gateway.$*.log; exit 1; }
+	grep '^handoff_sdc:' $(HANDOFF_SDC_LOGS)/sdi_gateway.$*.log
 
 # READ-BACK
 # Each generated SDC against the constraints, mode by mode at the slow and
