@@ -100,6 +100,17 @@ the pins. This is the partition's pin map:
 
 .. include:: tables/pins_sdi_channel.inc
 
+The top's SDCs are generated from the constraints by ``make handoff-sdc`` (``flow/lib/handoff_sdc.tcl``), on
+the routed top and the parasitics of its sign-off run. The constraints count the port budgets from the mean
+clock arrival through a helper of the sign-off command (``at_mean_arrival``), which chip integration does not
+have. The generator loads the slow, typical and fast corners at once, lets the helper choose for each clock
+the register whose clock pin lies nearest the mean at all three, and writes that choice out as ``-clock CLOCK
+-reference_pin PIN``, with the mean at each corner in a comment. A budget written as one number would hold
+at one corner only, since the arrivals at the fast corner are under half those at the slow one. The
+reference pins are register clock pins of that layout, so the SDCs serve only with its netlist. ``make
+handoff-sdc-check`` times both SDCs against the constraints at the slow and fast corners and fails on any
+slack that moves by more than 5 ps.
+
 Clocks
 ------
 
