@@ -156,36 +156,53 @@ $(STAMPS)/final.done: $(STAMPS)/final.hash | $(STAMPS)/route.done
 synth floorplan gplace place cts hold grt route final: %: $(STAMPS)/%.done
 
 # HAND-OFF VIEWS
-# The abstract and one timing view a corner, from the final layout once it
-# exists and from the placed one before. The stage hash covers the database
-# itself, so the views follow every rebuild of it. Each corner runs in a
-# session of its own, and the views SDC leaves out set_driving_cell, which the
-# timing model would otherwise count into every arc. Files are written aside
-# and moved in place, the LEF last, since the top takes the views as soon as
-# the LEF exists.
+# The abstract and a timing view for each mode and corner, from the final
+# layout once it exists and from the placed one before. The stage hash covers
+# the database itself, so the views follow every rebuild of it. Each view is
+# written in a session of its own, from its mode's SDC less set_driving_cell,
+# which the timing model would otherwise count into every arc. In shift the
+# word clock trees take scan_clk from the core_clk pin, so that mode needs a
+# view of its own, whose registers are clocked through the tree from that pin.
+# The abstract carries each input's gate area, which write_abstract_lef
+# leaves out and the top's antenna repair needs. Files are written aside and
+# moved in place, the LEF last, since the top takes the views as soon as the
+# LEF exists. The func views keep the names that the top reads by default.
 VIEWS := $(BUILD)/views
 VIEWS_FROM ?= $(if $(wildcard $(STAMPS)/final.done),final,place)
 VIEWS_DB = $(if $(filter final,$(VIEWS_FROM)),$(BUILD)/final/$(DESIGN).odb,$(RESULTS)/3_place.odb)
+VIEW_MODES := func shift
+VIEW_CORNERS := fast typ slow
+view_name = $(DESIGN)_$(if $(filter func,$(1)),,$(1)_)$(2)
+VIEW_LIBS = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(call view_name,$(mode),$(corner)).lib))
 
 $(STAMPS)/views.hash: $(STAMPS)/$(VIEWS_FROM).done FORCE
-	$(call stage_hash,,$(VIEWS_DB) flow/lib/views.tcl flow/lib/parasitics.tcl constraints/$(DESIGN).func.sdc,END)
+	$(call stage_hash,,$(VIEWS_DB) flow/lib/views.tcl flow/lib/abstract_antenna.py flow/lib/parasitics.tcl \
+	  $(foreach mode,$(VIEW_MODES),constraints/$(DESIGN).$(mode).sdc),END)
 
 $(STAMPS)/views.done: $(STAMPS)/views.hash
 	@rm -rf $(VIEWS).new
 	@mkdir -p $(VIEWS).new $(VIEWS)
-	sed '/^set_driving_cell/d' constraints/$(DESIGN).func.sdc > $(VIEWS).new/$(DESIGN).views.sdc
-	for corner in fast typ slow; do \
-	  DESIGN=$(DESIGN) DB=$(VIEWS_DB) CORNER=$$corner OUT=$(VIEWS).new ROUTED=$(if $(filter final,$(VIEWS_FROM)),1,0) \
-	  PROJECT_DIR=$(CURDIR) RCX_RULES=$(FLOW_HOME)/platforms/$(PLATFORM)/rcx_patterns.rules \
-	  SDC=$(VIEWS).new/$(DESIGN).views.sdc MACROS="$(SRAM)" MACRO_LIBS=$(BUILD)/lib \
-	  LEF=$$(test $$corner = slow && echo $(VIEWS).new/$(DESIGN).lef) \
-	  $(OPENROAD) flow/lib/views.tcl > $(VIEWS).new/$$corner.log 2>&1 || { tail -n 20 $(VIEWS).new/$$corner.log; exit 1; }; \
+	for mode in $(VIEW_MODES); do \
+	  sed '/^set_driving_cell/d' constraints/$(DESIGN).$$mode.sdc > $(VIEWS).new/$(DESIGN).$$mode.sdc; \
 	done
-	for file in $(DESIGN).views.sdc $(DESIGN)_fast.lib $(DESIGN)_typ.lib $(DESIGN)_slow.lib $(DESIGN).lef; do \
+	for corner in $(VIEW_CORNERS); do for mode in $(VIEW_MODES); do \
+	  view=$(DESIGN)_$$(test $$mode = func || echo $${mode}_)$$corner; \
+	  DESIGN=$(DESIGN) DB=$(VIEWS_DB) CORNER=$$corner VIEW=$$view OUT=$(VIEWS).new ROUTED=$(if $(filter final,$(VIEWS_FROM)),1,0) \
+	  PROJECT_DIR=$(CURDIR) RCX_RULES=$(FLOW_HOME)/platforms/$(PLATFORM)/rcx_patterns.rules \
+	  SDC=$(VIEWS).new/$(DESIGN).$$mode.sdc MACROS="$(SRAM)" MACRO_LIBS=$(BUILD)/lib \
+	  LEF=$$(test $$corner$$mode = slowfunc && echo $(VIEWS).new/$(DESIGN).lef) \
+	  $(OPENROAD) flow/lib/views.tcl > $(VIEWS).new/$$view.log 2>&1 || { tail -n 20 $(VIEWS).new/$$view.log; exit 1; }; \
+	done; done
+	DB=$(VIEWS_DB) LEF=$(VIEWS).new/$(DESIGN).lef $(OPENROAD) -python flow/lib/abstract_antenna.py > $(VIEWS).new/abstract_antenna.log 2>&1 \
+	  || { tail -n 20 $(VIEWS).new/abstract_antenna.log; exit 1; }
+	grep '^abstract antenna:' $(VIEWS).new/abstract_antenna.log
+	rm -f $(VIEWS)/*.spef $(VIEWS)/$(DESIGN).views.sdc
+	for file in $(foreach mode,$(VIEW_MODES),$(DESIGN).$(mode).sdc) $(VIEW_LIBS) $(DESIGN).v; do \
 	  mv -f $(VIEWS).new/$$file $(VIEWS)/$$file; \
 	done
+	for file in $(VIEWS).new/*.spef; do if test -e $$file; then mv -f $$file $(VIEWS)/; fi; done
+	mv -f $(VIEWS).new/$(DESIGN).lef $(VIEWS)/$(DESIGN).lef
 	mv -f $(VIEWS).new/*.log $(VIEWS)/
-	rm -f $(VIEWS).new/*.spef
 	rmdir $(VIEWS).new
 	echo $(VIEWS_FROM) > $(VIEWS)/source.txt
 	touch $@

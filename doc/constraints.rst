@@ -172,13 +172,14 @@ After the clock tree is built the flow reads the SDC again with
 The timing views
 ----------------
 
-The partition's Liberty views for the top are written from the func SDC with
-its ``set_driving_cell`` line removed (``build/sdi_channel/views/sdi_channel.views.sdc``).
-``write_timing_model`` would otherwise count the driving cell's delay into
-every arc from an input, and the top already times its own driver. The scan
-arcs come out as well, because the scan flop's arcs carry no condition on
-``scan_en``. Each corner's view is written in a session with only that corner
-loaded, since with several corners every view gets the slow clock-to-output.
+The partition's Liberty views for the top are written from each mode's SDC
+with its ``set_driving_cell`` line removed (``build/sdi_channel/views/sdi_channel.func.sdc``
+and ``.shift.sdc``). ``write_timing_model`` would otherwise count the driving
+cell's delay into every arc from an input, and the top already times its own
+driver. The func view's scan arcs come out as well, because the scan flop's
+arcs carry no condition on ``scan_en``. Each view is written in a session
+with only its corner loaded, since with several corners every view gets the
+slow clock-to-output.
 
 Top-level constraints
 =====================

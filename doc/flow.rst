@@ -300,16 +300,58 @@ hand.
 Hand-off views
 --------------
 
-``make views`` writes ``build/sdi_channel/views/sdi_channel.lef`` and one
-Liberty view a corner (``sdi_channel_slow.lib``, ``_fast.lib``, ``_typ.lib``),
-from the final database once it exists and from the placed one before. Each
-view is written in a session with only its corner loaded, from the func SDC
-without ``set_driving_cell`` (see the constraints notes). A routed partition
-is extracted for each view as sign-off extracts it, with its corner's
-capacitance scaling. The abstract has the
-pins, obstructions over every layer that the partition uses, and the supply
-pins on the TopMetal1 straps. The files are written aside and moved in place
-with the LEF last, since the top takes the views as soon as the LEF exists.
+``make views`` writes ``build/sdi_channel/views/sdi_channel.lef`` and a
+Liberty view for each mode and corner, from the final database once it exists
+and from the placed one before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``sdi_channel.lef``
+     - abstract with each input's gate area
+   * - ``sdi_channel_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - func timing views
+   * - ``sdi_channel_shift_slow.lib``, ``_shift_typ.lib``, ``_shift_fast.lib``
+     - shift timing views
+   * - ``sdi_channel_slow.spef``, ``_typ.spef``, ``_fast.spef``
+     - extracted wires of the routed partition
+   * - ``sdi_channel.v``
+     - netlist that the SPEF files match
+
+Each view is written in a session with only its corner loaded, from its
+mode's SDC without ``set_driving_cell`` (see the constraints notes). A routed
+partition is extracted as sign-off extracts it, with its corner's capacitance
+scaling, once a corner, and both modes' sessions read that SPEF. The
+abstract has the pins, obstructions over every layer that the partition uses,
+and the supply pins on the TopMetal1 straps. The files are written aside and
+moved in place with the LEF last, since the top takes the views as soon as the
+LEF exists.
+
+The shift views exist because the two modes clock the SDI registers from
+different pins. In func they run on ``rx_wclk`` and ``tx_wclk``, and the view
+gives their arcs against those pins. In shift the word clock muxes take
+``scan_clk`` from the ``core_clk`` tree, so the shift view gives the same arcs
+against ``core_clk``, with the tree's insertion in them. On run22's layout an
+SDI output's clock-to-output at slow is 1.12 ns from ``tx_wclk`` in the func
+view and 2.00 ns from ``core_clk`` in the shift view, and in the shift view
+the word clock pins have no arcs. Timed with the func view, the top's shift
+hold repair saw those outputs switch about 3.3 ns ahead of the ``scan_clk``
+arrival that their budgets count from, and padded each with two delay buffers
+(401 cells in run27). The top's shift hold pass and its placed timing report
+read the shift view.
+
+``write_abstract_lef`` writes no antenna figures, so the top's repair and
+check would take a net into a partition input for a net with no gate. The
+views stage adds an ``ANTENNAGATEAREA`` on the pin's layer to each input
+(``flow/lib/abstract_antenna.py``), the sum of the kit's gate areas of the
+cells on the pin's net in the routed database. Every input of run22 has one,
+from 0.1092 to 2.9016 um2. The diodes beside each input inside the partition
+are left out, because they join the net below the pin's layer, which the
+top's lower metals never reach. Outputs get no ``ANTENNADIFFAREA`` for the
+same reason, so the top counts a net from a partition output as a net without
+a diode.
 
 Checks in CI
 ------------

@@ -19,7 +19,8 @@ PARTITION_OWN_VIEWS := build/sdi_channel/views
 PARTITION_TMP := build/top_partition_tmp
 PARTITION_TMP_RESULTS := $(PARTITION_TMP)/results/$(PLATFORM)/sdi_channel/base
 export PARTITION_VIEWS ?= $(abspath $(if $(wildcard $(PARTITION_OWN_VIEWS)/sdi_channel.lef),$(PARTITION_OWN_VIEWS),$(PARTITION_TMP)/views))
-PARTITION_VIEW_FILES := $(addprefix $(PARTITION_VIEWS)/sdi_channel,.lef _slow.lib _fast.lib _typ.lib)
+PARTITION_VIEW_SUFFIXES := .lef _slow.lib _fast.lib _typ.lib _shift_slow.lib _shift_fast.lib _shift_typ.lib
+PARTITION_VIEW_FILES := $(addprefix $(PARTITION_VIEWS)/sdi_channel,$(PARTITION_VIEW_SUFFIXES))
 SYNTH_INPUTS := flow/sdi_gateway/synth_box.tcl
 FLOORPLAN_INPUTS := $(PARTITION_VIEW_FILES)
 # The synthesized database holds the partition's abstract as it was read, and
@@ -46,16 +47,21 @@ SLOW_LIBS = $(PLATFORM_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib $(filter %slow_1p
 FAST_LIBS = $(PLATFORM_LIB)/sg13g2_stdcell_fast_1p32V_m40C.lib $(filter %fast_1p32V_m55C.lib,$(SRAM_LIBS)) \
 	$(PARTITION_VIEWS)/sdi_channel_fast.lib
 
-# Each timing view is written in a session of its own, since with several
-# corners loaded every view gets the slow clock-to-output.
-$(addprefix $(PARTITION_TMP)/views/sdi_channel,.lef _slow.lib _fast.lib _typ.lib) &: $(PARTITION_TMP)/stamps/gplace.done
+# Each timing view, a mode at a corner, is written in a session of its own,
+# since with several corners loaded every view gets the slow clock-to-output.
+$(addprefix $(PARTITION_TMP)/views/sdi_channel,$(PARTITION_VIEW_SUFFIXES)) &: $(PARTITION_TMP)/stamps/gplace.done
 	@mkdir -p $(dir $@)
-	sed '/^set_driving_cell/d' constraints/sdi_channel.func.sdc > $(PARTITION_TMP)/views/sdi_channel.views.sdc
-	for corner in slow fast typ; do \
-	  DB=$(PARTITION_TMP_RESULTS)/3_3_place_gp.odb CORNER=$$corner OUT=$(PARTITION_TMP)/views PROJECT_DIR=$(CURDIR) \
-	  SDC=$(PARTITION_TMP)/views/sdi_channel.views.sdc SRAM_LIBS=$(PARTITION_TMP)/lib \
-	  $(OPENROAD) flow/sdi_gateway/partition_views.tcl || exit 1; \
+	for mode in func shift; do \
+	  sed '/^set_driving_cell/d' constraints/sdi_channel.$$mode.sdc > $(PARTITION_TMP)/views/sdi_channel.$$mode.sdc; \
+	  for corner in slow fast typ; do \
+	    DB=$(PARTITION_TMP_RESULTS)/3_3_place_gp.odb CORNER=$$corner OUT=$(PARTITION_TMP)/views PROJECT_DIR=$(CURDIR) \
+	    VIEW=sdi_channel_$$(test $$mode = func || echo $${mode}_)$$corner \
+	    SDC=$(PARTITION_TMP)/views/sdi_channel.$$mode.sdc SRAM_LIBS=$(PARTITION_TMP)/lib \
+	    $(OPENROAD) flow/sdi_gateway/partition_views.tcl || exit 1; \
+	  done; \
 	done
+	DB=$(PARTITION_TMP_RESULTS)/3_3_place_gp.odb LEF=$(PARTITION_TMP)/views/sdi_channel.lef \
+	  $(OPENROAD) -python flow/lib/abstract_antenna.py
 
 $(PARTITION_TMP)/stamps/gplace.done: FORCE
 	$(MAKE) --no-print-directory DESIGN=sdi_channel BUILD=$(PARTITION_TMP) NUM_CORES=4 \
@@ -69,7 +75,8 @@ top-partition-views: $(PARTITION_TMP)/views/sdi_channel.lef
 place-timing-top: $(STAMPS)/place.done
 	for mode in func shift; do \
 	  DB=$(RESULTS)/3_place.odb SDC=constraints/sdi_gateway.$$mode.sdc \
-	  PARTITION_LIBS="$(filter-out $(PLATFORM_LIB)/%,$(SLOW_LIBS))" OUT=$(BUILD)/place_timing_$$mode.rpt \
+	  PARTITION_LIBS="$(filter-out $(PLATFORM_LIB)/% %/sdi_channel_slow.lib,$(SLOW_LIBS)) \
+	    $(PARTITION_VIEWS)/sdi_channel_$$(test $$mode = func || echo $${mode}_)slow.lib" OUT=$(BUILD)/place_timing_$$mode.rpt \
 	  $(OPENROAD) flow/sdi_gateway/report_timing.tcl || exit 1; \
 	  head -n 13 $(BUILD)/place_timing_$$mode.rpt; \
 	done

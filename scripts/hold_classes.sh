@@ -36,17 +36,18 @@ for level in $levels; do
   for spef in $spef_slow $spef_fast; do
     test -f "$spef" || cannot "$level: no parasitics $spef"
   done
-  slow_libs="$platform/sg13g2_stdcell_slow_1p08V_125C.lib $macro_libs/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib"
-  fast_libs="$platform/sg13g2_stdcell_fast_1p32V_m40C.lib $macro_libs/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib"
-  if [ -n "$blocks" ]; then
-    slow_libs="$slow_libs ${blocks}_slow.lib"
-    fast_libs="$fast_libs ${blocks}_fast.lib"
-  fi
 
   # SESSIONS
-  # One a sign-off mode. A buffer takes the class of its worst path over
-  # both modes and corners.
+  # One a sign-off mode, each with the partition's view of that mode. A
+  # buffer takes the class of its worst path over both modes and corners.
   for mode in func shift; do
+    slow_libs="$platform/sg13g2_stdcell_slow_1p08V_125C.lib $macro_libs/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib"
+    fast_libs="$platform/sg13g2_stdcell_fast_1p32V_m40C.lib $macro_libs/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib"
+    if [ -n "$blocks" ]; then
+      view=$blocks$([ $mode = func ] || echo _$mode)
+      slow_libs="$slow_libs ${view}_slow.lib"
+      fast_libs="$fast_libs ${view}_fast.lib"
+    fi
     log=$out/$level.$mode.log
     DB=$db LEVEL=$level MODE=$mode SDC=$constraints/$level.$mode.sdc SLOW_LIBS="$slow_libs" FAST_LIBS="$fast_libs" \
       SPEF_SLOW="$spef_slow" SPEF_FAST="$spef_fast" OUT=$out/$level.$mode.tsv \

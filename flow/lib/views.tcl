@@ -1,5 +1,5 @@
-# One corner's timing view of a hardened block and, with LEF set, its
-# abstract. Each corner runs in a session of its own, because with several
+# One mode's timing view of a hardened block at one corner and, with LEF set,
+# its abstract. Each view runs in a session of its own, because with several
 # corners loaded every view gets the slow corner's clock-to-output.
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set corner $::env(CORNER)
@@ -22,15 +22,18 @@ source $::env(PROJECT_DIR)/flow/lib/parasitics.tcl
 # the port budgets then count from the tree's mean arrival. Extraction takes
 # the kit's rules, the technology LEF's via resistance and sign-off's corner
 # scaling of capacitance. The SPEF is read again after the SDC, because a load
-# set after it is timed wrongly until then. A placed block has estimated wires
-# and ideal clocks.
+# set after it is timed wrongly until then. The first mode's session at a
+# corner writes the SPEF, and the next one reads it. A placed block has
+# estimated wires and ideal clocks.
 if {$::env(ROUTED)} {
-  set scale [dict get {slow 1.12 fast 0.88 typ 1.0} $corner]
   set spef $::env(OUT)/$::env(DESIGN)_$corner.spef
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  adjust_rc -cc_factor $scale -gndc_factor $scale
-  write_spef $spef
+  if {![file exists $spef]} {
+    set scale [dict get {slow 1.12 fast 0.88 typ 1.0} $corner]
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    adjust_rc -cc_factor $scale -gndc_factor $scale
+    write_spef $spef
+  }
   read_spef $spef
   set ::clock_tree_built 1
   read_sdc $::env(SDC)
@@ -45,8 +48,8 @@ report_worst_slack -min
 # VIEWS
 # The model must not include the source latency of the block's clocks.
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name $::env(DESIGN)_$corner -cell_name $::env(DESIGN) \
-  $::env(OUT)/$::env(DESIGN)_$corner.lib
+write_timing_model -library_name $::env(VIEW) -cell_name $::env(DESIGN) $::env(OUT)/$::env(VIEW).lib
 if {[info exists ::env(LEF)] && $::env(LEF) ne ""} {
   write_abstract_lef -bloat_occupied_layers $::env(LEF)
+  write_verilog $::env(OUT)/$::env(DESIGN).v
 }

@@ -10,6 +10,19 @@ source $::env(SCRIPTS_DIR)/load.tcl
 # the trunk's arrival, which holds one corner's figure only.
 if {[info exists ::env(HOLD_MODE)] && $::env(HOLD_MODE) eq "shift"} {
   set ::env(CORNERS) $::env(HOLD_CORNER)
+
+  # The partition's shift view clocks its SDI registers through its core_clk
+  # tree, as scan_clk does in silicon. The func view clocks them from the word
+  # clock pins with no latency, and the repair then padded every SDI output
+  # against a clock that arrives 3.3 ns later.
+  set libraries [string toupper $::env(HOLD_CORNER)]_LIB_FILES
+  set func_view $::env(PARTITION_VIEWS)/sdi_channel_$::env(HOLD_CORNER).lib
+  set shift_view $::env(PARTITION_VIEWS)/sdi_channel_shift_$::env(HOLD_CORNER).lib
+  set index [lsearch -exact $::env($libraries) $func_view]
+  if {$index < 0 || ![file exists $shift_view]} {
+    error "shift hold: no partition view $shift_view in place of $func_view"
+  }
+  set ::env($libraries) [lreplace $::env($libraries) $index $index $shift_view]
   source $::env(SCRIPTS_DIR)/read_liberty.tcl
   read_db $::env(RESULTS_DIR)/$::env(HOLD_DB)
   set ::clock_tree_built 1

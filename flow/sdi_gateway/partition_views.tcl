@@ -1,5 +1,6 @@
-# Provisional abstract of the partition from its global placement: one timing
-# view for the corner in CORNER and, at the slow corner, the LEF.
+# Provisional abstract of the partition from its global placement: one
+# mode's timing view for the corner in CORNER and, with the func view at the
+# slow corner, the LEF.
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram RM_IHPSG13_1P_512x64_c2_bm_bist
 set corner $::env(CORNER)
@@ -21,8 +22,7 @@ read_sdc $::env(SDC)
 source $::env(PROJECT_DIR)/flow/lib/parasitics.tcl
 estimate_parasitics -placement
 
-write_timing_model -library_name sdi_channel_$corner -cell_name sdi_channel \
-  $::env(OUT)/sdi_channel_$corner.lib
-if {$corner eq "slow"} {
+write_timing_model -library_name $::env(VIEW) -cell_name sdi_channel $::env(OUT)/$::env(VIEW).lib
+if {$::env(VIEW) eq "sdi_channel_slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(OUT)/sdi_channel.lef
 }
