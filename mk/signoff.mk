@@ -13,8 +13,9 @@ OWN_THREADS ?= 2
 
 PARTITION_FINAL := build/sdi_channel/final/sdi_channel.odb
 TOP_FINAL := build/sdi_gateway/final/sdi_gateway.odb
+TOP_FINAL_GDS := build/sdi_gateway/final/sdi_gateway.gds
 
-.PHONY: signoff own-checks own-flat-timing own-clock-skew own-hold-classes own-utilization own-flat-inputs own-check-tests
+.PHONY: signoff own-checks own-flat-timing own-clock-skew own-hold-classes own-utilization own-antenna own-flat-inputs own-check-tests
 
 # OWN CHECK INPUTS
 # The final databases, and each level's netlist and parasitics as signoff
@@ -82,7 +83,13 @@ own-hold-classes:
 own-utilization:
 	$(OWN_ENV) scripts/utilization.sh $(OWN_OUT)/utilization
 
-own-checks: own-flat-timing own-clock-skew own-hold-classes own-utilization
+# The kit's antenna deck in its stricter form on the top's GDS, partitions
+# merged, which stands in for the antennas across the partition edge that
+# signoff's check does not see. It takes most of an hour.
+own-antenna:
+	GDS=$(TOP_FINAL_GDS) THREADS=$(OWN_THREADS) scripts/strict_antenna.sh $(OWN_OUT)/antenna
+
+own-checks: own-flat-timing own-clock-skew own-hold-classes own-utilization own-antenna
 
 # CHECK TESTS
 # Each own check on inputs made to fail it, and on the same inputs made to
@@ -104,7 +111,7 @@ define signoff_step
 endef
 
 SIGNOFF_STEPS := build-channel build-gateway signoff-channel signoff-gateway scan-sim-channel scan-sim-gateway \
-	xcheck flat_timing hold_classes clock_skew utilization
+	xcheck flat_timing hold_classes clock_skew utilization strict_antenna
 
 signoff:
 	@rm -rf $(SIGNOFF_RUN)
@@ -124,5 +131,6 @@ signoff:
 	$(call signoff_step,hold_classes,$(OWN_HOLD_ENV) scripts/hold_classes.sh $(OWN_OUT)/hold_classes) & \
 	$(call signoff_step,clock_skew,$(OWN_ENV) scripts/clock_skew.sh $(OWN_OUT)/clock_skew) & \
 	$(call signoff_step,utilization,$(OWN_ENV) scripts/utilization.sh $(OWN_OUT)/utilization) & \
+	$(call signoff_step,strict_antenna,GDS=$(TOP_FINAL_GDS) THREADS=$(OWN_THREADS) scripts/strict_antenna.sh $(OWN_OUT)/antenna) & \
 	wait
 	@scripts/signoff_summary.sh $(SIGNOFF_RUN) signoff/pending $(SIGNOFF_STEPS)

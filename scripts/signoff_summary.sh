@@ -30,7 +30,7 @@ for step in "$@"; do
         *) verdict=FAIL ;;
       esac
       ;;
-    flat_timing|hold_classes|clock_skew|utilization)
+    flat_timing|hold_classes|clock_skew|utilization|strict_antenna)
       if [ "$rc" = 0 ] && listed "$step"; then
         verdict=FAIL
         detail="passes, so its row must leave $pending"

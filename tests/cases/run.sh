@@ -95,5 +95,18 @@ expect utilization_far 1 'channel u_channel0 u_channel1 +60\.00 um .*MISS$' \
 expect utilization_wrong_level 2 'holds sdi_gateway, not sdi_channel' \
   env LEVELS=sdi_channel PARTITION_DB=$out/top_60.odb "$root/scripts/utilization.sh" $out/use_wrong
 
+# STRICT ANTENNA
+# A floating inverter input on a Metal1 plate with a ratio of 208, which may
+# stand, and the same beside one with a ratio of 299.
+antenna=$cases/strict_antenna
+build antenna_stands env PLATES=46 OUT=$out/antenna_stands.gds ${PYTHON_EXE:-python3} "$antenna/make_gds.py"
+build antenna_over env PLATES="46 68" OUT=$out/antenna_over.gds ${PYTHON_EXE:-python3} "$antenna/make_gds.py"
+strict() {
+  env GDS=$1 TOPCELL=antenna_case THREADS=1 "$root/scripts/strict_antenna.sh" $2
+}
+expect strict_antenna_stands 0 '^Ant\.b_Metal1 +208\.[0-9] .* stands$' strict $out/antenna_stands.gds $out/antenna_stands
+expect strict_antenna_over 1 '^Ant\.b_Metal1 +299\.[0-9] .* MISS$' strict $out/antenna_over.gds $out/antenna_over
+expect strict_antenna_no_gds 2 'no layout' strict $out/antenna_none.gds $out/antenna_none
+
 echo "own-check-tests: $passed passed, $failed failed"
 [ $failed -eq 0 ]
