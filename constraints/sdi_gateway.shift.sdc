@@ -2,11 +2,10 @@
 # scan_clk enters through the core_clk mux ahead of the trunk, so the
 # partitions' core_clk pins take it balanced with our registers. The fs_clk
 # and ring_clk muxes take it from the core_clk tree at the depth that levels
-# their registers with ours. Inside each partition the word clock trees
-# take it from core_clk, but the partition's timing model clocks those
-# registers from its rx_wclk and tx_wclk pins, so scan_clk is given those
-# ports as sources too.
-create_clock -name scan_clk -period 40.0 [get_ports {scan_clk rx_wclk* tx_wclk*}]
+# their registers with ours. Inside each partition the word clock trees take
+# it from core_clk too, and the partition's shift view clocks those registers
+# from its core_clk pin, so the word clock ports carry no clock in this mode.
+create_clock -name scan_clk -period 40.0 [get_ports scan_clk]
 
 set_clock_uncertainty -setup 1.2 [get_clocks scan_clk]
 set_clock_uncertainty -hold 0.050 [get_clocks scan_clk]

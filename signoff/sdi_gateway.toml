@@ -10,11 +10,51 @@ gds = "build/sdi_gateway/final/sdi_gateway.gds"
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
+# CORNERS
+# The partition has a timing view for each mode, and a macro's Liberty is
+# chosen by corner. shift is therefore timed at corners of its own, the kit's
+# three under other names, each with the partition's shift view. In shift the
+# view clocks the SDI registers from core_clk, where the func view clocks them
+# from the word clock pins.
+[[corner]]
+name = "slow_1p08V_125C"
+
+[[corner]]
+name = "typ_1p20V_25C"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+
+[[corner]]
+name = "shift_slow"
+role = "slow"
+rc = "max"
+lib = "$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
+
+[[corner]]
+name = "shift_typ"
+role = "typical"
+rc = "nom"
+lib = "$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
+
+[[corner]]
+name = "shift_fast"
+role = "fast"
+rc = "min"
+lib = "$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"
+
 [[macro]]
 name = "sdi_channel"
 lef = "build/sdi_channel/views/sdi_channel.lef"
 gds = "build/sdi_channel/final/sdi_channel.gds"
-lib = { slow = "build/sdi_channel/views/sdi_channel_slow.lib", typical = "build/sdi_channel/views/sdi_channel_typ.lib", fast = "build/sdi_channel/views/sdi_channel_fast.lib" }
+
+[macro.lib]
+slow_1p08V_125C = "build/sdi_channel/views/sdi_channel_slow.lib"
+typ_1p20V_25C = "build/sdi_channel/views/sdi_channel_typ.lib"
+fast_1p32V_m40C = "build/sdi_channel/views/sdi_channel_fast.lib"
+shift_slow = "build/sdi_channel/views/sdi_channel_shift_slow.lib"
+shift_typ = "build/sdi_channel/views/sdi_channel_shift_typ.lib"
+shift_fast = "build/sdi_channel/views/sdi_channel_shift_fast.lib"
 
 [[allow]]
 what = "latch"
@@ -24,10 +64,12 @@ reason = "lockup latches where a top scan chain passes from one clock tree to an
 [[mode]]
 name = "func"
 sdc = ["constraints/sdi_gateway.func.sdc"]
+corners = ["slow_1p08V_125C", "typ_1p20V_25C", "fast_1p32V_m40C"]
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/sdi_gateway.shift.sdc"]
+corners = ["shift_slow", "shift_typ", "shift_fast"]
 
 # PORT BUDGETS
 # The locked budgets hold in func. The same figures hold in shift against
