@@ -231,7 +231,7 @@ Clocks
      - 1.2
    * - ``scan_clk``
      - shift
-     - ``scan_clk``, ``rx_wclk*``, ``tx_wclk*``
+     - ``scan_clk``
      - 40.0
      - 1.2
 
@@ -246,10 +246,15 @@ ahead of the trunk, so the partitions' ``core_clk`` pins take ``scan_clk``
 balanced with our own registers.
 
 Each partition carries its word clock trees on ``scan_clk`` in shift through
-its own root muxes, but its timing model clocks those registers from its
-``rx_wclk`` and ``tx_wclk`` pins. In shift ``scan_clk`` therefore has the
-eight word clock ports as sources as well. Without these sources the model's
-word clock registers are unclocked and the SDI outputs unconstrained.
+its own root muxes. The partition's shift view clocks those registers from
+its ``core_clk`` pin with the tree's insertion, and its word clock pins have
+no arcs, so the word clock ports carry no clock in shift. The flow's shift
+hold pass and sign-off's shift corners read that view. With the func view,
+whose registers are clocked from the word clock pins with no insertion,
+``scan_clk`` had to be put on the eight word clock ports too, and the SDI
+outputs then switched about 3.3 ns ahead of the arrival that their shift
+budgets count from, which the top's hold repair padded with two delay
+buffers each (401 cells in run27).
 
 Port budgets
 ------------
