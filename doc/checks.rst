@@ -374,7 +374,8 @@ Sign-off run
 ``make signoff`` runs these steps, each with its log and exit code in ``build/signoff_run/``, and never stops
 at a failure. They run in four waves, and the steps of a wave side by side: the partition's build; the top's
 build, the partition's sign-off and its scan flush; the top's sign-off, its scan flush and ``xcheck``; the own
-checks. The top's sign-off waits for the partition's, because its levels check reads that verdict.
+checks. The top's sign-off waits for the partition's, because its levels check reads that verdict. The
+hand-off and the release runs follow one at a time.
 
 .. list-table::
    :header-rows: 1
@@ -391,10 +392,15 @@ checks. The top's sign-off waits for the partition's, because its levels check r
      - ``make scan-sim`` on each level's final database
    * - ``xcheck``
      - ``make xcheck``
-   * - ``flat_timing``, ``hold_classes``, ``clock_skew``, ``utilization``
+   * - ``flat_timing``, ``hold_classes``, ``clock_skew``, ``utilization``, ``strict_antenna``
      - the checks above
+   * - ``handoff``
+     - ``make handoff``
+   * - ``release-channel``, ``release-gateway``
+     - ``signoff run signoff/LEVEL.toml --release --out build/signoff_release/LEVEL``
 
-A ``signoff`` step takes the command's verdict. A check of our own that misses its target is open when
+A ``signoff`` step takes the command's verdict. A release step's verdict is listed and given on a line of
+its own (``release: channel PASS, gateway FAIL``), and counts neither as a pass nor as a failure. A check of our own that misses its target is open when
 ``signoff/pending`` has a row whose key is the step's name (``flat_timing``, for example), and fails when it
 passes while its row is still listed. Every other non-zero exit fails. The run ends with a table of the
 steps and ``signoff: N passed, N open, N failed``. It exits 1 when any step failed. The design is signed off

@@ -339,8 +339,12 @@ view and 2.00 ns from ``core_clk`` in the shift view, and in the shift view
 the word clock pins have no arcs. Timed with the func view, the top's shift
 hold repair saw those outputs switch about 3.3 ns ahead of the ``scan_clk``
 arrival that their budgets count from, and padded each with two delay buffers
-(401 cells in run27). The top's shift hold pass and its placed timing report
-read the shift view.
+(401 cells in run27). The top's shift hold pass, its placed timing report and
+sign-off's shift corners read the shift view. On run24's top before hold
+repair, the shift pass at the fast corner found 182 hold endpoints at
+-0.755 ns with the func view, all 80 ``sdi_tx`` outputs among them, and
+inserted 414 buffers. With the shift view it found 102 endpoints at -0.090 ns,
+none of them an ``sdi_tx`` output, and inserted 102.
 
 ``write_abstract_lef`` writes no antenna figures, so the top's repair and
 check would take a net into a partition input for a net with no gate. The
@@ -520,6 +524,30 @@ Finishing
 
 Filler is ``sg13g2_fill_1`` and ``sg13g2_fill_2`` only. The partition's GDS
 (``build/sdi_channel/final/sdi_channel.gds``) is merged into the top's; while
-it is missing, its cell stays empty. ``make DESIGN=sdi_gateway
-top-handoff`` copies the routed netlist, its parasitics, the GDS and both
-modes' SDC to ``build/sdi_gateway/handoff``.
+it is missing, its cell stays empty.
+
+Hand-off
+--------
+
+``make handoff`` collects the views for chip integration in ``build/handoff``
+from the final databases of both levels, with a ``MANIFEST`` that gives each
+file's SHA-256, size and contents and the commit that they were built from.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Files
+   * - partition
+     - GDS, abstract, netlist, a timing model for each mode (func, shift) and
+       corner (slow, typ, fast), SPEF for each corner
+   * - top
+     - GDS with the partitions merged, netlist, SPEF for each corner, SDC for
+       func and shift
+
+The partition's files are those of its views stage, which must have read the
+final layout. The top's netlist and SPEF are extracted from its final database
+in one session (``flow/lib/extract.tcl``), with sign-off's capacitance scaling
+at each corner. The top's SDC is generated from the constraints with the
+budgets' reference pins written out, so that it needs none of the sign-off
+command's helpers. Nothing in ``build/handoff`` is committed.

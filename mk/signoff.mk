@@ -1,11 +1,14 @@
 # SIGN-OFF RUN
 # make signoff builds both levels to GDS, runs signoff at each level, the scan
-# shift and reset simulations and the project's own checks, and reports every
+# shift and reset simulations and the project's own checks, writes the
+# hand-off and runs signoff's release bars at each level, and reports every
 # step. It stops at no failure and fails when any step fails. A step of our
 # own that misses a target is open when signoff/pending lists its key. The
-# partition's views are written in a make of their own, since the views
-# follow the final layout only when it exists as make starts.
+# release verdicts are recorded and decide nothing. The partition's views are
+# written in a make of their own, since the views follow the final layout only
+# when it exists as make starts.
 SIGNOFF_OUT := build/signoff
+SIGNOFF_RELEASE_OUT := build/signoff_release
 SIGNOFF_RUN := build/signoff_run
 OWN_OUT := build/own_checks
 SIGNOFF_JOBS ?= 4
@@ -111,7 +114,7 @@ define signoff_step
 endef
 
 SIGNOFF_STEPS := build-channel build-gateway signoff-channel signoff-gateway scan-sim-channel scan-sim-gateway \
-	xcheck flat_timing hold_classes clock_skew utilization strict_antenna
+	xcheck flat_timing hold_classes clock_skew utilization strict_antenna handoff release-channel release-gateway
 
 signoff:
 	@rm -rf $(SIGNOFF_RUN)
@@ -133,4 +136,9 @@ signoff:
 	$(call signoff_step,utilization,$(OWN_ENV) scripts/utilization.sh $(OWN_OUT)/utilization) & \
 	$(call signoff_step,strict_antenna,GDS=$(TOP_FINAL_GDS) THREADS=$(OWN_THREADS) scripts/strict_antenna.sh $(OWN_OUT)/antenna) & \
 	wait
+	@$(call signoff_step,handoff,$(MAKE) --no-print-directory handoff)
+	@$(call signoff_step,release-channel,signoff run signoff/sdi_channel.toml --release -j $(SIGNOFF_JOBS) \
+	  --out $(SIGNOFF_RELEASE_OUT)/sdi_channel)
+	@$(call signoff_step,release-gateway,signoff run signoff/sdi_gateway.toml --release -j $(SIGNOFF_JOBS) \
+	  --out $(SIGNOFF_RELEASE_OUT)/sdi_gateway)
 	@scripts/signoff_summary.sh $(SIGNOFF_RUN) signoff/pending $(SIGNOFF_STEPS)

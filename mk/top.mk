@@ -7,7 +7,7 @@ sdi_gateway_RTL = $(sort $(wildcard rtl/top/*.v)) $(sort $(wildcard rtl/common/*
 TOP_BUILD := build/sdi_gateway
 TOP_NETLIST := $(TOP_BUILD)/synth/sdi_gateway.v
 
-.PHONY: ci-early-top top-partition-views top-handoff
+.PHONY: ci-early-top top-partition-views
 
 ifeq ($(DESIGN),sdi_gateway)
 OPENROAD = openroad -no_splash -no_init -threads 4 -exit
@@ -88,19 +88,6 @@ $(TOP_NETLIST): $(STAMPS)/synth.hash
 	$(ORFS) do-yosys-canonicalize do-yosys
 	@mkdir -p $(dir $@)
 	cp $(RESULTS)/1_2_yosys.v $@
-
-# HAND-OFF
-# The routed top for chip integration: its netlist, parasitics and layout,
-# and the constraints of both modes. The partition's own views come from its
-# flow.
-TOP_HANDOFF := $(TOP_BUILD)/handoff
-top-handoff: $(STAMPS)/final.done
-	@mkdir -p $(TOP_HANDOFF)
-	cp $(RESULTS)/6_final.v $(TOP_HANDOFF)/sdi_gateway.v
-	cp $(RESULTS)/6_final.spef $(TOP_HANDOFF)/sdi_gateway.spef
-	cp $(TOP_BUILD)/final/sdi_gateway.gds $(TOP_HANDOFF)/sdi_gateway.gds
-	cp constraints/sdi_gateway.func.sdc constraints/sdi_gateway.shift.sdc $(TOP_HANDOFF)/
-	cp $(PARTITION_VIEWS)/source.txt $(TOP_HANDOFF)/partition_views.txt 2>/dev/null || echo provisional > $(TOP_HANDOFF)/partition_views.txt
 
 # CI
 # The top is not placed in CI, so signoff judges its constraints on the

@@ -7,7 +7,8 @@ shift 2
 
 # A step of our own whose target is missed (exit 1) is open when the pending
 # list has its name as a key, and a listed step that passes fails, since its
-# row must then go. A signoff step takes the command's own verdict.
+# row must then go. A signoff step takes the command's own verdict. A release
+# step's verdict is recorded apart and counts neither way.
 listed() {
   test -f "$pending" && awk -v key="$1" '$1 == key { found = 1 } END { exit !found }' "$pending"
 }
@@ -15,6 +16,7 @@ listed() {
 passed=0
 open=0
 failed=0
+release=""
 printf '%-17s %-5s %s\n' step verdict detail
 for step in "$@"; do
   log=$run/$step.log
@@ -22,6 +24,13 @@ for step in "$@"; do
   detail=$(grep -Ev '^\s*$|^(PASS|FAIL) ' "$log" 2>/dev/null | tail -n 1 | cut -c 1-100)
   test -f "$log" || detail="no log"
   case $step in
+    release-*)
+      verdict=$(grep -Eo '^SIGNOFF (PASS|OPEN|FAIL|PARTIAL|ERROR)' "$log" 2>/dev/null | tail -n 1 | cut -d ' ' -f 2)
+      verdict=${verdict:-none}
+      release="$release ${step#release-} $verdict,"
+      printf '%-17s %-5s %s\n' "$step" "$verdict" "release bars, recorded only: $detail"
+      continue
+      ;;
     signoff-*)
       verdict=$(grep -Eo '^SIGNOFF (PASS|OPEN|FAIL|PARTIAL|ERROR)' "$log" 2>/dev/null | tail -n 1 | cut -d ' ' -f 2)
       case $verdict in
@@ -56,6 +65,7 @@ for step in "$@"; do
 done
 echo "logs in $run"
 echo "signoff: $passed passed, $open open, $failed failed"
+[ -z "$release" ] || echo "release:${release%,}"
 if [ $failed -ne 0 ]; then
   echo "NOT SIGNED OFF"
   exit 1
