@@ -357,6 +357,14 @@ top's lower metals never reach. Outputs get no ``ANTENNADIFFAREA`` for the
 same reason, so the top counts a net from a partition output as a net without
 a diode.
 
+With run27's top read again from its DEF with this abstract,
+``check_antennas`` judged the 1,076 partition input pins that it had skipped
+before, and found no violation. The worst was ``u_channel3/test_mode`` at a
+cumulative ratio of 6,376, against 40,308 for a net with diffusion, because the
+checker counts the top driver's diffusion on every layer. The kit's deck in
+its stricter form, which counts a diffusion only from the layer that joins it,
+is therefore run on the top's GDS as a check of our own (see the checks notes).
+
 Checks in CI
 ------------
 
