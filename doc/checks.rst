@@ -4,9 +4,10 @@ Project checks
 Sign-off judges each level on its own, so the targets that span the hierarchy or that it does not measure
 are covered by checks of our own. They are a shift simulation through every chain of a level, a four-state
 simulation of the top's RTL after reset, flat timing across both levels, hold buffers by path class, clock
-skew and insertion, and utilization with the channel widths. Their scripts are in ``scripts/``. Each prints
-``PASS name`` or ``FAIL name`` as its last line and exits non-zero on a failure, a missing tool or a missing
-file. The scan and reset checks write to ``build/checks/`` and the other four to ``build/own_checks/``.
+skew and insertion, utilization with the channel widths, and the kit's antenna deck in a stricter form on
+the top's layout. Their scripts are in ``scripts/``. Each prints ``PASS name`` or ``FAIL name`` as its last
+line and exits non-zero on a failure, a missing tool or a missing file. The scan and reset checks write to
+``build/checks/`` and the other five to ``build/own_checks/``.
 ``make signoff`` runs them all after the flow and ``signoff`` (see the last section).
 
 Scan shift simulation
@@ -196,7 +197,7 @@ They run after both ``signoff`` runs, or on their own once those exist:
      - ``utilization.sh``, ``utilization.tcl``
      - 53% in the partition, 50% in the top strip, channels at most 40 um
 
-``make own-checks`` runs all four. Exit code 1 means a target was missed and 2 that the check could not run
+``make own-checks`` runs these four and the antenna check below. Exit code 1 means a target was missed and 2 that the check could not run
 (a missing or unreadable input, a crash, a time-out or a missing section of its own output). Before both
 levels are routed, ``OWN_PARASITICS=estimated`` writes the netlists from ``OWN_TOP_DB`` and
 ``OWN_PARTITION_DB`` (any placed database) with parasitics estimated from the placement
@@ -268,6 +269,42 @@ check counts it. At the top it is the core width times the rows above the partit
 top counts, including the port buffers below the partitions and the repeaters in the channels. The
 specification gives one figure for each level, which we hold as a ceiling, since it sets the routing room. The channels are the gaps between neighbouring partitions.
 
+Antennas across the partition edge
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff``'s antenna check at the top reads the partition as its abstract, so a top net into a partition
+pin is judged without the partition's gates, and the kit's deck passes a gate whose driver is joined only on
+a higher metal. ``make own-antenna`` (``strict_antenna.sh``, ``strict_antenna_report.py``) runs the kit's
+``antenna.drc`` in its stricter form on the top's GDS with the partitions merged
+(``build/sdi_gateway/final/sdi_gateway.gds``). That copy looks for a protecting diffusion at each layer's own
+step, with only the layers below it joined, and judges every unprotected step by the ratio without a diode.
+Its report (``build/own_checks/antenna/antenna.lyrdb``) gives each failing gate with the ratios of its net,
+and the check lists each net once with its worst step, the cell that the deck found it in (a net inside the
+partition is given once for all four copies, in the partition's coordinates) and its first gate. A metal
+ratio up to 220 against the deck's 200 stands. A higher metal ratio, a via ratio over the deck's 20 and any
+item of another antenna rule are misses. The sed edits are checked to have taken, the deck must reach its
+last rule and write its report, and a report category that is missing stops the check.
+
+On run27's top (about an hour on two threads) two nets are over 200 and both stand:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - net
+     - worst step
+     - ratio
+   * - ``sdi_gateway``
+     - ``pkt_rxa_data[10]`` from its port to the hold buffer ``hold20616``
+     - Metal4
+     - 204.1
+   * - ``sdi_channel``
+     - ``u_jitter_buffer/net11833`` into ``u_jitter_buffer/_2251_`` and ``_2382_``
+     - Metal4
+     - 200.3
+
+No net across the partition edge is over 200.
+
 Results before the top is routed
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -315,7 +352,7 @@ minutes a corner, and the hold buffer classes 10 minutes a level.
 Check tests
 ~~~~~~~~~~~
 
-``make own-check-tests`` (``tests/cases/run.sh``, about 15 s) runs each check on small inputs built from
+``make own-check-tests`` (``tests/cases/run.sh``, about 20 s) runs each check on small inputs built from
 ``tests/cases/``: a stand-in top with four partitions of two registers and an SRAM whose clock is either one
 buffer or four delay cells deep, hold-buffer levels made by ``make_db.tcl``, and a top of four stand-in
 partition abstracts. Each case must end with the expected exit code and line:
@@ -363,10 +400,20 @@ partition abstracts. Each case must end with the expected exit code and line:
      - the top's database given as the partition's
      - 2
      - ``holds sdi_gateway, not sdi_channel``
+   * - ``strict_antenna_over``
+     - floating inverter inputs on Metal1 plates at ratios 208 and 299
+     - 1
+     - ``Ant.b_Metal1 299.2 2 antenna_case 20.65 0.59 MISS``
+   * - ``strict_antenna_no_gds``
+     - layout missing
+     - 2
+     - ``no layout``
 
 The same inputs with a one-buffer tree, two hold buffers among forty registers (with and without parasitics)
 and partitions 39.6 um apart pass (``flat_timing_shallow``, ``clock_skew_shallow``, ``hold_classes_few``,
-``hold_classes_spef``, ``utilization_near``). The hold buffer cases also show the port and local classes.
+``hold_classes_spef``, ``utilization_near``), as does the plate at ratio 208 alone, which stands
+(``strict_antenna_stands``). The antenna cases are built from the kit's inverter layout at run time
+(``tests/cases/strict_antenna/make_gds.py``). The hold buffer cases also show the port and local classes.
 
 Sign-off run
 ------------

@@ -33,6 +33,7 @@ nets = {}
 others = []
 for item in root.iter("item"):
     category = item.findtext("category").strip("'")
+    cell = item.findtext("cell")
     polygon = None
     values = {}
     for value in item.iter("value"):
@@ -47,32 +48,35 @@ for item in root.iter("item"):
             print(f"strict_antenna: unread value '{text}' in {category}")
             sys.exit(2)
     if category not in ratio_of:
-        others.append((category, polygon))
+        others.append((category, cell, polygon))
         continue
-    key = tuple(sorted((name, value) for name, value in values.items() if not name.startswith("sum_")))
+    key = (cell,) + tuple(sorted((name, value) for name, value in values.items() if not name.startswith("sum_")))
     ratio = values.get(ratio_of[category])
     if ratio is None or polygon is None:
         print(f"strict_antenna: {category} item without its ratio or gate")
         sys.exit(2)
-    net = nets.setdefault(key, {"ratio": 0.0, "step": None, "gates": set()})
+    net = nets.setdefault(key, {"ratio": 0.0, "step": None, "cell": cell, "gates": set()})
     net["gates"].add(polygon)
     if ratio > net["ratio"]:
         net["ratio"], net["step"] = ratio, category
 
 # VERDICT
 # Metal ratios up to the limit stand. A via ratio over the deck's 20 and an
-# item of any other rule are misses.
+# item of any other rule are misses. A gate is placed in the cell that the
+# deck reports it in, so a net inside a partition is given once for all its
+# copies, in the partition's own coordinates.
 misses = 0
-print(f"{'rule':<16} {'ratio':>10} {'gates':>6}  {'first gate (um)':<22} verdict")
+print(f"{'rule':<16} {'ratio':>10} {'gates':>6}  {'cell':<16} {'first gate (um)':<22} verdict")
 for net in sorted(nets.values(), key=lambda net: -net["ratio"]):
     stands = net["step"].startswith("Ant.b_") and net["ratio"] <= ratio_limit
     misses += not stands
     x, y = min(net["gates"])
-    print(f"{net['step']:<16} {net['ratio']:>10.1f} {len(net['gates']):>6}  {x:>10.2f} {y:>10.2f}  {'stands' if stands else 'MISS'}")
-for category, polygon in others:
+    print(f"{net['step']:<16} {net['ratio']:>10.1f} {len(net['gates']):>6}  {net['cell']:<16} {x:>10.2f} {y:>10.2f}  "
+          f"{'stands' if stands else 'MISS'}")
+for category, cell, polygon in others:
     misses += 1
     x, y = polygon or (0.0, 0.0)
-    print(f"{category:<16} {'':>10} {'':>6}  {x:>10.2f} {y:>10.2f}  MISS")
+    print(f"{category:<16} {'':>10} {'':>6}  {cell:<16} {x:>10.2f} {y:>10.2f}  MISS")
 print(f"strict_antenna: {len(nets)} nets over the deck's ratio, {misses} over what may stand "
       f"(metal ratio {ratio_limit:g}), {len(others)} items of other rules")
 sys.exit(1 if misses else 0)
