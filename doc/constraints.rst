@@ -268,13 +268,14 @@ After the clock tree is built the flow reads the SDC again with
 The timing views
 ----------------
 
-The partition's Liberty views for the top are written from the func SDC with
-its ``set_driving_cell`` line removed (``build/sdi_channel/views/sdi_channel.views.sdc``).
-``write_timing_model`` would otherwise count the driving cell's delay into
-every arc from an input, and the top already times its own driver. The scan
-arcs come out as well, because the scan flop's arcs carry no condition on
-``scan_en``. Each corner's view is written in a session with only that corner
-loaded, since with several corners every view gets the slow clock-to-output.
+The partition's Liberty views for the top are written from each mode's SDC
+with its ``set_driving_cell`` line removed (``build/sdi_channel/views/sdi_channel.func.sdc``
+and ``.shift.sdc``). ``write_timing_model`` would otherwise count the driving
+cell's delay into every arc from an input, and the top already times its own
+driver. The func view's scan arcs come out as well, because the scan flop's
+arcs carry no condition on ``scan_en``. Each view is written in a session
+with only its corner loaded, since with several corners every view gets the
+slow clock-to-output.
 
 Top-level constraints
 =====================
@@ -326,7 +327,7 @@ Clocks
      - 1.2
    * - ``scan_clk``
      - shift
-     - ``scan_clk``, ``rx_wclk*``, ``tx_wclk*``
+     - ``scan_clk``
      - 40.0
      - 1.2
 
@@ -341,10 +342,15 @@ ahead of the trunk, so the partitions' ``core_clk`` pins take ``scan_clk``
 balanced with our own registers.
 
 Each partition carries its word clock trees on ``scan_clk`` in shift through
-its own root muxes, but its timing model clocks those registers from its
-``rx_wclk`` and ``tx_wclk`` pins. In shift ``scan_clk`` therefore has the
-eight word clock ports as sources as well. Without these sources the model's
-word clock registers are unclocked and the SDI outputs unconstrained.
+its own root muxes. The partition's shift view clocks those registers from
+its ``core_clk`` pin with the tree's insertion, and its word clock pins have
+no arcs, so the word clock ports carry no clock in shift. The flow's shift
+hold pass and sign-off's shift corners read that view. With the func view,
+whose registers are clocked from the word clock pins with no insertion,
+``scan_clk`` had to be put on the eight word clock ports too, and the SDI
+outputs then switched about 3.3 ns ahead of the arrival that their shift
+budgets count from, which the top's hold repair padded with two delay
+buffers each (401 cells in run27).
 
 Port budgets
 ------------

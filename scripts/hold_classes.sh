@@ -37,16 +37,11 @@ for level in $levels; do
   for spef in $spef_slow $spef_fast; do
     test -f "$spef" || cannot "$level: no parasitics $spef"
   done
-  slow_libs="$platform/sg13g2_stdcell_slow_1p08V_125C.lib $macro_libs/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib"
-  fast_libs="$platform/sg13g2_stdcell_fast_1p32V_m40C.lib $macro_libs/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib"
-  if [ -n "$blocks" ]; then
-    slow_libs="$slow_libs ${blocks}_slow.lib"
-    fast_libs="$fast_libs ${blocks}_fast.lib"
-  fi
 
   # SESSIONS
-  # One a sign-off mode. A buffer takes the class of its worst path over
-  # both modes and corners. A buffer that neither mode times (one on a test
+  # One a sign-off mode, each with the partition's view of that mode (the
+  # func view under the flow's constraints). A buffer takes the class of its
+  # worst path over both modes and corners. A buffer that neither mode times (one on a test
   # control, which both modes hold constant) is classed in a third session
   # under the flow's constraints, which leave scan_en and test_mode free as
   # the hold repair that placed it did.
@@ -54,6 +49,13 @@ for level in $levels; do
     local mode=$1 sdc=$2 log=$out/$level.$1.log
     shift 2
     test -f "$sdc" || cannot "$level $mode: no constraints $sdc"
+    local slow_libs="$platform/sg13g2_stdcell_slow_1p08V_125C.lib $macro_libs/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib"
+    local fast_libs="$platform/sg13g2_stdcell_fast_1p32V_m40C.lib $macro_libs/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib"
+    if [ -n "$blocks" ]; then
+      local view=$blocks$([ $mode = shift ] && echo _shift)
+      slow_libs="$slow_libs ${view}_slow.lib"
+      fast_libs="$fast_libs ${view}_fast.lib"
+    fi
     env "$@" DB=$db LEVEL=$level MODE=$mode SDC=$sdc SLOW_LIBS="$slow_libs" FAST_LIBS="$fast_libs" \
       SPEF_SLOW="$spef_slow" SPEF_FAST="$spef_fast" OUT=$out/$level.$mode.tsv \
       timeout $limit openroad -no_splash -no_init -threads $threads -exit "$root/scripts/hold_classes.tcl" > "$log" 2>&1

@@ -141,5 +141,18 @@ sed '/at_mean_arrival/a set core_mean [mean_clock_arrival core_clk slow]' $hando
 expect handoff_sdc_other_helper 2 'line not written out' handoff_env SDC=$out/handoff_other.sdc \
   OUT=$out/handoff_other_out.sdc sta -no_splash -exit "$root/flow/lib/handoff_sdc.tcl"
 
+# STRICT ANTENNA
+# A floating inverter input on a Metal1 plate with a ratio of 208, which may
+# stand, and the same beside one with a ratio of 299.
+antenna=$cases/strict_antenna
+build antenna_stands env PLATES=46 OUT=$out/antenna_stands.gds ${PYTHON_EXE:-python3} "$antenna/make_gds.py"
+build antenna_over env PLATES="46 68" OUT=$out/antenna_over.gds ${PYTHON_EXE:-python3} "$antenna/make_gds.py"
+strict() {
+  env GDS=$1 TOPCELL=antenna_case THREADS=1 "$root/scripts/strict_antenna.sh" $2
+}
+expect strict_antenna_stands 0 '^Ant\.b_Metal1 +208\.[0-9] .* stands$' strict $out/antenna_stands.gds $out/antenna_stands
+expect strict_antenna_over 1 '^Ant\.b_Metal1 +299\.[0-9] .* MISS$' strict $out/antenna_over.gds $out/antenna_over
+expect strict_antenna_no_gds 2 'no layout' strict $out/antenna_none.gds $out/antenna_none
+
 echo "own-check-tests: $passed passed, $failed failed"
 [ $failed -eq 0 ]
