@@ -101,15 +101,17 @@ own-check-tests:
 	tests/cases/run.sh $(OWN_OUT)/tests
 
 # STEPS
-# Each step keeps its log and exit code and never stops make. Each level's
-# sign-off runs with no other step beside it, at SIGNOFF_JOBS checks at a
-# time. Beside the top's build (run15, run25, run26) the partition's rtl check
-# gave up its first comparison after 89 minutes, which takes 98 s alone, and
-# failed on a second reading of the RTL whose registers do not match the
-# netlist. The top's build runs beside the partition's scan flush, and the
-# top's scan flush, the reset simulation and the own checks follow both
-# sign-offs. The top's sign-off waits for the partition's, whose verdict its
-# levels check reads.
+# Each step keeps its log and exit code and never stops make. Steps that
+# need nothing from each other run side by side, in three waves: the
+# partition's build; the top's build beside the partition's sign-off, its
+# release run and its scan flush; the top's sign-off and release run beside
+# the top's scan flush, xcheck and the strict antenna deck, with the own checks
+# and the hand-off after the top's sign-off, whose netlist and parasitics they
+# read. The top's sign-off waits for the partition's, whose verdict its levels
+# check reads. The partition's sign-off runs with patience = 8: beside the
+# top's build and other work (run26) its rtl check gave up its first
+# comparison after 89 minutes, which takes 98 s alone. No other work may share
+# the machine during a release run.
 define signoff_step
 ( echo "signoff step $(1) started $$(date +%T)"; \
   { $(2); } > $(SIGNOFF_RUN)/$(1).log 2>&1; echo $$? > $(SIGNOFF_RUN)/$(1).rc; \
@@ -125,22 +127,23 @@ signoff:
 	@$(call signoff_step,build-channel,$(MAKE) --no-print-directory DESIGN=sdi_channel final && \
 	  $(MAKE) --no-print-directory DESIGN=sdi_channel VIEWS_FROM=final views)
 	@$(call signoff_step,build-gateway,$(MAKE) --no-print-directory DESIGN=sdi_gateway final) & \
+	$(call signoff_step,signoff-channel,signoff run signoff/sdi_channel.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/sdi_channel) & \
+	$(call signoff_step,release-channel,signoff run signoff/sdi_channel.toml --release -j $(SIGNOFF_JOBS) \
+	  --out $(SIGNOFF_RELEASE_OUT)/sdi_channel) & \
 	$(call signoff_step,scan-sim-channel,$(MAKE) --no-print-directory DESIGN=sdi_channel scan-sim SCAN_DB=$(PARTITION_FINAL)) & \
 	wait
-	@$(call signoff_step,signoff-channel,signoff run signoff/sdi_channel.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/sdi_channel)
-	@$(call signoff_step,signoff-gateway,signoff run signoff/sdi_gateway.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/sdi_gateway)
-	@$(call signoff_step,scan-sim-gateway,$(MAKE) --no-print-directory DESIGN=sdi_gateway scan-sim SCAN_DB=$(TOP_FINAL) \
+	@{ $(call signoff_step,signoff-gateway,signoff run signoff/sdi_gateway.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/sdi_gateway); \
+	  $(call signoff_step,flat_timing,$(OWN_ENV) scripts/flat_timing.sh $(OWN_OUT)/flat_timing) & \
+	  $(call signoff_step,hold_classes,$(OWN_HOLD_ENV) scripts/hold_classes.sh $(OWN_OUT)/hold_classes) & \
+	  $(call signoff_step,clock_skew,$(OWN_ENV) scripts/clock_skew.sh $(OWN_OUT)/clock_skew) & \
+	  $(call signoff_step,utilization,$(OWN_ENV) scripts/utilization.sh $(OWN_OUT)/utilization) & \
+	  $(call signoff_step,handoff,$(MAKE) --no-print-directory handoff) & \
+	  wait; } & \
+	$(call signoff_step,release-gateway,signoff run signoff/sdi_gateway.toml --release -j $(SIGNOFF_JOBS) \
+	  --out $(SIGNOFF_RELEASE_OUT)/sdi_gateway) & \
+	$(call signoff_step,scan-sim-gateway,$(MAKE) --no-print-directory DESIGN=sdi_gateway scan-sim SCAN_DB=$(TOP_FINAL) \
 	  SCAN_PARTITION_DB=$(PARTITION_FINAL)) & \
 	$(call signoff_step,xcheck,$(MAKE) --no-print-directory xcheck) & \
-	$(call signoff_step,flat_timing,$(OWN_ENV) scripts/flat_timing.sh $(OWN_OUT)/flat_timing) & \
-	$(call signoff_step,hold_classes,$(OWN_HOLD_ENV) scripts/hold_classes.sh $(OWN_OUT)/hold_classes) & \
-	$(call signoff_step,clock_skew,$(OWN_ENV) scripts/clock_skew.sh $(OWN_OUT)/clock_skew) & \
-	$(call signoff_step,utilization,$(OWN_ENV) scripts/utilization.sh $(OWN_OUT)/utilization) & \
 	$(call signoff_step,strict_antenna,GDS=$(TOP_FINAL_GDS) THREADS=$(OWN_THREADS) scripts/strict_antenna.sh $(OWN_OUT)/antenna) & \
 	wait
-	@$(call signoff_step,handoff,$(MAKE) --no-print-directory handoff)
-	@$(call signoff_step,release-channel,signoff run signoff/sdi_channel.toml --release -j $(SIGNOFF_JOBS) \
-	  --out $(SIGNOFF_RELEASE_OUT)/sdi_channel)
-	@$(call signoff_step,release-gateway,signoff run signoff/sdi_gateway.toml --release -j $(SIGNOFF_JOBS) \
-	  --out $(SIGNOFF_RELEASE_OUT)/sdi_gateway)
 	@scripts/signoff_summary.sh $(SIGNOFF_RUN) signoff/pending $(SIGNOFF_STEPS)
