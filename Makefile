@@ -18,7 +18,7 @@ ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 OPENROAD = openroad -no_splash -no_init -threads 8 -exit
 
-.PHONY: all synth floorplan gplace place cts hold grt route final views clock-report congestion-picture ci-place place-paths place-picture clean FORCE
+.PHONY: all synth floorplan gplace place cts hold grt route final views clock-report clock-spread congestion-picture ci-place place-paths place-picture clean FORCE
 all: place
 
 # SRAM VIEWS
@@ -225,6 +225,22 @@ clock-report:
 	  MACROS="$(SRAM)" MACRO_LIBS=$(BUILD)/lib SPEF=$(CLOCK_SPEF) $(OPENROAD) flow/lib/clock_report.tcl > /dev/null || exit 1; \
 	done; done
 	cat $(BUILD)/clock_report.txt
+
+# CLOCK SPREAD REPORT
+# Arrivals of core_clk by sink class, unit, clock gate and leaf at both
+# corners, with the tree path of the earliest and latest sinks. Wires come
+# from CLOCK_SPEF_SLOW and CLOCK_SPEF_FAST where given, else from the
+# estimate that CLOCK_WIRES names (placement or global_routing).
+CLOCK_WIRES ?= placement
+clock-spread:
+	rm -f $(BUILD)/clock_spread.txt
+	for corner in slow fast; do \
+	  DB=$(CLOCK_DB) CORNER=$$corner SDC=constraints/$(DESIGN).func.sdc OUT=$(BUILD)/clock_spread.txt \
+	  MACROS="$(SRAM)" MACRO_LIBS=$(BUILD)/lib PROJECT_DIR=$(CURDIR) WIRES=$(CLOCK_WIRES) \
+	  SPEF=$$(test $$corner = slow && echo "$(CLOCK_SPEF_SLOW)" || echo "$(CLOCK_SPEF_FAST)") \
+	  $(OPENROAD) flow/lib/clock_spread.tcl || exit 1; \
+	done
+	cat $(BUILD)/clock_spread.txt
 
 # CONGESTION PICTURE
 congestion-picture:
