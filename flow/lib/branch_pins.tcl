@@ -80,3 +80,136 @@ proc branch_pins_move {clock reach report} {
   puts $report "$moved register clock pins of $clock moved from branch nets to leaves"
   return $moved
 }
+
+# LEAVES ACROSS AN SRAM
+# The tree builder moves a branch point that falls on an SRAM to the nearest
+# free row, which can be on the far side of the macro from the leaves it
+# serves. No vertical layer crosses an SRAM, so the routed wire to those
+# leaves runs round the macro's east end: in run22 the leaves in the south
+# band west of x = 660 um hung on level-7 buffers in the channel above bank 3,
+# and four leaves at the mouth of the channel between banks 1 and 0 on a
+# buffer 500 um south of them, and their registers were clocked up to
+# 0.15 ns after the rest. Each branch buffer gets a twin of the same cell,
+# placed amid those of its leaves that only a wire across a macro reaches or
+# that stand farther than leaf_reach um from it, and the twin takes them
+# over. The twin's input joins the branch net of its own tree, reached
+# without crossing, whose arrival comes nearest the arrival at the old
+# buffer's input. A buffer left without loads is removed. Needs
+# clock_hang.tcl.
+proc branch_tree_name {net} {
+  return [regsub {^clknet_[0-9_]*(leaf_[0-9]+_|_?leaf_)?} [$net getName] ""]
+}
+
+# Whether a wire between two points can run without a vertical segment over
+# a macro, with its vertical run at either end's x position. Metal5 runs
+# horizontally over the SRAMs.
+proc branch_reachable {x1 y1 x2 y2} {
+  if {![clock_crosses_macro $x1 $y1 $x2 $y2]} { return 1 }
+  set margin [[ord::get_db_block] getDbUnitsPerMicron]
+  set low [expr {min($y1, $y2)}]
+  set high [expr {max($y1, $y2)}]
+  set east [expr {max($x1, $x2)}]
+  foreach box $::clock_macro_boxes {
+    if {$east >= [$box xMin] && $east < [$box xMax] && $low < [$box yMax] - $margin && $high > [$box yMin] + $margin} { return 0 }
+  }
+  return 1
+}
+
+# A twin takes a net with at most three loads where one is in reach, so that
+# the twins of one region spread over several nets.
+proc branch_twin_hang {name candidates target} {
+  if {![catch { clock_hang $name A $candidates $target near 0.05 4 } hung]} { return $hung }
+  return [clock_hang $name A $candidates $target near 0.05 8]
+}
+
+proc branch_leaves_move {clock leaf_reach report} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set branches {}
+  foreach entry [clock_tree_nets $clock] {
+    if {[branch_drives_buffers [lindex $entry 0]]} { lappend branches $entry }
+  }
+
+  # Leaves that their driver reaches only across a macro or far, by driver
+  set crossing {}
+  foreach entry $branches {
+    lassign $entry net driver
+    if {![regexp {^(.+)/X$} $driver -> parent]} continue
+    lassign [branch_net_driver_xy $net] px py
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {![regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} continue
+      set out [[$inst findITerm X] getNet]
+      if {$out eq "NULL" || [branch_drives_buffers $out]} continue
+      lassign [clock_pin_xy $iterm] x y
+      set distance [expr {(abs($px - $x) + abs($py - $y)) / double($dbu)}]
+      if {$distance > $leaf_reach || ![branch_reachable $px $py $x $y]} { dict lappend crossing $parent [$inst getName] }
+    }
+  }
+
+  set twins 0
+  dict for {parent leaves} $crossing {
+    set parent_inst [$block findInst $parent]
+    set tree [branch_tree_name [[$parent_inst findITerm X] getNet]]
+    set target [clock_pin_arrival $parent/A $clock]
+    set pins {}
+    set sum_x 0
+    set sum_y 0
+    foreach leaf $leaves {
+      lassign [clock_pin_xy [[$block findInst $leaf] findITerm A]] x y
+      lappend pins [get_pins $leaf/A]
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set n [llength $leaves]
+    set x [expr {$sum_x / $n}]
+    set y [expr {$sum_y / $n}]
+    insert_buffer -buffer_cell [[$parent_inst getMaster] getName] -load_pins $pins \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name ${parent}_twin -net_name ${parent}_twin_net
+    set twin ""
+    foreach iterm [[[[$block findInst [lindex $leaves 0]] findITerm A] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} { set twin [$iterm getInst] }
+    }
+    if {$twin eq "" || [$twin getName] eq $parent} { error "branch_leaves_move: no twin for $parent" }
+    set candidates {}
+    foreach entry $branches {
+      lassign $entry net driver
+      if {[branch_tree_name $net] ne $tree} continue
+      set driver_xy [branch_net_driver_xy $net]
+      if {$driver_xy eq "" || ![branch_reachable {*}$driver_xy $x $y]} continue
+      lappend candidates $entry
+    }
+    [$twin findITerm A] disconnect
+    lassign [branch_twin_hang [$twin getName] $candidates $target] net nearest arrival
+    incr twins
+    puts $report [format "%s: twin %s at %.0f,%.0f takes %d leaves across a macro or far (%s), on %s beside %s (%.3f ns, %s at %.3f ns)" \
+      $parent [$twin getName] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $n [join $leaves " "] \
+      $net $nearest $arrival $parent $target]
+  }
+
+  branch_unloaded_remove $clock $report
+  puts $report "$twins twin buffers of $clock take leaves across a macro or farther than $leaf_reach um"
+  return $twins
+}
+
+# Clock buffers of a tree that drive no load, removed up the tree.
+proc branch_unloaded_remove {clock report} {
+  set block [ord::get_db_block]
+  set removed 0
+  set again 1
+  while {$again} {
+    set again 0
+    foreach entry [clock_tree_nets $clock] {
+      lassign $entry net driver
+      if {![regexp {^(.+)/X$} $driver -> name] || [clock_loads $net] > 0} continue
+      puts $report "buffer $name removed, it drove no load"
+      odb::dbInst_destroy [$block findInst $name]
+      odb::dbNet_destroy $net
+      incr removed
+      set again 1
+    }
+  }
+  return $removed
+}

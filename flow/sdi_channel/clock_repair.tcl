@@ -1,6 +1,17 @@
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+source $::env(PROJECT_DIR)/flow/lib/branch_pins.tcl
+
+# LEAVES ACROSS AN SRAM
+# Leaves that their branch buffer reaches only round an SRAM, or from more
+# than 450 um, take a twin of that buffer on their own side
+# (flow/lib/branch_pins.tcl). The SRAM clock pins are hung after this, on
+# the tree as it stays.
+set report [open $::env(REPORTS_DIR)/clock_leaves.rpt w]
+branch_leaves_move core_clk 450.0 $report
+close $report
+estimate_parasitics -placement
 
 # SRAM CLOCK PINS
 # Each A_CLK joins the latest register tree net that still arrives ahead of
@@ -99,9 +110,9 @@ if {[llength $early_registers]} {
 # REGISTERS ON BRANCH NETS
 # Register clock pins that the tree builder left far out on branch nets join
 # the nearest leaf with room (flow/lib/branch_pins.tcl).
-source $::env(PROJECT_DIR)/flow/lib/branch_pins.tcl
 set report [open $::env(REPORTS_DIR)/clock_branch_pins.rpt w]
 branch_pins_move core_clk 150.0 $report
+branch_unloaded_remove core_clk $report
 close $report
 
 # CLOCK BUFFER FANOUT
