@@ -3,6 +3,30 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 source $::env(PROJECT_DIR)/flow/lib/branch_pins.tcl
 
+# DUMMY LOADS
+# The tree builder evens out its leaves with dummy loads (clkload*), 676
+# cells and 10,438 um2 in run22, which the partition's area goal has little
+# room for. Those on the register tree (459 cells, 7,361 um2) are removed.
+# The gated trees keep theirs: without them the window gate's registers,
+# already the earliest sinks, came about 40 ps earlier at global route.
+set dummies 0
+set dummy_area 0.0
+set dbu [$block getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+  if {![string match clkload* [$inst getName]]} continue
+  set net ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { set net [$iterm getNet] }
+  }
+  if {$net eq "" || [branch_tree_name $net] ne "core_clk_regs"} continue
+  set master [$inst getMaster]
+  set dummy_area [expr {$dummy_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  odb::dbInst_destroy $inst
+  incr dummies
+}
+puts [format "dummy loads: %d cells, %.0f um2 removed from the register tree" $dummies $dummy_area]
+estimate_parasitics -placement
+
 # LEAVES ACROSS AN SRAM
 # Leaves that their branch buffer reaches only round an SRAM, or from more
 # than 450 um, take a twin of that buffer on their own side
