@@ -44,7 +44,9 @@ Running it
 ci-place`` runs to global placement and then the checks below. ``make
 place-paths`` lists the worst setup paths of the placed partition by unit,
 ``make place-picture`` draws it, ``make clock-report`` gives insertion and skew
-of every clock in both modes at both corners, and ``make congestion-picture``
+of every clock in both modes at both corners, ``make clock-spread`` breaks the
+``core_clk`` arrivals down by sink class, unit, clock gate and leaf (below),
+and ``make congestion-picture``
 draws the global router's overflow. ``make views`` writes the hand-off views.
 
 Every stage has a stamp in ``build/sdi_channel/stamps`` that holds a hash of
@@ -185,6 +187,41 @@ the fanout limit (``flow/lib/branch_pins.tcl``, 8 pins in run19, listed in
 buffer left with more than eight loads gets a level of buffers of its own
 (``flow/lib/clock_fanout.tcl``, ``clock_fanout.rpt``); the ``tx_wclk`` root
 drove 16 in run16.
+
+The tree builder also evens out its leaves with dummy loads, 676 cells and
+10,438 um2 in run22. The partition's area goal leaves little room for them,
+so ``clock_repair.tcl`` removes the 459 on the register tree (7,361 um2)
+before anything is hung. The gated trees keep theirs, because without them
+the window gate's registers, already the earliest sinks, came about 40 ps
+earlier at global route.
+
+Where a branch point of the tree falls on an SRAM, the builder moves its
+buffer to the nearest free row, which can lie on the far side of the macro
+from the leaves it serves. The routed wire then runs round the SRAM's east
+end. In run22 the leaves of the south band west of x = 660 um hung on
+buffers in the channel above bank 3, and four leaves at the mouth of the
+channel between banks 1 and 0 on a buffer 500 um south of them, and their
+registers were the partition's latest sinks (2.00 to 2.10 ns at slow,
+extracted, against a bulk that ends near 1.97 ns). Each branch buffer with
+such leaves, or with leaves more than 450 um away, gets a twin of the same
+cell amid them, which takes them over (``flow/lib/branch_pins.tcl``,
+``clock_leaves.rpt``). The twin's input joins the branch net of the same
+tree, reached without crossing a macro, whose arrival comes nearest the
+arrival at the old buffer's input. A buffer left without loads is removed.
+Seven twins were made on run22's placement, and the spread at global route
+fell from 0.548 to 0.460 ns at slow with the dummy loads above (run29). The
+placement estimate does not see these detours, since it draws the wire
+straight across the SRAM, so the tree is judged on the global routes or the
+extracted layout.
+
+``make clock-spread CLOCK_DB=... [CLOCK_WIRES=global_routing |
+CLOCK_SPEF_SLOW=... CLOCK_SPEF_FAST=...]`` writes ``clock_spread.txt``: the
+arrival at every register, lockup latch and SRAM clock pin at each corner,
+by class (register, gated register, latch, SRAM), by unit, by depth and by
+clock gate, the latest and earliest leaves with their parent and the wire
+between them, and the tree path of the earliest and latest sinks. On run22's
+routed partition with sign-off's SPEF it gives 1.555 to 2.100 ns at slow
+(0.545 ns, as the own skew check) and 0.682 to 0.985 ns at fast (0.303 ns).
 
 Then the flow SDC is read again with ``clock_tree_built`` set, so that the
 port budgets follow the tree, and setup is repaired at both corners with

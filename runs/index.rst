@@ -281,6 +281,18 @@ Each run that decided something has a record below. Figures are at the slow corn
      - not run
      - not measured
 
+   * - run29
+     - pclk
+     - sdi_channel
+     - tree to global routing on run22's placement: twins for leaves across an SRAM, dummy loads off the
+       register tree; ``core_clk`` spread 0.460 ns at global route (0.548 in run22)
+     - +0.725 at global route
+     - 0.000
+     - met (+0.031)
+     - 0
+     - not run
+     - 1,157,850 um2 at global route (1,167,347 in run22)
+
 .. toctree::
    :maxdepth: 1
 
@@ -311,3 +323,4 @@ Each run that decided something has a record below. Figures are at the slow corn
    run26_release_452c0a8
    run27_top_antenna_rounds_eco
    run28_top_trunk_passes
+   run29_channel_clock_spread
