@@ -1,6 +1,41 @@
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+source $::env(PROJECT_DIR)/flow/lib/branch_pins.tcl
+
+# DUMMY LOADS
+# The tree builder evens out its leaves with dummy loads (clkload*), 676
+# cells and 10,438 um2 in run22, which the partition's area goal has little
+# room for. Those on the register tree (459 cells, 7,361 um2) are removed.
+# The gated trees keep theirs: without them the window gate's registers,
+# already the earliest sinks, came about 40 ps earlier at global route.
+set dummies 0
+set dummy_area 0.0
+set dbu [$block getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+  if {![string match clkload* [$inst getName]]} continue
+  set net ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { set net [$iterm getNet] }
+  }
+  if {$net eq "" || [branch_tree_name $net] ne "core_clk_regs"} continue
+  set master [$inst getMaster]
+  set dummy_area [expr {$dummy_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  odb::dbInst_destroy $inst
+  incr dummies
+}
+puts [format "dummy loads: %d cells, %.0f um2 removed from the register tree" $dummies $dummy_area]
+estimate_parasitics -placement
+
+# LEAVES ACROSS AN SRAM
+# Leaves that their branch buffer reaches only round an SRAM, or from more
+# than 450 um, take a twin of that buffer on their own side
+# (flow/lib/branch_pins.tcl). The SRAM clock pins are hung after this, on
+# the tree as it stays.
+set report [open $::env(REPORTS_DIR)/clock_leaves.rpt w]
+branch_leaves_move core_clk 450.0 $report
+close $report
+estimate_parasitics -placement
 
 # SRAM CLOCK PINS
 # Each A_CLK joins the latest register tree net that still arrives ahead of
@@ -99,9 +134,9 @@ if {[llength $early_registers]} {
 # REGISTERS ON BRANCH NETS
 # Register clock pins that the tree builder left far out on branch nets join
 # the nearest leaf with room (flow/lib/branch_pins.tcl).
-source $::env(PROJECT_DIR)/flow/lib/branch_pins.tcl
 set report [open $::env(REPORTS_DIR)/clock_branch_pins.rpt w]
 branch_pins_move core_clk 150.0 $report
+branch_unloaded_remove core_clk $report
 close $report
 
 # CLOCK BUFFER FANOUT
