@@ -354,24 +354,80 @@ Clock tree
 ``core_clk`` enters mid-block and passes its root mux. The tree builder gets
 the top's own registers only. The four partitions' ``core_clk`` pins are
 taken off the root net before the tree is built (``clock.tcl``) and get a
-trunk of their own afterwards (``clock_repair.tcl``):
+trunk of their own afterwards (``clock_repair.tcl``).
 
-- each pin has a chain of ``sg13g2_buf_16`` from the mux, one every 500 um
-  along the middle of the strip and down to the pin,
-- the partition's insertion window is read from the min and max clock tree
-  paths of its ``core_clk`` pin in its slow view (1.19 to 1.60 ns in the
-  routed views),
-- the pins must see the clock when the middle of that window lines up with
-  the middle of the top's register arrivals. The longest chain sets the
-  pace: the register tree is delayed at its root by ``sg13g2_buf_4`` pads
-  until it waits for that chain, and the other chains get pads at the root
-  until they arrive with it. The last pad of each run takes the buffer size
-  that comes closest.
+Every ``core_clk`` sink of the block, the top's registers and every
+partition's registers, latches and SRAM clock pins, must arrive within one
+window of 0.6 ns at each corner. The top's registers therefore bound the
+partitions' sinks from both sides: none may come more than 0.6 ns after the
+earliest top register or 0.6 ns before the latest one. We keep 50 ps of that
+in hand for the trunk's balance and for the placement estimate, so with the
+top's registers of run27 (flat timing, 5% late derate) the windows are:
 
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - top registers (ns)
+     - every partition sink (ns)
+   * - slow
+     - 2.737 to 3.055
+     - 2.505 to 3.287
+   * - fast
+     - 1.184 to 1.354
+     - 0.804 to 1.734
+
+The partitions' sinks together should also span no more than 0.55 ns, so
+that the margin holds. Note that run22's partition spreads 0.545 ns by
+itself: with its pins 30 ps apart it needs the full 0.6 ns and an exactly
+centred trunk, while a partition spread of about 0.45 ns keeps the margin.
+
+The trunk centres the partitions' sinks on the top's registers. A pin's
+target is the middle of the top's register arrivals less the middle of the
+partition's own insertion, at the slow corner: with run22's flat figures
+(1.370 to 1.915 ns from the pin at slow, 0.638 to 0.941 ns at fast) that is
+2.896 - 1.642 = 1.254 ns at slow and 1.269 - 0.790 = 0.479 ns at fast in
+run27's terms. Padding every pin up to the latest one instead would put
+the partitions' sinks as late as 3.368 ns against top registers from
+2.737 ns, 0.631 ns.
+
+The partition's insertion is read from the min and max clock tree paths of
+its ``core_clk`` pin in its views and scaled by the late derate of 1.05,
+since flat timing derates what the views do not (run22's slow view gives
+1.233 to 1.752 ns). The rest of the difference to flat timing, about 75 ps
+at slow on run27's trunk, comes from the slew at the pin, which the pin
+drivers below keep small. ``PARTITION_CORE_INSERTION`` (for example
+``slow 1.370 1.915 fast 0.638 0.941``) gives flat timing's figures instead.
 Views written from a placed partition time its registers with ideal clocks,
 so their clock tree paths measure only the unbuffered clock net, and the
-window then counts as zero. The register tree is never delayed past the
-specification's insertion limit of 5.1 ns.
+insertion then counts as zero.
+
+The trunk is built and balanced as follows:
+
+- each pin has a chain of ``sg13g2_buf_16`` from the mux, one every 500 um
+  along the middle of the strip and down to the pin, and another just
+  above the pin, so that every pin sees the same sharp edge,
+- the register tree is delayed at its root by ``sg13g2_buf_4`` pads until
+  the target is no earlier than the latest pin, and its last pad takes the
+  size that leaves the target closest above it,
+- each chain gets ``sg13g2_buf_4`` pads between its last repeater and its
+  pin driver, 8 um apart along its own path, so that the root mux and the
+  other chains never see them,
+- the chain's last repeater and its pads are then sized, the repeater
+  together with all pads first, then the newest pad alone, and then the
+  newest pad is moved up the path, until every pin arrives within 15 ps of
+  its target at slow and all pins lie within 30 ps of each other at fast.
+  A chain that sizing cannot bring in gets one pad more or less. The pin
+  drivers keep their size, since the partition's insertion depends on the
+  slew at its pin.
+
+The ``fs_clk`` and ``ring_clk`` test inputs (below) are tapped from the
+register tree before the trunk is balanced, since they load the tree.
+
+Every figure is read after legalization. run28 judged pads that stood
+stacked beside the mux, and legalization then left the pins 0.41 ns apart.
+The register tree is never delayed past the specification's insertion limit
+of 5.1 ns.
 
 ``scan_clk`` passes the same root mux, so in shift the partitions take it
 through the same trunk. The ``fs_clk`` and ``ring_clk`` root muxes take their

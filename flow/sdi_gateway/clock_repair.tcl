@@ -2,7 +2,7 @@ source $::env(PROJECT_DIR)/flow/lib/clock_hang.tcl
 
 # ORFS sources this file inside a procedure, so the values that the
 # procedures below share are global.
-global chains partitions insertion slow top_latest top_span core_pins root_net root_x root_y pad_cell top_pads west_insts east_insts
+global chains partitions insertion slow fast tolerance core_pins root_net root_x root_y pad_cell pad_step top_pads west_insts east_insts
 set ::block [ord::get_db_block]
 set ::dbu [$::block getDbUnitsPerMicron]
 set_propagated_clock [all_clocks]
@@ -157,37 +157,80 @@ if {[file exists $::env(PARTITION_VIEWS)/source.txt]} {
   close $source_file
 }
 set view_slew 0.15
+
+# The views' clock tree paths come out under flat timing's arrivals, which
+# carry the constraints' late derate: run22's slow view gives 1.233 to
+# 1.752 ns, flat timing on run27 1.370 to 1.915 ns from the pin. They are
+# scaled by that derate here. What remains of the gap is the slew at the
+# pin, which the pin drivers below keep small. PARTITION_CORE_INSERTION
+# replaces the views with flat timing's own figures from the pin, one line
+# of corner, earliest and latest sink, e.g. "slow 1.370 1.915 fast 0.638
+# 0.941" for run22.
+set late_derate 1.05
+set given {}
+if {[info exists ::env(PARTITION_CORE_INSERTION)]} {
+  foreach {corner low high} $::env(PARTITION_CORE_INSERTION) { dict set given $corner [list $low $high] }
+}
 foreach corner $corners {
-  if {$view_source ne "place"} {
-    dict set insertion $corner [view_insertion $::env(PARTITION_VIEWS)/sdi_channel_$corner.lib core_clk $view_slew]
+  if {[llength $given]} {
+    if {![dict exists $given $corner]} { error "PARTITION_CORE_INSERTION gives no $corner corner" }
+    dict set insertion $corner [dict get $given $corner]
+    set origin "PARTITION_CORE_INSERTION"
+  } elseif {$view_source ne "place"} {
+    dict set insertion $corner [lmap time [view_insertion $::env(PARTITION_VIEWS)/sdi_channel_$corner.lib core_clk $view_slew] \
+      { expr {$time * $late_derate} }]
+    set origin "its $view_source view, derated"
   } else {
     dict set insertion $corner {0.0 0.0}
+    set origin "its place view"
   }
-  puts $report [format "partition core_clk insertion at %-4s from its %s view: %.3f to %.3f ns" $corner $view_source \
+  puts $report [format "partition core_clk insertion at %-4s from %s: %.3f to %.3f ns" $corner $origin \
     {*}[dict get $insertion $corner]]
 }
 
 # PARTITION TRUNK
-# Each partition's core_clk pin gets its own chain of buffers from the root
-# mux, along the strip and down to the pin. The chains are then padded at the
-# root until every pin sees the clock when the middle of the partition's own
-# insertion window lines up with the middle of the top's register arrivals.
-# Should a chain need more time than that allows, the top's register tree is
-# delayed at its root instead. Padding uses buffers only, so that trunk,
-# register tree and partition scale alike between the corners.
+# Each partition's core_clk pin gets its own chain from the root mux: a
+# repeater every 500 um along the strip and down to the pin, and a driver
+# just above the pin, so that every pin sees the same sharp edge. Pads go
+# between the last repeater and the pin driver, one after another along the
+# chain's own path, so that neither the root mux nor another chain sees
+# them. The register tree is first delayed at its root until it waits for
+# the latest chain. Then each chain is padded and sized until every pin
+# arrives within 15 ps of the target at the slow corner and all pins lie
+# within 30 ps of each other at the fast one. Every figure is read after
+# legalization: run28 judged pads stacked beside the mux and lost 0.41 ns
+# of balance once they were legalized.
 set root_net [root_nets core_clk]
 if {[llength $root_net] != 1} { error "core_clk has [llength $root_net] root muxes" }
 lassign [location [driver_of $root_net]] root_x root_y
 set trunk_cell sg13g2_buf_16
+set driver_cell sg13g2_buf_16
 set pad_cell sg13g2_buf_4
 set trunk_spacing 500.0
+set pad_step 8.0
 set tolerance 0.03
+set slow [lsearch -inline $corners *slow*]
+set fast [lsearch -inline $corners *fast*]
 
 # The register tree is delayed no further than the specification's insertion
 # limit allows. A trunk that is still late then stays a skew miss in the
 # report.
 set insertion_limit 5.1
-set slow [lindex $corners 0]
+
+# The point at a distance in um along a path given by its corner points.
+proc path_point {points distance} {
+  lassign $points x0 y0
+  foreach {x1 y1} [lrange $points 2 end] {
+    set leg [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    if {$leg > 0 && $distance <= $leg} {
+      return [list [expr {$x0 + ($x1 - $x0) * $distance / $leg}] [expr {$y0 + ($y1 - $y0) * $distance / $leg}]]
+    }
+    set distance [expr {$distance - $leg}]
+    set x0 $x1
+    set y0 $y1
+  }
+  return [list $x0 $y0]
+}
 
 foreach inst_name $partitions {
   [[$::block findInst $inst_name] findITerm core_clk] connect $root_net
@@ -196,122 +239,380 @@ estimate_parasitics -placement
 
 set chains {}
 foreach inst_name $partitions {
-  set iterm [[$::block findInst $inst_name] findITerm core_clk]
-  lassign [location $iterm] pin_x pin_y
+  lassign [location [[$::block findInst $inst_name] findITerm core_clk]] pin_x pin_y
   set trunk_y [expr {($root_y + $pin_y) / 2}]
-  set length [expr {abs($root_y - $trunk_y) + abs($root_x - $pin_x) + abs($trunk_y - $pin_y)}]
+  set path [list $root_x $root_y $root_x $trunk_y $pin_x $trunk_y $pin_x $pin_y]
+  set length [expr {abs($root_y - $pin_y) + abs($root_x - $pin_x)}]
+  set name [string map {u_channel trunk} $inst_name]
+  set driver [buffer_ahead $driver_cell [get_pins $inst_name/core_clk] {*}[path_point $path [expr {$length - $pad_step}]] \
+    ${name}_pin]
   set stages [expr {max(1, int(ceil(($length - 10.0) / $trunk_spacing)))}]
   set step [expr {($length - 10.0) / $stages}]
-  set load [get_pins $inst_name/core_clk]
-  set name [string map {u_channel trunk} $inst_name]
+  set load [get_pins $driver/A]
   for {set k $stages} {$k >= 1} {incr k -1} {
-    # Walk the path from the root: down to the trunk row, across, down to the pin.
-    set d [expr {10.0 + ($k - 1) * $step}]
-    set leg1 [expr {abs($root_y - $trunk_y)}]
-    set leg2 [expr {abs($root_x - $pin_x)}]
-    if {$d <= $leg1} {
-      set x $root_x
-      set y [expr {$root_y - $d}]
-    } elseif {$d <= $leg1 + $leg2} {
-      set x [expr {$root_x + ($pin_x > $root_x ? 1 : -1) * ($d - $leg1)}]
-      set y $trunk_y
-    } else {
-      set x $pin_x
-      set y [expr {$trunk_y - ($d - $leg1 - $leg2)}]
-    }
-    set head [buffer_ahead $trunk_cell $load $x $y ${name}_$k]
+    set head [buffer_ahead $trunk_cell $load {*}[path_point $path [expr {10.0 + ($k - 1) * $step}]] ${name}_$k]
     set load [get_pins $head/A]
+    if {$k == $stages} { set repeater $head }
   }
-  dict set chains $inst_name [list head $head pads 0 name $name stages $stages length $length]
+  dict set chains $inst_name [dict create name $name path $path length $length driver $driver repeater $repeater \
+    pads {} serial 0]
   puts $report [format "%-11s trunk %7.1f um, %d stages of %s" $inst_name $length $stages $trunk_cell]
 }
 
+# A pad ahead of the chain's newest pad, or of its pin driver, one step
+# further up the path.
 proc chain_pad {inst_name} {
-  global chains root_x root_y pad_cell
+  global chains pad_cell pad_step
   set chain [dict get $chains $inst_name]
-  set pad [buffer_ahead $pad_cell [get_pins [dict get $chain head]/A] $root_x [expr {$root_y - 5.0}] \
-    [dict get $chain name]_pad_[dict get $chain pads]]
-  dict set chains $inst_name head $pad
-  dict set chains $inst_name pads [expr {[dict get $chains $inst_name pads] + 1}]
+  set pads [dict get $chain pads]
+  set next [expr {[llength $pads] ? [lindex $pads end] : [dict get $chain driver]}]
+  set distance [expr {[dict get $chain length] - $pad_step * ([llength $pads] + 2)}]
+  set pad [buffer_ahead $pad_cell [get_pins $next/A] {*}[path_point [dict get $chain path] $distance] \
+    [dict get $chain name]_pad_[dict get $chain serial]]
+  dict set chains $inst_name serial [expr {[dict get $chain serial] + 1}]
+  dict lappend chains $inst_name pads $pad
 }
 
+proc chain_unpad {inst_name} {
+  global chains
+  set pads [dict get $chains $inst_name pads]
+  set pad [$::block findInst [lindex $pads end]]
+  set in_net [[$pad findITerm A] getNet]
+  set out_net [[$pad findITerm X] getNet]
+  set loads {}
+  foreach iterm [$out_net getITerms] {
+    if {[$iterm isInputSignal]} { lappend loads $iterm }
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $in_net
+  }
+  odb::dbInst_destroy $pad
+  odb::dbNet_destroy $out_net
+  dict set chains $inst_name pads [lrange $pads 0 end-1]
+  estimate_parasitics -placement
+}
+
+# Register tree pads stand in a row east of the mux.
 set top_pads 0
 proc top_pad {} {
-  global root_net root_x root_y pad_cell top_pads chains
-  set heads [lmap {inst_name chain} $chains { dict get $chain head }]
+  global root_net root_x root_y pad_cell top_pads chains partitions
+  set heads {}
+  foreach iterm [$root_net getITerms] {
+    if {[$iterm isInputSignal] && [regexp {^trunk\d+_\d+$} [[$iterm getInst] getName]]} { lappend heads [[$iterm getInst] getName] }
+  }
+  if {[llength $heads] != [llength $partitions]} { error "top_pad: [llength $heads] chain heads on the root net" }
   set loads {}
   foreach iterm [$root_net getITerms] {
     if {![$iterm isInputSignal] || [[$iterm getInst] getName] in $heads} continue
     lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
   }
   incr top_pads
-  return [buffer_ahead $pad_cell $loads $root_x [expr {$root_y - 5.0}] core_tree_pad_$top_pads]
+  return [buffer_ahead $pad_cell $loads [expr {$root_x + 6.0 * $top_pads}] $root_y core_tree_pad_$top_pads]
 }
 
 set core_pins [register_clock_pins core_clk]
-# The register tree's span is measured again only when asked, to save time
-# while the chains are padded. Their pads load the root mux less than the
-# chains' own first buffers, so the tree arrives up to 0.2 ns earlier by the
-# end, which the figures after legalization show.
-proc balance_state {{tree 1}} {
-  global core_pins partitions insertion slow top_latest top_span
+
+# Legalizes, then reads the pins at both corners and, when asked, the
+# register tree's span and the target that it sets. A partition's sinks
+# are centred on the top's registers when its pin arrives at the middle of
+# the registers' span less the middle of its own insertion.
+proc trunk_state {{tree 1} {state {}}} {
+  global core_pins partitions insertion slow fast
+  detailed_placement
   estimate_parasitics -placement
-  if {$tree || ![info exists top_span]} { set top_span [span $core_pins core_clk $slow] }
-  lassign $top_span low mean high
-  set top_latest $high
-  lassign [dict get $insertion $slow] inner_min inner_max
-  set target [expr {($low + $high) / 2 - ($inner_min + $inner_max) / 2}]
-  set pins {}
-  foreach inst_name $partitions { dict set pins $inst_name [arrival $inst_name/core_clk core_clk $slow] }
-  return [list $target $pins]
+  foreach corner [list $slow $fast] {
+    if {$tree} {
+      lassign [span $core_pins core_clk $corner] low mean high
+      lassign [dict get $insertion $corner] inner_min inner_max
+      dict set state $corner top [list $low $high]
+      dict set state $corner target [expr {($low + $high) / 2 - ($inner_min + $inner_max) / 2}]
+    }
+    foreach inst_name $partitions {
+      dict set state $corner pins $inst_name [arrival $inst_name/core_clk core_clk $corner]
+    }
+  }
+  return $state
 }
 
-# The last buffer of a padding run takes the size that brings its figure
-# closest to the goal: the target, or the pin of the named partition.
-proc best_size {inst_name figure goal} {
+proc latest_pin {state corner} {
+  return [tcl::mathfunc::max {*}[dict values [dict get $state $corner pins]]]
+}
+
+# Each chain's error at both corners. At the fast corner every pin aims at
+# the slow target scaled by the chains' own ratio of fast to slow arrival,
+# so that the pins meet at one point at each corner.
+proc chain_errors {state} {
+  global partitions slow fast
+  set target [dict get $state $slow target]
+  set pins_slow [dict get $state $slow pins]
+  set pins_fast [dict get $state $fast pins]
+  set goal_fast [expr {$target * [tcl::mathop::+ {*}[dict values $pins_fast]] / [tcl::mathop::+ {*}[dict values $pins_slow]]}]
+  set errors {}
+  foreach inst_name $partitions {
+    dict set errors $inst_name [list [expr {[dict get $pins_slow $inst_name] - $target}] \
+      [expr {[dict get $pins_fast $inst_name] - $goal_fast}]]
+  }
+  return $errors
+}
+
+# Balanced: every pin within half the tolerance of the target at the slow
+# corner, and all pins within the tolerance of each other at the fast one.
+proc trunk_balanced {state} {
+  global slow fast tolerance
+  set target [dict get $state $slow target]
+  foreach time [dict values [dict get $state $slow pins]] {
+    if {abs($time - $target) > $tolerance / 2} { return 0 }
+  }
+  set pins [dict values [dict get $state $fast pins]]
+  return [expr {[tcl::mathfunc::max {*}$pins] - [tcl::mathfunc::min {*}$pins] <= $tolerance}]
+}
+
+proc chain_cost {error} {
+  lassign $error slow_error fast_error
+  return [expr {max(abs($slow_error), abs($fast_error))}]
+}
+
+proc trunk_line {label state} {
+  global slow fast
+  set line [format "%s: target %.3f ns," $label [dict get $state $slow target]]
+  foreach corner [list $slow $fast] {
+    set pins [dict values [dict get $state $corner pins]]
+    append line [format " %s pins %s (%.3f)" $corner [lmap time $pins { format %.3f $time }] \
+      [expr {[tcl::mathfunc::max {*}$pins] - [tcl::mathfunc::min {*}$pins]}]]
+  }
+  return $line
+}
+
+# TEST CLOCK INPUTS OF THE FS_CLK AND RING_CLK ROOTS
+# In shift scan_clk reaches the fs_clk and ring_clk trees through their root
+# muxes. Taken straight from the scan_clk pin, their registers were clocked
+# 1.5 ns ahead of the core_clk registers behind the trunk (run13), over the
+# port skew limit and into shift hold. Each mux's test input joins the
+# core_clk register tree where the tree's arrival plus the mux's own tree
+# depth comes nearest the mean core_clk register arrival. Buffers left with
+# no load on the old scan_clk net are removed. The taps load the register
+# tree, so they are placed before the trunk is balanced against it: placed
+# after, they moved the top's registers 47 ps off the trunk's target. The
+# register tree's own delay comes later at its root and moves every tap and
+# the mean alike.
+proc tree_nets_below {net} {
+  set found {}
+  set queue [list $net]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+      set next [[$inst findITerm X] getNet]
+      if {$next eq "NULL"} continue
+      lappend queue $next
+      if {![string match trunk* [$inst getName]]} { lappend found [list $next [$inst getName]/X] }
+    }
+  }
+  return $found
+}
+
+proc remove_unloaded_buffers {net} {
+  while {$net ne "NULL" && [clock_loads $net] == 0 && [$net getBTerms] eq ""} {
+    set driver [driver_of $net]
+    set inst [$driver getInst]
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} return
+    set next [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $next
+  }
+}
+
+set core_nets [tree_nets_below $root_net]
+lassign [span $core_pins core_clk $slow] low core_mean high
+foreach {mux clock} {u_fs_clk_mux.u_cell fs_clk u_ring_clk_mux.u_cell ring_clk} {
+  lassign [span [register_clock_pins $clock] $clock $slow] low clock_mean high
+  set depth [expr {$clock_mean - [arrival $mux/A0 $clock $slow]}]
+  set target [expr {$core_mean - $depth}]
+  set iterm [[$::block findInst $mux] findITerm A1]
+  set old_net [$iterm getNet]
+  $iterm disconnect
+  if {[catch {clock_hang $mux A1 $core_nets $target near 0.1 8} hung]} {
+    set hung [clock_hang $mux A1 $core_nets $target before 0.0 8]
+  }
+  lassign $hung net nearest tap_arrival reach
+  remove_unloaded_buffers $old_net
+  puts $report [format "%-22s A1 on %-36s beside %-36s %.3f ns, target %.3f ns (tree depth %.3f ns)" \
+    $mux $net $nearest $tap_arrival $target $depth]
+}
+estimate_parasitics -placement
+
+# REGISTER TREE DELAY
+set state [trunk_state]
+puts $report [trunk_line "trunk built" $state]
+while {[latest_pin $state $slow] - [dict get $state $slow target] > $tolerance / 2} {
+  if {[lindex [dict get $state $slow top] 1] + 0.2 > $insertion_limit} break
+  set last_top_pad [top_pad]
+  set state [trunk_state]
+}
+
+# The last register tree pad takes the size that leaves the target closest
+# above the latest pin.
+if {$top_pads} {
   set best ""
   foreach cell {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} {
-    replace_cell $inst_name $cell
-    lassign [balance_state [expr {$figure eq "target"}]] target pins
-    set value [expr {$figure eq "target" ? $target : [dict get $pins $figure]}]
-    set error [expr {abs($value - $goal)}]
-    if {$best eq "" || $error < [lindex $best 0]} { set best [list $error $cell] }
+    replace_cell $last_top_pad $cell
+    set trial [trunk_state]
+    set lead [expr {[dict get $trial $slow target] - [latest_pin $trial $slow]}]
+    set cost [expr {$lead >= -$tolerance / 2 ? $lead : 10.0 - $lead}]
+    if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $cell] }
   }
-  replace_cell $inst_name [lindex $best 1]
+  replace_cell $last_top_pad [lindex $best 1]
+  set state [trunk_state]
+}
+puts $report [trunk_line "register tree delayed by $top_pads pads" $state]
+
+# CHAIN PADS
+# A pass gives every chain that is a pad or more from its target as many
+# whole pads more or less. A pass that adds no pad
+# sizes the cells instead: first the last repeater together with all pads
+# of the chain, then the newest pad alone, and then moves the newest pad up
+# the path. The repeater and the move give a chain with one pad or none a
+# step finer than a pad. Each trial goes to every chain at
+# once, since no chain sees another's cells. A chain that sizing leaves
+# outside the tolerance gets one pad more or less in the next pass, and the
+# last pass only sizes. The pin drivers keep their size, because the
+# partition's own insertion depends on the slew at its pin.
+proc resize {inst_name cell} {
+  if {$cell ne "" && [[[$::block findInst $inst_name] getMaster] getName] ne $cell} { replace_cell $inst_name $cell }
 }
 
-# The register tree waits for the latest chain, which gets no padding.
-set last_top_pad ""
-for {set round 0} {$round < 50} {incr round} {
-  lassign [balance_state] target pins
-  set latest [tcl::mathfunc::max {*}[dict values $pins]]
-  puts [format "trunk round %d: target %.3f ns, pins %s" $round $target [lmap {name time} $pins { format %.3f $time }]]
-  set needed [expr {$latest - $target}]
-  if {$needed <= $tolerance || $needed > $insertion_limit - 0.1 - $top_latest} break
-  set last_top_pad [top_pad]
+# The newest pad can also move up the path towards the last repeater, by a
+# fraction of the way, which drives more of the wire from the pad.
+proc chain_sizes {inst_name repeater pads newest {fraction ""}} {
+  global chains pad_step
+  set chain [dict get $chains $inst_name]
+  resize [dict get $chain repeater] $repeater
+  set count [llength [dict get $chain pads]]
+  foreach pad [dict get $chain pads] { resize $pad $pads }
+  if {!$count} return
+  set pad [lindex [dict get $chain pads] end]
+  resize $pad $newest
+  if {$fraction eq ""} return
+  set near [expr {$pad_step * ($count + 1)}]
+  lassign [location [[$::block findInst [dict get $chain repeater]] findITerm X]] x y
+  set far [expr {abs($x - [lindex [dict get $chain path] end-1]) + abs($y - [lindex [dict get $chain path] end]) - 20.0}]
+  set distance [expr {[dict get $chain length] - $near - $fraction * max(0.0, $far - $near)}]
+  lassign [path_point [dict get $chain path] $distance] x y
+  [$::block findInst $pad] setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
 }
-if {$last_top_pad ne ""} { best_size $last_top_pad target $latest }
 
-# Every other chain is padded up to the later of the target and the latest
-# chain, so that all four pins see the same clock.
-lassign [balance_state] target pins
-set goal [expr {max($target, [tcl::mathfunc::max {*}[dict values $pins]])}]
-foreach inst_name $partitions {
-  for {set round 0} {$round < 50} {incr round} {
-    lassign [balance_state 0] target pins
-    if {[dict get $pins $inst_name] >= $goal - $tolerance} break
-    chain_pad $inst_name
+# Each trial is a size for the last repeater, one for every pad, one for
+# the newest pad and the newest pad's place, where empty keeps what the
+# chain had before the trials. Every chain keeps its best.
+proc chain_restore {before} {
+  dict for {cell place} $before {
+    lassign $place master x y
+    resize $cell $master
+    [$::block findInst $cell] setLocation $x $y
   }
-  if {[dict get $chains $inst_name pads]} { best_size [dict get $chains $inst_name head] $inst_name $goal }
 }
-lassign [balance_state] target pins
-puts [format "trunk balanced: target %.3f ns, goal %.3f ns, pins %s" $target $goal \
-  [lmap {name time} $pins { format %.3f $time }]]
 
+proc size_trials {trials state} {
+  global chains
+  set before {}
+  dict for {inst_name chain} $chains {
+    foreach cell [list [dict get $chain repeater] {*}[dict get $chain pads]] {
+      set inst [$::block findInst $cell]
+      dict set before $cell [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    }
+  }
+  set best {}
+  foreach trial $trials {
+    chain_restore $before
+    dict for {inst_name chain} $chains { chain_sizes $inst_name {*}$trial }
+    set measured [trunk_state 0 $state]
+    puts [trunk_line "trunk trial $trial" $measured]
+    dict for {inst_name error} [chain_errors $measured] {
+      set cost [chain_cost $error]
+      if {![dict exists $best $inst_name] || $cost < [lindex [dict get $best $inst_name] 0]} {
+        dict set best $inst_name [list $cost $trial]
+      }
+    }
+  }
+  chain_restore $before
+  dict for {inst_name choice} $best { chain_sizes $inst_name {*}[lindex $choice 1] }
+  return $best
+}
+
+set pad_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set coarse_trials {}
+foreach repeater {sg13g2_buf_8 sg13g2_buf_16} {
+  foreach pad $pad_sizes { lappend coarse_trials [list $repeater $pad $pad] }
+}
+set fine_trials [list {"" "" ""}]
+foreach pad $pad_sizes { lappend fine_trials [list "" "" $pad] }
+set place_trials [list {"" "" ""}]
+foreach fraction {0.2 0.4 0.6 0.8} { lappend place_trials [list "" "" "" $fraction] }
+
+set pad_delay 0.13
+set stubborn {}
+set forced {}
+set balanced 0
+set passes 10
+for {set pass 0} {$pass < $passes} {incr pass} {
+  set errors [chain_errors $state]
+  puts [trunk_line "trunk pass $pass" $state]
+  if {[trunk_balanced $state]} {
+    set balanced 1
+    break
+  }
+
+  set before [dict get $state $slow pins]
+  set added {}
+  foreach inst_name $partitions {
+    set slow_error [lindex [dict get $errors $inst_name] 0]
+    if {$pass == $passes - 1} {
+      set count 0
+    } elseif {$inst_name in $stubborn} {
+      set count [expr {$slow_error < 0 ? 1 : -1}]
+    } elseif {$inst_name in $forced} {
+      set count 0
+    } else {
+      set count [expr {int(floor(abs($slow_error) / $pad_delay + 0.1)) * ($slow_error < 0 ? 1 : -1)}]
+    }
+    set count [expr {max($count, -[llength [dict get $chains $inst_name pads]])}]
+    for {set k 0} {$k < $count} {incr k} { chain_pad $inst_name }
+    for {set k 0} {$k > $count} {incr k -1} { chain_unpad $inst_name }
+    if {$count != 0} { dict set added $inst_name $count }
+  }
+  set forced $stubborn
+  set stubborn {}
+  if {[llength $added]} {
+    set state [trunk_state 0 $state]
+    set moved 0.0
+    set total 0
+    dict for {inst_name count} $added {
+      set moved [expr {$moved + [dict get $state $slow pins $inst_name] - [dict get $before $inst_name]}]
+      incr total $count
+    }
+    if {$total != 0 && $moved / $total > 0.02} { set pad_delay [expr {$moved / $total}] }
+    continue
+  }
+
+  size_trials $coarse_trials $state
+  size_trials $fine_trials $state
+  set best [size_trials $place_trials $state]
+  dict for {inst_name choice} $best {
+    if {[lindex $choice 0] > $tolerance / 2} { lappend stubborn $inst_name }
+  }
+  set state [trunk_state 1 $state]
+}
+set balanced [trunk_balanced $state]
+puts $report [trunk_line [expr {$balanced ? "trunk balanced" : "trunk NOT balanced"}] $state]
 dict for {inst_name chain} $chains {
-  puts $report [format "%-11s %d pads" $inst_name [dict get $chain pads]]
+  puts $report [format "%-11s %d pads, pin driver %s" $inst_name [llength [dict get $chain pads]] \
+    [[[$::block findInst [dict get $chain driver]] getMaster] getName]]
 }
-puts $report "register tree delayed by $top_pads pads"
 
 # FS_CLK GROUPS
 # The east pass-through stage must never be clocked later than the west one,
@@ -395,64 +696,6 @@ for {set round 0} {$round < 20} {incr round} {
 }
 puts $report "fs_clk west branch delayed by $fs_pads pads"
 
-# TEST CLOCK INPUTS OF THE FS_CLK AND RING_CLK ROOTS
-# In shift scan_clk reaches the fs_clk and ring_clk trees through their root
-# muxes. Taken straight from the scan_clk pin, their registers were clocked
-# 1.5 ns ahead of the core_clk registers behind the trunk (run13), over the
-# port skew limit and into shift hold. Each mux's test input joins the
-# core_clk register tree where the tree's arrival plus the mux's own tree
-# depth comes nearest the mean core_clk register arrival. Buffers left with
-# no load on the old scan_clk net are removed.
-proc tree_nets_below {net} {
-  set found {}
-  set queue [list $net]
-  while {[llength $queue]} {
-    set net [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
-      set next [[$inst findITerm X] getNet]
-      if {$next eq "NULL"} continue
-      lappend queue $next
-      if {![string match trunk* [$inst getName]]} { lappend found [list $next [$inst getName]/X] }
-    }
-  }
-  return $found
-}
-
-proc remove_unloaded_buffers {net} {
-  while {$net ne "NULL" && [clock_loads $net] == 0 && [$net getBTerms] eq ""} {
-    set driver [driver_of $net]
-    set inst [$driver getInst]
-    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} return
-    set next [[$inst findITerm A] getNet]
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $net
-    set net $next
-  }
-}
-
-set core_nets [tree_nets_below $root_net]
-lassign [span $core_pins core_clk $slow] low core_mean high
-foreach {mux clock} {u_fs_clk_mux.u_cell fs_clk u_ring_clk_mux.u_cell ring_clk} {
-  lassign [span [register_clock_pins $clock] $clock $slow] low clock_mean high
-  set depth [expr {$clock_mean - [arrival $mux/A0 $clock $slow]}]
-  set target [expr {$core_mean - $depth}]
-  set iterm [[$::block findInst $mux] findITerm A1]
-  set old_net [$iterm getNet]
-  $iterm disconnect
-  if {[catch {clock_hang $mux A1 $core_nets $target near 0.1 8} hung]} {
-    set hung [clock_hang $mux A1 $core_nets $target before 0.0 8]
-  }
-  lassign $hung net nearest tap_arrival reach
-  remove_unloaded_buffers $old_net
-  puts $report [format "%-22s A1 on %-36s beside %-36s %.3f ns, target %.3f ns (tree depth %.3f ns)" \
-    $mux $net $nearest $tap_arrival $target $depth]
-}
-estimate_parasitics -placement
-
 # CLOCK BUFFER FANOUT
 # Clock buffers over the fanout limit get a level of buffers of their own
 # (flow/lib/clock_fanout.tcl); ring_clk's root drove 32 in run13.
@@ -466,13 +709,19 @@ estimate_parasitics -placement
 # TREE FIGURES
 # Insertion from the block pin and skew of core_clk at each corner, over the
 # top's registers and every partition's registers and SRAM clock pins, as
-# the views give them.
+# the views give them. Every sink must lie within 0.6 ns of every other, and
+# the window for partition sinks keeps 50 ps of that in hand against the
+# top's registers.
+set skew_limit 0.6
+set skew_margin 0.05
 foreach corner $corners {
   lassign [span $core_pins core_clk $corner] low mean high
   lassign [dict get $insertion $corner] inner_min inner_max
   set all_low $low
   set all_high $high
   puts $report [format "core_clk %-4s top registers %6d: %.3f / %.3f / %.3f ns" $corner [llength $core_pins] $low $mean $high]
+  puts $report [format "core_clk %-4s partition window: %.3f to %.3f ns" $corner \
+    [expr {$high - $skew_limit + $skew_margin}] [expr {$low + $skew_limit - $skew_margin}]]
   foreach inst_name $partitions {
     set pin [arrival $inst_name/core_clk core_clk $corner]
     set all_low [expr {min($all_low, $pin + $inner_min)}]
