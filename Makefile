@@ -56,9 +56,12 @@ $(STAMPS)/floorplan.hash: $(STAMPS)/synth.hash FORCE
 	  flow/$(DESIGN)/floorplan.tcl flow/$(DESIGN)/pdn.tcl $(FLOORPLAN_INPUTS),PLACEMENT)
 
 $(STAMPS)/gplace.hash: $(STAMPS)/floorplan.hash FORCE
-	$(call stage_hash,$<,flow/lib/scan.tcl flow/$(DESIGN)/pins.tcl flow/$(DESIGN)/scan.tcl,CLOCK TREE)
+	$(call stage_hash,$<,flow/lib/scan.tcl flow/$(DESIGN)/pins.tcl flow/$(DESIGN)/scan.tcl $($(DESIGN)_GPLACE_FILES),CLOCK TREE)
 
 sdi_channel_FLOORPLAN_FILES = flow/lib/fence.tcl
+sdi_gateway_FLOORPLAN_FILES = signoff/sdi_gateway.limits.toml
+sdi_gateway_GPLACE_FILES = flow/lib/fence.tcl flow/sdi_gateway/strip_plan.tcl flow/sdi_gateway/place_fence.tcl \
+	flow/sdi_gateway/place_keep_out.tcl flow/sdi_gateway/place_release.tcl
 sdi_channel_PLACE_INPUTS = flow/lib/fence.tcl flow/lib/waypoints.tcl flow/sdi_channel/detail_place.tcl
 
 $(STAMPS)/place.hash: $(STAMPS)/gplace.hash FORCE

@@ -52,18 +52,17 @@ export PDN_TCL = $(PROJECT)/flow/sdi_gateway/pdn.tcl
 # estimates wires.
 export LAYER_PARASITICS_FILE = $(PROJECT)/flow/lib/parasitics.tcl
 
-# Standard-cell area over the strip at the routed stage. The tree, repair and
-# hold padding add about 15% to the placed area, so the strip is sized for the
-# synthesized area with scan at 50 / 1.15 = 43.5%.
+# Standard-cell area over the strip at the routed stage. The tree, repair,
+# hold padding and antenna diodes took the synthesized area with scan from
+# 583,018 to 713,460 um2 in run27, a growth of 1.224, so the strip is sized
+# for the synthesized area at 50 / 1.24 = 40.3%: 76 rows, the most that the
+# outline in the locked limits leaves.
 export UTILIZATION_TARGET = 50
-export UTILIZATION_GROWTH = 1.15
+export UTILIZATION_GROWTH = 1.24
 
-# Sized for the cells alone, the strip overflowed in global routing where
-# about 1,000 nets cross it (run10). It is made tall enough for those nets to
-# take 60% of its Metal3 and Metal5 tracks, which leaves its cells below the
-# utilization target.
-export STRIP_CROSSING_NETS = 1000
-export STRIP_TRACK_SHARE = 0.6
+# The frame-store bus runs between its two fixed stages in a band of its own
+# along the north edge, one register row a bit in each stage.
+export FS_BAND_ROWS = 8
 export CHANNEL_WIDTH = 40
 
 export SCAN_CHAINS = 6
@@ -72,8 +71,29 @@ export SCAN_CHAINS = 6
 export PORT_REGISTER_REACH = 100
 
 # PLACEMENT
-export PLACE_DENSITY = 0.55
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT)/flow/sdi_gateway/scan.tcl
+# Global placement sees the strip less its north band, 68 rows, where the
+# cells with scan fill 37%, and its routability step inflates them by up to
+# half. At 0.55 the placer found no room for them in the strip and spread
+# them into the port buffer band.
+export PLACE_DENSITY = 0.65
+# Timing-driven global placement is off. With the deskew FIFOs fenced over
+# their partitions its net weights drove the placement apart (overflow from
+# 0.19 back to 0.77 and ten times the wire length); without them the
+# placement converges, and setup after the placement repair is -0.098 ns
+# with ideal clocks.
+export GPL_TIMING_DRIVEN = 0
+
+# The rough placement for the pin placer keeps the channels and the north
+# band free but has no fences: with them it did not converge. The full
+# placement has both, and the scan chains are stitched after it.
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT)/flow/sdi_gateway/place_keep_out.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT)/flow/sdi_gateway/place_release.tcl
+export PRE_GLOBAL_PLACE_TCL = $(PROJECT)/flow/sdi_gateway/place_fence.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT)/flow/sdi_gateway/scan.tcl
+
+# The units are planned at this density over the strip's height below the
+# north band.
+export STRIP_FENCE_DENSITY = 0.5
 export PRE_IO_PLACEMENT_TCL = $(PROJECT)/flow/sdi_gateway/pins.tcl
 export IO_PLACER_H = Metal3
 export IO_PLACER_V = Metal4

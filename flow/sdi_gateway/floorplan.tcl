@@ -58,7 +58,8 @@ foreach side {west east} {
 # Four partitions and three channels across, on the routing grid so that the
 # partitions' pins stay on our tracks. The strip above them holds the top's
 # cells at the placed utilization that leaves room for the tree, repair and
-# hold padding.
+# hold padding. The strip's wires fit its height by the order of the units
+# along it (strip_plan.tcl), not by extra rows.
 set margin_x 4.8
 set margin_y 3.78
 set ::row_height 3.78
@@ -71,21 +72,21 @@ set die_width [expr {ceil(($core_width + 2 * $margin_x) / $x_pitch) * $x_pitch}]
 set ::placed_utilization [expr {$::env(UTILIZATION_TARGET) / 100.0 / $::env(UTILIZATION_GROWTH)}]
 set port_band [expr {4 * $::row_height}]
 set partition_y [expr {$margin_y + $port_band}]
-set strip_bottom [expr {ceil(($partition_y + $partition_height) / $::row_height) * $::row_height}]
-set cell_rows [expr {int(ceil($cell_area / $::placed_utilization / $core_width / $::row_height))}]
-
-# The strip is bound by the nets that run along it on Metal3 and Metal5
-# rather than by its cells. It is made tall enough for the most nets that
-# cross one point of it to take STRIP_TRACK_SHARE of those tracks.
-set track_pitch 0.42
-set tracks_per_um [expr {2.0 / $track_pitch}]
-set wire_height [expr {$::env(STRIP_CROSSING_NETS) / $::env(STRIP_TRACK_SHARE) / $tracks_per_um}]
-set wire_rows [expr {int(ceil($wire_height / $::row_height))}]
-set strip_rows [expr {max($cell_rows, $wire_rows)}]
+set strip_bottom [expr {ceil(($partition_y + $partition_height) / $::row_height - 1e-6) * $::row_height}]
+set strip_rows [expr {int(ceil($cell_area / $::placed_utilization / $core_width / $::row_height))}]
 set strip_height [expr {$strip_rows * $::row_height}]
 set die_height [expr {$strip_bottom + $strip_height + $margin_y}]
-puts [format "floorplan: %.0f um2 of cells, partition %.2f x %.2f um, strip %.2f um (%d rows for the cells, %d for the wires), die %.2f x %.2f um" \
-  $cell_area $partition_width $partition_height $strip_height $cell_rows $wire_rows $die_width $die_height]
+puts [format "floorplan: %.0f um2 of cells, partition %.2f x %.2f um, strip %.2f um (%d rows), die %.2f x %.2f um" \
+  $cell_area $partition_width $partition_height $strip_height $strip_rows $die_width $die_height]
+
+# The locked limits carry the outline as a goal on die_area_um2.
+set limits [open $::env(PROJECT_DIR)/signoff/sdi_gateway.limits.toml]
+set outline [regexp -inline {figure = "die_area_um2"\s*\nmax = ([0-9.e+]+)} [read $limits]]
+close $limits
+if {$outline eq ""} { error "no die_area_um2 goal in the locked limits" }
+if {$die_width * $die_height > [lindex $outline 1]} {
+  error [format "die %.0f um2 is over the outline of %.0f um2" [expr {$die_width * $die_height}] [lindex $outline 1]]
+}
 
 initialize_floorplan \
   -die_area [list 0 0 $die_width $die_height] \
@@ -108,16 +109,6 @@ for {set i 0} {$i < 4} {incr i} {
   puts [format "floorplan: %s at (%.2f, %.2f)" [$inst getName] $x $partition_y]
 }
 puts [format "floorplan: channels %.2f um" [expr {$step - $partition_width}]]
-
-# CHANNELS
-# The channels between partitions hold no logic. Their blockages are soft,
-# so the repeaters of the nets that run from the south pins to the strip
-# (rst_rx0_n to rst_rx3_n) can still be legalized there.
-for {set i 0} {$i < 3} {incr i} {
-  set x1 [expr {[lindex $partition_x $i] + $partition_width}]
-  set x2 [lindex $partition_x [expr {$i + 1}]]
-  create_blockage -region [list $x1 $partition_y $x2 $strip_bottom] -soft
-}
 
 # PORT REGISTERS
 # Every register of u_portN drives or captures one pin of partition N. The
@@ -184,27 +175,30 @@ for {set i 0} {$i < 4} {incr i} {
 }
 
 # PASS-THROUGH GROUPS
-# Each stage is a fixed array at a third and two thirds of the width, along
-# the north edge of the strip. Four registers share a row, each followed by a
-# gap of its own width for the clock and repair buffers.
-set columns 4
+# Each stage is a fixed array at a third and two thirds of the width, in the
+# north band of the strip. Bit i stands in the same row of both arrays, so the
+# 136 wires between them run straight along the band, on tracks that no other
+# cell needs (the band takes no cell in global placement, strip_plan.tcl).
+# A register is followed by a gap of half its width for the clock and repair
+# buffers.
+set fs_rows $::env(FS_BAND_ROWS)
 set strip_top [expr {$die_height - $margin_y}]
+set fs_step [expr {ceil(1.5 * $flop_width / $x_pitch) * $x_pitch}]
 foreach {side fraction} {west 1 east 2} {
-  set left [expr {round(($fraction * $die_width / 3.0 - $columns * $flop_step / 2) / $x_pitch) * $x_pitch}]
   set named {}
   foreach inst [dict get $stages $side] { lappend named [list [$inst getName] $inst] }
+  set columns [expr {int(ceil(double([llength $named]) / $fs_rows))}]
+  set left [expr {round(($fraction * $die_width / 3.0 - $columns * $fs_step / 2) / $x_pitch) * $x_pitch}]
   set index 0
   foreach item [lsort -dictionary -index 0 $named] {
     set inst [lindex $item 1]
-    set column [expr {$index % $columns}]
-    set row [expr {$index / $columns + 1}]
-    set x [expr {$left + $column * $flop_step}]
-    set y [expr {$strip_top - $row * $::row_height}]
+    set x [expr {$left + ($index / $fs_rows) * $fs_step}]
+    set y [expr {$strip_top - ($index % $fs_rows + 1) * $::row_height}]
     $inst setOrient [expr {(round(($y - $margin_y) / $::row_height) % 2) ? "MX" : "R0"}]
     $inst setLocation [dbu $x] [dbu $y]
     $inst setPlacementStatus PLACED
     incr index
   }
   puts [format "floorplan: fs_pass %s stage at x %.2f to %.2f, %d rows from the north edge" $side $left \
-    [expr {$left + $columns * $flop_step}] [expr {($index + $columns - 1) / $columns}]]
+    [expr {$left + $columns * $fs_step}] $fs_rows]
 }

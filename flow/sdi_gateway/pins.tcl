@@ -43,14 +43,22 @@ foreach bterm [$block getBTerms] {
 puts "pins: [llength $south] south pins below the partitions' own"
 
 # NORTH PINS
-# The packet engine's streams, the clocks, resets and test controls enter
-# mid-block, so the core_clk and fs_clk trees start from the middle. Each
-# channel's frequency word and scan chains leave above its partition.
-set middle [expr {$die_width / 2}]
+# The packet engine's streams enter over the units that take them: pkt_rxa
+# over classifier A, pkt_rxb over classifier B, and pkt_tx with the clocks,
+# resets and test controls over the register bank in the middle, where the
+# arbiter's merge stage meets them. The core_clk and fs_clk trees therefore
+# start from the middle. Each channel's frequency word and scan chains leave
+# above its partition.
+source $::env(PROJECT_DIR)/flow/sdi_gateway/strip_plan.tcl
+set plan [strip_plan]
+set units [dict get $plan units]
 set mid_pins {}
+set groups {pkt_rxa {} pkt_rxb {}}
 set channel_pins {0 {} 1 {} 2 {} 3 {}}
-set west_pins {}
-set east_pins {}
+set fs_west {}
+set fs_east {}
+set ring_west {}
+set ring_east {}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   if {$name in $south || [[$bterm getNet] getSigType] in {POWER GROUND}} continue
@@ -58,18 +66,27 @@ foreach bterm [$block getBTerms] {
     dict lappend channel_pins $channel $name
   } elseif {[regexp {^scan_(in|out)\[([0-9]+)\]$} $name -> direction bit] && $bit >= 6} {
     dict lappend channel_pins [expr {($bit - 6) / 8}] $name
-  } elseif {[regexp {^(fs_in|ring_in_)} $name]} {
-    lappend west_pins $name
-  } elseif {[regexp {^(fs_out|ring_out_)} $name]} {
-    lappend east_pins $name
+  } elseif {[regexp {^(pkt_rxa|pkt_rxb)_} $name -> group]} {
+    dict lappend groups $group $name
+  } elseif {[regexp {^fs_in} $name]} {
+    lappend fs_west $name
+  } elseif {[regexp {^fs_out} $name]} {
+    lappend fs_east $name
+  } elseif {[regexp {^ring_in_} $name]} {
+    lappend ring_west $name
+  } elseif {[regexp {^ring_out_} $name]} {
+    lappend ring_east $name
   } else {
     lappend mid_pins $name
   }
 }
 
-set half_width 450.0
-set_io_pin_constraint -region [format "top:%.2f-%.2f" [expr {$middle - $half_width}] [expr {$middle + $half_width}]] \
-  -pin_names $mid_pins
+foreach {group unit} {pkt_rxa classifier_a pkt_rxb classifier_b} {
+  lassign [dict get $units $unit] x1 x2
+  set_io_pin_constraint -region [format "top:%.2f-%.2f" $x1 $x2] -pin_names [dict get $groups $group]
+}
+lassign [dict get $units registers] x1 x2
+set_io_pin_constraint -region [format "top:%.2f-%.2f" $x1 $x2] -pin_names $mid_pins
 dict for {channel names} $channel_pins {
   lassign [dict get $columns $channel] x1 x2
   set_io_pin_constraint -region [format "top:%.2f-%.2f" $x1 $x2] -pin_names $names
@@ -77,7 +94,15 @@ dict for {channel names} $channel_pins {
 
 # WEST AND EAST PINS
 # The frame-store bus and the register ring cross the strip from west to east.
-set strip [format "%.2f-%.2f" $strip_bottom $die_height]
-set_io_pin_constraint -region left:$strip -pin_names $west_pins
-set_io_pin_constraint -region right:$strip -pin_names $east_pins
-puts "pins: [llength $mid_pins] north mid-block, [llength $west_pins] west, [llength $east_pins] east"
+# The bus pins take the top of each edge, next to the north band that carries
+# the bus, and the ring takes the rest of the strip's height. At the placer's
+# spacing of two Metal3 tracks the 136 bus pins need about 115 um.
+set bus_bottom [expr {$die_height - 125.0}]
+set bus [format "%.2f-%.2f" $bus_bottom $die_height]
+set ring [format "%.2f-%.2f" $strip_bottom $bus_bottom]
+set_io_pin_constraint -region left:$bus -pin_names $fs_west
+set_io_pin_constraint -region right:$bus -pin_names $fs_east
+set_io_pin_constraint -region left:$ring -pin_names $ring_west
+set_io_pin_constraint -region right:$ring -pin_names $ring_east
+puts "pins: [llength $mid_pins] north mid-block, [llength [dict get $groups pkt_rxa]] over classifier A,\
+ [llength [dict get $groups pkt_rxb]] over classifier B, [llength $fs_west] and [llength $fs_east] bus pins west and east"

@@ -1,6 +1,11 @@
 source $::env(PROJECT_DIR)/flow/lib/scan.tcl
 
-# The top's own registers form six chains, stitched on the rough placement so
-# that the full global placement that follows places the scan nets and lockup
-# latches too. The partitions' chains pass through in the RTL.
+# FENCES OFF
+strip_release
+
+# The top's own registers form six chains, stitched on the global placement
+# once its fences are released. The scan nets then take no part in global
+# placement and pull no unit out of its fence. The lockup latches are
+# legalized with every other cell, and the partitions' chains pass through in
+# the RTL.
 scan_stitch $::env(SCAN_CHAINS) $::env(RESULTS_DIR)/scan_chains.txt
