@@ -280,6 +280,16 @@ Each run that decided something has a record below. Figures are at the slow corn
      - 0
      - not run
      - not measured
+   * - run29
+     - 8428569
+     - sdi_gateway
+     - global route, strip of 76 rows, deskew FIFOs fenced over their partitions
+     - -0.575 at global route (flow estimate)
+     - -1.811
+     - +0.164 slow, +0.058 fast; 1,034 buffers, 2.28%
+     - 0
+     - not routed
+     - 741,954 um2 of standard cells after hold repair (51.3% of the strip), die 5048.64 x 2770.74 um
 
 .. toctree::
    :maxdepth: 1
@@ -311,3 +321,4 @@ Each run that decided something has a record below. Figures are at the slow corn
    run26_release_452c0a8
    run27_top_antenna_rounds_eco
    run28_top_trunk_passes
+   run29_top_strip_76_rows
