@@ -76,8 +76,7 @@ place-timing-top: $(STAMPS)/place.done
 
 # STRIP REPORTS
 # Nets across vertical cuts of the strip by the units they join, and the strip
-# in two halves with its units in colours. The picture session routes the
-# database after hold repair again for the router's congestion map.
+# in two halves with its units in colours, from the global route.
 STRIP_CUTS ?= 1250 1750 1900 2025 2150 2300 2524 3000 3800
 .PHONY: strip-crossings strip-picture
 strip-crossings: $(STAMPS)/grt.done
@@ -86,8 +85,7 @@ strip-crossings: $(STAMPS)/grt.done
 	head -n 11 $(BUILD)/strip_crossings.txt
 
 strip-picture: $(STAMPS)/grt.done
-	DB=$(RESULTS)/4_cts.odb OUT=$(CURDIR)/$(BUILD)/strip ROUTED=1 PROJECT_DIR=$(CURDIR) \
-	  MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopMetal1 QT_QPA_PLATFORM=offscreen \
+	DB=$(RESULTS)/5_1_grt.odb OUT=$(CURDIR)/$(BUILD)/strip QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) flow/sdi_gateway/strip_picture.tcl
 	convert $(BUILD)/strip_west.png $(BUILD)/strip_east.png -append $(BUILD)/strip.png
 

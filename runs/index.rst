@@ -290,6 +290,26 @@ Each run that decided something has a record below. Figures are at the slow corn
      - 0
      - not routed
      - 741,954 um2 of standard cells after hold repair (51.3% of the strip), die 5048.64 x 2770.74 um
+   * - run30
+     - working tree of run31
+     - sdi_gateway
+     - placement with the middle of the strip fenced, three versions, stopped
+     - -4.95, -3.85 after placement; c diverged in global placement
+     - not timed
+     - not run
+     - not run
+     - not run
+     - not measured
+   * - run31
+     - see its record
+     - sdi_gateway
+     - global route, strip of 76 rows, every unit fenced in data-flow order
+     - +0.126 after hold repair
+     - 0.000
+     - +0.060 slow, +0.055 fast; 961 buffers, 2.11%
+     - 26 (14 squares of 21.6 um)
+     - not routed
+     - 745,016 um2 of standard cells after hold repair
 
 .. toctree::
    :maxdepth: 1
@@ -322,3 +342,5 @@ Each run that decided something has a record below. Figures are at the slow corn
    run27_top_antenna_rounds_eco
    run28_top_trunk_passes
    run29_top_strip_76_rows
+   run30_top_strip_middle_fences
+   run31_top_strip_middle_gap
