@@ -133,7 +133,9 @@ R16 are layout faults, and their rows name the flow step or check that covers th
        (351.54 µm), global route ends without overflow (run12, run13), and detailed routing ends with no
        violation (run13, run24). The detailed routes that follow antenna repair in the route stage's session stall
        (run13, run21); read from the saved database, each round ends clean, and three rounds leave 16 antenna
-       nets, then one, then none (run27).
+       nets, then one, then none (run27). Cut to the 76 rows that the outline allows, with the deskew FIFOs
+       fenced over their partitions and the packet pins over the units that take them, the strip routes
+       globally without overflow (run29); fencing the middle units too overflowed 26 gcells (run31).
    * - R12
      - ``DESKEW_DEPTH`` = 32 must tolerate 432 ns, but the leading link then holds 33 words plus one of
        crossing difference and one of decision, so a 32-entry FIFO overflows at the stated skew every line.

@@ -13,7 +13,7 @@ Die and strip
 -------------
 
 The die follows from the partition's abstract and from the area of the top's
-scan netlist. With the partition at 1230 x 2358.72 um:
+scan netlist. With the partition at 1230 x 2460.78 um:
 
 .. list-table::
    :header-rows: 1
@@ -34,61 +34,83 @@ scan netlist. With the partition at 1230 x 2358.72 um:
      - 15.12 um
      - four rows under the partitions, the least height in which the grid
        generator can strap their rails
-   * - strip height, cells
-     - 268.38 um
-     - 583,050 um2 of cells at 50 / 1.15 = 43.5% over the core width, 71 rows
-   * - strip height, wires
-     - 351.54 um
-     - 1,000 nets along the strip on 60% of the Metal3 and Metal5 tracks
-       (0.42 um pitch, 4.76 tracks a um of height), 93 rows
+   * - strip height
+     - 287.28 um
+     - 583,018 um2 of cells at 50 / 1.24 = 40.3% over the core width, 76 rows
    * - die
-     - 5048.64 x 2725.38 um
-     - 1.85 to 1
+     - 5048.64 x 2770.74 um
+     - 13,988,349 um2, within the outline of 14,000,000 um2; 1.82 to 1
 
-The 583,050 um2 are the synthesized cells after scan replacement, with the
-buffers that ABC adds removed. The tree, repair and hold padding add about
-15% to that area.
+The 583,018 um2 are the synthesized cells after scan replacement, with the
+buffers that ABC adds removed. The tree, repair, hold padding and antenna
+diodes took that area to 713,460 um2 in run27, a growth of 1.224. Outside the
+strip the top is 2,483.46 um tall, so the outline leaves at most 76 rows, and
+the floorplan stops if the die is over the outline in the locked limits.
 
-The strip is as tall as the taller of the two figures. Sized for its cells
-alone (run10), global routing overflowed in 2,167 gcells between x 1,750 and
-2,300 um, where about 1,000 nets cross the strip (the ``fs_pass`` bus, the
-register bank's wiring to the classifiers and within itself, the packet
-port buffers) against 1,262 tracks on Metal3 and Metal5. The strip is
-therefore sized for the wires (``STRIP_CROSSING_NETS`` and
-``STRIP_TRACK_SHARE``), and its cells stand below the 50% ceiling. The
-first global route on this strip ended without overflow (run11).
+The strip's height is set by its cells only. Its wires fit by the order of
+the units along it. On run23's global route 904 to 1,005 nets crossed
+x = 2,025 to 2,300 um, and about half of them had to: the ``fs_pass`` bus
+(136) and the ring (18), the two RX buses and the TX words of channels 0 and
+1 (about 210 to 280), the register bus (about 80) and the media time (32).
+The rest were the own nets of units that the placer had spread along the
+strip, classifier A alone 160 of them. ``make DESIGN=sdi_gateway
+strip-crossings`` counts the nets across a set of cuts by the units they
+join (``flow/sdi_gateway/crossings.tcl``).
 
 Strip
 -----
 
+From west to east the strip holds, over partition 0, the port registers and
+link 0's deskew FIFO; over partition 1, the port registers and link 1's FIFO;
+in the middle, classifier A, the register bank and classifier B; and over
+partitions 2 and 3 link 2's and link 3's FIFOs with their port registers.
+``flow/sdi_gateway/strip_plan.tcl`` plans each of these units at the width
+that holds its cells at 50% over the strip's height below the north band.
+
 - The 381 port registers of ``u_port0`` to ``u_port3`` stand fixed in the
-  bottom eleven rows of the strip above their own partition, in the order of
-  the partition pins that they drive or capture, two register widths apart.
-  The top side of every partition port is therefore beside its pin, as the
+  bottom rows of the strip above their own partition, in the order of the
+  partition pins that they drive or capture, two register widths apart. The
+  top side of every partition port is therefore beside its pin, as the
   partition's budgets assume.
-- The two ``fs_pass`` stages are fixed arrays of 136 registers, four to a
-  row, along the north edge at a third and two thirds of the width. The
-  ``fs_in`` pins are on the west edge and the ``fs_out`` pins on the east
-  edge, both within the strip's height.
-- The arbiter, the classifiers, the register bank and the media time counter
-  are placed freely under the ``pkt_*`` pins, which sit in a 900 um window in
-  the middle of the north edge with the clock, reset and test pins. The ring
-  node settles near the east edge, beside ``ring_out_*``.
+- Each deskew FIFO is fenced above its own partition, links 1 and 2 right
+  beside the middle group and links 0 and 3 at the same place over their
+  partitions. The group start reads the heads of all members in one cycle,
+  and its logic settles between the FIFOs, the quad group's in the middle.
+- The classifiers, the register bank, the arbiter and the media time counter
+  are not fenced. The ``pkt_rxa`` and ``pkt_rxb`` pins stand over the planned
+  places of classifiers A and B, and ``pkt_tx`` with the clock, reset and test
+  pins over the register bank's.
+- The two ``fs_pass`` stages are fixed arrays of 136 registers in eight rows
+  along the north edge, at a third and two thirds of the width, with bit i in
+  the same row of both. The 136 wires between them run straight along a band
+  of those eight rows, which takes no cell in global placement. The ``fs_in``
+  and ``fs_out`` pins are at the top of the west and east edges, and the ring
+  pins below them. Each stage hangs on a clock buffer of its own under the
+  ``fs_clk`` root (``clock.tcl``), since on the root net the tree builder put
+  registers of both stages into one leaf (run29, run31).
 - Each channel's ``freq{N}_*`` and scan pins are on the north edge above its
   partition.
 - The SDI ports, the word clocks and ``rst_rx{N}_n`` and ``rst_tx{N}_n`` are
   on the south edge right below the partition pin that each one reaches, on
   that pin's layer and width. Their port buffers stand in the band under the
   partitions.
-- The channels have soft placement blockages, so that only the repeaters of
-  ``rst_rx{N}_n`` on its way to the strip are legalized there.
 
-Fences for the deskew FIFOs were tried and dropped. The global placer
-diverges with exclusive regions in this strip (GPL-0305), since it counts the
-whole die's fixed area against each region. The placer then puts the deskew
-FIFOs of each dual-link pair together (links 0 and 1 over partition 0, links
-2 and 3 over partition 3), because the group start decision reads the heads
-of all members in one cycle.
+The fences are regions that the global placer keeps for their own cells. It
+counts every soft blockage against every fence and diverged with the
+channels' blockages (GPL-0305), so the channels and the north band have no
+blockages but lose their rows for the length of global placement. The rows
+come back afterwards, and the tree, repair and hold buffers can be legalized
+there. Timing-driven global placement diverged with the fences and is off,
+and the placer's target density is 0.65, since its routability step inflates
+the cells by up to half in the 68 rows under the band.
+
+Fencing the middle as well made the strip worse (run30, run31). Every fence's
+area is kept from the cells outside it, so the deskew group logic and the
+ring node were pushed over the partitions' outer halves, the register bank's
+read multiplexer put over 300 of its own nets across every cut through it,
+and the wire length grew by a fifth, to 26 overflowing gcells. Without the
+band, the stages' earlier arrays of 34 rows fell into the fences of links 1
+and 2, and global routing overflowed around the east stage (run32).
 
 Power grid
 ----------
@@ -103,14 +125,16 @@ TopMetal1.
 Placement
 ---------
 
-Global placement runs at a target density of 0.55, with the scan chains
-stitched on the rough placement: six chains of 1,048 registers and two lockup
-latches, where the chains pass from the ring_clk tree to the core_clk tree
-and from there to the fs_clk tree. After detailed placement one round of
-setup repair is run and legalized.
+Global placement runs at a target density of 0.65 with the FIFOs fenced. The
+scan chains are stitched afterwards, so that their nets pull no unit out of
+its fence: six chains of 1,048 registers and two lockup latches, where the
+chains pass from the ring_clk tree to the core_clk tree and from there to the
+fs_clk tree. After detailed placement one round of setup repair is run and
+legalized.
 
-Results at the slow corner with placement parasitics, ideal clocks, scan
-registers and the partition's views:
+run04 placed the top on a 71-row strip without fences. Its results at the
+slow corner with placement parasitics, ideal clocks, scan registers and the
+partition's views:
 
 .. list-table::
    :header-rows: 1

@@ -348,6 +348,15 @@ the netlist does not depend on it: run20 kept run16's partition outline that
 way under run19's layout, which sign-off's macros check caught. The die, the strip and the grid are described in the
 top-level floorplan notes.
 
+Global placement runs twice, as in the partition. The rough placement for the
+pin placer keeps the channels and the north band free by taking their rows
+away (``place_keep_out.tcl``), and puts them back afterwards
+(``place_release.tcl``). The full placement also fences the deskew FIFOs
+(``place_fence.tcl``, ``strip_plan.tcl``), and its closing hook (``scan.tcl``)
+releases the fences, puts the rows back and stitches the scan chains. Fences
+in the rough placement and timing-driven passes in the full one both made the
+placer diverge, so neither is used.
+
 Clock tree
 ~~~~~~~~~~
 
@@ -384,8 +393,9 @@ those trees in the flow, and buffers left without a load on the old
 ``scan_clk`` net are removed. Any clock buffer that drives more than eight
 loads afterwards gets a level of buffers of its own
 (``flow/lib/clock_fanout.tcl``): ``ring_clk``'s registers sit close together,
-and the builder's root buffer drove 32 leaf buffers in run13. The ``fs_clk`` tree's branch that serves only the
-west pass-through stage is padded until its earliest register is clocked at
+and the builder's root buffer drove 32 leaf buffers in run13. Each pass-through stage hangs on a buffer of its
+own under the ``fs_clk`` root before the tree is built (``clock.tcl``), so that no leaf serves both stages. The
+``fs_clk`` tree's branch that serves only the west pass-through stage is padded until its earliest register is clocked at
 least 30 ps after the latest east register at both corners, which keeps the
 hold check between the stages positive. The figures are written to
 ``clock_trunk.rpt`` in the reports.
@@ -417,11 +427,13 @@ Signals route on Metal2 to TopMetal1 and clock nets on Metal4 and Metal5
 partitions' abstracts block every routing layer over them, so the strip's
 horizontal tracks bind. Global routing keeps nearly all of them (adjustments
 of 0.05 on Metal3 and none on Metal5) and leaves half of Metal2 to pin access.
-On the strip sized for its cells alone, about 1,000 nets crossed some points of
-it against 1,262 tracks, and global routing overflowed in 2,167 gcells (run10).
-On the strip sized for its wires (see the top-level floorplan notes) it ends
-without overflow (run12), so global routing must now end clean, and the
-flow's repair on the global routes runs.
+On a strip sized for its cells alone with the units placed freely, about
+1,000 nets crossed some points of it against 1,262 tracks, and global routing
+overflowed in 2,167 gcells (run10). A strip sized for those wires, 94 rows,
+routed clean (run12 to run27). With the units placed along the strip by data
+flow (see the top-level floorplan notes) the 76 rows that the outline allows
+route clean as well (run29), so global routing must end clean, and the flow's
+repair on the global routes runs.
 
 The abstract carries no antenna figures. Before global routing a
 ``sg13g2_antennanp`` is placed right outside every partition input pin and

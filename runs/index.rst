@@ -310,6 +310,26 @@ Each run that decided something has a record below. Figures are at the slow corn
      - 26 (14 squares of 21.6 um)
      - not routed
      - 745,016 um2 of standard cells after hold repair
+   * - run32
+     - see its record
+     - sdi_gateway
+     - global route of run29's strip without the north band, stopped
+     - -1.353 after hold repair
+     - -35.307
+     - +0.276 slow, +0.056 fast; 363 buffers, 0.82%
+     - about 1,300 after 20 rounds, not converged
+     - not routed
+     - 727,148 um2 of standard cells after hold repair (50.2% of the strip)
+   * - run33
+     - see its record
+     - sdi_gateway
+     - global route, run29's strip with a clock buffer for each pass-through stage
+     - -0.597 at global route (flow estimate)
+     - -1.903
+     - +0.301 slow, +0.065 fast; 377 buffers, 0.84%
+     - 0
+     - not routed
+     - 747,562 um2 of standard cells after global routing (51.6% of the strip), die 5048.64 x 2770.74 um
 
 .. toctree::
    :maxdepth: 1
@@ -344,3 +364,5 @@ Each run that decided something has a record below. Figures are at the slow corn
    run29_top_strip_76_rows
    run30_top_strip_middle_fences
    run31_top_strip_middle_gap
+   run32_top_strip_no_band
+   run33_top_strip_stage_buffers

@@ -61,11 +61,8 @@ export UTILIZATION_TARGET = 50
 export UTILIZATION_GROWTH = 1.24
 
 # The frame-store bus runs between its two fixed stages in a band of its own
-# along the north edge. With eight rows of registers the tree builder put one
-# east register into a leaf with seven west ones, and the west branch then
-# took 120 pads and left the stages 2.7 ns apart. Nine rows give leaves of
-# one stage only.
-export FS_BAND_ROWS = 9
+# along the north edge, as tall as each stage's array of registers.
+export FS_BAND_ROWS = 8
 export CHANNEL_WIDTH = 40
 
 export SCAN_CHAINS = 6
@@ -94,12 +91,9 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT)/flow/sdi_gateway/place_release
 export PRE_GLOBAL_PLACE_TCL = $(PROJECT)/flow/sdi_gateway/place_fence.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT)/flow/sdi_gateway/scan.tcl
 
-# The fenced units are planned at this density over the strip's height below
-# the north band, and a gap (um) in the middle group stays free for the deskew
-# group logic. The density is the lowest at which the FIFOs of links 1 and 2
-# stay above their partitions beside the middle group.
-export STRIP_FENCE_DENSITY = 0.6
-export STRIP_GAP = 100
+# The units are planned at this density over the strip's height below the
+# north band.
+export STRIP_FENCE_DENSITY = 0.5
 export PRE_IO_PLACEMENT_TCL = $(PROJECT)/flow/sdi_gateway/pins.tcl
 export IO_PLACER_H = Metal3
 export IO_PLACER_V = Metal4

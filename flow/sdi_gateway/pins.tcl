@@ -45,8 +45,9 @@ puts "pins: [llength $south] south pins below the partitions' own"
 # NORTH PINS
 # The packet engine's streams enter over the units that take them: pkt_rxa
 # over classifier A, pkt_rxb over classifier B, and pkt_tx with the clocks,
-# resets and test controls over the arbiter, next to the middle. The core_clk
-# and fs_clk trees therefore start from the middle. Each channel's frequency word and scan chains leave
+# resets and test controls over the register bank in the middle, where the
+# arbiter's merge stage meets them. The core_clk and fs_clk trees therefore
+# start from the middle. Each channel's frequency word and scan chains leave
 # above its partition.
 source $::env(PROJECT_DIR)/flow/sdi_gateway/strip_plan.tcl
 set plan [strip_plan]
@@ -84,7 +85,7 @@ foreach {group unit} {pkt_rxa classifier_a pkt_rxb classifier_b} {
   lassign [dict get $units $unit] x1 x2
   set_io_pin_constraint -region [format "top:%.2f-%.2f" $x1 $x2] -pin_names [dict get $groups $group]
 }
-lassign [dict get $units transmit] x1 x2
+lassign [dict get $units registers] x1 x2
 set_io_pin_constraint -region [format "top:%.2f-%.2f" $x1 $x2] -pin_names $mid_pins
 dict for {channel names} $channel_pins {
   lassign [dict get $columns $channel] x1 x2

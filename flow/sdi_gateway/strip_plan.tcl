@@ -1,19 +1,13 @@
 source $::env(PROJECT_DIR)/flow/lib/fence.tcl
 
 # UNIT ORDER ALONG THE STRIP
-# The packet streams enter at the middle of the north edge, so the classifiers,
-# the register bank and the arbiter stand in the middle in that order:
-# classifier A, register bank, arbiter, classifier B. The register bank's
-# match registers feed both classifiers, and the arbiter's output FIFO drives
-# the pkt_tx pins above it. Its chained mux then joins the channels there, so
-# that each channel's stream crosses the strip once, to the middle. The media
-# time counter, which the register bank sets, shares its fence. Between the
-# register bank and the arbiter STRIP_GAP um stay free for the deskew group
-# logic, which joins all four FIFOs. Each link's deskew FIFO stands above its
-# own partition, links 1 and 2 right beside the middle group and links 0 and
-# 3 at the same place over their own partitions. Every unit takes the width
-# that holds its cells at STRIP_FENCE_DENSITY over the strip's height below
-# the north band.
+# The packet streams enter at the middle of the north edge, so the classifiers
+# and the register bank, whose match registers feed both classifiers, stand
+# in the middle in that order: classifier A, register bank, classifier B. Each
+# link's deskew FIFO stands above its own partition, links 1 and 2 right
+# beside the middle group and links 0 and 3 at the same place over their own
+# partitions. Every unit takes the width that holds its cells at
+# STRIP_FENCE_DENSITY over the strip's height below the north band.
 proc strip_plan {} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -41,8 +35,7 @@ proc strip_plan {} {
     fifo2 {^u_link_deskew\.gen_link\\\[2\\\]\.u_fifo/} \
     fifo3 {^u_link_deskew\.gen_link\\\[3\\\]\.u_fifo/} \
     classifier_a {^u_rx_classifier_a/} \
-    registers {^u_(top_regs|media_time)/} \
-    transmit {^u_tx_arbiter/} \
+    registers {^u_top_regs/} \
     classifier_b {^u_rx_classifier_b/}]
   set area [dict map {name pattern} $patterns { expr 0.0 }]
   foreach inst [$block getInsts] {
@@ -58,8 +51,7 @@ proc strip_plan {} {
   set width [dict map {name value} $area { expr {$value / $::env(STRIP_FENCE_DENSITY) / $height} }]
 
   set plan [dict create]
-  set order {classifier_a registers gap transmit classifier_b}
-  dict set width gap $::env(STRIP_GAP)
+  set order {classifier_a registers classifier_b}
   set middle_width [tcl::mathop::+ {*}[lmap name $order { dict get $width $name }]]
   set x [expr {$middle - $middle_width / 2}]
   foreach name $order {
@@ -89,23 +81,22 @@ proc strip_plan {} {
 }
 
 # FENCES FOR GLOBAL PLACEMENT
-# Every planned unit is fenced. Unfenced, the arbiter sat over partitions 0
-# and 1, so that channels 2 and 3 sent their words across the whole strip and
-# pkt_tx came back (run29). The placer keeps every fence's area from the cells
-# outside it, and the unfenced cells need room: with the classifiers and the
-# register bank left out the placement diverged, and with no gap in the middle
-# the deskew group logic was pushed over partition 0 and the group start
-# missed setup by 3.9 ns. The placer also counts every soft blockage against
-# every fence (GPL-0305, run04), so the channels and the north band are kept
-# free by taking their rows away for the length of global placement.
-# strip_release puts them back, so that the tree, repair and hold buffers can
-# still be legalized there.
+# Only the deskew FIFOs are fenced. The placer keeps every fence's area from
+# the cells outside it: with the middle units fenced as well, the deskew group
+# logic and the ring node found room only over the partitions' outer halves,
+# and the wire length grew by a fifth (run30, run31). The middle units are
+# drawn to their places by the pins above them (pins.tcl). The placer also
+# counts every soft blockage against every fence (GPL-0305, run04), so the
+# channels and the north band are kept free by taking their rows away for the
+# length of global placement. strip_release puts them back, so that the tree,
+# repair and hold buffers can still be legalized there.
 proc strip_fence {} {
   set block [ord::get_db_block]
   set plan [strip_plan]
   strip_keep_out $plan
-  foreach name {fifo0 fifo1 fifo2 fifo3 classifier_a registers transmit classifier_b} {
-    lassign [dict get $plan units $name] x1 x2
+  dict for {name span} [dict get $plan units] {
+    if {![string match fifo* $name]} continue
+    lassign $span x1 x2
     set box [list $x1 [dict get $plan strip_bottom] $x2 [dict get $plan band_bottom]]
     set count [fence_create $name [list $box] [dict get $plan patterns $name]]
     [$block findRegion $name] setRegionType INCLUSIVE
