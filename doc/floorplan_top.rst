@@ -45,7 +45,12 @@ The 583,018 um2 are the synthesized cells after scan replacement, with the
 buffers that ABC adds removed. The tree, repair, hold padding and antenna
 diodes took that area to 713,460 um2 in run27, a growth of 1.224. Outside the
 strip the top is 2,483.46 um tall, so the outline leaves at most 76 rows, and
-the floorplan stops if the die is over the outline in the locked limits.
+the floorplan stops if the die is over the outline in the locked limits. At
+76 rows the strip holds at most 723,810 um2 of cells at 50%. run33 had
+747,562 um2 after global routing (51.6%), before the antenna rounds, because
+global placement runs without its timing-driven passes (see Strip) and the
+placement's own repair then adds about 30,000 um2 more than in run24. This is
+a miss.
 
 The strip's height is set by its cells only. Its wires fit by the order of
 the units along it. On run23's global route 904 to 1,005 nets crossed
