@@ -135,7 +135,7 @@ R16 are layout faults, and their rows name the flow step or check that covers th
        (run13, run21); read from the saved database, each round ends clean, and three rounds leave 16 antenna
        nets, then one, then none (run27). Cut to the 76 rows that the outline allows, with the deskew FIFOs
        fenced over their partitions and the packet pins over the units that take them, the strip routes
-       globally without overflow (run29); fencing the middle units too overflowed 26 gcells (run31).
+       globally without overflow (run30); fencing the middle units too overflowed 26 gcells (run32).
    * - R12
      - ``DESKEW_DEPTH`` = 32 must tolerate 432 ns, but the leading link then holds 33 words plus one of
        crossing difference and one of decision, so a 32-entry FIFO overflows at the stated skew every line.

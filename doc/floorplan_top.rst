@@ -46,7 +46,7 @@ buffers that ABC adds removed. The tree, repair, hold padding and antenna
 diodes took that area to 713,460 um2 in run27, a growth of 1.224. Outside the
 strip the top is 2,483.46 um tall, so the outline leaves at most 76 rows, and
 the floorplan stops if the die is over the outline in the locked limits. At
-76 rows the strip holds at most 723,810 um2 of cells at 50%. run33 had
+76 rows the strip holds at most 723,810 um2 of cells at 50%. run34 had
 747,562 um2 after global routing (51.6%), before the antenna rounds, because
 global placement runs without its timing-driven passes (see Strip) and the
 placement's own repair then adds about 30,000 um2 more than in run24. This is
@@ -92,7 +92,7 @@ that holds its cells at 50% over the strip's height below the north band.
   and ``fs_out`` pins are at the top of the west and east edges, and the ring
   pins below them. Each stage hangs on a clock buffer of its own under the
   ``fs_clk`` root (``clock.tcl``), since on the root net the tree builder put
-  registers of both stages into one leaf (run29, run31).
+  registers of both stages into one leaf (run30, run32).
 - Each channel's ``freq{N}_*`` and scan pins are on the north edge above its
   partition.
 - The SDI ports, the word clocks and ``rst_rx{N}_n`` and ``rst_tx{N}_n`` are
@@ -109,13 +109,13 @@ there. Timing-driven global placement diverged with the fences and is off,
 and the placer's target density is 0.65, since its routability step inflates
 the cells by up to half in the 68 rows under the band.
 
-Fencing the middle as well made the strip worse (run30, run31). Every fence's
+Fencing the middle as well made the strip worse (run31, run32). Every fence's
 area is kept from the cells outside it, so the deskew group logic and the
 ring node were pushed over the partitions' outer halves, the register bank's
 read multiplexer put over 300 of its own nets across every cut through it,
 and the wire length grew by a fifth, to 26 overflowing gcells. Without the
 band, the stages' earlier arrays of 34 rows fell into the fences of links 1
-and 2, and global routing overflowed around the east stage (run32).
+and 2, and global routing overflowed around the east stage (run33).
 
 Power grid
 ----------

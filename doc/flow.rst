@@ -432,7 +432,7 @@ On a strip sized for its cells alone with the units placed freely, about
 overflowed in 2,167 gcells (run10). A strip sized for those wires, 94 rows,
 routed clean (run12 to run27). With the units placed along the strip by data
 flow (see the top-level floorplan notes) the 76 rows that the outline allows
-route clean as well (run29), so global routing must end clean, and the flow's
+route clean as well (run30), so global routing must end clean, and the flow's
 repair on the global routes runs.
 
 The abstract carries no antenna figures. Before global routing a

@@ -280,7 +280,7 @@ Each run that decided something has a record below. Figures are at the slow corn
      - 0
      - not run
      - not measured
-   * - run29
+   * - run30
      - 8428569
      - sdi_gateway
      - global route, strip of 76 rows, deskew FIFOs fenced over their partitions
@@ -290,8 +290,8 @@ Each run that decided something has a record below. Figures are at the slow corn
      - 0
      - not routed
      - 741,954 um2 of standard cells after hold repair (51.3% of the strip), die 5048.64 x 2770.74 um
-   * - run30
-     - working tree of run31
+   * - run31
+     - working tree of run32
      - sdi_gateway
      - placement with the middle of the strip fenced, three versions, stopped
      - -4.95, -3.85 after placement; c diverged in global placement
@@ -300,7 +300,7 @@ Each run that decided something has a record below. Figures are at the slow corn
      - not run
      - not run
      - not measured
-   * - run31
+   * - run32
      - see its record
      - sdi_gateway
      - global route, strip of 76 rows, every unit fenced in data-flow order
@@ -310,20 +310,20 @@ Each run that decided something has a record below. Figures are at the slow corn
      - 26 (14 squares of 21.6 um)
      - not routed
      - 745,016 um2 of standard cells after hold repair
-   * - run32
+   * - run33
      - see its record
      - sdi_gateway
-     - global route of run29's strip without the north band, stopped
+     - global route of run30's strip without the north band, stopped
      - -1.353 after hold repair
      - -35.307
      - +0.276 slow, +0.056 fast; 363 buffers, 0.82%
      - about 1,300 after 20 rounds, not converged
      - not routed
      - 727,148 um2 of standard cells after hold repair (50.2% of the strip)
-   * - run33
+   * - run34
      - see its record
      - sdi_gateway
-     - global route, run29's strip with a clock buffer for each pass-through stage
+     - global route, run30's strip with a clock buffer for each pass-through stage
      - -0.597 at global route (flow estimate)
      - -1.903
      - +0.301 slow, +0.065 fast; 377 buffers, 0.84%
@@ -361,8 +361,8 @@ Each run that decided something has a record below. Figures are at the slow corn
    run26_release_452c0a8
    run27_top_antenna_rounds_eco
    run28_top_trunk_passes
-   run29_top_strip_76_rows
-   run30_top_strip_middle_fences
-   run31_top_strip_middle_gap
-   run32_top_strip_no_band
-   run33_top_strip_stage_buffers
+   run30_top_strip_76_rows
+   run31_top_strip_middle_fences
+   run32_top_strip_middle_gap
+   run33_top_strip_no_band
+   run34_top_strip_stage_buffers

@@ -17,7 +17,7 @@ puts "partition clock pins unhooked: [llength $::clock_unhooked]"
 # Each fs_pass stage hangs on a buffer of its own under the fs_clk root, so
 # that the tree builder never puts registers of both stages into one leaf. On
 # the root net it did so for the stages' arrays along the north band, and the
-# west branch could then not be padded past the east stage (run29, run31).
+# west branch could then not be padded past the east stage (run30, run32).
 set block [ord::get_db_block]
 set fs_root [$block findNet fs_clk_root]
 if {$fs_root eq "NULL"} { error "no net fs_clk_root" }

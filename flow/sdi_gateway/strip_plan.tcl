@@ -84,7 +84,7 @@ proc strip_plan {} {
 # Only the deskew FIFOs are fenced. The placer keeps every fence's area from
 # the cells outside it: with the middle units fenced as well, the deskew group
 # logic and the ring node found room only over the partitions' outer halves,
-# and the wire length grew by a fifth (run30, run31). The middle units are
+# and the wire length grew by a fifth (run31, run32). The middle units are
 # drawn to their places by the pins above them (pins.tcl). The placer also
 # counts every soft blockage against every fence (GPL-0305, run04), so the
 # channels and the north band are kept free by taking their rows away for the

@@ -1,4 +1,4 @@
-run29: the top's strip at 76 rows, deskew FIFOs over their partitions
+run30: the top's strip at 76 rows, deskew FIFOs over their partitions
 ======================================================================
 
 The locked limits now hold the top to 14,000,000 um2. With the partition row,
@@ -12,7 +12,7 @@ What crosses there
 
 ``flow/sdi_gateway/crossings.tcl`` on run23's global route (the layout of
 run24 and run27) counts 904 to 1,005 nets across cuts at x = 2,025 to 2,300 um
-(``runs/reports/run29_top_strip_crossings.txt``). Only about half of them
+(``runs/reports/run30_top_strip_crossings.txt``). Only about half of them
 have to cross there, because their ends are fixed on both sides:
 
 * the ``fs_pass`` bus, 136 nets, and the ring, 18,
@@ -76,7 +76,7 @@ Global routing ended without overflow::
 
    * - figure
      - run23 (94 rows)
-     - run29 (76 rows)
+     - run30 (76 rows)
    * - nets across x = 1,750 / 2,150 / 3,000 um
      - 768 / 1,005 / 986
      - 800 / 745 / 912
@@ -96,7 +96,7 @@ Global routing ended without overflow::
      - 694,561 um2
      - 741,954 um2 (51.3% of the strip)
 
-The picture (``runs/pictures/run29_top_strip.png``, west half above the east
+The picture (``runs/pictures/run30_top_strip.png``, west half above the east
 half) shows the FIFOs (green) over their partitions, the classifiers (yellow)
 and register bank (cyan) in the middle, the arbiter (magenta), the media time
 counter and ring node (red), the port registers (dark green) and the

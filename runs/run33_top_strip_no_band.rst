@@ -1,15 +1,15 @@
-run32: the strip of run29 without the north band (stopped in global routing)
+run33: the strip of run30 without the north band (stopped in global routing)
 ============================================================================
 
-run29's ``fs_pass`` arrays of eight rows along a north band made the tree
-builder put registers of both stages into one leaf, and run31's nine rows did
-the same. run32 took run29's flow back (only the deskew FIFOs fenced, at 50%)
+run30's ``fs_pass`` arrays of eight rows along a north band made the tree
+builder put registers of both stages into one leaf, and run32's nine rows did
+the same. run33 took run30's flow back (only the deskew FIFOs fenced, at 50%)
 with the stages in their earlier shape, four registers to a row over 34 rows
 two register widths apart, and no band (four threads, run22's views).
 
 The tree came out as in run24: the west branch took one pad, and the stages
 were clocked at 1.322 and 1.044 ns (mean, slow). The hold stage inserted 363
-buffers (0.82% of 727,148 um2), against 1,034 in run29, and the standard cells
+buffers (0.82% of 727,148 um2), against 1,034 in run30, and the standard cells
 after hold repair were 50.2% of the strip, against 51.3%.
 
 Global routing did not converge. The overflow stood at 1,444, 1,270 and 1,326
@@ -24,5 +24,5 @@ fanout buffers to the arbiter's output registers, and after the tree setup was
 from the ``pkt_tx`` pins at x = 2,274 to 2,774 um.
 
 What it decided: the band keeps the bus off the FIFOs' fences and routes
-(run29), so run32's arrays were taken back and not kept in the flow. The stages stay in the band, and the leaf fault is cured in the tree
-stage instead, with a clock buffer of its own for each stage (run33).
+(run30), so run33's arrays were taken back and not kept in the flow. The stages stay in the band, and the leaf fault is cured in the tree
+stage instead, with a clock buffer of its own for each stage (run34).

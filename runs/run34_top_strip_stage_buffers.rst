@@ -1,13 +1,13 @@
-run33: run29's strip with a clock buffer for each pass-through stage
+run34: run30's strip with a clock buffer for each pass-through stage
 ====================================================================
 
-run33 is run29's flow (only the deskew FIFOs fenced, the ``fs_pass`` stages in
+run34 is run30's flow (only the deskew FIFOs fenced, the ``fs_pass`` stages in
 an eight-row band along the north edge) with one change in the tree stage:
 before the tree is built, each stage's 136 registers are moved from the
 ``fs_clk`` root net to a net of their own behind a ``sg13g2_buf_16``
 (``flow/sdi_gateway/clock.tcl``). The tree builder then builds one tree for
 each stage, and no leaf serves both. It ran from the floorplan on run22's
-views with four threads, and its placement equals run29's (-0.098 ns after
+views with four threads, and its placement equals run30's (-0.098 ns after
 the placement repair, ideal clocks).
 
 From ``clock_trunk.rpt`` (slow corner, min / mean / max)::
@@ -30,8 +30,8 @@ Global routing ended without overflow after ten extra rounds::
 
    * - figure
      - run23 (94 rows)
-     - run29
-     - run33
+     - run30
+     - run34
    * - fs_clk west branch pads
      - 1
      - 120
@@ -78,7 +78,7 @@ registers). The
 deskew group start, with the FIFOs over their partitions, is no worse than
 -0.05 ns after placement and does not bind after global routing. The arbiter
 still sits over partitions 0 and 1 (x = 700 to 1,900 um, magenta in
-``runs/pictures/run33_top_strip.png``), so 51 ``pkt_tx`` nets cross
+``runs/pictures/run34_top_strip.png``), so 51 ``pkt_tx`` nets cross
 x = 1,750 um on their way to the pins.
 
 What it decided: this is the strip of the 76-row die. Two figures are still

@@ -1,10 +1,10 @@
-run30: fences for the middle of the strip (three placements, stopped)
+run31: fences for the middle of the strip (three placements, stopped)
 =====================================================================
 
-run29 left the classifiers, the register bank and the arbiter to the placer.
+run30 left the classifiers, the register bank and the arbiter to the placer.
 The arbiter settled at x = 700 to 1,900 um, over partitions 0 and 1, so that
 channels 2 and 3 sent their TX words across the whole strip and ``pkt_tx``
-came back east. run30 fenced the middle as well, on the flow of run29 with
+came back east. run31 fenced the middle as well, on the flow of run30 with
 the ``fs_pass`` arrays in nine rows, in three versions. Each was stopped once
 its placement showed the fault below.
 
@@ -33,11 +33,11 @@ its placement showed the fault below.
        iteration 2,030, since the 181,000 um2 of the classifiers and the
        register bank had too little room beside the arbiter's fence
 
-In run29, with the middle unfenced, the group state registers stood at
+In run30, with the middle unfenced, the group state registers stood at
 x = 2,512 to 4,103 um and the group start was the worst path after placement
 at -0.05 ns. The group start reads every member's FIFO head in one cycle, so
 its logic must stand between the FIFOs of a dual pair and, for the quad
 group, in the middle, where the fences leave it no room unless a gap is kept
-for it (run31).
+for it (run32).
 
 Not run: the tree, hold repair and global routing of these three versions.

@@ -1,11 +1,11 @@
-run31: the middle fenced in data-flow order with a gap for the group logic
+run32: the middle fenced in data-flow order with a gap for the group logic
 ==========================================================================
 
-run31 fenced every planned unit of the strip: the four deskew FIFOs over their
+run32 fenced every planned unit of the strip: the four deskew FIFOs over their
 partitions, and in the middle classifier A, the register bank with the media
 time counter, a free gap of 100 um for the deskew group logic, the arbiter and
 classifier B, each at 60% over the strip below a nine-row north band (flow of
-run30 with the gap, four threads, run22's partition views). Global placement
+run31 with the gap, four threads, run22's partition views). Global placement
 converged, and the placement repair left -0.120 ns with ideal clocks, on the
 group start (``gen_link[2].u_fifo/head_data[5]``).
 
@@ -27,8 +27,8 @@ B meets link 2's FIFO.
    :header-rows: 1
 
    * - figure
-     - run29 (FIFOs fenced)
-     - run31 (all units fenced)
+     - run30 (FIFOs fenced)
+     - run32 (all units fenced)
    * - global route wire length
      - 5,374,648 um
      - 6,393,240 um
@@ -48,14 +48,14 @@ B meets link 2's FIFO.
 Fenced at 60%, the register bank's read multiplexer puts over 300 of its own
 nets across every cut through it, and each fence in the middle pushes the
 FIFOs of links 1 and 2 and the group logic outward, which adds a fifth to the
-wire length. The picture (``runs/pictures/run31_top_strip.png``, colours as in
-run29) shows the ring node spread over partition 0, the only free room.
+wire length. The picture (``runs/pictures/run32_top_strip.png``, colours as in
+run30) shows the ring node spread over partition 0, the only free room.
 
-The nine-row ``fs_pass`` arrays did not cure run29's clock fault in the flow:
+The nine-row ``fs_pass`` arrays did not cure run30's clock fault in the flow:
 the tree builder again made one leaf of three west and five east registers,
 and the west branch took 120 pads (west stage at 4.154 ns against the east's
 1.429 ns, slow). A trial of the tree builder alone had shown no mixed leaf for
 nine rows.
 
-What it decided: the strip of run29, with only the FIFOs fenced, is the one
+What it decided: the strip of run30, with only the FIFOs fenced, is the one
 that routes. Detailed routing and sign-off were not run.
