@@ -182,12 +182,56 @@
     end
   end
 
+  // ACTIVE VIDEO CODES
+  // Between an SAV and the next EAV on sdi_tx, neither half of a word may be
+  // 000h to 003h or 3FCh to 3FFh. A word is judged three words late, once it
+  // is known not to begin a timing reference. The zero tail that a FRAME_WORDS
+  // above the source's frame length plays lies outside the source's frame, so
+  // it is not judged.
+  typedef struct packed {
+    logic [19:0] value;
+    logic        judged;
+  } video_word_t;
+
+  video_word_t video_words [4][$];
+  bit          video_active [4] = '{default: 0};
+  longint      video_checked [4] = '{default: 0};
+
+  function automatic bit video_reserved(logic [9:0] sample);
+    return sample <= 10'h003 || sample >= 10'h3FC;
+  endfunction
+
+  function automatic void video_restart(int n);
+    video_words[n].delete();
+    video_active[n] = 1'b0;
+  endfunction
+
+  function automatic void video_word(int n, logic [19:0] value, bit judged);
+    video_word_t head;
+    video_words[n].push_back('{value: value, judged: judged});
+    if (video_words[n].size() < 4)
+      return;
+    if (video_words[n][0].value == 20'hFFFFF && video_words[n][1].value == 20'h00000 &&
+        video_words[n][2].value == 20'h00000 && video_words[n][3].value[19] && video_words[n][3].value[9]) begin
+      video_active[n] = !video_words[n][3].value[16];
+      video_words[n].delete();
+      return;
+    end
+    head = video_words[n].pop_front();
+    if (video_active[n] && head.judged) begin
+      video_checked[n]++;
+      check(!video_reserved(head.value[19:10]) && !video_reserved(head.value[9:0]),
+            $sformatf("sdi_tx%0d: active video word %h carries a reserved code", n, head.value));
+    end
+  endfunction
+
   for (genvar n = 0; n < 4; n++) begin : g_playout_monitor
     always @(posedge tx_wclk[n]) begin
       logic [19:0] value;
       value = sdi_tx_data[n];
       if (!rst_tx_n[n] || !rst_core_n) begin
         mon_reset_edges[n]++;
+        video_restart(n);
         if (rst_core_n || mon_reset_edges[n] > 3)
           check(value == BLANK_WORD, $sformatf("sdi_tx%0d: word %h in reset", n, value));
         if (mon_state[n] != MON_OFF) begin
@@ -198,6 +242,7 @@
         end
       end else begin
         mon_reset_edges[n] = 0;
+        video_word(n, value, !(mon_state[n] == MON_LOCKED && mon_index[n] >= rx_format[n].frame_words()));
         case (mon_state[n])
           MON_BLANK: begin
             if (value == 20'hFFFFF) begin

@@ -203,6 +203,11 @@
         end
         return;
       end
+      if (old.word != 0 && !(ring_collect_in_place && ring_collect_count == int'(old.word))) begin
+        fail($sformatf("%s: slot of request word %0d carries %h (first %b), neither empty nor answered in place",
+                       where, old.word, ring_out_data, ring_out_first));
+        return;
+      end
       check(ring_out_first == old.first, $sformatf("%s: in-place answer changed the first flag", where));
       if (old.word == 0) begin
         check(ring_out_data[15:10] == NODE_ADDRESS && ring_out_data[8] && ring_out_data[9] == old.data[9] &&
@@ -211,8 +216,6 @@
         ring_collect_count = 0;
         ring_collect_in_place = 1'b1;
       end else begin
-        check(ring_collect_in_place && ring_collect_count == int'(old.word),
-              $sformatf("%s: in-place answer word %0d without its word 0", where, old.word));
         check(ring_out_data == old.data,
               $sformatf("%s: in-place answer word %0d is %h, request had %h", where, old.word, ring_out_data, old.data));
       end

@@ -725,6 +725,7 @@
                       duplicates, outside, both_headers(0, first, rx_seq[0] - 16'd1)));
       check(outside > 0, "no late copy fell outside the window");
     end
+    check(video_checked[0] > 0, "sdi_tx0: no active video word judged");
     $display("rx_copies: %0d words played, %0d frames", mon_checked[0], mon_frames[0]);
   endtask
 
@@ -854,6 +855,7 @@
     reg_read(1, CH_PLAYOUT_FILL, value);
     check(value - fill_before == 6, $sformatf("PLAYOUT_FILL rose by %0d for six datagrams lost in a row", value - fill_before));
     stop_streams(4'h0, 4'h1);
+    check(video_checked[0] > 0, "sdi_tx0: no active video word judged");
     $display("rx_loss: %0d words played, %0d frames", mon_checked[0], mon_frames[0]);
   endtask
 
@@ -1035,6 +1037,7 @@
     wait_ns(2000.0);
     for (int n = 0; n < 4; n++)
       reg_expect(n + 1, CH_PLAYOUT_UNDERFLOW, 0, '1, $sformatf("PLAYOUT_UNDERFLOW %0d after rx_enable rose again", n));
+    check(video_checked[3] > 0, "sdi_tx3: no active video word judged");
   endtask
 
   task automatic wait_freq_updates(int n, int updates);
@@ -1404,23 +1407,10 @@
       reg_expect(n + 1, CH_RX_OUT_OF_WINDOW, 0, '1, $sformatf("RX_OUT_OF_WINDOW %0d with copies a cycle apart", n));
     end
 
-    // RESET in the response of a request whose core side enters reset a
-    // cycle after its last word; a channel register keeps the access open
-    // longest
-    while (ring_since_reset < ring_response_end + 9 || ring_queue.size() > 0)
-      @(posedge ring_clk);
-    ring_request(1'b0, 3, CH_ID, 32'h0);
-    wait (ring_queue.size() == 0);
-    @(posedge ring_clk);
-    rst_core_n = 1'b0;
-    media_valid = 1'b0;
-    ring_wait_response(response, 200);
-    check(!response.in_place && response.word0[7:0] == STATUS_RESET && response.address == ring_address(3, CH_ID),
-          $sformatf("request cut by a core reset answered %h for address %h (in place %b)",
-                    response.word0, response.address, response.in_place));
-    wait_ns(200.0);
-    core_released();
-    wait_core(10);
+    // core reset falling in the ring cycle of each word of a channel read,
+    // and in the cycles just before and after it
+    for (int word = -1; word <= 4; word++)
+      ring_core_reset_at(word);
 
     // RESET answer while the core side is in reset
     rst_core_n = 1'b0;
@@ -1484,6 +1474,46 @@
     @(posedge scan_clk);
     #1.0;
     check(rx_ready == 2'b11, $sformatf("pkt_rx ready %b one scan_clk edge after core reset in test mode", rx_ready));
+  endtask
+
+  // The reset falls at the falling ring_clk edge in the middle of the cycle in
+  // which ring_in carries the given word of the request (-1 for the cycle
+  // before its first word, 4 for the cycle after its last). The ring side
+  // either takes the request, so its four slots leave empty and the RESET
+  // response is placed after them, or answers it in place with RESET.
+  task automatic ring_core_reset_at(int word);
+    ring_response_t response;
+    longint last_slot;
+    while (ring_since_reset < ring_response_end + 9 || ring_queue.size() > 0)
+      @(posedge ring_clk);
+    @(negedge ring_clk);
+    ring_request(1'b0, 3, CH_ID, 32'h0);
+    repeat (word + 1)
+      @(negedge ring_clk);
+    rst_core_n = 1'b0;
+    media_valid = 1'b0;
+    ring_wait_response(response, 200);
+    last_slot = ring_request_end + RING_LATENCY;
+    check(response.word0[7:0] == STATUS_RESET && response.address == ring_address(3, CH_ID),
+          $sformatf("ring request word %0d with the core reset falling: answered %h for address %h (in place %b)",
+                    word, response.word0, response.address, response.in_place));
+    check(response.in_place || ring_response_start > last_slot,
+          $sformatf("ring request word %0d with the core reset falling: response began in ring_out slot %0d, not after the request's last slot %0d",
+                    word, ring_response_start, last_slot));
+    wait_ns(200.0);
+    core_released();
+    wait_core(10);
+
+    // a broken response leaves the monitor out of step, so the next case
+    // starts from an empty ring
+    repeat (24)
+      @(posedge ring_clk);
+    check(ring_pending == 0 && ring_responses.size() == 0 && ring_collect_count == 4,
+          $sformatf("ring request word %0d with the core reset falling: %0d responses pending and %0d unread afterwards",
+                    word, ring_pending, ring_responses.size()));
+    ring_pending = 0;
+    ring_responses.delete();
+    ring_collect_count = 4;
   endtask
 
   // A read returns the value before an event of its decode cycle, and a clear
