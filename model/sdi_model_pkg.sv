@@ -254,7 +254,8 @@ package sdi_model_pkg;
   // The receive side plays frame f of a source as its FRAME_WORDS words. A
   // word that completes in a lost datagram is sent as the blanking word. A
   // word that begins in a lost datagram and completes in a received one
-  // carries the received bits in its low part, and its other bits are free.
+  // carries the received bits in its low part and the blanking word's bits
+  // above them.
   typedef struct packed {
     logic [19:0] value;
     logic [19:0] mask;   // bits that must match
@@ -298,6 +299,7 @@ package sdi_model_pkg;
       int first_datagram;
       int last_datagram;
       int known_bits;
+      logic [19:0] known;
       first_bit = longint'(index) * 20;
       last_bit = first_bit + 19;
       first_datagram = int'(first_bit / PAYLOAD_BITS);
@@ -308,7 +310,8 @@ package sdi_model_pkg;
         result.value = BLANK_WORD;
       end else if (first_datagram != last_datagram && is_lost(frame, first_datagram)) begin
         known_bits = int'(last_bit - longint'(last_datagram) * PAYLOAD_BITS + 1);
-        result.mask = 20'hFFFFF >> (20 - known_bits);
+        known = 20'hFFFFF >> (20 - known_bits);
+        result.value = (result.value & known) | (BLANK_WORD & ~known);
       end
       return result;
     endfunction
