@@ -1253,19 +1253,32 @@ Where requests meet
    * - ``LINK_MODE`` written with a new value
      - Every group flushes and searches again.
    * - Several channels raising ``tx_request`` in the same cycle
-     - Round-robin from the channel after the last one granted.
+     - Round-robin from the channel after the last one granted. The first grant after ``rst_core_n`` goes to
+       the lowest numbered channel that requests.
    * - A datagram matching several channels
      - The lowest numbered channel takes it.
    * - A datagram for a channel in reset
      - Dropped whole and counted in ``RX_DROPPED_RESET_x``. If the channel enters reset during the datagram
        the rest is dropped and the datagram is counted once.
    * - A ring request for this node while one is in progress
-     - Answered in place with BUSY.
+     - Answered in place with BUSY, and a write is not applied. Whether a request that arrives as the previous
+       response leaves is answered BUSY or taken is free. From 8 ``ring_clk`` cycles after that response's last
+       word it is always taken.
    * - A ring request for this node while the core side is in reset
      - Answered in place with RESET.
+   * - A ring request for this node as ``rst_core_n`` rises
+     - Answered in place with RESET while the ring side still sees the core side in reset, and taken from then
+       on. The ring side sees the release through a two-flop synchronizer, so the cycle in which the answer
+       changes is free.
    * - A ring request while ``rst_ring_n`` is low
      - Ignored and lost.
-   * - ``rst_core_n`` asserted while a ring access is in progress
-     - The response goes out with status RESET.
+   * - ``rst_ring_n`` asserted after a write request's last word
+     - No response is sent. The write takes effect if the core side has already taken the access and is lost
+       otherwise (the order is free).
+   * - ``rst_core_n`` asserted between a request's first word and the core side's answer
+     - A request that the ring side has taken leaves its four slots empty, and its response is placed after
+       them with status RESET. A request whose first word finds the ring side already seeing the core reset is
+       answered in place with RESET. A reset that comes after the core side has answered leaves the response
+       OK.
    * - A ring response ready while frames pass
      - It waits for four empty slots between frames.

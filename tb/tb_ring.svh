@@ -10,6 +10,7 @@
     logic [15:0] address;
     logic [31:0] data;
     bit          in_place;
+    longint      last_slot;
   } ring_response_t;
 
   ring_slot_t     ring_queue [$];
@@ -91,6 +92,7 @@
   logic [15:0]  ring_collect [4] = '{default: 0};
   int           ring_collect_count = 0;
   bit           ring_collect_in_place = 0;
+  longint       ring_request_start = 0;    // slot in which the last request's first word entered
   longint       ring_request_end = 0;      // slot in which the last request word entered
   longint       ring_response_start = 0;   // slot in which the last placed response began
   longint       ring_response_end = 0;     // slot in which the last response ended
@@ -134,6 +136,7 @@
         if (ring_in_kind == 2'd2) begin
           ring_request_seen = 1'b1;
           ring_request_cycle = cycle;
+          ring_request_start = ring_since_reset;
         end
       end else if (ring_in_valid) begin
         if (ring_in_word < 3) begin
@@ -246,7 +249,8 @@
     end
     if (ring_collect_count == 4) begin
       ring_responses.push_back('{word0: ring_collect[0], address: ring_collect[1],
-                                 data: {ring_collect[2], ring_collect[3]}, in_place: ring_collect_in_place});
+                                 data: {ring_collect[2], ring_collect[3]}, in_place: ring_collect_in_place,
+                                 last_slot: ring_since_reset});
       ring_response_end = ring_since_reset;
       if (!ring_collect_in_place) begin
         check(ring_collect[0][15:10] == NODE_ADDRESS && ring_collect[0][8],

@@ -1089,6 +1089,11 @@
       end
     end
     wait_all_tx(4'hF, 6);
+
+    // the group's channels stage each datagram in the same cycle, so from
+    // reset on the grants go to channels 0, 1, 2 and 3 in turn
+    for (int k = 0; k < 16; k++)
+      check(tx_order[k] == k % 4, $sformatf("datagram %0d of the quad group came from channel %0d", k, tx_order[k]));
     reg_expect(0, TOP_DESKEW_STATUS, 32'hF, '1, "DESKEW_STATUS in quad mode");
     reg_expect(0, TOP_DESKEW_FLUSHES, 0, '1, "DESKEW_FLUSHES at the tolerated skew");
     check(tx_group_checked >= 15, $sformatf("only %0d timestamps compared across the group", tx_group_checked));
@@ -1400,17 +1405,36 @@
         rx_queue_insert(k, d);
         wait (rx_queue_a.size() == 0 && rx_queue_b.size() == 0 && !rx_active[0] && !rx_active[1]);
         wait_ns(300.0);
+
+        // once acquired, A and B headers with the next two numbers in one
+        // cycle each claim their own slot, so the copies that follow with the
+        // paths swapped both count as duplicates. Their timestamps lie far
+        // ahead, so neither slot is released in between.
+        if (k == 1)
+          for (int j = 0; j < 2; j++) begin
+            rx_desc_t next;
+            rx_desc_t after;
+            next = d;
+            next.seq = d.seq + 16'd1;
+            next.timestamp = d.timestamp + 32'd10000000;
+            next.start_cycle = cycle + 10;
+            after = next;
+            after.seq = d.seq + 16'd2;
+            rx_queue_insert(j, next);
+            rx_queue_insert(1 - j, after);
+            wait (rx_queue_a.size() == 0 && rx_queue_b.size() == 0 && !rx_active[0] && !rx_active[1]);
+            wait_ns(300.0);
+          end
       end
       reg_write(n + 1, CH_CTRL, 0);
       reg_expect(n + 1, CH_ACQUISITIONS, 2, '1, $sformatf("ACQUISITIONS %0d by copies a cycle apart", n));
-      reg_expect(n + 1, CH_RX_DUPLICATES, 2, '1, $sformatf("RX_DUPLICATES %0d with copies a cycle apart", n));
+      reg_expect(n + 1, CH_RX_DUPLICATES, 4, '1, $sformatf("RX_DUPLICATES %0d with copies a cycle apart and in one cycle", n));
       reg_expect(n + 1, CH_RX_OUT_OF_WINDOW, 0, '1, $sformatf("RX_OUT_OF_WINDOW %0d with copies a cycle apart", n));
     end
 
-    // core reset falling in the ring cycle of each word of a channel read,
-    // and in the cycles just before and after it
-    for (int word = -1; word <= 4; word++)
-      ring_core_reset_at(word);
+    flush_meets_header(0);
+
+    ring_meetings();
 
     // RESET answer while the core side is in reset
     rst_core_n = 1'b0;
@@ -1476,44 +1500,313 @@
     check(rx_ready == 2'b11, $sformatf("pkt_rx ready %b one scan_clk edge after core reset in test mode", rx_ready));
   endtask
 
-  // The reset falls at the falling ring_clk edge in the middle of the cycle in
-  // which ring_in carries the given word of the request (-1 for the cycle
-  // before its first word, 4 for the cycle after its last). The ring side
-  // either takes the request, so its four slots leave empty and the RESET
-  // response is placed after them, or answers it in place with RESET.
-  task automatic ring_core_reset_at(int word);
-    ring_response_t response;
-    longint last_slot;
-    while (ring_since_reset < ring_response_end + 9 || ring_queue.size() > 0)
-      @(posedge ring_clk);
-    @(negedge ring_clk);
+  // RING MEETS RESET
+  // A core reset edge or a ring request comes at the falling ring_clk edge in
+  // the middle of the cycle in which ring_in carries the given word of a
+  // channel read (negative for the cycles before its first word, 4 for the
+  // cycle after its last).
+  task automatic ring_request_at(int word, output bit pushed);
+    pushed = 1'b0;
+    if (word < -1)
+      return;
     ring_request(1'b0, 3, CH_ID, 32'h0);
     repeat (word + 1)
       @(negedge ring_clk);
-    rst_core_n = 1'b0;
-    media_valid = 1'b0;
-    ring_wait_response(response, 200);
-    last_slot = ring_request_end + RING_LATENCY;
-    check(response.word0[7:0] == STATUS_RESET && response.address == ring_address(3, CH_ID),
-          $sformatf("ring request word %0d with the core reset falling: answered %h for address %h (in place %b)",
-                    word, response.word0, response.address, response.in_place));
-    check(response.in_place || ring_response_start > last_slot,
-          $sformatf("ring request word %0d with the core reset falling: response began in ring_out slot %0d, not after the request's last slot %0d",
-                    word, ring_response_start, last_slot));
-    wait_ns(200.0);
-    core_released();
-    wait_core(10);
+    pushed = 1'b1;
+  endtask
 
-    // a broken response leaves the monitor out of step, so the next case
-    // starts from an empty ring
+  task automatic ring_request_after(int word, bit pushed);
+    if (pushed)
+      return;
+    repeat (-1 - word)
+      @(negedge ring_clk);
+    ring_request(1'b0, 3, CH_ID, 32'h0);
+  endtask
+
+  // a broken response leaves the monitor out of step, so the next case
+  // starts from an empty ring
+  task automatic ring_settle(string what);
     repeat (24)
       @(posedge ring_clk);
     check(ring_pending == 0 && ring_responses.size() == 0 && ring_collect_count == 4,
-          $sformatf("ring request word %0d with the core reset falling: %0d responses pending and %0d unread afterwards",
-                    word, ring_pending, ring_responses.size()));
+          $sformatf("%s: %0d responses pending and %0d unread afterwards", what, ring_pending, ring_responses.size()));
     ring_pending = 0;
     ring_responses.delete();
     ring_collect_count = 4;
+  endtask
+
+  // A taken request leaves its four slots empty and has its response placed
+  // after them, with RESET until the core side has answered and OK from then
+  // on. A request that finds the ring side seeing the core reset is answered
+  // in place with RESET.
+  task automatic ring_core_reset_at(int word, output logic [7:0] status);
+    ring_response_t response;
+    longint last_slot;
+    bit pushed;
+    string what;
+    what = $sformatf("ring request word %0d with the core reset falling", word);
+    while (ring_since_reset < ring_response_end + 9 || ring_queue.size() > 0)
+      @(posedge ring_clk);
+    @(negedge ring_clk);
+    ring_request_at(word, pushed);
+    rst_core_n = 1'b0;
+    media_valid = 1'b0;
+    ring_request_after(word, pushed);
+    ring_wait_response(response, 200);
+    status = response.word0[7:0];
+    last_slot = ring_request_end + RING_LATENCY;
+    check(response.address == ring_address(3, CH_ID) &&
+          (status == STATUS_RESET || (status == STATUS_OK && !response.in_place && response.data == CH_ID_VALUE)),
+          $sformatf("%s: answered %h %h for address %h (in place %b)",
+                    what, response.word0, response.data, response.address, response.in_place));
+    check(response.in_place || ring_response_start > last_slot,
+          $sformatf("%s: response began in ring_out slot %0d, not after the request's last slot %0d",
+                    what, ring_response_start, last_slot));
+    wait_ns(200.0);
+    core_released();
+    wait_core(10);
+    ring_settle(what);
+  endtask
+
+  // A request whose first word comes while the ring side still sees the core
+  // reset is answered in place with RESET; a later one is taken and answered
+  // OK, since each channel leaves reset two core cycles after the top.
+  task automatic ring_core_release_at(int word, output logic [7:0] status);
+    ring_response_t response;
+    bit pushed;
+    string what;
+    what = $sformatf("ring request word %0d with the core reset rising", word);
+    while (ring_since_reset < ring_response_end + 9 || ring_queue.size() > 0)
+      @(posedge ring_clk);
+    rst_core_n = 1'b0;
+    media_valid = 1'b0;
+    wait_ns(200.0);
+    @(negedge ring_clk);
+    ring_request_at(word, pushed);
+    fork
+      core_released();
+    join_none
+    ring_request_after(word, pushed);
+    ring_wait_response(response, 200);
+    status = response.word0[7:0];
+    check(response.address == ring_address(3, CH_ID) &&
+          ((response.in_place && status == STATUS_RESET) ||
+           (!response.in_place && status == STATUS_OK && response.data == CH_ID_VALUE)),
+          $sformatf("%s: answered %h %h for address %h (in place %b)",
+                    what, response.word0, response.data, response.address, response.in_place));
+    wait_core(10);
+    ring_settle(what);
+  endtask
+
+  // Two writes to MATCH_B_IP, the second's first word the given number of ring
+  // cycles after the first's last word. The second is answered BUSY in place
+  // and not applied while the first is in progress, and otherwise taken,
+  // answered OK and applied; it is always taken from 8 cycles after the
+  // first's response left.
+  task automatic ring_request_behind(int gap, logic [31:0] value, output logic [7:0] status,
+                                     output longint distance);
+    ring_response_t response;
+    ring_response_t first;
+    ring_response_t second;
+    logic [31:0] expected;
+    while (ring_since_reset < ring_response_end + 9 || ring_queue.size() > 0)
+      @(posedge ring_clk);
+    @(negedge ring_clk);
+    ring_request(1'b1, 0, TOP_MATCH_B_IP, ~value);
+    repeat (gap - 1)
+      ring_queue.push_back('{valid: 1'b0, first: 1'b0, data: 16'h0000});
+    ring_request(1'b1, 0, TOP_MATCH_B_IP, value);
+    first = '0;
+    second = '0;
+    for (int k = 0; k < 2; k++) begin
+      ring_wait_response(response, 200);
+      if (response.data == ~value)
+        first = response;
+      else
+        second = response;
+    end
+    check(!first.in_place && first.word0[7:0] == STATUS_OK,
+          $sformatf("first of two writes %0d ring cycles apart answered %h (in place %b)", gap, first.word0, first.in_place));
+    distance = ring_request_start - first.last_slot;
+    status = second.word0[7:0];
+    if (second.in_place) begin
+      check(status == STATUS_BUSY && distance < 8,
+            $sformatf("write %0d ring cycles after a response answered %h in place", distance, second.word0));
+      expected = ~value;
+    end else begin
+      check(status == STATUS_OK && second.data == value,
+            $sformatf("write %0d ring cycles after a response answered %h %h", distance, second.word0, second.data));
+      expected = value;
+    end
+    reg_expect(0, TOP_MATCH_B_IP, expected, '1,
+               $sformatf("MATCH_B_IP after a write %0d ring cycles after a response (in place %b)", distance, second.in_place));
+  endtask
+
+  // rst_ring_n falls the given number of ring cycles after the cycle that
+  // carries a write's last word (0 for that cycle itself). No response
+  // leaves, and the write takes effect only if it reached the core side.
+  task automatic ring_reset_after_write(int delay, logic [31:0] value, logic [31:0] held, output bit applied);
+    logic [31:0] now;
+    while (ring_since_reset < ring_response_end + 9 || ring_queue.size() > 0)
+      @(posedge ring_clk);
+    @(negedge ring_clk);
+    ring_request(1'b1, 0, TOP_MATCH_B_IP, value);
+    repeat (4 + delay)
+      @(negedge ring_clk);
+    check(ring_responses.size() == 0, $sformatf("write answered within %0d ring cycles of its last word", delay));
+    rst_ring_n = 1'b0;
+    ring_queue.delete();
+    wait_ns(150.0);
+    @(negedge ring_clk);
+    rst_ring_n = 1'b1;
+    repeat (40)
+      @(posedge ring_clk);
+    check(ring_responses.size() == 0, $sformatf("write cut by a ring reset %0d cycles after its last word was answered", delay));
+    ring_responses.delete();
+    reg_read(0, TOP_MATCH_B_IP, now);
+    check(now == value || now == held,
+          $sformatf("MATCH_B_IP reads %h after a write of %h cut by a ring reset, held %h before", now, value, held));
+    applied = (now == value);
+  endtask
+
+  // ring requests that meet a reset edge or another request
+  task automatic ring_meetings();
+    // core reset falling from before a channel read's first word until after
+    // its response, then rising from before its first word until after it
+    begin
+      logic [7:0] status;
+      bit answered;
+      bit refused;
+      int first_ok;
+      int first_refused;
+      answered = 1'b0;
+      first_ok = 99;
+      for (int word = -3; word <= 20; word++) begin
+        ring_core_reset_at(word, status);
+        check(!(answered && status == STATUS_RESET),
+              $sformatf("ring request word %0d with the core reset falling: RESET after an earlier reset was answered OK", word));
+        if (status == STATUS_OK && !answered)
+          first_ok = word;
+        answered |= (status == STATUS_OK);
+      end
+      check(answered, "no core reset fell late enough to let the read be answered");
+      refused = 1'b0;
+      first_refused = 99;
+      for (int word = -8; word <= 3; word++) begin
+        ring_core_release_at(word, status);
+        check(!(refused && status == STATUS_OK),
+              $sformatf("ring request word %0d with the core reset rising: taken after an earlier release was answered RESET", word));
+        if (status == STATUS_RESET && !refused)
+          first_refused = word;
+        refused |= (status == STATUS_RESET);
+      end
+      check(refused && status == STATUS_RESET, "no core reset rose late enough to refuse the read");
+      $display("ring: a channel read is answered OK from a core reset falling in the cycle of word %0d, RESET from one rising in the cycle of word %0d",
+               first_ok, first_refused);
+    end
+
+    // a request for this node soon after the previous response
+    begin
+      logic [7:0] status;
+      longint distance;
+      int busy;
+      int taken;
+      busy = 0;
+      taken = 0;
+      for (int gap = 1; gap <= 24; gap++) begin
+        ring_request_behind(gap, 32'(random.next()), status, distance);
+        check(!(busy > 0 && taken > 0 && status == STATUS_BUSY),
+              $sformatf("write %0d ring cycles behind another answered BUSY after a closer one was taken", gap));
+        if (status == STATUS_BUSY)
+          busy++;
+        else
+          taken++;
+      end
+      check(busy > 0 && taken > 0, $sformatf("writes 1 to 24 ring cycles behind another: %0d BUSY, %0d taken", busy, taken));
+      $display("ring: writes 1 to 24 ring cycles behind another, %0d answered BUSY and %0d taken", busy, taken);
+    end
+
+    // ring reset after a write's last word
+    begin
+      logic [31:0] held;
+      bit applied;
+      bit any_applied;
+      bit any_lost;
+      int first_applied;
+      any_applied = 1'b0;
+      any_lost = 1'b0;
+      first_applied = 99;
+      reg_read(0, TOP_MATCH_B_IP, held);
+      for (int delay = 0; delay <= 10; delay++) begin
+        logic [31:0] value;
+        value = 32'(random.next());
+        ring_reset_after_write(delay, value, held, applied);
+        check(!(any_applied && !applied),
+              $sformatf("ring reset %0d cycles after a write's last word: lost after an earlier one took effect", delay));
+        if (applied && !any_applied)
+          first_applied = delay;
+        any_applied |= applied;
+        any_lost |= !applied;
+        if (applied)
+          held = value;
+      end
+      check(any_applied && any_lost, $sformatf("ring resets after a write: some applied %b, some lost %b", any_applied, any_lost));
+      $display("ring: a write cut by a ring reset takes effect from %0d ring cycles after its last word", first_applied);
+    end
+  endtask
+
+  // FLUSH AND HEADER IN ONE CYCLE
+  // With FLUSH_QUIET at 0 the eighth header outside the window flushes. On
+  // channel n, after an acquisition and seven headers ahead of the window on
+  // A, the eighth meets a header in the window on B and nothing is flushed;
+  // after six more, both paths send one outside in the same cycle, which
+  // flushes, and the next header acquires.
+  task automatic flush_meets_header(int n);
+    rx_desc_t d;
+    rx_desc_t other;
+    logic [15:0] seq;
+    longint start;
+    reg_write(n + 1, CH_FLUSH_QUIET, 0);
+    reg_write(n + 1, CH_CTRL, CTRL_RX);
+    clear_counter(n + 1, CH_ACQUISITIONS);
+    clear_counter(n + 1, CH_RX_OUT_OF_WINDOW);
+    clear_counter(n + 1, CH_RX_DUPLICATES);
+    seq = 16'(random.next());
+    d = '0;
+    d.channel = n;
+    d.timestamp = 32'(longint'(media_now()));
+    d.last_word = DATAGRAM_WORDS - 1;
+    start = cycle + 10;
+    for (int k = 0; k < 9; k++) begin
+      d.seq = (k == 0) ? seq : seq + 16'(100 + k);
+      d.start_cycle = start + 200 * k;
+      rx_queue_insert(0, d);
+    end
+    other = d;
+    other.seq = seq + 16'd1;
+    rx_queue_insert(1, other);
+    wait (rx_queue_a.size() == 0 && rx_queue_b.size() == 0 && !rx_active[0] && !rx_active[1]);
+    wait_ns(300.0);
+    reg_expect(n + 1, CH_ACQUISITIONS, 1, '1, $sformatf("ACQUISITIONS %0d after an in-window header met the eighth outside", n));
+    reg_expect(n + 1, CH_RX_OUT_OF_WINDOW, 8, '1, $sformatf("RX_OUT_OF_WINDOW %0d after eight headers outside", n));
+
+    start = cycle + 10;
+    for (int k = 0; k < 8; k++) begin
+      d.seq = seq + 16'(200 + k);
+      d.start_cycle = start + 200 * k;
+      rx_queue_insert(0, d);
+    end
+    other = d;
+    other.seq = seq + 16'd300;
+    other.start_cycle = start + 200 * 6;
+    rx_queue_insert(1, other);
+    wait (rx_queue_a.size() == 0 && rx_queue_b.size() == 0 && !rx_active[0] && !rx_active[1]);
+    wait_ns(300.0);
+    reg_expect(n + 1, CH_ACQUISITIONS, 2, '1, $sformatf("ACQUISITIONS %0d after a flush by headers on both paths in one cycle", n));
+    reg_expect(n + 1, CH_RX_OUT_OF_WINDOW, 16, '1, $sformatf("RX_OUT_OF_WINDOW %0d after the flush by both paths", n));
+    reg_expect(n + 1, CH_RX_DUPLICATES, 0, '1, $sformatf("RX_DUPLICATES %0d in the flush run", n));
+    reg_write(n + 1, CH_CTRL, 0);
+    reg_write(n + 1, CH_FLUSH_QUIET, 6820);
   endtask
 
   // A read returns the value before an event of its decode cycle, and a clear
