@@ -1228,12 +1228,18 @@ Where requests meet
      - No flush. The out-of-window header is dropped and counted, and the count restarts.
    * - Both headers of a cycle outside the window, completing the eight with ``FLUSH_QUIET`` passed
      - The table is flushed, both headers are dropped and counted, and the next header acquires.
+   * - A header in the cycle in which ``rx_enable`` rises
+     - The table is cleared and the header is dropped, so it never acquires. If the table was acquired, the
+       header is judged against the window before the clear and counted as such a header would be. A header can
+       come then because a copy whose word 0 was taken with ``rx_enable`` high may send its word 4 after
+       ``rx_enable`` has fallen and risen again.
    * - A release of *p* in the cycle a header for *p* + 8 is checked
      - The header sees the old window and is dropped as out of window (counted).
    * - A header for *p* whose slot is released as fill in the same or the next cycle
      - The header's claim is not written, and its copy is ignored.
    * - A second copy whose slot the first copy's short end frees in the same cycle
-     - The second copy claims the slot as if it were first.
+     - The second copy claims the slot as if it were first. ``RX_DUPLICATES`` counts it, because the slot
+       was filling when its header was checked.
    * - Two copies of one slot writing the jitter buffer
      - Each bank has exactly one owner in each cycle (writer A, writer B, the reader, then a spare phase),
        so no two accesses meet on a bank. The copies write the same words, and the order of the two writes of

@@ -1433,6 +1433,8 @@
     end
 
     flush_meets_header(0);
+    enable_meets_header(0, 2, 10);
+    short_end_meets_copy(0);
 
     ring_meetings();
 
@@ -1753,6 +1755,157 @@
       check(any_applied && any_lost, $sformatf("ring resets after a write: some applied %b, some lost %b", any_applied, any_lost));
       $display("ring: a write cut by a ring reset takes effect from %0d ring cycles after its last word", first_applied);
     end
+  endtask
+
+  // RX_ENABLE RISING AND A HEADER
+  // A copy taken with rx_enable high stops after word 3 while rx_enable falls,
+  // and its header reaches pkt_rxa at a chosen distance from the write that
+  // raises rx_enable again. With the table unacquired the header acquires on
+  // either side of the rise, but not in the cycle of the rise. With the table
+  // acquired and the header outside the window, it counts in
+  // RX_OUT_OF_WINDOW up to and in the cycle of the rise, and acquires after.
+  task automatic enable_meets_header(int n, int low, int high);
+    int hole;
+    int holes;
+    int turn;
+    hole = -1;
+    holes = 0;
+    turn = high + 1;
+    for (int acquired = 0; acquired < 2; acquired++)
+      for (int offset = low; offset <= high; offset++) begin
+        rx_desc_t d;
+        logic [15:0] seq;
+        logic [31:0] acquisitions;
+        logic [31:0] outside;
+        longint request;
+        reg_write(n + 1, CH_CTRL, 0);
+        reg_write(n + 1, CH_CTRL, CTRL_RX);
+        seq = 16'(random.next());
+        d = '0;
+        d.channel = n;
+        d.timestamp = 32'(longint'(media_now())) + 32'd10000000;
+        d.last_word = DATAGRAM_WORDS - 1;
+        if (acquired) begin
+          d.seq = seq;
+          d.start_cycle = cycle + 10;
+          rx_queue_insert(0, d);
+          wait (rx_queue_a.size() == 0 && !rx_active[0]);
+        end
+        clear_counter(n + 1, CH_ACQUISITIONS);
+        clear_counter(n + 1, CH_RX_OUT_OF_WINDOW);
+        d.seq = seq + 16'd100;
+        d.stall_at = 4;
+        d.stall_cycles = 1000000;
+        d.start_cycle = cycle + 10;
+        rx_queue_insert(0, d);
+        wait (rx_active[0] && rx_word_index[0] == 4);
+        reg_write(n + 1, CH_CTRL, 0);
+
+        // the header leaves when the stall is cut short
+        while (ring_since_reset < ring_response_end + 9 || ring_queue.size() > 0)
+          @(posedge ring_clk);
+        ring_request_seen = 1'b0;
+        ring_request(1'b1, n + 1, CH_CTRL, CTRL_RX);
+        wait (ring_request_seen);
+        request = ring_request_cycle;
+        while (cycle < request + offset - 1)
+          @(posedge core_clk);
+        rx_stall_left[0] = 0;
+        begin
+          ring_response_t response;
+          ring_wait_response(response, 200);
+        end
+        wait (!rx_active[0]);
+        wait_ns(300.0);
+        check(rx_header_cycle[n][rx_header_cycle[n].size() - 1] == request + offset,
+              $sformatf("header meant for %0d cycles after the rx_enable write came after %0d",
+                        offset, rx_header_cycle[n][rx_header_cycle[n].size() - 1] - request));
+        reg_read(n + 1, CH_ACQUISITIONS, acquisitions);
+        reg_read(n + 1, CH_RX_OUT_OF_WINDOW, outside);
+        if (!acquired) begin
+          check(acquisitions <= 1 && outside == 0,
+                $sformatf("header %0d cycles after the rx_enable write to an unacquired table: %0d acquisitions, %0d outside",
+                          offset, acquisitions, outside));
+          if (acquisitions == 0) begin
+            hole = offset;
+            holes++;
+          end
+        end else begin
+          check((acquisitions == 0 && outside == 1) || (acquisitions == 1 && outside == 0),
+                $sformatf("header %0d cycles after the rx_enable write to an acquired table: %0d acquisitions, %0d outside",
+                          offset, acquisitions, outside));
+          check(!(turn <= high && acquisitions == 0),
+                $sformatf("header %0d cycles after the rx_enable write counted outside after an earlier one acquired", offset));
+          if (acquisitions == 1 && turn > high)
+            turn = offset;
+        end
+      end
+    check(holes == 1 && hole > low && hole < high,
+          $sformatf("%0d headers did not acquire an unacquired table around the rx_enable rise, the last at %0d", holes, hole));
+    check(turn == hole + 1,
+          $sformatf("header to an acquired table acquires from %0d cycles after the rx_enable write, the rise is at %0d", turn, hole));
+    $display("rx_enable rise: a header %0d cycles after the write is dropped with the table", hole);
+    reg_write(n + 1, CH_CTRL, 0);
+  endtask
+
+  // SHORT END AND A SECOND COPY
+  // A's copy of each number ends short at word 5, and B's whole copy follows
+  // it by 0 to 6 cycles. B's copy joins the filling slot, or, once A's end has
+  // freed it, claims it afresh, in the cycle of the end too; either way B
+  // fills the slot, so a third copy counts as a duplicate. B itself counts
+  // as one only while A's copy was still writing.
+  task automatic short_end_meets_copy(int n);
+    rx_desc_t d;
+    logic [15:0] seq;
+    logic [31:0] duplicates;
+    logic [31:0] short_copies;
+    logic [31:0] duplicates_before;
+    int joined;
+    int claimed;
+    reg_write(n + 1, CH_CTRL, 0);
+    reg_write(n + 1, CH_CTRL, CTRL_RX);
+    clear_counter(n + 1, CH_RX_DUPLICATES);
+    clear_counter(n + 1, CH_RX_SHORT);
+    seq = 16'(random.next());
+    d = '0;
+    d.channel = n;
+    d.timestamp = 32'(longint'(media_now())) + 32'd10000000;
+    d.last_word = DATAGRAM_WORDS - 1;
+    d.seq = seq;
+    d.start_cycle = cycle + 10;
+    rx_queue_insert(0, d);
+    wait (rx_queue_a.size() == 0 && !rx_active[0]);
+    joined = 0;
+    claimed = 0;
+    duplicates_before = 0;
+    for (int k = 0; k < 7; k++) begin
+      d.seq = seq + 16'(1 + k);
+      d.last_word = 5;
+      d.start_cycle = cycle + 10;
+      rx_queue_insert(0, d);
+      d.last_word = DATAGRAM_WORDS - 1;
+      d.start_cycle = cycle + 10 + k;
+      rx_queue_insert(1, d);
+      d.start_cycle = cycle + 400;
+      rx_queue_insert(0, d);
+      wait (rx_queue_a.size() == 0 && rx_queue_b.size() == 0 && !rx_active[0] && !rx_active[1]);
+      wait_ns(300.0);
+      reg_read(n + 1, CH_RX_DUPLICATES, duplicates);
+      reg_read(n + 1, CH_RX_SHORT, short_copies);
+      check(short_copies == 1 + k && (duplicates - duplicates_before == 1 || duplicates - duplicates_before == 2),
+            $sformatf("copy %0d cycles behind one that ends short at word 5: %0d duplicates, %0d short copies in all",
+                      k, duplicates - duplicates_before, short_copies));
+      check(!(claimed > 0 && duplicates - duplicates_before == 2),
+            $sformatf("copy %0d cycles behind one that ends short joined it after a closer copy claimed the slot", k));
+      if (duplicates - duplicates_before == 2)
+        joined++;
+      else
+        claimed++;
+      duplicates_before = duplicates;
+    end
+    check(joined > 0 && claimed > 0, $sformatf("copies behind short ones: %0d joined, %0d claimed", joined, claimed));
+    $display("short end: copies 0 to %0d cycles behind joined the slot, the later ones claimed it", joined - 1);
+    reg_write(n + 1, CH_CTRL, 0);
   endtask
 
   // FLUSH AND HEADER IN ONE CYCLE
