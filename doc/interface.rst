@@ -1228,12 +1228,18 @@ Where requests meet
      - No flush. The out-of-window header is dropped and counted, and the count restarts.
    * - Both headers of a cycle outside the window, completing the eight with ``FLUSH_QUIET`` passed
      - The table is flushed, both headers are dropped and counted, and the next header acquires.
+   * - A header in the cycle in which ``rx_enable`` rises
+     - The table is cleared and the header is dropped, so it never acquires. If the table was acquired, the
+       header is judged against the window before the clear and counted as such a header would be. A header can
+       come then because a copy whose word 0 was taken with ``rx_enable`` high may send its word 4 after
+       ``rx_enable`` has fallen and risen again.
    * - A release of *p* in the cycle a header for *p* + 8 is checked
      - The header sees the old window and is dropped as out of window (counted).
    * - A header for *p* whose slot is released as fill in the same or the next cycle
      - The header's claim is not written, and its copy is ignored.
    * - A second copy whose slot the first copy's short end frees in the same cycle
-     - The second copy claims the slot as if it were first.
+     - The second copy claims the slot as if it were first. ``RX_DUPLICATES`` counts it, because the slot
+       was filling when its header was checked.
    * - Two copies of one slot writing the jitter buffer
      - Each bank has exactly one owner in each cycle (writer A, writer B, the reader, then a spare phase),
        so no two accesses meet on a bank. The copies write the same words, and the order of the two writes of
@@ -1253,19 +1259,32 @@ Where requests meet
    * - ``LINK_MODE`` written with a new value
      - Every group flushes and searches again.
    * - Several channels raising ``tx_request`` in the same cycle
-     - Round-robin from the channel after the last one granted.
+     - Round-robin from the channel after the last one granted. The first grant after ``rst_core_n`` goes to
+       the lowest numbered channel that requests.
    * - A datagram matching several channels
      - The lowest numbered channel takes it.
    * - A datagram for a channel in reset
      - Dropped whole and counted in ``RX_DROPPED_RESET_x``. If the channel enters reset during the datagram
        the rest is dropped and the datagram is counted once.
    * - A ring request for this node while one is in progress
-     - Answered in place with BUSY.
+     - Answered in place with BUSY, and a write is not applied. Whether a request that arrives as the previous
+       response leaves is answered BUSY or taken is free. From 8 ``ring_clk`` cycles after that response's last
+       word it is always taken.
    * - A ring request for this node while the core side is in reset
      - Answered in place with RESET.
+   * - A ring request for this node as ``rst_core_n`` rises
+     - Answered in place with RESET while the ring side still sees the core side in reset, and taken from then
+       on. The ring side sees the release through a two-flop synchronizer, so the cycle in which the answer
+       changes is free.
    * - A ring request while ``rst_ring_n`` is low
      - Ignored and lost.
-   * - ``rst_core_n`` asserted while a ring access is in progress
-     - The response goes out with status RESET.
+   * - ``rst_ring_n`` asserted after a write request's last word
+     - No response is sent. The write takes effect if the core side has already taken the access and is lost
+       otherwise (the order is free).
+   * - ``rst_core_n`` asserted between a request's first word and the core side's answer
+     - A request that the ring side has taken leaves its four slots empty, and its response is placed after
+       them with status RESET. A request whose first word finds the ring side already seeing the core reset is
+       answered in place with RESET. A reset that comes after the core side has answered leaves the response
+       OK.
    * - A ring response ready while frames pass
      - It waits for four empty slots between frames.
