@@ -64,6 +64,15 @@ sdi_gateway_GPLACE_FILES = flow/lib/fence.tcl flow/sdi_gateway/strip_plan.tcl fl
 	flow/sdi_gateway/place_keep_out.tcl flow/sdi_gateway/place_release.tcl
 sdi_channel_PLACE_INPUTS = flow/lib/fence.tcl flow/lib/waypoints.tcl flow/sdi_channel/detail_place.tcl
 
+# The partition's electrical ECO on its extracted detailed route (see the
+# final stage below).
+ifeq ($(DESIGN),sdi_channel)
+ELECTRICAL_SCRIPT := flow/lib/electrical.tcl
+ELECTRICAL_INPUT := 5_2_route.odb
+ANTENNA_TIME_LIMIT := 3600
+FINAL_INPUTS := $(ELECTRICAL_SCRIPT)
+endif
+
 $(STAMPS)/place.hash: $(STAMPS)/gplace.hash FORCE
 	$(call stage_hash,$<,$($(DESIGN)_PLACE_INPUTS) $(PLACE_INPUTS),CLOCK TREE)
 
@@ -134,9 +143,10 @@ $(STAMPS)/route.done: $(STAMPS)/route.hash | $(STAMPS)/grt.done
 # round, up to ANTENNA_ROUNDS times, each in a session of its own and under a
 # time limit, so that a stalled detailed route fails the build, and stops
 # after the round whose log reports no antenna net. A design may then name an
-# ECO script that reads the last round's database and writes 5_route.odb
-# (ELECTRICAL_SCRIPT, the top), in two sessions, each under the same limit,
-# whose second log must report the database written.
+# ECO script that reads the last round's database, or its ELECTRICAL_INPUT,
+# and writes 5_route.odb (ELECTRICAL_SCRIPT, the top and the partition), in
+# two sessions, each under the same limit, whose second log must report the
+# database written.
 ANTENNA_ROUNDS ?= 3
 $(STAMPS)/final.done: $(STAMPS)/final.hash | $(STAMPS)/route.done
 	$(if $(ANTENNA_SCRIPT),rm -f $(RESULTS)/5_4_antenna.odb $(LOGS)/5_4_antenna_*.log; \
@@ -147,7 +157,7 @@ $(STAMPS)/final.done: $(STAMPS)/final.hash | $(STAMPS)/route.done
 	done; test -e $(RESULTS)/5_4_antenna.odb)
 	$(if $(ELECTRICAL_SCRIPT),rm -f $(RESULTS)/5_5_electrical.tcl $(LOGS)/5_5_electrical_*.log; \
 	for step in find split; do \
-	  ELECTRICAL_STEP=$$step timeout $(ANTENNA_TIME_LIMIT) \
+	  ELECTRICAL_STEP=$$step ELECTRICAL_INPUT=$(ELECTRICAL_INPUT) timeout $(ANTENNA_TIME_LIMIT) \
 	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/$(ELECTRICAL_SCRIPT) RUN_LOG_NAME_STEM=5_5_electrical_$$step || exit 1; \
 	done; grep -q "^electrical: 5_route.odb written" $(LOGS)/5_5_electrical_split.log)
 	$(ORFS) do-finish do-gds

@@ -616,7 +616,7 @@ limit at sign-off: a ``sg13g2_buf_4`` drives ``media_time[25]`` to two port
 registers up to 2.5 mm away, estimated on its global route at 0.51 pF and
 0.99 ns of slew, and extracted at 0.63 pF and 3.0 kohm, over twice the
 estimated resistance, for 2.515 ns against 2.507. After the antenna rounds,
-``flow/sdi_gateway/electrical.tcl`` extracts the routed top as the views are
+``flow/lib/electrical.tcl`` extracts the routed top as the views are
 extracted and splits every net with a pin over the slew or capacitance limit
 less 15%: a ``sg13g2_buf_8`` halfway between the driver and the farthest such
 pin takes every pin beyond that point, the antenna diodes among them. Only the

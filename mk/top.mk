@@ -35,8 +35,9 @@ PLACE_INPUTS := flow/sdi_gateway/place_repair.tcl
 ANTENNA_SCRIPT := flow/sdi_gateway/antenna.tcl
 ANTENNA_TIME_LIMIT := 3600
 # Slew and capacitance repaired on the extracted wires of the routed top
-# (flow/sdi_gateway/electrical.tcl).
-ELECTRICAL_SCRIPT := flow/sdi_gateway/electrical.tcl
+# (flow/lib/electrical.tcl).
+ELECTRICAL_SCRIPT := flow/lib/electrical.tcl
+ELECTRICAL_INPUT := 5_4_antenna.odb
 FINAL_INPUTS := $(ANTENNA_SCRIPT) $(ELECTRICAL_SCRIPT)
 
 $(STAMPS)/synth.done: | $(PARTITION_VIEW_FILES)

@@ -12,6 +12,11 @@
 # buffers move, and only the nets whose pins changed are routed again. The
 # filler follows, and the result stands in for the flow's 5_route.odb.
 #
+# The partition runs the same stage on its detailed route (ELECTRICAL_INPUT):
+# in run35 two bank register outputs of the jitter buffer came out at 338.5
+# and 302 fF against the slow corner's 300 fF, past the 30% capacitance margin
+# that its repair after global routing keeps.
+#
 # repair_design cannot serve here: read from a SPEF it judges new wires by
 # wire load models, and in a trial on run24's layout it mended nothing on
 # the one net over the limit. It also counts the antenna diodes as loads
@@ -29,7 +34,7 @@
 set step $::env(ELECTRICAL_STEP)
 set splits_file $::env(RESULTS_DIR)/5_5_electrical.tcl
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_4_antenna.odb 5_1_grt.sdc
+load_design $::env(ELECTRICAL_INPUT) 5_1_grt.sdc
 if {![grt::have_routes]} { error "the routed database holds no global routes" }
 erase_non_stage_variables route
 set_propagated_clock [all_clocks]
@@ -75,8 +80,8 @@ proc check_report {args} {
   close $channel
   set found {}
   foreach line $lines {
-    if {[regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s*(\(VIOLATED\))?\s*$} $line -> pin limit value slack flag]} {
-      lappend found [list $pin $limit $value [expr {$flag ne ""}]]
+    if {[regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s*(\((VIOLATED|MET)\))?\s*$} $line -> pin limit value slack flag verdict]} {
+      lappend found [list $pin $limit $value [expr {$verdict eq "VIOLATED"}]]
     }
   }
   return $found
@@ -98,10 +103,22 @@ proc db_iterm {name {escaped 0}} {
 # Each net's pin that lies farthest from its driver among those over the
 # slew limit less the margin, and each net whose driver is over its
 # capacitance limit less the margin with its farthest load.
+# The standard cells' slew limit at the slow corner. The worst pin's own
+# limit can be a tighter one that the SDC sets on SRAM pins (0.38 ns).
+proc cell_slew_limit {} {
+  foreach file $::env(LIB_FILES) {
+    if {![string match *sg13g2_stdcell_slow* [file tail $file]]} continue
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
+    if {[regexp {default_max_transition\s*:\s*([0-9.]+)} $text -> limit]} { return $limit }
+  }
+  error "electrical: no default_max_transition in the slow standard-cell library"
+}
+
 proc pins_near_limit {margin} {
-  set worst [lindex [check_report -max_slew] 0]
-  if {$worst eq ""} { error "electrical: no slew check was reported" }
-  set limit [lindex $worst 1]
+  if {[llength [check_report -max_slew]] == 0} { error "electrical: no slew check was reported" }
+  set limit [cell_slew_limit]
   set_max_transition [expr {$limit * (1.0 - $margin)}] [current_design]
   set targets [dict create]
   foreach entry [check_report -max_slew -violators] {
@@ -166,7 +183,7 @@ if {$step eq "find"} {
     lappend splits [list $pin_name $loads [expr {($fx + $tx) / 2.0}] [expr {($fy + $ty) / 2.0}]]
   }
   set channel [open $splits_file w]
-  puts $channel "# Written by flow/sdi_gateway/electrical.tcl (find): nets to split, as {pin loads x y}."
+  puts $channel "# Written by flow/lib/electrical.tcl (find): nets to split, as {pin loads x y}."
   puts $channel [list set splits $splits]
   close $channel
   puts "electrical: [llength $splits] nets to split"
