@@ -341,6 +341,26 @@ Each run that decided something has a record below. Figures are at the slow corn
      - 0
      - not routed
      - 747,562 um2 of standard cells after global routing (51.6% of the strip), die 5048.64 x 2770.74 um
+   * - run35
+     - bb04d69
+     - sdi_channel
+     - routed, sign-off without DRC, power, IR and mutants: 22 checks pass, electrical fails (2 pins)
+     - +0.832 at sign-off (+0.596 at global route)
+     - 0
+     - +0.043 fast; 1,539 buffers, 2.21% (flow report)
+     - 0
+     - no violation in detailed routing; DRC not run
+     - 1,150,847 um2 of standard cells, 52.45%; die 1230 x 2453.22 um
+   * - run36
+     - cac0d45
+     - sdi_gateway
+     - stopped in detailed placement on run35's views
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - die 5048.64 x 2766.96 um, strip 77 rows
 
 
 .. toctree::
@@ -379,3 +399,5 @@ Each run that decided something has a record below. Figures are at the slow corn
    run32_top_strip_middle_gap
    run33_top_strip_no_band
    run34_top_strip_stage_buffers
+   run35_channel_closure_build
+   run36_top_on_run35

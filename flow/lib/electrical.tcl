@@ -251,6 +251,17 @@ if {[dict size $changed]} {
   append arguments " -verbose 1"
   detailed_route -output_drc $::env(REPORTS_DIR)/5_5_electrical_drc.rpt {*}$arguments
   if {![design_is_routed]} { error "the electrical ECO left unrouted nets" }
+
+  # The rerouted nets can break the antenna rule again (one net on the
+  # partition in run35), so they get up to two repair rounds.
+  for {set round 1} {$round <= 2} {incr round} {
+    set violations [check_antennas -report_file $::env(REPORTS_DIR)/electrical_antennas.log]
+    puts "electrical: $violations antenna nets before repair round $round"
+    if {$violations == 0} break
+    repair_antennas -ratio_margin 30 -iterations 3
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_5_electrical_drc.rpt {*}$arguments
+    if {![design_is_routed]} { error "the electrical ECO's antenna repair left unrouted nets" }
+  }
 }
 puts "electrical: [check_antennas -report_file $::env(REPORTS_DIR)/electrical_antennas.log] antenna nets"
 

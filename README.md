@@ -14,22 +14,36 @@ north strip. The routed partition of run22 is in `runs/pictures/sdi_channel_rout
 
 ## Status
 
-Both levels have **SIGNOFF PASS**. The partition (`sdi_channel`), run22, built by the flow of 8a377f1 (run19's
-layout from global routing on, with slew and capacitance repaired with 35% and 30% in hand after global
-routing), passes all 28 checks, with setup +0.741 ns and hold +0.046 ns at sign-off, DRC and LVS clean. The top
-(`sdi_gateway`), run27, is run23's route on run22's views finished by the final stage of 5bc1e07: three antenna
-rounds took its antenna nets from 173 to 16, one and none, and an electrical ECO on the extracted wires split the
-one net whose far pin had been 8 ps over the slew limit (run24). It passes all 30 checks, with setup
-+0.945 ns and hold +0.010 ns, DRC, LVS with the partition inside, antennas, electrical and levels. `make
-signoff` from a clean checkout of 452c0a8 (run26) built both levels to GDS but is NOT SIGNED OFF: the
-partition's sign-off passed every check but `rtl`, which has failed only inside release runs (a tool weakness,
-below), and the top's, on run24's layout since 452c0a8 predates run27's final stage, was open on the antenna nets
-and the slew pin and failed `levels`, which follows the partition's verdict. A release run of 5bc1e07 or later
-has not been made. Across both levels, flat timing meets
-setup and hold in `func` and hold in `shift`; the shift miss is the reset pins' bound, `core_clk` skew is
-0.668 ns against 0.6 ns, and the partition's utilization is 53.02% against 53% (own checks on run22 and run27).
-These three stand in `signoff/pending` with their figures. The bench passes at both levels with 100% line and
-branch coverage, and mutants and gate-level simulation pass at both levels. RTL is frozen at dc725aa (below).
+The design is **not signed off as it stands on main**. The last layouts with SIGNOFF PASS are the partition
+of run22 (28 checks, setup +0.741 ns, hold +0.046 ns) and the top of run27 (30 checks, setup +0.945 ns, hold
++0.010 ns), both built before the changes below, and no release run (one `make signoff` from a clean
+checkout) has given SIGNOFF PASS at both levels yet. run26, the last release run, is NOT SIGNED OFF.
+
+Since then main has taken every change that the build reads for the closure, each with its reason in the
+documents:
+
+- two RTL fixes after the freeze (ring node reset response, the straddling word of a lost datagram), with bench
+  cases that failed on the old RTL, and the interface's outcomes where requests meet, each with a bench run or
+  assertion;
+- the reset pins' `shift` bound as each level's share of `scan_clk`'s period, which takes flat timing in
+  `shift` from -1.424 ns to +12.681 ns on run22 under run27;
+- `func` and `shift` timing views of the partition at three corners, each from its own session, read by the
+  top's hold repair in `shift` and by the top's sign-off (through a corner set for each mode), and input
+  antenna gate areas in the partition's abstract, with the kit's stricter antenna deck as an own check;
+- the partition's clock tree with twin branch buffers and no dummy loads on its register tree (run29), the
+  top's trunk balanced to the partition pins after legalization, and the top's strip cut to 76 rows with the
+  deskew FIFOs over their own partitions (run30 to run34);
+- the electrical ECO on extracted wires at both levels, the hand-off views (`make handoff`) with a generated
+  SDC and their read-back, and `make signoff` in three waves with both `--release` runs.
+
+run35 built the partition from these inputs: setup +0.832 ns and hold +0.043 ns at sign-off, 52.45%
+utilization, die 3,017,460 um2, `core_clk` spread 0.521 ns. Its sign-off without DRC, power, IR drop and
+mutants passed 22 checks and failed `electrical` on two capacitance pins, which the partition's new electrical
+ECO removed in a trial on a copy. The top on that partition (run36) stalled in detailed placement and was
+stopped, so the new strip and trunk have not been routed. The open misses stand in `signoff/pending`:
+`core_clk` skew across the hierarchy (run27's 0.668 ns), the top strip's utilization (51.6% after global
+routing in run34) and the top's die area until a routed top meets it. The bench passes at both levels
+(coverage 99.88% and 99.87% of lines and branches at the top, 99.82% and 99.79% in the partition).
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
@@ -37,30 +51,30 @@ branch coverage, and mutants and gate-level simulation pass at both levels. RTL 
 | top cells | about 12,000 | 23,885 logic cells and 6,287 flops (16,655 mapped cells on the typical library) | run04, 6f24203; run01 |
 | placed setup WNS, `core_clk`, slow corner, partition | no worse than -0.435 ns | 0.000 ns (worst path +0.279 ns) | run03, 0cd3168 |
 | placed setup WNS, `core_clk`, slow corner, top | no worse than -0.435 ns | -0.028 ns, on the partition's placed abstract (estimate) | run04, 6f24203 |
-| routed setup and hold, partition, both modes, three corners | not negative | setup +0.741 ns (func, slow), hold met in both modes (+0.046 ns); +0.687 ns in run19, -0.705 ns in run16 | run22, 8a377f1 |
+| routed setup and hold, partition, both modes, three corners | not negative | setup +0.832 ns (func, slow), hold +0.043 ns; +0.741 ns in run22 | run35, bb04d69 (sign-off without DRC) |
 | routed setup and hold, top, both modes, three corners | not negative | setup +0.945 ns (func, slow), hold met in both modes (+0.010 ns); +0.930 ns in run24, -0.296 ns in run18 | run27, 5bc1e07 |
-| slew, capacitance, partition | Liberty's limits | none over (24 slew and 3 capacitance pins in run19) | run22, 8a377f1 |
+| slew, capacitance, partition | Liberty's limits | two capacitance pins over (338.5 and 302 fF against 300 fF) before the partition's electrical ECO, none after it in a trial on a copy; none over in run22 | run35 |
 | slew, capacitance, top | Liberty's limits | none over, after the electrical ECO split one net (one slew pin 8 ps over in run24) | run27, 5bc1e07 |
 | DRC, LVS, antennas, partition | none | DRC, LVS and antennas clean | run22 |
 | DRC, LVS, antennas, top | none | DRC and LVS clean, the partition's inside taken as clean from run22's report; no antenna net after three antenna rounds (173, 16, 1, 0) | run27, 5bc1e07 |
-| partition utilization | 53% routed | 53.02% routed, after run22's slew and capacitance repair buffers (52.8% in run19) | own check on run22 |
-| top strip utilization | 50% routed | 39.8% routed | own check on run27 |
+| partition utilization | 53% routed | 52.45% routed (53.02% in run22) | own check on run35 |
+| top strip utilization | 50% routed | 39.8% routed in run27's 94-row strip; 51.6% after global routing in run34's 76-row strip | own check on run27; flow report of run34 |
 | top global route | no overflow | 0 gcells, setup +0.921 ns (flow estimate) | run23 (the route of run24 and run27) |
 | channels between partitions | at most 40 um | 39.6 um | run04, 6f24203 |
-| die | about 2:1 | 5048.64 x 2725.38 um (1.85:1), strip sized for its wires | run12, 7e9e79a |
+| die | about 2:1; outline at most 3,030,000 um2 (partition) and 14,000,000 um2 (top) | partition 1230 x 2453.22 um (3,017,460 um2); top 5048.64 x 2838.76 um (14,332,000 um2) routed in run27, 5048.64 x 2770.74 um (13,988,349 um2, 1.82:1) at global routing in run34 | run35, run27, run34 |
 | TX load (`bench_tx_load_pct`) | at least 83.0 | 83.57 (write buffer high-water mark 27 to 28 of 32 words) | run09 |
-| coverage, lines and branches | 90% | 100% and 100% at both levels | run08 |
+| coverage, lines and branches | 90% | top 99.88% and 99.87%, partition 99.82% and 99.79% (the one point missed is `rx_input.v:151`) | sign-off on 576e9ff |
 | mutants | 26 of 30, 14 of 20 in control | partition and top pass (run22, run27); two survivors of the partition's draw have tests (`rx_cut_ends`, and path A losses in `dpll`) | run08, run22, run24 |
 | hold buffers, each level | at most 10% of standard-cell area | partition 2.02% (1,449 cells: macro 745, scan 513, port 170, crossing 14, local 7); top 0.95% (415 cells, port: two on each SDI output, see below, and one on `scan_en` classed under the flow constraints), each from its worst hold path; SRAM input padding at least +6.185 ns of setup slack at slow (380 pins, 745 cells) against the flow's 0.8 ns margin | own check on run22 and run27 (fc36124) |
-| `core_clk` skew across the hierarchy | at most 0.6 ns | 0.668 ns at slow: the trunk reaches the four partition clock pins about 0.12 ns apart, and each partition alone spreads 0.545 ns (top registers 2.737 to 3.055 ns, partitions' 2.700 to 3.368 ns); 0.392 ns at fast (0.677 ns on run24) | own check on run22 and run27 |
+| `core_clk` skew across the hierarchy | at most 0.6 ns | 0.668 ns at slow on run22 and run27: the trunk reached the four partition clock pins about 0.12 ns apart, and each partition spread 0.545 ns. Now the trunk reaches them within 18 ps at both corners (flow estimate on run23's placement, not routed) and run35's partition spreads 0.521 ns at slow, 0.293 ns at fast (extracted) | own check on run22 and run27; run35; flow notes |
 | `core_clk` insertion | 5.1 ns from the block pin, 2.7 ns in a partition | 3.368 ns from the block pin, 1.906 to 1.919 ns in a partition (slow) | own check on run22 and run27 |
 | other clocks | skew 0.5 ns, insertion 2.7 ns | skew at most 0.316 ns (`fs_clk`), insertion at most 1.492 ns (slow) | own check on run22 and run27 |
 | static IR drop | 1.5% a level | partition 0.09% on VDD (run09); top 0.21% on VSS, 0.18% on VDD, ideal supplies at its TopMetal2 pins | run09, run13 |
 | power | reported | partition 63.8 mW (run22), top 330.7 mW with four partitions (run27), on the workload | run22, run27 |
 | scan shift through every chain | every chain | routed partition: 8 chains shift at their traced lengths (run19, run22, run26); routed top: 38 chains, 1,446 bits each (run18, run24, run27) | `make scan-sim` on run22 and run27 |
 | no unknown control output after reset | every control output | none unknown (four-state RTL simulation) | `make xcheck`, dc725aa |
-| flat timing across the hierarchy | not negative | func: setup +0.333 ns at slow, hold met at both corners; shift: hold met, setup -1.424 ns on the reset pins' bound across both levels | own check on run22 and run27 |
-| signoff | SIGNOFF PASS at both levels | partition: **SIGNOFF PASS**, 28 checks (run22); top: **SIGNOFF PASS**, 30 checks (run27) | run22, run27 |
+| flat timing across the hierarchy | not negative | func: setup +0.333 ns at slow, hold +0.031 ns at fast; shift: setup +12.681 ns at slow with each level's reset share, hold met (-1.424 ns against the old one-period bound) | own check on run22 and run27, 5941afe |
+| signoff | SIGNOFF PASS at both levels, in one release run | partition **SIGNOFF PASS** in run22 and top **SIGNOFF PASS** in run27, before the closure's changes; no release run has passed | run22, run27, run26 |
 
 ### RTL freeze
 
@@ -137,39 +151,36 @@ run28 do not have them.
   compared 10,002 registers (9,961 in the failing runs). The second reading merges registers and renames the
   split memories (`u_dup_check.slot_state` among the 19 netlist registers without a partner). We read this as
   the first comparison given up at the check's time limit under load, which the check reports as registers
-  that differ, with no note of a time limit. `make signoff` now runs each level's sign-off
-  with no other step beside it, and the partition's with `patience = 8`, twice run26's limits.
-- `core_clk` skew across the hierarchy is 0.668 ns at the slow corner against 0.6 ns (own check on run22 and
-  run27; 0.677 ns on run24, the same trunk). Each partition's own registers spread over 0.545 ns, within the
-  top's window, but the top's trunk reaches the four partition clock pins about 0.12 ns apart, `u_channel0`
-  first and `u_channel3` last. The plan asks for equal delay to the four pins, which would leave 0.545 ns. A
-  trial that balanced the chains in passes (run28) judged its pads before legalization, all at one point beside
-  the root mux; once legalized they left the pins 0.41 ns apart, and it was not merged. The next attempt places
-  each pad along its own chain and measures after legalization.
-- The partition's utilization is 53.02% routed against 53% (own check on run22): run22's slew and capacitance
-  repair added 294 buffers to run19's 52.8%. A die a little taller, or the repair's buffers counted into the
-  die's growth, is the open fix.
-- Flat timing in shift fails on the reset pins' bound of one `core_clk` period, which each level meets alone
-  and both together miss by 1.424 ns at 3,366 endpoints (`rst_core_n` reaches partition registers after about
-  10 ns). The top's and the partition's shift SDCs each give the whole period from their own pins; the budget
-  has to be shared between the levels. The partition alone needs 6.78 ns from its pin in shift (run22's
-  sign-off: +1.919 ns of 8.695 ns on `rst_core_n`), which would leave the top 1.92 ns, where its `buf_2` chain
-  across the strip now takes about 3.44 ns to the partition pin. A split with a faster reset route at the top
-  and a stronger reset tree in the partition is the open fix. Flat hold is met in both modes, and func setup
-  is met (own checks on run22 and run27).
-- The word that straddles a lost datagram's fill carries zeros in its free high bits, so its luma half can
-  be 000h, a value that active video never carries (run06).
-- If `rst_core_n` falls in the ring cycle that carries a request's last word, the ring node starts its RESET
-  response in that word's own slot, where the interface keeps `ring_out` invalid for the request's four
-  slots. The bench asserts the reset one ring cycle later; the RTL or the interface must change (run08).
-- In shift, the partitions' timing views clock their word clock registers from the `rx_wclk` and `tx_wclk`
-  pins with no latency, while `scan_clk` reaches them through the `core_clk` trunk about 3.3 ns later. The
-  top's shift SDC counts the SDI budgets from `scan_clk`'s mean arrival (run18), which passes sign-off's sdc
-  check and flat hold, but the flow's hold repair, which sees the views, then puts two delay buffers on every
-  SDI output (401 cells, 0.92% of the top's cell area) that silicon does not need. A source latency on the word
-  clock pins failed sign-off's sdc check (run12); a shift timing view of the partition is the open fix.
-- The top's deskew FIFOs of links 1 and 2 are not above their own partitions, and the deskew group start,
-  register read mux and `pkt_tx_ready` fan-out are near-critical at the top.
+  that differ, with no note of a time limit. The partition's sign-off now runs with `patience = 8`, twice
+  run26's limits, and no other work may share the machine during a release run. run35's sign-off on a
+  machine shared with three other jobs passed the check in 807 s.
+- `core_clk` skew across the hierarchy was 0.668 ns at slow against 0.6 ns on run22 and run27: the trunk
+  reached the four partition pins 0.12 ns apart and each partition spread 0.545 ns. The trunk now ends each
+  chain in a pin driver and pads it between its last repeater and that driver, judged after legalization,
+  to a target that centres the partitions' sinks on the top's registers; on run23's placement the pins came
+  within 18 ps at both corners (flow estimate). The target taken from the views by default came about 70 ps
+  late of centre, and `PARTITION_CORE_INSERTION` takes flat figures instead. run35's partition spreads
+  0.521 ns at slow, where run29 had predicted 0.470 ns: its earliest sinks are now the window gate's
+  registers (1.471 ns, 0.1 ns ahead of the rest). No routed top has measured the block yet.
+- The top strip of 76 rows (run34) holds its cells at 51.6% after global routing against 50%, because its
+  global placement runs without timing-driven passes, which diverged with the strip's fences, and its
+  placement repair then adds about 30,000 um2. A rebuffer chain of 41 cells on a status counter left -0.597 ns
+  there; the placement repair now removes such chains and repairs their paths by sizing (not yet run).
+- run36, the top on run35's partition, stalled in detailed placement. The partition is two rows shorter, and
+  the strip came out at 77 rows with the port register arrays in 18 rows; the cause was not found.
+- The partition's `shift` view carries its measured reset timing, not its share of `scan_clk`'s period:
+  `write_timing_model` writes the same arcs for either bound. The top's `shift` SDC bounds the route to the
+  partition pin plus the partition's measured tree by the block's share, and flat timing checks the sum, but
+  no check holds the top's route to its own share alone.
+- Sign-off reads a macro's Liberty by corner, not by mode, so the top's configuration gives `shift` three
+  corners of its own (the kit's slow, typical and fast points under other names), whose macro Liberty is the
+  partition's `shift` view.
+- The hand-off read-back finds, in each mode, clock inputs that the mode does not use and that have no input
+  delay (`scan_clk` in `func`; `core_clk`, `fs_clk` and `ring_clk` in `shift`); each reaches only a root
+  clock mux input that case analysis deselects. The generated SDC does not yet constrain or exclude them, so
+  the read-back fails on them.
+- The stricter antenna deck finds two nets over 200 and none over the 220 that may stand on run27's top:
+  `pkt_rxa_data[10]` (204.1) and one net inside the partition (200.3).
 - `playout_fifo` and `sdi_rx_front` repeat one asynchronous FIFO pattern.
 
 The channel is 2.3 times and the top 2 times the planned cell count. The plan's own buffers (40 to 44 words of
@@ -191,12 +202,14 @@ needs rumur (Debian package `rumur`).
 | command | what it does |
 |---|---|
 | `make ci` | the test command (about 34 minutes in a clean clone of af50371, most of it in the mutants): lock, design, bench, coverage and mutants at both levels, the partition through global placement with its checks, `signoff run --early` at both levels, and the own checks' bad-input tests |
-| `make DESIGN=sdi_channel final views` | the partition from RTL to GDS, then its LEF abstract and one Liberty view a corner, in `build/sdi_channel` |
+| `make DESIGN=sdi_channel final views` | the partition from RTL to GDS, then its LEF abstract with input antenna gate areas and a Liberty view for each mode and corner, in `build/sdi_channel` |
 | `make DESIGN=sdi_gateway final` | the top from RTL to GDS on the partition's views, in `build/sdi_gateway` |
-| `make signoff` | both levels from a clean checkout to GDS, `signoff run` at each level, the scan and reset simulations, and the own checks, independent steps side by side (about 5 hours; run26 from a clean checkout of 452c0a8 built both levels to GDS in 3 h 21 min, and its sign-offs failed on the partition's `rtl` check, a tool weakness, and on the top's `levels`, which follows it) |
+| `make signoff` | both levels from a clean checkout to GDS, `signoff run` and `signoff run --release` at each level, the scan and reset simulations, the own checks, the strict antenna deck and `make handoff`, in three waves of independent steps (about 5.5 hours estimated; run26 of 452c0a8 took 5 h 6 min without the release runs and the hand-off) |
 | `make own-checks` | flat timing, hold buffer classes, `core_clk` skew and utilization across both levels (doc/checks.rst) |
 | `make scan-sim DESIGN=...`, `make xcheck` | scan shift through every chain, and the four-state reset simulation |
 | `make formal` | the SymbiYosys proof that the RX skid buffer never takes a word while full (seconds) |
+| `make handoff`, `make readback` | the hand-off views of both levels with a manifest in `build/handoff`, and their read-back as an integrator would read them |
+| `make own-antenna`, `make doc-tables` | the kit's stricter antenna deck on the top's GDS, and the generated tables of the documents |
 | `make model` | the two Murphi models (outside CI, about three minutes) |
 
 Every stage keeps its database and a stamp holding a hash of its inputs, so a stage runs again only when the
