@@ -1234,7 +1234,8 @@ Where requests meet
        come then because a copy whose word 0 was taken with ``rx_enable`` high may send its word 4 after
        ``rx_enable`` has fallen and risen again.
    * - A release of *p* in the cycle a header for *p* + 8 is checked
-     - The header sees the old window and is dropped as out of window (counted).
+     - The header sees the old window and is dropped as out of window (counted). A header for *p* in that
+       cycle also sees the old window and counts as a duplicate.
    * - A header for *p* whose slot is released as fill in the same or the next cycle
      - The header's claim is not written, and its copy is ignored.
    * - A second copy whose slot the first copy's short end frees in the same cycle

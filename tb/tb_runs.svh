@@ -1432,9 +1432,11 @@
       reg_expect(n + 1, CH_RX_OUT_OF_WINDOW, 0, '1, $sformatf("RX_OUT_OF_WINDOW %0d with copies a cycle apart", n));
     end
 
+    // slot table events that meet in one cycle, on channel 0
     flush_meets_header(0);
     enable_meets_header(0, 2, 10);
     short_end_meets_copy(0);
+    release_meets_header(0, 182, 194);
 
     ring_meetings();
 
@@ -1905,6 +1907,75 @@
     end
     check(joined > 0 && claimed > 0, $sformatf("copies behind short ones: %0d joined, %0d claimed", joined, claimed));
     $display("short end: copies 0 to %0d cycles behind joined the slot, the later ones claimed it", joined - 1);
+    reg_write(n + 1, CH_CTRL, 0);
+  endtask
+
+  // RELEASE AND HEADERS FOR P AND P + 8
+  // The copy on A that acquires has a timestamp already passed, so playout
+  // releases its slot p silently once the copy is complete. Near that cycle a
+  // second copy of p on A and a header for p + 8 on B come in one cycle. Up
+  // to and in the cycle of the release both see the old window: p counts as
+  // a duplicate and p + 8 as outside. After it, p counts as outside and p + 8
+  // claims the freed slot, so A's copy of p + 8 that follows is a duplicate.
+  // A's second copy can start only after the first one's word 177, so the
+  // header comes no earlier than cycle 182 of the first. Every copy of p
+  // starts in the same phase of the four-cycle bank rotation, which sets
+  // when its slot is released.
+  task automatic release_meets_header(int n, int low, int high);
+    int turn;
+    turn = high + 1;
+    for (int offset = low; offset <= high; offset++) begin
+      rx_desc_t d;
+      logic [15:0] seq;
+      logic [31:0] outside;
+      logic [31:0] duplicates;
+      logic [31:0] later;
+      longint start;
+      bit after;
+      reg_write(n + 1, CH_CTRL, 0);
+      reg_write(n + 1, CH_CTRL, CTRL_RX);
+      clear_counter(n + 1, CH_RX_OUT_OF_WINDOW);
+      clear_counter(n + 1, CH_RX_DUPLICATES);
+      seq = 16'(random.next());
+      start = cycle + 10;
+      start += (4 - start % 4) % 4;
+      d = '0;
+      d.channel = n;
+      d.seq = seq;
+      d.timestamp = 32'(longint'(media_now())) - 32'd20000;
+      d.last_word = DATAGRAM_WORDS - 1;
+      d.start_cycle = start;
+      rx_queue_insert(0, d);
+      d.start_cycle = start + offset - 4;
+      rx_queue_insert(0, d);
+      d.seq = seq + 16'd8;
+      d.timestamp = 32'(longint'(media_now())) + 32'd10000000;
+      rx_queue_insert(1, d);
+      wait (rx_queue_a.size() == 0 && rx_queue_b.size() == 0 && !rx_active[0] && !rx_active[1]);
+      wait_ns(300.0);
+      check(rx_header_cycle[n][rx_header_cycle[n].size() - 1] == start + offset,
+            $sformatf("headers for p and p + 8 meant for cycle %0d of the copy of p came in cycle %0d",
+                      offset, rx_header_cycle[n][rx_header_cycle[n].size() - 1] - start));
+      reg_read(n + 1, CH_RX_OUT_OF_WINDOW, outside);
+      reg_read(n + 1, CH_RX_DUPLICATES, duplicates);
+      d.start_cycle = cycle + 10;
+      rx_queue_insert(0, d);
+      wait (rx_queue_a.size() == 0 && !rx_active[0]);
+      wait_ns(300.0);
+      reg_read(n + 1, CH_RX_DUPLICATES, later);
+      after = (outside == 1 && duplicates == 0 && later == 1);
+      check(after || (outside == 1 && duplicates == 1 && later == 1),
+            $sformatf("headers for p and p + 8 in cycle %0d of the copy of p: %0d outside, %0d duplicates, then %0d",
+                      offset, outside, duplicates, later));
+      check(!(turn <= high && !after),
+            $sformatf("headers for p and p + 8 in cycle %0d of the copy of p saw the old window after earlier ones saw the new",
+                      offset));
+      if (after && turn > high)
+        turn = offset;
+    end
+    check(turn > low && turn <= high, $sformatf("headers for p and p + 8 in cycles %0d to %0d of the copy of p see the new window from %0d",
+                                                low, high, turn));
+    $display("release: headers for p and p + 8 see the new window from cycle %0d of the copy of p", turn);
     reg_write(n + 1, CH_CTRL, 0);
   endtask
 
