@@ -181,6 +181,12 @@ run28 do not have them.
   the read-back fails on them.
 - The stricter antenna deck finds two nets over 200 and none over the 220 that may stand on run27's top:
   `pkt_rxa_data[10]` (204.1) and one net inside the partition (200.3).
+- The bench's active-video check does not judge the zero words that a `FRAME_WORDS` above the source's frame
+  length plays after the source's frame (the framing run), since the interface allows them. Of the outcomes
+  that the interface states where requests meet, a header for p whose slot is released as fill in the same or
+  the next cycle has no directed run (the same-cycle case is never reached in the bench). The sweeps around
+  the ring node's boundaries check consistency on both sides, not the exact cycle. Coverage, mutants and
+  gate-level simulation were not run on the bench with these cases outside CI.
 - `playout_fifo` and `sdi_rx_front` repeat one asynchronous FIFO pattern.
 
 The channel is 2.3 times and the top 2 times the planned cell count. The plan's own buffers (40 to 44 words of
