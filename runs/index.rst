@@ -344,7 +344,7 @@ Each run that decided something has a record below. Figures are at the slow corn
    * - run35
      - bb04d69
      - sdi_channel
-     - routed, sign-off without DRC, power, IR and mutants: 22 checks pass, electrical fails (2 pins)
+     - routed, electrical ECO; sign-off without DRC, power, IR and mutants: all pass after the ECO (electrical failed on 2 pins before it)
      - +0.832 at sign-off (+0.596 at global route)
      - 0
      - +0.043 fast; 1,539 buffers, 2.21% (flow report)

@@ -36,7 +36,7 @@ Figures
      - 1,539, 2.21% (macro 745, scan 632, port 154, crossing 5)
    * - setup and hold at sign-off (ns)
      - +0.741, +0.046
-     - +0.832, +0.043
+     - +0.832, +0.043 (+0.831, +0.045 after the electrical ECO)
    * - shift setup at sign-off, slow (ns)
      - +1.919 (reset bound of one ``core_clk`` period)
      - +8.677 (reset share of ``scan_clk``'s period)
@@ -65,11 +65,20 @@ drc and the record checks (``build/signoff_sub/sdi_channel``): 22 checks passed,
 
 The two bank register outputs drive long wires to the read mux, past the 30% capacitance margin that the
 repair after global routing keeps. The top's electrical ECO on extracted wires now runs on the partition's
-detailed route too (``flow/lib/electrical.tcl``). A trial on a copy of this build split both nets with a
-``sg13g2_buf_8`` and left no pin over either limit on the extracted wires, but the rerouted nets left one
-antenna net, so the ECO now gives rerouted nets up to two antenna repair rounds. The rebuild of the final
-stage with that change was started in this build; DRC, the full sign-off and the own checks of both levels
-on this partition were not run.
+detailed route too (``flow/lib/electrical.tcl``). It split both nets with a ``sg13g2_buf_8``; the rerouted nets
+left one antenna net, which the ECO's new antenna repair round cleared. ``make DESIGN=sdi_channel final`` at
+b76be1c then redid only the final stage:
+
+::
+
+    electrical before: 2 pins over a slew or capacitance limit on extracted wires
+    electrical: 1 antenna nets before repair round 1
+    electrical: 0 antenna nets before repair round 2
+    electrical after: 0 pins over a slew or capacitance limit on extracted wires
+
+Sign-off on that layout, ``--only placement,routing,antenna,corners,parasitics,slack,electrical -j 6``
+(``build/signoff_eco/sdi_channel``): all seven pass, setup +0.831 ns, hold +0.045 ns, no slew or capacitance
+pin over, no antenna net.
 
 Not run or not met
 ------------------
@@ -80,3 +89,6 @@ Not run or not met
   notes, the top's clock tree) the block would need the partitions' sinks centred on the top's registers
   within the remaining 0.06 ns.
 - The top was not built on this partition: see run36.
+
+The picture (``runs/pictures/run35_channel_routed.png``, cells of the final layout, drawn by
+``flow/lib/picture.tcl``) shows the south band under bank 3 only partly filled.

@@ -38,8 +38,9 @@ documents:
 
 run35 built the partition from these inputs: setup +0.832 ns and hold +0.043 ns at sign-off, 52.45%
 utilization, die 3,017,460 um2, `core_clk` spread 0.521 ns. Its sign-off without DRC, power, IR drop and
-mutants passed 22 checks and failed `electrical` on two capacitance pins, which the partition's new electrical
-ECO removed in a trial on a copy. The top on that partition (run36) stalled in detailed placement and was
+mutants passed 22 checks and failed `electrical` on two capacitance pins. The partition's new electrical ECO
+split both nets, and on its result placement, routing, antenna, parasitics, slack and electrical pass
+(setup +0.831 ns, hold +0.045 ns); DRC and LVS were not run on it. The top on that partition (run36) stalled in detailed placement and was
 stopped, so the new strip and trunk have not been routed. The open misses stand in `signoff/pending`:
 `core_clk` skew across the hierarchy (run27's 0.668 ns), the top strip's utilization (51.6% after global
 routing in run34) and the top's die area until a routed top meets it. The bench passes at both levels
@@ -53,7 +54,7 @@ routing in run34) and the top's die area until a routed top meets it. The bench 
 | placed setup WNS, `core_clk`, slow corner, top | no worse than -0.435 ns | -0.028 ns, on the partition's placed abstract (estimate) | run04, 6f24203 |
 | routed setup and hold, partition, both modes, three corners | not negative | setup +0.832 ns (func, slow), hold +0.043 ns; +0.741 ns in run22 | run35, bb04d69 (sign-off without DRC) |
 | routed setup and hold, top, both modes, three corners | not negative | setup +0.945 ns (func, slow), hold met in both modes (+0.010 ns); +0.930 ns in run24, -0.296 ns in run18 | run27, 5bc1e07 |
-| slew, capacitance, partition | Liberty's limits | two capacitance pins over (338.5 and 302 fF against 300 fF) before the partition's electrical ECO, none after it in a trial on a copy; none over in run22 | run35 |
+| slew, capacitance, partition | Liberty's limits | none over after the partition's electrical ECO split two nets (338.5 and 302 fF against 300 fF before it) | run35, b76be1c |
 | slew, capacitance, top | Liberty's limits | none over, after the electrical ECO split one net (one slew pin 8 ps over in run24) | run27, 5bc1e07 |
 | DRC, LVS, antennas, partition | none | DRC, LVS and antennas clean | run22 |
 | DRC, LVS, antennas, top | none | DRC and LVS clean, the partition's inside taken as clean from run22's report; no antenna net after three antenna rounds (173, 16, 1, 0) | run27, 5bc1e07 |
