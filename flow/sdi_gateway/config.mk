@@ -82,6 +82,20 @@ export PLACE_DENSITY = 0.65
 # placement converges, and setup after the placement repair is -0.098 ns
 # with ideal clocks.
 export GPL_TIMING_DRIVEN = 0
+# Global placement ends at an overflow of 0.2 instead of 0.1. Once the
+# fenced FIFOs' regions reach the overflow target, the rest of the placement
+# goes on alone and has diverged each time that it still had far to go: in
+# run36 from an overflow of 0.23 to 0.50 and from 3.4 to 50 m of wire
+# length, and it left 60,000 buffers to the resizer (6,100 in run34, whose
+# placer reverted to a snapshot at 0.14); without the routability step it
+# diverged from 0.15 at iteration 400. With 0.2 the regions ended at
+# iterations 814 to 826, the rest at 869 and 0.19, with 3.43 m of wire, and
+# the resizer added 5,361 buffers. The detailed placer legalizes into rows
+# that the cells fill to half. A placement whose wire length passes
+# GPL_WIRE_LIMIT (um) stops the flow (strip_converged, scan.tcl). The rough
+# placement for the pin placer has no fences and keeps the stock target.
+export GPL_FENCED_OVERFLOW = 0.2
+export GPL_WIRE_LIMIT = 4500000
 
 # The rough placement for the pin placer keeps the channels and the north
 # band free but has no fences: with them it did not converge. The full
@@ -113,6 +127,12 @@ export CAP_MARGIN = 40
 # too. The partitions' core_clk pins are left to a trunk of our own
 # (clock.tcl, clock_repair.tcl), which delivers the clock to them early by
 # their own insertion.
+# The partition's core_clk insertion from its pin to its earliest and latest
+# sink, with the late derate, at each corner: run35's clock spread report on
+# its extracted final layout (make clock-spread), less the arrival at the
+# pin's first cells. The views' clock paths, scaled by the derate, landed
+# about 70 ps later than flat timing (clock_repair.tcl).
+export PARTITION_CORE_INSERTION = slow 1.296 1.817 fast 0.583 0.876
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 300
 export PRE_CTS_TCL = $(PROJECT)/flow/sdi_gateway/clock.tcl

@@ -1,6 +1,7 @@
 source $::env(PROJECT_DIR)/flow/lib/scan.tcl
 
 # FENCES OFF
+strip_converged $::env(GPL_WIRE_LIMIT)
 strip_release
 
 # The top's own registers form six chains, stitched on the global placement

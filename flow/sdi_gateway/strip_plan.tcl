@@ -130,3 +130,43 @@ proc strip_release {} {
   puts "strip: [llength $::strip_rows_taken] rows put back"
   set ::strip_rows_taken {}
 }
+
+# CONVERGENCE
+# The half-perimeter wire length of the global placement, over every net's
+# instance pins and ports. A placement that diverged has several times the
+# length of one that converged (config.mk, PLACEMENT) and stops the flow
+# here rather than in the resizer or the detailed placer.
+proc strip_converged {limit} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set total 0.0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] ok x y
+      if {!$ok} {
+        set box [[$iterm getInst] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+      lappend xs $x
+      lappend ys $y
+    }
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    if {[llength $xs] < 2} continue
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    set total [expr {$total + [lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]
+  }
+  set total [expr {$total / $dbu}]
+  puts [format "strip: global placement wire length %.0f um (limit %.0f um)" $total $limit]
+  if {$total > $limit} {
+    error [format "strip: global placement diverged: %.0f um of wire against at most %.0f um" $total $limit]
+  }
+}
