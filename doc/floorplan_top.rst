@@ -107,7 +107,9 @@ blockages but lose their rows for the length of global placement. The rows
 come back afterwards, and the tree, repair and hold buffers can be legalized
 there. Timing-driven global placement diverged with the fences and is off,
 and the placer's target density is 0.65, since its routability step inflates
-the cells by up to half in the 68 rows under the band.
+the cells by up to half in the 68 rows under the band. The fenced placement
+stops at an overflow of 0.2, since the rest of the strip diverged once the
+fences' regions had ended (run36; the flow notes give the figures).
 
 Fencing the middle as well made the strip worse (run31, run32). Every fence's
 area is kept from the cells outside it, so the deskew group logic and the

@@ -448,6 +448,18 @@ releases the fences, puts the rows back and stitches the scan chains. Fences
 in the rough placement and timing-driven passes in the full one both made the
 placer diverge, so neither is used.
 
+The fenced placement ends at an overflow of 0.2 (``GPL_FENCED_OVERFLOW``).
+The FIFO regions reach the placer's target before the rest of the strip, and
+the rest, going on alone, diverged whenever it still had far to go: in run36
+from an overflow of 0.23 back to 0.50, with fifteen times the wire length,
+which left about 60,000 buffers to the resizer and a detailed placement that
+did not end; without the routability step it diverged from 0.15. With 0.2
+the regions end a few tens of iterations before the rest, which converges
+(run37). The detailed placer then legalizes into rows that the cells fill to
+about half. The closing hook measures the placement's wire length and stops
+the flow when it passes ``GPL_WIRE_LIMIT``, 4.5 m against 3.3 to 3.4 m for a
+converged placement and 10 to 50 m for a diverged one.
+
 Clock tree
 ~~~~~~~~~~
 
@@ -496,8 +508,13 @@ its ``core_clk`` pin in its views and scaled by the late derate of 1.05,
 since flat timing derates what the views do not (run22's slow view gives
 1.233 to 1.752 ns). The rest of the difference to flat timing, about 75 ps
 at slow on run27's trunk, comes from the slew at the pin, which the pin
-drivers below keep small. ``PARTITION_CORE_INSERTION`` (for example
-``slow 1.370 1.915 fast 0.638 0.941``) gives flat timing's figures instead.
+drivers below keep small. ``PARTITION_CORE_INSERTION`` gives measured
+figures instead, and the top's configuration sets it from run35's clock
+spread report on the partition's extracted final layout, with the late
+derate and less the arrival at the pin's first cells: 1.296 to 1.817 ns at
+slow and 0.583 to 0.876 ns at fast. The release run rebuilds that partition
+from the same inputs; a partition built from changed inputs needs the figures
+measured again (``make clock-spread``).
 Views written from a placed partition time its registers with ideal clocks,
 so their clock tree paths measure only the unbuffered clock net, and the
 insertion then counts as zero.

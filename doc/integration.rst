@@ -76,10 +76,12 @@ On a folder assembled from run22 and run27 (the constraints' own SDC, the ``func
      - 6.4980 / 6.4980
      - 0.0083 / 0.0103
 
-The read-back failed on one finding. ``check_setup`` reports the clock inputs that a mode does not use
+The read-back failed on one finding. ``check_setup`` reported the clock inputs that a mode does not use
 without an input delay: ``scan_clk`` in ``func``, and ``core_clk``, ``fs_clk`` and ``ring_clk`` in ``shift``.
-Each reaches only a root clock mux whose other input the case analysis selects, so no path is lost, but the
-hand-off SDC must constrain or exclude these inputs before the views read back clean.
+Each reaches only a root clock mux whose other input the case analysis selects. Each mode's constraints now
+declare these ports as clocks, with their periods from the other mode, so that every input of the hand-off
+SDC carries a constraint; the case analysis on ``test_mode`` stops them at the root muxes, and on run27's
+routed top no path starts or ends at them. The chip may therefore run or stop them in that mode.
 
 Pins
 ----

@@ -76,12 +76,6 @@ export PORT_REGISTER_REACH = 100
 # half. At 0.55 the placer found no room for them in the strip and spread
 # them into the port buffer band.
 export PLACE_DENSITY = 0.65
-# Timing-driven global placement is off. With the deskew FIFOs fenced over
-# their partitions its net weights drove the placement apart (overflow from
-# 0.19 back to 0.77 and ten times the wire length); without them the
-# placement converges, and setup after the placement repair is -0.098 ns
-# with ideal clocks.
-export GPL_TIMING_DRIVEN = 0
 # Global placement ends at an overflow of 0.2 instead of 0.1. Once the
 # fenced FIFOs' regions reach the overflow target, the rest of the placement
 # goes on alone and has diverged each time that it still had far to go: in
@@ -89,13 +83,26 @@ export GPL_TIMING_DRIVEN = 0
 # length, and it left 60,000 buffers to the resizer (6,100 in run34, whose
 # placer reverted to a snapshot at 0.14); without the routability step it
 # diverged from 0.15 at iteration 400. With 0.2 the regions ended at
-# iterations 814 to 826, the rest at 869 and 0.19, with 3.43 m of wire, and
-# the resizer added 5,361 buffers. The detailed placer legalizes into rows
-# that the cells fill to half. A placement whose wire length passes
-# GPL_WIRE_LIMIT (um) stops the flow (strip_converged, scan.tcl). The rough
-# placement for the pin placer has no fences and keeps the stock target.
+# iterations 814 to 826, the rest at 869 and 0.19, with 3.43 m of wire
+# (run37). The detailed placer legalizes into rows that the cells fill to
+# half. A placement whose wire length passes GPL_WIRE_LIMIT (um) stops the
+# flow (strip_converged, scan.tcl). The rough placement for the pin placer
+# has no fences and keeps the stock target.
 export GPL_FENCED_OVERFLOW = 0.2
 export GPL_WIRE_LIMIT = 4500000
+# Global placement is timing-driven and not routability-driven. Without
+# timing weights the register bank spread along 2.5 mm of the strip: one
+# status counter stood in two groups 1.7 mm apart and its carry crossed
+# between them four times, and the read multiplexer from the ring node's
+# index spanned the bank; after the placement repair setup was -1.023 ns,
+# and -1.19 ns after the tree (run37). Timing-driven placement diverged with
+# fences at the stock overflow target (run30), but with 0.2 it converged at
+# iteration 378 with 3.36 m of wire, and setup after the placement repair
+# was +0.259 ns with ideal clocks; with the routability step as well it was
+# -0.229 ns. The routability step inflates the cells to spread them, which
+# the strip's half-empty rows already do.
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 0
 
 # The rough placement for the pin placer keeps the channels and the north
 # band free but has no fences: with them it did not converge. The full

@@ -176,10 +176,11 @@ run28 do not have them.
 - Sign-off reads a macro's Liberty by corner, not by mode, so the top's configuration gives `shift` three
   corners of its own (the kit's slow, typical and fast points under other names), whose macro Liberty is the
   partition's `shift` view.
-- The hand-off read-back finds, in each mode, clock inputs that the mode does not use and that have no input
-  delay (`scan_clk` in `func`; `core_clk`, `fs_clk` and `ring_clk` in `shift`); each reaches only a root
-  clock mux input that case analysis deselects. The generated SDC does not yet constrain or exclude them, so
-  the read-back fails on them.
+- The hand-off read-back found, in each mode, clock inputs that the mode does not use and that had no input
+  delay (`scan_clk` in `func`; `core_clk`, `fs_clk` and `ring_clk` in `shift`). Each mode's constraints now
+  declare them as clocks, which the case analysis on `test_mode` stops at the root muxes (no path from or to
+  them on run27's top); the flow's constraints, which leave `test_mode` free, delete `scan_clk` again. The
+  read-back has not yet been run on a hand-off with these constraints.
 - The stricter antenna deck finds two nets over 200 and none over the 220 that may stand on run27's top:
   `pkt_rxa_data[10]` (204.1) and one net inside the partition (200.3).
 - The bench's active-video check does not judge the zero words that a `FRAME_WORDS` above the source's frame
