@@ -274,6 +274,8 @@ clock-spread:
 
 # CONGESTION PICTURE
 congestion-picture:
+	@test -n "$(firstword $(wildcard $(RESULTS)/5_1_grt-failed.odb $(RESULTS)/5_1_grt.odb))" || \
+	  { echo "congestion picture: no global route database (5_1_grt-failed.odb or 5_1_grt.odb) in $(RESULTS)"; exit 1; }
 	DB=$(firstword $(wildcard $(RESULTS)/5_1_grt-failed.odb $(RESULTS)/5_1_grt.odb)) \
 	REPORT=$(CURDIR)/$(BUILD)/reports/$(PLATFORM)/$(DESIGN)/base/congestion.rpt \
 	OUT=$(CURDIR)/$(BUILD)/congestion.png QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/lib/congestion_picture.tcl

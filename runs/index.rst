@@ -401,3 +401,4 @@ Each run that decided something has a record below. Figures are at the slow corn
    run34_top_strip_stage_buffers
    run35_channel_closure_build
    run36_top_on_run35
+   run37_top_placement_overflow

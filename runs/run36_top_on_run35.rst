@@ -13,3 +13,15 @@ Which of these stalls the legalizer was not found. The strip's fences, bands and
 rows, so an odd row count or the moved partition edge is the first suspect. No later stage ran, so the
 rebuffer chain removal, the trunk on this floorplan and the shift view's effect on the top's hold buffers are
 untested on the new strip.
+
+Cause, found afterwards
+-----------------------
+
+The legalizer did not stall on the rows. Global placement had diverged: once the four FIFO regions reached
+the overflow target at iterations 862 to 872, the rest of the strip went on alone from an overflow of 0.23,
+and its wire length grew from 3.4 m to 50 m while the overflow rose to 0.50, until the iteration limit
+(GPL-1010). run34 had diverged at the same point, but its placer's divergence check reverted to a snapshot at
+an overflow of 0.14. The resizer then inserted 59,982 buffers in 13,071 nets (6,143 in run34), and the
+detailed placer was left with 89,401 cells spread over the die. The same database placed without the
+routability step diverged from 0.15 at iteration 400, right after the regions ended. run37 ends the fenced
+placement at an overflow of 0.2.

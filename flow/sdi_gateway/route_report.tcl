@@ -8,8 +8,25 @@
 # many diodes (1,000) and left 173 (run23): the nets that break the rule after
 # detailed routing are mostly not the ones that the guides show near it. The
 # antenna stage after routing (antenna.tcl) repairs the rest.
+#
+# CLEAN ROUTES
+# The flow's incremental routes after its own repairs may end with
+# congestion, which they are allowed (route.tcl): in run37 and run38 they did
+# after 39 buffers, although the first route had no overflow, and the
+# antenna repair's own incremental routes then left no routes at all for
+# the parasitics estimate (EST-0005). So the design is routed again from
+# scratch with the first route's settings before the antenna repair and
+# after it. Neither route is allowed congestion: one that ends with overflow
+# stops the stage.
+proc route_clean {label} {
+  puts "route_report: global route from scratch, $label"
+  global_route {*}$::env(GLOBAL_ROUTE_ARGS) \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_$label.rpt
+}
+route_clean before_antennas
 repair_antennas -iterations 5 -ratio_margin 70 -diode_only
 check_placement -verbose
+route_clean after_antennas
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
 estimate_parasitics -global_routing
 
