@@ -453,7 +453,9 @@ The antenna cases are built from the kit's inverter layout at run time
 (``tests/cases/strict_antenna/make_gds.py``). The hold buffer cases also show the port and local classes.
 The hand-off cases use a top of three registers one, two and three buffers down its clock tree, whose
 generated SDC takes the middle one as its reference pin (``handoff_sdc_generate``) and reads back with every
-slack unchanged (``handoff_sdc_check_same``).
+slack unchanged (``handoff_sdc_check_same``). A clock from another mode's constraints on a port that the
+mode times as data stops the generator instead of being written as an idle clock
+(``handoff_sdc_idle_clock_times``).
 
 Hand-off SDC read-back
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -498,6 +500,17 @@ was 0.3 ps (``build/own_checks/handoff_sdc``):
      - 0.0103 and 0.0102
      - 879
      - 0.1
+
+Each mode's constraints leave some clock ports without a clock: ``scan_clk`` in ``func``, and ``core_clk``,
+``fs_clk`` and ``ring_clk`` in ``shift``, each of which reaches only a root clock mux input that the case
+analysis on ``test_mode`` deselects. The read-back's ``check_setup`` reported them as inputs without an
+input delay. The generator therefore gives each such port the clock that the other mode's constraints
+declare on it (``OTHER_SDCS``), at the end of the file under "IDLE CLOCK PORTS", after checking in its own
+session that the clock times no path from or to it; one that would stops it. On run27's layout with the
+partition views of run22 it wrote ``scan_clk`` into the ``func`` SDC and ``core_clk``, ``fs_clk`` and
+``ring_clk`` into the ``shift`` SDC, and stopped on a ``rx_wclk0`` clock offered to ``shift``, which the
+func-only views of that run still time there. The sign-off constraints stay as they are, since signoff's
+limits give each of these clocks in one mode only.
 
 The generator loads all three corners and the constraints read at one corner, so their reference pins can
 differ. For ``core_clk``, ``ring_clk`` and ``scan_clk`` the chosen register lies within 0.3 ps of the mean at

@@ -23,7 +23,11 @@ handoff_libs = $(handoff_kit)/sg13g2_stdcell_$(1).lib build/sdi_channel/lib/RM_I
 
 handoff-sdc: $(HANDOFF)/sdi_gateway.func.sdc $(HANDOFF)/sdi_gateway.shift.sdc
 
-$(HANDOFF)/sdi_gateway.%.sdc: constraints/sdi_gateway.%.sdc flow/lib/handoff_sdc.tcl $(HANDOFF_SDC_DB) $(HANDOFF_SDC_SPEF)
+# Each mode's SDC also reads the other modes' clock declarations, for the
+# clock ports that it leaves idle (flow/lib/handoff_sdc.tcl).
+HANDOFF_SDC_MODES := constraints/sdi_gateway.func.sdc constraints/sdi_gateway.shift.sdc
+
+$(HANDOFF)/sdi_gateway.%.sdc: $(HANDOFF_SDC_MODES) flow/lib/handoff_sdc.tcl $(HANDOFF_SDC_DB) $(HANDOFF_SDC_SPEF)
 	@mkdir -p $(HANDOFF) $(HANDOFF_SDC_LOGS)
 	mode=$*; \
 	LIBS_SLOW="$(call handoff_libs,slow_1p08V_125C,slow_1p08V_125C) $$(corner=slow; echo $(HANDOFF_VIEW))" \
@@ -31,6 +35,7 @@ $(HANDOFF)/sdi_gateway.%.sdc: constraints/sdi_gateway.%.sdc flow/lib/handoff_sdc
 	LIBS_FAST="$(call handoff_libs,fast_1p32V_m40C,fast_1p32V_m55C) $$(corner=fast; echo $(HANDOFF_VIEW))" \
 	SPEF_SLOW=$(word 1,$(HANDOFF_SDC_SPEF)) SPEF_TYP=$(word 2,$(HANDOFF_SDC_SPEF)) SPEF_FAST=$(word 3,$(HANDOFF_SDC_SPEF)) \
 	CORNERS="slow typ fast" DB=$(HANDOFF_SDC_DB) SDC=constraints/sdi_gateway.$*.sdc OUT=$@ PROJECT_DIR=$(CURDIR) \
+	OTHER_SDCS="$(filter-out constraints/sdi_gateway.$*.sdc,$(HANDOFF_SDC_MODES))" \
 	openroad -no_splash -no_init -threads $(HANDOFF_SDC_THREADS) -exit flow/lib/handoff_sdc.tcl > $(HANDOFF_SDC_LOGS)/sdi_gateway.$*.log 2>&1 \
 	|| { tail -n 20 $(HANDOFF_SDC_LOGS)/sdi_gateway.$*.log; exit 1; }
 	grep '^handoff_sdc:' $(HANDOFF_SDC_LOGS)/sdi_gateway.$*.log

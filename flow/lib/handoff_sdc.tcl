@@ -43,6 +43,48 @@ cd $::env(PROJECT_DIR)
 set ::clock_tree_built 1
 if {[catch { read_sdc $source } message]} { handoff_stop "$source: $message" }
 
+# IDLE CLOCK PORTS
+# A clock port that this mode leaves without a clock, while another mode's
+# constraints (OTHER_SDCS) clock it, would be an input without a constraint
+# for the integrator. Such a port gets the other mode's clock, written at the
+# end of the file, but only when that clock then times no path here: the
+# mode's case analysis must stop it at its root mux. A clock that would time
+# a path stops the run, since only the constraints can say how.
+set idle_clocks {}
+if {[info exists ::env(OTHER_SDCS)]} {
+  foreach other $::env(OTHER_SDCS) {
+    if {![file readable $other]} { handoff_stop "OTHER_SDCS: no file $other" }
+    set other_file [open $other]
+    set other_text [read $other_file]
+    close $other_file
+    foreach line [split $other_text \n] {
+      if {![regexp {^\s*create_clock\s+-name\s+(\S+)\s+-period\s+(\S+)\s+\[get_ports\s+([^]\s]+)\]\s*$} $line -> name period port]} continue
+      if {[string first {$} $line] >= 0} continue
+      set port_object [get_ports -quiet $port]
+      if {[llength $port_object] != 1} { handoff_stop "$other: no port $port" }
+      if {[llength [get_clocks -quiet $name]]} continue
+      set clocked 0
+      foreach clock [all_clocks] {
+        foreach clock_source [get_property $clock sources] {
+          if {[get_full_name $clock_source] eq $port} { set clocked 1 }
+        }
+      }
+      if {$clocked} continue
+      create_clock -name $name -period $period $port_object
+      set_propagated_clock [get_clocks $name]
+      lappend idle_clocks [list $name [string trim $line] [file tail $other]]
+    }
+  }
+}
+foreach entry $idle_clocks {
+  set clock [get_clocks [lindex $entry 0]]
+  foreach direction {-from -to} {
+    if {[llength [find_timing_paths $direction $clock -path_delay min_max -group_path_count 1]]} {
+      handoff_stop "[lindex $entry 0] would time paths in this mode; the constraints must say how"
+    }
+  }
+}
+
 proc handoff_chosen {clock} {
   set found {}
   foreach key [array names ::clock_arrival::chosen "$clock,*"] {
@@ -111,6 +153,16 @@ foreach line [split [string trimright $text \n] \n] {
   lappend lines $line
 }
 if {!$budgets} { handoff_stop "$source has no budget from at_mean_arrival" }
+if {[llength $idle_clocks]} {
+  lappend lines "" "# IDLE CLOCK PORTS" \
+    "# Clock ports that this mode does not use, clocked as the other modes' constraints clock" \
+    "# them, so that no input is left without a constraint. The case analysis on test_mode" \
+    "# stops each at its root mux: no path starts or ends at these clocks on this layout, and" \
+    "# the chip may run or stop them in this mode."
+  foreach entry $idle_clocks {
+    lappend lines "[lindex $entry 1]  ;# as in [lindex $entry 2]"
+  }
+}
 set output [open $::env(OUT).new w]
 puts $output [join $lines \n]
 close $output

@@ -140,6 +140,12 @@ expect handoff_sdc_check_missing 2 'no generated SDC' handoff_env SDC_DIR=$hando
 sed '/at_mean_arrival/a set core_mean [mean_clock_arrival core_clk slow]' $handoff/sdi_gateway.func.sdc > $out/handoff_other.sdc
 expect handoff_sdc_other_helper 2 'line not written out' handoff_env SDC=$out/handoff_other.sdc \
   OUT=$out/handoff_other_out.sdc sta -no_splash -exit "$root/flow/lib/handoff_sdc.tcl"
+# A clock that another mode's constraints put on a port which this mode
+# times as data would time paths here, so it is not written as an idle clock.
+printf 'create_clock -name data_clk -period 10.0 [get_ports data_in]\n' > $out/handoff_idle_other.sdc
+expect handoff_sdc_idle_clock_times 2 'data_clk would time paths in this mode' handoff_env \
+  SDC=$handoff/sdi_gateway.func.sdc OTHER_SDCS=$out/handoff_idle_other.sdc OUT=$out/handoff_idle_out.sdc \
+  sta -no_splash -exit "$root/flow/lib/handoff_sdc.tcl"
 
 # STRICT ANTENNA
 # A floating inverter input on a Metal1 plate with a ratio of 208, which may
