@@ -48,9 +48,10 @@ strip the top is 2,483.46 um tall, so the outline leaves at most 76 rows, and
 the floorplan stops if the die is over the outline in the locked limits. At
 76 rows the strip holds at most 723,810 um2 of cells at 50%. run34 had
 747,562 um2 after global routing (51.6%), before the antenna rounds, because
-global placement runs without its timing-driven passes (see Strip) and the
-placement's own repair then adds about 30,000 um2 more than in run24. This is
-a miss.
+its global placement ran without timing-driven passes and the placement's own
+repair then added about 30,000 um2 more than in run24. With timing-driven
+placement (run38) the top has 698,020 um2 of cells after the hold repair, in a
+strip of 77 rows, since run35's partition is two rows shorter than run22's.
 
 The strip's height is set by its cells only. Its wires fit by the order of
 the units along it. On run23's global route 904 to 1,005 nets crossed
@@ -105,11 +106,12 @@ counts every soft blockage against every fence and diverged with the
 channels' blockages (GPL-0305), so the channels and the north band have no
 blockages but lose their rows for the length of global placement. The rows
 come back afterwards, and the tree, repair and hold buffers can be legalized
-there. Timing-driven global placement diverged with the fences and is off,
-and the placer's target density is 0.65, since its routability step inflates
-the cells by up to half in the 68 rows under the band. The fenced placement
-stops at an overflow of 0.2, since the rest of the strip diverged once the
-fences' regions had ended (run36; the flow notes give the figures).
+there. The placer's target density is 0.65. The fenced placement stops at an
+overflow of 0.2, since the rest of the strip diverged once the fences'
+regions had ended (run36). With that target the timing-driven passes, which
+diverged with the fences at the stock target (run30), converge, and they keep
+the register bank's counters and read multiplexer together; the routability
+step is off (run37, run38; the flow notes give the figures).
 
 Fencing the middle as well made the strip worse (run31, run32). Every fence's
 area is kept from the cells outside it, so the deskew group logic and the

@@ -445,8 +445,7 @@ away (``place_keep_out.tcl``), and puts them back afterwards
 (``place_release.tcl``). The full placement also fences the deskew FIFOs
 (``place_fence.tcl``, ``strip_plan.tcl``), and its closing hook (``scan.tcl``)
 releases the fences, puts the rows back and stitches the scan chains. Fences
-in the rough placement and timing-driven passes in the full one both made the
-placer diverge, so neither is used.
+in the rough placement made the placer diverge, so it has none.
 
 The fenced placement ends at an overflow of 0.2 (``GPL_FENCED_OVERFLOW``).
 The FIFO regions reach the placer's target before the rest of the strip, and
@@ -459,6 +458,27 @@ the regions end a few tens of iterations before the rest, which converges
 about half. The closing hook measures the placement's wire length and stops
 the flow when it passes ``GPL_WIRE_LIMIT``, 4.5 m against 3.3 to 3.4 m for a
 converged placement and 10 to 50 m for a diverged one.
+
+Without timing weights the register bank spread along 2.5 mm of the strip:
+the 32 registers of one status counter stood in two groups 1.7 mm apart, so
+its carry and all-ones terms crossed between them four times, and the read
+multiplexer from the ring node's index spanned the bank. Setup after the
+placement repair was -1.023 ns and -1.19 ns after the tree (run37). The
+full placement is therefore timing-driven (``GPL_TIMING_DRIVEN``), which at
+the stock overflow target had diverged with the fences (run30). With the
+target of 0.2 it converged at iteration 378 with 3.36 m of wire, and setup
+after the placement repair was +0.259 ns (run38). The routability step is
+off (``GPL_ROUTABILITY_DRIVEN``): with it as well the placement took 3.85 m
+of wire and setup was -0.229 ns, and the strip's rows are about half empty
+anyway.
+
+The global route stage routes the whole design again from scratch before and
+after its antenna repair (``route_report.tcl``). The flow's incremental
+routes after its own repairs may end with congestion, which they are allowed,
+and did so in run37 and run38 after a few dozen buffers; the antenna repair's
+incremental routes then left no routes for the parasitics estimate. The
+routes from scratch take the first route's settings and may not end with
+overflow.
 
 Clock tree
 ~~~~~~~~~~

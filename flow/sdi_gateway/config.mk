@@ -60,6 +60,18 @@ export LAYER_PARASITICS_FILE = $(PROJECT)/flow/lib/parasitics.tcl
 export UTILIZATION_TARGET = 50
 export UTILIZATION_GROWTH = 1.24
 
+# The strip also carries the nets that cross it, on Metal3 and Metal5 along
+# its length. On run38's global route 1,002 nets crossed x = 3,000 um; in a
+# strip of 77 rows they take 72% of those two layers' 1,386 tracks before any
+# local wire, and detailed routing left 43,255 violations after its first
+# pass, 28,572 of them shorts on Metal2, Metal3 and Metal5, and 26,876 at 90%
+# of its second (run38, stopped), where the 94-row strip of run27 went from
+# 20,619 to none in six passes. The strip therefore keeps run27's 94
+# rows, where those nets take 59% of the tracks, until the units along it are
+# ordered so that fewer nets cross it. The die is then over the outline goal
+# in the locked limits, which stays open (signoff/pending).
+export STRIP_MIN_ROWS = 94
+
 # The frame-store bus runs between its two fixed stages in a band of its own
 # along the north edge, as tall as each stage's array of registers.
 export FS_BAND_ROWS = 8
