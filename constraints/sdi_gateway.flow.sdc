@@ -6,13 +6,6 @@ source constraints/sdi_gateway.func.sdc
 unset_case_analysis [get_ports test_mode]
 unset_case_analysis [get_ports scan_en]
 
-# With test_mode free, scan_clk, which the functional constraints declare only
-# so that its port is constrained, would pass the root muxes with core_clk
-# and time every path between the two clocks (-14.658 ns at the placement
-# repair in run37's first attempt). The flow times the functional clocks only,
-# as it did before that declaration.
-delete_clock [get_clocks scan_clk]
-
 # TEST CLOCK ROOTS
 # After the tree the fs_clk and ring_clk muxes take their test input from the
 # core_clk tree. core_clk is kept out of their trees here, because in every

@@ -6,11 +6,6 @@ foreach n {0 1 2 3} {
   create_clock -name rx_wclk$n -period 13.468 [get_ports rx_wclk$n]
   create_clock -name tx_wclk$n -period 13.466 [get_ports tx_wclk$n]
 }
-# scan_clk is a clock port in this mode too, so that no input is left without
-# a constraint in the hand-off. test_mode = 0 stops it at the root muxes
-# (TEST CONTROLS), so it times no path here (none from or to it on the
-# routed top of run27).
-create_clock -name scan_clk -period 40.0 [get_ports scan_clk]
 
 set_clock_uncertainty -setup 0.261 [get_clocks core_clk]
 set_clock_uncertainty -setup 0.226 [get_clocks fs_clk]

@@ -6,13 +6,6 @@
 # it from core_clk too, and the partition's shift view clocks those registers
 # from its core_clk pin, so the word clock ports carry no clock in this mode.
 create_clock -name scan_clk -period 40.0 [get_ports scan_clk]
-# The functional clock ports stay clocks in this mode, so that no input is
-# left without a constraint in the hand-off. test_mode = 1 stops them at the
-# root muxes (TEST CONTROLS), so they time no path here (none from or to
-# them on the routed top of run27).
-create_clock -name core_clk -period 8.695 [get_ports core_clk]
-create_clock -name fs_clk -period 7.518 [get_ports fs_clk]
-create_clock -name ring_clk -period 40.0 [get_ports ring_clk]
 
 set_clock_uncertainty -setup 1.2 [get_clocks scan_clk]
 set_clock_uncertainty -hold 0.050 [get_clocks scan_clk]

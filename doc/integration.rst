@@ -78,10 +78,10 @@ On a folder assembled from run22 and run27 (the constraints' own SDC, the ``func
 
 The read-back failed on one finding. ``check_setup`` reported the clock inputs that a mode does not use
 without an input delay: ``scan_clk`` in ``func``, and ``core_clk``, ``fs_clk`` and ``ring_clk`` in ``shift``.
-Each reaches only a root clock mux whose other input the case analysis selects. Each mode's constraints now
-declare these ports as clocks, with their periods from the other mode, so that every input of the hand-off
-SDC carries a constraint; the case analysis on ``test_mode`` stops them at the root muxes, and on run27's
-routed top no path starts or ends at them. The chip may therefore run or stop them in that mode.
+Each reaches only a root clock mux whose other input the case analysis selects. The hand-off SDC of each mode
+now declares these ports with the clocks that the other mode's constraints give them, under "IDLE CLOCK
+PORTS" at its end, so that every input carries a constraint; the generator checks that none of them times a
+path in that mode. The chip may therefore run or stop them in that mode.
 
 Pins
 ----

@@ -177,10 +177,9 @@ run28 do not have them.
   corners of its own (the kit's slow, typical and fast points under other names), whose macro Liberty is the
   partition's `shift` view.
 - The hand-off read-back found, in each mode, clock inputs that the mode does not use and that had no input
-  delay (`scan_clk` in `func`; `core_clk`, `fs_clk` and `ring_clk` in `shift`). Each mode's constraints now
-  declare them as clocks, which the case analysis on `test_mode` stops at the root muxes (no path from or to
-  them on run27's top); the flow's constraints, which leave `test_mode` free, delete `scan_clk` again. The
-  read-back has not yet been run on a hand-off with these constraints.
+  delay (`scan_clk` in `func`; `core_clk`, `fs_clk` and `ring_clk` in `shift`). The hand-off SDC generator now
+  gives each such port the other mode's clock, after checking that it times no path there; the sign-off
+  constraints keep them out, since the locked limits give each of these clocks in one mode only.
 - The stricter antenna deck finds two nets over 200 and none over the 220 that may stand on run27's top:
   `pkt_rxa_data[10]` (204.1) and one net inside the partition (200.3).
 - The bench's active-video check does not judge the zero words that a `FRAME_WORDS` above the source's frame
