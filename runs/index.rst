@@ -402,3 +402,5 @@ Each run that decided something has a record below. Figures are at the slow corn
    run35_channel_closure_build
    run36_top_on_run35
    run37_top_placement_overflow
+   run38_top_timing_driven
+   run39_top_94_rows

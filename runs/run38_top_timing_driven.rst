@@ -36,3 +36,15 @@ Global route
 - Flow estimate: setup +0.736 ns at slow, hold +0.057 ns at fast.
 - Nets across the strip's cuts (``make strip-crossings``): 672 to 1,002, the most at x = 3,000 um.
 - Picture of the strip at global route, units in colours: ``runs/pictures/run38_top_strip_grt.png``.
+
+Detailed route
+--------------
+
+Stopped in its second pass. The first pass left 43,255 violations (run27's 94-row strip: 20,619), 30,476 of
+them shorts: 12,086 on Metal5, 9,099 on Metal3, 7,387 on Metal2 and 1,675 on Metal4; then 5,449 spacing
+violations (3,571 on Metal2) and 7,309 to be checked again. The second pass stood at 26,876 at 90% after 24 minutes,
+where run27's second pass ended at 5,188. The global route had shown no overflow because its adjustments
+leave nearly every Metal3 and Metal5 track to it (``route.tcl``), and it needed over 15 extra iterations after the
+antenna repair to clear its overflow around FIFO 2. At x = 3,000 um 1,002 nets cross the strip, 72% of the
+1,386 Metal3 and Metal5 tracks of 77 rows before any local wire (59% of 94 rows). run39 gives the strip 94
+rows again (``STRIP_MIN_ROWS``).

@@ -158,17 +158,28 @@ run28 do not have them.
 - `core_clk` skew across the hierarchy was 0.668 ns at slow against 0.6 ns on run22 and run27: the trunk
   reached the four partition pins 0.12 ns apart and each partition spread 0.545 ns. The trunk now ends each
   chain in a pin driver and pads it between its last repeater and that driver, judged after legalization,
-  to a target that centres the partitions' sinks on the top's registers; on run23's placement the pins came
-  within 18 ps at both corners (flow estimate). The target taken from the views by default came about 70 ps
-  late of centre, and `PARTITION_CORE_INSERTION` takes flat figures instead. run35's partition spreads
-  0.521 ns at slow, where run29 had predicted 0.470 ns: its earliest sinks are now the window gate's
-  registers (1.471 ns, 0.1 ns ahead of the rest). No routed top has measured the block yet.
-- The top strip of 76 rows (run34) holds its cells at 51.6% after global routing against 50%, because its
-  global placement runs without timing-driven passes, which diverged with the strip's fences, and its
-  placement repair then adds about 30,000 um2. A rebuffer chain of 41 cells on a status counter left -0.597 ns
-  there; the placement repair now removes such chains and repairs their paths by sizing (not yet run).
-- run36, the top on run35's partition, stalled in detailed placement. The partition is two rows shorter, and
-  the strip came out at 77 rows with the port register arrays in 18 rows; the cause was not found.
+  to a target that centres the partitions' sinks on the top's registers. That target now takes the
+  partition's insertion from run35's clock spread report (`PARTITION_CORE_INSERTION`, 1.296 to 1.817 ns at
+  slow), since the views' figures came about 70 ps late of centre. On run38's placement the pins came within
+  30 ps at slow and 39 ps at fast (flow estimate), outside the script's own bar of 15 ps from the target at
+  slow: a pad more or less moves a pin by about 0.13 ns, more than its sizing trials take back. run35's
+  partition spreads 0.521 ns at slow, where run29 had predicted 0.470 ns: its earliest sinks are now the
+  window gate's registers (1.471 ns, 0.1 ns ahead of the rest). No routed top has measured the block yet.
+- The top strip needs 94 rows for its wires, not the 76 or 77 that its cells need at 50%. On run38's global
+  route 1,002 nets crossed the strip at x = 3,000 um, 72% of the Metal3 and Metal5 tracks of its 77 rows, and
+  detailed routing left 43,255 violations after its first pass, 28,572 of them shorts on Metal2, Metal3 and
+  Metal5, and 26,876 at 90% of its second, where it was stopped; run27's 94 rows went from 20,619 to none in
+  six passes. The global route had shown no overflow, since its layer adjustments leave nearly every track on
+  Metal3 and Metal5 to it. The strip therefore takes at least 94 rows (`STRIP_MIN_ROWS`), and the die,
+  14,293,811 um2, is over the outline goal of 14,000,000 um2 (pending). Fewer crossing nets, by the order of
+  the units along the strip, is what would let it shrink.
+- Top placement: the fenced global placement diverged once the FIFO regions had ended and the rest still had
+  far to go (run36, which stalled in detailed placement with 60,000 buffers from the resizer), and without
+  timing weights the register bank's counters and read multiplexer spread over 2.5 mm (run37, -1.19 ns after
+  the tree). The placement now ends at an overflow of 0.2, timing-driven and without the routability step,
+  and a wire length guard stops the flow on a diverged placement. The flow's incremental global routes after
+  its repairs ended with congestion in run37 and run38, so the global route stage routes the design again
+  from scratch before and after its antenna repair.
 - The partition's `shift` view carries its measured reset timing, not its share of `scan_clk`'s period:
   `write_timing_model` writes the same arcs for either bound. The top's `shift` SDC bounds the route to the
   partition pin plus the partition's measured tree by the block's share, and flat timing checks the sum, but
