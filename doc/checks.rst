@@ -523,14 +523,17 @@ Sign-off run
 
 ``make signoff`` runs these steps, each with its log and exit code in ``build/signoff_run/``, and never stops
 at a failure. They run in three waves, and the steps of a wave side by side: the partition's build; the
-top's build beside the partition's sign-off, its release run (``--release``) and its scan flush; the top's
-sign-off and release run beside the top's scan flush, ``xcheck`` and the strict antenna deck, with the own
-checks and ``make handoff`` after the top's sign-off, whose netlist and parasitics they read. The top's
-sign-off waits for the partition's, because its levels check reads that verdict. The partition's sign-off
-runs with ``patience = 8``, twice run26's time limits: beside the top's build and other work on the machine,
-its ``rtl`` check gave up its comparison with the RTL as written after 89 minutes in run26 (98 s alone, 26
-minutes inside run22's sign-off) and then failed on 1,185 registers against its second reading, whose
-registers do not match the netlist. Other work must be kept off the machine during a release run. A release
+top's build beside the partition's sign-off and its scan flush; the top's sign-off, both release runs
+(``--release``), the top's scan flush, ``xcheck`` and the strict antenna deck, with the own checks and ``make
+handoff`` after the top's sign-off, whose netlist and parasitics they read. The top's sign-off waits for the
+partition's, because its levels check reads that verdict. The partition's sign-off runs with ``patience =
+16``, four times run26's time limits, and with no second partition sign-off beside it: beside the top's build
+and other work on the machine, its ``rtl`` check gave up its comparison with the RTL as written after 89
+minutes in run26 (98 s alone, 26 minutes inside run22's sign-off) and then failed on 1,185 registers against
+its second reading, whose registers do not match the netlist. At ``patience = 8`` it passed in two sign-offs
+of run35 beside other work and failed the same way in a third, beside the top's build, a CI run and the
+sign-off's own jobs (first readings at 06:01, second at 07:23). Other work must be kept off the machine during
+a release run. A release
 verdict is recorded beside the sign-off verdict and counts neither as a pass nor as a failure.
 
 .. list-table::

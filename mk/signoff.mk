@@ -103,15 +103,16 @@ own-check-tests:
 # STEPS
 # Each step keeps its log and exit code and never stops make. Steps that
 # need nothing from each other run side by side, in three waves: the
-# partition's build; the top's build beside the partition's sign-off, its
-# release run and its scan flush; the top's sign-off and release run beside
-# the top's scan flush, xcheck and the strict antenna deck, with the own checks
-# and the hand-off after the top's sign-off, whose netlist and parasitics they
-# read. The top's sign-off waits for the partition's, whose verdict its levels
-# check reads. The partition's sign-off runs with patience = 8: beside the
-# top's build and other work (run26) its rtl check gave up its first
-# comparison after 89 minutes, which takes 98 s alone. No other work may share
-# the machine during a release run.
+# partition's build; the top's build beside the partition's sign-off and its
+# scan flush; the top's sign-off, both release runs, the top's scan flush,
+# xcheck and the strict antenna deck, with the own checks and the hand-off
+# after the top's sign-off, whose netlist and parasitics they read. The top's
+# sign-off waits for the partition's, whose verdict its levels check reads.
+# The partition's sign-off runs with patience = 16 and with no second
+# partition sign-off beside it: beside the top's build and other work its rtl
+# check gave up its first comparison (run26, and once in run35's sign-offs),
+# which takes 98 s alone. No other work may share the machine during a
+# release run.
 define signoff_step
 ( echo "signoff step $(1) started $$(date +%T)"; \
   { $(2); } > $(SIGNOFF_RUN)/$(1).log 2>&1; echo $$? > $(SIGNOFF_RUN)/$(1).rc; \
@@ -128,8 +129,6 @@ signoff:
 	  $(MAKE) --no-print-directory DESIGN=sdi_channel VIEWS_FROM=final views)
 	@$(call signoff_step,build-gateway,$(MAKE) --no-print-directory DESIGN=sdi_gateway final) & \
 	$(call signoff_step,signoff-channel,signoff run signoff/sdi_channel.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/sdi_channel) & \
-	$(call signoff_step,release-channel,signoff run signoff/sdi_channel.toml --release -j $(SIGNOFF_JOBS) \
-	  --out $(SIGNOFF_RELEASE_OUT)/sdi_channel) & \
 	$(call signoff_step,scan-sim-channel,$(MAKE) --no-print-directory DESIGN=sdi_channel scan-sim SCAN_DB=$(PARTITION_FINAL)) & \
 	wait
 	@{ $(call signoff_step,signoff-gateway,signoff run signoff/sdi_gateway.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/sdi_gateway); \
@@ -141,6 +140,8 @@ signoff:
 	  wait; } & \
 	$(call signoff_step,release-gateway,signoff run signoff/sdi_gateway.toml --release -j $(SIGNOFF_JOBS) \
 	  --out $(SIGNOFF_RELEASE_OUT)/sdi_gateway) & \
+	$(call signoff_step,release-channel,signoff run signoff/sdi_channel.toml --release -j $(SIGNOFF_JOBS) \
+	  --out $(SIGNOFF_RELEASE_OUT)/sdi_channel) & \
 	$(call signoff_step,scan-sim-gateway,$(MAKE) --no-print-directory DESIGN=sdi_gateway scan-sim SCAN_DB=$(TOP_FINAL) \
 	  SCAN_PARTITION_DB=$(PARTITION_FINAL)) & \
 	$(call signoff_step,xcheck,$(MAKE) --no-print-directory xcheck) & \

@@ -3,9 +3,13 @@ design = "designs/sdi_channel.json"
 # The rtl check's comparison with its first reading of the RTL took 98 s
 # alone and 26 minutes inside run22's sign-off, and was given up after 89
 # minutes beside the top's build in run26, where the check then failed on a
-# second reading whose registers do not match the netlist. Twice run26's
-# limits leave nearly seven times run22's time.
-patience = 8
+# second reading whose registers do not match the netlist. At twice run26's
+# limits it passed in run35's sign-offs beside other work (807 s, and inside
+# a whole sign-off of 85 minutes beside the top's build), and failed the
+# same way once more beside the top's build, a CI run and the sign-off's own
+# jobs: its first readings at 06:01, its second at 07:23 (run35, third
+# sign-off). Four times run26's limits leave that reading twice the time.
+patience = 16
 
 [files]
 synth = "build/sdi_channel/synth/sdi_channel.v"

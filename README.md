@@ -154,7 +154,11 @@ run28 do not have them.
   the first comparison given up at the check's time limit under load, which the check reports as registers
   that differ, with no note of a time limit. The partition's sign-off now runs with `patience = 8`, twice
   run26's limits, and no other work may share the machine during a release run. run35's sign-off on a
-  machine shared with three other jobs passed the check in 807 s.
+  machine shared with three other jobs passed the check in 807 s, and its full sign-off beside the top's
+  build passed it too; a third sign-off of the same layout, beside the top's build, a CI run and its own
+  jobs, failed it the same way (first readings at 06:01, second at 07:23; 1,185 registers). The partition's
+  sign-off now runs with `patience = 16`, and `make signoff` runs the partition's release run in the last
+  wave, so that no second partition sign-off shares the top's build with it.
 - `core_clk` skew across the hierarchy was 0.668 ns at slow against 0.6 ns on run22 and run27: the trunk
   reached the four partition pins 0.12 ns apart and each partition spread 0.545 ns. The trunk now ends each
   chain in a pin driver and pads it between its last repeater and that driver, judged after legalization,
