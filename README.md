@@ -30,21 +30,27 @@ documents:
 - `func` and `shift` timing views of the partition at three corners, each from its own session, read by the
   top's hold repair in `shift` and by the top's sign-off (through a corner set for each mode), and input
   antenna gate areas in the partition's abstract, with the kit's stricter antenna deck as an own check;
-- the partition's clock tree with twin branch buffers and no dummy loads on its register tree (run29), the
-  top's trunk balanced to the partition pins after legalization, and the top's strip cut to 76 rows with the
-  deskew FIFOs over their own partitions (run30 to run34);
+- the partition's clock tree with twin branch buffers and no dummy loads on its register tree (run29), and
+  the top's trunk balanced to the partition pins after legalization, to a target from the partition's
+  measured insertion;
+- the top's placement timing-driven, fenced and ended at an overflow of 0.2 (run37, run38), and its strip at
+  94 rows, which its crossing nets need (run38 could not be detail-routed in 77), so that the top's die stays
+  over the outline goal;
 - the electrical ECO on extracted wires at both levels, the hand-off views (`make handoff`) with a generated
   SDC and their read-back, and `make signoff` in three waves with both `--release` runs.
 
-run35 built the partition from these inputs: setup +0.832 ns and hold +0.043 ns at sign-off, 52.45%
-utilization, die 3,017,460 um2, `core_clk` spread 0.521 ns. Its sign-off without DRC, power, IR drop and
-mutants passed 22 checks and failed `electrical` on two capacitance pins. The partition's new electrical ECO
-split both nets, and on its result placement, routing, antenna, parasitics, slack and electrical pass
-(setup +0.831 ns, hold +0.045 ns); DRC and LVS were not run on it. The top on that partition (run36) stalled in detailed placement and was
-stopped, so the new strip and trunk have not been routed. The open misses stand in `signoff/pending`:
-`core_clk` skew across the hierarchy (run27's 0.668 ns), the top strip's utilization (51.6% after global
-routing in run34) and the top's die area until a routed top meets it. The bench passes at both levels
-(coverage 99.88% and 99.87% of lines and branches at the top, 99.82% and 99.79% in the partition).
+run35 built the partition from these inputs (setup +0.831 ns, hold +0.045 ns after its electrical ECO,
+52.45% utilization, die 3,017,460 um2, `core_clk` spread 0.521 ns). Its whole sign-off passed every check but
+`record`, whose figures had moved since run22 and were then recorded (runs/run35_channel_closure_build). A second whole
+sign-off of the same layout, beside the top's build and a CI run, failed `rtl` as run26's release run had
+(see the known items), so the partition's sign-off now has more time and no second sign-off beside it.
+The tops on that partition: run36 stalled in placement, whose cause, a diverged global placement, run37
+found; run37 placed without timing weights missed setup by 1.19 ns after the tree; run38, timing-driven,
+closed timing at global route (+0.736 ns) but its 77-row strip did not detail-route; run39 is the same with
+94 rows. The open misses stand in `signoff/pending`: `core_clk` skew across the hierarchy (run27's
+0.668 ns), the top strip's utilization until a routed top measures it, and the top's die area (14,293,811
+um2 against 14,000,000). The bench passes at both levels (coverage 99.88% and 99.87% of lines and branches
+at the top, 99.82% and 99.79% in the partition).
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
@@ -156,7 +162,8 @@ run28 do not have them.
   run26's limits, and no other work may share the machine during a release run. run35's sign-off on a
   machine shared with three other jobs passed the check in 807 s, and its full sign-off beside the top's
   build passed it too; a third sign-off of the same layout, beside the top's build, a CI run and its own
-  jobs, failed it the same way (first readings at 06:01, second at 07:23; 1,185 registers). The partition's
+  jobs, failed it the same way (first readings at 06:01, second at 07:23; 1,185 registers), and the check
+  alone on that layout, beside the top's detailed route, passed in 250 s. The partition's
   sign-off now runs with `patience = 16`, and `make signoff` runs the partition's release run in the last
   wave, so that no second partition sign-off shares the top's build with it.
 - `core_clk` skew across the hierarchy was 0.668 ns at slow against 0.6 ns on run22 and run27: the trunk
