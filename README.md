@@ -58,26 +58,26 @@ at the top, 99.82% and 99.79% in the partition).
 | top cells | about 12,000 | 23,885 logic cells and 6,287 flops (16,655 mapped cells on the typical library) | run04, 6f24203; run01 |
 | placed setup WNS, `core_clk`, slow corner, partition | no worse than -0.435 ns | 0.000 ns (worst path +0.279 ns) | run03, 0cd3168 |
 | placed setup WNS, `core_clk`, slow corner, top | no worse than -0.435 ns | -0.028 ns, on the partition's placed abstract (estimate) | run04, 6f24203 |
-| routed setup and hold, partition, both modes, three corners | not negative | setup +0.832 ns (func, slow), hold +0.043 ns; +0.741 ns in run22 | run35, bb04d69 (sign-off without DRC) |
+| routed setup and hold, partition, both modes, three corners | not negative | setup +0.831 ns (func, slow), hold +0.045 ns (fast); +0.741 ns in run22 | run35 after its electrical ECO, b76be1c (whole sign-off) |
 | routed setup and hold, top, both modes, three corners | not negative | setup +0.945 ns (func, slow), hold met in both modes (+0.010 ns); +0.930 ns in run24, -0.296 ns in run18 | run27, 5bc1e07 |
-| slew, capacitance, partition | Liberty's limits | none over after the partition's electrical ECO split two nets (338.5 and 302 fF against 300 fF before it) | run35, b76be1c |
+| slew, capacitance, partition | Liberty's limits | none over after the partition's electrical ECO split two nets (338.5 and 302 fF against 300 fF before it) | run35, b76be1c (whole sign-off) |
 | slew, capacitance, top | Liberty's limits | none over, after the electrical ECO split one net (one slew pin 8 ps over in run24) | run27, 5bc1e07 |
-| DRC, LVS, antennas, partition | none | DRC, LVS and antennas clean | run22 |
+| DRC, LVS, antennas, partition | none | DRC, LVS and antennas clean | run35 (whole sign-off), run22 |
 | DRC, LVS, antennas, top | none | DRC and LVS clean, the partition's inside taken as clean from run22's report; no antenna net after three antenna rounds (173, 16, 1, 0) | run27, 5bc1e07 |
 | partition utilization | 53% routed | 52.45% routed (53.02% in run22) | own check on run35 |
 | top strip utilization | 50% routed | 39.8% routed in run27's 94-row strip; 51.6% after global routing in run34's 76-row strip | own check on run27; flow report of run34 |
-| top global route | no overflow | 0 gcells, setup +0.921 ns (flow estimate) | run23 (the route of run24 and run27) |
+| top global route | no overflow | 0 gcells after the repair and the antenna diodes, setup +0.736 ns (flow estimate) in run38's 77-row strip, whose detailed route did not converge; 0 gcells, setup +0.588 ns in run39's 94 rows | run38, run39 |
 | channels between partitions | at most 40 um | 39.6 um | run04, 6f24203 |
-| die | about 2:1; outline at most 3,030,000 um2 (partition) and 14,000,000 um2 (top) | partition 1230 x 2453.22 um (3,017,460 um2); top 5048.64 x 2838.76 um (14,332,000 um2) routed in run27, 5048.64 x 2770.74 um (13,988,349 um2, 1.82:1) at global routing in run34 | run35, run27, run34 |
+| die | about 2:1; outline at most 3,030,000 um2 (partition) and 14,000,000 um2 (top) | partition 1230 x 2453.22 um (3,017,460 um2); top 5048.64 x 2831.22 um (14,293,811 um2, 1.78:1, pending) with the 94 rows that its crossing nets need; 13,969,252 um2 with 77 rows did not detail-route | run35, run39, run38 |
 | TX load (`bench_tx_load_pct`) | at least 83.0 | 83.57 (write buffer high-water mark 27 to 28 of 32 words) | run09 |
 | coverage, lines and branches | 90% | top 99.88% and 99.87%, partition 99.82% and 99.79% (the one point missed is `rx_input.v:151`) | sign-off on 576e9ff |
-| mutants | 26 of 30, 14 of 20 in control | partition and top pass (run22, run27); two survivors of the partition's draw have tests (`rx_cut_ends`, and path A losses in `dpll`) | run08, run22, run24 |
+| mutants | 26 of 30, 14 of 20 in control | partition passes in run35 (90% of its draw, 95% in control; survivors listed in its record), top in run27; two survivors of run22's draw have tests (`rx_cut_ends`, and path A losses in `dpll`) | run08, run22, run24, run35 |
 | hold buffers, each level | at most 10% of standard-cell area | partition 2.02% (1,449 cells: macro 745, scan 513, port 170, crossing 14, local 7); top 0.95% (415 cells, port: two on each SDI output, see below, and one on `scan_en` classed under the flow constraints), each from its worst hold path; SRAM input padding at least +6.185 ns of setup slack at slow (380 pins, 745 cells) against the flow's 0.8 ns margin | own check on run22 and run27 (fc36124) |
 | `core_clk` skew across the hierarchy | at most 0.6 ns | 0.668 ns at slow on run22 and run27: the trunk reached the four partition clock pins about 0.12 ns apart, and each partition spread 0.545 ns. Now the trunk reaches them within 18 ps at both corners (flow estimate on run23's placement, not routed) and run35's partition spreads 0.521 ns at slow, 0.293 ns at fast (extracted) | own check on run22 and run27; run35; flow notes |
 | `core_clk` insertion | 5.1 ns from the block pin, 2.7 ns in a partition | 3.368 ns from the block pin, 1.906 to 1.919 ns in a partition (slow) | own check on run22 and run27 |
 | other clocks | skew 0.5 ns, insertion 2.7 ns | skew at most 0.316 ns (`fs_clk`), insertion at most 1.492 ns (slow) | own check on run22 and run27 |
-| static IR drop | 1.5% a level | partition 0.09% on VDD (run09); top 0.21% on VSS, 0.18% on VDD, ideal supplies at its TopMetal2 pins | run09, run13 |
-| power | reported | partition 63.8 mW (run22), top 330.7 mW with four partitions (run27), on the workload | run22, run27 |
+| static IR drop | 1.5% a level | partition 0.12% (1.455 mV, run35); top 0.21% on VSS, 0.18% on VDD, ideal supplies at its TopMetal2 pins (run13) | run35, run13 |
+| power | reported | partition 60.9 mW (run35), top 330.7 mW with four partitions (run27), on the workload | run35, run27 |
 | scan shift through every chain | every chain | routed partition: 8 chains shift at their traced lengths (run19, run22, run26); routed top: 38 chains, 1,446 bits each (run18, run24, run27) | `make scan-sim` on run22 and run27 |
 | no unknown control output after reset | every control output | none unknown (four-state RTL simulation) | `make xcheck`, dc725aa |
 | flat timing across the hierarchy | not negative | func: setup +0.333 ns at slow, hold +0.031 ns at fast; shift: setup +12.681 ns at slow with each level's reset share, hold met (-1.424 ns against the old one-period bound) | own check on run22 and run27, 5941afe |
