@@ -158,3 +158,14 @@ check but ``rtl``, which failed as in run26's release run:
 
 ``signoff run signoff/sdi_channel.toml --only rtl -j 2`` on the same layout right afterwards, beside the top's
 detailed route of run39 and with ``patience = 16``, passed the check in 250 s (``PASS rtl 7 of 7 items``).
+
+Survivors of the mutants check in that sign-off (its notes):
+
+::
+
+    PASS  mutants      2 of 2 items passed, 5124 s
+            note: survivor 0 (all): rtl/channel/tx_packer.v:318: u_tx_packer.done_end[3] stuck at 0 (Yosys's $shiftx, pin Y, bit 3 of 10)
+            note: survivor 13 (all): rtl/channel/played_counter.v:91: u_played_counter.played_words[21] stuck at 0 (Yosys's $aldff, pin Q, bit 21 of 32)
+            note: survivor 14 (all): rtl/common/reset_sync.v:23: u_sdi_rx_front.u_read_reset_sync.rst_in_n stuck at 1 in 'test_mode ? rst_in_n : reset_stage2', in the logic of u_sdi_rx_front.u_write_reset_sync.rst_out_n
+            note: control: set aside by rule, without proof, and redrawn: 103. Each changes only a RAM's idle pins, unused reads or order of words, or scan mode
+            note: survivor 93 (control): rtl/channel/rx_input.v:228: 'push & room' stuck at 1 as the condition of 'if (push & room) begin', in the logic of u_rx_input_b.entry_is_end

@@ -182,8 +182,10 @@ run28 do not have them.
   Metal5, and 26,876 at 90% of its second, where it was stopped; run27's 94 rows went from 20,619 to none in
   six passes. The global route had shown no overflow, since its layer adjustments leave nearly every track on
   Metal3 and Metal5 to it. The strip therefore takes at least 94 rows (`STRIP_MIN_ROWS`), and the die,
-  14,293,811 um2, is over the outline goal of 14,000,000 um2 (pending). Fewer crossing nets, by the order of
-  the units along the strip, is what would let it shrink.
+  14,293,811 um2, is over the outline goal of 14,000,000 um2 (pending). At that cut 240 of the crossing nets are the
+  register bank's own, which straddles it, 132 the east `fs_pass` stage's and 84 classifier B's
+  (`runs/reports/run38_top_strip_crossings.txt`); fewer crossing nets, by the order and the extent of the units
+  along the strip, is what would let it shrink.
 - Top placement: the fenced global placement diverged once the FIFO regions had ended and the rest still had
   far to go (run36, which stalled in detailed placement with 60,000 buffers from the resizer), and without
   timing weights the register bank's counters and read multiplexer spread over 2.5 mm (run37, -1.19 ns after
