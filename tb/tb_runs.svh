@@ -1502,6 +1502,44 @@
     @(posedge scan_clk);
     #1.0;
     check(rx_ready == 2'b11, $sformatf("pkt_rx ready %b one scan_clk edge after core reset in test mode", rx_ready));
+
+    // RX RESET IN TEST MODE
+    // An EAV written on scan_clk aligns link 0's group. An rx reset in test
+    // mode must clear both pointers of the ingest FIFO, because a write
+    // pointer left standing would replay the EAV and align the group again.
+    repeat (8)
+      @(posedge scan_clk);
+    begin
+      logic [19:0] eav [4] = '{20'hFFFFF, 20'h00000, 20'h00000, 20'h9D274};
+      foreach (eav[k]) begin
+        @(negedge scan_clk);
+        sdi_rx_data[0] = eav[k];
+        sdi_rx_valid[0] = 1'b1;
+      end
+    end
+    @(negedge scan_clk);
+    sdi_rx_valid[0] = 1'b0;
+    repeat (16)
+      @(posedge scan_clk);
+    @(negedge scan_clk);
+    test_mode = 1'b0;
+    wait_ns(200.0);
+    reg_expect(0, TOP_DESKEW_STATUS, 32'h1, 32'h1, "DESKEW_STATUS of link 0 after an EAV in test mode");
+
+    @(posedge scan_clk);
+    test_mode = 1'b1;
+    @(negedge scan_clk);
+    rst_rx_n[0] = 1'b0;
+    repeat (3)
+      @(posedge scan_clk);
+    @(negedge scan_clk);
+    rst_rx_n[0] = 1'b1;
+    repeat (16)
+      @(posedge scan_clk);
+    @(negedge scan_clk);
+    test_mode = 1'b0;
+    wait_ns(200.0);
+    reg_expect(0, TOP_DESKEW_STATUS, 32'h0, 32'h1, "DESKEW_STATUS of link 0 after an rx reset in test mode");
   endtask
 
   // RING MEETS RESET
