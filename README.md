@@ -212,6 +212,14 @@ run28 do not have them.
   the next cycle has no directed run (the same-cycle case is never reached in the bench). The sweeps around
   the ring node's boundaries check consistency on both sides, not the exact cycle. Coverage, mutants and
   gate-level simulation were not run on the bench with these cases outside CI.
+- Two survivors of the partition's mutant draw in run35 have no bench test. `tx_packer.v:318`,
+  `done_end[3]` stuck at 0, lets a datagram count as complete up to 8 words before its last word reaches the
+  SRAM; the framer uses that completion only in its request condition, where the prefetch and the write-first
+  SRAM priority already hold the header back longer, so the end-pointer check looks redundant in every
+  reachable state (a probe over all 12 bench runs, 228,405 cycles, never saw it low while the rest of the
+  condition held; this is simulation evidence, not a proof). `played_counter.v:91`, `played_words[21]` stuck at
+  0, shows only after 2^21 played words, 28.24 ms of word clock, which the bench would take 240 to 500 s to
+  simulate against about 60 s for all its runs; the register is read-only and cleared only by reset.
 - `playout_fifo` and `sdi_rx_front` repeat one asynchronous FIFO pattern.
 
 The channel is 2.3 times and the top 2 times the planned cell count. The plan's own buffers (40 to 44 words of
