@@ -134,8 +134,12 @@ $(STAMPS)/grt.done: $(STAMPS)/grt.hash | $(STAMPS)/hold.done
 	$(ORFS) do-5_1_grt || { $(MAKE) --no-print-directory congestion-picture; exit 1; }
 	touch $@
 
+# A design may give detailed routing and the final stage's routing rounds a
+# thread count of their own (ROUTE_THREADS, the top).
+ROUTE_ORFS = $(ORFS) $(if $(ROUTE_THREADS),NUM_CORES=$(ROUTE_THREADS))
+
 $(STAMPS)/route.done: $(STAMPS)/route.hash | $(STAMPS)/grt.done
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ROUTE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
 # A design may name a script that takes the routed database first and writes
@@ -152,13 +156,13 @@ $(STAMPS)/final.done: $(STAMPS)/final.hash | $(STAMPS)/route.done
 	$(if $(ANTENNA_SCRIPT),rm -f $(RESULTS)/5_4_antenna.odb $(LOGS)/5_4_antenna_*.log; \
 	for round in $$(seq $(ANTENNA_ROUNDS)); do \
 	  ANTENNA_ROUND=$$round timeout $(ANTENNA_TIME_LIMIT) \
-	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/$(ANTENNA_SCRIPT) RUN_LOG_NAME_STEM=5_4_antenna_$$round || exit 1; \
+	    $(ROUTE_ORFS) run RUN_SCRIPT=$(CURDIR)/$(ANTENNA_SCRIPT) RUN_LOG_NAME_STEM=5_4_antenna_$$round || exit 1; \
 	  grep -q "^antenna round $$round: 0 nets" $(LOGS)/5_4_antenna_$$round.log && break; \
 	done; test -e $(RESULTS)/5_4_antenna.odb)
 	$(if $(ELECTRICAL_SCRIPT),rm -f $(RESULTS)/5_5_electrical.tcl $(LOGS)/5_5_electrical_*.log; \
 	for step in find split; do \
 	  ELECTRICAL_STEP=$$step ELECTRICAL_INPUT=$(ELECTRICAL_INPUT) timeout $(ANTENNA_TIME_LIMIT) \
-	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/$(ELECTRICAL_SCRIPT) RUN_LOG_NAME_STEM=5_5_electrical_$$step || exit 1; \
+	    $(ROUTE_ORFS) run RUN_SCRIPT=$(CURDIR)/$(ELECTRICAL_SCRIPT) RUN_LOG_NAME_STEM=5_5_electrical_$$step || exit 1; \
 	done; grep -q "^electrical: 5_route.odb written" $(LOGS)/5_5_electrical_split.log)
 	$(ORFS) do-finish do-gds
 	mkdir -p $(BUILD)/final

@@ -34,6 +34,12 @@ PLACE_INPUTS := flow/sdi_gateway/place_repair.tcl
 # first took about 12 minutes in run24.
 ANTENNA_SCRIPT := flow/sdi_gateway/antenna.tcl
 ANTENNA_TIME_LIMIT := 3600
+# Detailed routing and the final stage's rounds take eight threads, the rest
+# of the top's flow four (config.mk). run39's detailed route of the 94-row
+# strip left 33,511 violations after its first pass, which took 23 minutes
+# on four threads, and 13,075 after its second; in make signoff it runs
+# beside the partition's sign-off on four.
+ROUTE_THREADS := 8
 # Slew and capacitance repaired on the extracted wires of the routed top
 # (flow/lib/electrical.tcl).
 ELECTRICAL_SCRIPT := flow/lib/electrical.tcl
