@@ -534,7 +534,11 @@ its second reading, whose registers do not match the netlist. At ``patience = 8`
 of run35 beside other work and failed the same way in a third, beside the top's build, a CI run and the
 sign-off's own jobs (first readings at 06:01, second at 07:23). Other work must be kept off the machine during
 a release run. A release
-verdict is recorded beside the sign-off verdict and counts neither as a pass nor as a failure.
+verdict is recorded beside the sign-off verdict and counts neither as a pass nor as a failure. The sign-off
+step of a level named in ``SIGNOFF_RECORD`` (``mk/signoff.mk``) records that level's figures in
+``runs/signoff.csv`` instead of comparing them, after a change that moved them: the top's recorded figures are
+run27's, and no top built since has been signed off to record from. Its ``--release`` run still compares
+them.
 
 .. list-table::
    :header-rows: 1

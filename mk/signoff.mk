@@ -12,6 +12,14 @@ SIGNOFF_RELEASE_OUT := build/signoff_release
 SIGNOFF_RUN := build/signoff_run
 OWN_OUT := build/own_checks
 SIGNOFF_JOBS ?= 4
+# Levels whose figures the sign-off step records in runs/signoff.csv
+# (--record) instead of comparing them, after a change that moves them. The
+# top's recorded figures are run27's, and its strip, placement and trunk have
+# changed since (run37 to run39) with no routed top signed off to record
+# from, so the next sign-off run records the top's. Its --release run still
+# compares them. Empty this list once the file holds the new figures.
+SIGNOFF_RECORD ?= sdi_gateway
+signoff_record = $(if $(filter $(1),$(SIGNOFF_RECORD)),--record)
 OWN_THREADS ?= 2
 
 PARTITION_FINAL := build/sdi_channel/final/sdi_channel.odb
@@ -128,10 +136,12 @@ signoff:
 	@$(call signoff_step,build-channel,$(MAKE) --no-print-directory DESIGN=sdi_channel final && \
 	  $(MAKE) --no-print-directory DESIGN=sdi_channel VIEWS_FROM=final views)
 	@$(call signoff_step,build-gateway,$(MAKE) --no-print-directory DESIGN=sdi_gateway final) & \
-	$(call signoff_step,signoff-channel,signoff run signoff/sdi_channel.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/sdi_channel) & \
+	$(call signoff_step,signoff-channel,signoff run signoff/sdi_channel.toml -j $(SIGNOFF_JOBS) $(call signoff_record,sdi_channel) \
+	  --out $(SIGNOFF_OUT)/sdi_channel) & \
 	$(call signoff_step,scan-sim-channel,$(MAKE) --no-print-directory DESIGN=sdi_channel scan-sim SCAN_DB=$(PARTITION_FINAL)) & \
 	wait
-	@{ $(call signoff_step,signoff-gateway,signoff run signoff/sdi_gateway.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/sdi_gateway); \
+	@{ $(call signoff_step,signoff-gateway,signoff run signoff/sdi_gateway.toml -j $(SIGNOFF_JOBS) $(call signoff_record,sdi_gateway) \
+	  --out $(SIGNOFF_OUT)/sdi_gateway); \
 	  $(call signoff_step,flat_timing,$(OWN_ENV) scripts/flat_timing.sh $(OWN_OUT)/flat_timing) & \
 	  $(call signoff_step,hold_classes,$(OWN_HOLD_ENV) scripts/hold_classes.sh $(OWN_OUT)/hold_classes) & \
 	  $(call signoff_step,clock_skew,$(OWN_ENV) scripts/clock_skew.sh $(OWN_OUT)/clock_skew) & \
