@@ -67,7 +67,7 @@ at the top, 99.82% and 99.79% in the partition).
 | DRC, LVS, antennas, partition | none | DRC, LVS and antennas clean | run35 (whole sign-off), run22 |
 | DRC, LVS, antennas, top | none | DRC and LVS clean, the partition's inside taken as clean from run22's report; no antenna net after three antenna rounds (173, 16, 1, 0) | run27, 5bc1e07 |
 | partition utilization | 53% routed | 52.45% routed (53.02% in run22) | own check on run35 |
-| top strip utilization | 50% routed | 39.8% routed in run27's 94-row strip; 51.6% after global routing in run34's 76-row strip | own check on run27; flow report of run34 |
+| top strip utilization | 50% routed | 39.8% routed in run27's 94-row strip; 51.6% after global routing in run34's 76 rows; run39's 94 rows hold 695,975 um2 after the hold repair, about 38.9% (flow report, not routed) | own check on run27; flow reports of run34 and run39 |
 | top global route | no overflow | 0 gcells after the repair and the antenna diodes, setup +0.736 ns (flow estimate) in run38's 77-row strip, whose detailed route did not converge; 0 gcells, setup +0.588 ns in run39's 94 rows | run38, run39 |
 | channels between partitions | at most 40 um | 39.6 um | run04, 6f24203 |
 | die | about 2:1; outline at most 3,030,000 um2 (partition) and 14,000,000 um2 (top) | partition 1230 x 2453.22 um (3,017,460 um2); top 5048.64 x 2831.22 um (14,293,811 um2, 1.78:1, pending) with the 94 rows that its crossing nets need; 13,969,252 um2 with 77 rows did not detail-route | run35, run39, run38 |
@@ -75,7 +75,7 @@ at the top, 99.82% and 99.79% in the partition).
 | coverage, lines and branches | 90% | top 99.88% and 99.87%, partition 99.82% and 99.79% (the one point missed is `rx_input.v:151`) | sign-off on 576e9ff |
 | mutants | 26 of 30, 14 of 20 in control | partition passes in run35 (90% of its draw, 95% in control; survivors listed in its record), top in run27; two survivors of run22's draw have tests (`rx_cut_ends`, and path A losses in `dpll`), and run35's survivor that leaves the ingest FIFO's write side out of an rx reset in test mode has one in `registers`, seen to fail on the mutated RTL | run08, run22, run24, run35 |
 | hold buffers, each level | at most 10% of standard-cell area | partition 2.02% (1,449 cells: macro 745, scan 513, port 170, crossing 14, local 7); top 0.95% (415 cells, port: two on each SDI output, see below, and one on `scan_en` classed under the flow constraints), each from its worst hold path; SRAM input padding at least +6.185 ns of setup slack at slow (380 pins, 745 cells) against the flow's 0.8 ns margin | own check on run22 and run27 (fc36124) |
-| `core_clk` skew across the hierarchy | at most 0.6 ns | 0.668 ns at slow on run22 and run27: the trunk reached the four partition clock pins about 0.12 ns apart, and each partition spread 0.545 ns. Now the trunk reaches them within 18 ps at both corners (flow estimate on run23's placement, not routed) and run35's partition spreads 0.521 ns at slow, 0.293 ns at fast (extracted) | own check on run22 and run27; run35; flow notes |
+| `core_clk` skew across the hierarchy | at most 0.6 ns | 0.668 ns at slow on run22 and run27. On run39's tree before routing with run35's partition, estimated wires at both levels: 0.546 ns at slow and 0.299 ns at fast (the trunk's pins within 23 ps at slow); run35's partition alone spreads 0.521 ns at slow, extracted | own check on run22 and run27; own check on run39 (estimated); run35 |
 | `core_clk` insertion | 5.1 ns from the block pin, 2.7 ns in a partition | 3.368 ns from the block pin, 1.906 to 1.919 ns in a partition (slow) | own check on run22 and run27 |
 | other clocks | skew 0.5 ns, insertion 2.7 ns | skew at most 0.316 ns (`fs_clk`), insertion at most 1.492 ns (slow) | own check on run22 and run27 |
 | static IR drop | 1.5% a level | partition 0.12% (1.455 mV, run35); top 0.21% on VSS, 0.18% on VDD, ideal supplies at its TopMetal2 pins (run13) | run35, run13 |
