@@ -25,8 +25,8 @@ Detailed route
 The first pass left 33,511 violations in 23 minutes on four threads (run27's 94 rows: 20,619; run38's 77
 rows: 43,255): shorts 10,450 on Metal5, 6,085 on Metal3 and 5,449 on Metal2. The second pass left 13,075
 (run27: 5,188; run38 stood at 26,876 at 90%), the third 12,820, of them 7,016 on Metal2 (4,601 shorts, 2,415
-spacing), 2,913 shorts on Metal5 and 2,046 on Metal3. The fourth pass stood at 5,710 at 90% when the session
-ended and stopped the run; run27's fourth pass had ended at 186. The passes took 21 to 24 minutes each on
+spacing), 2,913 shorts on Metal5 and 2,046 on Metal3. The fourth pass stood at 5,710 at 90% when the run
+was stopped; run27's fourth pass had ended at 186. The passes took 21 to 24 minutes each on
 four threads. Metal2 now holds most of what is left, which points at the cells' local density more than at
 the strip's tracks: the placement is timing-driven without the routability step, where run27's was
 routability-driven. The detailed route did not finish, so the final stage, the sign-off and the own checks

@@ -48,7 +48,7 @@ The tops on that partition: run36 stalled in placement, whose cause, a diverged 
 found; run37 placed without timing weights missed setup by 1.19 ns after the tree; run38, timing-driven,
 closed timing at global route (+0.736 ns) but its 77-row strip did not detail-route; run39 is the same with
 94 rows (setup +0.588 ns at global route), whose detailed route went from 33,511 violations after its first
-pass to 13,075, 12,820 and 5,710 (at 90% of its fourth pass) and was stopped with the session, so no top has
+pass to 13,075, 12,820 and 5,710 (at 90% of its fourth pass) and was then stopped, so no top has
 been routed and signed off since run27. The open misses stand in `signoff/pending`: `core_clk` skew across the hierarchy (run27's
 0.668 ns), the top strip's utilization until a routed top measures it, and the top's die area (14,293,811
 um2 against 14,000,000). The bench passes at both levels (coverage 99.88% and 99.87% of lines and branches
