@@ -119,15 +119,27 @@ own-check-tests:
 # The partition's sign-off runs with patience = 16 and with no second
 # partition sign-off beside it: beside the top's build and other work its rtl
 # check gave up its first comparison (run26, and once in run35's sign-offs),
-# which takes 98 s alone. No other work may share the machine during a
-# release run.
+# which takes 98 s alone, and it failed so again in run40 with nothing
+# beside it but the top's build. The same check then runs by itself on the
+# same files (rtl-channel-alone). No other work may share the machine during
+# a release run.
+# The partition's rtl check has failed inside every release run (run15,
+# run25, run26, run40) and in one of run35's three sign-offs, and passed on
+# the same files run by itself (signoff/pending, 'tool:' row). What stands in
+# is the same check run by itself on the same files after the partition's
+# sign-off: the step passes only on the check's own PASS line for rtl.
+RTL_ALONE_OUT := build/signoff_rtl
+RTL_ALONE = signoff run signoff/sdi_channel.toml --only rtl -j 1 --out $(RTL_ALONE_OUT)/sdi_channel \
+	  > $(SIGNOFF_RUN)/rtl-channel-alone.txt; rc=$$?; cat $(SIGNOFF_RUN)/rtl-channel-alone.txt; \
+	  test $$rc = 0 && grep -q '^PASS  rtl ' $(SIGNOFF_RUN)/rtl-channel-alone.txt
+
 define signoff_step
 ( echo "signoff step $(1) started $$(date +%T)"; \
   { $(2); } > $(SIGNOFF_RUN)/$(1).log 2>&1; echo $$? > $(SIGNOFF_RUN)/$(1).rc; \
   echo "signoff step $(1) ended with $$(cat $(SIGNOFF_RUN)/$(1).rc) at $$(date +%T)" )
 endef
 
-SIGNOFF_STEPS := build-channel build-gateway signoff-channel signoff-gateway scan-sim-channel scan-sim-gateway \
+SIGNOFF_STEPS := build-channel build-gateway signoff-channel rtl-channel-alone signoff-gateway scan-sim-channel scan-sim-gateway \
 	xcheck flat_timing hold_classes clock_skew utilization strict_antenna handoff release-channel release-gateway
 
 signoff:
@@ -136,8 +148,9 @@ signoff:
 	@$(call signoff_step,build-channel,$(MAKE) --no-print-directory DESIGN=sdi_channel final && \
 	  $(MAKE) --no-print-directory DESIGN=sdi_channel VIEWS_FROM=final views)
 	@$(call signoff_step,build-gateway,$(MAKE) --no-print-directory DESIGN=sdi_gateway final) & \
-	$(call signoff_step,signoff-channel,signoff run signoff/sdi_channel.toml -j $(SIGNOFF_JOBS) $(call signoff_record,sdi_channel) \
-	  --out $(SIGNOFF_OUT)/sdi_channel) & \
+	{ $(call signoff_step,signoff-channel,signoff run signoff/sdi_channel.toml -j $(SIGNOFF_JOBS) $(call signoff_record,sdi_channel) \
+	  --out $(SIGNOFF_OUT)/sdi_channel); \
+	  $(call signoff_step,rtl-channel-alone,$(RTL_ALONE)); } & \
 	$(call signoff_step,scan-sim-channel,$(MAKE) --no-print-directory DESIGN=sdi_channel scan-sim SCAN_DB=$(PARTITION_FINAL)) & \
 	wait
 	@{ $(call signoff_step,signoff-gateway,signoff run signoff/sdi_gateway.toml -j $(SIGNOFF_JOBS) $(call signoff_record,sdi_gateway) \

@@ -404,3 +404,4 @@ Each run that decided something has a record below. Figures are at the slow corn
    run37_top_placement_overflow
    run38_top_timing_driven
    run39_top_94_rows
+   run40_release_f02b7c5

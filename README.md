@@ -167,7 +167,15 @@ run28 do not have them.
   jobs, failed it the same way (first readings at 06:01, second at 07:23; 1,185 registers), and the check
   alone on that layout, beside the top's detailed route, passed in 250 s. The partition's
   sign-off now runs with `patience = 16`, and `make signoff` runs the partition's release run in the last
-  wave, so that no second partition sign-off shares the top's build with it.
+  wave, so that no second partition sign-off shares the top's build with it. In run40, the release run of
+  f02b7c5, it failed the same way once more (first readings by 11:51, second at 13:16, 1,185 registers) with
+  only the top's four-thread build beside it, and passed on the same files run by itself in 232 s beside the
+  top's eight-thread detailed route. Load is therefore not the difference, and patience 16 left the first
+  comparison as late as patience 4 did. The item now stands in `signoff/pending` under a 'tool:' row, and
+  `make signoff` runs the check by itself on the same files after the partition's sign-off (step
+  `rtl-channel-alone`), which stands in for it and passes only on the check's own PASS line for `rtl`. No
+  equivalence check of the project's own is written, since it would copy the command's, so the stand-in is
+  the command's check run another way, not an independent one.
 - `core_clk` skew across the hierarchy was 0.668 ns at slow against 0.6 ns on run22 and run27: the trunk
   reached the four partition pins 0.12 ns apart and each partition spread 0.545 ns. The trunk now ends each
   chain in a pin driver and pads it between its last repeater and that driver, judged after legalization,
