@@ -61,3 +61,25 @@ global route +0.588 ns (slow) and hold +0.049 ns (fast), with no overflow. Its d
 threads left 33,511, 13,075, 12,820, 3,455 and 1,978 violations after its first five passes, about 12
 minutes a pass (run39 on four threads: 22 minutes). The counts after each pass equal run39's on four
 threads where both ran.
+
+Where the top's detailed route is held up
+-----------------------------------------
+
+The route's report after its fifth pass (``5_route_drc.rpt-5``) puts the 1,809 violations left almost all in
+the strip's bottom 100 um, over the partitions' north edges. The nets named in them belong mostly to link 2's
+deskew FIFO (1,310 mentions) and link 1's (683), then to the TX arbiter (176) and link 3's FIFO (137). The
+worst 100 x 20 um windows are at x = 3,100 to 3,300 um and 1,700 to 1,900 um, where those two FIFOs stand.
+
+``scripts/strip_row_density.tcl`` measures how much of each strip row the cells cover
+(``runs/reports/run40_strip_row_density.txt``). In run40's top after global routing, the bottom fifteen rows are
+65 to 70% covered across the die's width, and in each of them 7 to 26 of the 51 windows of 100 um are over
+90% covered. From the twentieth row up, coverage is about 43%. In run27's routed top, which detailed-routed
+in six passes, the same rows were 37 to 52% covered, and at most four windows in a row were over 90%.
+
+The port registers stand fixed two register widths apart in those rows (``floorplan.tcl``). The timing-driven
+placement fills the gaps between them with the FIFOs' cells and the buffers of the partition nets, all of
+which it pulls toward the partition pins. run27's routability-driven placement spread them. This is the
+cause to act on before the next release run. The fix is to keep those rows at a lower density, with a
+partial blockage over the port-register band or with the routability step added back to the timing-driven
+placement, judged first by this report and then by the first passes of detailed routing. Neither has been
+tried yet.
