@@ -49,7 +49,17 @@ found; run37 placed without timing weights missed setup by 1.19 ns after the tre
 closed timing at global route (+0.736 ns) but its 77-row strip did not detail-route; run39 is the same with
 94 rows (setup +0.588 ns at global route), whose detailed route went from 33,511 violations after its first
 pass to 13,075, 12,820 and 5,710 (at 90% of its fourth pass) and was then stopped, so no top has
-been routed and signed off since run27. The open misses stand in `signoff/pending`: `core_clk` skew across the hierarchy (run27's
+been routed and signed off since run27.
+
+run40 is the release run of f02b7c5 (`make signoff` from a clean clone with an empty build folder), and it
+is NOT SIGNED OFF. It rebuilt run35's partition, whose sign-off passed 29 checks, `record` among them, and
+failed `rtl` as every release run before it had. The same check passed on the same files run by itself, so
+it now stands in `signoff/pending` under a 'tool:' row with a stand-in (see the known items). Its top
+reproduced run39 to global route. Its detailed route, on eight threads, went from 33,511 violations to 1,368
+after seven passes, and the session's stop ended it before the top's final stage, sign-off, own checks and
+hand-off. The route is held up in the strip's bottom rows: cells cover 65 to 70% of them against 37 to 52%
+in run27, and most of the violations left are nets of the deskew FIFOs of links 1 and 2 there (run40). Two
+placements that spread those rows cost setup (run41), and the fix is not chosen yet. The open misses stand in `signoff/pending`: `core_clk` skew across the hierarchy (run27's
 0.668 ns), the top strip's utilization until a routed top measures it, and the top's die area (14,293,811
 um2 against 14,000,000). The bench passes at both levels (coverage 99.88% and 99.87% of lines and branches
 at the top, 99.82% and 99.79% in the partition).
@@ -83,7 +93,7 @@ at the top, 99.82% and 99.79% in the partition).
 | scan shift through every chain | every chain | routed partition: 8 chains shift at their traced lengths (run19, run22, run26); routed top: 38 chains, 1,446 bits each (run18, run24, run27) | `make scan-sim` on run22 and run27 |
 | no unknown control output after reset | every control output | none unknown (four-state RTL simulation) | `make xcheck`, dc725aa |
 | flat timing across the hierarchy | not negative | func: setup +0.333 ns at slow, hold +0.031 ns at fast; shift: setup +12.681 ns at slow with each level's reset share, hold met (-1.424 ns against the old one-period bound) | own check on run22 and run27, 5941afe |
-| signoff | SIGNOFF PASS at both levels, in one release run | partition **SIGNOFF PASS** in run22 and top **SIGNOFF PASS** in run27, before the closure's changes; no release run has passed | run22, run27, run26 |
+| signoff | SIGNOFF PASS at both levels, in one release run | partition **SIGNOFF PASS** in run22 and top **SIGNOFF PASS** in run27, before the closure's changes; no release run has passed: in run40 the partition failed only `rtl` (29 checks passed; `rtl` passes on the same files run by itself, now a 'tool:' row) and the top did not finish detailed routing before the session's stop | run22, run27, run26, run40 (f02b7c5) |
 
 ### RTL freeze
 
