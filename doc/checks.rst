@@ -533,7 +533,12 @@ minutes in run26 (98 s alone, 26 minutes inside run22's sign-off) and then faile
 its second reading, whose registers do not match the netlist. At ``patience = 8`` it passed in two sign-offs
 of run35 beside other work and failed the same way in a third, beside the top's build, a CI run and the
 sign-off's own jobs (first readings at 06:01, second at 07:23). Other work must be kept off the machine during
-a release run. A release
+a release run. In run40, the release run of f02b7c5, the check failed the same way with only the top's
+four-thread build beside it and passed on the same files run by itself in 232 s beside the top's eight-thread
+detailed route, so the item stands in ``signoff/pending`` under a 'tool:' row. ``make signoff`` then runs the
+check by itself on the same files (step ``rtl-channel-alone``), which passes only on the check's own PASS line
+for ``rtl``; the step failed on run40's whole-run output and passed on the run by itself. It is the command's
+check run another way, not an independent one: no equivalence check of the project's own is written. A release
 verdict is recorded beside the sign-off verdict and counts neither as a pass nor as a failure. The sign-off
 step of a level named in ``SIGNOFF_RECORD`` (``mk/signoff.mk``) records that level's figures in
 ``runs/signoff.csv`` instead of comparing them, after a change that moved them: the top's recorded figures are

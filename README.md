@@ -263,7 +263,7 @@ needs rumur (Debian package `rumur`).
 | `make ci` | the test command (about 34 minutes in a clean clone of af50371, most of it in the mutants): lock, design, bench, coverage and mutants at both levels, the partition through global placement with its checks, `signoff run --early` at both levels, and the own checks' bad-input tests |
 | `make DESIGN=sdi_channel final views` | the partition from RTL to GDS, then its LEF abstract with input antenna gate areas and a Liberty view for each mode and corner, in `build/sdi_channel` |
 | `make DESIGN=sdi_gateway final` | the top from RTL to GDS on the partition's views, in `build/sdi_gateway` |
-| `make signoff` | both levels from a clean checkout to GDS, `signoff run` and `signoff run --release` at each level, the scan and reset simulations, the own checks, the strict antenna deck and `make handoff`, in three waves of independent steps (about 5.5 hours estimated; run26 of 452c0a8 took 5 h 6 min without the release runs and the hand-off) |
+| `make signoff` | both levels from a clean checkout to GDS, `signoff run` and `signoff run --release` at each level, the scan and reset simulations, the partition's `rtl` check run by itself (`rtl-channel-alone`), the own checks, the strict antenna deck and `make handoff`, in three waves of independent steps (about 6.5 hours estimated: in run40 the partition took 2 h 10 min, and the top's detailed route about 10 to 12 minutes a pass on eight threads; run26 of 452c0a8 took 5 h 6 min without the release runs and the hand-off) |
 | `make own-checks` | flat timing, hold buffer classes, `core_clk` skew and utilization across both levels (doc/checks.rst) |
 | `make scan-sim DESIGN=...`, `make xcheck` | scan shift through every chain, and the four-state reset simulation |
 | `make formal` | the SymbiYosys proof that the RX skid buffer never takes a word while full (seconds) |
