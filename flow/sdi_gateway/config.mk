@@ -127,6 +127,16 @@ export POST_GLOBAL_PLACE_TCL = $(PROJECT)/flow/sdi_gateway/scan.tcl
 # The units are planned at this density over the strip's height below the
 # north band.
 export STRIP_FENCE_DENSITY = 0.5
+# The deskew FIFOs' fences start 18 rows above the strip's bottom, over the
+# port registers, which stand in its bottom 18 rows beside the partition pins
+# (floorplan.tcl). Fenced down to the bottom row, links 1 and 2's FIFOs filled
+# the gaps between the port registers: the strip's bottom fifteen rows were
+# 65 to 70% covered at global route, in windows of 100 um often over 90%, and
+# most of the 1,368 violations left after seven passes of detailed routing
+# were those FIFOs' nets (run40). Lifted, the rows were 47 to 55% covered
+# after placement (55 to 65% in run40), with 3.18 m of wire and setup +0.474
+# ns after the placement repair (run41, judged at placement only).
+export FIFO_FENCE_LIFT_ROWS = 18
 export PRE_IO_PLACEMENT_TCL = $(PROJECT)/flow/sdi_gateway/pins.tcl
 export IO_PLACER_H = Metal3
 export IO_PLACER_V = Metal4

@@ -92,12 +92,17 @@ proc strip_plan {} {
 # repair and hold buffers can still be legalized there.
 proc strip_fence {} {
   set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set row_height [expr {double([[[lindex [$block getRows] 0] getSite] getHeight]) / $dbu}]
   set plan [strip_plan]
   strip_keep_out $plan
+  # The fences start FIFO_FENCE_LIFT_ROWS rows above the strip's bottom,
+  # over the port registers' rows (config.mk, PLACEMENT).
+  set fence_bottom [expr {[dict get $plan strip_bottom] + $::env(FIFO_FENCE_LIFT_ROWS) * $row_height}]
   dict for {name span} [dict get $plan units] {
     if {![string match fifo* $name]} continue
     lassign $span x1 x2
-    set box [list $x1 [dict get $plan strip_bottom] $x2 [dict get $plan band_bottom]]
+    set box [list $x1 $fence_bottom $x2 [dict get $plan band_bottom]]
     set count [fence_create $name [list $box] [dict get $plan patterns $name]]
     [$block findRegion $name] setRegionType INCLUSIVE
     puts [format "strip: %s, %d cells, x %.1f to %.1f" $name $count $x1 $x2]
