@@ -80,7 +80,9 @@ that holds its cells at 50% over the strip's height below the north band.
   partition's budgets assume.
 - Each deskew FIFO is fenced above its own partition, links 1 and 2 right
   beside the middle group and links 0 and 3 at the same place over their
-  partitions. The group start reads the heads of all members in one cycle,
+  partitions. The fences start 18 rows above the strip's bottom, over the
+  port registers' rows, whose gaps the FIFOs' cells otherwise filled (run40,
+  run41). The group start reads the heads of all members in one cycle,
   and its logic settles between the FIFOs, the quad group's in the middle.
 - The classifiers, the register bank, the arbiter and the media time counter
   are not fenced. The ``pkt_rxa`` and ``pkt_rxb`` pins stand over the planned

@@ -1,5 +1,5 @@
-run41: two placements of run40's top, judged by the strip's bottom rows
-=========================================================================
+run41: three placements of run40's top, judged by the strip's bottom rows
+===========================================================================
 
 Global placement, its repair and detailed placement of run40's top were run again from run40's
 ``3_2_place_iop.odb`` with main's top flow at f02b7c5, four threads, each in a build folder of its own, with one
@@ -30,11 +30,18 @@ route is held up (run40). Neither went on to the tree or routing.
      - +0.135 ns
      - 0.53 to 0.60, 2 to 9
      - 0.37 to 0.53
+   * - run40's settings, the deskew FIFOs' fences starting 18 rows (68.04 um) above the strip's bottom
+     - 3.18 m
+     - +0.474 ns
+     - 0.47 to 0.55, 0 to 4
+     - 0.37 to 0.47
 
 In run40 the tree, the hold repair and the resizer took rows 1 to 14 from 0.55 to 0.65 at placement to 0.65
 to 0.70 at global route. The routability step spreads the bottom rows most, at the cost of 0.73 ns of setup
 at placement. run38 had shown the same step losing setup at 77 rows. The lower density target keeps more of
 the setup and spreads less. Most of the violations left in run40's route are nets of links 1 and 2's deskew
-FIFOs. Their fences reach down to the strip's bottom row, where the port registers stand. A fix aimed at
-that overlap, such as starting the FIFO fences above the port-register rows, has not been tried. The
-choice is left to a run that goes on to the route.
+FIFOs. Their fences reached down to the strip's bottom row, where the port registers stand in 18 rows. With
+the fences starting above those rows, the FIFOs' cells stay out of the gaps between the port registers: the
+bottom rows are the least covered of the three placements, the wire is shorter than run40's, and setup
+keeps +0.474 ns. This is now the top's flow (``FIFO_FENCE_LIFT_ROWS = 18``). It was judged at placement only:
+the tree, the hold repair and the detailed route on it have not been run.
