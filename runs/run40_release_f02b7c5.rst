@@ -65,7 +65,7 @@ threads where both ran.
 Where the top's detailed route is held up
 -----------------------------------------
 
-The route's report after its fifth pass (``5_route_drc.rpt-5``) puts the 1,809 violations left almost all in
+The route's report after its sixth pass (iteration 5, ``5_route_drc.rpt-5``) puts the 1,809 violations left almost all in
 the strip's bottom 100 um, over the partitions' north edges. The nets named in them belong mostly to link 2's
 deskew FIFO (1,310 mentions) and link 1's (683), then to the TX arbiter (176) and link 3's FIFO (137). The
 worst 100 x 20 um windows are at x = 3,100 to 3,300 um and 1,700 to 1,900 um, where those two FIFOs stand.

@@ -132,7 +132,7 @@ export STRIP_FENCE_DENSITY = 0.5
 # (floorplan.tcl). Fenced down to the bottom row, links 1 and 2's FIFOs filled
 # the gaps between the port registers: the strip's bottom fifteen rows were
 # 65 to 70% covered at global route, in windows of 100 um often over 90%, and
-# most of the 1,368 violations left after seven passes of detailed routing
+# most of the 1,809 violations left after six passes of detailed routing
 # were those FIFOs' nets (run40). Lifted, the rows were 47 to 55% covered
 # after placement (55 to 65% in run40), with 3.18 m of wire and setup +0.474
 # ns after the placement repair (run41, judged at placement only).
