@@ -58,9 +58,12 @@ The top
 
 The top's build reproduced run39 up to global route: setup +0.591 ns after the tree, hold repaired, and at
 global route +0.588 ns (slow) and hold +0.049 ns (fast), with no overflow. Its detailed route on eight
-threads left 33,511, 13,075, 12,820, 3,455 and 1,978 violations after its first five passes, about 12
-minutes a pass (run39 on four threads: 22 minutes). The counts after each pass equal run39's on four
-threads where both ran.
+threads left 33,511, 13,075, 12,820, 3,455, 1,978, 1,809, 1,368, 1,230 and 1,171 violations after its first
+nine passes, about 10 to 12 minutes a pass (run39 on four threads: 22 minutes), and stood at 1,093 at 70% of
+its tenth pass at 15:02. The counts after each pass equal run39's on four threads where both ran. The session
+stopped the run there, so the top's final stage, its sign-off, the own checks, the top's scan flush, xcheck,
+the strict antenna deck, the hand-off and both ``--release`` runs did not run. The top's route shared the
+machine from 13:50 with two CI runs and, from 14:01, with placement experiments on four threads (run41).
 
 Where the top's detailed route is held up
 -----------------------------------------

@@ -43,5 +43,8 @@ the setup and spreads less. Most of the violations left in run40's route are net
 FIFOs. Their fences reached down to the strip's bottom row, where the port registers stand in 18 rows. With
 the fences starting above those rows, the FIFOs' cells stay out of the gaps between the port registers: the
 bottom rows are the least covered of the three placements, the wire is shorter than run40's, and setup
-keeps +0.474 ns. This is now the top's flow (``FIFO_FENCE_LIFT_ROWS = 18``). It was judged at placement only:
-the tree, the hold repair and the detailed route on it have not been run.
+keeps +0.474 ns. This is now the top's flow (``FIFO_FENCE_LIFT_ROWS = 18``), and ``make DESIGN=sdi_gateway grt``
+from main at c01f420, on run40's partition views, gave the same placed database. Its tree reached the four
+partition pins within 22 ps at slow and 17 ps at fast, and the setup repair after the tree started from
++0.541 ns against its 1.0 ns margin (run40: +0.591 ns after the tree). The session stopped it during that
+repair, so the hold repair, global routing and detailed routing on this placement have not been run.

@@ -55,14 +55,14 @@ run40 is the release run of f02b7c5 (`make signoff` from a clean clone with an e
 is NOT SIGNED OFF. It rebuilt run35's partition, whose sign-off passed 29 checks, `record` among them, and
 failed `rtl` as every release run before it had. The same check passed on the same files run by itself, so
 it now stands in `signoff/pending` under a 'tool:' row with a stand-in (see the known items). Its top
-reproduced run39 to global route. Its detailed route, on eight threads, went from 33,511 violations to 1,368
-after seven passes, and the session's stop ended it before the top's final stage, sign-off, own checks and
+reproduced run39 to global route. Its detailed route, on eight threads, went from 33,511 violations to 1,171
+after nine passes, and the session's stop ended it before the top's final stage, sign-off, own checks and
 hand-off. The route is held up in the strip's bottom rows: cells cover 65 to 70% of them against 37 to 52%
 in run27, and most of the violations left are nets of the deskew FIFOs of links 1 and 2 there (run40). Of
 three placements that spread those rows (run41), the routability step and a lower density target cost 0.73
 and 0.59 ns of setup. The third starts the FIFOs' fences above the port registers' rows, and it keeps +0.474
-ns with rows 47 to 55% covered. The top's flow now does this (`FIFO_FENCE_LIFT_ROWS`), judged at placement
-only. The open misses stand in `signoff/pending`: `core_clk` skew across the hierarchy (run27's
+ns with rows 47 to 55% covered. The top's flow now does this (`FIFO_FENCE_LIFT_ROWS`); on it the tree gave
+setup +0.541 ns before its repair, and global and detailed routing have not been run on it yet. The open misses stand in `signoff/pending`: `core_clk` skew across the hierarchy (run27's
 0.668 ns), the top strip's utilization until a routed top measures it, and the top's die area (14,293,811
 um2 against 14,000,000). The bench passes at both levels (coverage 99.88% and 99.87% of lines and branches
 at the top, 99.82% and 99.79% in the partition).
