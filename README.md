@@ -6,10 +6,11 @@ word clock that its own DPLL steers. It is built in IHP SG13G2 at 115 MHz as one
 (`sdi_channel`, five 512x64 SRAMs) hardened once and placed four times under a top level (`sdi_gateway`) that
 holds the link deskew, media time, TX arbiter, RX classifiers, register ring node and frame-store pass-through.
 
-<img src="runs/pictures/sdi_gateway_placed.png" width="480" alt="placed top level">
+<img src="runs/pictures/run42_top_routed.png" width="480" alt="routed top level">
 
-The picture is the placed top of run04: four partitions in a row along the south edge and the top logic in the
-north strip. The routed partition of run22 is in `runs/pictures/sdi_channel_routed.png`, and the routed top of run27 in
+The picture is the detailed-routed top of run42, before its final stage and not signed off: four partitions
+in a row along the south edge and the top logic in the north strip, the deskew FIFOs' blocks standing above
+the port registers' rows. The placed top of run04 is in `runs/pictures/sdi_gateway_placed.png`. The routed partition of run22 is in `runs/pictures/sdi_channel_routed.png`, and the routed top of run27 in
 `runs/pictures/sdi_gateway_routed.png`.
 
 ## Status
@@ -62,7 +63,7 @@ in run27, and most of the violations left are nets of the deskew FIFOs of links 
 three placements that spread those rows (run41), the routability step and a lower density target cost 0.73
 and 0.59 ns of setup. The third starts the FIFOs' fences above the port registers' rows, and it keeps +0.474
 ns with rows 47 to 55% covered. The top's flow now does this (`FIFO_FENCE_LIFT_ROWS`); on it the tree gave
-setup +0.541 ns before its repair, and global and detailed routing have not been run on it yet. The open misses stand in `signoff/pending`: `core_clk` skew across the hierarchy (run27's
+setup +0.541 ns before its repair, and run42 routed it. run42 is the release run of 4bc89a4, with the lifted fences, and it is NOT SIGNED OFF: the session's stop came before the top's sign-off. Its partition is run40's layout again (every sign-off figure equal) and ended SIGNOFF OPEN, open only on `rtl` under its 'tool:' row, which failed inside the whole sign-off as before and passed run by itself in 250 s. Its top's bottom strip rows were 53 to 66% covered at global route (run40: 67 to 70%), with no overflow and setup +0.814 ns, hold +0.081 ns (flow estimates). Detailed routing went from 31,715 violations after its first pass to 63 after its sixth, about eight minutes a pass, and to none after its tenth, in 1 h 46 min: its seventh pass took 40 minutes and its tenth 20, each on one worker, over two spots at the strip's bottom edge. The final stage's antenna rounds had started when the session stopped the run. At this pace `make signoff` takes about seven hours, more than a session can give it (run42's record has each stage's time). The open misses stand in `signoff/pending`: `core_clk` skew across the hierarchy (run27's
 0.668 ns), the top strip's utilization until a routed top measures it, and the top's die area (14,293,811
 um2 against 14,000,000). The bench passes at both levels (coverage 99.88% and 99.87% of lines and branches
 at the top, 99.82% and 99.79% in the partition).
@@ -96,7 +97,7 @@ at the top, 99.82% and 99.79% in the partition).
 | scan shift through every chain | every chain | routed partition: 8 chains shift at their traced lengths (run19, run22, run26); routed top: 38 chains, 1,446 bits each (run18, run24, run27) | `make scan-sim` on run22 and run27 |
 | no unknown control output after reset | every control output | none unknown (four-state RTL simulation) | `make xcheck`, dc725aa |
 | flat timing across the hierarchy | not negative | func: setup +0.333 ns at slow, hold +0.031 ns at fast; shift: setup +12.681 ns at slow with each level's reset share, hold met (-1.424 ns against the old one-period bound) | own check on run22 and run27, 5941afe |
-| signoff | SIGNOFF PASS at both levels, in one release run | partition **SIGNOFF PASS** in run22 and top **SIGNOFF PASS** in run27, before the closure's changes; no release run has passed: in run40 the partition failed only `rtl` (29 checks passed; `rtl` passes on the same files run by itself, now a 'tool:' row) and the top did not finish detailed routing before the session's stop | run22, run27, run26, run40 (f02b7c5) |
+| signoff | SIGNOFF PASS at both levels, in one release run | partition **SIGNOFF PASS** in run22 and top **SIGNOFF PASS** in run27, before the closure's changes; no release run has passed: in run40 the partition failed only `rtl` (29 checks passed; `rtl` passes on the same files run by itself, now a 'tool:' row) and the top did not finish detailed routing before the session's stop; in run42 the partition ended SIGNOFF OPEN on that row alone, and the top was routed without violations but the stop came in its final stage, before its sign-off | run22, run27, run26, run40 (f02b7c5), run42 (4bc89a4) |
 
 ### RTL freeze
 
@@ -186,7 +187,7 @@ run28 do not have them.
   top's eight-thread detailed route. Load is therefore not the difference, and patience 16 left the first
   comparison as late as patience 4 did. The item now stands in `signoff/pending` under a 'tool:' row, and
   `make signoff` runs the check by itself on the same files after the partition's sign-off (step
-  `rtl-channel-alone`), which stands in for it and passes only on the check's own PASS line for `rtl`. No
+  `rtl-channel-alone`), which stands in for it and passes only on the check's own PASS line for `rtl`. In run42, with signoff 1.6d, the check failed inside the whole sign-off in the same way (1,185 registers, 100 minutes after it started) and passed run by itself in 250 s. No
   equivalence check of the project's own is written, since it would copy the command's, so the stand-in is
   the command's check run another way, not an independent one.
 - `core_clk` skew across the hierarchy was 0.668 ns at slow against 0.6 ns on run22 and run27: the trunk
@@ -266,7 +267,7 @@ needs rumur (Debian package `rumur`).
 | `make ci` | the test command (about 34 minutes in a clean clone of af50371, most of it in the mutants): lock, design, bench, coverage and mutants at both levels, the partition through global placement with its checks, `signoff run --early` at both levels, and the own checks' bad-input tests |
 | `make DESIGN=sdi_channel final views` | the partition from RTL to GDS, then its LEF abstract with input antenna gate areas and a Liberty view for each mode and corner, in `build/sdi_channel` |
 | `make DESIGN=sdi_gateway final` | the top from RTL to GDS on the partition's views, in `build/sdi_gateway` |
-| `make signoff` | both levels from a clean checkout to GDS, `signoff run` and `signoff run --release` at each level, the scan and reset simulations, the partition's `rtl` check run by itself (`rtl-channel-alone`), the own checks, the strict antenna deck and `make handoff`, in three waves of independent steps (about 6.5 hours estimated: in run40 the partition took 2 h 10 min, and the top's detailed route about 10 to 12 minutes a pass on eight threads; run26 of 452c0a8 took 5 h 6 min without the release runs and the hand-off) |
+| `make signoff` | both levels from a clean checkout to GDS, `signoff run` and `signoff run --release` at each level, the scan and reset simulations, the partition's `rtl` check run by itself (`rtl-channel-alone`), the own checks, the strict antenna deck and `make handoff`, in three waves of independent steps (about 7 hours estimated from run42: the partition 2 h 14 min, the top 41 min to global route and 1 h 46 min of detailed route, then its final stage and the sign-offs; run26 of 452c0a8 took 5 h 6 min without the release runs and the hand-off) |
 | `make own-checks` | flat timing, hold buffer classes, `core_clk` skew and utilization across both levels (doc/checks.rst) |
 | `make scan-sim DESIGN=...`, `make xcheck` | scan shift through every chain, and the four-state reset simulation |
 | `make formal` | the SymbiYosys proof that the RX skid buffer never takes a word while full (seconds) |
