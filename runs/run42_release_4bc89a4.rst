@@ -23,7 +23,8 @@ f02b7c5 (run40) and the top with the deskew FIFOs' fences lifted 18 rows (``FIFO
    * - rtl-channel-alone (the stand-in)
      - PASS: ``rtl`` by itself on the same files passed 7 of 7 items in 250 s (19:26 to 19:31)
    * - build-gateway
-     - started 17:42; see the top below
+     - FAILED at 21:11 (exit 2): routed without violations, then the final stage's first antenna round
+       reached its one-hour time limit with its detailed route on one worker; see the top below
    * - the later steps
      - see the top below
 
@@ -87,7 +88,9 @@ registers and the inputs' diodes stand together, and one patch of logic placed a
 
 The final stage's first antenna round started at 20:11: 193 nets broke the rule after the route, the
 repair put in 352 diodes, and its detailed route of the touched nets went from 8,786 violations to 638 and
-520 and 62 in its first four passes (to 20:26). The rest of the final stage is below.
+520 and 62 in its first four passes (to 20:26). Its fifth pass then ran on one worker, and at 21:11 the
+round reached its time limit of one hour (``ANTENNA_TIME_LIMIT``), so the top's build failed (build-gateway
+ended with 2).
 
 The own utilization check on the detailed-routed top (before the final stage) reads the strip at 39.7%
 (711,375 um2 of cells over 5039.04 x 355.32 um) and the channels at 39.6 um
@@ -119,7 +122,7 @@ Stage times and what they mean for ``make signoff``
    * - top: detailed route, eight threads
      - 1 h 46 min (to 20:11): six passes in 47 minutes, then 40 and 20 minutes on single workers
    * - top: final stage (antenna rounds, electrical ECO, GDS)
-     - started 20:11; not finished when the session stopped the run
+     - first antenna round from 20:11, stopped by its one-hour limit at 21:11; the build failed there
    * - top: sign-off, own checks, hand-off, both ``--release`` runs
      - not run; run27's top sign-off took about an hour (its DRC 47 minutes)
 
@@ -131,4 +134,12 @@ part that the design itself decides; the spots above are where to act.
 Where the run stood at the session's stop
 -----------------------------------------
 
-STOP_PLACEHOLDER
+After build-gateway failed, ``make signoff`` went on to its last wave at 21:11: xcheck passed and the
+strict antenna deck failed for want of the top's GDS (exit 2); the top's sign-off, its scan flush and both
+``--release`` runs had started when the session stopped the run a few minutes later, so none of them has a
+result. The partition's ``--release`` run needs about as long as its sign-off (1 h 45 min) and did not
+finish either.
+
+So run42 is NOT SIGNED OFF and would not have been without the stop: the top's build failed. The cause is
+the same as the length of its detailed route, the two spots above, where each detailed route of the top
+(the route itself and each antenna round's) ends on a single worker for 20 to 45 minutes.

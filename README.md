@@ -63,7 +63,7 @@ in run27, and most of the violations left are nets of the deskew FIFOs of links 
 three placements that spread those rows (run41), the routability step and a lower density target cost 0.73
 and 0.59 ns of setup. The third starts the FIFOs' fences above the port registers' rows, and it keeps +0.474
 ns with rows 47 to 55% covered. The top's flow now does this (`FIFO_FENCE_LIFT_ROWS`); on it the tree gave
-setup +0.541 ns before its repair, and run42 routed it. run42 is the release run of 4bc89a4, with the lifted fences, and it is NOT SIGNED OFF: the session's stop came before the top's sign-off. Its partition is run40's layout again (every sign-off figure equal) and ended SIGNOFF OPEN, open only on `rtl` under its 'tool:' row, which failed inside the whole sign-off as before and passed run by itself in 250 s. Its top's bottom strip rows were 53 to 66% covered at global route (run40: 67 to 70%), with no overflow and setup +0.814 ns, hold +0.081 ns (flow estimates). Detailed routing went from 31,715 violations after its first pass to 63 after its sixth, about eight minutes a pass, and to none after its tenth, in 1 h 46 min: its seventh pass took 40 minutes and its tenth 20, each on one worker, over two spots at the strip's bottom edge. The final stage's antenna rounds had started when the session stopped the run. At this pace `make signoff` takes about seven hours, more than a session can give it (run42's record has each stage's time). The open misses stand in `signoff/pending`: `core_clk` skew across the hierarchy (run27's
+setup +0.541 ns before its repair, and run42 routed it. run42 is the release run of 4bc89a4, with the lifted fences, and it is NOT SIGNED OFF: the top's build failed in its final stage, before its sign-off. Its partition is run40's layout again (every sign-off figure equal) and ended SIGNOFF OPEN, open only on `rtl` under its 'tool:' row, which failed inside the whole sign-off as before and passed run by itself in 250 s. Its top's bottom strip rows were 53 to 66% covered at global route (run40: 67 to 70%), with no overflow and setup +0.814 ns, hold +0.081 ns (flow estimates). Detailed routing went from 31,715 violations after its first pass to 63 after its sixth, about eight minutes a pass, and to none after its tenth, in 1 h 46 min: its seventh pass took 40 minutes and its tenth 20, each on one worker, over two spots at the strip's bottom edge. Then the final stage's first antenna round reached its one-hour time limit, its own detailed route again held on one worker, and the top's build failed (run42). At this pace `make signoff` takes about seven hours, more than a session can give it (run42's record has each stage's time). The open misses stand in `signoff/pending`: `core_clk` skew across the hierarchy (run27's
 0.668 ns), the top strip's utilization until a routed top measures it, and the top's die area (14,293,811
 um2 against 14,000,000). The bench passes at both levels (coverage 99.88% and 99.87% of lines and branches
 at the top, 99.82% and 99.79% in the partition).
@@ -97,7 +97,7 @@ at the top, 99.82% and 99.79% in the partition).
 | scan shift through every chain | every chain | routed partition: 8 chains shift at their traced lengths (run19, run22, run26); routed top: 38 chains, 1,446 bits each (run18, run24, run27) | `make scan-sim` on run22 and run27 |
 | no unknown control output after reset | every control output | none unknown (four-state RTL simulation) | `make xcheck`, dc725aa |
 | flat timing across the hierarchy | not negative | func: setup +0.333 ns at slow, hold +0.031 ns at fast; shift: setup +12.681 ns at slow with each level's reset share, hold met (-1.424 ns against the old one-period bound) | own check on run22 and run27, 5941afe |
-| signoff | SIGNOFF PASS at both levels, in one release run | partition **SIGNOFF PASS** in run22 and top **SIGNOFF PASS** in run27, before the closure's changes; no release run has passed: in run40 the partition failed only `rtl` (29 checks passed; `rtl` passes on the same files run by itself, now a 'tool:' row) and the top did not finish detailed routing before the session's stop; in run42 the partition ended SIGNOFF OPEN on that row alone, and the top was routed without violations but the stop came in its final stage, before its sign-off | run22, run27, run26, run40 (f02b7c5), run42 (4bc89a4) |
+| signoff | SIGNOFF PASS at both levels, in one release run | partition **SIGNOFF PASS** in run22 and top **SIGNOFF PASS** in run27, before the closure's changes; no release run has passed: in run40 the partition failed only `rtl` (29 checks passed; `rtl` passes on the same files run by itself, now a 'tool:' row) and the top did not finish detailed routing before the session's stop; in run42 the partition ended SIGNOFF OPEN on that row alone, and the top was routed without violations but its build failed in the final stage (an antenna round over its one-hour limit), before its sign-off | run22, run27, run26, run40 (f02b7c5), run42 (4bc89a4) |
 
 ### RTL freeze
 
