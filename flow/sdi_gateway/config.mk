@@ -190,6 +190,10 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT)/flow/sdi_gateway/route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT)/flow/sdi_gateway/route_report.tcl
+# Metal3 and Metal5 over the strip's bottom rows, where global routing
+# filled them (route.tcl).
+export STRIP_ROUTE_BAND_ROWS = 32
+export STRIP_ROUTE_BAND_ADJUSTMENT = 0.25
 
 # The strip is sized for its wires (FLOORPLAN), so global routing must end
 # without overflow before the detailed router starts.

@@ -15,6 +15,33 @@ set_global_routing_layer_adjustment Metal4 0.1
 set_global_routing_layer_adjustment Metal5 0.0
 set_global_routing_layer_adjustment TopMetal1 0.1
 
+# THE STRIP'S BOTTOM BAND
+# Global routing packed the strip's horizontal wires into its bottom rows,
+# next to the partition pins and the port registers: in run42's guides Metal3
+# and Metal5 carried 15 to 17 nets a gcell (of 16 and 17 tracks) from the
+# partitions' edge up to about 110 um above it, while Metal5 carried 0 to 5
+# in the strip's middle, 120 to 300 um up. The detailed route then spent its
+# single-worker passes on the two spots in that band where pins and cells are
+# densest (runs/reports/run42_dr_hot_spots.txt). Metal3 and Metal5 give up a
+# share of their capacity over the band's rows, so that the wires that only
+# pass by it run higher in the strip.
+set band_rows $::env(STRIP_ROUTE_BAND_ROWS)
+set band_adjustment $::env(STRIP_ROUTE_BAND_ADJUSTMENT)
+set band_block [ord::get_db_block]
+set band_bottom 0
+foreach inst [$band_block getInsts] {
+  if {[[$inst getMaster] isBlock]} { set band_bottom [expr {max($band_bottom, [[$inst getBBox] yMax])}] }
+}
+if {!$band_bottom} { error "route.tcl: no partition found for the strip's bottom band" }
+set band_core [$band_block getCoreArea]
+set band_row_height [[[lindex [$band_block getRows] 0] getSite] getHeight]
+set band_box [list [ord::dbu_to_microns [$band_core xMin]] [ord::dbu_to_microns $band_bottom] \
+  [ord::dbu_to_microns [$band_core xMax]] [ord::dbu_to_microns [expr {$band_bottom + $band_rows * $band_row_height}]]]
+foreach layer {Metal3 Metal5} {
+  set_global_routing_region_adjustment $band_box -layer $layer -adjustment $band_adjustment
+}
+puts "route.tcl: Metal3 and Metal5 keep [expr {1 - $band_adjustment}] of their capacity over $band_box"
+
 # INCREMENTAL ROUTES
 # The flow's incremental routes after the first one do not take
 # GLOBAL_ROUTE_ARGS, so they would stop on the overflow that the first route
