@@ -184,6 +184,9 @@ synth floorplan gplace place cts hold grt route final: %: $(STAMPS)/%.done
 # leaves out and the top's antenna repair needs. Files are written aside and
 # moved in place, the LEF last, since the top takes the views as soon as the
 # LEF exists. The func views keep the names that the top reads by default.
+# The three corners run side by side, each its func session before its shift
+# one: run42 wrote the six one after another in 7.5 minutes, at the end of
+# the partition's build, on which the top's build waits.
 VIEWS := $(BUILD)/views
 VIEWS_FROM ?= $(if $(wildcard $(STAMPS)/final.done),final,place)
 VIEWS_DB = $(if $(filter final,$(VIEWS_FROM)),$(BUILD)/final/$(DESIGN).odb,$(RESULTS)/3_place.odb)
@@ -202,14 +205,15 @@ $(STAMPS)/views.done: $(STAMPS)/views.hash
 	for mode in $(VIEW_MODES); do \
 	  sed '/^set_driving_cell/d' constraints/$(DESIGN).$$mode.sdc > $(VIEWS).new/$(DESIGN).$$mode.sdc; \
 	done
-	for corner in $(VIEW_CORNERS); do for mode in $(VIEW_MODES); do \
+	pids=; for corner in $(VIEW_CORNERS); do ( for mode in $(VIEW_MODES); do \
 	  view=$(DESIGN)_$$(test $$mode = func || echo $${mode}_)$$corner; \
 	  DESIGN=$(DESIGN) DB=$(VIEWS_DB) CORNER=$$corner VIEW=$$view OUT=$(VIEWS).new ROUTED=$(if $(filter final,$(VIEWS_FROM)),1,0) \
 	  PROJECT_DIR=$(CURDIR) RCX_RULES=$(FLOW_HOME)/platforms/$(PLATFORM)/rcx_patterns.rules \
 	  SDC=$(VIEWS).new/$(DESIGN).$$mode.sdc MACROS="$(SRAM)" MACRO_LIBS=$(BUILD)/lib \
 	  LEF=$$(test $$corner$$mode = slowfunc && echo $(VIEWS).new/$(DESIGN).lef) \
 	  $(OPENROAD) flow/lib/views.tcl > $(VIEWS).new/$$view.log 2>&1 || { tail -n 20 $(VIEWS).new/$$view.log; exit 1; }; \
-	done; done
+	done ) & pids="$$pids $$!"; done; \
+	failed=0; for pid in $$pids; do wait $$pid || failed=1; done; test $$failed = 0
 	DB=$(VIEWS_DB) LEF=$(VIEWS).new/$(DESIGN).lef $(OPENROAD) -python flow/lib/abstract_antenna.py > $(VIEWS).new/abstract_antenna.log 2>&1 \
 	  || { tail -n 20 $(VIEWS).new/abstract_antenna.log; exit 1; }
 	grep '^abstract antenna:' $(VIEWS).new/abstract_antenna.log
