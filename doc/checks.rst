@@ -522,12 +522,16 @@ Sign-off run
 ------------
 
 ``make signoff`` runs these steps, each with its log and exit code in ``build/signoff_run/``, and never stops
-at a failure. They run in three waves, and the steps of a wave side by side: the partition's build; the
-top's build beside the partition's sign-off and its scan flush; the top's sign-off, both release runs
-(``--release``), the top's scan flush, ``xcheck`` and the strict antenna deck, with the own checks and ``make
-handoff`` after the top's sign-off, whose netlist and parasitics they read. The top's sign-off waits for the
-partition's, because its levels check reads that verdict. The partition's sign-off runs with ``patience =
-16``, four times run26's time limits, and with no second partition sign-off beside it: beside the top's build
+at a failure. After the partition's build, four chains start side by side: the partition's sign-off followed
+by its ``rtl`` check run by itself; the partition's release run (``--release``); its scan flush followed by
+``xcheck``; and the top's build. Once the top's build has ended and the partition's sign-off has written its
+verdict, which the top's levels check reads, the top's sign-off starts, with the own checks and ``make
+handoff`` after it, whose netlist and parasitics they read, and beside it the top's release run, its scan
+flush and the strict antenna deck. Up to run42 the partition's release run waited for the top's build and ran
+beside the top's sign-off, so that no second partition sign-off shared the machine with the first; that last
+wave then lasted as long as the partition's release run, about 1 h 45 min, where the top's sign-off needs
+about an hour (run42). The partition's sign-off runs with ``patience =
+16``, four times run26's time limits. Beside the top's build
 and other work on the machine, its ``rtl`` check gave up its comparison with the RTL as written after 89
 minutes in run26 (98 s alone, 26 minutes inside run22's sign-off) and then failed on 1,185 registers against
 its second reading, whose registers do not match the netlist. At ``patience = 8`` it passed in two sign-offs
@@ -535,7 +539,7 @@ of run35 beside other work and failed the same way in a third, beside the top's 
 sign-off's own jobs (first readings at 06:01, second at 07:23). Other work must be kept off the machine during
 a release run. In run40, the release run of f02b7c5, the check failed the same way with only the top's
 four-thread build beside it and passed on the same files run by itself in 232 s beside the top's eight-thread
-detailed route, so the item stands in ``signoff/pending`` under a 'tool:' row. ``make signoff`` then runs the
+detailed route; run42 repeated both with signoff 1.6d (250 s), so the item stands in ``signoff/pending`` under a 'tool:' row. ``make signoff`` then runs the
 check by itself on the same files (step ``rtl-channel-alone``), which passes only on the check's own PASS line
 for ``rtl``; the step failed on run40's whole-run output and passed on the run by itself. It is the command's
 check run another way, not an independent one: no equivalence check of the project's own is written. A release

@@ -110,24 +110,29 @@ own-check-tests:
 
 # STEPS
 # Each step keeps its log and exit code and never stops make. Steps that
-# need nothing from each other run side by side, in three waves: the
-# partition's build; the top's build beside the partition's sign-off and its
-# scan flush; the top's sign-off, both release runs, the top's scan flush,
-# xcheck and the strict antenna deck, with the own checks and the hand-off
-# after the top's sign-off, whose netlist and parasitics they read. The top's
-# sign-off waits for the partition's, whose verdict its levels check reads.
-# The partition's sign-off runs with patience = 16 and with no second
-# partition sign-off beside it: beside the top's build and other work its rtl
-# check gave up its first comparison (run26, and once in run35's sign-offs),
-# which takes 98 s alone, and it failed so again in run40 with nothing
-# beside it but the top's build. The same check then runs by itself on the
-# same files (rtl-channel-alone). No other work may share the machine during
-# a release run.
+# need nothing from each other run side by side. After the partition's
+# build, four chains start together: the partition's sign-off followed by its
+# rtl check run by itself; the partition's release run; its scan flush and
+# xcheck; and the top's build. Once the top's build has ended and the
+# partition's sign-off has written its verdict, which the top's levels check
+# reads, the top's sign-off starts, with the own checks and the hand-off
+# after it, whose netlist and parasitics they read, and beside it the top's
+# release run, its scan flush and the strict antenna deck.
+# The partition's release run used to wait for the top's build, in a last
+# wave with the top's sign-off, so that no second partition sign-off shared
+# the machine with the first: beside the top's build and other work the
+# first's rtl check gave up its first comparison (run26, and once in run35's
+# sign-offs). It failed the same way in run40 and run42 with no second
+# sign-off beside it, so that is not the cause, and the last wave then took
+# as long as the partition's release run (about 1 h 45 min) where the top's
+# sign-off needs about an hour (run42's record). The partition's sign-off
+# still runs with patience = 16.
 # The partition's rtl check has failed inside every release run (run15,
-# run25, run26, run40) and in one of run35's three sign-offs, and passed on
-# the same files run by itself (signoff/pending, 'tool:' row). What stands in
-# is the same check run by itself on the same files after the partition's
-# sign-off: the step passes only on the check's own PASS line for rtl.
+# run25, run26, run40, run42) and in one of run35's three sign-offs, and
+# passed on the same files run by itself (signoff/pending, 'tool:' row). What
+# stands in is the same check run by itself on the same files after the
+# partition's sign-off: the step passes only on the check's own PASS line for
+# rtl.
 RTL_ALONE_OUT := build/signoff_rtl
 RTL_ALONE = signoff run signoff/sdi_channel.toml --only rtl -j 1 --out $(RTL_ALONE_OUT)/sdi_channel \
 	  > $(SIGNOFF_RUN)/rtl-channel-alone.txt; rc=$$?; cat $(SIGNOFF_RUN)/rtl-channel-alone.txt; \
@@ -147,27 +152,28 @@ signoff:
 	@mkdir -p $(SIGNOFF_RUN)
 	@$(call signoff_step,build-channel,$(MAKE) --no-print-directory DESIGN=sdi_channel final && \
 	  $(MAKE) --no-print-directory DESIGN=sdi_channel VIEWS_FROM=final views)
-	@$(call signoff_step,build-gateway,$(MAKE) --no-print-directory DESIGN=sdi_gateway final) & \
-	{ $(call signoff_step,signoff-channel,signoff run signoff/sdi_channel.toml -j $(SIGNOFF_JOBS) $(call signoff_record,sdi_channel) \
+	@{ $(call signoff_step,signoff-channel,signoff run signoff/sdi_channel.toml -j $(SIGNOFF_JOBS) $(call signoff_record,sdi_channel) \
 	  --out $(SIGNOFF_OUT)/sdi_channel); \
 	  $(call signoff_step,rtl-channel-alone,$(RTL_ALONE)); } & \
-	$(call signoff_step,scan-sim-channel,$(MAKE) --no-print-directory DESIGN=sdi_channel scan-sim SCAN_DB=$(PARTITION_FINAL)) & \
-	wait
-	@{ $(call signoff_step,signoff-gateway,signoff run signoff/sdi_gateway.toml -j $(SIGNOFF_JOBS) $(call signoff_record,sdi_gateway) \
-	  --out $(SIGNOFF_OUT)/sdi_gateway); \
-	  $(call signoff_step,flat_timing,$(OWN_ENV) scripts/flat_timing.sh $(OWN_OUT)/flat_timing) & \
-	  $(call signoff_step,hold_classes,$(OWN_HOLD_ENV) scripts/hold_classes.sh $(OWN_OUT)/hold_classes) & \
-	  $(call signoff_step,clock_skew,$(OWN_ENV) scripts/clock_skew.sh $(OWN_OUT)/clock_skew) & \
-	  $(call signoff_step,utilization,$(OWN_ENV) scripts/utilization.sh $(OWN_OUT)/utilization) & \
-	  $(call signoff_step,handoff,$(MAKE) --no-print-directory handoff) & \
-	  wait; } & \
-	$(call signoff_step,release-gateway,signoff run signoff/sdi_gateway.toml --release -j $(SIGNOFF_JOBS) \
-	  --out $(SIGNOFF_RELEASE_OUT)/sdi_gateway) & \
 	$(call signoff_step,release-channel,signoff run signoff/sdi_channel.toml --release -j $(SIGNOFF_JOBS) \
 	  --out $(SIGNOFF_RELEASE_OUT)/sdi_channel) & \
-	$(call signoff_step,scan-sim-gateway,$(MAKE) --no-print-directory DESIGN=sdi_gateway scan-sim SCAN_DB=$(TOP_FINAL) \
-	  SCAN_PARTITION_DB=$(PARTITION_FINAL)) & \
-	$(call signoff_step,xcheck,$(MAKE) --no-print-directory xcheck) & \
-	$(call signoff_step,strict_antenna,GDS=$(TOP_FINAL_GDS) THREADS=$(OWN_THREADS) scripts/strict_antenna.sh $(OWN_OUT)/antenna) & \
+	{ $(call signoff_step,scan-sim-channel,$(MAKE) --no-print-directory DESIGN=sdi_channel scan-sim SCAN_DB=$(PARTITION_FINAL)); \
+	  $(call signoff_step,xcheck,$(MAKE) --no-print-directory xcheck); } & \
+	{ $(call signoff_step,build-gateway,$(MAKE) --no-print-directory DESIGN=sdi_gateway final); \
+	  until test -e $(SIGNOFF_RUN)/signoff-channel.rc; do sleep 30; done; \
+	  { $(call signoff_step,signoff-gateway,signoff run signoff/sdi_gateway.toml -j $(SIGNOFF_JOBS) $(call signoff_record,sdi_gateway) \
+	    --out $(SIGNOFF_OUT)/sdi_gateway); \
+	    $(call signoff_step,flat_timing,$(OWN_ENV) scripts/flat_timing.sh $(OWN_OUT)/flat_timing) & \
+	    $(call signoff_step,hold_classes,$(OWN_HOLD_ENV) scripts/hold_classes.sh $(OWN_OUT)/hold_classes) & \
+	    $(call signoff_step,clock_skew,$(OWN_ENV) scripts/clock_skew.sh $(OWN_OUT)/clock_skew) & \
+	    $(call signoff_step,utilization,$(OWN_ENV) scripts/utilization.sh $(OWN_OUT)/utilization) & \
+	    $(call signoff_step,handoff,$(MAKE) --no-print-directory handoff) & \
+	    wait; } & \
+	  $(call signoff_step,release-gateway,signoff run signoff/sdi_gateway.toml --release -j $(SIGNOFF_JOBS) \
+	    --out $(SIGNOFF_RELEASE_OUT)/sdi_gateway) & \
+	  $(call signoff_step,scan-sim-gateway,$(MAKE) --no-print-directory DESIGN=sdi_gateway scan-sim SCAN_DB=$(TOP_FINAL) \
+	    SCAN_PARTITION_DB=$(PARTITION_FINAL)) & \
+	  $(call signoff_step,strict_antenna,GDS=$(TOP_FINAL_GDS) THREADS=$(OWN_THREADS) scripts/strict_antenna.sh $(OWN_OUT)/antenna) & \
+	  wait; } & \
 	wait
 	@scripts/signoff_summary.sh $(SIGNOFF_RUN) signoff/pending $(SIGNOFF_STEPS)
