@@ -619,6 +619,22 @@ flow (see the top-level floorplan notes) the 76 rows that the outline allows
 route clean as well (run30), so global routing must end clean, and the flow's
 repair on the global routes runs.
 
+Global routing filled Metal3 and Metal5 in the strip's bottom rows, beside the
+partition pins and the port registers, with 15 to 17 nets a gcell on 16 and 17
+tracks, while Metal5 stood nearly empty in the strip's middle (run42's guides,
+``scripts/guide_profile.py``). Over the strip's bottom 32 rows
+(``STRIP_ROUTE_BAND_ROWS``) the two layers therefore keep 75% of their capacity
+(``STRIP_ROUTE_BAND_ADJUSTMENT``), so that wires that only pass by run higher.
+Alone, that moved the detailed route's last violations to the register bank,
+whose rows then took the moved wires, and its first "guides tiles" pass ran on
+one worker for 1 h 47 min (run43, T1). Most of the violations that detailed
+routing leaves after its sixth pass are Metal2 shorts and spacing among dense
+cells, and global routing had laid the strip's vertical wires on Metal2 with
+Metal4 under 10% used. Metal2 now keeps 30% of its tracks for wires and Metal4
+all of its own: the vertical wires moved to Metal4, and the detailed route ended
+without violations in 1 h 10 min with no single-worker pass longer than five
+minutes, against 1 h 46 min in run42 (run43, T4, on seven threads).
+
 The abstract carries no antenna figures. Before global routing a
 ``sg13g2_antennanp`` is placed right outside every partition input pin and
 beside every gate that a partition output drives (1,784 diodes). The flow's

@@ -7,11 +7,21 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -
 # Only Metal3 and Metal5 run along the strip, and over 1,000 nets cross some
 # points of it against 1,262 tracks on the two layers. The floorplan's
 # adjustments (0.5 on Metal3, 0.15 on Metal5) left 104,000 gcells of
-# overflow, so the horizontal layers keep nearly all their tracks and Metal2
-# gives up half of its own to pin access.
-set_global_routing_layer_adjustment Metal2 0.5
+# overflow, so the horizontal layers keep nearly all their tracks.
+# Metal2 keeps 30% of its tracks for wires and leaves the rest to the cells'
+# pins, and Metal4 keeps all of its own. With half of Metal2 and 90% of Metal4,
+# global routing ran the strip's vertical wires on Metal2 (83,052 of its
+# demand against 56,410 on Metal4, run43's T1), and most of the violations
+# that detailed routing left after its sixth pass were Metal2 shorts and
+# spacing among the dense cells of the register bank and the TX arbiter
+# (run42, run43). With these figures the vertical wires moved to Metal4
+# (56,167 against 82,841), and the detailed route ended without violations
+# in 1 h 10 min on seven threads, with 20 violations after its seventh pass and no
+# single-worker pass longer than five minutes, against 1 h 46 min in run42
+# and 1 h 34 min with the band and cell padding alone (run43, T4 and T3).
+set_global_routing_layer_adjustment Metal2 0.7
 set_global_routing_layer_adjustment Metal3 0.05
-set_global_routing_layer_adjustment Metal4 0.1
+set_global_routing_layer_adjustment Metal4 0.0
 set_global_routing_layer_adjustment Metal5 0.0
 set_global_routing_layer_adjustment TopMetal1 0.1
 

@@ -38,7 +38,7 @@ documents:
   94 rows, which its crossing nets need (run38 could not be detail-routed in 77), so that the top's die stays
   over the outline goal;
 - the electrical ECO on extracted wires at both levels, the hand-off views (`make handoff`) with a generated
-  SDC and their read-back, and `make signoff` in three waves with both `--release` runs.
+  SDC and their read-back, and `make signoff` with both `--release` runs, the partition's beside its sign-off.
 
 run35 built the partition from these inputs (setup +0.831 ns, hold +0.045 ns after its electrical ECO,
 52.45% utilization, die 3,017,460 um2, `core_clk` spread 0.521 ns). Its whole sign-off passed every check but
@@ -180,12 +180,12 @@ run28 do not have them.
   build passed it too; a third sign-off of the same layout, beside the top's build, a CI run and its own
   jobs, failed it the same way (first readings at 06:01, second at 07:23; 1,185 registers), and the check
   alone on that layout, beside the top's detailed route, passed in 250 s. The partition's
-  sign-off now runs with `patience = 16`, and `make signoff` runs the partition's release run in the last
-  wave, so that no second partition sign-off shares the top's build with it. In run40, the release run of
+  sign-off now runs with `patience = 16`, and up to run42 `make signoff` ran the partition's release run in
+  its last wave, so that no second partition sign-off shared the top's build with it. In run40, the release run of
   f02b7c5, it failed the same way once more (first readings by 11:51, second at 13:16, 1,185 registers) with
   only the top's four-thread build beside it, and passed on the same files run by itself in 232 s beside the
   top's eight-thread detailed route. Load is therefore not the difference, and patience 16 left the first
-  comparison as late as patience 4 did. The item now stands in `signoff/pending` under a 'tool:' row, and
+  comparison as late as patience 4 did. `make signoff` therefore now starts the partition's release run beside its sign-off, where the last wave had waited about 1 h 45 min for it. The item now stands in `signoff/pending` under a 'tool:' row, and
   `make signoff` runs the check by itself on the same files after the partition's sign-off (step
   `rtl-channel-alone`), which stands in for it and passes only on the check's own PASS line for `rtl`. In run42, with signoff 1.6d, the check failed inside the whole sign-off in the same way (1,185 registers, 100 minutes after it started) and passed run by itself in 250 s. No
   equivalence check of the project's own is written, since it would copy the command's, so the stand-in is
