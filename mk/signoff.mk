@@ -118,6 +118,10 @@ own-check-tests:
 # reads, the top's sign-off starts, with the own checks and the hand-off
 # after it, whose netlist and parasitics they read, and beside it the top's
 # release run, its scan flush and the strict antenna deck.
+# The partition's chains run at a lower priority (nice 10), since the top's
+# build is the longest chain: its tree and repair took 25 minutes beside the
+# partition's sign-off in run42 and 8 minutes beside two lighter jobs in
+# run43's T3.
 # The partition's release run used to wait for the top's build, in a last
 # wave with the top's sign-off, so that no second partition sign-off shared
 # the machine with the first: beside the top's build and other work the
@@ -152,13 +156,13 @@ signoff:
 	@mkdir -p $(SIGNOFF_RUN)
 	@$(call signoff_step,build-channel,$(MAKE) --no-print-directory DESIGN=sdi_channel final && \
 	  $(MAKE) --no-print-directory DESIGN=sdi_channel VIEWS_FROM=final views)
-	@{ $(call signoff_step,signoff-channel,signoff run signoff/sdi_channel.toml -j $(SIGNOFF_JOBS) $(call signoff_record,sdi_channel) \
+	@{ $(call signoff_step,signoff-channel,nice -n 10 signoff run signoff/sdi_channel.toml -j $(SIGNOFF_JOBS) $(call signoff_record,sdi_channel) \
 	  --out $(SIGNOFF_OUT)/sdi_channel); \
 	  $(call signoff_step,rtl-channel-alone,$(RTL_ALONE)); } & \
-	$(call signoff_step,release-channel,signoff run signoff/sdi_channel.toml --release -j $(SIGNOFF_JOBS) \
+	$(call signoff_step,release-channel,nice -n 10 signoff run signoff/sdi_channel.toml --release -j $(SIGNOFF_JOBS) \
 	  --out $(SIGNOFF_RELEASE_OUT)/sdi_channel) & \
-	{ $(call signoff_step,scan-sim-channel,$(MAKE) --no-print-directory DESIGN=sdi_channel scan-sim SCAN_DB=$(PARTITION_FINAL)); \
-	  $(call signoff_step,xcheck,$(MAKE) --no-print-directory xcheck); } & \
+	{ $(call signoff_step,scan-sim-channel,nice -n 10 $(MAKE) --no-print-directory DESIGN=sdi_channel scan-sim SCAN_DB=$(PARTITION_FINAL)); \
+	  $(call signoff_step,xcheck,nice -n 10 $(MAKE) --no-print-directory xcheck); } & \
 	{ $(call signoff_step,build-gateway,$(MAKE) --no-print-directory DESIGN=sdi_gateway final); \
 	  until test -e $(SIGNOFF_RUN)/signoff-channel.rc; do sleep 30; done; \
 	  { $(call signoff_step,signoff-gateway,signoff run signoff/sdi_gateway.toml -j $(SIGNOFF_JOBS) $(call signoff_record,sdi_gateway) \
