@@ -527,7 +527,8 @@ by its ``rtl`` check run by itself; the partition's release run (``--release``);
 ``xcheck``; and the top's build. Once the top's build has ended and the partition's sign-off has written its
 verdict, which the top's levels check reads, the top's sign-off starts, with the own checks and ``make
 handoff`` after it, whose netlist and parasitics they read, and beside it the top's release run, its scan
-flush and the strict antenna deck. Up to run42 the partition's release run waited for the top's build and ran
+flush and the strict antenna deck. The partition's chains run at nice 10, below the top's build, which is
+the longest chain. Up to run42 the partition's release run waited for the top's build and ran
 beside the top's sign-off, so that no second partition sign-off shared the machine with the first; that last
 wave then lasted as long as the partition's release run, about 1 h 45 min, where the top's sign-off needs
 about an hour (run42). The partition's sign-off runs with ``patience =

@@ -407,3 +407,4 @@ Each run that decided something has a record below. Figures are at the slow corn
    run40_release_f02b7c5
    run41_top_strip_density_placements
    run42_release_4bc89a4
+   run43_top_route_trials
