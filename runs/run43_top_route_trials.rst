@@ -216,8 +216,13 @@ under the one-hour limit, then the electrical ECO's two sessions, then filler, r
   that worker setting up its design-rule checker over the pins of its nets (``FlexGCWorker::Impl::init``
   under ``FlexDR::guideTilesFlow``), with the process at 4.7 GB against 3.2 GB before the pass, as for a
   worker that spans a large area. The nets that the ECO touches are the port registers' nets, which run up
-  to 2.6 mm along the strip. At the time this record was written the session had to land, and the step
-  was left to its one-hour limit (02:34); its outcome is not part of this record.
+  to 2.6 mm along the strip. The pass ended after 32.7 minutes with no violation, and the ECO's
+  second session ended at 02:33, 59 minutes after it started, one minute short of its one-hour limit. The
+  second repair round's route ended clean in three passes, and one net still broke the antenna rule
+  (``electrical: 1 antenna nets``); no pin was over a slew or capacitance limit on the extracted result. So
+  T4's final layout would fail sign-off's antenna check on one net, and its final stage nearly failed the
+  build on time, as run42's did. The final stage from the end of the detailed route to the ECO's end took
+  1 h 32 min (01:01 to 02:33).
 
 If the router's guides tiles pass builds its workers over the guides of the nets with violations, as its
 name suggests, a net that runs 2.5 mm along the strip gives it a worker of about that length. Both stack samples, T1's route and T4's ECO, show one
@@ -238,4 +243,7 @@ Conclusions
   threads for the top's detailed routes (``ROUTE_THREADS``). A route repeats exactly only at the same thread
   count, and ``make`` builds run42's partition again (run40 and run42 built the same one), so it should build
   T4's top again.
-- The final stage still takes about an hour: three antenna rounds of about ten minutes each and the ECO.
+- The final stage is now the longest part of the top's build: 1 h 32 min in T4, three antenna rounds of
+  about ten minutes each and an ECO of an hour, whose antenna repair sat on one worker for 33 minutes and
+  left one antenna net. Removing that is the next step; the ECO's buffers and diodes go into the strip's
+  dense bottom rows, on port nets up to 2.6 mm long.

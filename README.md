@@ -63,7 +63,7 @@ in run27, and most of the violations left are nets of the deskew FIFOs of links 
 three placements that spread those rows (run41), the routability step and a lower density target cost 0.73
 and 0.59 ns of setup. The third starts the FIFOs' fences above the port registers' rows, and it keeps +0.474
 ns with rows 47 to 55% covered. The top's flow now does this (`FIFO_FENCE_LIFT_ROWS`); on it the tree gave
-setup +0.541 ns before its repair, and run42 routed it. run42 is the release run of 4bc89a4, with the lifted fences, and it is NOT SIGNED OFF: the top's build failed in its final stage, before its sign-off. Its partition is run40's layout again (every sign-off figure equal) and ended SIGNOFF OPEN, open only on `rtl` under its 'tool:' row, which failed inside the whole sign-off as before and passed run by itself in 250 s. Its top's bottom strip rows were 53 to 66% covered at global route (run40: 67 to 70%), with no overflow and setup +0.814 ns, hold +0.081 ns (flow estimates). Detailed routing went from 31,715 violations after its first pass to 63 after its sixth, about eight minutes a pass, and to none after its tenth, in 1 h 46 min: its seventh pass took 40 minutes and its tenth 20, each on one worker, over two spots at the strip's bottom edge. Then the final stage's first antenna round reached its one-hour time limit, its own detailed route again held on one worker, and the top's build failed (run42). At this pace `make signoff` takes about seven hours, more than a session can give it (run42's record has each stage's time). run43 then tried fixes for the single-worker passes on run42's partition and placement, each judged by the detailed route itself: a lower capacity for Metal3 and Metal5 over the strip's bottom rows, cell padding, and global routing's vertical wires moved from Metal2 to Metal4. With the band and Metal4 (T4), the top's detailed route ended clean in 1 h 10 min on seven threads with no pass on one worker over five minutes, and main now builds that route (`route.tcl`, `ROUTE_THREADS`). Its final stage's three antenna rounds ended clean in about ten minutes each, but the electrical ECO's own antenna repair sat on one worker again (run43), so the final stage's detailed routes are the next cause to remove. `make signoff` now runs the partition's release run beside its sign-off and the partition's chains at a lower priority than the top's build; from run42's and run43's stage times it would take about six hours, still more than a run can have before the work lands. The open misses stand in `signoff/pending`: `core_clk` skew across the hierarchy (run27's
+setup +0.541 ns before its repair, and run42 routed it. run42 is the release run of 4bc89a4, with the lifted fences, and it is NOT SIGNED OFF: the top's build failed in its final stage, before its sign-off. Its partition is run40's layout again (every sign-off figure equal) and ended SIGNOFF OPEN, open only on `rtl` under its 'tool:' row, which failed inside the whole sign-off as before and passed run by itself in 250 s. Its top's bottom strip rows were 53 to 66% covered at global route (run40: 67 to 70%), with no overflow and setup +0.814 ns, hold +0.081 ns (flow estimates). Detailed routing went from 31,715 violations after its first pass to 63 after its sixth, about eight minutes a pass, and to none after its tenth, in 1 h 46 min: its seventh pass took 40 minutes and its tenth 20, each on one worker, over two spots at the strip's bottom edge. Then the final stage's first antenna round reached its one-hour time limit, its own detailed route again held on one worker, and the top's build failed (run42). At this pace `make signoff` takes about seven hours, more than a session can give it (run42's record has each stage's time). run43 then tried fixes for the single-worker passes on run42's partition and placement, each judged by the detailed route itself: a lower capacity for Metal3 and Metal5 over the strip's bottom rows, cell padding, and global routing's vertical wires moved from Metal2 to Metal4. With the band and Metal4 (T4), the top's detailed route ended clean in 1 h 10 min on seven threads with no pass on one worker over five minutes, and main now builds that route (`route.tcl`, `ROUTE_THREADS`). Its final stage's three antenna rounds ended clean in about ten minutes each, but the electrical ECO's own antenna repair sat on one worker for 33 minutes, the ECO ended one minute short of its one-hour limit, and one antenna net was left (run43), so the final stage's detailed routes are the next cause to remove. `make signoff` now runs the partition's release run beside its sign-off and the partition's chains at a lower priority than the top's build; from run42's and run43's stage times it would take about six and a half hours, still more than a run can have before the work lands. The open misses stand in `signoff/pending`: `core_clk` skew across the hierarchy (run27's
 0.668 ns), the top strip's utilization until a routed top measures it, and the top's die area (14,293,811
 um2 against 14,000,000). The bench passes at both levels (coverage 99.88% and 99.87% of lines and branches
 at the top, 99.82% and 99.79% in the partition).
@@ -267,7 +267,7 @@ needs rumur (Debian package `rumur`).
 | `make ci` | the test command (26 min 46 s in a clean clone of 3e4996e with an empty HOME, 34 minutes for af50371, most of it in the mutants): lock, design, bench, coverage and mutants at both levels, the partition through global placement with its checks, `signoff run --early` at both levels, and the own checks' bad-input tests |
 | `make DESIGN=sdi_channel final views` | the partition from RTL to GDS, then its LEF abstract with input antenna gate areas and a Liberty view for each mode and corner, in `build/sdi_channel` |
 | `make DESIGN=sdi_gateway final` | the top from RTL to GDS on the partition's views, in `build/sdi_gateway` |
-| `make signoff` | both levels from a clean checkout to GDS, `signoff run` and `signoff run --release` at each level, the scan and reset simulations, the partition's `rtl` check run by itself (`rtl-channel-alone`), the own checks, the strict antenna deck and `make handoff`, with the partition's sign-off and release run beside the top's build, and the top's sign-off and release run once both have ended (about six hours estimated from run42 and run43: the partition 2 h 9 min, the top about 40 minutes to global route, 1 h 10 min of detailed route and about an hour of final stage, then its sign-off, about an hour, and the own checks; run26 of 452c0a8 took 5 h 6 min without the release runs and the hand-off) |
+| `make signoff` | both levels from a clean checkout to GDS, `signoff run` and `signoff run --release` at each level, the scan and reset simulations, the partition's `rtl` check run by itself (`rtl-channel-alone`), the own checks, the strict antenna deck and `make handoff`, with the partition's sign-off and release run beside the top's build, and the top's sign-off and release run once both have ended (about six and a half hours estimated from run42 and run43: the partition 2 h 9 min, the top about 40 minutes to global route, 1 h 10 min of detailed route and 1 h 32 min of final stage in run43's T4, then its sign-off, about an hour, and the own checks; run26 of 452c0a8 took 5 h 6 min without the release runs and the hand-off) |
 | `make own-checks` | flat timing, hold buffer classes, `core_clk` skew and utilization across both levels (doc/checks.rst) |
 | `make scan-sim DESIGN=...`, `make xcheck` | scan shift through every chain, and the four-state reset simulation |
 | `make formal` | the SymbiYosys proof that the RX skid buffer never takes a word while full (seconds) |
