@@ -229,6 +229,10 @@ name suggests, a net that runs 2.5 mm along the strip gives it a worker of about
 worker at work in that pass. Long strip nets are therefore the next suspect: buffering every top net to a
 bounded length in the placement repair would bound those workers too. That has not been tried.
 
+T4's pass log and the ECO's are excerpted in ``runs/reports/run43_t4_route_and_eco.txt``, and its routed top
+after the ECO is ``runs/pictures/run43_t4_top_routed.png`` (``flow/lib/picture.tcl`` on ``5_route.odb``,
+scaled to 1,600 pixels).
+
 Conclusions
 -----------
 
