@@ -37,11 +37,11 @@ ANTENNA_TIME_LIMIT := 3600
 # Detailed routing and the final stage's rounds take seven threads, the rest
 # of the top's flow four (config.mk). run39's detailed route of the 94-row
 # strip left 33,511 violations after its first pass, which took 23 minutes
-# on four threads, and 13,075 after its second. A route repeats exactly only
-# at the same thread count: with seven, make builds the top of run43's T4,
-# whose detailed route ended clean in 1 h 10 min and whose final stage is
+# on four threads, and 13,075 after its second. Seven is the count of run43's
+# T4, whose detailed route ended clean in 1 h 10 min and whose final stage is
 # recorded there; in make signoff it runs beside the partition's two
-# sign-offs.
+# sign-offs. The scan order has changed since (flow/lib/scan.tcl), so the
+# top that make builds is no longer T4's.
 ROUTE_THREADS := 7
 # Slew and capacitance repaired on the extracted wires of the routed top
 # (flow/lib/electrical.tcl).

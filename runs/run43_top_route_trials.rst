@@ -244,9 +244,30 @@ Conclusions
   remove the single-worker passes: T3's first guides tiles pass took 30 minutes, T6's over 30, and T3's
   ECO route stalled too. It also cost 5% of wire. It is not taken.
 - main takes T4: the band and the Metal2 and Metal4 adjustments (``route.tcl``, ``config.mk``), and seven
-  threads for the top's detailed routes (``ROUTE_THREADS``). A route repeats exactly only at the same thread
-  count, and ``make`` builds run42's partition again (run40 and run42 built the same one), so it should build
-  T4's top again.
+  threads for the top's detailed routes (``ROUTE_THREADS``), T4's count.
+
+Sign-off of T4's top
+--------------------
+
+``signoff run signoff/sdi_gateway.toml -j 8 --record`` started on T4's final top at 02:38, with run42's
+partition sign-off report in place. Before the session landed its first checks had reported: design,
+size, structure, equiv and placement passed; ``antenna`` failed on the one net that the ECO left
+(``net5237`` on Metal4, ratio 291.42 against 200); ``crossings`` failed three items:
+
+- the ring reset synchroniser's first stage stood last before a change of clock tree in scan chain 0
+  (``u_ring_reset_sync.reset_stage2``, ``reset_stage1``, ``scan_lockup_0_0``), so it fed a lockup latch
+  as well as its second stage, which the reset scheme does not allow;
+- scan chain 5 now ends on ``u_fs_pass.u_fs_stage_east.q[135]``, where run27's ended on ``q[99]``, which
+  the crossing entry named, so the crossing to ``scan_out[5]`` was unlisted and the entry's name stale.
+
+Both come from the scan order, which the placement decides. ``flow/lib/scan.tcl`` now keeps a first stage
+off the end of every run of one tree in a chain, not only off the chain's end, and the crossing entry in
+``signoff/sdi_gateway.toml`` names every register of the two frame-store stages. Run again on the same layout
+with the new entry (``--only crossings``), the check passed 7 of 8 items, the scan order's item being the one
+left. On run42's global placement the new stitch changed only that pair's order in chain 0 (the reset
+synchroniser's two stages now stand in order before the lockup latch); the partition's chains and its global
+placement came out byte for byte as run42's. This change comes before the top's placement, so the top that
+``make`` now builds is no longer T4's; its route has not been tried.
 - The final stage is now the longest part of the top's build: 1 h 32 min in T4, three antenna rounds of
   about ten minutes each and an ECO of an hour, whose antenna repair sat on one worker for 33 minutes and
   left one antenna net. Removing that is the next step; the ECO's buffers and diodes go into the strip's

@@ -163,10 +163,10 @@ reason = "read data and refusal held by the core side while acknowledge stands, 
 
 [[crossing]]
 scheme = "other"
-from = ["scan_in*", "u_channel*.scan_out", "u_fs_pass.u_fs_stage_east.q[99]"]
+from = ["scan_in*", "u_channel*.scan_out", "u_fs_pass.u_fs_stage_*"]
 to = ["u_channel*.scan_in", "scan_out*"]
 modes = ["func"]
-reason = "scan chain ends at a partition or a scan_out pin; in func scan_en holds every scan mux on its functional input, and in shift both ends run on scan_clk"
+reason = "scan chain ends at a partition or a scan_out pin; in func scan_en holds every scan mux on its functional input, and in shift both ends run on scan_clk. The last chain ends on whichever frame-store stage register its serpentine reaches last, which the placement decides (q[99] of the east stage in run27, q[135] in run43), so every register of the two stages is named"
 
 # COVERAGE
 [[coverage.exclude]]

@@ -146,14 +146,27 @@ proc scan_stitch {count report {return_south 0}} {
     set last [expr {($i + 1) * $total / $count - 1}]
     set chain [lrange $order $first $last]
 
-    # A chain never ends on the first stage of a synchronizer.
-    set end [expr {[llength $chain] - 1}]
-    set swap $end
-    while {$swap > 0 && [scan_is_first_stage [lindex $chain $swap]]} { incr swap -1 }
-    if {$swap != $end} {
-      set moved [lindex $chain $swap]
-      set chain [lreplace $chain $swap $swap]
-      lappend chain $moved
+    # A chain never ends on the first stage of a synchronizer, and a first
+    # stage never stands last before a change of tree, where its output would
+    # drive a lockup latch (run43: u_ring_reset_sync.reset_stage1 before
+    # scan_lockup_0_0 failed signoff's reset crossing check). Each run of one
+    # tree in the chain that ends on a first stage takes its last other
+    # register to its end.
+    set start 0
+    while {$start < [llength $chain]} {
+      set tree [dict get $tree_of [lindex $chain $start]]
+      set end $start
+      while {$end + 1 < [llength $chain] && [dict get $tree_of [lindex $chain [expr {$end + 1}]]] eq $tree} { incr end }
+      set swap $end
+      while {$swap >= $start && [scan_is_first_stage [lindex $chain $swap]]} { incr swap -1 }
+      if {$swap < $start} {
+        error "scan: chain $i holds a run of first stages alone on tree $tree"
+      }
+      if {$swap != $end} {
+        set moved [lindex $chain $swap]
+        set chain [linsert [lreplace $chain $swap $swap] $end $moved]
+      }
+      set start [expr {$end + 1}]
     }
     lappend chains $chain
   }
