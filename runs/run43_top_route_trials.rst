@@ -250,9 +250,17 @@ Sign-off of T4's top
 --------------------
 
 ``signoff run signoff/sdi_gateway.toml -j 8 --record`` started on T4's final top at 02:38, with run42's
-partition sign-off report in place. Before the session landed its first checks had reported: design,
-size, structure, equiv and placement passed; ``antenna`` failed on the one net that the ECO left
-(``net5237`` on Metal4, ratio 291.42 against 200); ``crossings`` failed three items:
+partition sign-off report in place. It did not finish before the session landed. By 02:51 design, size,
+structure, equiv, placement, grid, parasitics, corners and coverage had passed, and four checks had failed:
+
+- ``antenna``: the one net that the ECO left (``net5237`` on Metal4 at ``output5238/A``, ratio 291.42
+  against 200);
+- ``electrical``, item ``port_buffers``: ``scan_in[0]``, ``scan_in[3]``, ``scan_out[0]`` and
+  ``scan_out[3]`` meet logic with no buffer between (not yet looked into; the scan stitch connects the
+  chains to the ports after the flow's port buffers are in place);
+- ``slack``, item ``hold/shift/shift_fast``: -0.00036 ns on one of 13,612 endpoints,
+  ``u_ring_node.request_data[24]`` to ``u_ring_node.access_wdata[24]``;
+- ``crossings``, three items:
 
 - the ring reset synchroniser's first stage stood last before a change of clock tree in scan chain 0
   (``u_ring_reset_sync.reset_stage2``, ``reset_stage1``, ``scan_lockup_0_0``), so it fed a lockup latch
