@@ -63,7 +63,7 @@ in run27, and most of the violations left are nets of the deskew FIFOs of links 
 three placements that spread those rows (run41), the routability step and a lower density target cost 0.73
 and 0.59 ns of setup. The third starts the FIFOs' fences above the port registers' rows, and it keeps +0.474
 ns with rows 47 to 55% covered. The top's flow now does this (`FIFO_FENCE_LIFT_ROWS`); on it the tree gave
-setup +0.541 ns before its repair, and run42 routed it. run42 is the release run of 4bc89a4, with the lifted fences, and it is NOT SIGNED OFF: the top's build failed in its final stage, before its sign-off. Its partition is run40's layout again (every sign-off figure equal) and ended SIGNOFF OPEN, open only on `rtl` under its 'tool:' row, which failed inside the whole sign-off as before and passed run by itself in 250 s. Its top's bottom strip rows were 53 to 66% covered at global route (run40: 67 to 70%), with no overflow and setup +0.814 ns, hold +0.081 ns (flow estimates). Detailed routing went from 31,715 violations after its first pass to 63 after its sixth, about eight minutes a pass, and to none after its tenth, in 1 h 46 min: its seventh pass took 40 minutes and its tenth 20, each on one worker, over two spots at the strip's bottom edge. Then the final stage's first antenna round reached its one-hour time limit, its own detailed route again held on one worker, and the top's build failed (run42). At this pace `make signoff` takes about seven hours, more than a session can give it (run42's record has each stage's time). run43 then tried fixes for the single-worker passes on run42's partition and placement, each judged by the detailed route itself: a lower capacity for Metal3 and Metal5 over the strip's bottom rows, cell padding, and global routing's vertical wires moved from Metal2 to Metal4. With the band and Metal4 (T4), the top's detailed route ended clean in 1 h 10 min on seven threads with no pass on one worker over five minutes, and main now builds that route (`route.tcl`, `ROUTE_THREADS`). Its final stage's three antenna rounds ended clean in about ten minutes each, but the electrical ECO's own antenna repair sat on one worker for 33 minutes, the ECO ended one minute short of its one-hour limit, and one antenna net was left (run43), so the final stage's detailed routes are the next cause to remove. `make signoff` now runs the partition's release run beside its sign-off and the partition's chains at a lower priority than the top's build; from run42's and run43's stage times it would take about six and a half hours, still more than a run can have before the work lands. The open misses stand in `signoff/pending`: `core_clk` skew across the hierarchy (run27's
+setup +0.541 ns before its repair, and run42 routed it. run42 is the release run of 4bc89a4, with the lifted fences, and it is NOT SIGNED OFF: the top's build failed in its final stage, before its sign-off. Its partition is run40's layout again (every sign-off figure equal) and ended SIGNOFF OPEN, open only on `rtl` under its 'tool:' row, which failed inside the whole sign-off as before and passed run by itself in 250 s. Its top's bottom strip rows were 53 to 66% covered at global route (run40: 67 to 70%), with no overflow and setup +0.814 ns, hold +0.081 ns (flow estimates). Detailed routing went from 31,715 violations after its first pass to 63 after its sixth, about eight minutes a pass, and to none after its tenth, in 1 h 46 min: its seventh pass took 40 minutes and its tenth 20, each on one worker, over two spots at the strip's bottom edge. Then the final stage's first antenna round reached its one-hour time limit, its own detailed route again held on one worker, and the top's build failed (run42). At this pace `make signoff` takes about seven hours, more than a session can give it (run42's record has each stage's time). run43 then tried fixes for the single-worker passes on run42's partition and placement, each judged by the detailed route itself: a lower capacity for Metal3 and Metal5 over the strip's bottom rows, cell padding, and global routing's vertical wires moved from Metal2 to Metal4. With the band and Metal4 (T4), the top's detailed route ended clean in 1 h 10 min on seven threads with no pass on one worker over five minutes, and main now builds that route (`route.tcl`, `ROUTE_THREADS`). Its final stage's three antenna rounds ended clean in about ten minutes each, but the electrical ECO's own antenna repair sat on one worker for 33 minutes, the ECO ended one minute short of its one-hour limit, and one antenna net was left (run43), so the final stage's detailed routes are the next cause to remove. A sign-off of T4's top, which did not finish before the session landed, failed four checks early: the antenna net, `port_buffers` on four scan ports, a hold miss of 0.36 ps in `shift` at fast on one endpoint, and `crossings`, where the ring reset synchroniser's first stage fed a lockup latch and the last chain's end register had moved. The scan stitch and the crossing entry now answer `crossings` (flow/lib/scan.tcl, signoff/sdi_gateway.toml; run43), which moves the top's placement away from T4's; the other three are open. `make signoff` now runs the partition's release run beside its sign-off and the partition's chains at a lower priority than the top's build; from run42's and run43's stage times it would take about six and a half hours, still more than a run can have before the work lands. The open misses stand in `signoff/pending`: `core_clk` skew across the hierarchy (run27's
 0.668 ns), the top strip's utilization until a routed top measures it, and the top's die area (14,293,811
 um2 against 14,000,000). The bench passes at both levels (coverage 99.88% and 99.87% of lines and branches
 at the top, 99.82% and 99.79% in the partition).
