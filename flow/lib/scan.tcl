@@ -6,6 +6,7 @@ set ::scan_flop sg13g2_sdfrbpq_1
 set ::scan_lockup sg13g2_dllrq_1
 set ::scan_tie sg13g2_tiehi
 set ::scan_unloaded 0
+set ::scan_port_buffer sg13g2_buf_2
 
 proc scan_replace_registers {} {
   set_dont_use $::env(DONT_USE_CELLS)
@@ -94,14 +95,43 @@ proc scan_output_net {block inst} {
   return $net
 }
 
+# A buffer between a scan port and the chain, placed at the port's pin inside
+# the core for the legalizer: the net on the logic's side is returned. The
+# top's scan ports are stitched after the floorplan's port buffers, so without
+# these its chains met their ports with no buffer between (run43: scan_in[0],
+# scan_in[3], scan_out[0] and scan_out[3] failed signoff's port_buffers
+# check; the other chains had a hold or wire buffer there by chance).
+proc scan_port_buffer {block port net direction} {
+  set master [[ord::get_db] findMaster $::scan_port_buffer]
+  set name "scan_port_[string map {[ _ ] {}} [$port getName]]"
+  set buffer [odb::dbInst_create $block $master $name]
+  set other [odb::dbNet_create $block "${name}_net"]
+  if {$direction eq "in"} {
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $other
+  } else {
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $other
+    $port connect $other
+  }
+  set pin [$port getBBox]
+  set core [$block getCoreArea]
+  set x [expr {max([$core xMin], min([$core xMax] - [$master getWidth], ([$pin xMin] + [$pin xMax]) / 2))}]
+  set y [expr {max([$core yMin], min([$core yMax] - [$master getHeight], ([$pin yMin] + [$pin yMax]) / 2))}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $other
+}
+
 # Stitch every scan register into count chains between scan_in[i] and
 # scan_out[i]. Chains are cut from one order (tree by tree, each tree in a
 # serpentine) so that each covers a compact area and changes tree rarely. A
 # lockup latch on the clock of the register before each change of tree holds
 # the data for half a cycle. The chain order is written to report. With
 # return_south, the largest tree's serpentine comes back to the south edge, for
-# small trees that both lie there.
-proc scan_stitch {count report {return_south 0}} {
+# small trees that both lie there. With port_buffers, each chain meets its two
+# ports through a buffer (scan_port_buffer).
+proc scan_stitch {count report {return_south 0} {port_buffers 0}} {
   set block [ord::get_db_block]
   set db [ord::get_db]
   set lockup_master [$db findMaster $::scan_lockup]
@@ -177,8 +207,13 @@ proc scan_stitch {count report {return_south 0}} {
   for {set i 0} {$i < $count} {incr i} {
     set chain [lindex $chains $i]
     set previous ""
-    set net [[$block findBTerm "scan_in\[$i\]"] getNet]
+    set port [$block findBTerm "scan_in\[$i\]"]
+    set net [$port getNet]
     puts -nonewline $out "chain $i scan_in\[$i\]"
+    if {$port_buffers} {
+      set net [scan_port_buffer $block $port $net in]
+      puts -nonewline $out " scan_port_scan_in_$i"
+    }
     foreach inst $chain {
       if {$previous ne "" && [dict get $tree_of $previous] ne [dict get $tree_of $inst]} {
         set name "scan_lockup_${i}_$lockups"
@@ -209,7 +244,12 @@ proc scan_stitch {count report {return_south 0}} {
     # The RTL ties scan_out low until this point.
     set port [$block findBTerm "scan_out\[$i\]"]
     set old [$port getNet]
-    $port connect $net
+    if {$port_buffers} {
+      scan_port_buffer $block $port $net out
+      puts -nonewline $out " scan_port_scan_out_$i"
+    } else {
+      $port connect $net
+    }
     if {$old ne "NULL" && [llength [$old getBTerms]] == 0} {
       set loads 0
       set ties {}

@@ -9,4 +9,4 @@ strip_release
 # placement and pull no unit out of its fence. The lockup latches are
 # legalized with every other cell, and the partitions' chains pass through in
 # the RTL.
-scan_stitch $::env(SCAN_CHAINS) $::env(RESULTS_DIR)/scan_chains.txt
+scan_stitch $::env(SCAN_CHAINS) $::env(RESULTS_DIR)/scan_chains.txt 0 1
