@@ -184,6 +184,13 @@ export SKIP_REPORT_METRICS = 1
 
 # HOLD
 export HOLD_SLACK_MARGIN = 0.05
+# The shift sessions (hold.tcl) repair the paths between the core_clk trunk
+# and the ring_clk and fs_clk trees, which only shift times, on placed wires
+# and the tree as built. In run43 (T4) that repair ended at +0.06 ns at fast,
+# and sign-off read the ring node's request_data to access_wdata paths at
+# -0.0004 to +0.0086 ns on the extracted layout, about 60 ps less. These
+# sessions keep 0.12 ns in hand.
+export SHIFT_HOLD_SLACK_MARGIN = 0.12
 
 # ROUTING
 export MIN_ROUTING_LAYER = Metal2

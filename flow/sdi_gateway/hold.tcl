@@ -33,6 +33,7 @@ if {[info exists ::env(HOLD_MODE)] && $::env(HOLD_MODE) eq "shift"} {
   # The SDC measures the tree's arrivals, so it is read once the wires are
   # estimated.
   read_sdc $::env(PROJECT_DIR)/constraints/sdi_gateway.shift.sdc
+  set ::env(HOLD_SLACK_MARGIN) $::env(SHIFT_HOLD_SLACK_MARGIN)
   report_worst_slack -min
   repair_timing_helper -hold
   detailed_placement
