@@ -142,28 +142,31 @@ $(STAMPS)/route.done: $(STAMPS)/route.hash | $(STAMPS)/grt.done
 	$(ROUTE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
-# A design may name a script that takes the routed database first and writes
-# the flow's 5_route.odb from it (ANTENNA_SCRIPT, the top). It runs once a
-# round, up to ANTENNA_ROUNDS times, each in a session of its own and under a
-# time limit, so that a stalled detailed route fails the build, and stops
-# after the round whose log reports no antenna net. A design may then name an
-# ECO script that reads the last round's database, or its ELECTRICAL_INPUT,
-# and writes 5_route.odb (ELECTRICAL_SCRIPT, the top and the partition), in
-# two sessions, each under the same limit, whose second log must report the
-# database written.
+# A design may name an ECO script that reads the routed database
+# (ELECTRICAL_INPUT) and mends it in two sessions, each under a time limit so
+# that a stalled detailed route fails the build (ELECTRICAL_SCRIPT, the top and
+# the partition). Its second log must report the database written: the
+# flow's 5_route.odb, or with ELECTRICAL_FINISH at 0 its own 5_5_electrical.odb
+# for the antenna rounds. A design may then name a script that repairs
+# antennas once a round (ANTENNA_SCRIPT, the top), up to ANTENNA_ROUNDS
+# times, each in a session of its own under the same limit, reading the ECO's
+# database first; the round whose log reports no antenna net, or the last,
+# writes 5_route.odb.
 ANTENNA_ROUNDS ?= 3
+ELECTRICAL_FINISH ?= 1
 $(STAMPS)/final.done: $(STAMPS)/final.hash | $(STAMPS)/route.done
+	$(if $(ELECTRICAL_SCRIPT),rm -f $(RESULTS)/5_5_electrical.tcl $(RESULTS)/5_5_electrical.odb $(LOGS)/5_5_electrical_*.log; \
+	for step in find split; do \
+	  ELECTRICAL_STEP=$$step ELECTRICAL_INPUT=$(ELECTRICAL_INPUT) ELECTRICAL_FINISH=$(ELECTRICAL_FINISH) \
+	  timeout $(ANTENNA_TIME_LIMIT) \
+	    $(ROUTE_ORFS) run RUN_SCRIPT=$(CURDIR)/$(ELECTRICAL_SCRIPT) RUN_LOG_NAME_STEM=5_5_electrical_$$step || exit 1; \
+	done; grep -q "^electrical: 5_.*odb written" $(LOGS)/5_5_electrical_split.log)
 	$(if $(ANTENNA_SCRIPT),rm -f $(RESULTS)/5_4_antenna.odb $(LOGS)/5_4_antenna_*.log; \
 	for round in $$(seq $(ANTENNA_ROUNDS)); do \
-	  ANTENNA_ROUND=$$round timeout $(ANTENNA_TIME_LIMIT) \
+	  ANTENNA_ROUND=$$round ANTENNA_ROUNDS=$(ANTENNA_ROUNDS) ANTENNA_INPUT=$(ANTENNA_INPUT) timeout $(ANTENNA_TIME_LIMIT) \
 	    $(ROUTE_ORFS) run RUN_SCRIPT=$(CURDIR)/$(ANTENNA_SCRIPT) RUN_LOG_NAME_STEM=5_4_antenna_$$round || exit 1; \
-	  grep -q "^antenna round $$round: 0 nets" $(LOGS)/5_4_antenna_$$round.log && break; \
-	done; test -e $(RESULTS)/5_4_antenna.odb)
-	$(if $(ELECTRICAL_SCRIPT),rm -f $(RESULTS)/5_5_electrical.tcl $(LOGS)/5_5_electrical_*.log; \
-	for step in find split; do \
-	  ELECTRICAL_STEP=$$step ELECTRICAL_INPUT=$(ELECTRICAL_INPUT) timeout $(ANTENNA_TIME_LIMIT) \
-	    $(ROUTE_ORFS) run RUN_SCRIPT=$(CURDIR)/$(ELECTRICAL_SCRIPT) RUN_LOG_NAME_STEM=5_5_electrical_$$step || exit 1; \
-	done; grep -q "^electrical: 5_route.odb written" $(LOGS)/5_5_electrical_split.log)
+	  grep -q "^antenna round $$round: 5_route.odb written" $(LOGS)/5_4_antenna_$$round.log && break; \
+	done; grep -q "^antenna round .*: 5_route.odb written" $(LOGS)/5_4_antenna_*.log)
 	$(ORFS) do-finish do-gds
 	mkdir -p $(BUILD)/final
 	cp $(RESULTS)/6_final.odb $(BUILD)/final/$(DESIGN).odb

@@ -29,9 +29,9 @@ FLOORPLAN_INPUTS := $(PARTITION_VIEW_FILES)
 # the old partition outline in a top built on a new one (run20).
 FLOORPLAN_STEPS := do-1_synth
 PLACE_INPUTS := flow/sdi_gateway/place_repair.tcl
-# Antenna rounds on the routed database ahead of the final stage, each in a
-# session of its own under a time limit (flow/sdi_gateway/antenna.tcl): the
-# first took about 12 minutes in run24.
+# Antenna rounds on the electrical ECO's database in the final stage, each
+# in a session of its own under a time limit (flow/sdi_gateway/antenna.tcl):
+# the first took about 12 minutes in run24.
 ANTENNA_SCRIPT := flow/sdi_gateway/antenna.tcl
 ANTENNA_TIME_LIMIT := 3600
 # Detailed routing and the final stage's rounds take seven threads, the rest
@@ -44,9 +44,15 @@ ANTENNA_TIME_LIMIT := 3600
 # top that make builds is no longer T4's.
 ROUTE_THREADS := 7
 # Slew and capacitance repaired on the extracted wires of the routed top
-# (flow/lib/electrical.tcl).
+# (flow/lib/electrical.tcl), ahead of the antenna rounds, which then repair
+# the nets that its splits route again. In run43 (T4) the ECO came after the
+# rounds and repaired those nets itself: its detailed route after that repair
+# sat on one worker for 33 minutes, and it ended one minute short of its time
+# limit with one antenna net left.
 ELECTRICAL_SCRIPT := flow/lib/electrical.tcl
-ELECTRICAL_INPUT := 5_4_antenna.odb
+ELECTRICAL_INPUT := 5_2_route.odb
+ELECTRICAL_FINISH := 0
+ANTENNA_INPUT := 5_5_electrical.odb
 FINAL_INPUTS := $(ANTENNA_SCRIPT) $(ELECTRICAL_SCRIPT)
 
 $(STAMPS)/synth.done: | $(PARTITION_VIEW_FILES)

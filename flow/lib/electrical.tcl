@@ -25,6 +25,10 @@
 # farthest pin over the limit, which takes every pin beyond that point,
 # diodes included, so that each diode stays with the gate beside it.
 #
+# With ELECTRICAL_FINISH at 0 (the top) the stage repairs no antenna and
+# places no filler: it writes 5_5_electrical.odb, and the antenna rounds that
+# follow repair the nets that it routed again and write 5_route.odb.
+#
 # The stage runs in two sessions (ELECTRICAL_STEP). Extraction rewrites the
 # wires' encoding, after which the detailed router stopped on wires that it
 # could not read (DRT-1010, non-orthogonal wires at the pins of port nets
@@ -253,8 +257,9 @@ if {[dict size $changed]} {
   if {![design_is_routed]} { error "the electrical ECO left unrouted nets" }
 
   # The rerouted nets can break the antenna rule again (one net on the
-  # partition in run35), so they get up to two repair rounds.
-  for {set round 1} {$round <= 2} {incr round} {
+  # partition in run35), so they get up to two repair rounds here unless
+  # antenna rounds follow.
+  for {set round 1} {$::env(ELECTRICAL_FINISH) && $round <= 2} {incr round} {
     set violations [check_antennas -report_file $::env(REPORTS_DIR)/electrical_antennas.log]
     puts "electrical: $violations antenna nets before repair round $round"
     if {$violations == 0} break
@@ -265,6 +270,11 @@ if {[dict size $changed]} {
 }
 puts "electrical: [check_antennas -report_file $::env(REPORTS_DIR)/electrical_antennas.log] antenna nets"
 
+if {!$::env(ELECTRICAL_FINISH)} {
+  orfs_write_db $::env(RESULTS_DIR)/5_5_electrical.odb
+  puts "electrical: 5_5_electrical.odb written"
+  exit 0
+}
 filler_placement $::env(FILL_CELLS)
 check_placement
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb

@@ -1,22 +1,22 @@
 # ANTENNA ROUNDS
 # Antenna repair on the routed top, one round a session, each reading the
-# database that the one before wrote, so that the final stage redoes them
-# whenever routing changes. Run in the route stage's own session after
-# detailed routing, a round's detailed route stalled on one thread in a
-# "guides tiles" round (run21, and the same layout again in the release run
-# of b59a79f). Read from the saved database, the first round inserted 370
-# diodes in run23's layout and its detailed route ended clean in eight
-# minutes, leaving 16 of 173 antenna nets (run24). The Makefile runs up to
-# ANTENNA_ROUNDS rounds, each under a time limit so that a stall fails the
-# build instead of holding it, and stops after the round whose log line
-# below reports no net. The electrical ECO (electrical.tcl) takes the last
-# round's 5_4_antenna.odb. A round that wrote a marker file after its
+# database that the one before wrote, the first the electrical ECO's
+# (ANTENNA_INPUT), so that the final stage redoes them whenever routing
+# changes. Run in the route stage's own session after detailed routing, a
+# round's detailed route stalled on one thread in a "guides tiles" round
+# (run21, and the same layout again in the release run of b59a79f). Read from
+# the saved database, the first round inserted 370 diodes in run23's layout
+# and its detailed route ended clean in eight minutes, leaving 16 of 173
+# antenna nets (run24). The Makefile runs up to ANTENNA_ROUNDS rounds, each
+# under a time limit so that a stall fails the build instead of holding it.
+# The round that leaves no antenna net, or the last, places the filler and
+# writes the flow's 5_route.odb. A round that wrote a marker file after its
 # detailed route ended in a Tcl error (invalid command name "0") that the same
 # lines without the detailed route did not raise; the rounds write nothing
-# but the database.
+# but databases.
 set round $::env(ANTENNA_ROUND)
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design [expr {$round == 1 ? "5_2_route.odb" : "5_4_antenna.odb"}] 5_1_grt.sdc
+load_design [expr {$round == 1 ? $::env(ANTENNA_INPUT) : "5_4_antenna.odb"}] 5_1_grt.sdc
 if {![grt::have_routes]} { error "the routed database holds no global routes" }
 erase_non_stage_variables route
 set_propagated_clock [all_clocks]
@@ -52,3 +52,9 @@ if {$violations > 0} {
 }
 if {![design_is_routed]} { error "antenna round $round left unrouted nets" }
 orfs_write_db $::env(RESULTS_DIR)/5_4_antenna.odb
+if {$violations == 0 || $round >= $::env(ANTENNA_ROUNDS)} {
+  filler_placement $::env(FILL_CELLS)
+  check_placement
+  orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+  puts "antenna round $round: 5_route.odb written, $violations antenna nets left"
+}
