@@ -71,6 +71,10 @@ ELECTRICAL_SCRIPT := flow/lib/electrical.tcl
 ELECTRICAL_INPUT := 5_2_route.odb
 ANTENNA_TIME_LIMIT := 3600
 FINAL_INPUTS := $(ELECTRICAL_SCRIPT)
+# The partition's detailed route and its ECO's route run before any other
+# step of make signoff, with the machine to itself: fourteen threads of its
+# fifteen. On eight, run42's detailed route took 62 minutes.
+ROUTE_THREADS := 14
 endif
 
 $(STAMPS)/place.hash: $(STAMPS)/gplace.hash FORCE
