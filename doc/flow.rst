@@ -445,7 +445,13 @@ away (``place_keep_out.tcl``), and puts them back afterwards
 (``place_release.tcl``). The full placement also fences the deskew FIFOs
 (``place_fence.tcl``, ``strip_plan.tcl``), and its closing hook (``scan.tcl``)
 releases the fences, puts the rows back and stitches the scan chains. Fences
-in the rough placement made the placer diverge, so it has none.
+in the rough placement made the placer diverge, so it has none. The top's
+ports have their buffers from the floorplan, before the chains exist, so each
+of its six chains meets ``scan_in[i]`` and ``scan_out[i]`` through a
+``sg13g2_buf_2`` of its own, placed at the pin for the legalizer
+(``scan_port_buffer`` in ``flow/lib/scan.tcl``): in run43 four of the chains
+met their ports with no buffer between, and sign-off's ``port_buffers`` check
+failed on them.
 
 The fenced placement ends at an overflow of 0.2 (``GPL_FENCED_OVERFLOW``).
 The FIFO regions reach the placer's target before the rest of the strip, and
@@ -598,7 +604,12 @@ Hold
 first two read the shift SDC and repair hold at the fast and then the slow
 corner, one corner a session, which covers the paths between the ``core_clk``,
 ``fs_clk`` and ``ring_clk`` trees that ``scan_clk`` drives in shift and the
-flow SDC drops as asynchronous. The second repairs hold with the flow SDC and writes ``4_cts.odb``.
+flow SDC drops as asynchronous. Those two keep 0.12 ns in hand
+(``SHIFT_HOLD_SLACK_MARGIN``): with 0.05 ns their repair ended at +0.06 ns at
+fast on placed wires, and sign-off read the ring node's ``request_data`` to
+``access_wdata`` paths at -0.0004 to +0.0086 ns on the extracted layout
+(run43, T4). The third repairs hold with the flow SDC, with 0.05 ns in hand,
+and writes ``4_cts.odb``.
 ``hold_buffers.rpt`` classes every hold buffer by the worst flow-SDC path
 through it. A path into or out of a partition counts as a port path, and a
 buffer that only the shift SDC needed shows as unmatched.
@@ -651,10 +662,11 @@ in run12, run13, run17, its experiment and run21. Read from the
 saved database in a session of its own, the same round inserted 370 diodes in
 run23's layout and ended clean in eight minutes, leaving 16 of 173 nets. The
 route stage therefore runs no repair after detailed routing, and the final
-stage starts with such rounds (``flow/sdi_gateway/antenna.tcl``), each in a
-session of its own that reads the database the one before wrote, up to three,
-until no net breaks the rule. Each runs under a time limit of an hour, so that
-a stall fails the build. The first round uses the stock margin and the later
+stage runs such rounds (``flow/sdi_gateway/antenna.tcl``) after its electrical
+repair (below), each in a session of its own that reads the database the one
+before wrote, up to three, until no net breaks the rule. The round that leaves
+none, or the third, places the filler and writes ``5_route.odb``. Each runs
+under a time limit of an hour, so that a stall fails the build. The first round uses the stock margin and the later
 ones 30%: on run24's layout a second round placed 25 diodes and left one net
 of 16, and a third placed one diode and left none. The repair on the global routes takes a 70% ratio margin, which placed
 about as many diodes as 30% (1,000 in run23). Detailed routing stops after 20
@@ -668,22 +680,28 @@ nets come out much heavier. In run24 one pin was over the slow corner's slew
 limit at sign-off: a ``sg13g2_buf_4`` drives ``media_time[25]`` to two port
 registers up to 2.5 mm away, estimated on its global route at 0.51 pF and
 0.99 ns of slew, and extracted at 0.63 pF and 3.0 kohm, over twice the
-estimated resistance, for 2.515 ns against 2.507. After the antenna rounds,
+estimated resistance, for 2.515 ns against 2.507. On the detailed route,
 ``flow/lib/electrical.tcl`` extracts the routed top as the views are
 extracted and splits every net with a pin over the slew or capacitance limit
 less 15%: a ``sg13g2_buf_8`` halfway between the driver and the farthest such
 pin takes every pin beyond that point, the antenna diodes among them. Only the
-new buffers are legalized, only the split nets are routed again, and the filler
-follows. ``repair_design`` did not serve: read from a SPEF, it judges new wires
+new buffers are legalized and only the split nets are routed again. ``repair_design`` did not serve: read from a SPEF, it judges new wires
 by wire load models and mended nothing on that net in a trial, and it counts
 the antenna diodes against the fanout limit of 8, so that it buffered 54 nets
 that carry them, whose new routes the detailed router then refused. Extraction
 also rewrites the wires' encoding, after which the detailed router stopped on
 port nets' wires that it could not read (DRT-1010). The stage therefore runs in
 two sessions: the first extracts and writes the splits to
-``5_5_electrical.tcl``, and the second makes them on the database as the
-antenna rounds left it, routes, writes ``5_route.odb`` and only then extracts
-again to report.
+``5_5_electrical.tcl``, and the second makes them on the routed database,
+routes, and writes ``5_5_electrical.odb`` for the antenna rounds, which repair
+the nets that it routed again along with the rest. Up to run43 the stage came
+after the antenna rounds and repaired those nets itself, in a detailed route
+of its own after each repair: in run43 (T4) the first of them sat on one
+worker in a "guides tiles" pass for 33 minutes, the stage ended one minute
+short of its hour and left one antenna net, and the final stage took 1 h
+32 min. The partition runs the same stage on its detailed route, with its two
+antenna repairs and the filler, and it writes ``5_route.odb`` itself
+(``ELECTRICAL_FINISH``).
 
 Finishing
 ~~~~~~~~~
