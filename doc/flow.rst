@@ -263,6 +263,12 @@ gets a buffer 20 um east of the column in the placement stage
 routing fails, ``make congestion-picture`` draws the overflowing gcells over
 the placement.
 
+Detailed routing and the electrical repair's route run on fourteen threads
+(``ROUTE_THREADS``), the rest of the partition's flow on eight. In ``make
+signoff`` they run before any other step, with the machine to itself; on eight
+threads run42's detailed route took 62 minutes. The router's result depends on
+its thread count, so the count is fixed.
+
 The repair after global routing holds 35% of the slew limit and 30% of the
 capacitance limit in hand (``route.tcl``), and placement keeps 10%. The nets
 from the jitter buffer's fence to its bank input and read data registers
