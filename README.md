@@ -264,7 +264,7 @@ needs rumur (Debian package `rumur`).
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command (26 min 46 s in a clean clone of 3e4996e with an empty HOME, 34 minutes for af50371, most of it in the mutants): lock, design, bench, coverage and mutants at both levels, the partition through global placement with its checks, `signoff run --early` at both levels, and the own checks' bad-input tests |
+| `make ci` | the test command (26 min 46 s in a clean clone of 3e4996e with an empty HOME, 34 minutes for af50371, most of it in the mutants; 41 min 24 s for 39cb4f0 at nice 10 beside two detailed routes, 7 of 7 steps passed): lock, design, bench, coverage and mutants at both levels, the partition through global placement with its checks, `signoff run --early` at both levels, and the own checks' bad-input tests |
 | `make DESIGN=sdi_channel final views` | the partition from RTL to GDS, then its LEF abstract with input antenna gate areas and a Liberty view for each mode and corner, in `build/sdi_channel` |
 | `make DESIGN=sdi_gateway final` | the top from RTL to GDS on the partition's views, in `build/sdi_gateway` |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` and `signoff run --release` at each level, the scan and reset simulations, the partition's `rtl` check run by itself (`rtl-channel-alone`), the own checks, the strict antenna deck and `make handoff`, with the partition's sign-off and release run beside the top's build, and the top's sign-off and release run once both have ended (about six and a half hours estimated from run42 and run43: the partition 2 h 9 min, the top about 40 minutes to global route, 1 h 10 min of detailed route and 1 h 32 min of final stage in run43's T4, then its sign-off, about an hour, and the own checks; run26 of 452c0a8 took 5 h 6 min without the release runs and the hand-off) |
