@@ -141,6 +141,12 @@ export PRE_IO_PLACEMENT_TCL = $(PROJECT)/flow/sdi_gateway/pins.tcl
 export IO_PLACER_H = Metal3
 export IO_PLACER_V = Metal4
 export POST_DETAIL_PLACE_TCL = $(PROJECT)/flow/sdi_gateway/place_repair.tcl
+# Signal nets are buffered to at most this length (um) after the resizer's
+# repair, so that the detailed router's last passes work on bounded areas
+# (place_wires.tcl). On run44 T1's global route 1,693 signal nets spanned over
+# 500 um and 198 over 2 mm.
+export POST_RESIZE_TCL = $(PROJECT)/flow/sdi_gateway/place_wires.tcl
+export MAX_WIRE_LENGTH = 500
 
 # Detailed routes run longer than the global ones that the last repair sees:
 # in run13, 23 pins were over 300 fF at sign-off, up to 389 fF, and their
