@@ -408,3 +408,5 @@ Each run that decided something has a record below. Figures are at the slow corn
    run41_top_strip_density_placements
    run42_release_4bc89a4
    run43_top_route_trials
+   run44_top_checks
+   run45_release_adb7ccb

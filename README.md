@@ -68,6 +68,24 @@ setup +0.541 ns before its repair, and run42 routed it. run42 is the release run
 um2 against 14,000,000). The bench passes at both levels (coverage 99.88% and 99.87% of lines and branches
 at the top, 99.82% and 99.79% in the partition).
 
+run44 built the top from main's fixes for run43's sign-off failures on run42's partition (T1): a buffer between
+each top chain and its scan ports, 0.12 ns in hand for the shift sessions of the hold repair, and the final
+stage's electrical ECO ahead of the antenna rounds. Its final stage took 54 minutes (run43's T4: 1 h 32 min),
+and its sign-off ended **SIGNOFF OPEN** with 27 checks passed, open only on `levels`, since run42's partition
+report is OPEN under its 'tool:' row, and on `goals`, the die in `signoff/pending`: `crossings`, `antenna`,
+`port_buffers` and shift hold (+0.044 ns at fast) passed, with setup +0.131 ns at slow, and the own
+utilization check read the strip at 40.0% (runs/run44_top_checks). Its detailed route still ended in three
+single-thread "guides tiles" passes of 11 to 14 minutes over the register bank and a 2.56 mm port net, so
+the top now buffers every signal net to at most 500 um after the resizer's repair (`place_wires.tcl`), which
+added 3,756 buffers (about 82,000 um2) and left global routing clean with setup +0.708 ns (T2, judged to
+global route only). run45, `make signoff` from a clean clone of adb7ccb with the partition's detailed route
+on fourteen threads, moved to ff74552 before its top's build: its partition's `--release` run ended **SIGNOFF PASS** with
+30 checks, `rtl` among them for the first time inside a whole run, and its sign-off had passed 24 checks with
+four still running when the session landed; its top, with the bound, was in its detailed route, 82
+violations after six passes, at the north edge by the packet ports and in the register bank
+(runs/run45_release_adb7ccb). run45 is not finished and signs nothing off; `make signoff` in its clone goes on
+from its finished stages.
+
 | target | limit | measured | run, commit |
 |---|---|---|---|
 | channel cells | about 16,000 (locked planned size 32,000) | 35,649 logic cells and 9,963 registers; 38,288 cells as signoff counts them | run07, run09, 39010e2 |
@@ -97,7 +115,7 @@ at the top, 99.82% and 99.79% in the partition).
 | scan shift through every chain | every chain | routed partition: 8 chains shift at their traced lengths (run19, run22, run26); routed top: 38 chains, 1,446 bits each (run18, run24, run27) | `make scan-sim` on run22 and run27 |
 | no unknown control output after reset | every control output | none unknown (four-state RTL simulation) | `make xcheck`, dc725aa |
 | flat timing across the hierarchy | not negative | func: setup +0.333 ns at slow, hold +0.031 ns at fast; shift: setup +12.681 ns at slow with each level's reset share, hold met (-1.424 ns against the old one-period bound) | own check on run22 and run27, 5941afe |
-| signoff | SIGNOFF PASS at both levels, in one release run | partition **SIGNOFF PASS** in run22 and top **SIGNOFF PASS** in run27, before the closure's changes; no release run has passed: in run40 the partition failed only `rtl` (29 checks passed; `rtl` passes on the same files run by itself, now a 'tool:' row) and the top did not finish detailed routing before the session's stop; in run42 the partition ended SIGNOFF OPEN on that row alone, and the top was routed without violations but its build failed in the final stage (an antenna round over its one-hour limit), before its sign-off | run22, run27, run26, run40 (f02b7c5), run42 (4bc89a4) |
+| signoff | SIGNOFF PASS at both levels, in one release run | partition **SIGNOFF PASS** in run22 and top **SIGNOFF PASS** in run27, before the closure's changes; no release run has passed: in run40 the partition failed only `rtl` (29 checks passed; `rtl` passes on the same files run by itself, now a 'tool:' row) and the top did not finish detailed routing before the session's stop; in run42 the partition ended SIGNOFF OPEN on that row alone, and the top was routed without violations but its build failed in the final stage (an antenna round over its one-hour limit), before its sign-off; run44's top on run42's partition ended SIGNOFF OPEN on pending rows alone (27 checks passed); run45 had not ended when the session landed: its partition's --release run passed, its sign-off was still running and its top was in detailed routing | run22, run27, run26, run40 (f02b7c5), run42 (4bc89a4), run44, run45 (adb7ccb, ff74552) |
 
 ### RTL freeze
 
@@ -267,7 +285,7 @@ needs rumur (Debian package `rumur`).
 | `make ci` | the test command (26 min 46 s in a clean clone of 3e4996e with an empty HOME, 34 minutes for af50371, most of it in the mutants; 41 min 24 s for 39cb4f0 at nice 10 beside two detailed routes, 7 of 7 steps passed): lock, design, bench, coverage and mutants at both levels, the partition through global placement with its checks, `signoff run --early` at both levels, and the own checks' bad-input tests |
 | `make DESIGN=sdi_channel final views` | the partition from RTL to GDS, then its LEF abstract with input antenna gate areas and a Liberty view for each mode and corner, in `build/sdi_channel` |
 | `make DESIGN=sdi_gateway final` | the top from RTL to GDS on the partition's views, in `build/sdi_gateway` |
-| `make signoff` | both levels from a clean checkout to GDS, `signoff run` and `signoff run --release` at each level, the scan and reset simulations, the partition's `rtl` check run by itself (`rtl-channel-alone`), the own checks, the strict antenna deck and `make handoff`, with the partition's sign-off and release run beside the top's build, and the top's sign-off and release run once both have ended (about six and a half hours estimated from run42 and run43: the partition 2 h 9 min, the top about 40 minutes to global route, 1 h 10 min of detailed route and 1 h 32 min of final stage in run43's T4, then its sign-off, about an hour, and the own checks; run26 of 452c0a8 took 5 h 6 min without the release runs and the hand-off) |
+| `make signoff` | both levels from a clean checkout to GDS, `signoff run` and `signoff run --release` at each level, the scan and reset simulations, the partition's `rtl` check run by itself (`rtl-channel-alone`), the own checks, the strict antenna deck and `make handoff`, with the partition's sign-off and release run beside the top's build, and the top's sign-off and release run once both have ended (about six and a half hours estimated from run42 and run43: the partition 2 h 9 min, the top about 40 minutes to global route, 1 h 10 min of detailed route and 1 h 32 min of final stage in run43's T4, then its sign-off, about an hour, and the own checks; run44's T1 took 54 minutes for the final stage in its new order, and run45's partition build took 2 h 41 min on a machine shared with run44 and CI; run26 of 452c0a8 took 5 h 6 min without the release runs and the hand-off) |
 | `make own-checks` | flat timing, hold buffer classes, `core_clk` skew and utilization across both levels (doc/checks.rst) |
 | `make scan-sim DESIGN=...`, `make xcheck` | scan shift through every chain, and the four-state reset simulation |
 | `make formal` | the SymbiYosys proof that the RX skid buffer never takes a word while full (seconds) |
