@@ -1,5 +1,5 @@
 run44: the top's fixes for run43's sign-off failures, on run42's partition
-========================================================================
+==========================================================================
 
 run43's sign-off of T4's top failed four checks before the session stopped it: ``crossings``,
 ``antenna``, ``electrical`` (``port_buffers`` on four scan ports) and ``slack`` (a shift hold miss of

@@ -27,7 +27,8 @@ there.
      - PASS (06:34 to 06:40)
    * - release-channel (``signoff run --release``)
      - **SIGNOFF PASS**, 30 checks passed, at 08:14 (1 h 40 min). ``rtl`` passed 7 of 7 items inside the
-       whole run, the first time in a release run since run15 (the 'tool:' row in ``signoff/pending``).
+       whole run, the first time inside ``make signoff``: it failed in the sign-offs of run15, run25, run26,
+       run40 and run42 (the 'tool:' row in ``signoff/pending``).
        ``record`` passed 24 of 24: setup +0.831 ns at slow, hold +0.045 ns, 1.1509e+06 um2 of cells, 4.08 m of wire (run42's
        figures)
    * - signoff-channel
