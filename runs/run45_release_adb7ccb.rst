@@ -40,7 +40,7 @@ there.
        +0.708 ns at slow and hold +0.082 ns at fast (flow estimates), every figure T2's. Detailed route on
        seven threads from 07:38: 24,063, 6,684, 5,862, 439, 193 and 82 violations after its
        first six passes (T1: 19,617, 5,020, 4,542, 610, 132, 61), about 15 minutes a pass on the loaded
-       machine; its seventh, a "guides tiles" pass, had started at 08:53 on two threads. The 82 lay at the
+       machine; its seventh, a "guides tiles" pass, ran from 08:53 to 09:02 on one or two threads and left 75. The 82 lay at the
        north edge near x = 2,300 um (41, on the packet port nets ``pkt_tx_data`` and ``pkt_rxa_data`` and
        the east frame-store stage) and in the register bank near x = 2,850 um (28), where T1's were too;
        so the bound on net length has not emptied the register bank's spot
