@@ -14,9 +14,12 @@ module played_counter (
 );
 
   // RESETS
-  // Either pin clears both sides at once.
+  // Either pin clears the tx_wclk counters at once. The core_clk view clears at
+  // once with rst_core_pin_n but takes rst_tx_pin_n through two core_clk flops,
+  // so played_words and underflow_event change only on a core_clk edge.
   wire both_pins_n = rst_core_pin_n & rst_tx_pin_n;
   wire count_rst_n;
+  wire tx_pin_seen;
   wire view_rst_n;
 
   reset_sync u_count_reset_sync (
@@ -26,12 +29,20 @@ module played_counter (
     .rst_out_n (count_rst_n)
   );
 
-  reset_sync u_view_reset_sync (
-    .clk       (core_clk),
-    .rst_in_n  (both_pins_n),
-    .test_mode (test_mode),
-    .rst_out_n (view_rst_n)
+  // The view's synchronizers can catch the counters' jump to zero before the
+  // view clears. The clear lands at the latest right after the edge that would
+  // pass such a value to an output, so no reader samples it, as long as the
+  // pin reaches u_view_reset_sync less than a core_clk period after the
+  // cleared counts reach u_played_sync and u_underflow_sync.
+  cdc_sync #(.WIDTH(1)) u_view_reset_sync (
+    .clk   (core_clk),
+    .rst_n (rst_core_pin_n),
+    .d     (rst_tx_pin_n),
+    .q     (tx_pin_seen)
   );
+
+  // In test mode the pins drive the reset directly, as in reset_sync.
+  assign view_rst_n = test_mode ? both_pins_n : tx_pin_seen;
 
   // TX_WCLK COUNTERS
   reg  [31:0] played_binary;

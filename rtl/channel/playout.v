@@ -33,7 +33,8 @@ module playout (
   output reg          fill_event
 );
 
-  localparam [7:0] LAST_INDEX = 8'd171;
+  localparam [7:0]         LAST_INDEX = 8'd171;
+  localparam signed [31:0] LEAD       = 32'sd8;    // ticks, see BLANKING
 
   // RESTART
   reg acquired_delayed;
@@ -49,8 +50,9 @@ module playout (
 
   // DUE CHECK
   // Finds the first full slot from the head on and asks whether media_time
-  // has reached its timestamp plus the playout delay. A missing head is due
-  // when a later slot is, since timestamps rise with the sequence number.
+  // has reached its timestamp plus the playout delay, and whether it is
+  // still more than LEAD ticks before that. A missing head is due when a
+  // later slot is, since timestamps rise with the sequence number.
   wire [15:0] full_twice   = {slot_full, slot_full};
   wire [7:0]  rotated_full = full_twice[{1'b0, head_slot} +: 8];
   reg  [2:0]  first_offset;
@@ -75,6 +77,7 @@ module playout (
   reg [31:0] due_time;
   reg        due_time_found;
   reg        early;                    // media_time is still before due_time
+  reg        ahead;                    // and more than LEAD ticks before it
   reg        due_found;
 
   always @(posedge clk or negedge rst_n) begin
@@ -91,14 +94,18 @@ module playout (
     end
   end
 
+  wire [31:0] due_difference = media_time - due_time;
+
   always @(posedge clk) begin
     candidate_slot <= head_slot + first_offset;
     candidate_time <= slot_timestamp[{candidate_slot, 5'd0} +: 32];
     due_time       <= candidate_time + playout_delay;
-    early          <= ($signed(media_time - due_time) < 32'sd0);
+    early          <= ($signed(due_difference) < 32'sd0);
+    ahead          <= ($signed(due_difference) < -LEAD);
   end
 
-  wire head_due = due_found & ~early;
+  wire head_due   = due_found & ~early;
+  wire head_ahead = due_found & ahead;
 
   // SETTLE
   // After a release or restart the slot table shows the new head within
@@ -116,9 +123,14 @@ module playout (
   // A slot counts as lost only once the unpacker has taken everything before
   // it, so a late datagram still has until then to complete.
   // Without paced, slots are released when due and their words counted
-  // silently: during the blanking that follows acquisition, and while the tx
-  // side is in reset. Paced playout starts at the first due slot once a
-  // marker datagram has passed and the tx side is up.
+  // silently: during the blanking that follows acquisition, while the tx
+  // side is in reset, and for a missing slot where playout would start.
+  // Paced playout starts at the first full slot that falls due once a marker
+  // datagram has passed and the tx side is up.
+  // Paced slots follow FIFO space. A sender may leave a time gap without a
+  // sequence gap, so a slot's first word still waits at the queue's head
+  // while media_time is more than LEAD ticks before the slot falls due (see
+  // BLANKING).
   reg  paced;
   reg  aligned;
   reg  silent;
@@ -129,14 +141,15 @@ module playout (
   wire       fill_busy;
   wire [2:0] cut_slot;
   reg  [3:0] read_tags_valid;
+  reg        blank_hold;
 
   wire reads_in_flight = read | (read_tags_valid != 4'd0);
   wire room            = (outstanding != 3'd4);
   wire in_phase        = (read_next_index[1:0] == read_bank);
 
   wire timed_release   = acquired & ~restart & ~paced & settled & head_due & room &
-                         ~reads_in_flight & ~(aligned & tx_running);
-  wire go_paced        = acquired & ~restart & ~paced & settled & head_due &
+                         ~reads_in_flight & ~(aligned & tx_running & head_full);
+  wire go_paced        = acquired & ~restart & ~paced & settled & head_due & head_full &
                          aligned & tx_running;
   wire paced_decide    = acquired & ~restart & paced & ~reading & head_settled & ~silent;
   wire start_read      = paced_decide & head_full;
@@ -289,6 +302,35 @@ module playout (
     end
   end
 
+  // BLANKING
+  // A slot's first word reaches the queue's head at least seven cycles after
+  // the read starts, when the due check already shows that slot. It waits
+  // there while the slot is more than LEAD ticks early. Once the words before
+  // it have all entered the FIFO, seen as free space that the unpacker leaves
+  // unused, blanking is written and the slot waits on until it falls due.
+  // LEAD covers the unpacker's four words and the FIFO's sixteen at the
+  // slower word rate (20 x 13.48 ns, 7.3 ticks), so a slot that FIFO space
+  // brings up on time never waits.
+  // Blanking also goes on after go_paced until the first word is loaded, so
+  // the FIFO meets the slot full and a short slot covers the change to the
+  // next one.
+  wire front_first = (queue_count != 3'd0) & queue_first[queue_read_pointer] &
+                     queue_audible[queue_read_pointer] & ~queue_fill[queue_read_pointer];
+  wire waiting     = front_first & paced & ~silent & (head_ahead | (blank_hold & early));
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      blank_hold <= 1'b0;
+    else if (restart | ~tx_running)
+      blank_hold <= 1'b0;
+    else if (go_paced | (waiting & ~fifo_full & ~fifo_write))
+      blank_hold <= 1'b1;
+    else if (pop & queue_audible[queue_read_pointer])
+      blank_hold <= 1'b0;
+  end
+
+  wire blank_enable = ~paced | silent | blank_hold;
+
   // UNPACKER
   playout_unpacker u_unpacker (
     .clk           (clk),
@@ -297,9 +339,9 @@ module playout (
     .restart       (restart),
     .frame_words   (frame_words),
     .tx_running    (tx_running),
-    .blank_enable  (~paced | silent),
+    .blank_enable  (blank_enable),
     .head_target   (due_time),
-    .entry_valid   (queue_count != 3'd0),
+    .entry_valid   ((queue_count != 3'd0) & ~waiting),
     .entry_data    (queue_data[queue_read_pointer]),
     .entry_is_fill (queue_fill[queue_read_pointer]),
     .entry_first   (queue_first[queue_read_pointer]),

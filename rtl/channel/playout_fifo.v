@@ -17,18 +17,25 @@ module playout_fifo (
 );
 
   // RESETS
-  // Either pin resets both sides at once, so both pointers clear together,
-  // and each side leaves reset in its own clock once both pins are high.
+  // Either pin resets the read side at once. The write side clears at once
+  // with rst_core_pin_n but takes rst_tx_pin_n through two core_clk flops,
+  // because full and tx_running feed core_clk logic that only the core reset
+  // clears. A read pointer caught in its jump to zero can then upset full only
+  // for words that the reset discards.
   wire both_pins_n = rst_core_pin_n & rst_tx_pin_n;
+  wire tx_pin_seen;
   wire write_rst_n;
   wire read_rst_n;
 
-  reset_sync u_write_reset_sync (
-    .clk       (core_clk),
-    .rst_in_n  (both_pins_n),
-    .test_mode (test_mode),
-    .rst_out_n (write_rst_n)
+  cdc_sync #(.WIDTH(1)) u_write_reset_sync (
+    .clk   (core_clk),
+    .rst_n (rst_core_pin_n),
+    .d     (rst_tx_pin_n),
+    .q     (tx_pin_seen)
   );
+
+  // In test mode the pins drive the reset directly, as in reset_sync.
+  assign write_rst_n = test_mode ? both_pins_n : tx_pin_seen;
 
   reset_sync u_read_reset_sync (
     .clk       (tx_wclk),

@@ -86,9 +86,13 @@ module sdi_channel (
     .rst_out_n (core_rst_n)
   );
 
+  // The back end is held by either pin, as the playout FIFO's read side is,
+  // so sdi_tx_data sends blanking from the fall of rst_core_n too.
+  wire tx_pins_n = rst_tx_n & rst_core_n;
+
   reset_sync u_tx_reset_sync (
     .clk       (tx_clk),
-    .rst_in_n  (rst_tx_n),
+    .rst_in_n  (tx_pins_n),
     .test_mode (test_mode),
     .rst_out_n (tx_rst_n)
   );

@@ -35,11 +35,15 @@ module tx_packer (
 );
 
   // FRAME START WINDOW
-  // A word is known to start a frame only when the line number five words
-  // later has been seen, so words pass a six-word window before packing.
+  // A word starts a frame only when the five words after it complete the EAV
+  // and line number of line 1. The oldest unpacked word stays in the window
+  // only while the words after it still match that pattern, so a frame's last
+  // word is packed as it arrives unless the frame ends in part of such an EAV.
   reg [19:0] window_data  [0:5];
   reg [31:0] window_time  [0:5];
-  reg [5:0]  window_valid;
+  reg [5:0]  window_valid;               // arrived since the last align
+  reg [5:1]  window_cut;                 // last word before an align
+  reg [2:0]  window_held;                // words not yet packed
   reg [5:0]  window_ones;                // 20'hFFFFF
   reg [4:0]  window_zero;
   reg [2:0]  window_eav;                 // XYZ with H set
@@ -56,21 +60,47 @@ module tx_packer (
 
   integer k;
 
+  // Pattern match so far, for the word at each position
+  wire [5:0] matching;
+
+  assign matching[0] = window_ones[0];
+  assign matching[1] = window_ones[1] & window_zero[0];
+  assign matching[2] = window_ones[2] & window_zero[1] & window_zero[0];
+  assign matching[3] = window_ones[3] & window_zero[2] & window_zero[1] & window_eav[0];
+  assign matching[4] = window_ones[4] & window_zero[3] & window_zero[2] & window_eav[1] &
+                       window_line_low[0];
+  assign matching[5] = window_ones[5] & window_zero[4] & window_zero[3] & window_eav[2] &
+                       window_line_low[1] & window_line_high;
+
+  // A word from before the last align can no longer start a frame. The word
+  // at position 5 has its whole pattern, so it always leaves.
+  wire [7:0] waiting = {2'b00, window_valid & matching & 6'b011111};
+  wire [7:0] cut_now = {2'b00, window_cut, abort};
+  wire [2:0] oldest  = window_held - 3'd1;
+  wire       leaving = (window_held != 3'd0) & ~waiting[oldest];
+
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       window_valid     <= 6'd0;
+      window_cut       <= 5'd0;
+      window_held      <= 3'd0;
       window_ones      <= 6'd0;
       window_zero      <= 5'd0;
       window_eav       <= 3'd0;
       window_line_low  <= 2'd0;
       window_line_high <= 1'b0;
-    end else if (desk_valid) begin
-      window_valid     <= abort ? 6'd1 : {window_valid[4:0], 1'b1};
-      window_ones      <= {window_ones[4:0], incoming_ones};
-      window_zero      <= {window_zero[3:0], incoming_zero};
-      window_eav       <= {window_eav[1:0], incoming_eav};
-      window_line_low  <= {window_line_low[0], incoming_line_low};
-      window_line_high <= incoming_line_high;
+    end else begin
+      window_held <= window_held + {2'd0, desk_valid} - {2'd0, leaving};
+
+      if (desk_valid) begin
+        window_valid     <= abort ? 6'd1 : {window_valid[4:0], 1'b1};
+        window_cut       <= cut_now[4:0];
+        window_ones      <= {window_ones[4:0], incoming_ones};
+        window_zero      <= {window_zero[3:0], incoming_zero};
+        window_eav       <= {window_eav[1:0], incoming_eav};
+        window_line_low  <= {window_line_low[0], incoming_line_low};
+        window_line_high <= incoming_line_high;
+      end
     end
   end
 
@@ -93,13 +123,11 @@ module tx_packer (
     end
   end
 
-  // The word leaving the window, or an abort in its place, is registered so
-  // that packing starts from flops.
-  wire window_start = &window_valid & window_ones[5] & window_zero[4] & window_zero[3] &
-                      window_eav[2] & window_line_low[1] & window_line_high;
-
+  // The oldest word leaves the window into flops, with its frame start and
+  // cut flags. An align with no word held closes the frame on its own.
   reg        pack_valid;
   reg        pack_start;
+  reg        pack_cut;                   // an align follows this word
   reg        pack_abort;
   reg [19:0] pack_word;
   reg [31:0] pack_time;
@@ -108,23 +136,38 @@ module tx_packer (
     if (!rst_n) begin
       pack_valid <= 1'b0;
       pack_start <= 1'b0;
+      pack_cut   <= 1'b0;
       pack_abort <= 1'b0;
     end else begin
-      pack_valid <= desk_valid & ~abort & window_valid[5];
-      pack_start <= window_start;
-      pack_abort <= abort;
+      pack_valid <= leaving;
+      pack_start <= leaving & (oldest == 3'd5) & window_valid[5] & matching[5];
+      pack_cut   <= leaving & cut_now[oldest];
+      pack_abort <= abort & (window_held == 3'd0);
     end
   end
 
-  always @(posedge window_clk) begin
-    pack_word <= window_data[5];
-    pack_time <= window_time[5];
+  wire pack_clk;
+
+  clock_gate u_pack_gate (
+    .clk       (clk),
+    .enable    (leaving),
+    .scan_en   (scan_en),
+    .gated_clk (pack_clk)
+  );
+
+  always @(posedge pack_clk) begin
+    pack_word <= window_data[oldest];
+    pack_time <= window_time[oldest];
   end
 
   // PACKING
+  // A 64-bit word that ends exactly with an SDI word is held in the
+  // accumulator until the next word or close of the frame, because only then
+  // is it known whether that word ends the frame and carries the marker.
   reg         packing;                   // inside an accepted frame
   reg         flush_pending;             // frame ended with bits left over
   reg         frame_done;                // frame ended at its length
+  reg         held_full;                 // accumulator holds a whole word
   reg  [63:0] accumulator;
   reg  [3:0]  fill;                      // bits held, in units of four
   reg  [21:0] frame_left;
@@ -134,13 +177,11 @@ module tx_packer (
   reg  [63:0] emit_word;
   reg  [31:0] emit_time;
   reg         emit_close;                // frame ends after this word
-  reg         close_only;                // frame ends without a word
 
   wire        start_word  = pack_valid & pack_start;
   wire        begin_frame = start_word & tx_enable;
   wire        early_close = packing & (start_word | pack_abort);
   wire        close_old   = flush_pending | early_close;
-  wire        old_bits    = (fill != 4'd0);
   wire        insert      = begin_frame | (packing & pack_valid & ~pack_start);
   wire        long_frame  = frame_done & pack_valid & ~pack_start;
 
@@ -148,15 +189,17 @@ module tx_packer (
   // closes it in the same cycle as the previous frame's last word.
   wire [21:0] begin_left  = (frame_words[21:1] == 21'd0) ? 22'd2 : frame_words;
 
-  wire [63:0]  base_word = begin_frame ? 64'd0 : accumulator;
+  wire [63:0]  base_word = (begin_frame | held_full) ? 64'd0 : accumulator;
   wire [3:0]   base_fill = begin_frame ? 4'd0 : fill;
   wire [21:0]  base_left = begin_frame ? begin_left : frame_left;
 
   wire [127:0] placed    = {pack_word, 108'd0} >> {base_fill, 2'b00};
   wire [63:0]  merged    = base_word | placed[127:64];
   wire         complete  = (base_fill >= 4'd11);
+  wire         exact     = (base_fill == 4'd11);
   wire         leftover  = (base_fill >= 4'd12);
-  wire         last      = (base_left == 22'd1);
+  wire         counted   = (base_left == 22'd1);
+  wire         last      = counted | pack_cut;
   wire [3:0]   fill_next = base_fill + 4'd5;
 
   always @(posedge clk or negedge rst_n) begin
@@ -164,38 +207,44 @@ module tx_packer (
       packing            <= 1'b0;
       flush_pending      <= 1'b0;
       frame_done         <= 1'b0;
+      held_full          <= 1'b0;
       fill               <= 4'd0;
       frame_left         <= 22'd0;
       emit_valid         <= 1'b0;
       emit_close         <= 1'b0;
-      close_only         <= 1'b0;
       format_error_event <= 1'b0;
     end else begin
-      format_error_event <= early_close | long_frame;
-      close_only         <= early_close & ~old_bits;
+      format_error_event <= early_close | long_frame | (insert & pack_cut & ~counted);
 
+      // A close always finds bits held, so it always emits a word.
       if (close_old) begin
-        emit_valid <= old_bits;
+        emit_valid <= 1'b1;
         emit_close <= 1'b1;
+      end else if (held_full) begin
+        emit_valid <= insert;
+        emit_close <= 1'b0;
       end else begin
-        emit_valid <= insert & (complete | last);
+        emit_valid <= insert & ((complete & ~exact) | last);
         emit_close <= insert & last & ~leftover;
       end
 
       if (insert) begin
         packing       <= ~last;
-        flush_pending <= last & leftover;
+        flush_pending <= last & (leftover | held_full);
         frame_left    <= base_left - 22'd1;
-        fill          <= (last & ~leftover) ? 4'd0 : fill_next;
+        fill          <= (last & ~leftover & ~held_full) ? 4'd0 : fill_next;
+        held_full     <= exact & ~last;
       end else begin
         flush_pending <= 1'b0;
         if (early_close)
           packing <= 1'b0;
-        if (close_old)
-          fill <= 4'd0;
+        if (close_old) begin
+          fill      <= 4'd0;
+          held_full <= 1'b0;
+        end
       end
 
-      if (insert & last)
+      if (insert & counted & ~pack_cut)
         frame_done <= 1'b1;
       else if (pack_valid | pack_abort)
         frame_done <= 1'b0;
@@ -204,11 +253,11 @@ module tx_packer (
 
   always @(posedge clk) begin
     if (insert) begin
-      accumulator <= complete ? placed[63:0] : merged;
+      accumulator <= (complete & ~exact) ? placed[63:0] : merged;
       last_time   <= pack_time;
     end
 
-    if (close_old) begin
+    if (close_old | held_full) begin
       emit_word <= accumulator;
       emit_time <= last_time;
     end else begin
@@ -238,13 +287,12 @@ module tx_packer (
   wire        push        = emit_valid & keep;
   wire        boundary    = (datagram_words == 8'd171);
   wire        word_close  = emit_valid & (emit_close | boundary);
-  wire        empty_close = close_only & ~first_word;
-  wire        entry_write = (word_close & keep) | (empty_close & ~dropping);
-  wire        frame_end   = (emit_valid & emit_close) | close_only;
+  wire        entry_write = word_close & keep;
+  wire        frame_end   = emit_valid & emit_close;
 
-  wire [31:0] entry_time   = (emit_valid & first_word) ? emit_time : datagram_time;
-  wire [15:0] entry_seq    = (emit_valid & first_word) ? next_seq : datagram_seq;
-  wire [7:0]  entry_length = datagram_words + {7'd0, emit_valid};
+  wire [31:0] entry_time   = first_word ? emit_time : datagram_time;
+  wire [15:0] entry_seq    = first_word ? next_seq : datagram_seq;
+  wire [7:0]  entry_length = datagram_words + 8'd1;
   wire [9:0]  entry_end    = push_total + {9'd0, push};
 
   always @(posedge clk or negedge rst_n) begin
@@ -267,7 +315,7 @@ module tx_packer (
         next_seq      <= next_seq + 16'd1;
       end
 
-      if (word_close | empty_close)
+      if (word_close)
         datagram_words <= 8'd0;
       else if (emit_valid)
         datagram_words <= datagram_words + 8'd1;
@@ -286,7 +334,7 @@ module tx_packer (
   // An entry is clocked only when it is written.
   wire [259:0] queue_info_all;
   wire [39:0]  queue_end_all;
-  wire [64:0]  entry_info = {frame_count, entry_length, emit_close | close_only, entry_seq, entry_time};
+  wire [64:0]  entry_info = {frame_count, entry_length, emit_close, entry_seq, entry_time};
 
   genvar q;
   generate
