@@ -488,7 +488,8 @@ no video timestamp), and words 6 to 177 hold the 1,376-byte media payload.
    * - 5
      - [55:48]
      - HBRMT byte 1 (FRCount)
-     - counts frames, 0 after reset, increments after each marker datagram
+     - counts every frame that the packer closes, one whose marker datagram was dropped included, 0 after
+       reset
    * - 5
      - [47:40]
      - HBRMT byte 2
@@ -572,7 +573,8 @@ port or drops it.
   of the datagram is dropped and the datagram counts one there too.
 * A matched datagram reaches its channel in order, words 0 to the last, with ``first`` and ``last`` as they
   arrived. A datagram that a new ``first`` cuts after word 2 is delivered as far as it came, without
-  ``last``, and the channel counts it short.
+  ``last``. Its channel ends it when the channel's next datagram on that path begins, and counts it short if
+  its word 4 had come.
 * The match registers are read at the cycle of the decision. A write to them in the same cycle as a decision
   may or may not apply to that datagram (the order is free).
 * The latency from ``pkt_rx*`` to the channel's pin is not fixed, because words 0 to 2 wait for the decision.
@@ -613,7 +615,8 @@ Channel transmit
   one and the words up to the next frame start are discarded.
 * At each datagram's start the packer checks that the staging memory has room for a whole datagram (172
   words) beyond the words already buffered (at most 340 words held in the write buffer and the SRAM), and that
-  fewer than four datagrams are waiting. If not, the datagram is discarded whole and counts one in
+  fewer than four datagrams are waiting. Datagrams waiting are those closed and not yet sent to their last
+  word, the one being sent included. If not, the datagram is discarded whole and counts one in
   ``TX_DROPPED``. Its sequence number is used up and its bit phase in the frame still advances, so the
   receiver sees one loss and the later datagrams of the frame stay in place.
 * ``TX_DATAGRAMS`` counts datagrams whose last word has left the channel.
@@ -629,7 +632,7 @@ its sequence number and marker come from word 3.
 
 * ``rx_enable`` is sampled at each datagram's word 0. A datagram that starts while it is low is ignored and
   not counted, and playout carries on with what the table holds, then with fill. When ``rx_enable`` rises the
-  table is cleared and the channel is unacquired.
+  table is cleared, a playout read ends and the channel is unacquired.
 * ``RX_DATAGRAMS_A`` and ``RX_DATAGRAMS_B`` count each datagram whose word 0 is taken with ``rx_enable`` high.
 * The window is the eight sequence numbers from the next playout number *p* to *p* + 7, modulo 65,536. The
   slot of sequence number *s* is *s* mod 8.
@@ -654,8 +657,9 @@ its sequence number and marker come from word 3.
 * A datagram that ends before its word 4 has no header and is ignored by the slot table.
 * A copy is complete when its last word is word 177. The slot becomes full when either copy completes.
 * A copy ends short when its last word comes earlier or later than word 177, or when a new ``first`` cuts
-  it. ``RX_SHORT`` counts one, and its writer bit is cleared. A filling slot with no writer bit left is freed
-  (empty). A full slot stays full.
+  it. Its writer bit is cleared. A filling slot with no writer bit left is freed (empty), and a full slot stays
+  full. ``RX_SHORT`` counts every copy that ends short after its word 4 was taken, whether or not it holds a
+  slot. A copy that ends before its word 4 is not counted.
 * A path writes or frees a slot only while its writer bit is set and the slot's sequence number is its own.
 * Every release of a slot, played or as fill, clears both of its writer bits. The rest of a copy still
   writing it, and its end, are then ignored and never touch the slot's next number.
@@ -689,7 +693,8 @@ Playout
   complete inside the missing datagram, and the bit phase advances by 8 as for a received one. Each of these
   words is the blanking word. A word that begins in a missing datagram, or in one released silently, and
   completes in the next one carries the next datagram's bits in its low part and the bits of the blanking word
-  above them. ``PLAYOUT_FILL`` counts one, and the slot's writer bits are cleared.
+  above them. The slot's writer bits are cleared. ``PLAYOUT_FILL`` counts every missing slot that is
+  released, played as fill or released silently.
 * While no slot is being played (before the first slot, until the first marker after an acquisition, and
   after a tx reset until playout rejoins), the channel writes blanking words into the playout FIFO as fast as
   it has room.
@@ -702,9 +707,11 @@ Playout
   when ``media_time`` reaches its timestamp plus ``PLAYOUT_DELAY`` and its words are discarded. A missing slot
   is released as fill when a later full slot falls due. After the ``tx_wclk`` side leaves reset, playout
   rejoins at the first slot that falls due, so latency is again ``PLAYOUT_DELAY``.
-* When a tx reset cuts a slot being played, the words of that slot still in the unpacker when the ``tx_wclk``
-  side comes back are sent as blanking. The slot gives no DPLL update unless its first word had already entered
-  the FIFO.
+* When a tx reset cuts a slot being played, the slot is read to its end at the unpacker's full rate (one SDI
+  word a ``core_clk`` cycle, and one more cycle to load each 64-bit word) with its words discarded, and it is
+  released after its last word is read. Its words still in the unpacker when the ``tx_wclk`` side comes
+  back are sent as blanking. The word that straddles the cut slot and the rejoin slot carries either the cut
+  slot's bits or the blanking word's above the rejoin slot's (free).
 
 Frequency words
 ~~~~~~~~~~~~~~~
@@ -725,6 +732,8 @@ played datagram. The value holds between updates.
   free, and ``media_time`` is taken in the cycle the word enters the FIFO.
 * A slot played as fill gives no update, and neither does a slot released silently (while the ``tx_wclk`` side
   is in reset, or before the first marker after an acquisition). The integrator and the output then hold.
+* An update still in the filter when ``rst_tx{N}_n`` falls is sent or dropped (free). After that
+  ``freq{N}_valid`` stays low and ``freq{N}_word`` holds.
 * While ``dpll_enable`` is low each played datagram sends ``freq_word`` = 0 with ``freq_valid``, and the
   integrator is cleared.
 
@@ -749,16 +758,21 @@ on ``desk_*``. ``LINK_MODE`` sets the groups.
 
 * While a group is not aligned, each member drops words until the oldest word in its FIFO is an EAV (marked
   on its XYZ word) and then waits. The group starts when every member waits at an EAV, and those words leave
-  on ``desk_*`` in the same cycle with ``desk_align`` high.
+  on ``desk_*`` in the same cycle with ``desk_align`` high. The first word that a group delivers with
+  ``desk_align`` is the XYZ word of its EAV, so the packer starts no frame at the EAV where its group starts.
 * Once aligned, the group reads one word from every member in each cycle in which every member holds one, so
   the members of a group always present their words in the same cycle.
 * The group is flushed when a member's FIFO overflows, when a member's ``rst_rx_n`` is asserted, when an
   aligned read finds an EAV at some members' heads but not at all, or when ``LINK_MODE`` is written with a
   new value. A flushed group sends nothing valid until it has started again.
 * Because an aligned group reads only when every member holds a word, a member never underflows. A member
-  that stops makes the others overflow within ``DESKEW_DEPTH`` + 3 of their words.
+  that stops makes the others overflow within ``DESKEW_DEPTH`` + 3 of their words after its own lead is used
+  up. A member that loses fewer words than that while its source runs on is found at the next EAV, where the
+  group flushes as at a misplaced EAV.
 * ``DESKEW_FLUSHES`` counts one for every cycle in which any group begins a flush. A flush that an rx reset
-  holds counts once, and groups that flush in the same cycle count once together.
+  holds counts once, and groups that flush in the same cycle count once together. A ``LINK_MODE`` write with a
+  new value counts one, whether or not a group is aligned, unless every group is already held flushed by an
+  rx reset.
 * Every group leaves ``rst_core_n`` already flushed, so ``DESKEW_FLUSHES`` reads 0 after reset although the rx
   reset levels reach the deskew through synchronizers that show every link in reset for the first cycles. Only
   a flush that begins after reset counts.
@@ -861,7 +875,7 @@ in the same cycle as the clearing write is kept, so the counter then reads 1. Re
      - ``PLAYOUT_DELAY``
      - RW
      - 0
-     - 27 MHz ticks
+     - [31:0] 27 MHz ticks
    * - 0x0C
      - ``DPLL_GAIN``
      - RW
@@ -871,7 +885,7 @@ in the same cycle as the clearing write is kept, so the counter then reads 1. Re
      - ``FLUSH_QUIET``
      - RW
      - 6,820
-     - core cycles
+     - [15:0] core cycles
    * - 0x10
      - ``TX_DATAGRAMS``
      - RC
@@ -916,12 +930,12 @@ in the same cycle as the clearing write is kept, so the counter then reads 1. Re
      - ``RX_SHORT``
      - RC
      - 0
-     - copies that ended short
+     - copies that ended short after word 4
    * - 0x19
      - ``PLAYOUT_FILL``
      - RC
      - 0
-     - slots played as fill
+     - missing slots released
    * - 0x1A
      - ``PLAYOUT_UNDERFLOW``
      - RC
@@ -1096,21 +1110,24 @@ Node behaviour:
 * A request for this node (address ``NODE_ADDRESS``, response bit 0) that arrives while the node is idle is
   taken. Its four slots leave ``ring_out`` with valid low, and the access is passed to ``core_clk`` by a
   four-phase handshake with held address and data.
-* The response of a taken request has the response bit set, the write bit as sent, status OK, the byte
-  address as word 1, and in words 2 and 3 the read data or the written data. If the target was a channel in
-  reset, or the core side entered reset before answering, the status is RESET.
+* The response of a taken request carries ``NODE_ADDRESS`` in word 0 with the response bit set, the write bit
+  as sent and status OK, the byte address as word 1, and in words 2 and 3 the read data or the written data.
+  If the target was a channel in reset, or the core side entered reset before answering, the status is RESET.
 * The response is placed in four consecutive ``ring_out`` cycles that would otherwise be empty and that lie
   outside any passing frame, at the first such place after the answer is ready.
 * A request for this node that arrives while another is in progress is answered in place with status BUSY. A
   request is in progress from its last word until its response has left and the handshake has returned to
   idle. A request whose words are still arriving is not yet in progress, so a new request for this node
-  replaces it. A request that arrives while the ring side sees the core
-  side in reset is answered in place with status RESET. Answered in place means the same four slots, word 0
-  with the response bit and status set, and words 1 to 3 unchanged.
+  replaces it. A request that arrives while the ring side sees the core side in reset is answered in place
+  with status RESET. Answered in place means the same four slots, word 0 with the response bit and status
+  set, and words 1 to 3 unchanged.
+* The ring side's view of the core reset restarts with the node, so it shows the core side in reset for the
+  first two ``ring_clk`` cycles after the node leaves ``rst_ring_n``. A request for this node whose first word
+  is the first word to arrive after the node leaves reset is therefore answered RESET in place.
 * A request cut short by a new ``first`` before its word 3 is abandoned without a response.
-* With the ring otherwise empty, a response leaves within 16 ``ring_clk`` cycles after the request's last word
-  arrived. A request whose first word arrives 8 or more ``ring_clk`` cycles after the previous response's last
-  word left is always taken, unless the core side is in reset.
+* With the ring otherwise empty, a response's last word leaves within 16 ``ring_clk`` cycles after the
+  request's last word arrived. A request whose first word arrives 8 or more ``ring_clk`` cycles after the
+  previous response's last word left is always taken, unless the core side is in reset.
 
 Frame-store pass-through
 ------------------------
@@ -1141,8 +1158,10 @@ The table gives what each reset does alone, with every other reset high.
    * - ``rst_tx{N}_n``
      - Channel N's playout FIFO and played-word counter clear on both sides and ``sdi_tx{N}_data`` sends
        blanking. Playout keeps releasing slots on time and discards their words, and the DPLL holds its
-       integrator and its output. ``STATUS[1]`` is set. Latency returns to ``PLAYOUT_DELAY`` within one
-       datagram after the reset ends.
+       integrator and its output. ``STATUS[1]`` is set. Playout sees the tx side enter reset at the second or
+       third ``core_clk`` edge after the pin falls, and leave it within four ``tx_wclk`` edges and then three
+       ``core_clk`` edges after the pin rises. Latency returns to ``PLAYOUT_DELAY`` within one datagram
+       after the reset ends.
    * - ``rst_fs_n``
      - Both pass-through stages hold 0. Nothing else changes.
    * - ``rst_ring_n``
@@ -1174,7 +1193,7 @@ No port accepts a transfer while the logic behind it is in reset. While in reset
      - ``freq{N}_valid`` low, ``freq{N}_word`` 0
    * - ``freq{N}_*``
      - ``rst_tx{N}_n``
-     - ``freq{N}_valid`` low, ``freq{N}_word`` holds
+     - as given in `Frequency words`_
    * - ``fs_out``
      - ``rst_fs_n``
      - 0
@@ -1276,7 +1295,7 @@ Where requests meet
    * - A ring request for this node as ``rst_core_n`` rises
      - Answered in place with RESET while the ring side still sees the core side in reset, and taken from then
        on. The ring side sees the release through a two-flop synchronizer, so the cycle in which the answer
-       changes is free.
+       changes is free. The same view restarts after ``rst_ring_n``, as given in `Register ring`_.
    * - A ring request while ``rst_ring_n`` is low
      - Ignored and lost.
    * - ``rst_ring_n`` asserted after a write request's last word

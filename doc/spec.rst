@@ -247,12 +247,24 @@ the whole datagram is discarded and counted, its sequence number is used up so t
 its bit phase still advances so later datagrams of the frame stay in place. The write buffer therefore always
 drains and a channel recovers after any stall of ``pkt_tx_ready``.
 
-The longest stall without a loss follows from the worst phase. When the stall begins just as a datagram is
-staged and the next one starts packing, the staged one has at most 160 words in the SRAM (12 are in the
-prefetch), and once granted it moves 8 more into the arbiter's FIFO and refills the prefetch. The next start,
-one period later, sees 152 + 172 = 324 words and is admitted. The start after that sees about 500 and is not.
-A stall shorter than two datagram periods (1,705 cycles, 14.8 µs) therefore never drops a datagram, and the
-10 µs stall of the request-rule test is inside it.
+The longest stall without a loss follows from the worst phase, in which the stall begins as a datagram
+closes and before its first word leaves. The closed datagram has 160 words in the write buffer and SRAM (12
+are in the prefetch). Once granted it fills the arbiter's 8-word FIFO with its six header words and two
+payload words, so 158 stay. The next start, one period later, sees 158 + 172 = 330 words and is admitted. The
+start after that, two periods (1,705 cycles) after the close, sees 502 words and is admitted only if 162 of
+them have been read by then. After ``pkt_tx_ready`` returns, that read takes about 200 cycles, because the
+FIFO drains first and the SRAM still takes the packer's writes.
+
+* With one link the grant comes about 20 cycles after the close, so the longest stall without a loss is
+  1,705 - 20 - 200, about 1,480 cycles (12.9 µs).
+* With four channels at the nominal load a channel can wait behind a datagram of each of the other three
+  (3 x 185 = 555 cycles) before its grant, so the figure is 1,705 - 555 - 200, about 950 cycles (8.3 µs).
+* The last datagram of a frame is shorter (126 words in 1080i59.94). The start after it comes 228 cycles
+  sooner and needs 116 words read instead of 162, so one link tolerates about 1,300 cycles (11.3 µs). With
+  four channels the channel last in the round robin can then still be sending the datagram before the short
+  one when the stall begins, and the figure falls to about 640 cycles (5.6 µs).
+
+The 10 µs stall of the request-rule test (one live link) is inside the one-link figure.
 
 TX port load and ready loop
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -630,13 +642,15 @@ Behaviour at errors
      - behaviour
    * - ``pkt_tx_ready`` low for a long time
      - Staged datagrams wait. A datagram that finds no room for 172 words at its start is discarded, counted
-       in ``TX_DROPPED``, and its sequence number skipped. No loss for stalls under 14.8 µs.
+       in ``TX_DROPPED``, and its sequence number skipped. No loss for the stalls derived under `Staging
+       overflow`_.
    * - A frame shorter than ``FRAME_WORDS`` (early frame start)
      - The datagram is closed with zero fill and the marker, ``TX_FORMAT_ERRORS`` counts one, and the new
        frame starts at byte 0 of a new datagram.
-   * - A deskew group member stops, overflows or is reset
-     - The group is flushed and sends nothing valid until every member has an EAV at its head again.
-       ``DESKEW_FLUSHES`` counts. The members' packers close their frames at the next ``desk_align``.
+   * - A deskew group member stops, loses words, overflows or is reset
+     - The group is flushed, after a short loss at the next EAV, and sends nothing valid until every member
+       has an EAV at its head again. ``DESKEW_FLUSHES`` counts. The members' packers close their frames at the
+       next ``desk_align``.
    * - A misplaced EAV in an aligned group
      - The group is flushed and aligns again at the next common EAV.
    * - A datagram matching no channel
