@@ -49,7 +49,9 @@ Clocks and resets
      - every tree in ``shift``
 
 All clocks are asynchronous to one another. Every reset is active low, asserts asynchronously and is released
-through a two-flop reset synchronizer in each domain that it reaches. ``test_mode`` bypasses every reset
+through a two-flop reset synchronizer in each domain that it reaches. The exception is ``rst_tx{N}_n`` in
+``core_clk``, which the playout FIFO's write side and the played-word counter take through a two-flop
+synchronizer, so it asserts there at the second or third ``core_clk`` edge after the pin falls. ``test_mode`` bypasses every reset
 synchronizer, so the pin then drives the reset directly.
 
 .. list-table::
@@ -61,7 +63,7 @@ synchronizer, so the pin then drives the reset directly.
      - minimum length
    * - ``rst_core_n``
      - ``core_clk``, both levels
-     - every ``rx_wclk`` and ``tx_wclk`` FIFO side, the ring node's ring side
+     - every ``rx_wclk`` and ``tx_wclk`` FIFO side, each ``sdi_tx`` pin register, the ring node's ring side
      - 120 ns
    * - ``rst_rx0_n`` to ``rst_rx3_n``
      - ``rx_wclk`` of channel N
@@ -609,8 +611,10 @@ Channel transmit
 * The packer starts at the first frame start after reset, after ``desk_align`` or after ``tx_enable`` rises,
   and packs every word of the frame. While ``tx_enable`` is low the packer starts nothing new and the words
   are discarded. A frame that has begun is packed to its end even if ``tx_enable`` falls.
-* The packer closes a frame when ``FRAME_WORDS`` words have been packed, or earlier at a new frame start. A
-  new frame start before ``FRAME_WORDS`` words counts one in ``TX_FORMAT_ERRORS``, and so does a frame that
+* The packer closes a frame when ``FRAME_WORDS`` words have been packed, or earlier at a new frame start, and
+  stages the frame's last datagram once its last word has arrived. Only a frame whose last words could begin
+  the EAV of line 1 waits for the words that decide whether they start a frame, or for the next
+  ``desk_align``. A new frame start before ``FRAME_WORDS`` words counts one in ``TX_FORMAT_ERRORS``, and so does a frame that
   ``desk_align`` cuts. If the word after a frame's last word is not a frame start, ``TX_FORMAT_ERRORS`` counts
   one and the words up to the next frame start are discarded.
 * At each datagram's start the packer checks that the staging memory has room for a whole datagram (172
@@ -679,9 +683,13 @@ its sequence number and marker come from word 3.
 Playout
 ~~~~~~~
 
-* After an acquisition, playout starts the first slot when ``media_time`` reaches its timestamp plus
+* After an acquisition, playout starts at the first full slot when ``media_time`` reaches its timestamp plus
   ``PLAYOUT_DELAY`` (compared as a signed 32-bit difference). From then on it is paced by space in the
   16-word playout FIFO and plays slots in sequence order, one slot per sequence number.
+* A full slot whose first word is ready more than 8 ticks before its timestamp plus ``PLAYOUT_DELAY`` waits
+  until ``media_time`` reaches that time, with blanking written once the words before it are in the FIFO. The
+  8 ticks cover the unpacker's 4 words and the FIFO's 16 at 74.176 MHz (7.3 ticks), so a slot that FIFO space
+  brings up on time never waits.
 * A full slot stays full while it is read and is released after its last word, so a header for *p* during the
   read is a duplicate and a header for *p* + 8 is outside the window until the release.
 * After every acquisition the output sends blanking words until a datagram with the marker set has been
@@ -695,9 +703,10 @@ Playout
   completes in the next one carries the next datagram's bits in its low part and the bits of the blanking word
   above them. The slot's writer bits are cleared. ``PLAYOUT_FILL`` counts every missing slot that is
   released, played as fill or released silently.
-* While no slot is being played (before the first slot, until the first marker after an acquisition, and
-  after a tx reset until playout rejoins), the channel writes blanking words into the playout FIFO as fast as
-  it has room.
+* While no slot is being played (before the first slot, until the first marker after an acquisition, after a
+  tx reset until playout rejoins, and while a slot waits for its time), the channel writes blanking words into
+  the playout FIFO as fast as it has room, up to the cycle in which the first word of the next slot played is
+  loaded.
 * When the playout FIFO is empty at a ``tx_wclk`` edge the blanking word is sent and ``PLAYOUT_UNDERFLOW``
   counts one (counted in ``core_clk``). Apart from a slot that cannot be read in time, this happens only for the
   few words after a reset of either side ends, before the channel has written into the cleared FIFO.
@@ -705,8 +714,10 @@ Playout
   included. Blanking sent from an empty FIFO is not counted. It clears when either side of the FIFO is reset.
 * While the ``tx_wclk`` side is in reset, and until the first marker after an acquisition, each slot is released
   when ``media_time`` reaches its timestamp plus ``PLAYOUT_DELAY`` and its words are discarded. A missing slot
-  is released as fill when a later full slot falls due. After the ``tx_wclk`` side leaves reset, playout
-  rejoins at the first slot that falls due, so latency is again ``PLAYOUT_DELAY``.
+  is released as fill when a later full slot falls due. After the ``tx_wclk`` side leaves reset, and after the
+  first marker, playout rejoins at the first full slot that falls due, so latency is again
+  ``PLAYOUT_DELAY``. A missing slot ahead of it is released silently when it falls due, and its bit phase and
+  frame word count advance as for any silent release.
 * When a tx reset cuts a slot being played, the slot is read to its end at the unpacker's full rate (one SDI
   word a ``core_clk`` cycle, and one more cycle to load each 64-bit word) with its words discarded, and it is
   released after its last word is read. Its words still in the unpacker when the ``tx_wclk`` side comes
@@ -1149,12 +1160,14 @@ The table gives what each reset does alone, with every other reset high.
    * - ``rst_core_n``
      - Every ``core_clk`` register of both levels returns to its reset value, counters and configuration
        included, and every datagram in flight is lost. The ``rx_wclk`` side of each ingest FIFO and the
-       ``tx_wclk`` side of each playout FIFO and played-word counter are held in reset with it. The ring keeps
+       ``tx_wclk`` side of each playout FIFO, played-word counter and ``sdi_tx`` pin register are held in reset
+       with it. The ring keeps
        forwarding and answers requests for this node with RESET.
    * - ``rst_rx{N}_n``
      - Channel N's ingest FIFO clears on both sides and ``link_valid`` stays low. The deskew flushes N's group,
-       and its other members send nothing until the group starts again. The packer closes a frame that the
-       following ``desk_align`` cuts. Staged datagrams are still sent. ``STATUS[2]`` is set.
+       and its other members send nothing until the group starts again. The packer closes the frame that the
+       following ``desk_align`` cuts after every word that arrived before the cut. Staged datagrams are still
+       sent. ``STATUS[2]`` is set.
    * - ``rst_tx{N}_n``
      - Channel N's playout FIFO and played-word counter clear on both sides and ``sdi_tx{N}_data`` sends
        blanking. Playout keeps releasing slots on time and discards their words, and the DPLL holds its
@@ -1181,7 +1194,7 @@ No port accepts a transfer while the logic behind it is in reset. While in reset
      - words are ignored
    * - ``sdi_tx{N}_data``
      - ``rst_tx{N}_n`` or ``rst_core_n``
-     - sends the blanking word ``20'h10200``
+     - sends the blanking word ``20'h10200`` from the fall of either pin
    * - ``pkt_tx_*``
      - ``rst_core_n``
      - ``pkt_tx_valid`` low, ``pkt_tx_ready`` ignored

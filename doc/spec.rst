@@ -72,7 +72,10 @@ Ingest path
   the aligned start of a group.
 * ``tx_packer`` finds frame starts (the EAV of line 1), packs 20-bit words into 64-bit words, holds them in a
   32-word write buffer and writes the staging SRAM. It samples ``media_time`` at the first 64-bit payload word of
-  each datagram, closes the datagram at the frame's last word, and applies the staging overflow rule below.
+  each datagram, closes the datagram at the frame's last word, and applies the staging overflow rule below. A
+  word leaves the frame-start window as soon as the words after it stop matching the EAV of line 1, so a
+  frame's last datagram is staged once its last word has arrived. A 64-bit word that ends exactly with an SDI
+  word is held until the frame's next word or close, since only then is its marker known.
 * ``tx_framer`` keeps a 12-word prefetch of the next staged datagram, builds the six header words from the
   channel registers and per-datagram state (identification, checksum, sequence number, timestamp, marker,
   frame count), and sends the datagram on ``tx_*`` after a grant. It sends the zero tail of a frame's last
@@ -137,10 +140,19 @@ Acquisition:
 
 Playout timing:
 
-* The first slot after an acquisition starts when ``media_time`` reaches its timestamp plus
-  ``PLAYOUT_DELAY``. After that, playout is paced only by space in the playout FIFO, so slots leave at the
+* The first full slot after an acquisition starts when ``media_time`` reaches its timestamp plus
+  ``PLAYOUT_DELAY``. After that, playout is paced by space in the playout FIFO, so slots leave at the
   ``tx_wclk`` word rate. Pacing every slot by its timestamp would release each one just as the 16-word FIFO
   needs it, and the loop would settle where the FIFO runs empty.
+* A sender may leave a time gap with no sequence gap (RTP's timestamp is the sampling instant and its sequence
+  number a count of packets, as in ours after a cut frame). Pacing by space alone would then play the later
+  datagrams early by the gap. A slot whose first word is ready more than the FIFO's lead before its due time
+  therefore waits, with blanking written meanwhile. The lead is the unpacker's 4 words and the FIFO's 16, 20
+  words or 7.3 ticks at 74.176 MHz, taken as 8 ticks, so in steady state no slot waits and pacing stays by
+  space.
+* Blanking is written up to the cycle in which the first word of the slot that starts or rejoins is loaded, so
+  the FIFO meets that slot full. A slot of a few words, such as a frame's short last datagram, then covers the
+  change to the next slot.
 * Every acquisition can fall in the middle of a frame, and the receiver cannot tell the bit phase there. The
   output therefore sends blanking until a datagram with the marker has been played (its words discarded), and
   unpacking starts at the next datagram with bit phase 0 and frame word count 0.
@@ -157,7 +169,9 @@ Playout timing:
 * While the ``tx_wclk`` side is in reset, and until the first marker after an acquisition, slots are released
   on time and their words discarded, so latency does not grow by the length of the reset. The words of a slot
   that a tx reset cuts, still in the unpacker when the side comes back, are sent as blanking, because playout
-  rejoins only at the next slot that falls due.
+  rejoins only at the next full slot that falls due. A missing slot ahead of that one is released silently
+  when it falls due. Playing it as fill would start the fill when the full slot falls due and leave every
+  later slot a datagram period late.
 
 DPLL
 ~~~~
@@ -568,8 +582,12 @@ Resets
 
 Each reset is synchronized into each domain that it reaches by a two-flop synchronizer with asynchronous
 assertion, and ``test_mode`` bypasses every synchronizer. Each asynchronous FIFO and the played-word counter
-take both of their domains' resets, each side through its own synchronizer, so both pointers clear together
-and neither side moves until it has seen the other leave reset. The ring node's ring side sees
+take both of their domains' resets, each side through its own synchronizer, so both pointers are zero when
+either side leaves reset and neither side moves until it has seen the other leave reset. The exception is
+``rst_tx_n`` into ``core_clk``, which asserts on a ``core_clk`` edge through a plain two-flop synchronizer,
+because ``full``, ``tx_running`` and the played counts feed ``core_clk`` logic that only ``rst_core_n``
+clears. A read pointer caught in its jump to zero there can upset ``full`` only for words that the reset
+discards. The ``sdi_tx`` pin register takes both pins, so the blanking word follows the fall of either. The ring node's ring side sees
 ``rst_core_n`` through a level synchronizer, so that it can answer RESET and abandon a handshake.
 
 Minimum length
@@ -579,7 +597,9 @@ A reset must be seen by every domain that takes it through a synchronizer. A lev
 synchronizer is certain to be captured only if it lasts two periods of the receiving clock, and one more
 period covers the unknown phase of the receiving edge. The minimum length is therefore three periods of the
 slowest clock that the reset reaches. The assertion reaches the own domain and every FIFO side at once, so
-pipelines and the FIFO pointers need no clock edge to clear. The word clocks are taken at their slowest,
+pipelines and the FIFO pointers need no clock edge to clear, apart from ``rst_tx{N}_n`` in ``core_clk``,
+which clears there at the second or third edge. 41 ns is more than three ``core_clk`` periods, so that
+domain sees it too. The word clocks are taken at their slowest,
 74.176 MHz less 100 ppm, 13.48 ns.
 
 .. list-table::
@@ -622,7 +642,8 @@ Effect of each reset alone
   counters restart at 0, and the channels acquire again after it. The ring keeps forwarding and answers
   requests for this node with RESET.
 * ``rst_rx{N}_n`` clears channel N's ingest FIFO on both sides and flushes N's deskew group. The packer closes
-  the frame that the group's next ``desk_align`` cuts, and staged datagrams are still sent.
+  the frame that the group's next ``desk_align`` cuts, after every word that arrived before the cut, and
+  staged datagrams are still sent.
 * ``rst_tx{N}_n`` clears channel N's playout FIFO and played-word counter on both sides, and ``sdi_tx`` sends
   blanking. Playout keeps releasing slots on time and discards their words, and the DPLL holds, so latency
   returns to the playout delay within one datagram after the reset ends and nothing received is lost.
