@@ -518,13 +518,59 @@ every corner. The ``fs_clk`` registers sit in two groups a third of the block ap
 mean, and both sessions chose the same register, 120.5 ps from the mean at slow, 64.9 ps at typical and
 35.1 ps at fast. The shift figures are those of the shift constraints with the reset bound of 22.8 ns.
 
+Word clock reset view
+---------------------
+
+``make tx-reset-view`` builds the partition's RTL (the files listed in ``designs/sdi_channel.json``) with
+Icarus Verilog 13 and the kit's models, as ``xcheck`` does, and checks that the ``core_clk`` view of the
+``tx_wclk`` side changes only in a time step in which ``core_clk`` rises. No port shows this, since every
+``core_clk`` port is a register output, and the sign-off testbench may not look inside the design, so the
+check is a testbench of its own (``tests/tx_reset_view``). The clocks run at their periods with drifting
+phases, the channel writes blanking into its playout FIFO throughout, and the link sends a word every
+``rx_wclk`` cycle. 72 pulses of ``rst_tx_n`` (41 ns) start spread over the ``core_clk`` period, 24 of them
+inside a cycle with ``underflow_event`` high, and 48 pulses of ``rst_rx_n`` fall between them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signals
+     - read by
+     - judged
+   * - ``u_playout_fifo.tx_running``, ``u_playout_fifo.full``
+     - playout, the DPLL, the unpacker, ``STATUS[1]``
+     - every change on a ``core_clk`` edge
+   * - ``u_played_counter.played_words``, ``u_played_counter.underflow_event``
+     - the channel registers
+     - every change on a ``core_clk`` edge
+   * - the partition's ``link_valid`` and ``link_data`` registers, ``u_chan_regs.reg_rdata[2]``
+     - the top's deskew, the register read
+     - every change on a ``core_clk`` edge
+   * - ``u_sdi_rx_front.link_valid``, ``link_data``, ``rx_side_reset``
+     - one register each (the row above)
+     - counted only
+
+A change is judged 1 ps after it, once every event of its time step has run. The check fails when a change
+falls off an edge, when a pulse eighth of the period gets no pulse start, or when no pulse finds a signal in
+a state that its reset would clear. It was seen to fail on the RTL of af760e6 (``TX_RESET_VIEW_RTL`` names
+changed copies of RTL files, as ``XCHECK_RTL`` does): 161 changes off the edge, ``tx_running`` at 72 of 72
+pulses, ``full`` 17, ``played_words`` 48 and ``underflow_event`` 24, and on a copy of ``sdi_channel.v``
+whose ``link_valid`` register takes ``rst_rx_n`` (34 off the edge). Build and run take about a second each.
+
+Not covered:
+
+* Timing. A zero-delay simulation shows on which edge a view changes, not that the synchronizer's output
+  meets recovery and removal at the clears it drives, which static timing checks.
+* The rx front's outputs are read by one register each with no second stage, so a reset in that register's
+  setup window leaves one cycle to settle. That is judged by reading the RTL, not by this check.
+* ``test_mode``, in which the pins drive the resets directly, and pulses of ``rst_core_n``.
+
 Sign-off run
 ------------
 
 ``make signoff`` runs these steps, each with its log and exit code in ``build/signoff_run/``, and never stops
 at a failure. After the partition's build, four chains start side by side: the partition's sign-off followed
 by its ``rtl`` check run by itself; the partition's release run (``--release``); its scan flush followed by
-``xcheck``; and the top's build. Once the top's build has ended and the partition's sign-off has written its
+``xcheck`` and ``tx-reset-view``; and the top's build. Once the top's build has ended and the partition's sign-off has written its
 verdict, which the top's levels check reads, the top's sign-off starts, with the own checks and ``make
 handoff`` after it, whose netlist and parasitics they read, and beside it the top's release run, its scan
 flush and the strict antenna deck. The partition's chains run at nice 10, below the top's build, which is
@@ -565,6 +611,8 @@ them.
      - ``make scan-sim`` on each level's final database
    * - ``xcheck``
      - ``make xcheck``
+   * - ``tx-reset-view``
+     - ``make tx-reset-view``
    * - ``flat_timing``, ``hold_classes``, ``clock_skew``, ``utilization``, ``strict_antenna``
      - the checks above
    * - ``handoff``

@@ -2,7 +2,7 @@
 # The function checks and the partition's placement run side by side; each
 # step leaves a verdict file, and the summary fails if any step failed.
 CI_DIR := build/ci
-CI_STEPS := gateway-function channel-function channel-place channel-early gateway-early own-check-tests formal
+CI_STEPS := gateway-function channel-function channel-place channel-early gateway-early own-check-tests formal tx-reset-view
 
 .PHONY: ci $(addprefix ci-step-,$(CI_STEPS))
 
@@ -48,3 +48,6 @@ ci-step-own-check-tests:
 
 ci-step-formal:
 	$(call ci_run,formal,$(MAKE) --no-print-directory formal)
+
+ci-step-tx-reset-view:
+	$(call ci_run,tx-reset-view,$(MAKE) --no-print-directory tx-reset-view)

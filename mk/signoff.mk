@@ -114,8 +114,8 @@ own-check-tests:
 # Each step keeps its log and exit code and never stops make. Steps that
 # need nothing from each other run side by side. After the partition's
 # build, four chains start together: the partition's sign-off followed by its
-# rtl check run by itself; the partition's release run; its scan flush and
-# xcheck; and the top's build. Once the top's build has ended and the
+# rtl check run by itself; the partition's release run; its scan flush,
+# xcheck and tx-reset-view; and the top's build. Once the top's build has ended and the
 # partition's sign-off has written its verdict, which the top's levels check
 # reads, the top's sign-off starts, with the own checks and the hand-off
 # after it, whose netlist and parasitics they read, and beside it the top's
@@ -151,7 +151,7 @@ define signoff_step
 endef
 
 SIGNOFF_STEPS := build-channel build-gateway signoff-channel rtl-channel-alone signoff-gateway scan-sim-channel scan-sim-gateway \
-	xcheck flat_timing hold_classes clock_skew utilization strict_antenna handoff release-channel release-gateway
+	xcheck tx-reset-view flat_timing hold_classes clock_skew utilization strict_antenna handoff release-channel release-gateway
 
 signoff:
 	@rm -rf $(SIGNOFF_RUN)
@@ -164,7 +164,8 @@ signoff:
 	$(call signoff_step,release-channel,nice -n 10 signoff run signoff/sdi_channel.toml --release -j $(SIGNOFF_JOBS) \
 	  --out $(SIGNOFF_RELEASE_OUT)/sdi_channel) & \
 	{ $(call signoff_step,scan-sim-channel,nice -n 10 $(MAKE) --no-print-directory DESIGN=sdi_channel scan-sim SCAN_DB=$(PARTITION_FINAL)); \
-	  $(call signoff_step,xcheck,nice -n 10 $(MAKE) --no-print-directory xcheck); } & \
+	  $(call signoff_step,xcheck,nice -n 10 $(MAKE) --no-print-directory xcheck); \
+	  $(call signoff_step,tx-reset-view,nice -n 10 $(MAKE) --no-print-directory tx-reset-view); } & \
 	{ $(call signoff_step,build-gateway,$(MAKE) --no-print-directory DESIGN=sdi_gateway final); \
 	  until test -e $(SIGNOFF_RUN)/signoff-channel.rc; do sleep 30; done; \
 	  { $(call signoff_step,signoff-gateway,signoff run signoff/sdi_gateway.toml -j $(SIGNOFF_JOBS) $(call signoff_record,sdi_gateway) \
