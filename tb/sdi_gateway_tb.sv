@@ -144,6 +144,8 @@ module sdi_gateway_tb;
   `include "tb_playout.svh"
   `include "tb_fs.svh"
   `include "tb_setup.svh"
+  `include "tb_packer_resets.svh"
   `include "tb_runs.svh"
+  `include "tb_playout_timing.svh"
 
 endmodule

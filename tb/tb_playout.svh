@@ -4,6 +4,8 @@
   localparam int MON_START = 2;       // collecting a frame start to find its frame
   localparam int MON_LOCKED = 3;      // every word against the model
   localparam int MON_SEARCH = 4;      // finding the position after words were discarded
+  localparam int MON_HOLD = 5;        // blanking while a slot waits for its time
+  localparam real MON_LEAD = 8.0;     // ticks a slot may be ahead of its time and still play
 
   int          mon_state [4] = '{default: 0};
   int          mon_frame [4] = '{default: 0};
@@ -32,6 +34,16 @@
   longint      mon_truncate_cycle [4] = '{default: 0};
   bit          mon_strict [4] = '{default: 0};        // since a tx reset: blanking, then the stream without a gap
   logic [19:0] mon_history [4][$];
+  bit          mon_lead_check [4] = '{default: 0};   // no slot plays more than the lead ahead of its time
+  bit          mon_hold_ok [4] = '{default: 0};      // a slot ahead of its time may wait, blanking
+  int          mon_hold_delay [4] = '{default: -1};  // the next slot waits for this new playout delay
+  int          mon_holds [4] = '{default: 0};
+  int          mon_hold_dgram [4] = '{default: 0};
+  real         mon_hold_due [4] = '{default: 0.0};
+  real         mon_hold_ahead [4] = '{default: 0.0};  // ticks, at the first blanking word
+  real         mon_hold_start [4] = '{default: 0.0};  // ticks late at the slot's first word
+  real         mon_hold_start_min [4] = '{default: 0.0};
+  real         mon_hold_start_max [4] = '{default: 0.0};
 
   // DPLL filter with equal shifts: out - acc is twice (e >>> shift)
   bit          dpll_check [4] = '{default: 0};
@@ -41,6 +53,7 @@
   int          dpll_half [4][$];
   realtime     dpll_time [4][$];
   int          dpll_paired [4] = '{default: 0};
+  int          dpll_error [4] = '{default: 0};        // phase error of the last update followed
 
   initial mon_latency_tolerance = 210.0;
 
@@ -64,6 +77,33 @@
       mon_index[n] = 0;
       mon_frame[n]++;
       mon_frames[n]++;
+    end
+  endfunction
+
+  // the word that carries a datagram's first bit, where a held slot starts
+  function automatic bit mon_slot_start(int n, output int dgram, output real due);
+    int key;
+    for (dgram = 0; dgram < rx_format[n].datagrams_per_frame(); dgram++)
+      if (int'(longint'(dgram) * PAYLOAD_BITS / 20) == mon_index[n])
+        break;
+    if (dgram == rx_format[n].datagrams_per_frame())
+      return 1'b0;
+    key = mon_frame[n] * 256 + dgram;
+    if (!rx_ts_of[n].exists(key) || rx_model[n].is_lost(mon_frame[n], dgram))
+      return 1'b0;
+    due = real'(rx_ts_of[n][key]) + real'(mon_hold_delay[n] >= 0 ? mon_hold_delay[n] : playout_delay[n]);
+    return 1'b1;
+  endfunction
+
+  function automatic void mon_accept(int n);
+    mon_checked[n]++;
+    mon_latency(n);
+    mon_next(n);
+    if (mon_resync_frame[n] >= 0 && mon_frame[n] == mon_resync_frame[n] &&
+        mon_index[n] == rx_first_word(mon_resync_dgram[n])) begin
+      mon_state[n] = MON_BLANK;
+      mon_expect_frame[n] = mon_resync_expect[n];
+      mon_resync_frame[n] = -1;
     end
   endfunction
 
@@ -91,6 +131,10 @@
     check(magnitude(latency) <= mon_latency_tolerance,
           $sformatf("sdi_tx%0d frame %0d datagram %0d played %0.1f ticks off the playout delay",
                     n, mon_frame[n], dgram, latency));
+    if (mon_lead_check[n] || mon_hold_ok[n] || mon_hold_delay[n] >= 0)
+      check(latency >= -MON_LEAD,
+            $sformatf("sdi_tx%0d frame %0d datagram %0d played %0.1f ticks ahead of its time without waiting",
+                      n, mon_frame[n], dgram, -latency));
     if (dpll_check[n])
       dpll_pair(n, latency);
   endfunction
@@ -280,8 +324,25 @@
           end
           MON_LOCKED: begin
             expected_word_t e;
+            int dgram;
+            real due;
             e = rx_model[n].expected(mon_frame[n], mon_index[n]);
-            if (((value ^ e.value) & e.mask) != 20'h0 && mon_truncate_ok[n] && value == BLANK_WORD) begin
+            if (((value ^ e.value) & e.mask) != 20'h0 && value == BLANK_WORD &&
+                (mon_hold_ok[n] || mon_hold_delay[n] >= 0) && mon_slot_start(n, dgram, due) &&
+                !(mon_truncate_ok[n] && due <= media_now())) begin
+              mon_hold_ahead[n] = due - media_now();
+              check(mon_hold_ahead[n] > 0.0,
+                    $sformatf("sdi_tx%0d frame %0d datagram %0d waits, blanking, %0.1f ticks after its time",
+                              n, mon_frame[n], dgram, -mon_hold_ahead[n]));
+              if (mon_hold_delay[n] >= 0) begin
+                playout_delay[n] = mon_hold_delay[n];
+                mon_hold_delay[n] = -1;
+              end
+              mon_hold_dgram[n] = dgram;
+              mon_hold_due[n] = due;
+              mon_holds[n]++;
+              mon_state[n] = MON_HOLD;
+            end else if (((value ^ e.value) & e.mask) != 20'h0 && mon_truncate_ok[n] && value == BLANK_WORD) begin
               mon_state[n] = MON_BLANK;
               mon_expect_frame[n] = mon_truncate_expect[n];
               mon_truncate_ok[n] = 1'b0;
@@ -293,14 +354,32 @@
               mon_strict[n] = 1'b0;
               mon_buffer[n].delete();
             end else begin
-              mon_checked[n]++;
-              mon_latency(n);
-              mon_next(n);
-              if (mon_resync_frame[n] >= 0 && mon_frame[n] == mon_resync_frame[n] &&
-                  mon_index[n] == rx_first_word(mon_resync_dgram[n])) begin
-                mon_state[n] = MON_BLANK;
-                mon_expect_frame[n] = mon_resync_expect[n];
-                mon_resync_frame[n] = -1;
+              mon_accept(n);
+            end
+          end
+          // The slot was loaded when media_time reached its time, behind a
+          // FIFO of blanking, so its first word leaves within the lead.
+          MON_HOLD: begin
+            expected_word_t e;
+            e = rx_model[n].expected(mon_frame[n], mon_index[n]);
+            if (value != BLANK_WORD) begin
+              if (((value ^ e.value) & e.mask) != 20'h0) begin
+                fail($sformatf("sdi_tx%0d frame %0d word %0d: %h after waiting, expected %h (mask %h)",
+                               n, mon_frame[n], mon_index[n], value, e.value, e.mask));
+                mon_state[n] = MON_SEARCH;
+                mon_strict[n] = 1'b0;
+                mon_buffer[n].delete();
+              end else begin
+                mon_hold_start[n] = media_now() - mon_hold_due[n];
+                if (mon_holds[n] == 1 || mon_hold_start[n] < mon_hold_start_min[n])
+                  mon_hold_start_min[n] = mon_hold_start[n];
+                if (mon_holds[n] == 1 || mon_hold_start[n] > mon_hold_start_max[n])
+                  mon_hold_start_max[n] = mon_hold_start[n];
+                check(mon_hold_start[n] >= 0.0 && mon_hold_start[n] <= MON_LEAD,
+                      $sformatf("sdi_tx%0d frame %0d datagram %0d starts %0.1f ticks off its time after waiting",
+                                n, mon_frame[n], mon_hold_dgram[n], mon_hold_start[n]));
+                mon_state[n] = MON_LOCKED;
+                mon_accept(n);
               end
             end
           end
@@ -395,6 +474,7 @@
                   $sformatf("freq%0d_word %0d after integrator %0d breaks the filter", n, value, dpll_acc[n]));
             dpll_acc[n] = dpll_acc[n] + ((difference / divisor) << dpll_ki[n]);
             dpll_half[n].push_back(int'(difference / divisor));
+            dpll_error[n] = int'(difference / divisor);
             dpll_time[n].push_back($realtime);
           end
         end else begin

@@ -330,6 +330,7 @@
     reg_write(3, CH_FRAME_WORDS, rx_format[2].frame_words() + 7);
     rx_model[2].set_frame_words(rx_format[2].frame_words() + 7);
     start_streams(4'b1011, 4'b0101, 0);
+    boundary_frames_start(2);
     clear_underflow_when_locked(4'b0101);
     wait_played_frames(0, 4);
     wait_played_frames(2, 2);
@@ -344,6 +345,7 @@
     check_channel_counters(3, 1'b1, 1'b0);
     expect_format_errors[1] = tx_frame[1] - tx_first_frame[1];
     check_channel_counters(1, 1'b1, 1'b0);
+    boundary_frames_finish(2);
     $display("framing: %0d frames played, %0d datagrams packed, %0d frames of %0d words played on channel 2",
              mon_frames[0], tx_seen[0], mon_frames[2], rx_model[2].frame_length);
   endtask
@@ -747,6 +749,7 @@
     rx_running = 4'h0;
     tx_running = 4'b0001;
     playout_delay[0] = 1100;
+    mon_lead_check[0] = 1'b1;
     fill_check[0] = 1'b0;
     first = 16'h8000;
 
@@ -820,13 +823,17 @@
             $sformatf("playout cut %0d cycles after the flushing header", mon_truncate_cycle[0] - flush_cycle));
     end
 
+    // PLAYOUT_DELAY raised by 400 ticks while playing: the next slot waits,
+    // blanking, until its time plus the new delay
+    reg_write(1, CH_FLUSH_QUIET, 4000);
+    mon_hold_delay[0] = 1500;
+    reg_write(1, CH_PLAYOUT_DELAY, 1500);
+
     // a jump at frame 13 datagram 4 with FLUSH_QUIET at 4,000 cycles: the
     // count of headers outside the window stands at eight before the quiet
     // time has passed, and the first header after it flushes. The next
     // header acquires in frame 14 with a playout delay of seven and a half
     // datagrams.
-    reg_write(1, CH_FLUSH_QUIET, 4000);
-    reg_write(1, CH_PLAYOUT_DELAY, 1500);
     reg_read(1, CH_RX_OUT_OF_WINDOW, outside_before);
     wait_rx_position(0, 13, 4);
     rx_seq[0] = rx_seq[0] + 16'd20000;
@@ -844,6 +851,12 @@
       rx_plan[0][seq_key(jump + 16'(12 + k))] = plan;
     end
     wait (mon_state[0] == MON_BLANK);
+    check(mon_holds[0] == 1 && mon_hold_delay[0] < 0 && mon_hold_ahead[0] >= 400.0 - 2.0 * MON_LEAD &&
+          mon_hold_ahead[0] <= 400.0 + MON_LEAD,
+          $sformatf("%0d slots waited after PLAYOUT_DELAY rose by 400 ticks, the first %0.1f ticks ahead",
+                    mon_holds[0], mon_hold_ahead[0]));
+    $display("rx_loss: slot after the delay raise waited from %0.1f ticks ahead, started %0.1f ticks late",
+             mon_hold_ahead[0], mon_hold_start[0]);
     playout_delay[0] = 1500;
     wait (mon_state[0] == MON_LOCKED);
     check(!mon_truncate_ok[0], "playout was never cut by the flush after the held count");
@@ -857,6 +870,7 @@
     stop_streams(4'h0, 4'h1);
     check(video_checked[0] > 0, "sdi_tx0: no active video word judged");
     $display("rx_loss: %0d words played, %0d frames", mon_checked[0], mon_frames[0]);
+    run_playout_timing(0);
   endtask
 
   // After a jump the flush comes with the first header outside the window
@@ -896,9 +910,13 @@
   endfunction
 
   // DPLL
-  // Channels 0 and 1 see a source 2% fast and 2% slow, with gains of 0 and the
-  // synthesizer's gain scaled by 300,000 so that the loop closes within the
-  // run. Channel 2 has the same fast source and no DPLL. Channel 3 has a
+  // Channels 0 and 1 see a source 2% fast and 2% slow, with the synthesizer's
+  // gain scaled by 300,000 so that the loop closes within the run. The loop
+  // swings past the lead, and a slot more than 8 ticks early waits at its
+  // start, blanking, and then gives an error near 0. Channel 1 starts early,
+  // so every error it sees lies above -8 ticks until it has pulled in, and it
+  // takes gains of 1 against channel 0's 0 to come past -100 within the run.
+  // Channel 2 has the same fast source and no DPLL. Channel 3 has a
   // 50 ppm source and packet delay variation on both paths, at the real scale
   // and the reset gains, and loses one datagram on both paths; the datagram
   // after the fill must give its update. Path A alone then loses eight
@@ -912,14 +930,16 @@
     fs_running = 1'b0;
     rx_running = 4'h0;
     for (int n = 0; n < 4; n++) begin
-      dpll_gain[n] = (n == 3) ? 32'h0000_030E : 32'h0;
+      dpll_gain[n] = (n == 3) ? 32'h0000_030E : (n == 1) ? 32'h0000_0101 : 32'h0;
       dpll_check[n] = (n != 2);
-      dpll_kp[n] = (n == 3) ? 14 : 0;
-      dpll_ki[n] = (n == 3) ? 3 : 0;
+      dpll_kp[n] = (n == 3) ? 14 : (n == 1) ? 1 : 0;
+      dpll_ki[n] = (n == 3) ? 3 : (n == 1) ? 1 : 0;
       tx_nominal[n] = 13.468;
       tx_period[n] = 13.468;
       freq_loop[n] = (n != 2);
       freq_gain[n] = (n == 3) ? 1.0 : 3.0e5;
+      mon_lead_check[n] = 1'b1;
+      mon_hold_ok[n] = (n < 2);
     end
     rx_jitter[3] = 400;
     rx_delay_b[3] = 40;
@@ -965,9 +985,14 @@
       reg_expect(n + 1, CH_PLAYOUT_UNDERFLOW, 0, '1, $sformatf("PLAYOUT_UNDERFLOW %0d", n));
       reg_expect(n + 1, CH_PLAYOUT_FILL, (n == 3) ? 1 : 0, '1, $sformatf("PLAYOUT_FILL %0d", n));
       reg_expect(n + 1, CH_RX_OUT_OF_WINDOW, 0, '1, $sformatf("RX_OUT_OF_WINDOW %0d", n));
-      $display("channel %0d: freq %0d to %0d, last %0d, latency %0.1f to %0.1f, %0d updates paired",
-               n, freq_min[n], freq_max[n], freq_last[n], mon_latency_min[n], mon_latency_max[n], dpll_paired[n]);
+      $display("channel %0d: freq %0d to %0d, last %0d, latency %0.1f to %0.1f, %0d updates paired, %0d slots waited",
+               n, freq_min[n], freq_max[n], freq_last[n], mon_latency_min[n], mon_latency_max[n], dpll_paired[n],
+               mon_holds[n]);
     end
+    for (int n = 0; n < 2; n++)
+      if (mon_holds[n] > 0)
+        $display("channel %0d: waiting slots started %0.1f to %0.1f ticks late", n, mon_hold_start_min[n],
+                 mon_hold_start_max[n]);
 
     // Channel 2's DPLL is switched on between two updates with gains of 0
     // and 4. Its integrator was cleared by the updates while it was off, and
@@ -985,38 +1010,55 @@
     dpll_check[2] = 1'b1;
     channel2_count = freq_count[2];
 
-    // a delay step of two million ticks clamps the integrator and the output
+    // A step of PLAYOUT_DELAY two million ticks down makes every slot late,
+    // which playout never holds, and clamps the integrator and the output at
+    // the top. A step up would hold the next slot for 74 ms instead, so the
+    // lower clamp is reached with gains of 20 from slots a few ticks early.
     freq_loop[1] = 1'b0;
-    dpll_check[1] = 1'b0;
     tx_period[1] = 13.468 / 0.98;
     mon_latency_on[1] = 1'b0;
-    reg_write(2, CH_PLAYOUT_DELAY, playout_delay[1] + 2000000);
+    wait_freq_updates(1, 1);
+    dpll_check[1] = 1'b0;
     begin
-      int count;
-      count = freq_count[1];
-      while (freq_count[1] < count + 2)
-        @(posedge core_clk);
-    end
-    check(freq_last[1] == -FREQ_LIMIT, $sformatf("freq1_word %0d after a delay step of 2,000,000 ticks", freq_last[1]));
-    reg_expect(2, CH_FREQ_WORD, {8'h0, 24'(-FREQ_LIMIT)}, '1, "FREQ_WORD 1 at the clamp");
-
-    // gains of 20 and 10 saturate both terms at 24 bits, then a step of
-    // 4,000,000 ticks the other way takes the integrator and the output to
-    // the upper clamp; the integrator starts at the lower clamp
-    begin
+      int error;
       longint integrator;
       longint word;
-      integrator = -FREQ_LIMIT;
-      reg_write(2, CH_DPLL_GAIN, 32'h0000_0A14);
-      wait_freq_updates(1, 2);
-      dpll_update(-64'sd2000000, 20, 10, integrator, word);
-      check(freq_last[1] == word, $sformatf("freq1_word %0d with gains 20 and 10, filter gives %0d", freq_last[1], word));
+      error = dpll_error[1];
       reg_write(2, CH_PLAYOUT_DELAY, playout_delay[1] - 2000000);
       wait_freq_updates(1, 2);
-      dpll_update(64'sd2000000, 20, 10, integrator, word);
+      check(freq_last[1] == FREQ_LIMIT, $sformatf("freq1_word %0d after a delay step of -2,000,000 ticks", freq_last[1]));
+      reg_expect(2, CH_FREQ_WORD, {8'h0, 24'(FREQ_LIMIT)}, '1, "FREQ_WORD 1 at the upper clamp");
+
+      // slots 3 ticks early with gains of 0: the first word below the clamp
+      // is the clamp plus twice the error, only if the integrator stayed there
+      reg_write(2, CH_PLAYOUT_DELAY, playout_delay[1] + error + 3);
+      wait_clamp_left(1, FREQ_LIMIT, "upper");
+
+      // Gains of 20 and 20: any error of -1 to -7 takes the integrator from
+      // near the upper clamp to the lower one in one update.
+      integrator = FREQ_LIMIT;
+      reg_write(2, CH_DPLL_GAIN, 32'h0000_1414);
+      wait_freq_updates(1, 2);
+      dpll_update(-64'sd3, 20, 20, integrator, word);
+      check(freq_last[1] == word, $sformatf("freq1_word %0d with gains 20 and 20 and slots 3 ticks early, filter gives %0d",
+                                            freq_last[1], word));
+      reg_expect(2, CH_FREQ_WORD, {8'h0, 24'(word)}, '1, "FREQ_WORD 1 at the lower clamp");
+
+      // slots 3 ticks late with gains of 0, the same test at the lower clamp
+      reg_write(2, CH_DPLL_GAIN, 32'h0000_0000);
+      reg_write(2, CH_PLAYOUT_DELAY, playout_delay[1] + error - 3);
+      wait_clamp_left(1, -FREQ_LIMIT, "lower");
+
+      // a step to two million ticks late with gains of 20 saturates both
+      // terms at 24 bits and takes the integrator to the upper clamp
+      integrator = -FREQ_LIMIT;
+      reg_write(2, CH_DPLL_GAIN, 32'h0000_1414);
+      reg_write(2, CH_PLAYOUT_DELAY, playout_delay[1] - 2000000);
+      wait_freq_updates(1, 2);
+      dpll_update(64'sd2000000, 20, 20, integrator, word);
       check(freq_last[1] == word, $sformatf("freq1_word %0d after a step to 2,000,000 ticks late, filter gives %0d",
                                             freq_last[1], word));
-      reg_expect(2, CH_FREQ_WORD, {8'h0, 24'(word)}, '1, "FREQ_WORD 1 at the upper clamp");
+      reg_expect(2, CH_FREQ_WORD, {8'h0, 24'(word)}, '1, "FREQ_WORD 1 back at the upper clamp");
     end
     check(freq_count[2] - channel2_count >= 3 && dpll_paired[2] >= 2,
           $sformatf("freq2: %0d updates and %0d paired since its DPLL was switched on",
@@ -1045,6 +1087,19 @@
     count = freq_count[n];
     while (freq_count[n] < count + updates)
       @(posedge core_clk);
+  endtask
+
+  // With gains of 0 and an error e of a few ticks toward the other clamp, the
+  // integrator becomes clamp + e and the word clamp + 2e. An integrator that
+  // wound up past the clamp keeps the word there for many updates.
+  task automatic wait_clamp_left(int n, int clamp, string side);
+    int distance;
+    for (int k = 0; k < 3 && freq_last[n] == clamp; k++)
+      wait_freq_updates(n, 1);
+    distance = (clamp > 0) ? clamp - freq_last[n] : freq_last[n] - clamp;
+    check(distance >= 2 && distance <= 14 && distance % 2 == 0,
+          $sformatf("freq%0d_word %0d a few ticks from the %s clamp, the integrator was not held at it",
+                    n, freq_last[n], side));
   endtask
 
   // DESKEW
@@ -2297,6 +2352,9 @@
     expect_format_errors[1]++;
     reg_expect(2, CH_TX_FORMAT_ERRORS, expect_format_errors[1], '1, "TX_FORMAT_ERRORS 1 after rx resets");
 
+    // link 0's packer cases run alongside the tx resets of channel 2
+    quiet_link_start(0);
+
     // tx reset at its minimum length, then 5 us, 60 us and one datagram
     // longer, so the two long ones rejoin at datagrams of different bit phase
     for (int k = 0; k < 4; k++) begin
@@ -2323,6 +2381,7 @@
     check(freq_in_tx_reset[2] == 0, $sformatf("%0d frequency words during tx reset", freq_in_tx_reset[2]));
     reg_expect(3, CH_PLAYOUT_FILL, 0, '1, "PLAYOUT_FILL 2 after tx resets");
     reg_expect(3, CH_RX_OUT_OF_WINDOW, 0, '1, "RX_OUT_OF_WINDOW 2 after tx resets");
+    quiet_link_finish(0);
 
     // core reset at its minimum length with a datagram in flight on A, a ring
     // request answered RESET, and datagrams offered in the first cycle after
@@ -2333,6 +2392,7 @@
       @(posedge core_clk);
     for (int n = 0; n < 4; n++)
       mon_state[n] = MON_OFF;
+    wait_played_word(2);
     rst_core_n = 1'b0;
     media_valid = 1'b0;
     ring_request(1'b0, 3, CH_ID, 32'h0);
