@@ -56,7 +56,7 @@ $(STAMPS)/floorplan.hash: $(STAMPS)/synth.hash FORCE
 	  flow/$(DESIGN)/floorplan.tcl flow/$(DESIGN)/pdn.tcl $(FLOORPLAN_INPUTS),PLACEMENT)
 
 $(STAMPS)/gplace.hash: $(STAMPS)/floorplan.hash FORCE
-	$(call stage_hash,$<,flow/lib/scan.tcl flow/$(DESIGN)/pins.tcl flow/$(DESIGN)/scan.tcl $($(DESIGN)_GPLACE_FILES),CLOCK TREE)
+	$(call stage_hash,$<,flow/lib/scan.tcl flow/lib/placement_kept.tcl flow/$(DESIGN)/pins.tcl flow/$(DESIGN)/scan.tcl $($(DESIGN)_GPLACE_FILES),CLOCK TREE)
 
 sdi_channel_FLOORPLAN_FILES = flow/lib/fence.tcl
 sdi_gateway_FLOORPLAN_FILES = signoff/sdi_gateway.limits.toml
@@ -112,8 +112,25 @@ $(STAMPS)/floorplan.done: $(STAMPS)/floorplan.hash | $(STAMPS)/synth.done
 	$(ORFS) $(FLOORPLAN_STEPS) do-floorplan
 	touch $@
 
+# The resizer inside timing-driven global placement can stop on a driver for
+# which its rebuffer finds no wire step (RSZ-2008, the top's deskew FIFO
+# write decode in run46). Each such driver's net is then kept from the
+# placement's resizer (flow/lib/placement_kept.tcl) and the placement runs
+# again, at most eight times. The repair after placement buffers those nets.
+KEPT_PINS = $(RESULTS)/placement_kept_pins.txt
+
 $(STAMPS)/gplace.done: $(STAMPS)/gplace.hash | $(STAMPS)/floorplan.done
-	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	rm -f $(KEPT_PINS)
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop
+	for attempt in 1 2 3 4 5 6 7 8 9; do \
+	  test $$attempt -le 8 || exit 1; \
+	  if $(ORFS) do-3_3_place_gp; then break; fi; \
+	  pin=$$(sed -n 's/^\[CRITICAL RSZ-2008\] buffering pin \(.*\): wire step options empty$$/\1/p' $(LOGS)/3_3_place_gp.log); \
+	  test -n "$$pin" || exit 1; \
+	  if grep -qxF -- "$$pin" $(KEPT_PINS) 2>/dev/null; then exit 1; fi; \
+	  echo "$$pin" >> $(KEPT_PINS); \
+	  echo "global placement stopped at $$pin, placed again with its net kept from the resizer"; \
+	done
 	cp $(RESULTS)/3_3_place_gp.odb $(BUILD)/placed.odb
 	touch $@
 

@@ -1,4 +1,6 @@
 source $::env(PROJECT_DIR)/flow/lib/scan.tcl
+source $::env(PROJECT_DIR)/flow/lib/placement_kept.tcl
+placement_kept_nets 0
 
 # FENCES OFF
 strip_converged $::env(GPL_WIRE_LIMIT)
