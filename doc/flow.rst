@@ -484,6 +484,15 @@ off (``GPL_ROUTABILITY_DRIVEN``): with it as well the placement took 3.85 m
 of wire and setup was -0.229 ns, and the strip's rows are about half empty
 anyway.
 
+The resizer that timing-driven placement runs at its first timing iteration
+stopped on run46's partition views at iteration 264 (overflow 0.63) with
+RSZ-2008, no wire step for the write decode of a deskew FIFO (a
+``sg13g2_nor2_1`` driving 20 gates), once in each FIFO. The stage therefore
+places again with the net of each such driver kept from that resizer
+(``placement_kept.tcl``, at most eight attempts), and gives the nets back
+before the scan stitch, so that the repair after placement buffers them.
+run46 took four attempts of about 25 seconds and then converged in 72 s.
+
 The global route stage routes the whole design again from scratch before and
 after its antenna repair (``route_report.tcl``). The flow's incremental
 routes after its own repairs may end with congestion, which they are allowed,

@@ -121,23 +121,60 @@ from its finished stages.
 
 RTL is frozen at commit dc725aa, the fix of the RX skid buffer overflow, which the layouts of run16 and run17
 were built from. The earlier freeze at 790642c (the lost datagram's straddling word, F5) holds for run09 to
-run15. From here an RTL change needs a reason from a report, the review table or a
-failing test.
+run15. From here an RTL change needs a reason from a report, the review table or a failing test.
 
-Two changes were made after the freeze, each where the RTL broke a rule of the interface. The layouts up to
-run28 do not have them.
+Changes after the freeze, each where the RTL broke a rule of the interface or the specification:
 
-- Ring node (fcd5de6): when `rst_core_n` fell in the ring cycle of a request's last word, or of an earlier
-  word of the same request, the RESET response started in the last word's own slot, which the interface keeps
-  empty. A core reset seen in the first cycle after the last word now waits one ring cycle, so the response
-  starts in the slot after it at the earliest. This adds one register to the top.
+- Ring node (fcd5de6): a core reset in the ring cycle of a request's last word no longer starts the RESET
+  response in that word's own slot. One register added to the top. Layouts from run29 on have it.
 - Playout unpacker (b9464ae): the word that begins in a lost or silently released slot and ends in the next
-  datagram carried zeros above that datagram's bits, so its luma could be 000h to 003h, which is reserved for
-  timing references. It now carries the blanking word's bits there, as the specification's section on playout
-  timing gives. No register is added, and only two bits of the bit buffer change their next state.
+  datagram carries the blanking word's bits above that datagram's bits, not zeros. Layouts from run29 on.
+- Seven faults mended in one change of the partition (2106f93), which no layout before run46 has. Each has a
+  case in the testbench that fails on the RTL before it (af760e6) and passes after it, the seventh a check of
+  its own (`make tx-reset-view`), since no port shows it:
+
+  | fault | mend | case |
+  |---|---|---|
+  | a frame's last six words waited for six words of the next frame, and `desk_align` dropped held words | a word leaves the packer's frame-start window once the words after it stop matching the EAV of line 1; the last word before an align closes the frame | `resets`: marker datagram of a frame whose link stops, and a frame cut at word 1,000 |
+  | a frame ending early exactly at a datagram boundary had no marker | a 64-bit word that ends with an SDI word waits for the frame's next word or close | `framing`: 2,752-word frames under `FRAME_WORDS` 2,757 |
+  | `rst_core_n` left the last word on `sdi_tx` until the next `tx_wclk` edge | the back end's reset synchronizer takes both pins | `resets`: blanking 0.5 ns after each fall |
+  | a missing slot where playout starts or rejoins was played as fill from the next slot's due time, a period late | paced playout begins only at a full slot, and a missing head is released silently | `rx_loss` (`run_playout_timing`): lost slot at a tx reset and after an acquisition |
+  | a time gap in the sender's stream made later slots play early | a paced slot more than 8 ticks early waits, with blanking | `rx_loss`: a frame left out with no sequence gap |
+  | a rejoin at a frame's short last datagram ran the FIFO empty | blanking is written until the rejoin slot's first word is loaded | `rx_loss`: tx reset ending before a 4-word marker slot |
+  | `rst_tx_n` changed `core_clk` state between `core_clk` edges | the `core_clk` side of the playout FIFO and played-word counter takes it through a two-flop synchronizer | `make tx-reset-view` |
+
+  The mends add 11 flops and one clock gate to the partition. The interface and the specification state the
+  new rules where they stated the old ones: a start or rejoin at the first full slot, the 8-tick lead, the
+  blanking up to the first loaded word, and playout seeing the tx reset at the second or third `core_clk`
+  edge. `rx_loss` and `dpll` had expected slots to play early after a rise of `PLAYOUT_DELAY` or a DPLL
+  overshoot, and now check the wait instead.
 
 ### Known open items and weaknesses
 
+- The seven mends of 2106f93 (see RTL freeze) leave these points open:
+  - A frame whose last words could begin the EAV of line 1 still waits for the words that decide whether
+    they start a frame, or for the next `desk_align`, since a frame start cannot be known sooner. A
+    datagram that ends mid-frame exactly on a word boundary is staged one SDI word later than before.
+  - The packer path of a frame whose last word follows a held exact 64-bit word (a frame length of 1 mod 16
+    words) is reached by no bench format (2,752, 1,760, 1,104 and 738 words are not), only by a directed
+    simulation outside the repository.
+  - A time gap in the sender's stream longer than `PLAYOUT_DELAY` less a datagram period and the network
+    delay still reaches the slot after the gap before it has arrived, which is then played as fill.
+  - The early-slot wait assumes that the unpacker writes whenever it holds a word and the FIFO has room.
+    At the bench's scaled-up DPLL gains a fast clock pulls in by at most 8 ticks of error an update, so
+    `dpll` runs channel 1 with gains of 1.
+  - Starts and rejoins leave `sdi_tx` 9 to 11.5 ticks after their due time in the bench (the FIFO and the
+    unpacker ahead of the pin). The interface gives no late bound, and the bench's +19.3 ticks is its own.
+  - The `core_clk` view of the played-word counter clears two or three edges after `rst_tx_n` falls, while
+    the counts it synchronizes clear at once. It shows no mixed value as long as the pin reaches its
+    synchronizer less than a `core_clk` period after the cleared counts reach theirs, which the reset's
+    8.695 ns bound gives for the paths that OpenSTA times; the clear-to-output arcs of the flops are not
+    timed (OpenSTA's default).
+  - The resets run's check that `freq{N}_valid` stays low in a tx reset starts four `core_clk` cycles after
+    the pin falls, and the synchronizer now takes two or three of them, so an update already in the filter
+    leaves one or two cycles of margin.
+  - The stall figures of the specification's section on staging overflow come from scratch simulations at
+    one seed, whose links start within 400 ns of each other; the bench checks only the 10 us one-link stall.
 - RX skid buffer overflow, fixed in dc725aa and in the layouts of run16 and run17: when a copy on one path
   was cut by the next datagram's first word with no idle cycle, its end mark took an entry of its own one
   cycle after its last word, which held the next header back a cycle, so a chain of such copies grew the
