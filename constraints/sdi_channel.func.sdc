@@ -74,6 +74,11 @@ set reset_ports [get_ports {rst_core_n rst_rx_n rst_tx_n}]
 set_max_delay -ignore_clock_latency 8.695 -from $reset_ports
 set_false_path -hold -from $reset_ports
 
+# rst_tx_n is also the data input of two core_clk synchronizers, the playout
+# FIFO's write side and the played-word counter's view, so it is referred to
+# core_clk, as the top refers its reset pins, to give those inputs an arrival.
+set_input_delay -clock core_clk 0.0 [get_ports rst_tx_n]
+
 # CROSSINGS
 # Every path between core_clk and a word clock crosses through Gray pointers,
 # a synchronized level or a reset synchronizer. Each is bounded by one core_clk

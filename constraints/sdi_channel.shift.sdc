@@ -76,3 +76,8 @@ set_output_delay {*}$scan_outside -min 0.0 [get_ports {sdi_tx_data[*]}]
 set reset_ports [get_ports {rst_core_n rst_rx_n rst_tx_n}]
 set_max_delay -ignore_clock_latency 14.8 -from $reset_ports
 set_false_path -hold -from $reset_ports
+
+# rst_tx_n also reaches the data input of two core_clk synchronizers, which
+# test mode bypasses. It is referred to scan_clk, against which the tester
+# changes it, to give those inputs an arrival.
+set_input_delay -clock scan_clk 0.0 [get_ports rst_tx_n]
