@@ -88,7 +88,7 @@ from its finished stages.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| channel cells | about 16,000 (locked planned size 32,000) | 35,649 logic cells and 9,963 registers; 38,288 cells as signoff counts them | run07, run09, 39010e2 |
+| channel cells | about 16,000 (locked planned size 32,000) | 36,466 logic cells and 9,974 registers after synthesis of the RTL of 2106f93 (run46); 35,649 and 9,963 before the mends | run46; run07, run09 |
 | top cells | about 12,000 | 23,885 logic cells and 6,287 flops (16,655 mapped cells on the typical library) | run04, 6f24203; run01 |
 | placed setup WNS, `core_clk`, slow corner, partition | no worse than -0.435 ns | 0.000 ns (worst path +0.279 ns) | run03, 0cd3168 |
 | placed setup WNS, `core_clk`, slow corner, top | no worse than -0.435 ns | -0.028 ns, on the partition's placed abstract (estimate) | run04, 6f24203 |
@@ -104,8 +104,8 @@ from its finished stages.
 | channels between partitions | at most 40 um | 39.6 um | run04, 6f24203 |
 | die | about 2:1; outline at most 3,030,000 um2 (partition) and 14,000,000 um2 (top) | partition 1230 x 2453.22 um (3,017,460 um2); top 5048.64 x 2831.22 um (14,293,811 um2, 1.78:1, pending) with the 94 rows that its crossing nets need; 13,969,252 um2 with 77 rows did not detail-route | run35, run39, run38 |
 | TX load (`bench_tx_load_pct`) | at least 83.0 | 83.57 (write buffer high-water mark 27 to 28 of 32 words) | run09 |
-| coverage, lines and branches | 90% | top 99.88% and 99.87%, partition 99.82% and 99.79% (the one point missed is `rx_input.v:151`) | sign-off on 576e9ff |
-| mutants | 26 of 30, 14 of 20 in control | partition passes in run35 (90% of its draw, 95% in control; survivors listed in its record), top in run27; two survivors of run22's draw have tests (`rx_cut_ends`, and path A losses in `dpll`), and run35's survivor that leaves the ingest FIFO's write side out of an rx reset in test mode has one in `registers`, seen to fail on the mutated RTL | run08, run22, run24, run35 |
+| coverage, lines and branches | 90% | top 99.77% and 99.48%, partition 99.65% and 99.19% on the RTL of 2106f93 and the bench of 6e26539. The points missed: `rx_input.v:151`, and in `dpll.v` the error below the 20-bit range (line 107) and the terms' negative saturation (lines 142 and 146), which the rule that an early slot waits leaves out of reach of the bench's errors (above about -8 ticks once paced) | CI on 6d425c2 |
+| mutants | 26 of 30, 14 of 20 in control | partition 90% of its draw, 95% in control; top 90% and 85%, on the RTL of 2106f93. Survivors: the partition's `done_end[3]` and `played_words[21]` (see below), `push & room` (proved equivalent), and `u_playout_fifo.u_write_reset_sync.sync_stage1` never reset, a new synchronizer; the top's draw left `tx_framer.v:263` `level[2]` stuck at 1, `rx_input.v:169` `header_pending` stuck at 0, the saturation of a status counter (`event_counter.v:16`) and `tx_packer.v:298` `dropped_event` never reset | CI on 6d425c2 |
 | hold buffers, each level | at most 10% of standard-cell area | partition 2.02% (1,449 cells: macro 745, scan 513, port 170, crossing 14, local 7); top 0.95% (415 cells, port: two on each SDI output, see below, and one on `scan_en` classed under the flow constraints), each from its worst hold path; SRAM input padding at least +6.185 ns of setup slack at slow (380 pins, 745 cells) against the flow's 0.8 ns margin | own check on run22 and run27 (fc36124) |
 | `core_clk` skew across the hierarchy | at most 0.6 ns | 0.668 ns at slow on run22 and run27. On run39's tree before routing with run35's partition, estimated wires at both levels: 0.546 ns at slow and 0.299 ns at fast (the trunk's pins within 23 ps at slow); run35's partition alone spreads 0.521 ns at slow, extracted | own check on run22 and run27; own check on run39 (estimated); run35 |
 | `core_clk` insertion | 5.1 ns from the block pin, 2.7 ns in a partition | 3.368 ns from the block pin, 1.906 to 1.919 ns in a partition (slow) | own check on run22 and run27 |
@@ -298,8 +298,17 @@ Changes after the freeze, each where the RTL broke a rule of the interface or th
   reachable state (a probe over all 12 bench runs, 228,405 cycles, never saw it low while the rest of the
   condition held; this is simulation evidence, not a proof). `played_counter.v:91`, `played_words[21]` stuck at
   0, shows only after 2^21 played words, 28.24 ms of word clock, which the bench would take 240 to 500 s to
-  simulate against about 60 s for all its runs; the register is read-only and cleared only by reset.
-- `playout_fifo` and `sdi_rx_front` repeat one asynchronous FIFO pattern.
+  simulate against about 60 s for all its runs; the register is read-only and cleared only by reset. Both
+  survive on the RTL of 2106f93 too (now `tx_packer.v:366` and `played_counter.v:102`).
+- The partition's draw on 2106f93 leaves `u_playout_fifo.u_write_reset_sync.sync_stage1` without its reset
+  from `rst_core_n`, with no bench test. In a core reset that flop then keeps sampling `rst_tx_n`, so the
+  FIFO's write side leaves reset one `core_clk` edge sooner after `rst_core_n` rises, while the rest of the
+  core, which alone writes into it, is still in reset. By this reasoning no port sees it; it is not proved.
+- The top's draw on 2106f93 leaves `tx_packer.v:298`, `dropped_event` never reset, without a test: the
+  event flop is loaded from logic that the reset clears, so it is 0 after the first `core_clk` edge of the
+  reset, before the counter that it feeds leaves reset.
+- `playout_fifo` and `sdi_rx_front` repeat one asynchronous FIFO pattern, except that the playout FIFO's
+  `core_clk` side now takes `rst_tx_n` through a synchronizer.
 
 The channel is 2.3 times and the top 2 times the planned cell count. The plan's own buffers (40 to 44 words of
 64 bits in the staging path, skid buffers, registered SRAM ports and registered ports at both levels) hold
