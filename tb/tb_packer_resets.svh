@@ -27,18 +27,6 @@
     end
   end
 
-  // returns 2 ns after a tx_wclk edge that put a played word on sdi_tx
-  task automatic wait_played_word(int n);
-    int edges;
-    edges = 0;
-    do begin
-      @(posedge tx_wclk[n]);
-      #2.0;
-      edges++;
-    end while (sdi_tx_data[n] == BLANK_WORD && edges < 400);
-    check(sdi_tx_data[n] != BLANK_WORD, $sformatf("sdi_tx%0d played no word before the core reset", n));
-  endtask
-
   // WAITS WITH A LIMIT
   function automatic bit tx_reached(int n, int frame, int dgram);
     return tx_locked[n] && (tx_frame[n] > frame || (tx_frame[n] == frame && tx_dgram[n] >= dgram));

@@ -1445,6 +1445,7 @@
     // after rx_enable rises again A first; each second copy joins the slot
     for (int n = 0; n < 4; n++) begin
       configure_match(n);
+      reg_write(n + 1, CH_PLAYOUT_DELAY, playout_delay[n]);
       for (int k = 0; k < 2; k++) begin
         rx_desc_t d;
         reg_write(n + 1, CH_CTRL, 0);
@@ -2387,12 +2388,33 @@
     // request answered RESET, and datagrams offered in the first cycle after
     rx_on[2] = 1'b0;
     rx_on[3] = 1'b0;
-    wait (rx_active[0] && rx_word_index[0] > 60 && rx_queue_a.size() == 0 && rx_queue_b.size() == 0);
-    while (rx_active[1])
-      @(posedge core_clk);
     for (int n = 0; n < 4; n++)
       mon_state[n] = MON_OFF;
-    wait_played_word(2);
+    wait (rx_queue_a.size() == 0 && rx_queue_b.size() == 0 && !rx_active[0] && !rx_active[1]);
+
+    // The sources have stopped, so the datagram in flight is an unmatched one
+    // of our own, and the reset falls 2 ns after a tx_wclk edge that played a
+    // word on sdi_tx2 while that datagram is past its word 60.
+    begin
+      bit reset_placed;
+      reset_placed = 1'b0;
+      for (int attempt = 0; attempt < 8 && !reset_placed; attempt++) begin
+        rx_desc_t d;
+        d = '0;
+        d.channel = -1;
+        d.last_word = DATAGRAM_WORDS - 1;
+        d.start_cycle = cycle + 1;
+        rx_queue_insert(0, d);
+        wait (rx_active[0] && rx_word_index[0] > 60);
+        while (rx_active[0] && !reset_placed) begin
+          @(posedge tx_wclk[2]);
+          #2.0;
+          reset_placed = (sdi_tx_data[2] != BLANK_WORD) && rx_active[0];
+        end
+        wait (reset_placed || !rx_active[0]);
+      end
+      check(reset_placed, "no word played on sdi_tx2 while a datagram was in flight on A");
+    end
     rst_core_n = 1'b0;
     media_valid = 1'b0;
     ring_request(1'b0, 3, CH_ID, 32'h0);
