@@ -410,3 +410,4 @@ Each run that decided something has a record below. Figures are at the slow corn
    run43_top_route_trials
    run44_top_checks
    run45_release_adb7ccb
+   run46_release_mended_rtl

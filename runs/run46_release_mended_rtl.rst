@@ -1,0 +1,77 @@
+run46: ``make signoff`` of the mended RTL (not finished)
+=======================================================
+
+run46 is the release run of the RTL of 2106f93, which mends seven faults seen at the partition's ports, in a
+clean clone under /work with an empty build folder. It started three times, each time from a commit that
+fixed what the start before had shown, and the machine had no other build beside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - start
+     - commit
+     - what it showed
+   * - 18:29
+     - 2106f93 (RTL), moved to 6e26539 (bench) two minutes into the partition's sign-off
+     - The partition's build took 1 h 1 min (18:29 to 19:30), with global route ended by about 18:47
+       (no overflow, setup +0.804 ns and hold +0.030 ns, flow estimates) and 25,038, 7,418, 6,695 and 168
+       violations after the first four passes of its detailed route on fourteen threads. The top's global placement
+       stopped in its first timing iteration (below). The sign-off was stopped, since its bench had changed
+       under it.
+   * - 19:52
+     - 6d425c2 (the placement's retry)
+     - The retry joined the placement stage's inputs of both levels, so the partition was built again. CI on
+       the same commit found the two new synchronizer inputs unconstrained in the placed partition's SDC
+       check, and the run was stopped.
+   * - 20:08
+     - a84690b (``rst_tx_n`` referred to a clock in the partition's SDCs)
+     - see below
+
+Top placement
+-------------
+
+The resizer that timing-driven global placement runs at its first timing iteration stopped at iteration
+264::
+
+   [INFO GPL-0100] Timing-driven iteration 1/2, virtual: false.
+   [INFO GPL-0101]    Iter: 264, overflow: 0.630, keep resizer changes at: 1, HPWL: 3290938060
+   [INFO RSZ-0038] Inserted 3851 buffers in 945 nets.
+   [CRITICAL RSZ-2008] buffering pin u_link_deskew.gen_link\[0\].u_fifo/_2911_/Y: wire step options empty
+
+The pin drives a write decode net of a deskew FIFO (``sg13g2_nor2_1``, 20 loads). With the resizer's changes
+made virtual (``-keep_resize_below_overflow 0``) it stopped at the same pin. With that net kept from the
+resizer (``set_dont_touch``) it stopped at the same cell of link 3, and with the four FIFOs' nets kept it
+converged in 77 s. The stage now does this itself (``placement_kept.tcl``, 6d425c2): it places again after
+each RSZ-2008 with the named driver's net kept, at most eight times, and gives the nets back before the scan
+stitch. In run46 it took four attempts of about 25 s each. run45 had placed the same top on the partition of
+adb7ccb without the stop.
+
+Partition SDC
+-------------
+
+The mend of the tx reset crossing makes ``rst_tx_n`` the data input of two ``core_clk`` synchronizers, and
+the func SDC gave that input no arrival::
+
+   FAIL check_setup:
+   Warning: There are 2 unconstrained endpoints.
+     u_played_counter/u_view_reset_sync.sync_stage1$_DFF_PN0_/D
+     u_playout_fifo/u_write_reset_sync.sync_stage1$_DFF_PN0_/D
+
+``rst_tx_n`` is now referred to ``core_clk`` in func and to ``scan_clk`` in shift, as the top refers its
+reset pins (a84690b), and the three partition SDCs are clean.
+
+The third start
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result (run46)
+   * - build-channel
+     - in progress at the landing
+   * - the rest
+     - not started
+
+Not run or not finished: everything after the partition's build, so no layout of the mended RTL is signed
+off.

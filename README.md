@@ -15,76 +15,26 @@ the port registers' rows. The placed top of run04 is in `runs/pictures/sdi_gatew
 
 ## Status
 
-The design is **not signed off as it stands on main**. The last layouts with SIGNOFF PASS are the partition
-of run22 (28 checks, setup +0.741 ns, hold +0.046 ns) and the top of run27 (30 checks, setup +0.945 ns, hold
-+0.010 ns), both built before the changes below, and no release run (one `make signoff` from a clean
-checkout) has given SIGNOFF PASS at both levels yet. run26, the last release run, is NOT SIGNED OFF.
+The design is **not signed off**. The RTL on main mends seven faults that the partition's ports showed
+(2106f93, see the RTL freeze below), and no layout of that RTL has been signed off yet. The last layouts with
+SIGNOFF PASS, the partition of run22 and the top of run27, are of older RTL and older flows, and no release
+run (one `make signoff` from a clean checkout) has yet given SIGNOFF PASS at both levels.
 
-Since then main has taken every change that the build reads for the closure, each with its reason in the
-documents:
+- **run46**, the release run of the mended RTL, had not ended when the work landed. Its record is
+  runs/run46_release_mended_rtl.
+- The last top to reach sign-off is run44's T1 on run42's partition, of the RTL before the mends. It ended
+  **SIGNOFF OPEN**, with 27 checks passed and open only on rows that `signoff/pending` lists. Its setup was
+  +0.131 ns at slow and its shift hold +0.044 ns at fast (runs/run44_top_checks).
+- The last partition release run, run45 of adb7ccb (the RTL before the mends), gave **SIGNOFF PASS** with
+  30 checks, `rtl` among them (runs/run45_release_adb7ccb).
+- On the mended RTL the testbench passes at both levels, with 12 runs of 26 and 17 items, and so do
+  coverage, mutants, the formal proof and the own check `tx-reset-view`. CI on 6d425c2 passed every step
+  but the partition's SDC check, which a84690b answers.
 
-- two RTL fixes after the freeze (ring node reset response, the straddling word of a lost datagram), with bench
-  cases that failed on the old RTL, and the interface's outcomes where requests meet, each with a bench run or
-  assertion;
-- the reset pins' `shift` bound as each level's share of `scan_clk`'s period, which takes flat timing in
-  `shift` from -1.424 ns to +12.681 ns on run22 under run27;
-- `func` and `shift` timing views of the partition at three corners, each from its own session, read by the
-  top's hold repair in `shift` and by the top's sign-off (through a corner set for each mode), and input
-  antenna gate areas in the partition's abstract, with the kit's stricter antenna deck as an own check;
-- the partition's clock tree with twin branch buffers and no dummy loads on its register tree (run29), and
-  the top's trunk balanced to the partition pins after legalization, to a target from the partition's
-  measured insertion;
-- the top's placement timing-driven, fenced and ended at an overflow of 0.2 (run37, run38), and its strip at
-  94 rows, which its crossing nets need (run38 could not be detail-routed in 77), so that the top's die stays
-  over the outline goal;
-- the electrical ECO on extracted wires at both levels, the hand-off views (`make handoff`) with a generated
-  SDC and their read-back, and `make signoff` with both `--release` runs, the partition's beside its sign-off.
-
-run35 built the partition from these inputs (setup +0.831 ns, hold +0.045 ns after its electrical ECO,
-52.45% utilization, die 3,017,460 um2, `core_clk` spread 0.521 ns). Its whole sign-off passed every check but
-`record`, whose figures had moved since run22 and were then recorded (runs/run35_channel_closure_build). A second whole
-sign-off of the same layout, beside the top's build and a CI run, failed `rtl` as run26's release run had
-(see the known items), so the partition's sign-off now has more time and no second sign-off beside it.
-The tops on that partition: run36 stalled in placement, whose cause, a diverged global placement, run37
-found; run37 placed without timing weights missed setup by 1.19 ns after the tree; run38, timing-driven,
-closed timing at global route (+0.736 ns) but its 77-row strip did not detail-route; run39 is the same with
-94 rows (setup +0.588 ns at global route), whose detailed route went from 33,511 violations after its first
-pass to 13,075, 12,820 and 5,710 (at 90% of its fourth pass) and was then stopped, so no top has
-been routed and signed off since run27.
-
-run40 is the release run of f02b7c5 (`make signoff` from a clean clone with an empty build folder), and it
-is NOT SIGNED OFF. It rebuilt run35's partition, whose sign-off passed 29 checks, `record` among them, and
-failed `rtl` as every release run before it had. The same check passed on the same files run by itself, so
-it now stands in `signoff/pending` under a 'tool:' row with a stand-in (see the known items). Its top
-reproduced run39 to global route. Its detailed route, on eight threads, went from 33,511 violations to 1,171
-after nine passes, and the session's stop ended it before the top's final stage, sign-off, own checks and
-hand-off. The route is held up in the strip's bottom rows: cells cover 65 to 70% of them against 37 to 52%
-in run27, and most of the violations left are nets of the deskew FIFOs of links 1 and 2 there (run40). Of
-three placements that spread those rows (run41), the routability step and a lower density target cost 0.73
-and 0.59 ns of setup. The third starts the FIFOs' fences above the port registers' rows, and it keeps +0.474
-ns with rows 47 to 55% covered. The top's flow now does this (`FIFO_FENCE_LIFT_ROWS`); on it the tree gave
-setup +0.541 ns before its repair, and run42 routed it. run42 is the release run of 4bc89a4, with the lifted fences, and it is NOT SIGNED OFF: the top's build failed in its final stage, before its sign-off. Its partition is run40's layout again (every sign-off figure equal) and ended SIGNOFF OPEN, open only on `rtl` under its 'tool:' row, which failed inside the whole sign-off as before and passed run by itself in 250 s. Its top's bottom strip rows were 53 to 66% covered at global route (run40: 67 to 70%), with no overflow and setup +0.814 ns, hold +0.081 ns (flow estimates). Detailed routing went from 31,715 violations after its first pass to 63 after its sixth, about eight minutes a pass, and to none after its tenth, in 1 h 46 min: its seventh pass took 40 minutes and its tenth 20, each on one worker, over two spots at the strip's bottom edge. Then the final stage's first antenna round reached its one-hour time limit, its own detailed route again held on one worker, and the top's build failed (run42). At this pace `make signoff` takes about seven hours, more than a session can give it (run42's record has each stage's time). run43 then tried fixes for the single-worker passes on run42's partition and placement, each judged by the detailed route itself: a lower capacity for Metal3 and Metal5 over the strip's bottom rows, cell padding, and global routing's vertical wires moved from Metal2 to Metal4. With the band and Metal4 (T4), the top's detailed route ended clean in 1 h 10 min on seven threads with no pass on one worker over five minutes, and main now builds that route (`route.tcl`, `ROUTE_THREADS`). Its final stage's three antenna rounds ended clean in about ten minutes each, but the electrical ECO's own antenna repair sat on one worker for 33 minutes, the ECO ended one minute short of its one-hour limit, and one antenna net was left (run43), so the final stage's detailed routes are the next cause to remove. A sign-off of T4's top, which did not finish before the session landed, failed four checks early: the antenna net, `port_buffers` on four scan ports, a hold miss of 0.36 ps in `shift` at fast on one endpoint, and `crossings`, where the ring reset synchroniser's first stage fed a lockup latch and the last chain's end register had moved. The scan stitch and the crossing entry now answer `crossings` (flow/lib/scan.tcl, signoff/sdi_gateway.toml; run43), which moves the top's placement away from T4's; the other three are open. `make signoff` now runs the partition's release run beside its sign-off and the partition's chains at a lower priority than the top's build; from run42's and run43's stage times it would take about six and a half hours, still more than a run can have before the work lands. The open misses stand in `signoff/pending`: `core_clk` skew across the hierarchy (run27's
-0.668 ns), the top strip's utilization until a routed top measures it, and the top's die area (14,293,811
-um2 against 14,000,000). The bench passes at both levels (coverage 99.88% and 99.87% of lines and branches
-at the top, 99.82% and 99.79% in the partition).
-
-run44 built the top from main's fixes for run43's sign-off failures on run42's partition (T1): a buffer between
-each top chain and its scan ports, 0.12 ns in hand for the shift sessions of the hold repair, and the final
-stage's electrical ECO ahead of the antenna rounds. Its final stage took 54 minutes (run43's T4: 1 h 32 min),
-and its sign-off ended **SIGNOFF OPEN** with 27 checks passed, open only on `levels`, since run42's partition
-report is OPEN under its 'tool:' row, and on `goals`, the die in `signoff/pending`: `crossings`, `antenna`,
-`port_buffers` and shift hold (+0.044 ns at fast) passed, with setup +0.131 ns at slow, and the own
-utilization check read the strip at 40.0% (runs/run44_top_checks). Its detailed route still ended in three
-single-thread "guides tiles" passes of 11 to 14 minutes over the register bank and a 2.56 mm port net, so
-the top now buffers every signal net to at most 500 um after the resizer's repair (`place_wires.tcl`), which
-added 3,756 buffers (about 82,000 um2) and left global routing clean with setup +0.708 ns (T2, judged to
-global route only). run45, `make signoff` from a clean clone of adb7ccb with the partition's detailed route
-on fourteen threads, moved to ff74552 before its top's build: its partition's `--release` run ended **SIGNOFF PASS** with
-30 checks, `rtl` among them for the first time inside a whole run, and its sign-off had passed 24 checks with
-four still running when the session landed; its top, with the bound, was in its detailed route, 82
-violations after six passes, at the north edge by the packet ports and in the register bank
-(runs/run45_release_adb7ccb). run45 is not finished and signs nothing off; `make signoff` in its clone goes on
-from its finished stages.
+The closure's history, run by run, is in runs/index.rst. The open misses stand in `signoff/pending`. They are
+the `core_clk` skew across the hierarchy (run27's 0.668 ns), the top strip's utilization until a release run's
+routed top measures it, the top's die area (14,293,811 um2 against 14,000,000), and the partition's `rtl`
+check inside a whole sign-off under its 'tool:' row.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
@@ -115,7 +65,7 @@ from its finished stages.
 | scan shift through every chain | every chain | routed partition: 8 chains shift at their traced lengths (run19, run22, run26); routed top: 38 chains, 1,446 bits each (run18, run24, run27) | `make scan-sim` on run22 and run27 |
 | no unknown control output after reset | every control output | none unknown (four-state RTL simulation) | `make xcheck`, dc725aa |
 | flat timing across the hierarchy | not negative | func: setup +0.333 ns at slow, hold +0.031 ns at fast; shift: setup +12.681 ns at slow with each level's reset share, hold met (-1.424 ns against the old one-period bound) | own check on run22 and run27, 5941afe |
-| signoff | SIGNOFF PASS at both levels, in one release run | partition **SIGNOFF PASS** in run22 and top **SIGNOFF PASS** in run27, before the closure's changes; no release run has passed: in run40 the partition failed only `rtl` (29 checks passed; `rtl` passes on the same files run by itself, now a 'tool:' row) and the top did not finish detailed routing before the session's stop; in run42 the partition ended SIGNOFF OPEN on that row alone, and the top was routed without violations but its build failed in the final stage (an antenna round over its one-hour limit), before its sign-off; run44's top on run42's partition ended SIGNOFF OPEN on pending rows alone (27 checks passed); run45 had not ended when the session landed: its partition's --release run passed, its sign-off was still running and its top was in detailed routing | run22, run27, run26, run40 (f02b7c5), run42 (4bc89a4), run44, run45 (adb7ccb, ff74552) |
+| signoff | SIGNOFF PASS at both levels, in one release run | not met. Of the RTL before the mends: partition **SIGNOFF PASS** in run22 and in run45's release run, top **SIGNOFF PASS** in run27; no release run passed at both levels (run40, run42, run45 did not finish or failed at the top); run44's top ended SIGNOFF OPEN on pending rows alone. Of the mended RTL: run46 had not ended at the landing | run22, run27, run40 (f02b7c5), run42 (4bc89a4), run44, run45 (adb7ccb, ff74552), run46 (a84690b) |
 
 ### RTL freeze
 
@@ -333,7 +283,7 @@ needs rumur (Debian package `rumur`).
 | `make DESIGN=sdi_gateway final` | the top from RTL to GDS on the partition's views, in `build/sdi_gateway` |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` and `signoff run --release` at each level, the scan and reset simulations, the partition's `rtl` check run by itself (`rtl-channel-alone`), the own checks, the strict antenna deck and `make handoff`, with the partition's sign-off and release run beside the top's build, and the top's sign-off and release run once both have ended (about six and a half hours estimated from run42 and run43: the partition 2 h 9 min, the top about 40 minutes to global route, 1 h 10 min of detailed route and 1 h 32 min of final stage in run43's T4, then its sign-off, about an hour, and the own checks; run44's T1 took 54 minutes for the final stage in its new order, and run45's partition build took 2 h 41 min on a machine shared with run44 and CI; run26 of 452c0a8 took 5 h 6 min without the release runs and the hand-off) |
 | `make own-checks` | flat timing, hold buffer classes, `core_clk` skew and utilization across both levels (doc/checks.rst) |
-| `make scan-sim DESIGN=...`, `make xcheck` | scan shift through every chain, and the four-state reset simulation |
+| `make scan-sim DESIGN=...`, `make xcheck`, `make tx-reset-view` | scan shift through every chain, the four-state reset simulation, and the partition's `core_clk` view of its `rst_tx_n` held to `core_clk` edges (doc/checks.rst) |
 | `make formal` | the SymbiYosys proof that the RX skid buffer never takes a word while full (seconds) |
 | `make handoff`, `make readback` | the hand-off views of both levels with a manifest in `build/handoff`, and their read-back as an integrator would read them |
 | `make own-antenna`, `make doc-tables` | the kit's stricter antenna deck on the top's GDS, and the generated tables of the documents |
@@ -348,6 +298,7 @@ content of its inputs changes.
 |---|---|
 | `rtl/` | Verilog, one module per file: `common/` (SRAM, clock gate, clock mux and synchronizer wrappers), `channel/`, `top/` |
 | `tb/`, `model/` | the top-level testbench and the reference model; `model/murphi/` holds the two protocol models |
+| `tests/` | the own checks' bad-input cases (`tests/cases`), the four-state reset bench (`tests/xcheck`) and the word clock reset view bench (`tests/tx_reset_view`) |
 | `formal/` | the skid buffer proof of `rx_input`, its properties bound into the module |
 | `constraints/` | SDC by mode (`func`, `shift`) and the flow's SDC, for both levels |
 | `flow/` | the Tcl flow library and each level's setup, floorplan, supply grid, pins, scan and clock scripts |
