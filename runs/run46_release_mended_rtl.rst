@@ -13,9 +13,8 @@ fixed what the start before had shown, and the machine had no other build beside
      - what it showed
    * - 18:29
      - 2106f93 (RTL), moved to 6e26539 (bench) two minutes into the partition's sign-off
-     - The partition's build took 1 h 1 min (18:29 to 19:30), with global route ended by about 18:47
-       (no overflow, setup +0.804 ns and hold +0.030 ns, flow estimates) and 25,038, 7,418, 6,695 and 168
-       violations after the first four passes of its detailed route on fourteen threads. The top's global placement
+     - The partition's build took 1 h 1 min (18:29 to 19:30). Its figures up to detailed routing were those
+       of the third start below, which built the same inputs but the SDC again. The top's global placement
        stopped in its first timing iteration (below). The sign-off was stopped, since its bench had changed
        under it.
    * - 19:52
@@ -69,9 +68,16 @@ The third start
    * - step
      - result (run46)
    * - build-channel
-     - in progress at the landing
-   * - the rest
-     - not started
+     - done in 1 h 5 min (20:08 to 21:14) with the machine to itself. Global route by 20:23 with no
+       overflow, setup +0.698 ns at slow and hold +0.030 ns at fast (flow estimates after its repair).
+       Detailed route on fourteen threads to 21:00, with 25,038, 7,418, 6,695, 168, 23 and 0 violations
+       after its first six passes and the antenna rounds inside the step after that (one net). Electrical
+       ECO to 21:10 (2 nets split, 1 antenna net repaired, none left). The views' own sessions read setup
+       +0.71 ns at slow and hold +0.02 ns at fast on the extracted layout.
+   * - scan-sim-channel, xcheck, tx-reset-view
+     - PASS (21:14 to 21:15)
+   * - signoff-channel, release-channel, build-gateway
+     - started at 21:14
 
 Not run or not finished: everything after the partition's build, so no layout of the mended RTL is signed
 off.

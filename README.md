@@ -28,8 +28,7 @@ run (one `make signoff` from a clean checkout) has yet given SIGNOFF PASS at bot
 - The last partition release run, run45 of adb7ccb (the RTL before the mends), gave **SIGNOFF PASS** with
   30 checks, `rtl` among them (runs/run45_release_adb7ccb).
 - On the mended RTL the testbench passes at both levels, with 12 runs of 26 and 17 items, and so do
-  coverage, mutants, the formal proof and the own check `tx-reset-view`. CI on 6d425c2 passed every step
-  but the partition's SDC check, which a84690b answers.
+  coverage, mutants, the formal proof and the own check `tx-reset-view`. CI passed 8 of 8 steps on 309993a.
 
 The closure's history, run by run, is in runs/index.rst. The open misses stand in `signoff/pending`. They are
 the `core_clk` skew across the hierarchy (run27's 0.668 ns), the top strip's utilization until a release run's
@@ -54,8 +53,8 @@ check inside a whole sign-off under its 'tool:' row.
 | channels between partitions | at most 40 um | 39.6 um | run04, 6f24203 |
 | die | about 2:1; outline at most 3,030,000 um2 (partition) and 14,000,000 um2 (top) | partition 1230 x 2453.22 um (3,017,460 um2); top 5048.64 x 2831.22 um (14,293,811 um2, 1.78:1, pending) with the 94 rows that its crossing nets need; 13,969,252 um2 with 77 rows did not detail-route | run35, run39, run38 |
 | TX load (`bench_tx_load_pct`) | at least 83.0 | 83.57 (write buffer high-water mark 27 to 28 of 32 words) | run09 |
-| coverage, lines and branches | 90% | top 99.77% and 99.48%, partition 99.65% and 99.19% on the RTL of 2106f93 and the bench of 6e26539. The points missed: `rx_input.v:151`, and in `dpll.v` the error below the 20-bit range (line 107) and the terms' negative saturation (lines 142 and 146), which the rule that an early slot waits leaves out of reach of the bench's errors (above about -8 ticks once paced) | CI on 6d425c2 |
-| mutants | 26 of 30, 14 of 20 in control | partition 90% of its draw, 95% in control; top 90% and 85%, on the RTL of 2106f93. Survivors: the partition's `done_end[3]` and `played_words[21]` (see below), `push & room` (proved equivalent), and `u_playout_fifo.u_write_reset_sync.sync_stage1` never reset, a new synchronizer; the top's draw left `tx_framer.v:263` `level[2]` stuck at 1, `rx_input.v:169` `header_pending` stuck at 0, the saturation of a status counter (`event_counter.v:16`) and `tx_packer.v:298` `dropped_event` never reset | CI on 6d425c2 |
+| coverage, lines and branches | 90% | top 99.77% and 99.48%, partition 99.65% and 99.19% on the RTL of 2106f93 and the bench of d67888c. The points missed: `rx_input.v:151`, and in `dpll.v` the error below the 20-bit range (line 107) and the terms' negative saturation (lines 142 and 146), which the rule that an early slot waits leaves out of reach of the bench's errors (above about -8 ticks once paced) | CI on 309993a |
+| mutants | 26 of 30, 14 of 20 in control | partition 90% of its draw, 95% in control; top 90% and 85%, on the RTL of 2106f93 and the bench of d67888c. Survivors without a test: the partition's `done_end[3]` and `played_words[21]` (see below), `push & room` (proved equivalent) and `u_playout_fifo.u_write_reset_sync.sync_stage1` never reset, a new synchronizer; the top's draw `tx_framer.v:263` `level[2]` stuck at 1, `rx_input.v:169` `header_pending` stuck at 0, a status counter's saturation (`event_counter.v:16`), `tx_packer.v:298` `dropped_event` never reset, `playout.v:103` the due check's bound moved by one tick, and `rx_input.v:64` `word_index` never reset | CI on 309993a |
 | hold buffers, each level | at most 10% of standard-cell area | partition 2.02% (1,449 cells: macro 745, scan 513, port 170, crossing 14, local 7); top 0.95% (415 cells, port: two on each SDI output, see below, and one on `scan_en` classed under the flow constraints), each from its worst hold path; SRAM input padding at least +6.185 ns of setup slack at slow (380 pins, 745 cells) against the flow's 0.8 ns margin | own check on run22 and run27 (fc36124) |
 | `core_clk` skew across the hierarchy | at most 0.6 ns | 0.668 ns at slow on run22 and run27. On run39's tree before routing with run35's partition, estimated wires at both levels: 0.546 ns at slow and 0.299 ns at fast (the trunk's pins within 23 ps at slow); run35's partition alone spreads 0.521 ns at slow, extracted | own check on run22 and run27; own check on run39 (estimated); run35 |
 | `core_clk` insertion | 5.1 ns from the block pin, 2.7 ns in a partition | 3.368 ns from the block pin, 1.906 to 1.919 ns in a partition (slow) | own check on run22 and run27 |
@@ -278,7 +277,7 @@ needs rumur (Debian package `rumur`).
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command (26 min 46 s in a clean clone of 3e4996e with an empty HOME, 34 minutes for af50371, most of it in the mutants; 41 min 24 s for 39cb4f0 at nice 10 beside two detailed routes, 7 of 7 steps passed): lock, design, bench, coverage and mutants at both levels, the partition through global placement with its checks, `signoff run --early` at both levels, and the own checks' bad-input tests |
+| `make ci` | the test command (21 min 19 s for 309993a in a clean clone with an empty HOME at nice 19, beside run46's partition sign-off, its release run and its top's detailed route, 8 of 8 steps passed; 26 min 46 s for 3e4996e alone): lock, design, bench, coverage and mutants at both levels, the partition through global placement with its checks, `signoff run --early` at both levels, the own checks' bad-input tests, the formal proof and `tx-reset-view` |
 | `make DESIGN=sdi_channel final views` | the partition from RTL to GDS, then its LEF abstract with input antenna gate areas and a Liberty view for each mode and corner, in `build/sdi_channel` |
 | `make DESIGN=sdi_gateway final` | the top from RTL to GDS on the partition's views, in `build/sdi_gateway` |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` and `signoff run --release` at each level, the scan and reset simulations, the partition's `rtl` check run by itself (`rtl-channel-alone`), the own checks, the strict antenna deck and `make handoff`, with the partition's sign-off and release run beside the top's build, and the top's sign-off and release run once both have ended (about six and a half hours estimated from run42 and run43: the partition 2 h 9 min, the top about 40 minutes to global route, 1 h 10 min of detailed route and 1 h 32 min of final stage in run43's T4, then its sign-off, about an hour, and the own checks; run44's T1 took 54 minutes for the final stage in its new order, and run45's partition build took 2 h 41 min on a machine shared with run44 and CI; run26 of 452c0a8 took 5 h 6 min without the release runs and the hand-off) |
