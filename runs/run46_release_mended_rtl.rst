@@ -79,5 +79,12 @@ The third start
    * - signoff-channel, release-channel, build-gateway
      - started at 21:14
 
+.. image:: pictures/run46_channel_final.png
+   :width: 360
+   :alt: run46's final partition
+
+The picture is run46's final partition (``flow/lib/picture.tcl`` on ``final/sdi_channel.odb``, scaled to 60%
+and 16 colours), the staging SRAM and the four jitter buffer banks in the west column.
+
 Not run or not finished: everything after the partition's build, so no layout of the mended RTL is signed
 off.
