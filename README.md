@@ -147,9 +147,11 @@ Changes after the freeze, each where the RTL broke a rule of the interface or th
 - Clock pins far out on branch nets: the flow moves register clock pins and lockup latch gate pins more than
   150 um from their driver to a leaf, and splits clock buffers over the fanout limit at both levels. run19's
   partition passes clock slew and fanout.
-- Scan chains are stitched by place, so which register ends a chain follows the layout. In run19 chain 7 ends
-  on the RX write side's reset synchronizer output, a crossing into `scan_out` that the crossing list names
-  with the layout's run; a new layout can need the entry changed.
+- Scan chains are stitched by place, so which register ends a chain follows the layout. From run19 to run45
+  chain 7 ended on the RX write side's reset synchronizer output, and in run46 it ends on an `rx_wclk` capture
+  register of the RX front (`capture_data[1]`), a crossing into `scan_out` that the crossing list names with
+  the layout's run. run46's sign-off failed `crossings` on the old entry; with the new one the check passes
+  on the same layout (`--only crossings`). A new layout can need the entry changed again.
 - Top antennas: repair on the global routes (diodes, 30% or 70% margin, about 1,000 diodes) leaves 150 to 180
   nets over the rule after detailed routing, since the router lays long strip nets out otherwise than their
   guides. A repair round inside the route stage's session stalled its detailed route on one thread (run12,
