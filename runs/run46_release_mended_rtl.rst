@@ -76,8 +76,33 @@ The third start
        +0.71 ns at slow and hold +0.02 ns at fast on the extracted layout.
    * - scan-sim-channel, xcheck, tx-reset-view
      - PASS (21:14 to 21:15)
-   * - signoff-channel, release-channel, build-gateway
-     - started at 21:14
+   * - build-gateway
+     - from 21:14 (its global placement from 19:51 on the same views was reused). Global route by 21:25
+       with no overflow, setup +0.683 ns at slow and hold +0.099 ns at fast (flow estimates). Detailed route
+       on seven threads in 31 minutes (21:25 to 21:56): 23,375, 6,105, 5,993, 623, 300, 6 and 0 violations
+       after its seven passes, none of them on a single thread. The electrical ECO split no net and found
+       73 antenna nets, and the first antenna round left none (22:00). Report and GDS by 22:09, so the top's
+       build took 55 minutes with the partition's sign-off and release run beside it, against run42's
+       estimate of about four hours. 406,261 instances, 14,195,100 um2 of instance area with the four
+       partitions
+   * - signoff-channel
+     - **FAIL** expected on ``crossings`` (6 of 8): chain 7 now ends on ``u_sdi_rx_front.capture_data[1]``,
+       which the crossing list did not name (c3fcfbf names it, and ``--only crossings`` then passes 8 of 8 on
+       the same layout). lock, design, size, structure, placement, equiv, grid, macros, lvs and antenna had
+       passed by 21:59
+   * - release-channel
+     - ended FAIL at 22:08, beside the sign-off, on the same crossing list
+   * - the top's sign-off
+     - the make waits for the partition's verdict, which had not come at 22:10, so a sign-off of the top
+       was started by hand at 22:11 (``signoff run signoff/sdi_gateway.toml -j 5 --out
+       build/signoff_now/sdi_gateway``)
+
+.. image:: pictures/run46_top_final.png
+   :width: 480
+   :alt: run46's final top
+
+The picture is run46's final top (``flow/lib/picture.tcl``, scaled to 60% and 16 colours): the four
+partitions along the south edge and the top logic in the north strip.
 
 .. image:: pictures/run46_channel_final.png
    :width: 360
