@@ -174,9 +174,16 @@
     end
   end
 
-  always @(posedge ring_clk)
-    if (!rst_ring_n)
+  // From the second ring_clk edge of a reset, as for the core reset: a
+  // simulator clears a register whose reset was already low at its random
+  // start state only at the first clock edge, where silicon clears by level.
+  bit ring_reset_held = 1'b0;
+
+  always @(posedge ring_clk) begin
+    if (!rst_ring_n && ring_reset_held)
       check(!ring_out_valid, "ring_out_valid high in ring reset");
+    ring_reset_held <= !rst_ring_n;
+  end
 
   function automatic void ring_explain(ring_record_t old);
     string where;
