@@ -32,8 +32,9 @@ run (one `make signoff` from a clean checkout) has yet given SIGNOFF PASS at bot
 
 The closure's history, run by run, is in runs/index.rst. The open misses stand in `signoff/pending`. They are
 the `core_clk` skew across the hierarchy (run27's 0.668 ns), the top strip's utilization until a release run's
-routed top measures it, the top's die area (14,293,811 um2 against 14,000,000), and the partition's `rtl`
-check inside a whole sign-off under its 'tool:' row.
+routed top measures it, and the top's die area (14,293,811 um2 against 14,000,000). The partition's `rtl`
+check, which had failed inside every whole sign-off up to run42 and stood under a 'tool:' row, passed inside
+run45's release run and inside run46's whole sign-off, so that row is gone.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
@@ -195,7 +196,10 @@ Changes after the freeze, each where the RTL broke a rule of the interface or th
   `make signoff` runs the check by itself on the same files after the partition's sign-off (step
   `rtl-channel-alone`), which stands in for it and passes only on the check's own PASS line for `rtl`. In run42, with signoff 1.6d, the check failed inside the whole sign-off in the same way (1,185 registers, 100 minutes after it started) and passed run by itself in 250 s. No
   equivalence check of the project's own is written, since it would copy the command's, so the stand-in is
-  the command's check run another way, not an independent one.
+  the command's check run another way, not an independent one. The check then passed inside run45's
+  `--release` run (7 of 7 items) and inside run46's whole sign-off (6 of 6, 4,570 s into the run, beside the
+  partition's release run and the top's build), so the 'tool:' row was taken out of `signoff/pending`; the
+  step `rtl-channel-alone` still runs.
 - `core_clk` skew across the hierarchy was 0.668 ns at slow against 0.6 ns on run22 and run27: the trunk
   reached the four partition pins 0.12 ns apart and each partition spread 0.545 ns. The trunk now ends each
   chain in a pin driver and pads it between its last repeater and that driver, judged after legalization,
