@@ -15,12 +15,12 @@ SIGNOFF_JOBS ?= 4
 # Levels whose figures the sign-off step records in runs/signoff.csv
 # (--record) instead of comparing them, after a change that moves them. The
 # top's recorded figures are run27's, and its strip, placement and trunk have
-# changed since (run37 to run39) with no routed top signed off to record
-# from, so the next sign-off run records the top's. The partition's detailed
-# route now runs on fourteen threads instead of eight, which moves its
-# layout from run42's, so its figures are recorded too. The --release runs
-# still compare them. Empty this list once the file holds the new figures.
-SIGNOFF_RECORD ?= sdi_channel sdi_gateway
+# changed since (run37 to run39) with no whole top sign-off of the make to
+# record from, so the next sign-off run records the top's. The partition's
+# figures are those that run46's sign-off recorded on the mended RTL. The
+# --release runs still compare them. Empty this list once the file holds the
+# new figures.
+SIGNOFF_RECORD ?= sdi_gateway
 signoff_record = $(if $(filter $(1),$(SIGNOFF_RECORD)),--record)
 OWN_THREADS ?= 2
 
