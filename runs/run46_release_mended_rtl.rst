@@ -86,12 +86,28 @@ The third start
        estimate of about four hours. 406,261 instances, 14,195,100 um2 of instance area with the four
        partitions
    * - signoff-channel
-     - **FAIL** expected on ``crossings`` (6 of 8): chain 7 now ends on ``u_sdi_rx_front.capture_data[1]``,
-       which the crossing list did not name (c3fcfbf names it, and ``--only crossings`` then passes 8 of 8 on
-       the same layout). lock, design, size, structure, placement, equiv, grid, macros, lvs and antenna had
-       passed by 21:59
+     - **SIGNOFF FAIL** at 22:38 (1 h 24 min), 27 checks passed, failed ``crossings`` and ``gatesim``,
+       ``record`` not applicable (recorded). ``rtl`` passed 6 of 6 inside the whole run, at 4,570 s. Setup
+       +0.714 ns (func, slow), hold +0.053 ns (func, fast), shift hold +0.072 ns at fast, IR drop 0.14%,
+       59.9 mW, 1,154,653 um2 of cells on a die of 3,026,759 um2. Both failures are of configuration and bench,
+       not of the layout:
+
+       - ``crossings`` (6 of 8): chain 7 now ends on ``u_sdi_rx_front.capture_data[1]``, which the crossing
+         list did not name. c3fcfbf names it, and ``signoff run --only crossings`` on the same layout then
+         passes 8 of 8.
+       - ``gatesim`` (0 of 24): every run at every start failed "ring_out_valid high in ring reset" at
+         12.3 ns, the first ``ring_clk`` edge of the power-on pulse, where the ring reset synchronizer's
+         output started at 0 and the pipeline is cleared only at that edge, in the time step of the check.
+         11eca42 judges the check from the second edge of a reset, and ``--only design,bench,gatesim`` on
+         the same netlists then passes 24 of 24.
    * - release-channel
-     - ended FAIL at 22:08, beside the sign-off, on the same crossing list
+     - **SIGNOFF FAIL** at 22:08, 27 passed, failed ``crossings`` and ``gatesim`` as above and ``record``
+       (20 of 24: the figures moved from run42's, which the sign-off beside it recorded)
+   * - rtl-channel-alone, the top's chain of the make
+     - ``rtl-channel-alone`` ran after the sign-off. The make's own top sign-off, release run, scan flush and
+       strict antenna deck started at 22:38 and were stopped at once, since they could not end before the
+       landing and would have slowed the sign-off started by hand, and the own checks and the hand-off that
+       follow them then failed at once on their missing inputs
    * - the top's sign-off
      - the make waits for the partition's verdict, which had not come at 22:10, so a sign-off of the top
        was started by hand at 22:11 (``signoff run signoff/sdi_gateway.toml -j 5 --out
