@@ -31,8 +31,9 @@ run (one `make signoff` from a clean checkout) has yet given SIGNOFF PASS at bot
   coverage, mutants, the formal proof and the own check `tx-reset-view`. CI passed 8 of 8 steps on 309993a.
 
 The closure's history, run by run, is in runs/index.rst. The open misses stand in `signoff/pending`. They are
-the `core_clk` skew across the hierarchy (run27's 0.668 ns), the top strip's utilization until a release run's
-routed top measures it, and the top's die area (14,293,811 um2 against 14,000,000). The partition's `rtl`
+the `core_clk` skew across the hierarchy (run27's 0.668 ns) and the top's die area (14,293,811 um2 against
+14,000,000). The own utilization check passed on run46's final layouts (partition 52.4%, top strip 44.2%), so
+its row is gone. The partition's `rtl`
 check, which had failed inside every whole sign-off up to run42 and stood under a 'tool:' row, passed inside
 run45's release run and inside run46's whole sign-off, so that row is gone.
 
@@ -48,10 +49,10 @@ run45's release run and inside run46's whole sign-off, so that row is gone.
 | slew, capacitance, top | Liberty's limits | none over, after the electrical ECO split one net (one slew pin 8 ps over in run24) | run27, 5bc1e07 |
 | DRC, LVS, antennas, partition | none | DRC, LVS and antennas clean | run35 (whole sign-off), run22 |
 | DRC, LVS, antennas, top | none | DRC and LVS clean, the partition's inside taken as clean from run22's report; no antenna net after three antenna rounds (173, 16, 1, 0) | run27, 5bc1e07 |
-| partition utilization | 53% routed | 52.45% routed (53.02% in run22) | own check on run35 |
-| top strip utilization | 50% routed | 39.8% routed in run27's 94-row strip; 51.6% after global routing in run34's 76 rows; run39's 94 rows hold 695,975 um2 after the hold repair, about 38.9% (flow report, not routed) | own check on run27; flow reports of run34 and run39 |
+| partition utilization | 53% routed | 52.4% routed (1,154,653 um2 of cells over 2,203,585 um2 free) on the mended RTL; 52.45% in run35 | own check in run46's `make signoff` (runs/reports/run46_utilization.txt) |
+| top strip utilization | 50% routed | 44.2% routed (790,797 um2 of cells over the 94-row strip of 5039.04 x 355.32 um), with the bound on net length; 40.0% in run44's T1 without it | own check in run46's `make signoff` (runs/reports/run46_utilization.txt) |
 | top global route | no overflow | 0 gcells after the repair and the antenna diodes, setup +0.736 ns (flow estimate) in run38's 77-row strip, whose detailed route did not converge; 0 gcells, setup +0.588 ns in run39's 94 rows | run38, run39 |
-| channels between partitions | at most 40 um | 39.6 um | run04, 6f24203 |
+| channels between partitions | at most 40 um | 39.6 um | own check in run46's `make signoff`; run04 |
 | die | about 2:1; outline at most 3,030,000 um2 (partition) and 14,000,000 um2 (top) | partition 1230 x 2453.22 um (3,017,460 um2); top 5048.64 x 2831.22 um (14,293,811 um2, 1.78:1, pending) with the 94 rows that its crossing nets need; 13,969,252 um2 with 77 rows did not detail-route | run35, run39, run38 |
 | TX load (`bench_tx_load_pct`) | at least 83.0 | 83.57 (write buffer high-water mark 27 to 28 of 32 words) | run09 |
 | coverage, lines and branches | 90% | top 99.77% and 99.48%, partition 99.65% and 99.19% on the RTL of 2106f93 and the bench of d67888c. The points missed: `rx_input.v:151`, and in `dpll.v` the error below the 20-bit range (line 107) and the terms' negative saturation (lines 142 and 146), which the rule that an early slot waits leaves out of reach of the bench's errors (above about -8 ticks once paced) | CI on 309993a |
