@@ -104,10 +104,13 @@ The third start
      - **SIGNOFF FAIL** at 22:08, 27 passed, failed ``crossings`` and ``gatesim`` as above and ``record``
        (20 of 24: the figures moved from run42's, which the sign-off beside it recorded)
    * - rtl-channel-alone, the top's chain of the make
-     - ``rtl-channel-alone`` ran after the sign-off. The make's own top sign-off, release run, scan flush and
-       strict antenna deck started at 22:38 and were stopped at once, since they could not end before the
-       landing and would have slowed the sign-off started by hand, and the own checks and the hand-off that
-       follow them then failed at once on their missing inputs
+     - ``rtl-channel-alone`` passed after the sign-off (22:41). The make's own top sign-off, release run
+       and strict antenna deck started at 22:38 and were stopped at once, since they could not end before the
+       landing and would have slowed the sign-off started by hand. Of the own checks after them,
+       ``flat_timing``, ``clock_skew`` and ``handoff`` then failed at once on the sign-off's missing netlist
+       and parasitics, and ``utilization``, which reads the final databases, passed: partition 52.4%, top
+       strip 44.2% (790,797 um2 over 5039.04 x 355.32 um), channels 39.6 um (runs/reports/run46_utilization).
+       The top's scan flush went on
    * - the top's sign-off
      - the make waits for the partition's verdict, which had not come at 22:10, so a sign-off of the top
        was started by hand at 22:11 (``signoff run signoff/sdi_gateway.toml -j 5 --out
