@@ -111,10 +111,33 @@ The third start
        and parasitics, and ``utilization``, which reads the final databases, passed: partition 52.4%, top
        strip 44.2% (790,797 um2 over 5039.04 x 355.32 um), channels 39.6 um (runs/reports/run46_utilization).
        The top's scan flush went on
-   * - the top's sign-off
+   * - scan-sim-gateway
+     - PASS at 22:48 (the top's chains through the final partitions)
+   * - the top's sign-off, by hand
      - the make waits for the partition's verdict, which had not come at 22:10, so a sign-off of the top
        was started by hand at 22:11 (``signoff run signoff/sdi_gateway.toml -j 5 --out
-       build/signoff_now/sdi_gateway``)
+       build/signoff_now/sdi_gateway``), on the bench and crossing list of d67888c. It had not ended at the
+       landing. By 23:00 lock, design, size, structure, placement, antenna, grid, crossings, equiv,
+       electrical, parasitics, slack and corners had passed and none had failed. Its timing reports read
+       setup +0.422 ns (func, slow) and hold +0.055 ns (func and shift, fast); shift setup +15.91 ns. Its
+       gate-level runs will meet the ring reset check that 11eca42 answers
+
+The make's summary (22:48, 2 h 39 min)::
+
+   signoff-channel   FAIL  SIGNOFF FAIL sdi_channel (not signed off): 27 passed; failed: gatesim, crossings
+   rtl-channel-alone PASS
+   signoff-gateway   FAIL  no verdict line, exit 143
+   scan-sim-channel  PASS
+   scan-sim-gateway  PASS
+   xcheck            PASS
+   tx-reset-view     PASS
+   utilization       FAIL  passes, so its row must leave signoff/pending
+   release-channel   FAIL  release bars, recorded only
+   signoff: 7 passed, 0 open, 8 failed
+   NOT SIGNED OFF
+
+``flat_timing``, ``hold_classes``, ``clock_skew``, ``strict_antenna`` and ``handoff`` failed for want of
+the stopped top sign-off, and ``utilization`` because its row was still listed (9de3ca1 takes it out).
 
 .. image:: pictures/run46_top_final.png
    :width: 480
@@ -130,5 +153,7 @@ partitions along the south edge and the top logic in the north strip.
 The picture is run46's final partition (``flow/lib/picture.tcl`` on ``final/sdi_channel.odb``, scaled to 60%
 and 16 colours), the staging SRAM and the four jitter buffer banks in the west column.
 
-Not run or not finished: everything after the partition's build, so no layout of the mended RTL is signed
-off.
+Not run or not finished: the top's whole sign-off, its release run, the flat timing, hold classes and
+skew checks across the hierarchy, the strict antenna deck and the hand-off. No layout of the mended RTL is
+signed off. The next release run needs none of this session's fixes to be found again: the crossing list,
+the bench's ring check and the utilization row are on main, and the partition's figures are recorded.
