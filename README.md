@@ -20,7 +20,13 @@ The design is **not signed off**. The RTL on main mends seven faults that the pa
 SIGNOFF PASS, the partition of run22 and the top of run27, are of older RTL and older flows, and no release
 run (one `make signoff` from a clean checkout) has yet given SIGNOFF PASS at both levels.
 
-- **run46**, the release run of the mended RTL, had not ended when the work landed. Its record is
+- **run46**, the release run of the mended RTL (a84690b), built the partition in 1 h 5 min and the top in
+  55 minutes, with the top's detailed route clean after seven passes in 31 minutes. The partition's sign-off
+  ended **SIGNOFF FAIL** with 27 checks passed, `rtl` among them, and failed `crossings` (chain 7's new end
+  register) and `gatesim` (a bench race at the first ring clock edge of the power-on reset). c3fcfbf and
+  11eca42 answer both, and the same checks then pass on the same layout and netlists. Partition setup
+  +0.714 ns, hold +0.053 ns. The top's sign-off, started by hand, had passed every check it had reached when
+  the work landed (setup +0.422 ns, hold +0.055 ns in its reports). Its record is
   runs/run46_release_mended_rtl.
 - The last top to reach sign-off is run44's T1 on run42's partition, of the RTL before the mends. It ended
   **SIGNOFF OPEN**, with 27 checks passed and open only on rows that `signoff/pending` lists. Its setup was
