@@ -49,8 +49,8 @@ run45's release run and inside run46's whole sign-off, so that row is gone.
 | top cells | about 12,000 | 23,885 logic cells and 6,287 flops (16,655 mapped cells on the typical library) | run04, 6f24203; run01 |
 | placed setup WNS, `core_clk`, slow corner, partition | no worse than -0.435 ns | 0.000 ns (worst path +0.279 ns) | run03, 0cd3168 |
 | placed setup WNS, `core_clk`, slow corner, top | no worse than -0.435 ns | -0.028 ns, on the partition's placed abstract (estimate) | run04, 6f24203 |
-| routed setup and hold, partition, both modes, three corners | not negative | setup +0.831 ns (func, slow), hold +0.045 ns (fast); +0.741 ns in run22 | run35 after its electrical ECO, b76be1c (whole sign-off) |
-| routed setup and hold, top, both modes, three corners | not negative | setup +0.945 ns (func, slow), hold met in both modes (+0.010 ns); +0.930 ns in run24, -0.296 ns in run18 | run27, 5bc1e07 |
+| routed setup and hold, partition, both modes, three corners | not negative | setup +0.714 ns (func, slow), hold +0.053 ns (func, fast), shift hold +0.072 ns, on the mended RTL; +0.831 ns and +0.045 ns in run35 | run46's whole sign-off (slack passed), a84690b; run35 |
+| routed setup and hold, top, both modes, three corners | not negative | setup +0.422 ns (func, slow), hold +0.055 ns (fast, both modes) on run46's partition, from the reports of a sign-off that had not ended; +0.131 ns in run44's T1, +0.945 ns in run27 | run46 (slack passed, sign-off not ended), run44, run27 |
 | slew, capacitance, partition | Liberty's limits | none over after the partition's electrical ECO split two nets (338.5 and 302 fF against 300 fF before it) | run35, b76be1c (whole sign-off) |
 | slew, capacitance, top | Liberty's limits | none over, after the electrical ECO split one net (one slew pin 8 ps over in run24) | run27, 5bc1e07 |
 | DRC, LVS, antennas, partition | none | DRC, LVS and antennas clean | run35 (whole sign-off), run22 |
