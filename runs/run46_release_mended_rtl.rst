@@ -117,8 +117,8 @@ The third start
      - the make waits for the partition's verdict, which had not come at 22:10, so a sign-off of the top
        was started by hand at 22:11 (``signoff run signoff/sdi_gateway.toml -j 5 --out
        build/signoff_now/sdi_gateway``), on the bench and crossing list of d67888c. It had not ended at the
-       landing. By 23:00 lock, design, size, structure, placement, antenna, grid, crossings, equiv,
-       electrical, parasitics, slack and corners had passed and none had failed. Its timing reports read
+       landing. By 23:05 lock, design, size, structure, placement, antenna, grid, crossings, equiv,
+       electrical, parasitics, slack, corners, rtl and macros had passed and none had failed. Its timing reports read
        setup +0.422 ns (func, slow) and hold +0.055 ns (func and shift, fast); shift setup +15.91 ns. Its
        gate-level runs will meet the ring reset check that 11eca42 answers
 

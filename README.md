@@ -34,7 +34,7 @@ run (one `make signoff` from a clean checkout) has yet given SIGNOFF PASS at bot
 - The last partition release run, run45 of adb7ccb (the RTL before the mends), gave **SIGNOFF PASS** with
   30 checks, `rtl` among them (runs/run45_release_adb7ccb).
 - On the mended RTL the testbench passes at both levels, with 12 runs of 26 and 17 items, and so do
-  coverage, mutants, the formal proof and the own check `tx-reset-view`. CI passed 8 of 8 steps on 309993a.
+  coverage, mutants, the formal proof and the own check `tx-reset-view`. CI passed 8 of 8 steps on 11eca42.
 
 The closure's history, run by run, is in runs/index.rst. The open misses stand in `signoff/pending`. They are
 the `core_clk` skew across the hierarchy (run27's 0.668 ns) and the top's die area (14,293,811 um2 against
@@ -61,8 +61,8 @@ run45's release run and inside run46's whole sign-off, so that row is gone.
 | channels between partitions | at most 40 um | 39.6 um | own check in run46's `make signoff`; run04 |
 | die | about 2:1; outline at most 3,030,000 um2 (partition) and 14,000,000 um2 (top) | partition 1230 x 2453.22 um (3,017,460 um2); top 5048.64 x 2831.22 um (14,293,811 um2, 1.78:1, pending) with the 94 rows that its crossing nets need; 13,969,252 um2 with 77 rows did not detail-route | run35, run39, run38 |
 | TX load (`bench_tx_load_pct`) | at least 83.0 | 83.57 (write buffer high-water mark 27 to 28 of 32 words) | run09 |
-| coverage, lines and branches | 90% | top 99.77% and 99.48%, partition 99.65% and 99.19% on the RTL of 2106f93 and the bench of d67888c. The points missed: `rx_input.v:151`, and in `dpll.v` the error below the 20-bit range (line 107) and the terms' negative saturation (lines 142 and 146), which the rule that an early slot waits leaves out of reach of the bench's errors (above about -8 ticks once paced) | CI on 309993a |
-| mutants | 26 of 30, 14 of 20 in control | partition 90% of its draw, 95% in control; top 90% and 85%, on the RTL of 2106f93 and the bench of d67888c. Survivors without a test: the partition's `done_end[3]` and `played_words[21]` (see below), `push & room` (proved equivalent) and `u_playout_fifo.u_write_reset_sync.sync_stage1` never reset, a new synchronizer; the top's draw `tx_framer.v:263` `level[2]` stuck at 1, `rx_input.v:169` `header_pending` stuck at 0, a status counter's saturation (`event_counter.v:16`), `tx_packer.v:298` `dropped_event` never reset, `playout.v:103` the due check's bound moved by one tick, and `rx_input.v:64` `word_index` never reset | CI on 309993a |
+| coverage, lines and branches | 90% | top 99.77% and 99.48%, partition 99.65% and 99.19% on the RTL of 2106f93 and the bench of d67888c. The points missed: `rx_input.v:151`, and in `dpll.v` the error below the 20-bit range (line 107) and the terms' negative saturation (lines 142 and 146), which the rule that an early slot waits leaves out of reach of the bench's errors (above about -8 ticks once paced) | CI on 11eca42 and 309993a |
+| mutants | 26 of 30, 14 of 20 in control | partition 90% of its draw, 95% in control; top 90% and 85%, on the RTL of 2106f93 and the bench of 11eca42 (the same on d67888c). Survivors without a test: the partition's `done_end[3]` and `played_words[21]` (see below), `push & room` (proved equivalent) and `u_playout_fifo.u_write_reset_sync.sync_stage1` never reset, a new synchronizer; the top's draw `tx_framer.v:263` `level[2]` stuck at 1, `rx_input.v:169` `header_pending` stuck at 0, a status counter's saturation (`event_counter.v:16`), `tx_packer.v:298` `dropped_event` never reset, `playout.v:103` the due check's bound moved by one tick, and `rx_input.v:64` `word_index` never reset | CI on 11eca42 and 309993a |
 | hold buffers, each level | at most 10% of standard-cell area | partition 2.02% (1,449 cells: macro 745, scan 513, port 170, crossing 14, local 7); top 0.95% (415 cells, port: two on each SDI output, see below, and one on `scan_en` classed under the flow constraints), each from its worst hold path; SRAM input padding at least +6.185 ns of setup slack at slow (380 pins, 745 cells) against the flow's 0.8 ns margin | own check on run22 and run27 (fc36124) |
 | `core_clk` skew across the hierarchy | at most 0.6 ns | 0.668 ns at slow on run22 and run27. On run39's tree before routing with run35's partition, estimated wires at both levels: 0.546 ns at slow and 0.299 ns at fast (the trunk's pins within 23 ps at slow); run35's partition alone spreads 0.521 ns at slow, extracted | own check on run22 and run27; own check on run39 (estimated); run35 |
 | `core_clk` insertion | 5.1 ns from the block pin, 2.7 ns in a partition | 3.368 ns from the block pin, 1.906 to 1.919 ns in a partition (slow) | own check on run22 and run27 |
@@ -290,7 +290,7 @@ needs rumur (Debian package `rumur`).
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command (21 min 19 s for 309993a in a clean clone with an empty HOME at nice 19, beside run46's partition sign-off, its release run and its top's detailed route, 8 of 8 steps passed; 26 min 46 s for 3e4996e alone): lock, design, bench, coverage and mutants at both levels, the partition through global placement with its checks, `signoff run --early` at both levels, the own checks' bad-input tests, the formal proof and `tx-reset-view` |
+| `make ci` | the test command (24 min 54 s for 11eca42 and 21 min 19 s for 309993a in a clean clone with an empty HOME at nice 19, beside run46's sign-offs and top build, 8 of 8 steps passed each time; 26 min 46 s for 3e4996e alone): lock, design, bench, coverage and mutants at both levels, the partition through global placement with its checks, `signoff run --early` at both levels, the own checks' bad-input tests, the formal proof and `tx-reset-view` |
 | `make DESIGN=sdi_channel final views` | the partition from RTL to GDS, then its LEF abstract with input antenna gate areas and a Liberty view for each mode and corner, in `build/sdi_channel` |
 | `make DESIGN=sdi_gateway final` | the top from RTL to GDS on the partition's views, in `build/sdi_gateway` |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` and `signoff run --release` at each level, the scan and reset simulations, `tx-reset-view`, the partition's `rtl` check run by itself (`rtl-channel-alone`), the own checks, the strict antenna deck and `make handoff`, with the partition's sign-off and release run beside the top's build, and the top's sign-off and release run once both have ended. run46 of a84690b took 2 h 39 min with the top's sign-off stopped at its start: the partition 1 h 5 min, its sign-off 1 h 24 min beside the top's build of 55 minutes; the top's sign-off takes about an hour more (run44) |
