@@ -13,14 +13,12 @@ SIGNOFF_RUN := build/signoff_run
 OWN_OUT := build/own_checks
 SIGNOFF_JOBS ?= 4
 # Levels whose figures the sign-off step records in runs/signoff.csv
-# (--record) instead of comparing them, after a change that moves them. The
-# top's recorded figures are run27's, and its strip, placement and trunk have
-# changed since (run37 to run39) with no whole top sign-off of the make to
-# record from, so the next sign-off run records the top's. The partition's
-# figures are those that run46's sign-off recorded on the mended RTL. The
-# --release runs still compare them. Empty this list once the file holds the
-# new figures.
-SIGNOFF_RECORD ?= sdi_gateway
+# (--record) instead of comparing them, after a change that moves them. Both
+# levels' figures are those that run47's sign-offs gave on the mended RTL (the
+# partition's as run46 recorded them, the top's recorded by run47), so every
+# sign-off compares them. Name a level here only for a run after a change
+# that moves its figures. The --release runs always compare them.
+SIGNOFF_RECORD ?=
 signoff_record = $(if $(filter $(1),$(SIGNOFF_RECORD)),--record)
 OWN_THREADS ?= 2
 

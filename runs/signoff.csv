@@ -21,25 +21,25 @@ sdi_channel,setup_slack_ns,0.713678
 sdi_channel,synth_cells,39142
 sdi_channel,timed_endpoints,45301
 sdi_channel,wire_length_um,4.16759e+06
-sdi_gateway,bench_dpll_latency_span_ticks,40.6
+sdi_gateway,bench_dpll_latency_span_ticks,38.8
 sdi_gateway,bench_dpll_off_drift_ticks,95.1
 sdi_gateway,bench_frame_datagrams_1080i,4497
-sdi_gateway,bench_resume_after_acquisition_ns,48451
+sdi_gateway,bench_resume_after_acquisition_ns,48532
 sdi_gateway,bench_tx_load_pct,83.57
 sdi_gateway,bench_wbuf_high_water_0,27
-sdi_gateway,bench_wbuf_high_water_1,27
+sdi_gateway,bench_wbuf_high_water_1,28
 sdi_gateway,bench_wbuf_high_water_2,27
 sdi_gateway,bench_wbuf_high_water_3,28
-sdi_gateway,cell_area_um2,713460
+sdi_gateway,cell_area_um2,790797
 sdi_gateway,core_area_um2,1.42666e+07
 sdi_gateway,die_area_um2,1.4332e+07
-sdi_gateway,excepted_endpoints,3468
+sdi_gateway,excepted_endpoints,3414
 sdi_gateway,exceptions,24
-sdi_gateway,hold_slack_ns,0.010257
-sdi_gateway,max_delays_ns,56.213
+sdi_gateway,hold_slack_ns,0.054526
+sdi_gateway,max_delays_ns,79.013
 sdi_gateway,period_ns,8.695
-sdi_gateway,power_mw,330.706
-sdi_gateway,setup_slack_ns,0.945462
-sdi_gateway,synth_cells,25903
-sdi_gateway,timed_endpoints,31270
-sdi_gateway,wire_length_um,4.58575e+06
+sdi_gateway,power_mw,322.25
+sdi_gateway,setup_slack_ns,0.422203
+sdi_gateway,synth_cells,25858
+sdi_gateway,timed_endpoints,31248
+sdi_gateway,wire_length_um,4.27195e+06
