@@ -142,7 +142,13 @@ set sram_setup {}
 set func_trees {}
 foreach mode $modes {
     foreach {role corner} $corners {
-        set rows [read_rows $signoff/timing/$mode/$corner/sta.tsv]
+        # The top's shift mode runs at corners of its own (shift_slow,
+        # shift_fast), whose macro view is the partition's shift view.
+        set folder $signoff/timing/$mode/$corner
+        if {![file isdirectory $folder] && [file isdirectory $signoff/timing/$mode/${mode}_$role]} {
+            set folder $signoff/timing/$mode/${mode}_$role
+        }
+        set rows [read_rows $folder/sta.tsv]
         if {$mode eq "func"} { dict set func_trees $role [sinks $rows] }
         set trees [dict get $func_trees $role]
         set clocks_here [sinks $rows]

@@ -26,7 +26,13 @@ foreach heading {clock mode corner "earliest" "latest" "bound by"} {
 
 foreach mode {func shift} {
     foreach {role corner} {slow slow_1p08V_125C fast fast_1p32V_m40C} {
-        set file $signoff/timing/$mode/$corner/sta.tsv
+        # The top's shift mode runs at corners of its own (shift_slow,
+        # shift_fast).
+        set folder $signoff/timing/$mode/$corner
+        if {![file isdirectory $folder] && [file isdirectory $signoff/timing/$mode/${mode}_$role]} {
+            set folder $signoff/timing/$mode/${mode}_$role
+        }
+        set file $folder/sta.tsv
         if {![file readable $file]} { cannot "no file $file" }
         set handle [open $file]
         set rows [split [string trimright [read $handle] \n] \n]

@@ -47,7 +47,7 @@ sram_corner() {
 }
 
 model() {
-  echo "$handoff/${partition}_$(test "$1" = func || echo "${1}_")$2.lib"
+  echo "$handoff/${partition}_${1}_$2.lib"
 }
 
 command -v sta > /dev/null || cannot "sta not found"
