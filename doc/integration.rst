@@ -6,8 +6,9 @@ The gateway core is handed to chip integration as one hardened top level, ``sdi_
 in a row along its south edge. The chip sees only the top level's pins. The partition's views come with it,
 because the top's GDS and netlist refer to the partition as a macro.
 
-The figures in these notes come from the latest routed layouts: the partition of run22 and the top of run27,
-each with its sign-off and the own checks on both together. The tables marked as generated are written by
+The figures in these notes come from run47, the release run of 06b6676, whose partition is signed off and
+whose top ended SIGNOFF OPEN on its die area alone, with the own checks on both together; a paragraph that
+names an older run gives that run's figures. The tables marked as generated are written by
 ``make doc-tables`` from a run's final databases and sign-off folders and name that run. The release run
 writes them again.
 
@@ -76,7 +77,13 @@ On a folder assembled from run22 and run27 (the constraints' own SDC, the ``func
      - 6.4980 / 6.4980
      - 0.0083 / 0.0103
 
-The read-back failed on one finding. ``check_setup`` reported the clock inputs that a mode does not use
+On run47's hand-off folder the read-back fails. It reports three kinds of fault: in ``func`` the SDC declares
+``scan_clk``, which sign-off's ``func`` does not create (the idle clock ports below, which the read-back does
+not yet allow for); in ``shift`` ``check_setup`` finds ``rx_wclk0`` to ``rx_wclk3`` and ``tx_wclk0`` to
+``tx_wclk3`` without an input delay; and the script looks for sign-off's ``shift`` timing under the ``func``
+corners' names. The second is a fault of the hand-off SDC, the other two of the read-back.
+
+On the run22 and run27 folder the read-back failed on one finding. ``check_setup`` reported the clock inputs that a mode does not use
 without an input delay: ``scan_clk`` in ``func``, and ``core_clk``, ``fs_clk`` and ``ring_clk`` in ``shift``.
 Each reaches only a root clock mux whose other input the case analysis selects. The hand-off SDC of each mode
 now declares these ports with the clocks that the other mode's constraints give them, under "IDLE CLOCK
@@ -122,9 +129,9 @@ Each clock enters at one pin, and the block builds its trees from there. The chi
 only). They are asynchronous to one another.
 
 The insertion below runs from the block pin to every register, latch and SRAM clock pin of both levels, with
-the 5% late derate, as the own clock check measured it on run22 inside run27. The skew is the block's own,
-counted from its own pin, and the chip adds nothing to it. The mean arrival is the figure that the port
-budgets count from (sign-off of run27).
+the 5% late derate, as the own clock check measured it on run47. The skew is the block's own, counted from
+its own pin, and the chip adds nothing to it. The mean arrival, over the top's registers, is the figure that
+the port budgets count from (the hand-off SDC of run47).
 
 .. list-table::
    :header-rows: 1
@@ -136,45 +143,48 @@ budgets count from (sign-off of run27).
      - skew, fast (ns)
      - mean arrival, slow / fast (ns)
    * - ``core_clk``
-     - 2.700 to 3.368
-     - 0.668
-     - 1.184 to 1.577
-     - 0.392
-     - 2.735 / 1.194
+     - 2.074 to 3.503
+     - 1.429
+     - 0.912 to 1.597
+     - 0.685
+     - 3.054 / 1.341
    * - ``fs_clk``
-     - 1.176 to 1.492
-     - 0.316
-     - 0.514 to 0.625
-     - 0.111
-     - 1.263 / 0.542
+     - 1.417 to 1.660
+     - 0.243
+     - 0.610 to 0.691
+     - 0.080
+     - 1.463 / 0.619
    * - ``ring_clk``
-     - 1.063 to 1.080
-     - 0.016
-     - 0.427 to 0.441
-     - 0.013
-     - 1.019 / 0.412
+     - 1.030 to 1.070
+     - 0.040
+     - 0.418 to 0.445
+     - 0.026
+     - 0.990 / 0.411
    * - ``rx_wclk{N}``
-     - 1.238 to 1.340
-     - 0.101
-     - 0.528 to 0.570
-     - 0.042
+     - 1.234 to 1.327
+     - 0.093
+     - 0.534 to 0.568
+     - 0.034
      - the pin
    * - ``tx_wclk{N}``
-     - 0.823 to 0.841
-     - 0.018
-     - 0.348 to 0.365
-     - 0.017
+     - 0.832 to 0.865
+     - 0.033
+     - 0.349 to 0.368
+     - 0.019
      - the pin
    * - ``scan_clk`` (``shift``)
      - through the ``core_clk`` trunk
      - 
      - 
      - 
-     - 3.138 / 1.330
+     - 3.368 / 1.446
 
-- Inside a partition the ``core_clk`` insertion from the partition pin is 1.906 to 1.919 ns (the
-  specification allows 2.7 ns), and the partition's own sinks spread over 0.545 ns at the slow corner. The trunk reaches the four partition pins 0.12 ns apart, which is
-  why the skew across both levels is 0.668 ns against the specification's 0.6 ns (an open item).
+- Inside a partition the ``core_clk`` insertion from the partition pin is at most 1.953 ns (the
+  specification allows 2.7 ns). The partition's own sinks spread over 1.403 ns at the slow corner, since the
+  clock pin of one SRAM (``u_jitter_buffer/u_bank1``) hangs on the tree's root net 0.783 ns after the pin,
+  while its registers take the clock 1.577 to 2.186 ns after it. That is why the skew across both levels is
+  1.429 ns against the specification's 0.6 ns (an open item). Setup and hold through that SRAM pass at
+  sign-off and in flat timing.
 - The SDI word clocks are timed from the pin, because the SerDes launches and captures with the clock as it
   arrives there. Our insertion is therefore inside the 5.4 ns budgets.
 
@@ -186,8 +196,8 @@ outputs, and one clocked later costs the reverse.
 
 .. include:: tables/windows_sdi_gateway.inc
 
-At the fast corner the ``core_clk`` window is 0.226 ns wide, bound by the packet RX inputs' hold and the
-frequency words' output hold, so the chip's packet engine registers must be balanced to our mean arrival
+At the fast corner the ``core_clk`` window is 0.267 ns wide (run47), bound by the packet RX inputs' hold and
+the frequency words' output hold, so the chip's packet engine registers must be balanced to our mean arrival
 with that accuracy. The hand-off SDC gives each budget's reference pin, so the chip's timing sees the mean
 arrival directly.
 
@@ -344,18 +354,14 @@ Not checked here
 These items come from the README's known open items and from what the read-back and the own checks leave
 out.
 
-- ``core_clk`` skew across both levels is 0.668 ns at the slow corner against 0.6 ns, with the trunk reaching
-  the four partition pins 0.12 ns apart (own check on run22 and run27).
-- Flat timing in ``shift`` misses on the reset pins' bound (-1.424 ns at 3,366 endpoints), which each level
-  meets alone. The bound is being derived again from the mode.
-- The partition's utilization is 53.02% against 53%, and the top's die is 14,332,000 µm² against its outline
-  goal of 14,000,000 µm².
-- The top's antenna check does not see the partitions' inputs for want of gate areas in the run22 abstract,
-  so strip nets into partition pins were not checked for antennas in run27.
-- The partition's ``rtl`` equivalence check has failed inside every release run and passed when run alone on
-  the same netlist. We take it as a weakness of the sign-off command's register matching under load.
-- The top's 312 hold buffers on the SDI outputs come from the partition's ``func`` timing model in ``shift``
-  and are not needed in silicon.
+- ``core_clk`` skew across both levels is 1.429 ns at the slow corner against 0.6 ns (above).
+- The top's die is 14,331,978 µm² against its outline goal of 14,000,000 µm²: its strip keeps 94 rows for the
+  wires that cross it.
+- The kit's stricter antenna deck, with each metal step judged on the layers below it, finds two nets of the
+  top over the ratio of 220 that may stand (661.1 and 535.5 on Metal4, from partition outputs into port
+  registers) and three at 200.2 to 200.6 that stand. Sign-off's antenna check and the kit's deck pass them.
+- The read-back of run47's hand-off folder fails (Hand-off views): the ``shift`` SDC gives the word clock
+  inputs no input delay.
 - Crosstalk is not analysed. Coupling capacitance is grounded in sign-off and in flat timing.
 - IR drop is static, with ideal supplies at each level's pins. The chip's grid, dynamic drop and
   electromigration of the straps are not checked here.

@@ -411,3 +411,4 @@ Each run that decided something has a record below. Figures are at the slow corn
    run44_top_checks
    run45_release_adb7ccb
    run46_release_mended_rtl
+   run47_release_06b6676

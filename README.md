@@ -6,42 +6,46 @@ word clock that its own DPLL steers. It is built in IHP SG13G2 at 115 MHz as one
 (`sdi_channel`, five 512x64 SRAMs) hardened once and placed four times under a top level (`sdi_gateway`) that
 holds the link deskew, media time, TX arbiter, RX classifiers, register ring node and frame-store pass-through.
 
-<img src="runs/pictures/run42_top_routed.png" width="480" alt="routed top level">
+<img src="runs/pictures/run46_top_final.png" width="480" alt="final top level">
 
-The picture is the detailed-routed top of run42, before its final stage and not signed off: four partitions
-in a row along the south edge and the top logic in the north strip, the deskew FIFOs' blocks standing above
-the port registers' rows. The placed top of run04 is in `runs/pictures/sdi_gateway_placed.png`. The routed partition of run22 is in `runs/pictures/sdi_channel_routed.png`, and the routed top of run27 in
-`runs/pictures/sdi_gateway_routed.png`.
+The picture is the final top of run46, whose layout run47 built again byte for byte and whose sign-off ended
+SIGNOFF OPEN in run47 (die area): four partitions in a row along the south edge and the top logic in the north
+strip.
+The final partition is in `runs/pictures/run46_channel_final.png`, the detailed-routed top of run42 in
+`runs/pictures/run42_top_routed.png` and the placed top of run04 in `runs/pictures/sdi_gateway_placed.png`.
 
 ## Status
 
-The design is **not signed off**. The RTL on main mends seven faults that the partition's ports showed
-(2106f93, see the RTL freeze below), and no layout of that RTL has been signed off yet. The last layouts with
-SIGNOFF PASS, the partition of run22 and the top of run27, are of older RTL and older flows, and no release
-run (one `make signoff` from a clean checkout) has yet given SIGNOFF PASS at both levels.
+The design is **not signed off at both levels**. run47, the release run of 06b6676 (one `make signoff` from a
+clean checkout, 4 h 2 min), built both levels of the mended RTL to GDS and gave:
 
-- **run46**, the release run of the mended RTL (a84690b), built the partition in 1 h 5 min and the top in
-  55 minutes, with the top's detailed route clean after seven passes in 31 minutes. The partition's sign-off
-  ended **SIGNOFF FAIL** with 27 checks passed, `rtl` among them, and failed `crossings` (chain 7's new end
-  register) and `gatesim` (a bench race at the first ring clock edge of the power-on reset). c3fcfbf and
-  11eca42 answer both, and the same checks then pass on the same layout and netlists. Partition setup
-  +0.714 ns, hold +0.053 ns. The top's sign-off, started by hand, had passed every check it had reached when
-  the work landed (setup +0.422 ns, hold +0.055 ns in its reports). Its record is
-  runs/run46_release_mended_rtl.
-- The last top to reach sign-off is run44's T1 on run42's partition, of the RTL before the mends. It ended
-  **SIGNOFF OPEN**, with 27 checks passed and open only on rows that `signoff/pending` lists. Its setup was
-  +0.131 ns at slow and its shift hold +0.044 ns at fast (runs/run44_top_checks).
-- The last partition release run, run45 of adb7ccb (the RTL before the mends), gave **SIGNOFF PASS** with
-  30 checks, `rtl` among them (runs/run45_release_adb7ccb).
-- On the mended RTL the testbench passes at both levels, with 12 runs of 26 and 17 items, and so do
-  coverage, mutants, the formal proof and the own check `tx-reset-view`. CI passed 8 of 8 steps on 11eca42.
+- the partition **SIGNOFF PASS** in its whole sign-off (30 checks) and in its `--release` run;
+- the top **SIGNOFF OPEN**: 29 checks passed and `goals` open on the die area alone, the row that
+  `signoff/pending` lists (14,331,978 um2 against 14,000,000). Its `--release` run failed on that goal and on
+  `record`, which compared against run27's figures while the sign-off beside it recorded run47's;
+- own checks: flat timing, hold buffer classes, utilization, scan shift at both levels, the reset simulation,
+  `tx-reset-view` and the hand-off PASS; `core_clk` skew **missed** (1.429 ns at slow against 0.6 ns, pending;
+  one SRAM's clock hung on the partition tree's root net); the strict antenna deck **failed** on two nets
+  (ratios 661.1 and 535.5 against the 220 that may stand). `make readback`, which `make signoff` does not
+  run, fails on the hand-off folder (see Known open items).
 
-The closure's history, run by run, is in runs/index.rst. The open misses stand in `signoff/pending`. They are
-the `core_clk` skew across the hierarchy (run27's 0.668 ns) and the top's die area (14,293,811 um2 against
-14,000,000). The own utilization check passed on run46's final layouts (partition 52.4%, top strip 44.2%), so
-its row is gone. The partition's `rtl`
-check, which had failed inside every whole sign-off up to run42 and stood under a 'tool:' row, passed inside
-run45's release run and inside run46's whole sign-off, so that row is gone.
+Setup is +0.714 ns at the partition and +0.422 ns at the top (func, slow), hold +0.053 ns and +0.055 ns
+(fast), and flat timing across the hierarchy +0.092 ns setup and +0.055 ns hold. Its record is
+runs/run47_release_06b6676, with report excerpts under `runs/reports/run47_*`. Its layouts equal run46's
+byte for byte, whose pictures are in `runs/pictures/run46_*`. The figures of both levels in
+`runs/signoff.csv` are now run47's, and every sign-off compares them (`SIGNOFF_RECORD` is empty).
+
+The two misses of the own checks have these causes, and neither is mended in a layout yet:
+
+- `core_clk` skew: the partition's clock repair hung `u_jitter_buffer/u_bank1`'s A_CLK on the register
+  tree's root net (0.783 ns after the partition pin, against 1.577 to 2.186 ns for its registers), and the
+  partition's own tree, without that pin, still spreads 0.697 ns. Both need a partition rebuild.
+- Strict antenna: the route stage's diodes for gates that a partition output drives were legalized up to
+  100 um from their gates in the port registers' crowded rows (142 of 708 at 20 um or more), and the router
+  joined two of them only on Metal5.
+
+The closure's history, run by run, is in runs/index.rst. The open misses stand in `signoff/pending`: the
+`core_clk` skew across the hierarchy and the top's die area.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
@@ -49,30 +53,30 @@ run45's release run and inside run46's whole sign-off, so that row is gone.
 | top cells | about 12,000 | 23,885 logic cells and 6,287 flops (16,655 mapped cells on the typical library) | run04, 6f24203; run01 |
 | placed setup WNS, `core_clk`, slow corner, partition | no worse than -0.435 ns | 0.000 ns (worst path +0.279 ns) | run03, 0cd3168 |
 | placed setup WNS, `core_clk`, slow corner, top | no worse than -0.435 ns | -0.028 ns, on the partition's placed abstract (estimate) | run04, 6f24203 |
-| routed setup and hold, partition, both modes, three corners | not negative | setup +0.714 ns (func, slow), hold +0.053 ns (func, fast), shift hold +0.072 ns, on the mended RTL; +0.831 ns and +0.045 ns in run35 | run46's whole sign-off (slack passed), a84690b; run35 |
-| routed setup and hold, top, both modes, three corners | not negative | setup +0.422 ns (func, slow), hold +0.055 ns (fast, both modes) on run46's partition, from the reports of a sign-off that had not ended; +0.131 ns in run44's T1, +0.945 ns in run27 | run46 (slack passed, sign-off not ended), run44, run27 |
-| slew, capacitance, partition | Liberty's limits | none over after the partition's electrical ECO split two nets (338.5 and 302 fF against 300 fF before it) | run35, b76be1c (whole sign-off) |
-| slew, capacitance, top | Liberty's limits | none over, after the electrical ECO split one net (one slew pin 8 ps over in run24) | run27, 5bc1e07 |
-| DRC, LVS, antennas, partition | none | DRC, LVS and antennas clean | run35 (whole sign-off), run22 |
-| DRC, LVS, antennas, top | none | DRC and LVS clean, the partition's inside taken as clean from run22's report; no antenna net after three antenna rounds (173, 16, 1, 0) | run27, 5bc1e07 |
-| partition utilization | 53% routed | 52.4% routed (1,154,653 um2 of cells over 2,203,585 um2 free) on the mended RTL; 52.45% in run35 | own check in run46's `make signoff` (runs/reports/run46_utilization.txt) |
-| top strip utilization | 50% routed | 44.2% routed (790,797 um2 of cells over the 94-row strip of 5039.04 x 355.32 um), with the bound on net length; 40.0% in run44's T1 without it | own check in run46's `make signoff` (runs/reports/run46_utilization.txt) |
+| routed setup and hold, partition, both modes, three corners | not negative | setup +0.714 ns (func, slow), hold +0.053 ns (func, fast), shift hold +0.072 ns (fast), on the mended RTL; +0.831 ns and +0.045 ns in run35 | run47's whole sign-off (slack passed), 06b6676; run46; run35 |
+| routed setup and hold, top, both modes, three corners | not negative | setup +0.422 ns (func, slow), hold +0.055 ns (fast, both modes), shift setup +15.91 ns; +0.131 ns in run44's T1, +0.945 ns in run27 | run47's whole sign-off (slack passed), 06b6676; run44, run27 |
+| slew, capacitance, partition | Liberty's limits | none over after the partition's electrical ECO split two nets | run47's whole sign-off (electrical passed), 06b6676; run35 |
+| slew, capacitance, top | Liberty's limits | none over; the electrical ECO split no net (one net in run27) | run47's whole sign-off (electrical passed), 06b6676; run27 |
+| DRC, LVS, antennas, partition | none | DRC, LVS and antennas clean | run47's whole sign-off, 06b6676; run35, run22 |
+| DRC, LVS, antennas, top | none | DRC and LVS clean, the partition's inside taken as clean from its own report; signoff's antenna check clean after one antenna round (73, 0). The stricter antenna deck finds two nets over the 220 that may stand (661.1 and 535.5 on Metal4, see Known items) | run47's whole sign-off and own check, 06b6676 |
+| partition utilization | 53% routed | 52.4% routed (1,154,653 um2 of cells over 2,203,585 um2 free) on the mended RTL; 52.45% in run35 | own check in run47's `make signoff` (runs/reports/run47_utilization.txt); run46 |
+| top strip utilization | 50% routed | 44.2% routed (790,797 um2 of cells over the 94-row strip of 5039.04 x 355.32 um), with the bound on net length; 40.0% in run44's T1 without it | own check in run47's `make signoff` (runs/reports/run47_utilization.txt); run46 |
 | top global route | no overflow | 0 gcells after the repair and the antenna diodes, setup +0.736 ns (flow estimate) in run38's 77-row strip, whose detailed route did not converge; 0 gcells, setup +0.588 ns in run39's 94 rows | run38, run39 |
-| channels between partitions | at most 40 um | 39.6 um | own check in run46's `make signoff`; run04 |
-| die | about 2:1; outline at most 3,030,000 um2 (partition) and 14,000,000 um2 (top) | partition 1230 x 2453.22 um (3,017,460 um2); top 5048.64 x 2831.22 um (14,293,811 um2, 1.78:1, pending) with the 94 rows that its crossing nets need; 13,969,252 um2 with 77 rows did not detail-route | run35, run39, run38 |
+| channels between partitions | at most 40 um | 39.6 um | own check in run47's `make signoff`; run04 |
+| die | about 2:1; outline at most 3,030,000 um2 (partition) and 14,000,000 um2 (top) | partition 1230 x 2460.78 um (3,026,759 um2); top 5048.64 x 2838.78 um (14,331,978 um2, 1.78:1, pending) with the 94 rows that its crossing nets need; 13,969,252 um2 with 77 rows did not detail-route | run47 (06b6676); run38 |
 | TX load (`bench_tx_load_pct`) | at least 83.0 | 83.57 (write buffer high-water mark 27 to 28 of 32 words) | run09 |
-| coverage, lines and branches | 90% | top 99.77% and 99.48%, partition 99.65% and 99.19% on the RTL of 2106f93 and the bench of d67888c. The points missed: `rx_input.v:151`, and in `dpll.v` the error below the 20-bit range (line 107) and the terms' negative saturation (lines 142 and 146), which the rule that an early slot waits leaves out of reach of the bench's errors (above about -8 ticks once paced) | CI on 11eca42 and 309993a |
-| mutants | 26 of 30, 14 of 20 in control | partition 90% of its draw, 95% in control; top 90% and 85%, on the RTL of 2106f93 and the bench of 11eca42 (the same on d67888c). Survivors without a test: the partition's `done_end[3]` and `played_words[21]` (see below), `push & room` (proved equivalent) and `u_playout_fifo.u_write_reset_sync.sync_stage1` never reset, a new synchronizer; the top's draw `tx_framer.v:263` `level[2]` stuck at 1, `rx_input.v:169` `header_pending` stuck at 0, a status counter's saturation (`event_counter.v:16`), `tx_packer.v:298` `dropped_event` never reset, `playout.v:103` the due check's bound moved by one tick, and `rx_input.v:64` `word_index` never reset | CI on 11eca42 and 309993a |
-| hold buffers, each level | at most 10% of standard-cell area | partition 2.02% (1,449 cells: macro 745, scan 513, port 170, crossing 14, local 7); top 0.95% (415 cells, port: two on each SDI output, see below, and one on `scan_en` classed under the flow constraints), each from its worst hold path; SRAM input padding at least +6.185 ns of setup slack at slow (380 pins, 745 cells) against the flow's 0.8 ns margin | own check on run22 and run27 (fc36124) |
-| `core_clk` skew across the hierarchy | at most 0.6 ns | 0.668 ns at slow on run22 and run27. On run39's tree before routing with run35's partition, estimated wires at both levels: 0.546 ns at slow and 0.299 ns at fast (the trunk's pins within 23 ps at slow); run35's partition alone spreads 0.521 ns at slow, extracted | own check on run22 and run27; own check on run39 (estimated); run35 |
-| `core_clk` insertion | 5.1 ns from the block pin, 2.7 ns in a partition | 3.368 ns from the block pin, 1.906 to 1.919 ns in a partition (slow) | own check on run22 and run27 |
-| other clocks | skew 0.5 ns, insertion 2.7 ns | skew at most 0.316 ns (`fs_clk`), insertion at most 1.492 ns (slow) | own check on run22 and run27 |
-| static IR drop | 1.5% a level | partition 0.12% (1.455 mV, run35); top 0.21% on VSS, 0.18% on VDD, ideal supplies at its TopMetal2 pins (run13) | run35, run13 |
-| power | reported | partition 60.9 mW (run35), top 330.7 mW with four partitions (run27), on the workload | run35, run27 |
-| scan shift through every chain | every chain | routed partition: 8 chains shift at their traced lengths (run19, run22, run26); routed top: 38 chains, 1,446 bits each (run18, run24, run27) | `make scan-sim` on run22 and run27 |
-| no unknown control output after reset | every control output | none unknown (four-state RTL simulation) | `make xcheck`, dc725aa |
-| flat timing across the hierarchy | not negative | func: setup +0.333 ns at slow, hold +0.031 ns at fast; shift: setup +12.681 ns at slow with each level's reset share, hold met (-1.424 ns against the old one-period bound) | own check on run22 and run27, 5941afe |
-| signoff | SIGNOFF PASS at both levels, in one release run | not met. Of the RTL before the mends: partition **SIGNOFF PASS** in run22 and in run45's release run, top **SIGNOFF PASS** in run27; no release run passed at both levels (run40, run42, run45 did not finish or failed at the top); run44's top ended SIGNOFF OPEN on pending rows alone. Of the mended RTL: run46 had not ended at the landing | run22, run27, run40 (f02b7c5), run42 (4bc89a4), run44, run45 (adb7ccb, ff74552), run46 (a84690b) |
+| coverage, lines and branches | 90% | top 99.77% and 99.48%, partition 99.65% and 99.19% on the RTL of 2106f93 and the bench of 11eca42. The points missed: `rx_input.v:151`, and in `dpll.v` the error below the 20-bit range (line 107) and the terms' negative saturation (lines 142 and 146), which the rule that an early slot waits leaves out of reach of the bench's errors (above about -8 ticks once paced) | run47's sign-offs, 06b6676; CI on 11eca42 and 309993a |
+| mutants | 26 of 30, 14 of 20 in control | partition 90% of its draw, 95% in control; top 90% and 85%, on the RTL of 2106f93 and the bench of 11eca42. Survivors: the partition's `done_end[3]` and `played_words[21]` (see below), `push & room` (equivalent: `make formal` proves that no push meets a full buffer) and `u_playout_fifo.u_write_reset_sync.sync_stage1` never reset, a new synchronizer; the top's draw `tx_framer.v:263` `level[2]` stuck at 1, `rx_input.v:169` `header_pending` stuck at 0 (equivalent under the port's rules: `make formal` proves that `header_pending` is never set), a status counter's saturation (`event_counter.v:16`), `tx_packer.v:298` `dropped_event` never reset, `playout.v:103` the due check's bound moved by one tick, and `rx_input.v:64` `word_index` never reset. The others have no test | run47's sign-offs, 06b6676; CI on 11eca42 and 309993a |
+| hold buffers, each level | at most 10% of standard-cell area | partition 2.64% (1,867 cells: macro 745, scan 872, port 236, crossing 13, local 1); top 0.56% (271 cells: port 223, crossing 35, scan 13), each from its worst hold path; SRAM input padding at least +5.239 ns of setup slack at slow (380 pins, 745 cells) against the flow's 0.8 ns margin | own check in run47's `make signoff` (runs/reports/run47_hold_classes.txt); run22, run27 |
+| `core_clk` skew across the hierarchy | at most 0.6 ns | **1.429 ns** at slow, 0.685 ns at fast (pending): each partition spreads 1.403 ns, since one SRAM clock hangs on its tree's root net, and 0.697 ns without it; top registers 2.979 to 3.369 ns. 0.668 ns on run22 and run27 | own check in run47's `make signoff` (runs/reports/run47_clock_skew.txt, run47_partition_sinks.txt); run22, run27 |
+| `core_clk` insertion | 5.1 ns from the block pin, 2.7 ns in a partition | 3.503 ns from the block pin, 1.950 to 1.953 ns in a partition (slow) | own check in run47's `make signoff` |
+| other clocks | skew 0.5 ns, insertion 2.7 ns | skew at most 0.243 ns (`fs_clk`), insertion at most 1.660 ns (slow) | own check in run47's `make signoff` |
+| static IR drop | 1.5% a level | partition 0.14% (1.69 mV); top 0.24% on VSS, 0.23% on VDD, ideal supplies at its TopMetal2 pins | run47's sign-offs, 06b6676 |
+| power | reported | partition 59.9 mW, top 322.3 mW with four partitions, on the workload | run47's sign-offs, 06b6676 |
+| scan shift through every chain | every chain | routed partition: 8 chains shift at their traced lengths (1,247 bits); routed top: 38 chains, 1,447 bits each | `make scan-sim` in run47's `make signoff`; run22, run27 |
+| no unknown control output after reset | every control output | none unknown (four-state RTL simulation, 15 ports) | `make xcheck` in run47's `make signoff`; dc725aa |
+| flat timing across the hierarchy | not negative | func: setup +0.092 ns at slow (the core reset's recovery path into a partition's RX reset synchronizer), hold +0.055 ns at fast; shift: setup +14.009 ns at slow, hold +0.055 ns at fast | own check in run47's `make signoff`; run22, run27 |
+| signoff | SIGNOFF PASS at both levels, in one release run | not met. run47 (06b6676, the mended RTL): partition **SIGNOFF PASS** in its whole sign-off and its `--release` run, top **SIGNOFF OPEN** (29 passed, open only on the die area goal of `signoff/pending`). Of the RTL before the mends: partition SIGNOFF PASS in run22 and run45, top SIGNOFF PASS in run27 | run47 (06b6676); run22, run27, run45 (adb7ccb) |
 
 ### RTL freeze
 
@@ -108,6 +112,19 @@ Changes after the freeze, each where the RTL broke a rule of the interface or th
 
 ### Known open items and weaknesses
 
+- The strict antenna deck fails run47's top on two nets, `channel1_freq_word[13]` (661.1) and
+  `channel2_freq_word[14]` (535.5), both from a partition output into the D pin of a port register, while
+  the kit's deck and signoff's `antenna` check pass them. The diode that the route stage puts beside every
+  gate that a partition output drives was legalized 62.5 and 35.8 um away in the port registers' crowded
+  rows, and the router joined it only through Metal5, so the Metal4 between the partition pin and the
+  register has no diffusion below it while Metal4 is etched. 142 of the 708 such diodes stand 20 um or more
+  from their gate (runs/run47_release_06b6676). No layout with a mend has been built yet.
+- `core_clk` skew across the hierarchy rose from run27's 0.668 ns to 1.429 ns at slow in run46's and run47's
+  layout (the same layout): the partition's clock repair hangs each SRAM's A_CLK on the latest tree net
+  ahead of its input registers within the smallest reach that holds a net, and for `u_jitter_buffer/u_bank1`
+  that was the tree's root net (0.783 ns after the partition pin; the registers 1.577 to 2.186 ns). The
+  partition's tree without that pin still spreads 0.697 ns (run35: 0.521 ns). Mending either needs a
+  partition rebuild; the row stays in `signoff/pending`.
 - The seven mends of 2106f93 (see RTL freeze) leave these points open:
   - A frame whose last words could begin the EAV of line 1 still waits for the words that decide whether
     they start a frame, or for the next `desk_align`, since a frame start cannot be known sooner. A
@@ -156,7 +173,7 @@ Changes after the freeze, each where the RTL broke a rule of the interface or th
   150 um from their driver to a leaf, and splits clock buffers over the fanout limit at both levels. run19's
   partition passes clock slew and fanout.
 - Scan chains are stitched by place, so which register ends a chain follows the layout. From run19 to run45
-  chain 7 ended on the RX write side's reset synchronizer output, and in run46 it ends on an `rx_wclk` capture
+  chain 7 ended on the RX write side's reset synchronizer output, and in run46 and run47 it ends on an `rx_wclk` capture
   register of the RX front (`capture_data[1]`), a crossing into `scan_out` that the crossing list names with
   the layout's run. run46's sign-off failed `crossings` on the old entry; with the new one the check passes
   on the same layout (`--only crossings`). A new layout can need the entry changed again.
@@ -245,8 +262,15 @@ Changes after the freeze, each where the RTL broke a rule of the interface or th
   delay (`scan_clk` in `func`; `core_clk`, `fs_clk` and `ring_clk` in `shift`). The hand-off SDC generator now
   gives each such port the other mode's clock, after checking that it times no path there; the sign-off
   constraints keep them out, since the locked limits give each of these clocks in one mode only.
-- The stricter antenna deck finds two nets over 200 and none over the 220 that may stand on run27's top:
-  `pkt_rxa_data[10]` (204.1) and one net inside the partition (200.3).
+- On run27's top the stricter antenna deck had found two nets over 200 and none over the 220 that may stand;
+  on run47's it finds two over 220 (above).
+- `make readback` fails on run47's hand-off folder. In `func` the SDC declares `scan_clk` as an idle clock
+  port, by the hand-off generator's design, and the read-back counts a clock that sign-off's `func` does not
+  create as a fault; in `shift` `check_setup` finds `rx_wclk0` to `rx_wclk3` and `tx_wclk0` to `tx_wclk3`
+  without an input delay, a fault of the hand-off SDC; and the script looks for sign-off's `shift` timing
+  under the `func` corners' names, though the top's `shift` has its own corners. It has not read a folder
+  back clean (the folder of run22 and run27 failed on the idle clock ports, which the generator then
+  declared).
 - The bench's active-video check does not judge the zero words that a `FRAME_WORDS` above the source's frame
   length plays after the source's frame (the framing run), since the interface allows them. Of the outcomes
   that the interface states where requests meet, a header for p whose slot is released as fill in the same or
@@ -293,7 +317,7 @@ needs rumur (Debian package `rumur`).
 | `make ci` | the test command (24 min 54 s for 11eca42 and 21 min 19 s for 309993a in a clean clone with an empty HOME at nice 19, beside run46's sign-offs and top build, 8 of 8 steps passed each time; 26 min 46 s for 3e4996e alone): lock, design, bench, coverage and mutants at both levels, the partition through global placement with its checks, `signoff run --early` at both levels, the own checks' bad-input tests, the formal proof and `tx-reset-view` |
 | `make DESIGN=sdi_channel final views` | the partition from RTL to GDS, then its LEF abstract with input antenna gate areas and a Liberty view for each mode and corner, in `build/sdi_channel` |
 | `make DESIGN=sdi_gateway final` | the top from RTL to GDS on the partition's views, in `build/sdi_gateway` |
-| `make signoff` | both levels from a clean checkout to GDS, `signoff run` and `signoff run --release` at each level, the scan and reset simulations, `tx-reset-view`, the partition's `rtl` check run by itself (`rtl-channel-alone`), the own checks, the strict antenna deck and `make handoff`, with the partition's sign-off and release run beside the top's build, and the top's sign-off and release run once both have ended. run46 of a84690b took 2 h 39 min with the top's sign-off stopped at its start: the partition 1 h 5 min, its sign-off 1 h 24 min beside the top's build of 55 minutes; the top's sign-off takes about an hour more (run44) |
+| `make signoff` | both levels from a clean checkout to GDS, `signoff run` and `signoff run --release` at each level, the scan and reset simulations, `tx-reset-view`, the partition's `rtl` check run by itself (`rtl-channel-alone`), the own checks, the strict antenna deck and `make handoff`, with the partition's sign-off and release run beside the top's build, and the top's sign-off and release run once both have ended. run47 of 06b6676 took 4 h 2 min with the machine to itself: the partition 1 h 14 min, its sign-off 1 h 39 min beside the top's build of 1 h 12 min and the partition's release run, the top's sign-off 55 minutes beside its release run and the strict antenna deck (42 minutes), then the checks across the hierarchy (14 minutes) |
 | `make own-checks` | flat timing, hold buffer classes, `core_clk` skew and utilization across both levels (doc/checks.rst) |
 | `make scan-sim DESIGN=...`, `make xcheck`, `make tx-reset-view` | scan shift through every chain, the four-state reset simulation, and the partition's `core_clk` view of its `rst_tx_n` held to `core_clk` edges (doc/checks.rst) |
 | `make formal` | the SymbiYosys proof that the RX skid buffer never takes a word while full (seconds) |
