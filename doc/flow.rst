@@ -167,7 +167,13 @@ Two kinds of clock pin are kept away from the tree builder
   register tree net that still reaches it ahead of every input register of
   its macro, which the step checks once all pins are hung. An early
   ``A_CLK`` takes hold margin from the data pins and gives it to the read
-  path.
+  path. The search reaches further out until a net comes within 0.25 ns of
+  that bound (``::sram_clock_window``). Searched only to the nearest reach that
+  held any net, bank 1's pin went on the tree's root net in run46 and run47,
+  0.783 ns after the partition pin against 1.577 ns for its earliest
+  register, which spread the partition's sinks over 1.403 ns. With the window
+  it joins a leaf net at 1.668 ns on the same inputs (flow estimate after the
+  tree), and the hold stage inserts 1,555 buffers against 1,615.
 - The test inputs of the two root muxes. On ``core_clk`` they made the whole
   register tree wait for the word clock trees. Each is hung where the tree's
   arrival plus the word clock tree's own depth comes closest to the mean

@@ -125,11 +125,14 @@ proc clock_loads {net} {
 # Joins a pin to a tree net within reach that has room for one more load and
 # is not named in exclude.
 # With rule "before", the net is the latest one that arrives at least margin
-# ahead of the target. With "near", it is the one that arrives closest to the
-# target, searched further out until one comes within margin of it or the
-# reach ends at 800 um. A net's arrival is taken at its pin nearest to the new
-# load.
-proc clock_hang {inst_name pin_name nets target rule margin max_fanout {exclude {}}} {
+# ahead of the target, among the nets within the smallest reach that holds
+# one, or, with a window, within the smallest reach that holds one arriving
+# no more than the window ahead of the target less margin (the latest found,
+# if no reach holds such a net). With "near", it is the one that arrives
+# closest to the target, searched further out until one comes within margin
+# of it or the reach ends at 800 um. A net's arrival is taken at its pin
+# nearest to the new load.
+proc clock_hang {inst_name pin_name nets target rule margin max_fanout {exclude {}} {window ""}} {
   set iterm [[[ord::get_db_block] findInst $inst_name] findITerm $pin_name]
   lassign [clock_pin_xy $iterm] x y
   set best ""
@@ -149,7 +152,8 @@ proc clock_hang {inst_name pin_name nets target rule margin max_fanout {exclude 
       }
       if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $net $nearest $arrival $reach] }
     }
-    if {$best ne "" && ($rule eq "before" || [lindex $best 0] <= $margin)} break
+    if {$best ne "" && $rule eq "before" && ($window eq "" || [lindex $best 0] <= $margin + $window)} break
+    if {$best ne "" && $rule eq "near" && [lindex $best 0] <= $margin} break
   }
   if {$best eq ""} { error "clock_hang: no tree net for $inst_name/$pin_name" }
   lassign $best cost net nearest arrival reach

@@ -40,7 +40,10 @@ estimate_parasitics -placement
 # SRAM CLOCK PINS
 # Each A_CLK joins the latest register tree net that still arrives ahead of
 # every input register of its macro, which takes hold margin from the data
-# pins at no cost to the read path. The new load delays its net a little, so
+# pins at no cost to the read path. The search reaches further out until a net
+# arrives within ::sram_clock_window (0.25 ns) of that: searched only to the nearest
+# reach that held any net, bank 1's pin went on the tree's root net, 0.78 ns
+# ahead of its registers (run47), and the partition's sinks spread 1.40 ns. The new load delays its net a little, so
 # the arrival is checked with the load in place, and the pin moves to an
 # earlier net until it leads all its registers. No two macros share a net.
 proc sram_input_registers {inst} {
@@ -83,6 +86,7 @@ foreach entry $::clock_unhooked {
   if {$pin_name eq "A_CLK"} { dict set srams $inst_name 0 }
 }
 set margins {0.02 0.05 0.1 0.15 0.2 0.3}
+set ::sram_clock_window 0.25
 set pending [dict keys $srams]
 while {[llength $pending]} {
   set used {}
@@ -95,7 +99,7 @@ while {[llength $pending]} {
     set margin [lindex $margins [dict get $srams $inst_name]]
     if {$margin eq ""} { error "$inst_name: no tree net leads its input registers" }
     set target [sram_first_register $inst]
-    lassign [clock_hang $inst_name A_CLK $core_nets $target before $margin 8 $used] net nearest arrival reach
+    lassign [clock_hang $inst_name A_CLK $core_nets $target before $margin 8 $used $::sram_clock_window] net nearest arrival reach
     lappend used $net
     puts $report [format "%-32s %-5s on %-36s beside %-36s %.3f ns, input registers from %.3f ns" $inst_name A_CLK $net $nearest $arrival $target]
   }
