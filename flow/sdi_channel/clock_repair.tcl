@@ -40,12 +40,13 @@ estimate_parasitics -placement
 # SRAM CLOCK PINS
 # Each A_CLK joins the latest register tree net that still arrives ahead of
 # every input register of its macro, which takes hold margin from the data
-# pins at no cost to the read path. The search reaches further out until a net
-# arrives within ::sram_clock_window (0.25 ns) of that: searched only to the nearest
-# reach that held any net, bank 1's pin went on the tree's root net, 0.78 ns
-# ahead of its registers (run47), and the partition's sinks spread 1.40 ns. The new load delays its net a little, so
-# the arrival is checked with the load in place, and the pin moves to an
-# earlier net until it leads all its registers. No two macros share a net.
+# pins at no cost to the read path. The search reaches further out until a
+# net arrives within ::sram_clock_window (0.25 ns) of that. Searched only to
+# the nearest reach that held any net, bank 1's pin went on the tree's root
+# net, 0.78 ns ahead of its registers (run47), and the partition's sinks
+# spread 1.40 ns. The new load delays its net a little, so the arrival is
+# checked with the load in place, and the pin moves to an earlier net until
+# it leads all its registers. No two macros share a net.
 proc sram_input_registers {inst} {
   set registers {}
   foreach iterm [$inst getITerms] {
