@@ -78,3 +78,34 @@ had put it 62.5 um and 35.8 um away, and the router joined it only through Metal
 partition pin to the register stands unprotected while Metal4 is etched. In the final top, 142 of the 708
 diodes on partition output nets stand 20 um or more from their gate (52 at 50 um or more), all in the port
 registers' rows. The kit's deck and signoff's ``antenna`` check pass these nets.
+
+Trials after the run
+--------------------
+
+Two trials on run47's inputs, each in a scratch clone with a copy of run47's build, judged the mends of the
+two misses before any of them goes into a release run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - change
+     - result
+   * - T1, top
+     - antenna spots (``runs/patches/run47_t1_antenna_spots.patch``): the floorplan puts a fixed
+       ``sg13g2_antennanp`` in the column gap right beside each port register that captures a partition
+       output (596 spots), and the route stage connects the diode of that net there instead of placing one
+       at the register and legalizing it
+     - from the floorplan at 03:06: all 596 spots taken, the other 1,188 diodes placed as before (1,784 in
+       all). Global route setup +0.702 ns and hold +0.082 ns (run47: +0.683 and +0.099), the same few
+       congested gcells. Detailed route on seven threads beside CI: 24,049, 6,228, 5,697, 903, 349 and 100
+       violations after six passes, where run47 had 6; the last 100 (64 shorts, 36 spacing, Metal2) lay in
+       the register bank at x 2,772 to 2,920 um, y 2,607 to 2,714 um, far from the port rows, and the seventh
+       pass ran on one thread. Stopped at 04:33 for the landing, six minutes into that pass. The spots move
+       the global placement, and the register bank's routing is what failed to close, as in run43's T1; the
+       strict deck did not run on it. Not landed
+   * - T2, partition
+     - the SRAM clock hang searches further out until a net arrives within 0.25 ns of the bound (affdf04)
+     - built to the hold stage from 06b6676's inputs: bank 1's A_CLK on a leaf net at 1.668 ns (flow estimate;
+       0.924 ns in run47), the other four SRAMs on their run47 nets; setup +0.242 ns at slow after the hold
+       stage as in run47, 1,555 hold buffers against 1,615. Landed; no routed layout has it

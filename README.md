@@ -35,14 +35,19 @@ runs/run47_release_06b6676, with report excerpts under `runs/reports/run47_*`. I
 byte for byte, whose pictures are in `runs/pictures/run46_*`. The figures of both levels in
 `runs/signoff.csv` are now run47's, and every sign-off compares them (`SIGNOFF_RECORD` is empty).
 
-The two misses of the own checks have these causes, and neither is mended in a layout yet:
+The two misses of the own checks have these causes, and neither is mended in a layout yet. Main's flow has
+changed since 06b6676 in one place: the partition's SRAM clock hang (affdf04, judged at the hold stage), so
+the next release run builds both levels again, and no layout of that flow is signed off.
 
 - `core_clk` skew: the partition's clock repair hung `u_jitter_buffer/u_bank1`'s A_CLK on the register
-  tree's root net (0.783 ns after the partition pin, against 1.577 to 2.186 ns for its registers), and the
-  partition's own tree, without that pin, still spreads 0.697 ns. Both need a partition rebuild.
+  tree's root net (0.783 ns after the partition pin, against 1.577 to 2.186 ns for its registers). affdf04
+  mends the hang (bank 1 at 1.668 ns at the hold stage of a trial on the same inputs), but the partition's
+  own tree, without that pin, still spreads 0.697 ns.
 - Strict antenna: the route stage's diodes for gates that a partition output drives were legalized up to
   100 um from their gates in the port registers' crowded rows (142 of 708 at 20 um or more), and the router
-  joined two of them only on Metal5.
+  joined two of them only on Metal5. A trial that fixes a diode beside each such port register from the
+  floorplan on did not close its detailed route in the time left (100 violations in the register bank after
+  six passes; run47's record, T1) and is kept as a patch, not landed.
 
 The closure's history, run by run, is in runs/index.rst. The open misses stand in `signoff/pending`: the
 `core_clk` skew across the hierarchy and the top's die area.
@@ -118,13 +123,16 @@ Changes after the freeze, each where the RTL broke a rule of the interface or th
   gate that a partition output drives was legalized 62.5 and 35.8 um away in the port registers' crowded
   rows, and the router joined it only through Metal5, so the Metal4 between the partition pin and the
   register has no diffusion below it while Metal4 is etched. 142 of the 708 such diodes stand 20 um or more
-  from their gate (runs/run47_release_06b6676). No layout with a mend has been built yet.
+  from their gate (runs/run47_release_06b6676). A trial with a fixed diode beside each such port register
+  (T1, `runs/patches/run47_t1_antenna_spots.patch`) moved the global placement, and its detailed route left
+  100 violations in the register bank after six passes and was stopped; it is not on main.
 - `core_clk` skew across the hierarchy rose from run27's 0.668 ns to 1.429 ns at slow in run46's and run47's
   layout (the same layout): the partition's clock repair hangs each SRAM's A_CLK on the latest tree net
   ahead of its input registers within the smallest reach that holds a net, and for `u_jitter_buffer/u_bank1`
   that was the tree's root net (0.783 ns after the partition pin; the registers 1.577 to 2.186 ns). The
-  partition's tree without that pin still spreads 0.697 ns (run35: 0.521 ns). Mending either needs a
-  partition rebuild; the row stays in `signoff/pending`.
+  partition's tree without that pin still spreads 0.697 ns (run35: 0.521 ns). affdf04 searches further
+  out for the SRAM pins' nets (bank 1 at 1.668 ns at the hold stage of a trial, T2), which no routed layout
+  has yet; the row stays in `signoff/pending`.
 - The seven mends of 2106f93 (see RTL freeze) leave these points open:
   - A frame whose last words could begin the EAV of line 1 still waits for the words that decide whether
     they start a frame, or for the next `desk_align`, since a frame start cannot be known sooner. A
@@ -314,7 +322,7 @@ needs rumur (Debian package `rumur`).
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command (24 min 54 s for 11eca42 and 21 min 19 s for 309993a in a clean clone with an empty HOME at nice 19, beside run46's sign-offs and top build, 8 of 8 steps passed each time; 26 min 46 s for 3e4996e alone): lock, design, bench, coverage and mutants at both levels, the partition through global placement with its checks, `signoff run --early` at both levels, the own checks' bad-input tests, the formal proof and `tx-reset-view` |
+| `make ci` | the test command (31 min 46 s for a995616 in a clean clone with an empty HOME at nice 19 beside a trial top build, 8 of 8 steps passed; 24 min 54 s for 11eca42 and 21 min 19 s for 309993a in a clean clone with an empty HOME at nice 19, beside run46's sign-offs and top build, 8 of 8 steps passed each time; 26 min 46 s for 3e4996e alone): lock, design, bench, coverage and mutants at both levels, the partition through global placement with its checks, `signoff run --early` at both levels, the own checks' bad-input tests, the formal proof and `tx-reset-view` |
 | `make DESIGN=sdi_channel final views` | the partition from RTL to GDS, then its LEF abstract with input antenna gate areas and a Liberty view for each mode and corner, in `build/sdi_channel` |
 | `make DESIGN=sdi_gateway final` | the top from RTL to GDS on the partition's views, in `build/sdi_gateway` |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` and `signoff run --release` at each level, the scan and reset simulations, `tx-reset-view`, the partition's `rtl` check run by itself (`rtl-channel-alone`), the own checks, the strict antenna deck and `make handoff`, with the partition's sign-off and release run beside the top's build, and the top's sign-off and release run once both have ended. run47 of 06b6676 took 4 h 2 min with the machine to itself: the partition 1 h 14 min, its sign-off 1 h 39 min beside the top's build of 1 h 12 min and the partition's release run, the top's sign-off 55 minutes beside its release run and the strict antenna deck (42 minutes), then the checks across the hierarchy (14 minutes) |
