@@ -357,7 +357,7 @@ out.
 - ``core_clk`` skew across both levels is 1.429 ns at the slow corner against 0.6 ns (above).
 - The top's die is 14,331,978 µm² against its outline goal of 14,000,000 µm²: its strip keeps 94 rows for the
   wires that cross it.
-- The kit's stricter antenna deck, with each metal step judged on the layers below it, finds two nets of the
+- A stricter copy of the kit's antenna deck, with each metal step judged on the layers below it, finds two nets of the
   top over the ratio of 220 that may stand (661.1 and 535.5 on Metal4, from partition outputs into port
   registers) and three at 200.2 to 200.6 that stand. Sign-off's antenna check and the kit's deck pass them.
 - The read-back of run47's hand-off folder fails (Hand-off views): the ``shift`` SDC gives the word clock

@@ -100,7 +100,7 @@ two misses before any of them goes into a release run.
        all). Global route setup +0.702 ns and hold +0.082 ns (run47: +0.683 and +0.099), the same few
        congested gcells. Detailed route on seven threads beside CI: 24,049, 6,228, 5,697, 903, 349 and 100
        violations after six passes, where run47 had 6; the last 100 (64 shorts, 36 spacing, Metal2) lay in
-       the register bank at x 2,772 to 2,920 um, y 2,607 to 2,714 um, far from the port rows, and the seventh
+       the register bank at x 2,772 to 2,920 um, y 2,607 to 2,714 um, above the port rows, and the seventh
        pass ran on one thread. Stopped at 04:33 for the landing, six minutes into that pass. The spots move
        the global placement, and the register bank's routing is what failed to close, as in run43's T1; the
        strict deck did not run on it. Not landed
