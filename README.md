@@ -322,7 +322,7 @@ needs rumur (Debian package `rumur`).
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command (31 min 46 s for a995616 in a clean clone with an empty HOME at nice 19 beside a trial top build, 8 of 8 steps passed; 24 min 54 s for 11eca42 and 21 min 19 s for 309993a in a clean clone with an empty HOME at nice 19, beside run46's sign-offs and top build, 8 of 8 steps passed each time; 26 min 46 s for 3e4996e alone): lock, design, bench, coverage and mutants at both levels, the partition through global placement with its checks, `signoff run --early` at both levels, the own checks' bad-input tests, the formal proof and `tx-reset-view` |
+| `make ci` | the test command (24 min 32 s for c4a3aea alone and 31 min 46 s for a995616 beside a trial top build, each in a clean clone with an empty HOME at nice 19, 8 of 8 steps passed; 24 min 54 s for 11eca42 and 21 min 19 s for 309993a in a clean clone with an empty HOME at nice 19, beside run46's sign-offs and top build, 8 of 8 steps passed each time; 26 min 46 s for 3e4996e alone): lock, design, bench, coverage and mutants at both levels, the partition through global placement with its checks, `signoff run --early` at both levels, the own checks' bad-input tests, the formal proof and `tx-reset-view` |
 | `make DESIGN=sdi_channel final views` | the partition from RTL to GDS, then its LEF abstract with input antenna gate areas and a Liberty view for each mode and corner, in `build/sdi_channel` |
 | `make DESIGN=sdi_gateway final` | the top from RTL to GDS on the partition's views, in `build/sdi_gateway` |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` and `signoff run --release` at each level, the scan and reset simulations, `tx-reset-view`, the partition's `rtl` check run by itself (`rtl-channel-alone`), the own checks, the strict antenna deck and `make handoff`, with the partition's sign-off and release run beside the top's build, and the top's sign-off and release run once both have ended. run47 of 06b6676 took 4 h 2 min with the machine to itself: the partition 1 h 14 min, its sign-off 1 h 39 min beside the top's build of 1 h 12 min and the partition's release run, the top's sign-off 55 minutes beside its release run and the strict antenna deck (42 minutes), then the checks across the hierarchy (14 minutes) |
