@@ -51,8 +51,10 @@ module playout (
   // DUE CHECK
   // Finds the first full slot from the head on and asks whether media_time
   // has reached its timestamp plus the playout delay, and whether it is
-  // still more than LEAD ticks before that. A missing head is due when a
-  // later slot is, since timestamps rise with the sequence number.
+  // still more than LEAD ticks before that and before the time that the
+  // last played datagram's phase error gives (see BLANKING). A missing head
+  // is due when a later slot is, since timestamps rise with the sequence
+  // number.
   wire [15:0] full_twice   = {slot_full, slot_full};
   wire [7:0]  rotated_full = full_twice[{1'b0, head_slot} +: 8];
   reg  [2:0]  first_offset;
@@ -75,10 +77,12 @@ module playout (
   reg [31:0] candidate_time;
   reg        candidate_time_found;
   reg [31:0] due_time;
+  reg [31:0] hold_time;                // due_time plus the reference error
   reg        due_time_found;
   reg        early;                    // media_time is still before due_time
-  reg        ahead;                    // and more than LEAD ticks before it
+  reg        ahead;                    // and more than LEAD ticks before hold_time
   reg        due_found;
+  reg [31:0] error_reference;          // last sampled phase error, at most 0
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -94,14 +98,16 @@ module playout (
     end
   end
 
-  wire [31:0] due_difference = media_time - due_time;
+  wire [31:0] due_difference  = media_time - due_time;
+  wire [31:0] hold_difference = media_time - hold_time;
 
   always @(posedge clk) begin
     candidate_slot <= head_slot + first_offset;
     candidate_time <= slot_timestamp[{candidate_slot, 5'd0} +: 32];
     due_time       <= candidate_time + playout_delay;
+    hold_time      <= candidate_time + playout_delay + error_reference;
     early          <= ($signed(due_difference) < 32'sd0);
-    ahead          <= ($signed(due_difference) < -LEAD);
+    ahead          <= ($signed(hold_difference) < -LEAD);
   end
 
   wire head_due   = due_found & ~early;
@@ -128,9 +134,8 @@ module playout (
   // Paced playout starts at the first full slot that falls due once a marker
   // datagram has passed and the tx side is up.
   // Paced slots follow FIFO space. A sender may leave a time gap without a
-  // sequence gap, so a slot's first word still waits at the queue's head
-  // while media_time is more than LEAD ticks before the slot falls due (see
-  // BLANKING).
+  // sequence gap, so a slot whose time jumps ahead of the last played one
+  // waits at the queue's head (see BLANKING).
   reg  paced;
   reg  aligned;
   reg  silent;
@@ -235,13 +240,16 @@ module playout (
     tag_first   <= {tag_first[2:0], read_index == 8'd0};
     tag_last    <= {tag_last[2:0], read_index == LAST_INDEX};
     tag_marker  <= {tag_marker[2:0], slot_marker[read_slot]};
-    tag_audible <= {tag_audible[2:0], ~silent & tx_running};
+    tag_audible <= {tag_audible[2:0], ~silent} & {4{tx_running}};
     tag_slots   <= {tag_slots[8:0], read_slot};
   end
 
   // WORD QUEUE
   // Four entries: read words in order, and fill marks for lost or silently
   // released slots. Tokens wait for reads in flight, which keeps the order.
+  // While the tx side is in reset no entry is audible, neither in the queue
+  // nor in flight, so the words of a slot that a tx reset cuts are never
+  // played, wherever they wait when the tx side comes back.
   reg [63:0] queue_data [0:3];
   reg [3:0]  queue_fill;
   reg [3:0]  queue_first;
@@ -282,6 +290,8 @@ module playout (
         queue_marker[queue_write_pointer]  <= token_push ? (timed_release & head_full & head_marker) : tag_marker[3];
         queue_audible[queue_write_pointer] <= token_push ? paced_fill : tag_audible[3];
       end
+      if (!tx_running)
+        queue_audible <= 4'd0;
       if (pop)
         queue_read_pointer <= queue_read_pointer + 2'd1;
       if (push & ~pop)
@@ -305,12 +315,16 @@ module playout (
   // BLANKING
   // A slot's first word reaches the queue's head at least seven cycles after
   // the read starts, when the due check already shows that slot. It waits
-  // there while the slot is more than LEAD ticks early. Once the words before
-  // it have all entered the FIFO, seen as free space that the unpacker leaves
+  // there while the slot is more than LEAD ticks early, both against its due
+  // time and against the time that the last played datagram's phase error
+  // gives: a sender's time gap moves a slot's time at once, where the error
+  // that the DPLL steers out moves by a fraction of a tick a datagram, so
+  // playout that the DPLL pulls in never waits. Once the words before it
+  // have all entered the FIFO, seen as free space that the unpacker leaves
   // unused, blanking is written and the slot waits on until it falls due.
   // LEAD covers the unpacker's four words and the FIFO's sixteen at the
   // slower word rate (20 x 13.48 ns, 7.3 ticks), so a slot that FIFO space
-  // brings up on time never waits.
+  // brings up at the last datagram's error never waits.
   // Blanking also goes on after go_paced until the first word is loaded, so
   // the FIFO meets the slot full and a short slot covers the change to the
   // next one.
@@ -330,6 +344,19 @@ module playout (
   end
 
   wire blank_enable = ~paced | silent | blank_hold;
+
+  // The reference error is the last sample's phase error, or 0 if that was
+  // late, and 0 again from each start or rejoin.
+  wire [31:0] sample_error = media_time - sample_target;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      error_reference <= 32'd0;
+    else if (restart | go_paced)
+      error_reference <= 32'd0;
+    else if (sample_valid)
+      error_reference <= sample_error[31] ? sample_error : 32'd0;
+  end
 
   // UNPACKER
   playout_unpacker u_unpacker (
