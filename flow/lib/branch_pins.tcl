@@ -165,14 +165,6 @@ proc branch_leaves_move {clock leaf_reach report} {
     set n [llength $leaves]
     set x [expr {$sum_x / $n}]
     set y [expr {$sum_y / $n}]
-    insert_buffer -buffer_cell [[$parent_inst getMaster] getName] -load_pins $pins \
-      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-      -buffer_name ${parent}_twin -net_name ${parent}_twin_net
-    set twin ""
-    foreach iterm [[[[$block findInst [lindex $leaves 0]] findITerm A] getNet] getITerms] {
-      if {[$iterm isOutputSignal]} { set twin [$iterm getInst] }
-    }
-    if {$twin eq "" || [$twin getName] eq $parent} { error "branch_leaves_move: no twin for $parent" }
     set candidates {}
     foreach entry $branches {
       lassign $entry net driver
@@ -181,6 +173,27 @@ proc branch_leaves_move {clock leaf_reach report} {
       if {$driver_xy eq "" || ![branch_reachable {*}$driver_xy $x $y]} continue
       lappend candidates $entry
     }
+
+    # Leaves that no net of their tree reaches within 800 um without crossing
+    # a macro stay on their parent, since a twin there would have no net.
+    set reached 0
+    foreach entry $candidates {
+      set nearest [clock_net_nearest [lindex $entry 0] $x $y]
+      if {$nearest ne "" && [lindex $nearest 0] <= 800 && [clock_loads [lindex $entry 0]] < 8} { set reached 1 }
+    }
+    if {!$reached} {
+      puts $report [format "%s: %d leaves across a macro or far (%s) stay, since no net of its tree reaches them" \
+        $parent $n [join $leaves " "]]
+      continue
+    }
+    insert_buffer -buffer_cell [[$parent_inst getMaster] getName] -load_pins $pins \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name ${parent}_twin -net_name ${parent}_twin_net
+    set twin ""
+    foreach iterm [[[[$block findInst [lindex $leaves 0]] findITerm A] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} { set twin [$iterm getInst] }
+    }
+    if {$twin eq "" || [$twin getName] eq $parent} { error "branch_leaves_move: no twin for $parent" }
     [$twin findITerm A] disconnect
     lassign [branch_twin_hang [$twin getName] $candidates $target] net nearest arrival
     incr twins

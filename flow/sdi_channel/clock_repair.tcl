@@ -143,6 +143,7 @@ set report [open $::env(REPORTS_DIR)/clock_branch_pins.rpt w]
 branch_pins_move core_clk 150.0 $report
 branch_unloaded_remove core_clk $report
 close $report
+estimate_parasitics -placement
 
 # CLOCK BUFFER FANOUT
 # Clock buffers over the fanout limit get a level of buffers of their own
