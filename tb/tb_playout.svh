@@ -6,6 +6,7 @@
   localparam int MON_SEARCH = 4;      // finding the position after words were discarded
   localparam int MON_HOLD = 5;        // blanking while a slot waits for its time
   localparam real MON_LEAD = 8.0;     // ticks a slot may be ahead of its time and still play
+  localparam real MON_STEP = 10.0;    // ticks a slot may be earlier than the last one and still play
 
   int          mon_state [4] = '{default: 0};
   int          mon_frame [4] = '{default: 0};
@@ -34,7 +35,7 @@
   longint      mon_truncate_cycle [4] = '{default: 0};
   bit          mon_strict [4] = '{default: 0};        // since a tx reset: blanking, then the stream without a gap
   logic [19:0] mon_history [4][$];
-  bit          mon_lead_check [4] = '{default: 0};   // no slot plays more than the lead ahead of its time
+  bit          mon_lead_check [4] = '{default: 0};   // no slot plays well ahead of its time and of the last one
   bit          mon_hold_ok [4] = '{default: 0};      // a slot ahead of its time may wait, blanking
   int          mon_hold_delay [4] = '{default: -1};  // the next slot waits for this new playout delay
   int          mon_holds [4] = '{default: 0};
@@ -44,6 +45,7 @@
   real         mon_hold_start [4] = '{default: 0.0};  // ticks late at the slot's first word
   real         mon_hold_start_min [4] = '{default: 0.0};
   real         mon_hold_start_max [4] = '{default: 0.0};
+  real         mon_lead_reference [4] = '{default: 0.0};  // latency of the last datagram played, 0 if late
 
   // DPLL filter with equal shifts: out - acc is twice (e >>> shift)
   bit          dpll_check [4] = '{default: 0};
@@ -63,6 +65,7 @@
     mon_deadline[n] = deadline;
     mon_buffer[n].delete();
     mon_resync_frame[n] = -1;
+    mon_lead_reference[n] = 0.0;
   endfunction
 
   function automatic bit mon_matches(int n, int frame, int index, logic [19:0] value);
@@ -131,10 +134,15 @@
     check(magnitude(latency) <= mon_latency_tolerance,
           $sformatf("sdi_tx%0d frame %0d datagram %0d played %0.1f ticks off the playout delay",
                     n, mon_frame[n], dgram, latency));
+    // Playout that the DPLL pulls in may run ahead by a little each
+    // datagram, so only a slot well ahead of the last one played must wait.
+    // MON_STEP leaves two ticks over the lead for whole ticks of media_time
+    // and for the due check seeing the slot a few words before its sample.
     if (mon_lead_check[n] || mon_hold_ok[n] || mon_hold_delay[n] >= 0)
-      check(latency >= -MON_LEAD,
-            $sformatf("sdi_tx%0d frame %0d datagram %0d played %0.1f ticks ahead of its time without waiting",
-                      n, mon_frame[n], dgram, -latency));
+      check(latency >= -MON_LEAD || latency >= mon_lead_reference[n] - MON_STEP,
+            $sformatf("sdi_tx%0d frame %0d datagram %0d played %0.1f ticks ahead of its time and %0.1f ahead of the last datagram without waiting",
+                      n, mon_frame[n], dgram, -latency, mon_lead_reference[n] - latency));
+    mon_lead_reference[n] = (latency < 0.0) ? latency : 0.0;
     if (dpll_check[n])
       dpll_pair(n, latency);
   endfunction
@@ -203,6 +211,39 @@
       check(mon_history[n][k] == BLANK_WORD,
             $sformatf("sdi_tx%0d: word %h after a tx reset, %0d words before playout rejoined frame %0d",
                       n, mon_history[n][k], mon_history[n].size() - k, frame));
+  endfunction
+
+  // The first word after a tx reset that is not blanking belongs to the
+  // slot that playout rejoins at. It is the word that straddles the cut slot
+  // and that slot, or a later word of it after source words that are
+  // blanking themselves. A word from further back is the cut slot's.
+  function automatic void mon_check_rejoin_slot(int n, int frame, int index);
+    int f;
+    int i;
+    int k;
+    int dgram;
+    int start;
+    for (k = 0; k < mon_history[n].size() && mon_history[n][k] == BLANK_WORD; k++)
+      ;
+    if (k == mon_history[n].size())
+      return;
+    f = frame;
+    i = index - (mon_history[n].size() - k);
+    while (i < 0) begin
+      f--;
+      i += rx_model[n].frame_length;
+    end
+    dgram = 0;
+    for (int d = 1; d < rx_format[n].datagrams_per_frame(); d++)
+      if (int'(longint'(d) * PAYLOAD_BITS / 20) <= i)
+        dgram = d;
+    start = int'(longint'(dgram) * PAYLOAD_BITS / 20);
+    for (int j = start + 1; j < i; j++)
+      if (!mon_matches(n, f, j, BLANK_WORD)) begin
+        fail($sformatf("sdi_tx%0d: word %h of frame %0d word %0d after a tx reset, %0d words into datagram %0d, before playout rejoined at a slot",
+                       n, mon_history[n][k], f, i, i - start, dgram));
+        break;
+      end
   endfunction
 
   function automatic bit mon_informative(logic [19:0] value);
@@ -284,6 +325,7 @@
           mon_strict[n] = (mon_after_reset[n] == MON_SEARCH);
           mon_history[n].delete();
         end
+        mon_lead_reference[n] = 0.0;
       end else begin
         mon_reset_edges[n] = 0;
         video_word(n, value, !(mon_state[n] == MON_LOCKED && mon_index[n] >= rx_format[n].frame_words()));
@@ -292,6 +334,7 @@
             if (value == 20'hFFFFF) begin
               if (mon_first_edge[n] == 0)
                 mon_first_edge[n] = tx_edges[n];
+              mon_lead_reference[n] = 0.0;
               mon_state[n] = MON_START;
               mon_buffer[n].delete();
               mon_buffer[n].push_back(value);
@@ -334,6 +377,9 @@
               check(mon_hold_ahead[n] > 0.0,
                     $sformatf("sdi_tx%0d frame %0d datagram %0d waits, blanking, %0.1f ticks after its time",
                               n, mon_frame[n], dgram, -mon_hold_ahead[n]));
+              check(mon_lead_reference[n] == 0.0 || mon_hold_ahead[n] > -mon_lead_reference[n],
+                    $sformatf("sdi_tx%0d frame %0d datagram %0d waits, blanking, %0.1f ticks ahead of its time, the last datagram played %0.1f ahead",
+                              n, mon_frame[n], dgram, mon_hold_ahead[n], -mon_lead_reference[n]));
               if (mon_hold_delay[n] >= 0) begin
                 playout_delay[n] = mon_hold_delay[n];
                 mon_hold_delay[n] = -1;
@@ -396,8 +442,10 @@
               if (mon_find(n, frame, index)) begin
                 mon_frame[n] = frame;
                 mon_index[n] = index;
-                if (mon_strict[n])
+                if (mon_strict[n]) begin
                   mon_check_rejoin(n, frame, index);
+                  mon_check_rejoin_slot(n, frame, index);
+                end
                 mon_strict[n] = 1'b0;
                 if (mon_index[n] == rx_model[n].frame_length) begin
                   mon_index[n] = 0;

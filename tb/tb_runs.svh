@@ -912,10 +912,10 @@
   // DPLL
   // Channels 0 and 1 see a source 2% fast and 2% slow, with the synthesizer's
   // gain scaled by 300,000 so that the loop closes within the run. The loop
-  // swings past the lead, and a slot more than 8 ticks early waits at its
-  // start, blanking, and then gives an error near 0. Channel 1 starts early,
-  // so every error it sees lies above -8 ticks until it has pulled in, and it
-  // takes gains of 1 against channel 0's 0 to come past -100 within the run.
+  // swings past the lead a few ticks a datagram, which playout follows
+  // without waiting; only a slot more than 8 ticks ahead of the last one may
+  // wait at its start, blanking. Channel 1 starts early and takes gains of 1
+  // against channel 0's 0 to come past -100 within the run.
   // Channel 2 has the same fast source and no DPLL. Channel 3 has a
   // 50 ppm source and packet delay variation on both paths, at the real scale
   // and the reset gains, and loses one datagram on both paths; the datagram
@@ -1080,6 +1080,81 @@
     for (int n = 0; n < 4; n++)
       reg_expect(n + 1, CH_PLAYOUT_UNDERFLOW, 0, '1, $sformatf("PLAYOUT_UNDERFLOW %0d after rx_enable rose again", n));
     check(video_checked[3] > 0, "sdi_tx3: no active video word judged");
+    pull_in_past_lead(3);
+  endtask
+
+  // PULL-IN PAST THE LEAD
+  // One channel alone plays frames of five datagrams from a source 95 ppm
+  // slow, at the real scale and with gains of 12 and 4, so playout runs
+  // ahead by about 0.02 ticks a datagram and the DPLL steers that out only
+  // slowly. PLAYOUT_DELAY rises in steps of at most 6 ticks, which never
+  // wait, until the phase error is -8, and the source then carries playout
+  // past the lead. Each datagram is then ahead of the last one by a fraction
+  // of a tick, so no slot may wait and no blanking may enter a frame.
+  task automatic pull_in_past_lead(int n);
+    int first;
+    int word;
+    int updates;
+    for (int m = 0; m < 4; m++)
+      rx_on[m] = 1'b0;
+    wait (rx_queue_a.size() == 0 && rx_queue_b.size() == 0 && !rx_active[0] && !rx_active[1]);
+    first = rx_frame[n] + 10;
+    rx_format[n] = new(344, 8, 40);
+    rx_model[n] = new(rx_format[n], rx_seed[n]);
+    rx_jitter[n] = 0;
+    rx_plan[n].delete();
+    playout_delay[n] = 1000;
+    chan_ctrl[n] = CTRL_RX;
+    reg_write(n + 1, CH_FRAME_WORDS, rx_format[n].frame_words());
+    reg_write(n + 1, CH_PLAYOUT_DELAY, playout_delay[n]);
+    reg_write(n + 1, CH_DPLL_GAIN, 32'h0000_040C);
+    reception_restart(n);
+    rx_begin(n, first, 16'(random.next()), -95.0);
+    mon_latency_on[n] = 1'b1;
+    mon_restart(n, MON_BLANK, first + 1, 0);
+    wait (mon_state[n] == MON_LOCKED);
+
+    // DPLL on between two updates, from the integrator that its updates cleared
+    wait_freq_updates(n, 1);
+    reg_write(n + 1, CH_CTRL, CTRL_RX | CTRL_DPLL);
+    chan_ctrl[n] = CTRL_RX | CTRL_DPLL;
+    dpll_kp[n] = 12;
+    dpll_ki[n] = 4;
+    dpll_acc[n] = 0;
+    dpll_half[n].delete();
+    dpll_time[n].delete();
+    dpll_paired[n] = 0;
+    dpll_check[n] = 1'b1;
+    wait_freq_updates(n, 2);
+
+    // delay steps under the lead
+    for (int k = 0; k < 4 && dpll_error[n] > -8; k++) begin
+      int step;
+      step = (dpll_error[n] + 8 > 6) ? 6 : dpll_error[n] + 8;
+      playout_delay[n] = playout_delay[n] + step;
+      reg_write(n + 1, CH_PLAYOUT_DELAY, playout_delay[n]);
+      wait_freq_updates(n, 2);
+    end
+    check(dpll_error[n] <= -8, $sformatf("freq%0d: phase error %0d after the delay steps, expected -8", n, dpll_error[n]));
+
+    // drift past the lead
+    word = freq_last[n];
+    updates = 0;
+    while ((dpll_error[n] > -9 || updates < 4) && updates < 80) begin
+      wait_freq_updates(n, 1);
+      updates++;
+    end
+    check(dpll_error[n] <= -9,
+          $sformatf("freq%0d: phase error %0d after %0d more datagrams from a source 95 ppm slow", n, dpll_error[n], updates));
+    check(freq_last[n] < word && freq_last[n] < 0,
+          $sformatf("freq%0d_word %0d from %0d while playout ran ahead", n, freq_last[n], word));
+    check(mon_holds[n] == 0 && mon_state[n] == MON_LOCKED,
+          $sformatf("sdi_tx%0d: %0d slots waited while the DPLL pulled playout in", n, mon_holds[n]));
+    check(dpll_paired[n] >= updates, $sformatf("freq%0d: %0d updates paired over %0d datagrams", n, dpll_paired[n], updates));
+    $display("pull-in: phase error %0d after %0d datagrams past the steps, freq%0d_word %0d to %0d, latency %0.1f",
+             dpll_error[n], updates, n, word, freq_last[n], mon_latency_last[n]);
+    rx_on[n] = 1'b0;
+    mon_state[n] = MON_OFF;
   endtask
 
   task automatic wait_freq_updates(int n, int updates);
@@ -2499,6 +2574,7 @@
     wait_played_frames(3, 1);
     reg_expect(3, CH_PLAYOUT_FILL, 0, '1, "PLAYOUT_FILL 2 after tx resets");
     reg_expect(4, CH_PLAYOUT_FILL, 0, '1, "PLAYOUT_FILL 3 after tx resets");
+    tx_resets_at_slot_end(2);
 
     // every reset together at the longest minimum length, from the running state
     rx_on[2] = 1'b0;
@@ -2533,6 +2609,42 @@
       expect_duplicates[n] = rx_generated[n];
       check_channel_counters(n, 1'b1, n >= 2);
     end
+  endtask
+
+  // TX RESETS AT A SLOT'S END
+  // PLAYOUT_DELAY 12 ticks lower makes every slot late, so the slot after a
+  // cut one is already due when the cut one has been read. A tx reset at its
+  // minimum length then falls while the last 20 to 40 words of a slot leave
+  // sdi_tx, one position in each of 21 slots. Its later words must not come
+  // back as data with the rejoin slot, which the strict rejoin check and the
+  // rejoin slot check judge.
+  task automatic tx_resets_at_slot_end(int n);
+    playout_delay[n] = playout_delay[n] - 12;
+    reg_write(n + 1, CH_PLAYOUT_DELAY, playout_delay[n]);
+    wait_played_frames(n, 1);
+    for (int k = 0; k < 21; k++) begin
+      int left;
+      left = 0;
+      while (left != 20 + k) begin
+        int dgram;
+        int last;
+        @(posedge tx_wclk[n]);
+        if (mon_state[n] == MON_LOCKED) begin
+          dgram = 0;
+          for (int d = 1; d < rx_format[n].datagrams_per_frame(); d++)
+            if (rx_first_word(d) <= mon_index[n])
+              dgram = d;
+          last = (dgram + 1 == rx_format[n].datagrams_per_frame()) ? rx_model[n].frame_length :
+                 int'(longint'(dgram + 1) * PAYLOAD_BITS / 20);
+          left = last - mon_index[n];
+        end
+      end
+      wait_ns(real'(random.range(0, 13000)) / 1000.0);
+      pulse_reset("tx", n, 41.0);
+      wait (mon_state[n] == MON_SEARCH);
+      wait (mon_state[n] == MON_LOCKED);
+    end
+    reg_expect(n + 1, CH_PLAYOUT_FILL, 0, '1, $sformatf("PLAYOUT_FILL %0d after tx resets at a slot's end", n));
   endtask
 
   // RX SKID BUFFER
