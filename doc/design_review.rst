@@ -45,7 +45,8 @@ R16 are layout faults, and their rows name the flow step or check that covers th
        empty.
      - serious
      - The timestamp starts playout only at acquisition and at a rejoin. After that playout is paced by FIFO
-       space, and only a slot more than the FIFO's lead (8 ticks) ahead of its time waits for it.
+       space, and only a slot more than the FIFO's lead (8 ticks) ahead of its time and of the last played
+       datagram's phase error waits for it.
      - ``+test=dpll``: packet delay variation and a 50 ppm source offset. The DPLL locks, no underflow, and
        latency equals the playout delay within one datagram.
    * - R4

@@ -686,10 +686,12 @@ Playout
 * After an acquisition, playout starts at the first full slot when ``media_time`` reaches its timestamp plus
   ``PLAYOUT_DELAY`` (compared as a signed 32-bit difference). From then on it is paced by space in the
   16-word playout FIFO and plays slots in sequence order, one slot per sequence number.
-* A full slot whose first word is ready more than 8 ticks before its timestamp plus ``PLAYOUT_DELAY`` waits
-  until ``media_time`` reaches that time, with blanking written once the words before it are in the FIFO. The
-  8 ticks cover the unpacker's 4 words and the FIFO's 16 at 74.176 MHz (7.3 ticks), so a slot that FIFO space
-  brings up on time never waits.
+* A full slot whose first word is ready more than 8 ticks before its timestamp plus ``PLAYOUT_DELAY``, and
+  more than 8 ticks earlier against that time than the phase error of the last played datagram (taken as 0
+  when positive, and 0 from each start or rejoin), waits until ``media_time`` reaches its timestamp plus
+  ``PLAYOUT_DELAY``, with blanking written once the words before it are in the FIFO. The 8 ticks cover the
+  unpacker's 4 words and the FIFO's 16 at 74.176 MHz (7.3 ticks), so a slot that FIFO space brings up on time,
+  or as early as the datagram before it, never waits.
 * A full slot stays full while it is read and is released after its last word, so a header for *p* during the
   read is a duplicate and a header for *p* + 8 is outside the window until the release.
 * After every acquisition the output sends blanking words until a datagram with the marker set has been
@@ -715,13 +717,14 @@ Playout
 * While the ``tx_wclk`` side is in reset, and until the first marker after an acquisition, each slot is released
   when ``media_time`` reaches its timestamp plus ``PLAYOUT_DELAY`` and its words are discarded. A missing slot
   is released as fill when a later full slot falls due. After the ``tx_wclk`` side leaves reset, and after the
-  first marker, playout rejoins at the first full slot that falls due, so latency is again
-  ``PLAYOUT_DELAY``. A missing slot ahead of it is released silently when it falls due, and its bit phase and
+  first marker, playout rejoins at the first full slot that falls due once the cut slot has been read, so
+  latency is again ``PLAYOUT_DELAY`` unless that slot fell due during the read, and is otherwise no later than
+  before the reset. A missing slot ahead of it is released silently when it falls due, and its bit phase and
   frame word count advance as for any silent release.
 * When a tx reset cuts a slot being played, the slot is read to its end at the unpacker's full rate (one SDI
   word a ``core_clk`` cycle, and one more cycle to load each 64-bit word) with its words discarded, and it is
-  released after its last word is read. Its words still in the unpacker when the ``tx_wclk`` side comes
-  back are sent as blanking. The word that straddles the cut slot and the rejoin slot carries either the cut
+  released after its last word is read. None of its words still in the channel when the ``tx_wclk`` side
+  comes back is played, and blanking is sent until the rejoin slot starts. The word that straddles the cut slot and the rejoin slot carries either the cut
   slot's bits or the blanking word's above the rejoin slot's (free).
 
 Frequency words
@@ -1174,7 +1177,7 @@ The table gives what each reset does alone, with every other reset high.
        integrator and its output. ``STATUS[1]`` is set. Playout sees the tx side enter reset at the second or
        third ``core_clk`` edge after the pin falls, and leave it within four ``tx_wclk`` edges and then three
        ``core_clk`` edges after the pin rises. Latency returns to ``PLAYOUT_DELAY`` within one datagram
-       after the reset ends.
+       after the reset ends if playout was on time before it, and is never later than before it.
    * - ``rst_fs_n``
      - Both pass-through stages hold 0. Nothing else changes.
    * - ``rst_ring_n``

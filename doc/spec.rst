@@ -146,8 +146,11 @@ Playout timing:
   needs it, and the loop would settle where the FIFO runs empty.
 * A sender may leave a time gap with no sequence gap (RTP's timestamp is the sampling instant and its sequence
   number a count of packets, as in ours after a cut frame). Pacing by space alone would then play the later
-  datagrams early by the gap. A slot whose first word is ready more than the FIFO's lead before its due time
-  therefore waits, with blanking written meanwhile. The lead is the unpacker's 4 words and the FIFO's 16, 20
+  datagrams early by the gap. A slot whose first word is ready more than the FIFO's lead before its due time,
+  and more than the lead earlier than the last played datagram's phase error (0 if that was late), therefore
+  waits until its due time, with blanking written meanwhile. A time gap moves a slot's time at once, while the
+  error that the DPLL steers out moves by a fraction of a tick a datagram, so playout that the DPLL pulls in
+  never waits and the filter sees the whole error. The lead is the unpacker's 4 words and the FIFO's 16, 20
   words or 7.3 ticks at 74.176 MHz, taken as 8 ticks, so in steady state no slot waits and pacing stays by
   space.
 * Blanking is written up to the cycle in which the first word of the slot that starts or rejoins is loaded, so
@@ -167,9 +170,9 @@ Playout timing:
   word's bits the luma lies between 040h and 07Fh, and the chroma, where the missing bits reach it, between
   200h and 2FFh.
 * While the ``tx_wclk`` side is in reset, and until the first marker after an acquisition, slots are released
-  on time and their words discarded, so latency does not grow by the length of the reset. The words of a slot
-  that a tx reset cuts, still in the unpacker when the side comes back, are sent as blanking, because playout
-  rejoins only at the next full slot that falls due. A missing slot ahead of that one is released silently
+  on time and their words discarded, so latency does not grow by the length of the reset. No word of a slot
+  that a tx reset cuts is played after the side comes back, wherever it is held, because playout rejoins only
+  at the next full slot that falls due, and blanking is sent until then. A missing slot ahead of that one is released silently
   when it falls due. Playing it as fill would start the fill when the full slot falls due and leave every
   later slot a datagram period late.
 
@@ -645,8 +648,9 @@ Effect of each reset alone
   the frame that the group's next ``desk_align`` cuts, after every word that arrived before the cut, and
   staged datagrams are still sent.
 * ``rst_tx{N}_n`` clears channel N's playout FIFO and played-word counter on both sides, and ``sdi_tx`` sends
-  blanking. Playout keeps releasing slots on time and discards their words, and the DPLL holds, so latency
-  returns to the playout delay within one datagram after the reset ends and nothing received is lost.
+  blanking. Playout keeps releasing slots on time and discards their words, and the DPLL holds, so nothing
+  received is lost. Latency returns to the playout delay within one datagram after the reset ends if playout
+  was on time before it, and is never later than before it.
 * ``rst_fs_n`` clears the two pass-through stages.
 * ``rst_ring_n`` clears the ring node and loses the words in flight on the ring. An access already in the
   core side completes, but its response is not sent.
