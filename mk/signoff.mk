@@ -13,12 +13,11 @@ SIGNOFF_RUN := build/signoff_run
 OWN_OUT := build/own_checks
 SIGNOFF_JOBS ?= 4
 # Levels whose figures the sign-off step records in runs/signoff.csv
-# (--record) instead of comparing them, after a change that moves them. Both
-# levels' figures are those that run47's sign-offs gave on the mended RTL (the
-# partition's as run46 recorded them, the top's recorded by run47), so every
-# sign-off compares them. Name a level here only for a run after a change
-# that moves its figures. The --release runs always compare them.
-SIGNOFF_RECORD ?=
+# (--record) instead of comparing them, after a change that moves them. The
+# playout change of 989b7cf moves both levels' figures, so the next run
+# records both. Name a level here only for a run after a change that moves
+# its figures. The --release runs always compare them.
+SIGNOFF_RECORD ?= sdi_channel sdi_gateway
 signoff_record = $(if $(filter $(1),$(SIGNOFF_RECORD)),--record)
 OWN_THREADS ?= 2
 
