@@ -114,6 +114,17 @@ Changes after the freeze, each where the RTL broke a rule of the interface or th
   blanking up to the first loaded word, and playout seeing the tx reset at the second or third `core_clk`
   edge. `rx_loss` and `dpll` had expected slots to play early after a rise of `PLAYOUT_DELAY` or a DPLL
   overshoot, and now check the wait instead.
+- Playout (989b7cf), two faults of the lead rule and the rejoin above, in one change of the partition that
+  run48's layout is the first to have. Each has a case that fails on the RTL before it and passes after it
+  (7f3d687):
+
+  | fault | mend | case |
+  |---|---|---|
+  | a paced slot waited, with blanking inside a frame, whenever playout ran more than 8 ticks ahead, as it does while the DPLL pulls in against a slow source | a slot waits only when it is also more than 8 ticks earlier than the last played datagram's phase error (0 when late, 0 from each start or rejoin) | `dpll`: channel 3 alone, source 95 ppm slow, gains 12 and 4, `PLAYOUT_DELAY` raised in steps of 6 ticks to an error of -8, then drift past -9 |
+  | words of a slot cut by a tx reset near its end left `sdi_tx` after the reset, when the next slot was already due | while the tx side is in reset no queued or requested word is audible | `reset_sweep`: 21 resets of 41 ns in a slot's last 20 to 40 words, playout 12 ticks late |
+
+  The mend adds 64 flops (the reference error and the due time it gives). The interface and the
+  specification state the new waiting rule where they stated the old one.
 
 ### Known open items and weaknesses
 
@@ -133,7 +144,7 @@ Changes after the freeze, each where the RTL broke a rule of the interface or th
   partition's tree without that pin still spreads 0.697 ns (run35: 0.521 ns). affdf04 searches further
   out for the SRAM pins' nets (bank 1 at 1.668 ns at the hold stage of a trial, T2), which no routed layout
   has yet; the row stays in `signoff/pending`.
-- The seven mends of 2106f93 (see RTL freeze) leave these points open:
+- The mends of 2106f93 and 989b7cf (see RTL freeze) leave these points open:
   - A frame whose last words could begin the EAV of line 1 still waits for the words that decide whether
     they start a frame, or for the next `desk_align`, since a frame start cannot be known sooner. A
     datagram that ends mid-frame exactly on a word boundary is staged one SDI word later than before.
@@ -143,8 +154,13 @@ Changes after the freeze, each where the RTL broke a rule of the interface or th
   - A time gap in the sender's stream longer than `PLAYOUT_DELAY` less a datagram period and the network
     delay still reaches the slot after the gap before it has arrived, which is then played as fill.
   - The early-slot wait assumes that the unpacker writes whenever it holds a word and the FIFO has room.
-    At the bench's scaled-up DPLL gains a fast clock pulls in by at most 8 ticks of error an update, so
-    `dpll` runs channel 1 with gains of 1.
+    A sender's time gap of 8 ticks or less is played early and left to the DPLL, and after lost datagrams a
+    slot is judged against the phase error of the last datagram played before them.
+  - The `dpll` case of 989b7cf reaches an error of -8 by steps of `PLAYOUT_DELAY` and then drifts about one
+    tick, where the fault was seen after about 640 datagrams (4.2 ms) of pull-in; the bench cannot run that
+    long. The `reset_sweep` case catches the rejoin fault at its seed (2) and at seeds 3 and 4, but not at
+    seed 1: the fault needs the cut slot's read to end within a few `core_clk` cycles of playout seeing the
+    reset, which timing from the output side reaches only by chance.
   - Starts and rejoins leave `sdi_tx` 9 to 11.5 ticks after their due time in the bench (the FIFO and the
     unpacker ahead of the pin). The interface gives no late bound, and the bench's +19.3 ticks is its own.
   - The `core_clk` view of the played-word counter clears two or three edges after `rst_tx_n` falls, while
