@@ -1080,24 +1080,41 @@
     for (int n = 0; n < 4; n++)
       reg_expect(n + 1, CH_PLAYOUT_UNDERFLOW, 0, '1, $sformatf("PLAYOUT_UNDERFLOW %0d after rx_enable rose again", n));
     check(video_checked[3] > 0, "sdi_tx3: no active video word judged");
-    pull_in_past_lead(3);
+    pull_in_past_lead();
   endtask
 
   // PULL-IN PAST THE LEAD
-  // One channel alone plays frames of five datagrams from a source 95 ppm
-  // slow, at the real scale and with gains of 12 and 4, so playout runs
-  // ahead by about 0.02 ticks a datagram and the DPLL steers that out only
-  // slowly. PLAYOUT_DELAY rises in steps of at most 6 ticks, which never
+  // Every channel at once plays frames of five datagrams from its own source
+  // 95 ppm slow, at the real scale and with gains of 12 and 4, so playout
+  // runs ahead by about 0.02 ticks a datagram and the DPLL steers that out
+  // only slowly. PLAYOUT_DELAY rises in steps of at most 6 ticks, which never
   // wait, until the phase error is -8, and the source then carries playout
   // past the lead. Each datagram is then ahead of the last one by a fraction
   // of a tick, so no slot may wait and no blanking may enter a frame.
-  task automatic pull_in_past_lead(int n);
+  task automatic pull_in_past_lead();
+    for (int n = 0; n < 4; n++)
+      rx_on[n] = 1'b0;
+    wait (rx_queue_a.size() == 0 && rx_queue_b.size() == 0 && !rx_active[0] && !rx_active[1]);
+    fork
+      pull_in_channel(0);
+      pull_in_channel(1);
+      pull_in_channel(2);
+      pull_in_channel(3);
+    join
+  endtask
+
+  task automatic pull_in_channel(int n);
     int first;
     int word;
     int updates;
-    for (int m = 0; m < 4; m++)
-      rx_on[m] = 1'b0;
-    wait (rx_queue_a.size() == 0 && rx_queue_b.size() == 0 && !rx_active[0] && !rx_active[1]);
+
+    // the earlier cases' scaled loop, slowed clock and waiting slots end here
+    freq_loop[n] = 1'b1;
+    freq_gain[n] = 1.0;
+    tx_period[n] = tx_nominal[n];
+    mon_hold_ok[n] = 1'b0;
+    mon_holds[n] = 0;
+
     first = rx_frame[n] + 10;
     rx_format[n] = new(344, 8, 40);
     rx_model[n] = new(rx_format[n], rx_seed[n]);
