@@ -412,3 +412,4 @@ Each run that decided something has a record below. Figures are at the slow corn
    run45_release_adb7ccb
    run46_release_mended_rtl
    run47_release_06b6676
+   run48_release_098b356

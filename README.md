@@ -16,6 +16,16 @@ The final partition is in `runs/pictures/run46_channel_final.png`, the detailed-
 
 ## Status
 
+The design is **not signed off at either level** on main's RTL. run48 (runs/run48_release_098b356) built
+both levels of the playout change of 989b7cf with `make signoff` of 098b356: the partition **SIGNOFF FAIL**
+on its die area (3.05e6 um2 against 3.03e6, since the change grew the synthesized area by 1.15%), one DRC
+`NW.b1` beside bank 0 and the clock slew at one lockup latch (189.81 ps against 150 ps, typical corner), all
+three in `signoff/pending`; the top **SIGNOFF FAIL** on `levels` (the partition's FAIL), with its DRC run
+killed on the shared machine. `core_clk` skew across the hierarchy is now 0.532 ns at slow and 0.288 ns at
+fast (limit 0.6 ns; runs/reports/run48_clock_skew), and flat timing, hold classes, utilization, the scan
+and reset simulations and the hand-off pass. The figures below are run47's, of 06b6676, unless a row names
+run48.
+
 The design is **not signed off at both levels**. run47, the release run of 06b6676 (one `make signoff` from a
 clean checkout, 4 h 2 min), built both levels of the mended RTL to GDS and gave:
 
