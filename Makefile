@@ -58,7 +58,7 @@ $(STAMPS)/floorplan.hash: $(STAMPS)/synth.hash FORCE
 $(STAMPS)/gplace.hash: $(STAMPS)/floorplan.hash FORCE
 	$(call stage_hash,$<,flow/lib/scan.tcl flow/lib/placement_kept.tcl flow/$(DESIGN)/pins.tcl flow/$(DESIGN)/scan.tcl $($(DESIGN)_GPLACE_FILES),CLOCK TREE)
 
-sdi_channel_FLOORPLAN_FILES = flow/lib/fence.tcl
+sdi_channel_FLOORPLAN_FILES = flow/lib/fence.tcl signoff/sdi_channel.limits.toml
 sdi_gateway_FLOORPLAN_FILES = signoff/sdi_gateway.limits.toml
 sdi_gateway_GPLACE_FILES = flow/lib/fence.tcl flow/sdi_gateway/strip_plan.tcl flow/sdi_gateway/place_fence.tcl \
 	flow/sdi_gateway/place_keep_out.tcl flow/sdi_gateway/place_release.tcl

@@ -3,8 +3,8 @@
 # clock buffers, hundreds of microns from their driver, where their slew
 # passes the clock slew limit (one such pin failed sign-off's clock slew in
 # run11), and a lockup latch's gate pin failed it in run16. Each register
-# or lockup latch clock pin farther than BRANCH_REACH um from its
-# driver joins the nearest leaf net that still has room under the fanout
+# or lockup latch clock pin on a branch net, or on a leaf net of a clock
+# buffer, farther than BRANCH_REACH um from its driver joins the nearest leaf net that still has room under the fanout
 # limit of 8. Macro clock pins and the root muxes' test inputs stay where
 # clock_repair.tcl hung them. Needs clock_hang.tcl.
 proc branch_drives_buffers {net} {
@@ -42,11 +42,23 @@ proc branch_pins_move {clock reach report} {
   }
   if {![llength $leaves]} { error "branch_pins_move: $clock has no leaf nets" }
   set moved 0
-  foreach net $branches {
+  foreach net [concat $branches $leaves] {
     # The root net, driven by the port, has its buffers only.
     set driver [branch_net_driver_xy $net]
     if {$driver eq ""} continue
     lassign $driver driver_x driver_y
+    # A branch buffer whose leaf buffers all went to a twin (see LEAVES
+    # ACROSS AN SRAM) drives only the registers that stayed, as a leaf net
+    # far from them: in run48 a level-7 buffer drove two registers and a
+    # lockup latch 330 to 390 um away, and the latch's gate pin failed the
+    # clock slew limit. Such nets count too, when a clock buffer drives them.
+    if {[lsearch -exact $branches $net] < 0} {
+      set driver_inst ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver_inst [$iterm getInst] }
+      }
+      if {$driver_inst eq "" || ![regexp {^sg13g2_buf_} [[$driver_inst getMaster] getName]]} continue
+    }
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       # Clock gates stay where the tree builder balanced them against their
@@ -60,7 +72,7 @@ proc branch_pins_move {clock reach report} {
       set best ""
       set tree [branch_tree $net]
       foreach leaf $leaves {
-        if {[branch_tree $leaf] ne $tree || [llength [$leaf getITerms]] > 8} continue
+        if {$leaf eq $net || [branch_tree $leaf] ne $tree || [llength [$leaf getITerms]] > 8} continue
         lassign [branch_net_driver_xy $leaf] leaf_x leaf_y
         set d [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
         if {$best eq "" || $d < [lindex $best 0]} { set best [list $d $leaf] }
@@ -77,7 +89,7 @@ proc branch_pins_move {clock reach report} {
         [$inst getName] $pin_name [$net getName] $distance [[lindex $best 1] getName] [expr {[lindex $best 0] / double($dbu)}]]
     }
   }
-  puts $report "$moved register clock pins of $clock moved from branch nets to leaves"
+  puts $report "$moved register clock pins of $clock moved from branch nets or far leaves to leaves"
   return $moved
 }
 

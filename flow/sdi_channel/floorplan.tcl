@@ -63,6 +63,21 @@ set halo_area [expr {5 * $sram_width * $halo}]
 set core_width [expr {$die_width - 2 * $margin_x}]
 set core_needed [expr {$cell_area / $placed_utilization + $sram_area + $halo_area}]
 set core_rows [expr {int(ceil($core_needed / $core_width / $row_height))}]
+
+# The locked limits carry the partition's outline as a goal on die_area_um2.
+# The height stops at the last row inside it: the routed utilization may then
+# pass its 53% target, which the utilization check judges within two points,
+# where a die over the outline fails the goal outright.
+set limits [open $::env(PROJECT_DIR)/signoff/sdi_channel.limits.toml]
+set outline [regexp -inline {figure = "die_area_um2"\s*\nmax = ([0-9.e+]+)} [read $limits]]
+close $limits
+if {$outline eq ""} { error "no die_area_um2 goal in the locked limits" }
+set outline_rows [expr {int(floor(([lindex $outline 1] / $die_width - 2 * $margin_y) / $row_height))}]
+if {$core_rows > $outline_rows} {
+  puts [format "floorplan: %d rows for the placed utilization, %d inside the outline of %.0f um2; %d kept" \
+    $core_rows $outline_rows [lindex $outline 1] $outline_rows]
+  set core_rows $outline_rows
+}
 set core_height [expr {$core_rows * $row_height}]
 set die_height [expr {$core_height + 2 * $margin_y}]
 
@@ -128,6 +143,20 @@ foreach {role orient gap} $layout {
   }
   puts [format "floorplan: %-7s %s at (%.2f, %.2f)" $role $orient $x $y]
   set previous_top $top
+}
+
+# Corner guards. Rows stop 2 um from an SRAM's sides (cut_rows), but a row
+# that ends just below or above an SRAM runs on past its east corner. There a
+# cell's NWell came within 1.8 um of the macro's NWell across the corner
+# (NW.b1, PWell width between NWell regions of different nets, run48 at
+# 789.32, 1225.91 um beside bank 0). Each SRAM keeps its east side clear for
+# the rows' 2 um cut plus a margin, from one row below it to one row above.
+set well_guard 2.4
+foreach role {bank0 bank1 bank2 bank3 staging} {
+  set box [[dict get $srams $role] getBBox]
+  set east [expr {double([$box xMax]) / $dbu}]
+  lappend keepouts [list $east [expr {double([$box yMin]) / $dbu - $row_height}] \
+    [expr {$east + $well_guard}] [expr {double([$box yMax]) / $dbu + $row_height}]]
 }
 
 foreach box $keepouts {
