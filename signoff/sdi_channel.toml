@@ -109,7 +109,7 @@ reason = "RX front-end FIFO words, read under the synchronised Gray write pointe
 
 [[crossing]]
 scheme = "other"
-from = ["u_sdi_rx_front.capture_data[1]"]
+from = ["u_sdi_rx_front.capture_data[*]"]
 to = ["scan_out"]
 modes = ["func"]
-reason = "the last register of a scan chain drives its scan_out pin, which only the tester reads, in shift under scan_clk. Chains are stitched by place, so the register that ends chain 7 follows the layout (run46: an rx_wclk capture register; run19 to run45: the RX write side's reset synchronizer output)"
+reason = "the last register of a scan chain drives its scan_out pin, which only the tester reads, in shift under scan_clk. Chains are stitched by place, so the register that ends chain 7 follows the layout, and the entry names the rx_wclk capture registers as a whole (run46: capture_data[1]; run49: capture_data[14]; run19 to run45: the RX write side's reset synchronizer output)"
