@@ -60,6 +60,7 @@ $(STAMPS)/gplace.hash: $(STAMPS)/floorplan.hash FORCE
 
 sdi_channel_FLOORPLAN_FILES = flow/lib/fence.tcl signoff/sdi_channel.limits.toml
 sdi_gateway_FLOORPLAN_FILES = signoff/sdi_gateway.limits.toml
+sdi_gateway_CTS_FILES = flow/lib/rebuffer_chains.tcl
 sdi_gateway_GPLACE_FILES = flow/lib/fence.tcl flow/sdi_gateway/strip_plan.tcl flow/sdi_gateway/place_fence.tcl \
 	flow/sdi_gateway/place_keep_out.tcl flow/sdi_gateway/place_release.tcl
 sdi_channel_PLACE_INPUTS = flow/lib/fence.tcl flow/lib/waypoints.tcl flow/sdi_channel/detail_place.tcl
@@ -81,7 +82,7 @@ $(STAMPS)/place.hash: $(STAMPS)/gplace.hash FORCE
 	$(call stage_hash,$<,$($(DESIGN)_PLACE_INPUTS) $(PLACE_INPUTS),CLOCK TREE)
 
 $(STAMPS)/cts.hash: $(STAMPS)/place.hash FORCE
-	$(call stage_hash,$<,flow/lib/clock_hang.tcl flow/lib/branch_pins.tcl flow/lib/clock_fanout.tcl flow/lib/timing_summary.tcl \
+	$(call stage_hash,$<,flow/lib/clock_hang.tcl flow/lib/branch_pins.tcl flow/lib/clock_fanout.tcl flow/lib/timing_summary.tcl $($(DESIGN)_CTS_FILES) \
 	  flow/$(DESIGN)/clock.tcl flow/$(DESIGN)/clock_repair.tcl,HOLD)
 
 $(STAMPS)/hold.hash: $(STAMPS)/cts.hash FORCE

@@ -28,7 +28,7 @@ FLOORPLAN_INPUTS := $(PARTITION_VIEW_FILES)
 # database again from the netlist with the current abstract: a stale one kept
 # the old partition outline in a top built on a new one (run20).
 FLOORPLAN_STEPS := do-1_synth
-PLACE_INPUTS := flow/sdi_gateway/place_repair.tcl flow/sdi_gateway/place_wires.tcl
+PLACE_INPUTS := flow/sdi_gateway/place_repair.tcl flow/sdi_gateway/place_wires.tcl flow/lib/rebuffer_chains.tcl
 # Antenna rounds on the electrical ECO's database in the final stage, each
 # in a session of its own under a time limit (flow/sdi_gateway/antenna.tcl):
 # the first took about 12 minutes in run24.

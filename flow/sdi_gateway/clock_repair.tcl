@@ -749,8 +749,10 @@ estimate_parasitics -placement
 
 # SETUP REPAIR
 # Both corners with propagated clocks, scan_en and test_mode free. Hold is
-# repaired in a stage of its own.
+# repaired in a stage of its own. Rebuffer chains as after placement.
 repair_timing_helper -setup
+source $::env(PROJECT_DIR)/flow/lib/rebuffer_chains.tcl
+rebuffer_chains_remove {repair_timing_helper -setup}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
