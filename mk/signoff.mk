@@ -14,10 +14,11 @@ OWN_OUT := build/own_checks
 SIGNOFF_JOBS ?= 4
 # Levels whose figures the sign-off step records in runs/signoff.csv
 # (--record) instead of comparing them, after a change that moves them. The
-# playout change of 989b7cf moves both levels' figures, so the next run
-# records both. Name a level here only for a run after a change that moves
-# its figures. The --release runs always compare them.
-SIGNOFF_RECORD ?= sdi_channel sdi_gateway
+# playout change of 989b7cf moves both levels' figures: run49 recorded the
+# partition's in a SIGNOFF PASS, and the top's, which failed on setup there,
+# are recorded by the next run. Name a level here only for a run after a
+# change that moves its figures. The --release runs always compare them.
+SIGNOFF_RECORD ?= sdi_gateway
 signoff_record = $(if $(filter $(1),$(SIGNOFF_RECORD)),--record)
 OWN_THREADS ?= 2
 

@@ -361,6 +361,26 @@ Each run that decided something has a record below. Figures are at the slow corn
      - not run
      - not run
      - die 5048.64 x 2766.96 um, strip 77 rows
+   * - run48
+     - 098b356
+     - both
+     - sign-off (partition FAIL: die area, one NW.b1, one clock slew; top FAIL on levels)
+     - +0.718 (partition)
+     - 0
+     - +0.043 (partition)
+     - 0
+     - 1 (partition, NW.b1)
+     - partition 1230 x 2479.68 um (3.05e6 um2)
+   * - run49
+     - 60c2a2f
+     - both
+     - sign-off (partition PASS; top FAIL on setup)
+     - +0.666 (partition), -1.107 (top)
+     - -1.763 (top, 5 endpoints)
+     - +0.060 (partition), +0.086 (top)
+     - 0
+     - 0
+     - partition 1230 x 2460.78 um (3,026,759 um2), top 14,331,978 um2
 
 
 .. toctree::
@@ -413,3 +433,4 @@ Each run that decided something has a record below. Figures are at the slow corn
    run46_release_mended_rtl
    run47_release_06b6676
    run48_release_098b356
+   run49_release_60c2a2f

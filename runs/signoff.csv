@@ -1,5 +1,5 @@
 name,figure,value
-sdi_channel,bench_dpll_latency_span_ticks,38.8
+sdi_channel,bench_dpll_latency_span_ticks,42.3
 sdi_channel,bench_dpll_off_drift_ticks,95.1
 sdi_channel,bench_frame_datagrams_1080i,4497
 sdi_channel,bench_resume_after_acquisition_ns,48532
@@ -8,19 +8,19 @@ sdi_channel,bench_wbuf_high_water_0,27
 sdi_channel,bench_wbuf_high_water_1,28
 sdi_channel,bench_wbuf_high_water_2,27
 sdi_channel,bench_wbuf_high_water_3,28
-sdi_channel,cell_area_um2,1.15465e+06
+sdi_channel,cell_area_um2,1.17558e+06
 sdi_channel,core_area_um2,2.99332e+06
 sdi_channel,die_area_um2,3.02676e+06
-sdi_channel,excepted_endpoints,4430
+sdi_channel,excepted_endpoints,4496
 sdi_channel,exceptions,17
-sdi_channel,hold_slack_ns,0.052539
+sdi_channel,hold_slack_ns,0.059583
 sdi_channel,max_delays_ns,23.495
 sdi_channel,period_ns,8.695
-sdi_channel,power_mw,59.8658
-sdi_channel,setup_slack_ns,0.713678
-sdi_channel,synth_cells,39142
-sdi_channel,timed_endpoints,45301
-sdi_channel,wire_length_um,4.16759e+06
+sdi_channel,power_mw,61.7784
+sdi_channel,setup_slack_ns,0.665514
+sdi_channel,synth_cells,40058
+sdi_channel,timed_endpoints,45622
+sdi_channel,wire_length_um,4.26076e+06
 sdi_gateway,bench_dpll_latency_span_ticks,38.8
 sdi_gateway,bench_dpll_off_drift_ticks,95.1
 sdi_gateway,bench_frame_datagrams_1080i,4497

@@ -7,8 +7,8 @@ levels=${LEVELS:-sdi_channel sdi_gateway}
 
 # TARGETS
 # The specification's routed utilization (in percent) and channel width (in
-# um). A utilization within two points of its target counts as met; the SRAM
-# keep-out is the floorplan's 10 um along the pin edge.
+# um), each a maximum; the SRAM keep-out is the floorplan's 10 um along the
+# pin edge.
 export PARTITION_TARGET=53 TOP_TARGET=50 CHANNEL_LIMIT=40
 export SRAM_HALO=10 PARTITION=sdi_channel
 

@@ -16,51 +16,40 @@ The final partition is in `runs/pictures/run46_channel_final.png`, the detailed-
 
 ## Status
 
-The design is **not signed off at either level** on main's RTL. run48 (runs/run48_release_098b356) built
-both levels of the playout change of 989b7cf with `make signoff` of 098b356: the partition **SIGNOFF FAIL**
-on its die area (3.05e6 um2 against 3.03e6, since the change grew the synthesized area by 1.15%), one DRC
-`NW.b1` beside bank 0 and the clock slew at one lockup latch (189.81 ps against 150 ps, typical corner), all
-three in `signoff/pending`; the top **SIGNOFF FAIL** on `levels` (the partition's FAIL), with its DRC run
-killed on the shared machine. `core_clk` skew across the hierarchy is now 0.532 ns at slow and 0.288 ns at
-fast (limit 0.6 ns; runs/reports/run48_clock_skew), and flat timing, hold classes, utilization, the scan
-and reset simulations and the hand-off pass. The figures below are run47's, of 06b6676, unless a row names
-run48.
+The design is **not signed off at both levels** on main's RTL. run49 (runs/run49_release_60c2a2f), one
+`make signoff` of 60c2a2f in a clean clone after a first one of 418bbed that was stopped for a crossing
+entry, built both levels of the playout change of 989b7cf:
 
-The design is **not signed off at both levels**. run47, the release run of 06b6676 (one `make signoff` from a
-clean checkout, 4 h 2 min), built both levels of the mended RTL to GDS and gave:
+- the partition **SIGNOFF PASS** (29 checks) in its whole sign-off, inside its outline (1230 x 2460.78 um,
+  3,026,759 um2), DRC and LVS clean, clock slew at most 88.8 ps; its `--release` run failed only `record`,
+  which compares with run47's figures. Setup +0.666 ns (func, slow), hold +0.060 ns (fast). Its figures are
+  now those of `runs/signoff.csv`;
+- the top **SIGNOFF FAIL** on `slack` alone (28 passed, `goals` open on the die area row): setup -1.107 ns
+  at slow on five endpoints of the media time fraction counter, where the tree stage's setup repair strung
+  60 rebuffer cells along one carry path. The chain removal that the top's placement already had now also
+  follows that repair (flow/lib/rebuffer_chains.tcl, after 60c2a2f); no routed top has it yet, and the top's
+  figures will be recorded by the run that has (`SIGNOFF_RECORD`). `levels`, DRC and LVS pass;
+- own checks: `core_clk` skew across the hierarchy 0.543 ns at slow and 0.302 ns at fast (limit 0.6 ns),
+  hold buffers 2.82% of the partition's cell area, scan shift at both levels, the reset simulation,
+  `tx-reset-view`, the four-state check and the hand-off pass; the partition's routed utilization is
+  **53.3%** against 53% (a miss: the height stops at the outline, and the playout change grew the cells by
+  1.8%), and the strict antenna deck fails on six top nets.
 
-- the partition **SIGNOFF PASS** in its whole sign-off (30 checks) and in its `--release` run;
-- the top **SIGNOFF OPEN**: 29 checks passed and `goals` open on the die area alone, the row that
-  `signoff/pending` lists (14,331,978 um2 against 14,000,000). Its `--release` run failed on that goal and on
-  `record`, which compared against run27's figures while the sign-off beside it recorded run47's;
-- own checks: flat timing, hold buffer classes, utilization, scan shift at both levels, the reset simulation,
-  `tx-reset-view` and the hand-off PASS; `core_clk` skew **missed** (1.429 ns at slow against 0.6 ns, pending;
-  one SRAM's clock hung on the partition tree's root net); the strict antenna deck **failed** on two nets
-  (ratios 661.1 and 535.5 against the 220 that may stand). `make readback`, which `make signoff` does not
-  run, fails on the hand-off folder (see Known open items).
+Main's flow differs from 60c2a2f's in the top's rebuffer chain removal and in a comment of the partition's
+floorplan script, so `make` rebuilds the partition from its floorplan and the top from its placement. The
+figures below are run47's, of 06b6676, unless a row names run49.
 
-Setup is +0.714 ns at the partition and +0.422 ns at the top (func, slow), hold +0.053 ns and +0.055 ns
-(fast), and flat timing across the hierarchy +0.092 ns setup and +0.055 ns hold. Its record is
-runs/run47_release_06b6676, with report excerpts under `runs/reports/run47_*`. Its layouts equal run46's
-byte for byte, whose pictures are in `runs/pictures/run46_*`. The figures of both levels in
-`runs/signoff.csv` are now run47's, and every sign-off compares them (`SIGNOFF_RECORD` is empty).
+run47, the release run of 06b6676 (the RTL before the playout change), gave the partition SIGNOFF PASS
+and the top SIGNOFF OPEN on the die area alone (runs/run47_release_06b6676); run48, of 098b356, failed the
+partition on its die area, one DRC and one clock slew, which 418bbed mends (runs/run48_release_098b356).
+The strict antenna deck's misses come from the route stage's diodes for gates that a partition output
+drives, legalized up to 100 um from their gates in the port registers' crowded rows; a trial that fixes a
+diode beside each such port register did not close its detailed route (run47's record, T1) and is kept as
+a patch, not landed. `make readback`, which `make signoff` does not run, fails on the hand-off folder (see
+Known open items).
 
-The two misses of the own checks have these causes, and neither is mended in a layout yet. Main's flow has
-changed since 06b6676 in one place: the partition's SRAM clock hang (affdf04, judged at the hold stage), so
-the next release run builds both levels again, and no layout of that flow is signed off.
-
-- `core_clk` skew: the partition's clock repair hung `u_jitter_buffer/u_bank1`'s A_CLK on the register
-  tree's root net (0.783 ns after the partition pin, against 1.577 to 2.186 ns for its registers). affdf04
-  mends the hang (bank 1 at 1.668 ns at the hold stage of a trial on the same inputs), but the partition's
-  own tree, without that pin, still spreads 0.697 ns.
-- Strict antenna: the route stage's diodes for gates that a partition output drives were legalized up to
-  100 um from their gates in the port registers' crowded rows (142 of 708 at 20 um or more), and the router
-  joined two of them only on Metal5. A trial that fixes a diode beside each such port register from the
-  floorplan on did not close its detailed route in the time left (100 violations in the register bank after
-  six passes; run47's record, T1) and is kept as a patch, not landed.
-
-The closure's history, run by run, is in runs/index.rst. The open misses stand in `signoff/pending`: the
-`core_clk` skew across the hierarchy and the top's die area.
+The closure's history, run by run, is in runs/index.rst. The open misses of the sign-off stand in
+`signoff/pending`: the top's setup at slow and its die area.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
@@ -68,30 +57,30 @@ The closure's history, run by run, is in runs/index.rst. The open misses stand i
 | top cells | about 12,000 | 23,885 logic cells and 6,287 flops (16,655 mapped cells on the typical library) | run04, 6f24203; run01 |
 | placed setup WNS, `core_clk`, slow corner, partition | no worse than -0.435 ns | 0.000 ns (worst path +0.279 ns) | run03, 0cd3168 |
 | placed setup WNS, `core_clk`, slow corner, top | no worse than -0.435 ns | -0.028 ns, on the partition's placed abstract (estimate) | run04, 6f24203 |
-| routed setup and hold, partition, both modes, three corners | not negative | setup +0.714 ns (func, slow), hold +0.053 ns (func, fast), shift hold +0.072 ns (fast), on the mended RTL; +0.831 ns and +0.045 ns in run35 | run47's whole sign-off (slack passed), 06b6676; run46; run35 |
-| routed setup and hold, top, both modes, three corners | not negative | setup +0.422 ns (func, slow), hold +0.055 ns (fast, both modes), shift setup +15.91 ns; +0.131 ns in run44's T1, +0.945 ns in run27 | run47's whole sign-off (slack passed), 06b6676; run44, run27 |
-| slew, capacitance, partition | Liberty's limits | none over after the partition's electrical ECO split two nets | run47's whole sign-off (electrical passed), 06b6676; run35 |
+| routed setup and hold, partition, both modes, three corners | not negative | setup +0.666 ns (func, slow), hold +0.060 ns (func, fast), shift hold +0.063 ns (fast), on the RTL of 989b7cf; +0.714 ns and +0.053 ns in run47 on the RTL before it | run49's whole sign-off (slack passed), 60c2a2f; run47 |
+| routed setup and hold, top, both modes, three corners | not negative | **setup -1.107 ns** (func, slow; 5 endpoints of the media time fraction counter behind a chain of 60 rebuffer cells, pending), hold +0.086 ns (func, fast); +0.422 ns and +0.055 ns in run47 | run49's whole sign-off (slack failed), 60c2a2f; run47 |
+| slew, capacitance, partition | Liberty's limits | none over after the partition's electrical ECO | run49's whole sign-off (electrical passed), 60c2a2f |
 | slew, capacitance, top | Liberty's limits | none over; the electrical ECO split no net (one net in run27) | run47's whole sign-off (electrical passed), 06b6676; run27 |
-| DRC, LVS, antennas, partition | none | DRC, LVS and antennas clean | run47's whole sign-off, 06b6676; run35, run22 |
-| DRC, LVS, antennas, top | none | DRC and LVS clean, the partition's inside taken as clean from its own report; signoff's antenna check clean after one antenna round (73, 0). The stricter antenna deck finds two nets over the 220 that may stand (661.1 and 535.5 on Metal4, see Known items) | run47's whole sign-off and own check, 06b6676 |
-| partition utilization | 53% routed | 52.4% routed (1,154,653 um2 of cells over 2,203,585 um2 free) on the mended RTL; 52.45% in run35 | own check in run47's `make signoff` (runs/reports/run47_utilization.txt); run46 |
-| top strip utilization | 50% routed | 44.2% routed (790,797 um2 of cells over the 94-row strip of 5039.04 x 355.32 um), with the bound on net length; 40.0% in run44's T1 without it | own check in run47's `make signoff` (runs/reports/run47_utilization.txt); run46 |
+| DRC, LVS, antennas, partition | none | DRC, LVS and antennas clean; run48's one `NW.b1` at an SRAM corner is kept off by the corner guards of 418bbed | run49's whole sign-off, 60c2a2f; run48 |
+| DRC, LVS, antennas, top | none | DRC and LVS clean, the partition's inside taken as clean from its own report; signoff's antenna check clean. The stricter antenna deck finds six nets over the 220 that may stand (up to 1162.0 on Metal4, see Known items; two in run47) | run49's whole sign-off and own check, 60c2a2f; run47 |
+| partition utilization | 53% routed | **53.3%** routed (1,175,582 um2 of cells over 2,203,585 um2 free; a miss), the height held at the outline; 52.4% in run47 on the RTL before the playout change | own check in run49's `make signoff` (runs/reports/run49_utilization.txt); run47 |
+| top strip utilization | 50% routed | 44.3% routed (792,615 um2 of cells over the 94-row strip of 5039.04 x 355.32 um) | own check in run49's `make signoff` (runs/reports/run49_utilization.txt) |
 | top global route | no overflow | 0 gcells after the repair and the antenna diodes, setup +0.736 ns (flow estimate) in run38's 77-row strip, whose detailed route did not converge; 0 gcells, setup +0.588 ns in run39's 94 rows | run38, run39 |
-| channels between partitions | at most 40 um | 39.6 um | own check in run47's `make signoff`; run04 |
-| die | about 2:1; outline at most 3,030,000 um2 (partition) and 14,000,000 um2 (top) | partition 1230 x 2460.78 um (3,026,759 um2); top 5048.64 x 2838.78 um (14,331,978 um2, 1.78:1, pending) with the 94 rows that its crossing nets need; 13,969,252 um2 with 77 rows did not detail-route | run47 (06b6676); run38 |
+| channels between partitions | at most 40 um | 39.6 um | own check in run49's `make signoff`; run04 |
+| die | about 2:1; outline at most 3,030,000 um2 (partition) and 14,000,000 um2 (top) | partition 1230 x 2460.78 um (3,026,759 um2), 649 rows, the last inside the outline; top 5048.64 x 2838.78 um (14,331,978 um2, 1.78:1, pending) with the 94 rows that its crossing nets need; 13,969,252 um2 with 77 rows did not detail-route | run49 (60c2a2f); run38 |
 | TX load (`bench_tx_load_pct`) | at least 83.0 | 83.57 (write buffer high-water mark 27 to 28 of 32 words) | run09 |
 | coverage, lines and branches | 90% | top 99.77% and 99.48%, partition 99.65% and 99.19% on the RTL of 2106f93 and the bench of 11eca42. The points missed: `rx_input.v:151`, and in `dpll.v` the error below the 20-bit range (line 107) and the terms' negative saturation (lines 142 and 146), which the rule that an early slot waits leaves out of reach of the bench's errors (above about -8 ticks once paced) | run47's sign-offs, 06b6676; CI on 11eca42 and 309993a |
 | mutants | 26 of 30, 14 of 20 in control | partition 90% of its draw, 95% in control; top 90% and 85%, on the RTL of 2106f93 and the bench of 11eca42. Survivors: the partition's `done_end[3]` and `played_words[21]` (see below), `push & room` (equivalent: `make formal` proves that no push meets a full buffer) and `u_playout_fifo.u_write_reset_sync.sync_stage1` never reset, a new synchronizer; the top's draw `tx_framer.v:263` `level[2]` stuck at 1, `rx_input.v:169` `header_pending` stuck at 0 (equivalent under the port's rules: `make formal` proves that `header_pending` is never set), a status counter's saturation (`event_counter.v:16`), `tx_packer.v:298` `dropped_event` never reset, `playout.v:103` the due check's bound moved by one tick, and `rx_input.v:64` `word_index` never reset. The others have no test | run47's sign-offs, 06b6676; CI on 11eca42 and 309993a |
-| hold buffers, each level | at most 10% of standard-cell area | partition 2.64% (1,867 cells: macro 745, scan 872, port 236, crossing 13, local 1); top 0.56% (271 cells: port 223, crossing 35, scan 13), each from its worst hold path; SRAM input padding at least +5.239 ns of setup slack at slow (380 pins, 745 cells) against the flow's 0.8 ns margin | own check in run47's `make signoff` (runs/reports/run47_hold_classes.txt); run22, run27 |
-| `core_clk` skew across the hierarchy | at most 0.6 ns | **1.429 ns** at slow, 0.685 ns at fast (pending): each partition spreads 1.403 ns, since one SRAM clock hangs on its tree's root net, and 0.697 ns without it; top registers 2.979 to 3.369 ns. 0.668 ns on run22 and run27 | own check in run47's `make signoff` (runs/reports/run47_clock_skew.txt, run47_partition_sinks.txt); run22, run27 |
-| `core_clk` insertion | 5.1 ns from the block pin, 2.7 ns in a partition | 3.503 ns from the block pin, 1.950 to 1.953 ns in a partition (slow) | own check in run47's `make signoff` |
+| hold buffers, each level | at most 10% of standard-cell area | partition 2.82% (2,027 cells, 33,100 um2); top 0.45% (218 cells, 3,560 um2), each from its worst hold path; SRAM input padding at least +6.082 ns of setup slack at slow (380 pins, 745 cells) against the flow's 0.8 ns margin | own check in run49's `make signoff` (runs/reports/run49_hold_classes.txt); run22, run27 |
+| `core_clk` skew across the hierarchy | at most 0.6 ns | 0.543 ns at slow, 0.302 ns at fast: each partition 0.489 ns at slow, top registers 3.057 to 3.304 ns; 1.429 ns in run47, 0.532 ns in run48 | own check in run49's `make signoff` (runs/reports/run49_clock_skew.txt); run47, run48 |
+| `core_clk` insertion | 5.1 ns from the block pin, 2.7 ns in a partition | 3.352 ns from the block pin, 1.797 to 1.798 ns in a partition (slow) | own check in run49's `make signoff` |
 | other clocks | skew 0.5 ns, insertion 2.7 ns | skew at most 0.243 ns (`fs_clk`), insertion at most 1.660 ns (slow) | own check in run47's `make signoff` |
-| static IR drop | 1.5% a level | partition 0.14% (1.69 mV); top 0.24% on VSS, 0.23% on VDD, ideal supplies at its TopMetal2 pins | run47's sign-offs, 06b6676 |
-| power | reported | partition 59.9 mW, top 322.3 mW with four partitions, on the workload | run47's sign-offs, 06b6676 |
-| scan shift through every chain | every chain | routed partition: 8 chains shift at their traced lengths (1,247 bits); routed top: 38 chains, 1,447 bits each | `make scan-sim` in run47's `make signoff`; run22, run27 |
-| no unknown control output after reset | every control output | none unknown (four-state RTL simulation, 15 ports) | `make xcheck` in run47's `make signoff`; dc725aa |
-| flat timing across the hierarchy | not negative | func: setup +0.092 ns at slow (the core reset's recovery path into a partition's RX reset synchronizer), hold +0.055 ns at fast; shift: setup +14.009 ns at slow, hold +0.055 ns at fast | own check in run47's `make signoff`; run22, run27 |
-| signoff | SIGNOFF PASS at both levels, in one release run | not met. run47 (06b6676, the mended RTL): partition **SIGNOFF PASS** in its whole sign-off and its `--release` run, top **SIGNOFF OPEN** (29 passed, open only on the die area goal of `signoff/pending`). Of the RTL before the mends: partition SIGNOFF PASS in run22 and run45, top SIGNOFF PASS in run27 | run47 (06b6676); run22, run27, run45 (adb7ccb) |
+| static IR drop | 1.5% a level | partition 0.14% (1.73 mV); top 0.24% on VSS, 0.23% on VDD, ideal supplies at its TopMetal2 pins | run49's sign-offs, 60c2a2f |
+| power | reported | partition 61.8 mW, top 330.1 mW with four partitions, on the workload | run49's sign-offs, 60c2a2f |
+| scan shift through every chain | every chain | routed partition: 8 chains; routed top: 38 chains, 1,455 bits each, 2,726 cycles at 40 ns; both PASS | `make scan-sim` in run49's `make signoff`; run22, run27 |
+| no unknown control output after reset | every control output | none unknown (four-state RTL simulation, 15 ports) | `make xcheck` in run49's `make signoff`; dc725aa |
+| flat timing across the hierarchy | not negative | **func setup -1.107 ns** at slow (the top's fraction counter path above; +0.310 ns on the worst path across a partition pin), hold +0.063 ns at fast; shift: setup +12.132 ns at slow, hold +0.063 ns at fast | own check in run49's `make signoff` (runs/reports/run49_flat_timing.txt); run47 |
+| signoff | SIGNOFF PASS at both levels, in one release run | not met. run49 (60c2a2f, the RTL of 989b7cf): partition **SIGNOFF PASS** in its whole sign-off (its `--release` run failed only `record`), top **SIGNOFF FAIL** on `slack` (setup -1.107 ns, pending) with `goals` open on the die area. run47 (06b6676, the RTL before): partition SIGNOFF PASS, top SIGNOFF OPEN on the die area | run49 (60c2a2f); run47 (06b6676) |
 
 ### RTL freeze
 
@@ -138,7 +127,18 @@ Changes after the freeze, each where the RTL broke a rule of the interface or th
 
 ### Known open items and weaknesses
 
-- The strict antenna deck fails run47's top on two nets, `channel1_freq_word[13]` (661.1) and
+- Top setup (pending): run49's top misses setup by 1.107 ns at slow on its media time fraction counter, where
+  the tree stage's setup repair strung 60 rebuffer cells along one carry path. The rebuffer chain removal
+  of the top's placement now also follows that repair, and it now finds the repair's cells inside the
+  hierarchy by the last part of their names (the placement's removal had matched whole names, and so had
+  not looked at cells such as `u_media_time/rebuffer18713`). Its search, run alone on a scratch build's tree
+  stage database, finds the 60-cell chain; no routed top has the change yet.
+- Partition utilization: with the height held at the outline, the routed partition fills 53.3% against
+  53% (run49). Both targets hold at once only with about 7,700 um2 fewer routed cells; the cheaper form of
+  the playout change's reference error (from the DPLL's saturated error) would give back part of the
+  10,700 um2 that the change costs. Not attempted yet.
+- The strict antenna deck fails run49's top on six nets (ratios 235.6 to 1162.0 on Metal4,
+  runs/reports/run49_strict_antenna), and failed run47's on two, `channel1_freq_word[13]` (661.1) and
   `channel2_freq_word[14]` (535.5), both from a partition output into the D pin of a port register, while
   the kit's deck and signoff's `antenna` check pass them. The diode that the route stage puts beside every
   gate that a partition output drives was legalized 62.5 and 35.8 um away in the port registers' crowded
@@ -204,13 +204,16 @@ Changes after the freeze, each where the RTL broke a rule of the interface or th
   heavier extracted than estimated, which the 35% and 30% slew and capacitance margins after global routing
   cover (run22).
 - Clock pins far out on branch nets: the flow moves register clock pins and lockup latch gate pins more than
-  150 um from their driver to a leaf, and splits clock buffers over the fanout limit at both levels. run19's
-  partition passes clock slew and fanout.
+  150 um from their driver to a leaf, and splits clock buffers over the fanout limit at both levels. Since
+  418bbed it also moves them off a clock buffer's leaf net: in run48 a branch buffer whose leaf buffers had
+  gone to a twin kept a lockup latch 390 um away, whose gate pin failed the clock slew limit (189.81 ps).
+  run49's partition passes clock slew (88.8 ps at most) and fanout.
 - Scan chains are stitched by place, so which register ends a chain follows the layout. From run19 to run45
-  chain 7 ended on the RX write side's reset synchronizer output, and in run46 and run47 it ends on an `rx_wclk` capture
-  register of the RX front (`capture_data[1]`), a crossing into `scan_out` that the crossing list names with
-  the layout's run. run46's sign-off failed `crossings` on the old entry; with the new one the check passes
-  on the same layout (`--only crossings`). A new layout can need the entry changed again.
+  chain 7 ended on the RX write side's reset synchronizer output, in run46 to run48 on the `rx_wclk` capture
+  register `capture_data[1]` of the RX front, and in run49 on `capture_data[14]`, a crossing into `scan_out`
+  that the crossing list names. run49's first release sign-off failed `crossings` on the entry for
+  `capture_data[1]`; the entry now names `capture_data[*]`, and passes on run49's layout. A layout that ends
+  chain 7 on a register of another kind would need the entry changed again.
 - Top antennas: repair on the global routes (diodes, 30% or 70% margin, about 1,000 diodes) leaves 150 to 180
   nets over the rule after detailed routing, since the router lays long strip nets out otherwise than their
   guides. A repair round inside the route stage's session stalled its detailed route on one thread (run12,
