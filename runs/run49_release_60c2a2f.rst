@@ -106,7 +106,7 @@ With the height held at the outline, the partition's routed cells fill 53.3% of 
 their keep-outs. The floorplan sized for 53% would need 654 rows, over the outline. Both targets hold at
 once only with about 7,700 um2 fewer routed cells; the playout change of 989b7cf costs about 10,700 um2 of
 synthesized area, and the cheaper form of its reference error that run48's record names would give back
-part of it. Not attempted in this session.
+part of it. Not attempted in run49.
 
 Pictures: runs/pictures/run49_channel_final.png and runs/pictures/run49_top_final.png, from the flow's
 final reports.
