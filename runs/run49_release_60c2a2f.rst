@@ -96,8 +96,12 @@ one chain of rebuffer cells on the carry path of the top's media time fraction c
 -1.257 ns after global routing. The top's placement repair already removes chains of more than four
 rebuffer cells and repairs their paths by sizing and swapping alone (run34: 41 cells, -0.597 ns). That
 removal is now a procedure (``flow/lib/rebuffer_chains.tcl``) that the tree stage calls after its setup
-repair as well; it is in the tree stage's inputs, so the next build redoes the top from its placement. No
-routed top has it yet, and the row stands in ``signoff/pending``.
+repair as well; it is in the tree stage's inputs, so the next build redoes the top from its placement. The
+old removal matched whole instance names and missed cells inside the hierarchy such as
+``u_media_time/rebuffer18713``; 70ff53c matches the name's last part. A scratch build of the top's placement
+and tree stage with 70ff53c, on run49's partition views, removed 73 cells in chains after the tree stage's
+repair and read +0.96 ns of worst setup slack (flow estimate; -0.59 ns in run49's tree stage). No routed top
+has it yet, and the row stands in ``signoff/pending``.
 
 Utilization
 -----------

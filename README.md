@@ -132,7 +132,9 @@ Changes after the freeze, each where the RTL broke a rule of the interface or th
   of the top's placement now also follows that repair, and it now finds the repair's cells inside the
   hierarchy by the last part of their names (the placement's removal had matched whole names, and so had
   not looked at cells such as `u_media_time/rebuffer18713`). Its search, run alone on a scratch build's tree
-  stage database, finds the 60-cell chain; no routed top has the change yet.
+  stage database, finds the 60-cell chain, and a scratch build of the top's placement and tree stage with
+  70ff53c removed 73 cells in chains and read +0.96 ns of worst setup slack (flow estimate, against
+  -0.59 ns in run49's tree stage); no routed top has the change yet.
 - Partition utilization: with the height held at the outline, the routed partition fills 53.3% against
   53% (run49). Both targets hold at once only with about 7,700 um2 fewer routed cells; the cheaper form of
   the playout change's reference error (from the DPLL's saturated error) would give back part of the
