@@ -63,7 +63,7 @@ sdi_gateway_FLOORPLAN_FILES = signoff/sdi_gateway.limits.toml
 sdi_gateway_CTS_FILES = flow/lib/rebuffer_chains.tcl
 sdi_gateway_GPLACE_FILES = flow/lib/fence.tcl flow/sdi_gateway/strip_plan.tcl flow/sdi_gateway/place_fence.tcl \
 	flow/sdi_gateway/place_keep_out.tcl flow/sdi_gateway/place_release.tcl
-sdi_channel_PLACE_INPUTS = flow/lib/fence.tcl flow/lib/waypoints.tcl flow/sdi_channel/detail_place.tcl
+sdi_channel_PLACE_INPUTS = flow/lib/fence.tcl flow/lib/waypoints.tcl flow/lib/tie_merge.tcl flow/sdi_channel/detail_place.tcl
 
 # The partition's electrical ECO on its extracted detailed route (see the
 # final stage below).

@@ -18,7 +18,8 @@ SIGNOFF_JOBS ?= 4
 # partition's in a SIGNOFF PASS, and the top's, which failed on setup there,
 # are recorded by the next run. Name a level here only for a run after a
 # change that moves its figures. The --release runs always compare them.
-SIGNOFF_RECORD ?= sdi_gateway
+# The partition's tie merging moves its area and cell figures as well.
+SIGNOFF_RECORD ?= sdi_channel sdi_gateway
 signoff_record = $(if $(filter $(1),$(SIGNOFF_RECORD)),--record)
 OWN_THREADS ?= 2
 

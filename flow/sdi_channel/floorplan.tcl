@@ -65,9 +65,8 @@ set core_needed [expr {$cell_area / $placed_utilization + $sram_area + $halo_are
 set core_rows [expr {int(ceil($core_needed / $core_width / $row_height))}]
 
 # The locked limits carry the partition's outline as a goal on die_area_um2.
-# The height stops at the last row inside it. The routed utilization can then
-# pass its 53% target, which the utilization check reports as a miss (53.3%
-# in run49 at 649 rows).
+# The height stops at the last row inside it. The cell area here counts one
+# tie cell a tied pin, most of which placement merges (detail_place.tcl).
 set limits [open $::env(PROJECT_DIR)/signoff/sdi_channel.limits.toml]
 set outline [regexp -inline {figure = "die_area_um2"\s*\nmax = ([0-9.e+]+)} [read $limits]]
 close $limits
