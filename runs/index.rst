@@ -361,6 +361,120 @@ Each run that decided something has a record below. Figures are at the slow corn
      - not run
      - not run
      - die 5048.64 x 2766.96 um, strip 77 rows
+   * - run37
+     - see its record
+     - sdi_gateway
+     - global route on run35's views; the stage failed on congestion after its repair
+     - -1.19 after the tree (flow estimate)
+     - see its record
+     - 117 buffers, 0.26%
+     - 0 in the first route, congestion after the repair
+     - not routed
+     - 732,994 um2 of standard cells
+   * - run38
+     - see its record
+     - sdi_gateway
+     - timing-driven placement, strip of 77 rows; detailed route stopped in its second pass
+     - +0.736 at global route (flow estimate)
+     - 0.000
+     - +0.057 fast; 138 buffers, 0.32%
+     - 0
+     - 43,255 after the first pass
+     - 698,020 um2 of standard cells, die 5048.64 x 2766.96 um
+   * - run39
+     - see its record
+     - sdi_gateway
+     - strip of 94 rows; detailed route stopped in its fourth pass
+     - +0.588 at global route (flow estimate)
+     - 0.000
+     - +0.049 fast; 119 buffers, 0.28%
+     - 0
+     - 12,820 after the third pass
+     - 695,975 um2 of standard cells, die 5048.64 x 2831.22 um
+   * - run40
+     - f02b7c5
+     - both
+     - ``make signoff`` from a clean checkout: partition sign-off FAIL on ``rtl`` alone, top stopped in
+       detailed routing
+     - +0.831 (partition), +0.588 at global route (top, flow estimate)
+     - 0.000
+     - +0.045 fast (partition), +0.049 fast (top, flow estimate)
+     - 0 (top)
+     - 0 (partition); top 1,171 after nine passes
+     - partition 1,150,899 um2 of cells, die 1230 x 2453.22 um
+   * - run41
+     - f02b7c5 with one setting changed (three placements), c01f420
+     - sdi_gateway
+     - placement of run40's top in three ways; c01f420 stopped in the setup repair after the tree
+     - +0.474 after the placement repair with lifted FIFO fences (ideal clocks)
+     - see its record
+     - not run
+     - not run
+     - not routed
+     - see its record
+   * - run42
+     - 4bc89a4
+     - both
+     - ``make signoff`` from a clean checkout: partition sign-off OPEN on ``rtl`` (run alone PASS), top routed,
+       build failed at the time limit of its first antenna round
+     - +0.831 (partition), +0.814 at global route (top, flow estimate)
+     - 0.000
+     - +0.045 fast (partition), +0.081 fast (top, flow estimate)
+     - 0 (top)
+     - 0 (partition); 0 in the top's detailed route
+     - partition 1,150,899 um2 of cells, top strip 711,375 um2 (39.7%)
+   * - run43
+     - f69afa8 (trials T1 to T6)
+     - sdi_gateway
+     - detailed route trials on run42's placement; T4 to GDS, its sign-off stopped with four checks failed
+     - +0.808 at global route (T4, flow estimate)
+     - 0.000
+     - +0.078 fast (T4, flow estimate); -0.00036 in shift at fast (T4 sign-off)
+     - 0
+     - 0 in T4's route; one antenna net
+     - see its record
+   * - run44
+     - 1743240, 4ff1793, 0836eca (T1)
+     - sdi_gateway
+     - T1 to GDS on run42's partition, sign-off OPEN on ``levels`` and ``goals``; T2 stopped in detailed routing
+     - +0.131 (T1)
+     - 0.000
+     - +0.044 shift, +0.248 func at fast (T1); 296 buffers, 0.69%
+     - 0
+     - 0 (T1)
+     - 715,516 um2 of standard cells (T1), strip 40.0%
+   * - run45
+     - adb7ccb (partition), ff74552 (top)
+     - both
+     - ``make signoff`` not finished: partition release run PASS, top stopped in detailed routing
+     - +0.831 (partition), +0.708 at global route (top, flow estimate)
+     - 0.000
+     - +0.045 (partition), +0.082 fast (top, flow estimate)
+     - 0 (top)
+     - partition release PASS; top 75 after seven passes
+     - partition 1.1509e+06 um2 of cells
+   * - run46
+     - a84690b (RTL of 2106f93)
+     - both
+     - ``make signoff``: both levels to GDS, partition sign-off FAIL on ``crossings`` and ``gatesim``, top
+       sign-off by hand not finished
+     - +0.714 (partition), +0.422 (top)
+     - 0.000
+     - +0.053 (partition), +0.055 (top) at fast
+     - 0
+     - 0 in the detailed route of both levels
+     - partition 1,154,653 um2 of cells (die 3,026,759 um2), top strip 44.2%
+   * - run47
+     - 06b6676
+     - both
+     - ``make signoff``: partition PASS, top OPEN on ``goals`` (die area); ``clock_skew`` and
+       ``strict_antenna`` FAIL
+     - +0.714 (partition), +0.422 (top)
+     - 0.000
+     - +0.053 (partition), +0.055 (top) at fast; buffers 2.64% and 0.56%
+     - as run46 (same routes)
+     - 0 (both levels)
+     - partition 1,154,653 um2, top 790,797 um2 of standard cells
    * - run48
      - 098b356
      - both
