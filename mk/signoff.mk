@@ -13,13 +13,10 @@ SIGNOFF_RUN := build/signoff_run
 OWN_OUT := build/own_checks
 SIGNOFF_JOBS ?= 4
 # Levels whose figures the sign-off step records in runs/signoff.csv
-# (--record) instead of comparing them, after a change that moves them. The
-# playout change of 989b7cf moves both levels' figures: run49 recorded the
-# partition's in a SIGNOFF PASS, and the top's, which failed on setup there,
-# are recorded by the next run. Name a level here only for a run after a
+# (--record) instead of comparing them, after a change that moves them. run50
+# recorded both levels' figures. Name a level here only for a run after a
 # change that moves its figures. The --release runs always compare them.
-# The partition's tie merging moves its area and cell figures as well.
-SIGNOFF_RECORD ?= sdi_channel sdi_gateway
+SIGNOFF_RECORD ?=
 signoff_record = $(if $(filter $(1),$(SIGNOFF_RECORD)),--record)
 OWN_THREADS ?= 2
 

@@ -495,6 +495,16 @@ Each run that decided something has a record below. Figures are at the slow corn
      - 0
      - 0
      - partition 1230 x 2460.78 um (3,026,759 um2), top 14,331,978 um2
+   * - run50
+     - 72c1723
+     - both
+     - sign-off (partition PASS; top OPEN on the die area)
+     - +0.843 (partition), +0.116 (top)
+     - 0
+     - +0.035 (partition), +0.065 (top) at fast
+     - 0
+     - 0
+     - partition 1,131,068 um2 of cells (51.3%), top 14,331,978 um2
 
 
 .. toctree::
@@ -548,3 +558,4 @@ Each run that decided something has a record below. Figures are at the slow corn
    run47_release_06b6676
    run48_release_098b356
    run49_release_60c2a2f
+   run50_release_72c1723

@@ -6,50 +6,43 @@ word clock that its own DPLL steers. It is built in IHP SG13G2 at 115 MHz as one
 (`sdi_channel`, five 512x64 SRAMs) hardened once and placed four times under a top level (`sdi_gateway`) that
 holds the link deskew, media time, TX arbiter, RX classifiers, register ring node and frame-store pass-through.
 
-<img src="runs/pictures/run46_top_final.png" width="480" alt="final top level">
+<img src="runs/pictures/run50_top_final.png" width="480" alt="final top level">
 
-The picture is the final top of run46, whose layout run47 built again byte for byte and whose sign-off ended
-SIGNOFF OPEN in run47 (die area): four partitions in a row along the south edge and the top logic in the north
-strip.
-The final partition is in `runs/pictures/run46_channel_final.png`, the detailed-routed top of run42 in
+The picture is the final top of run50, whose sign-off ended SIGNOFF OPEN on the die area alone: four
+partitions in a row along the south edge and the top logic in the north strip.
+The final partition is in `runs/pictures/run50_channel_final.png`, the detailed-routed top of run42 in
 `runs/pictures/run42_top_routed.png` and the placed top of run04 in `runs/pictures/sdi_gateway_placed.png`.
 
 ## Status
 
-The design is **not signed off at both levels** on main's RTL. run49 (runs/run49_release_60c2a2f), one
-`make signoff` of 60c2a2f in a clean clone after a first one of 418bbed that was stopped for a crossing
-entry, built both levels of the playout change of 989b7cf:
+The partition is signed off and the top is open on its die area alone, so the design is **not signed off
+at both levels**. run50 (runs/run50_release_72c1723), one `make signoff` of 72c1723 in a clean clone,
+built both levels of the playout change of 989b7cf:
 
-- the partition **SIGNOFF PASS** (29 checks) in its whole sign-off, inside its outline (1230 x 2460.78 um,
-  3,026,759 um2), DRC and LVS clean, clock slew at most 88.8 ps; its `--release` run failed only `record`,
-  which compares with run47's figures. Setup +0.666 ns (func, slow), hold +0.060 ns (fast). Its figures are
-  now those of `runs/signoff.csv`;
-- the top **SIGNOFF FAIL** on `slack` alone (28 passed, `goals` open on the die area row): setup -1.107 ns
-  at slow on five endpoints of the media time fraction counter, where the tree stage's setup repair strung
-  60 rebuffer cells along one carry path. The chain removal that the top's placement already had now also
-  follows that repair (flow/lib/rebuffer_chains.tcl, after 60c2a2f); no routed top has it yet, and the top's
-  figures will be recorded by the run that has (`SIGNOFF_RECORD`). `levels`, DRC and LVS pass;
-- own checks: `core_clk` skew across the hierarchy 0.543 ns at slow and 0.302 ns at fast (limit 0.6 ns),
-  hold buffers 2.82% of the partition's cell area, scan shift at both levels, the reset simulation,
-  `tx-reset-view`, the four-state check and the hand-off pass; the partition's routed utilization is
-  **53.3%** against 53% (a miss: the height stops at the outline, and the playout change grew the cells by
-  1.8%), and the strict antenna deck fails on six top nets.
+- the partition **SIGNOFF PASS** (29 checks) inside its outline (1230 x 2460.78 um, 3,026,759 um2), DRC and
+  LVS clean. Setup +0.843 ns (func, slow), hold +0.035 ns (fast), 61.41 mW. Its `--release` run, which ran
+  beside the sign-off, failed only `record` against run49's figures, which the shared tie cells move;
+- the top **SIGNOFF OPEN** on `goals` alone (29 passed), the die area row of `signoff/pending`. Setup
+  +0.116 ns (func, slow), hold +0.065 ns (fast), 328.8 mW; `levels`, DRC and LVS pass. Its `--release` run
+  failed only `goals`;
+- own checks: `core_clk` skew across the hierarchy 0.557 ns at slow and 0.319 ns at fast (limit 0.6 ns),
+  flat timing, hold buffers (2.93% and 0.57%), utilization (partition 51.3%, top strip 44.3%), scan shift
+  at both levels, the reset simulation, `tx-reset-view`, the four-state check and the hand-off pass. The
+  strict antenna deck fails on four top nets (pending, see Known open items).
 
-Main's flow differs from 60c2a2f's in the top's rebuffer chain removal and in a comment of the partition's
-floorplan script, so `make` rebuilds the partition from its floorplan and the top from its placement. The
-figures below are run47's, of 06b6676, unless a row names run49.
+Both levels' figures in `runs/signoff.csv` are run50's. Main differs from 72c1723 only in documents, run
+records and the sign-off step's record setting, so `make` runs run50's flow on the same inputs. The figures below are
+run50's unless a row names another run.
 
-run47, the release run of 06b6676 (the RTL before the playout change), gave the partition SIGNOFF PASS
-and the top SIGNOFF OPEN on the die area alone (runs/run47_release_06b6676); run48, of 098b356, failed the
-partition on its die area, one DRC and one clock slew, which 418bbed mends (runs/run48_release_098b356).
-The strict antenna deck's misses come from the route stage's diodes for gates that a partition output
-drives, legalized up to 100 um from their gates in the port registers' crowded rows; a trial that fixes a
-diode beside each such port register did not close its detailed route (run47's record, T1) and is kept as
-a patch, not landed. `make readback`, which `make signoff` does not run, fails on the hand-off folder (see
-Known open items).
+run49, of 60c2a2f, had failed the top on setup (-1.107 ns behind a chain of 60 rebuffer cells, which the
+chain removal of 70ff53c now takes out after the tree stage's repair too) and missed the partition's
+utilization (53.3%, which the tie cells shared by near pins of 72c1723 bring to 51.3%). run47, of 06b6676
+(the RTL before the playout change), gave the partition SIGNOFF PASS and the top SIGNOFF OPEN on the die
+area alone. `make readback`, which `make signoff` does not run, fails on the hand-off folder (see Known open
+items).
 
-The closure's history, run by run, is in runs/index.rst. The open misses of the sign-off stand in
-`signoff/pending`: the top's setup at slow and its die area.
+The closure's history, run by run, is in runs/index.rst. The open misses stand in `signoff/pending`: the
+top's die area and the strict antenna deck.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
@@ -57,30 +50,30 @@ The closure's history, run by run, is in runs/index.rst. The open misses of the 
 | top cells | about 12,000 | 23,885 logic cells and 6,287 flops (16,655 mapped cells on the typical library) | run04, 6f24203; run01 |
 | placed setup WNS, `core_clk`, slow corner, partition | no worse than -0.435 ns | 0.000 ns (worst path +0.279 ns) | run03, 0cd3168 |
 | placed setup WNS, `core_clk`, slow corner, top | no worse than -0.435 ns | -0.028 ns, on the partition's placed abstract (estimate) | run04, 6f24203 |
-| routed setup and hold, partition, both modes, three corners | not negative | setup +0.666 ns (func, slow), hold +0.060 ns (func, fast), shift hold +0.063 ns (fast), on the RTL of 989b7cf; +0.714 ns and +0.053 ns in run47 on the RTL before it | run49's whole sign-off (slack passed), 60c2a2f; run47 |
-| routed setup and hold, top, both modes, three corners | not negative | **setup -1.107 ns** (func, slow; 5 endpoints of the media time fraction counter behind a chain of 60 rebuffer cells, pending), hold +0.086 ns (func, fast); +0.422 ns and +0.055 ns in run47 | run49's whole sign-off (slack failed), 60c2a2f; run47 |
-| slew, capacitance, partition | Liberty's limits | none over after the partition's electrical ECO | run49's whole sign-off (electrical passed), 60c2a2f |
-| slew, capacitance, top | Liberty's limits | none over; the electrical ECO split no net (one net in run27) | run47's whole sign-off (electrical passed), 06b6676; run27 |
-| DRC, LVS, antennas, partition | none | DRC, LVS and antennas clean; run48's one `NW.b1` at an SRAM corner is kept off by the corner guards of 418bbed | run49's whole sign-off, 60c2a2f; run48 |
-| DRC, LVS, antennas, top | none | DRC and LVS clean, the partition's inside taken as clean from its own report; signoff's antenna check clean. The stricter antenna deck finds six nets over the 220 that may stand (up to 1162.0 on Metal4, see Known items; two in run47) | run49's whole sign-off and own check, 60c2a2f; run47 |
-| partition utilization | 53% routed | **53.3%** routed (1,175,582 um2 of cells over 2,203,585 um2 free; a miss), the height held at the outline; 52.4% in run47 on the RTL before the playout change | own check in run49's `make signoff` (runs/reports/run49_utilization.txt); run47 |
-| top strip utilization | 50% routed | 44.3% routed (792,615 um2 of cells over the 94-row strip of 5039.04 x 355.32 um) | own check in run49's `make signoff` (runs/reports/run49_utilization.txt) |
+| routed setup and hold, partition, both modes, three corners | not negative | setup +0.843 ns (func, slow), hold +0.035 ns (func and shift, fast), on the RTL of 989b7cf; +0.714 ns and +0.053 ns in run47 on the RTL before it | run50's whole sign-off (slack passed), 72c1723; run47 |
+| routed setup and hold, top, both modes, three corners | not negative | setup +0.116 ns (func, slow; the ring node's read of the register bank), hold +0.065 ns (shift, fast) and +0.069 ns (func, fast); +0.422 ns and +0.055 ns in run47; -1.107 ns in run49 behind a rebuffer chain | run50's whole sign-off (slack passed), 72c1723; run47, run49 |
+| slew, capacitance, partition | Liberty's limits | none over after the partition's electrical ECO | run50's whole sign-off (electrical passed), 72c1723 |
+| slew, capacitance, top | Liberty's limits | none over; the electrical ECO split no net (one net in run27) | run50's whole sign-off (electrical passed), 72c1723; run27 |
+| DRC, LVS, antennas, partition | none | DRC, LVS and antennas clean; run48's one `NW.b1` at an SRAM corner is kept off by the corner guards of 418bbed | run50's whole sign-off, 72c1723; run48 |
+| DRC, LVS, antennas, top | none | DRC and LVS clean, the partition's inside taken as clean from its own report; signoff's antenna check clean. The stricter antenna deck finds four nets over the 220 that may stand (up to 1270.5 on Metal4, pending, see Known open items; six in run49, two in run47) | run50's whole sign-off and own check, 72c1723; run47, run49 |
+| partition utilization | 53% routed | 51.3% routed (1,131,068 um2 of cells over 2,203,585 um2 free), the height held at the outline; 53.3% in run49 with a tie cell for each tied pin | own check in run50's `make signoff` (runs/reports/run50_utilization.txt); run49 |
+| top strip utilization | 50% routed | 44.3% routed (792,521 um2 of cells over the 94-row strip of 5039.04 x 355.32 um) | own check in run50's `make signoff` (runs/reports/run50_utilization.txt) |
 | top global route | no overflow | 0 gcells after the repair and the antenna diodes, setup +0.736 ns (flow estimate) in run38's 77-row strip, whose detailed route did not converge; 0 gcells, setup +0.588 ns in run39's 94 rows | run38, run39 |
-| channels between partitions | at most 40 um | 39.6 um | own check in run49's `make signoff`; run04 |
-| die | about 2:1; outline at most 3,030,000 um2 (partition) and 14,000,000 um2 (top) | partition 1230 x 2460.78 um (3,026,759 um2), 649 rows, the last inside the outline; top 5048.64 x 2838.78 um (14,331,978 um2, 1.78:1, pending) with the 94 rows that its crossing nets need; 13,969,252 um2 with 77 rows did not detail-route | run49 (60c2a2f); run38 |
+| channels between partitions | at most 40 um | 39.6 um | own check in run50's `make signoff`; run04 |
+| die | about 2:1; outline at most 3,030,000 um2 (partition) and 14,000,000 um2 (top) | partition 1230 x 2460.78 um (3,026,759 um2), 649 rows, the last inside the outline; top 5048.64 x 2838.78 um (14,331,978 um2, 1.78:1, pending) with the 94 rows that its crossing nets need; 13,969,252 um2 with 77 rows did not detail-route | run50 (72c1723); run38 |
 | TX load (`bench_tx_load_pct`) | at least 83.0 | 83.57 (write buffer high-water mark 27 to 28 of 32 words) | run09 |
-| coverage, lines and branches | 90% | top 99.77% and 99.48%, partition 99.65% and 99.19% on the RTL of 2106f93 and the bench of 11eca42. The points missed: `rx_input.v:151`, and in `dpll.v` the error below the 20-bit range (line 107) and the terms' negative saturation (lines 142 and 146), which the rule that an early slot waits leaves out of reach of the bench's errors (above about -8 ticks once paced) | run47's sign-offs, 06b6676; CI on 11eca42 and 309993a |
-| mutants | 26 of 30, 14 of 20 in control | partition 90% of its draw, 95% in control; top 90% and 85%, on the RTL of 2106f93 and the bench of 11eca42. Survivors: the partition's `done_end[3]` and `played_words[21]` (see below), `push & room` (equivalent: `make formal` proves that no push meets a full buffer) and `u_playout_fifo.u_write_reset_sync.sync_stage1` never reset, a new synchronizer; the top's draw `tx_framer.v:263` `level[2]` stuck at 1, `rx_input.v:169` `header_pending` stuck at 0 (equivalent under the port's rules: `make formal` proves that `header_pending` is never set), a status counter's saturation (`event_counter.v:16`), `tx_packer.v:298` `dropped_event` never reset, `playout.v:103` the due check's bound moved by one tick, and `rx_input.v:64` `word_index` never reset. The others have no test | run47's sign-offs, 06b6676; CI on 11eca42 and 309993a |
-| hold buffers, each level | at most 10% of standard-cell area | partition 2.82% (2,027 cells, 33,100 um2); top 0.45% (218 cells, 3,560 um2), each from its worst hold path; SRAM input padding at least +6.082 ns of setup slack at slow (380 pins, 745 cells) against the flow's 0.8 ns margin | own check in run49's `make signoff` (runs/reports/run49_hold_classes.txt); run22, run27 |
-| `core_clk` skew across the hierarchy | at most 0.6 ns | 0.543 ns at slow, 0.302 ns at fast: each partition 0.489 ns at slow, top registers 3.057 to 3.304 ns; 1.429 ns in run47, 0.532 ns in run48 | own check in run49's `make signoff` (runs/reports/run49_clock_skew.txt); run47, run48 |
-| `core_clk` insertion | 5.1 ns from the block pin, 2.7 ns in a partition | 3.352 ns from the block pin, 1.797 to 1.798 ns in a partition (slow) | own check in run49's `make signoff` |
-| other clocks | skew 0.5 ns, insertion 2.7 ns | skew at most 0.243 ns (`fs_clk`), insertion at most 1.660 ns (slow) | own check in run47's `make signoff` |
-| static IR drop | 1.5% a level | partition 0.14% (1.73 mV); top 0.24% on VSS, 0.23% on VDD, ideal supplies at its TopMetal2 pins | run49's sign-offs, 60c2a2f |
-| power | reported | partition 61.8 mW, top 330.1 mW with four partitions, on the workload | run49's sign-offs, 60c2a2f |
-| scan shift through every chain | every chain | routed partition: 8 chains; routed top: 38 chains, 1,455 bits each, 2,726 cycles at 40 ns; both PASS | `make scan-sim` in run49's `make signoff`; run22, run27 |
-| no unknown control output after reset | every control output | none unknown (four-state RTL simulation, 15 ports) | `make xcheck` in run49's `make signoff`; dc725aa |
-| flat timing across the hierarchy | not negative | **func setup -1.107 ns** at slow (the top's fraction counter path above; +0.310 ns on the worst path across a partition pin), hold +0.063 ns at fast; shift: setup +12.132 ns at slow, hold +0.063 ns at fast | own check in run49's `make signoff` (runs/reports/run49_flat_timing.txt); run47 |
-| signoff | SIGNOFF PASS at both levels, in one release run | not met. run49 (60c2a2f, the RTL of 989b7cf): partition **SIGNOFF PASS** in its whole sign-off (its `--release` run failed only `record`), top **SIGNOFF FAIL** on `slack` (setup -1.107 ns, pending) with `goals` open on the die area. run47 (06b6676, the RTL before): partition SIGNOFF PASS, top SIGNOFF OPEN on the die area | run49 (60c2a2f); run47 (06b6676) |
+| coverage, lines and branches | 90% | top 99.77% and 99.49%, partition 99.65% and 99.2% on the RTL of 989b7cf and the bench of fb07219. The points missed: `rx_input.v:151`, and in `dpll.v` the error below the 20-bit range (line 107) and the terms' negative saturation (lines 142 and 146), which the rule that an early slot waits leaves out of reach of the bench's errors | run50's sign-offs, 72c1723; CI on 72c1723 |
+| mutants | 26 of 30, 14 of 20 in control | partition 90% of its draw, 95% in control; top 90% and 85%, on the RTL of 989b7cf and the bench of fb07219. Survivors: the partition's `done_end[3]` and `played_words[21]` (see below), `push & room` (equivalent: `make formal` proves that no push meets a full buffer) and `u_playout_fifo.u_write_reset_sync.sync_stage1` never reset, a new synchronizer; the top's draw `tx_framer.v:263` `level[2]` stuck at 1, `rx_input.v:169` `header_pending` stuck at 0 (equivalent under the port's rules: `make formal` proves that `header_pending` is never set), a status counter's saturation (`event_counter.v:16`), `tx_packer.v:298` `dropped_event` never reset, `playout.v:109` the early check's bound moved by one tick, and `rx_input.v:64` `word_index` never reset. The others have no test | run50's sign-offs, 72c1723; CI on 72c1723 |
+| hold buffers, each level | at most 10% of standard-cell area | partition 2.93% (2,027 cells, 33,100 um2); top 0.57% (277 cells, 4,523 um2), each from its worst hold path; SRAM input padding at least +6.005 ns of setup slack at slow (380 pins, 745 cells) against the flow's 0.8 ns margin | own check in run50's `make signoff` (runs/reports/run50_hold_classes.txt); run22, run27 |
+| `core_clk` skew across the hierarchy | at most 0.6 ns | 0.557 ns at slow, 0.319 ns at fast: each partition 0.520 ns at slow, top registers 3.048 to 3.332 ns; 1.429 ns in run47, 0.532 ns in run48, 0.543 ns in run49 | own check in run50's `make signoff` (runs/reports/run50_clock_skew.txt); run47, run48, run49 |
+| `core_clk` insertion | 5.1 ns from the block pin, 2.7 ns in a partition | 3.389 ns from the block pin, 1.808 to 1.810 ns in a partition (slow) | own check in run50's `make signoff` |
+| other clocks | skew 0.5 ns, insertion 2.7 ns | skew at most 0.339 ns (`fs_clk`), insertion at most 1.700 ns (slow) | own check in run50's `make signoff` |
+| static IR drop | 1.5% a level | partition 0.17% (2.09 mV) on VSS, 0.09% on VDD; top 0.25% on VSS, 0.21% on VDD, ideal supplies at its TopMetal2 pins | run50's sign-offs, 72c1723 |
+| power | reported | partition 61.41 mW, top 328.8 mW with four partitions, on the workload | run50's sign-offs, 72c1723 |
+| scan shift through every chain | every chain | routed partition: 8 chains; routed top: 38 chains, 1,455 bits each, 2,726 cycles at 40 ns; both PASS | `make scan-sim` in run50's `make signoff`; run22, run27 |
+| no unknown control output after reset | every control output | none unknown (four-state RTL simulation, 15 ports) | `make xcheck` in run50's `make signoff`; dc725aa |
+| flat timing across the hierarchy | not negative | func: setup +0.116 ns at slow (+0.118 ns on the worst path across a partition pin), hold +0.039 ns at fast; shift: setup +12.493 ns at slow, hold +0.039 ns at fast | own check in run50's `make signoff` (runs/reports/run50_flat_timing.txt) |
+| signoff | SIGNOFF PASS at both levels, in one release run | not met. run50 (72c1723, the RTL of 989b7cf): partition **SIGNOFF PASS** (its `--release` run, beside the sign-off, failed only `record` against run49's figures), top **SIGNOFF OPEN** on the die area alone (its `--release` run failed only `goals`). run49 failed the top on setup; run47 (06b6676, the RTL before) gave the partition PASS and the top OPEN on the die area | run50 (72c1723); run49 (60c2a2f); run47 (06b6676) |
 
 ### RTL freeze
 
@@ -127,35 +120,33 @@ Changes after the freeze, each where the RTL broke a rule of the interface or th
 
 ### Known open items and weaknesses
 
-- Top setup (pending): run49's top misses setup by 1.107 ns at slow on its media time fraction counter, where
-  the tree stage's setup repair strung 60 rebuffer cells along one carry path. The rebuffer chain removal
-  of the top's placement now also follows that repair, and it now finds the repair's cells inside the
-  hierarchy by the last part of their names (the placement's removal had matched whole names, and so had
-  not looked at cells such as `u_media_time/rebuffer18713`). Its search, run alone on a scratch build's tree
-  stage database, finds the 60-cell chain, and a scratch build of the top's placement and tree stage with
-  70ff53c removed 73 cells in chains and read +0.96 ns of worst setup slack (flow estimate, against
-  -0.59 ns in run49's tree stage); no routed top has the change yet.
-- Partition utilization: with the height held at the outline, the routed partition fills 53.3% against
-  53% (run49). Both targets hold at once only with about 7,700 um2 fewer routed cells; the cheaper form of
-  the playout change's reference error (from the DPLL's saturated error) would give back part of the
-  10,700 um2 that the change costs. Not attempted yet.
-- The strict antenna deck fails run49's top on six nets (ratios 235.6 to 1162.0 on Metal4,
-  runs/reports/run49_strict_antenna), and failed run47's on two, `channel1_freq_word[13]` (661.1) and
+- Top setup margin: run50's top meets setup by only 0.116 ns at slow, on the ring node's read of the register
+  bank (`u_ring_node.access_index[0]` to `u_top_regs/access_rdata[13]`), where the flow's estimate after
+  global routing read +0.584 ns. run49 had failed at -1.107 ns behind a chain of 60 rebuffer cells that the
+  tree stage's setup repair had strung along the media time fraction counter; the chain removal now follows
+  that repair too and finds cells inside the hierarchy by the last part of their names (70ff53c), and it
+  removed 68 chained cells in run50.
+- Partition utilization: with the height held at the outline, run49's routed partition filled 53.3%
+  against 53%, 8,993 of its cells being tie cells, one a tied pin. Up to eight near tied pins now share one
+  (`flow/lib/tie_merge.tcl`, 72c1723), which took 5,998 tie cells out of run50's partition and brought it to
+  51.3%. The floorplan still sizes the height from the synthesized cells with one tie a pin, and the
+  outline's 649 rows bind.
+- The strict antenna deck (pending) fails run50's top on four nets (ratios 284.2 to 1270.5 on Metal4,
+  runs/reports/run50_strict_antenna; six in run49), and failed run47's on two, `channel1_freq_word[13]` (661.1) and
   `channel2_freq_word[14]` (535.5), both from a partition output into the D pin of a port register, while
   the kit's deck and signoff's `antenna` check pass them. The diode that the route stage puts beside every
   gate that a partition output drives was legalized 62.5 and 35.8 um away in the port registers' crowded
   rows, and the router joined it only through Metal5, so the Metal4 between the partition pin and the
   register has no diffusion below it while Metal4 is etched. 142 of the 708 such diodes stand 20 um or more
   from their gate (runs/run47_release_06b6676). A trial with a fixed diode beside each such port register
-  (T1, `runs/patches/run47_t1_antenna_spots.patch`) moved the global placement, and its detailed route left
-  100 violations in the register bank after six passes and was stopped; it is not on main.
-- `core_clk` skew across the hierarchy rose from run27's 0.668 ns to 1.429 ns at slow in run46's and run47's
-  layout (the same layout): the partition's clock repair hangs each SRAM's A_CLK on the latest tree net
-  ahead of its input registers within the smallest reach that holds a net, and for `u_jitter_buffer/u_bank1`
-  that was the tree's root net (0.783 ns after the partition pin; the registers 1.577 to 2.186 ns). The
-  partition's tree without that pin still spreads 0.697 ns (run35: 0.521 ns). affdf04 searches further
-  out for the SRAM pins' nets (bank 1 at 1.668 ns at the hold stage of a trial, T2), which no routed layout
-  has yet; the row stays in `signoff/pending`.
+  (T1, `runs/patches/run47_t1_antenna_spots.patch`, which applies to the top's flow at a995616) moved the
+  global placement, and its detailed route left 100 violations in the register bank after six passes and was
+  stopped; it is not on main and no build or CI step applies it.
+- `core_clk` skew across the hierarchy had risen from run27's 0.668 ns to 1.429 ns at slow in run46's and
+  run47's layout, where the partition's clock repair hung `u_jitter_buffer/u_bank1`'s A_CLK on the tree's
+  root net. affdf04 searches further out for the SRAM pins' nets, and the layouts since then read 0.532 ns
+  (run48), 0.543 ns (run49) and 0.557 ns (run50) at slow against 0.6 ns, each partition spreading 0.520 ns
+  in run50. The margin is 43 ps.
 - The mends of 2106f93 and 989b7cf (see RTL freeze) leave these points open:
   - A frame whose last words could begin the EAV of line 1 still waits for the words that decide whether
     they start a frame, or for the next `desk_align`, since a frame start cannot be known sooner. A
@@ -209,12 +200,12 @@ Changes after the freeze, each where the RTL broke a rule of the interface or th
   150 um from their driver to a leaf, and splits clock buffers over the fanout limit at both levels. Since
   418bbed it also moves them off a clock buffer's leaf net: in run48 a branch buffer whose leaf buffers had
   gone to a twin kept a lockup latch 390 um away, whose gate pin failed the clock slew limit (189.81 ps).
-  run49's partition passes clock slew (88.8 ps at most) and fanout.
+  run49's and run50's partitions pass clock slew (88.8 and 89.2 ps at most) and fanout.
 - Scan chains are stitched by place, so which register ends a chain follows the layout. From run19 to run45
   chain 7 ended on the RX write side's reset synchronizer output, in run46 to run48 on the `rx_wclk` capture
   register `capture_data[1]` of the RX front, and in run49 on `capture_data[14]`, a crossing into `scan_out`
   that the crossing list names. run49's first release sign-off failed `crossings` on the entry for
-  `capture_data[1]`; the entry now names `capture_data[*]`, and passes on run49's layout. A layout that ends
+  `capture_data[1]`; the entry now names `capture_data[*]`, and `crossings` passes on run49's and run50's layouts. A layout that ends
   chain 7 on a register of another kind would need the entry changed again.
 - Top antennas: repair on the global routes (diodes, 30% or 70% margin, about 1,000 diodes) leaves 150 to 180
   nets over the rule after detailed routing, since the router lays long strip nets out otherwise than their
@@ -225,7 +216,7 @@ Changes after the freeze, each where the RTL broke a rule of the interface or th
 - Slew on long strip nets: the repairs before detailed routing judge estimated wires, and one 2.5 mm net read
   0.99 ns of slew on its global route and 2.515 ns extracted (limit 2.507 ns), with over twice the estimated
   resistance (run24). The final stage now extracts the routed top and splits each net with a pin over the slew
-  or capacitance limit less 15% with a buffer (`flow/sdi_gateway/electrical.tcl`); on run27 that was this one
+  or capacitance limit less 15% with a buffer (`flow/lib/electrical.tcl`, which the partition runs as well); on run27 that was this one
   net. Other nets may read heavier than their estimates too; this stage, not the estimates, keeps them within
   the limits.
 - Bench start-up from random register states: the played-word counters of a channel whose `tx_wclk` the run
@@ -353,10 +344,10 @@ needs rumur (Debian package `rumur`).
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command (24 min 32 s for c4a3aea alone and 31 min 46 s for a995616 beside a trial top build, each in a clean clone with an empty HOME at nice 19, 8 of 8 steps passed; 24 min 54 s for 11eca42 and 21 min 19 s for 309993a in a clean clone with an empty HOME at nice 19, beside run46's sign-offs and top build, 8 of 8 steps passed each time; 26 min 46 s for 3e4996e alone): lock, design, bench, coverage and mutants at both levels, the partition through global placement with its checks, `signoff run --early` at both levels, the own checks' bad-input tests, the formal proof and `tx-reset-view` |
+| `make ci` | the test command (24 min 32 s for c4a3aea alone and 31 min 46 s for a995616 beside a trial top build, each in a clean clone with an empty HOME at nice 19, 8 of 8 steps passed; 24 min 54 s for 11eca42 and 21 min 19 s for 309993a in a clean clone with an empty HOME at nice 19, beside run46's sign-offs and top build, 8 of 8 steps passed each time; 26 min 46 s for 3e4996e alone; 20 min 54 s for 72c1723 in a clean clone with an empty HOME at nice 19, beside run50's partition build, 8 of 8 steps passed): lock, design, bench, coverage and mutants at both levels, the partition through global placement with its checks, `signoff run --early` at both levels, the own checks' bad-input tests, the formal proof and `tx-reset-view` |
 | `make DESIGN=sdi_channel final views` | the partition from RTL to GDS, then its LEF abstract with input antenna gate areas and a Liberty view for each mode and corner, in `build/sdi_channel` |
 | `make DESIGN=sdi_gateway final` | the top from RTL to GDS on the partition's views, in `build/sdi_gateway` |
-| `make signoff` | both levels from a clean checkout to GDS, `signoff run` and `signoff run --release` at each level, the scan and reset simulations, `tx-reset-view`, the partition's `rtl` check run by itself (`rtl-channel-alone`), the own checks, the strict antenna deck and `make handoff`, with the partition's sign-off and release run beside the top's build, and the top's sign-off and release run once both have ended. run47 of 06b6676 took 4 h 2 min with the machine to itself: the partition 1 h 14 min, its sign-off 1 h 39 min beside the top's build of 1 h 12 min and the partition's release run, the top's sign-off 55 minutes beside its release run and the strict antenna deck (42 minutes), then the checks across the hierarchy (14 minutes) |
+| `make signoff` | both levels from a clean checkout to GDS, `signoff run` and `signoff run --release` at each level, the scan and reset simulations, `tx-reset-view`, the partition's `rtl` check run by itself (`rtl-channel-alone`), the own checks, the strict antenna deck and `make handoff`, with the partition's sign-off and release run beside the top's build, and the top's sign-off and release run once both have ended. run50 of 72c1723 took 3 h 9 min with the machine to itself: the partition 52 minutes, its sign-off 1 h 15 min beside the top's build of 1 h 10 min and the partition's release run (47 minutes), the top's sign-off 48 minutes beside its release run and the strict antenna deck (37 minutes), then the checks across the hierarchy (14 minutes) |
 | `make own-checks` | flat timing, hold buffer classes, `core_clk` skew and utilization across both levels (doc/checks.rst) |
 | `make scan-sim DESIGN=...`, `make xcheck`, `make tx-reset-view` | scan shift through every chain, the four-state reset simulation, and the partition's `core_clk` view of its `rst_tx_n` held to `core_clk` edges (doc/checks.rst) |
 | `make formal` | the SymbiYosys proof that the RX skid buffer never takes a word while full (seconds) |
