@@ -29,7 +29,8 @@ settings and scripts live in ``flow/``:
    * - ``flow/sdi_channel/route.tcl``
      - clock layers, routing capacity and input pin diodes
    * - ``flow/sdi_channel/detail_place.tcl``
-     - removal of the placement fences and the column waypoints, ahead of legalization
+     - removal of the placement fences, the column waypoints and tie cells shared by near pins, ahead of
+       legalization
    * - ``flow/lib/``
      - procedures and settings shared with the top level, and the checks
    * - ``flow/check_floorplan.tcl``
@@ -82,7 +83,13 @@ a 435 um strip east of it for the vertical traffic. Four partitions and three
 the scan netlist. Placement buffers, the tree, repair and hold buffers took
 that area up by a factor of 1.24 in run16 (55.6% routed), so the floorplan aims
 at 53 / 1.25 = 42.4% of the core less the SRAMs and their halos, which ended at
-52.8% routed in run19.
+52.8% routed in run19. The height stops at the last row inside the outline
+(649 rows), which binds since the playout change of 989b7cf. The area counts a
+tie cell for each tied pin, as synthesis and the floorplan step leave them.
+Ahead of legalization, up to eight tied pins within four rows and 40 um share
+one tie cell (the kit's fanout limit), since most of them hold RESET_B of a
+register without a reset high: run50 kept 3,001 of 8,999 tie cells and ended
+at 51.3% routed.
 
 The five SRAMs form one column against the west edge, found by their wrapper
 names (``u_bank0`` to ``u_bank3`` and ``u_staging``). From south to north:
