@@ -49,6 +49,7 @@ foreach lower [lrange $srams 0 end-1] upper [lrange $srams 1 end] {
 # gets a diode next to its pin here, ahead of global routing.
 set block [ord::get_db_block]
 set diode [[ord::get_db] findMaster sg13g2_antennanp]
+set row [expr {round(3.78 * [$block getDbUnitsPerMicron])}]
 set count 0
 foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} continue
@@ -59,7 +60,50 @@ foreach bterm [$block getBTerms] {
   $inst setPlacementStatus PLACED
   incr count
 }
+
+# SRAM INPUT DIODES
+# Each SRAM input's own wire inside the macro already takes a share of the
+# metal ratio that the antenna rule allows its gate (the macro's LEF gives up
+# to 70 of 200 on Metal2, A_ADDR[5]), and a strict count of the GDS, which
+# takes in the macro's metal and gates, reads more than check_antennas. So
+# every SRAM input that a cell of ours drives gets a diode right outside its
+# pin, ahead of global routing, whatever the route. A pin held by a tie cell
+# has no long wire and gets none.
+set sram_count 0
+foreach sram [$block getInsts] {
+  if {![[$sram getMaster] isBlock]} continue
+  set edge [$sram getBBox]
+  foreach iterm [$sram getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    set tied 0
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal] && [string match sg13g2_tie* [[[$other getInst] getMaster] getName]]} { set tied 1 }
+    }
+    if {$tied} continue
+    # Beside the pin, outside the macro edge nearest to it; the
+    # legalizer moves it out of the macro's halo.
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set gaps [list [expr {$y - [$edge yMin]}] [expr {[$edge yMax] - $y}] \
+      [expr {$x - [$edge xMin]}] [expr {[$edge xMax] - $x}]]
+    switch [lsearch $gaps [tcl::mathfunc::min {*}$gaps]] {
+      0 { set y [expr {[$edge yMin] - $row}] }
+      1 { set y [$edge yMax] }
+      2 { set x [expr {[$edge xMin] - [$diode getWidth]}] }
+      3 { set x [$edge xMax] }
+    }
+    set inst [odb::dbInst_create $block $diode sram_diode_$sram_count]
+    [$inst findITerm A] connect $net
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr sram_count
+  }
+}
+if {$sram_count == 0} { error "route.tcl: no SRAM input got a diode" }
 global_connect
 detailed_placement
 check_placement
-puts "port diodes: $count"
+puts "port diodes: $count, SRAM input diodes: $sram_count"
