@@ -180,10 +180,10 @@ text = ["response_status <= access_refused_held ? STATUS_RESET"]
 reason = "access_refused is set only when a channel gives no reg_ack. A channel leaves core reset at most two core_clk cycles after the top, and a register request reaches its pins no sooner than three cycles after the top leaves reset, so every request that top_regs sends is acknowledged"
 
 # DECKS
-# The kit's main rules run on the top; its extra rules do not. The top is
-# 13.8 mm2 and, in signoff's tiles, the extra rules take most of an hour for
-# each 3 mm square; signoff's release bar leaves them out of any block over
-# 10,000 cells. The partition's GDS, which the top holds four times, passes
-# them in the partition's own run.
+# The kit's main and extra rules both run on the top, the extra ones (minimum
+# metal areas and end-cap enclosures among them) in signoff's tiles, which
+# take most of an hour for each 3 mm square of the top's 14.3 mm2.
+# signoff's release bar leaves them out of any block over 10,000 cells, so
+# only this run checks them.
 [decks]
-extra_rules = false
+extra_rules = true

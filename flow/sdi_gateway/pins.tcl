@@ -34,8 +34,12 @@ foreach bterm [$block getBTerms] {
     set layer [[lindex [$mpin getGeometry] 0] getTechLayer]
     set x [expr {([um [$pin xMin]] + [um [$pin xMax]]) / 2}]
     set width [um [$pin dx]]
+    # Long enough for the layer's minimum area on its own, a grid step
+    # over, since a route may leave the pin by a via at once and add no
+    # metal of the pin's layer to it.
+    set length [expr {max(2 * $width, ceil([$layer getArea] / $width / 0.005) * 0.005 + 0.005)}]
     place_pin -pin_name [$bterm getName] -layer [$layer getName] -location [list $x 0] \
-      -pin_size [list $width [expr {2 * $width}]] -force_to_die_boundary
+      -pin_size [list $width $length] -force_to_die_boundary
     lappend south [$bterm getName]
     break
   }
