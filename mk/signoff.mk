@@ -24,7 +24,7 @@ PARTITION_FINAL := build/sdi_channel/final/sdi_channel.odb
 TOP_FINAL := build/sdi_gateway/final/sdi_gateway.odb
 TOP_FINAL_GDS := build/sdi_gateway/final/sdi_gateway.gds
 
-.PHONY: signoff own-checks own-flat-timing own-clock-skew own-hold-classes own-utilization own-antenna own-flat-inputs own-check-tests
+.PHONY: signoff own-checks own-flat-timing own-clock-skew own-hold-classes own-utilization own-antenna own-extra-drc own-flat-inputs own-check-tests
 
 # OWN CHECK INPUTS
 # The final databases, and each level's netlist and parasitics as signoff
@@ -98,7 +98,13 @@ own-utilization:
 own-antenna:
 	GDS=$(TOP_FINAL_GDS) THREADS=$(OWN_THREADS) scripts/strict_antenna.sh $(OWN_OUT)/antenna
 
-own-checks: own-flat-timing own-clock-skew own-hold-classes own-utilization own-antenna
+# The kit's extra DRC rules on the top's own shapes, with each partition cut
+# down to its pins: the top's sign-off runs only the main rules, and the
+# partition's runs both on its whole GDS.
+own-extra-drc:
+	GDS=$(TOP_FINAL_GDS) THREADS=$(OWN_THREADS) scripts/extra_drc.sh $(OWN_OUT)/extra_drc
+
+own-checks: own-flat-timing own-clock-skew own-hold-classes own-utilization own-antenna own-extra-drc
 
 # CHECK TESTS
 # Each own check on inputs made to fail it, and on the same inputs made to
@@ -147,7 +153,7 @@ define signoff_step
 endef
 
 SIGNOFF_STEPS := build-channel build-gateway signoff-channel rtl-channel-alone signoff-gateway scan-sim-channel scan-sim-gateway \
-	xcheck tx-reset-view flat_timing hold_classes clock_skew utilization strict_antenna handoff release-channel release-gateway
+	xcheck tx-reset-view flat_timing hold_classes clock_skew utilization strict_antenna extra_drc handoff release-channel release-gateway
 
 signoff:
 	@rm -rf $(SIGNOFF_RUN)
@@ -177,6 +183,7 @@ signoff:
 	  $(call signoff_step,scan-sim-gateway,$(MAKE) --no-print-directory DESIGN=sdi_gateway scan-sim SCAN_DB=$(TOP_FINAL) \
 	    SCAN_PARTITION_DB=$(PARTITION_FINAL)) & \
 	  $(call signoff_step,strict_antenna,GDS=$(TOP_FINAL_GDS) THREADS=$(OWN_THREADS) scripts/strict_antenna.sh $(OWN_OUT)/antenna) & \
+	  $(call signoff_step,extra_drc,GDS=$(TOP_FINAL_GDS) THREADS=$(OWN_THREADS) scripts/extra_drc.sh $(OWN_OUT)/extra_drc) & \
 	  wait; } & \
 	wait
 	@scripts/signoff_summary.sh $(SIGNOFF_RUN) signoff/pending $(SIGNOFF_STEPS)

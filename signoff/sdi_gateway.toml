@@ -180,10 +180,15 @@ text = ["response_status <= access_refused_held ? STATUS_RESET"]
 reason = "access_refused is set only when a channel gives no reg_ack. A channel leaves core reset at most two core_clk cycles after the top, and a register request reaches its pins no sooner than three cycles after the top leaves reset, so every request that top_regs sends is acknowledged"
 
 # DECKS
-# The kit's main and extra rules both run on the top, the extra ones (minimum
-# metal areas and end-cap enclosures among them) in signoff's tiles, which
-# take most of an hour for each 3 mm square of the top's 14.3 mm2.
-# signoff's release bar leaves them out of any block over 10,000 cells, so
-# only this run checks them.
+# The kit's main rules run on the whole top here; its extra rules (minimum
+# metal areas and end-cap enclosures among them) do not. The partition's
+# sign-off runs them on its whole GDS (3.0 mm2; its drc check ended 74
+# minutes into run50's partition sign-off), signoff runs a die over 1 mm2
+# partly in tiles, and its help gives over an hour for 3 x 3 mm, so on the
+# top, which holds the partition four times in 14.3 mm2, they would take
+# some hours. The
+# project's own check extra_drc (make signoff) runs the kit's extra deck on
+# the top with each partition cut down to its pins. signoff's release bar
+# leaves the extra rules out of any block over 10,000 cells.
 [decks]
-extra_rules = true
+extra_rules = false

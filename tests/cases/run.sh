@@ -160,5 +160,18 @@ expect strict_antenna_stands 0 '^Ant\.b_Metal1 +208\.[0-9] .* stands$' strict $o
 expect strict_antenna_over 1 '^Ant\.b_Metal1 +299\.[0-9] .* MISS$' strict $out/antenna_over.gds $out/antenna_over
 expect strict_antenna_no_gds 2 'no layout' strict $out/antenna_none.gds $out/antenna_none
 
+# EXTRA RULES
+# A partition cell with a Metal3 scrap inside, which the check cuts away, and
+# a top with a Metal4 stub of 0.2 x 0.8 um, then of 0.2 x 0.4 um (M4.d).
+extra=$cases/extra_drc
+build extra_clean env OUT=$out/extra_clean.gds STUB_LENGTH=0.8 ${PYTHON_EXE:-python3} "$extra/make_gds.py"
+build extra_small env OUT=$out/extra_small.gds STUB_LENGTH=0.4 ${PYTHON_EXE:-python3} "$extra/make_gds.py"
+extra() {
+  env GDS=$1 TOPCELL=extra_case PARTITION=${3:-part_case} THREADS=1 "$root/scripts/extra_drc.sh" $2
+}
+expect extra_drc_clean 0 '^PASS extra_drc' extra $out/extra_clean.gds $out/extra_clean
+expect extra_drc_small 1 '^M4\.d +1 +extra_case ' extra $out/extra_small.gds $out/extra_small
+expect extra_drc_no_partition 2 'no cell sdi_channel' extra $out/extra_clean.gds $out/extra_none sdi_channel
+
 echo "own-check-tests: $passed passed, $failed failed"
 [ $failed -eq 0 ]
