@@ -80,8 +80,10 @@ proc diode_at {block master net x y} {
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
   [$inst findITerm A] connect $net
+  dict set ::diode_targets $inst [list $x $y]
   incr ::diodes
 }
+set ::diode_targets [dict create]
 
 # The floorplan leaves a fixed diode (partition_antenna_spot_*) right beside
 # each port register that captures a partition output, a whole number of site
@@ -137,3 +139,17 @@ puts "partition antennas: $::diodes diodes placed here, $spot_diodes in the spot
 global_connect
 detailed_placement
 check_placement -verbose
+
+# How far the legalizer moved the diodes placed here from their pins and
+# gates (the spots stay where they are).
+set far 0
+set farthest 0.0
+dict for {inst target} $::diode_targets {
+  lassign [$inst getLocation] x y
+  lassign $target x0 y0
+  set moved [expr {(abs($x - $x0) + abs($y - $y0)) / double([$block getDbUnitsPerMicron])}]
+  if {$moved > 20.0} { incr far }
+  set farthest [expr {max($farthest, $moved)}]
+}
+puts [format "partition antennas: %d of the %d diodes placed here stand over 20 um from their pin or gate, the farthest %.1f um" \
+  $far $::diodes $farthest]
