@@ -4,8 +4,8 @@ Project checks
 Sign-off judges each level on its own, so the targets that span the hierarchy or that it does not measure
 are covered by checks of our own. They are a shift simulation through every chain of a level, a four-state
 simulation of the top's RTL after reset, flat timing across both levels, hold buffers by path class, clock
-skew and insertion, utilization with the channel widths, and the kit's antenna deck in a stricter form on
-the top's layout. Their scripts are in ``scripts/``. Each prints ``PASS name`` or ``FAIL name`` as its last
+skew and insertion, utilization with the channel widths, the kit's antenna deck in a stricter form on
+the top's layout, and the kit's extra DRC rules on the top's own shapes. Their scripts are in ``scripts/``. Each prints ``PASS name`` or ``FAIL name`` as its last
 line and exits non-zero on a failure, a missing tool or a missing file. The scan and reset checks write to
 ``build/checks/`` and the other five to ``build/own_checks/``.
 ``make signoff`` runs them all after the flow and ``signoff`` (see the last section).
@@ -197,7 +197,7 @@ They run after both ``signoff`` runs, or on their own once those exist:
      - ``utilization.sh``, ``utilization.tcl``
      - 53% in the partition, 50% in the top strip, channels at most 40 um
 
-``make own-checks`` runs these four and the antenna check below. Exit code 1 means a target was missed and 2 that the check could not run
+``make own-checks`` runs these four and the antenna and extra-rule checks below. Exit code 1 means a target was missed and 2 that the check could not run
 (a missing or unreadable input, a crash, a time-out or a missing section of its own output). Before both
 levels are routed, ``OWN_PARASITICS=estimated`` writes the netlists from ``OWN_TOP_DB`` and
 ``OWN_PARTITION_DB`` (any placed database) with parasitics estimated from the placement
@@ -319,6 +319,21 @@ On run27's top (about an hour on two threads) two nets are over 200 and both sta
      - 200.3
 
 No net across the partition edge is over 200.
+
+Extra DRC rules on the top
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff`` runs the kit's main DRC rules on the whole top and its extra rules (``sg13g2_maximal.drc``:
+minimum metal areas, end-cap enclosures and others) only on the partition's own GDS, since on the top, which
+holds the partition four times, they would take hours (``signoff/sdi_gateway.toml``, DECKS). ``make
+own-extra-drc`` (``extra_drc.sh``, ``extra_drc_reduce.py``, ``extra_drc_report.py``) runs that deck on the
+top's GDS with each partition cell cut down to its pin shapes, put on the pin datatype and on the drawing one,
+and every cell below it that the top does not use removed. It thus checks the top's own cells and wires and
+where they meet the partition pins, in the deck's hierarchical mode as the kit's ``run_drc.py`` runs it, and
+fails on any marker, listing each rule with its count and first marker. A partition with no pin shape, a top
+with no instance of it, a deck that stops or does not reach its end, and a report that can't be read stop the
+check. What it leaves out: the partition's inside beside the top's metal over it, where only the main rules
+run at the top.
 
 Results before the top is routed
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -443,12 +458,22 @@ partition abstracts. Each case must end with the expected exit code and line:
      - layout missing
      - 2
      - ``no layout``
+   * - ``extra_drc_small``
+     - a top with a Metal4 stub of 0.2 x 0.4 um
+     - 1
+     - ``M4.d 1 extra_case 40.100 0.200``
+   * - ``extra_drc_no_partition``
+     - the partition's cell named wrongly
+     - 2
+     - ``no cell sdi_channel``
 
 The same inputs with a one-buffer tree, two hold buffers among forty registers (with and without parasitics)
 and partitions 39.6 um apart pass (``flat_timing_shallow``, ``clock_skew_shallow``, ``hold_classes_few``,
 ``hold_classes_spef``, ``utilization_near``), as do a hold buffer on ``scan_en``, classed port under the flow's
 constraints (``hold_classes_control``), an SRAM enable behind one delay cell (``hold_classes_sram_one``), and
-the antenna plate at ratio 208 alone, which stands (``strict_antenna_stands``).
+the antenna plate at ratio 208 alone, which stands (``strict_antenna_stands``), and the top with a Metal4
+stub of 0.2 x 0.8 um, whose partition cell holds a Metal3 scrap of 0.2 x 0.2 um that the check cuts away
+(``extra_drc_clean``; ``tests/cases/extra_drc/make_gds.py``).
 The antenna cases are built from the kit's inverter layout at run time
 (``tests/cases/strict_antenna/make_gds.py``). The hold buffer cases also show the port and local classes.
 The hand-off cases use a top of three registers one, two and three buffers down its clock tree, whose
@@ -613,7 +638,7 @@ them.
      - ``make xcheck``
    * - ``tx-reset-view``
      - ``make tx-reset-view``
-   * - ``flat_timing``, ``hold_classes``, ``clock_skew``, ``utilization``, ``strict_antenna``
+   * - ``flat_timing``, ``hold_classes``, ``clock_skew``, ``utilization``, ``strict_antenna``, ``extra_drc``
      - the checks above
    * - ``handoff``
      - ``make handoff``

@@ -27,7 +27,7 @@ settings and scripts live in ``flow/``:
    * - ``flow/sdi_channel/hold.tcl``
      - SRAM delay cells and hold repair
    * - ``flow/sdi_channel/route.tcl``
-     - clock layers, routing capacity and input pin diodes
+     - clock layers, routing capacity, and diodes beside the input pins and the SRAM inputs
    * - ``flow/sdi_channel/detail_place.tcl``
      - removal of the placement fences, the column waypoints and tie cells shared by near pins, ahead of
        legalization
@@ -413,6 +413,12 @@ top's lower metals never reach. Outputs get no ``ANTENNADIFFAREA`` for the
 same reason, so the top counts a net from a partition output as a net without
 a diode.
 
+Inside the partition, the route stage also puts a diode right outside each
+SRAM input that a cell of the partition drives (``route.tcl``, SRAM INPUT
+DIODES; pins held by tie cells get none). The macro's own wire already takes
+up to 70 of the ratio of 200 on Metal2 (its LEF, ``A_ADDR[5]``), and the
+strict antenna count of the GDS adds it to the partition's.
+
 With run27's top read again from its DEF with this abstract,
 ``check_antennas`` judged the 1,076 partition input pins that it had skipped
 before, and found no violation. The worst was ``u_channel3/test_mode`` at a
@@ -676,7 +682,13 @@ minutes, against 1 h 46 min in run42 (run43, T4, on seven threads).
 
 The abstract carries no antenna figures. Before global routing a
 ``sg13g2_antennanp`` is placed right outside every partition input pin and
-beside every gate that a partition output drives (1,784 diodes). The flow's
+beside every gate that a partition output drives (1,784 diodes). For a port
+register that captures a partition output, the floorplan places that diode in
+the column gap right beside the register and the power grid stage fixes it
+(596 such spots), since a diode placed after the repairs was legalized up to
+100 um from its gate in the port registers' crowded rows and could be joined
+to its net only on Metal5, which leaves the net's Metal4 unprotected while it
+is etched. The route stage logs how far the legalizer moved the others. The flow's
 own antenna repair then runs on the global routes, which end without overflow,
 and its diodes are legalized before detailed routing. In run13 it found 341
 nets and placed 332 jumpers and 115 diodes in five rounds, leaving none. With

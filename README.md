@@ -347,12 +347,12 @@ needs rumur (Debian package `rumur`).
 | `make ci` | the test command (24 min 32 s for c4a3aea alone and 31 min 46 s for a995616 beside a trial top build, each in a clean clone with an empty HOME at nice 19, 8 of 8 steps passed; 24 min 54 s for 11eca42 and 21 min 19 s for 309993a in a clean clone with an empty HOME at nice 19, beside run46's sign-offs and top build, 8 of 8 steps passed each time; 26 min 46 s for 3e4996e alone; 20 min 54 s for 72c1723 in a clean clone with an empty HOME at nice 19, beside run50's partition build, 8 of 8 steps passed): lock, design, bench, coverage and mutants at both levels, the partition through global placement with its checks, `signoff run --early` at both levels, the own checks' bad-input tests, the formal proof and `tx-reset-view` |
 | `make DESIGN=sdi_channel final views` | the partition from RTL to GDS, then its LEF abstract with input antenna gate areas and a Liberty view for each mode and corner, in `build/sdi_channel` |
 | `make DESIGN=sdi_gateway final` | the top from RTL to GDS on the partition's views, in `build/sdi_gateway` |
-| `make signoff` | both levels from a clean checkout to GDS, `signoff run` and `signoff run --release` at each level, the scan and reset simulations, `tx-reset-view`, the partition's `rtl` check run by itself (`rtl-channel-alone`), the own checks, the strict antenna deck and `make handoff`, with the partition's sign-off and release run beside the top's build, and the top's sign-off and release run once both have ended. run50 of 72c1723 took 3 h 9 min with the machine to itself: the partition 52 minutes, its sign-off 1 h 15 min beside the top's build of 1 h 10 min and the partition's release run (47 minutes), the top's sign-off 48 minutes beside its release run and the strict antenna deck (37 minutes), then the checks across the hierarchy (14 minutes) |
+| `make signoff` | both levels from a clean checkout to GDS, `signoff run` and `signoff run --release` at each level, the scan and reset simulations, `tx-reset-view`, the partition's `rtl` check run by itself (`rtl-channel-alone`), the own checks, the strict antenna deck, the kit's extra DRC rules on the top's own shapes (`extra_drc`) and `make handoff`, with the partition's sign-off and release run beside the top's build, and the top's sign-off and release run once both have ended. run50 of 72c1723 took 3 h 9 min with the machine to itself: the partition 52 minutes, its sign-off 1 h 15 min beside the top's build of 1 h 10 min and the partition's release run (47 minutes), the top's sign-off 48 minutes beside its release run and the strict antenna deck (37 minutes), then the checks across the hierarchy (14 minutes) |
 | `make own-checks` | flat timing, hold buffer classes, `core_clk` skew and utilization across both levels (doc/checks.rst) |
 | `make scan-sim DESIGN=...`, `make xcheck`, `make tx-reset-view` | scan shift through every chain, the four-state reset simulation, and the partition's `core_clk` view of its `rst_tx_n` held to `core_clk` edges (doc/checks.rst) |
 | `make formal` | the SymbiYosys proof that the RX skid buffer never takes a word while full (seconds) |
 | `make handoff`, `make readback` | the hand-off views of both levels with a manifest in `build/handoff`, and their read-back as an integrator would read them |
-| `make own-antenna`, `make doc-tables` | the kit's stricter antenna deck on the top's GDS, and the generated tables of the documents |
+| `make own-antenna`, `make own-extra-drc`, `make doc-tables` | the kit's stricter antenna deck on the top's GDS, the kit's extra DRC rules on the top's GDS with each partition cut down to its pins, and the generated tables of the documents |
 | `make model` | the two Murphi models (outside CI, about three minutes) |
 
 Every stage keeps its database and a stamp holding a hash of its inputs, so a stage runs again only when the
