@@ -133,32 +133,6 @@ puts [format "floorplan: channels %.2f um" [expr {$step - $partition_width}]]
 # registers start one row higher.
 set flop_width [um [[[lindex [dict get $stages west] 0] getMaster] getWidth]]
 set flop_step [expr {ceil(2 * $flop_width / $x_pitch) * $x_pitch}]
-
-# ANTENNA SPOTS
-# A port register that captures a partition output gets that net's antenna
-# diode (route.tcl) in the column gap right beside it, placed here and fixed
-# in pdn.tcl so that no buffer takes the site. A diode placed only after the
-# repairs is legalized wherever the crowded port rows have room, up to 100 um
-# from its gate, and the router may then join it to the net only on Metal5,
-# which leaves the net's Metal4 unprotected while that layer is etched. The
-# site is a whole number of site widths right of the register, the offset by
-# which route.tcl finds it.
-set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
-if {$diode_master eq "NULL"} { error "floorplan: no sg13g2_antennanp in the libraries" }
-set ::site_width [[[lindex [$block getRows] 0] getSite] getWidth]
-proc diode_offset {inst} {
-  return [expr {int(ceil(double([[$inst getMaster] getWidth]) / $::site_width)) * $::site_width}]
-}
-proc partition_drives {net partition} {
-  foreach other [$net getITerms] {
-    if {[$other getInst] eq $partition && [$other isOutputSignal]} { return 1 }
-  }
-  return 0
-}
-if {[um [diode_offset [lindex [dict get $ports 0] 0]]] + [um [$diode_master getWidth]] > $flop_step} {
-  error "floorplan: the antenna spot does not fit in the port registers' column gap"
-}
-set spot_count 0
 for {set i 0} {$i < 4} {incr i} {
   set partition [dict get $partitions $i]
   set keyed {}
@@ -202,22 +176,12 @@ for {set i 0} {$i < 4} {incr i} {
   }
   foreach spot $spots {
     lassign $spot inst x y
-    set orient [expr {(round(($y - $margin_y) / $::row_height) % 2) ? "MX" : "R0"}]
-    $inst setOrient $orient
+    $inst setOrient [expr {(round(($y - $margin_y) / $::row_height) % 2) ? "MX" : "R0"}]
     $inst setLocation [dbu $x] [dbu $y]
     $inst setPlacementStatus PLACED
-    set net [[$inst findITerm D] getNet]
-    if {$net ne "NULL" && [partition_drives $net $partition]} {
-      set diode [odb::dbInst_create $block $diode_master partition_antenna_spot_$spot_count]
-      $diode setOrient $orient
-      $diode setLocation [expr {[dbu $x] + [diode_offset $inst]}] [dbu $y]
-      $diode setPlacementStatus PLACED
-      incr spot_count
-    }
   }
   puts [format "floorplan: u_port%d, %d registers in %d rows, at most %.1f um from their pins" $i $count $rows $moved]
 }
-puts "floorplan: $spot_count antenna spots beside the port registers that capture partition outputs"
 
 # PASS-THROUGH GROUPS
 # Each stage is a fixed array at a third and two thirds of the width, in the

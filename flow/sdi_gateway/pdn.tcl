@@ -27,19 +27,12 @@ add_pdn_connect -grid partition -layers {TopMetal1 TopMetal2}
 # ports. They are fixed only here, after the macro placer, which refuses
 # fixed cells.
 set fixed 0
-set spots 0
 foreach inst [[ord::get_db_block] getInsts] {
   set name [string map {\\ {}} [$inst getName]]
-  if {[string match partition_antenna_spot_* $name]} {
-    $inst setPlacementStatus FIRM
-    incr spots
-    continue
-  }
   if {![regexp {^(u_fs_pass\.u_fs_stage_(west|east)|u_port[0-3])/} $name]} continue
   if {[[$inst getMaster] getName] ne "sg13g2_sdfrbpq_1"} continue
   $inst setPlacementStatus FIRM
   incr fixed
 }
-puts "pdn: $fixed registers of the pass-through stages and ports fixed, and $spots antenna spots beside them"
-if {$spots == 0} { error "pdn: no antenna spot beside the port registers" }
+puts "pdn: $fixed registers of the pass-through stages and ports fixed"
 if {$fixed != 272 + 4 * 381} { error "fixed $fixed registers, not the 1,796 of the stages and ports" }

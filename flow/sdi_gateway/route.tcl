@@ -85,25 +85,6 @@ proc diode_at {block master net x y} {
 }
 set ::diode_targets [dict create]
 
-# The floorplan leaves a fixed diode (partition_antenna_spot_*) right beside
-# each port register that captures a partition output, a whole number of site
-# widths right of the register (floorplan.tcl, ANTENNA SPOTS). Such a
-# register's net takes that diode; any other gate that a partition output
-# drives gets one placed at it and legalized.
-set ::site_width [[[lindex [$block getRows] 0] getSite] getWidth]
-proc spot_offset {inst} {
-  return [expr {int(ceil(double([[$inst getMaster] getWidth]) / $::site_width)) * $::site_width}]
-}
-set spots [dict create]
-foreach inst [$block getInsts] {
-  if {![string match partition_antenna_spot_* [$inst getName]]} continue
-  if {[[$inst findITerm A] getNet] ne "NULL"} { error "route.tcl: antenna spot [$inst getName] is already connected" }
-  lassign [$inst getLocation] x y
-  dict set spots $x,$y $inst
-}
-if {[dict size $spots] == 0} { error "route.tcl: no antenna spot beside the port registers" }
-set spot_diodes 0
-
 foreach partition [$block getInsts] {
   if {![[$partition getMaster] isBlock]} continue
   set edge [$partition getBBox]
@@ -120,28 +101,18 @@ foreach partition [$block getInsts] {
         set inst [$load getInst]
         if {![$load isInputSignal] || [[$inst getMaster] isBlock]} continue
         lassign [$inst getLocation] x y
-        set key [expr {$x + [spot_offset $inst]}],$y
-        if {[dict exists $spots $key] && [$load getMTerm] eq [[$inst getMaster] findMTerm D]} {
-          [[dict get $spots $key] findITerm A] connect $net
-          dict unset spots $key
-          incr spot_diodes
-        } else {
-          diode_at $block $diode_master $net $x $y
-        }
+        diode_at $block $diode_master $net $x $y
       }
     }
   }
 }
-# A spot whose register no longer captures a partition output directly (a
-# repair buffer drives it) is left unused and removed.
-dict for {key spot} $spots { odb::dbInst_destroy $spot }
-puts "partition antennas: $::diodes diodes placed here, $spot_diodes in the spots beside the port registers, [dict size $spots] spots unused and removed"
+puts "partition antennas: $::diodes diodes"
 global_connect
 detailed_placement
 check_placement -verbose
 
 # How far the legalizer moved the diodes placed here from their pins and
-# gates (the spots stay where they are).
+# gates.
 set far 0
 set farthest 0.0
 dict for {inst target} $::diode_targets {
