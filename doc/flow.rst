@@ -682,13 +682,15 @@ minutes, against 1 h 46 min in run42 (run43, T4, on seven threads).
 
 The abstract carries no antenna figures. Before global routing a
 ``sg13g2_antennanp`` is placed right outside every partition input pin and
-beside every gate that a partition output drives (1,784 diodes). For a port
-register that captures a partition output, the floorplan places that diode in
-the column gap right beside the register and the power grid stage fixes it
-(596 such spots), since a diode placed after the repairs was legalized up to
-100 um from its gate in the port registers' crowded rows and could be joined
-to its net only on Metal5, which leaves the net's Metal4 unprotected while it
-is etched. The route stage logs how far the legalizer moved the others. The flow's
+beside every gate that a partition output drives (1,784 diodes), and the
+route stage logs how far the legalizer moved them. Such a diode can be
+legalized tens of um from its gate in the port registers' crowded rows and
+joined to its net only on Metal5, which leaves the net's Metal4 unprotected
+while it is etched (the strict antenna check's misses, ``signoff/pending``).
+Fixed diodes beside the port registers that capture partition outputs, placed
+by the floorplan, made the register bank above the port rows fail to detail-route
+twice (run47's T1 and run53), and are kept as
+``runs/patches/run53_antenna_spots.patch``. The flow's
 own antenna repair then runs on the global routes, which end without overflow,
 and its diodes are legalized before detailed routing. In run13 it found 341
 nets and placed 332 jumpers and 115 diodes in five rounds, leaving none. With

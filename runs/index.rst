@@ -505,6 +505,16 @@ Each run that decided something has a record below. Figures are at the slow corn
      - 0
      - 0
      - partition 1,131,068 um2 of cells (51.3%), top 14,331,978 um2
+   * - run53
+     - 2bbf5b5
+     - both
+     - partition sign-off (PASS); top detailed route, stopped at 82 violations after seven passes
+     - +0.625 (partition), +0.539 (top, global route estimate)
+     - 0
+     - +0.054 (partition) at fast
+     - 0
+     - partition 0; top 82 in the detailed route
+     - partition 3,026,759 um2
 
 
 .. toctree::
@@ -559,3 +569,4 @@ Each run that decided something has a record below. Figures are at the slow corn
    run48_release_098b356
    run49_release_60c2a2f
    run50_release_72c1723
+   run53_release_2bbf5b5

@@ -15,31 +15,32 @@ The final partition is in `runs/pictures/run50_channel_final.png`, the detailed-
 
 ## Status
 
-The partition is signed off and the top is open on its die area alone, so the design is **not signed off
-at both levels**. run50 (runs/run50_release_72c1723), one `make signoff` of 72c1723 in a clean clone,
-built both levels of the playout change of 989b7cf:
+The design is **not signed off at both levels**. Main's partition is signed off; main's top has not been
+built since its last changes, and the last top that was (run50's) has faults that sign-off does not show.
 
-- the partition **SIGNOFF PASS** (29 checks) inside its outline (1230 x 2460.78 um, 3,026,759 um2), DRC and
-  LVS clean. Setup +0.843 ns (func, slow), hold +0.035 ns (fast), 61.41 mW. Its `--release` run, which ran
-  beside the sign-off, failed only `record` against run49's figures, which the shared tie cells move;
-- the top **SIGNOFF OPEN** on `goals` alone (29 passed), the die area row of `signoff/pending`. Setup
-  +0.116 ns (func, slow), hold +0.065 ns (fast), 328.8 mW; `levels`, DRC and LVS pass. Its `--release` run
-  failed only `goals`;
-- own checks: `core_clk` skew across the hierarchy 0.557 ns at slow and 0.319 ns at fast (limit 0.6 ns),
-  flat timing, hold buffers (2.93% and 0.57%), utilization (partition 51.3%, top strip 44.3%), scan shift
-  at both levels, the reset simulation, `tx-reset-view`, the four-state check and the hand-off pass. The
-  strict antenna deck fails on four top nets (pending, see Known open items).
+- **Partition**, run53 (runs/run53_release_2bbf5b5), one `make signoff` of 2bbf5b5 in a clean clone, whose
+  partition flow is main's: **SIGNOFF PASS** (29 checks) inside its outline (1230 x 2460.78 um,
+  3,026,759 um2), DRC (the kit's main and extra rules) and LVS clean. Setup +0.625 ns (func, slow), hold
+  +0.054 ns (fast), 61.54 mW. It now has a diode beside each SRAM input that a cell drives (385). Its
+  `--release` run failed only `record` against run50's figures, which those diodes move.
+- **Top**, run50 (runs/run50_release_72c1723, 72c1723): **SIGNOFF OPEN** on `goals` alone (the die area
+  row of `signoff/pending`). Setup +0.116 ns (func, slow), hold +0.065 ns (fast), 328.8 mW; `levels`, DRC
+  with the kit's main rules and LVS pass. Its GDS breaks two things that sign-off does not check there: the
+  kit's extra rule M4.d (Metal4 area 0.144 um2) at south pins of 0.2 x 0.4 um, and the strict antenna count
+  on four nets (pending). Main's top flow makes each south pin 0.2 x 0.73 um, and the new own check
+  `extra_drc` runs the kit's extra rules on the top's own shapes; neither has run on a built top yet.
+- run53's top, with a fixed diode beside each port register that captures a partition output, did not
+  detail-route (82 violations in the register bank after seven passes, as run47's T1 with the same diodes);
+  they are out of main again (08bd0cc), kept as `runs/patches/run53_antenna_spots.patch`.
+- Own checks on run50's layouts: `core_clk` skew across the hierarchy 0.557 ns at slow and 0.319 ns at fast
+  (limit 0.6 ns), flat timing, hold buffers (2.93% and 0.57%), utilization (partition 51.3%, top strip
+  44.3%), scan shift at both levels, the reset simulation, `tx-reset-view`, the four-state check and the
+  hand-off pass; the strict antenna deck fails on four top nets. run53's partition passed scan shift,
+  `xcheck`, `tx-reset-view` and `rtl-channel-alone`; the checks across both levels did not run on it.
 
-Both levels' figures in `runs/signoff.csv` are run50's. Main differs from 72c1723 only in documents, run
-records and the sign-off step's record setting, so `make` runs run50's flow on the same inputs. The figures below are
-run50's unless a row names another run.
-
-run49, of 60c2a2f, had failed the top on setup (-1.107 ns behind a chain of 60 rebuffer cells, which the
-chain removal of 70ff53c now takes out after the tree stage's repair too) and missed the partition's
-utilization (53.3%, which the tie cells shared by near pins of 72c1723 bring to 51.3%). run47, of 06b6676
-(the RTL before the playout change), gave the partition SIGNOFF PASS and the top SIGNOFF OPEN on the die
-area alone. `make readback`, which `make signoff` does not run, fails on the hand-off folder (see Known open
-items).
+The partition's figures in `runs/signoff.csv` are run53's, the top's run50's; the next `make signoff`
+records the top's (`SIGNOFF_RECORD`). The figures below are run50's unless a row names another run.
+`make readback`, which `make signoff` does not run, fails on the hand-off folder (see Known open items).
 
 The closure's history, run by run, is in runs/index.rst. The open misses stand in `signoff/pending`: the
 top's die area and the strict antenna deck.
@@ -50,12 +51,12 @@ top's die area and the strict antenna deck.
 | top cells | about 12,000 | 23,885 logic cells and 6,287 flops (16,655 mapped cells on the typical library) | run04, 6f24203; run01 |
 | placed setup WNS, `core_clk`, slow corner, partition | no worse than -0.435 ns | 0.000 ns (worst path +0.279 ns) | run03, 0cd3168 |
 | placed setup WNS, `core_clk`, slow corner, top | no worse than -0.435 ns | -0.028 ns, on the partition's placed abstract (estimate) | run04, 6f24203 |
-| routed setup and hold, partition, both modes, three corners | not negative | setup +0.843 ns (func, slow), hold +0.035 ns (func and shift, fast), on the RTL of 989b7cf; +0.714 ns and +0.053 ns in run47 on the RTL before it | run50's whole sign-off (slack passed), 72c1723; run47 |
+| routed setup and hold, partition, both modes, three corners | not negative | setup +0.625 ns (func, slow), hold +0.054 ns (func and shift, fast), with the SRAM input diodes; +0.843 ns and +0.035 ns in run50 without them | run53's whole partition sign-off (slack passed), 2bbf5b5; run50 |
 | routed setup and hold, top, both modes, three corners | not negative | setup +0.116 ns (func, slow; the ring node's read of the register bank), hold +0.065 ns (shift, fast) and +0.069 ns (func, fast); +0.422 ns and +0.055 ns in run47; -1.107 ns in run49 behind a rebuffer chain | run50's whole sign-off (slack passed), 72c1723; run47, run49 |
-| slew, capacitance, partition | Liberty's limits | none over after the partition's electrical ECO | run50's whole sign-off (electrical passed), 72c1723 |
+| slew, capacitance, partition | Liberty's limits | none over after the partition's electrical ECO | run53's whole partition sign-off (electrical passed), 2bbf5b5 |
 | slew, capacitance, top | Liberty's limits | none over; the electrical ECO split no net (one net in run27) | run50's whole sign-off (electrical passed), 72c1723; run27 |
-| DRC, LVS, antennas, partition | none | DRC, LVS and antennas clean; run48's one `NW.b1` at an SRAM corner is kept off by the corner guards of 418bbed | run50's whole sign-off, 72c1723; run48 |
-| DRC, LVS, antennas, top | none | DRC and LVS clean, the partition's inside taken as clean from its own report; signoff's antenna check clean. The stricter antenna deck finds four nets over the 220 that may stand (up to 1270.5 on Metal4, pending, see Known open items; six in run49, two in run47) | run50's whole sign-off and own check, 72c1723; run47, run49 |
+| DRC, LVS, antennas, partition | none | DRC (the kit's main and extra rules), LVS and antennas clean; a diode beside each of the 385 SRAM inputs that a cell drives | run53's whole partition sign-off, 2bbf5b5 |
+| DRC, LVS, antennas, top | none | run50: DRC with the kit's main rules and LVS clean, the partition's inside taken as clean from its own report; signoff's antenna check clean. Not met: the kit's extra rule M4.d (Metal4 area 0.144 um2) broken at south pins of 0.2 x 0.4 um, which signoff's top run leaves out (main's flow now draws them 0.2 x 0.73 um, not yet built; the own check `extra_drc` covers the top's own shapes), and the stricter antenna deck's four nets over the 220 that may stand (up to 1270.5 on Metal4, pending, see Known open items) | run50's whole sign-off and own check, 72c1723; M4.d: the kit's extra deck on a top built from 0af84f2 (run50's flow), not a run of this project |
 | partition utilization | 53% routed | 51.3% routed (1,131,068 um2 of cells over 2,203,585 um2 free), the height held at the outline; 53.3% in run49 with a tie cell for each tied pin | own check in run50's `make signoff` (runs/reports/run50_utilization.txt); run49 |
 | top strip utilization | 50% routed | 44.3% routed (792,521 um2 of cells over the 94-row strip of 5039.04 x 355.32 um) | own check in run50's `make signoff` (runs/reports/run50_utilization.txt) |
 | top global route | no overflow | 0 gcells after the repair and the antenna diodes, setup +0.736 ns (flow estimate) in run38's 77-row strip, whose detailed route did not converge; 0 gcells, setup +0.588 ns in run39's 94 rows | run38, run39 |
@@ -69,11 +70,11 @@ top's die area and the strict antenna deck.
 | `core_clk` insertion | 5.1 ns from the block pin, 2.7 ns in a partition | 3.389 ns from the block pin, 1.808 to 1.810 ns in a partition (slow) | own check in run50's `make signoff` |
 | other clocks | skew 0.5 ns, insertion 2.7 ns | skew at most 0.339 ns (`fs_clk`), insertion at most 1.700 ns (slow) | own check in run50's `make signoff` |
 | static IR drop | 1.5% a level | partition 0.17% (2.09 mV) on VSS, 0.09% on VDD; top 0.25% on VSS, 0.21% on VDD, ideal supplies at its TopMetal2 pins | run50's sign-offs, 72c1723 |
-| power | reported | partition 61.41 mW, top 328.8 mW with four partitions, on the workload | run50's sign-offs, 72c1723 |
+| power | reported | partition 61.54 mW (run53), top 328.8 mW with four of run50's partitions, on the workload | run53's partition sign-off, 2bbf5b5; run50's top sign-off, 72c1723 |
 | scan shift through every chain | every chain | routed partition: 8 chains; routed top: 38 chains, 1,455 bits each, 2,726 cycles at 40 ns; both PASS | `make scan-sim` in run50's `make signoff`; run22, run27 |
 | no unknown control output after reset | every control output | none unknown (four-state RTL simulation, 15 ports) | `make xcheck` in run50's `make signoff`; dc725aa |
 | flat timing across the hierarchy | not negative | func: setup +0.116 ns at slow (+0.118 ns on the worst path across a partition pin), hold +0.039 ns at fast; shift: setup +12.493 ns at slow, hold +0.039 ns at fast | own check in run50's `make signoff` (runs/reports/run50_flat_timing.txt) |
-| signoff | SIGNOFF PASS at both levels, in one release run | not met. run50 (72c1723, the RTL of 989b7cf): partition **SIGNOFF PASS** (its `--release` run, beside the sign-off, failed only `record` against run49's figures), top **SIGNOFF OPEN** on the die area alone (its `--release` run failed only `goals`). run49 failed the top on setup; run47 (06b6676, the RTL before) gave the partition PASS and the top OPEN on the die area | run50 (72c1723); run49 (60c2a2f); run47 (06b6676) |
+| signoff | SIGNOFF PASS at both levels, in one release run | not met. run53 (2bbf5b5): partition **SIGNOFF PASS** (its `--release` run failed only `record` against run50's figures); the top with antenna spots did not detail-route and was not signed off. run50 (72c1723): partition PASS, top **SIGNOFF OPEN** on the die area alone, with the M4.d and strict antenna faults that its sign-off does not check | run53 (2bbf5b5); run50 (72c1723) |
 
 ### RTL freeze
 
@@ -132,16 +133,23 @@ Changes after the freeze, each where the RTL broke a rule of the interface or th
   51.3%. The floorplan still sizes the height from the synthesized cells with one tie a pin, and the
   outline's 649 rows bind.
 - The strict antenna deck (pending) fails run50's top on four nets (ratios 284.2 to 1270.5 on Metal4,
-  runs/reports/run50_strict_antenna; six in run49), and failed run47's on two, `channel1_freq_word[13]` (661.1) and
-  `channel2_freq_word[14]` (535.5), both from a partition output into the D pin of a port register, while
-  the kit's deck and signoff's `antenna` check pass them. The diode that the route stage puts beside every
-  gate that a partition output drives was legalized 62.5 and 35.8 um away in the port registers' crowded
-  rows, and the router joined it only through Metal5, so the Metal4 between the partition pin and the
-  register has no diffusion below it while Metal4 is etched. 142 of the 708 such diodes stand 20 um or more
-  from their gate (runs/run47_release_06b6676). A trial with a fixed diode beside each such port register
-  (T1, `runs/patches/run47_t1_antenna_spots.patch`, which applies to the top's flow at a995616) moved the
-  global placement, and its detailed route left 100 violations in the register bank after six passes and was
-  stopped; it is not on main and no build or CI step applies it.
+  runs/reports/run50_strict_antenna; six in run49, two in run47), each from a partition output into the D
+  pin of a port register, while the kit's deck and signoff's `antenna` check pass them. The diode that the
+  route stage puts beside every gate that a partition output drives is legalized tens of um away in the port
+  registers' crowded rows (up to 100 um in run47), and the router may join it only through Metal5, so the
+  Metal4 between the partition pin and the register has no diffusion below it while Metal4 is etched. A
+  fixed diode beside each such port register, placed by the floorplan, made the register bank above the port
+  rows fail to detail-route twice: run47's T1 (100 violations after six passes) and run53 (82 after seven,
+  runs/reports/run53_top_route). Those spots are kept as `runs/patches/run53_antenna_spots.patch` (applies
+  at 08bd0cc) and no build or CI step applies them. run53's partition with its SRAM input diodes: see
+  runs/reports/run53_channel_strict_antenna.
+- The kit's extra DRC rules at the top: signoff's top run leaves them out (`signoff/sdi_gateway.toml`,
+  DECKS), and run50's flow drew the south pins 0.2 x 0.4 um on Metal4, which breaks M4.d (0.144 um2) where
+  a route leaves the pin by a via at once; the kit's extra deck found three such pins at y = 0.282 um on a
+  top built from 0af84f2, not in a run of this project. Main's flow draws them 0.2 x 0.73 um (0.146 um2),
+  and `extra_drc` (make signoff, `make own-extra-drc`) runs the extra deck on the top with each partition
+  cut down to its pins. Neither has run on a built top. What `extra_drc` leaves out: the partition's inside
+  beside the top's metal over it, which only the main rules judge at the top.
 - `core_clk` skew across the hierarchy had risen from run27's 0.668 ns to 1.429 ns at slow in run46's and
   run47's layout, where the partition's clock repair hung `u_jitter_buffer/u_bank1`'s A_CLK on the tree's
   root net. affdf04 searches further out for the SRAM pins' nets, and the layouts since then read 0.532 ns
