@@ -53,8 +53,9 @@ of the top's flow again; ``runs/patches/run53_antenna_spots.patch`` holds them.
 Beside the run
 --------------
 
-- The strict antenna deck (``scripts/strict_antenna.sh``) on run53's partition GDS alone: see
-  runs/reports/run53_channel_strict_antenna.
+- The strict antenna deck (``scripts/strict_antenna.sh``) on run53's partition GDS alone, by hand in 15
+  minutes: PASS, four nets over 200 that may stand (200.4 to 200.9), none over 220
+  (runs/reports/run53_channel_strict_antenna). run50's partition, inside its top, had two at 200.8 and 200.1.
 - CI (``.ci/run`` in a clean clone, empty HOME, nice 19) on fa406c7: 8 of 8 steps passed in 27 min 25 s, beside
   the partition's build.
 

@@ -141,8 +141,8 @@ Changes after the freeze, each where the RTL broke a rule of the interface or th
   fixed diode beside each such port register, placed by the floorplan, made the register bank above the port
   rows fail to detail-route twice: run47's T1 (100 violations after six passes) and run53 (82 after seven,
   runs/reports/run53_top_route). Those spots are kept as `runs/patches/run53_antenna_spots.patch` (applies
-  at 08bd0cc) and no build or CI step applies them. run53's partition with its SRAM input diodes: see
-  runs/reports/run53_channel_strict_antenna.
+  at 08bd0cc) and no build or CI step applies them. run53's partition alone, with its SRAM input diodes,
+  passes the strict deck: four nets at 200.4 to 200.9, which may stand (runs/reports/run53_channel_strict_antenna).
 - The kit's extra DRC rules at the top: signoff's top run leaves them out (`signoff/sdi_gateway.toml`,
   DECKS), and run50's flow drew the south pins 0.2 x 0.4 um on Metal4, which breaks M4.d (0.144 um2) where
   a route leaves the pin by a via at once; the kit's extra deck found three such pins at y = 0.282 um on a
