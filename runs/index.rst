@@ -515,6 +515,16 @@ Each run that decided something has a record below. Figures are at the slow corn
      - 0
      - partition 0; top 82 in the detailed route
      - partition 3,026,759 um2
+   * - run54
+     - 08bd0cc
+     - sdi_gateway
+     - top on run53's partition; sign-off not ended at the landing
+     - -0.058 (top, sign-off slack check)
+     - -0.058 (1 endpoint)
+     - not reported at the landing
+     - 0
+     - detailed route 0
+     - top 14,331,978 um2
 
 
 .. toctree::
@@ -570,3 +580,4 @@ Each run that decided something has a record below. Figures are at the slow corn
    run49_release_60c2a2f
    run50_release_72c1723
    run53_release_2bbf5b5
+   run54_top_08bd0cc

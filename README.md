@@ -29,6 +29,10 @@ built since its last changes, and the last top that was (run50's) has faults tha
   kit's extra rule M4.d (Metal4 area 0.144 um2) at south pins of 0.2 x 0.4 um, and the strict antenna count
   on four nets (pending). Main's top flow makes each south pin 0.2 x 0.73 um, and the new own check
   `extra_drc` runs the kit's extra rules on the top's own shapes; neither has run on a built top yet.
+- run54 (runs/run54_top_08bd0cc) built main's top flow on run53's partition: detailed route clean, scan
+  shift PASS; its sign-off had not ended at the landing, but its `slack` check had failed at -0.058 ns
+  (func, slow, one endpoint, the ring node's read of the register bank that run50 met by +0.116 ns), and
+  `extra_drc` and the strict antenna deck had not ended.
 - run53's top, with a fixed diode beside each port register that captures a partition output, did not
   detail-route (82 violations in the register bank after seven passes, as run47's T1 with the same diodes);
   they are out of main again (08bd0cc), kept as `runs/patches/run53_antenna_spots.patch`.
