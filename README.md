@@ -125,7 +125,7 @@ Changes after the freeze, each where the RTL broke a rule of the interface or th
 
 ### Known open items and weaknesses
 
-- Top setup margin: run50's top meets setup by only 0.116 ns at slow, on the ring node's read of the register
+- Top setup: run54's top (main's flow on run53's partition) misses setup by 0.058 ns at slow on one endpoint of this path, and run50's top met it by only 0.116 ns at slow, on the ring node's read of the register
   bank (`u_ring_node.access_index[0]` to `u_top_regs/access_rdata[13]`), where the flow's estimate after
   global routing read +0.584 ns. run49 had failed at -1.107 ns behind a chain of 60 rebuffer cells that the
   tree stage's setup repair had strung along the media time fraction counter; the chain removal now follows
