@@ -147,6 +147,8 @@ module playout (
   wire [2:0] cut_slot;
   reg  [3:0] read_tags_valid;
   reg        blank_hold;
+  reg        read_started;               // the read slot's first word is loaded
+  wire       first_loaded;
 
   wire reads_in_flight = read | (read_tags_valid != 4'd0);
   wire room            = (outstanding != 3'd4);
@@ -161,7 +163,13 @@ module playout (
   wire paced_fill      = paced_decide & ~head_full & (outstanding == 3'd0) & ~fill_busy;
   wire leave_paced     = paced & ~reading & silent;
   wire cut_read        = reading & cut_request & (cut_slot == read_slot) & ~restart;
-  wire issue           = reading & room & in_phase & ~restart & ~cut_read;
+
+  // A tx reset cuts only the slot being played. The read of a slot whose
+  // first word is not loaded yet (it waits for its time, or behind a fill
+  // or the last words of the slot before) is dropped with its words, and the
+  // slot stays full for the rejoin or a silent release.
+  wire abort_read      = reading & ~tx_running & ~read_started & ~first_loaded & ~restart;
+  wire issue           = reading & room & in_phase & ~restart & ~cut_read & ~abort_read;
   wire last_issue      = issue & (read_next_index == LAST_INDEX);
   wire end_read        = last_issue | cut_read;
   wire token_push      = timed_release | paced_fill;
@@ -172,6 +180,7 @@ module playout (
       aligned    <= 1'b0;
       silent     <= 1'b0;
       reading    <= 1'b0;
+      read_started <= 1'b0;
       slot_release <= 1'b0;
       fill_event <= 1'b0;
       settle     <= 3'd6;
@@ -179,7 +188,7 @@ module playout (
       slot_release <= timed_release | paced_fill | end_read;
       fill_event <= (timed_release & ~head_full) | paced_fill;
 
-      if (restart | timed_release | paced_fill | end_read)
+      if (restart | timed_release | paced_fill | end_read | abort_read)
         settle <= 3'd6;
       else if (!settled)
         settle <= settle - 3'd1;
@@ -197,7 +206,7 @@ module playout (
           aligned <= 1'b1;
         if (start_read)
           reading <= 1'b1;
-        else if (end_read)
+        else if (end_read | abort_read)
           reading <= 1'b0;
       end
 
@@ -205,6 +214,11 @@ module playout (
         silent <= 1'b1;
       else if (go_paced)
         silent <= 1'b0;
+
+      if (start_read)
+        read_started <= 1'b0;
+      else if (first_loaded)
+        read_started <= 1'b1;
     end
   end
 
@@ -249,21 +263,42 @@ module playout (
   // released slots. Tokens wait for reads in flight, which keeps the order.
   // While the tx side is in reset no entry is audible, neither in the queue
   // nor in flight, so the words of a slot that a tx reset cuts are never
-  // played, wherever they wait when the tx side comes back.
+  // played, wherever they wait when the tx side comes back. The words of a
+  // dropped read, queued or in flight, are popped here and never reach the
+  // unpacker.
   reg [63:0] queue_data [0:3];
   reg [3:0]  queue_fill;
   reg [3:0]  queue_first;
   reg [3:0]  queue_last;
   reg [3:0]  queue_marker;
   reg [3:0]  queue_audible;
+  reg [3:0]  queue_drop;
   reg [2:0]  queue_slot [0:3];
   reg [1:0]  queue_read_pointer;
   reg [1:0]  queue_write_pointer;
   reg [2:0]  queue_count;
+  integer    entry;
+
+  reg  [2:0] drop_window;               // cycles left for reads in flight
 
   wire data_push = read_tags_valid[3] & read_valid;
   wire push      = data_push | token_push;
-  wire pop;
+  wire drop_push = data_push & (abort_read | (drop_window != 3'd0)) & (tag_slots[11:9] == read_slot);
+  wire drop_pop  = (queue_count != 3'd0) & queue_drop[queue_read_pointer];
+  wire unpack_pop;
+  wire pop       = unpack_pop | drop_pop;
+
+  assign first_loaded = reading & unpack_pop & queue_first[queue_read_pointer] &
+                        ~queue_fill[queue_read_pointer] & (queue_slot[queue_read_pointer] == read_slot);
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      drop_window <= 3'd0;
+    else if (abort_read)
+      drop_window <= 3'd4;
+    else if (drop_window != 3'd0)
+      drop_window <= drop_window - 3'd1;
+  end
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -276,12 +311,16 @@ module playout (
       queue_last          <= 4'd0;
       queue_marker        <= 4'd0;
       queue_audible       <= 4'd0;
+      queue_drop          <= 4'd0;
     end else if (restart) begin
       queue_read_pointer  <= 2'd0;
       queue_write_pointer <= 2'd0;
       queue_count         <= 3'd0;
       outstanding         <= 3'd0;
     end else begin
+      for (entry = 0; entry < 4; entry = entry + 1)
+        if (abort_read & ~queue_fill[entry] & (queue_slot[entry] == read_slot))
+          queue_drop[entry] <= 1'b1;
       if (push) begin
         queue_write_pointer                <= queue_write_pointer + 2'd1;
         queue_fill[queue_write_pointer]    <= token_push;
@@ -289,6 +328,7 @@ module playout (
         queue_last[queue_write_pointer]    <= data_push & tag_last[3];
         queue_marker[queue_write_pointer]  <= token_push ? (timed_release & head_full & head_marker) : tag_marker[3];
         queue_audible[queue_write_pointer] <= token_push ? paced_fill : tag_audible[3];
+        queue_drop[queue_write_pointer]    <= drop_push;
       end
       if (!tx_running)
         queue_audible <= 4'd0;
@@ -329,7 +369,8 @@ module playout (
   // the FIFO meets the slot full and a short slot covers the change to the
   // next one.
   wire front_first = (queue_count != 3'd0) & queue_first[queue_read_pointer] &
-                     queue_audible[queue_read_pointer] & ~queue_fill[queue_read_pointer];
+                     queue_audible[queue_read_pointer] & ~queue_fill[queue_read_pointer] &
+                     ~queue_drop[queue_read_pointer];
   wire waiting     = front_first & paced & ~silent & (head_ahead | (blank_hold & early));
 
   always @(posedge clk or negedge rst_n) begin
@@ -339,7 +380,7 @@ module playout (
       blank_hold <= 1'b0;
     else if (go_paced | (waiting & ~fifo_full & ~fifo_write))
       blank_hold <= 1'b1;
-    else if (pop & queue_audible[queue_read_pointer])
+    else if (unpack_pop & queue_audible[queue_read_pointer])
       blank_hold <= 1'b0;
   end
 
@@ -368,7 +409,7 @@ module playout (
     .tx_running    (tx_running),
     .blank_enable  (blank_enable),
     .head_target   (due_time),
-    .entry_valid   ((queue_count != 3'd0) & ~waiting),
+    .entry_valid   ((queue_count != 3'd0) & ~waiting & ~queue_drop[queue_read_pointer]),
     .entry_data    (queue_data[queue_read_pointer]),
     .entry_is_fill (queue_fill[queue_read_pointer]),
     .entry_first   (queue_first[queue_read_pointer]),
@@ -376,7 +417,7 @@ module playout (
     .entry_marker  (queue_marker[queue_read_pointer]),
     .entry_audible (queue_audible[queue_read_pointer]),
     .entry_slot    (queue_slot[queue_read_pointer]),
-    .entry_pop     (pop),
+    .entry_pop     (unpack_pop),
     .cut_request   (cut_request),
     .cut_slot      (cut_slot),
     .fill_busy     (fill_busy),
