@@ -286,3 +286,102 @@
     $display("playout timing: %0d datagram starts timed, %0.1f to %0.1f ticks from the due time, window %0.1f to %0.1f",
              timing_count, timing_min, timing_max, -PLAYOUT_LEAD, timing_late());
   endtask
+
+  // TX RESETS AHEAD OF A SLOT
+  // A tx reset cuts only the slot being played. Frame first + 3 follows
+  // frame first + 1 a frame later in time, so its first slot is read after
+  // the marker slot and waits with blanking. A tx reset held in that wait
+  // must leave it to play whole when it falls due. Datagram 0 of frame
+  // first + 4 is lost on both paths, and a tx reset in its fill must leave
+  // datagram 1, whose read starts behind the fill, to play when it falls due.
+  task automatic run_playout_rejoin(int n);
+    int first;
+    logic [15:0] seq;
+    rx_plan_t plan;
+    logic [31:0] acquisitions;
+    logic [31:0] fill_before;
+    logic [31:0] value;
+    int frame;
+    int index;
+    int dgram;
+    int seen;
+    real period;
+
+    // SETUP
+    first = 300;
+    seq = 16'h3000;
+    period = datagram_ns(n);
+
+    // The stopped source's process sleeps until its next datagram's time, up
+    // to a period, and would send the new source's first datagram early.
+    wait (!rx_active[0] && !rx_active[1] && rx_queue_a.size() == 0 && rx_queue_b.size() == 0);
+    wait_ns(period);
+
+    plan = '0;
+    plan.lose_a = 1'b1;
+    plan.lose_b = 1'b1;
+    rx_plan[n][seq_key(seq + 16'd7)] = plan;    // frame first + 4 datagram 0, past the time gap
+    source_gap[n] = first + 2;
+    reg_read(n + 1, CH_ACQUISITIONS, acquisitions);
+    reception_restart(n);
+
+    // ACQUISITION
+    start_source_at(n, first, 2, seq);
+    timing_on[n] = 1'b1;
+    wait (mon_state[n] == MON_LOCKED);
+    check_lock_time(n, "after an acquisition");
+    mon_deadline[n] = 0;
+    mon_resync_frame[n] = first + 2;
+    mon_resync_dgram[n] = 0;
+    mon_resync_expect[n] = first + 3;
+
+    // TX RESET WHILE A SLOT WAITS
+    // Low from 0.4 period after the marker slot of frame first + 1 falls due
+    // until 1.2 periods before the waiting slot does.
+    wait (mon_state[n] == MON_BLANK);
+    wait_rx_position(n, first + 3, 1);
+    wait_until(due_time(n, first + 1, 2) + 0.4 * period);
+    check(mon_state[n] == MON_BLANK,
+          $sformatf("sdi_tx%0d: monitor state %0d at the tx reset, no slot waited for its time", n, mon_state[n]));
+    rst_tx_n[n] = 1'b0;
+    wait_until(due_time(n, first + 3, 0) - 1.2 * period);
+    rst_tx_n[n] = 1'b1;
+    wait (mon_state[n] == MON_LOCKED);
+    dgram = current_datagram(n, frame, index);
+    check(frame == first + 3 && dgram == 0,
+          $sformatf("sdi_tx%0d: playout rejoined at frame %0d datagram %0d after a tx reset while frame %0d datagram 0 waited for its time",
+                    n, frame, dgram, first + 3));
+    check_lock_time(n, "after a tx reset while a slot waited");
+    reg_read(n + 1, CH_PLAYOUT_FILL, fill_before);
+
+    // TX RESET DURING A FILL
+    // Low from 0.2 to 0.45 period after the lost datagram falls due, so
+    // datagram 1 falls due 0.55 period after the tx side is back.
+    wait_rx_position(n, first + 4, 2);
+    wait_until(due_time(n, first + 4, 0) + 0.2 * period);
+    check(mon_state[n] == MON_LOCKED && mon_frame[n] == first + 4 && mon_index[n] < rx_first_word(1) &&
+          rx_model[n].is_lost(first + 4, 0),
+          $sformatf("sdi_tx%0d: monitor state %0d at frame %0d word %0d at the tx reset, no fill played",
+                    n, mon_state[n], mon_frame[n], mon_index[n]));
+    rst_tx_n[n] = 1'b0;
+    wait_until(due_time(n, first + 4, 0) + 0.45 * period);
+    rst_tx_n[n] = 1'b1;
+    wait (mon_state[n] == MON_LOCKED);
+    dgram = current_datagram(n, frame, index);
+    check(frame == first + 4 && dgram == 1,
+          $sformatf("sdi_tx%0d: playout rejoined at frame %0d datagram %0d after a tx reset during the fill of frame %0d datagram 0, expected datagram 1",
+                    n, frame, dgram, first + 4));
+    check_lock_time(n, "after a tx reset during a fill");
+
+    // NEXT FRAME START
+    seen = mon_latency_count[n];
+    wait (mon_latency_count[n] >= seen + 2);
+    reg_read(n + 1, CH_PLAYOUT_FILL, value);
+    check(value - fill_before == 1, $sformatf("PLAYOUT_FILL rose by %0d over a tx reset during a fill", value - fill_before));
+    timing_on[n] = 1'b0;
+    rx_on[n] = 1'b0;
+    mon_state[n] = MON_OFF;
+    reg_expect(n + 1, CH_ACQUISITIONS, acquisitions + 1, '1, "ACQUISITIONS after the tx resets ahead of a slot");
+    $display("playout rejoin: %0d datagram starts timed in all, %0.1f to %0.1f ticks from the due time",
+             timing_count, timing_min, timing_max);
+  endtask
