@@ -164,6 +164,9 @@ $(STAMPS)/route.done: $(STAMPS)/route.hash | $(STAMPS)/grt.done
 	$(ROUTE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
+# A design may name a setup ECO (SETUP_ECO_SCRIPT, the top) that sizes up
+# cells on the extracted detailed route in two sessions, find and apply, and
+# writes 5_2_setup_eco.odb, which its ELECTRICAL_INPUT then names.
 # A design may name an ECO script that reads the routed database
 # (ELECTRICAL_INPUT) and mends it in two sessions, each under a time limit so
 # that a stalled detailed route fails the build (ELECTRICAL_SCRIPT, the top and
@@ -177,6 +180,11 @@ $(STAMPS)/route.done: $(STAMPS)/route.hash | $(STAMPS)/grt.done
 ANTENNA_ROUNDS ?= 3
 ELECTRICAL_FINISH ?= 1
 $(STAMPS)/final.done: $(STAMPS)/final.hash | $(STAMPS)/route.done
+	$(if $(SETUP_ECO_SCRIPT),rm -f $(RESULTS)/5_2_setup_eco.* $(LOGS)/5_2_setup_eco_*.log; \
+	for step in find apply; do \
+	  SETUP_ECO_STEP=$$step timeout $(ANTENNA_TIME_LIMIT) \
+	    $(ROUTE_ORFS) run RUN_SCRIPT=$(CURDIR)/$(SETUP_ECO_SCRIPT) RUN_LOG_NAME_STEM=5_2_setup_eco_$$step || exit 1; \
+	done; grep -q "^setup eco: 5_2_setup_eco.odb written" $(LOGS)/5_2_setup_eco_apply.log)
 	$(if $(ELECTRICAL_SCRIPT),rm -f $(RESULTS)/5_5_electrical.tcl $(RESULTS)/5_5_electrical.odb $(LOGS)/5_5_electrical_*.log; \
 	for step in find split; do \
 	  ELECTRICAL_STEP=$$step ELECTRICAL_INPUT=$(ELECTRICAL_INPUT) ELECTRICAL_FINISH=$(ELECTRICAL_FINISH) \

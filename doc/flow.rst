@@ -714,6 +714,28 @@ of 16, and a third placed one diode and left none. The repair on the global rout
 about as many diodes as 30% (1,000 in run23). Detailed routing stops after 20
 rounds.
 
+Setup repair on extracted wires
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The repair after global routing keeps 1.0 ns in hand, and the routed top has
+still read worse at sign-off on a path or two where small gates drive long
+strip wires. In run54 the repair had stopped at +0.791 ns, and sign-off read
+-0.058 ns on the ring node's read of the register bank, where a
+``sg13g2_sdfrbpq_1`` (``u_ring_node.access_index[2]``) drives 134 fF at
+0.85 ns of slew. On the detailed route, ``flow/sdi_gateway/setup_eco.tcl``
+extracts the top as the views are extracted, at both corners, and sizes up
+cells on every path under ``SETUP_ECO_MARGIN`` (0.1 ns) at the slow corner.
+Only sizing is allowed, so each net keeps its extracted wire while the repair
+judges it. The resized cells alone are legalized, with every other cell
+locked, and only their nets are routed again. Like the electrical repair
+below, it runs in two sessions (find and apply), and writes
+``5_2_setup_eco.odb``, which the electrical repair reads. In run55, on
+run54's detailed route, its extraction read -0.099 ns before the electrical
+repair and the antenna rounds (sign-off read -0.058 ns after them), and one
+flop sized up to ``sg13g2_sdfrbpq_2`` gave +0.150 ns, hold unchanged at
++0.082 ns, with six nets routed again in about seven minutes for both
+sessions.
+
 Electrical repair on extracted wires
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

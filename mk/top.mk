@@ -49,11 +49,14 @@ ROUTE_THREADS := 7
 # rounds and repaired those nets itself: its detailed route after that repair
 # sat on one worker for 33 minutes, and it ended one minute short of its time
 # limit with one antenna net left.
+# Setup on the extracted detailed route, sized up ahead of the electrical ECO
+# (flow/sdi_gateway/setup_eco.tcl, SETUP_ECO_MARGIN in config.mk).
+SETUP_ECO_SCRIPT := flow/sdi_gateway/setup_eco.tcl
 ELECTRICAL_SCRIPT := flow/lib/electrical.tcl
-ELECTRICAL_INPUT := 5_2_route.odb
+ELECTRICAL_INPUT := 5_2_setup_eco.odb
 ELECTRICAL_FINISH := 0
 ANTENNA_INPUT := 5_5_electrical.odb
-FINAL_INPUTS := $(ANTENNA_SCRIPT) $(ELECTRICAL_SCRIPT)
+FINAL_INPUTS := $(ANTENNA_SCRIPT) $(ELECTRICAL_SCRIPT) $(SETUP_ECO_SCRIPT)
 
 $(STAMPS)/synth.done: | $(PARTITION_VIEW_FILES)
 

@@ -225,6 +225,14 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT =
 export DETAILED_ROUTE_END_ITERATION = 20
 
 # FINISHING
+# The setup ECO sizes up cells on paths under this slack at the slow corner,
+# on the extracted detailed route (setup_eco.tcl). run54 read -0.058 ns on
+# the ring node's read of the register bank where the repair after global
+# routing had left +0.791 ns, and its extraction in that stage gave sign-off's
+# figure to the picosecond. A tenth of a nanosecond covers what the two may
+# still differ by.
+export SETUP_ECO_MARGIN = 0.1
+
 # Filler only: decap cells placed after routing break spacing to the wires.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
