@@ -523,7 +523,17 @@ Each run that decided something has a record below. Figures are at the slow corn
      - -0.058 (1 endpoint)
      - not reported at the landing
      - 0
-     - detailed route 0
+     - detailed route 0; strict antenna deck PASS (7 nets at 200.0 to 201.9)
+     - top 14,331,978 um2
+   * - run55
+     - f67f0aa
+     - sdi_gateway
+     - run54's detailed route through the new setup ECO and the final stage; sign-off's slack check alone
+     - +0.156 (top, sign-off slack check)
+     - 0
+     - +0.079 at fast
+     - 0
+     - not run
      - top 14,331,978 um2
 
 
@@ -581,3 +591,4 @@ Each run that decided something has a record below. Figures are at the slow corn
    run50_release_72c1723
    run53_release_2bbf5b5
    run54_top_08bd0cc
+   run55_top_setup_eco

@@ -34,7 +34,9 @@ Results
    * - extra_drc
      - not ended at the landing (the deck ran from 02:59; the partition cells were cut to 478 pin shapes)
    * - strict_antenna
-     - not ended at the landing (the deck had reached its TopVia2 step at 03:25)
+     - PASS, ended at 03:39 after the landing's record was written (40 minutes on two threads): seven nets
+       over the deck's 200, at 200.0 to 201.9, none over the 220 that may stand
+       (runs/reports/run54_top_strict_antenna.txt)
    * - signoff-gateway, release-gateway, own checks across both levels, handoff
      - the top's sign-off had not ended at the landing (03:38). Of its checks, 26 had passed (lock, design, size,
        structure, equiv, crossings, grid, antenna, routing, placement, macros, lvs, power, rtl, bench, drc with
@@ -46,5 +48,5 @@ Results
 
 Picture: runs/pictures/run54_top_final.png, the final top, from the flow's final report.
 
-Still open: the top's setup on the ring node's register read (-0.058 ns here), and the results of
-``extra_drc`` and of the strict antenna deck on this top, which no run has yet given.
+Still open: the top's setup on the ring node's register read (-0.058 ns here), and the result of
+``extra_drc`` on this top, which had not ended when the session stopped.

@@ -122,6 +122,15 @@ Changes after the freeze, each where the RTL broke a rule of the interface or th
 
   The mend adds 64 flops (the reference error and the due time it gives). The interface and the
   specification state the new waiting rule where they stated the old one.
+- Playout (366c2fb): a tx reset threw away a slot none of whose words had been played, one that waited for
+  its time after a sender's time gap, or one whose read had started behind a fill slot or behind the last
+  words of the slot before, although it fell due after the tx side was back. The read of such a slot is
+  now dropped with its queued and requested words, and the slot stays full, so playout rejoins at it or
+  releases it silently when it falls due. The slot being played is cut as before. Both inputs have a case
+  in `rx_loss` (177ce6b) that fails on the RTL before the mend and passes after it: a tx reset held while
+  frame 303's first datagram waits after a time gap, and one during the fill of frame 304's lost first
+  datagram while the read of its second has started. The interface and the specification already stated
+  the rule. The mend adds 8 flops to the partition.
 
 ### Known open items and weaknesses
 
@@ -159,6 +168,10 @@ Changes after the freeze, each where the RTL broke a rule of the interface or th
   root net. affdf04 searches further out for the SRAM pins' nets, and the layouts since then read 0.532 ns
   (run48), 0.543 ns (run49) and 0.557 ns (run50) at slow against 0.6 ns, each partition spreading 0.520 ns
   in run50. The margin is 43 ps.
+- The cases of 366c2fb (see RTL freeze) reach the dropped read at one reset position each, with the
+  queue already full and no read in flight, so the drop of words still in flight (`drop_window`) is not
+  exercised by any bench run. A slot read behind the last words of the slot before, and a waiting slot
+  that falls due while the tx side is still in reset (released silently), have no case.
 - The mends of 2106f93 and 989b7cf (see RTL freeze) leave these points open:
   - A frame whose last words could begin the EAV of line 1 still waits for the words that decide whether
     they start a frame, or for the next `desk_align`, since a frame start cannot be known sooner. A
