@@ -14,7 +14,7 @@ nets again. The electrical ECO then reads its database. A first probe on run54's
 the same way, read -0.058 ns, sign-off's figure.
 
 run55 ran main's final stage of f67f0aa on a copy of run54's build (checkout at run54's path, so that the
-earlier stage hashes matched), from 04:59 to 05:23, beside the partition's build and CI.
+earlier stage hashes matched), from 04:51 to 05:23, beside the partition's build and CI.
 
 .. code-block:: text
 
