@@ -13,12 +13,13 @@ SIGNOFF_RUN := build/signoff_run
 OWN_OUT := build/own_checks
 SIGNOFF_JOBS ?= 4
 # Levels whose figures the sign-off step records in runs/signoff.csv
-# (--record) instead of comparing them, after a change that moves them. run53
-# recorded the partition's with its SRAM input diodes; the top's are still
-# run50's, and the new partition and the top's pins move them, so the next
-# run records the top's. Name a level here only for a run after a change that
-# moves its figures. The --release runs always compare them.
-SIGNOFF_RECORD ?= sdi_gateway
+# (--record) instead of comparing them, after a change that moves them. The
+# partition's are run53's and the top's run50's; the playout mend (366c2fb)
+# moves the partition's, and the new partition and the top's setup ECO move
+# the top's, so the next run records both. Name a level here only for a run
+# after a change that moves its figures. The --release runs always compare
+# them, with the file as it stands when their record check runs.
+SIGNOFF_RECORD ?= sdi_channel sdi_gateway
 signoff_record = $(if $(filter $(1),$(SIGNOFF_RECORD)),--record)
 OWN_THREADS ?= 2
 
