@@ -326,13 +326,18 @@ Extra DRC rules on the top
 ``signoff`` runs the kit's main DRC rules on the whole top and its extra rules (``sg13g2_maximal.drc``:
 minimum metal areas, end-cap enclosures and others) only on the partition's own GDS, since on the top, which
 holds the partition four times, they would take hours (``signoff/sdi_gateway.toml``, DECKS). ``make
-own-extra-drc`` (``extra_drc.sh``, ``extra_drc_reduce.py``, ``extra_drc_report.py``) runs that deck on the
+own-extra-drc`` (``extra_drc.sh``, ``extra_drc_reduce.py``, ``extra_drc_split.py``, ``extra_drc_report.py``) runs that deck on the
 top's GDS with each partition cell cut down to its pin shapes, put on the pin datatype and on the drawing one,
 and every cell below it that the top does not use removed. It thus checks the top's own cells and wires and
 where they meet the partition pins, in the deck's hierarchical mode as the kit's ``run_drc.py`` runs it, and
-fails on any marker, listing each rule with its count and first marker. A partition with no pin shape, a top
-with no instance of it, a deck that stops or does not reach its end, and a report that can't be read stop the
-check. What it leaves out: the partition's inside beside the top's metal over it, where only the main rules
+fails on any marker, listing each rule with its count and first marker. The whole deck had not ended after
+almost two hours on a built top, so ``extra_drc_split.py`` splits a copy of it, at run time and outside the
+repository, into eight parts by rule family (the latch-up and the slit rules in parts of their own), each
+keeping the deck's set-up, its rules and only the derived layers that those rules read; every rule goes into
+exactly one part, and the parts run side by side (``make signoff``: eight at once, one thread each). A
+partition with no pin shape, a top with no instance of it, a deck that can't be split, a part that stops,
+times out (``TIME_LIMIT``, 2 hours), does not reach its end or does not print the count of each of its rules,
+and a report that can't be read stop the check. What it leaves out: the partition's inside beside the top's metal over it, where only the main rules
 run at the top.
 
 Results before the top is routed
@@ -466,6 +471,10 @@ partition abstracts. Each case must end with the expected exit code and line:
      - the partition's cell named wrongly
      - 2
      - ``no cell sdi_channel``
+   * - ``extra_drc_time_limit``
+     - the Metal4 stub of 0.2 x 0.4 um with a time limit of one second
+     - 2
+     - ``part wells: exit 124`` (a part that timed out)
 
 The same inputs with a one-buffer tree, two hold buffers among forty registers (with and without parasitics)
 and partitions 39.6 um apart pass (``flat_timing_shallow``, ``clock_skew_shallow``, ``hold_classes_few``,

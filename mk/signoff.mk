@@ -22,6 +22,8 @@ SIGNOFF_JOBS ?= 4
 SIGNOFF_RECORD ?= sdi_channel sdi_gateway
 signoff_record = $(if $(filter $(1),$(SIGNOFF_RECORD)),--record)
 OWN_THREADS ?= 2
+# The extra-rule deck runs in eight parts side by side, one thread each.
+EXTRA_DRC_ENV ?= THREADS=1 JOBS=8
 
 PARTITION_FINAL := build/sdi_channel/final/sdi_channel.odb
 TOP_FINAL := build/sdi_gateway/final/sdi_gateway.odb
@@ -105,7 +107,7 @@ own-antenna:
 # down to its pins: the top's sign-off runs only the main rules, and the
 # partition's runs both on its whole GDS.
 own-extra-drc:
-	GDS=$(TOP_FINAL_GDS) THREADS=$(OWN_THREADS) scripts/extra_drc.sh $(OWN_OUT)/extra_drc
+	GDS=$(TOP_FINAL_GDS) $(EXTRA_DRC_ENV) scripts/extra_drc.sh $(OWN_OUT)/extra_drc
 
 own-checks: own-flat-timing own-clock-skew own-hold-classes own-utilization own-antenna own-extra-drc
 
@@ -186,7 +188,7 @@ signoff:
 	  $(call signoff_step,scan-sim-gateway,$(MAKE) --no-print-directory DESIGN=sdi_gateway scan-sim SCAN_DB=$(TOP_FINAL) \
 	    SCAN_PARTITION_DB=$(PARTITION_FINAL)) & \
 	  $(call signoff_step,strict_antenna,GDS=$(TOP_FINAL_GDS) THREADS=$(OWN_THREADS) scripts/strict_antenna.sh $(OWN_OUT)/antenna) & \
-	  $(call signoff_step,extra_drc,GDS=$(TOP_FINAL_GDS) THREADS=$(OWN_THREADS) scripts/extra_drc.sh $(OWN_OUT)/extra_drc) & \
+	  $(call signoff_step,extra_drc,GDS=$(TOP_FINAL_GDS) $(EXTRA_DRC_ENV) scripts/extra_drc.sh $(OWN_OUT)/extra_drc) & \
 	  wait; } & \
 	wait
 	@scripts/signoff_summary.sh $(SIGNOFF_RUN) signoff/pending $(SIGNOFF_STEPS)

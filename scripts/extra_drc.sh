@@ -29,26 +29,62 @@ deck=${PDK_ROOT:-}/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/sg13g2_maxim
 test -f "$deck" || cannot "no extra-rule deck '$deck'"
 mkdir -p "$out"
 out=$(realpath "$out")
-rm -f "$out/reduced.gds" "$out/maximal.lyrdb" "$out/result.txt" "$out/klayout.log" "$out/deck.log"
+rm -f "$out/reduced.gds" "$out/result.txt" "$out/parts.txt"
 
 "$python" "$root/scripts/extra_drc_reduce.py" "$gds" "$topcell" "$partition" "$out/reduced.gds"
 [ $? -eq 0 ] || cannot "the layout could not be cut down"
 
 # DECK RUN
-# Hierarchical mode, as the kit's run_drc.py runs it. The deck takes a
+# The deck is split into parts by rule family (extra_drc_split.py), each
+# with only the derived layers its rules read, and the parts run side by
+# side: run whole on the top, the deck had not ended after almost two hours.
+# Each part runs in hierarchical mode, as the kit's run_drc.py runs the
+# deck, with THREADS threads, at most JOBS parts at once. The deck takes a
 # relative report path from the layout's folder, so every path is absolute.
+# A part that stops, times out (TIME_LIMIT seconds), does not reach its
+# end, or does not print the count of each of its rules fails the check.
+jobs=${JOBS:-8}
+rm -rf "$out/parts"
+"$python" "$root/scripts/extra_drc_split.py" "$deck" "$out/parts" > "$out/parts.txt"
+[ $? -eq 0 ] || { cat "$out/parts.txt"; cannot "the deck could not be split"; }
 start=$(date +%s)
-timeout "${TIME_LIMIT:-7200}" klayout -b -r "$deck" -rd input="$out/reduced.gds" -rd topcell="$topcell" \
-  -rd report="$out/maximal.lyrdb" -rd log="$out/deck.log" -rd run_mode=deep -rd threads="$threads" \
-  > "$out/klayout.log" 2>&1
-status=$?
-echo "extra_drc: deck ran $(( ($(date +%s) - start) / 60 )) minutes on $gds ($topcell, $partition cut to its pins), exit $status"
-[ $status -eq 0 ] || { tail -n 20 "$out/klayout.log"; cannot "the deck stopped, see $out/klayout.log"; }
-grep -q "KLayout DRC run for maximum ruleSet completed" "$out/klayout.log" || cannot "the deck did not reach its end, see $out/klayout.log"
-test -s "$out/maximal.lyrdb" || cannot "no report database"
+run_part() {
+  local part=$1 begin status
+  begin=$(date +%s)
+  timeout "${TIME_LIMIT:-7200}" klayout -b -r "$out/parts/$part.drc" -rd input="$out/reduced.gds" -rd topcell="$topcell" \
+    -rd report="$out/parts/$part.lyrdb" -rd log="$out/parts/$part.deck.log" -rd run_mode=deep -rd threads="$threads" \
+    > "$out/parts/$part.log" 2>&1
+  status=$?
+  echo "$status $(( ($(date +%s) - begin) / 60 ))" > "$out/parts/$part.status"
+}
+running=0
+for part in $(cat "$out/parts.txt"); do
+  if [ $running -ge "$jobs" ]; then wait -n; running=$((running - 1)); fi
+  run_part "$part" &
+  running=$((running + 1))
+done
+wait
+echo "extra_drc: deck ran $(( ($(date +%s) - start) / 60 )) minutes in $(wc -l < "$out/parts.txt") parts on $gds ($topcell, $partition cut to its pins)"
+broken=0
+reports=()
+for part in $(cat "$out/parts.txt"); do
+  read -r status minutes < "$out/parts/$part.status" || status=missing
+  echo "extra_drc: part $part: exit $status, ${minutes:-?} minutes, $(wc -l < "$out/parts/$part.rules") rules"
+  if [ "$status" != 0 ]; then
+    tail -n 5 "$out/parts/$part.log"; broken=1; continue
+  fi
+  grep -q "KLayout DRC run for maximum ruleSet completed" "$out/parts/$part.log" \
+    || { echo "extra_drc: part $part did not reach its end"; broken=1; continue; }
+  while read -r rule; do
+    grep -qF "Rule $rule: " "$out/parts/$part.log" || { echo "extra_drc: part $part printed no count for rule $rule"; broken=1; }
+  done < "$out/parts/$part.rules"
+  test -s "$out/parts/$part.lyrdb" || { echo "extra_drc: part $part wrote no report"; broken=1; continue; }
+  reports+=("$out/parts/$part.lyrdb")
+done
+[ $broken -eq 0 ] || cannot "a part of the deck did not run to its end, see $out/parts"
 
 # VERDICT
-"$python" "$root/scripts/extra_drc_report.py" "$out/maximal.lyrdb" > "$out/result.txt"
+"$python" "$root/scripts/extra_drc_report.py" "${reports[@]}" > "$out/result.txt"
 status=$?
 cat "$out/result.txt"
 [ $status -le 1 ] || cannot "the report database could not be read"

@@ -1,26 +1,33 @@
-"""Reads the kit's extra-rule deck report (KLayout's lyrdb) of extra_drc.sh.
+"""Reads the kit's extra-rule deck reports (KLayout's lyrdb) of extra_drc.sh.
 
-usage: extra_drc_report.py REPORT
-Prints a line for each rule with markers, with its count and first marker.
+usage: extra_drc_report.py REPORT...
+Reads one report for each part of the deck. Prints a line for each rule with markers, with its count and first marker.
 Exit 0: no marker. 1: markers. 2: the report can't be read.
 """
 import re
 import sys
 import xml.etree.ElementTree as tree
 
-report = sys.argv[1]
-try:
-    root = tree.parse(report).getroot()
-except (OSError, tree.ParseError) as error:
-    print(f"extra_drc: {error}")
+if len(sys.argv) < 2:
+    print("extra_drc: no report")
     sys.exit(2)
-categories = [entry.findtext("name") for entry in root.iter("category")]
-if not categories:
-    print("extra_drc: the report lists no rule")
-    sys.exit(2)
+roots = []
+for report in sys.argv[1:]:
+    try:
+        roots.append(tree.parse(report).getroot())
+    except (OSError, tree.ParseError) as error:
+        print(f"extra_drc: {error}")
+        sys.exit(2)
+categories = []
+for root in roots:
+    names = [entry.findtext("name") for entry in root.iter("category")]
+    if not names:
+        print("extra_drc: a report lists no rule")
+        sys.exit(2)
+    categories += names
 
 markers = {}
-for item in root.iter("item"):
+for item in (item for root in roots for item in root.iter("item")):
     category = (item.findtext("category") or "").strip("'")
     cell = item.findtext("cell") or "?"
     where = None

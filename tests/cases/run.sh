@@ -162,7 +162,9 @@ expect strict_antenna_no_gds 2 'no layout' strict $out/antenna_none.gds $out/ant
 
 # EXTRA RULES
 # A partition cell with a Metal3 scrap inside, which the check cuts away, and
-# a top with a Metal4 stub of 0.2 x 0.8 um, then of 0.2 x 0.4 um (M4.d).
+# a top with a Metal4 stub of 0.2 x 0.8 um, then of 0.2 x 0.4 um (M4.d); and
+# the short stub with a time limit of one second, which no part of the deck
+# meets.
 extra=$cases/extra_drc
 build extra_clean env OUT=$out/extra_clean.gds STUB_LENGTH=0.8 ${PYTHON_EXE:-python3} "$extra/make_gds.py"
 build extra_small env OUT=$out/extra_small.gds STUB_LENGTH=0.4 ${PYTHON_EXE:-python3} "$extra/make_gds.py"
@@ -172,6 +174,8 @@ extra() {
 expect extra_drc_clean 0 '^PASS extra_drc' extra $out/extra_clean.gds $out/extra_clean
 expect extra_drc_small 1 '^M4\.d +1 +extra_case ' extra $out/extra_small.gds $out/extra_small
 expect extra_drc_no_partition 2 'no cell sdi_channel' extra $out/extra_clean.gds $out/extra_none sdi_channel
+expect extra_drc_time_limit 2 'part [a-z]+: exit 124' env TIME_LIMIT=1 GDS=$out/extra_small.gds TOPCELL=extra_case \
+  PARTITION=part_case THREADS=1 "$root/scripts/extra_drc.sh" $out/extra_time_limit
 
 echo "own-check-tests: $passed passed, $failed failed"
 [ $failed -eq 0 ]
