@@ -23,6 +23,10 @@
   int          source_gap [4] = '{-1, -1, -1, -1};
   int          source_last [4] = '{-1, -1, -1, -1};
 
+  // the source's raster moves on by source_pause ticks ahead of datagram 1 of each frame
+  real         source_pause [4] = '{default: 0.0};
+  int          source_paused [4] = '{-1, -1, -1, -1};   // the last frame paused
+
   function automatic real timing_late();
     return PLAYOUT_LEAD + real'(START_CYCLES) * media_ticks_per_cycle;
   endfunction
@@ -130,6 +134,13 @@
       if (source_gap[n] < 0 && source_last[n] >= 0 && rx_frame[n] == source_last[n] && rx_dgram[n] > 0) begin
         rx_stop_at_frame_end[n] = 1'b1;
         source_last[n] = -1;
+      end
+
+      // The source has already timed datagram 1 by the old raster, so that
+      // datagram leaves early by the pause and only its timestamp moves.
+      if (source_pause[n] > 0.0 && rx_on[n] && rx_dgram[n] == 1 && rx_frame[n] != source_paused[n]) begin
+        rx_t0[n] = rx_t0[n] + ticks_to_ns(source_pause[n]);
+        source_paused[n] = rx_frame[n];
       end
     end
 
@@ -384,4 +395,111 @@
     reg_expect(n + 1, CH_ACQUISITIONS, acquisitions + 1, '1, "ACQUISITIONS after the tx resets ahead of a slot");
     $display("playout rejoin: %0d datagram starts timed in all, %0.1f to %0.1f ticks from the due time",
              timing_count, timing_min, timing_max);
+  endtask
+
+  // TX RESETS AROUND A SENDER'S PAUSE
+  // A fresh source of the same frames pauses 60 ticks ahead of datagram 1 of
+  // every frame, so that datagram falls due well after datagram 0 has been
+  // played and waits with blanking. Frame first + 3 also follows frame
+  // first + 1 a frame later in time, as in the cases above.
+  task automatic run_playout_rejoin_pause(int n);
+    int first;
+    int final_frame;
+    logic [15:0] seq;
+    logic [31:0] acquisitions;
+    logic [31:0] fill_before;
+    logic [31:0] value;
+    int words_left [] = '{8, 14, 15, 16, 17, 18, 19, 20, 21, 22, 23, 24, 25, 26, 27, 28, 29, 30, 40};
+    int slot_end;
+    int frame;
+    int index;
+    int dgram;
+    real period;
+
+    // SETUP
+    first = 400;
+    seq = 16'h4000;
+    period = datagram_ns(n);
+    slot_end = int'(longint'(PAYLOAD_BITS) / 20);
+    wait (!rx_active[0] && !rx_active[1] && rx_queue_a.size() == 0 && rx_queue_b.size() == 0);
+    wait_ns(period);
+    source_gap[n] = first + 2;
+    source_pause[n] = 60.0;
+    mon_hold_ok[n] = 1'b1;
+    reg_read(n + 1, CH_ACQUISITIONS, acquisitions);
+    reception_restart(n);
+
+    // ACQUISITION
+    start_source_at(n, first, 2, seq);
+    timing_on[n] = 1'b1;
+    wait (mon_state[n] == MON_LOCKED);
+    check_lock_time(n, "after an acquisition ahead of pauses");
+    reg_read(n + 1, CH_PLAYOUT_FILL, fill_before);
+    mon_deadline[n] = 0;
+    mon_resync_frame[n] = first + 2;
+    mon_resync_dgram[n] = 0;
+    mon_resync_expect[n] = first + 3;
+
+    // TX RESET PAST A WAITING SLOT'S TIME
+    // Low from 0.4 period after the marker slot of frame first + 1 falls due
+    // until 0.3 period after the waiting slot does. The waiting slot is
+    // released silently while the tx side is still down, and playout must
+    // rejoin at datagram 1, which falls due over 0.7 period after it is back.
+    wait (mon_state[n] == MON_BLANK);
+    wait_rx_position(n, first + 3, 2);
+    wait_until(due_time(n, first + 1, 2) + 0.4 * period);
+    check(mon_state[n] == MON_BLANK && due_time(n, first + 3, 0) > $realtime + 0.2 * period,
+          $sformatf("sdi_tx%0d: monitor state %0d at the tx reset, no slot waited for its time", n, mon_state[n]));
+    rst_tx_n[n] = 1'b0;
+    wait_until(due_time(n, first + 3, 0) + 0.3 * period);
+    rst_tx_n[n] = 1'b1;
+    wait (mon_state[n] == MON_LOCKED);
+    dgram = current_datagram(n, frame, index);
+    check(frame == first + 3 && dgram == 1,
+          $sformatf("sdi_tx%0d: playout rejoined at frame %0d datagram %0d after a tx reset past the time of frame %0d datagram 0, expected datagram 1",
+                    n, frame, dgram, first + 3));
+    check_lock_time(n, "after a tx reset past a waiting slot's time");
+
+    // TX RESETS AT THE LAST WORDS OF A SLOT
+    // One reset at its minimum length in each frame from first + 4 on, while
+    // the last 8 to 40 words of datagram 0 leave sdi_tx. Going back from the
+    // end, the reset finds the read of datagram 1 waiting in a full queue,
+    // under way with a word in flight (about 15 to 27 words), not begun yet,
+    // and datagram 0 still being read. Datagram 1 falls due well after the
+    // tx side is back and must be played whole from its time.
+    foreach (words_left[k]) begin
+      int target;
+      target = first + 4 + k;
+      while (!(mon_state[n] == MON_LOCKED && mon_frame[n] == target && mon_index[n] >= slot_end - words_left[k]))
+        @(posedge tx_wclk[n]);
+      check(mon_index[n] == slot_end - words_left[k],
+            $sformatf("sdi_tx%0d frame %0d: word %0d at the tx reset, expected word %0d", n, target, mon_index[n],
+                      slot_end - words_left[k]));
+      wait_ns(real'(random.range(0, 13000)) / 1000.0);
+      check(due_time(n, target, 1) > $realtime + 41.0 + 0.1 * period,
+            $sformatf("sdi_tx%0d frame %0d: datagram 1 falls due %0.0f ns after the tx reset", n, target,
+                      due_time(n, target, 1) - $realtime));
+      pulse_reset("tx", n, 41.0);
+      wait (mon_state[n] == MON_SEARCH);
+      wait (mon_state[n] == MON_LOCKED);
+      dgram = current_datagram(n, frame, index);
+      check(frame == target && dgram == 1,
+            $sformatf("sdi_tx%0d frame %0d: tx reset %0d words before datagram 1, playout rejoined at frame %0d datagram %0d, expected datagram 1",
+                      n, target, words_left[k], frame, dgram));
+      check_lock_time(n, "after a tx reset at the last words of a slot");
+    end
+
+    // NEXT FRAME
+    final_frame = first + 4 + words_left.size();
+    wait (mon_state[n] == MON_LOCKED && mon_frame[n] == final_frame);
+    reg_read(n + 1, CH_PLAYOUT_FILL, value);
+    check(value == fill_before, $sformatf("PLAYOUT_FILL rose by %0d over tx resets around pauses", value - fill_before));
+    timing_on[n] = 1'b0;
+    rx_on[n] = 1'b0;
+    mon_state[n] = MON_OFF;
+    source_pause[n] = 0.0;
+    mon_hold_ok[n] = 1'b0;
+    reg_expect(n + 1, CH_ACQUISITIONS, acquisitions + 1, '1, "ACQUISITIONS after the tx resets around pauses");
+    $display("playout rejoin after pauses: %0d tx resets, %0d datagram starts timed in all, %0.1f to %0.1f ticks from the due time",
+             words_left.size() + 1, timing_count, timing_min, timing_max);
   endtask

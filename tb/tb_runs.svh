@@ -744,7 +744,7 @@
     logic [31:0] fill_before;
     logic [15:0] jump;
     realtime deadline;
-    watchdog_ns = 1.2e6;
+    watchdog_ns = 1.7e6;
     fs_running = 1'b0;
     rx_running = 4'h0;
     tx_running = 4'b0001;
@@ -872,6 +872,7 @@
     $display("rx_loss: %0d words played, %0d frames", mon_checked[0], mon_frames[0]);
     run_playout_timing(0);
     run_playout_rejoin(0);
+    run_playout_rejoin_pause(0);
   endtask
 
   // After a jump the flush comes with the first header outside the window

@@ -168,10 +168,28 @@ Changes after the freeze, each where the RTL broke a rule of the interface or th
   root net. affdf04 searches further out for the SRAM pins' nets, and the layouts since then read 0.532 ns
   (run48), 0.543 ns (run49) and 0.557 ns (run50) at slow against 0.6 ns, each partition spreading 0.520 ns
   in run50. The margin is 43 ps.
-- The cases of 366c2fb (see RTL freeze) reach the dropped read at one reset position each, with the
-  queue already full and no read in flight, so the drop of words still in flight (`drop_window`) is not
-  exercised by any bench run. A slot read behind the last words of the slot before, and a waiting slot
-  that falls due while the tx side is still in reset (released silently), have no case.
+- The mend of 366c2fb (see RTL freeze) now has cases for each stage of the dropped read. In `rx_loss` a
+  source pauses 60 ticks ahead of each frame's second datagram, and 19 tx resets of 41 ns fall while the
+  last 8 to 40 words of the first datagram leave `sdi_tx`. Playout must rejoin at the second datagram and
+  play it whole from its time. A reset held past the time of a slot that waits after a time gap must
+  release that slot silently and rejoin at the next. A probe bound into `playout` in a build outside the
+  repository saw 13 of the 19 resets (15 to 27 words before the end) drop a word still in flight
+  (`drop_push`, with `drop_window` at each value from 0 to 4). Of the others, two found the next read
+  waiting in a full queue, two found it started with nothing requested, one fell between the two reads
+  and one found the first datagram still being read. The same probe found `reset_sweep` dropping a word
+  in flight at three of its resets at a slot's end, where the next slot is already due and is released
+  silently. A `playout.v` whose `drop_push` leaves out `drop_window`, or leaves out the cycle of the drop
+  itself, fails `rx_loss`. On the RTL before the mend the new resets fail at 8 to 29 words and pass at 30
+  and 40 words. What is still open:
+  - The positions are timed from `sdi_tx`, so the state that each reset meets depends on the FIFO's level
+    and the crossing's phase in this bench. The bench cannot see a word in flight, and a change of the
+    read pipeline's latency could move every position off the drop without a failure.
+  - The reset past a waiting slot's time also passes on the RTL before the mend. There the slot's read runs
+    on with its words discarded and the slot is released at the end of that read, not at its time. The
+    bench does not see when the slot is released (the probe saw it 38 ns after its timestamp plus
+    `PLAYOUT_DELAY`, with the tx side still in reset).
+  - The resets at a slot's last words are all at the minimum length. A read dropped behind a fill slot
+    with a word in flight has no case.
 - The mends of 2106f93 and 989b7cf (see RTL freeze) leave these points open:
   - A frame whose last words could begin the EAV of line 1 still waits for the words that decide whether
     they start a frame, or for the next `desk_align`, since a frame start cannot be known sooner. A
