@@ -106,7 +106,13 @@ proc db_iterm {name {escaped 0}} {
 
 # Each net's pin that lies farthest from its driver among those over the
 # slew limit less the margin, and each net whose driver is over its
-# capacitance limit less the margin with its farthest load.
+# capacitance limit less the margin with its farthest load. The capacitance
+# check lists the 5,000 pins of least slack to 0.1 fF, whatever their verdict,
+# each with its own limit (0.3 to 4.8 pF on the cells, 0.06 pF on SRAM
+# outputs), so the margin is taken from each pin's own limit. Sign-off found
+# a bank register output at 300.1 fF against 300 in run57, which this stage's
+# extraction had put just below the limit.
+
 # The standard cells' slew limit at the slow corner. The worst pin's own
 # limit can be a tighter one that the SDC sets on SRAM pins (0.38 ns).
 proc cell_slew_limit {} {
@@ -139,8 +145,9 @@ proc pins_near_limit {margin} {
     }
   }
   set_max_transition $limit [current_design]
-  foreach entry [check_report -max_capacitance -violators] {
-    lassign $entry name
+  foreach entry [check_report -max_capacitance -max_count 5000 -digits 4] {
+    lassign $entry name limit value
+    if {$value <= $limit * (1.0 - $margin)} continue
     set iterm [db_iterm $name]
     set net [$iterm getNet]
     if {[dict exists $targets [$net getName]]} continue
