@@ -535,6 +535,26 @@ Each run that decided something has a record below. Figures are at the slow corn
      - 0
      - not run
      - top 14,331,978 um2
+   * - run57
+     - a8de678 (a88cd54 from 07:55)
+     - both
+     - partition final; its sign-off and release run failed ``electrical`` on one pin; top in detailed route when the machine was replaced
+     - not kept (partition sign-off slack check passed)
+     - 0 (partition)
+     - not kept (partition slack check passed); top +0.12 after the tree (estimate)
+     - 0 (top global route)
+     - top detailed route 261 in its sixth pass, not ended
+     - partition 3,026,759 um2
+   * - run58
+     - c1a061e
+     - sdi_channel
+     - run57's partition through the new electrical stage; no sign-off ran
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - not run
+     - partition 3,026,759 um2
 
 
 .. toctree::
@@ -592,3 +612,4 @@ Each run that decided something has a record below. Figures are at the slow corn
    run53_release_2bbf5b5
    run54_top_08bd0cc
    run55_top_setup_eco
+   run57_release_a8de678
