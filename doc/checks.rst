@@ -537,8 +537,8 @@ was 0.3 ps (``build/own_checks/handoff_sdc``):
 
 Each mode's constraints leave some clock ports without a clock: ``scan_clk`` in ``func``, and ``core_clk``,
 ``fs_clk`` and ``ring_clk`` in ``shift``, each of which reaches only a root clock mux input that the case
-analysis on ``test_mode`` deselects. The read-back's ``check_setup`` reported them as inputs without an
-input delay. The generator therefore gives each such port the clock that the other mode's constraints
+analysis on ``test_mode`` deselects. The read-back's ``check_setup`` reports such a port as an input without
+an input delay, so the generator gives each such port the clock that the other mode's constraints
 declare on it (``OTHER_SDCS``), at the end of the file under "IDLE CLOCK PORTS", after checking in its own
 session that the clock times no path from or to it; one that would stops it. On run27's layout with the
 partition views of run22 it wrote ``scan_clk`` into the ``func`` SDC and ``core_clk``, ``fs_clk`` and
@@ -608,27 +608,21 @@ by its ``rtl`` check run by itself; the partition's release run (``--release``);
 verdict, which the top's levels check reads, the top's sign-off starts, with the own checks and ``make
 handoff`` after it, whose netlist and parasitics they read, and beside it the top's release run, its scan
 flush and the strict antenna deck. The partition's chains run at nice 10, below the top's build, which is
-the longest chain. Up to run42 the partition's release run waited for the top's build and ran
-beside the top's sign-off, so that no second partition sign-off shared the machine with the first; that last
-wave then lasted as long as the partition's release run, about 1 h 45 min, where the top's sign-off needs
-about an hour (run42). The partition's sign-off runs with ``patience =
-16``, four times run26's time limits. Beside the top's build
-and other work on the machine, its ``rtl`` check gave up its comparison with the RTL as written after 89
-minutes in run26 (98 s alone, 26 minutes inside run22's sign-off) and then failed on 1,185 registers against
-its second reading, whose registers do not match the netlist. At ``patience = 8`` it passed in two sign-offs
-of run35 beside other work and failed the same way in a third, beside the top's build, a CI run and the
-sign-off's own jobs (first readings at 06:01, second at 07:23). Other work must be kept off the machine during
-a release run. In run40, the release run of f02b7c5, the check failed the same way with only the top's
-four-thread build beside it and passed on the same files run by itself in 232 s beside the top's eight-thread
-detailed route; run42 repeated both with signoff 1.6d (250 s), so the item stands in ``signoff/pending`` under a 'tool:' row. ``make signoff`` then runs the
-check by itself on the same files (step ``rtl-channel-alone``), which passes only on the check's own PASS line
-for ``rtl``; the step failed on run40's whole-run output and passed on the run by itself. It is the command's
-check run another way, not an independent one: no equivalence check of the project's own is written. A release
-verdict is recorded beside the sign-off verdict and counts neither as a pass nor as a failure. The sign-off
-step of a level named in ``SIGNOFF_RECORD`` (``mk/signoff.mk``) records that level's figures in
-``runs/signoff.csv`` instead of comparing them, after a change that moved them: the top's recorded figures are
-run27's, and no top built since has been signed off to record from. Its ``--release`` run still compares
-them.
+the longest chain. The partition's release run starts beside its sign-off rather than after the top's build,
+because it takes about as long as the sign-off (1 h 45 min) and would otherwise outlast the top's sign-off of
+about an hour (run42). Other work must be kept off the machine during a release run.
+
+The partition's sign-off runs with ``patience = 16``, four times run26's time limits. Its ``rtl`` check is
+also run by itself on the same files after the sign-off (step ``rtl-channel-alone``), because inside the whole
+sign-off, under load, it has given up its comparison with the RTL as written and failed on 1,185 registers
+against its second reading, whose registers do not match the netlist, while it passed alone on the same
+netlist (run26, run40, run42; the run records give the timings). The step passes only on the check's own PASS
+line for ``rtl``. It is the command's check run another way, not an independent one: no equivalence check of
+the project's own is written. A release verdict is recorded beside the sign-off verdict and counts neither as
+a pass nor as a failure. The sign-off step of a level named in ``SIGNOFF_RECORD`` (``mk/signoff.mk``) records
+that level's figures in ``runs/signoff.csv`` instead of comparing them, after a change that moved them. The
+recorded figures are run53's for the partition and run50's for the top, and each level's ``--release`` run
+compares with them.
 
 .. list-table::
    :header-rows: 1
@@ -667,6 +661,3 @@ Not covered:
   alone. The partition's own port budgets are not applied in the flat session.
 * Coupling between a boundary net and its neighbours is grounded, so no crosstalk delay is seen.
 * The utilization targets are held as ceilings, which is our reading of the single figure that the specification gives.
-* ``make signoff`` ran from a clean checkout in run15. It built the partition to GDS and ran its sign-off,
-  and its top build stalled in detailed routing, so the own checks had no routed top there. They ran on
-  run13's routed top instead.

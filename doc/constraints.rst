@@ -203,15 +203,14 @@ run22 written with a bound of 8.695 ns and of 14 ns were the same file. The top'
 share that the top may plan for, and it is safe as long as the partition stays
 within its 16 ns and the top is timed again with each new view.
 
-The first shift constraints bounded the reset pins by one ``core_clk`` period
-at each level, the functional bound. Each level met it alone, but across both
-levels the routed partition of run22 under the top of run27 missed it by
-1.424 ns at 3,366 endpoints in flat timing. The worst path there took 3.44 ns
-to the top's last buffer ahead of the partition pin and 6.32 ns from it to a
-partition register. In the partition's own sign-off its tree takes 6.42 ns
-from the pin. Both fit their shares with room, so the layouts stay as they
-are. Flat timing of the same layouts in shift, with the first bound and with
-the shares:
+The bound is shared out because a bound of one ``core_clk`` period at each
+level, the functional bound, lets each level pass alone while the block
+misses: across both levels the routed partition of run22 under the top of
+run27 misses it by 1.424 ns at 3,366 endpoints in flat timing. The worst path
+there takes 3.44 ns to the top's last buffer ahead of the partition pin and
+6.32 ns from it to a partition register. In the partition's own sign-off its tree takes 6.42 ns
+from the pin. Both fit their shares with room. Flat timing of the same
+layouts in shift, with the one-period bound and with the shares:
 
 .. list-table::
    :header-rows: 1
@@ -347,8 +346,8 @@ its ``core_clk`` pin with the tree's insertion, and its word clock pins have
 no arcs, so the word clock ports carry no clock in shift. The flow's shift
 hold pass and sign-off's shift corners read that view. With the func view,
 whose registers are clocked from the word clock pins with no insertion,
-``scan_clk`` had to be put on the eight word clock ports too, and the SDI
-outputs then switched about 3.3 ns ahead of the arrival that their shift
+``scan_clk`` would have to be put on the eight word clock ports too, and the
+SDI outputs would switch about 3.3 ns ahead of the arrival that their shift
 budgets count from, which the top's hold repair padded with two delay
 buffers each (401 cells in run27).
 
@@ -362,8 +361,8 @@ ports' in shift, counts from the mean arrival of its clock at our registers
 (``at_mean_arrival`` from ``/opt/signoff/sdc.tcl``). In shift the registers
 behind the SDI ports take ``scan_clk`` through the ``core_clk`` trunk, about
 3.3 ns after the word clock pins at the slow corner, so budgets counted from
-those pins stood that much early against the registers, and flat timing
-missed hold at the SDI inputs by 2.3 ns (run17). Every minimum delay is 0 ns.
+those pins would stand that much early against the registers (flat timing
+missed hold at the SDI inputs by 2.3 ns in run17). Every minimum delay is 0 ns.
 
 .. list-table::
    :header-rows: 1

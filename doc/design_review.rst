@@ -108,13 +108,12 @@ R16 are layout faults, and their rows name the flow step or check that covers th
      - One ``core_clk`` mux at the top ahead of the trunk. Partitions take ``scan_clk`` on their ``core_clk``
        pins and mux their word clock roots onto it.
      - Top hold in ``shift`` at the fast corner after the top's clock tree, the port class of the hold-buffer
-       report, and flat timing in ``shift``. The placed top meets ``shift`` setup with ideal clocks. On the first
-       routed top (run13) sign-off finds hold met in ``shift`` at every corner, with ``scan_clk`` reaching the
-       ``fs_pass`` registers 1.5 ns before the mean of the port registers (a port skew miss) and the SDI ports'
-       shift windows outside their budget; flat ``shift`` timing on routed layouts is in the own checks. In the routed partition alone (run09) ``scan_clk`` reaches the SDI capture registers 2.4 ns after
-       the pin; shift hold on the SDI inputs is met with their budgets counted from the mean arrival. The top's
-       shift SDC counts them so from run18 on, where sign-off passes the port skew and the SDI windows, and
-       hold in ``shift`` is met at every corner.
+       report, and flat timing in ``shift`` on routed layouts (the own checks). In the routed partition
+       (run09) ``scan_clk`` reaches the SDI capture registers 2.4 ns after the pin, so the top's shift SDC
+       counts the SDI budgets from the mean arrival, and the ``fs_clk`` and ``ring_clk`` root muxes take
+       their test input from the ``core_clk`` register tree (1.5 ns early from the ``scan_clk`` pin, run13).
+       Sign-off then passes the port skew and the SDI windows and meets hold in ``shift`` at every corner
+       (run18).
    * - R10
      - Metal1 rails and TopMetal2 both run horizontally, so a TopMetal2-only grid reaches at best one rail in
        20 in the top strip.
@@ -132,12 +131,11 @@ R16 are layout faults, and their rows name the flow step or check that covers th
        stream crosses once.
      - Sized from its area alone (268.38 µm), the strip overflowed in 2,167 gcells at global route, where
        about 1,000 nets cross it (run10). Sized for those nets on 60% of its Metal3 and Metal5 tracks
-       (351.54 µm), global route ends without overflow (run12, run13), and detailed routing ends with no
-       violation (run13, run24). The detailed routes that follow antenna repair in the route stage's session stall
-       (run13, run21); read from the saved database, each round ends clean, and three rounds leave 16 antenna
-       nets, then one, then none (run27). Cut to the 76 rows that the outline allows, with the deskew FIFOs
-       fenced over their partitions and the packet pins over the units that take them, the strip routes
-       globally without overflow (run30); fencing the middle units too overflowed 26 gcells (run32).
+       (351.54 µm), it routes globally without overflow (run12, run13). With the deskew FIFOs fenced over their partitions and the packet
+       pins over the units that take them, the 76 rows that the outline allows route globally without
+       overflow (run30), but 77 rows do not detail-route (run38). The strip keeps 94 rows for the crossing
+       nets, and its detailed route ends with no violation (run50), with the die over its outline goal
+       (pending).
    * - R12
      - ``DESKEW_DEPTH`` = 32 must tolerate 432 ns, but the leading link then holds 33 words plus one of
        crossing difference and one of decision, so a 32-entry FIFO overflows at the stated skew every line.

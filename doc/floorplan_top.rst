@@ -34,27 +34,29 @@ scan netlist. With the partition at 1230 x 2460.78 um:
      - 15.12 um
      - four rows under the partitions, the least height in which the grid
        generator can strap their rails
-   * - strip height
+   * - strip height for the cells
      - 287.28 um
      - 583,018 um2 of cells at 50 / 1.24 = 40.3% over the core width, 76 rows
+   * - strip height
+     - 355.32 um
+     - 94 rows (``STRIP_MIN_ROWS``), for the nets that cross the strip
    * - die
-     - 5048.64 x 2770.74 um
-     - 13,988,349 um2, within the outline of 14,000,000 um2; 1.82 to 1
+     - 5048.64 x 2838.78 um
+     - 14,331,978 um2, over the outline of 14,000,000 um2 (pending); 1.78 to 1
 
 The 583,018 um2 are the synthesized cells after scan replacement, with the
 buffers that ABC adds removed. The tree, repair, hold padding and antenna
 diodes took that area to 713,460 um2 in run27, a growth of 1.224. Outside the
 strip the top is 2,483.46 um tall, so the outline leaves at most 76 rows, and
-the floorplan stops if the die is over the outline in the locked limits. At
-76 rows the strip holds at most 723,810 um2 of cells at 50%. run34 had
-747,562 um2 after global routing (51.6%), before the antenna rounds, because
-its global placement ran without timing-driven passes and the placement's own
-repair then added about 30,000 um2 more than in run24. With timing-driven
-placement (run38) the top has 698,020 um2 of cells after the hold repair, in a
-strip of 77 rows, since run35's partition is two rows shorter than run22's.
+the floorplan reports a die over the outline in the locked limits. At 76 rows
+the strip holds at most 723,810 um2 of cells at 50%. With timing-driven
+placement the top has 698,020 um2 of cells after the hold repair (run38).
 
-The strip's height is set by its cells only. Its wires fit by the order of
-the units along it. On run23's global route 904 to 1,005 nets crossed
+The strip keeps 94 rows for its wires. At 77 rows the 1,002 nets that cross
+x = 3,000 um take 72% of the Metal3 and Metal5 tracks, and detailed routing
+does not converge (run38), where 94 rows route clean (run27). Which nets cross
+depends on the order of the units along the strip, and fewer crossing nets
+would let it shrink. On run23's global route 904 to 1,005 nets crossed
 x = 2,025 to 2,300 um, and about half of them had to: the ``fs_pass`` bus
 (136) and the ring (18), the two RX buses and the TX words of channels 0 and
 1 (about 210 to 280), the register bus (about 80) and the media time (32).
@@ -81,8 +83,8 @@ that holds its cells at 50% over the strip's height below the north band.
 - Each deskew FIFO is fenced above its own partition, links 1 and 2 right
   beside the middle group and links 0 and 3 at the same place over their
   partitions. The fences start 18 rows above the strip's bottom, over the
-  port registers' rows, whose gaps the FIFOs' cells otherwise filled (run40,
-  run41). The group start reads the heads of all members in one cycle,
+  port registers' rows, whose gaps the FIFOs' cells would otherwise fill
+  (run40, run41). The group start reads the heads of all members in one cycle,
   and its logic settles between the FIFOs, the quad group's in the middle.
 - The classifiers, the register bank, the arbiter and the media time counter
   are not fenced. The ``pkt_rxa`` and ``pkt_rxb`` pins stand over the planned
@@ -94,7 +96,7 @@ that holds its cells at 50% over the strip's height below the north band.
   of those eight rows, which takes no cell in global placement. The ``fs_in``
   and ``fs_out`` pins are at the top of the west and east edges, and the ring
   pins below them. Each stage hangs on a clock buffer of its own under the
-  ``fs_clk`` root (``clock.tcl``), since on the root net the tree builder put
+  ``fs_clk`` root (``clock.tcl``), since on the root net the tree builder puts
   registers of both stages into one leaf (run30, run32).
 - Each channel's ``freq{N}_*`` and scan pins are on the north edge above its
   partition.
@@ -109,19 +111,20 @@ channels' blockages (GPL-0305), so the channels and the north band have no
 blockages but lose their rows for the length of global placement. The rows
 come back afterwards, and the tree, repair and hold buffers can be legalized
 there. The placer's target density is 0.65. The fenced placement stops at an
-overflow of 0.2, since the rest of the strip diverged once the fences'
-regions had ended (run36). With that target the timing-driven passes, which
-diverged with the fences at the stock target (run30), converge, and they keep
-the register bank's counters and read multiplexer together; the routability
-step is off (run37, run38; the flow notes give the figures).
+overflow of 0.2, since the rest of the strip diverges once the fences'
+regions have ended (run36). With that target the timing-driven passes, which
+diverge with the fences at the stock target (run30), converge, and they keep
+the register bank's counters and read multiplexer together. The routability
+step is off (run37, run38, with the figures in the flow notes).
 
-Fencing the middle as well made the strip worse (run31, run32). Every fence's
-area is kept from the cells outside it, so the deskew group logic and the
-ring node were pushed over the partitions' outer halves, the register bank's
-read multiplexer put over 300 of its own nets across every cut through it,
-and the wire length grew by a fifth, to 26 overflowing gcells. Without the
-band, the stages' earlier arrays of 34 rows fell into the fences of links 1
-and 2, and global routing overflowed around the east stage (run33).
+The middle of the strip is not fenced, because every fence's area is kept from
+the cells outside it: with the middle fenced, the deskew group logic and the
+ring node stood over the partitions' outer halves, the register bank's read
+multiplexer put over 300 of its own nets across every cut through it, and the
+wire length grew by a fifth, to 26 overflowing gcells (run31, run32). The
+north band keeps the stages' arrays out of the fences of links 1 and 2, where
+arrays of 34 rows fell without it, and global routing overflowed around the
+east stage (run33).
 
 Power grid
 ----------

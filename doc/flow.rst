@@ -80,11 +80,11 @@ Floorplan
 The die is 1230 um wide: the 784.5 um SRAM column with its halo on the west and
 a 435 um strip east of it for the vertical traffic. Four partitions and three
 40 um channels then keep the die near 2:1. The height is set from the area of
-the scan netlist. Placement buffers, the tree, repair and hold buffers took
-that area up by a factor of 1.24 in run16 (55.6% routed), so the floorplan aims
-at 53 / 1.25 = 42.4% of the core less the SRAMs and their halos, which ended at
-52.8% routed in run19. The height stops at the last row inside the outline
-(649 rows), which binds since the playout change of 989b7cf. The area counts a
+the scan netlist. Placement buffers, the tree, repair and hold buffers take
+that area up by a factor of about 1.24 (run16, 55.6% routed), so the floorplan
+aims at 53 / 1.25 = 42.4% of the core less the SRAMs and their halos (52.8%
+routed in run19). The height stops at the last row inside the outline
+(649 rows), which binds for the RTL of 989b7cf and later. The area counts a
 tie cell for each tied pin, as synthesis and the floorplan step leave them.
 Ahead of legalization, up to eight tied pins within four rows and 40 um share
 one tie cell (the kit's fanout limit), since most of them hold RESET_B of a
@@ -175,12 +175,12 @@ Two kinds of clock pin are kept away from the tree builder
   its macro, which the step checks once all pins are hung. An early
   ``A_CLK`` takes hold margin from the data pins and gives it to the read
   path. The search reaches further out until a net comes within 0.25 ns of
-  that bound (``::sram_clock_window``). Searched only to the nearest reach that
-  held any net, bank 1's pin went on the tree's root net in run46 and run47,
-  0.783 ns after the partition pin against 1.577 ns for its earliest
-  register, which spread the partition's sinks over 1.403 ns. With the window
-  it joins a leaf net at 1.668 ns on the same inputs (flow estimate after the
-  tree), and the hold stage inserts 1,555 buffers against 1,615.
+  that bound (``::sram_clock_window``), since the nearest reach that holds
+  any net can be the tree's root net: there bank 1's pin stood 0.783 ns after
+  the partition pin against 1.577 ns for its earliest register, which spread
+  the partition's sinks over 1.403 ns (run46, run47). With the window it joins a leaf
+  net at 1.668 ns on the same inputs (flow estimate after the tree), and the
+  hold stage inserts 1,555 buffers against 1,615.
 - The test inputs of the two root muxes. On ``core_clk`` they made the whole
   register tree wait for the word clock trees. Each is hung where the tree's
   arrival plus the word clock tree's own depth comes closest to the mean
@@ -191,11 +191,12 @@ No pin is hung on a net that only a wire across an SRAM would reach. The
 hanging is written to ``clock_hang.rpt`` in the reports.
 
 The builder also leaves a few register clock pins on branch nets, which drive
-clock buffers and run hundreds of microns from their driver. One of them
-failed sign-off's clock slew limit in run11, and a lockup latch gate in run16.
-Each register clock pin or lockup latch gate more than 150 um from the driver
-of such a net joins the nearest leaf net of the same tree that has room under
-the fanout limit (``flow/lib/branch_pins.tcl``, 8 pins in run19, listed in
+clock buffers and run hundreds of microns from their driver. Such pins fail
+sign-off's clock slew limit (a register in run11, a lockup latch gate in
+run16, and in run48 a lockup latch gate 390 um out on a leaf net, at
+189.81 ps). Each register clock pin or lockup latch gate more than 150 um from
+the driver of a branch net, or of a clock buffer's leaf net, joins the nearest
+leaf net of the same tree that has room under the fanout limit (``flow/lib/branch_pins.tcl``, 8 pins in run19, listed in
 ``clock_branch_pins.rpt``). Clock gates stay on their branch nets. A clock
 buffer left with more than eight loads gets a level of buffers of its own
 (``flow/lib/clock_fanout.tcl``, ``clock_fanout.rpt``); the ``tx_wclk`` root
@@ -288,9 +289,9 @@ from the jitter buffer's fence to its bank input and read data registers
 beside the SRAMs came out of detailed routing heavier than their global
 routes: in run19, with 10% in hand, 24 pins broke the slow corner's slew limit
 at sign-off by up to 13% and 3 the capacitance limit, and one such net read
-218 fF extracted against 135 fF estimated from placement. With 20% at
-placement as well, the extra buffers had crowded the north channel's mouth
-(run16). In run22 the repair after global routing found 222 slew and 197
+218 fF extracted against 135 fF estimated from placement. Placement keeps
+only 10%, because 20% there as well crowds the north channel's mouth with
+buffers (run16). In run22 the repair after global routing found 222 slew and 197
 capacitance violations with these margins and inserted 294 buffers, and
 global routing still ended without overflow.
 
@@ -460,8 +461,8 @@ partition's global placement only while those are missing (``mk/top.mk``). A
 new set of views reruns the top from its floorplan, since the views are
 inputs of that stage. The floorplan stage first writes ``1_synth.odb`` again
 from the netlist, because that database holds the abstract as it was read and
-the netlist does not depend on it: run20 kept run16's partition outline that
-way under run19's layout, which sign-off's macros check caught. The die, the strip and the grid are described in the
+the netlist does not depend on it. Otherwise a new partition layout is
+placed with the old outline (run20, caught by sign-off's macros check). The die, the strip and the grid are described in the
 top-level floorplan notes.
 
 Global placement runs twice, as in the partition. The rough placement for the
@@ -480,7 +481,7 @@ failed on them.
 
 The fenced placement ends at an overflow of 0.2 (``GPL_FENCED_OVERFLOW``).
 The FIFO regions reach the placer's target before the rest of the strip, and
-the rest, going on alone, diverged whenever it still had far to go: in run36
+the rest, going on alone, diverges when it still has far to go: in run36
 from an overflow of 0.23 back to 0.50, with fifteen times the wire length,
 which left about 60,000 buffers to the resizer and a detailed placement that
 did not end; without the routability step it diverged from 0.15. With 0.2
@@ -495,8 +496,8 @@ the 32 registers of one status counter stood in two groups 1.7 mm apart, so
 its carry and all-ones terms crossed between them four times, and the read
 multiplexer from the ring node's index spanned the bank. Setup after the
 placement repair was -1.023 ns and -1.19 ns after the tree (run37). The
-full placement is therefore timing-driven (``GPL_TIMING_DRIVEN``), which at
-the stock overflow target had diverged with the fences (run30). With the
+full placement is therefore timing-driven (``GPL_TIMING_DRIVEN``), which
+diverges with the fences at the stock overflow target (run30). With the
 target of 0.2 it converged at iteration 378 with 3.36 m of wire, and setup
 after the placement repair was +0.259 ns (run38). The routability step is
 off (``GPL_ROUTABILITY_DRIVEN``): with it as well the placement took 3.85 m
@@ -631,6 +632,16 @@ with 0.8 ns in hand, since the routed top read 0.435 ns (run13) and 0.726 ns
 capacitance are repaired with 40% in hand, because the capacitance misses of
 run13 and run17 sat on small drivers of long strip wires; run18 had none.
 
+The setup repair can string dozens of rebuffer cells along one carry path and
+still miss on it (41 cells and -0.597 ns on a status counter after the
+placement repair in run34, 60 cells on the media time fraction counter after
+the tree stage's repair in run49, -1.107 ns at sign-off). After the placement
+repair and after the tree stage's repair, chains of more than four such cells
+are therefore removed and their paths repaired again by sizing and swapping
+alone (``flow/lib/rebuffer_chains.tcl``). The chain's cells are found by the
+last part of their names, since the repair names them inside the hierarchy
+(``u_media_time/rebuffer18713``).
+
 Hold
 ~~~~
 
@@ -658,11 +669,11 @@ horizontal tracks bind. Global routing keeps nearly all of them (adjustments
 of 0.05 on Metal3 and none on Metal5) and leaves half of Metal2 to pin access.
 On a strip sized for its cells alone with the units placed freely, about
 1,000 nets crossed some points of it against 1,262 tracks, and global routing
-overflowed in 2,167 gcells (run10). A strip sized for those wires, 94 rows,
-routed clean (run12 to run27). With the units placed along the strip by data
-flow (see the top-level floorplan notes) the 76 rows that the outline allows
-route clean as well (run30), so global routing must end clean, and the flow's
-repair on the global routes runs.
+overflowed in 2,167 gcells (run10). With the units placed along the strip by
+data flow (see the top-level floorplan notes) the 76 rows that the outline
+allows route globally without overflow (run30), but detailed routing needs the
+94 rows that the strip keeps (run27, run38). Global routing must end clean,
+and the flow's repair on the global routes runs.
 
 Global routing filled Metal3 and Metal5 in the strip's bottom rows, beside the
 partition pins and the port registers, with 15 to 17 nets a gcell on 16 and 17
@@ -670,15 +681,15 @@ tracks, while Metal5 stood nearly empty in the strip's middle (run42's guides,
 ``scripts/guide_profile.py``). Over the strip's bottom 32 rows
 (``STRIP_ROUTE_BAND_ROWS``) the two layers therefore keep 75% of their capacity
 (``STRIP_ROUTE_BAND_ADJUSTMENT``), so that wires that only pass by run higher.
-Alone, that moved the detailed route's last violations to the register bank,
-whose rows then took the moved wires, and its first "guides tiles" pass ran on
-one worker for 1 h 47 min (run43, T1). Most of the violations that detailed
-routing leaves after its sixth pass are Metal2 shorts and spacing among dense
-cells, and global routing had laid the strip's vertical wires on Metal2 with
-Metal4 under 10% used. Metal2 now keeps 30% of its tracks for wires and Metal4
-all of its own: the vertical wires moved to Metal4, and the detailed route ended
-without violations in 1 h 10 min with no single-worker pass longer than five
-minutes, against 1 h 46 min in run42 (run43, T4, on seven threads).
+Metal2 keeps 30% of its tracks for wires and Metal4 all of its own, so that
+the strip's vertical wires run on Metal4. Global routing otherwise lays them on
+Metal2 with Metal4 under 10% used, and most of the violations that detailed
+routing leaves after its sixth pass are then Metal2 shorts and spacing among
+dense cells. The band alone moves the last violations to the register bank,
+whose first "guides tiles" pass then runs on one worker for 1 h 47 min (run43,
+T1). With both settings the detailed route ends without violations in
+1 h 10 min with no single-worker pass longer than five minutes, against
+1 h 46 min in run42 (run43, T4, on seven threads).
 
 The abstract carries no antenna figures. Before global routing a
 ``sg13g2_antennanp`` is placed right outside every partition input pin and
@@ -692,34 +703,31 @@ by the floorplan, made the register bank above the port rows fail to detail-rout
 twice (run47's T1 and run53), and are kept as
 ``runs/patches/run53_antenna_spots.patch``. The flow's
 own antenna repair then runs on the global routes, which end without overflow,
-and its diodes are legalized before detailed routing. In run13 it found 341
-nets and placed 332 jumpers and 115 diodes in five rounds, leaving none. With
-the repair only after detailed routing, 856 diodes went into the routed strip,
-and the detailed route that followed stalled on one thread at 59 violations
-for over 45 minutes (run13's first attempt, and run12 at 45). Diodes only, with
-a 30% ratio margin, left 154 nets after detailed routing (run17) and 180
-(run21). A round of repair after detailed routing left 26 in run18, but the
-detailed route of such rounds stalled on one thread in a "guides tiles" round
-in run12, run13, run17, its experiment and run21. Read from the
-saved database in a session of its own, the same round inserted 370 diodes in
-run23's layout and ended clean in eight minutes, leaving 16 of 173 nets. The
-route stage therefore runs no repair after detailed routing, and the final
-stage runs such rounds (``flow/sdi_gateway/antenna.tcl``) after its electrical
+with a 70% ratio margin (about 1,000 diodes in run23, as many as 30% placed),
+and its diodes are legalized before detailed routing. Since the router lays
+long strip nets out otherwise than their guides, 150 to 180 nets still break
+the rule after detailed routing (run17, run21).
+
+The route stage runs no repair after detailed routing, because the detailed
+route that follows a repair inside the stage's session stalls on one thread in
+a "guides tiles" round (run12, run13, run17 and run21). The final stage runs
+such rounds instead (``flow/sdi_gateway/antenna.tcl``) after its electrical
 repair (below), each in a session of its own that reads the database the one
-before wrote, up to three, until no net breaks the rule. The round that leaves
-none, or the third, places the filler and writes ``5_route.odb``. Each runs
-under a time limit of an hour, so that a stall fails the build. The first round uses the stock margin and the later
-ones 30%: on run24's layout a second round placed 25 diodes and left one net
-of 16, and a third placed one diode and left none. The repair on the global routes takes a 70% ratio margin, which placed
-about as many diodes as 30% (1,000 in run23). Detailed routing stops after 20
-rounds.
+before wrote, up to three, until no net breaks the rule. Read that way, a
+round inserted 370 diodes in run23's layout and ended clean in eight minutes,
+leaving 16 of 173 nets. The round that leaves none, or the third, places the
+filler and writes ``5_route.odb``. Each runs under a time limit of an hour,
+so that a stall fails the build. The first round uses the stock margin and
+the later ones 30%: on run24's layout a second round placed 25 diodes and left
+one net of 16, and a third placed one diode and left none. Detailed routing
+stops after 20 rounds.
 
 Setup repair on extracted wires
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The repair after global routing keeps 1.0 ns in hand, and the routed top has
-still read worse at sign-off on a path or two where small gates drive long
-strip wires. In run54 the repair had stopped at +0.791 ns, and sign-off read
+The repair after global routing keeps 1.0 ns in hand, and the routed top still
+reads worse at sign-off on a path or two where small gates drive long strip
+wires. In run54 the repair stopped at +0.791 ns, and sign-off read
 -0.058 ns on the ring node's read of the register bank, where a
 ``sg13g2_sdfrbpq_1`` (``u_ring_node.access_index[2]``) drives 134 fF at
 0.85 ns of slew. On the detailed route, ``flow/sdi_gateway/setup_eco.tcl``
@@ -749,21 +757,21 @@ estimated resistance, for 2.515 ns against 2.507. On the detailed route,
 extracted and splits every net with a pin over the slew or capacitance limit
 less 15%: a ``sg13g2_buf_8`` halfway between the driver and the farthest such
 pin takes every pin beyond that point, the antenna diodes among them. Only the
-new buffers are legalized and only the split nets are routed again. ``repair_design`` did not serve: read from a SPEF, it judges new wires
+new buffers are legalized and only the split nets are routed again.
+``repair_design`` does not serve here: read from a SPEF, it judges new wires
 by wire load models and mended nothing on that net in a trial, and it counts
 the antenna diodes against the fanout limit of 8, so that it buffered 54 nets
 that carry them, whose new routes the detailed router then refused. Extraction
-also rewrites the wires' encoding, after which the detailed router stopped on
-port nets' wires that it could not read (DRT-1010). The stage therefore runs in
+also rewrites the wires' encoding, after which the detailed router stops on
+port nets' wires that it cannot read (DRT-1010). The stage therefore runs in
 two sessions: the first extracts and writes the splits to
 ``5_5_electrical.tcl``, and the second makes them on the routed database,
 routes, and writes ``5_5_electrical.odb`` for the antenna rounds, which repair
-the nets that it routed again along with the rest. Up to run43 the stage came
-after the antenna rounds and repaired those nets itself, in a detailed route
-of its own after each repair: in run43 (T4) the first of them sat on one
-worker in a "guides tiles" pass for 33 minutes, the stage ended one minute
-short of its hour and left one antenna net, and the final stage took 1 h
-32 min. The partition runs the same stage on its detailed route, with its two
+the nets that it routed again along with the rest. The stage comes ahead of
+the antenna rounds, because a detailed route of its own after each of its
+repairs sits on one worker in a "guides tiles" pass (33 minutes in run43, T4,
+where the stage left one antenna net and the final stage took 1 h 32 min).
+The partition runs the same stage on its detailed route, with its two
 antenna repairs and the filler, and it writes ``5_route.odb`` itself
 (``ELECTRICAL_FINISH``).
 

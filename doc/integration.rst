@@ -83,12 +83,12 @@ not yet allow for); in ``shift`` ``check_setup`` finds ``rx_wclk0`` to ``rx_wclk
 ``tx_wclk3`` without an input delay; and the script looks for sign-off's ``shift`` timing under the ``func``
 corners' names. The second is a fault of the hand-off SDC, the other two of the read-back.
 
-On the run22 and run27 folder the read-back failed on one finding. ``check_setup`` reported the clock inputs that a mode does not use
-without an input delay: ``scan_clk`` in ``func``, and ``core_clk``, ``fs_clk`` and ``ring_clk`` in ``shift``.
-Each reaches only a root clock mux whose other input the case analysis selects. The hand-off SDC of each mode
-now declares these ports with the clocks that the other mode's constraints give them, under "IDLE CLOCK
-PORTS" at its end, so that every input carries a constraint; the generator checks that none of them times a
-path in that mode. The chip may therefore run or stop them in that mode.
+The clock inputs that a mode does not use (``scan_clk`` in ``func``, and ``core_clk``, ``fs_clk`` and
+``ring_clk`` in ``shift``) each reach only a root clock mux whose other input the case analysis selects. The
+hand-off SDC of each mode declares these ports with the clocks that the other mode's constraints give them,
+under "IDLE CLOCK PORTS" at its end, so that every input carries a constraint and ``check_setup`` finds none
+without an input delay. The generator checks that none of them times a path in that mode. The chip may
+therefore run or stop them in that mode.
 
 Pins
 ----
@@ -289,8 +289,9 @@ Capture with ``scan_en`` low and ``test_mode`` high is not timed.
   after the edge. The shift simulation through all 38 chains of run27's top with run22's partitions passes
   at these lengths.
 - The unit that holds each chain's first and last register is in the pin tables above.
-- The partition's chain 7 ends on the RX write side's reset synchronizer output, so its ``scan_out`` path is
-  read only by the tester.
+- Scan chains are stitched by place, so the register that ends a chain follows the layout. The partition's
+  chain 7 ends on an RX front register (``u_sdi_rx_front.capture_data[14]`` in run49), so its ``scan_out``
+  path is read only by the tester.
 - The SRAMs' test pins are tied inside the wrapper: ``A_BIST_EN``, ``A_BIST_CLK`` and every other
   ``A_BIST_*`` input low, the bit mask ``A_BM`` high, and ``A_DLY`` high. The SRAMs are not tested through the
   block's pins.
