@@ -555,6 +555,16 @@ Each run that decided something has a record below. Figures are at the slow corn
      - 0
      - not run
      - partition 3,026,759 um2
+   * - run59
+     - c1a061e
+     - both
+     - partition signed off; top stopped in detailed route
+     - +0.839 (partition, sign-off); top +0.721 at global route (estimate)
+     - 0 (partition)
+     - +0.052 at fast (partition, sign-off); top +0.078 at global route (estimate)
+     - 0 (top global route)
+     - partition 0; top detailed route 160 after nine passes, not ended
+     - partition 3,026,759 um2
 
 
 .. toctree::
@@ -613,3 +623,4 @@ Each run that decided something has a record below. Figures are at the slow corn
    run54_top_08bd0cc
    run55_top_setup_eco
    run57_release_a8de678
+   run59_release_c1a061e

@@ -8,19 +8,19 @@ sdi_channel,bench_wbuf_high_water_0,27
 sdi_channel,bench_wbuf_high_water_1,28
 sdi_channel,bench_wbuf_high_water_2,27
 sdi_channel,bench_wbuf_high_water_3,28
-sdi_channel,cell_area_um2,1.13442e+06
+sdi_channel,cell_area_um2,1.13323e+06
 sdi_channel,core_area_um2,2.99332e+06
 sdi_channel,die_area_um2,3.02676e+06
-sdi_channel,excepted_endpoints,4480
+sdi_channel,excepted_endpoints,4524
 sdi_channel,exceptions,17
-sdi_channel,hold_slack_ns,0.054113
+sdi_channel,hold_slack_ns,0.052146
 sdi_channel,max_delays_ns,23.495
 sdi_channel,period_ns,8.695
-sdi_channel,power_mw,61.5427
-sdi_channel,setup_slack_ns,0.625151
-sdi_channel,synth_cells,40058
-sdi_channel,timed_endpoints,45614
-sdi_channel,wire_length_um,4.27149e+06
+sdi_channel,power_mw,62.0267
+sdi_channel,setup_slack_ns,0.839166
+sdi_channel,synth_cells,40063
+sdi_channel,timed_endpoints,45676
+sdi_channel,wire_length_um,4.30212e+06
 sdi_gateway,bench_dpll_latency_span_ticks,42.3
 sdi_gateway,bench_dpll_off_drift_ticks,95.1
 sdi_gateway,bench_frame_datagrams_1080i,4497

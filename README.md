@@ -8,58 +8,67 @@ holds the link deskew, media time, TX arbiter, RX classifiers, register ring nod
 
 <img src="runs/pictures/run50_top_final.png" width="480" alt="final top level">
 
-The picture is the final top of run50, whose sign-off ended SIGNOFF OPEN on the die area alone: four
-partitions in a row along the south edge and the top logic in the north strip.
-The final partition is in `runs/pictures/run50_channel_final.png`, the detailed-routed top of run42 in
-`runs/pictures/run42_top_routed.png` and the placed top of run04 in `runs/pictures/sdi_gateway_placed.png`.
+The picture is the final top of run50, the last top that finished, whose sign-off ended SIGNOFF OPEN on
+the die area alone: four partitions in a row along the south edge and the top logic in the north strip.
+The final partition of run59 is in `runs/pictures/run59_channel_final.png`, the detailed-routed top of run42
+in `runs/pictures/run42_top_routed.png` and the placed top of run04 in `runs/pictures/sdi_gateway_placed.png`.
 
 ## Status
 
-The design is **not signed off at both levels**. Main's partition is signed off; main's top has not been
-built since its last changes, and the last top that was (run50's) has faults that sign-off does not show.
+The design is **not signed off at both levels**. Main's partition is signed off. No top built on it has
+finished, and the last top that did (run50, 72c1723) holds the RTL before the playout mend of 366c2fb
+and has faults that its sign-off does not show.
 
-- **Partition**, run53 (runs/run53_release_2bbf5b5), one `make signoff` of 2bbf5b5 in a clean clone, whose
-  partition flow is main's: **SIGNOFF PASS** (29 checks) inside its outline (1230 x 2460.78 um,
-  3,026,759 um2), DRC (the kit's main and extra rules) and LVS clean. Setup +0.625 ns (func, slow), hold
-  +0.054 ns (fast), 61.54 mW. It now has a diode beside each SRAM input that a cell drives (385). Its
-  `--release` run failed only `record` against run50's figures, which those diodes move.
-- **Top**, run50 (runs/run50_release_72c1723, 72c1723): **SIGNOFF OPEN** on `goals` alone (the die area
-  row of `signoff/pending`). Setup +0.116 ns (func, slow), hold +0.065 ns (fast), 328.8 mW; `levels`, DRC
-  with the kit's main rules and LVS pass. Its GDS breaks two things that sign-off does not check there: the
-  kit's extra rule M4.d (Metal4 area 0.144 um2) at south pins of 0.2 x 0.4 um, and the strict antenna count
-  on four nets (pending). Main's top flow makes each south pin 0.2 x 0.73 um, and the new own check
-  `extra_drc` runs the kit's extra rules on the top's own shapes; neither has run on a built top yet.
-- run54 (runs/run54_top_08bd0cc) built main's top flow on run53's partition: detailed route clean, scan
-  shift PASS; its sign-off had not ended at the landing, but its `slack` check had failed at -0.058 ns
-  (func, slow, one endpoint, the ring node's read of the register bank that run50 met by +0.116 ns), and
-  `extra_drc` and the strict antenna deck had not ended.
-- run53's top, with a fixed diode beside each port register that captures a partition output, did not
-  detail-route (82 violations in the register bank after seven passes, as run47's T1 with the same diodes);
-  they are out of main again (08bd0cc), kept as `runs/patches/run53_antenna_spots.patch`.
-- Own checks on run50's layouts: `core_clk` skew across the hierarchy 0.557 ns at slow and 0.319 ns at fast
-  (limit 0.6 ns), flat timing, hold buffers (2.93% and 0.57%), utilization (partition 51.3%, top strip
-  44.3%), scan shift at both levels, the reset simulation, `tx-reset-view`, the four-state check and the
-  hand-off pass; the strict antenna deck fails on four top nets. run53's partition passed scan shift,
-  `xcheck`, `tx-reset-view` and `rtl-channel-alone`; the checks across both levels did not run on it.
+- **Partition**, run59 (`runs/run59_release_c1a061e.rst`), one `make signoff` of c1a061e in a clean clone,
+  with the playout mend of 366c2fb: **SIGNOFF PASS** (29 checks) inside its outline (1230 x 2460.78 um,
+  3,026,759 um2), DRC (the kit's main and extra rules), LVS and antennas clean. Setup +0.839 ns (func,
+  slow), hold +0.052 ns (fast), 62.03 mW, IR drop 0.13%. Scan shift, `xcheck`, `tx-reset-view` and
+  `rtl-channel-alone` pass. Its `--release` run, in the same `make signoff`, failed only `record`, since it
+  compares with run53's figures (setup +0.625 ns, 4,480 excepted endpoints), which the mend moves. run59's
+  figures are now recorded, and no release run has compared with them yet.
+- **Top**, run59 on that partition: **not finished**. Its global route had no overflow (setup +0.721 ns,
+  hold +0.078 ns, flow estimates), but its detailed route stood at 160 violations after nine passes (161
+  after eight), all shorts and spacing on Metal2 to Metal5 in the register bank above the port rows (x 2,711
+  to 2,949 um, y 2,575 to 2,702 um), and the run was stopped there for the landing. run53's top stopped in
+  the same place (82 after seven passes) and run57's was at 261 after six, while run54's, with the same top
+  flow on run53's partition, routed clean, so that bank's routing is marginal. No top with the mend of
+  366c2fb has reached GDS, and the top's sign-off, `extra_drc`, the strict antenna deck and the checks across
+  both levels have not run on main's design.
+- **Last finished top**, run50 (`runs/run50_release_72c1723.rst`, 72c1723): **SIGNOFF OPEN** on `goals`
+  alone (the die area row of `signoff/pending`). Setup +0.116 ns (func, slow), hold +0.065 ns (fast),
+  328.8 mW; `levels`, DRC with the kit's main rules and LVS pass. Its partitions hold the RTL before
+  366c2fb, which loses a slot that waits for its time at a tx reset. Its GDS breaks the kit's extra rule
+  M4.d (Metal4 area 0.144 um2) at south pins of 0.2 x 0.4 um and the strict antenna count on four nets,
+  neither of which its sign-off checks. Main's top flow draws the south pins 0.2 x 0.73 um, and
+  `make signoff` runs the kit's extra rules (`extra_drc`) and the strict antenna deck on the top.
+- **Last finished partition before run59**: run53 (2bbf5b5), SIGNOFF PASS, on the RTL before 366c2fb.
+- run54 (`runs/run54_top_08bd0cc.rst`) built main's earlier top flow on run53's partition: detailed route
+  clean, the strict antenna deck PASS (seven nets at 200.0 to 201.9, none over 220), sign-off's `slack`
+  at -0.058 ns. The setup ECO of f67f0aa, now in the top's final stage, gave +0.156 ns on that layout
+  (run55, sign-off's `slack` check alone).
+- Own checks across both levels last ran on run50's layouts: `core_clk` skew across the hierarchy 0.557 ns
+  at slow and 0.319 ns at fast (limit 0.6 ns), flat timing, hold buffers (2.93% and 0.57%), utilization
+  (partition 51.3%, top strip 44.3%), scan shift at both levels, the reset simulation, `tx-reset-view`, the
+  four-state check and the hand-off pass. They have not run on run59's partition.
 
-The partition's figures in `runs/signoff.csv` are run53's, the top's run50's; the next `make signoff`
-records the top's (`SIGNOFF_RECORD`). The figures below are run50's unless a row names another run.
-`make readback`, which `make signoff` does not run, fails on the hand-off folder (see Known open items).
+The partition's figures in `runs/signoff.csv` are run59's, the top's run50's. The figures below are run50's
+unless a row names another run. `make readback`, which `make signoff` does not run, fails on the hand-off
+folder (see Known open items).
 
 The closure's history, run by run, is in runs/index.rst. The open misses stand in `signoff/pending`: the
 top's die area and the strict antenna deck.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| channel cells | about 16,000 (locked planned size 32,000) | 36,466 logic cells and 9,974 registers after synthesis of the RTL of 2106f93 (run46); 35,649 and 9,963 before the mends | run46; run07, run09 |
+| channel cells | about 16,000 (locked planned size 32,000) | 37,369 logic cells and 10,046 registers in sign-off's size check on the RTL of 366c2fb (run59); 36,466 logic cells and 9,974 registers after synthesis of the RTL of 2106f93 (run46); 35,649 and 9,963 before the mends | run59, c1a061e; run46; run07, run09 |
 | top cells | about 12,000 | 23,885 logic cells and 6,287 flops (16,655 mapped cells on the typical library) | run04, 6f24203; run01 |
 | placed setup WNS, `core_clk`, slow corner, partition | no worse than -0.435 ns | 0.000 ns (worst path +0.279 ns) | run03, 0cd3168 |
 | placed setup WNS, `core_clk`, slow corner, top | no worse than -0.435 ns | -0.028 ns, on the partition's placed abstract (estimate) | run04, 6f24203 |
-| routed setup and hold, partition, both modes, three corners | not negative | setup +0.625 ns (func, slow), hold +0.054 ns (func and shift, fast), with the SRAM input diodes; +0.843 ns and +0.035 ns in run50 without them | run53's whole partition sign-off (slack passed), 2bbf5b5; run50 |
+| routed setup and hold, partition, both modes, three corners | not negative | setup +0.839 ns (func, slow), hold +0.052 ns (func and shift, fast) | run59's whole partition sign-off (slack passed), c1a061e |
 | routed setup and hold, top, both modes, three corners | not negative | setup +0.116 ns (func, slow; the ring node's read of the register bank), hold +0.065 ns (shift, fast) and +0.069 ns (func, fast); +0.422 ns and +0.055 ns in run47; -1.107 ns in run49 behind a rebuffer chain | run50's whole sign-off (slack passed), 72c1723; run47, run49 |
-| slew, capacitance, partition | Liberty's limits | none over after the partition's electrical ECO | run53's whole partition sign-off (electrical passed), 2bbf5b5 |
+| slew, capacitance, partition | Liberty's limits | none over; the electrical stage split six nets over the limit less 15%, among them the bank register output that read 300.1 fF against 300 fF in run57 | run59's whole partition sign-off (electrical passed), c1a061e; run57 |
 | slew, capacitance, top | Liberty's limits | none over; the electrical ECO split no net (one net in run27) | run50's whole sign-off (electrical passed), 72c1723; run27 |
-| DRC, LVS, antennas, partition | none | DRC (the kit's main and extra rules), LVS and antennas clean; a diode beside each of the 385 SRAM inputs that a cell drives | run53's whole partition sign-off, 2bbf5b5 |
+| DRC, LVS, antennas, partition | none | DRC (the kit's main and extra rules), LVS and antennas clean; a diode beside each of the 385 SRAM inputs that a cell drives | run59's whole partition sign-off, c1a061e |
 | DRC, LVS, antennas, top | none | run50: DRC with the kit's main rules and LVS clean, the partition's inside taken as clean from its own report; signoff's antenna check clean. Not met: the kit's extra rule M4.d (Metal4 area 0.144 um2) broken at south pins of 0.2 x 0.4 um, which signoff's top run leaves out (main's flow now draws them 0.2 x 0.73 um, not yet built; the own check `extra_drc` covers the top's own shapes), and the stricter antenna deck's four nets over the 220 that may stand (up to 1270.5 on Metal4, pending, see Known open items) | run50's whole sign-off and own check, 72c1723; M4.d: the kit's extra deck on a top built from 0af84f2 (run50's flow), not a run of this project |
 | partition utilization | 53% routed | 51.3% routed (1,131,068 um2 of cells over 2,203,585 um2 free), the height held at the outline; 53.3% in run49 with a tie cell for each tied pin | own check in run50's `make signoff` (runs/reports/run50_utilization.txt); run49 |
 | top strip utilization | 50% routed | 44.3% routed (792,521 um2 of cells over the 94-row strip of 5039.04 x 355.32 um) | own check in run50's `make signoff` (runs/reports/run50_utilization.txt) |
@@ -67,18 +76,18 @@ top's die area and the strict antenna deck.
 | channels between partitions | at most 40 um | 39.6 um | own check in run50's `make signoff`; run04 |
 | die | about 2:1; outline at most 3,030,000 um2 (partition) and 14,000,000 um2 (top) | partition 1230 x 2460.78 um (3,026,759 um2), 649 rows, the last inside the outline; top 5048.64 x 2838.78 um (14,331,978 um2, 1.78:1, pending) with the 94 rows that its crossing nets need; 13,969,252 um2 with 77 rows did not detail-route | run50 (72c1723); run38 |
 | TX load (`bench_tx_load_pct`) | at least 83.0 | 83.57 (write buffer high-water mark 27 to 28 of 32 words) | run09 |
-| coverage, lines and branches | 90% | top 99.77% and 99.49%, partition 99.65% and 99.2% on the RTL of 989b7cf and the bench of fb07219. The points missed: `rx_input.v:151`, and in `dpll.v` the error below the 20-bit range (line 107) and the terms' negative saturation (lines 142 and 146), which the rule that an early slot waits leaves out of reach of the bench's errors | run50's sign-offs, 72c1723; CI on 72c1723 |
-| mutants | 26 of 30, 14 of 20 in control | partition 90% of its draw, 95% in control; top 90% and 85%, on the RTL of 989b7cf and the bench of fb07219. Survivors: the partition's `done_end[3]` and `played_words[21]` (see below), `push & room` (equivalent: `make formal` proves that no push meets a full buffer) and `u_playout_fifo.u_write_reset_sync.sync_stage1` never reset, a new synchronizer; the top's draw `tx_framer.v:263` `level[2]` stuck at 1, `rx_input.v:169` `header_pending` stuck at 0 (equivalent under the port's rules: `make formal` proves that `header_pending` is never set), a status counter's saturation (`event_counter.v:16`), `tx_packer.v:298` `dropped_event` never reset, `playout.v:109` the early check's bound moved by one tick, and `rx_input.v:64` `word_index` never reset. The others have no test | run50's sign-offs, 72c1723; CI on 72c1723 |
+| coverage, lines and branches | 90% | partition 99.66% and 99.21% on the RTL of 366c2fb and the bench of 0569677 (run59); top 99.77% and 99.49% on the RTL of 989b7cf and the bench of fb07219 (run50). The points missed: `rx_input.v:151`, and in `dpll.v` the error below the 20-bit range (line 107) and the terms' negative saturation (lines 142 and 146), which the rule that an early slot waits leaves out of reach of the bench's errors | run59's partition sign-off, c1a061e; run50's top sign-off, 72c1723 |
+| mutants | 26 of 30, 14 of 20 in control | partition 90% of its draw, 95% in control, on the RTL of 366c2fb and the bench of 0569677 (run59); top 90% and 85%, on the RTL of 989b7cf and the bench of fb07219 (run50). Survivors: the partition's `done_end[3]` and `played_words[21]` (see below), `push & room` (equivalent: `make formal` proves that no push meets a full buffer) and `u_playout_fifo.u_write_reset_sync.sync_stage1` never reset, a new synchronizer; the top's draw `tx_framer.v:263` `level[2]` stuck at 1, `rx_input.v:169` `header_pending` stuck at 0 (equivalent under the port's rules: `make formal` proves that `header_pending` is never set), a status counter's saturation (`event_counter.v:16`), `tx_packer.v:298` `dropped_event` never reset, `playout.v:109` the early check's bound moved by one tick, and `rx_input.v:64` `word_index` never reset. The others have no test | run59's partition sign-off, c1a061e; run50's top sign-off, 72c1723 |
 | hold buffers, each level | at most 10% of standard-cell area | partition 2.93% (2,027 cells, 33,100 um2); top 0.57% (277 cells, 4,523 um2), each from its worst hold path; SRAM input padding at least +6.005 ns of setup slack at slow (380 pins, 745 cells) against the flow's 0.8 ns margin | own check in run50's `make signoff` (runs/reports/run50_hold_classes.txt); run22, run27 |
 | `core_clk` skew across the hierarchy | at most 0.6 ns | 0.557 ns at slow, 0.319 ns at fast: each partition 0.520 ns at slow, top registers 3.048 to 3.332 ns; 1.429 ns in run47, 0.532 ns in run48, 0.543 ns in run49 | own check in run50's `make signoff` (runs/reports/run50_clock_skew.txt); run47, run48, run49 |
 | `core_clk` insertion | 5.1 ns from the block pin, 2.7 ns in a partition | 3.389 ns from the block pin, 1.808 to 1.810 ns in a partition (slow) | own check in run50's `make signoff` |
 | other clocks | skew 0.5 ns, insertion 2.7 ns | skew at most 0.339 ns (`fs_clk`), insertion at most 1.700 ns (slow) | own check in run50's `make signoff` |
-| static IR drop | 1.5% a level | partition 0.17% (2.09 mV) on VSS, 0.09% on VDD; top 0.25% on VSS, 0.21% on VDD, ideal supplies at its TopMetal2 pins | run50's sign-offs, 72c1723 |
-| power | reported | partition 61.54 mW (run53), top 328.8 mW with four of run50's partitions, on the workload | run53's partition sign-off, 2bbf5b5; run50's top sign-off, 72c1723 |
-| scan shift through every chain | every chain | routed partition: 8 chains; routed top: 38 chains, 1,455 bits each, 2,726 cycles at 40 ns; both PASS | `make scan-sim` in run50's `make signoff`; run22, run27 |
+| static IR drop | 1.5% a level | partition 0.13% (1.62 mV) on its worst supply (run59); top 0.25% on VSS, 0.21% on VDD, ideal supplies at its TopMetal2 pins (run50) | run59's partition sign-off, c1a061e; run50's top sign-off, 72c1723 |
+| power | reported | partition 62.03 mW (run59), top 328.8 mW with four of run50's partitions, on the workload | run59's partition sign-off, c1a061e; run50's top sign-off, 72c1723 |
+| scan shift through every chain | every chain | routed partition: 8 chains, PASS (run59); routed top: 38 chains, 1,455 bits each, 2,726 cycles at 40 ns, PASS (run50) | `make scan-sim` in run59's and run50's `make signoff`; run22, run27 |
 | no unknown control output after reset | every control output | none unknown (four-state RTL simulation, 15 ports) | `make xcheck` in run50's `make signoff`; dc725aa |
 | flat timing across the hierarchy | not negative | func: setup +0.116 ns at slow (+0.118 ns on the worst path across a partition pin), hold +0.039 ns at fast; shift: setup +12.493 ns at slow, hold +0.039 ns at fast | own check in run50's `make signoff` (runs/reports/run50_flat_timing.txt) |
-| signoff | SIGNOFF PASS at both levels, in one release run | not met. run53 (2bbf5b5): partition **SIGNOFF PASS** (its `--release` run failed only `record` against run50's figures); the top with antenna spots did not detail-route and was not signed off. run50 (72c1723): partition PASS, top **SIGNOFF OPEN** on the die area alone, with the M4.d and strict antenna faults that its sign-off does not check | run53 (2bbf5b5); run50 (72c1723) |
+| signoff | SIGNOFF PASS at both levels, in one release run | not met. run59 (c1a061e): partition **SIGNOFF PASS** (its `--release` run failed only `record` against run53's figures); its top stopped in detailed route at 160 violations in the register bank after nine passes and was not signed off. run50 (72c1723): partition PASS, top **SIGNOFF OPEN** on the die area alone, with the M4.d and strict antenna faults that its sign-off does not check | run59 (c1a061e); run50 (72c1723) |
 
 ### RTL freeze
 
@@ -117,8 +126,9 @@ the RTL before the change and passes after it.
   | a paced slot waited, with blanking inside a frame, whenever playout ran more than 8 ticks ahead, as it does while the DPLL pulls in against a slow source | a slot waits only when it is also more than 8 ticks earlier than the last played datagram's phase error (0 when late, 0 from each start or rejoin) | `dpll`: channel 3 alone, source 95 ppm slow, gains 12 and 4, `PLAYOUT_DELAY` raised in steps of 6 ticks to an error of -8, then drift past -9 |
   | words of a slot cut by a tx reset near its end left `sdi_tx` after the reset, when the next slot was already due | while the tx side is in reset no queued or requested word is audible | `reset_sweep`: 21 resets of 41 ns in a slot's last 20 to 40 words, playout 12 ticks late |
 
-- Playout (366c2fb, in no layout yet): a tx reset drops the read of a slot that is not being played. The
-  change adds 8 flops to the partition. run53's partition and run54's top are built from the RTL before it.
+- Playout (366c2fb, in run59's partition): a tx reset drops the read of a slot that is not being played.
+  The change adds 8 flops to the partition. run53's partition and run50's and run54's tops are built from
+  the RTL before it.
 
   | fault | mend | case |
   |---|---|---|
@@ -157,7 +167,8 @@ the RTL before the change and passes after it.
   (`runs/reports/run54_top_strict_antenna.txt`). Fixed diodes beside those port registers make the register
   bank above the port rows fail detailed routing (run47's T1, 100 violations after six passes, and run53, 82
   after seven), so they are kept out of the flow as `runs/patches/run53_antenna_spots.patch` (applies at
-  08bd0cc), which no build or CI step applies. run53's partition alone, with its SRAM input diodes, passes
+  08bd0cc) and `runs/patches/run47_t1_antenna_spots.patch` (applies at a995616), which no build or CI step
+  applies. run53's partition alone, with its SRAM input diodes, passes
   the strict deck with four nets at 200.4 to 200.9, which may stand
   (`runs/reports/run53_channel_strict_antenna.txt`).
 - The kit's extra DRC rules at the top. Signoff's top run leaves them out (`signoff/sdi_gateway.toml`,
@@ -287,7 +298,7 @@ needs rumur (Debian package `rumur`).
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, coverage and mutants at both levels, the partition through global placement with its checks, `signoff run --early` at both levels, the own checks' bad-input tests, the formal proof and `tx-reset-view`. It takes 20 min 54 s for 72c1723 in a clean clone with an empty HOME at nice 19, beside run50's partition build |
+| `make ci` | the test command: lock, design, bench, coverage and mutants at both levels, the partition through global placement with its checks, `signoff run --early` at both levels, the own checks' bad-input tests, the formal proof and `tx-reset-view`. It took 19 min 51 s for c1a061e in the landing's CI, and 37 min 17 s for b08420f in a clean clone with an empty HOME at nice 19, beside run59's partition build |
 | `make DESIGN=sdi_channel final views` | the partition from RTL to GDS, then its LEF abstract with input antenna gate areas and a Liberty view for each mode and corner, in `build/sdi_channel` |
 | `make DESIGN=sdi_gateway final` | the top from RTL to GDS on the partition's views, in `build/sdi_gateway` |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` and `signoff run --release` at each level, the scan and reset simulations, `tx-reset-view`, the partition's `rtl` check run by itself (`rtl-channel-alone`), the own checks, the strict antenna deck, the kit's extra DRC rules on the top's own shapes (`extra_drc`) and `make handoff`. The partition's sign-off and release run go beside the top's build, and the top's sign-off and release run start once both have ended. run50 of 72c1723 took 3 h 9 min with the machine to itself: the partition 52 minutes, its sign-off 1 h 15 min beside the top's build of 1 h 10 min and the partition's release run (47 minutes), the top's sign-off 48 minutes beside its release run and the strict antenna deck (37 minutes), then the checks across the hierarchy (14 minutes) |
