@@ -103,6 +103,35 @@ to 2,949 um and y 2,575 to 2,702 um: 395 shorts, 117 spacing and one cut short.
 run53's top stopped with 82 violations in the same bank after seven passes, and run57's was at 261 after
 six when the machine was replaced. run54's top, with the same top flow on run53's partition, routed clean,
 as did run47's and run50's. The bank's detailed routing is therefore marginal: a new partition view moves
-the top's placement enough to tip it. Its cause is not found yet. The next step is to read that bank's
+the top's placement enough to tip it. Its cause is not found yet. A probe outside the repository on the
+global-route database counted standard cells by their centres in boxes of 260 x 160 um (fill, taps and
+decaps left out):
+
+.. list-table::
+   :header-rows: 1
+
+   * - box (um)
+     - cells
+     - utilization
+     - pins per um2
+   * - x 2,700 to 2,960, y 2,560 to 2,720 (the violations)
+     - 2,033
+     - 68.2%
+     - 0.27
+   * - x 2,400 to 2,660, same rows
+     - 1,906
+     - 70.6%
+     - 0.24
+   * - x 3,000 to 3,260, same rows
+     - 1,980
+     - 75.9%
+     - 0.25
+   * - x 2,700 to 2,960, y 2,400 to 2,560
+     - 956
+     - 41.7%
+     - 0.11
+
+The bank's rows are far above the strip's average (44.3% in run50) on either side of the failing box, and the box itself is
+not the densest by cell area, but it has the most pins per area. Cell density alone does not explain it. The next step is to read that bank's
 placement density and pin access against run54's and to cure it in the floorplan or placement, not in the
 router's settings.
