@@ -563,7 +563,7 @@ Each run that decided something has a record below. Figures are at the slow corn
      - 0 (partition)
      - +0.052 at fast (partition, sign-off); top +0.078 at global route (estimate)
      - 0 (top global route)
-     - partition 0; top detailed route 160 after nine passes, not ended
+     - partition 0; top detailed route 20 after twelve passes, not ended
      - partition 3,026,759 um2
 
 

@@ -86,8 +86,9 @@ Top
    * - build-gateway
      - from 00:52. After the tree hold -0.051 ns at fast before repair, +0.120 ns after; global route
        without overflow, setup +0.721 ns and hold +0.078 ns (flow estimates). Detailed route from 01:33:
-       25,184 violations after the first pass, then 7,830, 6,722, 1,498, 1,042, 513, 287, 220, 161 and 160
-       after the ninth. Stopped in the tenth pass for the landing
+       25,184 violations after the first pass, then 7,830, 6,722, 1,498, 1,042, 513, 287, 220, 161, 160,
+       79, 20 and 20 after the twelfth. Stopped in the thirteenth pass (stubborn tiles) at 04:22 for the
+       landing
    * - signoff-gateway, release-gateway, scan-sim-gateway, own checks, extra_drc, strict_antenna, handoff
      - not run: no top GDS
 
@@ -96,14 +97,18 @@ to 2,949 um and y 2,575 to 2,702 um: 395 shorts, 117 spacing and one cut short.
 
 .. code-block:: text
 
-   [INFO DRT-0199]   Number of violations = 161.
-   [INFO DRT-0195] Start 9th optimization iteration.
    [INFO DRT-0199]   Number of violations = 160.
+   [INFO DRT-0195] Start 10th optimization iteration.
+   [INFO DRT-0199]   Number of violations = 79.
+   [INFO DRT-0199]   Number of violations = 20.
+   [INFO DRT-0199]   Number of violations = 20.
+   [INFO DRT-0195] Start 13th stubborn tiles iteration.
 
-run53's top stopped with 82 violations in the same bank after seven passes, and run57's was at 261 after
-six when the machine was replaced. run54's top, with the same top flow on run53's partition, routed clean,
-as did run47's and run50's. The bank's detailed routing is therefore marginal: a new partition view moves
-the top's placement enough to tip it. Its cause is not found yet. A probe outside the repository on the
+run53's top was stopped with 82 violations in the same bank after seven passes, and run57's was at 261
+after six when the machine was replaced. run54's top, with the same top flow on run53's partition, routed
+clean, as did run47's and run50's. The bank's detailed routing is therefore slow and marginal: a new
+partition view moves the top's placement enough to need over twelve passes there, and whether run59's
+would have ended clean is not known. Its cause is not found yet. A probe outside the repository on the
 global-route database counted standard cells by their centres in boxes of 260 x 160 um (fill, taps and
 decaps left out):
 

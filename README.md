@@ -27,9 +27,10 @@ and has faults that its sign-off does not show.
   compares with run53's figures (setup +0.625 ns, 4,480 excepted endpoints), which the mend moves. run59's
   figures are now recorded, and no release run has compared with them yet.
 - **Top**, run59 on that partition: **not finished**. Its global route had no overflow (setup +0.721 ns,
-  hold +0.078 ns, flow estimates), but its detailed route stood at 160 violations after nine passes (161
-  after eight), all shorts and spacing on Metal2 to Metal5 in the register bank above the port rows (x 2,711
-  to 2,949 um, y 2,575 to 2,702 um), and the run was stopped there for the landing. run53's top stopped in
+  hold +0.078 ns, flow estimates), but its detailed route converged slowly, to 160 violations after nine
+  passes, 79 after ten and 20 after eleven and twelve, all in the register bank above the port rows (x 2,711
+  to 2,949 um, y 2,575 to 2,702 um). The run was stopped in the thirteenth pass for the landing, with no top
+  GDS. run53's top stopped in
   the same place (82 after seven passes) and run57's was at 261 after six, while run54's, with the same top
   flow on run53's partition, routed clean, so that bank's routing is marginal. No top with the mend of
   366c2fb has reached GDS, and the top's sign-off, `extra_drc`, the strict antenna deck and the checks across
@@ -87,7 +88,7 @@ top's die area and the strict antenna deck.
 | scan shift through every chain | every chain | routed partition: 8 chains, PASS (run59); routed top: 38 chains, 1,455 bits each, 2,726 cycles at 40 ns, PASS (run50) | `make scan-sim` in run59's and run50's `make signoff`; run22, run27 |
 | no unknown control output after reset | every control output | none unknown (four-state RTL simulation, 15 ports) | `make xcheck` in run50's `make signoff`; dc725aa |
 | flat timing across the hierarchy | not negative | func: setup +0.116 ns at slow (+0.118 ns on the worst path across a partition pin), hold +0.039 ns at fast; shift: setup +12.493 ns at slow, hold +0.039 ns at fast | own check in run50's `make signoff` (runs/reports/run50_flat_timing.txt) |
-| signoff | SIGNOFF PASS at both levels, in one release run | not met. run59 (c1a061e): partition **SIGNOFF PASS** (its `--release` run failed only `record` against run53's figures); its top stopped in detailed route at 160 violations in the register bank after nine passes and was not signed off. run50 (72c1723): partition PASS, top **SIGNOFF OPEN** on the die area alone, with the M4.d and strict antenna faults that its sign-off does not check | run59 (c1a061e); run50 (72c1723) |
+| signoff | SIGNOFF PASS at both levels, in one release run | not met. run59 (c1a061e): partition **SIGNOFF PASS** (its `--release` run failed only `record` against run53's figures); its top was stopped in detailed route, at 20 violations in the register bank after twelve passes, and was not signed off. run50 (72c1723): partition PASS, top **SIGNOFF OPEN** on the die area alone, with the M4.d and strict antenna faults that its sign-off does not check | run59 (c1a061e); run50 (72c1723) |
 
 ### RTL freeze
 
